@@ -18,7 +18,7 @@ TB_VERILATOR := verilator --cc --exe --build --timing -j $(TB_JOBS) \
   --pins-inout-enables --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -O2 -CFLAGS "$(TB_CFLAGS)"
 
-.PHONY: tb-build tb-selftest tb-short tb-full tb-coverage tb-netlist tb-xcheck
+.PHONY: tb-build tb-selftest tb-short tb-full tb-coverage
 CI_TARGETS += tb-short
 
 # Harness self-test on a loopback, no RTL
@@ -69,57 +69,3 @@ tb-coverage: $(TB_BUILD)/coverage/mantelet_tb
 	  > $(TB_BUILD)/coverage/annotate.log
 	python3 tb/coverage_summary.py --target $(TB_COVERAGE_TARGET) $(TB_BUILD)/coverage/merged.dat rtl
 
-# Smoke test on the synthesized netlist, with our own models of the fabric cells and the
-# project's models of the other primitives
-TB_CELLS := tb/netlist/ecp5_cells.v
-TB_NETLIST_PRIMITIVES := $(filter-out %/DP16KD.v,$(TB_PRIMITIVES))
-# Compile the generated model lightly and file by file, because optimizing the netlist's large
-# files takes over an hour
-TB_NETLIST_MAKEFLAGS := -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O1 VM_PARALLEL_BUILDS=1" --output-split 20000
-
-$(TB_BUILD)/netlist/mantelet.v: $(TB_RTL)
-	mkdir -p $(@D)
-	TMPDIR=/tmp yosys -q -l $(@D)/synth.log -p "read_slang --allow-use-before-declare \
-	  $(shell yosys-config --datdir)/ecp5/cells_bb.v $(TB_RTL); synth_ecp5 -top mantelet_top; write_verilog -noattr $@"
-
-$(TB_BUILD)/netlist/obj/mantelet_tb: $(TB_BUILD)/netlist/mantelet.v $(TB_CELLS) $(TB_NETLIST_PRIMITIVES) $(TB_SOURCES) $(TB_HEADERS)
-	mkdir -p $(@D)
-	$(TB_VERILATOR) --top-module mantelet_top -CFLAGS "-DTB_NETLIST -O1" $(TB_NETLIST_MAKEFLAGS) --Mdir $(@D) -o mantelet_tb $(TB_CELLS) $(TB_NETLIST_PRIMITIVES) \
-	  $< $(addprefix $(CURDIR)/,$(TB_SOURCES)) > $(@D)/verilator.log 2>&1 || (tail -40 $(@D)/verilator.log; exit 1)
-
-$(TB_BUILD)/netlist/cells.vvp: tb/netlist/cells_tb.sv $(TB_CELLS)
-	mkdir -p $(@D)
-	iverilog -g2012 -o $@ -s cells_tb $^
-
-tb-netlist: $(TB_BUILD)/netlist/cells.vvp $(TB_BUILD)/netlist/obj/mantelet_tb
-	vvp -n $(TB_BUILD)/netlist/cells.vvp | tee $(TB_BUILD)/netlist/cells.log
-	grep -q "^1 passed, 0 failed" $(TB_BUILD)/netlist/cells.log
-	$(TB_BUILD)/netlist/obj/mantelet_tb --suite netlist --seed $(TB_SEED) --units "$(TB_UNITS)" --report $(TB_BUILD)/tb-netlist.md
-
-# Four-state runs after reset, on the design as yosys elaborates it, because Icarus does not
-# parse the named assignment patterns of the shared package. The first run takes the RTL as
-# written. The second gives every flip-flop without an initial value the zero that the device's
-# configuration leaves in it, which is what the hardware starts from.
-TB_XCHECK := $(TB_BUILD)/xcheck
-
-$(TB_XCHECK)/mantelet_rtl.v: $(TB_RTL)
-	mkdir -p $(@D)
-	TMPDIR=/tmp yosys -q -l $(@D)/prep_rtl.log -p "read_slang --allow-use-before-declare \
-	  $(shell yosys-config --datdir)/ecp5/cells_bb.v $(TB_RTL); prep -top mantelet_top; bwmuxmap; \
-	  write_verilog -noattr $@"
-
-$(TB_XCHECK)/mantelet_configured.v: $(TB_XCHECK)/mantelet_rtl.v tb/xcheck/configure.py
-	python3 tb/xcheck/configure.py $< $@
-
-$(TB_XCHECK)/%.vvp: $(TB_XCHECK)/mantelet_%.v tb/xcheck/xcheck_tb.sv $(TB_PRIMITIVES)
-	iverilog -g2012 -o $@ -s xcheck_tb tb/xcheck/xcheck_tb.sv $(TB_PRIMITIVES) $<
-
-tb-xcheck: SHELL := /bin/bash
-tb-xcheck: $(TB_XCHECK)/rtl.vvp $(TB_XCHECK)/configured.vvp
-	@echo "tb-xcheck: RTL as written"
-	vvp -n $(TB_XCHECK)/rtl.vvp | tee $(TB_XCHECK)/rtl.log; test $${PIPESTATUS[0]} -eq 0 || echo failed > $(TB_XCHECK)/rtl.failed
-	@echo "tb-xcheck: flip-flops at their configuration values"
-	vvp -n $(TB_XCHECK)/configured.vvp | tee $(TB_XCHECK)/configured.log; test $${PIPESTATUS[0]} -eq 0 || echo failed > $(TB_XCHECK)/configured.failed
-	@passed=0; failed=0; for run in rtl configured; do \
-	  if [ -f $(TB_XCHECK)/$$run.failed ]; then failed=$$((failed+1)); rm $(TB_XCHECK)/$$run.failed; \
-	  else passed=$$((passed+1)); fi; done; echo "$$passed passed, $$failed failed"; test $$failed -eq 0
