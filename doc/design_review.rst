@@ -6,8 +6,10 @@ through it: rates, buffer depths, clock crossings, resources and pins. It was
 reviewed a second time once the specification had been written. DR-1 to
 DR-13 come from the review of the architecture, DR-14 to DR-19 from the
 second review, and DR-20 to DR-30 from the derivation of the budgets. DR-31
-onwards were found later by the protocol models, the model-level runs, the
-unit and top-level testbenches and the place-and-route runs. Every row has
+to DR-48 were found later by the protocol models, the model-level runs, the
+unit and top-level testbenches and the place-and-route runs, and DR-49 to
+DR-52 by working cases through the design of the cache tags, the cache
+actions and the trackers. Every row has
 been checked against the current specification.
 
 Severity is serious when clean traffic can produce a report, a lost or late
@@ -580,6 +582,47 @@ Findings
        (link run 5) passed synthesis and packing and was stopped in
        placement after 20 minutes, so the repository's design has no
        routed figures yet.
+
+   * - DR-49
+     - Thread 0 writes line 0x0040 in host bias, sends ``RD_OWN`` and waits.
+       Thread 1 reads line 0x0440 (same set), misses, and its victim pass
+       sets ``DEV`` I on 0x0040 and switches the tag. The ``GO`` E then sets
+       ``DEV`` M on 0x0040, whose data has no place in the cache, and a
+       later ``SNP_DATA`` forwards a line that the cache does not hold.
+     - serious
+     - A set is pinned from the pass that sends ``RD_SHARED`` or ``RD_OWN``
+       for its line until the ``GO`` or time-out pass, and a miss on a
+       pinned set queues no victim. In the specification.
+     - not run yet
+   * - DR-50
+     - A thread read finds stale data, but its line reaches the checker 40
+       cycles after the pass. If class 4 changed ``VER`` there, a thread
+       write of the same line passing in between would increment the old
+       version, and the result would depend on SDRAM timing that the model
+       cannot see.
+     - serious
+     - A thread read's check logs class 4 or 5 with the word its pass saw
+       and changes no word. ``MEM_WR`` keeps its rule, because its check
+       arrives before its pass. In the specification.
+     - not run yet
+   * - DR-51
+     - With one data-owed bit per set, a thread write queued in the cache
+       before a ``SNP_DATA`` of the same line, but not yet carried out,
+       would let the owed read forward the version before the write, while
+       the answer reports the state after it.
+     - serious
+     - The owed read is a cache action in pass order, which the cache never
+       refuses. In the specification.
+     - not run yet
+   * - DR-52
+     - A request's time-out is offered to its bank while its ``GO`` passes.
+       The ``GO`` frees the slot, the next operation of the slot sends a
+       request on the same tag and line, and the late time-out then finds
+       an open request and abandons it after a few cycles.
+     - serious
+     - The slot of a time-out in flight is not reused until the time-out
+       has passed its bank. In the specification.
+     - not run yet
 
 Cases worked through the specification
 --------------------------------------

@@ -174,7 +174,7 @@ one that acts once and reads as zero, RP a read that pops.
      - ``BUILD``
      - RO
      - usb
-     - format version of this map, 1
+     - format version of this map, 2
    * - 0x0002
      - ``CONTROL``
      - RW
@@ -279,8 +279,8 @@ one that acts once and reads as zero, RP a read that pops.
      - ``TRACE_STATUS``
      - RO
      - usb
-     - bit 0 frozen, bits 25:16 write position of the receive trace when it
-       froze
+     - bit 0 frozen, bits 13:4 write position of the transmit trace and bits
+       25:16 of the receive trace when they froze (the entry written next)
    * - 0x0051
      - ``TRACE_SELECT``
      - RW
@@ -292,6 +292,18 @@ one that acts once and reads as zero, RP a read that pops.
      - usb
      - the selected entry: flit bits 127:96, 95:64, 63:32, 31:0, then the
        16-bit status
+   * - 0x0060 + t
+     - ``OPERATIONS[t]``
+     - RO
+     - eng
+     - operations of thread ``t`` completed since the threads last started
+   * - 0x0068
+     - ``SDRAM_TRAINING``
+     - RO
+     - usb
+     - bits 6:0 and 14:8 the data-input delay tap of SDRAM 0 and 1, bits 17:16
+       training failed for SDRAM 0 and 1. The value changes only while the
+       SDRAM initialises.
 
 Requests that meet
 ------------------
@@ -330,7 +342,9 @@ are built to until the specification states it.
    * - A thread miss and other passes on its set
      - A thread pass that misses on a set holding another valid line changes
        no word. It marks the set as waiting for a fill and schedules a victim
-       pass, and the operation is presented again later. Snoops, responses
+       pass, and the operation is presented again later. A miss on a set that
+       is pinned by an open ``RD_SHARED`` or ``RD_OWN``, or that already waits
+       for another line, only presents the operation again later. Snoops, responses
        and host requests on either line may pass in the gap and see the old
        tag. The victim pass sets the old line's ``DEV`` to I, queues its
        write-back when the set is dirty, queues the fill and switches the
@@ -341,8 +355,7 @@ are built to until the specification states it.
        and sets data-owed. ``SNP_DATA`` leaves ``DEV`` S with the set dirty,
        and the victim pass then sets ``DEV`` I and writes the line back
        after the owed read. ``SNP_INV`` leaves ``DEV`` I, and the line is no
-       longer dirty once its owed data has left, so it is not written back
-       *(not yet in the specification)*. The fill waits until the owed data
+       longer dirty once its owed data has left, so it is not written back. The fill waits until the owed data
        has left. If the victim pass comes first, it writes the dirty line
        back and sets ``DEV`` I, the snoop answers ``RSP_I``, and the host's
        ``MEM_RD`` returns the written-back version, because every SDRAM
@@ -371,8 +384,7 @@ are built to until the specification states it.
        transaction open per line. Messages from one bank keep that bank's
        pass order. The six chunks of a line are never interleaved with
        another line's, and a forwarded line's chunks may leave before its
-       answer, the host matching them by address *(not yet in the
-       specification)*.
+       answer, the host matching them by address.
    * - A reset with traffic in flight
      - A card reset loses everything in flight, and both directions start
        again at sequence number 0 with the initial credits. A link reset
@@ -434,8 +446,8 @@ are built to until the specification states it.
    * - A register access and a reset of its domain
      - The access has no effect and answers status 0x01 after 256
        ``usb_clk`` cycles. An access to an engine register while the banks
-       sweep, after a card reset or an engine reset, answers the same way
-       *(not yet in the specification)*. ``SEED``, ``MIX`` and ``LINES`` written
+       sweep, after a card reset or an engine reset, answers the same way.
+       ``SEED, ``MIX`` and ``LINES`` written
        while the threads run take effect when the threads are next started.
 
 .. include:: interface_pins.rst

@@ -751,30 +751,112 @@ Victim pass and owed data
 
 The device cache is direct-mapped with 1,024 sets, and the set index is the
 low 10 bits of the line address, so a victim lives in the same bank as the
-line that displaces it. Each bank keeps the tags of its 128 sets (a valid bit,
-a dirty bit and address bits 15:10) beside the state RAM. Every write into the
-cache (a thread write, a ``MEM_WR`` to a cached line) sets the dirty bit, and
-the write-back clears it. The dirty bit and ``DEV`` are separate because a
-line answered with ``RSP_S_FWD_M`` is shared but still newer than the SDRAM. A
-thread pass that misses on a set holding another valid line changes no word.
-It marks the set as waiting for a fill, schedules a victim pass on the other
-line's word, and the thread operation is presented again later. The victim
-pass sets that word's ``DEV`` to I, queues the write-back (when the set is
-dirty) and the fill, and switches the tag to the new line. The operation then
-finds its line in the set. Taking effect at the miss would leave a written
-line with no place in the cache while snoops and responses pass ahead of the
-victim pass.
+line that displaces it. Each bank keeps a tag for each of its 128 sets (line
+bits 9:3) in distributed RAM beside the state RAM. A tag holds a valid bit,
+address bits 15:10 of the line held, a pinned bit and a waiting bit with the
+high address bits of the line waited for. The tags are read and written in
+stage M.
 
-An operation that sends a device request keeps its reserved cache-queue entry
-until its response arrives, so the ``GO`` pass that completes it never waits
-for room.
+A thread read or write pass first tests ``BUSY``, and then its set.
 
-A snoop answered with forwarded data sets the set's data-owed bit. The cache
-reads owed data ahead of every access to other sets, but in the order of the
-bank passes within its own set: the owed read follows every access to that
-set whose pass came before the snoop and precedes every access whose pass came
-after it. The set is not refilled until the owed data has left, so the debt is
-bounded by the 1,024 sets and never delays an answer.
+.. list-table:: Thread pass and its set
+   :header-rows: 1
+
+   * - Set
+     - Pass
+   * - invalid
+     - The tag takes the line, and the operation takes effect.
+   * - holds the line
+     - The operation takes effect.
+   * - holds another line, neither pinned nor waiting
+     - No word changes. The set is marked waiting for the line, a victim
+       pass on the held line is queued, and the operation is presented
+       again later.
+   * - holds another line, pinned or waiting
+     - No word changes, and the operation is presented again later.
+
+A flip pass never looks at the tags. A set is pinned by the pass that sends
+``RD_SHARED`` or ``RD_OWN`` for its line, and released by the ``GO`` or
+time-out pass of that line. No victim is queued on a pinned set, so a ``GO``
+always finds its line in the cache. The victim pass reads the held line's
+word, sets its ``DEV`` to I, switches the tag to the waiting line and hands
+the cache the eviction, which writes the old line back when the set is dirty
+and fills the new one. The operation then finds its line in the set. Taking
+effect at the miss would leave a written line with no place in the cache
+while snoops and responses pass ahead of the victim pass.
+
+The victim queue is inside the bank. The arbiter picks a thread operation
+only while the queue has room for every thread pass in flight, so a miss
+never finds it full. An engine sweep clears every tag once the cache has
+written back its dirty sets.
+
+The cache keeps its own copy of each set: a data-valid bit, a dirty bit and
+the line held. Every write into the cache (a thread write, a ``MEM_WR`` to a
+cached line) sets the dirty bit, and the write-back clears it. The dirty bit
+and ``DEV`` are separate because a line answered with ``RSP_S_FWD_M`` is
+shared but still newer than the SDRAM.
+
+A snoop answered with forwarded data hands the cache an owed read of its
+line. The cache carries out each bank's work in the order of its passes, so
+the owed read follows every access to the set whose pass came before the
+snoop and precedes every access whose pass came after it. Owed reads are
+never refused, so the debt never delays an answer. Once the owed data of a
+line forwarded on ``SNP_INV`` has left, its set is no longer dirty.
+
+Every thread operation that can reach the cache holds a reserved entry of its
+bank's cache queue from its first presentation until the cache takes its
+action. An operation that ends without a cache action (a flip, or a time-out)
+returns its entry. A ``GO`` pass therefore never waits for room, and a host
+request passes only while the queue has room beyond the reserved entries.
+
+Device cache work
+~~~~~~~~~~~~~~~~~
+
+Each pass hands the cache at most one action, and the cache carries out each
+bank's actions in pass order.
+
+.. list-table:: Cache actions
+   :header-rows: 1
+
+   * - Action
+     - From
+     - Work
+   * - host read
+     - ``MEM_RD``
+     - Read the line from the cache when the bank's tag holds it and its data
+       is loaded, from the SDRAM otherwise, and send ``MEM_DATA`` and its six
+       chunks.
+   * - host write
+     - ``MEM_WR``
+     - Write the buffered line into the cache when the tag holds it (the set
+       becomes dirty), into the SDRAM otherwise, and send ``CMP``. ``CMP``
+       leaves once the write is in the cache or in the SDRAM's request queue,
+       which keeps order per line.
+   * - thread read
+     - a thread read that takes effect, or its ``GO``
+     - Fill the set from the SDRAM if its data is not loaded, read the line
+       and check it against the pattern.
+   * - thread write
+     - a thread write that takes effect, or its ``GO`` E
+     - Write the whole line with the pattern of the new version and the
+       thread. No fill is needed.
+   * - eviction
+     - a victim pass
+     - Write the old line back if the set is dirty, then fill the new line.
+   * - owed read
+     - a snoop answered with forwarded data
+     - Read the line and send its six chunks. After ``SNP_INV`` the set is no
+       longer dirty.
+
+The chunks of one line leave back to back. At an engine sweep the cache
+writes back every dirty set and then marks every set empty, and the banks
+sweep after that.
+
+A ``MEM_WR`` line waits in a write buffer of eight lines (the host-request
+credits) from its first chunk until its host write is carried out. When the
+sixth chunk arrives, the pattern checker checks the line and offers the result
+(version, writer, corrupt) to the bank of the line, in arrival order per bank.
+The bank's ``MEM_WR`` pass waits for that result.
 
 Device memory
 ~~~~~~~~~~~~~
@@ -804,8 +886,13 @@ bits, and the checker computes all four words of a 128-bit beat at once.
 
 A returned line is checked in two steps. The line is corrupt when its header
 names another line, a writer above 8 (or, for ``MEM_WR``, any writer but 8),
-or its words 1 to 15 differ from the pattern of its header. A line that is not corrupt is stale when its version
-differs from the version expected.
+or its words 1 to 15 differ from the pattern of its header. A line that is not
+corrupt is stale when its version differs from the version expected.
+
+A thread read's line reaches the checker after the read's pass, so a stale or
+corrupt line is logged by the checker with the word that the pass saw and
+``TIME`` at the pass, and no state word changes. A ``MEM_WR`` line is checked
+before its pass, and the pass applies the result.
 
 Stimulus threads
 ~~~~~~~~~~~~~~~~
@@ -823,6 +910,19 @@ A thread issues operation ``i`` in tracker slot ``i mod 32`` once that slot is
 free, so at most 32 of its operations are open. A device request carries the
 tag ``{thread, slot}``. A slot is freed when its operation completes or its
 request times out.
+
+Each thread offers one operation at a time to the bank of its line, and the
+threads that want one bank take turns. A thread offers, in this order, a
+time-out that is due, an operation to present again (no sooner than 16 cycles
+after the pass that turned it back), and the next new operation. It never
+offers an operation while an older operation of its own on the same line is
+still open, and it presents new operations to one bank in issue order.
+
+A pass answers each thread operation with an outcome: done, present again,
+waiting for a response, or abandoned by a time-out. A ``GO`` or ``GO_FLIP``
+pass gives done for the waiting operation. A time-out pass that finds the
+request already answered gives nothing, so the slot of a time-out in flight is
+not reused until the time-out has passed its bank.
 
 Time-outs count in the inbound time base ``TIME``: the number of flits with a
 good CRC received while the receiver is trained since the card reset, of every
@@ -868,13 +968,14 @@ any snoop, so classes 1 and 3 are checked for it first.
      - ``STALE_DATA``
      - A returned line that is not corrupt but carries another version than
        expected: for ``MEM_WR``, ``VER`` + 1; for a thread read, ``VER``.
-     - ``VER`` takes the version in the data
+     - ``MEM_WR``: ``VER`` takes the version in the data. Thread read: no
+       change.
    * - 5
      - ``CORRUPT_DATA``
      - A returned line that is corrupt by the rule of Data pattern: its
        header names another line or a wrong writer, or its payload differs
        from its header's pattern.
-     - ``HOST`` U
+     - ``MEM_WR``: ``HOST`` U. Thread read: no change.
    * - 6
      - ``STRAY_RESPONSE``
      - ``GO`` or ``GO_FLIP`` whose tag names no open request, or a request on
@@ -940,14 +1041,18 @@ in ``LOG_LOST`` and discarded.
        ``TIME`` at its pass.
 
 Log entries come from the eight banks, the decoder (reserved opcodes and
-stray chunks) and the pattern checker. Where
+stray chunks) and the pattern checker. The banks and the decoder share one
+stream out of the engine, and the checker's stream joins it at the log's write
+port. Where
 two sources log in the same cycle, the order between them is free, and the
 bit-exact model accepts any order that keeps each source's own order.
 
 Each link direction has a trace of its last 1,024 flits. An entry is the
 128-bit flit and 16 bits of status (bit 15 accepted, bit 14 CRC good, bits
 13:0 the low bits of the flit index). The receive trace records every flit
-that arrives after training, the transmit trace every flit sent. Both traces
+that arrives after training, the transmit trace every flit sent. In the
+transmit trace, bit 15 marks a sequenced flit (new or replayed), bit 14 is
+set, and the index counts the flits sent since the card reset. Both traces
 freeze when the first entry after a log clear is written, or on command. The
 entry reaches the log at most 512 flit times after its flit (a thread read
 waits for at most 8 lines queued at its SDRAM), so the frozen window of 1,024
@@ -1060,10 +1165,13 @@ keeps accepting flits until every tracker is empty, by its response or by a
 genuine time-out, so the responses that the trackers wait for are still
 accepted. Only then does the receiver refuse flits, which holds the bridge off
 through replay. The accepted flits drain, their answers reach the transmitter,
-their credits return, and dirty lines are written back. The banks are then
+their credits return, and the cache carries out its queued work and writes
+back every dirty set. The banks are then
 swept to ``HOST`` U, ``DEV`` I, not busy, keeping bias and version. A card
 reset sweeps the banks to the reset word instead. Each reset causes exactly one
-sweep, and the flit port refuses until it ends. The
+sweep, and the flit port refuses until it ends. Engine register accesses
+answer status 0x01 while the banks sweep, because the registers share the
+engine's reset. The
 threads stay idle until they are started again, and the receiver accepts
 flits once the sweep ends.
 
@@ -1120,6 +1228,28 @@ moves when both are high.
    * - log entry
      - banks and pattern checker to log
      - the three words of a log entry
+   * - thread operation
+     - threads to bank, one port a bank
+     - ``{KIND[1:0], THREAD[2:0], SLOT[4:0], LINE[15:0], RESERVED}``, where
+       the kind is read, write, flip or time-out
+   * - outcome
+     - bank to threads, one port a bank, no ready
+     - ``{TAG[7:0], OUTCOME[1:0]}``: done, present again, waiting, abandoned
+   * - cache action
+     - bank to cache, one port a bank, no ready
+     - ``{KIND, TAG, LINE, OLD_LINE[15:10], CACHED, INVALIDATE, VERSION,
+       WORD, TIME}``, the fields that the kind needs (Device cache work)
+   * - write check
+     - pattern checker to bank, one port a bank
+     - ``{LINE, VERSION, WRITER, CORRUPT}`` of a ``MEM_WR`` line
+   * - written chunk
+     - decoder to write buffer, no ready
+     - ``{INDEX[2:0], LINE[15:0], BODY[95:0]}`` of each accepted data chunk
+       of a ``MEM_WR``. The host-request credits leave room for it.
+   * - reservation
+     - threads and cache
+     - per bank, a free-entry flag from the cache and counts of entries taken
+       and returned each cycle by the threads
 
 The transmit time base is a 16-bit counter of ``tx_clk`` cycles, Gray-coded
 and synchronized into ``rx_clk``. The composer subtracts an answer's stamp from

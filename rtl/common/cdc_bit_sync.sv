@@ -1,7 +1,8 @@
 // Two-flop bit synchronizer
 
 module cdc_bit_sync #(
-  parameter int WIDTH = 1
+  parameter int WIDTH = 1,
+  parameter logic [WIDTH-1:0] INITIAL = '0
 ) (
   input  logic             clock,
   input  logic [WIDTH-1:0] in,
@@ -9,8 +10,8 @@ module cdc_bit_sync #(
 );
 
   // Each bit is synchronized on its own, so only independent levels may share one instance.
-  (* async_reg = "true" *) logic [WIDTH-1:0] metastable;
-  (* async_reg = "true" *) logic [WIDTH-1:0] stable;
+  (* async_reg = "true" *) logic [WIDTH-1:0] metastable = INITIAL;
+  (* async_reg = "true" *) logic [WIDTH-1:0] stable = INITIAL;
 
   always_ff @(posedge clock) begin
     metastable <= in;
