@@ -852,8 +852,13 @@ The chunks of one line leave back to back. At an engine sweep the cache
 writes back every dirty set and then marks every set empty, and the banks
 sweep after that.
 
-A ``MEM_WR`` line waits in a write buffer of eight lines (the host-request
-credits) from its first chunk until its host write is carried out. When the
+A ``MEM_WR`` line waits in a write buffer from its first chunk until its host
+write is carried out. The host sends the chunks of its ``MEM_WR`` lines in the
+order of their messages. A ``MEM_WR`` returns its host-request credit at its
+pass, while its data stays buffered until the cache writes it, so the buffer
+holds 16 lines: eight whose messages wait in the banks and eight taken by the
+cache. The cache lets no host request pass while it holds eight writes that it
+has not carried out. When the
 sixth chunk arrives, the pattern checker checks the line and offers the result
 (version, writer, corrupt) to the bank of the line, in arrival order per bank.
 The bank's ``MEM_WR`` pass waits for that result.

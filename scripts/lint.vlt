@@ -8,6 +8,7 @@ lint_off -rule UNUSEDPARAM -file "*rtl/pkg/mantelet_pkg.sv"
 
 // Registers start at their power-up values, which the device loads at configuration
 lint_off -rule PROCASSINIT -file "*rtl/top/*.sv"
+lint_off -rule PROCASSINIT -file "*rtl/common/*.sv"
 
 // Ports of the threads, the device cache and the traces, which are not built, stay open
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/mantelet_top.sv"

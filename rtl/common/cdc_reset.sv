@@ -4,12 +4,13 @@ module cdc_reset (
   input  logic source_clock,
   input  logic source_reset,
   input  logic destination_clock,
-  output logic destination_reset
+  output logic destination_reset = 1'b1
 );
 
-  logic pending;
+  // Start asserted, so that the destination is held in reset from configuration
+  logic pending = 1'b1;
   logic pending_seen;
-  logic acknowledge;
+  logic acknowledge = 1'b1;
   logic acknowledge_seen;
 
   // Hold the request until the destination has answered, because its clock may be stopped.
@@ -17,7 +18,7 @@ module cdc_reset (
     if (source_reset) pending <= 1'b1;
     else if (acknowledge_seen) pending <= 1'b0;
 
-  cdc_bit_sync to_destination (.clock(destination_clock), .in(pending), .out(pending_seen));
+  cdc_bit_sync #(.INITIAL(1'b1)) to_destination (.clock(destination_clock), .in(pending), .out(pending_seen));
 
   // Answer and release together
   always_ff @(posedge destination_clock) begin
@@ -25,6 +26,6 @@ module cdc_reset (
     destination_reset <= pending_seen | acknowledge;
   end
 
-  cdc_bit_sync to_source (.clock(source_clock), .in(acknowledge), .out(acknowledge_seen));
+  cdc_bit_sync #(.INITIAL(1'b1)) to_source (.clock(source_clock), .in(acknowledge), .out(acknowledge_seen));
 
 endmodule

@@ -203,7 +203,9 @@ module link_align
     for (int candidate = 0; candidate < 8; candidate++) begin
       logic [7:0] window;
       window = '0;
-      for (int back = 0; back < 4; back++) window[3'(candidate - back)] = 1'b1;
+      // Wrap the index as unsigned, because a size cast of an int stays signed and yosys then drops
+      // the writes to bits 4 to 7 as out of range
+      for (int back = 0; back < 4; back++) window[3'(unsigned'(candidate - back))] = 1'b1;
       fitting[candidate] = occupancy[candidate] && ((occupancy & ~window) == '0);
     end
     fits     <= fitting;

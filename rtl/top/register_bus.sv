@@ -37,9 +37,9 @@ module register_bus #(
 
   // reset requests
   output logic        card_request,
-  output logic        link_request,
-  output logic        engine_request,
-  output logic        sdram_request,
+  output logic        link_request = 1'b0,
+  output logic        engine_request = 1'b0,
+  output logic        sdram_request = 1'b0,
   output logic        usb_request
 );
 
