@@ -348,10 +348,26 @@ in placement. A row that no run measured says so.
      - period of the domain
      - not measured
 
-The receive and transmit traces and their crossings into ``usb_clk`` are
-not built. The SDRAM streams are built but held idle at the top level
-until the device cache exists, as are the completion and chunk queues into
-``tx_clk``.
+   * - eng
+     - rx, tx
+     - trace freeze level, and each side's answer that it has stopped
+     - two flip-flops each way
+     - 6.67
+     - not measured
+   * - rx, tx
+     - usb
+     - trace write positions, 10 bits each, and the filled flags
+     - Gray-coded counters and two flip-flops
+     - 16.67
+     - not measured
+   * - rx, tx
+     - usb
+     - trace entries, 144 bits, read through the block RAM's second port
+     - the entry is read only while ``frozen`` is set, which rises four
+       ``usb_clk`` cycles after both sides have stopped writing
+     - none
+     - not a timed path while frozen. A read of a live trace can return a
+       half-written entry.
 
 Resets
 ------

@@ -7,9 +7,11 @@ reviewed a second time once the specification had been written. DR-1 to
 DR-13 come from the review of the architecture, DR-14 to DR-19 from the
 second review, and DR-20 to DR-30 from the derivation of the budgets. DR-31
 to DR-48 were found later by the protocol models, the model-level runs, the
-unit and top-level testbenches and the place-and-route runs, and DR-49 to
+unit and top-level testbenches and the place-and-route runs, DR-49 to
 DR-52 by working cases through the design of the cache tags, the cache
-actions and the trackers. Every row has
+actions and the trackers, DR-53 by the netlist smoke test, and DR-54 to
+DR-62 by a review of that design made from the requirements and the
+specification alone. Every row has
 been checked against the current specification.
 
 Severity is serious when clean traffic can produce a report, a lost or late
@@ -623,6 +625,100 @@ Findings
      - The slot of a time-out in flight is not reused until the time-out
        has passed its bank. In the specification.
      - not run yet
+   * - DR-53
+     - The receive deskew built a window mask with ``window[3'(candidate -
+       back)]``. The size cast of an ``int`` stays signed, so synthesis
+       dropped the writes to bits 4 to 7 as out of range, while Verilator
+       kept them. The synthesized receive link almost never trained, on the
+       netlist and on any bitstream built from it.
+     - serious
+     - The index is cast to unsigned before the size cast. Built, not a
+       matter for the specification.
+     - not run yet on the tree
+   * - DR-54
+     - Set 5 holds line X in ``DEV`` S. Thread 0 reads line A of set 5 and
+       misses, so the set waits for A and a victim pass on X is queued. One
+       pass later thread 1 writes X, finds the set holding X, sends
+       ``RD_OWN`` and pins the set. The victim pass then evicts X, and the
+       ``GO`` E writes X into a set that holds A.
+     - serious
+     - A waiting set turns back every thread read and write, whatever line
+       it holds. In the specification.
+     - not run yet
+   * - DR-55
+     - A ``GO`` E with a waiting write and an ``SNP_INV`` of the same line
+       in the next slot take one pass (arbiter rule 1). The pass forms the
+       thread write and the owed read of the new M line, two cache actions
+       where the port takes one.
+     - serious
+     - The action carries an owed mark, and the cache forwards the line
+       after writing it. In the specification.
+     - not run yet
+   * - DR-56
+     - Victim passes and owed reads took cache-queue entries that no one had
+       reserved, so a burst of snoops to M lines after their ``GO`` passes
+       could overflow the queue that the reservations had filled.
+     - serious
+     - A victim pass needs the same room as a host request. Owed reads go to
+       a store of their own that holds one per snoop. In the specification.
+     - not run yet
+   * - DR-57
+     - With the ``MEM_WR`` credit returned at its pass, eight banks could
+       each pass a ``MEM_WR`` in one cycle while the cache still held seven
+       unwritten lines, and the returned credits brought eight more lines
+       of chunks into a 16-line buffer that has no ready.
+     - serious
+     - A ``MEM_WR`` returns its credit when the cache releases its data, so
+       the credits bound the buffer to eight lines. In the specification.
+     - not run yet
+   * - DR-58
+     - An engine reset begins refusing flits after a ``MEM_WR`` message and
+       two of its chunks. The bank's host queue then never empties, and the
+       sweep waits for it forever.
+     - serious
+     - The partial ``MEM_WR`` stays queued across the sweep and passes after
+       the replay. In the specification.
+     - not run yet
+   * - DR-59
+     - An eviction that filled the new line at once cost a fill for every
+       write miss. With random lines over the window (hit rate about 1.6%)
+       and half the operations writes, each operation cost 1.5 line
+       accesses, 900 MB/s of SDRAM traffic for 600 MB/s of lines, 94% of the
+       960 MB/s peak.
+     - serious
+     - The eviction marks the data not loaded and a thread read fills on
+       demand. In the specification.
+     - not run yet
+   * - DR-60
+     - A ``GO`` received a few flits before the 4,096-flit deadline still
+       crosses the receive FIFO and the decoder while ``TIME`` reaches the
+       limit, and a request that waits for a device-request credit starts
+       its count before it leaves. Either can turn a late but legal answer
+       into class 7 followed by class 6.
+     - moderate
+     - None yet. Clean traffic answers within a few hundred flits, far from
+       the limit. The count from the pass is kept, and the race is listed
+       in the known issues.
+     - not run
+   * - DR-61
+     - The log latency bound of 512 flit times assumes at most eight lines
+       queued ahead of a thread read at its SDRAM. Sixteen missing reads in
+       one bank queue 32 line accesses at one device, and the last entry
+       can reach the log about 1,280 flit times after its ``GO``, outside
+       the frozen window.
+     - moderate
+     - None yet. The bound holds for entries that a bank pass logs. The
+       cache queue depth that keeps the bound is to be derived.
+     - not run
+   * - DR-62
+     - Eight host-request credits over a loop of about 0.95 µs (the
+       acknowledge round trip and the pass) carry at most about 8.4 million
+       host lines a second, 540 MB/s, below 600 MB/s of host traffic alone.
+     - moderate
+     - The 600 MB/s of mixed line traffic counts thread fills and
+       write-backs as well as host lines. The share of host lines is
+       limited by the credits.
+     - not run
 
 Cases worked through the specification
 --------------------------------------

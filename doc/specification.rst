@@ -764,15 +764,17 @@ A thread read or write pass first tests ``BUSY``, and then its set.
 
    * - Set
      - Pass
+   * - waiting, whatever line it holds
+     - No word changes, and the operation is presented again later.
    * - invalid
      - The tag takes the line, and the operation takes effect.
    * - holds the line
      - The operation takes effect.
-   * - holds another line, neither pinned nor waiting
+   * - holds another line, not pinned
      - No word changes. The set is marked waiting for the line, a victim
        pass on the held line is queued, and the operation is presented
        again later.
-   * - holds another line, pinned or waiting
+   * - holds another line, pinned
      - No word changes, and the operation is presented again later.
 
 A flip pass never looks at the tags. A set is pinned by the pass that sends
@@ -785,9 +787,12 @@ and fills the new one. The operation then finds its line in the set. Taking
 effect at the miss would leave a written line with no place in the cache
 while snoops and responses pass ahead of the victim pass.
 
-The victim queue is inside the bank. The arbiter picks a thread operation
-only while the queue has room for every thread pass in flight, so a miss
-never finds it full. An engine sweep clears every tag once the cache has
+A waiting set turns back every thread read and write, even one of the held
+line, because such a pass could otherwise pin the set after its victim pass
+was queued. The victim queue is inside the bank. The arbiter picks a thread
+operation only while the queue has room for every thread pass in flight, so a
+miss never finds it full, and it picks a victim pass only while the cache
+queue has room for it, as for a host request. An engine sweep clears every tag once the cache has
 written back its dirty sets.
 
 The cache keeps its own copy of each set: a data-valid bit, a dirty bit and
@@ -842,23 +847,28 @@ bank's actions in pass order.
        thread. No fill is needed.
    * - eviction
      - a victim pass
-     - Write the old line back if the set is dirty, then fill the new line.
+     - Write the old line back if the set is dirty, and mark the set's data
+       not loaded. The next thread read fills it, and a thread write needs
+       no fill.
    * - owed read
      - a snoop answered with forwarded data
      - Read the line and send its six chunks. After ``SNP_INV`` the set is no
        longer dirty.
 
-The chunks of one line leave back to back. At an engine sweep the cache
+A grant joined to its snoop can form two pieces of work in one pass: the
+write that the ``GO`` E completes, and the owed read of the line that the
+snoop then forwards. The action then carries an owed mark, and the cache reads
+the line for the snoop after writing it. The chunks of one line leave back to
+back. At an engine sweep the cache
 writes back every dirty set and then marks every set empty, and the banks
 sweep after that.
 
 A ``MEM_WR`` line waits in a write buffer from its first chunk until its host
 write is carried out. The host sends the chunks of its ``MEM_WR`` lines in the
-order of their messages. A ``MEM_WR`` returns its host-request credit at its
-pass, while its data stays buffered until the cache writes it, so the buffer
-holds 16 lines: eight whose messages wait in the banks and eight taken by the
-cache. The cache lets no host request pass while it holds eight writes that it
-has not carried out. When the
+order of their messages. A ``MEM_WR`` returns its host-request credit only
+when the cache has written its data and released the buffer, so the eight
+host-request credits bound the buffer to eight lines. A ``MEM_RD`` returns its
+credit at its pass. When the
 sixth chunk arrives, the pattern checker checks the line and offers the result
 (version, writer, corrupt) to the bank of the line, in arrival order per bank.
 The bank's ``MEM_WR`` pass waits for that result.
@@ -989,7 +999,8 @@ any snoop, so classes 1 and 3 are checked for it first.
      - no change, and the request stays open
    * - 7
      - ``TIMEOUT``
-     - A device request not answered within 4,096 accepted inbound flits.
+     - A device request not answered before ``TIME`` has advanced by 4,096
+       since the pass that sent it.
      - ``BUSY`` 0, the operation is abandoned
    * - 8
      - ``HOST_PROTOCOL``
@@ -1171,7 +1182,9 @@ genuine time-out, so the responses that the trackers wait for are still
 accepted. Only then does the receiver refuse flits, which holds the bridge off
 through replay. The accepted flits drain, their answers reach the transmitter,
 their credits return, and the cache carries out its queued work and writes
-back every dirty set. The banks are then
+back every dirty set. A ``MEM_WR`` whose chunks have not all arrived when the
+receiver starts refusing stays queued with its buffered chunks, and it passes
+after the sweep, once the bridge has replayed the rest. The banks are then
 swept to ``HOST`` U, ``DEV`` I, not busy, keeping bias and version. A card
 reset sweeps the banks to the reset word instead. Each reset causes exactly one
 sweep, and the flit port refuses until it ends. Engine register accesses
