@@ -753,8 +753,8 @@ The device cache is direct-mapped with 1,024 sets, and the set index is the
 low 10 bits of the line address, so a victim lives in the same bank as the
 line that displaces it. Each bank keeps a tag for each of its 128 sets (line
 bits 9:3) in distributed RAM beside the state RAM. A tag holds a valid bit,
-address bits 15:10 of the line held, a pinned bit and a waiting bit with the
-high address bits of the line waited for. The tags are read and written in
+address bits 15:10 of the line held, a pinned bit, a kept bit, and a waiting
+bit with the high address bits of the line waited for. The tags are read and written in
 stage M.
 
 A thread read or write pass first tests ``BUSY``, and then its set.
@@ -766,11 +766,13 @@ A thread read or write pass first tests ``BUSY``, and then its set.
      - Pass
    * - waiting, whatever line it holds
      - No word changes, and the operation is presented again later.
+   * - kept for another line
+     - No word changes, and the operation is presented again later.
    * - invalid
      - The tag takes the line, and the operation takes effect.
    * - holds the line
      - The operation takes effect.
-   * - holds another line, not pinned
+   * - holds another line, neither pinned nor kept
      - No word changes. The set is marked waiting for the line, a victim
        pass on the held line is queued, and the operation is presented
        again later.
@@ -781,9 +783,10 @@ A flip pass never looks at the tags. A set is pinned by the pass that sends
 ``RD_SHARED`` or ``RD_OWN`` for its line, and released by the ``GO`` or
 time-out pass of that line. No victim is queued on a pinned set, so a ``GO``
 always finds its line in the cache. The victim pass reads the held line's
-word, sets its ``DEV`` to I, switches the tag to the waiting line and hands
-the cache the eviction, which writes the old line back when the set is dirty
-and fills the new one. The operation then finds its line in the set. Taking
+word, sets its ``DEV`` to I, switches the tag to the waiting line, marks the
+set kept, and hands the cache the eviction. The set stays kept for that line
+until a read or write of it takes effect there, so two lines of one set cannot
+evict each other for ever before either operation takes effect. Taking
 effect at the miss would leave a written line with no place in the cache
 while snoops and responses pass ahead of the victim pass.
 
