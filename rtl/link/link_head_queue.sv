@@ -24,16 +24,22 @@ module link_head_queue #(
 
   // Take each word into a register of its own first, because the FIFO sits away from the
   // composer and its valid signal is not a register. The word enters the heads a cycle later.
+  //
+  // A full queue takes the staged word in the cycle that it pops. Otherwise two pops leave one
+  // entry at the next choice, and a queue that is never empty delivers only three words in two
+  // flits. The staged register refills a cycle later then, which keeps the pops out of the
+  // FIFO's read handshake.
   logic             staged;
   logic [WIDTH-1:0] staged_data;
   logic             append;
 
-  assign append   = staged && !filled[3];
-  assign in_ready = !staged || append;
+  assign append   = staged && (!filled[3] || pop != 2'd0);
+  assign in_ready = !staged || !filled[3];
 
   always_ff @(posedge clock)
     if (reset) staged <= 1'b0;
     else if (in_ready) staged <= in_valid;
+    else if (append) staged <= 1'b0;
 
   always_ff @(posedge clock)
     if (in_ready) staged_data <= in_data;

@@ -30,6 +30,11 @@ module link_receive
   output logic         trained,
   output logic         peer_trained,
 
+  // trace tap in rx_clk
+  output logic         trace_valid,
+  output logic [127:0] trace_flit,
+  output logic [15:0]  trace_status,
+
   // status in eng_clk
   output logic         device_credit_returned,
   output logic         error_rate_exceeded,
@@ -48,7 +53,7 @@ module link_receive
   localparam int EVENT_MARGIN = 4;
 
   // Register the lane reset, because it reaches every lane register across the edge of the die
-  logic lane_reset;
+  logic lane_reset = 1'b1;
   always_ff @(posedge rx_clk) lane_reset <= rx_reset | rx_gear_reset;
 
   // Align and deskew the lanes
@@ -97,6 +102,7 @@ module link_receive
   /* verilator lint_off UNUSEDSIGNAL */
   logic [127:16] decide_frame;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0]  decide_crc;
   logic         crc_good, sequence_match, decide_sequenced;
   logic         decide_training, decide_untrained, decide_trained;
   logic [1:0]   decide_snoops;
@@ -108,6 +114,7 @@ module link_receive
     decide_valid <= check_valid && !lane_reset;
     if (check_valid) begin
       decide_frame     <= check_frame[127:16];
+      decide_crc       <= check_frame[15:0];
       crc_good         <= crc_value == check_frame[15:0];
       sequence_match   <= check_frame[125:120] == (act_accept ? expected_next : expected);
       decide_sequenced <= check_frame[127:126] == FLIT_MSG || check_frame[127:126] == FLIT_DATA;
@@ -156,7 +163,8 @@ module link_receive
   logic        episode_timeout;
   logic [1:0]  kind;
   logic [15:0] stamp;
-  logic        error_pulse, training_pulse;
+  logic        error_pulse = 1'b0;
+  logic        training_pulse = 1'b0;
   logic [31:0] accepted_local, crc_errors, refused;
 
   // Watch for a missing forwarded clock
@@ -179,8 +187,8 @@ module link_receive
   // cycles apart, so the next flit is classified against the updated state. A good flit with
   // another number is only a duplicate of a replay that was asked for twice, so it is dropped
   // without opening an episode.
-  logic normal_now, good_now, accept_now, refuse_now, start_now, timeout_now;
-  logic act_valid, act_normal, act_good, act_refuse, act_start, act_timeout;
+  logic normal_now, good_now, accept_now, refuse_now, start_now, timeout_now, caught_up_now;
+  logic act_valid, act_normal, act_good, act_refuse, act_start, act_timeout, act_caught_up;
   logic act_training, act_untrained, act_trained;
   logic [1:0] act_snoops;
   logic [127:126] act_header;
@@ -192,6 +200,9 @@ module link_receive
   assign start_now   = !episode && ((normal_now && !crc_good) || refuse_now || (decide_valid && gap_pending));
   assign timeout_now = episode && episode_flits == 7'd127 && decide_valid;
 
+  // A good IDLE that names the expected number shows that nothing sequenced is missing
+  assign caught_up_now = good_now && decide_frame[127:126] == FLIT_IDLE && sequence_match;
+
   always_ff @(posedge rx_clk) begin
     act_valid     <= decide_valid && !stopped && !lane_reset;
     act_normal    <= normal_now && !lane_reset;
@@ -200,6 +211,7 @@ module link_receive
     act_refuse    <= refuse_now && !lane_reset;
     act_start     <= start_now && !lane_reset;
     act_timeout   <= timeout_now && !lane_reset;
+    act_caught_up <= caught_up_now && !lane_reset;
     act_training  <= decide_training;
     act_untrained <= decide_untrained;
     act_trained   <= decide_trained;
@@ -246,7 +258,7 @@ module link_receive
       if (normal) up <= 1'b1;
 
       // Open, renew and close replay episodes
-      if (accept) begin
+      if (accept || act_caught_up) begin
         episode <= 1'b0;
       end else if (episode_start || episode_timeout) begin
         episode       <= 1'b1;
@@ -357,6 +369,20 @@ module link_receive
     event_word.device_credit     <= accept && decide_frame[113];
     event_word.replay_send       <= episode_start || episode_timeout;
     event_word.expected          <= accept ? expected + 6'd1 : expected;
+  end
+
+  // Trace every flit decided once the lanes are trained, from the act cycle, while the decided
+  // frame still holds. The index is the count of flits accepted before this one.
+  logic act_decided;
+
+  always_ff @(posedge rx_clk) act_decided <= decide_valid && !lane_reset;
+
+  always_ff @(posedge rx_clk) begin
+    trace_valid <= act_decided && !lane_reset;
+    if (act_decided) begin
+      trace_flit   <= {decide_frame, decide_crc};
+      trace_status <= {accept, crc_good, accepted_local[13:0]};
+    end
   end
 
   // Flit FIFO to the engine

@@ -40,6 +40,11 @@ module link_transmit
   input  logic         rsp_credit_free,
   input  logic         req_credit_free,
 
+  // trace tap in tx_clk
+  output logic         trace_valid,
+  output logic [127:0] trace_flit,
+  output logic [15:0]  trace_status,
+
   // status in eng_clk
   output logic         up_eng,
   output logic [5:0]   next_sequence_eng,
@@ -595,12 +600,13 @@ module link_transmit
     .read_enable(!boundary), .read_address(replay_next), .read_data(replayed));
 
   // Build the header half a flit later
-  logic         frame_raw;
+  logic         frame_raw, frame_sequenced;
   logic [127:16] frame;
 
   always_ff @(posedge tx_clk)
     if (!boundary) begin
-      frame_raw <= chosen == SEND_TRAINING;
+      frame_raw       <= chosen == SEND_TRAINING;
+      frame_sequenced <= chosen == SEND_NEW || chosen == SEND_REPLAYED;
       case (chosen)
         SEND_TRAINING:
           frame <= {14{chosen_training}};
@@ -619,7 +625,7 @@ module link_transmit
 
   // Compute the CRC over two cycles
   logic [15:0]   crc_part [CRC_SLICES];
-  logic          crc_raw;
+  logic          crc_raw, crc_sequenced;
   logic [127:16] crc_frame;
   logic [127:0]  finished_flit;
   logic [63:0]   low_nibbles;
@@ -627,8 +633,9 @@ module link_transmit
   always_ff @(posedge tx_clk)
     if (boundary) begin
       for (int slice = 0; slice < CRC_SLICES; slice++) crc_part[slice] <= crc_slice(frame, slice);
-      crc_frame <= frame;
-      crc_raw   <= frame_raw;
+      crc_frame     <= frame;
+      crc_raw       <= frame_raw;
+      crc_sequenced <= frame_sequenced;
     end
 
   always_comb begin
@@ -645,6 +652,19 @@ module link_transmit
       if (!boundary) low_nibbles[4 * lane +: 4] <= finished_flit[8 * lane +: 4];
       lane_nibbles[4 * lane +: 4] <= boundary ? low_nibbles[4 * lane +: 4] : finished_flit[8 * lane + 4 +: 4];
     end
+
+  // Trace every flit as it goes to the lanes, numbered from the card reset
+  logic [13:0] trace_index;
+
+  always_ff @(posedge tx_clk) begin
+    trace_valid <= !boundary && !lane_reset;
+    if (!boundary) begin
+      trace_flit   <= finished_flit;
+      trace_status <= {crc_sequenced, 1'b1, trace_index};
+    end
+    if (tx_reset) trace_index <= '0;
+    else if (!boundary && !lane_reset) trace_index <= trace_index + 14'd1;
+  end
 
   // Time base and answers sent
   logic [15:0] time_base;

@@ -47,6 +47,14 @@ module mantelet_link
   output logic         tx_restart,
   output logic [31:0]  inbound_time,
 
+  // trace taps, every flit received after training and every flit sent
+  output logic         rx_trace_valid,
+  output logic [127:0] rx_trace_flit,
+  output logic [15:0]  rx_trace_status,
+  output logic         tx_trace_valid,
+  output logic [127:0] tx_trace_flit,
+  output logic [15:0]  tx_trace_status,
+
   output logic [31:0]  link_status,
   output logic [31:0]  rx_flits,
   output logic [31:0]  rx_crc_errors,
@@ -87,6 +95,7 @@ module mantelet_link
     .event_valid, .event_word, .event_free,
     .eng_clk, .eng_reset, .flit_valid, .flit_ready, .flit, .hold_off,
     .trained(rx_trained), .peer_trained(rx_peer_trained),
+    .trace_valid(rx_trace_valid), .trace_flit(rx_trace_flit), .trace_status(rx_trace_status),
     .device_credit_returned(dev_req_credit), .error_rate_exceeded, .bridge_training, .clock_tick_seen,
     .accepted_count(rx_flits), .crc_error_count(rx_crc_errors), .refused_count(rx_refused),
     .inbound_time, .receive_status);
@@ -103,6 +112,7 @@ module mantelet_link
     .eng_clk, .eng_reset, .answer_valid, .answer_ready, .answer, .message_valid, .message_ready, .message,
     .completion_valid, .completion_ready, .completion,
     .chunk_valid, .chunk_ready, .chunk, .rsp_credit_free, .req_credit_free,
+    .trace_valid(tx_trace_valid), .trace_flit(tx_trace_flit), .trace_status(tx_trace_status),
     .up_eng(tx_up), .next_sequence_eng(next_sequence), .replay_count(tx_replays),
     .answer_count(snoops_answered), .latency_max(snoop_latency_max));
 

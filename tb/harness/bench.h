@@ -1,5 +1,6 @@
 // Board around the card
 #pragma once
+#include <algorithm>
 #include <cstdio>
 #include <functional>
 #include <memory>
@@ -79,6 +80,9 @@ class Bench {
     }
     if (options.max_skew > 0) { skew[random() % 16] = 0; skew[random() % 16] = options.max_skew; }
     driver.set_skew(skew, fractions);
+    double spread = 0;
+    for (int lane = 0; lane < 16; ++lane) spread = std::max(spread, (driver.delay(lane) + fractions[lane]) * kUnitInterval);
+    host.set_lane_spread(spread);
 
     link.seed(chosen.seed * 11 + 5);
     link.verbose = options.verbose;

@@ -129,6 +129,14 @@ class VerilatedCard : public Device {
       probes.pass_words[b][word] = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__m_pass)[word];
     BANK_PASS(0) BANK_PASS(1) BANK_PASS(2) BANK_PASS(3) BANK_PASS(4) BANK_PASS(5) BANK_PASS(6) BANK_PASS(7)
 #undef BANK_PASS
+    probes.transmit = true;
+    probes.tx_clk = CARD(link__DOT__transmit__DOT__tx_clk);
+    probes.tx_boundary = CARD(link__DOT__transmit__DOT__boundary);
+    probes.tx_new_sent = CARD(link__DOT__transmit__DOT__new_sent);
+    probes.tx_window_full = CARD(link__DOT__transmit__DOT__window_full);
+    probes.tx_decided = CARD(link__DOT__transmit__DOT__decided);
+    probes.tx_next_sequence = CARD(link__DOT__transmit__DOT__next_sequence);
+    probes.tx_acknowledged = CARD(link__DOT__transmit__DOT__acknowledged);
   }
 
   // protocol violations and refreshes that the SDRAM device models counted

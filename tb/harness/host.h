@@ -27,6 +27,7 @@ struct HostLinkStatistics {
   uint64_t inbound_corrupted = 0, outbound_corrupted = 0, host_link_resets = 0, retrains = 0;
   uint64_t replay_mismatches = 0, window_overruns = 0, acknowledged = 0;
   uint64_t trained_fillers = 0, resumes_without_fillers = 0;
+  uint64_t window_held = 0;   // outbound IDLE flits that the card chose because its window was full
   int max_outbound_window = 0;
 };
 
@@ -90,6 +91,10 @@ class HostBridge {
     pending_.assign(64, Pending());
     accepted_copy_.assign(64, Pending());
     first_end_.assign(64, 0);
+    chosen_at_.assign(64, 0);
+    resume_wait_ = false;
+    held_by_window_.clear();
+    choice_to_pins_ = 0;
     acks_sent_.clear();
     inbound_line_.clear();
     outbound_line_.clear();
@@ -97,7 +102,6 @@ class HostBridge {
     lost_.clear();
     was_running_ = false;
     fillers_seen_ = false;
-    latest_ack_ = 0;
   }
 
   mantelet::HostModel& host() { return *host_; }
@@ -119,6 +123,15 @@ class HostBridge {
 
   // flits of the bridge's own share of the round trip, each way
   void set_wire_delay(int flits) { wire_delay_ = flits; }
+
+  // The transmit link's choices, where the bench can read them: when each new number was chosen,
+  // and each IDLE flit chosen because the window was full. The time from a choice to the flit's
+  // first bit on the pins is learnt from the new flits.
+  void card_new_flit(Time chosen, unsigned seq) { chosen_at_[seq & 63] = chosen; }
+  void card_window_full(Time chosen) { held_by_window_.push_back(chosen); }
+
+  // the skew of the latest inbound lane behind the earliest, ps
+  void set_lane_spread(double ps) { lane_spread_ = ps; }
 
   // messages that the host model does not make itself, sent ahead of its own flits on lines
   // outside its window; their answers are expected by the agent model, not by the host model
@@ -180,7 +193,6 @@ class HostBridge {
       ++stats.inbound_corrupted;
     }
     if (out.fresh) sent_new_.push_back(mantelet::Flit::unpack(wire.bits));
-    if (mantelet::training_byte(wire.bits) < 0 && wire.clock) latest_ack_ = unsigned(mantelet::bits(wire.bits, 119, 114));
 
     // the bridge's share of the round trip
     inbound_line_.push_back(out);
@@ -272,8 +284,9 @@ class HostBridge {
     mantelet::u128 bits = out.wire.bits;
     bool training = mantelet::training_byte(bits) >= 0;
     if (!training) {
-      acks_sent_.push_back(unsigned(mantelet::bits(bits, 119, 114)));
-      if (acks_sent_.size() > 256) acks_sent_.pop_front();
+      Time whole = first_bit + Time(kFlitTime + lane_spread_);
+      acks_sent_.push_back({whole, unsigned(mantelet::bits(bits, 119, 114))});
+      if (acks_sent_.size() > 512) acks_sent_.pop_front();
     }
     if (out.replay_request) {
       ++stats.replay_requests_sent;
@@ -327,6 +340,7 @@ class HostBridge {
         std::printf("    [host %10.1f ns] training byte %02x from the card, bridge %s\n", received.first_bit / 1000.0,
                     mantelet::training_byte(bits), host_->link().trained() ? "trained" : "not trained");
       lost(received.first_bit, received.last_bit_end);
+      resume_wait_ = false;
       if (mantelet::training_byte(bits) == mantelet::TRAIN_FILL_TRAINED) {
         ++stats.trained_fillers;
         fillers_seen_ = true;
@@ -368,6 +382,7 @@ class HostBridge {
         link_event(received.first_bit, "replay requested by the card");
       } else if (flit.control_code() == mantelet::CTRL_RESUME) {
         ++stats.resumes_received;
+        begin_resume_wait();
 
         // A card that sends RESUME without a trained filler first leaves a bridge that waits for
         // the filler untrained. Count it, and show the host model the filler that the RESUME
@@ -388,6 +403,11 @@ class HostBridge {
     }
     if (type == mantelet::FLIT_IDLE) {
       ++stats.received_idle;
+      resume_wait(received, false, 0);
+      if (held_by_window(received.first_bit)) {
+        ++stats.window_held;
+        lost(received.first_bit, received.last_bit_end);
+      }
       deliver_to_host(bits, received);
       return;
     }
@@ -395,20 +415,29 @@ class HostBridge {
     // sequenced: a second copy of a number is replay time, and it must carry the same contents
     unsigned seq = flit.seq;
     mantelet::u128 content = bits & ~((mantelet::u128(0x3F) << 114) | mantelet::u128(0xFFFF));
-    check_copy(seq, content);
+    bool fresh = chosen_fresh(seq, received.first_bit);
+    if (!fresh) check_copy(seq, content);
     uint64_t accepted_before = host_->link().stats().accepted;
-    current_ = received;
-    current_.original_end = first_end_[seq] ? first_end_[seq] : received.last_bit_end;
-    if (first_end_[seq] && current_.original_end < received.last_bit_end) lost(received.first_bit, received.last_bit_end);
-    deliver_to_host(bits, received);
-    if (host_->link().stats().accepted == accepted_before) {
+    resume_wait(received, true, seq);
+
+    // Date the answers in this flit to the first copy of its number. The copy handed to the host
+    // model carries that time, because the answers are taken while it is delivered.
+    ReceivedFlit dated = received;
+    dated.original_end = first_end_[seq] ? first_end_[seq] : received.last_bit_end;
+    if (first_end_[seq] && dated.original_end < received.last_bit_end) lost(received.first_bit, received.last_bit_end);
+    deliver_to_host(bits, dated);
+    bool accepted = host_->link().stats().accepted != accepted_before;
+    if (accepted && !first_end_[seq] && chosen_at_[seq] && chosen_at_[seq] < received.first_bit &&
+        received.first_bit - chosen_at_[seq] < Time(8 * kFlitTime))
+      choice_to_pins_ = received.first_bit - chosen_at_[seq];
+    if (!accepted) {
       ++stats.received_dropped;
-      if (duplicate(seq, content)) {
+      if (!fresh && duplicate(seq, content)) {
         lost(received.first_bit, received.last_bit_end);
         return;
       }
       if (!first_end_[seq]) first_end_[seq] = received.last_bit_end;
-      if (!pending_[seq].valid) pending_[seq] = {true, content};
+      if (!pending_[seq].valid || fresh) pending_[seq] = {true, content};
       return;
     }
     ++stats.received_accepted;
@@ -416,11 +445,15 @@ class HostBridge {
     pending_[seq].valid = false;
     accepted_copy_[seq] = {true, content};
 
-    // the window the card kept open, at least: its number less the newest acknowledge that could
-    // have reached it
-    size_t reach = acks_sent_.size() > size_t(2 * wire_delay_) ? acks_sent_.size() - 1 - size_t(2 * wire_delay_) : 0;
-    if (!acks_sent_.empty()) {
-      int window = ((int(seq) - int(acks_sent_[reach])) & 63) + 1;
+    // The window that the card kept open is at least its number less the newest acknowledge whose
+    // flit lay whole on every inbound lane before this flit's first bit left the card.
+    auto reach = std::find_if(acks_sent_.rbegin(), acks_sent_.rend(),
+                              [&](const std::pair<Time, unsigned>& sent) { return sent.first <= received.first_bit; });
+    if (reach != acks_sent_.rend()) {
+      int window = ((int(seq) - int(reach->second)) & 63) + 1;
+      if (verbose && window > 63)
+        std::printf("    [host %10.1f ns] number %u left the card, newest acknowledge that could reach it %u\n",
+                    received.first_bit / 1000.0, seq, reach->second);
       stats.max_outbound_window = std::max(stats.max_outbound_window, window);
     }
   }
@@ -434,7 +467,44 @@ class HostBridge {
     if (host_->link().running()) was_running_ = true;
   }
 
-  unsigned expected_seq() const { return latest_ack_; }
+  // A copy is a new flit when the card chose it as one. Without the card's choices, a dropped
+  // copy equal to the accepted flit of its number counts as a late duplicate, which a new flit
+  // with the same contents as the flit 64 numbers before it would also match.
+  bool chosen_fresh(unsigned seq, Time first_bit) const {
+    if (!choice_to_pins_ || !chosen_at_[seq]) return false;
+    Time chosen = chosen_at_[seq] + choice_to_pins_;
+    Time apart = chosen > first_bit ? chosen - first_bit : first_bit - chosen;
+    return apart < Time(kFlitTime / 2);
+  }
+
+  // After a retrain the card can replay only once the bridge's RESUME has reached it, so every
+  // outbound flit from the card's RESUME to the first copy of the number that the bridge expects
+  // is retrain time. The wait is given up after 128 flits.
+  void begin_resume_wait() {
+    resume_wait_ = true;
+    resume_wait_flits_ = 0;
+  }
+  void resume_wait(const ReceivedFlit& received, bool sequenced, unsigned seq) {
+    if (!resume_wait_) return;
+    if ((sequenced && seq == expected_seq()) || ++resume_wait_flits_ > 128) {
+      resume_wait_ = false;
+      return;
+    }
+    lost(received.first_bit, received.last_bit_end);
+  }
+
+  // an IDLE flit whose choice the card made with its window full
+  bool held_by_window(Time first_bit) {
+    if (!choice_to_pins_ || first_bit < choice_to_pins_) return false;
+    Time chosen = first_bit - choice_to_pins_;
+    while (!held_by_window_.empty() && held_by_window_.front() + Time(kFlitTime / 2) < chosen) held_by_window_.pop_front();
+    return !held_by_window_.empty() && held_by_window_.front() <= chosen + Time(kFlitTime / 2);
+  }
+
+  // The host model's receiver expects the number after its last accepted flit. The acknowledge
+  // of the last flit it sent can lag that by the flits accepted since, so it would date a damaged
+  // copy to the number before it.
+  unsigned expected_seq() const { return unsigned(host_->link().stats().accepted & 63); }
 
   // Every copy of a number must carry what its other copies carried. A dropped copy equal to
   // the last accepted flit of its number is a late duplicate. Any other dropped copy is held and
@@ -490,11 +560,17 @@ class HostBridge {
                              [&](Time t) { return t >= record.first_start && t <= end; });
     double lost_window = lost_between(record.first_start, end);
     record.marked = record.copies > 1 || event || lost_window > 0 || original_end != end;
-    record.adjusted =
-        (double(original_end - record.last_start) - lost_between(record.last_start, original_end)) / 1000.0;
+    // The answering flit's own time always counts, even where its first copy was damaged or sent
+    // while the card waited for the bridge's RESUME.
+    Time answer_start = original_end > Time(kFlitTime) ? original_end - Time(kFlitTime) : 0;
+    double removed = lost_between(record.last_start, std::max(answer_start, record.last_start));
+    record.adjusted = (double(original_end - record.last_start) - removed) / 1000.0;
     if (verbose && record.marked)
-      std::printf("    [host] marked snoop %04x raw %.1f ns adjusted %.1f ns copies %d\n", record.line, record.raw,
-                  record.adjusted, record.copies);
+      std::printf("    [host] marked snoop %04x raw %.1f ns adjusted %.1f ns copies %d: sent %.1f, last copy %.1f, "
+                  "answer %.1f, first copy of the answer %.1f, removed %.1f ns\n",
+                  record.line, record.raw, record.adjusted, record.copies, record.first_start / 1000.0,
+                  record.last_start / 1000.0, end / 1000.0, original_end / 1000.0,
+                  removed / 1000.0);
     done.push_back(record);
 
     // forget history older than any open snoop
@@ -548,7 +624,13 @@ class HostBridge {
   std::vector<SnoopRecord> records_;
   std::vector<Pending> pending_, accepted_copy_;
   std::vector<Time> first_end_;
-  std::deque<unsigned> acks_sent_;
+  bool resume_wait_ = false;
+  unsigned resume_wait_flits_ = 0;
+  std::vector<Time> chosen_at_;
+  std::deque<Time> held_by_window_;
+  Time choice_to_pins_ = 0;
+  std::deque<std::pair<Time, unsigned>> acks_sent_;   // when each acknowledge lay whole on the pins
+  double lane_spread_ = 0;
   std::deque<Outgoing> inbound_line_;
   std::deque<ReceivedFlit> outbound_line_;
   std::deque<Time> events_;
@@ -557,7 +639,6 @@ class HostBridge {
   Time last_end_ = 0;
   bool was_running_ = false;
   bool fillers_seen_ = false;
-  unsigned latest_ack_ = 0;
   uint64_t flit_clock_ = 0;
   int corrupt_in_ = 0, corrupt_out_ = 0;
   int wire_delay_ = 0;

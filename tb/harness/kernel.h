@@ -52,6 +52,9 @@ struct Probes {
   bool passes = false;                        // the bank pipelines can be read
   uint8_t pass_valid[8] = {};                 // each bank's stage M
   uint32_t pass_words[8][4] = {};             // the pass record in stage M, least significant first
+  bool transmit = false;                      // the transmit link's sequence state can be read
+  uint8_t tx_clk = 0, tx_boundary = 0, tx_new_sent = 0, tx_window_full = 0, tx_decided = 0;
+  uint8_t tx_next_sequence = 0, tx_acknowledged = 0;
 };
 
 // the card under test, a verilated model or a stand-in

@@ -20,10 +20,21 @@ struct ResetWatch {
   Time released_at = 0;
 };
 
+// the transmit link's own window, read at each new sequenced flit
+struct WindowWatch {
+  uint64_t new_flits = 0;
+  int largest = 0;          // flits unacknowledged once the new flit is counted
+  Time largest_at = 0;
+  unsigned largest_sequence = 0;
+};
+
 class Monitor {
  public:
   Probes now, before;
   ResetWatch engine, usb;
+  WindowWatch window;
+  std::function<void(Time, unsigned, unsigned)> on_new_flit;     // number and acknowledge held
+  std::function<void(Time, unsigned, bool)> on_flit_chosen;      // every flit choice, and a full window
   double usb_phase_min = 1e12, usb_phase_max = -1e12;   // usb_clk rise minus CLKOUT rise, ps
   uint64_t usb_phase_samples = 0;
   Time last_clkout_rise = kNever;
@@ -56,6 +67,26 @@ class Monitor {
         ++log_arrivals;
         if (on_log) on_log({before.log_words[0], before.log_words[1], before.log_words[2]});
       }
+    }
+
+    // transmit link, at each rising tx_clk: a new flit is numbered in the cycle that new_sent is high
+    if (now.transmit && now.tx_clk && !before.tx_clk && before.tx_new_sent && !before.card_reset) {
+      unsigned sequence = before.tx_next_sequence, acknowledged = before.tx_acknowledged;
+      int held = int((sequence + 1 - acknowledged) & 63);
+      if (held == 0) held = 64;
+      ++window.new_flits;
+      if (held > window.largest) {
+        window.largest = held;
+        window.largest_at = time;
+        window.largest_sequence = sequence;
+      }
+      if (on_new_flit) on_new_flit(time, sequence, acknowledged);
+    }
+
+    // The choice is made in the cycle before the boundary from the window flag of that cycle
+    if (now.transmit && now.tx_clk && !before.tx_clk) {
+      if (!before.tx_boundary) choice_window_full_ = before.tx_window_full;
+      else if (on_flit_chosen) on_flit_chosen(time, before.tx_decided, choice_window_full_);
     }
 
     // usb interface, at each rising usb_clk
@@ -99,6 +130,7 @@ class Monitor {
   }
 
   bool held_[2] = {false, false};
+  bool choice_window_full_ = false;
   uint8_t clkout_ = 0;
 };
 

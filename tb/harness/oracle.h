@@ -161,6 +161,9 @@ class AgentCheck {
   }
   void clear() { model_->log_clear(); }
   void snp_cur_enable(bool enable) { model_->set_snp_cur_enable(enable); }
+  void set_threads(const std::array<mantelet::ThreadSettings, mantelet::THREADS>& plan) { model_->set_threads(plan); }
+  void start_threads() { model_->start_threads(); }
+  void stop_threads() { model_->stop_threads(); }
   bool arrivals_watched = false;   // the bench taps the log's write port
 
   // an inbound sequenced flit that the card accepted, in acceptance order

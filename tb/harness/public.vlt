@@ -19,3 +19,10 @@ public_flat_rd -module "sdram_model" -var "refreshes"
 public_flat_rd -module "mantelet_top" -var "flit"
 public_flat_rd -module "state_bank" -var "m_valid"
 public_flat_rd -module "state_bank" -var "m_pass"
+public_flat_rd -module "link_transmit" -var "tx_clk"
+public_flat_rd -module "link_transmit" -var "new_sent"
+public_flat_rd -module "link_transmit" -var "next_sequence"
+public_flat_rd -module "link_transmit" -var "acknowledged"
+public_flat_rd -module "link_transmit" -var "window_full"
+public_flat_rd -module "link_transmit" -var "decided"
+public_flat_rd -module "link_transmit" -var "boundary"

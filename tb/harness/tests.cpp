@@ -20,6 +20,9 @@ constexpr int kSnoops = 0x0026, kSnoopLatencyMax = 0x0027, kViolations = 0x0030,
 constexpr int kLogLost = 0x0041, kLogPop = 0x0042, kLogClear = 0x0043, kTraceStatus = 0x0050;
 constexpr int kTraceSelect = 0x0051, kTraceData = 0x0052;
 
+// the transmit link's IDLE choice
+constexpr unsigned kSendIdle = 0;
+
 // lines that only scripted messages use, outside the host model's window
 constexpr uint16_t kScriptBase = 0x8000;
 
@@ -54,6 +57,29 @@ class Card {
     agent.arrivals_watched = probes.valid;
     agent.bank_passes = probes.passes;
     bench->monitor.on_log = [this](const std::array<uint32_t, 3>& words) { agent.arrival(words); };
+
+    // The transmit link's choices show the bench which outbound flits were held by a full window
+    bool verbose = owner.verbose;
+    bench->monitor.on_new_flit = [this, verbose](Time when, unsigned sequence, unsigned acknowledged) {
+      bench->host.card_new_flit(when, sequence);
+      if (verbose)
+        std::printf("    [card %10.1f ns] new flit %u numbered with acknowledge %u held\n", when / 1000.0, sequence,
+                    acknowledged);
+    };
+    bench->monitor.on_flit_chosen = [this, verbose](Time when, unsigned kind, bool window_full) {
+      static const char* names[] = {"IDLE", "training", "RESUME", "REPLAY", "replayed", "new", "?", "?"};
+      if (kind == kSendIdle && window_full) bench->host.card_window_full(when);
+      if (!verbose) return;
+      if (kind != chosen_kind_ && chosen_run_)
+        std::printf("    [card %10.1f ns] %u %s flits from %.1f ns\n", when / 1000.0, chosen_run_,
+                    names[chosen_kind_ & 7], chosen_from_ / 1000.0);
+      if (kind != chosen_kind_ || !chosen_run_) {
+        chosen_kind_ = kind;
+        chosen_run_ = 0;
+        chosen_from_ = when;
+      }
+      ++chosen_run_;
+    };
     if (probes.passes) {
       bench->monitor.on_accepted = [this](const uint32_t* words) { agent.port_flit(words); };
       bench->monitor.on_pass = [this](unsigned bank, const uint32_t* words) { agent.bank_pass(bank, words); };
@@ -177,8 +203,32 @@ class Card {
   void write(int address, uint32_t value, const char* name) {
     int status = bench->write_register(address, value);
     context.check(status == 0, "write of %s (%04x) gave status %d", name, address, status);
-    if (address == kControl) agent.snp_cur_enable(value & 4);
+    if (address == kControl) {
+      agent.snp_cur_enable(value & 4);
+      control_ = value;
+    }
     if (address == kLogClear && (value & 1)) agent.clear();
+  }
+
+  // Start the threads through the registers. The model is started before CONTROL bit 0 rises,
+  // so that it holds the new generators when the first operation reaches a bank.
+  using ThreadPlan = std::array<mantelet::ThreadSettings, mantelet::THREADS>;
+  void start_threads(const ThreadPlan& plan) {
+    for (unsigned thread = 0; thread < mantelet::THREADS; ++thread) {
+      const mantelet::ThreadSettings& settings = plan[thread];
+      write(kSeed + int(thread), settings.seed, "SEED");
+      write(kMix + int(thread), (settings.write_limit << 8) | settings.read_limit, "MIX");
+      write(kLines + int(thread), (uint32_t(settings.line_mask) << 16) | settings.line_base, "LINES");
+    }
+    agent.set_threads(plan);
+    agent.start_threads();
+    write(kControl, control_ | 1, "CONTROL");
+    context.progress("threads started at %.1f us", bench->now_ns() / 1000);
+  }
+  void stop_threads() {
+    write(kControl, control_ & ~1u, "CONTROL");
+    agent.stop_threads();
+    context.progress("threads stopped at %.1f us", bench->now_ns() / 1000);
   }
 
   // pop up to a number of entries into the model
@@ -241,6 +291,10 @@ class Card {
                   (unsigned long long)link.replay_mismatches);
     context.check(link.max_outbound_window <= 63, "card kept at least %d flits unacknowledged",
                   link.max_outbound_window);
+    const WindowWatch& window = bench->monitor.window;
+    if (bench->monitor.now.transmit)
+      context.check(window.largest <= 63, "card numbered flit %u at %.1f ns with %d flits unacknowledged",
+                    window.largest_sequence, window.largest_at / 1000.0, window.largest);
     if (bench->monitor.now.valid) {
       context.check(bench->monitor.engine.transfers_in_reset == 0, "%llu flits taken by the engine in reset",
                     (unsigned long long)bench->monitor.engine.transfers_in_reset);
@@ -260,6 +314,13 @@ class Card {
     if (sdram >= 0) context.check(sdram == 0, "the SDRAM device models counted %d protocol violations", sdram);
   }
 
+  // the window inside the card, where the transmit link can be read
+  void window_figure(const std::string& label) {
+    if (!bench->monitor.now.transmit) return;
+    context.figure("window inside the card" + (label.empty() ? "" : ", " + label), bench->monitor.window.largest,
+                   "flits");
+  }
+
   void summary_figures(const LatencySummary& summary) {
     context.figure("snoops answered", double(host().done.size()), "");
     context.figure("latency worst", summary.clean_worst, "ns");
@@ -269,6 +330,9 @@ class Card {
 
  private:
   unsigned next_script_line_ = 0;
+  uint32_t control_ = 0;
+  unsigned chosen_kind_ = 0, chosen_run_ = 0;
+  Time chosen_from_ = 0;
 };
 
 // usb_clk must stay on CLKOUT, which the USB budget assumes to within a fraction of a nanosecond
@@ -281,6 +345,30 @@ void check_usb_phase(TestContext& context, Monitor& monitor) {
   context.figure("usb_clk minus CLKOUT, most", monitor.usb_phase_max, "ps");
   context.check(monitor.usb_phase_min > -1000 && monitor.usb_phase_max < 1000,
                 "usb_clk moved %.0f to %.0f ps from CLKOUT", monitor.usb_phase_min, monitor.usb_phase_max);
+}
+
+// every thread over the host model's lines: reads below 0x60, writes below 0xB0, flips above
+Card::ThreadPlan thread_plan(uint32_t seed, uint16_t line_mask) {
+  Card::ThreadPlan plan;
+  std::mt19937 random(seed * 17 + 9);
+  for (auto& settings : plan) {
+    settings.seed = uint32_t(random());
+    settings.read_limit = 0x60;
+    settings.write_limit = 0xB0;
+    settings.line_base = 0;
+    settings.line_mask = line_mask;
+  }
+  return plan;
+}
+
+// host memory traffic and device requests over a window that the threads share
+BenchOptions thread_options(TestContext& context, unsigned start_percent) {
+  BenchOptions options;
+  options.seed = context.seed;
+  options.host = snoop_only_host(context.seed * 7 + 3);
+  options.host.line_count = 2048;
+  options.host.start_percent = start_percent;
+  return options;
 }
 
 BenchOptions default_options(TestContext& context) {
@@ -401,16 +489,43 @@ Register snoop_stream("snoop_stream", {"short", "full"}, "top link engine", [](T
 });
 
 // answers never wait behind data or other messages
+//
+// Snoops run at one a flit twice: alone, and beside host reads and writes and the eight threads,
+// so that the composer's completion, chunk and device-request queues are never empty. A turn
+// lets an answer wait one flit at most, so the worst clean latency may grow by one flit time.
 Register answers_first("dr1_answers_first", {"short", "full"}, "top link engine cache threads", [](TestContext& context) {
-  BenchOptions options = default_options(context);
-  options.host.start_percent = 40;
-  Card card(context, options);
+  double length = context.full() ? 200000 : 20000;
+  double alone = 0;
+  {
+    Card card(context, default_options(context));
+    if (!card.bring_up()) return;
+    context.progress("phase 1: snoops alone for %.0f us", length / 1000);
+    card.snoop_for(length);
+    card.drain();
+    alone = card.latency("snoops alone").clean_worst;
+    card.finish();
+  }
+
+  Card card(context, thread_options(context, 40));
   if (!card.bring_up()) return;
-  card.snoop_for(context.full() ? 200000 : 20000);
-  card.drain();
-  LatencySummary summary = card.latency("with other queues busy");
+  context.progress("phase 2: snoops beside host memory traffic and the threads for %.0f us", length / 1000);
+  card.start_threads(thread_plan(context.seed, 2047));
+  card.snoop_for(length);
+  card.stop_threads();
+  card.bench->run_for_ns(20000);
+  card.drain(200000);
+  LatencySummary summary = card.latency("with the other queues busy");
   card.summary_figures(summary);
-  context.check(card.host().host().stats().lines_received > 0, "no line left the card");
+  context.figure("latency worst, snoops alone", alone, "ns");
+  context.check(summary.clean_worst <= alone + kFlitTime / 1000,
+                "answers waited behind other traffic: worst %.1f ns against %.1f ns alone", summary.clean_worst, alone);
+  const mantelet::HostStats& host = card.host().host().stats();
+  context.progress("host: %llu reads, %llu writes, %llu device requests served, %llu lines received",
+                   (unsigned long long)host.reads, (unsigned long long)host.writes,
+                   (unsigned long long)host.device_requests, (unsigned long long)host.lines_received);
+  context.check(host.lines_received > 0, "no line left the card");
+  context.check(host.device_requests > 0, "no device request left the card");
+  card.check_log_and_counters(true);
   card.finish();
 });
 
@@ -465,9 +580,12 @@ void replay_window_phase(TestContext& context, int delay, bool check_latency) {
   }
   card.drain(80000);
   uint32_t refused = card.read(kRxRefused, "RX_REFUSED");
-  context.progress("replays asked of the card %llu, outbound window at least %d flits, refused flits %u",
-                   (unsigned long long)host.stats.replay_requests_sent, host.stats.max_outbound_window, refused);
+  context.progress("replays asked of the card %llu, outbound window at least %d flits, refused flits %u, "
+                   "%llu IDLE flits held by a full window",
+                   (unsigned long long)host.stats.replay_requests_sent, host.stats.max_outbound_window, refused,
+                   (unsigned long long)host.stats.window_held);
   context.figure("outbound window, delay " + std::to_string(delay), host.stats.max_outbound_window, "flits");
+  card.window_figure("delay " + std::to_string(delay));
   context.figure("refused flits, delay " + std::to_string(delay), refused, "");
   LatencySummary summary = host.summarize();
   if (check_latency) {
@@ -501,6 +619,7 @@ Register sequence_wrap("dr12_sequence_wrap", {"short", "full"}, "top link engine
                    (unsigned long long)stats.received_accepted, (unsigned long long)wraps, stats.max_outbound_window,
                    (unsigned long long)stats.replay_mismatches);
   context.figure("outbound window", stats.max_outbound_window, "flits");
+  card.window_figure("");
   context.check(wraps >= 10, "only %llu wraps", (unsigned long long)wraps);
   LatencySummary summary = card.host().summarize();
   context.progress("latency not checked: with a 907 ns round trip the window limits the answer rate (worst %.1f ns)",
@@ -528,6 +647,8 @@ Register refusal("refusal", {"short", "full"}, "top link engine", [](TestContext
                    (unsigned long long)host.stats.replay_requests_sent,
                    (unsigned long long)host.stats.replay_requests_received);
   context.figure("refused flits", refused, "");
+  context.figure("outbound window", host.stats.max_outbound_window, "flits");
+  card.window_figure("");
   context.check(refused > 0, "the card never refused a flit");
   LatencySummary summary = host.summarize();
   context.progress("latency not checked: answers wait for the replays (worst %.1f ns marked, %.1f ns clean)",
@@ -1023,12 +1144,13 @@ Register reset_usb("reset_usb", {"short", "full"}, "top link engine", [](TestCon
 
 // injected violations of every class, scored against the log
 Register injection("injection", {"short", "full"}, "top link engine cache threads", [](TestContext& context) {
-  BenchOptions options = default_options(context);
-  options.host.start_percent = 40;
-  Card card(context, options);
+  Card card(context, thread_options(context, 40));
   if (!card.bring_up()) return;
+  card.start_threads(thread_plan(context.seed, 2047));
   for (unsigned code = 1; code <= 8; ++code) card.host().host().inject(code, context.full() ? 100 : 4);
   card.snoop_for(context.full() ? 2000000 : 100000);
+  card.stop_threads();
+  card.bench->run_for_ns(20000);
   card.drain(200000);
   card.check_log_and_counters(false);
   card.finish();

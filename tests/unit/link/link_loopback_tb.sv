@@ -148,6 +148,15 @@ module link_loopback_tb;
   int          window_overruns [2];
   int          turns_taken [2];
   int          chunks_delivered [2];
+
+  // Trace taps: the last flits each side sent, and what the other side's tap showed
+  localparam int TAP_HISTORY = 256;
+  logic [127:0] tap_sent [2][TAP_HISTORY];
+  int          tap_sent_count [2];
+  int          tap_sequenced [2];
+  int          tap_received_good [2];
+  int          tap_received_accepted [2];
+  int          tap_errors [2];
   bit          hold_credits [2];
   logic [31:0] inbound_time [2];
 
@@ -173,6 +182,9 @@ module link_loopback_tb;
     logic chunk_valid, chunk_ready;
     logic [95:0] chunk;
     logic rsp_credit_free, dev_req_credit;
+    logic rx_trace_valid, tx_trace_valid;
+    logic [127:0] rx_trace_flit, tx_trace_flit;
+    logic [15:0] rx_trace_status, tx_trace_status;
 
     // PLL B: 60 MHz to a 600 MHz VCO, 300 MHz out
     EHXPLLL #(
@@ -205,7 +217,8 @@ module link_loopback_tb;
       .rx_restart, .tx_restart, .inbound_time(inbound_time[side]),
       .link_status(link_status[side]), .rx_flits(rx_flits[side]), .rx_crc_errors(rx_crc_errors[side]),
       .rx_refused(rx_refused[side]), .tx_replays(tx_replays[side]), .link_resets(link_resets[side]),
-      .snoops_answered(snoops_answered[side]), .snoop_latency_max(snoop_latency_max[side]));
+      .snoops_answered(snoops_answered[side]), .snoop_latency_max(snoop_latency_max[side]),
+      .rx_trace_valid, .rx_trace_flit, .rx_trace_status, .tx_trace_valid, .tx_trace_flit, .tx_trace_status);
 
     // Receive flits, check them against what the other side sent, and answer snoops
     logic [31:0] next_index;
@@ -433,6 +446,57 @@ module link_loopback_tb;
                    time_last, inbound_time[side]);
       end
       time_last <= inbound_time[side];
+    end
+
+    // Check the trace taps
+    //
+    // The transmit tap numbers every flit in order and marks the sequenced ones. Every flit with
+    // a good CRC on the receive tap must be one of the last flits that the other side sent, and
+    // an accepted one carries the count of flits accepted before it.
+    task automatic tap_error(input string text);
+      tap_errors[side]++;
+      if (tap_errors[side] <= 5) $display("[%0t ns] side %0d: %s", $time / 1000, side, text);
+    endtask
+
+    always @(posedge tx_clk) begin
+      if (tx_trace_valid && !eng_reset[side]) begin
+        if (tx_trace_status[13:0] != 14'(tap_sent_count[side]))
+          tap_error($sformatf("transmit tap index %0d, expected %0d", tx_trace_status[13:0], 14'(tap_sent_count[side])));
+        if (!tx_trace_status[14]) tap_error("transmit tap without crc_good");
+        // A training flit repeats one byte on every lane and is never sequenced
+        if (tx_trace_status[15] != (tx_trace_flit[127:126] inside {FLIT_MSG, FLIT_DATA} &&
+                                    tx_trace_flit != {16{tx_trace_flit[7:0]}}))
+          tap_error($sformatf("transmit tap accepted %0d for type %0d", tx_trace_status[15], tx_trace_flit[127:126]));
+        tap_sent[side][tap_sent_count[side] % TAP_HISTORY] = tx_trace_flit;
+        tap_sent_count[side]++;
+        if (tx_trace_status[15]) tap_sequenced[side]++;
+      end
+    end
+
+    logic [31:0] tap_accepted;
+
+    always @(posedge rx_clk) begin
+      if (link.receive.rx_reset) tap_accepted <= '0;
+      else if (rx_trace_valid) begin
+        bit crc_ok, found;
+        crc_ok = flit_crc(rx_trace_flit[127:16]) == rx_trace_flit[15:0];
+        if (rx_trace_status[14] != crc_ok)
+          tap_error($sformatf("receive tap crc_good %0d for a flit whose CRC %s", rx_trace_status[14],
+                              crc_ok ? "matches" : "differs"));
+        if (crc_ok) begin
+          found = 1'b0;
+          for (int i = 0; i < TAP_HISTORY && i < tap_sent_count[1 - side]; i++)
+            if (tap_sent[1 - side][i] == rx_trace_flit) found = 1'b1;
+          if (!found) tap_error($sformatf("receive tap shows %h, which the other side did not send lately", rx_trace_flit));
+          tap_received_good[side]++;
+        end
+        if (rx_trace_status[15]) begin
+          if (rx_trace_status[13:0] != tap_accepted[13:0])
+            tap_error($sformatf("receive tap index %0d, expected %0d", rx_trace_status[13:0], tap_accepted[13:0]));
+          tap_accepted <= tap_accepted + 32'd1;
+          tap_received_accepted[side]++;
+        end
+      end
     end
 
     // Watch the replay window and the snoop budget. A new flit sent while 63 are outstanding
@@ -827,6 +891,13 @@ module link_loopback_tb;
     $display("[%0t ns] composer turns %0d and %0d", $time / 1000, turns_taken[0], turns_taken[1]);
     check(composer_errors[0] == 0 && composer_errors[1] == 0 && turns_taken[0] + turns_taken[1] > 0,
           "composer: every new flit follows the rules, turns included");
+
+    $display("[%0t ns] trace taps: sent %0d and %0d (sequenced %0d and %0d), received good %0d and %0d, accepted %0d and %0d",
+             $time / 1000, tap_sent_count[0], tap_sent_count[1], tap_sequenced[0], tap_sequenced[1],
+             tap_received_good[0], tap_received_good[1], tap_received_accepted[0], tap_received_accepted[1]);
+    check(tap_errors[0] == 0 && tap_errors[1] == 0 && tap_received_accepted[0] == int'(rx_flits[0]) &&
+          tap_received_accepted[1] == int'(rx_flits[1]) && tap_sequenced[0] > 0 && tap_sequenced[1] > 0,
+          "trace taps: every flit sent numbered, every good flit received was sent, accepted flits counted");
 
     $display("[%0t ns] snoop latency maximum %0d and %0d tx_clk cycles", $time / 1000,
              snoop_latency_max[0], snoop_latency_max[1]);

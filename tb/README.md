@@ -43,12 +43,19 @@ that the card's acknowledges show and one pass per message in arrival order
 per bank, and log entries as they are popped.
 
 The scoreboard checks that the card never keeps more than 63 flits
-unacknowledged. It cannot see the acknowledge that the card last took, so it
-takes the newest acknowledge that could have reached the card before the flit
-left it, which gives a lower bound of the window. A number that comes again
-must carry what it carried before: a dropped copy must equal the copy that is
-accepted next, and a late duplicate must equal the accepted flit of its
-number.
+unacknowledged, in two ways. Inside the card, the monitor reads the transmit
+link's next number and its acknowledge at every new sequenced flit, and the
+window that the flit makes must not exceed 63. At the pins, where the netlist
+runs have nothing else, each accepted outbound flit is compared with the
+newest acknowledge whose flit lay whole on every inbound lane before the
+outbound flit's first bit left the card. The card cannot have taken a newer
+one, so this gives a lower bound of the window. It runs one or two flits below
+the window inside the card, because the card takes an acknowledge several flit
+times after it arrives.
+
+A number that comes again must carry what it carried before: a dropped copy
+must equal the copy that is accepted next, and a late duplicate must equal the
+accepted flit of its number.
 
 Each test also fails on any host model finding, any agent model report, a USB
 bus driven from both sides, a flit taken by the engine in reset and outbound
@@ -61,9 +68,33 @@ lane to the end of the last bit of the answering flit on the latest outbound
 lane, so the inbound lane skew counts against the 400 ns bound. A snoop is
 marked when its flit was sent more than once, or when a replay, a retrain or a
 lost outbound slot falls between its first bit and its answer. A marked snoop
-is measured from the last copy of its flit to the first copy of the answering
-flit, less the repeated, control, training and silent outbound time in
-between. `snoop_stream` also splits the mean latency at the engine's ports.
+is measured from the last copy of its flit to the end of the first copy of the
+answering flit's number, damaged or dropped copies included. The time removed
+from that span is every outbound flit time that was repeated, control,
+training or silent, every IDLE flit that the card chose with its window full,
+and after a retrain every flit from the card's `RESUME` up to the first copy of
+the number that the bridge expects, because the card can only replay once the
+bridge's `RESUME` has reached it. The answering flit's own time always counts.
+The full-window IDLE flits are read from the transmit link's choices, so the
+netlist runs, which cannot see them, remove none. `snoop_stream` also splits
+the mean latency at the engine's ports.
+
+## Threads and host memory traffic
+
+The tests that need the threads and the device cache (`dr1_answers_first`
+and `injection`) run the host model with host memory traffic: it starts a
+transaction (`MEM_RD`, `MEM_WR`, or a snoop that establishes a line) in 40% of
+flit times over lines 0 to 2047, and it serves every device request of the
+card. Before the threads start, the bench writes `SEED`, `MIX` and `LINES` of
+each thread, hands the same settings to the agent model and starts its
+threads, and then sets `CONTROL` bit 0. Each thread reads below `MIX` 0x60,
+writes below 0xB0 and flips otherwise, over the same 2,048 lines. The agent
+model takes every thread operation, time-out and victim pass from the pass
+record in stage M of its bank (kinds 6 to 10 of the pass record), in the
+bank's own order. `dr1_answers_first` runs snoops at one a flit twice, alone
+and beside the host memory traffic and the threads, and the worst clean latency
+of the second run may exceed the first by one flit time at most, the wait
+that a turn allows.
 
 ## Running
 
@@ -79,7 +110,8 @@ Each test prints its progress and a verdict, and the run ends with
 `N passed, M failed, K skipped`. A test that needs a unit that is not built
 is listed as not run with the unit's name. The run fails when a test fails that
 is not in `tb/known-misses.txt`, or when a listed test passes. Set `TB_UNITS`
-to the built units (`top link engine` today) and `TB_SEED` to change the draw.
+to the built units (`top link engine sdram` today, with `cache` and `threads`
+added as they land) and `TB_SEED` to change the draw.
 `--only NAME` runs one test and `--verbose` prints the link events.
 
 The self-test runs the harness against a loopback, where the legacy bridge of
