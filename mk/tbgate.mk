@@ -1,6 +1,6 @@
 # Gate-level and four-state runs of the top-level testbench
 
-.PHONY: tb-netlist tb-xcheck
+.PHONY: tb-netlist tb-netlist-align tb-xcheck
 
 # Smoke test on the synthesized netlist, with our own models of the fabric cells and the
 # project's models of the other primitives
@@ -28,6 +28,25 @@ tb-netlist: $(TB_BUILD)/netlist/cells.vvp $(TB_BUILD)/netlist/obj/mantelet_tb
 	vvp -n $(TB_BUILD)/netlist/cells.vvp | tee $(TB_BUILD)/netlist/cells.log
 	grep -q "^1 passed, 0 failed" $(TB_BUILD)/netlist/cells.log
 	$(TB_BUILD)/netlist/obj/mantelet_tb --suite netlist --seed $(TB_SEED) --units "$(TB_UNITS)" --report $(TB_BUILD)/tb-netlist.md
+
+# Lane alignment alone, the RTL against its netlist cycle by cycle, in a minute or two instead of
+# the whole netlist's build
+TB_ALIGN := $(TB_BUILD)/netlist-align
+TB_ALIGN_RTL := rtl/pkg/mantelet_pkg.sv rtl/link/link_pkg.sv rtl/link/link_align.sv tb/netlist/align_ports.sv
+
+$(TB_ALIGN)/align_netlist.v: $(TB_ALIGN_RTL)
+	mkdir -p $(@D)
+	TMPDIR=/tmp yosys -q -l $(@D)/synth.log -p "read_slang $(TB_ALIGN_RTL); synth_ecp5 -top align_ports; \
+	  rename align_ports align_ports_netlist; write_verilog -noattr $@"
+
+$(TB_ALIGN)/obj/Valign_compare_tb: $(TB_ALIGN)/align_netlist.v $(TB_ALIGN_RTL) $(TB_CELLS) tb/netlist/align_compare_tb.sv
+	verilator --binary --timing -O1 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -j 2 \
+	  --Mdir $(@D) --top-module align_compare_tb tb/netlist/align_compare_tb.sv $(TB_ALIGN_RTL) $(TB_CELLS) \
+	  $(TB_ALIGN)/align_netlist.v > $(TB_ALIGN)/build.log 2>&1 || (tail -20 $(TB_ALIGN)/build.log; exit 1)
+
+tb-netlist-align: $(TB_ALIGN)/obj/Valign_compare_tb
+	$< | tee $(TB_ALIGN)/compare.log
+	grep -q '^[1-9][0-9]* passed, 0 failed' $(TB_ALIGN)/compare.log
 
 # Four-state runs after reset, on the design as yosys elaborates it, because Icarus does not
 # parse the named assignment patterns of the shared package. The first run takes the RTL as

@@ -40,18 +40,19 @@ module xcheck_tb;
     else if (bit_index % 8 == 0) pattern = 8'h5A;
   end
 
-  // Output ports and the control signals of each domain, by name
-  localparam int WATCHED = 28;
+  // Output ports, the control signals of each domain and the link state, by name
+  localparam int WATCHED = 31;
   logic [WATCHED-1:0] unknown_now;
   integer first_seen [WATCHED];
   string names [WATCHED] = '{
     "tx_lane", "tx_fclk", "sd_a", "sd_ba", "sd_ras_n", "sd_cas_n", "sd_we_n", "sd_cke", "sd0_dqm", "sd1_dqm",
     "sd0_cs_n", "sd1_cs_n", "sd0_clk", "sd1_clk", "usb_rd_n", "usb_wr_n", "usb_oe_n", "usb_d",
     "card_reset", "usb_reset", "card_reset_eng", "engine_reset", "sdram_reset", "hold_off",
-    "flit_valid", "flit_ready", "answer_valid", "log_valid"};
+    "flit_valid", "flit_ready", "answer_valid", "log_valid", "rx_gear_reset", "tx_gear_reset", "link_status"};
 
   task automatic sample;
     unknown_now = {
+      $isunknown(card.link_status[1:0]), $isunknown(card.tx_gear_reset), $isunknown(card.rx_gear_reset),
       $isunknown(card.log_valid), $isunknown(card.answer_valid), $isunknown(card.flit_ready), $isunknown(card.flit_valid),
       $isunknown(card.hold_off), $isunknown(card.sdram_reset), $isunknown(card.engine_reset),
       $isunknown(card.card_reset_eng), $isunknown(card.usb_reset), $isunknown(card.card_reset),

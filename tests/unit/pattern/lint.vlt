@@ -1,0 +1,6 @@
+`verilator_config
+
+// The shared packages serve every unit, so one unit alone leaves most of them unused
+lint_off -rule UNUSEDPARAM -file "*rtl/pkg/mantelet_pkg.sv"
+lint_off -rule UNUSEDPARAM -file "*rtl/engine/engine_pkg.sv"
+lint_off -rule UNUSEDPARAM -file "*rtl/cache/cache_pkg.sv"
