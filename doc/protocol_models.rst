@@ -233,10 +233,21 @@ before any write on that edge, and is written at the end of W. Stage F takes
 the newest of the W register and the two history registers (passes two,
 three and four ahead), and stage M takes the W register (one ahead). The
 arbiter uses the specification's priority list with the same-line
-``GO``-before-snoop rule. A thread miss on a set that holds another line
-schedules a victim pass ahead of new thread operations, the fill waits for
-it, and a snoop of a modified line queues an owed read in the set's access
-order.
+``GO``-before-snoop rule.
+
+Each set has a tag entry with the held line, a dirty bit and the pinned,
+kept and waiting bits of the cache tag rules, and all of it is read and
+written in M. A thread read or write passes the ``BUSY`` test first. A waiting
+set then turns it back whatever line it is for (decision P9), and so does a
+set kept for another line (decision P10). On an empty set it takes the set and
+takes effect. On the held line it takes effect, and a read of ``DEV`` I or a
+write of ``DEV`` I or S sends its request, sets ``BUSY`` and pins the set. On
+another line it changes no word, and it schedules a victim pass on the held
+line unless the set is pinned. The victim pass sets ``DEV`` I, queues the
+write-back of a dirty set and the fill of the waiting line, gives the set to
+the waiting line and marks it kept. The ``GO`` pass completes the operation
+that sent the request in its set and clears the pin. A snoop of a modified
+line queues an owed read in the set's access order.
 
 .. list-table:: Pipeline model contents
    :header-rows: 1
@@ -246,21 +257,33 @@ order.
    * - Lines and sets
      - 3 lines on 2 sets (lines 0 and 2 share set 0)
    * - State word
-     - ``DEV`` (I or M) and ``VER`` modulo 4
+     - ``DEV`` (I, S or M), ``BUSY`` and ``VER`` modulo 4
+   * - Threads
+     - 2, each with one operation at a time. An operation answered with RETRY
+       is offered again at any later cycle, and one that sent a request
+       waits for its ``GO``.
    * - Queues
-     - one snoop, one response, one host request, one thread operation
+     - one snoop, one response, one host request, and a victim queue of 2
    * - Cache queue
      - 4 reserved entries and one owed read per set, run in order within a
        set and in any order between sets
    * - Arrivals
-     - 4 operations in all, at any cycle
+     - 3 snoops, host requests and thread operations in all, at any cycle.
+       Each ``GO`` follows its request at any later cycle and is not counted.
 
-``GO`` and ``MEM_WR`` go to line 1, which is alone in its set, because the
-protocol lets neither meet a thread miss on a device-bias line. Snoops,
-``MEM_RD`` and thread reads and writes go to every line.
+A ``MEM_WR`` goes to line 1 only, while no request on that line is open (host
+obligation 1). Snoops, ``MEM_RD`` and thread reads and writes go to every
+line. The host's answer to a request is always ``GO``, E for a write and S
+for a read, so ``DEV`` becomes M or S. A reference copy of every word applies
+the same operations atomically in the order in which passes reach stage M,
+which is pass order.
 
-A reference copy of every word applies the same operations atomically in
-the order in which passes reach stage M, which is pass order.
+The victim queue is reserved as the cache tag rules require: a thread
+operation is picked only while the queue has room for a miss of every thread
+pass that has not yet reached M, the new one included. With 3 lines only set
+0 can miss, so a second run (``bank_pipeline_warm_one_victim_entry``) uses 4
+lines on 2 sets, a queue of one entry and two arrivals, and starts with each
+set holding a shared line so that both sets can miss at once.
 
 .. list-table:: Pipeline model checks
    :header-rows: 1
@@ -273,6 +296,12 @@ the order in which passes reach stage M, which is pass order.
      - assertion at A
    * - A snoop never passes a queued ``GO`` of the same line
      - assertion at A
+   * - The ``GO`` finds its line in the cache
+     - assertion at M
+   * - A victim pass finds its set waiting and never pinned
+     - assertion at M
+   * - The victim queue never overflows
+     - assertion at M
    * - The victim's data is the version of its word when it is written back,
        before the fill
      - assertion in the cache
@@ -282,13 +311,23 @@ the order in which passes reach stage M, which is pass order.
      - assertion in the cache
    * - A modified line is held by its set
      - invariant
+   * - A line with an open request is held by its pinned set
+     - invariant
    * - Every operation completes
      - liveness
 
-The model leaves out ``BUSY``, bias, the open-request table, answers and log
-entries. The protocol meaning of each operation is checked in the message
-model, so here an operation only changes ``DEV`` and ``VER`` as it would in
-the engine. Five arrivals took more than 300 s, so the run uses four.
+The model leaves out bias, the open-request table, time-outs, answers and
+log entries. The protocol meaning of each operation is checked in the message
+model, so here an operation only changes ``DEV``, ``BUSY`` and ``VER`` as it
+would in the engine. Four arrivals gave 37 million states, and proving the
+liveness property over them took more than 15 minutes, so the run uses three,
+which is enough for every planted fault.
+
+The liveness property asks that a quiet state can be reached from every
+state. It cannot show two lines of one set evicting each other for ever,
+because a path on which one retry comes a cycle later always escapes. That
+fault needs the fixed retry interval of the threads, and the closed-loop runs
+of the C++ model show it (decision P10).
 
 Decisions in the pipeline model
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -297,17 +336,16 @@ P1. "Passes two, three or four ahead" are counted in cycles. An idle
 arbiter cycle moves through the stage registers as a pass that writes
 nothing.
 
-P2. Tags, dirty bits, "fill waiting" bits and the victim register are read
-and written in stage M, so the next pass sees them without a bypass.
+P2. Tags, dirty bits, pinned, waiting and kept bits and the victim queue are
+read and written in stage M, so the next pass sees them without a bypass.
 
-P3. A thread pass that misses on a set holding another line changes no word.
-It marks the set "fill waiting", schedules the victim pass and takes no
-effect, and the operation is presented again. A thread pass that finds its
-set "fill waiting" also takes no effect (finding 6).
+P3. A thread pass that misses on a set holding another line changes no word
+and is presented again (finding 6). It schedules the victim pass only when
+the set is neither pinned, waiting nor kept.
 
 P4. The victim pass sets the victim's ``DEV`` to I, queues the write-back
-when the dirty bit is set, switches the tag to the new line and queues the
-fill, all in that pass.
+when the dirty bit is set, switches the tag to the waiting line and queues
+the fill, all in that pass.
 
 P5. A thread operation that sends a device request keeps its reserved
 cache-queue entry until its ``GO`` pass uses it (finding 7).
@@ -322,16 +360,173 @@ order.
 P8. A ``GO`` never arrives while a snoop of the same line is queued (host
 obligation 1), so any same-line ``GO`` beside a queued snoop arrived first.
 
+P9. A waiting set turns back every thread read and write, the held line's
+included, and the pass changes nothing (see Pipeline model results). A
+narrower rule, which turns back only the held line's passes that would send
+``RD_SHARED`` or ``RD_OWN``, passes every check as well
+(``bank_pipeline_requests_only_waiting_rule``) and is kept as a constant.
+
+P10. The victim pass marks the set kept for the waiting line. A read or write
+of that line that takes effect clears the mark, one that finds ``BUSY`` leaves
+it, and a read or write of another line on a kept set is presented again and
+schedules nothing (see Pipeline model results).
+
+P11. A thread pass that takes an empty set queues the fill of its line, so a
+host read between a request and its ``GO`` finds the SDRAM's data in the set.
+
+P12. A victim entry leaves the queue when the arbiter picks its pass. The set
+stays waiting until that pass reaches M.
+
+Pipeline model results
+~~~~~~~~~~~~~~~~~~~~~~
+
+These figures are the bank pipeline entries of the ``make model`` run given
+under Results. The states of a caught fault depend on the order in which the
+two verifier threads explore, so they change from run to run.
+
+.. list-table:: Pipeline model runs
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Verdict
+     - States
+     - Time
+   * - ``bank_pipeline``
+     - none
+     - no error
+     - 1,968,088
+     - 47 s
+   * - ``bank_pipeline_warm_one_victim_entry``
+     - 4 lines, sets start held, 2 arrivals, victim queue of 1
+     - no error
+     - 102,935
+     - 2 s
+   * - ``bank_pipeline_requests_only_waiting_rule``
+     - a waiting set turns back only the held line's passes that would send a
+       request
+     - no error
+     - 1,967,760
+     - 50 s
+   * - ``bank_pipeline_no_far_forward``
+     - no forwarding of the pass four ahead
+     - pass saw a word other than the one earlier passes left
+     - 915
+     - under 1 s
+   * - ``bank_pipeline_no_ordering_rule``
+     - snoop picked ahead of a same-line ``GO``
+     - snoop overtook a grant of the same line
+     - 6,417
+     - under 1 s
+   * - ``bank_pipeline_thread_before_snoop``
+     - every other operation ahead of snoops
+     - snoop waited behind another operation
+     - 74
+     - under 1 s
+   * - ``bank_pipeline_miss_takes_effect``
+     - a miss takes effect at once and sends its request
+     - open request is held by its pinned set
+     - 193,238
+     - 1 s
+   * - ``bank_pipeline_tag_at_miss``
+     - the tag switches at the miss pass
+     - modified line is held by its set
+     - 9,249
+     - under 1 s
+   * - ``bank_pipeline_fill_at_miss``
+     - the fill is queued at the miss pass
+     - victim data is not the version of its word
+     - 215,532
+     - 1 s
+   * - ``bank_pipeline_victim_on_pinned``
+     - a miss schedules the victim pass on a pinned set
+     - victim pass on a pinned set
+     - 129,260
+     - under 1 s
+   * - ``bank_pipeline_held_write_on_waiting_set``
+     - a write of the held line passes the waiting set and may pin it
+     - victim pass on a pinned set
+     - 255,576
+     - 1 s
+   * - ``bank_pipeline_request_on_waiting_set``
+     - every pass of the held line passes the waiting set
+     - victim pass on a pinned set
+     - 359,615
+     - 2 s
+   * - ``bank_pipeline_no_victim_reservation``
+     - as the warm run, with no victim queue reservation
+     - victim queue overflow
+     - 10,569
+     - under 1 s
+
+The requests-only rule gives exactly the states of the model before the
+waiting set turned back every pass, and the wider rule adds 328 states. Both
+pass every check, so the wider rule buys margin and no correctness that the
+model can see. The planted fault ``bank_pipeline_held_write_on_waiting_set``
+lets only writes of the held line through a waiting set. Its counterexample
+has 26 steps, 19 of them clock cycles.
+
+.. list-table:: Counterexample of ``bank_pipeline_held_write_on_waiting_set``
+   :header-rows: 1
+
+   * - Cycles
+     - Event
+     - Set 0 after
+   * - 1 to 4
+     - Thread 1 reads line 0 (``DEV`` I), takes the empty set and sends
+       ``RD_SHARED``.
+     - line 0, pinned
+   * - 5 to 8
+     - Thread 0 writes line 0 and finds ``BUSY``, so the write is answered
+       with RETRY.
+     - line 0, pinned
+   * - 6 to 9
+     - ``GO`` S passes: ``DEV`` S, and the pin is cleared.
+     - line 0
+   * - 11 to 14
+     - Thread 1 reads line 2 and misses in M. The set waits for line 2, and
+       the victim pass on line 0 is queued.
+     - line 0, waiting
+   * - 13 to 16
+     - Thread 0 presents its write again, picked two cycles behind the miss.
+       In M it passes the waiting set, finds ``DEV`` S, sends ``RD_OWN`` and
+       pins the set.
+     - line 0, waiting, pinned
+   * - 16 to 19
+     - The victim pass on line 0, picked in cycle 16, reaches M with the set
+       pinned.
+     - assertion fails
+
+With decision P9 the write in the fifth row is answered with RETRY, the
+victim pass runs on an unpinned set, and the write then waits for the set to
+come back to line 0. The directed cases ``spec_tag_request_on_waiting_set.scn``
+and ``spec_tag_waiting_held_line.scn`` hold the decision in place. In the C++
+closed-loop run with ``--waiting-rule other-lines`` (seed 1, 60,000 flits) the
+same fault occurred 6 times, each a victim pass on a pinned set followed by a
+``GO`` that found the other line in its set. With the rule of the
+specification the run made 105,661 operations and 35,855 victim passes and
+drained after 342 flit times, and with the requests-only rule 105,898
+operations and 35,769 victim passes, draining after 334.
+
+Decision P10 comes from the C++ closed-loop runs, where each thread presents
+a retry 16 cycles after its RETRY. Without it (``--no-kept-bit``, same seed
+and length), two threads working on two lines of one set evicted each other
+on every retry: the run made 12,749 operations and 274,511 victim passes, and
+did not drain within 400,000 flit times. The directed cases
+``spec_tag_kept_set.scn`` and ``spec_tag_kept_through_busy.scn`` hold the
+decision in place.
+
 
 Results
 -------
 
 These figures are from one run of ``make model`` with rumur v2025.02.02 and
 two verifier threads on the project build machine. The whole target took
-6 min 19 s, and the longest runs were ``bank_pipeline`` at 92 s and the
-planted fault ``replay_request_ignored_while_dropping`` at 79 s. Where a
-fault is caught, the number of states before the error depends on the order
-in which the two threads explore, so it changes from run to run.
+6 min 38 s, generation and compilation included, and the longest runs were
+the planted fault ``replay_request_ignored_while_dropping`` at 50 s and
+``bank_pipeline_requests_only_waiting_rule`` at 50 s. Every model passed and
+every planted fault was caught. The bank pipeline runs are listed under
+Pipeline model results.
 
 .. list-table:: Model runs
    :header-rows: 1
@@ -346,14 +541,14 @@ in which the two threads explore, so it changes from run to run.
      - no error
    * - ``replay``
      - 265,115
-     - 33 s
+     - 38 s
      - no error
    * - ``bank_pipeline``
-     - 4,113,212
-     - 92 s
+     - 1,968,088
+     - 47 s
      - no error
 
-.. list-table:: Planted faults
+.. list-table:: Planted faults of the message and link models
    :header-rows: 1
 
    * - Run
@@ -363,7 +558,7 @@ in which the two threads explore, so it changes from run to run.
    * - ``messages_no_ordering_rule``
      - snoop may pass an earlier same-line ``GO``
      - no violation logged on clean host traffic
-     - 208
+     - 260
    * - ``messages_read_lowers_ownership``
      - ``MEM_RD`` S lowers A to S, as the specification's table reads
      - tracked host state covers what the host holds
@@ -371,19 +566,19 @@ in which the two threads explore, so it changes from run to run.
    * - ``messages_no_dirty_bit``
      - victim written back only when ``DEV`` is M
      - uncached host read returned an old version
-     - 2,132
+     - 1,978
    * - ``replay_duplicate_starts_episode``
      - a duplicate starts an episode, as the specification reads
      - each loss or refusal causes at most one needless replay
-     - 29,189
+     - 28,840
    * - ``replay_idle_keeps_episode``
      - an ``IDLE`` flit does not end an episode
      - a resent request never restarts a replay under way
-     - 20,372
+     - 94,130
    * - ``replay_short_resend``
      - resend interval 3, below the round trip of 4
      - a resent request never restarts a replay under way
-     - 13,934
+     - 7,369
    * - ``replay_request_ignored_while_dropping``
      - ``ACK`` and ``REPLAY`` ignored in dropped flits
      - every flit is delivered and acknowledged
@@ -391,35 +586,11 @@ in which the two threads explore, so it changes from run to run.
    * - ``replay_no_refusal``
      - no refusal on the snoop budget
      - answer queue overflow
-     - 92,684
+     - 115,758
    * - ``replay_full_window``
      - window of 4 on 2-bit numbers, three losses, no agent traffic
      - every flit is delivered and acknowledged
      - 144,927
-   * - ``bank_pipeline_no_far_forward``
-     - no forwarding of the pass four ahead
-     - pass saw a word other than the one earlier passes left
-     - 58,967
-   * - ``bank_pipeline_no_ordering_rule``
-     - snoop picked ahead of a same-line ``GO``
-     - snoop overtook a grant of the same line
-     - 504
-   * - ``bank_pipeline_thread_before_snoop``
-     - every other operation ahead of snoops
-     - snoop waited behind another operation
-     - 111
-   * - ``bank_pipeline_miss_takes_effect``
-     - a missing write changes its word at the miss pass
-     - modified line is held by its set
-     - 849,253
-   * - ``bank_pipeline_tag_at_miss``
-     - the tag switches at the miss pass
-     - modified line is held by its set
-     - 648,670
-   * - ``bank_pipeline_fill_at_miss``
-     - the fill is queued at the miss pass
-     - victim data is not the version of its word
-     - 50,346
 
 
 Findings
@@ -494,13 +665,28 @@ Findings
 7. The arbiter takes a ``GO`` without a cache-queue condition, although the
    waiting read or write needs an entry. Decision P5.
 
+8. A read or write of the held line can pin a set whose victim pass is
+   already queued, because thread passes picked behind the miss reach the
+   set before the victim pass. The victim pass then evicts a line with an
+   open ``RD_OWN``, and its ``GO`` finds another line in the set.
+   Counterexample (26 steps) under Pipeline model results. Decision P9,
+   cases ``spec_tag_request_on_waiting_set.scn`` and
+   ``spec_tag_waiting_held_line.scn``.
+
+9. Two lines of one set can evict each other for ever when every retry comes
+   at the same interval after its RETRY, because each victim pass gives the
+   set to one line and the other line's miss takes it back before that line
+   is presented again. The pipeline model's liveness property cannot show
+   it, and the closed-loop run without the kept bit does. Decision P10, cases
+   ``spec_tag_kept_set.scn`` and ``spec_tag_kept_through_busy.scn``.
+
 The link window of 63 on 6-bit numbers is confirmed: with the window equal
 to the number range the link stops (``replay_full_window``), which is the
 design review's case for the sequence window.
 
 The forwarding distances, the victim pass ahead of new thread operations,
 the owed-read order and the snoop priority hold as specified once
-decisions P1 to P8 are taken. Case ``murphi_back_to_back_passes.scn`` runs
+decisions P1 to P10 are taken. Case ``murphi_back_to_back_passes.scn`` runs
 passes on one line at every forwarding distance.
 
 

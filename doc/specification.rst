@@ -949,7 +949,9 @@ keeps running while the host is idle, because the bridge sends ``IDLE`` flits
 then, and it stops only while the link is down. A request times out when
 ``TIME`` has advanced by 4,096 since the pass that sent it, without its
 response. A time-out that finds no open request for its tag and line has no effect.
-``MIX`` and ``LINES`` take effect when the threads are next started.
+``MIX`` and ``LINES`` take effect when the threads are next started. A start
+waits until every tracker slot is free, because an operation dropped with its
+slot could leave its set kept or pinned for ever.
 
 Violation classes
 ~~~~~~~~~~~~~~~~~

@@ -9,6 +9,7 @@ MODEL_CASES := \
   "messages|messages.m|pass" \
   "replay|replay.m|pass" \
   "bank_pipeline|bank_pipeline.m|pass" \
+  "bank_pipeline_warm_one_victim_entry|bank_pipeline.m|pass|s/LINE_COUNT: 3;/LINE_COUNT: 4;/|s/START_HELD: false/START_HELD: true/|s/ARRIVAL_LIMIT: 3;/ARRIVAL_LIMIT: 2;/|s/VICTIM_DEPTH: 2;/VICTIM_DEPTH: 1;/" \
   "messages_no_ordering_rule|messages.m|no violation logged on clean host traffic|s/ORDERING_RULE: true/ORDERING_RULE: false/" \
   "messages_read_lowers_ownership|messages.m|tracked host state covers what the host holds|s/READ_KEEPS_OWNERSHIP: true/READ_KEEPS_OWNERSHIP: false/" \
   "messages_no_dirty_bit|messages.m|uncached host read returned an old version|s/DIRTY_BIT: true/DIRTY_BIT: false/" \
@@ -21,9 +22,14 @@ MODEL_CASES := \
   "bank_pipeline_no_far_forward|bank_pipeline.m|pass saw a word other than the one earlier passes left|s/FORWARD_FAR: true/FORWARD_FAR: false/" \
   "bank_pipeline_no_ordering_rule|bank_pipeline.m|snoop overtook a grant of the same line|s/ORDERING_RULE: true/ORDERING_RULE: false/" \
   "bank_pipeline_thread_before_snoop|bank_pipeline.m|snoop waited behind another operation|s/SNOOP_PRIORITY: true/SNOOP_PRIORITY: false/" \
-  "bank_pipeline_miss_takes_effect|bank_pipeline.m|modified line is held by its set|s/MISS_RETRIES: true/MISS_RETRIES: false/" \
+  "bank_pipeline_miss_takes_effect|bank_pipeline.m|open request is held by its pinned set|s/MISS_RETRIES: true/MISS_RETRIES: false/" \
   "bank_pipeline_tag_at_miss|bank_pipeline.m|modified line is held by its set|s/TAG_AT_VICTIM: true/TAG_AT_VICTIM: false/" \
-  "bank_pipeline_fill_at_miss|bank_pipeline.m|victim data is not the version of its word|s/FILL_AT_VICTIM: true/FILL_AT_VICTIM: false/"
+  "bank_pipeline_fill_at_miss|bank_pipeline.m|victim data is not the version of its word|s/FILL_AT_VICTIM: true/FILL_AT_VICTIM: false/" \
+  "bank_pipeline_victim_on_pinned|bank_pipeline.m|victim pass on a pinned set|s/PIN_BLOCKS_VICTIM: true/PIN_BLOCKS_VICTIM: false/" \
+  "bank_pipeline_requests_only_waiting_rule|bank_pipeline.m|pass|s/WAITING_TURNS_BACK_ALL: true/WAITING_TURNS_BACK_ALL: false/" \
+  "bank_pipeline_held_write_on_waiting_set|bank_pipeline.m|victim pass on a pinned set|s/HELD_WRITE_PASSES_WAITING: false/HELD_WRITE_PASSES_WAITING: true/" \
+  "bank_pipeline_request_on_waiting_set|bank_pipeline.m|victim pass on a pinned set|s/WAITING_TURNS_BACK_ALL: true/WAITING_TURNS_BACK_ALL: false/|s/WAITING_BLOCKS_REQUEST: true/WAITING_BLOCKS_REQUEST: false/" \
+  "bank_pipeline_no_victim_reservation|bank_pipeline.m|victim queue overflow|s/LINE_COUNT: 3;/LINE_COUNT: 4;/|s/START_HELD: false/START_HELD: true/|s/ARRIVAL_LIMIT: 3;/ARRIVAL_LIMIT: 2;/|s/VICTIM_DEPTH: 2;/VICTIM_DEPTH: 1;/|s/RESERVE_VICTIMS: true/RESERVE_VICTIMS: false/"
 
 .PHONY: model
 model:

@@ -87,6 +87,8 @@ void AgentDevice::engine_cycle()
 
     // One pass per bank
     uint32_t time = (uint32_t)link_.stats().good;
+    model_.cycle(cycle_);
+    model_.inbound_time(time);
     if (taps.time) taps.time(time);
     for (unsigned bank = 0; bank < BANKS; bank++) {
         Pass pass;

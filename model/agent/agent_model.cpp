@@ -8,6 +8,12 @@
 
 namespace mantelet {
 
+// Generate mode: a victim entry reaches the arbiter one cycle after the miss leaves stage M, a
+// RETRY reaches its thread at the end of stage W, and the thread waits 16 cycles more.
+constexpr uint64_t VICTIM_DELAY = 4;
+constexpr uint64_t RETRY_CYCLES = 4 + 16;
+constexpr size_t VICTIM_QUEUE_DEPTH = 8;
+
 const char* pass_name(PassKind kind)
 {
     switch (kind) {
@@ -58,6 +64,7 @@ void AgentModel::card_reset()
     known_.assign(65536, 0);
     tags_.assign(CACHE_SETS, Tag());
     for (auto& queue : victims_) queue.clear();
+    for (auto& queue : victim_ready_) queue.clear();
     for (auto& table : open_) table.fill(OpenRequest());
     for (auto& due : due_) due.clear();
     for (auto& thread : threads_) {
@@ -111,8 +118,10 @@ void AgentModel::start_threads()
         thread.last_request.fill(-1);
         thread.last_first.fill(-1);
         thread.waiting_by_line.clear();
+        thread.unfinished_by_line.clear();
         thread.next_issue = 0;
-        for (auto& queue : thread.waiting_at_bank) queue.clear();
+        thread.retries.clear();
+        thread.offer_cycle = ~0ull;
         thread.running = true;
     }
 }
@@ -129,6 +138,12 @@ void AgentModel::preload_word(uint16_t line, const StateWord& word)
     known_[line] = 1;
 }
 
+void AgentModel::preload_line(uint16_t line, const Line& data)
+{
+    content_[line] = data;
+    known_[line] = 1;
+}
+
 void AgentModel::engine_sweep()
 {
     event_++;
@@ -139,6 +154,7 @@ void AgentModel::engine_sweep()
     }
     tags_.assign(CACHE_SETS, Tag());
     for (auto& queue : victims_) queue.clear();
+    for (auto& queue : victim_ready_) queue.clear();
     for (unsigned b = 0; b < BANKS; b++)
         for (unsigned tag = 0; tag < 256; tag++)
             if (open_[b][tag].valid) {
@@ -321,6 +337,7 @@ void AgentModel::predict_line(uint16_t line, unsigned opcode)
     out.line = line;
     out.opcode = opcode;
     out.known = known_[line];
+    out.version = words_[line].ver;
     out.data = known_[line] ? content_[line] : Line();
     if (generate_) output_.lines.push_back(out);
     else expected_lines_.push_back(out);
@@ -504,13 +521,19 @@ void AgentModel::pass_response(Inbound& inbound)
 
     // Apply
     entry.valid = false;
+    if (entry.kind == OP_RD_SHARED || entry.kind == OP_RD_OWN) unpin(message.line, inbound_name(message.opcode));
     unsigned thread = message.tag >> 5;
     unsigned slot = message.tag & 31;
     ThreadState& state = threads_[thread];
     uint32_t number = state.slot_low[slot];
     bool has_op = number < state.ops.size() && state.ops[number].status == Status::open;
-    if (!has_op) report(format("open request tag %u has no open operation", message.tag));
-    else due_[bank].erase({state.ops[number].request_index + TIMEOUT_FLITS, message.tag});
+    if (!has_op) {
+        report(format("open request tag %u has no open operation", message.tag));
+    } else {
+        due_[bank].erase({state.ops[number].request_index + TIMEOUT_FLITS, message.tag});
+        counters_.grants++;
+        counters_.grant_time_max = std::max<uint64_t>(counters_.grant_time_max, time_ - state.ops[number].request_index);
+    }
 
     word.busy = false;
     if (message.opcode == OP_GO_FLIP) {
@@ -534,7 +557,7 @@ void AgentModel::pass_response(Inbound& inbound)
         if (word.host == HOST_U) word.host = HOST_I;
         write_line(thread, message.line);
     } else {
-        finish_read(thread, message.line, before, inbound.index, 0);
+        finish_read(thread, message.line, before, time_, 0);
     }
     complete_op(thread, number);
 }
@@ -614,6 +637,9 @@ void AgentModel::complete_op(unsigned thread, uint32_t number)
     op.status = Status::done;
     unsigned slot = number % TRACKER_SLOTS;
     if (state.slot_low[slot] == number) state.slot_low[slot] = number + TRACKER_SLOTS;
+    auto unfinished = state.unfinished_by_line.find(op.op.line);
+    if (unfinished != state.unfinished_by_line.end() && --unfinished->second == 0)
+        state.unfinished_by_line.erase(unfinished);
 }
 
 void AgentModel::send_request(unsigned thread, uint32_t number, unsigned kind, uint32_t index)
@@ -630,6 +656,7 @@ void AgentModel::send_request(unsigned thread, uint32_t number, unsigned kind, u
     op.request_kind = kind;
     threads_[thread].last_request[slot] = number;
     words_[op.op.line].busy = true;
+    if (kind == OP_RD_SHARED || kind == OP_RD_OWN) tags_[set_of(op.op.line)].pinned = true;
     counters_.requests++;
     Message message;
     message.opcode = kind;
@@ -644,12 +671,82 @@ void AgentModel::write_line(unsigned thread, uint16_t line)
     known_[line] = 1;
 }
 
-void AgentModel::touch_cache(uint16_t line)
+// Present an operation again later
+void AgentModel::stall(unsigned thread, uint32_t number)
+{
+    ThreadState& state = threads_[thread];
+    ThreadOp& op = state.ops[number];
+    if (op.status == Status::waiting) {
+        state.retries.erase({op.retry_cycle, number});
+    } else {
+        op.status = Status::waiting;
+        state.waiting_by_line[op.op.line].insert(number);
+    }
+    op.retry_cycle = cycle_;
+    state.retries.insert({cycle_, number});
+    counters_.retries++;
+}
+
+// Tag test of a thread read or write, after the BUSY test
+bool AgentModel::tag_allows(uint16_t line, bool sends_request)
 {
     Tag& tag = tags_[set_of(line)];
-    if (tag.valid && tag.line != line) victims_[bank_of(line)].push_back(tag.line);
-    tag.valid = true;
-    tag.line = line;
+
+    // A waiting set turns back the held line too, because a pass that pinned it would leave the
+    // queued victim pass to take the line from under its GO
+    if (tag.valid && tag.waiting) {
+        if (tag.line != line) return false;
+        bool allowed = waiting_rule_ == WaitingRule::other_lines ||
+                       (waiting_rule_ == WaitingRule::requests && !sends_request);
+        if (!allowed) {
+            counters_.waiting_turned_back++;
+            return false;
+        }
+        return true;
+    }
+
+    if (!tag.valid) {
+        tag = Tag();
+        tag.valid = true;
+        tag.line = line;
+        return true;
+    }
+    if (tag.line == line) {
+        tag.kept = false;
+        return true;
+    }
+
+    // A set kept for its line since the victim pass turns back every other line and schedules nothing
+    if (tag.kept) {
+        counters_.kept_turned_back++;
+        return false;
+    }
+    if (tag.pinned) return false;
+
+    // Miss: mark the set waiting and schedule the victim pass on the held line
+    unsigned bank = bank_of(line);
+    tag.waiting = true;
+    tag.waiting_line = line;
+    victims_[bank].push_back(tag.line);
+    victim_ready_[bank].push_back(cycle_ + VICTIM_DELAY);
+    if (victims_[bank].size() > VICTIM_QUEUE_DEPTH && generate_)
+        report(format("victim queue of bank %u holds %zu entries", bank, victims_[bank].size()));
+    counters_.misses++;
+    return false;
+}
+
+void AgentModel::unpin(uint16_t line, const char* pass_kind)
+{
+    Tag& tag = tags_[set_of(line)];
+    if (!tag.valid) {
+        report(format("%s pass of line 0x%04x finds its set empty", pass_kind, line));
+        return;
+    }
+    if (tag.line != line) {
+        report(format("%s pass of line 0x%04x finds its set holding line 0x%04x", pass_kind, line, tag.line));
+        return;
+    }
+    tag.pinned = false;
 }
 
 void AgentModel::finish_read(unsigned thread, uint16_t line, const StateWord& before, uint32_t index, unsigned opcode)
@@ -663,9 +760,8 @@ void AgentModel::finish_read(unsigned thread, uint16_t line, const StateWord& be
     const Line& data = content_[line];
     LineCheck check = check_line(data, line, word.ver);
     if (!check.corrupt && !check.stale) return;
-    log(BANKS, check.corrupt ? V_CORRUPT_DATA : V_STALE_DATA, thread, opcode, before, line, data.words[0] >> 16, index);
-    if (check.corrupt) word.host = HOST_U;
-    else word.ver = header_version(data.words[0]);
+    log(CHECKER_SOURCE, check.corrupt ? V_CORRUPT_DATA : V_STALE_DATA, thread, opcode, before, line,
+        data.words[0] >> 16, index);
 }
 
 void AgentModel::op_effect(unsigned thread, uint32_t number, uint32_t index)
@@ -676,15 +772,18 @@ void AgentModel::op_effect(unsigned thread, uint32_t number, uint32_t index)
     StateWord& word = words_[line];
     StateWord before = word;
 
-    // Stall on a busy line
+    // Stall on a busy line, then on the cache tag
     if (word.busy) {
-        if (op.status != Status::waiting) {
-            op.status = Status::waiting;
-            state.waiting_by_line[line].insert(number);
-            state.waiting_at_bank[bank_of(line)].push_back(number);
-        }
-        counters_.retries++;
+        stall(thread, number);
         return;
+    }
+    if (op.op.kind != OpKind::flip) {
+        bool sends_request =
+            !word.bias && (word.dev == DEV_I || (op.op.kind == OpKind::write && word.dev == DEV_S));
+        if (!tag_allows(line, sends_request)) {
+            stall(thread, number);
+            return;
+        }
     }
 
     // Keep same-line order
@@ -695,15 +794,12 @@ void AgentModel::op_effect(unsigned thread, uint32_t number, uint32_t index)
             report(format("illegal order: thread %u operation %u on line 0x%04x takes effect before operation %u",
                           thread, number, line, *waiting->second.begin()));
         if (waiting->second.empty()) state.waiting_by_line.erase(waiting);
-        std::deque<uint32_t>& retries = state.waiting_at_bank[bank_of(line)];
-        auto found = std::find(retries.begin(), retries.end(), number);
-        if (found != retries.end()) retries.erase(found);
     }
+    if (op.status == Status::waiting) state.retries.erase({op.retry_cycle, number});
     counters_.operations++;
 
     switch (op.op.kind) {
     case OpKind::read:
-        touch_cache(line);
         if (!word.bias && word.dev == DEV_I) {
             send_request(thread, number, OP_RD_SHARED, index);
             return;
@@ -712,7 +808,6 @@ void AgentModel::op_effect(unsigned thread, uint32_t number, uint32_t index)
         finish_read(thread, line, before, index, 0);
         break;
     case OpKind::write:
-        touch_cache(line);
         if (!word.bias && (word.dev == DEV_I || word.dev == DEV_S)) {
             send_request(thread, number, OP_RD_OWN, index);
             return;
@@ -746,7 +841,6 @@ void AgentModel::pass_operation(const Pass& pass)
         return;
     }
     ThreadState& state = threads_[pass.thread];
-    if (!state.running) report(format("illegal order: %s while the threads are stopped", pass.text().c_str()));
     if ((time_known_ && pass.index > time_) || pass.index < bank_index_[pass.bank])
         report(format("illegal order: %s has TIME %u outside %u to %u", pass.text().c_str(), pass.index,
                       bank_index_[pass.bank], time_));
@@ -775,6 +869,14 @@ void AgentModel::pass_operation(const Pass& pass)
             report(format("illegal order: thread %u operation %u presented at bank %u after operation %lld",
                           pass.thread, number, bank, (long long)state.last_first[bank]));
         state.last_first[bank] = std::max<int64_t>(state.last_first[bank], number);
+        if (!state.running)
+            report(format("illegal order: %s presents a new operation while the threads are stopped",
+                          pass.text().c_str()));
+        if (state.unfinished_by_line.count(op.op.line))
+            report(format("illegal order: thread %u operation %u on line 0x%04x presented before the thread's "
+                          "earlier operation on that line completed",
+                          pass.thread, number, op.op.line));
+        state.unfinished_by_line[op.op.line]++;
         if (number >= thread_limit_ && generate_) report("generate mode passed the operation limit");
     } else if (op.status == Status::open) {
         report(format("illegal order: %s presents operation %u whose request is open", pass.text().c_str(), number));
@@ -829,6 +931,7 @@ void AgentModel::pass_timeout(const Pass& pass)
     log(pass.bank, V_TIMEOUT, pass.thread, 0, before, line, 0, pass.index);
     open_[pass.bank][tag].valid = false;
     due_[pass.bank].erase({op.request_index + TIMEOUT_FLITS, tag});
+    if (op.request_kind == OP_RD_SHARED || op.request_kind == OP_RD_OWN) unpin(line, "time-out");
     words_[line].busy = false;
     op.timed_out = true;
     counters_.timeouts++;
@@ -843,7 +946,26 @@ void AgentModel::pass_victim(const Pass& pass)
         report(format("illegal order: %s with no victim pass scheduled", pass.text().c_str()));
         return;
     }
+    size_t position = found - queue.begin();
     queue.erase(found);
+    if (position < victim_ready_[pass.bank].size())
+        victim_ready_[pass.bank].erase(victim_ready_[pass.bank].begin() + position);
+
+    // Evict the held line and switch the tag to the waiting line
+    Tag& tag = tags_[set_of(pass.line)];
+    if (!tag.valid || tag.line != pass.line || !tag.waiting) {
+        report(format("%s finds its set %s", pass.text().c_str(), tag.valid && tag.line == pass.line
+                      ? "not waiting" : "holding another line"));
+    } else {
+        if (tag.pinned)
+            report(format("%s while a request of line 0x%04x is open and pins its set", pass.text().c_str(),
+                          pass.line));
+        uint16_t next = tag.waiting_line;
+        tag = Tag();
+        tag.valid = true;
+        tag.line = next;
+        tag.kept = victim_keeps_set_;
+    }
     words_[pass.line].dev = DEV_I;
     counters_.victims++;
 }
@@ -1003,7 +1125,12 @@ void AgentModel::match_messages()
             ++seen;
             continue;
         }
-        if (found->known && !(found->data == seen->data))
+        bool forwarded = found->opcode == OP_RSP_I_FWD_M || found->opcode == OP_RSP_S_FWD_M;
+        unsigned version = header_version(seen->data.words[0]);
+        if (forwarded && version != found->version)
+            report(format("forwarded line 0x%04x carries version %u, the line had version %u at its snoop pass",
+                          seen->line, version, found->version));
+        else if (found->known && !(found->data == seen->data))
             report(format("outbound line 0x%04x carries header 0x%08x, model has 0x%08x", seen->line,
                           seen->data.words[0], found->data.words[0]));
         expected_lines_.erase(found);
@@ -1144,8 +1271,8 @@ bool AgentModel::schedule(unsigned bank, uint32_t accepted, Pass& pass)
         }
     }
 
-    // Victims
-    if (!victims_[bank].empty()) {
+    // Victims, once the miss has left stage M
+    if (!victims_[bank].empty() && victim_ready_[bank].front() <= cycle_) {
         pass.kind = PassKind::victim;
         pass.line = victims_[bank].front();
         return true;
@@ -1160,41 +1287,49 @@ bool AgentModel::schedule(unsigned bank, uint32_t accepted, Pass& pass)
         return true;
     }
 
-    // Thread operations, rotating between threads
+    // Thread operations while the victim queue has room for the miss, rotating between threads
+    if (victims_[bank].size() >= VICTIM_QUEUE_DEPTH) return false;
     for (unsigned i = 0; i < THREADS; i++) {
-        unsigned t = (unsigned)((thread_rotation_ + i) % THREADS);
+        unsigned t = (unsigned)((thread_rotation_[bank] + i) % THREADS);
+        int64_t number = thread_offer(t);
+        if (number < 0) continue;
         ThreadState& state = threads_[t];
-        if (!state.running || state.scripted) continue;
-
-        // Retry a waiting operation whose line is free
-        for (uint32_t number : state.waiting_at_bank[bank]) {
-            ThreadOp& op = state.ops[number];
-            if (op.status != Status::waiting || words_[op.op.line].busy) continue;
-            auto waiting = state.waiting_by_line.find(op.op.line);
-            if (waiting != state.waiting_by_line.end() && *waiting->second.begin() < number) continue;
-            pass.kind = PassKind::operation;
-            pass.thread = t;
-            pass.slot = number % TRACKER_SLOTS;
-            thread_rotation_ = t + 1;
-            return true;
-        }
-
-        // Issue the next operation in order
-        uint32_t number = state.next_issue;
-        if (number >= thread_limit_) continue;
-        if (number >= TRACKER_SLOTS && op_at(t, number - TRACKER_SLOTS).status != Status::done) continue;
-        ThreadOp& op = op_at(t, number);
+        ThreadOp& op = state.ops[number];
         if (bank_of(op.op.line) != bank) continue;
-        auto waiting = state.waiting_by_line.find(op.op.line);
-        if (waiting != state.waiting_by_line.end() && !waiting->second.empty()) continue;
-        state.next_issue++;
+        if (op.status == Status::unpresented) state.next_issue++;
+        state.offer_taken = true;
         pass.kind = PassKind::operation;
         pass.thread = t;
-        pass.slot = number % TRACKER_SLOTS;
-        thread_rotation_ = t + 1;
+        pass.slot = (unsigned)(number % TRACKER_SLOTS);
+        thread_rotation_[bank] = t + 1;
         return true;
     }
     return false;
+}
+
+void AgentModel::cycle(uint64_t number) { cycle_ = number; }
+
+// The one operation that a thread offers this cycle: a retry whose wait is over, else its next new operation
+int64_t AgentModel::thread_offer(unsigned thread)
+{
+    ThreadState& state = threads_[thread];
+    if (state.scripted) return -1;
+    if (state.offer_cycle == cycle_) return state.offer_taken ? -1 : state.offer;
+    state.offer_cycle = cycle_;
+    state.offer_taken = false;
+    state.offer = -1;
+    if (!state.retries.empty() && state.retries.begin()->first + RETRY_CYCLES <= cycle_) {
+        state.offer = state.retries.begin()->second;
+        return state.offer;
+    }
+
+    // New operations wait for a free slot and for the thread's earlier operations on their line
+    uint32_t number = state.next_issue;
+    if (!state.running || number >= thread_limit_) return -1;
+    if (number >= TRACKER_SLOTS && op_at(thread, number - TRACKER_SLOTS).status != Status::done) return -1;
+    if (state.unfinished_by_line.count(op_at(thread, number).op.line)) return -1;
+    state.offer = number;
+    return state.offer;
 }
 
 }  // namespace mantelet

@@ -14,6 +14,10 @@
 namespace mantelet {
 
 enum class PassKind { message, data, operation, timeout, victim };
+
+// Passes that a waiting set turns back: every read and write, or only other lines and held-line
+// passes that would send a request, or only other lines (a planted fault)
+enum class WaitingRule { every_pass, requests, other_lines };
 const char* pass_name(PassKind kind);
 
 // One bank pass, in the order of the bank's M stage
@@ -39,6 +43,7 @@ struct OutLine {
     uint16_t line = 0;
     unsigned opcode = 0;   // MEM_DATA or the forwarding answer
     bool known = false;
+    unsigned version = 0;   // VER at the pass
     Line data;
 };
 
@@ -61,7 +66,12 @@ struct ModelCounters {
     uint64_t requests = 0;
     uint64_t timeouts = 0;
     uint64_t victims = 0;
+    uint64_t misses = 0;
     uint64_t snoops = 0;
+    uint64_t waiting_turned_back = 0;   // held-line reads and writes turned back by a waiting set
+    uint64_t kept_turned_back = 0;      // other-line reads and writes turned back by a kept set
+    uint64_t grants = 0;
+    uint64_t grant_time_max = 0;        // TIME from a request pass to its GO or GO_FLIP pass
     uint64_t decoder_passes = 0;
     uint64_t log_entries = 0;
     std::array<uint64_t, 9> violations{};
@@ -82,10 +92,13 @@ public:
     void start_threads();
     void stop_threads();
     void preload_word(uint16_t line, const StateWord& word);
+    void preload_line(uint16_t line, const Line& data);
     void engine_sweep();
     void set_snp_cur_enable(bool enable);
     void set_generate(bool generate) { generate_ = generate; }
     void set_report_limit(size_t limit) { report_limit_ = limit; }
+    void set_waiting_rule(WaitingRule rule) { waiting_rule_ = rule; }
+    void set_victim_keeps_set(bool keep) { victim_keeps_set_ = keep; }
 
     // Inputs in time order
     void flit(const RxFlit& flit);
@@ -116,6 +129,7 @@ public:
     uint64_t events() const { return event_; }
 
     // Generate mode
+    void cycle(uint64_t number);
     bool schedule(unsigned bank, uint32_t accepted, Pass& pass);
     PassOutput take_output();
     void set_thread_limit(uint64_t operations) { thread_limit_ = operations; }
@@ -147,6 +161,7 @@ private:
         uint32_t request_index = 0;
         unsigned request_kind = 0;
         bool timed_out = false;
+        uint64_t retry_cycle = 0;   // generate mode
     };
     struct ThreadState {
         ThreadSettings settings;
@@ -159,8 +174,12 @@ private:
         std::array<int64_t, TRACKER_SLOTS> last_request{};   // op number of the slot's last request
         std::array<int64_t, BANKS> last_first{};
         std::unordered_map<uint16_t, std::set<uint32_t>> waiting_by_line;
+        std::unordered_map<uint16_t, unsigned> unfinished_by_line;
         uint32_t next_issue = 0;   // generate mode
-        std::array<std::deque<uint32_t>, BANKS> waiting_at_bank;   // generate mode
+        std::set<std::pair<uint64_t, uint32_t>> retries;   // generate mode: RETRY cycle, operation
+        uint64_t offer_cycle = ~0ull;   // generate mode: the cycle of the offer below
+        int64_t offer = -1;
+        bool offer_taken = false;
     };
 
     struct OpenRequest {
@@ -172,6 +191,10 @@ private:
     struct Tag {
         bool valid = false;
         uint16_t line = 0;
+        bool pinned = false;
+        bool waiting = false;
+        uint16_t waiting_line = 0;
+        bool kept = false;
     };
 
     // Pass handlers
@@ -187,7 +210,10 @@ private:
     void op_effect(unsigned thread, uint32_t number, uint32_t index);
     void finish_read(unsigned thread, uint16_t line, const StateWord& before, uint32_t index, unsigned opcode);
     void write_line(unsigned thread, uint16_t line);
-    void touch_cache(uint16_t line);
+    void stall(unsigned thread, uint32_t number);
+    bool tag_allows(uint16_t line, bool sends_request);
+    void unpin(uint16_t line, const char* pass_kind);
+    int64_t thread_offer(unsigned thread);
     void complete_op(unsigned thread, uint32_t number);
     void send_request(unsigned thread, uint32_t number, unsigned kind, uint32_t index);
     void log(unsigned source, unsigned class_code, unsigned thread, unsigned opcode, const StateWord& before,
@@ -211,6 +237,7 @@ private:
     std::vector<uint8_t> known_;
     std::vector<Tag> tags_;
     std::array<std::deque<uint16_t>, BANKS> victims_;
+    std::array<std::deque<uint64_t>, BANKS> victim_ready_;   // generate mode
     std::array<std::array<OpenRequest, 256>, BANKS> open_;
     std::array<ThreadState, THREADS> threads_;
     std::array<uint32_t, BANKS> bank_index_{};
@@ -258,7 +285,10 @@ private:
     bool generate_ = false;
     bool snp_cur_enable_ = false;
     uint64_t thread_limit_ = ~0ull;
-    uint64_t thread_rotation_ = 0;
+    std::array<uint64_t, BANKS> thread_rotation_{};
+    uint64_t cycle_ = 0;
+    WaitingRule waiting_rule_ = WaitingRule::every_pass;
+    bool victim_keeps_set_ = true;
 };
 
 }  // namespace mantelet

@@ -3,25 +3,37 @@
 const
   LINE_COUNT: 3;
   SET_COUNT: 2;
+  THREAD_COUNT: 2;
   VERSION_COUNT: 4;
   QUEUE_DEPTH: 4;
-  ARRIVAL_LIMIT: 4;
+  VICTIM_DEPTH: 2;
+  ARRIVAL_LIMIT: 3;
   FORWARD_FAR: true;
   ORDERING_RULE: true;
   SNOOP_PRIORITY: true;
   MISS_RETRIES: true;
   TAG_AT_VICTIM: true;
   FILL_AT_VICTIM: true;
+  PIN_BLOCKS_VICTIM: true;
+  WAITING_TURNS_BACK_ALL: true;
+  WAITING_BLOCKS_REQUEST: true;
+  HELD_WRITE_PASSES_WAITING: false;
+  VICTIM_KEEPS_SET: true;
+  RESERVE_VICTIMS: true;
+  START_HELD: false;
 
 type
   Line: 0..LINE_COUNT-1;
   Set: 0..SET_COUNT-1;
+  Thread: 0..THREAD_COUNT-1;
   Version: 0..VERSION_COUNT-1;
   QueueIndex: 0..QUEUE_DEPTH + SET_COUNT - 1;
+  VictimIndex: 0..VICTIM_DEPTH-1;
 
-  DeviceState: enum { DEV_I, DEV_M };
+  DeviceState: enum { DEV_I, DEV_S, DEV_M };
   Word: record
     dev: DeviceState;
+    busy: boolean;
     version: Version;
   end;
 
@@ -31,8 +43,10 @@ type
     valid: boolean;
     op: Operation;
     line: Line;
+    thread: Thread;
     word: Word;
     retry: boolean;
+    request: boolean;
   end;
 
   History: record
@@ -45,7 +59,12 @@ type
     valid: boolean;
     line: Line;
     dirty: boolean;
+    pinned: boolean;
     waiting: boolean;
+    waiting_line: Line;
+    kept: boolean;
+    deferred: boolean;
+    deferred_op: Operation;
   end;
 
   AccessKind: enum { ACCESS_READ, ACCESS_WRITE, ACCESS_OWED, ACCESS_WRITEBACK,
@@ -61,17 +80,25 @@ type
     line: Line;
   end;
 
-  ThreadEntry: record
+  RequestEntry: record
     valid: boolean;
     op: Operation;
     line: Line;
   end;
 
-  Victim: record
+  ResponseEntry: record
     valid: boolean;
     line: Line;
-    fill: Line;
-    waiting_op: Operation;
+    thread: Thread;
+  end;
+
+  -- A thread offers one operation at a time. After RETRY it offers the same
+  -- operation again at any later cycle, and after a request it waits for GO.
+  ThreadStep: enum { T_IDLE, T_READY, T_PIPE, T_RETRY, T_REQUEST, T_GRANTED };
+  ThreadEntry: record
+    step: ThreadStep;
+    op: Operation;
+    line: Line;
   end;
 
 var
@@ -86,13 +113,13 @@ var
   history_2: History;
 
   tag: array [Set] of Tag;
-  victim: Victim;
+  victims: array [VictimIndex] of Line;
+  victim_count: 0..VICTIM_DEPTH;
 
   snoop_queue: Entry;
-  response_queue: Entry;
-  request_queue: ThreadEntry;
-  thread_queue: ThreadEntry;
-  thread_in_flight: boolean;
+  response_queue: ResponseEntry;
+  request_queue: RequestEntry;
+  thread: array [Thread] of ThreadEntry;
   arrivals: 0..ARRIVAL_LIMIT;
   reserved: 0..QUEUE_DEPTH;
 
@@ -159,35 +186,63 @@ begin
   endif;
 end;
 
--- Access a line that its set holds, or fill an empty set
-procedure thread_access(op: Operation; line: Line; word: Word);
-var set: Set;
+procedure clear_tag(set: Set);
 begin
-  set := set_of(line);
-  if !tag[set].valid then
-    tag[set].valid := true;
-    tag[set].line := line;
-    tag[set].dirty := false;
-    tag[set].waiting := false;
-    if op = OP_READ then push_fill(line); endif;
+  undefine tag[set].waiting_line;
+  undefine tag[set].deferred_op;
+  tag[set].dirty := false;
+  tag[set].pinned := false;
+  tag[set].waiting := false;
+  tag[set].kept := false;
+  tag[set].deferred := false;
+end;
+
+-- Schedule the victim pass on the line that the set holds
+procedure schedule_victim(set: Set; line: Line);
+begin
+  assert victim_count < VICTIM_DEPTH "victim queue overflow";
+  victims[victim_count] := tag[set].line;
+  victim_count := victim_count + 1;
+  tag[set].waiting := true;
+  tag[set].waiting_line := line;
+  if !FILL_AT_VICTIM then
+    push_fill(line);
   endif;
-  if op = OP_READ then
-    cache_read(line, word.version);
-  else
-    cache_write(line, word.version);
+  if !TAG_AT_VICTIM then
+    tag[set].line := line;
   endif;
 end;
 
+
+-- Thread read or write of the held line that a waiting set lets take effect: none, or with the
+-- narrower rule those that send no request
+function waiting_lets_through(pass: Pass; set: Set; sends: boolean): boolean;
+begin
+  if tag[set].line != pass.line then
+    return false;
+  elsif HELD_WRITE_PASSES_WAITING & pass.op = OP_WRITE then
+    return true;
+  elsif WAITING_TURNS_BACK_ALL then
+    return false;
+  endif;
+  return !(WAITING_BLOCKS_REQUEST & sends);
+end;
 
 -- Apply a pass in M, where the tables are read and written
 procedure apply(var pass: Pass);
 var word: Word;
     set: Set;
     retry: boolean;
+    request: boolean;
+    sends: boolean;
+    taken: boolean;
+    deferred: boolean;
+    fill: Line;
 begin
   word := pass.word;
   set := set_of(pass.line);
   retry := false;
+  request := false;
   switch pass.op
     case OP_SNOOP:
       if word.dev = DEV_M then
@@ -196,10 +251,19 @@ begin
       endif;
       word.dev := DEV_I;
 
+    -- The grant completes the operation that sent the request, in its pinned set
     case OP_GO:
-      word.dev := DEV_M;
-      word.version := (word.version + 1) % VERSION_COUNT;
-      thread_access(OP_WRITE, pass.line, word);
+      assert tag[set].valid & tag[set].line = pass.line "GO finds its line out of the cache";
+      tag[set].pinned := false;
+      word.busy := false;
+      if thread[pass.thread].op = OP_WRITE then
+        word.dev := DEV_M;
+        word.version := (word.version + 1) % VERSION_COUNT;
+        cache_write(pass.line, word.version);
+      else
+        word.dev := DEV_S;
+        cache_read(pass.line, word.version);
+      endif;
 
     case OP_MEM_WR:
       word.dev := DEV_I;
@@ -210,73 +274,125 @@ begin
       cache_read(pass.line, word.version);
 
     case OP_READ, OP_WRITE:
-      if tag[set].waiting then
+      sends := word.dev = DEV_I | pass.op = OP_WRITE & word.dev = DEV_S;
+      taken := false;
+      deferred := false;
+      if word.busy then
         retry := true;
-      elsif !tag[set].valid | tag[set].line = pass.line then
-        if pass.op = OP_WRITE then
-          word.dev := DEV_M;
-          word.version := (word.version + 1) % VERSION_COUNT;
-        endif;
-        thread_access(pass.op, pass.line, word);
+      elsif tag[set].valid & tag[set].waiting & !waiting_lets_through(pass, set, sends) then
+        retry := true;
+      elsif tag[set].valid & tag[set].line != pass.line & VICTIM_KEEPS_SET & tag[set].kept then
+        retry := true;
+      elsif !tag[set].valid then
+        clear_tag(set);
+        tag[set].valid := true;
+        tag[set].line := pass.line;
+        taken := true;
+      elsif tag[set].line = pass.line then
+        tag[set].kept := false;
       else
         -- miss on a set that holds another line
-        assert !victim.valid "second victim pass scheduled";
-        victim.valid := true;
-        victim.line := tag[set].line;
-        victim.fill := pass.line;
-        tag[set].waiting := true;
-        if !FILL_AT_VICTIM then
+        if !tag[set].waiting & !(PIN_BLOCKS_VICTIM & tag[set].pinned)
+           & !(VICTIM_KEEPS_SET & tag[set].kept) then
+          schedule_victim(set, pass.line);
+          if !MISS_RETRIES then
+            deferred := true;
+            if sends then
+              word.busy := true;
+              request := true;
+            else
+              tag[set].deferred := true;
+              tag[set].deferred_op := pass.op;
+              if pass.op = OP_WRITE then
+                word.dev := DEV_M;
+                word.version := (word.version + 1) % VERSION_COUNT;
+              endif;
+            endif;
+          endif;
+        endif;
+        retry := !deferred;
+      endif;
+
+      if !retry & !deferred then
+        -- a taken set is filled, so a host read before the GO finds the SDRAM's data there
+        if taken then
           push_fill(pass.line);
         endif;
-        if !TAG_AT_VICTIM then
-          tag[set].line := pass.line;
-        endif;
-        if MISS_RETRIES then
-          retry := true;
+        if sends then
+          word.busy := true;
+          tag[set].pinned := true;
+          request := true;
+        elsif pass.op = OP_WRITE then
+          word.dev := DEV_M;
+          word.version := (word.version + 1) % VERSION_COUNT;
+          cache_write(pass.line, word.version);
         else
-          victim.waiting_op := pass.op;
-          if pass.op = OP_WRITE then
-            word.dev := DEV_M;
-            word.version := (word.version + 1) % VERSION_COUNT;
-          endif;
+          cache_read(pass.line, word.version);
         endif;
       endif;
 
     case OP_VICTIM:
+      assert tag[set].valid & tag[set].waiting
+             & (tag[set].line = pass.line | !TAG_AT_VICTIM) "victim pass finds its set not waiting";
+      assert !tag[set].pinned "victim pass on a pinned set";
       word.dev := DEV_I;
       if tag[set].dirty then
         push_access(ACCESS_WRITEBACK, pass.line, word.version);
       endif;
-      tag[set].line := victim.fill;
-      tag[set].dirty := false;
-      tag[set].waiting := false;
-      if !MISS_RETRIES & victim.waiting_op = OP_WRITE then
-        push_access(ACCESS_WRITE, victim.fill, reference[victim.fill].version);
+      fill := tag[set].waiting_line;
+      if tag[set].deferred & tag[set].deferred_op = OP_WRITE then
+        clear_tag(set);
+        push_access(ACCESS_WRITE, fill, reference[fill].version);
         tag[set].dirty := true;
       else
         if FILL_AT_VICTIM then
-          push_fill(victim.fill);
+          push_fill(fill);
         endif;
-        if !MISS_RETRIES then
-          push_access(ACCESS_READ, victim.fill, reference[victim.fill].version);
+        if tag[set].deferred then
+          push_access(ACCESS_READ, fill, reference[fill].version);
         endif;
+        clear_tag(set);
+        tag[set].kept := VICTIM_KEEPS_SET;
       endif;
-      undefine victim;
-      victim.valid := false;
+      tag[set].line := fill;
   endswitch;
   pass.word := word;
   pass.retry := retry;
+  pass.request := request;
 end;
 
 
 -- Arbiter
 
-function victim_in_flight(): boolean;
+function thread_passes_in_flight(): 0..2;
+var count: 0..2;
 begin
-  return stage_r.valid & stage_r.op = OP_VICTIM
-       | stage_f.valid & stage_f.op = OP_VICTIM
-       | stage_m.valid & stage_m.op = OP_VICTIM
-       | stage_w.valid & stage_w.op = OP_VICTIM;
+  count := 0;
+  if stage_r.valid & (stage_r.op = OP_READ | stage_r.op = OP_WRITE) then count := count + 1; endif;
+  if stage_f.valid & (stage_f.op = OP_READ | stage_f.op = OP_WRITE) then count := count + 1; endif;
+  return count;
+end;
+
+-- A thread operation is picked only while the victim queue has room for a
+-- miss of every thread pass that has not yet reached M
+function victim_room(): boolean;
+begin
+  return !RESERVE_VICTIMS | victim_count + thread_passes_in_flight() + 1 <= VICTIM_DEPTH;
+end;
+
+function ready_thread(): boolean;
+begin
+  return exists t: Thread do thread[t].step = T_READY end;
+end;
+
+function thread_eligible(): boolean;
+begin
+  return ready_thread() & access_count + reserved + 2 <= QUEUE_DEPTH & victim_room();
+end;
+
+function victim_eligible(): boolean;
+begin
+  return victim_count > 0 & access_count + reserved + 2 <= QUEUE_DEPTH;
 end;
 
 function pick(): Operation;
@@ -291,11 +407,10 @@ begin
   elsif request_queue.valid
         & access_count + reserved + needs_entries(request_queue.op) <= QUEUE_DEPTH then
     return request_queue.op;
-  elsif victim.valid & !victim_in_flight()
-        & access_count + reserved + 2 <= QUEUE_DEPTH then
+  elsif victim_eligible() then
     return OP_VICTIM;
-  elsif thread_queue.valid & access_count + reserved + 2 <= QUEUE_DEPTH then
-    return thread_queue.op;
+  elsif thread_eligible() then
+    return OP_READ;
   elsif snoop_queue.valid then
     return OP_SNOOP;
   endif;
@@ -306,8 +421,7 @@ function anything_to_pick(): boolean;
 begin
   return snoop_queue.valid | response_queue.valid
        | request_queue.valid & access_count + reserved + needs_entries(request_queue.op) <= QUEUE_DEPTH
-       | victim.valid & !victim_in_flight() & access_count + reserved + 2 <= QUEUE_DEPTH
-       | thread_queue.valid & access_count + reserved + 2 <= QUEUE_DEPTH;
+       | victim_eligible() | thread_eligible();
 end;
 
 
@@ -321,6 +435,7 @@ var next_r: Pass;
     next_w: Pass;
     op: Operation;
     seen: Word;
+    chosen: Thread;
 begin
   -- shift the stage registers
   next_f := stage_r;
@@ -372,6 +487,7 @@ begin
         snoop_queue.valid := false;
       case OP_GO:
         next_r.line := response_queue.line;
+        next_r.thread := response_queue.thread;
         undefine response_queue;
         response_queue.valid := false;
       case OP_MEM_RD, OP_MEM_WR:
@@ -379,31 +495,54 @@ begin
         undefine request_queue;
         request_queue.valid := false;
       case OP_VICTIM:
-        next_r.line := victim.line;
-      case OP_READ, OP_WRITE:
-        next_r.line := thread_queue.line;
-        undefine thread_queue;
-        thread_queue.valid := false;
+        next_r.line := victims[0];
+        for v: VictimIndex do
+          if v + 1 < victim_count then
+            victims[v] := victims[v + 1];
+          endif;
+        endfor;
+        victim_count := victim_count - 1;
+        undefine victims[victim_count];
+      case OP_READ:
+        -- the lowest ready thread, as the threads' own arbiter gives it
+        chosen := 0;
+        for t: Thread do
+          if thread[t].step = T_READY & !(thread[chosen].step = T_READY & chosen < t) then
+            chosen := t;
+          endif;
+        endfor;
+        next_r.op := thread[chosen].op;
+        next_r.line := thread[chosen].line;
+        next_r.thread := chosen;
+        thread[chosen].step := T_PIPE;
     endswitch;
     if op != OP_GO then
-      reserved := reserved + needs_entries(op);
+      reserved := reserved + needs_entries(next_r.op);
     endif;
     next_r.word := ram[next_r.line];
   endif;
 
-  -- write the RAM at the end of W, shift the history, free reservations
+  -- write the RAM at the end of W, shift the history, free reservations, return results
   if stage_w.valid then
     ram[stage_w.line] := stage_w.word;
     reserved := reserved - needs_entries(stage_w.op);
-    if stage_w.op = OP_READ | stage_w.op = OP_WRITE then
-      if stage_w.retry then
-        thread_queue.valid := true;
-        thread_queue.op := stage_w.op;
-        thread_queue.line := stage_w.line;
-      else
-        thread_in_flight := false;
-      endif;
-    endif;
+    switch stage_w.op
+      case OP_READ, OP_WRITE:
+        if stage_w.retry then
+          thread[stage_w.thread].step := T_RETRY;
+        elsif stage_w.request then
+          thread[stage_w.thread].step := T_REQUEST;
+        else
+          thread[stage_w.thread].step := T_IDLE;
+          undefine thread[stage_w.thread].op;
+          undefine thread[stage_w.thread].line;
+        endif;
+      case OP_GO:
+        thread[stage_w.thread].step := T_IDLE;
+        undefine thread[stage_w.thread].op;
+        undefine thread[stage_w.thread].line;
+    else
+    endswitch;
     history_2 := history_1;
     history_1.valid := true;
     history_1.line := stage_w.line;
@@ -424,6 +563,10 @@ begin
   if !stage_f.valid then undefine stage_f; stage_f.valid := false; endif;
   if stage_w.valid & stage_w.op != OP_READ & stage_w.op != OP_WRITE then
     undefine stage_w.retry;
+    undefine stage_w.request;
+  endif;
+  if stage_w.valid & stage_w.op != OP_READ & stage_w.op != OP_WRITE & stage_w.op != OP_GO then
+    undefine stage_w.thread;
   endif;
 end;
 
@@ -440,24 +583,14 @@ ruleset l: Line do
     arrivals := arrivals + 1;
   end;
 
-  -- Grants and host writes go to the line that is alone in its set. A grant
-  -- completes a thread operation, which holds its cache-queue entry from
-  -- the pass that sent the request.
-  rule "grant arrives"
-    !response_queue.valid & arrivals < ARRIVAL_LIMIT & l = 1
-    & !(snoop_queue.valid & snoop_queue.line = l)
-    & access_count + reserved + 1 <= QUEUE_DEPTH
-  ==>
-  begin
-    response_queue.valid := true;
-    response_queue.line := l;
-    reserved := reserved + 1;
-    arrivals := arrivals + 1;
-  end;
-
+  -- Host writes go to the line that is alone in its set, and only while no
+  -- device request on it is open (host obligation 1).
   ruleset write: boolean do
     rule "host request arrives"
-      !request_queue.valid & arrivals < ARRIVAL_LIMIT & (write -> l = 1)
+      !request_queue.valid & arrivals < ARRIVAL_LIMIT
+      & (write -> l = 1 & forall t: Thread do
+                            (thread[t].step = T_REQUEST | thread[t].step = T_GRANTED) -> thread[t].line != l
+                          end)
     ==>
     begin
       request_queue.valid := true;
@@ -465,17 +598,44 @@ ruleset l: Line do
       request_queue.line := l;
       arrivals := arrivals + 1;
     end;
+  end;
+end;
 
-    rule "thread operation arrives"
-      !thread_in_flight & arrivals < ARRIVAL_LIMIT
-    ==>
-    begin
-      thread_queue.valid := true;
-      thread_queue.op := write ? OP_WRITE : OP_READ;
-      thread_queue.line := l;
-      thread_in_flight := true;
-      arrivals := arrivals + 1;
+ruleset t: Thread do
+  ruleset l: Line do
+    ruleset write: boolean do
+      rule "thread operation arrives"
+        thread[t].step = T_IDLE & arrivals < ARRIVAL_LIMIT
+      ==>
+      begin
+        thread[t].step := T_READY;
+        thread[t].op := write ? OP_WRITE : OP_READ;
+        thread[t].line := l;
+        arrivals := arrivals + 1;
+      end;
     end;
+  end;
+
+  rule "operation presented again"
+    thread[t].step = T_RETRY
+  ==>
+  begin
+    thread[t].step := T_READY;
+  end;
+
+  -- The grant keeps the cache-queue entry of the operation that sent the
+  -- request, and never arrives while a snoop of its line is queued (P8).
+  rule "grant arrives"
+    thread[t].step = T_REQUEST & !response_queue.valid
+    & !(snoop_queue.valid & snoop_queue.line = thread[t].line)
+    & access_count + reserved + 1 <= QUEUE_DEPTH
+  ==>
+  begin
+    response_queue.valid := true;
+    response_queue.line := thread[t].line;
+    response_queue.thread := t;
+    thread[t].step := T_GRANTED;
+    reserved := reserved + 1;
   end;
 end;
 
@@ -527,6 +687,7 @@ startstate
 begin
   for l: Line do
     ram[l].dev := DEV_I;
+    ram[l].busy := false;
     ram[l].version := 0;
     memory[l] := 0;
   endfor;
@@ -537,18 +698,27 @@ begin
   undefine stage_w; stage_w.valid := false;
   undefine history_1; history_1.valid := false;
   undefine history_2; history_2.valid := false;
+  -- every set empty, or holding line s shared when the run starts from a warm cache
   for s: Set do
     undefine tag[s];
-    tag[s].valid := false;
-    tag[s].waiting := false;
+    tag[s].valid := START_HELD;
+    clear_tag(s);
+    if START_HELD then
+      tag[s].line := s;
+      ram[s].dev := DEV_S;
+    endif;
     data[s] := 0;
   endfor;
-  undefine victim; victim.valid := false;
+  reference := ram;
+  undefine victims;
+  victim_count := 0;
   undefine snoop_queue; snoop_queue.valid := false;
   undefine response_queue; response_queue.valid := false;
   undefine request_queue; request_queue.valid := false;
-  undefine thread_queue; thread_queue.valid := false;
-  thread_in_flight := false;
+  for t: Thread do
+    undefine thread[t];
+    thread[t].step := T_IDLE;
+  endfor;
   arrivals := 0;
   reserved := 0;
   undefine access;
@@ -563,7 +733,16 @@ invariant "modified line is held by its set"
     reference[l].dev = DEV_M -> tag[set_of(l)].valid & tag[set_of(l)].line = l
   end;
 
+invariant "open request is held by its pinned set"
+  forall t: Thread do
+    (thread[t].step = T_REQUEST
+     | thread[t].step = T_GRANTED & !(stage_w.valid & stage_w.op = OP_GO & stage_w.thread = t))
+    -> tag[set_of(thread[t].line)].valid & tag[set_of(thread[t].line)].line = thread[t].line
+       & tag[set_of(thread[t].line)].pinned
+  end;
+
 liveness "every operation completes"
   !snoop_queue.valid & !response_queue.valid & !request_queue.valid
-  & !thread_in_flight & !victim.valid & access_count = 0
+  & (forall t: Thread do thread[t].step = T_IDLE end)
+  & victim_count = 0 & access_count = 0
   & !stage_r.valid & !stage_f.valid & !stage_m.valid & !stage_w.valid;

@@ -113,9 +113,11 @@ private:
     std::array<uint32_t, THREADS> issued_{};
     std::vector<Message> answers_;
     std::vector<Message> messages_;
+    std::vector<OutLine> lines_;
     std::vector<LogEntry> log_;
     std::vector<Expectation> expectations_;
     std::map<uint64_t, int> event_lines_;
+    bool victims_named_ = false;
 };
 
 void CaseRun::collect()
@@ -123,6 +125,7 @@ void CaseRun::collect()
     PassOutput out = model_.take_output();
     answers_.insert(answers_.end(), out.answers.begin(), out.answers.end());
     messages_.insert(messages_.end(), out.messages.begin(), out.messages.end());
+    lines_.insert(lines_.end(), out.lines.begin(), out.lines.end());
     log_.insert(log_.end(), out.log.begin(), out.log.end());
     log_.insert(log_.end(), out.checker_log.begin(), out.checker_log.end());
     log_.insert(log_.end(), out.decoder_log.begin(), out.decoder_log.end());
@@ -131,12 +134,14 @@ void CaseRun::collect()
 void CaseRun::do_pass(const Pass& pass)
 {
     event_lines_[model_.events() + 1] = line_;
+    model_.inbound_time(model_.flits_fed());
     model_.pass(pass);
     collect();
 }
 
 void CaseRun::run_victims(unsigned bank)
 {
+    if (victims_named_) return;
     while (!model_.pending_victims(bank).empty()) {
         Pass pass;
         pass.kind = PassKind::victim;
@@ -213,6 +218,19 @@ void CaseRun::event(const std::vector<std::string>& words)
         expectations_.push_back({line_, words[1], words});
         return;
     }
+    if (verb == "contents") {
+        if (words.size() < 4) throw CaseError("contents needs: contents <line> version=<n> writer=<n> [corrupt=<word>]");
+        auto given = fields(words, 2);
+        uint16_t line = (uint16_t)number(words[1]);
+        Line data = pattern_line(number(given.at("version")), number(given.at("writer")), line);
+        if (given.count("corrupt")) {
+            unsigned word = number(given["corrupt"]);
+            if (word > 15) throw CaseError("corrupt names a word 0 to 15");
+            data.words[word] ^= 1;
+        }
+        model_.preload_line(line, data);
+        return;
+    }
 
     if (!started_) {
         model_.set_threads(settings_, (uint8_t)~seeded_);
@@ -278,6 +296,17 @@ void CaseRun::event(const std::vector<std::string>& words)
         return;
     }
 
+    // Victim passes where the case places them
+    if (verb == "victim") {
+        if (words.size() != 2) throw CaseError("victim needs: victim line=<n>");
+        Pass pass;
+        pass.kind = PassKind::victim;
+        pass.line = (uint16_t)number(fields(words, 1).at("line"));
+        pass.bank = bank_of(pass.line);
+        do_pass(pass);
+        return;
+    }
+
     // Thread operations and time-outs
     if (verb == "op") {
         if (words.size() != 4) throw CaseError("op needs: op <t> <read|write|flip> line=<n>");
@@ -298,7 +327,6 @@ void CaseRun::event(const std::vector<std::string>& words)
         pass.check_operation = true;
         run_victims(pass.bank);
         do_pass(pass);
-        run_victims(pass.bank);
         return;
     }
     if (verb == "timeout") {
@@ -330,14 +358,17 @@ bool CaseRun::check(std::string& failure)
 {
     size_t answer = 0, message = 0, log = 0;
     int last_answer = 0, last_message = 0, last_log = 0;
+    std::vector<bool> line_used(lines_.size(), false);
     for (const Expectation& expect : expectations_) {
         const auto& words = expect.words;
         std::string at = where(expect.line) + ": ";
         if (expect.kind == "answer") {
             last_answer = expect.line;
-            if (words.size() != 4) throw CaseError(at + "expect answer <RSP_*> line=<n>");
+            if (words.size() != 4 && words.size() != 6)
+                throw CaseError(at + "expect answer <RSP_*> line=<n> [version=<n> writer=<n>]");
             unsigned opcode = opcode_of(words[2], false);
-            uint16_t line = (uint16_t)number(fields(words, 3).at("line"));
+            auto given = fields(words, 3);
+            uint16_t line = (uint16_t)number(given.at("line"));
             if (answer >= answers_.size()) {
                 failure = at + "no answer left for " + words[2];
                 return false;
@@ -346,6 +377,26 @@ bool CaseRun::check(std::string& failure)
             if (got.opcode != opcode || got.line != line) {
                 failure = at + "answer is " + got.text(false);
                 return false;
+            }
+
+            // Compare the forwarded line with the pattern named
+            if (given.count("version")) {
+                if (opcode != OP_RSP_I_FWD_M && opcode != OP_RSP_S_FWD_M)
+                    throw CaseError(at + "version= only on a forwarding answer");
+                Line expected = pattern_line(number(given.at("version")), number(given.at("writer")), line);
+                size_t i = 0;
+                while (i < lines_.size() && (line_used[i] || lines_[i].opcode != opcode || lines_[i].line != line)) i++;
+                if (i == lines_.size()) {
+                    failure = at + "no forwarded line left for this answer";
+                    return false;
+                }
+                line_used[i] = true;
+                if (!lines_[i].known || !(lines_[i].data == expected)) {
+                    char header[16];
+                    std::snprintf(header, sizeof header, "0x%08x", lines_[i].data.words[0]);
+                    failure = at + "forwarded line has header " + header;
+                    return false;
+                }
             }
         } else if (expect.kind == "message") {
             last_message = expect.line;
@@ -428,6 +479,15 @@ bool CaseRun::run()
     }
     model_.set_generate(true);
     std::string text;
+
+    // A case that places any victim pass places all of them
+    for (std::string scan; std::getline(input, scan);) {
+        std::istringstream split(scan.substr(0, scan.find('#')));
+        std::string verb;
+        if (split >> verb && verb == "victim") victims_named_ = true;
+    }
+    input.clear();
+    input.seekg(0);
     try {
         while (std::getline(input, text)) {
             line_++;
@@ -448,6 +508,7 @@ bool CaseRun::run()
         if (name_.empty()) throw CaseError("no name line");
         if (expectations_.empty()) throw CaseError("no expectation");
         line_++;
+        victims_named_ = false;
         for (unsigned bank = 0; bank < BANKS; bank++) run_victims(bank);
         if (!pending_.empty()) throw CaseError("messages still wait for their data at the end");
     } catch (const std::exception& error) {

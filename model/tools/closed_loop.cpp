@@ -28,6 +28,9 @@ struct Options {
     std::string mutate;
     std::string events;
     uint64_t drain_limit = 400000;
+    bool keep = true;
+    WaitingRule waiting_rule = WaitingRule::every_pass;
+    uint64_t grant_limit = TIMEOUT_FLITS / 2;
 };
 
 uint64_t splitmix(uint64_t& state)
@@ -43,7 +46,8 @@ void usage()
     std::fprintf(stderr,
                  "usage: model-loop [--seed N] [--flits N] [--inject CLASS:COUNT]... [--link-faults N]\n"
                  "                  [--lines N] [--start PERCENT] [--snoop PERCENT] [--thread-ops N] [--no-check] [--mutate answer|order|log|miss]\n"
-                 "                  [--events FILE]\n");
+                 "                  [--events FILE] [--no-kept-bit] [--waiting-rule every|requests|other-lines]\n"
+                 "                  [--grant-limit TIME]\n");
     std::exit(2);
 }
 
@@ -64,6 +68,15 @@ Options parse(int argc, char** argv)
         else if (arg == "--thread-ops") options.thread_ops = std::strtoull(value().c_str(), nullptr, 0);
         else if (arg == "--snoop") options.snoop_percent = (unsigned)std::strtoul(value().c_str(), nullptr, 0);
         else if (arg == "--no-check") options.check = false;
+        else if (arg == "--no-kept-bit") options.keep = false;
+        else if (arg == "--grant-limit") options.grant_limit = std::strtoull(value().c_str(), nullptr, 0);
+        else if (arg == "--waiting-rule") {
+            std::string rule = value();
+            if (rule == "every") options.waiting_rule = WaitingRule::every_pass;
+            else if (rule == "requests") options.waiting_rule = WaitingRule::requests;
+            else if (rule == "other-lines") options.waiting_rule = WaitingRule::other_lines;
+            else usage();
+        }
         else if (arg == "--mutate") options.mutate = value();
         else if (arg == "--events") options.events = value();
         else if (arg == "--inject") {
@@ -131,10 +144,14 @@ int main(int argc, char** argv)
 
     HostModel host(host_settings);
     AgentDevice device;
+    device.model().set_victim_keeps_set(options.keep);
+    device.model().set_waiting_rule(options.waiting_rule);
     device.start(settings, options.thread_ops);
 
     // Second model checks the device through the testbench calls
     AgentModel checker;
+    checker.set_victim_keeps_set(options.keep);
+    checker.set_waiting_rule(options.waiting_rule);
     checker.set_threads(settings);
     checker.start_threads();
     uint64_t answers_seen = 0, passes_seen = 0, log_seen = 0;
@@ -288,11 +305,16 @@ int main(int argc, char** argv)
                 (unsigned long long)hs.snoops, (unsigned long long)hs.reads, (unsigned long long)hs.writes,
                 (unsigned long long)hs.grants, (unsigned long long)hs.flips, (unsigned long long)hs.device_requests,
                 (unsigned long long)hs.established);
-    std::printf("model-loop: agent passes %llu operations %llu retries %llu requests %llu victims %llu timeouts %llu "
-                "snoops %llu\n",
+    std::printf("model-loop: agent passes %llu operations %llu retries %llu requests %llu misses %llu victims %llu "
+                "timeouts %llu snoops %llu\n",
                 (unsigned long long)mc.passes, (unsigned long long)mc.operations, (unsigned long long)mc.retries,
-                (unsigned long long)mc.requests, (unsigned long long)mc.victims, (unsigned long long)mc.timeouts,
-                (unsigned long long)mc.snoops);
+                (unsigned long long)mc.requests, (unsigned long long)mc.misses, (unsigned long long)mc.victims,
+                (unsigned long long)mc.timeouts, (unsigned long long)mc.snoops);
+    std::printf("model-loop: held-line passes turned back by a waiting set %llu, other-line passes turned back by a "
+                "kept set %llu\n",
+                (unsigned long long)mc.waiting_turned_back, (unsigned long long)mc.kept_turned_back);
+    std::printf("model-loop: grants %llu, worst TIME from request pass to grant pass %llu\n",
+                (unsigned long long)mc.grants, (unsigned long long)mc.grant_time_max);
     const LinkStats& hl = host.link().stats();
     const LinkStats& dl = device.link().stats();
     std::printf("model-loop: inbound link sent %llu new %llu resent %llu, device crc errors %llu refused %llu "
@@ -309,6 +331,11 @@ int main(int argc, char** argv)
                     (unsigned long long)fault.flit_time, fault.flits, fault.lane);
 
     bool pass = true;
+    if (mc.grant_time_max >= options.grant_limit) {
+        std::printf("model-loop: FAIL a grant took %llu TIME, the limit is %llu (time-out at %u)\n",
+                    (unsigned long long)mc.grant_time_max, (unsigned long long)options.grant_limit, TIMEOUT_FLITS);
+        pass = false;
+    }
     if (!drained) {
         std::printf("model-loop: FAIL the run did not drain within %llu flit times\n",
                     (unsigned long long)options.drain_limit);

@@ -84,6 +84,15 @@ public:
         run(pass);
     }
 
+    void contents(unsigned line, unsigned version, unsigned writer, int corrupt_word = -1)
+    {
+        Line data = pattern(version, writer, line);
+        if (corrupt_word >= 0) data[corrupt_word] ^= 1u;
+        m::Line held;
+        for (unsigned w = 0; w < 16; w++) held.words[w] = data[w];
+        model.preload_line((uint16_t)line, held);
+    }
+
     void victim(unsigned line)
     {
         m::Pass pass;
@@ -253,16 +262,19 @@ void snoop_before_victim()
     tally.check(bench.lines.size() == 1 && line_is(bench.lines[0], A, 10, 0), "forwarded line is version 10 of thread 0",
                 out_text(bench.lines));
 
-    // Victim pass then sets DEV I; the host's read returns version 10
+    // Victim pass then sets DEV I; the host's read returns version 10; the read of B then hits
     bench.victim(A);
     uint32_t read = bench.flit(slot(6, 5, A, 1));
     bench.message(read, 0, A);
+    bench.operation(1, 0, m::OpKind::read, B);
     bench.model.finish();
     tally.check(bench.model.clean(), "snoop-then-victim order is legal", bench.reports());
     tally.check(bench.state(A) == state_word(0, 1, false, false, 10), "victim leaves DEV I, HOST S, version 10");
     tally.check(bench.lines.size() == 2 && line_is(bench.lines[1], A, 10, 0), "MEM_DATA after the victim is version 10",
                 out_text(bench.lines));
     tally.check(bench.log.empty(), "nothing logged", bench.log.empty() ? "" : bench.log[0].text());
+    tally.check(bench.messages.size() == 2 && bench.messages[1].opcode == m::OP_RD_SHARED && bench.messages[1].line == B,
+                "read of B presented again after the victim pass sends RD_SHARED");
 }
 
 // Owed reads follow earlier accesses of the set and precede later ones
@@ -286,6 +298,7 @@ void owed_order()
     bench.word(B, 2, 0, true, 30);
     bench.operation(1, 0, m::OpKind::write, B);
     while (!bench.model.pending_victims(3).empty()) bench.victim(bench.model.pending_victims(3).front());
+    bench.operation(1, 0, m::OpKind::write, B);
     bench.model.finish();
 
     tally.check(bench.model.clean(), "passes are legal", bench.reports());
@@ -296,6 +309,248 @@ void owed_order()
                 "first owed line is version 5, ahead of the later write", out_text(bench.lines));
     tally.check(bench.lines.size() == 2 && line_is(bench.lines[1], A, 6, 0),
                 "second owed line is version 6, after the write and ahead of the write of B", out_text(bench.lines));
+}
+
+// Tag rules: pinned, waiting and kept sets schedule no victim pass
+void tag_rules()
+{
+    std::printf("cache tag rules\n");
+    constexpr unsigned C = 0x0813;
+
+    // A miss on a set pinned by RD_SHARED retries without a victim pass until the GO
+    {
+        Bench bench;
+        bench.word(A, 0, 0, false, 3);
+        bench.word(B, 2, 0, false, 8);
+        bench.operation(0, 0, m::OpKind::read, A);
+        bench.operation(1, 0, m::OpKind::write, B);
+        tally.check(bench.model.pending_victims(3).empty(), "miss on a pinned set schedules no victim pass");
+        uint32_t grant = bench.flit(slot(4, 0, A, 1));
+        bench.message(grant, 0, A);
+        bench.operation(1, 0, m::OpKind::write, B);
+        tally.check(bench.model.pending_victims(3).size() == 1, "miss after the GO schedules the victim pass");
+        bench.victim(A);
+        bench.operation(1, 0, m::OpKind::write, B);
+        bench.model.finish();
+        tally.check(bench.model.clean() && bench.state(A) == state_word(0, 0, false, false, 3) &&
+                        bench.state(B) == state_word(3, 0, false, false, 9),
+                    "GO S read, then the victim pass, then the write of B", bench.reports());
+    }
+
+    // A miss on a waiting set retries without a second victim pass
+    {
+        Bench bench;
+        bench.word(A, 2, 0, false, 3);
+        bench.word(B, 2, 0, false, 8);
+        bench.word(C, 2, 0, false, 20);
+        bench.operation(0, 0, m::OpKind::write, A);
+        bench.operation(1, 0, m::OpKind::write, B);
+        bench.operation(2, 0, m::OpKind::write, C);
+        tally.check(bench.model.pending_victims(3).size() == 1 && bench.model.pending_victims(3).front() == A,
+                    "miss on a waiting set schedules no second victim pass");
+
+        // The victim pass gives the set to B, and C misses on the set kept for B without a victim pass
+        bench.victim(A);
+        bench.operation(2, 0, m::OpKind::write, C);
+        tally.check(bench.model.pending_victims(3).empty(), "miss on a set kept for B schedules nothing");
+        bench.operation(1, 0, m::OpKind::write, B);
+        bench.operation(2, 0, m::OpKind::write, C);
+        tally.check(bench.model.pending_victims(3).size() == 1 && bench.model.pending_victims(3).front() == B,
+                    "once B has taken effect, C schedules the victim pass on B");
+        bench.victim(B);
+        bench.operation(2, 0, m::OpKind::write, C);
+        bench.model.finish();
+        tally.check(bench.model.clean() && bench.state(B) == state_word(0, 0, false, false, 9) &&
+                        bench.state(C) == state_word(3, 0, false, false, 21),
+                    "B and C written in turn", bench.reports());
+    }
+
+    // A waiting set turns back the held line even where no request would be sent
+    {
+        Bench bench;
+        bench.word(A, 2, 0, false, 3);
+        bench.word(B, 2, 0, false, 8);
+        bench.operation(0, 0, m::OpKind::write, A);
+        bench.operation(1, 0, m::OpKind::write, B);
+        bench.operation(2, 0, m::OpKind::write, A);
+        bench.operation(3, 0, m::OpKind::read, A);
+        tally.check(bench.state(A) == state_word(3, 0, false, false, 4) && bench.lines.empty() &&
+                        bench.model.counters().waiting_turned_back == 2,
+                    "write and read of the held line DEV M on a waiting set are turned back");
+
+        // After the victim pass the set is kept for B, so A is turned back again and schedules nothing
+        bench.victim(A);
+        bench.operation(2, 0, m::OpKind::write, A);
+        tally.check(bench.model.pending_victims(3).empty() && bench.model.counters().kept_turned_back == 1,
+                    "write of A on the set kept for B is turned back and schedules nothing");
+
+        // B takes effect and clears the kept bit, then A misses and schedules the victim pass on B
+        bench.operation(1, 0, m::OpKind::write, B);
+        bench.operation(2, 0, m::OpKind::write, A);
+        tally.check(bench.model.pending_victims(3).size() == 1 && bench.model.pending_victims(3).front() == B,
+                    "once B has taken effect, A schedules the victim pass on B");
+        bench.victim(B);
+        bench.operation(2, 0, m::OpKind::write, A);
+        tally.check(bench.state(A) == state_word(0, 0, false, true, 4) && bench.messages.size() == 1 &&
+                        bench.messages[0].opcode == m::OP_RD_OWN,
+                    "A from DEV I sends RD_OWN after the victim pass on B");
+
+        // GO E completes the write, and the read of A then hits DEV M
+        uint32_t grant = bench.flit(slot(4, 2 << 5, A, 2));
+        bench.message(grant, 0, A);
+        bench.operation(3, 0, m::OpKind::read, A);
+        bench.model.finish();
+        tally.check(bench.model.clean() && bench.state(A) == state_word(3, 0, false, false, 5) &&
+                        bench.state(B) == state_word(0, 0, false, false, 9),
+                    "write of A at version 5, then its read, B left at version 9", bench.reports());
+    }
+
+    // The narrower rule, which turns back only requests, lets the held line's write take effect
+    {
+        Bench bench;
+        bench.model.set_waiting_rule(m::WaitingRule::requests);
+        bench.word(A, 2, 0, false, 3);
+        bench.word(B, 2, 0, false, 8);
+        bench.operation(0, 0, m::OpKind::write, A);
+        bench.operation(1, 0, m::OpKind::write, B);
+        bench.operation(2, 0, m::OpKind::write, A);
+        tally.check(bench.state(A) == state_word(3, 0, false, false, 5) &&
+                        bench.model.counters().waiting_turned_back == 0,
+                    "requests-only rule: write of the held line DEV M takes effect on a waiting set");
+    }
+
+    // A request on the held line of a waiting set waits for the victim pass
+    {
+        Bench bench;
+        bench.word(A, 1, 1, false, 3);
+        bench.word(B, 2, 0, false, 8);
+        bench.operation(0, 0, m::OpKind::read, A);
+        bench.operation(1, 0, m::OpKind::write, B);
+        bench.operation(2, 0, m::OpKind::write, A);
+        tally.check(bench.messages.empty(), "write of the held line that needs RD_OWN waits while the set waits");
+        bench.victim(A);
+        tally.check(bench.model.clean(), "victim pass finds the set unpinned", bench.reports());
+    }
+
+    // A testbench that shows RD_OWN on a waiting set is told
+    {
+        Bench bench(false);
+        bench.word(A, 1, 1, false, 3);
+        bench.word(B, 2, 0, false, 8);
+        bench.operation(0, 0, m::OpKind::read, A);
+        bench.operation(1, 0, m::OpKind::write, B);
+        bench.operation(2, 0, m::OpKind::write, A);
+        m::Message request;
+        request.opcode = m::OP_RD_OWN;
+        request.tag = 2 << 5;
+        request.line = A;
+        bench.model.message(request);
+        bench.model.finish();
+        tally.check(bench.said("never sent"), "RD_OWN sent on a waiting set is reported", bench.reports());
+    }
+
+    // With the held line let through a waiting set, the victim pass finds the set pinned
+    {
+        Bench bench;
+        bench.model.set_waiting_rule(m::WaitingRule::other_lines);
+        bench.word(A, 1, 1, false, 3);
+        bench.word(B, 2, 0, false, 8);
+        bench.operation(0, 0, m::OpKind::read, A);
+        bench.operation(1, 0, m::OpKind::write, B);
+        bench.operation(2, 0, m::OpKind::write, A);
+        bench.victim(A);
+        tally.check(bench.said("pins its set"), "victim pass on a pinned set is reported", bench.reports());
+    }
+}
+
+// Thread read data: the checker logs, the word stays
+void read_data_check()
+{
+    std::printf("thread read data check\n");
+
+    // Stale at an operation pass, logged at TIME of the pass
+    {
+        Bench bench;
+        bench.word(A, 1, 1, false, 7);
+        bench.contents(A, 6, 3);
+        bench.idle(5);
+        bench.operation(2, 0, m::OpKind::read, A);
+        auto expected = log_words(4, 2, 0, state_word(1, 1, false, false, 7), A, 0x0063, 5);
+        tally.check(bench.log.size() == 1 && bench.log[0].words() == expected,
+                    "stale read logs class 4 with the header's version and writer at TIME 5",
+                    bench.log.empty() ? "no entry" : bench.log[0].text());
+        tally.check(bench.state(A) == state_word(1, 1, false, false, 7), "stale read leaves VER 7");
+        bench.operation(2, 1, m::OpKind::read, A);
+        tally.check(bench.log.size() == 2, "second read of the same data logs again");
+    }
+
+    // Corrupt at a GO pass, logged at TIME of the GO pass
+    {
+        Bench bench;
+        bench.word(A, 0, 0, false, 7);
+        bench.contents(A, 7, 8, 9);
+        bench.operation(2, 0, m::OpKind::read, A);
+        uint32_t grant = bench.flit(slot(4, 64, A, 1));
+        bench.idle(2);
+        bench.model.inbound_time(bench.model.flits_fed());
+        bench.message(grant, 0, A);
+        auto expected = log_words(5, 2, 0, state_word(0, 0, false, true, 7), A, 0x0078, 3);
+        tally.check(bench.log.size() == 1 && bench.log[0].words() == expected,
+                    "corrupt read at GO S logs class 5 with the word before the GO at TIME 3",
+                    bench.log.empty() ? "no entry" : bench.log[0].text());
+        tally.check(bench.state(A) == state_word(1, 0, false, false, 7), "corrupt read leaves HOST I");
+    }
+}
+
+// Check mode: a forwarded line carries the version of its snoop pass
+void owed_version()
+{
+    std::printf("owed data version\n");
+    auto play = [](unsigned version) {
+        Bench bench(false);
+        bench.word(A, 3, 0, false, 4);
+        uint32_t snoop = bench.flit(slot(1, 0, A, 0));
+        bench.message(snoop, 0, A);
+        Line data = pattern(version, 8, A);
+        for (unsigned k = 0; k < 6; k++) bench.model.chunk(chunk(data, A, k));
+        bench.model.answer(m::OP_RSP_S_FWD_M, A);
+        bench.model.finish();
+        return bench;
+    };
+    tally.check(play(4).model.clean(), "forwarded line of version 4 after a snoop at version 4: clean",
+                play(4).reports());
+    Bench later = play(5);
+    tally.check(later.said("version 5") && later.said("version 4"),
+                "forwarded line of version 5 after a snoop at version 4 is reported", later.reports());
+}
+
+// Check mode: a grant joined to its snoop forwards the line that its waiting write made
+void combined_write_forward()
+{
+    std::printf("combined pass with a waiting write\n");
+    auto play = [](unsigned version) {
+        Bench bench(false);
+        bench.word(L, 0, 0, false, 2);
+        bench.operation(0, 0, m::OpKind::write, L);
+        m::Message request;
+        request.opcode = m::OP_RD_OWN;
+        request.line = L;
+        bench.model.message(request);
+        uint32_t index = bench.flit(slot(4, 0, L, 2), slot(2, 0, L, 0));
+        bench.message(index, 0, L);
+        bench.message(index, 1, L);
+        Line data = pattern(version, 0, L);
+        for (unsigned k = 0; k < 6; k++) bench.model.chunk(chunk(data, L, k));
+        bench.model.answer(m::OP_RSP_I_FWD_M, L);
+        bench.model.finish();
+        return bench;
+    };
+    Bench fresh = play(3);
+    tally.check(fresh.model.clean() && fresh.state(L) == state_word(0, 2, false, false, 3),
+                "GO E and SNP_INV in one flit forward version 3 of the waiting write: clean", fresh.reports());
+    Bench old = play(2);
+    tally.check(old.said("version 2") && old.said("version 3"),
+                "the same pass forwarding the version before the write is reported", old.reports());
 }
 
 // Check mode compares what a testbench saw
@@ -328,6 +583,10 @@ int main()
     timeouts();
     snoop_before_victim();
     owed_order();
+    tag_rules();
+    read_data_check();
+    owed_version();
+    combined_write_forward();
     observations();
     return tally.finish("agent");
 }

@@ -162,11 +162,13 @@ private:
     std::vector<m::LogEntry> log_;
     std::vector<Expect> expects_;
     std::map<uint64_t, int> event_lines_;
+    bool victims_named_ = false;
 };
 
 void Case::pass(const m::Pass& pass)
 {
     event_lines_[model_.events() + 1] = line_;
+    model_.inbound_time(model_.flits_fed());
     model_.pass(pass);
 
     // Collect the outputs of this pass
@@ -185,6 +187,7 @@ void Case::pass(const m::Pass& pass)
 
 void Case::victims(unsigned bank)
 {
+    if (victims_named_) return;
     while (!model_.pending_victims(bank).empty()) {
         m::Pass victim;
         victim.kind = m::PassKind::victim;
@@ -252,6 +255,21 @@ void Case::event(const Words& words)
         expects_.push_back({line_, words});
         return;
     }
+    if (verb == "contents") {
+        if (words.size() < 4 || words.size() > 5) throw CaseError("contents <line> version= writer= [corrupt=]");
+        auto given = keys(words, 2);
+        unsigned line = number(words[1]);
+        reference::Line data = reference::pattern(number(need(given, "version")), number(need(given, "writer")), line);
+        if (given.count("corrupt")) {
+            unsigned word = number(given["corrupt"]);
+            if (word > 15) throw CaseError("corrupt names a word 0 to 15");
+            data[word] ^= 1u;
+        }
+        m::Line contents;
+        for (unsigned w = 0; w < 16; w++) contents.words[w] = data[w];
+        model_.preload_line((uint16_t)line, contents);
+        return;
+    }
 
     if (!started_) {
         model_.set_threads(settings_, (uint8_t)~seeded_);
@@ -315,6 +333,17 @@ void Case::event(const Words& words)
         return;
     }
 
+    // Victim pass where the case places it
+    if (verb == "victim") {
+        if (words.size() != 2) throw CaseError("victim line=<n>");
+        m::Pass victim;
+        victim.kind = m::PassKind::victim;
+        victim.line = (uint16_t)number(need(keys(words, 1), "line"));
+        victim.bank = victim.line & 7u;
+        pass(victim);
+        return;
+    }
+
     // Thread operation
     if (verb == "op") {
         if (words.size() != 4) throw CaseError("op <t> <read|write|flip> line=<n>");
@@ -336,7 +365,6 @@ void Case::event(const Words& words)
         op.check_operation = true;
         victims(op.bank);
         pass(op);
-        victims(op.bank);
         return;
     }
 
@@ -372,13 +400,34 @@ std::string Case::check()
         const std::string& kind = words[1];
 
         if (kind == "answer") {
-            if (words.size() != 4) throw CaseError(where + "expect answer <RSP_*> line=<n>");
+            if (words.size() != 4 && words.size() != 6)
+                throw CaseError(where + "expect answer <RSP_*> line=<n> [version=<n> writer=<n>]");
             unsigned code = opcode(words[2], false);
-            unsigned line = number(need(keys(words, 3), "line"));
+            auto given = keys(words, 3);
+            unsigned line = number(need(given, "line"));
             if (answer >= answers_.size()) return where + "no answer left for " + words[2];
             const m::Message& got = answers_[answer++];
             if (got.opcode != code || got.line != line) return where + "answer is " + got.text(false);
             if (got.tag != 0 || got.state != 0) return where + "answer carries a tag or state";
+
+            // Compare the forwarded line
+            if (given.count("version")) {
+                if (code != m::OP_RSP_I_FWD_M && code != m::OP_RSP_S_FWD_M)
+                    throw CaseError(where + "version= only on a forwarding answer");
+                reference::Line expected =
+                    reference::pattern(number(given["version"]), number(need(given, "writer")), line);
+                bool found = false;
+                for (size_t i = 0; i < lines_.size() && !found; i++) {
+                    if (line_used[i] || lines_[i].opcode != code || lines_[i].line != line) continue;
+                    line_used[i] = true;
+                    found = true;
+                    reference::Line got_data{};
+                    for (unsigned w = 0; w < 16; w++) got_data[w] = lines_[i].data.words[w];
+                    if (!lines_[i].known || got_data != expected)
+                        return where + "forwarded line has header " + reference::hex(got_data[0]);
+                }
+                if (!found) return where + "no forwarded line left for this answer";
+            }
         } else if (kind == "message") {
             if (words.size() < 5) throw CaseError(where + "expect message <OP> tag=<n> line=<n>");
             unsigned code = opcode(words[2], false);
@@ -454,6 +503,15 @@ bool Case::run()
     }
     model_.set_generate(true);
     std::string failure;
+
+    // A case that places any victim pass places all of them
+    for (std::string scan; std::getline(input, scan);) {
+        std::istringstream split(scan.substr(0, scan.find('#')));
+        std::string verb;
+        if (split >> verb && verb == "victim") victims_named_ = true;
+    }
+    input.clear();
+    input.seekg(0);
     try {
         std::string text;
         while (std::getline(input, text)) {
@@ -475,6 +533,7 @@ bool Case::run()
         }
         if (expects_.empty()) throw CaseError("no expectation");
         line_++;
+        victims_named_ = false;
         for (unsigned bank = 0; bank < m::BANKS; bank++) victims(bank);
         if (!waiting_.empty()) throw CaseError("messages still wait for their data at the end");
         model_.finish();

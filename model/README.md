@@ -63,10 +63,11 @@ for (auto& r : model.reports()) printf("%llu: %s\n", (unsigned long long)r.event
 | `set_threads(settings, scripted_mask)` | before `start_threads`. A thread in `scripted_mask` has no generator and takes its operations from the passes (directed cases only). |
 | `start_threads()` / `stop_threads()` | when CONTROL bit 0 rises or falls. Starting reloads the generators and numbers operations from 0 again. |
 | `preload_word(line, word)` | model only. Sets a state word and makes the line hold its pattern with writer 8. |
+| `preload_line(line, data)` | model only. Sets the contents that the next read of the line returns, without changing its word. |
 | `engine_sweep()` | when the engine reset sweeps the banks |
 | `set_snp_cur_enable(enable)` | when CONTROL bit 2 changes. It is clear after a card reset. |
 | `flit(RxFlit)` | each word moving on the accepted flit stream (`type`, `body`, `index`) |
-| `inbound_time(time)` | the inbound time base `TIME` whenever it changes, or at least before each pass that carries it. Optional. Without it the model cannot check that a pass's `TIME` is not ahead, nor report a time-out that never came. |
+| `inbound_time(time)` | the inbound time base `TIME` whenever it changes, or at least before each pass that carries it. Without it the model cannot check that a pass's `TIME` is not ahead, nor report a time-out that never came, and it predicts `TIME` 0 for a checker entry of a read that a `GO` completes. |
 | `pass(Pass)` | each bank pass, when it reaches stage M |
 | `answer(opcode, line)` | an answer taken from the answer stream, if you watch that stream instead of the slots |
 | `message(Message)` | each non-empty outbound slot of each new sequenced flit. Answers (opcodes 1 to 5) are split off by opcode. |
@@ -93,7 +94,7 @@ from the bank pipeline at stage M, where the RTL applies the operation.
 | `data` | `bank`, `index` | accepted without effect (see below) |
 | `operation` | `bank`, `thread`, `slot`, `index` | a presentation of the operation that holds tracker slot `slot` of `thread`. `index` is `TIME` at this pass, the value that a log entry of the pass carries. |
 | `timeout` | `bank`, `thread`, `slot`, `index` | the tracker time-out of that slot's request |
-| `victim` | `bank`, `line` | the victim pass on `line` |
+| `victim` | `bank`, `line` | the victim pass on `line`, the line that the set held |
 
 Reserved opcodes (8 to 15) and stray data chunks take no bank pass, because
 the decoder logs them itself. You need not feed a pass for them. A `message`
@@ -128,8 +129,13 @@ then applies it as observed so that one fault gives one report.
   has completed, for it and for every operation issued before it.
 * The first presentations of one thread's operations at one bank are in issue
   order, and a thread's operations on one line take effect in issue order.
+* A thread presents a new operation only after its earlier operations on the
+  same line have completed, and only while the threads run. Operations that
+  were answered with RETRY are presented again after a stop as well.
 * A time-out passes only once `TIME` has advanced by 4,096 since the request's
-  pass, and a victim pass only after the miss that scheduled it.
+  pass, and a victim pass only after the miss that scheduled it. A victim pass
+  that finds its set pinned by an open request is reported, and so is a `GO` or
+  time-out of a `RD_SHARED` or `RD_OWN` whose set holds another line.
 * The `TIME` of operation and time-out passes never decreases within a bank
   and never exceeds the last `inbound_time`.
 * At `finish()`, a request still open 512 past its due `TIME` is reported as a
@@ -138,7 +144,10 @@ then applies it as observed so that one fault gives one report.
 Answers are compared in pass order per bank, device requests (`RD_SHARED`,
 `RD_OWN`, `FLIP_REQ`, `BIAS_HOST`) likewise, and completions (`MEM_DATA`, `CMP`)
 in any order. Outbound data lines are matched to their `MEM_DATA` or forwarding
-answer by address. Log entries are compared against ten sources: the eight
+answer by address, in order per address. A forwarded line must carry the
+version that the line's word held at the snoop's pass, which is what a cache
+that runs each set's accesses in pass order sends, and its contents are then
+compared word for word. Log entries are compared against ten sources: the eight
 banks, each in its own pass order, the pattern checker for thread reads, and
 the decoder in flit order. The model predicts the decoder's entries from the
 accepted flit stream when `flit()` is called. An entry of thread 8 with opcode
@@ -199,8 +208,10 @@ changed and the specification is given the rule.
 | Reserved opcodes | The decoder logs inbound opcodes 8 to 15 as class 8 on every line (thread 8, the opcode, the line, detail 0, the flit index, zero word). They take no bank pass and no credit, and the word is unchanged. |
 | `SNP_CUR` | Classes 1 and 3 are checked first on a tracked line. Otherwise class 8 is logged while CONTROL bit 2 is clear, on an untracked line too, and nothing while it is set. The answer is `RSP_CUR` and the word is unchanged. |
 | Stray data | The decoder logs every chunk that it does not take (class 8, thread 8, opcode 0, detail 0, the chunk's flit index, zero word). Chunk 0 names the line in its header, and any other chunk names line 0. A line that no `MEM_WR` announced therefore gives six entries. A stray chunk leaves a line in progress going, and chunk 0 of an announced line starts that line even over one in progress. |
-| Thread read data | Class 4 or 5 on a thread read is logged by the pattern checker with opcode 0 and the word and index of the pass at which the read took effect. Its after-effect applies to the word at that pass. |
-| Cache tags | Every thread read or write that takes effect, including one that sends a request, compares the set's tag. A different valid line schedules a victim pass on that line, and the tag takes the new line. Nothing else changes a tag except a card reset or the sweep, which clear them all. A victim pass sets `DEV` I unconditionally. |
+| Thread read data | Class 4 or 5 on a thread read is logged by the pattern checker with the thread, opcode 0, the word before the pass at which the read took effect (an operation pass or the `GO` pass), the header bits 31:16 and `TIME` at that pass. The entry changes no word, because the data arrives after the pass. |
+| Cache tags | Each set's tag holds valid, the held line, pinned, kept, waiting and the waiting line. A thread read or write, after the `BUSY` test, is presented again on a waiting set and on a set kept for another line, takes an invalid set and takes effect, takes effect on the held line, and otherwise changes no word and is presented again. A miss on a set that is neither pinned nor kept marks it waiting and schedules a victim pass on the held line. A pass that sends `RD_SHARED` or `RD_OWN` pins the set until the `GO` or time-out pass of that request. A flip never looks at the tags. The victim pass sets `DEV` I and gives the set to the waiting line. A card reset or the sweep clears every tag and every pending victim pass. |
+| Waiting set | A waiting set turns back every read and write, the held line's too, because a held-line pass that sent `RD_SHARED` or `RD_OWN` would pin the set under its queued victim pass, and the `GO` would then find another line there. `set_waiting_rule()` can narrow the rule to held-line passes that would send a request (`WaitingRule::requests`), or lift it for the held line (`WaitingRule::other_lines`, a planted fault). |
+| Set kept after a victim pass | The victim pass marks the set kept for the waiting line. A read or write of that line that takes effect clears the mark, and one turned back by `BUSY` leaves it. A read or write of another line on a kept set is presented again and schedules nothing. Without the mark two lines of one set evicted each other before either operation took effect, and the closed-loop runs stopped draining. |
 | Line contents | A read returns the last write to the line in bank pass order, and a forwarded line is the line as it was at the snoop's pass. |
 | Tracker slots | A slot is freed at the pass of the response or of the time-out, whichever comes first. An operation is presented only after the slot's previous operation completed. |
 | `BIAS_HOST` and answers | Tag and state are zero in answers and `BIAS_HOST`. |
@@ -211,9 +222,21 @@ changed and the specification is given the rule.
 ## Directed cases
 
 `run-cases` and the strict checker `build/modeltest/case-check` run the cases
-in `tests/cases/`. Besides the events of the case format, a case can hold the
-line `snp_cur enable` or `snp_cur disable`, which sets or clears CONTROL bit 2
-for the messages that follow. A case starts with the bit clear.
+in `tests/cases/`. Besides the events of the case format, a case can hold these
+lines.
+
+| Line | Meaning |
+|---|---|
+| `snp_cur enable`, `snp_cur disable` | sets or clears CONTROL bit 2 for the messages that follow. A case starts with the bit clear. |
+| `victim line=<n>` | the victim pass on line n, which a miss must have scheduled, takes its pass now |
+| `expect answer <RSP_*_FWD_M> line=<n> version=<v> writer=<w>` | as the answer without the two keys, and the forwarded line must be the pattern of that version and writer |
+| `contents <line> version=<n> writer=<n> [corrupt=<word>]` | model only. The next read of the line returns this pattern, and the word is unchanged. |
+
+A case that has no `victim` line runs each victim pass ahead of the next `op`
+or `timeout` of its bank, after every message that reaches the bank before it,
+which is the arbiter's order. A case with a `victim` line places every victim
+pass itself, and any left over run at the end. `TIME` at a pass is the number
+of flits fed before it, so a `GO` in flit k passes at `TIME` k + 1.
 
 ## Host model
 
@@ -312,7 +335,13 @@ injections. An entry that matches neither is a false report.
 (`AgentDevice`) through the flit-level link, with a wire delay of 4 flits each
 way. The device decodes one flit per engine cycle (six engine cycles every
 five flit times), runs one pass per bank per cycle with the arbiter order of
-the specification, and composes outbound flits from four queues. A second
+the specification, and composes outbound flits from four queues. Each thread
+offers one operation a cycle: a retry once 20 cycles have passed since the pass
+that returned RETRY (4 cycles for the result, 16 of waiting), else its next new
+operation. A victim pass can be picked 4 cycles after the pass of its miss,
+so up to three thread passes picked behind the miss reach the set before it,
+as in the bank pipeline. A bank picks a thread operation only while its victim
+queue holds fewer than 8 entries. A second
 `AgentModel` checks the device through exactly the calls that a testbench
 makes, so every closed-loop run also exercises the observed-order checks.
 
@@ -327,10 +356,14 @@ makes, so every closed-loop run also exercises the observed-order checks.
 | `--lines N` | window of the threads and the host (a power of two, 2,048 by default) |
 | `--events FILE` | writes the checker's inputs as an event file |
 | `--mutate answer\|order\|log\|miss` | corrupts one input of the checker or the scorer, to show that the checks fail |
+| `--no-kept-bit` | the victim pass does not keep the set for the waiting line |
+| `--waiting-rule every\|requests\|other-lines` | which held-line passes a waiting set turns back: all (the default), those that would send a request, or none |
+| `--grant-limit T` | the worst `TIME` from a request pass to its `GO` or `GO_FLIP` pass that the run accepts (2,048 by default, half the time-out) |
 
 A run fails when a class flags fewer than 99% of its injections or finds fewer
 opportunities than were requested, on any log entry that matches no injection,
-on any host error or model report, and when the run does not drain. Every miss
+on any host error or model report, when a grant reaches the grant limit, and
+when the run does not drain. Every miss
 is printed with its class, line, flit index, tag and method.
 
 The device composer differs from the specification in one point. When data

@@ -1,9 +1,9 @@
 # Model test misses
 
-`make modeltest` ends with 279 passed, 0 failed on the model sources of the
-working tree over commit 86c3681. The groups are the strict case checker (105
-directed cases), the format tests (61), the agent order tests (22) and the
-host model tests (98). No test is listed as a miss.
+`make modeltest` ends with 321 passed, 0 failed on the model sources of the
+working tree over commit 09712bb. The groups are the strict case checker (113
+directed `spec_*` cases), the format tests (61), the agent order tests (49) and
+the host model tests (98). No test is listed as a miss.
 
 The three host-model failures listed here before (a `SNP_INV` sent while the
 host served a device request on the same line, seeds 4, 12 and 17) no longer
