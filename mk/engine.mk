@@ -43,9 +43,10 @@ engine-ooc-bank: $(ENGINE_BUILD)/state_bank.json
 	$(ENGINE_NEXTPNR) --freq $(ENGINE_FREQUENCY) --seed $(ENGINE_SEED) --json $< \
 	  --report $(ENGINE_BUILD)/state_bank_report.json --log $(ENGINE_BUILD)/state_bank_pnr.log --quiet
 
-# Keep each bank in its column of the floorplan, as the full-size run does
+# Keep each bank in its column of the floorplan, as the full-size run does. The static placer
+# is used because the default one no longer legalises the carry chains of the fuller columns.
 engine-ooc-whole: $(ENGINE_BUILD)/mantelet_engine.json tests/unit/engine/ooc_regions.py
-	$(ENGINE_NEXTPNR) --freq $(ENGINE_FREQUENCY) --seed $(ENGINE_SEED) --json $< --detailed-timing-report \
+	$(ENGINE_NEXTPNR) --freq $(ENGINE_FREQUENCY) --seed $(ENGINE_SEED) --placer static --json $< --detailed-timing-report \
 	  --pre-place tests/unit/engine/ooc_regions.py \
 	  --report $(ENGINE_BUILD)/mantelet_engine_report.json --log $(ENGINE_BUILD)/mantelet_engine_pnr.log --quiet
 

@@ -10,6 +10,8 @@ module engine_core
   input  logic                        reset,
   input  logic                        engine_sweep,
   output logic                        sweeping,
+  output logic                        cache_sweep_request,
+  input  logic                        cache_flushing,
 
   input  logic                        flit_valid,
   output logic                        flit_ready,
@@ -38,22 +40,18 @@ module engine_core
   input  logic [BANKS-1:0]            thread_valid,
   output logic [BANKS-1:0]            thread_ready,
   input  thread_op_t [BANKS-1:0]      thread_op,
-  input  logic [BANKS-1:0]            victim_valid,
-  output logic [BANKS-1:0]            victim_ready,
-  input  logic [BANKS-1:0][12:0]      victim_line,
   input  logic [BANKS-1:0]            cache_free,
   input  logic [BANKS-1:0]            check_valid,
   output logic [BANKS-1:0]            check_ready,
   input  write_check_t [BANKS-1:0]    check,
   output logic [BANKS-1:0]            cache_valid,
   output cache_action_t [BANKS-1:0]   cache_action,
-  output logic [BANKS-1:0]            owed_valid,
   output logic [BANKS-1:0]            result_valid,
   output thread_result_t [BANKS-1:0]  thread_result,
-  output logic                        chunk_valid,
-  output logic [2:0]                  chunk_index,
-  output logic [15:0]                 chunk_line,
-  output logic [95:0]                 chunk
+  output logic                        chunk_in_valid,
+  output logic [2:0]                  chunk_in_index,
+  output logic [15:0]                 chunk_in_line,
+  output logic [95:0]                 chunk_in
 );
 
   // ---------------------------------------------------------------------------------------------
@@ -85,10 +83,10 @@ module engine_core
     .log_valid      (decoder_log_valid),
     .log_ready      (decoder_log_ready),
     .log_entry      (decoder_log),
-    .chunk_valid    (chunk_valid),
-    .chunk_index    (chunk_index),
-    .chunk_line     (chunk_line),
-    .chunk          (chunk)
+    .chunk_valid    (chunk_in_valid),
+    .chunk_index    (chunk_in_index),
+    .chunk_line     (chunk_in_line),
+    .chunk          (chunk_in)
   );
 
   // Return the freed entries and the sweep state to the decoder, in two steps across the die
@@ -109,6 +107,52 @@ module engine_core
       response_freed_back <= response_freed_near;
       host_freed_back     <= host_freed_near;
       sweeping_seen       <= bank_sweeping != '0;
+    end
+
+  // ---------------------------------------------------------------------------------------------
+  // Cache flush ahead of the engine sweep
+  //
+  // Once every bank has drained, the cache is asked to write back its dirty sets, and the banks
+  // sweep when it has done so. The cache must raise flushing in the cycle after the request and
+  // hold it until the write-backs are done. A cache that never raises it lets the sweep go ahead.
+
+  typedef enum logic [1:0] {FLUSH_IDLE, FLUSH_ASKED, FLUSH_WAIT, FLUSH_DONE} flush_phase_t;
+
+  logic [BANKS-1:0] bank_drained;
+  logic             banks_drained;
+  flush_phase_t     flush_phase;
+  logic             sweep_start;
+  logic             sweep_start_near;
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      banks_drained       <= 1'b0;
+      flush_phase         <= FLUSH_IDLE;
+      cache_sweep_request <= 1'b0;
+      sweep_start_near    <= 1'b0;
+      sweep_start         <= 1'b0;
+    end else begin
+      banks_drained       <= bank_drained == '1;
+      cache_sweep_request <= 1'b0;
+      sweep_start_near    <= 1'b0;
+      sweep_start         <= sweep_start_near;
+      case (flush_phase)
+        FLUSH_IDLE:
+          if (banks_drained) begin
+            flush_phase         <= FLUSH_ASKED;
+            cache_sweep_request <= 1'b1;
+          end
+        FLUSH_ASKED:
+          flush_phase <= FLUSH_WAIT;
+        FLUSH_WAIT:
+          if (!cache_flushing) begin
+            flush_phase      <= FLUSH_DONE;
+            sweep_start_near <= 1'b1;
+          end
+        default:
+          if (!banks_drained && !sweep_start)
+            flush_phase <= FLUSH_IDLE;
+      endcase
     end
 
   // ---------------------------------------------------------------------------------------------
@@ -216,6 +260,8 @@ module engine_core
       .clock          (clock),
       .reset          (reset),
       .sweep_request  (sweep_request),
+      .sweep_drained  (bank_drained[b]),
+      .sweep_start    (sweep_start),
       .sweeping       (bank_sweeping[b]),
       .snp_cur_enable (snp_cur_enable),
       .inbound_time   (inbound_time),
@@ -234,16 +280,12 @@ module engine_core
       .thread_valid   (thread_valid[b]),
       .thread_ready   (thread_ready[b]),
       .thread_op      (thread_op[b]),
-      .victim_valid   (victim_valid[b]),
-      .victim_ready   (victim_ready[b]),
-      .victim_line    (victim_line[b]),
       .cache_free     (cache_free[b]),
       .check_valid    (check_valid[b]),
       .check_ready    (check_ready[b]),
       .check          (check[b]),
       .cache_valid    (cache_valid[b]),
       .cache_action   (cache_action[b]),
-      .owed_valid     (owed_valid[b]),
       .result_valid   (result_valid[b]),
       .thread_result  (thread_result[b]),
       .answer_valid   (answer_offered[b]),

@@ -33,11 +33,39 @@ module engine_decoder
   localparam int ANNOUNCED = 8;
 
   // Room that the next flit must find in every queue: a flit can need two entries in one queue,
-  // and the count read here is one flit old.
-  localparam int ROOM = 3;
+  // and the count read here misses the two flits still in the decoder.
+  localparam int ROOM = 4;
 
-  logic accept;
+  // Most entries that the log FIFO may hold when a flit is taken. The flit can log two, and four
+  // more can be on their way from the flits and slots ahead of it.
+  localparam int LOG_ROOM = 16 - 6;
+
+  // ---------------------------------------------------------------------------------------------
+  // Input register
+  //
+  // The receive FIFO's block RAM is read without its output register, so the flit is registered
+  // here before any decode. A flit is taken only when the register empties in the same cycle.
+
+  logic     accept;
+  logic     input_valid;
+  rx_flit_t input_flit;
+  logic     decode;
+  logic     pending_valid;
+
   assign accept = flit_valid && flit_ready;
+  assign decode = input_valid && !pending_valid;
+
+  always_ff @(posedge clock)
+    if (reset)
+      input_valid <= 1'b0;
+    else if (accept)
+      input_valid <= 1'b1;
+    else if (decode)
+      input_valid <= 1'b0;
+
+  always_ff @(posedge clock)
+    if (accept)
+      input_flit <= flit;
 
   // ---------------------------------------------------------------------------------------------
   // Slot decode
@@ -48,8 +76,8 @@ module engine_decoder
   logic     slot_announce [2];
   logic     conflict;
 
-  assign slot_message[0] = flit.body[95:48];
-  assign slot_message[1] = flit.body[47:0];
+  assign slot_message[0] = input_flit.body[95:48];
+  assign slot_message[1] = input_flit.body[47:0];
 
   always_comb
     for (int s = 0; s < 2; s++) begin
@@ -59,7 +87,7 @@ module engine_decoder
       slot_route[s].line   = slot_message[s].line;
       slot_route[s].state  = slot_message[s].state;
       slot_reserved[s]     = 1'b0;
-      if (flit.kind == FLIT_MSG)
+      if (input_flit.kind == FLIT_MSG)
         case (slot_message[s].opcode)
           4'd0: ;
           OP_SNP_DATA, OP_SNP_INV, OP_SNP_CUR: begin
@@ -99,20 +127,19 @@ module engine_decoder
   sweep_phase_t sweep_phase;
   sweep_phase_t sweep_phase_next;
   logic         sweep_mark;
-  logic         pending_valid;
 
   always_comb begin
     sweep_phase_next = sweep_phase;
     case (sweep_phase)
       SWEEP_NONE:  if (engine_sweep) sweep_phase_next = SWEEP_MARK;
-      SWEEP_MARK:  if (!pending_valid) sweep_phase_next = SWEEP_START;
+      SWEEP_MARK:  if (!pending_valid && !input_valid) sweep_phase_next = SWEEP_START;
       SWEEP_START: if (banks_sweeping) sweep_phase_next = SWEEP_BANKS;
       default:     if (!banks_sweeping) sweep_phase_next = SWEEP_NONE;
     endcase
   end
 
-  // Send the mark once the held second slot of the last flit has gone
-  assign sweep_mark = sweep_phase == SWEEP_MARK && !pending_valid;
+  // Send the mark once the last flit and its held second slot have gone
+  assign sweep_mark = sweep_phase == SWEEP_MARK && !pending_valid && !input_valid;
 
   always_ff @(posedge clock)
     if (reset) begin
@@ -145,15 +172,15 @@ module engine_decoder
       issue_reserved[s] = 1'b0;
       issue_announce[s] = 1'b0;
     end
-    issue_index = flit.index;
-    issue_stamp = flit.stamp;
+    issue_index = input_flit.index;
+    issue_stamp = input_flit.stamp;
     if (pending_valid) begin
       issue_route[0]    = pending_route;
       issue_reserved[0] = pending_reserved;
       issue_announce[0] = pending_announce;
       issue_index       = held_index;
       issue_stamp       = held_stamp;
-    end else if (accept) begin
+    end else if (decode) begin
       issue_route[0]    = slot_route[0];
       issue_reserved[0] = slot_reserved[0];
       issue_announce[0] = slot_announce[0];
@@ -169,12 +196,12 @@ module engine_decoder
     if (reset)
       pending_valid <= 1'b0;
     else begin
-      pending_valid    <= accept && conflict && !pending_valid;
+      pending_valid    <= decode && conflict;
       pending_route    <= slot_route[1];
       pending_reserved <= slot_reserved[1];
       pending_announce <= slot_announce[1];
-      held_index       <= flit.index;
-      held_stamp       <= flit.stamp;
+      held_index       <= input_flit.index;
+      held_stamp       <= input_flit.stamp;
     end
 
   always_ff @(posedge clock)
@@ -259,11 +286,11 @@ module engine_decoder
     if (reset)
       data_valid <= 1'b0;
     else begin
-      data_valid      <= accept && !pending_valid && flit.kind == FLIT_DATA;
-      data_index      <= flit.body[95:93];
-      data_line       <= flit.body[87:72];
-      data_body       <= flit.body;
-      data_flit_index <= flit.index;
+      data_valid      <= decode && input_flit.kind == FLIT_DATA;
+      data_index      <= input_flit.body[95:93];
+      data_line       <= input_flit.body[87:72];
+      data_body       <= input_flit.body;
+      data_flit_index <= input_flit.index;
     end
 
   always_comb
@@ -373,14 +400,12 @@ module engine_decoder
 
   // ---------------------------------------------------------------------------------------------
   // Flow control
-  //
-  // Two log entries can be on their way to the log FIFO besides those that it counts.
 
   always_ff @(posedge clock)
     if (reset)
       flit_ready <= 1'b0;
     else
-      flit_ready <= sweep_phase_next == SWEEP_NONE && queues_have_room && log_held <= 5'(16 - ROOM - 2) &&
-                    !(accept && conflict && !pending_valid);
+      flit_ready <= sweep_phase_next == SWEEP_NONE && queues_have_room && log_held <= 5'(LOG_ROOM) &&
+                    !(decode && conflict);
 
 endmodule

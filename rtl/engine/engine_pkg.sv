@@ -93,19 +93,43 @@ package engine_pkg;
     logic        corrupt;
   } write_check_t;
 
-  // cache work formed by a pass, apart from owed data
+  // cache work formed by a pass, one action a pass at most
   localparam logic [2:0] CACHE_HOST_READ    = 3'd2;
   localparam logic [2:0] CACHE_HOST_WRITE   = 3'd3;
   localparam logic [2:0] CACHE_THREAD_READ  = 3'd4;
   localparam logic [2:0] CACHE_THREAD_WRITE = 3'd5;
-  localparam logic [2:0] CACHE_WRITE_BACK   = 3'd6;
+  localparam logic [2:0] CACHE_VICTIM       = 3'd6;
+  localparam logic [2:0] CACHE_OWED         = 3'd7;
 
+  // A grant that completes a waiting write can join a snoop that forwards the new data. The
+  // pass then forms one thread write with owed set, which the cache carries out as the write
+  // followed by the owed read of the same line.
   typedef struct packed {
     logic [2:0]  kind;
-    logic [7:0]  tag;
-    logic [15:0] line;
+    logic [7:0]  tag;           // host tag, or thread and slot
+    logic [15:0] line;          // victim: the line that takes the set
+    logic [5:0]  old_line;      // victim: bits 15:10 of the line that leaves
+    logic        cached;        // host kinds: the set holds the line
+    logic        invalidate;    // owed data of SNP_INV
+    logic        owed;          // thread write: the line is owed once written
     logic [11:0] version;
+    state_word_t word;          // thread read: the word before the pass
+    logic [31:0] pass_time;     // thread read: TIME at the pass
   } cache_action_t;
+
+  // cache tag of one set
+  localparam int SET_COUNT = 128;
+
+  typedef struct packed {
+    logic       valid;
+    logic [5:0] line;           // line bits 15:10
+    logic       pinned;         // a request of the held line is open
+    logic       waiting;        // a victim pass is queued for the held line
+    logic [5:0] waiting_line;
+    logic       claimed;        // filled by a victim pass for a line that has not taken effect
+  } cache_tag_t;
+
+  localparam int VICTIM_DEPTH = 16;
 
   // open-request table entry
   localparam logic [1:0] OPEN_SHARED = 2'd0;

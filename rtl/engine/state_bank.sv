@@ -9,6 +9,8 @@ module state_bank
   input  logic            clock,
   input  logic            reset,
   input  logic            sweep_request,
+  output logic            sweep_drained,
+  input  logic            sweep_start,
   output logic            sweeping,
   input  logic            snp_cur_enable,
   input  logic [31:0]     inbound_time,
@@ -31,16 +33,12 @@ module state_bank
   input  logic            thread_valid,
   output logic            thread_ready,
   input  thread_op_t      thread_op,
-  input  logic            victim_valid,
-  output logic            victim_ready,
-  input  logic [12:0]     victim_line,
   input  logic            cache_free,
   input  logic            check_valid,
   output logic            check_ready,
   input  write_check_t    check,
   output logic            cache_valid,
   output cache_action_t   cache_action,
-  output logic            owed_valid,
   output logic            result_valid,
   output thread_result_t  thread_result,
 
@@ -107,7 +105,9 @@ module state_bank
   // Sweeps
   //
   // The card sweep writes the reset word straight into the RAM. The engine sweep runs one pass
-  // per line through the pipeline instead, because it keeps each word's bias and version.
+  // per line through the pipeline instead, because it keeps each word's bias and version. It
+  // starts only after the cache has written back every dirty set, which the cache begins once
+  // every bank has drained.
 
   logic [12:0] sweep_line;
   logic        card_sweep;
@@ -115,22 +115,30 @@ module state_bank
   logic        engine_sweep;
   logic        passes_held;
   logic        queues_empty;
+  logic        pipeline_empty;
 
   always_ff @(posedge clock)
     if (reset) begin
-      card_sweep   <= 1'b1;
-      sweep_armed  <= 1'b0;
-      engine_sweep <= 1'b0;
-      passes_held  <= 1'b1;
-      sweep_line   <= '0;
+      card_sweep    <= 1'b1;
+      sweep_armed   <= 1'b0;
+      sweep_drained <= 1'b0;
+      engine_sweep  <= 1'b0;
+      passes_held   <= 1'b1;
+      sweep_line    <= '0;
     end else begin
-      // Wait for every message that came before the mark
+      // Wait for every message that came before the mark, and for its cache action
       if (sweep_request)
         sweep_armed <= 1'b1;
-      else if (sweep_armed && queues_empty) begin
-        sweep_armed  <= 1'b0;
-        engine_sweep <= 1'b1;
-        passes_held  <= 1'b1;
+      else if (sweep_armed && queues_empty && pipeline_empty) begin
+        sweep_armed   <= 1'b0;
+        sweep_drained <= 1'b1;
+        passes_held   <= 1'b1;
+      end
+
+      // Start once the cache has flushed
+      if (sweep_drained && sweep_start) begin
+        sweep_drained <= 1'b0;
+        engine_sweep  <= 1'b1;
       end
 
       // Visit every line once, one per cycle
@@ -144,7 +152,7 @@ module state_bank
       end
     end
 
-  assign sweeping = card_sweep || sweep_armed || engine_sweep;
+  assign sweeping = card_sweep || sweep_armed || sweep_drained || engine_sweep;
 
   // ---------------------------------------------------------------------------------------------
   // Snoop queue
@@ -362,6 +370,7 @@ module state_bank
   host_entry_t host_head;
   logic        host_head_ready;
   logic        pick_host;
+  logic        pick_victim;
 
   engine_fifo #(.WIDTH($bits(host_entry_t)), .DEPTH(HOST_DEPTH)) host_fifo (
     .clock       (clock),
@@ -373,21 +382,52 @@ module state_bank
     .read_data   (host_head)
   );
 
-  // Qualify the head a cycle ahead, a write only once its pattern check has arrived
+  // Qualify the head a cycle ahead, a write only once its pattern check has arrived. A host or
+  // victim pick keeps both out of the next cycle, so the cache sees at most one of their actions
+  // every second cycle.
   always_ff @(posedge clock)
     if (reset)
       host_head_ready <= 1'b0;
     else
-      host_head_ready <= host_fifo_valid && !pick_host &&
+      host_head_ready <= host_fifo_valid && !pick_host && !pick_victim &&
                          (!host_head.write || (check_valid && check.line[15:3] == host_head.line));
 
   assign host_freed  = pick_host;
   assign host_taken  = pick_host;
   assign check_ready = pick_host && host_head.write;
 
+  // ---------------------------------------------------------------------------------------------
+  // Victim queue
+  //
+  // A thread miss queues a victim pass on the line that its set holds. Every thread pass holds
+  // an entry from the arbiter to stage M, so a miss never finds the queue full.
+
+  logic        victim_push;
+  logic        victim_write;
+  line_t       victim_push_line;
+  logic        victim_fifo_valid;
+  line_t       victim_head;
+  logic        victim_head_ready;
+
+  engine_fifo #(.WIDTH($bits(line_t)), .DEPTH(VICTIM_DEPTH)) victim_fifo (
+    .clock       (clock),
+    .reset       (reset),
+    .write_valid (victim_write),
+    .write_data  (victim_push_line),
+    .read_valid  (victim_fifo_valid),
+    .read_ready  (pick_victim),
+    .read_data   (victim_head)
+  );
+
+  always_ff @(posedge clock)
+    if (reset)
+      victim_head_ready <= 1'b0;
+    else
+      victim_head_ready <= !pick_host && !pick_victim;
+
   // Find every queue empty, with nothing arriving
   assign queues_empty = !snoop_head_valid && !snoop_valid && response_read == response_write &&
-                        !response_valid && !host_fifo_valid && !host_valid;
+                        !response_valid && !host_fifo_valid && !host_valid && !victim_fifo_valid;
 
   // ---------------------------------------------------------------------------------------------
   // Output credits
@@ -412,6 +452,11 @@ module state_bank
   logic       answer_room;
   logic       log_room;
   logic       request_room;
+  logic [4:0] victim_credit;
+  logic       victim_return;
+  logic       take_victim;
+  logic [2:0] victim_change;
+  logic       victim_room;
 
   // Count the credits a cycle late to keep the pick off the adders. The room flags then ask for
   // three credits, for the pick now and the one not yet counted.
@@ -426,6 +471,9 @@ module state_bank
       answer_room    <= 1'b1;
       log_room       <= 1'b1;
       request_room   <= 1'b1;
+      victim_change  <= '0;
+      victim_credit  <= 5'(VICTIM_DEPTH);
+      victim_room    <= 1'b1;
     end else begin
       answer_change  <= {take_answer, 1'b0, answer_pop};
       log_change     <= {take_log, log_return, log_pop};
@@ -436,6 +484,9 @@ module state_bank
       answer_room    <= answer_credit >= 5'd3;
       log_room       <= log_credit >= 5'd3;
       request_room   <= request_credit >= 5'd3;
+      victim_change  <= {take_victim, victim_return, pick_victim};
+      victim_credit  <= victim_credit - 5'(victim_change[2]) + 5'(victim_change[1]) + 5'(victim_change[0]);
+      victim_room    <= victim_credit >= 5'd3;
     end
 
   // ---------------------------------------------------------------------------------------------
@@ -444,9 +495,9 @@ module state_bank
   logic  snoop_eligible;
   logic  response_eligible;
   logic  host_eligible;
+  logic  victim_eligible;
   logic  thread_timeout;
   logic  want_thread;
-  logic  pick_victim;
   logic  pick_thread;
   logic  pick_sweep;
   logic  a_valid;
@@ -456,8 +507,10 @@ module state_bank
   assign snoop_eligible    = snoop_head_valid && answer_room && log_room;
   assign response_eligible = response_head_valid && log_room;
   assign host_eligible     = host_head_ready && log_room && cache_free;
+  assign victim_eligible   = victim_fifo_valid && victim_head_ready && cache_free;
   assign thread_timeout    = thread_op.kind == THREAD_TIMEOUT;
-  assign want_thread       = thread_valid && (thread_timeout ? log_room : thread_op.reserved && request_room);
+  assign want_thread       = thread_valid && victim_room &&
+                             (thread_timeout ? log_room : thread_op.reserved && request_room);
 
   // Pick in the order of the pass arbiter
   always_comb begin
@@ -473,7 +526,7 @@ module state_bank
         pick_response = 1'b1;
       else if (host_eligible)
         pick_host = 1'b1;
-      else if (victim_valid && !sweep_armed)
+      else if (victim_eligible)
         pick_victim = 1'b1;
       else if (want_thread && !sweep_armed)
         pick_thread = 1'b1;
@@ -485,8 +538,8 @@ module state_bank
 
   assign pick_join    = pick_snoop && any_joinable;
   assign a_valid      = pick_snoop || pick_response || pick_host || pick_victim || pick_thread || pick_sweep;
-  assign victim_ready = pick_victim;
   assign thread_ready = pick_thread;
+  assign take_victim  = pick_thread;
   assign take_answer  = pick_snoop;
   assign take_log     = pick_snoop || pick_response || pick_host || (pick_thread && thread_timeout);
   assign take_request = pick_thread && !thread_timeout;
@@ -501,8 +554,8 @@ module state_bank
       a_line = host_head.line;
     else if (engine_sweep)
       a_line = sweep_line;
-    else if (victim_valid)
-      a_line = victim_line;
+    else if (victim_eligible)
+      a_line = victim_head;
     else
       a_line = thread_op.line[15:3];
 
@@ -555,6 +608,7 @@ module state_bank
   state_word_t ram_word;
   state_word_t f_word;
   state_word_t m_word;
+  logic [31:0] r_time, f_time, m_time;
 
   // Forwarding selects, found a stage early
   logic f_from_w, f_from_h1, f_from_h2;
@@ -589,9 +643,10 @@ module state_bank
   message_t       w_request;
   logic           w_cache_valid;
   cache_action_t  w_cache;
-  logic           w_owed;
   logic           w_result_valid;
   thread_result_t w_result;
+
+  assign pipeline_empty = !r_valid && !f_valid && !m_valid && !w_valid;
 
   always_ff @(posedge clock)
     if (reset) begin
@@ -624,6 +679,7 @@ module state_bank
     r_pass     <= a_pass;
     r_response <= pick_join || pick_response;
     r_slot     <= picked_slot;
+    r_time     <= inbound_time;
   end
 
   assign grant = response_memory[r_slot];
@@ -667,7 +723,30 @@ module state_bank
     m_from_w     <= f_valid && m_valid && f_pass.line == m_pass.line;
     m_tag_from_w <= f_valid && m_valid && f_pass.tag == m_pass.tag;
     m_entry      <= f_entry;
+    f_time       <= r_time;
+    m_time       <= f_time;
   end
+
+  // Read the set's tag for stage M. The tags are written at the end of M, so the write of the
+  // pass now in M is taken instead, which gives every pass the tag that the pass ahead left.
+  // Every pass writes its set's tag back, changed or not, to keep the write enable off the
+  // operation's logic.
+  (* no_rw_check, ram_style = "distributed" *) cache_tag_t tags [SET_COUNT];
+  cache_tag_t m_tag;
+  cache_tag_t tag_next;
+  logic [6:0] tag_write_set;
+
+  assign tag_write_set = card_sweep ? sweep_line[6:0] : m_pass.line[6:0];
+
+  always_ff @(posedge clock)
+    if (card_sweep || m_valid)
+      tags[tag_write_set] <= card_sweep ? '0 : tag_next;
+
+  always_ff @(posedge clock)
+    if (m_valid && m_pass.line[6:0] == f_pass.line[6:0])
+      m_tag <= tag_next;
+    else
+      m_tag <= tags[f_pass.line[6:0]];
 
   // ---------------------------------------------------------------------------------------------
   // Stage M: the pass one ahead is forwarded, the operation is applied and checked
@@ -767,11 +846,16 @@ module state_bank
   logic [3:0]     request_opcode;
   logic           cache_form;
   cache_action_t  cache_form_action;
-  logic           owed_form;
   logic           result_form;
   logic [1:0]     result_outcome;
   logic [11:0]    version_next;
   logic           grant_part;
+  logic           set_holds;
+  logic           set_free;
+  logic           thread_miss;
+  logic           waiting_refuses;
+  logic           thread_blocked;
+  logic           thread_pass;
 
   assign word = m_from_w ? w_word : m_word;
 
@@ -806,6 +890,15 @@ module state_bank
   assign version_next   = word.ver + 1'b1;
   assign grant_part     = m_pass.kind == PASS_RESPONSE || m_pass.attached;
 
+  // Compare the set's tag with the line. A request would pin a set whose victim pass is already
+  // due, and that pass would take the line from under its GO, so the operation waits for it.
+  assign set_free        = !m_tag.valid;
+  assign set_holds       = m_tag.valid && m_tag.line == m_pass.line[12:7];
+  assign thread_miss     = !set_free && !set_holds;
+  assign waiting_refuses = set_holds && m_tag.waiting && !device_bias &&
+                           (word.dev == DEV_I || (m_pass.kind == PASS_WRITE && word.dev == DEV_S));
+  assign thread_blocked  = thread_miss || waiting_refuses;
+
   // Apply a grant, then the snoop that it travels with to its result
   assign granting = apply_grant(word, m_pass.flip, m_pass.state, granted, entry_kind == OPEN_OWN);
   assign snooping = apply_snoop(grant_part ? granting.word : word, m_pass.kind, snp_cur_enable);
@@ -825,12 +918,16 @@ module state_bank
     request_form      = 1'b0;
     request_opcode    = OP_RD_SHARED;
     cache_form        = 1'b0;
-    cache_form_action = '{kind: CACHE_THREAD_READ, tag: m_pass.tag, line: {m_pass.line, BANK}, version: word.ver};
-    owed_form         = 1'b0;
+    cache_form_action = '{kind: CACHE_THREAD_READ, tag: m_pass.tag, line: {m_pass.line, BANK},
+                          old_line: m_pass.line[12:7], cached: set_holds, invalidate: m_pass.kind == PASS_SNP_INV,
+                          owed: 1'b0, version: word.ver, word: word, pass_time: m_time};
     result_form       = 1'b0;
     result_outcome    = RESULT_DONE;
+    tag_next          = m_tag;
+    victim_push       = 1'b0;
+    victim_push_line  = m_pass.line;
 
-    // Grant, alone or ahead of its snoop
+    // Grant, alone or ahead of its snoop. A granted GO releases the set that its request pinned.
     if (grant_part) begin
       next        = granting.word;
       violation   = granting.violation;
@@ -843,6 +940,9 @@ module state_bank
         cache_form_action.kind    = CACHE_THREAD_WRITE;
         cache_form_action.version = version_next;
       end
+      if (granted && !m_pass.flip && set_holds) begin
+        tag_next.pinned = 1'b0;
+      end
       if (granting.violation == V_STRAY_RESPONSE)
         detail = {8'd0, m_pass.tag};
     end
@@ -851,7 +951,6 @@ module state_bank
       PASS_SNP_DATA, PASS_SNP_INV, PASS_SNP_CUR: begin
         next        = snooping.word;
         answer_form = 1'b1;
-        owed_form   = snooping.owed;
         if (grant_part && granting.violation != '0)
           second_violation = snooping.violation;
         else begin
@@ -860,6 +959,16 @@ module state_bank
           detail     = '0;
           log_index  = m_pass.index;
           log_before = grant_part ? granting.word : word;
+        end
+
+        // Owe the forwarded data, after the write of a joined grant
+        if (snooping.owed) begin
+          if (cache_form)
+            cache_form_action.owed = 1'b1;
+          else begin
+            cache_form             = 1'b1;
+            cache_form_action.kind = CACHE_OWED;
+          end
         end
       end
 
@@ -902,15 +1011,23 @@ module state_bank
         cache_form_action.version = m_pass.version + 1'b1;
       end
 
+      // Give the set to the line that waits for it, and keep it for that line until the line's
+      // operation takes effect, so that another miss cannot take it back first
       PASS_VICTIM: begin
-        next.dev   = DEV_I;
-        cache_form = word.dev == DEV_M;
-        cache_form_action.kind = CACHE_WRITE_BACK;
+        if (m_tag.waiting) begin
+          next.dev   = DEV_I;
+          cache_form = 1'b1;
+          cache_form_action.kind     = CACHE_VICTIM;
+          cache_form_action.line     = {m_tag.waiting_line, m_pass.line[6:0], BANK};
+          cache_form_action.old_line = m_tag.line;
+          tag_next  = '{valid: 1'b1, line: m_tag.waiting_line, pinned: 1'b0, waiting: 1'b0, waiting_line: '0,
+                        claimed: 1'b1};
+        end
       end
 
       PASS_READ: begin
         result_form = 1'b1;
-        if (word.busy)
+        if (word.busy || thread_blocked)
           result_outcome = RESULT_RETRY;
         else if (!device_bias && word.dev == DEV_I) begin
           request_form   = 1'b1;
@@ -928,7 +1045,7 @@ module state_bank
 
       PASS_WRITE: begin
         result_form = 1'b1;
-        if (word.busy)
+        if (word.busy || thread_blocked)
           result_outcome = RESULT_RETRY;
         else if (!device_bias && (word.dev == DEV_I || word.dev == DEV_S)) begin
           request_form   = 1'b1;
@@ -965,10 +1082,11 @@ module state_bank
         end
       end
 
-      // Keep bias and version, and close the tag that the pass names
+      // Keep bias and version, and close the tag and the set that the pass names
       PASS_SWEEP: begin
         next        = '{dev: DEV_I, host: HOST_U, bias: word.bias, busy: 1'b0, ver: word.ver};
         table_write = 1'b1;
+        tag_next    = '0;
       end
 
       PASS_TIMEOUT: begin
@@ -978,18 +1096,44 @@ module state_bank
           table_write    = 1'b1;
           result_form    = 1'b1;
           result_outcome = RESULT_ABANDONED;
+          if (entry_kind != OPEN_FLIP && set_holds) begin
+            tag_next.pinned = 1'b0;
+          end
         end
       end
 
       default: ;
     endcase
+
+    // Settle the tag of a thread read or write that passed its BUSY test
+    if ((m_pass.kind == PASS_READ || m_pass.kind == PASS_WRITE) && !word.busy) begin
+      if (thread_miss) begin
+        if (!m_tag.pinned && !m_tag.waiting && !m_tag.claimed) begin
+          tag_next.waiting      = 1'b1;
+          tag_next.waiting_line = m_pass.line[12:7];
+          victim_push           = 1'b1;
+          victim_push_line      = {m_tag.line, m_pass.line[6:0]};
+        end
+      end else if (!waiting_refuses) begin
+        if (set_free)
+          tag_next = '{valid: 1'b1, line: m_pass.line[12:7], pinned: 1'b0, waiting: 1'b0, waiting_line: '0,
+                       claimed: 1'b0};
+        tag_next.claimed = 1'b0;
+        tag_next.pinned  = request_form;
+      end
+    end
   end
+
+  assign thread_pass = m_pass.kind == PASS_VICTIM || m_pass.kind == PASS_READ || m_pass.kind == PASS_WRITE ||
+                       m_pass.kind == PASS_FLIP || m_pass.kind == PASS_TIMEOUT;
+
+  assign victim_write = m_valid && victim_push;
+
+  // Return the victim entry of a thread pass that did not miss
+  assign victim_return = m_valid && thread_pass && m_pass.kind != PASS_VICTIM && !victim_push;
 
   // Hold the results in stage W
   always_ff @(posedge clock) begin
-    logic thread_pass;
-    thread_pass = m_pass.kind == PASS_VICTIM || m_pass.kind == PASS_READ || m_pass.kind == PASS_WRITE ||
-                  m_pass.kind == PASS_FLIP || m_pass.kind == PASS_TIMEOUT;
     w_line          <= m_pass.line;
     w_word          <= next;
     w_tag           <= m_pass.tag;
@@ -1021,7 +1165,6 @@ module state_bank
                          zero: '0};
     w_cache_valid   <= cache_form;
     w_cache         <= cache_form_action;
-    w_owed          <= owed_form;
     w_result_valid  <= result_form;
     w_result        <= '{tag: m_pass.tag, outcome: result_outcome};
   end
@@ -1057,20 +1200,31 @@ module state_bank
 
   assign cache_valid   = w_valid && w_cache_valid;
   assign cache_action  = w_cache;
-  assign owed_valid    = w_valid && w_owed;
   assign result_valid  = w_valid && w_result_valid;
   assign thread_result = w_result;
 
-  // Queue the answers
+  // Queue the answers. An answer leaves straight from stage W when the queue is empty and the
+  // collector's slice has room, which saves the cycle of the queue on an idle bank.
+  logic    answer_queued;
+  answer_t answer_head;
+  logic    answer_formed;
+  logic    answer_bypass;
+
+  assign answer_formed = w_valid && w_answer_valid;
+  assign answer_bypass = answer_formed && !answer_queued && answer_ready;
+
   engine_fifo #(.WIDTH($bits(answer_t)), .DEPTH(OUTPUT_DEPTH)) answer_fifo (
     .clock       (clock),
     .reset       (reset),
-    .write_valid (w_valid && w_answer_valid),
+    .write_valid (answer_formed && !answer_bypass),
     .write_data  (w_answer),
-    .read_valid  (answer_valid),
+    .read_valid  (answer_queued),
     .read_ready  (answer_ready),
-    .read_data   (answer)
+    .read_data   (answer_head)
   );
+
+  assign answer_valid = answer_queued || answer_formed;
+  assign answer       = answer_queued ? answer_head : w_answer;
 
   assign answer_pop = answer_valid && answer_ready;
 
@@ -1127,12 +1281,15 @@ module state_bank
 
   state_word_t shadow [WORD_COUNT];
   open_entry_t shadow_table [256];
+  cache_tag_t  shadow_tags [SET_COUNT];
   open_entry_t table_left;
   logic        word_differs;
   logic        entry_differs;
+  logic        tag_differs;
   int unsigned forward_errors;
 
   assign table_left    = shadow_table[m_pass.tag];
+  assign tag_differs   = m_tag != shadow_tags[m_pass.line[6:0]];
   assign word_differs  = word != shadow[m_pass.line];
   assign entry_differs = entry_valid != table_left.valid || entry_kind != table_left.kind ||
                          entry_line != (table_left.line == m_pass.line);
@@ -1143,8 +1300,12 @@ module state_bank
     else if (card_sweep) begin
       shadow[sweep_line]             <= STATE_RESET;
       shadow_table[sweep_line[7:0]] <= '0;
+      shadow_tags[sweep_line[6:0]]  <= '0;
     end else if (m_valid) begin
-      forward_errors <= forward_errors + 32'(word_differs) + 32'(entry_differs);
+      forward_errors <= forward_errors + 32'(word_differs) + 32'(entry_differs) + 32'(tag_differs);
+      if (tag_differs)
+        $display("state_bank %0d: set %02x sees tag %04x, earlier passes left %04x", BANK, m_pass.line[6:0],
+                 m_tag, shadow_tags[m_pass.line[6:0]]);
       if (word_differs)
         $display("state_bank %0d: line %04x sees %05x, earlier passes left %05x", BANK,
                  {m_pass.line, BANK}, word, shadow[m_pass.line]);
@@ -1155,6 +1316,7 @@ module state_bank
       shadow[m_pass.line] <= next;
       if (table_write)
         shadow_table[m_pass.tag] <= table_entry;
+      shadow_tags[m_pass.line[6:0]] <= tag_next;
     end
 `endif
 

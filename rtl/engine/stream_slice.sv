@@ -30,10 +30,13 @@ module stream_slice #(
         out_valid   <= spare_valid || in_valid;
         out_data    <= spare_valid ? spare : in_data;
         spare_valid <= 1'b0;
-      end else if (in_valid && in_ready) begin
+      end else if (in_valid && in_ready)
         spare_valid <= 1'b1;
-        spare       <= in_data;
-      end
+
+    // Load the spare whenever it is empty, so the far ready never reaches its enable
+    always_ff @(posedge clock)
+      if (!spare_valid)
+        spare <= in_data;
 
     assign in_ready = !spare_valid;
   end else begin : half

@@ -35,93 +35,75 @@ module engine_tb;
   logic       engine_sweep = 1'b0;
   logic       sweeping;
 
-`ifdef ENGINE_CORE
   logic [BANKS-1:0]           thread_valid = '0;
   logic [BANKS-1:0]           thread_ready;
   thread_op_t [BANKS-1:0]     thread_op = '0;
-  logic [BANKS-1:0]           victim_valid = '0;
-  logic [BANKS-1:0]           victim_ready;
-  logic [BANKS-1:0][12:0]     victim_line = '0;
   logic [BANKS-1:0]           check_valid = '0;
   logic [BANKS-1:0]           check_ready;
   write_check_t [BANKS-1:0]   check = '0;
   logic [BANKS-1:0]           cache_valid;
   cache_action_t [BANKS-1:0]  cache_action;
-  logic [BANKS-1:0]           owed_valid;
+  logic [BANKS-1:0]           cache_free = '1;
   logic [BANKS-1:0]           result_valid;
   logic [31:0]                inbound_time = 32'h00ABCDEF;
   thread_result_t [BANKS-1:0] thread_result;
-  logic                       chunk_valid;
-  logic [2:0]                 chunk_index;
-  logic [15:0]                chunk_line;
-  logic [95:0]                chunk;
+  logic                       chunk_in_valid;
+  logic [2:0]                 chunk_in_index;
+  logic [15:0]                chunk_in_line;
+  logic [95:0]                chunk_in;
+  logic                       cache_sweep_request;
+  logic                       cache_flushing = 1'b0;
 
+`ifdef ENGINE_CORE
   engine_core dut (
-    .clock           (clock),
-    .reset           (reset),
-    .engine_sweep    (engine_sweep),
-    .sweeping        (sweeping),
-    .flit_valid      (flit_valid),
-    .flit_ready      (flit_ready),
-    .flit            (flit),
-    .answer_valid    (answer_valid),
-    .answer_ready    (answer_ready),
-    .answer          (answer),
-    .message_valid   (message_valid),
-    .message_ready   (message_ready),
-    .message         (message),
-    .rsp_credit_free (rsp_credit_free),
-    .req_credit_free (req_credit_free),
-    .dev_req_credit  (dev_req_credit),
-    .log_valid       (log_valid),
-    .log_ready       (log_ready),
-    .log_entry       (log_entry),
-    .snp_cur_enable  (snp_cur_enable),
-    .inbound_time    (inbound_time),
-    .thread_valid    (thread_valid),
-    .thread_ready    (thread_ready),
-    .thread_op       (thread_op),
-    .victim_valid    (victim_valid),
-    .victim_ready    (victim_ready),
-    .victim_line     (victim_line),
-    .cache_free      ('1),
-    .check_valid     (check_valid),
-    .check_ready     (check_ready),
-    .check           (check),
-    .cache_valid     (cache_valid),
-    .cache_action    (cache_action),
-    .owed_valid      (owed_valid),
-    .result_valid    (result_valid),
-    .thread_result   (thread_result),
-    .chunk_valid     (chunk_valid),
-    .chunk_index     (chunk_index),
-    .chunk_line      (chunk_line),
-    .chunk           (chunk)
-  );
-`define BANK_OF(b) dut.bank[b].bank
+    .clock               (clock),
+    .reset               (reset),
 `else
   mantelet_engine dut (
-    .eng_clk         (clock),
-    .eng_reset       (reset),
-    .engine_sweep    (engine_sweep),
-    .sweeping        (sweeping),
-    .flit_valid      (flit_valid),
-    .flit_ready      (flit_ready),
-    .flit            (flit),
-    .answer_valid    (answer_valid),
-    .answer_ready    (answer_ready),
-    .answer          (answer),
-    .message_valid   (message_valid),
-    .message_ready   (message_ready),
-    .message         (message),
-    .rsp_credit_free (rsp_credit_free),
-    .req_credit_free (req_credit_free),
-    .dev_req_credit  (dev_req_credit),
-    .log_valid       (log_valid),
-    .log_ready       (log_ready),
-    .log_entry       (log_entry),
-    .snp_cur_enable  (snp_cur_enable)
+    .eng_clk             (clock),
+    .eng_reset           (reset),
+`endif
+    .engine_sweep        (engine_sweep),
+    .sweeping            (sweeping),
+    .cache_sweep_request (cache_sweep_request),
+    .cache_flushing      (cache_flushing),
+    .flit_valid          (flit_valid),
+    .flit_ready          (flit_ready),
+    .flit                (flit),
+    .answer_valid        (answer_valid),
+    .answer_ready        (answer_ready),
+    .answer              (answer),
+    .message_valid       (message_valid),
+    .message_ready       (message_ready),
+    .message             (message),
+    .rsp_credit_free     (rsp_credit_free),
+    .req_credit_free     (req_credit_free),
+    .dev_req_credit      (dev_req_credit),
+    .log_valid           (log_valid),
+    .log_ready           (log_ready),
+    .log_entry           (log_entry),
+    .snp_cur_enable      (snp_cur_enable),
+    .inbound_time        (inbound_time),
+    .thread_valid        (thread_valid),
+    .thread_ready        (thread_ready),
+    .thread_op           (thread_op),
+    .cache_free          (cache_free),
+    .check_valid         (check_valid),
+    .check_ready         (check_ready),
+    .check               (check),
+    .cache_valid         (cache_valid),
+    .cache_action        (cache_action),
+    .result_valid        (result_valid),
+    .thread_result       (thread_result),
+    .chunk_in_valid      (chunk_in_valid),
+    .chunk_in_index      (chunk_in_index),
+    .chunk_in_line       (chunk_in_line),
+    .chunk_in            (chunk_in)
   );
+
+`ifdef ENGINE_CORE
+`define BANK_OF(b) dut.bank[b].bank
+`else
 `define BANK_OF(b) dut.core.bank[b].bank
 `endif
 
@@ -166,7 +148,6 @@ module engine_tb;
 
   thread_item_t thread_items [BANKS][$];
   int           thread_idle [BANKS];
-  logic [12:0]  victims [BANKS][$];
   write_check_t checks [BANKS][$];
 
   // Present inputs away from the active edge
@@ -179,19 +160,14 @@ module engine_tb;
       next.stamp = 16'h8000 | 16'(accepted);
       flit       <= next;
     end
-`ifdef ENGINE_CORE
     for (int b = 0; b < BANKS; b++) begin
       thread_valid[b] <= thread_items[b].size() != 0 && thread_idle[b] >= thread_items[b][0].gap;
       if (thread_items[b].size() != 0)
         thread_op[b] <= thread_items[b][0].op;
-      victim_valid[b] <= victims[b].size() != 0;
-      if (victims[b].size() != 0)
-        victim_line[b] <= victims[b][0];
       check_valid[b] <= checks[b].size() != 0;
       if (checks[b].size() != 0)
         check[b] <= checks[b][0];
     end
-`endif
   end
 
   // ---------------------------------------------------------------------------------------------
@@ -215,12 +191,42 @@ module engine_tb;
   int unsigned    sweep_passes [BANKS];
   int unsigned    bank_sweep_end [BANKS];
   int unsigned    thread_taken [BANKS];
-`ifdef ENGINE_CORE
   cache_action_t  cache_actions [$];
   thread_result_t results [$];
   int unsigned    chunks;
   int unsigned    owed;
-`endif
+  int unsigned    last_action_cycle;
+  int unsigned    flush_actions;
+  int unsigned    first_sweep_pass [BANKS];
+
+  // ---------------------------------------------------------------------------------------------
+  // Cache flush
+  //
+  // The cache raises flushing in the cycle after the request and holds it while it writes back.
+
+  localparam int FLUSH_CYCLES = 40;
+
+  int unsigned flush_left;
+  int unsigned flush_requests;
+  int unsigned flush_request_cycle;
+  int unsigned flush_end_cycle;
+
+  always @(posedge clock)
+    if (reset) begin
+      cache_flushing <= 1'b0;
+      flush_left     <= 0;
+    end else if (cache_sweep_request) begin
+      cache_flushing      <= 1'b1;
+      flush_left          <= FLUSH_CYCLES;
+      flush_requests      <= flush_requests + 1;
+      flush_request_cycle <= cycle;
+    end else if (flush_left > 1)
+      flush_left <= flush_left - 1;
+    else if (cache_flushing) begin
+      cache_flushing  <= 1'b0;
+      flush_left      <= 0;
+      flush_end_cycle <= cycle;
+    end
 
   // Record nothing while reset is applied, when the outputs still hold their power-up values
   always @(posedge clock) begin
@@ -240,8 +246,11 @@ module engine_tb;
       for (int b = 0; b < BANKS; b++) begin
         if (bank_card_sweep[b])
           card_sweep_cycles[b] <= card_sweep_cycles[b] + 1;
-        if (bank_sweep_pass[b])
+        if (bank_sweep_pass[b]) begin
           sweep_passes[b] <= sweep_passes[b] + 1;
+          if (sweep_passes[b] == 0)
+            first_sweep_pass[b] <= cycle;
+        end
         if (!bank_sweeping[b])
           bank_sweep_end[b] <= bank_sweep_end[b] == 0 ? cycle : bank_sweep_end[b];
         else
@@ -269,7 +278,6 @@ module engine_tb;
       if ((answer_valid && answer_ready) || (log_valid && log_ready) || (message_valid && message_ready) ||
           flit_valid)
         last_activity <= cycle;
-`ifdef ENGINE_CORE
       for (int b = 0; b < BANKS; b++) begin
         if (thread_valid[b] && thread_ready[b]) begin
           void'(thread_items[b].pop_front());
@@ -277,22 +285,23 @@ module engine_tb;
           thread_taken[b] <= cycle;
         end else
           thread_idle[b] <= thread_idle[b] + 1;
-        if (victim_valid[b] && victim_ready[b])
-          void'(victims[b].pop_front());
         if (check_valid[b] && check_ready[b])
           void'(checks[b].pop_front());
-        if (cache_valid[b])
+        if (cache_valid[b]) begin
           cache_actions.push_back(cache_action[b]);
-        if (owed_valid[b])
+          last_action_cycle <= cycle;
+        end
+        if (cache_valid[b] && (cache_sweep_request || cache_flushing))
+          flush_actions <= flush_actions + 1;
+        if (cache_valid[b] && cache_action[b].kind == CACHE_OWED)
           owed <= owed + 1;
         if (result_valid[b])
           results.push_back(thread_result[b]);
-        if (thread_valid[b] || victim_valid[b] || cache_valid[b] || result_valid[b])
+        if (thread_valid[b] || cache_valid[b] || result_valid[b])
           last_activity <= cycle;
       end
-      if (chunk_valid)
+      if (chunk_in_valid)
         chunks <= chunks + 1;
-`endif
     end
   end
 
@@ -372,11 +381,9 @@ module engine_tb;
     forever begin
       @(posedge clock);
       if (flits.size() == 0 && cycle - last_activity > quiet
-`ifdef ENGINE_CORE
           && thread_items[0].size() == 0 && thread_items[1].size() == 0 && thread_items[2].size() == 0
           && thread_items[3].size() == 0 && thread_items[4].size() == 0 && thread_items[5].size() == 0
           && thread_items[6].size() == 0 && thread_items[7].size() == 0
-`endif
          )
         break;
     end
@@ -455,6 +462,8 @@ module engine_tb;
       card_sweep_cycles[b] = 0;
       sweep_passes[b]      = 0;
     end
+    flush_requests = 0;
+    flush_actions  = 0;
   endfunction
 
   // Check that each bank swept every line exactly once, by the given sweep
@@ -491,17 +500,14 @@ module engine_tb;
     answer_ready     = 1'b1;
     log_ready        = 1'b1;
     message_ready    = 1'b1;
-`ifdef ENGINE_CORE
     for (int b = 0; b < BANKS; b++) begin
       thread_items[b].delete();
-      victims[b].delete();
       checks[b].delete();
     end
     cache_actions.delete();
     results.delete();
     chunks = 0;
     owed   = 0;
-`endif
     reset <= 1'b0;
     @(posedge clock);
     wait (flit_ready);
@@ -541,7 +547,6 @@ module engine_tb;
     end
   endtask
 
-`ifdef ENGINE_CORE
   // ---------------------------------------------------------------------------------------------
   // Thread-side helpers
 
@@ -561,7 +566,6 @@ module engine_tb;
     void'(send(slot(OP_GO, tag, line, ST_E)));
     settle(20);
   endtask
-`endif
 
   // ---------------------------------------------------------------------------------------------
   // Tests
@@ -579,21 +583,17 @@ module engine_tb;
     clear_sweep_counts();
     reset <= 1'b0;
     start = cycle;
-`ifdef ENGINE_CORE
     // Offer an operation on the last line swept, to be taken in the first cycle after the sweep
     thread_operation(THREAD_READ, 8'h21, 16'hFFFF);
     expect_message(OP_RD_SHARED, 8'h21, 16'hFFFF);
-`endif
     // Offer a flit to be taken in the first cycle that flits are accepted
     index = send(slot(OP_SNP_DATA, 8'd0, 16'h0000), slot(OP_SNP_INV, 8'd0, 16'hFFFF));
     expect_answer(OP_RSP_I, 16'h0000, index);
     expect_answer(OP_RSP_I, 16'hFFFF, index);
     @(posedge clock);
     while (!flit_ready) begin
-`ifdef ENGINE_CORE
       if (thread_valid[7] && thread_ready[7] && cycle - start < SWEEP_CYCLES)
         fail("a thread operation was taken during the sweep");
-`endif
       @(posedge clock);
     end
     if (cycle - start < SWEEP_CYCLES || cycle - start > SWEEP_CYCLES + 8)
@@ -607,11 +607,7 @@ module engine_tb;
     probe(16'h0000, RESET_WORD);
     probe(16'hFFF8, RESET_WORD);
     probe(16'h1234, RESET_WORD);
-`ifdef ENGINE_CORE
     probe(16'hFFFF, word(DEV_I, HOST_U, 1'b0, 1'b1, 0));
-`else
-    probe(16'hFFFF, RESET_WORD);
-`endif
     end_test();
   endtask
 
@@ -638,9 +634,7 @@ module engine_tb;
     int unsigned index;
     int unsigned left;
     begin_test("card reset in mid-traffic");
-`ifdef ENGINE_CORE
     make_modified(16'h1101, 8'h02);
-`endif
     snoop_stream(40);
     wait (accepted >= 12);
     @(negedge clock);
@@ -678,9 +672,9 @@ module engine_tb;
   task automatic test_engine_sweep();
     localparam int STREAM_FLITS = 96;
     int unsigned index;
+    int unsigned first_request;
     logic        seen [8];
     begin_test("engine sweep in mid-traffic");
-`ifdef ENGINE_CORE
     // Own one line in each bank, leave a device-bias line at version 2 and a request open
     for (int k = 0; k < 8; k++)
       make_modified(16'h1100 + 16'(k), 8'(8'h90 + k));
@@ -698,7 +692,6 @@ module engine_tb;
     answers.delete();
     answer_cycles.delete();
     expected_answers.delete();
-`endif
     // Ask for the sweep while snoops arrive and their answers are held, so the banks still hold
     // snoops from before the request, and ask again while the sweep runs
     index = pushed;
@@ -709,11 +702,10 @@ module engine_tb;
     engine_sweep <= 1'b1;
     @(negedge clock);
     engine_sweep <= 1'b0;
-`ifdef ENGINE_CORE
+    first_request = sweep_request_cycle;
     // Offer a device-bias read while its bank waits, to be taken in the first cycle after its sweep
     wait (bank_sweeping[3]);
     thread_operation(THREAD_READ, 8'h9C, 16'h1203);
-`endif
     repeat (100) @(negedge clock);
     answer_ready <= 1'b1;
     repeat (100) @(negedge clock);
@@ -730,10 +722,22 @@ module engine_tb;
     engine_sweep <= 1'b0;
     settle();
     $display("  sweep lasted %0d cycles, started %0d time(s)", sweep_cycles, sweep_starts);
-    if (sweep_starts != 1 || sweep_cycles < SWEEP_CYCLES || sweep_cycles > SWEEP_CYCLES + 160)
+    if (sweep_starts != 1 || sweep_cycles < SWEEP_CYCLES + FLUSH_CYCLES ||
+        sweep_cycles > SWEEP_CYCLES + FLUSH_CYCLES + 170)
       fail($sformatf("%0d sweeps over %0d cycles, expected one of %0d to %0d", sweep_starts, sweep_cycles,
-                     SWEEP_CYCLES, SWEEP_CYCLES + 160));
+                     SWEEP_CYCLES + FLUSH_CYCLES, SWEEP_CYCLES + FLUSH_CYCLES + 170));
     check_sweep_counts(1'b0);
+    // The cache flushes once, after the last action before the sweep, and the banks sweep after it
+    $display("  cache asked to flush %0d cycles after the first sweep request, banks swept from %0d cycles after its end",
+             flush_request_cycle - first_request, first_sweep_pass[0] - flush_end_cycle);
+    if (flush_requests != 1)
+      fail($sformatf("the cache was asked to flush %0d times", flush_requests));
+    if (flush_actions != 0)
+      fail($sformatf("%0d cache actions reached the cache while it flushed", flush_actions));
+    for (int b = 0; b < BANKS; b++)
+      if (first_sweep_pass[b] <= flush_end_cycle)
+        fail($sformatf("bank %0d swept from cycle %0d, the flush ended in cycle %0d", b, first_sweep_pass[b],
+                       flush_end_cycle));
     // Snoops taken up to the request see the owned lines, later ones the swept words
     seen = '{default: 1'b0};
     for (int i = 0; i < STREAM_FLITS; i++) begin
@@ -741,12 +745,10 @@ module engine_tb;
       logic [3:0]  opcode;
       flit_index = index + i;
       opcode     = OP_RSP_I;
-`ifdef ENGINE_CORE
       if (accept_cycles[i] <= sweep_request_cycle) begin
         opcode      = seen[i % 8] ? OP_RSP_S : OP_RSP_S_FWD_M;
         seen[i % 8] = 1'b1;
       end
-`endif
       expect_answer(opcode, 16'h1100 + 16'(i % 8), flit_index);
       expect_answer(OP_RSP_I, 16'h2000 + 16'(8 * i) + 16'((i + 4) % 8), flit_index);
     end
@@ -760,7 +762,6 @@ module engine_tb;
           $display("  %0d flits taken before the request, the next in the first cycle after the sweep", i);
         break;
       end
-`ifdef ENGINE_CORE
     if (thread_taken[3] != bank_sweep_end[3])
       fail($sformatf("thread operation taken in cycle %0d, bank 3 ended its sweep in cycle %0d",
                      thread_taken[3], bank_sweep_end[3]));
@@ -771,30 +772,41 @@ module engine_tb;
     probe(16'h1305, RESET_WORD);
     index = send(slot(OP_GO, 8'h9B, 16'h1305, ST_S));
     expect_log(V_STRAY_RESPONSE, 4'd8, OP_GO, RESET_WORD, 16'h1305, 16'h009B, index);
-`endif
+    // The sweep left every set free, so a line that shares a set with an owned one takes it
+    thread_operation(THREAD_READ, 8'h9D, 16'h1500);
+    expect_message(OP_RD_SHARED, 8'h9D, 16'h1500);
     end_test();
   endtask
 
-`ifdef ENGINE_CORE
   task automatic test_snoop_table();
     logic [15:0] lines [8];
     int unsigned index;
     begin_test("snoop answers by device state");
     for (int i = 0; i < 8; i++)
       lines[i] = 16'h0200 + 16'(8 * i) + 16'd1;
-    // Make I, S, E and M lines, every one of them tracked
+    // Make I, S, E and M lines, every one of them tracked. A miss on the set evicts a line.
     for (int i = 0; i < 8; i++)
       make_modified(lines[i], 8'(8'h40 + i));
     for (int i = 0; i < 2; i++)
-      victims[1].push_back(lines[i][15:3]);
+      thread_operation(THREAD_READ, 8'(8'h48 + i), lines[i] + 16'h0400);
     settle(20);
     for (int i = 2; i < 4; i++)
       void'(send(slot(OP_SNP_DATA, 8'd0, lines[i])));
     settle(20);
     answers.delete();
     expected_answers.delete();
+    // The evicting line takes effect without a request, in device bias, so the set is free again
     for (int i = 4; i < 6; i++) begin
-      victims[1].push_back(lines[i][15:3]);
+      thread_operation(THREAD_FLIP, 8'(8'h58 + i), lines[i] + 16'h0400);
+      expect_message(OP_FLIP_REQ, 8'(8'h58 + i), lines[i] + 16'h0400);
+      settle(20);
+      void'(send(slot(OP_GO_FLIP, 8'(8'h58 + i), lines[i] + 16'h0400)));
+      settle(20);
+      for (int k = 0; k < 2; k++) begin
+        thread_operation(THREAD_READ, 8'(8'h50 + i), lines[i] + 16'h0400);
+        settle(20);
+      end
+      thread_operation(THREAD_READ, 8'(8'h50 + i), lines[i]);
       settle(20);
       thread_operation(THREAD_READ, 8'(8'h50 + i), lines[i]);
       expect_message(OP_RD_SHARED, 8'(8'h50 + i), lines[i]);
@@ -868,7 +880,7 @@ module engine_tb;
     int unsigned writes [3];
     logic [15:0] lines [3];
     begin_test("thread writes at random distances");
-    lines = '{16'h0405, 16'h0C05, 16'h1405};
+    lines = '{16'h0405, 16'h0C0D, 16'h1415};
     for (int i = 0; i < 3; i++)
       make_modified(lines[i], 8'(8'h70 + i));
     writes = '{1, 1, 1};
@@ -941,39 +953,39 @@ module engine_tb;
     index = send(slot(OP_GO, 8'h11, 16'h0606, ST_E), slot(OP_SNP_DATA, 8'd0, 16'h0606));
     expect_answer(OP_RSP_S_FWD_M, 16'h0606, index);
     // Grant queued behind stray responses while snoops hold the bank
-    thread_operation(THREAD_WRITE, 8'h12, 16'h0E06);
-    expect_message(OP_RD_OWN, 8'h12, 16'h0E06);
+    thread_operation(THREAD_WRITE, 8'h12, 16'h0E0E);
+    expect_message(OP_RD_OWN, 8'h12, 16'h0E0E);
     settle(20);
     for (int i = 0; i < 6; i++) begin
       index = send(slot(OP_SNP_DATA, 8'd0, 16'h2006 + 16'(8 * i)), slot(OP_GO_FLIP, 8'hE0 + 8'(i), 16'h4006));
       expect_answer(OP_RSP_I, 16'h2006 + 16'(8 * i), index);
       expect_log(V_STRAY_RESPONSE, 4'd8, OP_GO_FLIP, RESET_WORD, 16'h4006, {8'd0, 8'hE0 + 8'(i)}, index);
     end
-    void'(send(slot(OP_GO, 8'h12, 16'h0E06, ST_E)));
-    index = send(slot(OP_SNP_DATA, 8'd0, 16'h0E06));
-    expect_answer(OP_RSP_S_FWD_M, 16'h0E06, index);
+    void'(send(slot(OP_GO, 8'h12, 16'h0E0E, ST_E)));
+    index = send(slot(OP_SNP_DATA, 8'd0, 16'h0E0E));
+    expect_answer(OP_RSP_S_FWD_M, 16'h0E0E, index);
     settle();
     // A grant after the snoop in the same flit does not join it
-    thread_operation(THREAD_WRITE, 8'h13, 16'h1606);
-    expect_message(OP_RD_OWN, 8'h13, 16'h1606);
+    thread_operation(THREAD_WRITE, 8'h13, 16'h1616);
+    expect_message(OP_RD_OWN, 8'h13, 16'h1616);
     settle(20);
-    index = send(slot(OP_SNP_DATA, 8'd0, 16'h1606), slot(OP_GO, 8'h13, 16'h1606, ST_E));
-    expect_answer(OP_RSP_I, 16'h1606, index);
+    index = send(slot(OP_SNP_DATA, 8'd0, 16'h1616), slot(OP_GO, 8'h13, 16'h1616, ST_E));
+    expect_answer(OP_RSP_I, 16'h1616, index);
     settle(20);
     // A joined pass logs its grant, then its snoop
-    make_modified(16'h1E06, 8'h14);
-    index = send(slot(OP_SNP_INV, 8'd0, 16'h1E06));
-    expect_answer(OP_RSP_I_FWD_M, 16'h1E06, index);
+    make_modified(16'h1E1E, 8'h14);
+    index = send(slot(OP_SNP_INV, 8'd0, 16'h1E1E));
+    expect_answer(OP_RSP_I_FWD_M, 16'h1E1E, index);
     settle(20);
-    index = send(slot(OP_GO_FLIP, 8'hD0, 16'h1E06), slot(OP_SNP_DATA, 8'd0, 16'h1E06));
-    expect_answer(OP_RSP_I, 16'h1E06, index);
-    expect_log(V_BIAS_CACHED, 4'd8, OP_GO_FLIP, word(DEV_I, HOST_A, 1'b0, 1'b0, 1), 16'h1E06, 16'd0, index);
-    expect_log(V_SNOOP_STATE, 4'd8, OP_SNP_DATA, word(DEV_I, HOST_A, 1'b0, 1'b0, 1), 16'h1E06, 16'd0, index);
+    index = send(slot(OP_GO_FLIP, 8'hD0, 16'h1E1E), slot(OP_SNP_DATA, 8'd0, 16'h1E1E));
+    expect_answer(OP_RSP_I, 16'h1E1E, index);
+    expect_log(V_BIAS_CACHED, 4'd8, OP_GO_FLIP, word(DEV_I, HOST_A, 1'b0, 1'b0, 1), 16'h1E1E, 16'd0, index);
+    expect_log(V_SNOOP_STATE, 4'd8, OP_SNP_DATA, word(DEV_I, HOST_A, 1'b0, 1'b0, 1), 16'h1E1E, 16'd0, index);
     settle();
     probe(16'h0606, word(DEV_S, HOST_S, 1'b0, 1'b0, 1));
-    probe(16'h0E06, word(DEV_S, HOST_S, 1'b0, 1'b0, 1));
-    probe(16'h1606, word(DEV_M, HOST_I, 1'b0, 1'b0, 1));
-    probe(16'h1E06, word(DEV_I, HOST_S, 1'b0, 1'b0, 1));
+    probe(16'h0E0E, word(DEV_S, HOST_S, 1'b0, 1'b0, 1));
+    probe(16'h1616, word(DEV_M, HOST_I, 1'b0, 1'b0, 1));
+    probe(16'h1E1E, word(DEV_I, HOST_S, 1'b0, 1'b0, 1));
     end_test();
   endtask
 
@@ -1174,7 +1186,6 @@ module engine_tb;
     dev_req_credit <= 1'b0;
     end_test();
   endtask
-`endif
 
   task automatic test_messages_only();
     int unsigned index;
@@ -1230,13 +1241,304 @@ module engine_tb;
     index = send_chunk(3'd6, 16'h0E06);
     expect_log(V_HOST_PROTOCOL, 4'd8, 4'd0, '0, 16'h0000, 16'd0, index);
     end_test();
-`ifdef ENGINE_CORE
     if (chunks != 6) begin
       $display("  %0d chunks passed to the cache, expected 6", chunks);
       passed--;
       failed++;
     end
-`endif
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
+  // Cache tags, cache actions and the answer path
+
+  thread_result_t expected_results [$];
+  cache_action_t  expected_actions [$];
+
+  function automatic void expect_result(logic [7:0] tag, logic [1:0] outcome);
+    expected_results.push_back('{tag: tag, outcome: outcome});
+  endfunction
+
+  function automatic cache_action_t action(logic [2:0] kind, logic [7:0] tag, logic [15:0] line);
+    cache_action_t a;
+    a      = '0;
+    a.kind = kind;
+    a.tag  = tag;
+    a.line = line;
+    return a;
+  endfunction
+
+  function automatic void expect_host_action(logic [2:0] kind, logic [7:0] tag, logic [15:0] line, logic cached,
+                                             int unsigned version = 0);
+    cache_action_t a;
+    a         = action(kind, tag, line);
+    a.cached  = cached;
+    a.version = 12'(version);
+    expected_actions.push_back(a);
+  endfunction
+
+  function automatic void expect_thread_read(logic [7:0] tag, logic [15:0] line, int unsigned version,
+                                             state_word_t word_before, logic [31:0] pass_time);
+    cache_action_t a;
+    a           = action(CACHE_THREAD_READ, tag, line);
+    a.version   = 12'(version);
+    a.word      = word_before;
+    a.pass_time = pass_time;
+    expected_actions.push_back(a);
+  endfunction
+
+  function automatic void expect_thread_write(logic [7:0] tag, logic [15:0] line, int unsigned version,
+                                              logic owed_after = 1'b0, logic invalidate = 1'b0);
+    cache_action_t a;
+    a            = action(CACHE_THREAD_WRITE, tag, line);
+    a.version    = 12'(version);
+    a.owed       = owed_after;
+    a.invalidate = invalidate;
+    expected_actions.push_back(a);
+  endfunction
+
+  function automatic void expect_victim(logic [15:0] line, logic [15:0] old_line);
+    cache_action_t a;
+    a          = action(CACHE_VICTIM, 8'd0, line);
+    a.old_line = old_line[15:10];
+    expected_actions.push_back(a);
+  endfunction
+
+  function automatic void expect_owed(logic [15:0] line, logic invalidate);
+    cache_action_t a;
+    a            = action(CACHE_OWED, 8'd0, line);
+    a.invalidate = invalidate;
+    expected_actions.push_back(a);
+  endfunction
+
+  // Compare the fields that each kind of action defines
+  function automatic logic action_matches(cache_action_t got, cache_action_t want);
+    if (got.kind != want.kind || got.line != want.line)
+      return 1'b0;
+    case (want.kind)
+      CACHE_HOST_READ:    return got.tag == want.tag && got.cached == want.cached;
+      CACHE_HOST_WRITE:   return got.tag == want.tag && got.cached == want.cached && got.version == want.version;
+      CACHE_THREAD_READ:  return got.tag == want.tag && got.version == want.version && got.word == want.word &&
+                                 got.pass_time == want.pass_time && !got.owed;
+      CACHE_THREAD_WRITE: return got.tag == want.tag && got.version == want.version && got.owed == want.owed &&
+                                 (!want.owed || got.invalidate == want.invalidate);
+      CACHE_VICTIM:       return got.old_line == want.old_line;
+      CACHE_OWED:         return got.invalidate == want.invalidate;
+      default:            return 1'b0;
+    endcase
+  endfunction
+
+  function automatic string show_action(cache_action_t a);
+    return $sformatf("kind %0d tag %02x line %04x old %02x cached %0d invalidate %0d owed %0d version %0d word %05x time %08x",
+                     a.kind, a.tag, a.line, a.old_line, a.cached, a.invalidate, a.owed, a.version, a.word,
+                     a.pass_time);
+  endfunction
+
+  // Compare the thread results and the cache actions in order
+  function automatic void compare_tag_records();
+    if (results.size() != expected_results.size())
+      fail($sformatf("%0d thread results, expected %0d", results.size(), expected_results.size()));
+    for (int i = 0; i < results.size() || i < expected_results.size(); i++)
+      if (i >= results.size())
+        fail($sformatf("missing result: tag %02x outcome %0d", expected_results[i].tag, expected_results[i].outcome));
+      else if (i >= expected_results.size())
+        fail($sformatf("extra result: tag %02x outcome %0d", results[i].tag, results[i].outcome));
+      else if (results[i] != expected_results[i])
+        fail($sformatf("result %0d is tag %02x outcome %0d, expected tag %02x outcome %0d", i, results[i].tag,
+                       results[i].outcome, expected_results[i].tag, expected_results[i].outcome));
+    if (cache_actions.size() != expected_actions.size())
+      fail($sformatf("%0d cache actions, expected %0d", cache_actions.size(), expected_actions.size()));
+    for (int i = 0; i < cache_actions.size() || i < expected_actions.size(); i++)
+      if (i >= cache_actions.size())
+        fail($sformatf("missing cache action: %s", show_action(expected_actions[i])));
+      else if (i >= expected_actions.size())
+        fail($sformatf("extra cache action: %s", show_action(cache_actions[i])));
+      else if (!action_matches(cache_actions[i], expected_actions[i]))
+        fail($sformatf("cache action %0d is %s, expected %s", i, show_action(cache_actions[i]),
+                       show_action(expected_actions[i])));
+  endfunction
+
+  // Four lines of one set in bank 4
+  task automatic test_cache_tags();
+    localparam logic [15:0] X = 16'h0104;
+    localparam logic [15:0] Y = 16'h0504;
+    localparam logic [15:0] Z = 16'h0904;
+    localparam logic [15:0] W = 16'h0D04;
+    begin_test("cache tags of one set");
+    expected_results.delete();
+    expected_actions.delete();
+    inbound_time = 32'h11110001;
+
+    // A free set takes the line, and the request pins it
+    thread_operation(THREAD_READ, 8'h81, X);
+    expect_message(OP_RD_SHARED, 8'h81, X);
+    expect_result(8'h81, RESULT_WAITING);
+    settle(20);
+
+    // A miss on a pinned set schedules nothing
+    thread_operation(THREAD_WRITE, 8'h82, Y);
+    expect_result(8'h82, RESULT_RETRY);
+    settle(20);
+
+    // The grant finds its line and releases the set
+    inbound_time = 32'h11110002;
+    void'(send(slot(OP_GO, 8'h81, X, ST_S)));
+    expect_result(8'h81, RESULT_DONE);
+    expect_thread_read(8'h81, X, 0, word(DEV_I, HOST_U, 1'b0, 1'b1, 0), 32'h11110002);
+    settle(20);
+
+    // A hit reads the line
+    inbound_time = 32'h11110003;
+    thread_operation(THREAD_READ, 8'h83, X);
+    expect_result(8'h83, RESULT_DONE);
+    expect_thread_read(8'h83, X, 0, word(DEV_S, HOST_U, 1'b0, 1'b0, 0), 32'h11110003);
+    settle(20);
+
+    // A miss evicts the held line. In the next cycles a request on the held line and a miss on the
+    // waiting set only retry.
+    thread_operation(THREAD_WRITE, 8'h82, Y);
+    thread_operation(THREAD_WRITE, 8'h87, X);
+    thread_operation(THREAD_WRITE, 8'h84, Z);
+    expect_result(8'h82, RESULT_RETRY);
+    expect_result(8'h87, RESULT_RETRY);
+    expect_result(8'h84, RESULT_RETRY);
+    expect_victim(Y, X);
+    settle(20);
+    probe(X, word(DEV_I, HOST_U, 1'b0, 1'b0, 0));
+    settle(20);
+
+    // The set is kept for the waiting line until that line takes effect
+    thread_operation(THREAD_WRITE, 8'h84, Z);
+    expect_result(8'h84, RESULT_RETRY);
+    settle(20);
+    thread_operation(THREAD_READ, 8'h85, Y);
+    expect_result(8'h85, RESULT_WAITING);
+    expect_message(OP_RD_SHARED, 8'h85, Y);
+    settle(20);
+    inbound_time = 32'h11110004;
+    void'(send(slot(OP_GO, 8'h85, Y, ST_E)));
+    expect_result(8'h85, RESULT_DONE);
+    expect_thread_read(8'h85, Y, 0, word(DEV_I, HOST_U, 1'b0, 1'b1, 0), 32'h11110004);
+    settle(20);
+    probe(Y, word(DEV_E, HOST_U, 1'b0, 1'b0, 0));
+    settle(20);
+
+    // A hit on a waiting set that needs no request takes effect ahead of the victim pass
+    thread_operation(THREAD_WRITE, 8'h86, W);
+    thread_operation(THREAD_READ, 8'h88, Y);
+    expect_result(8'h86, RESULT_RETRY);
+    expect_result(8'h88, RESULT_DONE);
+    expect_thread_read(8'h88, Y, 0, word(DEV_E, HOST_U, 1'b0, 1'b0, 0), 32'h11110004);
+    expect_victim(W, Y);
+    settle(20);
+
+    // The next try takes the set, and its request pins it against another miss
+    thread_operation(THREAD_WRITE, 8'h86, W);
+    expect_result(8'h86, RESULT_WAITING);
+    expect_message(OP_RD_OWN, 8'h86, W);
+    settle(20);
+    thread_operation(THREAD_READ, 8'h89, Z);
+    expect_result(8'h89, RESULT_RETRY);
+    settle(20);
+    void'(send(slot(OP_GO, 8'h86, W, ST_E)));
+    expect_result(8'h86, RESULT_DONE);
+    expect_thread_write(8'h86, W, 1);
+    settle(20);
+    probe(Y, word(DEV_I, HOST_U, 1'b0, 1'b0, 0));
+    probe(W, word(DEV_M, HOST_I, 1'b0, 1'b0, 1));
+    settle();
+    compare_tag_records();
+    inbound_time = 32'h00ABCDEF;
+    end_test();
+  endtask
+
+  // Host, thread, owed and joined actions in bank 2
+  task automatic test_cache_actions();
+    localparam logic [15:0] A = 16'h0102;
+    localparam logic [15:0] B = 16'h0502;
+    localparam logic [15:0] C = 16'h020A;
+    int unsigned index;
+    begin_test("cache action fields");
+    expected_results.delete();
+    expected_actions.delete();
+    make_modified(A, 8'h21);
+    expect_result(8'h21, RESULT_WAITING);
+    expect_result(8'h21, RESULT_DONE);
+    expect_thread_write(8'h21, A, 1);
+
+    // Host reads of the held line and of another line of its set, then a host write
+    void'(send(slot(OP_MEM_RD, 8'h11, A, ST_I)));
+    expect_host_action(CACHE_HOST_READ, 8'h11, A, 1'b1);
+    void'(send(slot(OP_MEM_RD, 8'h12, B, ST_I)));
+    expect_host_action(CACHE_HOST_READ, 8'h12, B, 1'b0);
+    void'(send(slot(OP_MEM_WR, 8'h13, B, ST_I)));
+    checks[2].push_back('{line: B, version: 12'd5, writer: 4'd8, corrupt: 1'b0});
+    expect_host_action(CACHE_HOST_WRITE, 8'h13, B, 1'b0, 5);
+    settle(20);
+
+    // A write hit, then a snoop that forwards the new data
+    thread_operation(THREAD_WRITE, 8'h22, A);
+    expect_result(8'h22, RESULT_DONE);
+    expect_thread_write(8'h22, A, 2);
+    settle(20);
+    index = send(slot(OP_SNP_DATA, 8'd0, A));
+    expect_answer(OP_RSP_S_FWD_M, A, index);
+    expect_owed(A, 1'b0);
+    settle(20);
+    void'(send(slot(OP_MEM_WR, 8'h14, A, ST_I)));
+    checks[2].push_back('{line: A, version: 12'd3, writer: 4'd8, corrupt: 1'b0});
+    expect_log(V_HOST_PROTOCOL, 4'd8, OP_MEM_WR, word(DEV_S, HOST_S, 1'b0, 1'b0, 2), A, 16'd0, pushed - 1);
+    expect_host_action(CACHE_HOST_WRITE, 8'h14, A, 1'b1, 3);
+    settle(20);
+
+    // A grant that completes a write joins a snoop that takes the data away
+    thread_operation(THREAD_WRITE, 8'h23, C);
+    expect_message(OP_RD_OWN, 8'h23, C);
+    expect_result(8'h23, RESULT_WAITING);
+    settle(20);
+    index = send(slot(OP_GO, 8'h23, C, ST_E), slot(OP_SNP_INV, 8'd0, C));
+    expect_answer(OP_RSP_I_FWD_M, C, index);
+    expect_result(8'h23, RESULT_DONE);
+    expect_thread_write(8'h23, C, 1, 1'b1, 1'b1);
+    settle();
+    probe(A, word(DEV_I, HOST_I, 1'b0, 1'b0, 3));
+    probe(C, word(DEV_I, HOST_A, 1'b0, 1'b0, 1));
+    settle();
+    compare_tag_records();
+    end_test();
+  endtask
+
+  // Flits whose two snoops go to one bank, back to back, each split over two cycles
+  task automatic test_split_flits();
+    int unsigned index;
+    begin_test("split flits back to back");
+    for (int i = 0; i < 8; i++) begin
+      index = send(slot(OP_SNP_DATA, 8'd0, 16'h3101 + 16'(16 * i)), slot(OP_SNP_INV, 8'd0, 16'h3109 + 16'(16 * i)));
+      expect_answer(OP_RSP_I, 16'h3101 + 16'(16 * i), index);
+      expect_answer(OP_RSP_I, 16'h3109 + 16'(16 * i), index);
+    end
+    end_test();
+  endtask
+
+  // Every bank answers an idle snoop a fixed number of cycles after its flit is taken
+  localparam int ANSWER_CYCLES = 12;
+
+  task automatic test_answer_cycles();
+    int unsigned index;
+    begin_test("answer path cycles");
+    for (int b = 0; b < BANKS; b++) begin
+      index = send(slot(OP_SNP_DATA, 8'd0, 16'h3000 + 16'(8 * b) + 16'(b)));
+      expect_answer(OP_RSP_I, 16'h3000 + 16'(8 * b) + 16'(b), index);
+      settle(20);
+    end
+    foreach (answers[i]) begin
+      int unsigned taken;
+      taken = accept_cycles[answers[i].stamp[14:0]];
+      if (answer_cycles[i] - taken != ANSWER_CYCLES)
+        fail($sformatf("bank %0d offered its answer %0d cycles after the flit was taken, expected %0d",
+                       answers[i].line[2:0], answer_cycles[i] - taken, ANSWER_CYCLES));
+    end
+    show_latency();
+    end_test();
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -1251,7 +1553,6 @@ module engine_tb;
     test_protocol_log();
     test_card_reset();
     test_engine_sweep();
-`ifdef ENGINE_CORE
     test_snoop_table();
     test_snoop_distances();
     test_write_distances();
@@ -1264,7 +1565,10 @@ module engine_tb;
     test_writes_and_timeouts();
     test_table_distances();
     test_request_credits();
-`endif
+    test_cache_tags();
+    test_cache_actions();
+    test_answer_cycles();
+    test_split_flits();
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

@@ -3,8 +3,5 @@
 // The shared package serves every unit, so a unit alone leaves most of it unused
 lint_off -rule UNUSEDPARAM -file "*rtl/pkg/mantelet_pkg.sv"
 
-// The ports of units not yet built are left open on purpose
-lint_off -rule PINCONNECTEMPTY -file "*rtl/engine/mantelet_engine.sv"
-
 // The testbench drives from tasks with nonblocking assignments on purpose
 lint_off -rule INITIALDLY -file "*tests/unit/engine/engine_tb.sv"

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Plant faults in copies of the engine and require the unit tests to catch each one."""
 
+import os
 import pathlib
 import shutil
 import subprocess
@@ -8,6 +9,9 @@ import sys
 
 ROOT = pathlib.Path(__file__).resolve().parents[3]
 BUILD = pathlib.Path(sys.argv[1]) if len(sys.argv) > 1 else ROOT / "build" / "engine" / "faults"
+
+# Run only the rows named by number (for example 21-29), or every row
+CHOSEN = sys.argv[2] if len(sys.argv) > 2 else None
 
 # Each fault: name, file, then pairs of exact text and its replacement
 FAULTS = [
@@ -57,7 +61,47 @@ FAULTS = [
        "    if (engine_sweep) sweep_phase_next = SWEEP_MARK;\n    else case (sweep_phase)\n"
        "      SWEEP_NONE:  if (engine_sweep) sweep_phase_next = SWEEP_MARK;")]),
     ("card reset also sweeps by passes", "state_bank.sv",
-     [("card_sweep   <= 1'b1;\n      sweep_armed  <= 1'b0;", "card_sweep   <= 1'b1;\n      sweep_armed  <= 1'b1;")]),
+     [("card_sweep    <= 1'b1;\n      sweep_armed   <= 1'b0;", "card_sweep    <= 1'b1;\n      sweep_armed   <= 1'b1;")]),
+    ("miss on a pinned set schedules a victim", "state_bank.sv",
+     [("if (!m_tag.pinned && !m_tag.waiting && !m_tag.claimed) begin", "if (!m_tag.waiting && !m_tag.claimed) begin")]),
+    ("miss on a waiting set schedules a victim", "state_bank.sv",
+     [("if (!m_tag.pinned && !m_tag.waiting && !m_tag.claimed) begin", "if (!m_tag.pinned && !m_tag.claimed) begin")]),
+    ("miss takes a set kept for its waiting line", "state_bank.sv",
+     [("if (!m_tag.pinned && !m_tag.waiting && !m_tag.claimed) begin", "if (!m_tag.pinned && !m_tag.waiting) begin")]),
+    ("request pins a set whose victim pass is due", "state_bank.sv",
+     [("assign thread_blocked  = thread_miss || waiting_refuses;", "assign thread_blocked  = thread_miss;")]),
+    ("free set not taken", "state_bank.sv",
+     [("        if (set_free)\n          tag_next = ", "        if (1'b0)\n          tag_next = ")]),
+    ("victim pass leaves the tag", "state_bank.sv",
+     [("tag_next  = '{valid: 1'b1, line: m_tag.waiting_line, pinned: 1'b0, waiting: 1'b0, waiting_line: '0,\n"
+       "                        claimed: 1'b1};",
+       "tag_next.waiting = 1'b0;")]),
+    ("victim pass keeps the device state", "state_bank.sv",
+     [("          next.dev   = DEV_I;\n          cache_form = 1'b1;\n          cache_form_action.kind     = CACHE_VICTIM;",
+       "          cache_form = 1'b1;\n          cache_form_action.kind     = CACHE_VICTIM;")]),
+    ("grant leaves its set pinned", "state_bank.sv",
+     [("if (granted && !m_pass.flip && set_holds) begin", "if (1'b0) begin")]),
+    ("engine sweep leaves the tags", "state_bank.sv",
+     [("        tag_next    = '0;\n", "        tag_next    = m_tag;\n")]),
+    ("tag write not forwarded to stage F", "state_bank.sv",
+     [("if (m_valid && m_pass.line[6:0] == f_pass.line[6:0])", "if (1'b0)")]),
+    ("host action never cached", "state_bank.sv",
+     [("cached: set_holds,", "cached: 1'b0,")]),
+    ("joined write loses its owed data", "state_bank.sv",
+     [("cache_form_action.owed = 1'b1;", "cache_form_action.owed = 1'b0;")]),
+    ("thread read carries the word after its grant", "state_bank.sv",
+     [("version: word.ver, word: word, pass_time: m_time};",
+       "version: word.ver, word: granting.word, pass_time: m_time};")]),
+    ("answer never bypasses the bank queue", "state_bank.sv",
+     [("assign answer_bypass = answer_formed && !answer_queued && answer_ready;", "assign answer_bypass = 1'b0;"),
+      ("assign answer_valid = answer_queued || answer_formed;", "assign answer_valid = answer_queued;")]),
+    ("answer bypasses a queued answer", "state_bank.sv",
+     [("assign answer_bypass = answer_formed && !answer_queued && answer_ready;",
+       "assign answer_bypass = answer_formed && answer_ready;")]),
+    ("banks sweep without waiting for the flush", "engine_core.sv",
+     [("if (!cache_flushing) begin", "if (1'b1) begin")]),
+    ("flit taken over a held second slot", "engine_decoder.sv",
+     [("!(decode && conflict);", "1'b1;")]),
 ]
 
 
@@ -73,8 +117,13 @@ def main():
         line = line.strip().rstrip("\\").strip()
         if line.startswith("rtl/") and line.endswith(".sv"):
             names.append(line)
+    numbers = range(1, len(FAULTS) + 1)
+    if CHOSEN:
+        first, _, last = CHOSEN.partition("-")
+        numbers = range(int(first), int(last or first) + 1)
     caught = 0
-    for number, (name, target, edits) in enumerate(FAULTS, 1):
+    for number in numbers:
+        name, target, edits = FAULTS[number - 1]
         folder = BUILD / f"fault{number}"
         shutil.rmtree(folder, ignore_errors=True)
         (folder / "rtl").mkdir(parents=True)
@@ -93,7 +142,7 @@ def main():
             text = text.replace(old, new)
         planted.write_text(text)
         print(f"fault {number} ({name}): building", flush=True)
-        build = ["verilator", "--binary", "--timing", "-j", "2", "--x-assign", "unique", "--x-initial",
+        build = ["verilator", "--binary", "--timing", "-j", os.environ.get("ENGINE_FAULT_JOBS", "2"), "--x-assign", "unique", "--x-initial",
                  "unique", "-CFLAGS", "-O2", "tests/unit/engine/lint.vlt", "-DENGINE_CORE",
                  "--Mdir", str(folder / "obj"), "--top-module", "engine_tb", *copies,
                  "tests/unit/engine/engine_tb.sv"]
@@ -108,8 +157,8 @@ def main():
             print(f"fault {number} ({name}): caught ({summary[-1] if summary else f'exit {status}'})")
         else:
             print(f"fault {number} ({name}): MISSED ({summary[-1]})")
-    print(f"{caught} passed, {len(FAULTS) - caught} failed")
-    return 0 if caught == len(FAULTS) else 1
+    print(f"{caught} passed, {len(numbers) - caught} failed")
+    return 0 if caught == len(numbers) else 1
 
 
 if __name__ == "__main__":
