@@ -1,0 +1,286 @@
+// Stimulus threads and their bank arbiters
+
+module thread_array
+  import mantelet_pkg::*;
+  import engine_pkg::*;
+(
+  input  logic                        clock,
+  input  logic                        reset,
+  input  logic                        run,
+  input  logic [7:0][31:0]            seed,
+  input  logic [7:0][15:0]            mix,
+  input  logic [7:0][31:0]            lines,
+  input  logic [31:0]                 inbound_time,
+  output logic                        threads_idle,
+
+  // banks
+  output logic [7:0]                  thread_valid,
+  input  logic [7:0]                  thread_ready,
+  output thread_op_t [7:0]            thread_op,
+  input  logic [7:0]                  result_valid,
+  input  thread_result_t [7:0]        thread_result,
+
+  // reservations
+  input  logic [7:0]                  thread_room,
+  output logic [7:0][3:0]             reserve_count,
+  output logic [7:0][3:0]             unreserve_count,
+
+  output logic [7:0][31:0]            operations_done
+);
+
+  localparam int THREADS = 8;
+
+  // ---------------------------------------------------------------------------------------------
+  // Start and stop
+
+  logic run_seen;
+  logic start_waiting;
+  logic started;
+  logic start;
+
+  // A start waits until every slot of the last run is free, so no late result lands on a new
+  // operation of the same tag.
+  assign start = run && !started && (start_waiting || !run_seen) && threads_idle;
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      run_seen      <= 1'b0;
+      start_waiting <= 1'b0;
+      started       <= 1'b0;
+    end else begin
+      run_seen      <= run;
+      start_waiting <= run && !started && !start && (start_waiting || !run_seen);
+      started       <= run && (started || start);
+    end
+
+  // ---------------------------------------------------------------------------------------------
+  // Threads
+
+  logic [THREADS-1:0]            offer_valid;
+  thread_op_t [THREADS-1:0]      offer;
+  logic [THREADS-1:0]            offer_first;
+  logic [THREADS-1:0]            offer_held;
+  logic [THREADS-1:0]            granted;
+  logic [THREADS-1:0]            taken;
+  logic [THREADS-1:0]            cancel;
+  logic [THREADS-1:0][BANKS-1:0] reserve_banks;
+  logic [THREADS-1:0]            unreserve_valid;
+  logic [THREADS-1:0][2:0]       unreserve_bank;
+  logic [THREADS-1:0]            idle;
+
+  for (genvar t = 0; t < THREADS; t++) begin : thread
+    thread_tracker #(.THREAD(3'(t))) tracker (
+      .clock,
+      .reset,
+      .start,
+      .running         (started),
+      .seed            (seed[t]),
+      .mix             (mix[t]),
+      .lines           (lines[t]),
+      .inbound_time    (inbound_time[15:0]),
+      .result_valid,
+      .thread_result,
+      .offer_valid     (offer_valid[t]),
+      .offer           (offer[t]),
+      .offer_first     (offer_first[t]),
+      .offer_held      (offer_held[t]),
+      .granted         (granted[t]),
+      .taken           (taken[t]),
+      .cancel          (cancel[t]),
+      .thread_room,
+      .reserve_banks   (reserve_banks[t]),
+      .unreserve_valid (unreserve_valid[t]),
+      .unreserve_bank  (unreserve_bank[t]),
+      .idle            (idle[t]),
+      .operations_done (operations_done[t])
+    );
+  end
+
+  always_ff @(posedge clock)
+    if (reset)
+      threads_idle <= 1'b1;
+    else
+      threads_idle <= &idle;
+
+  // ---------------------------------------------------------------------------------------------
+  // Bank arbiters, round robin over the threads
+
+  function automatic logic [THREADS-1:0] first_of(input logic [THREADS-1:0] vector);
+    logic [THREADS-1:0] first;
+    logic               seen;
+    seen = 1'b0;
+    for (int t = 0; t < THREADS; t++) begin
+      first[t] = vector[t] && !seen;
+      seen     = seen || vector[t];
+    end
+    return first;
+  endfunction
+
+  function automatic logic [THREADS-1:0] above(input logic [THREADS-1:0] one_hot);
+    logic [THREADS-1:0] mask;
+    mask[0] = 1'b0;
+    for (int t = 1; t < THREADS; t++)
+      mask[t] = mask[t - 1] || one_hot[t - 1];
+    return mask;
+  endfunction
+
+  function automatic logic [2:0] index_of(input logic [THREADS-1:0] one_hot);
+    logic [2:0] index;
+    index = '0;
+    for (int t = 0; t < THREADS; t++)
+      if (one_hot[t]) index = index | 3'(t);
+    return index;
+  endfunction
+
+  // The bank register keeps what differs between threads. The line's bank bits are the bank's
+  // own number, and only a time-out goes without a reservation.
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [4:0]  slot;
+    logic [12:0] line;
+  } held_t;
+
+  logic [BANKS-1:0]              offered;
+  held_t [BANKS-1:0]             held;
+  logic [BANKS-1:0][2:0]         held_thread;
+  logic [BANKS-1:0]              held_first;
+  logic [BANKS-1:0]              take;
+  logic [BANKS-1:0]              dropped;
+  logic [BANKS-1:0]              bank_free;
+  logic [BANKS-1:0]              answered;
+  logic [BANKS-1:0]              selected;
+  logic [BANKS-1:0][THREADS-1:0] select_hot;
+  logic [BANKS-1:0][THREADS-1:0] after;
+  logic [BANKS-1:0]              advance;
+  logic [BANKS-1:0]              select_free;
+  logic [BANKS-1:0][THREADS-1:0] request;
+  logic [BANKS-1:0][THREADS-1:0] grant;
+  held_t [BANKS-1:0]             chosen;
+  logic [BANKS-1:0]              chosen_first;
+  logic [BANKS-1:0]              chosen_cancel;
+  logic [BANKS-1:0]              chosen_live;
+
+  // Drop a held time-out whose GO passes first, and a held new operation once the threads stop.
+  // Only the bank of the time-out can answer its request.
+  always_comb
+    for (int b = 0; b < BANKS; b++) begin
+      answered[b]  = result_valid[b] && thread_result[b].outcome == RESULT_DONE &&
+                     thread_result[b].tag == {held_thread[b], held[b].slot};
+      take[b]      = offered[b] && thread_ready[b];
+      dropped[b]   = offered[b] && ((held[b].kind == THREAD_TIMEOUT && answered[b]) || (held_first[b] && !started));
+      bank_free[b] = !offered[b] || take[b] || dropped[b];
+    end
+
+  // Select a thread a cycle before its operation enters the bank register. A selection whose
+  // offer was withdrawn is dropped a cycle later, and the load checks the same conditions as the
+  // withdrawal itself, so no withdrawn operation reaches the bank.
+  always_comb
+    for (int b = 0; b < BANKS; b++) begin
+      for (int t = 0; t < THREADS; t++)
+        request[b][t] = offer_valid[t] && offer[t].line[2:0] == 3'(b);
+      advance[b]     = selected[b] && bank_free[b];
+      select_free[b] = !selected[b] || advance[b] || !(|(select_hot[b] & offer_held));
+      if (!select_free[b])
+        grant[b] = '0;
+      else if (|(request[b] & after[b]))
+        grant[b] = first_of(request[b] & after[b]);
+      else
+        grant[b] = first_of(request[b]);
+    end
+
+  always_comb
+    for (int b = 0; b < BANKS; b++) begin
+      chosen[b]        = '0;
+      chosen_first[b]  = 1'b0;
+      chosen_cancel[b] = 1'b0;
+      chosen_live[b]   = 1'b0;
+      for (int t = 0; t < THREADS; t++)
+        if (select_hot[b][t]) begin
+          chosen_live[b]   = chosen_live[b] | offer_held[t];
+          chosen[b]        = chosen[b] | held_t'({offer[t].kind, offer[t].slot, offer[t].line[15:3]});
+          chosen_first[b]  = chosen_first[b] | offer_first[t];
+          chosen_cancel[b] = chosen_cancel[b] | cancel[t];
+        end
+    end
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      selected    <= '0;
+      select_hot  <= '0;
+      after       <= '0;
+      offered     <= '0;
+      held        <= '0;
+      held_thread <= '0;
+      held_first  <= '0;
+    end else
+      for (int b = 0; b < BANKS; b++) begin
+        if (select_free[b]) begin
+          selected[b]   <= |grant[b];
+          select_hot[b] <= grant[b];
+          if (|grant[b]) after[b] <= above(grant[b]);
+        end
+        if (bank_free[b]) begin
+          offered[b] <= advance[b] && chosen_live[b] && !chosen_cancel[b] && !(chosen_first[b] && !started);
+          if (advance[b]) begin
+            held[b]        <= chosen[b];
+            held_thread[b] <= index_of(select_hot[b]);
+            held_first[b]  <= chosen_first[b];
+          end
+        end
+      end
+
+  // Keep every port quiet in the first cycle of a reset as well
+  assign thread_valid = reset ? '0 : offered;
+
+  always_comb
+    for (int b = 0; b < BANKS; b++) begin
+      thread_op[b].kind     = held[b].kind;
+      thread_op[b].thread   = held_thread[b];
+      thread_op[b].slot     = held[b].slot;
+      thread_op[b].line     = {held[b].line, 3'(b)};
+      thread_op[b].reserved = held[b].kind != THREAD_TIMEOUT;
+    end
+
+  always_comb begin
+    granted = '0;
+    taken   = '0;
+    for (int b = 0; b < BANKS; b++) begin
+      granted = granted | grant[b];
+      if (take[b]) taken[held_thread[b]] = 1'b1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------------------------
+  // Reservations
+
+  // A thread reserves only for the bank of its next operation, and only while that bank has
+  // room, so the count follows the room flag in the same cycle.
+  always_comb
+    for (int b = 0; b < BANKS; b++) begin
+      reserve_count[b] = '0;
+      for (int t = 0; t < THREADS; t++)
+        if (!reset && thread_room[b] && reserve_banks[t][b])
+          reserve_count[b] = reserve_count[b] + 1'b1;
+    end
+
+  logic [BANKS-1:0][3:0] unreserve_sum;
+
+  always_comb
+    for (int b = 0; b < BANKS; b++) begin
+      unreserve_sum[b] = '0;
+      for (int t = 0; t < THREADS; t++)
+        if (unreserve_valid[t] && unreserve_bank[t] == 3'(b))
+          unreserve_sum[b] = unreserve_sum[b] + 1'b1;
+    end
+
+  logic [BANKS-1:0][3:0] unreserve_held;
+
+  always_ff @(posedge clock)
+    if (reset)
+      unreserve_held <= '0;
+    else
+      unreserve_held <= unreserve_sum;
+
+  assign unreserve_count = reset ? '0 : unreserve_held;
+
+endmodule

@@ -1,0 +1,520 @@
+// Stimulus thread and request tracker
+
+module thread_tracker
+  import mantelet_pkg::*;
+  import engine_pkg::*;
+#(
+  parameter logic [2:0] THREAD = 3'd0
+) (
+  input  logic                       clock,
+  input  logic                       reset,
+
+  input  logic                       start,
+  input  logic                       running,
+  input  logic [31:0]                seed,
+  input  logic [15:0]                mix,
+  input  logic [31:0]                lines,
+  input  logic [15:0]                inbound_time,
+
+  // results as they leave the banks
+  input  logic [BANKS-1:0]           result_valid,
+  input  thread_result_t [BANKS-1:0] thread_result,
+
+  // offer to the bank arbiters
+  output logic                       offer_valid,
+  output thread_op_t                 offer,
+  output logic                       offer_first,
+  output logic                       offer_held,
+  input  logic                       granted,
+  input  logic                       taken,
+  output logic                       cancel,
+
+  // reservations
+  input  logic [BANKS-1:0]           thread_room,
+  output logic [BANKS-1:0]           reserve_banks,
+  output logic                       unreserve_valid,
+  output logic [2:0]                 unreserve_bank,
+
+  output logic                       idle,
+  output logic [31:0]                operations_done
+);
+
+  localparam int SLOTS = 32;
+
+  typedef logic [SLOTS-1:0] slots_t;
+
+  typedef struct packed {
+    logic [1:0]  kind;
+    logic [15:0] line;
+  } operation_t;
+
+  // The kind comes from state bits 7:0 and the line from bits 31:16
+  function automatic operation_t draw(input logic [15:0] high, input logic [7:0] low,
+                                      input logic [15:0] limits, input logic [31:0] window);
+    operation_t op;
+    if (low < limits[7:0])
+      op.kind = THREAD_READ;
+    else if (low < limits[15:8])
+      op.kind = THREAD_WRITE;
+    else
+      op.kind = THREAD_FLIP;
+    op.line = (high & window[31:16]) + window[15:0];
+    return op;
+  endfunction
+
+  function automatic slots_t lowest(input slots_t vector);
+    return vector & (~vector + 1'b1);
+  endfunction
+
+  function automatic logic [4:0] encode(input slots_t one_hot);
+    logic [4:0] index;
+    index = '0;
+    for (int s = 0; s < SLOTS; s++)
+      if (one_hot[s]) index = index | 5'(s);
+    return index;
+  endfunction
+
+  // Same-line order compares a 10-bit fold of the line. Two lines with one fold are kept in
+  // order as well, which only delays the younger operation.
+  function automatic logic [9:0] fold(input logic [15:0] line);
+    return {line[9:4] ^ line[15:10], line[3:0]};
+  endfunction
+
+  // ---------------------------------------------------------------------------------------------
+  // Generator
+
+  logic [31:0] generator;
+  logic [31:0] generator_step;
+  logic        primed;
+  logic [15:0] mix_setting;
+  logic [31:0] lines_setting;
+  operation_t  drawn;
+  operation_t  next_op;
+  logic [7:0]  next_bank;
+  logic [9:0]  next_fold;
+  logic [4:0]  next_slot;
+  slots_t      next_hot;
+  logic        pick_new;
+
+  assign generator_step = xorshift32(generator);
+  assign drawn          = draw(generator_step[31:16], generator_step[7:0], mix_setting, lines_setting);
+  assign next_fold      = fold(next_op.line);
+
+  // Load the settings at the start, then draw one operation ahead of its issue
+  always_ff @(posedge clock)
+    if (reset) begin
+      generator     <= SEED_ZERO;
+      primed        <= 1'b0;
+      mix_setting   <= '0;
+      lines_setting <= '0;
+      next_op       <= '0;
+      next_bank     <= '0;
+      next_slot     <= '0;
+      next_hot      <= slots_t'(1);
+    end else if (start) begin
+      generator     <= seed == '0 ? SEED_ZERO : seed;
+      primed        <= 1'b0;
+      mix_setting   <= mix;
+      lines_setting <= lines;
+      next_slot     <= '0;
+      next_hot      <= slots_t'(1);
+    end else if (!primed || pick_new) begin
+      generator     <= generator_step;
+      primed        <= 1'b1;
+      next_op       <= drawn;
+      next_bank     <= 8'(1) << drawn.line[2:0];
+      if (primed) begin
+        next_slot <= next_slot + 1'b1;
+        next_hot  <= {next_hot[SLOTS-2:0], next_hot[SLOTS-1]};
+      end
+    end
+
+  // ---------------------------------------------------------------------------------------------
+  // Results
+
+  // Each slot sees the results of all eight banks, so the tag is decoded in two halves per bank
+  // and each slot combines one group with one member. Two flags a slot tell the outcomes apart,
+  // because WAITING comes only to an operation in flight and ABANDONED only to a time-out.
+  logic [BANKS-1:0]      mine;
+  logic [BANKS-1:0][7:0] group;
+  logic [BANKS-1:0][3:0] member_ended;
+  logic [BANKS-1:0][3:0] member_unfinished;
+  slots_t                ended_arriving;
+  slots_t                unfinished_arriving;
+  logic [3:0]            done_arriving;
+  slots_t                ended;       // DONE, WAITING or ABANDONED
+  slots_t                unfinished;  // RETRY, WAITING or ABANDONED
+  logic [3:0]            done_count;
+  slots_t                hit;
+  slots_t                hit_done;
+  slots_t                hit_retry;
+  slots_t                hit_waiting;
+  slots_t                hit_abandoned;
+  slots_t                hit_end;
+
+  always_comb begin
+    done_arriving = '0;
+    for (int p = 0; p < BANKS; p++) begin
+      mine[p] = result_valid[p] && thread_result[p].tag[7:5] == THREAD;
+      for (int j = 0; j < 8; j++)
+        group[p][j] = mine[p] && thread_result[p].tag[4:2] == 3'(j);
+      for (int k = 0; k < 4; k++) begin
+        member_ended[p][k]      = thread_result[p].tag[1:0] == 2'(k) && thread_result[p].outcome != RESULT_RETRY;
+        member_unfinished[p][k] = thread_result[p].tag[1:0] == 2'(k) && thread_result[p].outcome != RESULT_DONE;
+      end
+      if (mine[p] && thread_result[p].outcome == RESULT_DONE) done_arriving = done_arriving + 1'b1;
+    end
+  end
+
+  always_comb
+    for (int s = 0; s < SLOTS; s++) begin
+      ended_arriving[s]      = 1'b0;
+      unfinished_arriving[s] = 1'b0;
+      for (int p = 0; p < BANKS; p++) begin
+        ended_arriving[s]      = ended_arriving[s] || (group[p][s / 4] && member_ended[p][s % 4]);
+        unfinished_arriving[s] = unfinished_arriving[s] || (group[p][s / 4] && member_unfinished[p][s % 4]);
+      end
+    end
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      ended      <= '0;
+      unfinished <= '0;
+      done_count <= '0;
+    end else begin
+      ended      <= ended_arriving;
+      unfinished <= unfinished_arriving;
+      done_count <= done_arriving;
+    end
+
+  assign hit           = ended | unfinished;
+  assign hit_done      = ended & ~unfinished;
+  assign hit_retry     = ~ended & unfinished;
+
+  // Count completed operations since the start
+  always_ff @(posedge clock)
+    if (reset || start)
+      operations_done <= '0;
+    else
+      operations_done <= operations_done + 32'(done_count);
+
+  // ---------------------------------------------------------------------------------------------
+  // Slots
+
+  // A slot is free when none of its state flags is set
+  slots_t      in_flight;      // offered or in a bank pass, result due
+  slots_t      retrying;       // presented again sixteen cycles after its RETRY
+  slots_t      waiting;        // request open, GO or time-out due
+  slots_t      timing_out;     // time-out offered or passed, ABANDONED or DONE due
+  slots_t      draining;       // DONE seen while the time-out is still in its pass
+  slots_t      busy;
+  slots_t      flip;
+  slots_t      due;
+  slots_t      stamp_pending;
+  slots_t      unreserve_pending;
+  slots_t      retry_ready;
+  logic [9:0]  slot_fold [SLOTS];
+  slots_t      same_line;
+
+  // Kind and line of every slot, read by slot number to present it again
+  operation_t  slot_table [SLOTS];
+  logic [2:0]  slot_bank [SLOTS];
+
+  assign busy = in_flight | retrying | waiting | timing_out | draining;
+
+  assign hit_waiting   = ended & unfinished & in_flight;
+  assign hit_abandoned = ended & unfinished & ~in_flight;
+  assign hit_end       = hit_done | hit_abandoned;
+
+  // Compare and test the next slot ahead of the issue. The results are stale only in the three
+  // cycles after an issue, while the offer register is still full, so no issue can use them.
+  slots_t line_match;
+  logic   line_conflict;
+  logic   next_free;
+
+  always_ff @(posedge clock)
+    for (int s = 0; s < SLOTS; s++)
+      line_match[s] <= slot_fold[s] == next_fold;
+
+  assign same_line = busy & line_match;
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      line_conflict <= 1'b0;
+      next_free     <= 1'b1;
+    end else begin
+      line_conflict <= |same_line;
+      next_free     <= !(|(next_hot & (busy | unreserve_pending)));
+    end
+
+  // Delay every RETRY by sixteen cycles in a ring of result vectors
+  slots_t     retry_delay [16];
+  logic [3:0] delay_slot;
+  slots_t     retry_aged;
+
+  always_ff @(posedge clock)
+    if (reset)
+      delay_slot <= '0;
+    else
+      delay_slot <= delay_slot + 1'b1;
+
+  always_ff @(posedge clock)
+    retry_delay[delay_slot] <= hit_retry;
+
+  assign retry_aged = retry_delay[delay_slot + 1'b1];
+
+  // ---------------------------------------------------------------------------------------------
+  // Offer
+
+  logic        offer_granted;
+  slots_t      offer_hot;
+  logic [2:0]  passing_count;
+  slots_t      passing_hot;
+  slots_t      passing;
+  logic        cand_timeout;
+  logic        cand_retry;
+  slots_t      cand_hot;
+  logic [4:0]  cand_slot;
+  slots_t      pick_hot;
+  logic [4:0]  pick_slot;
+  logic        timeout_due;
+  logic        pick_timeout;
+  logic        pick_retry;
+  operation_t  pick_entry;
+  logic        new_ready;
+  logic        timeout_answered;
+  logic        timeout_offered;
+  logic        withdraw_first;
+  logic        withdraw;
+  logic        timeout_taken;
+
+  // Choose a due time-out, then a retry, a cycle before the pick. The pick checks that the
+  // choice still holds, because a DONE can clear a due flag meanwhile.
+  logic due_seen;
+
+  always_ff @(posedge clock)
+    if (reset)
+      due_seen <= 1'b0;
+    else
+      due_seen <= |due;
+
+  assign timeout_due = passing_count == '0 && due_seen;
+  assign pick_hot    = lowest(timeout_due ? due : retry_ready);
+  assign pick_slot   = encode(pick_hot);
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      cand_timeout <= 1'b0;
+      cand_retry   <= 1'b0;
+      cand_hot     <= '0;
+      cand_slot    <= '0;
+    end else begin
+      cand_timeout <= timeout_due;
+      cand_retry   <= !timeout_due && |retry_ready;
+      cand_hot     <= pick_hot;
+      cand_slot    <= pick_slot;
+    end
+
+  assign pick_entry   = slot_table[cand_slot];
+  assign pick_timeout = !offer_held && cand_timeout && passing_count == '0 && |(cand_hot & due);
+  assign pick_retry   = !offer_held && cand_retry && |(cand_hot & retry_ready);
+
+  // Pick the next new operation when neither was chosen
+  assign new_ready = running && primed && !offer_held && !cand_timeout && !cand_retry &&
+                     next_free && !line_conflict;
+  assign pick_new  = new_ready && |(thread_room & next_bank);
+
+  assign reserve_banks = new_ready ? next_bank : '0;
+
+  // A GO that passes before its time-out is taken withdraws the time-out, seen either as the
+  // result arrives or, when the time-out was picked in that same cycle, a cycle later.
+  always_comb begin
+    timeout_answered = |(hit_done & offer_hot);
+    for (int p = 0; p < BANKS; p++)
+      if (result_valid[p] && thread_result[p].outcome == RESULT_DONE &&
+          thread_result[p].tag == {THREAD, offer.slot})
+        timeout_answered = 1'b1;
+  end
+
+  assign timeout_offered = offer_held && offer.kind == THREAD_TIMEOUT;
+  assign cancel          = timeout_offered && timeout_answered;
+  assign withdraw_first  = offer_held && offer_first && !running && !taken;
+  assign withdraw        = withdraw_first || (cancel && !taken);
+  assign timeout_taken   = timeout_offered && taken;
+  assign offer_valid     = offer_held && !offer_granted && !(offer_first && !running);
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      offer_held    <= 1'b0;
+      offer_granted <= 1'b0;
+      offer_first   <= 1'b0;
+      offer_hot     <= '0;
+      offer         <= '0;
+    end else if (offer_held) begin
+      if (taken || withdraw) offer_held <= 1'b0;
+      if (granted) offer_granted <= 1'b1;
+    end else if (pick_timeout || pick_retry || pick_new) begin
+      offer_held     <= 1'b1;
+      offer_granted  <= 1'b0;
+      offer_first    <= pick_new;
+      offer_hot      <= pick_new ? next_hot : cand_hot;
+      offer.thread   <= THREAD;
+      offer.kind     <= pick_timeout ? THREAD_TIMEOUT : pick_retry ? pick_entry.kind : next_op.kind;
+      offer.line     <= pick_new ? next_op.line : pick_entry.line;
+      offer.slot     <= pick_new ? next_slot : cand_slot;
+      offer.reserved <= !pick_timeout;
+    end
+
+  // Hold a slot whose time-out is taken until the time-out pass has ended
+  always_ff @(posedge clock)
+    if (reset) begin
+      passing_count <= '0;
+      passing_hot   <= '0;
+    end else if (timeout_taken) begin
+      passing_count <= 3'd4;
+      passing_hot   <= offer_hot;
+    end else if (passing_count != '0)
+      passing_count <= passing_count - 1'b1;
+
+  assign passing = (passing_count != '0 ? passing_hot : '0) | (timeout_taken ? offer_hot : '0);
+
+  // ---------------------------------------------------------------------------------------------
+  // Slot tables
+
+  // Write the tables a cycle after the issue, from the offer register, to keep the issue's
+  // fan-out small. The line compare allows for it, and no slot entry is read that early.
+  logic issued;
+
+  always_ff @(posedge clock)
+    if (reset)
+      issued <= 1'b0;
+    else
+      issued <= pick_new;
+
+  always_ff @(posedge clock)
+    if (issued) begin
+      slot_table[offer.slot] <= '{kind: offer.kind, line: offer.line};
+      slot_bank[offer.slot]  <= offer.line[2:0];
+    end
+
+  always_ff @(posedge clock)
+    for (int s = 0; s < SLOTS; s++)
+      if (issued && offer_hot[s]) begin
+        slot_fold[s] <= fold(offer.line);
+        flip[s]      <= offer.kind == THREAD_FLIP;
+      end
+
+  // ---------------------------------------------------------------------------------------------
+  // Time stamps of waiting requests
+
+  // Several requests of one thread can start waiting in one cycle, so each stamp is written
+  // when the scan passes its slot. A late stamp only delays the time-out.
+  (* ram_style = "block" *) logic [15:0] stamp_table [SLOTS];
+  logic [4:0]  scan_slot;
+  slots_t      scan_hot;
+  slots_t      check_hot;
+  logic        read_ok;
+  logic        check_ok;
+  logic [15:0] read_stamp;
+  logic [15:0] check_stamp;
+  logic [15:0] elapsed;
+  logic        found_due;
+
+  always_ff @(posedge clock)
+    if (|(scan_hot & stamp_pending)) stamp_table[scan_slot] <= inbound_time;
+
+  always_ff @(posedge clock)
+    read_stamp <= stamp_table[scan_slot];
+
+  // Scan every slot once in 32 cycles, writing a pending stamp or checking a written one for a
+  // time-out due
+  always_ff @(posedge clock)
+    if (reset) begin
+      scan_slot   <= '0;
+      scan_hot    <= slots_t'(1);
+      check_hot   <= slots_t'(1) << (SLOTS - 2);
+      read_ok     <= 1'b0;
+      check_ok    <= 1'b0;
+      check_stamp <= '0;
+    end else begin
+      scan_slot   <= scan_slot + 1'b1;
+      scan_hot    <= {scan_hot[SLOTS-2:0], scan_hot[SLOTS-1]};
+      check_hot   <= {check_hot[SLOTS-2:0], check_hot[SLOTS-1]};
+      read_ok     <= |(scan_hot & waiting & ~stamp_pending);
+      check_ok    <= read_ok;
+      check_stamp <= read_stamp;
+    end
+
+  assign elapsed   = inbound_time - check_stamp;
+  assign found_due = check_ok && elapsed >= 16'(TIMEOUT_FLITS);
+
+  // ---------------------------------------------------------------------------------------------
+  // Slot states
+
+  slots_t new_hot;
+  slots_t withdrawn;
+  slots_t retried;
+  slots_t timed_out;
+  slots_t waiting_next;
+
+  assign new_hot      = pick_new ? next_hot : '0;
+  assign withdrawn    = withdraw_first ? offer_hot : '0;
+  assign retried      = pick_retry ? cand_hot : '0;
+  assign timed_out    = pick_timeout ? cand_hot : '0;
+  assign waiting_next = (in_flight & hit_waiting) | (waiting & ~hit_end);
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      in_flight         <= '0;
+      retrying          <= '0;
+      waiting           <= '0;
+      timing_out        <= '0;
+      draining          <= '0;
+      retry_ready       <= '0;
+      due               <= '0;
+      stamp_pending     <= '0;
+      unreserve_pending <= '0;
+    end else begin
+      in_flight   <= new_hot | retried | (in_flight & ~withdrawn & ~hit);
+      retrying    <= (in_flight & hit_retry) | (retrying & ~retried);
+      retry_ready <= retrying & ~retried & (retry_ready | retry_aged);
+      waiting     <= waiting_next & ~timed_out;
+      timing_out  <= timed_out | (timing_out & ~hit_end);
+      draining    <= (timing_out & hit_done & passing) | (draining & passing);
+
+      // Clear a due flag as the request's DONE arrives, so it is never picked with it
+      due           <= waiting_next & ~timed_out & ~ended_arriving & (due | (found_due ? check_hot : '0));
+      stamp_pending <= waiting_next & ((stamp_pending & ~scan_hot) | ~waiting);
+
+      // Give back the reservation of a flip, a time-out or a withdrawn operation
+      unreserve_pending <= (unreserve_pending & ~lowest(unreserve_pending)) |
+                           (busy & ((hit_done & flip) | hit_abandoned)) | withdrawn;
+    end
+
+  // ---------------------------------------------------------------------------------------------
+  // Reservations given back, one a cycle. The slot is picked a cycle before its bank is read,
+  // and it cannot be issued again before that read.
+  logic       unreserve_picked;
+  logic [4:0] unreserve_slot;
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      unreserve_picked <= 1'b0;
+      unreserve_slot   <= '0;
+      unreserve_valid  <= 1'b0;
+      unreserve_bank   <= '0;
+    end else begin
+      unreserve_picked <= |unreserve_pending;
+      unreserve_slot   <= encode(lowest(unreserve_pending));
+      unreserve_valid  <= unreserve_picked;
+      unreserve_bank   <= slot_bank[unreserve_slot];
+    end
+
+  // Register the idle flag, which the array combines across the die
+  always_ff @(posedge clock)
+    if (reset)
+      idle <= 1'b1;
+    else
+      idle <= !(|busy) && !(|unreserve_pending) && !unreserve_picked && !unreserve_valid;
+
+endmodule
