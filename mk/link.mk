@@ -129,3 +129,34 @@ $(LINK_OOC)/%-pnr.log: $(LINK_OOC)/%.json $(LINK_OOC)/%-clocks.py
 	  --json $< --pre-pack $(LINK_OOC)/$*-clocks.py --report $(LINK_OOC)/$*-report.json \
 	  --log $@ > /dev/null 2>&1 || true
 	@grep -q 'Max frequency' $@ || (echo "link-ooc: no timing result for $*"; exit 1)
+
+# The same placement over several seeds, two at a time with make -j2, because one seed does not
+# show whether a change helps against the placement spread
+LINK_SEEDS ?= 1 2 3
+LINK_SEED_LOGS := $(foreach seed,$(LINK_SEEDS),$(LINK_OOC)/seeds/receive-$(seed)-pnr.log \
+  $(LINK_OOC)/seeds/transmit-$(seed)-pnr.log)
+
+define LINK_SEED_PNR
+	@mkdir -p $(@D)
+	@echo "link-ooc-seeds: placing and routing $(1) with seed $*"
+	@nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --seed $* \
+	  --json $< --pre-pack $(LINK_OOC)/$(1)-clocks.py --report $(@:-pnr.log=-report.json) \
+	  --log $@ > /dev/null 2>&1 || true
+endef
+
+$(LINK_OOC)/seeds/receive-%-pnr.log: $(LINK_OOC)/receive.json $(LINK_OOC)/receive-clocks.py
+	$(call LINK_SEED_PNR,receive)
+
+$(LINK_OOC)/seeds/transmit-%-pnr.log: $(LINK_OOC)/transmit.json $(LINK_OOC)/transmit-clocks.py
+	$(call LINK_SEED_PNR,transmit)
+
+# A seed without a timing result fails the target. A seed that misses 200 MHz is listed.
+.PHONY: link-ooc-seeds
+link-ooc-seeds: $(LINK_SEED_LOGS)
+	@status=0; \
+	for log in $(LINK_SEED_LOGS); do \
+	  clock=rx_clk; case $$log in *transmit-*) clock=tx_clk;; esac; \
+	  line=$$(grep "Max frequency for clock *'$$clock'" $$log | tail -n 1); \
+	  if [ -z "$$line" ]; then echo "link-ooc-seeds: no $$clock result in $$log"; status=1; \
+	  else echo "$$(basename $$log -pnr.log): $$(echo "$$line" | sed 's/.*: //')"; fi; \
+	done; exit $$status

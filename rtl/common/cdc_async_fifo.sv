@@ -84,7 +84,7 @@ module cdc_async_fifo #(
   pointer_t read_gray_seen, read_pointer_seen;
   pointer_t read_gray, read_pointer_next, read_gray_next, write_gray_seen;
   logic [ADDRESS_BITS-1:0] read_position;
-  logic     write_full, read_empty;
+  logic     write_full;
   logic     write_take;
   logic     read_take;
 
@@ -96,6 +96,10 @@ module cdc_async_fifo #(
     .clock(write_clock), .in(read_gray), .out(read_gray_seen));
 
   assign write_ready = !write_reset && !write_hold && !write_full;
+
+  (* keep *) logic full_if_take, full_if_stay;
+  assign full_if_take = is_full(write_gray_next, read_gray_seen);
+  assign full_if_stay = is_full(write_gray, read_gray_seen);
   assign write_take = write_valid && write_ready;
 
   always_ff @(posedge write_clock)
@@ -110,9 +114,9 @@ module cdc_async_fifo #(
       write_gray         <= write_gray_next;
       write_pointer_next <= write_pointer_next + 1'b1;
       write_gray_next    <= to_gray(write_pointer_next + 1'b1);
-      write_full         <= is_full(write_gray_next, read_gray_seen);
+      write_full         <= full_if_take;
     end else begin
-      write_full         <= is_full(write_gray, read_gray_seen);
+      write_full         <= full_if_stay;
     end
 
   // Count the free entries from registered pointers. The count lags by a cycle and can be one
@@ -127,8 +131,20 @@ module cdc_async_fifo #(
     .clock(read_clock), .in(write_gray), .out(write_gray_seen));
 
   // Write the take as one function of four registers, so that it is one LUT
-  assign read_valid = !read_hold && !read_empty;
-  assign read_take  = !read_reset && !hold_registered && !read_empty && read_ready;
+  (* keep *) logic empty_if_take, empty_if_stay;
+  assign empty_if_take = read_gray_next == write_gray_seen;
+  assign empty_if_stay = read_gray == write_gray_seen;
+
+  // Keep the stop of the read side in one register, so that the take is one LUT
+  logic read_stopped;
+  always_ff @(posedge read_clock)
+    read_stopped <= read_reset | read_wants | write_request_seen | read_acknowledge |
+                    (!read_hold && (read_take ? empty_if_take : empty_if_stay)) | read_hold;
+
+  assign read_valid = !read_reset && !read_stopped;
+  (* keep *) logic read_take_kept;
+  assign read_take_kept = !read_reset && !read_stopped && read_ready;
+  assign read_take  = read_take_kept;
 
   always_ff @(posedge read_clock)
     if (read_hold) begin
@@ -136,15 +152,11 @@ module cdc_async_fifo #(
       read_gray         <= '0;
       read_pointer_next <= pointer_t'(1);
       read_gray_next    <= to_gray(pointer_t'(1));
-      read_empty        <= 1'b1;
     end else if (read_take) begin
       read_position     <= read_pointer_next[ADDRESS_BITS-1:0];
       read_gray         <= read_gray_next;
       read_pointer_next <= read_pointer_next + 1'b1;
       read_gray_next    <= to_gray(read_pointer_next + 1'b1);
-      read_empty        <= read_gray_next == write_gray_seen;
-    end else begin
-      read_empty        <= read_gray == write_gray_seen;
     end
 
   // Storage

@@ -97,38 +97,46 @@ module link_align
   logic zero_streaks;
   logic block_step;
   logic forget;
+  logic all_locked;
 
   assign block_end_next = sample && slot == 3'd7 && !reset;
   assign clear_next     = (state == DESKEW && !fit_waiting && !deskew_ok) || (state == VERIFY && verify_failed);
 
   always_ff @(posedge rx_clk) begin
     zero_streaks <= clear_next || (block_end_next && state == SEARCH && search_blocks == '1);
-    block_step   <= block_end_next && state == SEARCH && !clear_next && search_blocks != '1;
+    block_step   <= block_end_next && state == SEARCH && !all_locked && !clear_next && !zero_streaks && search_blocks != '1;
     forget       <= clear_next || state != SEARCH || block_end_next;
   end
 
-  // Fold the last byte of the block in while it is taken
+  // Prepare both outcomes of the last byte
   //
-  // The offset must move before the next byte is taken, so the block ends in the cycle of its
-  // last byte. That byte's marker is folded into the block's result a cycle earlier, straight
-  // from the marker search, and the block end only reads registers.
-  // The step that the block end will take is decided here too. The streak cannot change in
-  // between, because only a block end or a clear in DESKEW or VERIFY changes it.
-  logic       final_advance [LANES];
-  logic       final_bump [LANES];
-  logic       final_restart [LANES];
-  logic [2:0] final_slot [LANES];
+  // The block end comes in the cycle after its last byte is taken, and the offset moves before
+  // the next byte is taken. The streak, slot and offset that each outcome of that byte's marker
+  // would give are registered while the byte is taken, and the block end only picks one with
+  // the registered marker flag, so the 8:1 marker select stays alone in its cycle.
+  // The inputs cannot change in between, because a block end right after a clear is skipped.
+  // No block end steps once every lane is locked, so the slots that the deskew and the phase
+  // shift read stay put from the cycle that DESKEW is entered.
+  logic [1:0] streak_if_marker [LANES];
+  logic [1:0] streak_if_none [LANES];
+  logic       restart_if_marker [LANES];
+  logic       restart_if_none [LANES];
+  logic [2:0] offset_advanced [LANES];
+  logic [2:0] slot_shifted [LANES];
 
   always_ff @(posedge rx_clk)
     for (int lane = 0; lane < LANES; lane++) begin
-      logic match, found, same;
-      match = marker_at[lane][offset[lane]];
-      found = seen[lane] || match;
-      same  = match ? marker_slot[lane] == 3'd7 : seen_same[lane];
-      final_advance[lane] <= !found;
-      final_bump[lane]    <= found && streak[lane] != 2'd0 && same && streak[lane] != 2'd3;
-      final_restart[lane] <= found && !(streak[lane] != 2'd0 && same);
-      final_slot[lane]    <= match ? 3'd7 : seen_slot[lane];
+      logic repeat_marker, repeat_none;
+      logic [1:0] streak_up;
+      repeat_marker = streak[lane] != 2'd0 && marker_slot[lane] == 3'd7;
+      repeat_none   = streak[lane] != 2'd0 && seen_same[lane];
+      streak_up     = streak[lane] == 2'd3 ? 2'd3 : streak[lane] + 2'd1;
+      streak_if_marker[lane]  <= repeat_marker ? streak_up : 2'd1;
+      streak_if_none[lane]    <= !seen[lane] ? 2'd0 : repeat_none ? streak_up : 2'd1;
+      restart_if_marker[lane] <= !repeat_marker;
+      restart_if_none[lane]   <= seen[lane] && !repeat_none;
+      offset_advanced[lane]   <= offset[lane] + 3'd1;
+      slot_shifted[lane]      <= offset[lane][2] ? marker_slot[lane] - 3'd1 : marker_slot[lane];
     end
 
   // Compare the slot when the marker is seen, so that the block end needs no comparator.
@@ -143,21 +151,17 @@ module link_align
         streak[lane]      <= '0;
       end else begin
         if (shift_apply) begin
-          offset[lane] <= offset[lane] ^ 3'd4;
-          if (offset[lane][2]) marker_slot[lane] <= marker_slot[lane] - 3'd1;
+          offset[lane]      <= offset[lane] ^ 3'd4;
+          marker_slot[lane] <= slot_shifted[lane];
         end
-        if (zero_streaks) begin
-          streak[lane] <= '0;
-        end else if (block_step) begin
-          if (final_advance[lane]) begin
-            offset[lane] <= offset[lane] + 3'd1;
-            streak[lane] <= '0;
-          end
-          if (final_bump[lane]) streak[lane] <= streak[lane] + 2'd1;
-          if (final_restart[lane]) begin
-            marker_slot[lane] <= final_slot[lane];
-            streak[lane]      <= 2'd1;
-          end
+
+        // Step at the block end. A block that zeroes the streaks takes no step.
+        if (zero_streaks) streak[lane] <= '0;
+        else if (block_step) streak[lane] <= lane_marker[lane] ? streak_if_marker[lane] : streak_if_none[lane];
+        if (block_step) begin
+          if (!lane_marker[lane] && !seen[lane]) offset[lane] <= offset_advanced[lane];
+          if (lane_marker[lane] ? restart_if_marker[lane] : restart_if_none[lane])
+            marker_slot[lane] <= lane_marker[lane] ? 3'd7 : seen_slot[lane];
         end
 
         if (forget) begin
@@ -182,7 +186,6 @@ module link_align
   // A slot is also marked when every lane in it holds its byte four bits or more back.
   logic [7:0] occupancy;
   logic [7:0] early_byte;
-  logic       all_locked;
 
   always_ff @(posedge rx_clk) begin
     logic [7:0] used;
@@ -213,10 +216,20 @@ module link_align
     for (int candidate = 7; candidate >= 0; candidate--) if (fitting[candidate]) latest <= 3'(candidate);
   end
 
-  assign deskew_ok = fits != '0;
+  // Register the fit once more, because it feeds the deskew decision and every skew register.
+  // DESKEW therefore waits after it is entered, and the settle wait covers it too. The wait is
+  // two cycles, not one, so that the phase check still holds the sample while it is low.
+  always_ff @(posedge rx_clk) deskew_ok <= fits != '0;
 
   // Delay each lane by whole flits
+  //
+  // Each lane's byte enters its delay line at the depth of its skew, so the byte out of the line
+  // is already deskewed and the hand-on registers only choose it or the undelayed byte. The line
+  // holds stale bytes for up to three flits after the skew moves, which is harmless, because the
+  // bytes are handed on only once trained, four blocks later. The marker flags keep every depth
+  // for the check.
   logic [1:0] skew [LANES];
+  logic       skew_zero [LANES];
   logic [7:0] delayed [LANES][3];
   logic [2:0] delayed_marker [LANES];
   logic [7:0] aligned [LANES];
@@ -230,9 +243,9 @@ module link_align
     if (byte_valid) begin
       aligned_slot <= slot;
       for (int lane = 0; lane < LANES; lane++) begin
-        delayed[lane][0] <= lane_byte[lane];
-        delayed[lane][1] <= delayed[lane][0];
-        delayed[lane][2] <= delayed[lane][1];
+        delayed[lane][2] <= lane_byte[lane];
+        delayed[lane][1] <= skew[lane] == 2'd2 ? lane_byte[lane] : delayed[lane][2];
+        delayed[lane][0] <= skew[lane] == 2'd1 ? lane_byte[lane] : delayed[lane][1];
         delayed_marker[lane] <= {delayed_marker[lane][1:0], lane_marker[lane]};
         case (skew[lane])
           2'd0: aligned_marker[lane] <= lane_marker[lane];
@@ -246,13 +259,7 @@ module link_align
 
   // Select each lane's deskewed byte, which the hand-on registers take straight away
   always_comb
-    for (int lane = 0; lane < LANES; lane++)
-      case (skew[lane])
-        2'd0: aligned[lane] = lane_byte[lane];
-        2'd1: aligned[lane] = delayed[lane][0];
-        2'd2: aligned[lane] = delayed[lane][1];
-        default: aligned[lane] = delayed[lane][2];
-      endcase
+    for (int lane = 0; lane < LANES; lane++) aligned[lane] = skew_zero[lane] ? lane_byte[lane] : delayed[lane][0];
 
   // Check the deskewed marker in four blocks
 
@@ -271,14 +278,21 @@ module link_align
       fit_waiting     <= 1'b0;
       phase_checked   <= 1'b0;
       shift_apply     <= 1'b0;
-      for (int lane = 0; lane < LANES; lane++) skew[lane] <= '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        skew[lane]      <= '0;
+        skew_zero[lane] <= 1'b1;
+      end
     end else begin
       shift_apply <= 1'b0;
       case (state)
         SEARCH: begin
           phase_checked <= 1'b0;
           if (byte_valid && slot == 3'd7) search_blocks <= search_blocks + 6'd1;
-          if (all_locked) state <= DESKEW;
+          if (all_locked) begin
+            state       <= DESKEW;
+            settle_wait <= 3'd2;
+            fit_waiting <= 1'b1;
+          end
         end
         DESKEW: begin
           search_blocks <= '0;
@@ -300,7 +314,10 @@ module link_align
             fit_waiting   <= 1'b1;
           end else if (deskew_ok) begin
             marker_position <= latest;
-            for (int lane = 0; lane < LANES; lane++) skew[lane] <= 2'(latest - marker_slot[lane]);
+            for (int lane = 0; lane < LANES; lane++) begin
+              skew[lane]      <= 2'(latest - marker_slot[lane]);
+              skew_zero[lane] <= 2'(latest - marker_slot[lane]) == 2'd0;
+            end
             settled  <= 1'b0;
             verified <= '0;
             state    <= VERIFY;
@@ -330,7 +347,6 @@ module link_align
     if (byte_valid) begin
       for (int lane = 0; lane < LANES; lane++) begin
         flit[8 * lane +: 8]  <= aligned[lane];
-        flit_marker[lane]    <= aligned[lane] == TRAIN_MARKER;
         flit_untrained[lane] <= aligned[lane] == TRAIN_FILL_UNTRAINED;
         flit_trained[lane]   <= aligned[lane] == TRAIN_FILL_TRAINED;
       end
@@ -339,6 +355,9 @@ module link_align
   end
 
   assign trained = state == TRAINED;
+
+  // The marker flag of the deskewed byte is already registered for the check above
+  assign flit_marker = aligned_marker;
 
   // Measure the lane skew
   //

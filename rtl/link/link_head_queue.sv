@@ -20,7 +20,7 @@ module link_head_queue #(
   logic [WIDTH-1:0] entry [3];
   logic [1:0]       count;
   logic [1:0]       count_next;
-  logic [3:0]       filled;
+  logic             full;
 
   // Take each word into a register of its own first, because the FIFO sits away from the
   // composer and its valid signal is not a register. The word enters the heads a cycle later.
@@ -33,8 +33,8 @@ module link_head_queue #(
   logic [WIDTH-1:0] staged_data;
   logic             append;
 
-  assign append   = staged && (!filled[3] || pop != 2'd0);
-  assign in_ready = !staged || !filled[3];
+  assign append   = staged && (!full || pop != 2'd0);
+  assign in_ready = !staged || !full;
 
   always_ff @(posedge clock)
     if (reset) staged <= 1'b0;
@@ -58,31 +58,35 @@ module link_head_queue #(
 
   assign incoming = EARLY_FLAGS && in_valid && in_ready;
 
-  // Drop the popped entries and append the staged one, and keep the fill flags registered.
-  // The count is also kept one-hot, so that the entry that takes the staged word is found
-  // without a subtraction.
+  // Drop the popped entries and append the staged one, and keep the fill flags registered
   always_ff @(posedge clock)
     if (reset) begin
       count   <= '0;
-      filled  <= 4'b0001;
+      full    <= 1'b0;
       has_one <= 1'b0;
       has_two <= 1'b0;
     end else begin
       count   <= count_next;
-      filled  <= 4'b0001 << count_next;
+      full    <= count_next == 2'd3;
       has_one <= will_have_one || incoming;
       has_two <= will_have_two || (count_next == 2'd1 && incoming);
     end
 
+  // Load every entry at or above the count after the pops with the staged word, and move the
+  // others down by the pops. Entries above the count are not read, so one of them may take the
+  // staged word while none is staged, and the staged test stays out of the select. Each
+  // entry's load is then one LUT of pop and count, kept as its own signal so that the wide data
+  // select behind it stays shallow.
+  (* keep *) logic [2:0] load_staged;
+
+  always_comb
+    for (int i = 0; i < 3; i++) load_staged[i] = 3'(i) + 3'(pop) >= 3'(count);
+
   always_ff @(posedge clock)
     for (int i = 0; i < 3; i++) begin
       logic [2:0] source;
-      logic [5:0] reach;
-      logic       takes_staged;
       source = 3'(i) + 3'(pop);
-      reach  = {2'b00, filled};
-      takes_staged = append && reach[source];
-      if (takes_staged) entry[i] <= staged_data;
+      if (load_staged[i]) entry[i] <= staged_data;
       else if (source < 3'd3) entry[i] <= entry[source[1:0]];
     end
 

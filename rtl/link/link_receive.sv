@@ -283,11 +283,15 @@ module link_receive
   // registered address while the current group fills, and it becomes the group of leaving bits
   // when the window enters that group. This keeps the slow block RAM output out of the window.
   // Until the first 1,024 flits after a link reset have passed, the old bits are ignored.
+  // The words are kept in four RAMs of a quarter each, read into registers and then selected,
+  // because one read through the whole window takes four LUT levels. The address holds for at
+  // least eight cycles, and the word is ready two cycles after it moves.
   localparam int GROUPS = ERROR_WINDOW / 4;
+  localparam int QUARTER = GROUPS / 4;
 
-  (* ram_style = "distributed" *) logic [3:0] error_history [GROUPS];
   logic [2:0] collected;
   logic [3:0] leaving_group;
+  logic [3:0] ahead_quarter [4];
   logic [3:0] ahead_group;
   logic [7:0] ahead_address;
   logic [7:0] group;
@@ -297,14 +301,20 @@ module link_receive
   assign phase = window_position[1:0];
   assign error_leaving = leaving_group[phase];
 
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : history
+    (* ram_style = "distributed" *) logic [3:0] words [QUARTER];
+
+    always_ff @(posedge rx_clk) begin
+      ahead_quarter[quarter] <= words[ahead_address[5:0]];
+      if (window_step && phase == 2'd3 && group[7:6] == 2'(quarter)) words[group[5:0]] <= {window_bad, collected};
+    end
+  end
+
   always_ff @(posedge rx_clk) begin
     window_step <= normal_now && !lane_reset;
     window_bad  <= !crc_good;
-    ahead_group <= error_history[ahead_address];
-    if (window_step) begin
-      if (phase != 2'd3) collected[phase] <= window_bad;
-      else error_history[group] <= {window_bad, collected};
-    end
+    ahead_group <= ahead_quarter[ahead_address[7:6]];
+    if (window_step && phase != 2'd3) collected[phase] <= window_bad;
   end
 
   always_ff @(posedge rx_clk)

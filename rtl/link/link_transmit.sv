@@ -708,10 +708,16 @@ module link_transmit
   logic [15:0] worst_reported;
   logic [31:0] answers_total, replays_total;
 
+  // Count the answers for the status a cycle late, because the pulse is combined from the flit
+  // boundary and reaches the 32-bit count from across the composer
+  logic        answer_counted;
+  always_ff @(posedge tx_clk) answer_counted <= answer_sent && !tx_reset;
+
+  // Read the pops from the choice registers, so that the pop registers drive only the heads
   always_ff @(posedge tx_clk) begin
     latency_valid <= '0;
     if (boundary) begin
-      latency_valid    <= {answer_pop == 2'd2, answer_pop != 2'd0};
+      latency_valid    <= decided == SEND_NEW ? {decided_answers == 2'd2, decided_answers != 2'd0} : 2'b00;
       latency_stamp[0] <= answer_head[0].stamp;
       latency_stamp[1] <= answer_head[1].stamp;
       latency_now      <= time_base;
@@ -729,6 +735,16 @@ module link_transmit
     latency_larger <= first > second ? first : second;
   end
 
+  // Compare with the worst a cycle before it is updated, so that the compare does not drive the
+  // enable of the worst register in the same cycle. A value comes at most every second cycle,
+  // so each compare sees the worst already updated by the value before.
+  logic [15:0] latency_held;
+  logic        latency_exceeds;
+  always_ff @(posedge tx_clk) begin
+    latency_held    <= latency_larger;
+    latency_exceeds <= latency_larger > worst;
+  end
+
   always_ff @(posedge tx_clk)
     if (tx_reset) begin
       worst          <= '0;
@@ -737,10 +753,10 @@ module link_transmit
       answers_total  <= '0;
       replays_total  <= '0;
     end else begin
-      if (latency_larger > worst) worst <= latency_larger;
+      if (latency_exceeds) worst <= latency_held;
       if (latency_ready != '0) worst_seen <= 1'b1;
       worst_reported <= worst_seen ? worst + 16'(LATENCY_FIXED) : 16'd0;
-      answers_total <= answers_total + 32'(answer_sent);
+      answers_total <= answers_total + 32'(answer_counted);
       replays_total <= replays_total + 32'(replay_started);
     end
 

@@ -143,6 +143,8 @@ module link_loopback_tb;
   int          replay_requests [2];
   int          episode_timeouts [2];
   int          time_errors [2];
+  int          timing_rule_errors [2];
+  int          block_steps_seen [2], phase_shifts_seen [2], window_loads_seen [2], handed_on_seen [2];
   int          completions_delivered [2];
   int          composer_errors [2];
   int          window_overruns [2];
@@ -448,6 +450,70 @@ module link_loopback_tb;
       time_last <= inbound_time[side];
     end
 
+    // Watch the cycle rules that the receive timing relies on
+    //
+    // A block end picks outcomes registered a cycle before, so the search state must not change
+    // in between. The phase check must hold the sample while it is low. The error window loads
+    // a word read ahead from an address that must have held for two cycles. A deskewed byte is
+    // handed on only when its delay line has refilled, three bytes after the skew last moved.
+    task automatic rule_error(input string text);
+      timing_rule_errors[side]++;
+      if (timing_rule_errors[side] <= 5) $display("[%0t ns] side %0d: %s", $time / 1000, side, text);
+    endtask
+
+    logic [1:0] streak_before [LANES];
+    logic [2:0] offset_before [LANES], marker_slot_before [LANES], seen_slot_before [LANES];
+    logic       seen_before [LANES], seen_same_before [LANES];
+    logic [1:0] skew_before [LANES];
+    logic [7:0] ahead_before;
+    int         ahead_held;
+    int         bytes_since_skew;
+
+    always @(posedge rx_clk) begin
+      if (link.receive.align.block_step)
+        for (int lane = 0; lane < LANES; lane++) begin
+          if (link.receive.align.streak[lane] !== streak_before[lane] ||
+              link.receive.align.offset[lane] !== offset_before[lane] ||
+              link.receive.align.marker_slot[lane] !== marker_slot_before[lane] ||
+              link.receive.align.seen[lane] !== seen_before[lane] ||
+              link.receive.align.seen_same[lane] !== seen_same_before[lane] ||
+              link.receive.align.seen_slot[lane] !== seen_slot_before[lane])
+            rule_error($sformatf("lane %0d search state changed between the last byte and its block end", lane));
+        end
+      if (link.receive.align.block_step) block_steps_seen[side]++;
+      for (int lane = 0; lane < LANES; lane++) begin
+        streak_before[lane]      = link.receive.align.streak[lane];
+        offset_before[lane]      = link.receive.align.offset[lane];
+        marker_slot_before[lane] = link.receive.align.marker_slot[lane];
+        seen_before[lane]        = link.receive.align.seen[lane];
+        seen_same_before[lane]   = link.receive.align.seen_same[lane];
+        seen_slot_before[lane]   = link.receive.align.seen_slot[lane];
+      end
+
+      if (link.receive.align.shift_apply) begin
+        phase_shifts_seen[side]++;
+        if (link.receive.align.sample) rule_error("phase check held the sample while it was high");
+      end
+
+      ahead_held   = link.receive.ahead_address === ahead_before ? ahead_held + 1 : 0;
+      ahead_before = link.receive.ahead_address;
+      if (link.receive.window_step && link.receive.phase == 2'd3 && !link.receive.lane_reset) begin
+        window_loads_seen[side]++;
+        if (ahead_held < 2) rule_error($sformatf("error window word loaded %0d cycles after its address", ahead_held));
+      end
+
+      for (int lane = 0; lane < LANES; lane++)
+        if (link.receive.align.skew[lane] !== skew_before[lane]) bytes_since_skew = 0;
+      for (int lane = 0; lane < LANES; lane++) skew_before[lane] = link.receive.align.skew[lane];
+      if (link.receive.align.byte_valid) begin
+        if (link.receive.align.state == 2'd3) begin
+          handed_on_seen[side]++;
+          if (bytes_since_skew < 3) rule_error($sformatf("byte handed on %0d bytes after the skew moved", bytes_since_skew));
+        end
+        bytes_since_skew++;
+      end
+    end
+
     // Check the trace taps
     //
     // The transmit tap numbers every flit in order and marks the sequenced ones. Every flit with
@@ -634,6 +700,11 @@ module link_loopback_tb;
       replay_requests[side] = 0;
       episode_timeouts[side] = 0;
       time_errors[side] = 0;
+      timing_rule_errors[side] = 0;
+      block_steps_seen[side] = 0;
+      phase_shifts_seen[side] = 0;
+      window_loads_seen[side] = 0;
+      handed_on_seen[side] = 0;
       completions_delivered[side] = 0;
       composer_errors[side] = 0;
       window_overruns[side] = 0;
@@ -888,6 +959,13 @@ module link_loopback_tb;
                     replay_requests[0], replay_requests[1], causes[0], causes[1]));
     check(duplicates_seen[0] + duplicates_seen[1] > 0, "receiver: duplicates arrived and were dropped");
     check(time_errors[0] == 0 && time_errors[1] == 0, "inbound time: never moves backwards or jumps in eng_clk");
+    $display("[%0t ns] receive rules watched: block ends %0d and %0d, phase shifts %0d and %0d, window loads %0d and %0d, bytes handed on %0d and %0d",
+             $time / 1000, block_steps_seen[0], block_steps_seen[1], phase_shifts_seen[0], phase_shifts_seen[1],
+             window_loads_seen[0], window_loads_seen[1], handed_on_seen[0], handed_on_seen[1]);
+    check(timing_rule_errors[0] == 0 && timing_rule_errors[1] == 0 && block_steps_seen[0] > 0 && block_steps_seen[1] > 0 &&
+          phase_shifts_seen[0] + phase_shifts_seen[1] > 0 && window_loads_seen[0] > 0 && window_loads_seen[1] > 0 &&
+          handed_on_seen[0] > 0 && handed_on_seen[1] > 0,
+          "receive: search state held to each block end, phase shifts on a low sample, window words read ahead, delay lines refilled");
     $display("[%0t ns] composer turns %0d and %0d", $time / 1000, turns_taken[0], turns_taken[1]);
     check(composer_errors[0] == 0 && composer_errors[1] == 0 && turns_taken[0] + turns_taken[1] > 0,
           "composer: every new flit follows the rules, turns included");

@@ -11,3 +11,6 @@ lint_off -rule PINCONNECTEMPTY -file "*rtl/sdram/sdram_port.sv"
 // Schedule and burst flags are read by the testbench only
 lint_off -rule UNUSEDSIGNAL -file "*rtl/sdram/sdram_core.sv" -match "*underrun*"
 lint_off -rule UNUSEDSIGNAL -file "*rtl/sdram/sdram_core.sv" -match "*schedule_error*"
+
+// Registers start at their power-up values, which the device loads at configuration
+lint_off -rule PROCASSINIT -file "*rtl/common/*.sv"
