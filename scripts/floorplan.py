@@ -6,7 +6,10 @@
 REGIONS = [
     ("receive", 2, 2, 21, 93),
     ("transmit", 106, 2, 124, 93),
+    ("receive_ram", 2, 24, 21, 93),
+    ("transmit_ram", 106, 24, 124, 93),
     ("top", 22, 2, 105, 23),
+    ("top_band", 2, 2, 124, 23),
     ("bank0", 22, 24, 42, 57),
     ("bank1", 43, 24, 63, 57),
     ("bank2", 64, 24, 84, 57),
@@ -27,7 +30,12 @@ PREFIXES = [("engine.core.bank[%d]." % b, "bank%d" % b) for b in range(8)] + [
     ("link.serializer.", "transmit"),
     ("link.tx_card_reset.", "transmit"),
     ("link_clocks.tx_", "transmit"),
-    ("memory.", "top"),
+    ("traces.receive.", "receive"),
+    ("traces.rx_", "receive"),
+    ("traces.transmit.", "transmit"),
+    ("traces.tx_", "transmit"),
+    ("cache.", "top_band"),
+    ("memory.", "top_band"),
     ("bus.", "top"),
     ("usb.", "top"),
     ("registers.", "top"),
@@ -43,6 +51,10 @@ PREFIXES = [("engine.core.bank[%d]." % b, "bank%d" % b) for b in range(8)] + [
 
 # Only fabric cells move, because I/O logic, clocks and PLLs have their sites already
 FABRIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"}
+
+# Keep the block RAM of the link sides out of the row at y 22, which the device cache, the log and
+# the SDRAM read FIFOs need almost whole
+RAM_REGIONS = {"receive": "receive_ram", "transmit": "transmit_ram"}
 
 
 def region_of(name):
@@ -153,6 +165,8 @@ for name, cell in ctx.cells:
         free += 1
         continue
     region = max(sorted(group), key=group.get)
+    if cell.type == "DP16KD":
+        region = RAM_REGIONS.get(region, region)
     ctx.constrainCellToRegion(name, region)
     counts[region] += 1
 

@@ -9,14 +9,13 @@ lint_off -rule UNUSEDPARAM -file "*rtl/pkg/mantelet_pkg.sv"
 // Registers start at their power-up values, which the device loads at configuration
 lint_off -rule PROCASSINIT -file "*rtl/top/*.sv"
 lint_off -rule PROCASSINIT -file "*rtl/common/*.sv"
+lint_off -rule PROCASSINIT -file "*rtl/link/*.sv"
 
-// Ports of the threads, the device cache and the traces, which are not built, stay open
+// Unused PLL outputs stay open
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/mantelet_top.sv"
-lint_off -rule PINCONNECTEMPTY -file "*rtl/engine/mantelet_engine.sv"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/mantelet_top.sv" -match "*'seed'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/mantelet_top.sv" -match "*'mix'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/mantelet_top.sv" -match "*'lines'*"
-lint_off -rule UNUSEDSIGNAL -file "*rtl/top/mantelet_top.sv" -match "*'control'\[1:0\]*"
+
+// The tracker stamps keep 16 bits of TIME, because no wait comes near 65,536 flits
+lint_off -rule UNUSEDSIGNAL -file "*rtl/threads/thread_array.sv" -match "*'inbound_time'*"
 
 // The SDRAM reset is named for the testbench, which reads it by its hierarchical name
 lint_off -rule UNUSEDSIGNAL -file "*rtl/top/mantelet_top.sv" -match "*'sdram_reset'*"

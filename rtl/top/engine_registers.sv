@@ -29,6 +29,7 @@ module engine_registers (
   input  logic [31:0] link_resets,
   input  logic [31:0] snoops_answered,
   input  logic [15:0] snoop_latency_max,
+  input  logic [7:0][31:0] operations_done,
 
   // log
   output logic        log_pop,
@@ -92,6 +93,9 @@ module engine_registers (
       16'h0040: read_value = {23'd0, log_entry_count};
       16'h0041: read_value = log_lost_count;
       16'h0042: read_value = log_pop_word;
+      16'h0060, 16'h0061, 16'h0062, 16'h0063,
+      16'h0064, 16'h0065, 16'h0066, 16'h0067:
+        read_value = operations_done[access_address[2:0]];
       default:  read_value = 32'd0;
     endcase
   end

@@ -232,8 +232,21 @@ module mantelet_top
     .source_clock(usb_clk), .source_pulse(sdram_request),
     .destination_clock(sdram_clk), .destination_reset(card_reset_sdram), .destination_pulse(sdram_start));
 
-  // Device memory, its engine-side streams idle until the device cache is built
-  logic sdram_initialising;
+  // Device memory
+  logic              sdram_initialising;
+  logic [1:0]        training_failed;
+  logic [1:0][6:0]   delay_tap;
+  logic [1:0]        memory_request_valid;
+  logic [1:0]        memory_request_ready;
+  logic [1:0]        memory_request_write;
+  logic [1:0][15:0]  memory_request_line;
+  logic [1:0]        memory_write_valid;
+  logic [1:0]        memory_write_ready;
+  logic [1:0][127:0] memory_write_data;
+  logic [1:0]        memory_read_valid;
+  logic [1:0]        memory_read_ready;
+  logic [1:0][15:0]  memory_read_line;
+  logic [1:0][127:0] memory_read_data;
 
   sdram_memory memory (
     .sdram_clk(sdram_clk),
@@ -241,21 +254,21 @@ module mantelet_top
     .sdram_card_reset(card_reset_sdram),
     .sdram_reset_request(sdram_start),
     .sdram_initialising(sdram_initialising),
-    .training_failed(),
-    .delay_tap(),
+    .training_failed(training_failed),
+    .delay_tap(delay_tap),
     .eng_clk(eng_clk),
     .eng_card_reset(card_reset_eng),
-    .request_valid('0),
-    .request_ready(),
-    .request_write('0),
-    .request_line('0),
-    .write_valid('0),
-    .write_ready(),
-    .write_data('0),
-    .read_valid(),
-    .read_ready('1),
-    .read_line(),
-    .read_data(),
+    .request_valid(memory_request_valid),
+    .request_ready(memory_request_ready),
+    .request_write(memory_request_write),
+    .request_line(memory_request_line),
+    .write_valid(memory_write_valid),
+    .write_ready(memory_write_ready),
+    .write_data(memory_write_data),
+    .read_valid(memory_read_valid),
+    .read_ready(memory_read_ready),
+    .read_line(memory_read_line),
+    .read_data(memory_read_data),
     .sd_a(sd_a),
     .sd_ba(sd_ba),
     .sd_ras_n(sd_ras_n),
@@ -315,10 +328,21 @@ module mantelet_top
   logic       rsp_credit_free;
   logic       req_credit_free;
   logic       dev_req_credit;
-  logic       log_valid;
-  logic       log_ready;
-  log_entry_t log_entry;
+  logic       completion_valid;
+  logic       completion_ready;
+  message_t   completion;
+  logic       chunk_valid;
+  logic       chunk_ready;
+  logic [95:0] chunk;
+  logic [31:0] inbound_time;
   logic       hold_off;
+
+  logic         rx_trace_valid;
+  logic [127:0] rx_trace_flit;
+  logic [15:0]  rx_trace_status;
+  logic         tx_trace_valid;
+  logic [127:0] tx_trace_flit;
+  logic [15:0]  tx_trace_status;
 
   logic [31:0] link_status;
   logic [31:0] rx_flits;
@@ -350,12 +374,12 @@ module mantelet_top
     .message_valid(message_valid),
     .message_ready(message_ready),
     .message(message),
-    .completion_valid(1'b0),
-    .completion_ready(),
-    .completion('0),
-    .chunk_valid(1'b0),
-    .chunk_ready(),
-    .chunk(96'd0),
+    .completion_valid(completion_valid),
+    .completion_ready(completion_ready),
+    .completion(completion),
+    .chunk_valid(chunk_valid),
+    .chunk_ready(chunk_ready),
+    .chunk(chunk),
     .rsp_credit_free(rsp_credit_free),
     .req_credit_free(req_credit_free),
     .dev_req_credit(dev_req_credit),
@@ -363,7 +387,13 @@ module mantelet_top
     .hold_off(hold_off),
     .rx_restart(rx_restart),
     .tx_restart(tx_restart),
-    .inbound_time(),
+    .inbound_time(inbound_time),
+    .rx_trace_valid(rx_trace_valid),
+    .rx_trace_flit(rx_trace_flit),
+    .rx_trace_status(rx_trace_status),
+    .tx_trace_valid(tx_trace_valid),
+    .tx_trace_flit(tx_trace_flit),
+    .tx_trace_status(tx_trace_status),
     .link_status(link_status),
     .rx_flits(rx_flits),
     .rx_crc_errors(rx_crc_errors),
@@ -379,16 +409,23 @@ module mantelet_top
   logic engine_sweeping;
   logic engine_reset;
   logic threads_stop;
+  logic threads_idle;
   logic quiescing;
   logic sweeping;
+  logic engine_log_valid;
+  logic engine_log_ready;
+  log_entry_t engine_log_entry;
+  logic cache_log_valid;
+  logic cache_log_ready;
+  log_entry_t cache_log_entry;
 
-  // The threads are not built, so no tracker is ever open
   engine_quiesce quiesce (
     .eng_clk(eng_clk),
     .card_reset(card_reset_eng),
     .start(engine_start),
-    .trackers_empty(1'b1),
-    .streams_idle(!flit_valid && !answer_valid && !message_valid && !log_valid),
+    .trackers_empty(threads_idle),
+    .streams_idle(!flit_valid && !answer_valid && !message_valid && !completion_valid && !chunk_valid &&
+                  !engine_log_valid && !cache_log_valid),
     .engine_sweeping(engine_sweeping),
     .threads_stop(threads_stop),
     .hold_off(hold_off),
@@ -398,7 +435,25 @@ module mantelet_top
     .sweeping(sweeping)
   );
 
-  logic [2:0] control;
+  // Coherence engine
+  logic [2:0]                  control;
+  logic [7:0]                  thread_valid;
+  logic [7:0]                  thread_ready;
+  engine_pkg::thread_op_t [7:0] thread_op;
+  logic [7:0]                  result_valid;
+  engine_pkg::thread_result_t [7:0] thread_result;
+  logic [7:0]                  cache_valid;
+  engine_pkg::cache_action_t [7:0] cache_action;
+  logic [7:0]                  cache_free;
+  logic [7:0]                  check_valid;
+  logic [7:0]                  check_ready;
+  engine_pkg::write_check_t [7:0] check;
+  logic                        chunk_in_valid;
+  logic [2:0]                  chunk_in_index;
+  logic [15:0]                 chunk_in_line;
+  logic [95:0]                 chunk_in;
+  logic                        cache_sweep_request;
+  logic                        cache_flushing;
 
   mantelet_engine engine (
     .eng_clk(eng_clk),
@@ -417,16 +472,135 @@ module mantelet_top
     .rsp_credit_free(rsp_credit_free),
     .req_credit_free(req_credit_free),
     .dev_req_credit(dev_req_credit),
-    .log_valid(log_valid),
-    .log_ready(log_ready),
-    .log_entry(log_entry),
-    .snp_cur_enable(control[2])
+    .log_valid(engine_log_valid),
+    .log_ready(engine_log_ready),
+    .log_entry(engine_log_entry),
+    .snp_cur_enable(control[2]),
+    .inbound_time(inbound_time),
+    .thread_valid(thread_valid),
+    .thread_ready(thread_ready),
+    .thread_op(thread_op),
+    .result_valid(result_valid),
+    .thread_result(thread_result),
+    .cache_valid(cache_valid),
+    .cache_action(cache_action),
+    .cache_free(cache_free),
+    .check_valid(check_valid),
+    .check_ready(check_ready),
+    .check(check),
+    .chunk_in_valid(chunk_in_valid),
+    .chunk_in_index(chunk_in_index),
+    .chunk_in_line(chunk_in_line),
+    .chunk_in(chunk_in),
+    .cache_sweep_request(cache_sweep_request),
+    .cache_flushing(cache_flushing)
   );
+
+  // Stimulus threads
+  logic [31:0]       seed [8];
+  logic [15:0]       mix [8];
+  logic [31:0]       lines [8];
+  logic [7:0][31:0]  seed_word;
+  logic [7:0][15:0]  mix_word;
+  logic [7:0][31:0]  lines_word;
+  logic [7:0]        thread_room;
+  logic [7:0][3:0]   reserve_count;
+  logic [7:0][3:0]   unreserve_count;
+  logic [7:0][31:0]  operations_done;
+
+  always_comb
+    for (int t = 0; t < 8; t++) begin
+      seed_word[t]  = seed[t];
+      mix_word[t]   = mix[t];
+      lines_word[t] = lines[t];
+    end
+
+  thread_array threads (
+    .clock(eng_clk),
+    .reset(card_reset_eng),
+    .run(control[0]),
+    .seed(seed_word),
+    .mix(mix_word),
+    .lines(lines_word),
+    .inbound_time(inbound_time),
+    .threads_idle(threads_idle),
+    .thread_valid(thread_valid),
+    .thread_ready(thread_ready),
+    .thread_op(thread_op),
+    .result_valid(result_valid),
+    .thread_result(thread_result),
+    .thread_room(thread_room),
+    .reserve_count(reserve_count),
+    .unreserve_count(unreserve_count),
+    .operations_done(operations_done)
+  );
+
+  // Device cache
+  device_cache cache (
+    .clock(eng_clk),
+    .reset(card_reset_eng),
+    .sweep_request(cache_sweep_request),
+    .flushing(cache_flushing),
+    .cache_valid(cache_valid),
+    .cache_action(cache_action),
+    .cache_free(cache_free),
+    .thread_room(thread_room),
+    .reserve_count(reserve_count),
+    .unreserve_count(unreserve_count),
+    .chunk_in_valid(chunk_in_valid),
+    .chunk_in_index(chunk_in_index),
+    .chunk_in_line(chunk_in_line),
+    .chunk_in(chunk_in),
+    .check_valid(check_valid),
+    .check_ready(check_ready),
+    .check(check),
+    .completion_valid(completion_valid),
+    .completion_ready(completion_ready),
+    .completion(completion),
+    .chunk_valid(chunk_valid),
+    .chunk_ready(chunk_ready),
+    .chunk(chunk),
+    .log_valid(cache_log_valid),
+    .log_ready(cache_log_ready),
+    .log_entry(cache_log_entry),
+    .request_valid(memory_request_valid),
+    .request_ready(memory_request_ready),
+    .request_write(memory_request_write),
+    .request_line(memory_request_line),
+    .write_valid(memory_write_valid),
+    .write_ready(memory_write_ready),
+    .write_data(memory_write_data),
+    .read_valid(memory_read_valid),
+    .read_ready(memory_read_ready),
+    .read_line(memory_read_line),
+    .read_data(memory_read_data)
+  );
+
+  // Merge the bank and checker log sources into the log's write port
+  logic       log_valid;
+  logic       log_ready;
+  log_entry_t log_entry;
+
+  stream_merge #(.WIDTH($bits(log_entry_t)), .SOURCES(2)) log_sources (
+    .clock(eng_clk),
+    .reset(card_reset_eng),
+    .source_valid({cache_log_valid, engine_log_valid}),
+    .source_ready({cache_log_ready, engine_log_ready}),
+    .source_data({cache_log_entry, engine_log_entry}),
+    .merged_valid(log_valid),
+    .merged_ready(log_ready),
+    .merged_data(log_entry)
+  );
+
+  // The trace arms itself at each clear and freezes at the next entry written
+  logic log_clear;
+  logic first_entry;
+
+  assign first_entry = log_valid && log_ready;
 
   // Violation log and counters
   logic        log_pop;
   logic [31:0] log_pop_word;
-  logic        log_clear;
   logic [8:0]  log_entry_count;
   logic [31:0] log_lost_count;
   logic [31:0] class_count [1:8];
@@ -452,9 +626,6 @@ module mantelet_top
   logic [31:0] access_data;
   logic        access_acknowledge;
   logic [31:0] access_read_data;
-  logic [31:0] seed [8];
-  logic [15:0] mix [8];
-  logic [31:0] lines [8];
 
   engine_registers registers (
     .eng_clk(eng_clk),
@@ -479,12 +650,52 @@ module mantelet_top
     .link_resets(link_resets),
     .snoops_answered(snoops_answered),
     .snoop_latency_max(snoop_latency_max),
+    .operations_done(operations_done),
     .log_pop(log_pop),
     .log_pop_word(log_pop_word),
     .log_clear(log_clear),
     .log_entry_count(log_entry_count),
     .log_lost_count(log_lost_count),
     .class_count(class_count)
+  );
+
+  // Flit traces
+  logic         trace_frozen;
+  logic [9:0]   trace_rx_position;
+  logic [9:0]   trace_tx_position;
+  logic [12:0]  trace_select;
+  logic [143:0] trace_data;
+
+  flit_trace traces (
+    .rx_clk(rx_clk),
+    .rx_trace_valid(rx_trace_valid),
+    .rx_trace_flit(rx_trace_flit),
+    .rx_trace_status(rx_trace_status),
+    .tx_clk(tx_clk),
+    .tx_trace_valid(tx_trace_valid),
+    .tx_trace_flit(tx_trace_flit),
+    .tx_trace_status(tx_trace_status),
+    .eng_clk(eng_clk),
+    .eng_reset(card_reset_eng),
+    .freeze_request(control[1]),
+    .first_entry(first_entry),
+    .unfreeze(log_clear),
+    .usb_clk(usb_clk),
+    .usb_reset(card_reset_usb),
+    .trace_select(trace_select),
+    .trace_data(trace_data),
+    .frozen(trace_frozen),
+    .rx_position(trace_rx_position),
+    .tx_position(trace_tx_position)
+  );
+
+  // SDRAM training results into usb_clk; they change only while the SDRAM initialises
+  logic [15:0] training_seen;
+
+  cdc_bit_sync #(.WIDTH(16)) training_sync (
+    .clock(usb_clk),
+    .in({training_failed, delay_tap[1], delay_tap[0]}),
+    .out(training_seen)
   );
 
   // Status bits into usb_clk
@@ -542,6 +753,12 @@ module mantelet_top
     .sdram_initialising(status_seen[3]),
     .reference_lost(status_seen[4]),
     .lock_lost(status_seen[5]),
+    .trace_frozen(trace_frozen),
+    .trace_rx_position(trace_rx_position),
+    .trace_tx_position(trace_tx_position),
+    .trace_select(trace_select),
+    .trace_data(trace_data),
+    .sdram_training(training_seen),
     .clear_request(clear_request),
     .clear_mask(clear_mask),
     .clear_acknowledge(clear_acknowledge),

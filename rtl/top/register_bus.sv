@@ -30,6 +30,14 @@ module register_bus #(
   input  logic        reference_lost,
   input  logic        lock_lost,
 
+  // traces and SDRAM training, already in usb_clk
+  input  logic         trace_frozen,
+  input  logic [9:0]   trace_rx_position,
+  input  logic [9:0]   trace_tx_position,
+  output logic [12:0]  trace_select,
+  input  logic [143:0] trace_data,
+  input  logic [15:0]  sdram_training,
+
   // sticky cause clear, crossing to the oscillator
   output logic        clear_request,
   output logic [1:0]  clear_mask,
@@ -52,7 +60,7 @@ module register_bus #(
   localparam logic [7:0] STATUS_UNKNOWN  = 8'h03;
 
   localparam logic [31:0] IDENTITY      = 32'h4D4E544C;
-  localparam logic [31:0] MAP_VERSION   = 32'd1;
+  localparam logic [31:0] MAP_VERSION   = 32'd2;
 
   typedef enum logic [2:0] {COMMAND, COLLECT, EXECUTE, CROSS, ANSWER, AFTER} phase_t;
 
@@ -66,11 +74,13 @@ module register_bus #(
   typedef enum logic [1:0] {LOCAL, ENGINE, ABSENT} place_t;
 
   function automatic place_t place_of(input logic [15:0] address);
-    if (address == 16'h0000 || address == 16'h0001 || address == 16'h0003 || address == 16'h0004)
+    if (address == 16'h0000 || address == 16'h0001 || address == 16'h0003 || address == 16'h0004
+        || (address >= 16'h0050 && address <= 16'h0056) || address == 16'h0068)
       return LOCAL;
     if (address == 16'h0002 || (address >= 16'h0008 && address <= 16'h0027)
         || (address >= 16'h0031 && address <= 16'h0038)
-        || (address >= 16'h0040 && address <= 16'h0043))
+        || (address >= 16'h0040 && address <= 16'h0043)
+        || (address >= 16'h0060 && address <= 16'h0067))
       return ENGINE;
     return ABSENT;
   endfunction
@@ -124,6 +134,7 @@ module register_bus #(
       usb_request    <= 1'b0;
       reset_bits     <= '0;
       answer_index   <= '0;
+      trace_select   <= '0;
     end else begin
       link_request   <= 1'b0;
       engine_request <= 1'b0;
@@ -186,6 +197,19 @@ module register_bus #(
                   engine_request <= request_bytes[2];
                   sdram_request  <= request_bytes[3];
                 end
+                16'h0050: if (!write) answer_value <= {6'd0, trace_rx_position, 2'd0, trace_tx_position, 3'd0, trace_frozen};
+                16'h0051:
+                  if (write)
+                    trace_select <= request_bytes[12:0];
+                  else
+                    answer_value <= {19'd0, trace_select};
+                16'h0052: if (!write) answer_value <= trace_data[143:112];
+                16'h0053: if (!write) answer_value <= trace_data[111:80];
+                16'h0054: if (!write) answer_value <= trace_data[79:48];
+                16'h0055: if (!write) answer_value <= trace_data[47:16];
+                16'h0056: if (!write) answer_value <= {16'd0, trace_data[15:0]};
+                16'h0068: if (!write) answer_value <= {14'd0, sdram_training[15:14], 1'b0, sdram_training[13:7],
+                                                       1'b0, sdram_training[6:0]};
                 16'h0004: if (!write) begin
                   answer_value <= status_value;
                   if (!clear_request && !clear_seen && (reference_lost || lock_lost)) begin
