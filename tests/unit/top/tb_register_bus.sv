@@ -126,11 +126,11 @@ module tb_register_bus;
     read_register(16'h0000, status, value);
     check(status == 8'h00 && value == 32'h4D4E544C, $sformatf("ID reads 0x%08x status %0d", value, status));
     read_register(16'h0001, status, value);
-    check(status == 8'h00 && value == 32'd1, "BUILD reads 1");
+    check(status == 8'h00 && value == 32'd2, "BUILD reads 2");
 
     $display("tb_register_bus: absent register and unknown command");
-    read_register(16'h0050, status, value);
-    check(status == 8'h02 && value == 0, "TRACE_STATUS is absent until the traces exist");
+    read_register(16'h0057, status, value);
+    check(status == 8'h02 && value == 0, "address 0x0057 is absent");
     transact('{8'h11, 8'h22, 8'h33}, 1, answer);
     check(answer.size() == 1 && answer[0] == 8'h03, "unknown command answers 0x03 once");
     read_register(16'h0000, status, value);
