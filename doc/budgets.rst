@@ -22,7 +22,9 @@ in ``eng_clk``, and a flit lasts 13.333 ns.
 
 The table gives each stage as measured on the whole top level in Verilator
 by the stage run (``make latency-stages``, seed 1, no lane skew, 200 idle
-snoops and 2,000 snoops at one a flit). The run stamps every snoop at each
+snoops and 2,000 snoops at one a flit), last run on the tree of commit
+``42e3994``, where the decoder registers its input and an answer bypasses an
+empty bank queue. The run stamps every snoop at each
 stage and gives the most that any snoop spent there. The simulation has no
 pad or routing delay, so those rows stay estimates. Stages that a clean
 snoop never meets in that run, the arbiter wait and the composer's turn, are
@@ -63,11 +65,12 @@ derived and added on top.
      - 0 + 3.6
      - 40.00
      - stage run, worst phase
-   * - Decode, crossbar from left to middle, stage held in the bank
+   * - Decoder input register, decode, crossbar from left to middle, stage
+       held in the bank
      - eng
      - 3
-     - 3
-     - 33.33
+     - 4
+     - 44.44
      - stage run
    * - Arbiter wait, including any wait in the answer collector
      - eng
@@ -81,11 +84,12 @@ derived and added on top.
      - 5
      - 55.56
      - stage run
-   * - Bank answer FIFO, slice, answer collector, output slice
+   * - Bank answer FIFO (bypassed when empty), slice, answer collector,
+       output slice
      - eng
      - 2
-     - 4
-     - 44.44
+     - 3
+     - 33.33
      - stage run
    * - Engine-to-transmit answer FIFO and the head staging register
      - eng, tx
@@ -138,8 +142,8 @@ because an answer can wait only behind an earlier answer that was delayed
 more in its bank, and the decoder delivers at most one snoop a cycle.
 Composer rule 2 can give the boundary at which an answer would leave to a
 data chunk, so an answer waits at most two flit boundaries. Neither wait
-occurs in the stage run, because the threads and the device cache are not
-built.
+occurs in the stage run, which runs snoops alone. The testbench's DR-1 test
+measures the answers beside host memory traffic and the threads.
 
 The deskew holds the early lanes until the latest lane has delivered its
 byte, so every unit interval of lane skew adds 1.667 ns. The stage run
