@@ -25,6 +25,9 @@ SOURCES = {
     "engine": ["rtl/engine/engine_core.sv", "rtl/engine/engine_decoder.sv", "rtl/engine/engine_fifo.sv",
                "rtl/engine/request_encoder.sv", "rtl/engine/state_bank.sv", "rtl/engine/stream_merge.sv",
                "rtl/engine/stream_slice.sv"],
+    "threads": ["rtl/threads/thread_array.sv", "rtl/threads/thread_tracker.sv"],
+    "cache": ["rtl/cache/device_cache.sv", "rtl/cache/cache_bank_queue.sv", "rtl/cache/cache_owed_store.sv"],
+    "trace": ["rtl/trace/flit_trace.sv", "rtl/trace/trace_direction.sv"],
     "constraints": ["constraints/mantelet.lpf"],
     "flow": ["mk/flow.mk"],
 }
@@ -36,6 +39,9 @@ COMMANDS = {
     "unit tests": ["make", "-s", "top-test"],
     "link unit tests": ["make", "-s", "link-test"],
     "engine unit tests": ["make", "-s", "engine-lint", "engine-test"],
+    "threads unit tests": ["make", "-s", "threads-lint", "threads-test"],
+    "cache unit tests": ["make", "-s", "cache-lint", "cache-test"],
+    "trace unit tests": ["make", "-s", "trace-lint", "trace-test"],
     "top-level testbench": ["make", "-s", "tb-short"],
     "synthesis and packing": ["make", "-s", "synth", "pack"],
 }
@@ -45,6 +51,9 @@ REACH = {
     "rtl": ["lint", "unit tests", "top-level testbench"],
     "link": ["lint", "link unit tests", "top-level testbench"],
     "engine": ["lint", "engine unit tests", "top-level testbench"],
+    "threads": ["lint", "threads unit tests"],
+    "cache": ["lint", "cache unit tests"],
+    "trace": ["lint", "trace unit tests"],
     "constraints": ["constraint check", "synthesis and packing"],
     "flow": ["constraint check", "synthesis and packing"],
 }
@@ -125,6 +134,9 @@ OPERATORS = {
     "rtl": [invert_condition, swap_operands, change_constant, drop_term],
     "link": [invert_condition, swap_operands, change_constant, drop_term],
     "engine": [invert_condition, swap_operands, change_constant, drop_term],
+    "threads": [invert_condition, swap_operands, change_constant, drop_term],
+    "cache": [invert_condition, swap_operands, change_constant, drop_term],
+    "trace": [invert_condition, swap_operands, change_constant, drop_term],
     "constraints": [change_frequency, change_io_type],
     "flow": [change_flow_option],
 }
