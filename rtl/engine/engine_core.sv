@@ -27,6 +27,7 @@ module engine_core
 
   output logic                        rsp_credit_free,
   output logic                        req_credit_free,
+  input  logic                        write_credit_free,
   input  logic                        dev_req_credit,
 
   output logic                        log_valid,
@@ -414,14 +415,19 @@ module engine_core
     .dev_req_credit (dev_req_credit)
   );
 
-  // Return a credit for every response and host request that leaves its queue
+  // Return a credit for every response and MEM_RD that leaves its queue, and for every MEM_WR
+  // whose data the cache has released
+  logic write_released;
+
   always_ff @(posedge clock)
     if (reset) begin
       response_taken_near <= '0;
       host_taken_near     <= '0;
+      write_released      <= 1'b0;
     end else begin
       response_taken_near <= response_taken;
       host_taken_near     <= host_taken;
+      write_released      <= write_credit_free;
     end
 
   pulse_merge #(.SOURCES(BANKS)) response_credits (
@@ -431,10 +437,10 @@ module engine_core
     .pulse  (rsp_credit_free)
   );
 
-  pulse_merge #(.SOURCES(BANKS)) host_credits (
+  pulse_merge #(.SOURCES(BANKS + 1)) host_credits (
     .clock  (clock),
     .reset  (reset),
-    .pulses (host_taken_near),
+    .pulses ({write_released, host_taken_near}),
     .pulse  (req_credit_free)
   );
 

@@ -25,6 +25,7 @@ module mantelet_engine
 
   output logic                        rsp_credit_free,
   output logic                        req_credit_free,
+  input  logic                        write_credit_free,
   input  logic                        dev_req_credit,
 
   output logic                        log_valid,
@@ -72,6 +73,7 @@ module mantelet_engine
     .message             (message),
     .rsp_credit_free     (rsp_credit_free),
     .req_credit_free     (req_credit_free),
+    .write_credit_free   (write_credit_free),
     .dev_req_credit      (dev_req_credit),
     .log_valid           (log_valid),
     .log_ready           (log_ready),

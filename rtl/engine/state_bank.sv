@@ -392,8 +392,10 @@ module state_bank
       host_head_ready <= host_fifo_valid && !pick_host && !pick_victim &&
                          (!host_head.write || (check_valid && check.line[15:3] == host_head.line));
 
+  // Return the credit of a read at its pass. A write's credit returns from the cache once the
+  // write buffer has released its data.
   assign host_freed  = pick_host;
-  assign host_taken  = pick_host;
+  assign host_taken  = pick_host && !host_head.write;
   assign check_ready = pick_host && host_head.write;
 
   // ---------------------------------------------------------------------------------------------
@@ -425,9 +427,15 @@ module state_bank
     else
       victim_head_ready <= !pick_host && !pick_victim;
 
-  // Find every queue empty, with nothing arriving
+  // Find every queue empty, with nothing arriving. A MEM_WR at the head whose chunks were cut off
+  // by the refusal of flits cannot pass before the sweep, so it stays queued across the sweep with
+  // the entries behind it, and passes once its check arrives.
+  logic host_head_partial;
+
+  assign host_head_partial = host_head.write && !(check_valid && check.line[15:3] == host_head.line);
   assign queues_empty = !snoop_head_valid && !snoop_valid && response_read == response_write &&
-                        !response_valid && !host_fifo_valid && !host_valid && !victim_fifo_valid;
+                        !response_valid && (!host_fifo_valid || host_head_partial) && !host_valid &&
+                        !victim_fifo_valid;
 
   // ---------------------------------------------------------------------------------------------
   // Output credits
@@ -544,16 +552,17 @@ module state_bank
   assign take_log     = pick_snoop || pick_response || pick_host || (pick_thread && thread_timeout);
   assign take_request = pick_thread && !thread_timeout;
 
-  // Present the line to the RAM, which needs no qualifying when nothing is picked
+  // Present the line to the RAM, which needs no qualifying when nothing is picked. The sweep comes
+  // first, because a MEM_WR kept across it can be eligible while its passes run.
   always_comb
-    if (snoop_eligible)
+    if (engine_sweep)
+      a_line = sweep_line;
+    else if (snoop_eligible)
       a_line = snoop_head.line;
     else if (response_eligible)
       a_line = response_lines[response_read[3:0]];
     else if (host_eligible)
       a_line = host_head.line;
-    else if (engine_sweep)
-      a_line = sweep_line;
     else if (victim_eligible)
       a_line = victim_head;
     else
@@ -890,13 +899,13 @@ module state_bank
   assign version_next   = word.ver + 1'b1;
   assign grant_part     = m_pass.kind == PASS_RESPONSE || m_pass.attached;
 
-  // Compare the set's tag with the line. A request would pin a set whose victim pass is already
-  // due, and that pass would take the line from under its GO, so the operation waits for it.
+  // Compare the set's tag with the line. A waiting set turns back the held line as well, because
+  // a pass of it could pin the set under its queued victim pass, which would then evict the line
+  // with its request still open.
   assign set_free        = !m_tag.valid;
   assign set_holds       = m_tag.valid && m_tag.line == m_pass.line[12:7];
   assign thread_miss     = !set_free && !set_holds;
-  assign waiting_refuses = set_holds && m_tag.waiting && !device_bias &&
-                           (word.dev == DEV_I || (m_pass.kind == PASS_WRITE && word.dev == DEV_S));
+  assign waiting_refuses = set_holds && m_tag.waiting;
   assign thread_blocked  = thread_miss || waiting_refuses;
 
   // Apply a grant, then the snoop that it travels with to its result

@@ -454,6 +454,11 @@ module mantelet_top
   logic [95:0]                 chunk_in;
   logic                        cache_sweep_request;
   logic                        cache_flushing;
+  logic                        write_credit_free;
+
+  // Return a MEM_WR's host-request credit with its CMP, which leaves only after the cache has
+  // written the line and released its buffer
+  assign write_credit_free = completion_valid && completion_ready && completion.opcode == OP_CMP;
 
   mantelet_engine engine (
     .eng_clk(eng_clk),
@@ -493,7 +498,8 @@ module mantelet_top
     .chunk_in_line(chunk_in_line),
     .chunk_in(chunk_in),
     .cache_sweep_request(cache_sweep_request),
-    .cache_flushing(cache_flushing)
+    .cache_flushing(cache_flushing),
+    .write_credit_free(write_credit_free)
   );
 
   // Stimulus threads

@@ -27,6 +27,7 @@ module engine_tb;
   message_t   message;
   logic       rsp_credit_free;
   logic       req_credit_free;
+  logic       write_credit_free = 1'b0;
   logic       dev_req_credit = 1'b0;
   logic       log_valid;
   logic       log_ready = 1'b1;
@@ -78,6 +79,7 @@ module engine_tb;
     .message             (message),
     .rsp_credit_free     (rsp_credit_free),
     .req_credit_free     (req_credit_free),
+    .write_credit_free   (write_credit_free),
     .dev_req_credit      (dev_req_credit),
     .log_valid           (log_valid),
     .log_ready           (log_ready),
@@ -496,6 +498,7 @@ module engine_tb;
     flit_stalls      = 0;
     response_credits = 0;
     host_credits     = 0;
+    write_credit_free = 1'b0;
     snp_cur_enable   = 1'b0;
     answer_ready     = 1'b1;
     log_ready        = 1'b1;
@@ -1422,12 +1425,13 @@ module engine_tb;
     probe(Y, word(DEV_E, HOST_U, 1'b0, 1'b0, 0));
     settle(20);
 
-    // A hit on a waiting set that needs no request takes effect ahead of the victim pass
+    // A waiting set turns back a read and a write of the held line, though neither needs a request
     thread_operation(THREAD_WRITE, 8'h86, W);
     thread_operation(THREAD_READ, 8'h88, Y);
+    thread_operation(THREAD_WRITE, 8'h8A, Y);
     expect_result(8'h86, RESULT_RETRY);
-    expect_result(8'h88, RESULT_DONE);
-    expect_thread_read(8'h88, Y, 0, word(DEV_E, HOST_U, 1'b0, 1'b0, 0), 32'h11110004);
+    expect_result(8'h88, RESULT_RETRY);
+    expect_result(8'h8A, RESULT_RETRY);
     expect_victim(W, Y);
     settle(20);
 
@@ -1542,6 +1546,146 @@ module engine_tb;
   endtask
 
   // ---------------------------------------------------------------------------------------------
+  // Host-request credits and a MEM_WR kept across the engine sweep
+
+  // Pulse the write-release input for a run of cycles, from a negative edge
+  task automatic release_writes(int unsigned count);
+    for (int i = 0; i < int'(count); i++) begin
+      @(negedge clock);
+      write_credit_free <= 1'b1;
+    end
+    @(negedge clock);
+    write_credit_free <= 1'b0;
+  endtask
+
+  // A MEM_WR frees its credit when the cache releases it, a MEM_RD at its pass, and a release
+  // that meets the reads' credits is counted as well
+  task automatic test_host_credits();
+    localparam int RELEASES = 40;
+    int unsigned first;
+    begin_test("host-request credits of reads and writes");
+    for (int b = 0; b < 4; b++) begin
+      void'(send(slot(OP_MEM_WR, 8'(8'h30 + b), 16'h2200 + 16'(b), ST_I)));
+      checks[b].push_back('{line: 16'h2200 + 16'(b), version: 12'd1, writer: 4'd8, corrupt: 1'b0});
+    end
+    settle(20);
+    $display("  %0d credits freed by four MEM_WR passes", host_credits);
+    if (host_credits != 0)
+      fail($sformatf("%0d host-request credits freed by MEM_WR passes, expected none", host_credits));
+    // Eight reads, one in each bank, while the cache releases the writes every cycle
+    first = pushed;
+    for (int i = 0; i < 4; i++)
+      void'(send(slot(OP_MEM_RD, 8'(8'h40 + 2 * i), 16'h2300 + 16'(2 * i), ST_I),
+                 slot(OP_MEM_RD, 8'(8'h41 + 2 * i), 16'h2300 + 16'(2 * i + 1), ST_I)));
+    wait (accepted > first);
+    release_writes(RELEASES);
+    // Let the merged pulses drain, which the settle does not watch
+    repeat (30) @(posedge clock);
+    $display("  %0d credits freed by eight MEM_RD passes and %0d releases", host_credits, RELEASES);
+    if (host_credits != 8 + RELEASES)
+      fail($sformatf("%0d host-request credits freed, expected %0d", host_credits, 8 + RELEASES));
+    end_test();
+  endtask
+
+  // Bank 5 holds a whole MEM_WR whose check comes late, bank 4 one whose last three chunks were
+  // cut off, with a MEM_RD behind it. The sweep must not wait for either, must visit every line
+  // while a check arrives, and both writes must pass after it on the swept words.
+  task automatic test_partial_write_sweep();
+    localparam logic [15:0] PARTIAL = 16'h1404;
+    localparam logic [15:0] LATE    = 16'h1405;
+    localparam logic [15:0] BEHIND  = 16'h1C04;
+    localparam logic [15:0] FAR     = 16'hFF05;
+    localparam int SWEEP_LIMIT = SWEEP_CYCLES + FLUSH_CYCLES + 400;
+    logic [15:0] lines_modified [3];
+    int unsigned waited;
+    begin_test("MEM_WR kept across an engine sweep");
+    lines_modified = '{PARTIAL, LATE, FAR};
+    expected_results.delete();
+    expected_actions.delete();
+    foreach (lines_modified[i]) begin
+      make_modified(lines_modified[i], 8'(8'h60 + i));
+      expect_result(8'(8'h60 + i), RESULT_WAITING);
+      expect_result(8'(8'h60 + i), RESULT_DONE);
+      expect_thread_write(8'(8'h60 + i), lines_modified[i], 1);
+    end
+
+    // The host takes both lines back, then writes them
+    for (int i = 0; i < 2; i++) begin
+      int unsigned index;
+      index = send(slot(OP_SNP_INV, 8'd0, lines_modified[i]));
+      expect_answer(OP_RSP_I_FWD_M, lines_modified[i], index);
+      expect_owed(lines_modified[i], 1'b1);
+    end
+    void'(send(slot(OP_MEM_WR, 8'h71, LATE, ST_I)));
+    for (int k = 0; k < 6; k++)
+      void'(send_chunk(3'(k), LATE));
+    void'(send(slot(OP_MEM_WR, 8'h72, PARTIAL, ST_S), slot(OP_MEM_RD, 8'h73, BEHIND, ST_I)));
+    for (int k = 0; k < 3; k++)
+      void'(send_chunk(3'(k), PARTIAL));
+    settle(20);
+
+    // Hold the output streams idle for the drain time of the quiesce, as it would see them
+    for (int i = 0; i < 64; i++) begin
+      @(negedge clock);
+      if (answer_valid || message_valid || log_valid) begin
+        fail("an output stream is busy while the writes wait for their checks");
+        break;
+      end
+    end
+
+    // Sweep, and bring the late check while the sweep passes run
+    @(negedge clock);
+    engine_sweep <= 1'b1;
+    @(negedge clock);
+    engine_sweep <= 1'b0;
+    waited = 0;
+    while (!(sweeping && sweep_passes[5] > 100) && waited < SWEEP_LIMIT) begin
+      @(negedge clock);
+      waited++;
+    end
+    checks[5].push_back('{line: LATE, version: 12'd2, writer: 4'd8, corrupt: 1'b0});
+    while (sweeping && waited < SWEEP_LIMIT) begin
+      @(negedge clock);
+      waited++;
+    end
+    if (sweeping) begin
+      fail($sformatf("the engine still sweeps %0d cycles after the request", waited));
+      reset <= 1'b1;
+      repeat (4) @(negedge clock);
+      reset <= 1'b0;
+      settle();
+      end_test();
+      return;
+    end
+    $display("  sweep ended %0d cycles after the request, with the partial MEM_WR still queued", waited);
+    check_sweep_counts(1'b0);
+    if (flush_requests != 1)
+      fail($sformatf("the cache was asked to flush %0d times", flush_requests));
+
+    // The rest of the partial write arrives after the sweep
+    for (int k = 3; k < 6; k++)
+      void'(send_chunk(3'(k), PARTIAL));
+    settle(20);
+    checks[4].push_back('{line: PARTIAL, version: 12'd3, writer: 4'd8, corrupt: 1'b0});
+    expect_host_action(CACHE_HOST_WRITE, 8'h71, LATE, 1'b0, 2);
+    expect_host_action(CACHE_HOST_WRITE, 8'h72, PARTIAL, 1'b0, 3);
+    expect_host_action(CACHE_HOST_READ, 8'h73, BEHIND, 1'b0);
+    wait (checks[4].size() == 0);
+    repeat (30) @(posedge clock);
+    if (chunks != 12)
+      fail($sformatf("%0d chunks passed to the cache, expected 12", chunks));
+    if (host_credits != 1)
+      fail($sformatf("%0d host-request credits freed, expected 1", host_credits));
+    probe(LATE, word(DEV_I, HOST_I, 1'b0, 1'b0, 2));
+    probe(PARTIAL, word(DEV_I, HOST_S, 1'b0, 1'b0, 3));
+    probe(BEHIND, RESET_WORD);
+    probe(FAR, word(DEV_I, HOST_U, 1'b0, 1'b0, 1));
+    settle();
+    compare_tag_records();
+    end_test();
+  endtask
+
+  // ---------------------------------------------------------------------------------------------
   // Run
 
   initial begin
@@ -1569,6 +1713,8 @@ module engine_tb;
     test_cache_actions();
     test_answer_cycles();
     test_split_flits();
+    test_host_credits();
+    test_partial_write_sweep();
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

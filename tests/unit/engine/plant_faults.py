@@ -102,6 +102,23 @@ FAULTS = [
      [("if (!cache_flushing) begin", "if (1'b1) begin")]),
     ("flit taken over a held second slot", "engine_decoder.sv",
      [("!(decode && conflict);", "1'b1;")]),
+    ("waiting set turns back only requests of the held line", "state_bank.sv",
+     [("assign waiting_refuses = set_holds && m_tag.waiting;",
+       "assign waiting_refuses = set_holds && m_tag.waiting && !device_bias &&\n"
+       "                           (word.dev == DEV_I || (m_pass.kind == PASS_WRITE && word.dev == DEV_S));")]),
+    ("waiting set passes the held line", "state_bank.sv",
+     [("assign waiting_refuses = set_holds && m_tag.waiting;", "assign waiting_refuses = 1'b0;")]),
+    ("MEM_WR credit freed at its pass", "state_bank.sv",
+     [("assign host_taken  = pick_host && !host_head.write;", "assign host_taken  = pick_host;")]),
+    ("write release dropped", "engine_core.sv",
+     [("write_released      <= write_credit_free;", "write_released      <= 1'b0;")]),
+    ("write release lost beside a read credit", "engine_core.sv",
+     [(".pulses ({write_released, host_taken_near}),", ".pulses ({1'b0, host_taken_near | {7'd0, write_released}}),")]),
+    ("engine sweep waits for a MEM_WR without its check", "state_bank.sv",
+     [("(!host_fifo_valid || host_head_partial)", "!host_fifo_valid")]),
+    ("sweep pass takes the line of a ready MEM_WR", "state_bank.sv",
+     [("    if (engine_sweep)\n      a_line = sweep_line;\n    else if (snoop_eligible)", "    if (snoop_eligible)"),
+      ("      a_line = host_head.line;\n", "      a_line = host_head.line;\n    else if (engine_sweep)\n      a_line = sweep_line;\n")]),
 ]
 
 
