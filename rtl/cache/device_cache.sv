@@ -1106,11 +1106,15 @@ module device_cache
     end
   end
 
-  // Log a thread read whose line is stale or corrupt
+  // Log a thread read whose line is stale or corrupt, unless the line is untracked
+  logic read_tracked;
+
+  assign read_tracked = extra_head[check_bank].word[15:14] != HOST_U;
+
   always_ff @(posedge clock)
     if (reset)
       log_valid <= 1'b0;
-    else if (result_valid && (result_corrupt || result_stale))
+    else if (result_valid && read_tracked && (result_corrupt || result_stale))
       log_valid <= 1'b1;
     else if (log_ready)
       log_valid <= 1'b0;

@@ -455,6 +455,11 @@ module cache_tb;
           action.pass_time = 32'(pass_time);
           pass_time = pass_time + 1 + $urandom % 3;
           verdict = classify(bits, op.line, action.version);
+          // An untracked line (HOST U) logs no data class
+          if (action.word[15:14] == HOST_U) begin
+            if (verdict != 0) seen("untracked read");
+            verdict = 0;
+          end
           if (plant == "log" && verdict != 0 && event_count("thread read") > 200 && event_count("planted") == 0) begin
             verdict = 0;
             seen("planted");
