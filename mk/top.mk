@@ -40,7 +40,10 @@ top-test: $(TOP_BUILD)/register_bus/Vtb_register_bus $(TOP_BUILD)/reference_moni
 	python3 tests/unit/top/test_pnr_summary.py
 
 # Planted faults, each in its own copy of the tree and tried only by the checks that reach its line
-faults:
+#
+# The catching checks are confirmed on the clean tree in the same build folder, so they run first
+faults: check-constraints lint top-test link-test engine-lint engine-test threads-lint threads-test cache-lint \
+  cache-test trace-lint trace-test tb-short synth pack
 	python3 scripts/plant_faults.py run --table tests/faults/table.csv --work $(TOP_BUILD)/faults --build $(BUILD)
 
 faults-draw:

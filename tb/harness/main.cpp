@@ -46,7 +46,7 @@ std::map<std::string, std::string> read_known(const std::string& path) {
 }  // namespace
 
 int main(int argc, char** argv) {
-  std::string suite = "short", only, known_path, report_path, units = "top link engine sdram";
+  std::string suite = "short", only, known_path, report_path, units = "top link engine sdram cache threads trace";
   uint32_t seed = 1;
   bool verbose = false, list = false;
   for (int i = 1; i < argc; ++i) {

@@ -816,8 +816,24 @@ Register trace("trace", {"short", "full"}, "top link engine trace", [](TestConte
   card.bench->run_for_ns(5000);
   uint32_t status = card.read(kTraceStatus, "TRACE_STATUS");
   context.check(status & 1, "TRACE_STATUS %08x: not frozen after a log entry", status);
-  card.write(kTraceSelect, 1u << 12, "TRACE_SELECT");
-  for (int word = 0; word < 5; ++word) (void)card.read(kTraceData + word, "TRACE_DATA");
+
+  // Look for the flit that caused the entry among the last 64 accepted receive entries
+  uint32_t position = (status >> 16) & 0x3FF;
+  int found_back = 0;
+  for (int back = 1; back <= 64 && !found_back; ++back) {
+    card.write(kTraceSelect, (position - back) & 0x3FF, "TRACE_SELECT");
+    uint32_t high = card.read(kTraceData, "TRACE_DATA");
+    uint32_t entry_status = card.read(kTraceData + 4, "TRACE_DATA");
+    if ((entry_status & 0x8000) && ((high >> 12) & 0xF) == 13) found_back = back;
+  }
+  context.check(found_back > 0, "the frozen receive trace holds no accepted flit with opcode 13 in its last 64 entries");
+  context.progress("receive trace frozen at %u, the logged flit %d entries back", position, found_back);
+
+  // Read one transmit entry, which must hold a sent flit
+  card.write(kTraceSelect, (1u << 12) | ((((status >> 4) & 0x3FF) - 1) & 0x3FF), "TRACE_SELECT");
+  uint32_t sent = 0;
+  for (int word = 0; word < 4; ++word) sent |= card.read(kTraceData + word, "TRACE_DATA");
+  context.check(sent != 0, "the newest transmit entry is empty");
   card.drain();
   card.check_log_and_counters(false);
   card.finish();

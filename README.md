@@ -29,7 +29,10 @@ write-version state for a 64K-line window.
 |---|---|
 | `rtl/pkg` | shared formats |
 | `rtl/link` | receive and transmit link, composer, link clocking |
-| `rtl/engine` | decoder, crossbar, state banks, collectors, encoder |
+| `rtl/engine` | decoder, crossbar, state banks with cache tags, collectors, encoder |
+| `rtl/threads` | the eight stimulus threads with their request trackers |
+| `rtl/cache` | device cache, data pattern, write buffer, chunk sender, line checker |
+| `rtl/trace` | receive and transmit flit traces |
 | `rtl/sdram` | SDRAM controllers and command-bus arbiter |
 | `rtl/top` | top level, PLLs, reset control, USB FIFO, register bus, violation log |
 | `rtl/common` | clock-domain crossings |
@@ -45,11 +48,12 @@ write-version state for a 64K-line window.
 ## Test command
 
 ```
-make ci
+make -j4 --output-sync=target ci
 ```
 
 `.ci/run` installs what the stages use and runs this command on a clean
-checkout.
+checkout. The stages run side by side, and the planted faults start once the
+checks that they reuse have passed.
 
 ## Make targets
 
@@ -58,6 +62,7 @@ checkout.
 | `ci` | every stage below that is marked yes | |
 | `model-test`, `modeltest` | directed cases, format, order and host-obligation tests of the C++ models, short closed-loop runs | yes |
 | `link-test`, `engine-test`, `engine-lint`, `sdram-test`, `top-test` | unit tests | yes |
+| `threads-lint`, `threads-test`, `cache-lint`, `cache-test`, `pattern-lint`, `pattern-test`, `trace-lint`, `trace-test` | lint and unit tests of the threads, the cache and its helpers, and the traces | yes |
 | `lint` | Verilator lint of the whole design | yes |
 | `tb-short` | short top-level testbench | yes |
 | `check-constraints` | constraint file against the interface document's pin and clock tables | yes |
@@ -66,7 +71,7 @@ checkout.
 | `model` | Murphi models (needs Debian's `rumur`) | no |
 | `model-runs` | full injection and clean-traffic runs of the C++ models | no |
 | `pnr-full`, `pnr-seeds` | full-size place and route, committed seed and three more | no |
-| `link-ooc`, `engine-ooc`, `sdram-ooc` | out-of-context timing of each unit | no |
+| `link-ooc`, `link-ooc-seeds`, `engine-ooc`, `sdram-ooc`, `threads-ooc`, `cache-ooc`, `pattern-ooc`, `trace-ooc` | out-of-context timing of each unit | no |
 | `tb-full`, `tb-coverage`, `tb-netlist`, `tb-xcheck` | release runs of the testbench | no |
 | `release` | every run above from a clean checkout | no |
 

@@ -109,9 +109,9 @@ that a turn allows.
 Each test prints its progress and a verdict, and the run ends with
 `N passed, M failed, K skipped`. A test that needs a unit that is not built
 is listed as not run with the unit's name. The run fails when a test fails that
-is not in `tb/known-misses.txt`, or when a listed test passes. Set `TB_UNITS`
-to the built units (`top link engine sdram` today, with `cache` and `threads`
-added as they land) and `TB_SEED` to change the draw.
+is not in `tb/known-misses.txt`, or when a listed test passes. `TB_UNITS` names the
+units to test (by default all of them: `top link engine sdram cache threads
+trace`), and `TB_SEED` changes the draw.
 `--only NAME` runs one test and `--verbose` prints the link events.
 
 The self-test runs the harness against a loopback, where the legacy bridge of
