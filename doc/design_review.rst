@@ -24,12 +24,11 @@ nor built, and such a row stays open.
 The last column names each test by its make target and its test or case
 name, and says how far it has run. *Ran* means that a run record holds the
 result. *No run record* means that the test exists but no record of a run
-was kept, so nothing is claimed for it. The stimulus threads, the device
-cache and the traces are not built, so every test that needs them is
-skipped as not run. The directed cases in the test cases folder run on the
-agent model under ``make model-test``. On the RTL they belong to the
-``scenarios`` test, which did not run because every case preloads a state
-word, drives a thread or needs the device cache.
+was kept, so nothing is claimed for it. Rows written before the threads,
+the device cache and the traces were built name only the tests of that time.
+The directed cases in the test cases folder run on the agent model under
+``make model-test``. On the RTL they belong to the ``scenarios`` test, which
+does not run, because every case preloads a state word or places a pass.
 
 Findings
 --------
@@ -595,7 +594,10 @@ Findings
      - A set is pinned from the pass that sends ``RD_SHARED`` or ``RD_OWN``
        for its line until the ``GO`` or time-out pass, and a miss on a
        pinned set queues no victim. In the specification.
-     - not run yet
+     - ``make engine-test``, cache tags (GO after a pinned request, miss on a
+       pinned set): ran, pass. ``make model-test``, ``spec_tag_miss_pinned``
+       and ``spec_tag_go_after_pinned_request``: ran, pass. ``make model``,
+       planted fault ``victim_on_pinned``: ran, caught.
    * - DR-50
      - A thread read finds stale data, but its line reaches the checker 40
        cycles after the pass. If class 4 changed ``VER`` there, a thread
@@ -606,7 +608,9 @@ Findings
      - A thread read's check logs class 4 or 5 with the word its pass saw
        and changes no word. ``MEM_WR`` keeps its rule, because its check
        arrives before its pass. In the specification.
-     - not run yet
+     - ``make model-test``, ``spec_read_data_stale`` and
+       ``spec_read_data_corrupt_at_go``: ran, pass. ``make cache-test``,
+       thread-read log entries: ran, pass.
    * - DR-51
      - With one data-owed bit per set, a thread write queued in the cache
        before a ``SNP_DATA`` of the same line, but not yet carried out,
@@ -615,7 +619,8 @@ Findings
      - serious
      - The owed read is a cache action in pass order, which the cache never
        refuses. In the specification.
-     - not run yet
+     - ``make cache-test``, owed chunks carry the version at the snoop: ran,
+       pass.
    * - DR-52
      - A request's time-out is offered to its bank while its ``GO`` passes.
        The ``GO`` frees the slot, the next operation of the slot sends a
@@ -624,7 +629,8 @@ Findings
      - serious
      - The slot of a time-out in flight is not reused until the time-out
        has passed its bank. In the specification.
-     - not run yet
+     - ``make threads-test``, slot reuse at least 4 cycles after a time-out
+       was taken: ran, pass.
    * - DR-53
      - The receive deskew built a window mask with ``window[3'(candidate -
        back)]``. The size cast of an ``int`` stays signed, so synthesis
@@ -634,7 +640,7 @@ Findings
      - serious
      - The index is cast to unsigned before the size cast. Built, not a
        matter for the specification.
-     - not run yet on the tree
+     - ``make tb-netlist-align``: ran, 8 of 8 after the fix, 0 of 8 before. on the tree
    * - DR-54
      - Set 5 holds line X in ``DEV`` S. Thread 0 reads line A of set 5 and
        misses, so the set waits for A and a victim pass on X is queued. One
@@ -644,7 +650,10 @@ Findings
      - serious
      - A waiting set turns back every thread read and write, whatever line
        it holds. In the specification.
-     - not run yet
+     - ``make engine-test``, a waiting set turns back a read and a write of
+       the held line: ran, pass. ``make model-test``,
+       ``spec_tag_waiting_held_line``: ran, pass. ``make model``, planted
+       fault ``held_write_on_waiting_set``: ran, caught.
    * - DR-55
      - A ``GO`` E with a waiting write and an ``SNP_INV`` of the same line
        in the next slot take one pass (arbiter rule 1). The pass forms the
@@ -653,7 +662,10 @@ Findings
      - serious
      - The action carries an owed mark, and the cache forwards the line
        after writing it. In the specification.
-     - not run yet
+     - ``make engine-test``, joined owed write: ran, pass. ``make
+       cache-test``, a write joined by a snoop: ran, pass. ``make
+       model-test``, ``spec_combined_go_e_write_snp_inv`` and
+       ``spec_combined_go_e_write_snp_data``: ran, pass.
    * - DR-56
      - Victim passes and owed reads took cache-queue entries that no one had
        reserved, so a burst of snoops to M lines after their ``GO`` passes
@@ -661,7 +673,8 @@ Findings
      - serious
      - A victim pass needs the same room as a host request. Owed reads go to
        a store of their own that holds one per snoop. In the specification.
-     - not run yet
+     - ``make cache-test``, plant ``overdraw`` caught by the cache's own
+       assertion: ran. No test sends snoops to many M lines at once.
    * - DR-57
      - With the ``MEM_WR`` credit returned at its pass, eight banks could
        each pass a ``MEM_WR`` in one cycle while the cache still held seven
@@ -670,7 +683,9 @@ Findings
      - serious
      - A ``MEM_WR`` returns its credit when the cache releases its data, so
        the credits bound the buffer to eight lines. In the specification.
-     - not run yet
+     - ``make engine-test``, host-request credits of reads and writes: ran,
+       pass. ``make tb-short``, ``dr1_answers_first`` and ``injection``:
+       ran, no write-buffer overflow.
    * - DR-58
      - An engine reset begins refusing flits after a ``MEM_WR`` message and
        two of its chunks. The bank's host queue then never empties, and the
@@ -678,7 +693,7 @@ Findings
      - serious
      - The partial ``MEM_WR`` stays queued across the sweep and passes after
        the replay. In the specification.
-     - not run yet
+     - ``make engine-test``, MEM_WR kept across an engine sweep: ran, pass.
    * - DR-59
      - An eviction that filled the new line at once cost a fill for every
        write miss. With random lines over the window (hit rate about 1.6%)
@@ -688,7 +703,8 @@ Findings
      - serious
      - The eviction marks the data not loaded and a thread read fills on
        demand. In the specification.
-     - not run yet
+     - no dedicated test. ``make cache-test`` and ``cache-smoke`` run with the
+       lazy fill.
    * - DR-60
      - A ``GO`` received a few flits before the 4,096-flit deadline still
        crosses the receive FIFO and the decoder while ``TIME`` reaches the
