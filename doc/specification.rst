@@ -1306,7 +1306,12 @@ a thread miss on an occupied set must take no effect until its victim pass
 has run, that the tag switches at the victim pass, and that a ``GO`` pass
 needs the cache entry that its request reserved. Every pass then sees the
 word that all earlier passes left, and no snoop waits behind a device
-request.
+request. With the cache tags, the model found that a read or write of the
+held line on a waiting set could pin the set after its victim pass was
+queued, so a waiting set turns back every thread pass. The closed-loop runs
+of the agent model found that two lines of one set could evict each other
+for ever (274,511 victim passes for 12,749 operations, no drain), which the
+kept bit prevents.
 
 The rules above already contain these results. Each counterexample that can
 be written at the message level is a directed case in the test cases folder.
