@@ -12,7 +12,13 @@ are left free, so the placer puts them on the routes between the links and
 the banks.
 
 The regions are written in ``scripts/floorplan.py``, which nextpnr runs after
-packing (``--pre-place``) in ``make pnr-full`` and ``make pnr-seeds``. A cell
+packing (``--pre-place``) in ``make pnr-regions``. With the whole card the
+logic cells are 92% full, and the static placer's strict legalisation did
+not finish within 40 minutes with these regions, so ``make pnr-full`` and
+``make pnr-seeds`` now place the card without them (see the third full-size
+run record). The cache and its helpers have the top band from edge to edge,
+the trace RAMs follow their link side, and the block RAM of each link side
+keeps out of the row at y 22, which the cache needs almost whole. A cell
 is placed in a region when its hierarchical name starts with one of the
 region's prefixes. Only fabric cells (LUTs, flip-flops, distributed RAM and
 block RAM) are constrained, because the I/O logic, the edge clocks and the

@@ -9,7 +9,7 @@ DEVICE := --85k --package CABGA756 --speed 8
 PNR_SEED := 1
 PNR_SEEDS := 2 3 4
 
-.PHONY: lint synth pack pnr-full pnr-seeds
+.PHONY: lint synth pack pnr-full pnr-seeds pnr-regions
 
 
 # Lint
@@ -46,13 +46,24 @@ pnr-full:
 pnr-seeds:
 	$(MAKE) -k -j3 $(addprefix pnr-seed-,$(PNR_SEEDS))
 
-# One seed: every clock constrained, nothing eased, a summary even when timing fails
-pnr-seed-%: $(FLOW)/mantelet.json scripts/floorplan.py
+# One seed: every clock constrained, nothing eased, a summary even when timing fails.
+#
+# The floorplan of scripts/floorplan.py is left out, because with the whole card in it the
+# static placer's strict legalisation did not finish in 40 minutes at 92% of the logic cells.
+pnr-seed-%: $(FLOW)/mantelet.json
 	rm -rf $(FLOW)/seed-$* && mkdir -p $(FLOW)/seed-$*
-	-nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --seed $* --placer static --pre-place scripts/floorplan.py \
+	-nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --seed $* --placer static \
 	  --write $(FLOW)/seed-$*/routed.json --textcfg $(FLOW)/seed-$*/mantelet.config \
 	  --report $(FLOW)/seed-$*/report.json --detailed-timing-report --log $(FLOW)/seed-$*/nextpnr.log > $(FLOW)/seed-$*/nextpnr.out 2>&1
 	-ecppack --compress $(FLOW)/seed-$*/mantelet.config $(FLOW)/seed-$*/mantelet.bit
 	python3 scripts/placement_image.py $(FLOW)/seed-$*/routed.json $(FLOW)/seed-$*/placement.png || true
 	python3 scripts/pnr_summary.py --seed $* --lpf $(LPF) $(FLOW)/seed-$* > $(FLOW)/seed-$*/summary.md; \
 	  status=$$?; cat $(FLOW)/seed-$*/summary.md; exit $$status
+
+# The committed seed with the placement regions of the floorplan document
+pnr-regions: $(FLOW)/mantelet.json scripts/floorplan.py
+	rm -rf $(FLOW)/regions-$(PNR_SEED) && mkdir -p $(FLOW)/regions-$(PNR_SEED)
+	-nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --seed $(PNR_SEED) --placer static --pre-place scripts/floorplan.py \
+	  --report $(FLOW)/regions-$(PNR_SEED)/report.json --detailed-timing-report \
+	  --log $(FLOW)/regions-$(PNR_SEED)/nextpnr.log > $(FLOW)/regions-$(PNR_SEED)/nextpnr.out 2>&1
+	python3 scripts/pnr_summary.py --seed $(PNR_SEED) --lpf $(LPF) $(FLOW)/regions-$(PNR_SEED)
