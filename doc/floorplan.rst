@@ -72,12 +72,22 @@ left and right edges.
      - ``link.transmit``, ``link.serializer``, ``link_clocks.tx_``
      - beside the transmit pins, the full height of the side, with seven
        block RAM sites in each row for the replay buffer
+   * - ``receive_ram``, ``transmit_ram``
+     - the link columns, 24 to 93
+     - the block RAM of the receive and transmit regions, with the traces
+       (``traces.receive``, ``traces.transmit``)
+     - keeps the flit FIFO, the replay buffer and the trace RAMs out of the
+       row at y 22
    * - ``top``
      - 22 to 105, 2 to 23
-     - ``memory``, ``bus``, ``usb``, ``registers``, ``log``, ``monitor``,
-       ``quiesce`` and the reset and status crossings
-     - under the SDRAM and USB pins of banks 0 and 1, with the block RAM row
-       at y 22 for the log and the SDRAM read FIFOs
+     - ``bus``, ``usb``, ``registers``, ``log``, ``monitor``, ``quiesce`` and
+       the reset and status crossings
+     - under the USB pins of bank 1
+   * - ``top_band``
+     - 2 to 124, 2 to 23
+     - ``cache``, ``memory``
+     - under the SDRAM pins, with the whole block RAM row at y 22 (52 sites)
+       for the 36 DP16KD of the cache, the log and the SDRAM read FIFOs
    * - ``bank0`` to ``bank3``
      - 22 to 42, 43 to 63, 64 to 84 and 85 to 105, 24 to 57
      - ``engine.core.bank[b].bank``
