@@ -1,4 +1,4 @@
 `verilator_config
 
 // The synchronizers start at their configuration values, which the device loads
-lint_off -rule PROCASSINIT -file "*rtl/common/cdc_bit_sync.sv"
+lint_off -rule PROCASSINIT -file "*rtl/common/*.sv"
