@@ -259,7 +259,7 @@ Rates
      - 1.44 GB/s
      - 600 MB/s of SDRAM traffic and at most 400 MB/s of outbound line data
      - 69%
-     - derived, one access a cycle assumed. The cache is not built.
+     - derived, one access a cycle assumed. Not measured on the card.
    * - SDRAM data, each device
      - 480 MB/s peak. 336 MB/s at the requirements' 70%. 411 MB/s at the
        measured 85.7%.
@@ -335,10 +335,10 @@ without turns, because a turn follows only a flit that carried an answer,
 and the flit after a data turn takes the two answers that wait. With no snoops,
 rule 3 alternates ``MSG`` flits of two messages with chunks when both wait
 (37.5 million chunks, 400 MB/s, and 75 million messages a second), and data
-alone fills the link at 12.5 million lines (800 MB/s). The composer and its
-turns are built in the transmit link, but the completion and chunk queues
-are held idle until the device cache exists, so none of these patterns has
-been measured on the card.
+alone fills the link at 12.5 million lines (800 MB/s). The testbench's DR-1 test runs
+snoops at one a flit beside the cache's completions and chunks and the
+threads' requests, and none of the other patterns has been measured on the
+card.
 
 Banks and cache
 ~~~~~~~~~~~~~~~

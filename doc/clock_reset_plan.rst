@@ -13,9 +13,8 @@ its own reset, and every crossing between domains is treated as
 asynchronous.
 
 This plan describes the clocks and resets as the RTL builds them. The
-stimulus threads, the device cache and the traces are not built, so their
-clocks, crossings and resets are given in the specification only, and the
-places where that leaves a reset step empty are named below.
+threads and the device cache run in ``eng_clk``, and each trace is written
+in its link clock and read in ``usb_clk``.
 
 Clocks
 ------
@@ -36,8 +35,8 @@ Clocks
    * - ``eng_clk``
      - 90 MHz
      - PLL A ``CLKOS``
-     - decoder, crossbar, banks, answer collector, encoder, log, engine
-       registers, link control and gearing start
+     - decoder, crossbar, banks, answer collector, encoder, threads, device
+       cache, log, engine registers, link control and gearing start
    * - ``sdram_clk``
      - 120 MHz
      - PLL A ``CLKOS2``
@@ -447,12 +446,13 @@ Engine reset
 #. The receiver accepts flits again, and the threads stay idle until
    ``CONTROL`` bit 0 is set.
 
-One reset runs one sweep. The engine registers, the log and the counters
-keep their contents. Because the threads and the device cache are not
-built, step 2 finds no tracker open, and the owed data and dirty write-backs
-that the specification drains before the sweep do not exist yet. The short
-top-level run showed the engine's flit port ready in the first cycle after
-the release and the first flit taken 42 cycles later.
+One reset runs one sweep. Before it, the cache carries out its queued work
+and writes back every dirty set, and a ``MEM_WR`` still waiting for its
+chunks stays queued across the sweep. The engine registers, the log and the
+counters keep their contents. The short top-level run showed the engine's
+flit port ready in the first cycle after the release and the first flit
+taken 42 cycles later. It ran without the threads, so step 2 found no
+tracker open.
 
 SDRAM reset
 ~~~~~~~~~~~
@@ -502,19 +502,20 @@ the 400 ns bound.
      - Not shown yet
    * - ``reset_card``
      - USB access taken one cycle after the release, one sweep
-     - a card reset while threads run (threads not built)
+     - a card reset while threads run (the reset tests run without the
+       threads)
    * - ``reset_link``
      - ``LINK_RESETS`` cause 4 after a register request
-     - a link reset with device requests outstanding (threads not built)
+     - a link reset with device requests outstanding
    * - ``reset_engine``
      - flit port ready in the first cycle after the release, first flit 42
        cycles later
-     - outstanding requests, a dropped response and dirty lines (threads and
-       cache not built)
+     - outstanding requests, a dropped response and dirty lines (tested in
+       the engine unit test only)
    * - ``reset_sdram``
      - memory ready 69.8 µs after the reset, refresh kept
-     - the first access after the reopen, because no engine traffic reaches
-       the SDRAMs until the cache exists
+     - the first access after the reopen, because the test sends no line
+       traffic
    * - ``reset_usb``
      - USB access taken in the first cycle after the release
      -
