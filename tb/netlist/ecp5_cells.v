@@ -300,25 +300,33 @@ module DP16KD #(
     $finish;
   end
 
+  // Update the outputs without blocking, so that flip-flops on the same edge see the old word,
+  // as they do behind the block's clock-to-output delay
+  reg [35:0] next_a, next_b;
+
   always @(posedge CLKA) begin
-    if (RSTA && RESETMODE == "SYNC") latched_a <= 0;
+    next_a = latched_a;
+    if (RSTA && RESETMODE == "SYNC") next_a = 0;
     else if (enable_a)
       if (WIDE) begin
-        if (WEA) access(36, address_a, wide_data, 1'b1, address_a[3:0], 1'b0, 1'b0, latched_a);
+        if (WEA) access(36, address_a, wide_data, 1'b1, address_a[3:0], 1'b0, 1'b0, next_a);
       end else
         access(DATA_WIDTH_A, address_a, {18'd0, data_a}, WEA, {2'b00, address_a[1:0]},
-               WRITEMODE_A == "WRITETHROUGH", WRITEMODE_A == "READBEFOREWRITE", latched_a);
+               WRITEMODE_A == "WRITETHROUGH", WRITEMODE_A == "READBEFOREWRITE", next_a);
+    latched_a <= next_a;
     if (RSTA && RESETMODE == "SYNC") registered_a <= 0;
     else if (OCEA) registered_a <= latched_a;
   end
 
   always @(posedge CLKB) begin
-    if (RSTB && RESETMODE == "SYNC") latched_b <= 0;
+    next_b = latched_b;
+    if (RSTB && RESETMODE == "SYNC") next_b = 0;
     else if (enable_b)
-      if (WIDE) access(36, address_b, 36'd0, 1'b0, 4'b0000, 1'b0, 1'b0, latched_b);
+      if (WIDE) access(36, address_b, 36'd0, 1'b0, 4'b0000, 1'b0, 1'b0, next_b);
       else
         access(DATA_WIDTH_B, address_b, {18'd0, data_b}, WEB, {2'b00, address_b[1:0]},
-               WRITEMODE_B == "WRITETHROUGH", WRITEMODE_B == "READBEFOREWRITE", latched_b);
+               WRITEMODE_B == "WRITETHROUGH", WRITEMODE_B == "READBEFOREWRITE", next_b);
+    latched_b <= next_b;
     if (RSTB && RESETMODE == "SYNC") registered_b <= 0;
     else if (OCEB) registered_b <= latched_b;
   end
