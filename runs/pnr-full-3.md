@@ -49,8 +49,8 @@ Info: Max frequency for clock          '$glbnet$eng_clk': 49.01 MHz (FAIL at 90.
 Info: Max frequency for clock           '$glbnet$tx_clk': 92.35 MHz (FAIL at 150.01 MHz)
 ```
 
-Routing started on every seed, but after 55 minutes the router was still resolving 104,000 to
-136,000 overused wires (from about 298,000 at its start), and the runs were stopped unfinished.
+Routing started on every seed, but after 75 minutes the router was still resolving 86,000 to
+116,000 overused wires (from about 298,000 at its start), and the runs were stopped unfinished.
 No routed figure, hold check or routed crossing delay exists for this tree.
 
 ## Cause
