@@ -77,85 +77,101 @@ checks that they reuse have passed.
 
 ## Status
 
-The figures below come from the runs recorded in `runs/`, on the tree of
-commit `ac3472d` unless a record names another. The link, the engine with
-its eight state banks, the SDRAM controllers, the register bus and the
-violation log are built. The stimulus threads, the device cache with its
-pattern checker, and the traces are not built yet, so the SDRAM controllers
-run with their engine-side streams idle.
+Every unit of the card is built: the link, the engine with its eight state
+banks and their cache tags, the eight stimulus threads, the device cache with
+its pattern checker and write buffer, the SDRAM controllers, the traces, the
+register bus and the violation log. The figures below come from the runs
+recorded in `runs/`, and each run record names the commit of its tree: the
+testbench and CI figures come from commit 743c403 (CI passed again on
+7873eba), the netlist smoke test from 7873eba, the full-size place and route
+and the four-state runs from 42e3994, and the unit records from the commits
+that they name.
 
 | Target | Figure | Run | Met |
 |---|---|---|---|
-| Every clock meets timing, hold too, on the committed seed | seed 1: `eng_clk` 90.11, `rx_clk` 166.11, `tx_clk` 176.62, `sdram_clk` 162.81, `usb_clk` 133.05 MHz; 0 hold violations | `runs/pnr-full-2.md` | yes |
-| ... and on at least one of three other seeds | seeds 2 to 4: `eng_clk` 89.28, 88.09, 88.79 MHz against 90 | `runs/pnr-full-2.md` | no |
-| Bitstream packs | all four seeds | `runs/pnr-full-2.md` | yes |
-| Snoop answered within 400 ns, pin to pin, clean traffic | worst 362.3 ns with lane skew drawn up to 24 UI, 329.8 ns with none | `runs/tb-short.md`, `runs/latency.md` | yes, as measured |
-| Snoop latency budget with every wait | 389.0 ns at the 8 UI the board assumption allows, 415.5 ns at 24 UI | `doc/budgets.rst` | at 8 UI only |
-| Snoops across a replay or retrain, replay time removed | up to 548.8 ns | `runs/tb-short.md` | no |
-| Snoops at one a flit | 74.6 million answered a second, each checked by the agent model | `runs/tb-full.md` | yes |
-| Model-level injections flagged, per class | 110 of 110 in every class 1 to 8, no report on six clean seeds | `runs/model-injection.md` | yes |
-| RTL logs exactly what the model logs | 0 reports on every testbench run of the built units | `runs/tb-short.md` | yes, built units |
-| Testbench line coverage | 92.7% | `runs/tb-short.md` | yes |
-| Netlist smoke test | the netlist's receive link never trains | `runs/tb-short.md` | no |
-| Four-state run, no unknown control output after reset | unknown `pll_reset` from the reference monitor's synchronizers | `runs/tb-short.md` | no |
-| Out of context, a third faster than the clock | bank 144.3, engine 121.6, SDRAM 185.2, receive link 190.2, transmit link 187.6 MHz | `runs/ooc-*.md`, `runs/sdram-ooc.md`, `runs/latency.md` | no for both link directions |
+| Every clock meets timing, hold too, on the committed seed | placement estimate on seed 1: `eng_clk` 49.01, `rx_clk` 105.92, `tx_clk` 92.35, `sdram_clk` 115.53, `usb_clk` 72.56 MHz | `runs/pnr-full-3.md` | no |
+| ... and on at least one of three other seeds | placement estimates of seeds 2 to 4: `eng_clk` 50.40 to 51.66 MHz, `tx_clk` 76.01 to 95.08 MHz | `runs/pnr-full-3.md` | no |
+| Bitstream packs | packing of the synthesized card passes in CI; no routed bitstream of this tree | `runs/pnr-full-3.md` | packing only |
+| About 52,000 LUTs and 150 block RAMs | 57,519 LUT4, 2,732 `CCU2C`, 1,941 `TRELLIS_DPR16X4`, 149 `DP16KD` after synthesis; 76,993 `TRELLIS_COMB` (92%) after packing | `runs/pnr-full-3.md` | no, LUTs over |
+| Snoop answered within 400 ns, pin to pin, clean traffic | worst 362.3 ns over the clean snoops of every short test with lane skew drawn up to 24 UI, 375.6 ns with injected violations | `runs/tb-short.md` | yes, as measured |
+| Answers never queue behind data or other messages (DR-1) | 1,451 snoops at one a flit beside host reads and writes, device requests and the eight threads: worst 361.0 ns, against 362.3 ns alone | `runs/tb-short.md` | yes |
+| Snoops across a replay or retrain, replay time removed | worst 386.7 ns (`dr11_replay_window`), 362.3 ns with CRC errors both ways, 361.6 ns across a lost forwarded clock | `runs/tb-short.md` | yes |
+| Snoop latency budget with every wait | 389.0 ns at the 8 UI of lane skew that the board assumption allows, 415.5 ns at 24 UI | `doc/budgets.rst` | at 8 UI only |
+| Snoops at one a flit | 74.6 million answered a second, each checked by the agent model (before the threads and cache were built) | `runs/tb-full.md` | yes |
+| Model-level injections flagged, per class | 110 of 110 in every class 1 to 8, no report on five clean seeds | `runs/model-injection.md` | yes |
+| RTL logs exactly what the model logs | 0 agent model reports on every short test, the `injection` test with threads and host traffic included | `runs/tb-short.md` | yes, on the short runs |
+| 600 MB/s of mixed line traffic | 879 MB/s in the cache unit test (a quarter each of thread reads and writes and host reads and writes, over four times the cache); 490 to 508 MB/s in the cache's own smoke test at about 75% misses on all eight banks | `runs/cache-rate.md` | no, not shown on the whole card |
+| Testbench line coverage at least 90% | not run on this tree (92.7% before the threads and the cache) | | not measured |
+| Netlist smoke test | 2 passed, 0 failed on the whole card's netlist (commit 7873eba): 372 snoops, worst 362.3 ns, no model report, `ID` and registers read | `runs/netlist-xcheck.md` | yes |
+| Four-state run, no unknown control output after reset | both runs clean, 20,000 samples each | `runs/netlist-xcheck.md` | yes |
+| Out of context, a third faster than the clock | link, bank, engine, SDRAM, traces and pattern helpers met; threads 106.1 and cache 93.6 MHz against 120; transmit link 197.2 to 202.7 MHz against 200 | `runs/ooc-units-2.md`, `runs/ooc-link-3.md`, `runs/sdram-ooc.md` | no for the threads, the cache and the transmit link |
 | SDRAM efficiency at least 62.5% on mixed traffic | 84.6% to 86.3% in the unit test | `runs/sdram-test.md` | yes, unit level |
-| Protocol models | three models pass, fifteen planted faults caught | `doc/protocol_models.rst` | yes |
-| CI in about twenty minutes | 21 minutes from a clean build | `make ci` | near |
+| Protocol models | three models pass, every planted fault caught | `doc/protocol_models.rst` | yes |
+| CI in about twenty minutes | 24 minutes (1,439 s) from a clean build of commit 743c403, stages side by side; 31 minutes (1,857 s) for commit 7873eba while the netlist run shared the machine | `.ci/run` | no |
 
 ## Known issues
 
-1. The stimulus threads with their trackers, the device cache with its pattern
-   checker, and the two traces are not built. Their ports are tied idle, and
-   a `MEM_WR` never takes its pass, because its pattern check never arrives.
-   An engine reset requested behind a queued `MEM_WR` therefore never ends.
-2. `eng_clk` misses 90 MHz on seeds 2, 3 and 4 (88.09 to 89.28 MHz). The
-   critical path runs from the receive flit FIFO's block RAM, read without
-   its output register, through the decoder into the per-bank credit
-   counters. Registering it costs one `eng_clk` cycle on the snoop path.
-3. Snoops whose flit or answer crosses a replay or a retrain exceed 400 ns
-   after the replay time is removed (`crc_errors`, `dr11_replay_window`,
-   `reset_link`, `clock_loss_retrain` in `tb/known-misses.txt`). The excess
-   is not yet placed in the card or in the testbench's accounting.
-4. The testbench sees the card keep 64 flits unacknowledged
-   (`dr11_replay_window`, `dr12_sequence_wrap`, `refusal`). The link's own
-   loopback test, which checks that no new flit leaves with 63 outstanding,
-   passes, so the cause is not yet placed in the card or the testbench.
-5. The snoop latency budget holds at the 8 UI of lane skew that the board
-   assumption allows, with 11 ns of margin, and fails at 24 UI. Two engine
-   registers on the answer path (`answer_fifo` in `state_bank.sv`, the output
-   slice in `engine_core.sv`) cost 22 ns beyond the plan.
-6. Neither link direction reaches 200 MHz out of context (receive 190.2,
-   transmit 187.6 MHz), although both meet 150 MHz in the whole design.
-7. The netlist smoke test fails: the synthesized netlist never trains its
-   receive link. The cause is not traced.
-8. The four-state run of the RTL as written finds `pll_reset` unknown, because
-   the reference monitor's synchronizers have no initial value, which the
-   specification now requires. The run with configuration values is clean.
-9. The SDRAM read capture at the slow corner has 0.2 to 0.4 ns of margin
-   against an assumed 0.5 ns of drift. A later capture clock phase is
-   proposed in the budgets document but not built.
-10. A state bank takes 2,758 LUT cells and 9 block RAMs against the plan's
-    1,700 and 8, mostly for the grant-joins-snoop match and the open-request
-    table. Nothing was cut to fit.
-11. The directed cases in `tests/cases/` run on the C++ models only. None can
-    run on the RTL yet, because each needs a preloaded state word, a thread
-    or the cache.
-12. The DR-1 test (answers never queue behind data or other messages) is not
-    run on the RTL, because nothing yet produces data chunks or device
-    requests.
-13. Only the worst routed crossing of each clock pair is compared with its
-    bound, not every crossing listed in the clock and reset plan.
-14. The register port answers 0x01 during an engine sweep, while the clock and
-    reset plan says it stays open. One of the two must change.
-15. The SDRAM unit's `training_failed` and `delay_tap` outputs are not in the
-    register map.
-16. `make model` needs Debian's `rumur`, which CI does not install, so the
-    Murphi models run outside CI only.
-17. The model-level injection figures compare the agent model with the host
-    model. The RTL's own flagged rate per class needs the threads and the
-    cache, and has not been measured.
-18. The message model runs at one line. A two-line run was stopped undecided
-    after 600 s and 40.5 million states. The models leave out the untracked
-    state, time-outs, `SNP_CUR`, training, link credits and data chunks as
-    separate flits, as the protocol models document says.
+1. The design is larger than the plan. Synthesis gives 57,519 LUT4 against
+   about 52,000, and packing fills 92% of the logic cells. The state banks
+   take about 3,500 cells each against 1,700, the threads 18,853 LUT4 against
+   17,600, and the device cache with its helpers 7,415 LUT4 and 36 block RAMs
+   against 4,000 and 34. Nothing was cut to fit.
+2. The full-size place and route of the whole card misses every fast
+   clock. With the placement regions, the static placer's strict
+   legalisation did not finish in 40 minutes on any seed, and without them
+   the placer's estimate is 49 to 52 MHz on `eng_clk` and 76 to 113 MHz on
+   the link clocks. The placer spreads a design at 92% of the logic cells
+   over the die, so the loss is distance, while every unit meets its clock
+   out of context. The card must come down towards the plan's size before
+   the regions can be placed again (issue 1).
+3. The threads (106.1 MHz) and the device cache (93.6 MHz) meet 90 MHz out
+   of context but not the third above it. The transmit link reaches 197.2,
+   199.5 and 202.7 MHz on three seeds against 200, limited by the answer
+   FIFO's read and the acknowledge window test.
+4. The 600 MB/s of mixed line traffic is not shown on the whole card. The
+   cache's smoke test reaches 490 to 508 MB/s at about 75% misses, because
+   its front end picks a new action only when idle, a change that closed
+   timing at 93.6 MHz. The cache unit test reaches 879 MB/s on a lighter mix.
+5. The netlist cell check runs in Icarus only, which orders a race between
+   a block RAM's output and the flip-flops on its clock edge the other way
+   from Verilator. A cell model fault of that kind (the block RAM model's
+   blocking update, now fixed) therefore passed the check and showed only
+   in the netlist smoke test.
+6. A ``GO`` that arrives close to the 4,096-flit deadline can lose the race
+   to its time-out, and a request that waits for a device-request credit
+   starts its count before it leaves (DR-60). Clean traffic answers within
+   441 `TIME` in the model runs, far from the limit.
+7. The log latency bound of 512 flit times, which keeps the first entry's
+   flit inside the frozen trace, is not enforced for thread-read entries
+   when many misses queue at one SDRAM (DR-61).
+8. Eight host-request credits carry at most about 540 MB/s of host lines
+   (DR-62), so the 600 MB/s target relies on thread fills and write-backs.
+9. The snoop latency budget holds at the 8 UI of lane skew that the board
+   assumption allows, with 11 ns of margin, and fails at 24 UI.
+10. The SDRAM read capture at the slow corner has 0.2 to 0.4 ns of margin
+    against an assumed 0.5 ns of drift. A later capture clock phase is
+    proposed in the budgets document but not built.
+11. No routed run of this tree exists, so no hold check ran and no crossing
+    was compared with its bound. The script that does it compares only the
+    worst routed crossing of each clock pair, not every crossing listed in
+    the clock and reset plan.
+12. The directed cases in `tests/cases/` run on the C++ models only. None
+    can run on the RTL through the pins, because each preloads a state word
+    or places a pass.
+13. The unit tests of the threads and the trace let two operator mutants
+    through that change port behaviour (a `>=` made `>` in
+    `thread_tracker.sv` and an `&&` made `||` in `flit_trace.sv`, found by a
+    mutation run outside CI). They are not yet
+    classified as equivalent or as gaps.
+14. The device cache is not tested under a card or SDRAM reset in mid-traffic,
+    and the top-level reset tests run without the threads.
+15. The agent model has no cache queue, so the owed mark of a joined pass,
+    the lazy fill and the victim pass's need for cache room are checked only
+    by the cache and engine unit tests.
+16. Line coverage was not measured on this tree.
+17. CI takes 24 to 31 minutes against the aim of twenty. Synthesis of the
+    whole card takes about 8 minutes and the planted faults about 13 after
+    it, because each fault waits for the checks that it reuses.
+18. `make model` needs Debian's `rumur`, which CI does not install, so the
+    Murphi models run outside CI only. The message model runs at one line,
+    because a two-line run was stopped undecided after 600 s.

@@ -19,8 +19,25 @@ matches its RTL on every output in every cycle.
 | `tb-netlist-align`, 8 draws | after the fix | 8 passed, 0 failed |
 | `tb-netlist`, seed 1, link and engine only | 3aac202 with the fix | 2 passed, 0 failed: link up at 110.0 us, 372 snoops, worst 362.3 ns, no model report |
 | `tb-netlist`, seed 1, whole card | 42e3994 | 0 passed, 2 failed: link up at 110.0 us, then the first answer leaves for a line with no snoop outstanding (0x004c, 0x0720) and one snoop is never answered |
+| `tb-netlist`, seed 1, whole card, cell model fixed | 7873eba | 2 passed, 0 failed |
 
-The whole-card netlist fails, while the same tests pass on the RTL. The cause is not yet found.
+The whole-card netlist failed, while the same tests pass on the RTL. The engine's netlist,
+synthesized alone and run as a shadow of the RTL in the engine unit test, matched it in every one
+of 224,282 cycles, so the engine was not the cause. Probes in the card's netlist showed every
+flit taken from the receive flit FIFO one entry early: the first snoop was never decoded, and the
+last take read a slot 32 entries old, whose snoop was answered twice. The fault is in the
+testbench's `DP16KD` cell model (`tb/netlist/ecp5_cells.v`), which copied its read word back
+through a task's `inout` argument, a blocking assignment inside the clock's `always` block.
+Verilator then let the flip-flops on the same edge capture the word read at that edge. Icarus
+orders the race the other way, which is why the cell check passed. A small reproduction (a 36-bit
+block RAM whose read address moves every cycle, read by 36 flip-flops) gave 62 errors with the
+old model in Verilator and none in Icarus, and none in either with the outputs updated without
+blocking.
+
+With the cell model fixed, `make tb-netlist` on the whole card's netlist of commit 7873eba
+(seed 1) gave `2 passed, 0 failed`: the link up at 110.0 us, 372 snoops answered with the worst
+at 362.3 ns and no model report in `training_skew`, and the `ID` and register reads in
+`registers`. The cell check gave `1 passed, 0 failed` in Icarus.
 
 ## Four-state runs
 
