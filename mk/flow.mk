@@ -9,7 +9,7 @@ DEVICE := --85k --package CABGA756 --speed 8
 PNR_SEED := 1
 PNR_SEEDS := 2 3 4
 
-.PHONY: lint synth pack pnr-full pnr-seeds pnr-regions
+.PHONY: lint synth pack pnr-full pnr-seeds pnr-regions cells
 
 
 # Lint
@@ -18,6 +18,9 @@ lint:
 	@echo "lint: passed"
 
 # Synthesis
+#
+# Map to four-input LUTs only, as the out-of-context runs do. Wide-function muxes bring no LUT
+# saving on the whole card and tie LUT pairs into one slice, which the legaliser must keep.
 #
 # Keep every register meant for an I/O cell. read_slang inlines the parameterized pin modules,
 # so registers of pins with equal next values (SDRAM address bits while the engine-side ports
@@ -29,8 +32,19 @@ $(FLOW)/mantelet.json: $(RTL)
 	mkdir -p $(FLOW)
 	TMPDIR=/tmp yosys -q -l $(FLOW)/synth.log -p "read_slang -D SYNTHESIS -v $(ECP5_CELLS) $(RTL); \
 	  setattr -set keep 1 a:syn_useioff %ci1 t:\$$*dff* %i; \
-	  synth_ecp5 -top mantelet_top -json $@; tee -o $(FLOW)/synth_stat.txt stat"
+	  synth_ecp5 -nowidelut -top mantelet_top -json $@; tee -o $(FLOW)/synth_stat.txt stat"
 	@echo "synth: wrote $@"
+
+# Cells of every unit, from a synthesis that keeps the hierarchy
+cells: $(FLOW)/cells.md
+
+$(FLOW)/cells.md: $(RTL) scripts/unit_cells.py
+	mkdir -p $(FLOW)
+	TMPDIR=/tmp yosys -q -l $(FLOW)/cells.log -p "read_slang --keep-hierarchy -D SYNTHESIS -v $(ECP5_CELLS) $(RTL); \
+	  setattr -set keep 1 a:syn_useioff %ci1 t:\$$*dff* %i; \
+	  synth_ecp5 -nowidelut -noflatten -top mantelet_top; tee -q -o $(FLOW)/cells_stat.txt stat"
+	python3 scripts/unit_cells.py $(FLOW)/cells_stat.txt > $@
+	cat $@
 
 # Packing with the real constraint file
 pack: $(FLOW)/mantelet.json
