@@ -6,6 +6,7 @@ export BUILD
 
 include $(sort $(wildcard mk/*.mk))
 
+# The planted faults go first, because their copies build on their own and take longest
 .PHONY: ci
-ci: $(CI_TARGETS)
+ci: faults-plant $(CI_TARGETS)
 	@echo "ci: all stages passed"

@@ -3,7 +3,7 @@
 TOP_BUILD := $(BUILD)/top
 TOP_VERILATOR := verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD
 
-.PHONY: check-constraints top-test faults faults-draw
+.PHONY: check-constraints top-test faults faults-plant faults-draw
 
 CI_TARGETS += check-constraints lint top-test synth pack faults
 
@@ -41,10 +41,16 @@ top-test: $(TOP_BUILD)/register_bus/Vtb_register_bus $(TOP_BUILD)/reference_moni
 
 # Planted faults, each in its own copy of the tree and tried only by the checks that reach its line
 #
-# The catching checks are confirmed on the clean tree in the same build folder, so they run first
-faults: check-constraints lint top-test link-test engine-lint engine-test threads-lint threads-test cache-lint \
-  cache-test trace-lint trace-test tb-short synth pack
-	python3 scripts/plant_faults.py run --table tests/faults/table.csv --work $(TOP_BUILD)/faults --build $(BUILD)
+# The copies need nothing from the clean build, so they start with the first stages. Each catching
+# check is then confirmed on the clean tree in CI's build folder, once that check has run there.
+FAULT_JOBS ?= 4
+
+faults-plant:
+	python3 scripts/plant_faults.py plant --table tests/faults/table.csv --work $(TOP_BUILD)/faults --jobs $(FAULT_JOBS)
+
+faults: faults-plant check-constraints lint top-test link-test engine-lint engine-test threads-lint threads-test \
+  cache-lint cache-test trace-lint trace-test tb-short synth pack
+	python3 scripts/plant_faults.py confirm --table tests/faults/table.csv --work $(TOP_BUILD)/faults --build $(BUILD)
 
 faults-draw:
 	python3 scripts/plant_faults.py draw --table tests/faults/table.csv --count $(or $(COUNT),1) --seed $(or $(SEED),1) $(if $(KIND),--kind $(KIND))

@@ -3,6 +3,7 @@
 
 import argparse
 import csv
+import json
 import random
 import re
 import shutil
@@ -221,33 +222,23 @@ def apply(row, destination):
     return matches[0] + 1
 
 
-def run(arguments):
-    rows = read_table(arguments.table)
-    work = Path(arguments.work).resolve()
-    work.mkdir(parents=True, exist_ok=True)
+def check_table(rows):
     active = [row for row in rows if row["status"] == "active"]
     kinds = {kind_of(row["file"]) for row in active}
     print(f"plant_faults: {len(active)} active faults of {len(rows)} rows")
     if len(active) < 3 or not kinds & {"constraints", "flow"}:
         print("plant_faults: FAIL the table needs three active faults, one in constraints or flow")
-        return 1
+        return None
     for row in active:
         unknown = [name for name in row["checks"].split(";") if name not in COMMANDS]
         if not row["checks"] or unknown:
             print(f"plant_faults: FAIL fault {row['id']} names no check or an unknown one: {row['checks']!r}")
-            return 1
+            return None
+    return active
 
-    # A check counts only where it passes on the clean tree, run here with the build folder of CI
-    baseline = {}
-    clean_build = Path(arguments.build).resolve()
 
-    def passes_clean(name):
-        if name not in baseline:
-            result = subprocess.run(COMMANDS[name] + [f"BUILD={clean_build}"], cwd=ROOT,
-                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-            baseline[name] = result.returncode == 0
-            print(f"plant_faults: clean tree {'passes' if baseline[name] else 'FAILS'} {name}", flush=True)
-        return baseline[name]
+def plant_all(active, work, jobs):
+    work.mkdir(parents=True, exist_ok=True)
 
     def plant(row):
         destination = work / f"fault-{row['id']}"
@@ -272,12 +263,29 @@ def run(arguments):
             print(f"plant_faults: fault {row['id']} passes {name} ({seconds:.0f} s)", flush=True)
         return None
 
-    # Plant the faults side by side, then confirm each catching check on the clean tree
-    with ThreadPoolExecutor(max_workers=arguments.jobs) as pool:
-        caught_by = dict(zip([row["id"] for row in active], pool.map(plant, active)))
+    # Plant the faults side by side
+    with ThreadPoolExecutor(max_workers=jobs) as pool:
+        return dict(zip([row["id"] for row in active], pool.map(plant, active)))
+
+
+def confirm(active, caught_by, clean_build):
+    # A check counts only where it passes on the clean tree, run here with the build folder of CI
+    baseline = {}
+
+    def passes_clean(name):
+        if name not in baseline:
+            result = subprocess.run(COMMANDS[name] + [f"BUILD={clean_build}"], cwd=ROOT,
+                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+            baseline[name] = result.returncode == 0
+            print(f"plant_faults: clean tree {'passes' if baseline[name] else 'FAILS'} {name}", flush=True)
+        return baseline[name]
 
     escaped = []
     for row in active:
+        if row["id"] not in caught_by:
+            print(f"plant_faults: FAIL fault {row['id']} has no planted result")
+            escaped.append(row["id"])
+            continue
         name = caught_by[row["id"]]
         if name is None:
             print(f"plant_faults: FAIL fault {row['id']} escaped every check that reaches it")
@@ -292,6 +300,26 @@ def run(arguments):
     return 1 if escaped else 0
 
 
+def run(arguments):
+    active = check_table(read_table(arguments.table))
+    if active is None:
+        return 1
+    work = Path(arguments.work).resolve()
+    if arguments.command in ("run", "plant"):
+        caught_by = plant_all(active, work, arguments.jobs)
+        if arguments.command == "plant":
+            (work / "results.json").write_text(json.dumps(caught_by, indent=1, sort_keys=True) + "\n")
+            print(f"plant_faults: wrote {work / 'results.json'}; the catching checks are confirmed by 'confirm'")
+            return 0
+    else:
+        results = work / "results.json"
+        if not results.exists():
+            print(f"plant_faults: FAIL {results} is missing, so no planted result can be confirmed")
+            return 1
+        caught_by = json.loads(results.read_text())
+    return confirm(active, caught_by, Path(arguments.build).resolve())
+
+
 def main():
     parser = argparse.ArgumentParser(description="Draw planted faults or run the checks on them")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -300,11 +328,12 @@ def main():
     drawing.add_argument("--count", type=int, default=1)
     drawing.add_argument("--seed", type=int, default=1)
     drawing.add_argument("--kind", choices=sorted(SOURCES))
-    running = commands.add_parser("run")
-    running.add_argument("--table", required=True)
-    running.add_argument("--work", required=True)
-    running.add_argument("--build", required=True, help="build folder of the clean tree")
-    running.add_argument("--jobs", type=int, default=2)
+    for name in ("run", "plant", "confirm"):
+        running = commands.add_parser(name)
+        running.add_argument("--table", required=True)
+        running.add_argument("--work", required=True)
+        running.add_argument("--build", required=name != "plant", help="build folder of the clean tree")
+        running.add_argument("--jobs", type=int, default=2)
     arguments = parser.parse_args()
     return draw(arguments) if arguments.command == "draw" else run(arguments)
 

@@ -48,7 +48,7 @@ write-version state for a 64K-line window.
 ## Test command
 
 ```
-make -j4 --output-sync=target ci
+make -j6 --output-sync=target ci
 ```
 
 `.ci/run` installs what the stages use and runs this command on a clean
