@@ -36,7 +36,7 @@ include tests/unit/engine/engine_test.mk
 $(ENGINE_BUILD)/%.json: $(ENGINE_SOURCES)
 	@mkdir -p $(ENGINE_BUILD)
 	TMPDIR=/tmp yosys -q -l $(ENGINE_BUILD)/$*_synth.log \
-	  -p "read_slang -D SYNTHESIS $(ENGINE_SOURCES) --top $*; synth_ecp5 -top $* -json $@; tee -o $(ENGINE_BUILD)/$*_stat.txt stat"
+	  -p "read_slang -D SYNTHESIS $(ENGINE_SOURCES) --top $*; synth_ecp5 -nowidelut -top $* -json $@; tee -o $(ENGINE_BUILD)/$*_stat.txt stat"
 
 # Place and route it alone at the out-of-context target
 engine-ooc-bank: $(ENGINE_BUILD)/state_bank.json
@@ -55,3 +55,16 @@ engine-ooc-slow:
 	python3 tests/unit/engine/slow_endpoints.py $(ENGINE_BUILD)/mantelet_engine_report.json --frequency $(ENGINE_FREQUENCY)
 
 engine-ooc: engine-ooc-bank engine-ooc-whole
+
+# Count the cells of each engine unit from a synthesis that keeps the hierarchy
+.PHONY: engine-cells
+
+engine-cells: $(ENGINE_BUILD)/cells.md
+	cat $<
+
+$(ENGINE_BUILD)/cells.md: $(ENGINE_SOURCES) tests/unit/engine/engine_cells.py
+	@mkdir -p $(ENGINE_BUILD)
+	@echo "engine-cells: synth_ecp5 -nowidelut -noflatten on mantelet_engine"
+	TMPDIR=/tmp yosys -q -l $(ENGINE_BUILD)/cells.log -p "read_slang --keep-hierarchy -D SYNTHESIS $(ENGINE_SOURCES) \
+	  --top mantelet_engine; synth_ecp5 -nowidelut -noflatten -top mantelet_engine; tee -q -o $(ENGINE_BUILD)/cells_stat.txt stat"
+	python3 tests/unit/engine/engine_cells.py $(ENGINE_BUILD)/cells_stat.txt > $@
