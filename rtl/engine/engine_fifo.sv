@@ -20,7 +20,7 @@ module engine_fifo #(
   logic [ADDRESS_BITS-1:0] write_pointer;
   logic [ADDRESS_BITS-1:0] read_pointer;
   logic                    pop;
-  logic [ADDRESS_BITS:0]   count;
+  logic [ADDRESS_BITS-1:0] read_next;
 
   // Store without a full check because every writer holds a credit for its entry.
   always_ff @(posedge clock)
@@ -29,21 +29,21 @@ module engine_fifo #(
 
   assign read_data = memory[read_pointer];
   assign pop       = read_valid && read_ready;
+  assign read_next = read_pointer + 1'b1;
 
-  // Move the pointers and keep the not-empty flag in a register
+  // Move the pointers and keep the not-empty flag in a register. A pop empties the FIFO exactly
+  // when the next read slot is the write slot, because a full FIFO has its pointers equal.
   always_ff @(posedge clock)
     if (reset) begin
       write_pointer <= '0;
       read_pointer  <= '0;
-      count         <= '0;
       read_valid    <= 1'b0;
     end else begin
       if (write_valid)
         write_pointer <= write_pointer + 1'b1;
       if (pop)
-        read_pointer <= read_pointer + 1'b1;
-      count      <= count + (ADDRESS_BITS+1)'(write_valid) - (ADDRESS_BITS+1)'(pop);
-      read_valid <= write_valid || (read_valid && !(pop && count == (ADDRESS_BITS+1)'(1)));
+        read_pointer <= read_next;
+      read_valid <= write_valid || (read_valid && !(pop && read_next == write_pointer));
     end
 
 endmodule
