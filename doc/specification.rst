@@ -1079,6 +1079,19 @@ entry reaches the log at most 512 flit times after its flit (a thread read
 waits for at most 8 lines queued at its SDRAM), so the frozen window of 1,024
 flits always holds the flit that caused the first entry.
 
+Inside the engine, the queues, the bank passes and the log collector carry
+only bits 11:0 of a flit index or of ``TIME``. The engine rebuilds word 2 of
+each entry once, after the log collector. It takes the high bits from the
+index of the newest flit that the decoder has taken (thread 8) or from
+``TIME`` (threads 0 to 7), and subtracts one from them when the entry's low
+bits are above the reference's. The rebuild is exact while an entry is less
+than 4,096 flits or ``TIME`` counts old. The log bound of 512 flit times
+allows at most 544 flit indexes, because the receive FIFO can hand 32 flits
+over faster than they arrive, and 512 counts of ``TIME``. The testbenches
+check every rebuilt entry against 544 and print the oldest entry of the run.
+The pattern checker's entries carry their full 32-bit ``TIME`` and are not
+rebuilt.
+
 
 Clocks and crossings
 --------------------

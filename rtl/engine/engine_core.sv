@@ -66,7 +66,8 @@ module engine_core
   logic              sweeping_seen;
   logic              decoder_log_valid;
   logic              decoder_log_ready;
-  log_entry_t        decoder_log;
+  engine_log_t       decoder_log;
+  logic [31:0]       flit_index;
 
   engine_decoder decoder (
     .clock          (clock),
@@ -78,6 +79,7 @@ module engine_core
     .flit_ready     (flit_ready),
     .flit           (flit),
     .route          (decoded),
+    .flit_index     (flit_index),
     .snoop_freed    (snoop_freed_back),
     .response_freed (response_freed_back),
     .host_freed     (host_freed_back),
@@ -180,14 +182,14 @@ module engine_core
   logic [BANKS-1:0]       answer_waiting, answer_taken;
   answer_t [BANKS-1:0]    bank_answer;
   logic [BANKS:0]         log_waiting, log_taken;
-  log_entry_t [BANKS:0]   bank_log;
+  engine_log_t [BANKS:0]  bank_log;
   logic [BANKS-1:0]       request_waiting, request_taken;
   message_t [BANKS-1:0]   bank_request;
   logic [BANKS-1:0]       response_taken, host_taken;
   logic [BANKS-1:0]       answer_offered, answer_accepted;
   answer_t [BANKS-1:0]    answer_offer;
   logic [BANKS-1:0]       log_offered, log_accepted;
-  log_entry_t [BANKS-1:0] log_offer;
+  engine_log_t [BANKS-1:0] log_offer;
   logic [BANKS-1:0]       request_offered, request_accepted;
   message_t [BANKS-1:0]   request_offer;
   logic [BANKS-1:0]       response_taken_near, host_taken_near;
@@ -213,10 +215,15 @@ module engine_core
       response_found = 1'b0;
       host_found     = 1'b0;
       sweep_found    = word.sweep;
-      snoop_next     = '0;
-      response_next  = '0;
-      host_next      = '0;
       response_first = 1'b0;
+
+      // Leave the fields of a channel without a message as they fall, because its valid is low
+      snoop_next     = '{opcode: word.slot[0].opcode[1:0], line: word.slot[0].line[15:3],
+                         index: word.index, stamp: word.stamp};
+      response_next  = '{flip: word.slot[0].opcode == OP_GO_FLIP, state: word.slot[0].state,
+                         tag: word.slot[0].tag, line: word.slot[0].line[15:3], index: word.index};
+      host_next      = '{write: word.slot[0].opcode == OP_MEM_WR, state: word.slot[0].state,
+                         tag: word.slot[0].tag, line: word.slot[0].line[15:3], index: word.index};
       for (int s = 0; s < 2; s++)
         if (word.slot[s].valid && word.slot[s].line[2:0] == 3'(b))
           case (word.slot[s].channel)
@@ -317,7 +324,7 @@ module engine_core
       .out_data  (bank_answer[b])
     );
 
-    stream_slice #(.WIDTH($bits(log_entry_t)), .FULL_RATE(1'b0)) log_slice (
+    stream_slice #(.WIDTH($bits(engine_log_t)), .FULL_RATE(1'b0)) log_slice (
       .clock     (clock),
       .reset     (reset),
       .in_valid  (log_offered[b]),
@@ -345,8 +352,9 @@ module engine_core
 
   logic       answer_merged_valid, answer_merged_ready;
   answer_t    answer_merged;
-  logic       log_merged_valid, log_merged_ready;
-  log_entry_t log_merged;
+  logic        log_merged_valid, log_merged_ready;
+  engine_log_t log_merged;
+  log_entry_t  log_rebuilt;
 
   stream_merge #(.WIDTH($bits(answer_t)), .SOURCES(BANKS)) answer_collector (
     .clock        (clock),
@@ -370,7 +378,7 @@ module engine_core
     .out_data  (answer)
   );
 
-  stream_slice #(.WIDTH($bits(log_entry_t)), .FULL_RATE(1'b0)) decoder_log_slice (
+  stream_slice #(.WIDTH($bits(engine_log_t)), .FULL_RATE(1'b0)) decoder_log_slice (
     .clock     (clock),
     .reset     (reset),
     .in_valid  (decoder_log_valid),
@@ -381,7 +389,7 @@ module engine_core
     .out_data  (bank_log[BANKS])
   );
 
-  grant_merge #(.WIDTH($bits(log_entry_t)), .SOURCES(BANKS + 1)) log_collector (
+  grant_merge #(.WIDTH($bits(engine_log_t)), .SOURCES(BANKS + 1)) log_collector (
     .clock        (clock),
     .reset        (reset),
     .source_valid (log_waiting),
@@ -392,12 +400,68 @@ module engine_core
     .merged_data  (log_merged)
   );
 
+  // Rebuild the full index of each entry from the newest flit index or from TIME. Both references
+  // only grow, and an entry is formed several cycles after its flit or pass, so references that
+  // trail by two cycles are still at or past the entry's own value.
+  logic [31:0] flit_reference_near, flit_reference;
+  logic [31:0] time_reference;
+  logic [31:0] reference;
+  logic        wrapped;
+
+  always_ff @(posedge clock) begin
+    flit_reference_near <= flit_index;
+    flit_reference      <= flit_reference_near;
+    time_reference      <= inbound_time;
+  end
+
+  assign reference = log_merged.thread == 4'd8 ? flit_reference : time_reference;
+  assign wrapped   = log_merged.index > reference[INDEX_BITS-1:0];
+
+  always_comb begin
+    log_rebuilt = '{class_code: log_merged.class_code, thread: log_merged.thread, opcode: log_merged.opcode,
+                    zero: 2'd0, state_before: log_merged.state_before, line: log_merged.line,
+                    detail: log_merged.detail, index: '0};
+    log_rebuilt.index = {reference[31:INDEX_BITS] - (32-INDEX_BITS)'(wrapped), log_merged.index};
+  end
+
+`ifndef SYNTHESIS
+  // Check the age of every rebuilt entry against the log bound of 512 flit times, plus the 32 flits
+  // that the receive FIFO can hand over faster than they arrive. A wrong rebuild beyond the 4,096
+  // that the short index tells apart shows as a log mismatch in the testbenches instead.
+  localparam int unsigned AGE_LIMIT = 512 + 32;
+
+  int unsigned age;
+  int unsigned worst_flit_age;
+  int unsigned worst_time_age;
+
+  assign age = reference - log_rebuilt.index;
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      worst_flit_age <= 0;
+      worst_time_age <= 0;
+    end else if (log_merged_valid && log_merged_ready) begin
+      if (log_merged.thread == 4'd8 && age > worst_flit_age)
+        worst_flit_age <= age;
+      if (log_merged.thread != 4'd8 && age > worst_time_age)
+        worst_time_age <= age;
+      if (age > AGE_LIMIT)
+        $error("engine log: entry class %0d line %04x is %0d past its %s, over the bound of %0d",
+               log_merged.class_code, log_merged.line, age, log_merged.thread == 4'd8 ? "flit" : "pass",
+               AGE_LIMIT);
+    end
+
+  final
+    $display("engine log: oldest entry %0d flits after its flit, %0d TIME after its pass", worst_flit_age,
+             worst_time_age);
+`endif
+
   stream_slice #(.WIDTH($bits(log_entry_t)), .FULL_RATE(1'b0)) log_out (
     .clock     (clock),
     .reset     (reset),
     .in_valid  (log_merged_valid),
     .in_ready  (log_merged_ready),
-    .in_data   (log_merged),
+    .in_data   (log_rebuilt),
     .out_valid (log_valid),
     .out_ready (log_ready),
     .out_data  (log_entry)

@@ -15,6 +15,7 @@ module engine_decoder
   input  rx_flit_t    flit,
 
   output crossbar_t   route,
+  output logic [31:0] flit_index,
 
   input  logic [7:0]  snoop_freed,
   input  logic [7:0]  response_freed,
@@ -22,7 +23,7 @@ module engine_decoder
 
   output logic        log_valid,
   input  logic        log_ready,
-  output log_entry_t  log_entry,
+  output engine_log_t log_entry,
 
   output logic        chunk_valid,
   output logic [2:0]  chunk_index,
@@ -66,6 +67,9 @@ module engine_decoder
   always_ff @(posedge clock)
     if (accept)
       input_flit <= flit;
+
+  // Give the newest flit index to the log, which rebuilds every entry's index from it
+  assign flit_index = input_flit.index;
 
   // ---------------------------------------------------------------------------------------------
   // Slot decode
@@ -156,13 +160,13 @@ module engine_decoder
   route_t      pending_route;
   logic        pending_reserved;
   logic        pending_announce;
-  logic [31:0] held_index;
+  short_index_t held_index;
   logic [15:0] held_stamp;
 
   route_t      issue_route [2];
   logic        issue_reserved [2];
   logic        issue_announce [2];
-  logic [31:0] issue_index;
+  short_index_t issue_index;
   logic [15:0] issue_stamp;
 
   // Take the held second slot, or the slots of the new flit
@@ -172,7 +176,7 @@ module engine_decoder
       issue_reserved[s] = 1'b0;
       issue_announce[s] = 1'b0;
     end
-    issue_index = input_flit.index;
+    issue_index = input_flit.index[INDEX_BITS-1:0];
     issue_stamp = input_flit.stamp;
     if (pending_valid) begin
       issue_route[0]    = pending_route;
@@ -200,7 +204,7 @@ module engine_decoder
       pending_route    <= slot_route[1];
       pending_reserved <= slot_reserved[1];
       pending_announce <= slot_announce[1];
-      held_index       <= input_flit.index;
+      held_index       <= input_flit.index[INDEX_BITS-1:0];
       held_stamp       <= input_flit.stamp;
     end
 
@@ -275,7 +279,7 @@ module engine_decoder
   logic [2:0]           data_index;
   logic [15:0]          data_line;
   logic [95:0]          data_body;
-  logic [31:0]          data_flit_index;
+  short_index_t         data_flit_index;
   logic                 data_taken;
   logic                 data_starts;
   logic [15:0]          announce_line;
@@ -290,7 +294,7 @@ module engine_decoder
       data_index      <= input_flit.body[95:93];
       data_line       <= input_flit.body[87:72];
       data_body       <= input_flit.body;
-      data_flit_index <= input_flit.index;
+      data_flit_index <= input_flit.index[INDEX_BITS-1:0];
     end
 
   always_comb
@@ -351,9 +355,16 @@ module engine_decoder
   logic       reserved_valid;
   logic [3:0] reserved_opcode;
   logic [15:0] reserved_line;
-  logic [31:0] reserved_index;
-  logic       log_write;
-  log_entry_t log_form;
+  short_index_t reserved_index;
+  typedef struct packed {
+    logic [3:0]   opcode;
+    logic [15:0]  line;
+    short_index_t index;
+  } protocol_entry_t;
+
+  logic            log_write;
+  protocol_entry_t log_form;
+  protocol_entry_t log_head;
   logic [4:0] log_held;
   logic       log_pop;
 
@@ -374,21 +385,24 @@ module engine_decoder
       log_write <= 1'b0;
     else begin
       log_write <= reserved_valid || (data_valid && !data_taken);
-      log_form  <= '{class_code: V_HOST_PROTOCOL, thread: 4'd8,
-                     opcode: reserved_valid ? reserved_opcode : 4'd0, zero: 2'd0, state_before: '0,
+      log_form  <= '{opcode: reserved_valid ? reserved_opcode : 4'd0,
                      line: reserved_valid ? reserved_line : data_index == 3'd0 ? data_line : 16'd0,
-                     detail: 16'd0, index: reserved_valid ? reserved_index : data_flit_index};
+                     index: reserved_valid ? reserved_index : data_flit_index};
     end
 
-  engine_fifo #(.WIDTH($bits(log_entry_t)), .DEPTH(16)) log_fifo (
+  // Queue only the fields that vary, the class and the zero state word being the same for all
+  engine_fifo #(.WIDTH($bits(protocol_entry_t)), .DEPTH(16)) log_fifo (
     .clock       (clock),
     .reset       (reset),
     .write_valid (log_write),
     .write_data  (log_form),
     .read_valid  (log_valid),
     .read_ready  (log_ready),
-    .read_data   (log_entry)
+    .read_data   (log_head)
   );
+
+  assign log_entry = '{class_code: V_HOST_PROTOCOL, thread: 4'd8, opcode: log_head.opcode, state_before: '0,
+                       line: log_head.line, detail: 16'd0, index: log_head.index};
 
   assign log_pop = log_valid && log_ready;
 

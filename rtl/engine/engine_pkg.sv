@@ -14,6 +14,13 @@ package engine_pkg;
   localparam int HOST_DEPTH     = 8;
   localparam int OUTPUT_DEPTH   = 16;
 
+  // The engine carries the low bits of each flit index and pass time, and rebuilds the full value
+  // before the log. An entry reaches the log at most 512 flit times after its flit, well inside the
+  // 4,096 that these bits tell apart.
+  localparam int INDEX_BITS = 12;
+
+  typedef logic [INDEX_BITS-1:0] short_index_t;
+
   // inbound channels
   localparam logic [1:0] CHANNEL_SNOOP    = 2'd0;
   localparam logic [1:0] CHANNEL_RESPONSE = 2'd1;
@@ -33,7 +40,7 @@ package engine_pkg;
   typedef struct packed {
     route_t [1:0] slot;
     logic         sweep;
-    logic [31:0]  index;
+    short_index_t index;
     logic [15:0]  stamp;
   } crossbar_t;
 
@@ -41,7 +48,7 @@ package engine_pkg;
   typedef struct packed {
     logic [1:0]            opcode;   // low bits of SNP_DATA, SNP_INV, SNP_CUR
     logic [LINE_INDEX-1:0] line;
-    logic [31:0]           index;
+    short_index_t          index;
     logic [15:0]           stamp;
   } snoop_entry_t;
 
@@ -50,7 +57,7 @@ package engine_pkg;
     logic [1:0]            state;
     logic [7:0]            tag;
     logic [LINE_INDEX-1:0] line;
-    logic [31:0]           index;
+    short_index_t          index;
   } response_entry_t;
 
   typedef struct packed {
@@ -58,8 +65,27 @@ package engine_pkg;
     logic [1:0]            state;
     logic [7:0]            tag;
     logic [LINE_INDEX-1:0] line;
-    logic [31:0]           index;
+    short_index_t          index;
   } host_entry_t;
+
+  // A log entry inside the engine. The thread field tells the index apart: a flit index for a
+  // host message (thread 8), TIME at the pass for a thread operation.
+  typedef struct packed {
+    logic [3:0]   class_code;
+    logic [3:0]   thread;
+    logic [3:0]   opcode;
+    state_word_t  state_before;
+    logic [15:0]  line;
+    logic [15:0]  detail;
+    short_index_t index;
+  } engine_log_t;
+
+  // A device request in its bank queue, the fields that the host reads
+  typedef struct packed {
+    logic [3:0]            opcode;
+    logic [7:0]            tag;
+    logic [LINE_INDEX-1:0] line;
+  } request_entry_t;
 
   // thread side
   localparam logic [1:0] THREAD_READ    = 2'd0;

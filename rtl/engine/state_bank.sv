@@ -48,7 +48,7 @@ module state_bank
   output answer_t         answer,
   output logic            log_valid,
   input  logic            log_ready,
-  output log_entry_t      log_entry,
+  output engine_log_t     log_entry,
   output logic            request_valid,
   input  logic            request_ready,
   output message_t        request
@@ -63,30 +63,52 @@ module state_bank
     logic [7:0]  tag;
     logic [1:0]  state;
     logic        flip;
-    logic [31:0] index;
-    logic [31:0] response_index;
+    short_index_t index;
+    short_index_t response_index;
     logic [15:0] stamp;
     logic [11:0] version;          // written version less one
     logic [3:0]  writer;
     logic        corrupt;
   } pass_t;
 
-  // A pass leaves at most two entries: its grant's and its snoop's.
+  // A pass leaves at most two entries: its grant's and its snoop's. The bank bits of the line and
+  // the snoop's thread are the same for every entry, so they are not queued.
   typedef struct packed {
-    log_entry_t  first;
-    logic        second_valid;
-    logic [3:0]  second_class;
-    logic [3:0]  second_opcode;
-    state_word_t second_before;
-    logic [31:0] second_index;
+    logic [3:0]   class_code;
+    logic [3:0]   thread;
+    logic [3:0]   opcode;
+    state_word_t  state_before;
+    line_t        line;
+    logic [15:0]  detail;
+    short_index_t index;
+  } first_entry_t;
+
+  typedef struct packed {
+    first_entry_t first;
+    logic         second_valid;
+    logic [3:0]   second_class;
+    logic [1:0]   second_opcode;
+    state_word_t  second_before;
+    short_index_t second_index;
   } log_pair_t;
 
   typedef struct packed {
     logic        flip;
     logic [1:0]  state;
     logic [7:0]  tag;
-    logic [31:0] index;
+    short_index_t index;
   } grant_t;
+
+  // A queued snoop: what the arbiter reads at the head, and what only its pass record needs
+  typedef struct packed {
+    logic [1:0] opcode;
+    line_t      line;
+  } snoop_order_t;
+
+  typedef struct packed {
+    short_index_t index;
+    logic [15:0]  stamp;
+  } snoop_tail_t;
 
   typedef struct packed {
     state_word_t word;
@@ -158,11 +180,12 @@ module state_bank
   // Snoop queue
 
   logic         snoop_head_valid;
-  snoop_entry_t snoop_head;
+  snoop_order_t snoop_arriving;
+  snoop_order_t snoop_head;
   logic         snoop_second_valid;
-  snoop_entry_t snoop_second;
+  snoop_order_t snoop_second;
   logic         snoop_fifo_valid;
-  snoop_entry_t snoop_fifo_head;
+  snoop_order_t snoop_fifo_head;
   logic         snoop_head_load;
   logic         snoop_second_load;
   logic         snoop_to_head;
@@ -183,12 +206,13 @@ module state_bank
 
   // Take the next head's line from a register, never from the FIFO's LUT RAM
   assign snoop_next_line    = snoop_second_valid ? snoop_second.line : snoop.line;
+  assign snoop_arriving     = '{opcode: snoop.opcode, line: snoop.line};
 
-  engine_fifo #(.WIDTH($bits(snoop_entry_t)), .DEPTH(SNOOP_DEPTH)) snoop_fifo (
+  engine_fifo #(.WIDTH($bits(snoop_order_t)), .DEPTH(SNOOP_DEPTH)) snoop_fifo (
     .clock       (clock),
     .reset       (reset),
     .write_valid (snoop_valid && !snoop_to_head && !snoop_to_second),
-    .write_data  (snoop),
+    .write_data  (snoop_arriving),
     .read_valid  (snoop_fifo_valid),
     .read_ready  (snoop_second_valid && snoop_head_load),
     .read_data   (snoop_fifo_head)
@@ -202,14 +226,14 @@ module state_bank
     end else begin
       if (snoop_head_load) begin
         snoop_head_valid <= snoop_second_valid || snoop_valid;
-        snoop_head       <= snoop_second_valid ? snoop_second : snoop;
+        snoop_head       <= snoop_second_valid ? snoop_second : snoop_arriving;
       end
       if (snoop_second_valid && snoop_head_load) begin
         snoop_second_valid <= snoop_fifo_valid || (snoop_valid && !snoop_to_head);
-        snoop_second       <= snoop_fifo_valid ? snoop_fifo_head : snoop;
+        snoop_second       <= snoop_fifo_valid ? snoop_fifo_head : snoop_arriving;
       end else if (!snoop_second_valid && snoop_to_second) begin
         snoop_second_valid <= 1'b1;
-        snoop_second       <= snoop;
+        snoop_second       <= snoop_arriving;
       end
     end
 
@@ -224,6 +248,24 @@ module state_bank
     end
 
   assign snoop_freed = pick_snoop;
+
+  // Keep the index and stamp of each snoop in arrival order beside the queue, since only the pass
+  // record reads them. Snoops pass in arrival order, and at most SNOOP_DEPTH are in the bank.
+  snoop_tail_t snoop_tails [SNOOP_DEPTH];
+  snoop_tail_t snoop_tail;
+  logic [3:0]  snoop_picks;
+
+  always_ff @(posedge clock)
+    if (snoop_valid)
+      snoop_tails[snoop_arrivals[3:0]] <= '{index: snoop.index, stamp: snoop.stamp};
+
+  always_ff @(posedge clock)
+    if (reset)
+      snoop_picks <= '0;
+    else
+      snoop_picks <= snoop_picks + 4'(pick_snoop);
+
+  assign snoop_tail = snoop_tails[snoop_picks];
 
   // ---------------------------------------------------------------------------------------------
   // Response queue
@@ -572,7 +614,7 @@ module state_bank
   always_comb begin
     a_pass         = '0;
     a_pass.line    = a_line;
-    a_pass.index   = inbound_time;
+    a_pass.index   = inbound_time[INDEX_BITS-1:0];
     a_pass.version = check.version - 1'b1;
     a_pass.writer  = check.writer;
     a_pass.corrupt = check.corrupt;
@@ -580,8 +622,8 @@ module state_bank
       a_pass.kind     = snoop_head.opcode == OP_SNP_DATA[1:0] ? PASS_SNP_DATA :
                         snoop_head.opcode == OP_SNP_INV[1:0]  ? PASS_SNP_INV  : PASS_SNP_CUR;
       a_pass.attached = any_joinable;
-      a_pass.index    = snoop_head.index;
-      a_pass.stamp    = snoop_head.stamp;
+      a_pass.index    = snoop_tail.index;
+      a_pass.stamp    = snoop_tail.stamp;
     end else if (pick_response)
       a_pass.kind = PASS_RESPONSE;
     else if (pick_host) begin
@@ -649,7 +691,7 @@ module state_bank
   logic           w_log_valid;
   log_pair_t      w_log;
   logic           w_request_valid;
-  message_t       w_request;
+  request_entry_t w_request;
   logic           w_cache_valid;
   cache_action_t  w_cache;
   logic           w_result_valid;
@@ -845,7 +887,7 @@ module state_bank
   logic [3:0]     violation;
   logic [3:0]     opcode;
   logic [15:0]    detail;
-  logic [31:0]    log_index;
+  short_index_t   log_index;
   state_word_t    log_before;
   logic [3:0]     second_violation;
   logic           table_write;
@@ -1156,22 +1198,19 @@ module state_bank
     w_log.first     <= '{class_code: violation,
                          thread: thread_pass ? {1'b0, m_pass.tag[7:5]} : 4'd8,
                          opcode: opcode,
-                         zero: 2'd0,
                          state_before: log_before,
-                         line: {m_pass.line, BANK},
+                         line: m_pass.line,
                          detail: detail,
                          index: log_index};
     w_log.second_valid  <= second_violation != '0;
     w_log.second_class  <= second_violation;
-    w_log.second_opcode <= {2'd0, m_pass.kind == PASS_SNP_DATA ? 2'd1 : m_pass.kind == PASS_SNP_INV ? 2'd2 : 2'd3};
+    w_log.second_opcode <= m_pass.kind == PASS_SNP_DATA ? 2'd1 : m_pass.kind == PASS_SNP_INV ? 2'd2 : 2'd3;
     w_log.second_before <= granting.word;
     w_log.second_index  <= m_pass.index;
     w_request_valid <= request_form;
     w_request       <= '{opcode: request_opcode,
                          tag: request_opcode == OP_BIAS_HOST ? 8'd0 : m_pass.tag,
-                         line: {m_pass.line, BANK},
-                         state: ST_I,
-                         zero: '0};
+                         line: m_pass.line};
     w_cache_valid   <= cache_form;
     w_cache         <= cache_form_action;
     w_result_valid  <= result_form;
@@ -1254,10 +1293,13 @@ module state_bank
   );
 
   assign log_valid = pair_valid;
-  assign log_entry = second_turn ? '{class_code: pair.second_class, thread: 4'd8, opcode: pair.second_opcode,
-                                     zero: 2'd0, state_before: pair.second_before, line: pair.first.line,
+  assign log_entry = second_turn ? '{class_code: pair.second_class, thread: 4'd8, opcode: {2'd0, pair.second_opcode},
+                                     state_before: pair.second_before, line: {pair.first.line, BANK},
                                      detail: 16'd0, index: pair.second_index}
-                                 : pair.first;
+                                 : '{class_code: pair.first.class_code, thread: pair.first.thread,
+                                     opcode: pair.first.opcode, state_before: pair.first.state_before,
+                                     line: {pair.first.line, BANK}, detail: pair.first.detail,
+                                     index: pair.first.index};
   assign pair_pop  = log_valid && log_ready && (!pair.second_valid || second_turn);
   assign log_pop   = pair_pop;
 
@@ -1267,16 +1309,21 @@ module state_bank
     else if (log_valid && log_ready)
       second_turn <= pair.second_valid && !second_turn;
 
-  // Queue the device requests
-  engine_fifo #(.WIDTH($bits(message_t)), .DEPTH(OUTPUT_DEPTH)) request_fifo (
+  // Queue the device requests without the fields that every request has the same
+  request_entry_t request_head;
+
+  engine_fifo #(.WIDTH($bits(request_entry_t)), .DEPTH(OUTPUT_DEPTH)) request_fifo (
     .clock       (clock),
     .reset       (reset),
     .write_valid (w_valid && w_request_valid),
     .write_data  (w_request),
     .read_valid  (request_valid),
     .read_ready  (request_ready),
-    .read_data   (request)
+    .read_data   (request_head)
   );
+
+  assign request = '{opcode: request_head.opcode, tag: request_head.tag, line: {request_head.line, BANK},
+                     state: ST_I, zero: '0};
 
   assign request_pop = request_valid && request_ready;
 

@@ -137,6 +137,9 @@ module engine_tb;
   // ---------------------------------------------------------------------------------------------
   // Drivers
 
+  // Start the flit indexes just below a wrap of 32 bits, so the log's rebuilt indexes cross it
+  localparam logic [31:0] INDEX_BASE = 32'hFFFF_FF80;
+
   rx_flit_t    flits [$];
   int unsigned accepted;
   int unsigned pushed;
@@ -158,7 +161,7 @@ module engine_tb;
     flit_valid <= flits.size() != 0;
     if (flits.size() != 0) begin
       next       = flits[0];
-      next.index = accepted;
+      next.index = INDEX_BASE + accepted;
       next.stamp = 16'h8000 | 16'(accepted);
       flit       <= next;
     end
@@ -364,7 +367,8 @@ module engine_tb;
                                      state_word_t word_before, logic [15:0] line, logic [15:0] detail,
                                      int unsigned index);
     expected_logs.push_back('{class_code: class_code, thread: thread, opcode: opcode, zero: 2'd0,
-                              state_before: word_before, line: line, detail: detail, index: index});
+                              state_before: word_before, line: line, detail: detail,
+                              index: thread == 4'd8 ? INDEX_BASE + index : index});
   endfunction
 
   function automatic void expect_message(logic [3:0] opcode, logic [7:0] tag, logic [15:0] line);
