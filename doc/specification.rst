@@ -606,11 +606,12 @@ at the end of A, so a write in the same edge as the address is not seen. The
 passes two, three and four ahead are therefore forwarded from the W stage
 register and two history registers. Distances count cycles: a cycle in which
 the arbiter picks nothing is an empty pass that still moves through the stage
-registers. The cache tags and the data-owed bits are read and written in M, so the pass
-behind sees their new contents without a bypass. The open-request table is a
-block RAM, read and forwarded exactly like the state word, which gives every
-pass the same view as a table read in M. No other stall or bypass exists in the
-pass. Every operation takes exactly one pass, and the word that it sees is the
+registers. The cache tags are written at the end of M and read from a block
+RAM with the address registered at the end of R, so the tags of the passes one
+and two ahead are forwarded from stages M and W. The data-owed bits are read
+and written in M. The open-request table is a block RAM, read and forwarded
+exactly like the state word. Both forwards give every pass the same view as a
+tag or table read in M. No other stall or bypass exists in the pass. Every operation takes exactly one pass, and the word that it sees is the
 word that every earlier pass in that bank left.
 
 Each bank has a snoop queue of 16 entries, a response queue of 16 and a
@@ -752,10 +753,10 @@ Victim pass and owed data
 The device cache is direct-mapped with 1,024 sets, and the set index is the
 low 10 bits of the line address, so a victim lives in the same bank as the
 line that displaces it. Each bank keeps a tag for each of its 128 sets (line
-bits 9:3) in distributed RAM beside the state RAM. A tag holds a valid bit,
+bits 9:3) in a block RAM beside the state RAM. A tag holds a valid bit,
 address bits 15:10 of the line held, a pinned bit, a kept bit, and a waiting
-bit with the high address bits of the line waited for. The tags are read and written in
-stage M.
+bit with the high address bits of the line waited for. Each pass sees the tag
+that the pass ahead left, as if the tags were read and written in stage M.
 
 A thread read or write pass first tests ``BUSY``, and then its set.
 

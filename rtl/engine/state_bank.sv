@@ -778,26 +778,48 @@ module state_bank
     m_time       <= f_time;
   end
 
-  // Read the set's tag for stage M. The tags are written at the end of M, so the write of the
-  // pass now in M is taken instead, which gives every pass the tag that the pass ahead left.
-  // Every pass writes its set's tag back, changed or not, to keep the write enable off the
-  // operation's logic.
-  (* no_rw_check, ram_style = "distributed" *) cache_tag_t tags [SET_COUNT];
+  // Read the set's tag from block RAM with the address of stage R, so it is out in stage F. Each
+  // tag is written from the stage W register, which keeps the block RAM's far input off the
+  // operation's logic, and the passes one to three ahead have not yet written when the address is
+  // taken, so their tags are forwarded from stages M, W and H1. Every pass writes its set's tag
+  // back, changed or not, to keep the write enable off the operation's logic.
+  (* no_rw_check, ram_style = "block" *) cache_tag_t tags [SET_COUNT];
   cache_tag_t m_tag;
   cache_tag_t tag_next;
+  cache_tag_t tag_read;
+  cache_tag_t w_tag_next;
+  cache_tag_t h1_tag_next;
   logic [6:0] tag_write_set;
+  logic       tag_write;
 
-  assign tag_write_set = card_sweep ? sweep_line[6:0] : m_pass.line[6:0];
+  assign tag_write_set = card_sweep ? sweep_line[6:0] : w_line[6:0];
+  assign tag_write     = card_sweep || w_valid;
 
-  always_ff @(posedge clock)
-    if (card_sweep || m_valid)
-      tags[tag_write_set] <= card_sweep ? '0 : tag_next;
+  always_ff @(posedge clock) begin
+    if (tag_write)
+      tags[tag_write_set] <= card_sweep ? '0 : w_tag_next;
+    tag_read <= tags[r_pass.line[6:0]];
+`ifndef SYNTHESIS
+    // Scramble a colliding read in simulation to expose a missing forward
+    if (tag_write && tag_write_set == r_pass.line[6:0])
+      tag_read <= ~tags[r_pass.line[6:0]];
+`endif
+  end
+
+  always_ff @(posedge clock) begin
+    w_tag_next  <= tag_next;
+    h1_tag_next <= w_tag_next;
+  end
 
   always_ff @(posedge clock)
     if (m_valid && m_pass.line[6:0] == f_pass.line[6:0])
       m_tag <= tag_next;
+    else if (w_valid && w_line[6:0] == f_pass.line[6:0])
+      m_tag <= w_tag_next;
+    else if (h1_valid && h1_line[6:0] == f_pass.line[6:0])
+      m_tag <= h1_tag_next;
     else
-      m_tag <= tags[f_pass.line[6:0]];
+      m_tag <= tag_read;
 
   // ---------------------------------------------------------------------------------------------
   // Stage M: the pass one ahead is forwarded, the operation is applied and checked

@@ -17,9 +17,17 @@ BANK_REGIONS = [
 CHAIN_PORTS = {"FCI", "FXA", "FXB"}
 
 
+# The upper banks have one block RAM row (y 46) of nine or ten sites against their ten DP16KD, so
+# their block RAMs may also use the row at y 22 just above their column.
+RAM_ROW_ABOVE = 22
+
+
 def region_of(name):
     for bank in range(len(BANK_REGIONS)):
         if name.startswith("core.bank[%d]." % bank):
+            upper = BANK_REGIONS[bank][1] == BANK_REGIONS[0][1]
+            if upper and ctx.cells[name].type == "DP16KD":
+                return "bank%d_ram" % bank
             return "bank%d" % bank
     return None
 
@@ -62,6 +70,8 @@ for name in names:
 # Make the regions and constrain every group that lies wholly in one bank
 for bank, (x0, y0, x1, y1) in enumerate(BANK_REGIONS):
     ctx.createRectangularRegion("bank%d" % bank, x0, y0, x1, y1)
+    if y0 == BANK_REGIONS[0][1]:
+        ctx.createRectangularRegion("bank%d_ram" % bank, x0, RAM_ROW_ABOVE, x1, y1)
 
 constrained = 0
 for name in names:

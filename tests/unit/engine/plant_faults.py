@@ -119,6 +119,10 @@ FAULTS = [
     ("sweep pass takes the line of a ready MEM_WR", "state_bank.sv",
      [("    if (engine_sweep)\n      a_line = sweep_line;\n    else if (snoop_eligible)", "    if (snoop_eligible)"),
       ("      a_line = host_head.line;\n", "      a_line = host_head.line;\n    else if (engine_sweep)\n      a_line = sweep_line;\n")]),
+    ("tag of the pass two ahead not forwarded", "state_bank.sv",
+     [("else if (w_valid && w_line[6:0] == f_pass.line[6:0])", "else if (1'b0)")]),
+    ("tag of the pass three ahead not forwarded", "state_bank.sv",
+     [("else if (h1_valid && h1_line[6:0] == f_pass.line[6:0])", "else if (1'b0)")]),
 ]
 
 
