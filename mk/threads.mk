@@ -52,3 +52,23 @@ threads-ooc: threads-synth
 	  awk -v required=$(THREADS_REQUIRED) '{ for (i = 1; i < NF; i++) if ($$(i + 1) == "MHz" && reached == "") reached = $$i } \
 	    END { if (reached == "" || reached + 0 < required) { print "threads-ooc: FAILED, below " required " MHz"; exit 1 } \
 	          print "threads-ooc: " reached " MHz reached, " required " MHz required" }'
+
+# Count LUT sites of the array with its hierarchy kept, as the whole card's cell table does. A
+# DPR16X4 takes six sites and a CCU2C two.
+.PHONY: threads-cells
+
+threads-cells: $(THREADS_SOURCES)
+	@mkdir -p $(THREADS_BUILD)
+	@echo "threads-cells: yosys synth_ecp5 -nowidelut -noflatten"
+	@TMPDIR=/tmp yosys -q -l $(THREADS_BUILD)/cells.log -p "read_slang --keep-hierarchy -D SYNTHESIS \
+	  $(THREADS_SOURCES) --top thread_array; synth_ecp5 -nowidelut -noflatten -top thread_array; \
+	  tee -q -o $(THREADS_BUILD)/cells.stat stat" > /dev/null || \
+	  { tail -20 $(THREADS_BUILD)/cells.log; echo "threads-cells: FAILED"; exit 1; }
+	@awk '/^=== .* ===$$/ { name = $$2; next } \
+	  name != "" && name != "design" && $$1 ~ /^[0-9]+$$/ && NF == 2 { count[name, $$2] = $$1; seen[name] = 1 } \
+	  END { for (n in seen) { sites = count[n, "LUT4"] + 2 * count[n, "CCU2C"] + 6 * count[n, "TRELLIS_DPR16X4"]; \
+	          printf "threads-cells: %-44s %6d LUT4 %4d CCU2C %4d DPR16X4 %5d FF %2d DP16KD %6d sites\n", n, \
+	            count[n, "LUT4"], count[n, "CCU2C"], count[n, "TRELLIS_DPR16X4"], count[n, "TRELLIS_FF"], \
+	            count[n, "DP16KD"], sites; total += sites; found++ } \
+	        if (found == 0) { print "threads-cells: no module counts in the statistics"; exit 1 } \
+	        printf "threads-cells: %d LUT sites in %d modules\n", total, found }' $(THREADS_BUILD)/cells.stat

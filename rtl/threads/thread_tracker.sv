@@ -93,6 +93,8 @@ module thread_tracker
   logic [7:0]  next_bank;
   logic [9:0]  next_fold;
   logic [4:0]  next_slot;
+  logic [7:0]  next_lap;
+  logic [7:0]  last_lap;
   slots_t      next_hot;
   logic        pick_new;
 
@@ -110,6 +112,8 @@ module thread_tracker
       next_op       <= '0;
       next_bank     <= '0;
       next_slot     <= '0;
+      next_lap      <= 8'd1;
+      last_lap      <= 8'd0;
       next_hot      <= slots_t'(1);
     end else if (start) begin
       generator     <= seed == '0 ? SEED_ZERO : seed;
@@ -117,6 +121,8 @@ module thread_tracker
       mix_setting   <= mix;
       lines_setting <= lines;
       next_slot     <= '0;
+      next_lap      <= next_lap + 1'b1;
+      last_lap      <= next_lap;
       next_hot      <= slots_t'(1);
     end else if (!primed || pick_new) begin
       generator     <= generator_step;
@@ -125,6 +131,10 @@ module thread_tracker
       next_bank     <= 8'(1) << drawn.line[2:0];
       if (primed) begin
         next_slot <= next_slot + 1'b1;
+        if (next_slot == 5'd31) begin
+          next_lap <= next_lap + 1'b1;
+          last_lap <= next_lap;
+        end
         next_hot  <= {next_hot[SLOTS-2:0], next_hot[SLOTS-1]};
       end
     end
@@ -213,8 +223,6 @@ module thread_tracker
   slots_t      stamp_pending;
   slots_t      unreserve_pending;
   slots_t      retry_ready;
-  logic [9:0]  slot_fold [SLOTS];
-  slots_t      same_line;
 
   // Kind and line of every slot, read by slot number to present it again
   operation_t  slot_table [SLOTS];
@@ -226,24 +234,40 @@ module thread_tracker
   assign hit_abandoned = ended & unfinished & ~in_flight;
   assign hit_end       = hit_done | hit_abandoned;
 
-  // Compare and test the next slot ahead of the issue. The results are stale only in the three
-  // cycles after an issue, while the offer register is still full, so no issue can use them.
-  slots_t line_match;
-  logic   line_conflict;
-  logic   next_free;
+  // Open operations by line fold. Busy slots never share a fold, so the entry of a fold names the
+  // only operation that can hold it, as its number {lap, slot}. The entry is current when that
+  // slot still holds that number. Laps keep counting across starts. An entry left from before a
+  // card reset, or from 256 laps back, can only delay an issue.
+  (* ram_style = "block" *) logic [12:0] fold_table [1024];
+  logic [12:0] fold_read;
+  logic [12:0] fold_entry;
+  logic        holder_current;
+  logic        line_conflict;
+  logic        next_free;
+
+  // Clear the table at configuration. Lap 0 is never current, because the card reset starts at lap 1.
+  initial
+    for (int f = 0; f < 1024; f++) fold_table[f] = '0;
+
+  // Write the issued operation and read the next one on the same port
+  always_ff @(posedge clock) begin
+    if (pick_new) fold_table[next_fold] <= {next_lap, next_slot};
+    fold_read <= fold_table[next_fold];
+  end
 
   always_ff @(posedge clock)
-    for (int s = 0; s < SLOTS; s++)
-      line_match[s] <= slot_fold[s] == next_fold;
+    fold_entry <= fold_read;
 
-  assign same_line = busy & line_match;
+  // Test the entry and the next slot ahead of the issue. The results are stale only in the three
+  // cycles after an issue, while the offer register is still full, so no issue can use them.
+  assign holder_current = fold_entry[4:0] < next_slot ? fold_entry[12:5] == next_lap : fold_entry[12:5] == last_lap;
 
   always_ff @(posedge clock)
     if (reset) begin
       line_conflict <= 1'b0;
       next_free     <= 1'b1;
     end else begin
-      line_conflict <= |same_line;
+      line_conflict <= |(busy & (slots_t'(1) << fold_entry[4:0])) && holder_current;
       next_free     <= !(|(next_hot & (busy | unreserve_pending)));
     end
 
@@ -399,10 +423,8 @@ module thread_tracker
 
   always_ff @(posedge clock)
     for (int s = 0; s < SLOTS; s++)
-      if (issued && offer_hot[s]) begin
-        slot_fold[s] <= fold(offer.line);
-        flip[s]      <= offer.kind == THREAD_FLIP;
-      end
+      if (issued && offer_hot[s])
+        flip[s] <= offer.kind == THREAD_FLIP;
 
   // ---------------------------------------------------------------------------------------------
   // Time stamps of waiting requests
