@@ -509,13 +509,13 @@ module thread_tracker
       stamp_pending <= waiting_next & ((stamp_pending & ~scan_hot) | ~waiting);
 
       // Give back the reservation of a flip, a time-out or a withdrawn operation
-      unreserve_pending <= (unreserve_pending & ~lowest(unreserve_pending)) |
+      unreserve_pending <= (unreserve_pending & ~scan_hot) |
                            (busy & ((hit_done & flip) | hit_abandoned)) | withdrawn;
     end
 
   // ---------------------------------------------------------------------------------------------
-  // Reservations given back, one a cycle. The slot is picked a cycle before its bank is read,
-  // and it cannot be issued again before that read.
+  // Reservations given back as the scan passes their slots, at most 32 cycles late. The slot is
+  // picked a cycle before its bank is read, and it cannot be issued again before that read.
   logic       unreserve_picked;
   logic [4:0] unreserve_slot;
 
@@ -526,8 +526,8 @@ module thread_tracker
       unreserve_valid  <= 1'b0;
       unreserve_bank   <= '0;
     end else begin
-      unreserve_picked <= |unreserve_pending;
-      unreserve_slot   <= encode(lowest(unreserve_pending));
+      unreserve_picked <= |(scan_hot & unreserve_pending);
+      unreserve_slot   <= scan_slot;
       unreserve_valid  <= unreserve_picked;
       unreserve_bank   <= slot_bank[unreserve_slot];
     end
