@@ -67,6 +67,12 @@ module thread_array
   logic [THREADS-1:0]            unreserve_valid;
   logic [THREADS-1:0][2:0]       unreserve_bank;
   logic [THREADS-1:0]            idle;
+  logic [BANKS-1:0][31:0]        result_hot;
+
+  // Decode the slot of every bank's result once for all eight threads
+  always_comb
+    for (int b = 0; b < BANKS; b++)
+      result_hot[b] = 32'(1) << thread_result[b].tag[4:0];
 
   for (genvar t = 0; t < THREADS; t++) begin : thread
     thread_tracker #(.THREAD(3'(t))) tracker (
@@ -80,6 +86,7 @@ module thread_array
       .inbound_time    (inbound_time[15:0]),
       .result_valid,
       .thread_result,
+      .result_hot,
       .offer_valid     (offer_valid[t]),
       .offer           (offer[t]),
       .offer_first     (offer_first[t]),

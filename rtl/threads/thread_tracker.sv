@@ -19,6 +19,7 @@ module thread_tracker
   // results as they leave the banks
   input  logic [BANKS-1:0]           result_valid,
   input  thread_result_t [BANKS-1:0] thread_result,
+  input  logic [BANKS-1:0][31:0]     result_hot,   // slot of each result, decoded
 
   // offer to the bank arbiters
   output logic                       offer_valid,
@@ -142,19 +143,27 @@ module thread_tracker
   // ---------------------------------------------------------------------------------------------
   // Results
 
-  // Each slot sees the results of all eight banks, so the tag is decoded in two halves per bank
-  // and each slot combines one group with one member. Two flags a slot tell the outcomes apart,
-  // because WAITING comes only to an operation in flight and ABANDONED only to a time-out.
+  // Only DONE can reach one thread from several banks in a cycle, by GO passes, so only DONE is
+  // taken per slot from all eight banks, whose slots the array decodes once for every thread.
+  // Every other outcome answers a pass of the thread's own offers, which are taken one a cycle
+  // and all take the same number of cycles, so at most one such result arrives a cycle and it is
+  // carried as a slot number.
   logic [BANKS-1:0]      mine;
-  logic [BANKS-1:0][7:0] group;
-  logic [BANKS-1:0][3:0] member_ended;
-  logic [BANKS-1:0][3:0] member_unfinished;
-  slots_t                ended_arriving;
-  slots_t                unfinished_arriving;
-  logic [3:0]            done_arriving;
+  logic [BANKS-1:0]      done_here;
+  logic [BANKS-1:0]      own_pass;
+  slots_t                done_arriving;
+  logic [3:0]            done_total;
+  logic                  own_arriving;
+  logic [4:0]            own_slot_arriving;
+  logic [1:0]            own_outcome_arriving;
+  slots_t                done_seen;
+  logic [7:0]            own_group;
+  logic [3:0]            own_member;
+  logic                  own_retry;
+  slots_t                own_hot;
+  logic [3:0]            done_count;
   slots_t                ended;       // DONE, WAITING or ABANDONED
   slots_t                unfinished;  // RETRY, WAITING or ABANDONED
-  logic [3:0]            done_count;
   slots_t                hit;
   slots_t                hit_done;
   slots_t                hit_retry;
@@ -163,39 +172,57 @@ module thread_tracker
   slots_t                hit_end;
 
   always_comb begin
-    done_arriving = '0;
+    done_total           = '0;
+    own_arriving         = 1'b0;
+    own_slot_arriving    = '0;
+    own_outcome_arriving = '0;
     for (int p = 0; p < BANKS; p++) begin
-      mine[p] = result_valid[p] && thread_result[p].tag[7:5] == THREAD;
-      for (int j = 0; j < 8; j++)
-        group[p][j] = mine[p] && thread_result[p].tag[4:2] == 3'(j);
-      for (int k = 0; k < 4; k++) begin
-        member_ended[p][k]      = thread_result[p].tag[1:0] == 2'(k) && thread_result[p].outcome != RESULT_RETRY;
-        member_unfinished[p][k] = thread_result[p].tag[1:0] == 2'(k) && thread_result[p].outcome != RESULT_DONE;
-      end
-      if (mine[p] && thread_result[p].outcome == RESULT_DONE) done_arriving = done_arriving + 1'b1;
+      mine[p]      = result_valid[p] && thread_result[p].tag[7:5] == THREAD;
+      done_here[p] = mine[p] && thread_result[p].outcome == RESULT_DONE;
+      own_pass[p]  = mine[p] && thread_result[p].outcome != RESULT_DONE;
+      if (done_here[p]) done_total = done_total + 1'b1;
+      own_arriving         = own_arriving | own_pass[p];
+      own_slot_arriving    = own_slot_arriving | (own_pass[p] ? thread_result[p].tag[4:0] : '0);
+      own_outcome_arriving = own_outcome_arriving | (own_pass[p] ? thread_result[p].outcome : '0);
     end
   end
 
   always_comb
     for (int s = 0; s < SLOTS; s++) begin
-      ended_arriving[s]      = 1'b0;
-      unfinished_arriving[s] = 1'b0;
-      for (int p = 0; p < BANKS; p++) begin
-        ended_arriving[s]      = ended_arriving[s] || (group[p][s / 4] && member_ended[p][s % 4]);
-        unfinished_arriving[s] = unfinished_arriving[s] || (group[p][s / 4] && member_unfinished[p][s % 4]);
-      end
+      done_arriving[s] = 1'b0;
+      for (int p = 0; p < BANKS; p++)
+        done_arriving[s] = done_arriving[s] || (done_here[p] && result_hot[p][s]);
     end
 
   always_ff @(posedge clock)
     if (reset) begin
-      ended      <= '0;
-      unfinished <= '0;
-      done_count <= '0;
+      done_seen   <= '0;
+      own_group   <= '0;
+      own_member  <= '0;
+      own_retry   <= 1'b0;
+      done_count  <= '0;
     end else begin
-      ended      <= ended_arriving;
-      unfinished <= unfinished_arriving;
-      done_count <= done_arriving;
+      done_seen   <= done_arriving;
+      own_group   <= own_arriving ? 8'(1) << own_slot_arriving[4:2] : '0;
+      own_member  <= 4'(1) << own_slot_arriving[1:0];
+      own_retry   <= own_outcome_arriving == RESULT_RETRY;
+      done_count  <= done_total;
     end
+
+`ifndef SYNTHESIS
+  // Stop when two passes of this thread answer in one cycle, which the slot number cannot carry
+  always_ff @(posedge clock)
+    if (!reset && !$onehot0(own_pass))
+      $fatal(1, "thread_tracker %0d: passes of banks %b answer in one cycle", THREAD, own_pass);
+`endif
+
+  // One bank answers a slot, so a DONE and another outcome never meet on one slot
+  always_comb
+    for (int s = 0; s < SLOTS; s++)
+      own_hot[s] = own_group[s / 4] && own_member[s % 4];
+
+  assign unfinished = own_hot;
+  assign ended      = done_seen | (own_retry ? '0 : own_hot);
 
   assign hit           = ended | unfinished;
   assign hit_done      = ended & ~unfinished;
@@ -505,7 +532,7 @@ module thread_tracker
       draining    <= (timing_out & hit_done & passing) | (draining & passing);
 
       // Clear a due flag as the request's DONE arrives, so it is never picked with it
-      due           <= waiting_next & ~timed_out & ~ended_arriving & (due | (found_due ? check_hot : '0));
+      due           <= waiting_next & ~timed_out & ~done_arriving & (due | (found_due ? check_hot : '0));
       stamp_pending <= waiting_next & ((stamp_pending & ~scan_hot) | ~waiting);
 
       // Give back the reservation of a flip, a time-out or a withdrawn operation
