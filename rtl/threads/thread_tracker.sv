@@ -160,6 +160,8 @@ module thread_tracker
   logic [7:0]            own_group;
   logic [3:0]            own_member;
   logic                  own_retry;
+  logic                  own_waits;
+  logic [4:0]            own_slot;
   slots_t                own_hot;
   logic [3:0]            done_count;
   slots_t                ended;       // DONE, WAITING or ABANDONED
@@ -200,12 +202,16 @@ module thread_tracker
       own_group   <= '0;
       own_member  <= '0;
       own_retry   <= 1'b0;
+      own_waits   <= 1'b0;
+      own_slot    <= '0;
       done_count  <= '0;
     end else begin
       done_seen   <= done_arriving;
       own_group   <= own_arriving ? 8'(1) << own_slot_arriving[4:2] : '0;
       own_member  <= 4'(1) << own_slot_arriving[1:0];
       own_retry   <= own_outcome_arriving == RESULT_RETRY;
+      own_waits   <= own_arriving && own_outcome_arriving == RESULT_WAITING;
+      own_slot    <= own_slot_arriving;
       done_count  <= done_total;
     end
 
@@ -247,7 +253,6 @@ module thread_tracker
   slots_t      busy;
   slots_t      flip;
   slots_t      due;
-  slots_t      stamp_pending;
   slots_t      unreserve_pending;
   slots_t      retry_ready;
 
@@ -456,8 +461,8 @@ module thread_tracker
   // ---------------------------------------------------------------------------------------------
   // Time stamps of waiting requests
 
-  // Several requests of one thread can start waiting in one cycle, so each stamp is written
-  // when the scan passes its slot. A late stamp only delays the time-out.
+  // Write the stamp as the request starts waiting. The scan reads a slot only once it is waiting,
+  // a cycle after the write.
   (* ram_style = "block" *) logic [15:0] stamp_table [SLOTS];
   logic [4:0]  scan_slot;
   slots_t      scan_hot;
@@ -470,13 +475,12 @@ module thread_tracker
   logic        found_due;
 
   always_ff @(posedge clock)
-    if (|(scan_hot & stamp_pending)) stamp_table[scan_slot] <= inbound_time;
+    if (own_waits) stamp_table[own_slot] <= inbound_time;
 
   always_ff @(posedge clock)
     read_stamp <= stamp_table[scan_slot];
 
-  // Scan every slot once in 32 cycles, writing a pending stamp or checking a written one for a
-  // time-out due
+  // Scan every slot once in 32 cycles, checking a waiting one for a time-out due
   always_ff @(posedge clock)
     if (reset) begin
       scan_slot   <= '0;
@@ -489,7 +493,7 @@ module thread_tracker
       scan_slot   <= scan_slot + 1'b1;
       scan_hot    <= {scan_hot[SLOTS-2:0], scan_hot[SLOTS-1]};
       check_hot   <= {check_hot[SLOTS-2:0], check_hot[SLOTS-1]};
-      read_ok     <= |(scan_hot & waiting & ~stamp_pending);
+      read_ok     <= |(scan_hot & waiting);
       check_ok    <= read_ok;
       check_stamp <= read_stamp;
     end
@@ -521,7 +525,6 @@ module thread_tracker
       draining          <= '0;
       retry_ready       <= '0;
       due               <= '0;
-      stamp_pending     <= '0;
       unreserve_pending <= '0;
     end else begin
       in_flight   <= new_hot | retried | (in_flight & ~withdrawn & ~hit);
@@ -533,7 +536,6 @@ module thread_tracker
 
       // Clear a due flag as the request's DONE arrives, so it is never picked with it
       due           <= waiting_next & ~timed_out & ~done_arriving & (due | (found_due ? check_hot : '0));
-      stamp_pending <= waiting_next & ((stamp_pending & ~scan_hot) | ~waiting);
 
       // Give back the reservation of a flip, a time-out or a withdrawn operation
       unreserve_pending <= (unreserve_pending & ~scan_hot) |
