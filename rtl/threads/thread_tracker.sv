@@ -75,10 +75,10 @@ module thread_tracker
     return index;
   endfunction
 
-  // Same-line order compares a 10-bit fold of the line. Two lines with one fold are kept in
+  // Same-line order compares a 9-bit fold of the line. Two lines with one fold are kept in
   // order as well, which only delays the younger operation.
-  function automatic logic [9:0] fold(input logic [15:0] line);
-    return {line[9:4] ^ line[15:10], line[3:0]};
+  function automatic logic [8:0] fold(input logic [15:0] line);
+    return {line[8:4] ^ line[13:9] ^ {line[15:14], 3'b000}, line[3:0]};
   endfunction
 
   // ---------------------------------------------------------------------------------------------
@@ -92,7 +92,7 @@ module thread_tracker
   operation_t  drawn;
   operation_t  next_op;
   logic [7:0]  next_bank;
-  logic [9:0]  next_fold;
+  logic [8:0]  next_fold;
   logic [4:0]  next_slot;
   logic [7:0]  next_lap;
   logic [7:0]  last_lap;
@@ -256,8 +256,6 @@ module thread_tracker
   slots_t      unreserve_pending;
   slots_t      retry_ready;
 
-  // Kind and line of every slot, read by slot number to present it again
-  operation_t  slot_table [SLOTS];
   logic [2:0]  slot_bank [SLOTS];
 
   assign busy = in_flight | retrying | waiting | timing_out | draining;
@@ -266,12 +264,13 @@ module thread_tracker
   assign hit_abandoned = ended & unfinished & ~in_flight;
   assign hit_end       = hit_done | hit_abandoned;
 
-  // Open operations by line fold. Busy slots never share a fold, so the entry of a fold names the
+  // Open operations by line fold, in the lower half of a block RAM whose upper half holds the
+  // kind and line of every slot. Busy slots never share a fold, so the entry of a fold names the
   // only operation that can hold it, as its number {lap, slot}. The entry is current when that
   // slot still holds that number. Laps keep counting across starts. An entry left from before a
   // card reset, or from 256 laps back, can only delay an issue.
-  (* ram_style = "block" *) logic [12:0] fold_table [1024];
-  logic [12:0] fold_read;
+  (* ram_style = "block" *) logic [17:0] slot_store [1024];
+  logic [17:0] fold_read;
   logic [12:0] fold_entry;
   logic        holder_current;
   logic        line_conflict;
@@ -279,16 +278,16 @@ module thread_tracker
 
   // Clear the table at configuration. Lap 0 is never current, because the card reset starts at lap 1.
   initial
-    for (int f = 0; f < 1024; f++) fold_table[f] = '0;
+    for (int f = 0; f < 1024; f++) slot_store[f] = '0;
 
   // Write the issued operation and read the next one on the same port
   always_ff @(posedge clock) begin
-    if (pick_new) fold_table[next_fold] <= {next_lap, next_slot};
-    fold_read <= fold_table[next_fold];
+    if (pick_new) slot_store[{1'b0, next_fold}] <= 18'({next_lap, next_slot});
+    fold_read <= slot_store[{1'b0, next_fold}];
   end
 
   always_ff @(posedge clock)
-    fold_entry <= fold_read;
+    fold_entry <= fold_read[12:0];
 
   // Test the entry and the next slot ahead of the issue. The results are stale only in the three
   // cycles after an issue, while the offer register is still full, so no issue can use them.
@@ -337,6 +336,10 @@ module thread_tracker
   logic        pick_timeout;
   logic        pick_retry;
   operation_t  pick_entry;
+  logic        issued;
+  logic        entry_lost;
+  logic [17:0] entry_read;
+  logic [4:0]  entry_address;
   logic        new_ready;
   logic        timeout_answered;
   logic        timeout_offered;
@@ -371,9 +374,8 @@ module thread_tracker
       cand_slot    <= pick_slot;
     end
 
-  assign pick_entry   = slot_table[cand_slot];
-  assign pick_timeout = !offer_held && cand_timeout && passing_count == '0 && |(cand_hot & due);
-  assign pick_retry   = !offer_held && cand_retry && |(cand_hot & retry_ready);
+  assign pick_timeout = !offer_held && !entry_lost && cand_timeout && passing_count == '0 && |(cand_hot & due);
+  assign pick_retry   = !offer_held && !entry_lost && cand_retry && |(cand_hot & retry_ready);
 
   // Pick the next new operation when neither was chosen
   assign new_ready = running && primed && !offer_held && !cand_timeout && !cand_retry &&
@@ -438,20 +440,30 @@ module thread_tracker
   // Slot tables
 
   // Write the tables a cycle after the issue, from the offer register, to keep the issue's
-  // fan-out small. The line compare allows for it, and no slot entry is read that early.
-  logic issued;
-
+  // fan-out small. No slot entry is read that early.
   always_ff @(posedge clock)
-    if (reset)
-      issued <= 1'b0;
-    else
-      issued <= pick_new;
-
-  always_ff @(posedge clock)
-    if (issued) begin
-      slot_table[offer.slot] <= '{kind: offer.kind, line: offer.line};
-      slot_bank[offer.slot]  <= offer.line[2:0];
+    if (reset) begin
+      issued     <= 1'b0;
+      entry_lost <= 1'b0;
+    end else begin
+      issued     <= pick_new;
+      entry_lost <= issued;
     end
+
+  always_ff @(posedge clock)
+    if (issued)
+      slot_bank[offer.slot] <= offer.line[2:0];
+
+  // Read the entry of the slot chosen to present again, a cycle ahead of its pick. The write of
+  // an issue takes the port instead, so no pick uses the read of that cycle.
+  assign entry_address = issued ? offer.slot : pick_slot;
+
+  always_ff @(posedge clock) begin
+    if (issued) slot_store[{5'b10000, entry_address}] <= {offer.kind, offer.line};
+    entry_read <= slot_store[{5'b10000, entry_address}];
+  end
+
+  assign pick_entry = '{kind: entry_read[17:16], line: entry_read[15:0]};
 
   always_ff @(posedge clock)
     for (int s = 0; s < SLOTS; s++)
