@@ -72,7 +72,8 @@ module thread_array
   // Decode the slot of every bank's result once for all eight threads
   always_comb
     for (int b = 0; b < BANKS; b++)
-      result_hot[b] = 32'(1) << thread_result[b].tag[4:0];
+      for (int s = 0; s < 32; s++)
+        result_hot[b][s] = thread_result[b].tag[4:0] == 5'(s);
 
   for (genvar t = 0; t < THREADS; t++) begin : thread
     thread_tracker #(.THREAD(3'(t))) tracker (

@@ -298,7 +298,7 @@ module thread_tracker
       line_conflict <= 1'b0;
       next_free     <= 1'b1;
     end else begin
-      line_conflict <= |(busy & (slots_t'(1) << fold_entry[4:0])) && holder_current;
+      line_conflict <= busy[fold_entry[4:0]] && holder_current;
       next_free     <= !(|(next_hot & (busy | unreserve_pending)));
     end
 
