@@ -36,19 +36,20 @@ threads-synth: $(THREADS_BUILD)/thread_array.json
 # below 90 MHz, and nextpnr's own verdict at the aim is kept in the log. The static placer keeps
 # each thread more compact than the analytic one, which left the array just under 90 MHz.
 THREADS_REQUIRED ?= 90
+THREADS_PNR_LOG = $(THREADS_BUILD)/thread_array-pnr-$(THREADS_SEED).log
 
 threads-ooc: threads-synth
 	@echo "threads-ooc: nextpnr aiming at $(THREADS_FREQUENCY) MHz, seed $(THREADS_SEED)"
-	@rm -f $(THREADS_BUILD)/thread_array-pnr.log
+	@rm -f $(THREADS_PNR_LOG)
 	@nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --threads 1 --seed $(THREADS_SEED) \
 	  --placer static --freq $(THREADS_FREQUENCY) --json $(THREADS_BUILD)/thread_array.json \
-	  --report $(THREADS_BUILD)/thread_array-report.json --log $(THREADS_BUILD)/thread_array-pnr.log \
+	  --report $(THREADS_BUILD)/thread_array-report-$(THREADS_SEED).json --log $(THREADS_PNR_LOG) \
 	  > /dev/null 2>&1 || true
-	@grep -q 'Max frequency' $(THREADS_BUILD)/thread_array-pnr.log || \
+	@grep -q 'Max frequency' $(THREADS_PNR_LOG) || \
 	  { echo "threads-ooc: no timing result"; exit 1; }
-	@grep 'Max frequency' $(THREADS_BUILD)/thread_array-pnr.log | tail -n 1
-	@grep -E 'TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD' $(THREADS_BUILD)/thread_array-pnr.log | head -n 4
-	@grep 'Max frequency' $(THREADS_BUILD)/thread_array-pnr.log | tail -n 1 | \
+	@grep 'Max frequency' $(THREADS_PNR_LOG) | tail -n 1
+	@grep -E 'TRELLIS_COMB|TRELLIS_FF|TRELLIS_RAMW|DP16KD' $(THREADS_PNR_LOG) | head -n 4
+	@grep 'Max frequency' $(THREADS_PNR_LOG) | tail -n 1 | \
 	  awk -v required=$(THREADS_REQUIRED) '{ for (i = 1; i < NF; i++) if ($$(i + 1) == "MHz" && reached == "") reached = $$i } \
 	    END { if (reached == "" || reached + 0 < required) { print "threads-ooc: FAILED, below " required " MHz"; exit 1 } \
 	          print "threads-ooc: " reached " MHz reached, " required " MHz required" }'
