@@ -19,6 +19,7 @@ module thread_tracker
   // results as they leave the banks
   input  logic [BANKS-1:0]           result_valid,
   input  thread_result_t [BANKS-1:0] thread_result,
+  input  logic [BANKS-1:0][31:0]     result_hot,   // slot of each result, decoded
 
   // offer to the bank arbiters
   output logic                       offer_valid,
@@ -74,10 +75,10 @@ module thread_tracker
     return index;
   endfunction
 
-  // Same-line order compares a 10-bit fold of the line. Two lines with one fold are kept in
+  // Same-line order compares a 9-bit fold of the line. Two lines with one fold are kept in
   // order as well, which only delays the younger operation.
-  function automatic logic [9:0] fold(input logic [15:0] line);
-    return {line[9:4] ^ line[15:10], line[3:0]};
+  function automatic logic [8:0] fold(input logic [15:0] line);
+    return {line[8:4] ^ line[13:9] ^ {line[15:14], 3'b000}, line[3:0]};
   endfunction
 
   // ---------------------------------------------------------------------------------------------
@@ -91,8 +92,10 @@ module thread_tracker
   operation_t  drawn;
   operation_t  next_op;
   logic [7:0]  next_bank;
-  logic [9:0]  next_fold;
+  logic [8:0]  next_fold;
   logic [4:0]  next_slot;
+  logic [7:0]  next_lap;
+  logic [7:0]  last_lap;
   slots_t      next_hot;
   logic        pick_new;
 
@@ -110,6 +113,8 @@ module thread_tracker
       next_op       <= '0;
       next_bank     <= '0;
       next_slot     <= '0;
+      next_lap      <= 8'd1;
+      last_lap      <= 8'd0;
       next_hot      <= slots_t'(1);
     end else if (start) begin
       generator     <= seed == '0 ? SEED_ZERO : seed;
@@ -117,6 +122,8 @@ module thread_tracker
       mix_setting   <= mix;
       lines_setting <= lines;
       next_slot     <= '0;
+      next_lap      <= next_lap + 1'b1;
+      last_lap      <= next_lap;
       next_hot      <= slots_t'(1);
     end else if (!primed || pick_new) begin
       generator     <= generator_step;
@@ -125,6 +132,10 @@ module thread_tracker
       next_bank     <= 8'(1) << drawn.line[2:0];
       if (primed) begin
         next_slot <= next_slot + 1'b1;
+        if (next_slot == 5'd31) begin
+          next_lap <= next_lap + 1'b1;
+          last_lap <= next_lap;
+        end
         next_hot  <= {next_hot[SLOTS-2:0], next_hot[SLOTS-1]};
       end
     end
@@ -132,19 +143,29 @@ module thread_tracker
   // ---------------------------------------------------------------------------------------------
   // Results
 
-  // Each slot sees the results of all eight banks, so the tag is decoded in two halves per bank
-  // and each slot combines one group with one member. Two flags a slot tell the outcomes apart,
-  // because WAITING comes only to an operation in flight and ABANDONED only to a time-out.
+  // Only DONE can reach one thread from several banks in a cycle, by GO passes, so only DONE is
+  // taken per slot from all eight banks, whose slots the array decodes once for every thread.
+  // Every other outcome answers a pass of the thread's own offers, which are taken one a cycle
+  // and all take the same number of cycles, so at most one such result arrives a cycle and it is
+  // carried as a slot number.
   logic [BANKS-1:0]      mine;
-  logic [BANKS-1:0][7:0] group;
-  logic [BANKS-1:0][3:0] member_ended;
-  logic [BANKS-1:0][3:0] member_unfinished;
-  slots_t                ended_arriving;
-  slots_t                unfinished_arriving;
-  logic [3:0]            done_arriving;
+  logic [BANKS-1:0]      done_here;
+  logic [BANKS-1:0]      own_pass;
+  slots_t                done_arriving;
+  logic [3:0]            done_total;
+  logic                  own_arriving;
+  logic [4:0]            own_slot_arriving;
+  logic [1:0]            own_outcome_arriving;
+  slots_t                done_seen;
+  logic [7:0]            own_group;
+  logic [3:0]            own_member;
+  logic                  own_retry;
+  logic                  own_waits;
+  logic [4:0]            own_slot;
+  slots_t                own_hot;
+  logic [3:0]            done_count;
   slots_t                ended;       // DONE, WAITING or ABANDONED
   slots_t                unfinished;  // RETRY, WAITING or ABANDONED
-  logic [3:0]            done_count;
   slots_t                hit;
   slots_t                hit_done;
   slots_t                hit_retry;
@@ -153,39 +174,61 @@ module thread_tracker
   slots_t                hit_end;
 
   always_comb begin
-    done_arriving = '0;
+    done_total           = '0;
+    own_arriving         = 1'b0;
+    own_slot_arriving    = '0;
+    own_outcome_arriving = '0;
     for (int p = 0; p < BANKS; p++) begin
-      mine[p] = result_valid[p] && thread_result[p].tag[7:5] == THREAD;
-      for (int j = 0; j < 8; j++)
-        group[p][j] = mine[p] && thread_result[p].tag[4:2] == 3'(j);
-      for (int k = 0; k < 4; k++) begin
-        member_ended[p][k]      = thread_result[p].tag[1:0] == 2'(k) && thread_result[p].outcome != RESULT_RETRY;
-        member_unfinished[p][k] = thread_result[p].tag[1:0] == 2'(k) && thread_result[p].outcome != RESULT_DONE;
-      end
-      if (mine[p] && thread_result[p].outcome == RESULT_DONE) done_arriving = done_arriving + 1'b1;
+      mine[p]      = result_valid[p] && thread_result[p].tag[7:5] == THREAD;
+      done_here[p] = mine[p] && thread_result[p].outcome == RESULT_DONE;
+      own_pass[p]  = mine[p] && thread_result[p].outcome != RESULT_DONE;
+      if (done_here[p]) done_total = done_total + 1'b1;
+      own_arriving         = own_arriving | own_pass[p];
+      own_slot_arriving    = own_slot_arriving | (own_pass[p] ? thread_result[p].tag[4:0] : '0);
+      own_outcome_arriving = own_outcome_arriving | (own_pass[p] ? thread_result[p].outcome : '0);
     end
   end
 
   always_comb
     for (int s = 0; s < SLOTS; s++) begin
-      ended_arriving[s]      = 1'b0;
-      unfinished_arriving[s] = 1'b0;
-      for (int p = 0; p < BANKS; p++) begin
-        ended_arriving[s]      = ended_arriving[s] || (group[p][s / 4] && member_ended[p][s % 4]);
-        unfinished_arriving[s] = unfinished_arriving[s] || (group[p][s / 4] && member_unfinished[p][s % 4]);
-      end
+      done_arriving[s] = 1'b0;
+      for (int p = 0; p < BANKS; p++)
+        done_arriving[s] = done_arriving[s] || (done_here[p] && result_hot[p][s]);
     end
 
   always_ff @(posedge clock)
     if (reset) begin
-      ended      <= '0;
-      unfinished <= '0;
-      done_count <= '0;
+      done_seen   <= '0;
+      own_group   <= '0;
+      own_member  <= '0;
+      own_retry   <= 1'b0;
+      own_waits   <= 1'b0;
+      own_slot    <= '0;
+      done_count  <= '0;
     end else begin
-      ended      <= ended_arriving;
-      unfinished <= unfinished_arriving;
-      done_count <= done_arriving;
+      done_seen   <= done_arriving;
+      own_group   <= own_arriving ? 8'(1) << own_slot_arriving[4:2] : '0;
+      own_member  <= 4'(1) << own_slot_arriving[1:0];
+      own_retry   <= own_outcome_arriving == RESULT_RETRY;
+      own_waits   <= own_arriving && own_outcome_arriving == RESULT_WAITING;
+      own_slot    <= own_slot_arriving;
+      done_count  <= done_total;
     end
+
+`ifndef SYNTHESIS
+  // Stop when two passes of this thread answer in one cycle, which the slot number cannot carry
+  always_ff @(posedge clock)
+    if (!reset && !$onehot0(own_pass))
+      $fatal(1, "thread_tracker %0d: passes of banks %b answer in one cycle", THREAD, own_pass);
+`endif
+
+  // One bank answers a slot, so a DONE and another outcome never meet on one slot
+  always_comb
+    for (int s = 0; s < SLOTS; s++)
+      own_hot[s] = own_group[s / 4] && own_member[s % 4];
+
+  assign unfinished = own_hot;
+  assign ended      = done_seen | (own_retry ? '0 : own_hot);
 
   assign hit           = ended | unfinished;
   assign hit_done      = ended & ~unfinished;
@@ -210,14 +253,9 @@ module thread_tracker
   slots_t      busy;
   slots_t      flip;
   slots_t      due;
-  slots_t      stamp_pending;
   slots_t      unreserve_pending;
   slots_t      retry_ready;
-  logic [9:0]  slot_fold [SLOTS];
-  slots_t      same_line;
 
-  // Kind and line of every slot, read by slot number to present it again
-  operation_t  slot_table [SLOTS];
   logic [2:0]  slot_bank [SLOTS];
 
   assign busy = in_flight | retrying | waiting | timing_out | draining;
@@ -226,24 +264,41 @@ module thread_tracker
   assign hit_abandoned = ended & unfinished & ~in_flight;
   assign hit_end       = hit_done | hit_abandoned;
 
-  // Compare and test the next slot ahead of the issue. The results are stale only in the three
-  // cycles after an issue, while the offer register is still full, so no issue can use them.
-  slots_t line_match;
-  logic   line_conflict;
-  logic   next_free;
+  // Open operations by line fold, in the lower half of a block RAM whose upper half holds the
+  // kind and line of every slot. Busy slots never share a fold, so the entry of a fold names the
+  // only operation that can hold it, as its number {lap, slot}. The entry is current when that
+  // slot still holds that number. Laps keep counting across starts. An entry left from before a
+  // card reset, or from 256 laps back, can only delay an issue.
+  (* ram_style = "block" *) logic [17:0] slot_store [1024];
+  logic [17:0] fold_read;
+  logic [12:0] fold_entry;
+  logic        holder_current;
+  logic        line_conflict;
+  logic        next_free;
+
+  // Clear the table at configuration. Lap 0 is never current, because the card reset starts at lap 1.
+  initial
+    for (int f = 0; f < 1024; f++) slot_store[f] = '0;
+
+  // Write the issued operation and read the next one on the same port
+  always_ff @(posedge clock) begin
+    if (pick_new) slot_store[{1'b0, next_fold}] <= 18'({next_lap, next_slot});
+    fold_read <= slot_store[{1'b0, next_fold}];
+  end
 
   always_ff @(posedge clock)
-    for (int s = 0; s < SLOTS; s++)
-      line_match[s] <= slot_fold[s] == next_fold;
+    fold_entry <= fold_read[12:0];
 
-  assign same_line = busy & line_match;
+  // Test the entry and the next slot ahead of the issue. The results are stale only in the three
+  // cycles after an issue, while the offer register is still full, so no issue can use them.
+  assign holder_current = fold_entry[4:0] < next_slot ? fold_entry[12:5] == next_lap : fold_entry[12:5] == last_lap;
 
   always_ff @(posedge clock)
     if (reset) begin
       line_conflict <= 1'b0;
       next_free     <= 1'b1;
     end else begin
-      line_conflict <= |same_line;
+      line_conflict <= busy[fold_entry[4:0]] && holder_current;
       next_free     <= !(|(next_hot & (busy | unreserve_pending)));
     end
 
@@ -281,6 +336,10 @@ module thread_tracker
   logic        pick_timeout;
   logic        pick_retry;
   operation_t  pick_entry;
+  logic        issued;
+  logic        entry_lost;
+  logic [17:0] entry_read;
+  logic [4:0]  entry_address;
   logic        new_ready;
   logic        timeout_answered;
   logic        timeout_offered;
@@ -315,9 +374,8 @@ module thread_tracker
       cand_slot    <= pick_slot;
     end
 
-  assign pick_entry   = slot_table[cand_slot];
-  assign pick_timeout = !offer_held && cand_timeout && passing_count == '0 && |(cand_hot & due);
-  assign pick_retry   = !offer_held && cand_retry && |(cand_hot & retry_ready);
+  assign pick_timeout = !offer_held && !entry_lost && cand_timeout && passing_count == '0 && |(cand_hot & due);
+  assign pick_retry   = !offer_held && !entry_lost && cand_retry && |(cand_hot & retry_ready);
 
   // Pick the next new operation when neither was chosen
   assign new_ready = running && primed && !offer_held && !cand_timeout && !cand_retry &&
@@ -382,33 +440,41 @@ module thread_tracker
   // Slot tables
 
   // Write the tables a cycle after the issue, from the offer register, to keep the issue's
-  // fan-out small. The line compare allows for it, and no slot entry is read that early.
-  logic issued;
-
+  // fan-out small. No slot entry is read that early.
   always_ff @(posedge clock)
-    if (reset)
-      issued <= 1'b0;
-    else
-      issued <= pick_new;
-
-  always_ff @(posedge clock)
-    if (issued) begin
-      slot_table[offer.slot] <= '{kind: offer.kind, line: offer.line};
-      slot_bank[offer.slot]  <= offer.line[2:0];
+    if (reset) begin
+      issued     <= 1'b0;
+      entry_lost <= 1'b0;
+    end else begin
+      issued     <= pick_new;
+      entry_lost <= issued;
     end
 
   always_ff @(posedge clock)
+    if (issued)
+      slot_bank[offer.slot] <= offer.line[2:0];
+
+  // Read the entry of the slot chosen to present again, a cycle ahead of its pick. The write of
+  // an issue takes the port instead, so no pick uses the read of that cycle.
+  assign entry_address = issued ? offer.slot : pick_slot;
+
+  always_ff @(posedge clock) begin
+    if (issued) slot_store[{5'b10000, entry_address}] <= {offer.kind, offer.line};
+    entry_read <= slot_store[{5'b10000, entry_address}];
+  end
+
+  assign pick_entry = '{kind: entry_read[17:16], line: entry_read[15:0]};
+
+  always_ff @(posedge clock)
     for (int s = 0; s < SLOTS; s++)
-      if (issued && offer_hot[s]) begin
-        slot_fold[s] <= fold(offer.line);
-        flip[s]      <= offer.kind == THREAD_FLIP;
-      end
+      if (issued && offer_hot[s])
+        flip[s] <= offer.kind == THREAD_FLIP;
 
   // ---------------------------------------------------------------------------------------------
   // Time stamps of waiting requests
 
-  // Several requests of one thread can start waiting in one cycle, so each stamp is written
-  // when the scan passes its slot. A late stamp only delays the time-out.
+  // Write the stamp as the request starts waiting. The scan reads a slot only once it is waiting,
+  // a cycle after the write.
   (* ram_style = "block" *) logic [15:0] stamp_table [SLOTS];
   logic [4:0]  scan_slot;
   slots_t      scan_hot;
@@ -421,13 +487,12 @@ module thread_tracker
   logic        found_due;
 
   always_ff @(posedge clock)
-    if (|(scan_hot & stamp_pending)) stamp_table[scan_slot] <= inbound_time;
+    if (own_waits) stamp_table[own_slot] <= inbound_time;
 
   always_ff @(posedge clock)
     read_stamp <= stamp_table[scan_slot];
 
-  // Scan every slot once in 32 cycles, writing a pending stamp or checking a written one for a
-  // time-out due
+  // Scan every slot once in 32 cycles, checking a waiting one for a time-out due
   always_ff @(posedge clock)
     if (reset) begin
       scan_slot   <= '0;
@@ -440,7 +505,7 @@ module thread_tracker
       scan_slot   <= scan_slot + 1'b1;
       scan_hot    <= {scan_hot[SLOTS-2:0], scan_hot[SLOTS-1]};
       check_hot   <= {check_hot[SLOTS-2:0], check_hot[SLOTS-1]};
-      read_ok     <= |(scan_hot & waiting & ~stamp_pending);
+      read_ok     <= |(scan_hot & waiting);
       check_ok    <= read_ok;
       check_stamp <= read_stamp;
     end
@@ -472,7 +537,6 @@ module thread_tracker
       draining          <= '0;
       retry_ready       <= '0;
       due               <= '0;
-      stamp_pending     <= '0;
       unreserve_pending <= '0;
     end else begin
       in_flight   <= new_hot | retried | (in_flight & ~withdrawn & ~hit);
@@ -483,17 +547,16 @@ module thread_tracker
       draining    <= (timing_out & hit_done & passing) | (draining & passing);
 
       // Clear a due flag as the request's DONE arrives, so it is never picked with it
-      due           <= waiting_next & ~timed_out & ~ended_arriving & (due | (found_due ? check_hot : '0));
-      stamp_pending <= waiting_next & ((stamp_pending & ~scan_hot) | ~waiting);
+      due           <= waiting_next & ~timed_out & ~done_arriving & (due | (found_due ? check_hot : '0));
 
       // Give back the reservation of a flip, a time-out or a withdrawn operation
-      unreserve_pending <= (unreserve_pending & ~lowest(unreserve_pending)) |
+      unreserve_pending <= (unreserve_pending & ~scan_hot) |
                            (busy & ((hit_done & flip) | hit_abandoned)) | withdrawn;
     end
 
   // ---------------------------------------------------------------------------------------------
-  // Reservations given back, one a cycle. The slot is picked a cycle before its bank is read,
-  // and it cannot be issued again before that read.
+  // Reservations given back as the scan passes their slots, at most 32 cycles late. The slot is
+  // picked a cycle before its bank is read, and it cannot be issued again before that read.
   logic       unreserve_picked;
   logic [4:0] unreserve_slot;
 
@@ -504,8 +567,8 @@ module thread_tracker
       unreserve_valid  <= 1'b0;
       unreserve_bank   <= '0;
     end else begin
-      unreserve_picked <= |unreserve_pending;
-      unreserve_slot   <= encode(lowest(unreserve_pending));
+      unreserve_picked <= |(scan_hot & unreserve_pending);
+      unreserve_slot   <= scan_slot;
       unreserve_valid  <= unreserve_picked;
       unreserve_bank   <= slot_bank[unreserve_slot];
     end
