@@ -222,15 +222,22 @@ module device_cache
 
   assign pick_bank = one_hot_index(pick_after(candidate, pick_last));
 
-  // Pick the next action whenever the front end is free
-  typedef enum logic [2:0] {FRONT_IDLE, FRONT_READ, FRONT_HOLD, FRONT_DECIDE, FRONT_READY} front_state_t;
+  // Pick the next action while the last one is decided. Every action in the front end, the ready
+  // register and the sequencer is of its own bank, so no two of them share a set copy.
+  typedef enum logic [1:0] {FRONT_IDLE, FRONT_READ, FRONT_HOLD, FRONT_DECIDE} front_state_t;
 
   front_state_t front_state;
+  logic         ready_valid;
+  logic         decide_move;
   logic         front_take;
   logic         front_open;
   logic         job_done_late;
 
-  assign sweep_pick = front_open && sweep_running;
+  assign decide_move = front_state == FRONT_DECIDE && !ready_valid;
+  assign front_open  = front_state == FRONT_IDLE || decide_move;
+
+  // Start sweep steps from an idle front end only, because a step counts its set when decided
+  assign sweep_pick = front_state == FRONT_IDLE && sweep_running;
   assign pick       = front_open && !sweep_running && candidate != '0;
 
   always_comb begin
@@ -437,7 +444,7 @@ module device_cache
       endcase
   end
 
-  assign state_write     = front_state == FRONT_DECIDE && d_state_write;
+  assign state_write     = decide_move && d_state_write;
   assign state_write_set = f_set;
   assign state_next      = d_state;
 
@@ -502,8 +509,26 @@ module device_cache
   logic [15:0] f_line;
   logic [31:0] f_header;
 
+  logic [2:0]   ready_bank;
+  logic [9:0]   ready_set;
+  // Only the tag, version and thread of the entry are read once the job has been decided.
+  /* verilator lint_off UNUSEDSIGNAL */
+  queue_entry_t ready_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   always_ff @(posedge clock)
-    if (front_state == FRONT_DECIDE) begin
+    if (reset)
+      ready_valid <= 1'b0;
+    else if (decide_move)
+      ready_valid <= 1'b1;
+    else if (front_take)
+      ready_valid <= 1'b0;
+
+  always_ff @(posedge clock)
+    if (decide_move) begin
+      ready_bank      <= f_bank;
+      ready_set       <= f_set;
+      ready_entry     <= f_entry;
       f_stream        <= d_stream;
       f_source        <= d_source;
       f_dest          <= d_stream ? d_dest : DEST_NONE;
@@ -530,11 +555,10 @@ module device_cache
   assign job_done_late = end_ready && (seq_state == SEQ_END || (last_issue && (!job_request || request_free[job_device])) ||
                                        (seq_state == SEQ_REQUEST && request_free[job_device]));
   assign back_free     = seq_state == SEQ_IDLE || job_done_late;
-  assign front_take    = front_state == FRONT_READY && back_free;
-  assign front_open    = front_state == FRONT_IDLE;
+  assign front_take    = ready_valid && back_free;
   assign back_load     = (last_issue && job_request && request_free[job_device]) ||
                          (seq_state == SEQ_REQUEST && request_free[job_device]);
-  assign front_load    = front_take && !f_stream && f_request && request_free[f_set[0]] && !back_load;
+  assign front_load    = front_take && !f_stream && f_request && request_free[ready_set[0]] && !back_load;
   assign request_load  = back_load || front_load;
 
   always_ff @(posedge clock)
@@ -544,8 +568,7 @@ module device_cache
       unique case (front_state)
         FRONT_READ:   front_state <= FRONT_HOLD;
         FRONT_HOLD:   front_state <= FRONT_DECIDE;
-        FRONT_DECIDE: front_state <= FRONT_READY;
-        FRONT_READY:  if (front_take) front_state <= FRONT_IDLE;
+        FRONT_DECIDE: if (decide_move) front_state <= pick ? FRONT_READ : FRONT_IDLE;
         default:      if (pick || sweep_pick) front_state <= FRONT_READ;
       endcase
 
@@ -581,9 +604,9 @@ module device_cache
 
   always_ff @(posedge clock)
     if (front_take) begin
-      job_bank          <= f_bank;
-      job_set           <= f_set;
-      job_entry         <= f_entry;
+      job_bank          <= ready_bank;
+      job_set           <= ready_set;
+      job_entry         <= ready_entry;
       job_source        <= f_source;
       job_dest          <= f_dest;
       job_request       <= f_request;
@@ -599,7 +622,7 @@ module device_cache
 
   // Leave the return path its plan for the line requested, so it never reads the queue heads
   always_ff @(posedge clock)
-    if (front_state == FRONT_DECIDE && d_request && !d_request_write) begin
+    if (decide_move && d_request && !d_request_write) begin
       plan_fill[f_bank]    <= d_fill;
       plan_return[f_bank]  <= d_return;
       plan_message[f_bank] <= !f_owed && f_entry.kind == CACHE_HOST_READ;
@@ -613,7 +636,7 @@ module device_cache
   logic        load_write;
   logic [15:0] load_line;
 
-  assign load_device = back_load ? job_device : f_set[0];
+  assign load_device = back_load ? job_device : ready_set[0];
   assign load_write  = back_load ? job_request_write : f_request_write;
   assign load_line   = back_load ? job_request_line : f_request_line;
 
@@ -648,7 +671,7 @@ module device_cache
     end
   end
 
-  assign sweep_end = front_state == FRONT_DECIDE && f_sweep;
+  assign sweep_end = decide_move && f_sweep;
 
   // ---------------------------------------------------------------------------------------------
   // Stream pipe
@@ -1136,6 +1159,7 @@ module device_cache
   logic all_idle;
 
   assign all_idle = active == '0 && &main_empty && owed_pending == '0 && seq_state == SEQ_IDLE && front_state == FRONT_IDLE &&
+                    !ready_valid &&
                     !b_valid && !o_valid &&
                     hold_valid == '0 &&
                     chunk_owner == OWNER_FREE && check_owner == OWNER_FREE;
@@ -1163,7 +1187,7 @@ module device_cache
           sweep_running <= 1'b0;
       end
       // Drop flushing once the last write-back is with the SDRAM port
-      if (flushing && !flush_pending && !sweep_request && !sweep_running && front_state == FRONT_IDLE &&
+      if (flushing && !flush_pending && !sweep_request && !sweep_running && front_state == FRONT_IDLE && !ready_valid &&
           seq_state == SEQ_IDLE && !b_valid && request_valid == '0)
         flushing <= 1'b0;
     end
@@ -1174,7 +1198,7 @@ module device_cache
     if (!reset) begin
       if (return_take && !active[hold_line[return_device][2:0]])
         $fatal(1, "device_cache: line %04h returned for an idle bank", hold_line[return_device]);
-      if (front_state == FRONT_DECIDE && f_owed && !state_q.loaded)
+      if (decide_move && f_owed && !state_q.loaded)
         $warning("device_cache: owed line of set %03h is not loaded", f_set);
     end
 `endif
