@@ -18,103 +18,76 @@ module cache_bank_queue
   output logic          thread_room,
   output logic          cache_free,
 
-  // owed reads to the owed store, and its head for this bank
-  output logic          owed_push,
-  output owed_entry_t   owed_entry,
-  input  logic          owed_pending,
-  input  logic          owed_head_valid,
-  input  stamp_t        owed_head_stamp,
-
-  // heads offered to the dispatcher
-  output logic          main_ready,
-  output logic          owed_ready,
-  output queue_entry_t  main_head,
+  // head offered to the dispatcher
+  output logic          head_valid,
+  output logic          head_owed,
+  output queue_entry_t  head,
   output read_extra_t   extra_head,
-  output logic          main_empty,
-  input  logic          dispatch_main,
+  output logic          queue_empty,
+  input  logic          owed_pop,
   input  logic          finish_main
 );
 
   logic thread_kind;
-  logic read_kind;
-  logic main_push;
+  logic counted_kind;
 
-  assign thread_kind = action.kind == CACHE_THREAD_READ || action.kind == CACHE_THREAD_WRITE;
-  assign read_kind   = action.kind == CACHE_THREAD_READ;
-  assign main_push   = action_valid && action.kind != CACHE_OWED;
+  assign thread_kind  = action.kind == CACHE_THREAD_READ || action.kind == CACHE_THREAD_WRITE;
+  assign counted_kind = action.kind != CACHE_OWED && !thread_kind;
 
-  // Form the queue entry
-  queue_entry_t entry;
+  // Form the queue word
+  queue_word_t word_in;
 
   always_comb begin
-    entry.kind    = action.kind;
-    entry.high    = action.line[15:10];
-    entry.set     = action.line[9:3];
-    entry.payload = '0;
+    word_in.entry.kind       = action.kind;
+    word_in.entry.high       = action.line[15:10];
+    word_in.entry.set        = action.line[9:3];
+    word_in.entry.payload    = '0;
+    word_in.entry.owed       = action.kind == CACHE_THREAD_WRITE && action.owed;
+    word_in.entry.invalidate = action.invalidate;
+    word_in.word_state       = action.word[17:12];
+    word_in.pass_time        = action.pass_time;
     unique case (action.kind)
-      CACHE_HOST_READ, CACHE_HOST_WRITE: entry.payload = {6'd0, action.cached, action.tag};
-      CACHE_THREAD_READ, CACHE_THREAD_WRITE: entry.payload = {action.tag[7:5], action.version};
-      CACHE_VICTIM: entry.payload = {9'd0, action.old_line};
+      CACHE_HOST_READ, CACHE_HOST_WRITE: word_in.entry.payload = {6'd0, action.cached, action.tag};
+      CACHE_THREAD_READ, CACHE_THREAD_WRITE: word_in.entry.payload = {action.tag[7:5], action.version};
+      CACHE_VICTIM: word_in.entry.payload = {9'd0, action.old_line};
       default: ;
     endcase
   end
 
-  // Queue the actions and the log fields of thread reads
-  logic main_valid;
-  logic extra_valid;
-  logic head_thread;
-  logic head_read;
+  // Queue every action of the bank, owed reads included, in pass order
+  logic        head_thread;
+  logic        owed_write;
+  logic        write_done;
+  logic        pop;
+  queue_word_t word_out;
 
-  engine_fifo #(.WIDTH($bits(queue_entry_t)), .DEPTH(QUEUE_DEPTH)) main_queue (
+  cache_fifo #(.WIDTH($bits(queue_word_t)), .DEPTH(BANK_QUEUE_DEPTH)) queue (
     .clock, .reset,
-    .write_valid (main_push),
-    .write_data  (entry),
-    .read_valid  (main_valid),
-    .read_ready  (finish_main),
-    .read_data   (main_head)
+    .write_valid (action_valid),
+    .write_data  (word_in),
+    .read_valid  (head_valid),
+    .read_ready  (pop),
+    .read_data   (word_out),
+    .empty       (queue_empty)
   );
 
-  assign head_thread = main_head.kind == CACHE_THREAD_READ || main_head.kind == CACHE_THREAD_WRITE;
-  assign head_read   = main_head.kind == CACHE_THREAD_READ;
+  assign head        = word_out.entry;
+  assign extra_head  = '{word: {word_out.word_state, word_out.entry.payload[11:0]}, pass_time: word_out.pass_time};
+  assign head_thread = head.kind == CACHE_THREAD_READ || head.kind == CACHE_THREAD_WRITE;
 
-  read_extra_t extra;
-
-  assign extra = '{word: action.word, pass_time: action.pass_time};
-
-  engine_fifo #(.WIDTH($bits(read_extra_t)), .DEPTH(THREAD_POOL)) extra_queue (
-    .clock, .reset,
-    .write_valid (action_valid && read_kind),
-    .write_data  (extra),
-    .read_valid  (extra_valid),
-    .read_ready  (finish_main && head_read),
-    .read_data   (extra_head)
-  );
-
-  // Stamp owed reads with the count of entries queued before them. A thread write that
-  // carries owed data puts its owed read behind itself.
-  stamp_t arrived;
-  stamp_t started;
-
-  assign owed_push  = action_valid && (action.kind == CACHE_OWED || (action.kind == CACHE_THREAD_WRITE && action.owed));
-  assign owed_entry = '{set: action.line[9:3], invalidate: action.invalidate,
-                        stamp: main_push ? arrived + 1'b1 : arrived};
+  // A thread write that carries owed data stays at the head once written, as the owed read of
+  // its line. Owed reads leave when they start, other actions when they finish.
+  assign owed_write = head.kind == CACHE_THREAD_WRITE && head.owed;
+  assign head_owed  = head.kind == CACHE_OWED || (owed_write && write_done);
+  assign pop        = owed_pop || (finish_main && !owed_write);
 
   always_ff @(posedge clock)
-    if (reset) begin
-      arrived <= '0;
-      started <= '0;
-    end else begin
-      if (main_push)
-        arrived <= arrived + 1'b1;
-      if (dispatch_main)
-        started <= started + 1'b1;
-    end
-
-  // Offer the main head unless an owed read comes first, and the owed head when its turn has come.
-  // While an owed entry is still on its way to the store head, the main head waits.
-  assign main_ready = main_valid && !(owed_pending && !(owed_head_valid && owed_head_stamp != started));
-  assign owed_ready = owed_head_valid && owed_head_stamp == started;
-  assign main_empty = !main_valid;
+    if (reset)
+      write_done <= 1'b0;
+    else if (finish_main && owed_write)
+      write_done <= 1'b1;
+    else if (owed_pop)
+      write_done <= 1'b0;
 
   // Count reservations and the entries of other kinds. Both outputs are registered from the
   // counts after this cycle's changes, so a full take of 8 in the next cycle still fits.
@@ -126,7 +99,7 @@ module cache_bank_queue
 
   assign pool_return   = finish_main && head_thread;
   assign reserved_next = reserved + 6'(reserve_count) - 6'(unreserve_count) - 6'(pool_return);
-  assign others_next   = others + 6'(main_push && !thread_kind) - 6'(finish_main && !head_thread);
+  assign others_next   = others + 6'(action_valid && counted_kind) - 6'(finish_main && !head_thread);
 
   always_ff @(posedge clock)
     if (reset) begin
@@ -149,10 +122,10 @@ module cache_bank_queue
         $fatal(1, "cache_bank_queue: %0d entries reserved in a pool of %0d", reserved, THREAD_POOL);
       if (others > 6'(QUEUE_DEPTH - THREAD_POOL))
         $fatal(1, "cache_bank_queue: %0d host and victim entries queued", others);
-      if (finish_main && !main_valid)
-        $fatal(1, "cache_bank_queue: finish with an empty queue");
-      if (finish_main && head_read && !extra_valid)
-        $fatal(1, "cache_bank_queue: thread read without its log fields");
+      if ((finish_main || owed_pop) && !head_valid)
+        $fatal(1, "cache_bank_queue: an action leaves an empty queue");
+      if (owed_pop && !head_owed)
+        $fatal(1, "cache_bank_queue: owed read taken from a head of kind %0d", head.kind);
     end
 `endif
 

@@ -7,14 +7,10 @@ package cache_core_pkg;
   localparam int QUEUE_DEPTH = 32;     // actions of one bank, owed reads apart
   localparam int THREAD_POOL = 16;     // of those, entries the threads may reserve
   localparam int HOST_MARGIN = 6;      // host and victim passes that can be in flight unseen
-  // A bank owes at most one read for each of its 128 sets and one behind each queued action, so
-  // its skid and its region of the owed RAM hold 128 plus the queue depth between them.
-  localparam int OWED_SKID   = 32;
-  localparam int OWED_REGION = 128;
 
-  // Bank pass order is kept by counting the bank's queue entries modulo 64. An owed read
-  // carries the count at its arrival and runs when exactly that many entries have been started.
-  typedef logic [5:0] stamp_t;
+  // A bank owes at most one read for each of its 128 sets and one behind each queued action, so
+  // its queue holds at most 32 + 128 + 32 = 192 entries with the owed reads in pass order.
+  localparam int BANK_QUEUE_DEPTH = 256;
 
   // One queued action, the bank bits of the line implied by its queue
   typedef struct packed {
@@ -22,6 +18,8 @@ package cache_core_pkg;
     logic [5:0]  high;       // line bits 15:10
     logic [6:0]  set;        // line bits 9:3
     logic [14:0] payload;    // host: cached and tag, thread: thread and version, victim: old line
+    logic        owed;       // thread write: the owed read of its line follows
+    logic        invalidate; // owed read of SNP_INV
   } queue_entry_t;
 
   typedef struct packed {
@@ -29,11 +27,12 @@ package cache_core_pkg;
     logic [31:0] pass_time;
   } read_extra_t;
 
+  // A thread read's version is the VER of its word, so the queue keeps VER once, in the payload.
   typedef struct packed {
-    logic [6:0] set;
-    logic       invalidate;
-    stamp_t     stamp;
-  } owed_entry_t;
+    queue_entry_t entry;
+    logic [5:0]   word_state;  // DEV, HOST, BIAS and BUSY of the word
+    logic [31:0]  pass_time;
+  } queue_word_t;
 
   // Copy of one cache set
   typedef struct packed {
@@ -42,14 +41,17 @@ package cache_core_pkg;
     logic [5:0] held;        // line bits 15:10
   } set_state_t;
 
-  // Pick the first requester after the last one picked, one-hot. The lowest set bit comes from
-  // x & -x, which maps onto the carry chain and keeps the pick shallow.
+  // Pick the first requester after the last one picked, one-hot. The requests above the last
+  // pick are placed below all requests, so one carry chain of x & -x finds the pick.
   function automatic logic [7:0] pick_after(input logic [7:0] want, input logic [2:0] last);
-    logic [7:0] above;
-    logic [7:0] masked;
-    above  = ~((8'd2 << last) - 8'd1);
-    masked = want & above;
-    return masked != '0 ? masked & (~masked + 8'd1) : want & (~want + 8'd1);
+    logic [7:0]  above;
+    logic [15:0] both;
+    logic [15:0] lowest;
+    for (int i = 0; i < 8; i++)
+      above[i] = 3'(i) > last;
+    both   = {want, want & above};
+    lowest = both & (~both + 16'd1);
+    return lowest[15:8] | lowest[7:0];
   endfunction
 
   // Bit 0 encodes as zero, so it is never read.

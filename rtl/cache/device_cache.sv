@@ -84,19 +84,12 @@ module device_cache
   always_ff @(posedge clock)
     action <= cache_action;
 
-  logic [BANKS-1:0]          owed_push;
-  owed_entry_t [BANKS-1:0]   owed_entry;
-  logic [BANKS-1:0]          owed_pending;
-  logic [BANKS-1:0]          owed_head_valid;
-  owed_entry_t [BANKS-1:0]   owed_head;
-  logic [BANKS-1:0]          owed_pop;
-  logic [BANKS-1:0]          main_ready;
-  logic [BANKS-1:0]          owed_ready;
-  queue_entry_t [BANKS-1:0]  main_head;
+  logic [BANKS-1:0]          head_valid;
+  logic [BANKS-1:0]          head_owed;
+  queue_entry_t [BANKS-1:0]  queue_head;
   read_extra_t [BANKS-1:0]   extra_head;
-  logic [BANKS-1:0]          main_empty;
-  logic [BANKS-1:0]          dispatch_main;
-  logic [BANKS-1:0]          dispatch_main_q;
+  logic [BANKS-1:0]          queue_empty;
+  logic [BANKS-1:0]          owed_pop;
   logic [BANKS-1:0]          owed_pop_q;
   logic [BANKS-1:0]          finish_main;
 
@@ -109,30 +102,15 @@ module device_cache
       .unreserve_count (unreserve_count[b]),
       .thread_room     (thread_room[b]),
       .cache_free      (cache_free[b]),
-      .owed_push       (owed_push[b]),
-      .owed_entry      (owed_entry[b]),
-      .owed_pending    (owed_pending[b]),
-      .owed_head_valid (owed_head_valid[b]),
-      .owed_head_stamp (owed_head[b].stamp),
-      .main_ready      (main_ready[b]),
-      .owed_ready      (owed_ready[b]),
-      .main_head       (main_head[b]),
+      .head_valid      (head_valid[b]),
+      .head_owed       (head_owed[b]),
+      .head            (queue_head[b]),
       .extra_head      (extra_head[b]),
-      .main_empty      (main_empty[b]),
-      .dispatch_main   (dispatch_main_q[b]),
+      .queue_empty     (queue_empty[b]),
+      .owed_pop        (owed_pop_q[b]),
       .finish_main     (finish_main[b])
     );
   end
-
-  cache_owed_store owed_store (
-    .clock, .reset,
-    .push       (owed_push),
-    .entry      (owed_entry),
-    .pending    (owed_pending),
-    .head_valid (owed_head_valid),
-    .head       (owed_head),
-    .pop        (owed_pop_q)
-  );
 
   // ---------------------------------------------------------------------------------------------
   // Set copies and data array
@@ -190,6 +168,7 @@ module device_cache
   logic [BANKS-1:0] candidate;
   logic [2:0]       pick_last;
   logic [2:0]       pick_bank;
+  logic [BANKS-1:0] pick_one_hot;
   logic             pick;
   logic             sweep_running;
   logic             sweep_write_back;
@@ -197,7 +176,7 @@ module device_cache
   logic             sweep_pick;
 
   // Register each bank's offer, leaving out a head that leaves this cycle, so that the pick
-  // starts from registers. A bank picked last cycle is already active.
+  // starts from registers. A bank picked in the last cycles is active until its new head shows.
   logic [BANKS-1:0]      offer;
   logic [BANKS-1:0]      offer_owed;
   logic [BANKS-1:0][6:0] offer_set;
@@ -208,19 +187,20 @@ module device_cache
       offer_owed <= '0;
     end else
       for (int b = 0; b < BANKS; b++) begin
-        offer[b]      <= (main_ready[b] && !finish_main[b]) || (owed_ready[b] && !owed_pop[b]);
-        offer_owed[b] <= owed_ready[b];
+        offer[b]      <= head_valid[b] && !finish_main[b];
+        offer_owed[b] <= head_owed[b];
       end
 
   always_ff @(posedge clock)
     for (int b = 0; b < BANKS; b++)
-      offer_set[b] <= owed_ready[b] ? owed_head[b].set : main_head[b].set;
+      offer_set[b] <= queue_head[b].set;
 
   always_comb
     for (int b = 0; b < BANKS; b++)
       candidate[b] = offer[b] && !active[b] && !clear_active[b];
 
-  assign pick_bank = one_hot_index(pick_after(candidate, pick_last));
+  assign pick_one_hot = pick_after(candidate, pick_last);
+  assign pick_bank    = one_hot_index(pick_one_hot);
 
   // Pick the next action while the last one is decided. Every action in the front end, the ready
   // register and the sequencer is of its own bank, so no two of them share a set copy.
@@ -240,24 +220,14 @@ module device_cache
   assign sweep_pick = front_state == FRONT_IDLE && sweep_running;
   assign pick       = front_open && !sweep_running && candidate != '0;
 
-  always_comb begin
-    dispatch_main = '0;
-    owed_pop      = '0;
-    if (pick) begin
-      dispatch_main[pick_bank] = !offer_owed[pick_bank];
-      owed_pop[pick_bank]      = offer_owed[pick_bank];
-    end
-  end
+  assign owed_pop = pick ? pick_one_hot & offer_owed : '0;
 
-  // Tell the queues a cycle later, which is safe because the bank is active by then
+  // Tell the queue a cycle later, which is safe because the bank is active by then
   always_ff @(posedge clock)
-    if (reset) begin
-      dispatch_main_q <= '0;
-      owed_pop_q      <= '0;
-    end else begin
-      dispatch_main_q <= dispatch_main;
-      owed_pop_q      <= owed_pop;
-    end
+    if (reset)
+      owed_pop_q <= '0;
+    else
+      owed_pop_q <= owed_pop;
 
   // Latch the chosen action and read its set copy. The front end picks and decides the next
   // job while the sequencer still runs the last one, which is always of another bank.
@@ -278,8 +248,8 @@ module device_cache
       f_owed       <= offer_owed[pick_bank];
       f_bank       <= pick_bank;
       f_set        <= {offer_set[pick_bank], pick_bank};
-      f_entry      <= main_head[pick_bank];
-      f_invalidate <= owed_head[pick_bank].invalidate;
+      f_entry      <= queue_head[pick_bank];
+      f_invalidate <= queue_head[pick_bank].invalidate;
     end else if (sweep_pick) begin
       f_sweep      <= 1'b1;
       f_owed       <= 1'b0;
@@ -300,7 +270,7 @@ module device_cache
       if (pick)
         pick_last <= pick_bank;
       for (int b = 0; b < BANKS; b++)
-        if (pick && pick_bank == 3'(b)) begin
+        if (pick && pick_one_hot[b]) begin
           active[b]      <= 1'b1;
           active_owed[b] <= offer_owed[b];
         end else if (clear_active[b])
@@ -1145,7 +1115,7 @@ module device_cache
   always_ff @(posedge clock)
     if (result_valid)
       log_entry <= '{class_code: result_corrupt ? V_CORRUPT_DATA : V_STALE_DATA,
-                     thread: {1'b0, main_head[check_bank].payload[14:12]}, opcode: 4'd0, zero: '0,
+                     thread: {1'b0, queue_head[check_bank].payload[14:12]}, opcode: 4'd0, zero: '0,
                      state_before: extra_head[check_bank].word, line: check_line,
                      detail: result_header[31:16], index: extra_head[check_bank].pass_time};
 
@@ -1158,7 +1128,7 @@ module device_cache
   logic flush_pending;
   logic all_idle;
 
-  assign all_idle = active == '0 && &main_empty && owed_pending == '0 && seq_state == SEQ_IDLE && front_state == FRONT_IDLE &&
+  assign all_idle = active == '0 && &queue_empty && seq_state == SEQ_IDLE && front_state == FRONT_IDLE &&
                     !ready_valid &&
                     !b_valid && !o_valid &&
                     hold_valid == '0 &&

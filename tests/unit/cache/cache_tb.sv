@@ -451,7 +451,9 @@ module cache_tb;
           log_entry_t   entry;
           action.kind = CACHE_THREAD_READ;
           action.version = line_version[int'(op.line)] + (op.stale ? 12'd1 : 12'd0);
+          // The bank passes the word before the pass, whose VER is the version expected
           action.word = state_word_t'(18'($urandom));
+          action.word.ver = action.version;
           action.pass_time = 32'(pass_time);
           pass_time = pass_time + 1 + $urandom % 3;
           verdict = classify(bits, op.line, action.version);

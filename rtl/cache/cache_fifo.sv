@@ -1,0 +1,59 @@
+// Block RAM FIFO
+
+module cache_fifo #(
+  parameter int WIDTH = 36,
+  parameter int DEPTH = 256,
+  localparam int ADDRESS_BITS = $clog2(DEPTH)
+) (
+  input  logic             clock,
+  input  logic             reset,
+
+  input  logic             write_valid,
+  input  logic [WIDTH-1:0] write_data,
+
+  output logic             read_valid,
+  input  logic             read_ready,
+  output logic [WIDTH-1:0] read_data,
+  output logic             empty
+);
+
+  // The pointers carry a wrap bit, so a queue holding exactly DEPTH entries is not empty.
+  logic [ADDRESS_BITS:0] write_pointer;
+  logic [ADDRESS_BITS:0] read_pointer;
+  logic [ADDRESS_BITS:0] read_next;
+
+  assign read_next = read_pointer + (ADDRESS_BITS+1)'(read_valid && read_ready);
+  assign empty     = write_pointer == read_pointer;
+
+  // Read the next head every cycle. An entry shows a cycle after the cycle of its write, so the
+  // RAM never has to pass a word written in the same edge.
+  cache_ram #(.WIDTH(WIDTH), .DEPTH(DEPTH)) storage (
+    .clock,
+    .write_enable  (write_valid),
+    .write_address (write_pointer[ADDRESS_BITS-1:0]),
+    .write_data,
+    .read_enable   (1'b1),
+    .read_address  (read_next[ADDRESS_BITS-1:0]),
+    .read_data
+  );
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      write_pointer <= '0;
+      read_pointer  <= '0;
+      read_valid    <= 1'b0;
+    end else begin
+      if (write_valid)
+        write_pointer <= write_pointer + 1'b1;
+      read_pointer <= read_next;
+      read_valid   <= read_next != write_pointer;
+    end
+
+`ifndef SYNTHESIS
+  // Stop on a write into a full queue
+  always_ff @(posedge clock)
+    if (!reset && write_valid && write_pointer - read_pointer == (ADDRESS_BITS+1)'(DEPTH))
+      $fatal(1, "cache_fifo: write into a full queue of %0d entries", DEPTH);
+`endif
+
+endmodule
