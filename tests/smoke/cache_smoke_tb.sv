@@ -424,7 +424,7 @@ module cache_smoke_tb;
   task automatic drain(input int limit);
     int waited;
     waited = 0;
-    while (waited < limit && (host_open != 0 || dut.active != 0 || !(&dut.main_empty) || dut.owed_pending != 0 ||
+    while (waited < limit && (host_open != 0 || dut.active != 0 || !(&dut.queue_empty) ||
            chunk_count != 0 || chunk_valid)) begin
       @(posedge clock);
       waited++;
@@ -592,9 +592,9 @@ module cache_smoke_tb;
 
   initial begin
     #20ms;
-    $display("- seq %0d job bank %0d dest %0d active %b owed_active %b empty %b owed pending %b head valid %b",
-             dut.seq_state, dut.job_bank, dut.job_dest, dut.active, dut.active_owed, dut.main_empty,
-             dut.owed_pending, dut.owed_head_valid);
+    $display("- seq %0d job bank %0d dest %0d active %b owed_active %b empty %b owed head %b",
+             dut.seq_state, dut.job_bank, dut.job_dest, dut.active, dut.active_owed, dut.queue_empty,
+             dut.head_owed);
     $display("- chunk owner %0d check owner %0d read valid %b ready %b return beats %0d %0d reads %0d %0d host open %0d",
              dut.chunk_owner, dut.check_owner, read_valid, read_ready, dut.return_beat[0], dut.return_beat[1],
              reads[0].size(), reads[1].size(), host_open);
