@@ -4,10 +4,10 @@ CACHE_CORE_BUILD := $(BUILD)/cache
 CACHE_CORE_PACKAGES := rtl/pkg/mantelet_pkg.sv rtl/engine/engine_pkg.sv rtl/cache/cache_pkg.sv rtl/cache/cache_core_pkg.sv
 CACHE_CORE_SOURCES := rtl/engine/engine_fifo.sv rtl/engine/stream_slice.sv \
   rtl/cache/line_checker.sv rtl/cache/chunk_sender.sv rtl/cache/write_buffer.sv \
-  rtl/cache/cache_ram.sv rtl/cache/cache_bank_queue.sv rtl/cache/cache_owed_store.sv rtl/cache/device_cache.sv
+  rtl/cache/cache_ram.sv rtl/cache/cache_fifo.sv rtl/cache/cache_bank_queue.sv rtl/cache/device_cache.sv
 CACHE_CORE_RTL := $(CACHE_CORE_PACKAGES) $(CACHE_CORE_SOURCES)
 
-.PHONY: cache-lint cache-smoke cache-synth cache-ooc
+.PHONY: cache-lint cache-smoke cache-synth cache-ooc cache-ooc-seeds
 
 # Every finding fails the lint, apart from those that the waiver file names with its reason
 cache-lint:
@@ -46,6 +46,24 @@ cache-ooc: $(CACHE_CORE_BUILD)/synth/device_cache.json
 	@grep 'Max frequency for clock' $(CACHE_CORE_BUILD)/ooc-pnr.log | tail -n 1
 	@grep 'Max frequency for clock' $(CACHE_CORE_BUILD)/ooc-pnr.log | tail -n 1 | \
 	  awk '{ for (i = 1; i <= NF; i++) if ($$i == "MHz") { value = $$(i-1) } } END { if (value + 0 < 90) { print "cache-ooc: FAILED, below 90 MHz"; exit 1 } }'
+
+# Place and route on several seeds side by side, one core each, and report every seed
+CACHE_CORE_SEEDS ?= 1 2
+
+cache-ooc-seeds: $(CACHE_CORE_BUILD)/synth/device_cache.json
+	@for seed in $(CACHE_CORE_SEEDS); do \
+	  echo "cache-ooc-seeds: placing and routing device_cache at $(CACHE_CORE_FREQUENCY) MHz, seed $$seed"; \
+	  nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --threads 1 --seed $$seed \
+	    --freq $(CACHE_CORE_FREQUENCY) --json $< --report $(CACHE_CORE_BUILD)/ooc-report-$$seed.json \
+	    --log $(CACHE_CORE_BUILD)/ooc-pnr-$$seed.log > /dev/null 2>&1 & \
+	done; wait
+	@status=0; for seed in $(CACHE_CORE_SEEDS); do \
+	  line=$$(grep 'Max frequency for clock' $(CACHE_CORE_BUILD)/ooc-pnr-$$seed.log | tail -n 1); \
+	  if [ -z "$$line" ]; then echo "cache-ooc-seeds: seed $$seed gave no timing result"; status=1; continue; fi; \
+	  echo "cache-ooc-seeds: seed $$seed: $$line"; \
+	  echo "$$line" | awk '{ for (i = 1; i <= NF; i++) if ($$i == "MHz") { value = $$(i-1) } } END { exit (value + 0 < 90) }' || \
+	    { echo "cache-ooc-seeds: seed $$seed below 90 MHz"; status=1; }; \
+	done; exit $$status
 
 # Smoke test against a behavioural SDRAM and bank side, for debugging only
 $(CACHE_CORE_BUILD)/smoke/Vcache_smoke_tb: $(CACHE_CORE_RTL) tests/smoke/cache_smoke_tb.sv
