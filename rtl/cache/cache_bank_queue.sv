@@ -25,7 +25,9 @@ module cache_bank_queue
   output read_extra_t   extra_head,
   output logic          queue_empty,
   input  logic          owed_pop,
-  input  logic          finish_main
+  input  logic          finish_main,
+  input  logic          finish_write,
+  input  logic          finish_thread
 );
 
   logic thread_kind;
@@ -76,15 +78,16 @@ module cache_bank_queue
   assign head_thread = head.kind == CACHE_THREAD_READ || head.kind == CACHE_THREAD_WRITE;
 
   // A thread write that carries owed data stays at the head once written, as the owed read of
-  // its line. Owed reads leave when they start, other actions when they finish.
+  // its line. Owed reads leave when they start, other actions when they finish. The dispatcher
+  // says which kind finishes, because the head leaves the block RAM too late for the pointers.
   assign owed_write = head.kind == CACHE_THREAD_WRITE && head.owed;
   assign head_owed  = head.kind == CACHE_OWED || (owed_write && write_done);
-  assign pop        = owed_pop || (finish_main && !owed_write);
+  assign pop        = owed_pop || finish_main;
 
   always_ff @(posedge clock)
     if (reset)
       write_done <= 1'b0;
-    else if (finish_main && owed_write)
+    else if (finish_write)
       write_done <= 1'b1;
     else if (owed_pop)
       write_done <= 1'b0;
@@ -97,9 +100,9 @@ module cache_bank_queue
   logic [5:0] others_next;
   logic       pool_return;
 
-  assign pool_return   = finish_main && head_thread;
+  assign pool_return   = finish_thread;
   assign reserved_next = reserved + 6'(reserve_count) - 6'(unreserve_count) - 6'(pool_return);
-  assign others_next   = others + 6'(action_valid && counted_kind) - 6'(finish_main && !head_thread);
+  assign others_next   = others + 6'(action_valid && counted_kind) - 6'(finish_main && !finish_thread);
 
   always_ff @(posedge clock)
     if (reset) begin
@@ -126,6 +129,10 @@ module cache_bank_queue
         $fatal(1, "cache_bank_queue: an action leaves an empty queue");
       if (owed_pop && !head_owed)
         $fatal(1, "cache_bank_queue: owed read taken from a head of kind %0d", head.kind);
+      if (finish_write && !(owed_write && !write_done))
+        $fatal(1, "cache_bank_queue: write finished for a head of kind %0d without owed data", head.kind);
+      if (finish_thread != ((finish_main || finish_write) && head_thread))
+        $fatal(1, "cache_bank_queue: finish of kind %0d counted as a thread action %0d", head.kind, finish_thread);
     end
 `endif
 

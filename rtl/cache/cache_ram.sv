@@ -14,8 +14,9 @@ module cache_ram #(
   output logic [WIDTH-1:0]        read_data
 );
 
-  // The read data holds while read_enable is low, which stalls the stage behind it
-  (* ram_style = "block" *) logic [WIDTH-1:0] memory [DEPTH];
+  // The read data holds while read_enable is low, which stalls the stage behind it. No reader
+  // uses a word read in the edge that writes its address, so the collision logic is left out.
+  (* ram_style = "block", no_rw_check *) logic [WIDTH-1:0] memory [DEPTH];
 
   always_ff @(posedge clock) begin
     if (write_enable)

@@ -92,6 +92,8 @@ module device_cache
   logic [BANKS-1:0]          owed_pop;
   logic [BANKS-1:0]          owed_pop_q;
   logic [BANKS-1:0]          finish_main;
+  logic [BANKS-1:0]          finish_write;
+  logic [BANKS-1:0]          finish_thread;
 
   for (genvar b = 0; b < BANKS; b++) begin : bank
     cache_bank_queue queue (
@@ -108,7 +110,9 @@ module device_cache
       .extra_head      (extra_head[b]),
       .queue_empty     (queue_empty[b]),
       .owed_pop        (owed_pop_q[b]),
-      .finish_main     (finish_main[b])
+      .finish_main     (finish_main[b]),
+      .finish_write    (finish_write[b]),
+      .finish_thread   (finish_thread[b])
     );
   end
 
@@ -179,7 +183,7 @@ module device_cache
   // starts from registers. A bank picked in the last cycles is active until its new head shows.
   logic [BANKS-1:0]      offer;
   logic [BANKS-1:0]      offer_owed;
-  logic [BANKS-1:0][6:0] offer_set;
+  queue_entry_t [BANKS-1:0] offer_entry;
 
   always_ff @(posedge clock)
     if (reset) begin
@@ -187,13 +191,12 @@ module device_cache
       offer_owed <= '0;
     end else
       for (int b = 0; b < BANKS; b++) begin
-        offer[b]      <= head_valid[b] && !finish_main[b];
+        offer[b]      <= head_valid[b] && !finish_main[b] && !finish_write[b];
         offer_owed[b] <= head_owed[b];
       end
 
   always_ff @(posedge clock)
-    for (int b = 0; b < BANKS; b++)
-      offer_set[b] <= queue_head[b].set;
+    offer_entry <= queue_head;
 
   always_comb
     for (int b = 0; b < BANKS; b++)
@@ -247,9 +250,9 @@ module device_cache
       f_sweep      <= 1'b0;
       f_owed       <= offer_owed[pick_bank];
       f_bank       <= pick_bank;
-      f_set        <= {offer_set[pick_bank], pick_bank};
-      f_entry      <= queue_head[pick_bank];
-      f_invalidate <= queue_head[pick_bank].invalidate;
+      f_set        <= {offer_entry[pick_bank].set, pick_bank};
+      f_entry      <= offer_entry[pick_bank];
+      f_invalidate <= offer_entry[pick_bank].invalidate;
     end else if (sweep_pick) begin
       f_sweep      <= 1'b1;
       f_owed       <= 1'b0;
@@ -629,15 +632,27 @@ module device_cache
 
   // Finish the job
   logic [BANKS-1:0] seq_finish;
+  logic [BANKS-1:0] seq_written;
+  logic [BANKS-1:0] seq_thread;
   logic [BANKS-1:0] seq_clear;
   logic             sweep_end;
+  logic             job_thread_write;
+  logic             job_owed_write;
 
+  assign job_thread_write = job_entry.kind == CACHE_THREAD_WRITE;
+  assign job_owed_write   = job_thread_write && job_entry.owed;
+
+  // A thread write with owed data stays queued as its owed read
   always_comb begin
-    seq_finish = '0;
-    seq_clear  = '0;
+    seq_finish  = '0;
+    seq_written = '0;
+    seq_thread  = '0;
+    seq_clear   = '0;
     if (job_done_late) begin
-      seq_finish[job_bank] = job_finish;
-      seq_clear[job_bank]  = job_clear;
+      seq_finish[job_bank]  = job_finish && !job_owed_write;
+      seq_written[job_bank] = job_finish && job_owed_write;
+      seq_thread[job_bank]  = job_finish && job_thread_write;
+      seq_clear[job_bank]   = job_clear;
     end
   end
 
@@ -1000,10 +1015,12 @@ module device_cache
 
   // Finish lines at their consumers
   logic [BANKS-1:0] line_finish;
+  logic [BANKS-1:0] line_thread;
   logic [BANKS-1:0] line_clear;
 
   always_comb begin
     line_finish = '0;
+    line_thread = '0;
     line_clear  = '0;
     if (chunk_end && chunk_return_line) begin
       line_finish[chunk_bank] = !active_owed[chunk_bank];
@@ -1011,6 +1028,7 @@ module device_cache
     end
     if (result_valid) begin
       line_finish[check_bank] = 1'b1;
+      line_thread[check_bank] = 1'b1;
       line_clear[check_bank]  = 1'b1;
     end
   end
@@ -1018,11 +1036,15 @@ module device_cache
   // Finish a cycle later to keep the consumers' handshakes off the queue counters
   always_ff @(posedge clock)
     if (reset) begin
-      finish_main  <= '0;
-      clear_active <= '0;
+      finish_main   <= '0;
+      finish_write  <= '0;
+      finish_thread <= '0;
+      clear_active  <= '0;
     end else begin
-      finish_main  <= seq_finish | line_finish;
-      clear_active <= seq_clear | line_clear;
+      finish_main   <= seq_finish | line_finish;
+      finish_write  <= seq_written;
+      finish_thread <= seq_thread | line_thread;
+      clear_active  <= seq_clear | line_clear;
     end
 
   // ---------------------------------------------------------------------------------------------
@@ -1099,10 +1121,20 @@ module device_cache
     end
   end
 
+  // Copy the log fields of the read being checked from its queue head, which stays until the
+  // read finishes, so the block RAM's output has a cycle of its own
+  read_extra_t check_extra;
+  logic [2:0]  check_thread;
+
+  always_ff @(posedge clock) begin
+    check_extra  <= extra_head[check_bank];
+    check_thread <= queue_head[check_bank].payload[14:12];
+  end
+
   // Log a thread read whose line is stale or corrupt, unless the line is untracked
   logic read_tracked;
 
-  assign read_tracked = extra_head[check_bank].word[15:14] != HOST_U;
+  assign read_tracked = check_extra.word[15:14] != HOST_U;
 
   always_ff @(posedge clock)
     if (reset)
@@ -1115,9 +1147,9 @@ module device_cache
   always_ff @(posedge clock)
     if (result_valid)
       log_entry <= '{class_code: result_corrupt ? V_CORRUPT_DATA : V_STALE_DATA,
-                     thread: {1'b0, queue_head[check_bank].payload[14:12]}, opcode: 4'd0, zero: '0,
-                     state_before: extra_head[check_bank].word, line: check_line,
-                     detail: result_header[31:16], index: extra_head[check_bank].pass_time};
+                     thread: {1'b0, check_thread}, opcode: 4'd0, zero: '0,
+                     state_before: check_extra.word, line: check_line,
+                     detail: result_header[31:16], index: check_extra.pass_time};
 
   // ---------------------------------------------------------------------------------------------
   // Sweeps
