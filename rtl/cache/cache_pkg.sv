@@ -4,10 +4,9 @@ package cache_pkg;
 
   import mantelet_pkg::*;
 
-  // Lines that the write buffer can hold at once. The eight host-request credits cover the
-  // writes still queued in the banks. A credit returns when the bank takes its write, so the
-  // cache must keep the writes that it has taken and not yet released to the other eight.
-  localparam int WRITE_BUFFER_LINES = 16;
+  // Lines that the write buffer can hold at once. A MEM_WR returns its host-request credit with
+  // its CMP, which leaves after the buffer has released the line, so eight credits need eight.
+  localparam int WRITE_BUFFER_LINES = 8;
 
   localparam logic [3:0] WRITER_HOST = 4'd8;
 

@@ -201,8 +201,9 @@ module write_buffer
     beat_line <= assembly_line;
   end
 
-  // Store the beats, and read one for a take a cycle later
-  (* ram_style = "block" *) logic [127:0] storage [LINES * 4];
+  // Store the beats, and read one for a take a cycle later. A take reads a held slot and a beat
+  // is written only into a slot still being assembled, so the collision logic is left out.
+  (* ram_style = "block", no_rw_check *) logic [127:0] storage [LINES * 4];
 
   always_ff @(posedge clock) begin
     if (beat_valid)
@@ -288,7 +289,7 @@ module write_buffer
                      writer: queue_head[4:1], corrupt: queue_head[0]};
 
     // Queue the checks of this bank. At most eight writes hold credits, so it never fills.
-    engine_fifo #(.WIDTH(ENTRY_BITS), .DEPTH(16)) queue (
+    engine_fifo #(.WIDTH(ENTRY_BITS), .DEPTH(LINES)) queue (
       .clock       (clock),
       .reset       (reset),
       .write_valid (result_valid && result_line[2:0] == 3'(b)),

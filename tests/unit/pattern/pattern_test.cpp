@@ -18,6 +18,9 @@ using namespace mantelet;
 
 namespace {
 
+// Slots of the write buffer, as in the cache package
+constexpr unsigned WRITE_BUFFER_LINES = 8;
+
 // A raw pointer, so that an exit from $fatal does not destroy the model after its context
 Vpattern_harness* top = nullptr;
 std::mt19937_64 rng;
@@ -477,7 +480,7 @@ void test_buffer()
     uint64_t limit = cycle + 400000;
     while (cycle < limit) {
         // Chunk input, filling every slot at times
-        unsigned room = plant == "overflow" ? 17 : 16;
+        unsigned room = plant == "overflow" ? WRITE_BUFFER_LINES + 1 : WRITE_BUFFER_LINES;
         if (stream.empty() && lines_sent < target && busy < room) queue_line();
         bool send = !stream.empty() && chance(0.75);
         top->wb_chunk_in_valid = send;
