@@ -458,6 +458,7 @@ module device_cache
 
   logic        lock_take;
   logic        issue;
+  logic        advance_a;
   logic        advance_b;
   logic        end_ready;
   logic        cmp_pending;
@@ -524,7 +525,7 @@ module device_cache
   logic request_load;
   logic back_free;
 
-  assign last_issue    = seq_state == SEQ_STREAM && advance_b && issue_beat == 2'd3;
+  assign last_issue    = seq_state == SEQ_STREAM && advance_a && issue_beat == 2'd3;
   assign job_done_late = end_ready && (seq_state == SEQ_END || (last_issue && (!job_request || request_free[job_device])) ||
                                        (seq_state == SEQ_REQUEST && request_free[job_device]));
   assign back_free     = seq_state == SEQ_IDLE || job_done_late;
@@ -552,7 +553,7 @@ module device_cache
     end else begin
       unique case (seq_state)
         SEQ_LOCK: if (lock_take) seq_state <= SEQ_STREAM;
-        SEQ_STREAM: if (advance_b) begin
+        SEQ_STREAM: if (advance_a) begin
           issue_beat <= issue_beat + 2'd1;
           if (issue_beat == 2'd3)
             seq_state <= job_request && !request_free[job_device] ? SEQ_REQUEST : SEQ_END;
@@ -661,8 +662,8 @@ module device_cache
   // ---------------------------------------------------------------------------------------------
   // Stream pipe
   //
-  // Stage B is the block RAM output (or the write buffer's, or the pattern register), stage O a
-  // fabric register. Both hold while their consumer is not ready.
+  // Stage A is the block RAM output (or the write buffer's, or the pattern register), stages B
+  // and O are fabric registers. Each stage holds while the one after it is not ready.
 
   owner_t              chunk_owner;
   owner_t              check_owner;
@@ -698,6 +699,10 @@ module device_cache
   logic [127:0] pattern_follow_words;
   logic [127:0] pattern_data;
   logic [127:0] pattern_beat_data;
+  logic         a_valid;
+  logic [1:0]   a_beat;
+  beat_tag_t    a_tag;
+  logic [127:0] a_data;
   logic         b_valid;
   logic [1:0]   b_beat;
   beat_tag_t    b_tag;
@@ -738,7 +743,8 @@ module device_cache
     endcase
 
   assign advance_b = !b_valid || b_take;
-  assign issue_tag  = '{dest: job_dest, fill: 1'b0, set: job_set, source: job_source};
+  assign advance_a = !a_valid || advance_b;
+  assign issue_tag = '{dest: job_dest, fill: 1'b0, set: job_set, source: job_source};
 
   // Generate the pattern beat by beat from the last word of the beat before
   assign pattern_follow_words = pattern_follow(pattern_last);
@@ -746,7 +752,7 @@ module device_cache
 
   always_ff @(posedge clock)
   begin
-    if (issue && advance_b && job_source == SOURCE_PATTERN) begin
+    if (issue && advance_a && job_source == SOURCE_PATTERN) begin
       pattern_last      <= issue_beat == 2'd0 ? pattern_follow_words[95:64] : pattern_follow_words[127:96];
       pattern_beat_data <= pattern_data;
     end
@@ -754,32 +760,44 @@ module device_cache
       pattern_last <= f_header ^ PATTERN_SALT;
   end
 
-  // Read the array or the write buffer
+  // Read the array or the write buffer into stage A, and register the beat in stage B. Every
+  // block RAM output then reaches a register first, because it leaves the RAM late.
   logic         take_valid;
   logic [127:0] take_data;
 
-  assign array_read         = advance_b;
+  assign array_read         = advance_a;
   assign array_read_address = {job_set, issue_beat};
-  assign take_valid         = issue && advance_b && job_source == SOURCE_BUFFER;
+  assign take_valid         = issue && advance_a && job_source == SOURCE_BUFFER;
 
   always_comb
-    unique case (b_tag.source)
-      SOURCE_BUFFER:  b_data = take_data;
-      SOURCE_PATTERN: b_data = pattern_beat_data;
-      default:        b_data = array_q;
+    unique case (a_tag.source)
+      SOURCE_BUFFER:  a_data = take_data;
+      SOURCE_PATTERN: a_data = pattern_beat_data;
+      default:        a_data = array_q;
     endcase
 
   always_ff @(posedge clock)
-    if (reset)
+    if (reset) begin
+      a_valid <= 1'b0;
       b_valid <= 1'b0;
-    else if (advance_b)
-      b_valid <= issue;
-
-  always_ff @(posedge clock)
-    if (advance_b) begin
-      b_beat <= issue_beat;
-      b_tag  <= issue_tag;
+    end else begin
+      if (advance_a)
+        a_valid <= issue;
+      if (advance_b)
+        b_valid <= a_valid;
     end
+
+  always_ff @(posedge clock) begin
+    if (advance_a) begin
+      a_beat <= issue_beat;
+      a_tag  <= issue_tag;
+    end
+    if (advance_b) begin
+      b_beat <= a_beat;
+      b_tag  <= a_tag;
+      b_data <= a_data;
+    end
+  end
 
   // Stage O takes a held return beat ahead of stage B
   typedef struct packed {
@@ -1162,7 +1180,7 @@ module device_cache
 
   assign all_idle = active == '0 && &queue_empty && seq_state == SEQ_IDLE && front_state == FRONT_IDLE &&
                     !ready_valid &&
-                    !b_valid && !o_valid &&
+                    !a_valid && !b_valid && !o_valid &&
                     hold_valid == '0 &&
                     chunk_owner == OWNER_FREE && check_owner == OWNER_FREE;
 
@@ -1190,7 +1208,7 @@ module device_cache
       end
       // Drop flushing once the last write-back is with the SDRAM port
       if (flushing && !flush_pending && !sweep_request && !sweep_running && front_state == FRONT_IDLE && !ready_valid &&
-          seq_state == SEQ_IDLE && !b_valid && request_valid == '0)
+          seq_state == SEQ_IDLE && !a_valid && !b_valid && request_valid == '0)
         flushing <= 1'b0;
     end
 
