@@ -94,15 +94,15 @@ module cache_bank_queue
 
   // Count reservations and the entries of other kinds. Both outputs are registered from the
   // counts after this cycle's changes, so a full take of 8 in the next cycle still fits.
-  logic [5:0] reserved;
-  logic [5:0] reserved_next;
-  logic [5:0] others;
-  logic [5:0] others_next;
+  logic [4:0] reserved;
+  logic [4:0] reserved_next;
+  logic [4:0] others;
+  logic [4:0] others_next;
   logic       pool_return;
 
   assign pool_return   = finish_thread;
-  assign reserved_next = reserved + 6'(reserve_count) - 6'(unreserve_count) - 6'(pool_return);
-  assign others_next   = others + 6'(action_valid && counted_kind) - 6'(finish_main && !finish_thread);
+  assign reserved_next = reserved + 5'(reserve_count) - 5'(unreserve_count) - 5'(pool_return);
+  assign others_next   = others + 5'(action_valid && counted_kind) - 5'(finish_main && !finish_thread);
 
   always_ff @(posedge clock)
     if (reset) begin
@@ -121,9 +121,9 @@ module cache_bank_queue
   // Stop on a broken room rule
   always_ff @(posedge clock)
     if (!reset) begin
-      if (reserved > 6'(THREAD_POOL))
+      if (reserved > 5'(THREAD_POOL))
         $fatal(1, "cache_bank_queue: %0d entries reserved in a pool of %0d", reserved, THREAD_POOL);
-      if (others > 6'(QUEUE_DEPTH - THREAD_POOL))
+      if (others > 5'(QUEUE_DEPTH - THREAD_POOL))
         $fatal(1, "cache_bank_queue: %0d host and victim entries queued", others);
       if ((finish_main || owed_pop) && !head_valid)
         $fatal(1, "cache_bank_queue: an action leaves an empty queue");

@@ -17,12 +17,12 @@ module cache_fifo #(
   output logic             empty
 );
 
-  // The pointers carry a wrap bit, so a queue holding exactly DEPTH entries is not empty.
-  logic [ADDRESS_BITS:0] write_pointer;
-  logic [ADDRESS_BITS:0] read_pointer;
-  logic [ADDRESS_BITS:0] read_next;
+  // Equal pointers mean empty, so a writer must keep the queue below DEPTH entries.
+  logic [ADDRESS_BITS-1:0] write_pointer;
+  logic [ADDRESS_BITS-1:0] read_pointer;
+  logic [ADDRESS_BITS-1:0] read_next;
 
-  assign read_next = read_pointer + (ADDRESS_BITS+1)'(read_valid && read_ready);
+  assign read_next = read_pointer + ADDRESS_BITS'(read_valid && read_ready);
   assign empty     = write_pointer == read_pointer;
 
   // Read the next head every cycle. An entry shows a cycle after the cycle of its write, so the
@@ -30,10 +30,10 @@ module cache_fifo #(
   cache_ram #(.WIDTH(WIDTH), .DEPTH(DEPTH)) storage (
     .clock,
     .write_enable  (write_valid),
-    .write_address (write_pointer[ADDRESS_BITS-1:0]),
+    .write_address (write_pointer),
     .write_data,
     .read_enable   (1'b1),
-    .read_address  (read_next[ADDRESS_BITS-1:0]),
+    .read_address  (read_next),
     .read_data
   );
 
@@ -50,10 +50,17 @@ module cache_fifo #(
     end
 
 `ifndef SYNTHESIS
-  // Stop on a write into a full queue
+  // Stop on a write that fills the queue
+  int count;
+
   always_ff @(posedge clock)
-    if (!reset && write_valid && write_pointer - read_pointer == (ADDRESS_BITS+1)'(DEPTH))
-      $fatal(1, "cache_fifo: write into a full queue of %0d entries", DEPTH);
+    if (reset)
+      count <= 0;
+    else begin
+      count <= count + int'(write_valid) - int'(read_valid && read_ready);
+      if (write_valid && count >= DEPTH - 1)
+        $fatal(1, "cache_fifo: write into a queue holding %0d of %0d entries", count, DEPTH);
+    end
 `endif
 
 endmodule
