@@ -361,6 +361,28 @@ leaves 440 MB/s for thread hits and ``MEM_WR`` lines. This assumes one
 access a cycle. If the cache RAMs read on one port and write on the other,
 the capacity doubles.
 
+The cache's front end takes three cycles to choose an action and decide it
+from its set copy, and it does so while the sequencer runs the action
+before, which is always of another bank. The sequencer issues one beat a
+cycle, so a streamed line takes four cycles and a fill request one. The
+rate is then set by the sequencer and the SDRAMs, not by the choice. The
+cache's smoke test (``make cache-smoke``) runs thread reads and writes on
+all eight banks at once, at about 75% misses and with an SDRAM model that
+never stalls. It measured 642.4 MB/s at the SDRAM ports, against 490.6 MB/s
+when the front end chose only while idle (run record "Device cache queues in
+block RAM").
+
+Each bank's actions wait in one queue of 256 entries in block RAM, in pass
+order and with the owed reads among them. A bank has at most 32 other
+actions queued (16 entries that the threads reserve and 16 for host
+requests and victim passes). An owed read needs its line in ``DEV`` M, so a
+set has at most one owed read queued, plus one behind each queued write of
+its line, which gives at most 128 + 32 owed reads. The queue therefore never
+holds more than 192 entries, and the testbenches stop on a write into a
+full queue. The write buffer needs eight lines, because a ``MEM_WR`` returns
+its host-request credit with its ``CMP``, which leaves after the buffer has
+released the line.
+
 SDRAMs
 ~~~~~~
 

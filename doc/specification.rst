@@ -862,7 +862,18 @@ A grant joined to its snoop can form two pieces of work in one pass: the
 write that the ``GO`` E completes, and the owed read of the line that the
 snoop then forwards. The action then carries an owed mark, and the cache reads
 the line for the snoop after writing it. The chunks of one line leave back to
-back. At an engine sweep the cache
+back.
+
+Each bank's actions wait in one queue in the order of their passes, owed reads
+included, and the cache starts a bank's next action only when its last one has
+finished. An owed read leaves the queue when it starts. A write with an owed
+mark stays at the head once written and then runs as the owed read of its
+line, so nothing of its bank can come between the two. Actions of different
+banks never share a set, so the cache chooses and decides the next action of
+another bank while the current one runs, and starts it as soon as the current
+one has issued its last beat or handed over its request.
+
+At an engine sweep the cache
 writes back every dirty set and then marks every set empty, and the banks
 sweep after that.
 
@@ -1261,7 +1272,8 @@ moves when both are high.
    * - cache action
      - bank to cache, one port a bank, no ready
      - ``{KIND, TAG, LINE, OLD_LINE[15:10], CACHED, INVALIDATE, VERSION,
-       WORD, TIME}``, the fields that the kind needs (Device cache work)
+       WORD, TIME}``, the fields that the kind needs (Device cache work). The
+       ``VERSION`` of a thread read equals the ``VER`` of its ``WORD``.
    * - write check
      - pattern checker to bank, one port a bank
      - ``{LINE, VERSION, WRITER, CORRUPT}`` of a ``MEM_WR`` line

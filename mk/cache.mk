@@ -7,7 +7,7 @@ CACHE_CORE_SOURCES := rtl/engine/engine_fifo.sv rtl/engine/stream_slice.sv \
   rtl/cache/cache_ram.sv rtl/cache/cache_fifo.sv rtl/cache/cache_bank_queue.sv rtl/cache/device_cache.sv
 CACHE_CORE_RTL := $(CACHE_CORE_PACKAGES) $(CACHE_CORE_SOURCES)
 
-.PHONY: cache-lint cache-smoke cache-synth cache-ooc cache-ooc-seeds
+.PHONY: cache-lint cache-smoke cache-synth cache-cells cache-ooc cache-ooc-seeds
 
 # Every finding fails the lint, apart from those that the waiver file names with its reason
 cache-lint:
@@ -32,6 +32,30 @@ $(CACHE_CORE_BUILD)/synth/device_cache.json: $(CACHE_CORE_RTL)
 
 cache-synth: $(CACHE_CORE_BUILD)/synth/device_cache.json
 	@grep -E 'LUT4|DP16KD|DPR16X4|TRELLIS_FF|CCU2C' $(CACHE_CORE_BUILD)/synth/stat.txt | tail -n 5
+
+# Count the LUT sites of each part with the hierarchy kept, as the card's cell table does. A site
+# is a LUT4, two for a CCU2C and six for a TRELLIS_DPR16X4.
+cache-cells: $(CACHE_CORE_RTL)
+	@echo "cache-cells: synth_ecp5 -nowidelut -noflatten on device_cache"
+	@mkdir -p $(CACHE_CORE_BUILD)/cells
+	@TMPDIR=/tmp yosys -q -l $(CACHE_CORE_BUILD)/cells/synth.log -p "read_slang --keep-hierarchy -D SYNTHESIS \
+	  $(CACHE_CORE_RTL) --top device_cache; synth_ecp5 -nowidelut -noflatten -top device_cache; \
+	  tee -q -o $(CACHE_CORE_BUILD)/cells/stat.txt stat" > /dev/null
+	@awk 'function part(path) { \
+	    if (path ~ /^device_cache\.bank\[/) return "bank queues"; \
+	    if (path ~ /^device_cache\.(read_check|buffer\.pattern_check)/) return "line checkers"; \
+	    if (path ~ /^device_cache\.buffer/) return "write buffer"; \
+	    if (path ~ /^device_cache\.sender/) return "chunk sender"; \
+	    return "front end and arrays" } \
+	  /^=== / { name = $$2; sub(/^[^$$]*[$$]/, "", name); counted = name != "design" } \
+	  counted && $$2 == "LUT4" { sites[part(name)] += $$1 } \
+	  counted && $$2 == "CCU2C" { sites[part(name)] += 2 * $$1 } \
+	  counted && $$2 == "TRELLIS_DPR16X4" { sites[part(name)] += 6 * $$1 } \
+	  counted && $$2 == "DP16KD" { rams[part(name)] += $$1 } \
+	  END { for (p in sites) { printf "cache-cells: %-22s %6d LUT sites %3d block RAMs\n", p, sites[p], rams[p]; \
+	        total += sites[p]; ram_total += rams[p] } \
+	        printf "cache-cells: %-22s %6d LUT sites %3d block RAMs\n", "cache and helpers", total, ram_total; \
+	        if (total == 0) exit 1 }' $(CACHE_CORE_BUILD)/cells/stat.txt
 
 # Place and route the unit out of context at the aim of 120 MHz; it must reach the 90 MHz of eng_clk
 CACHE_CORE_SEED ?= 1
