@@ -721,26 +721,28 @@ module device_cache
   logic         data_pending;
 
   // Stage B writes the array and the SDRAM itself and passes only consumer beats to stage O.
-  // A fill beat leaving stage O has the array port first.
-  logic b_to_o;
+  // Stage B goes first, into stage O ahead of a held return beat and onto the array port ahead of
+  // a fill beat in stage O, so its take depends on registers alone and the sequencer's issue
+  // stays off the return path and the consumers.
+  logic b_wants_o;
+  logic b_array_write;
   logic b_take;
   logic o_fill;
+  logic o_blocked;
 
-  // Stage O is a register slice, so its ready comes from a register and the consumers' handshakes
-  // stay off the block RAM enables. A fill held in stage O keeps the array port from stage B
-  // even while its consumer stalls.
-  logic o_fill_held;
-
-  assign o_fill_held = o_valid && o_tag.fill;
-  assign o_fill      = o_fill_held && o_take;
-  assign b_to_o      = b_valid && (b_tag.dest == DEST_CHUNK || b_tag.dest == DEST_CHECK) && advance_o && !return_want;
+  assign b_wants_o     = b_valid && (b_tag.dest == DEST_CHUNK || b_tag.dest == DEST_CHECK);
+  assign b_array_write = b_valid && b_tag.dest == DEST_ARRAY;
 
   always_comb
     unique case (b_tag.dest)
-      DEST_ARRAY: b_take = !o_fill_held;
+      DEST_ARRAY: b_take = 1'b1;
       DEST_SDRAM: b_take = write_ready[b_tag.set[0]];
-      default:    b_take = b_to_o;
+      default:    b_take = advance_o;
     endcase
+
+  // A fill beat in stage O waits while stage B writes the array, and so does its consumer
+  assign o_blocked = o_tag.fill && b_array_write;
+  assign o_fill    = o_valid && o_tag.fill && o_take;
 
   assign advance_b = !b_valid || b_take;
   assign advance_a = !a_valid || advance_b;
@@ -799,7 +801,7 @@ module device_cache
     end
   end
 
-  // Stage O takes a held return beat ahead of stage B
+  // Stage O takes a beat of stage B ahead of a held return beat
   typedef struct packed {
     logic [1:0]   beat;
     beat_tag_t    tag;
@@ -810,7 +812,7 @@ module device_cache
   stage_t o_out;
 
   always_comb
-    if (return_want)
+    if (!b_wants_o)
       o_in = '{beat: hold_beat[return_device], data: hold_data[return_device],
                tag: '{dest: hold_dest[return_device], fill: hold_fill[return_device],
                       set: hold_line[return_device][9:0], source: SOURCE_ARRAY}};
@@ -819,7 +821,7 @@ module device_cache
 
   stream_slice #(.WIDTH($bits(stage_t))) stage_o (
     .clock, .reset,
-    .in_valid  (return_want || (b_valid && (b_tag.dest == DEST_CHUNK || b_tag.dest == DEST_CHECK))),
+    .in_valid  (b_wants_o || return_want),
     .in_ready  (advance_o),
     .in_data   (o_in),
     .out_valid (o_valid),
@@ -836,7 +838,7 @@ module device_cache
 
   assign chunk_hold = o_beat == 2'd3 && chunk_message && data_pending;
 
-  assign o_take = o_tag.dest != DEST_CHUNK || (chunk_line_ready && !chunk_hold);
+  assign o_take = !o_blocked && (o_tag.dest != DEST_CHUNK || (chunk_line_ready && !chunk_hold));
 
   always_comb
     for (int d = 0; d < 2; d++) begin
@@ -907,7 +909,7 @@ module device_cache
   end
 
   assign return_want   = return_pick != '0;
-  assign return_take   = return_want && advance_o;
+  assign return_take   = return_want && advance_o && !b_wants_o;
   assign return_device = return_pick[1];
 
   always_ff @(posedge clock)
@@ -917,9 +919,9 @@ module device_cache
       return_last_device <= return_device;
 
   // Write the array from a fill beat in stage O or a sequencer beat in stage B
-  assign array_write         = o_fill || (b_valid && b_tag.dest == DEST_ARRAY && !o_fill_held);
-  assign array_write_address = o_fill_held ? {o_tag.set, o_beat} : {b_tag.set, b_beat};
-  assign array_write_data    = o_fill_held ? o_data : b_data;
+  assign array_write         = o_fill || b_array_write;
+  assign array_write_address = b_array_write ? {b_tag.set, b_beat} : {o_tag.set, o_beat};
+  assign array_write_data    = b_array_write ? b_data : o_data;
 
   // ---------------------------------------------------------------------------------------------
   // Consumers
@@ -932,7 +934,7 @@ module device_cache
 
   chunk_sender sender (
     .clock, .reset,
-    .line_valid   (o_valid && o_tag.dest == DEST_CHUNK && !chunk_hold),
+    .line_valid   (o_valid && o_tag.dest == DEST_CHUNK && !chunk_hold && !o_blocked),
     .line_ready   (chunk_line_ready),
     .line_address (chunk_line),
     .beat         (o_beat),
@@ -952,7 +954,7 @@ module device_cache
 
   line_checker read_check (
     .clock, .reset,
-    .beat_valid       (o_valid && o_tag.dest == DEST_CHECK),
+    .beat_valid       (o_valid && o_tag.dest == DEST_CHECK && !o_blocked),
     .beat             (o_beat),
     .data             (o_data),
     .expected_line    (check_line),
