@@ -26,7 +26,7 @@ SOURCES = {
                "rtl/engine/request_encoder.sv", "rtl/engine/state_bank.sv", "rtl/engine/stream_merge.sv",
                "rtl/engine/stream_slice.sv"],
     "threads": ["rtl/threads/thread_array.sv", "rtl/threads/thread_tracker.sv"],
-    "cache": ["rtl/cache/device_cache.sv", "rtl/cache/cache_bank_queue.sv", "rtl/cache/cache_owed_store.sv"],
+    "cache": ["rtl/cache/device_cache.sv", "rtl/cache/cache_bank_queue.sv", "rtl/cache/cache_fifo.sv"],
     "trace": ["rtl/trace/flit_trace.sv", "rtl/trace/trace_direction.sv"],
     "constraints": ["constraints/mantelet.lpf"],
     "flow": ["mk/flow.mk"],

@@ -20,7 +20,6 @@ UNITS = [
     ("Thread with tracker", ["mantelet_top.threads.thread["], 2200, 1, 8),
     ("Thread arbiters", ["mantelet_top.threads"], None, None, 1),
     ("Device cache, bank queues", ["mantelet_top.cache.bank["], None, None, 8),
-    ("Device cache, owed store", ["mantelet_top.cache.owed_store"], None, None, 1),
     ("Device cache, line checkers", ["mantelet_top.cache.read_check", "mantelet_top.cache.buffer.pattern_check"],
      None, None, 2),
     ("Device cache, write buffer", ["mantelet_top.cache.buffer"], None, None, 1),
