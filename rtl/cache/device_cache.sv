@@ -84,21 +84,16 @@ module device_cache
   always_ff @(posedge clock)
     action <= cache_action;
 
-  logic [BANKS-1:0]          owed_push;
-  owed_entry_t [BANKS-1:0]   owed_entry;
-  logic [BANKS-1:0]          owed_pending;
-  logic [BANKS-1:0]          owed_head_valid;
-  owed_entry_t [BANKS-1:0]   owed_head;
-  logic [BANKS-1:0]          owed_pop;
-  logic [BANKS-1:0]          main_ready;
-  logic [BANKS-1:0]          owed_ready;
-  queue_entry_t [BANKS-1:0]  main_head;
+  logic [BANKS-1:0]          head_valid;
+  logic [BANKS-1:0]          head_owed;
+  queue_entry_t [BANKS-1:0]  queue_head;
   read_extra_t [BANKS-1:0]   extra_head;
-  logic [BANKS-1:0]          main_empty;
-  logic [BANKS-1:0]          dispatch_main;
-  logic [BANKS-1:0]          dispatch_main_q;
+  logic [BANKS-1:0]          queue_empty;
+  logic [BANKS-1:0]          owed_pop;
   logic [BANKS-1:0]          owed_pop_q;
   logic [BANKS-1:0]          finish_main;
+  logic [BANKS-1:0]          finish_write;
+  logic [BANKS-1:0]          finish_thread;
 
   for (genvar b = 0; b < BANKS; b++) begin : bank
     cache_bank_queue queue (
@@ -109,30 +104,17 @@ module device_cache
       .unreserve_count (unreserve_count[b]),
       .thread_room     (thread_room[b]),
       .cache_free      (cache_free[b]),
-      .owed_push       (owed_push[b]),
-      .owed_entry      (owed_entry[b]),
-      .owed_pending    (owed_pending[b]),
-      .owed_head_valid (owed_head_valid[b]),
-      .owed_head_stamp (owed_head[b].stamp),
-      .main_ready      (main_ready[b]),
-      .owed_ready      (owed_ready[b]),
-      .main_head       (main_head[b]),
+      .head_valid      (head_valid[b]),
+      .head_owed       (head_owed[b]),
+      .head            (queue_head[b]),
       .extra_head      (extra_head[b]),
-      .main_empty      (main_empty[b]),
-      .dispatch_main   (dispatch_main_q[b]),
-      .finish_main     (finish_main[b])
+      .queue_empty     (queue_empty[b]),
+      .owed_pop        (owed_pop_q[b]),
+      .finish_main     (finish_main[b]),
+      .finish_write    (finish_write[b]),
+      .finish_thread   (finish_thread[b])
     );
   end
-
-  cache_owed_store owed_store (
-    .clock, .reset,
-    .push       (owed_push),
-    .entry      (owed_entry),
-    .pending    (owed_pending),
-    .head_valid (owed_head_valid),
-    .head       (owed_head),
-    .pop        (owed_pop_q)
-  );
 
   // ---------------------------------------------------------------------------------------------
   // Set copies and data array
@@ -190,6 +172,7 @@ module device_cache
   logic [BANKS-1:0] candidate;
   logic [2:0]       pick_last;
   logic [2:0]       pick_bank;
+  logic [BANKS-1:0] pick_one_hot;
   logic             pick;
   logic             sweep_running;
   logic             sweep_write_back;
@@ -197,10 +180,10 @@ module device_cache
   logic             sweep_pick;
 
   // Register each bank's offer, leaving out a head that leaves this cycle, so that the pick
-  // starts from registers. A bank picked last cycle is already active.
+  // starts from registers. A bank picked in the last cycles is active until its new head shows.
   logic [BANKS-1:0]      offer;
   logic [BANKS-1:0]      offer_owed;
-  logic [BANKS-1:0][6:0] offer_set;
+  queue_entry_t [BANKS-1:0] offer_entry;
 
   always_ff @(posedge clock)
     if (reset) begin
@@ -208,49 +191,46 @@ module device_cache
       offer_owed <= '0;
     end else
       for (int b = 0; b < BANKS; b++) begin
-        offer[b]      <= (main_ready[b] && !finish_main[b]) || (owed_ready[b] && !owed_pop[b]);
-        offer_owed[b] <= owed_ready[b];
+        offer[b]      <= head_valid[b] && !finish_main[b] && !finish_write[b];
+        offer_owed[b] <= head_owed[b];
       end
 
   always_ff @(posedge clock)
-    for (int b = 0; b < BANKS; b++)
-      offer_set[b] <= owed_ready[b] ? owed_head[b].set : main_head[b].set;
+    offer_entry <= queue_head;
 
   always_comb
     for (int b = 0; b < BANKS; b++)
       candidate[b] = offer[b] && !active[b] && !clear_active[b];
 
-  assign pick_bank = one_hot_index(pick_after(candidate, pick_last));
+  assign pick_one_hot = pick_after(candidate, pick_last);
+  assign pick_bank    = one_hot_index(pick_one_hot);
 
-  // Pick the next action whenever the front end is free
-  typedef enum logic [2:0] {FRONT_IDLE, FRONT_READ, FRONT_HOLD, FRONT_DECIDE, FRONT_READY} front_state_t;
+  // Pick the next action while the last one is decided. Every action in the front end, the ready
+  // register and the sequencer is of its own bank, so no two of them share a set copy.
+  typedef enum logic [1:0] {FRONT_IDLE, FRONT_READ, FRONT_HOLD, FRONT_DECIDE} front_state_t;
 
   front_state_t front_state;
+  logic         ready_valid;
+  logic         decide_move;
   logic         front_take;
   logic         front_open;
   logic         job_done_late;
 
-  assign sweep_pick = front_open && sweep_running;
+  assign decide_move = front_state == FRONT_DECIDE && !ready_valid;
+  assign front_open  = front_state == FRONT_IDLE || decide_move;
+
+  // Start sweep steps from an idle front end only, because a step counts its set when decided
+  assign sweep_pick = front_state == FRONT_IDLE && sweep_running;
   assign pick       = front_open && !sweep_running && candidate != '0;
 
-  always_comb begin
-    dispatch_main = '0;
-    owed_pop      = '0;
-    if (pick) begin
-      dispatch_main[pick_bank] = !offer_owed[pick_bank];
-      owed_pop[pick_bank]      = offer_owed[pick_bank];
-    end
-  end
+  assign owed_pop = pick ? pick_one_hot & offer_owed : '0;
 
-  // Tell the queues a cycle later, which is safe because the bank is active by then
+  // Tell the queue a cycle later, which is safe because the bank is active by then
   always_ff @(posedge clock)
-    if (reset) begin
-      dispatch_main_q <= '0;
-      owed_pop_q      <= '0;
-    end else begin
-      dispatch_main_q <= dispatch_main;
-      owed_pop_q      <= owed_pop;
-    end
+    if (reset)
+      owed_pop_q <= '0;
+    else
+      owed_pop_q <= owed_pop;
 
   // Latch the chosen action and read its set copy. The front end picks and decides the next
   // job while the sequencer still runs the last one, which is always of another bank.
@@ -270,9 +250,9 @@ module device_cache
       f_sweep      <= 1'b0;
       f_owed       <= offer_owed[pick_bank];
       f_bank       <= pick_bank;
-      f_set        <= {offer_set[pick_bank], pick_bank};
-      f_entry      <= main_head[pick_bank];
-      f_invalidate <= owed_head[pick_bank].invalidate;
+      f_set        <= {offer_entry[pick_bank].set, pick_bank};
+      f_entry      <= offer_entry[pick_bank];
+      f_invalidate <= offer_entry[pick_bank].invalidate;
     end else if (sweep_pick) begin
       f_sweep      <= 1'b1;
       f_owed       <= 1'b0;
@@ -293,7 +273,7 @@ module device_cache
       if (pick)
         pick_last <= pick_bank;
       for (int b = 0; b < BANKS; b++)
-        if (pick && pick_bank == 3'(b)) begin
+        if (pick && pick_one_hot[b]) begin
           active[b]      <= 1'b1;
           active_owed[b] <= offer_owed[b];
         end else if (clear_active[b])
@@ -437,7 +417,7 @@ module device_cache
       endcase
   end
 
-  assign state_write     = front_state == FRONT_DECIDE && d_state_write;
+  assign state_write     = decide_move && d_state_write;
   assign state_write_set = f_set;
   assign state_next      = d_state;
 
@@ -478,6 +458,7 @@ module device_cache
 
   logic        lock_take;
   logic        issue;
+  logic        advance_a;
   logic        advance_b;
   logic        end_ready;
   logic        cmp_pending;
@@ -502,8 +483,26 @@ module device_cache
   logic [15:0] f_line;
   logic [31:0] f_header;
 
+  logic [2:0]   ready_bank;
+  logic [9:0]   ready_set;
+  // Only the tag, version and thread of the entry are read once the job has been decided.
+  /* verilator lint_off UNUSEDSIGNAL */
+  queue_entry_t ready_entry;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   always_ff @(posedge clock)
-    if (front_state == FRONT_DECIDE) begin
+    if (reset)
+      ready_valid <= 1'b0;
+    else if (decide_move)
+      ready_valid <= 1'b1;
+    else if (front_take)
+      ready_valid <= 1'b0;
+
+  always_ff @(posedge clock)
+    if (decide_move) begin
+      ready_bank      <= f_bank;
+      ready_set       <= f_set;
+      ready_entry     <= f_entry;
       f_stream        <= d_stream;
       f_source        <= d_source;
       f_dest          <= d_stream ? d_dest : DEST_NONE;
@@ -526,15 +525,14 @@ module device_cache
   logic request_load;
   logic back_free;
 
-  assign last_issue    = seq_state == SEQ_STREAM && advance_b && issue_beat == 2'd3;
+  assign last_issue    = seq_state == SEQ_STREAM && advance_a && issue_beat == 2'd3;
   assign job_done_late = end_ready && (seq_state == SEQ_END || (last_issue && (!job_request || request_free[job_device])) ||
                                        (seq_state == SEQ_REQUEST && request_free[job_device]));
   assign back_free     = seq_state == SEQ_IDLE || job_done_late;
-  assign front_take    = front_state == FRONT_READY && back_free;
-  assign front_open    = front_state == FRONT_IDLE;
+  assign front_take    = ready_valid && back_free;
   assign back_load     = (last_issue && job_request && request_free[job_device]) ||
                          (seq_state == SEQ_REQUEST && request_free[job_device]);
-  assign front_load    = front_take && !f_stream && f_request && request_free[f_set[0]] && !back_load;
+  assign front_load    = front_take && !f_stream && f_request && request_free[ready_set[0]] && !back_load;
   assign request_load  = back_load || front_load;
 
   always_ff @(posedge clock)
@@ -544,8 +542,7 @@ module device_cache
       unique case (front_state)
         FRONT_READ:   front_state <= FRONT_HOLD;
         FRONT_HOLD:   front_state <= FRONT_DECIDE;
-        FRONT_DECIDE: front_state <= FRONT_READY;
-        FRONT_READY:  if (front_take) front_state <= FRONT_IDLE;
+        FRONT_DECIDE: if (decide_move) front_state <= pick ? FRONT_READ : FRONT_IDLE;
         default:      if (pick || sweep_pick) front_state <= FRONT_READ;
       endcase
 
@@ -556,7 +553,7 @@ module device_cache
     end else begin
       unique case (seq_state)
         SEQ_LOCK: if (lock_take) seq_state <= SEQ_STREAM;
-        SEQ_STREAM: if (advance_b) begin
+        SEQ_STREAM: if (advance_a) begin
           issue_beat <= issue_beat + 2'd1;
           if (issue_beat == 2'd3)
             seq_state <= job_request && !request_free[job_device] ? SEQ_REQUEST : SEQ_END;
@@ -581,9 +578,9 @@ module device_cache
 
   always_ff @(posedge clock)
     if (front_take) begin
-      job_bank          <= f_bank;
-      job_set           <= f_set;
-      job_entry         <= f_entry;
+      job_bank          <= ready_bank;
+      job_set           <= ready_set;
+      job_entry         <= ready_entry;
       job_source        <= f_source;
       job_dest          <= f_dest;
       job_request       <= f_request;
@@ -599,7 +596,7 @@ module device_cache
 
   // Leave the return path its plan for the line requested, so it never reads the queue heads
   always_ff @(posedge clock)
-    if (front_state == FRONT_DECIDE && d_request && !d_request_write) begin
+    if (decide_move && d_request && !d_request_write) begin
       plan_fill[f_bank]    <= d_fill;
       plan_return[f_bank]  <= d_return;
       plan_message[f_bank] <= !f_owed && f_entry.kind == CACHE_HOST_READ;
@@ -613,7 +610,7 @@ module device_cache
   logic        load_write;
   logic [15:0] load_line;
 
-  assign load_device = back_load ? job_device : f_set[0];
+  assign load_device = back_load ? job_device : ready_set[0];
   assign load_write  = back_load ? job_request_write : f_request_write;
   assign load_line   = back_load ? job_request_line : f_request_line;
 
@@ -636,25 +633,37 @@ module device_cache
 
   // Finish the job
   logic [BANKS-1:0] seq_finish;
+  logic [BANKS-1:0] seq_written;
+  logic [BANKS-1:0] seq_thread;
   logic [BANKS-1:0] seq_clear;
   logic             sweep_end;
+  logic             job_thread_write;
+  logic             job_owed_write;
 
+  assign job_thread_write = job_entry.kind == CACHE_THREAD_WRITE;
+  assign job_owed_write   = job_thread_write && job_entry.owed;
+
+  // A thread write with owed data stays queued as its owed read
   always_comb begin
-    seq_finish = '0;
-    seq_clear  = '0;
+    seq_finish  = '0;
+    seq_written = '0;
+    seq_thread  = '0;
+    seq_clear   = '0;
     if (job_done_late) begin
-      seq_finish[job_bank] = job_finish;
-      seq_clear[job_bank]  = job_clear;
+      seq_finish[job_bank]  = job_finish && !job_owed_write;
+      seq_written[job_bank] = job_finish && job_owed_write;
+      seq_thread[job_bank]  = job_finish && job_thread_write;
+      seq_clear[job_bank]   = job_clear;
     end
   end
 
-  assign sweep_end = front_state == FRONT_DECIDE && f_sweep;
+  assign sweep_end = decide_move && f_sweep;
 
   // ---------------------------------------------------------------------------------------------
   // Stream pipe
   //
-  // Stage B is the block RAM output (or the write buffer's, or the pattern register), stage O a
-  // fabric register. Both hold while their consumer is not ready.
+  // Stage A is the block RAM output (or the write buffer's, or the pattern register), stages B
+  // and O are fabric registers. Each stage holds while the one after it is not ready.
 
   owner_t              chunk_owner;
   owner_t              check_owner;
@@ -690,6 +699,10 @@ module device_cache
   logic [127:0] pattern_follow_words;
   logic [127:0] pattern_data;
   logic [127:0] pattern_beat_data;
+  logic         a_valid;
+  logic [1:0]   a_beat;
+  beat_tag_t    a_tag;
+  logic [127:0] a_data;
   logic         b_valid;
   logic [1:0]   b_beat;
   beat_tag_t    b_tag;
@@ -708,29 +721,32 @@ module device_cache
   logic         data_pending;
 
   // Stage B writes the array and the SDRAM itself and passes only consumer beats to stage O.
-  // A fill beat leaving stage O has the array port first.
-  logic b_to_o;
+  // Stage B goes first, into stage O ahead of a held return beat and onto the array port ahead of
+  // a fill beat in stage O, so its take depends on registers alone and the sequencer's issue
+  // stays off the return path and the consumers.
+  logic b_wants_o;
+  logic b_array_write;
   logic b_take;
   logic o_fill;
+  logic o_blocked;
 
-  // Stage O is a register slice, so its ready comes from a register and the consumers' handshakes
-  // stay off the block RAM enables. A fill held in stage O keeps the array port from stage B
-  // even while its consumer stalls.
-  logic o_fill_held;
-
-  assign o_fill_held = o_valid && o_tag.fill;
-  assign o_fill      = o_fill_held && o_take;
-  assign b_to_o      = b_valid && (b_tag.dest == DEST_CHUNK || b_tag.dest == DEST_CHECK) && advance_o && !return_want;
+  assign b_wants_o     = b_valid && (b_tag.dest == DEST_CHUNK || b_tag.dest == DEST_CHECK);
+  assign b_array_write = b_valid && b_tag.dest == DEST_ARRAY;
 
   always_comb
     unique case (b_tag.dest)
-      DEST_ARRAY: b_take = !o_fill_held;
+      DEST_ARRAY: b_take = 1'b1;
       DEST_SDRAM: b_take = write_ready[b_tag.set[0]];
-      default:    b_take = b_to_o;
+      default:    b_take = advance_o;
     endcase
 
+  // A fill beat in stage O waits while stage B writes the array, and so does its consumer
+  assign o_blocked = o_tag.fill && b_array_write;
+  assign o_fill    = o_valid && o_tag.fill && o_take;
+
   assign advance_b = !b_valid || b_take;
-  assign issue_tag  = '{dest: job_dest, fill: 1'b0, set: job_set, source: job_source};
+  assign advance_a = !a_valid || advance_b;
+  assign issue_tag = '{dest: job_dest, fill: 1'b0, set: job_set, source: job_source};
 
   // Generate the pattern beat by beat from the last word of the beat before
   assign pattern_follow_words = pattern_follow(pattern_last);
@@ -738,7 +754,7 @@ module device_cache
 
   always_ff @(posedge clock)
   begin
-    if (issue && advance_b && job_source == SOURCE_PATTERN) begin
+    if (issue && advance_a && job_source == SOURCE_PATTERN) begin
       pattern_last      <= issue_beat == 2'd0 ? pattern_follow_words[95:64] : pattern_follow_words[127:96];
       pattern_beat_data <= pattern_data;
     end
@@ -746,34 +762,46 @@ module device_cache
       pattern_last <= f_header ^ PATTERN_SALT;
   end
 
-  // Read the array or the write buffer
+  // Read the array or the write buffer into stage A, and register the beat in stage B. Every
+  // block RAM output then reaches a register first, because it leaves the RAM late.
   logic         take_valid;
   logic [127:0] take_data;
 
-  assign array_read         = advance_b;
+  assign array_read         = advance_a;
   assign array_read_address = {job_set, issue_beat};
-  assign take_valid         = issue && advance_b && job_source == SOURCE_BUFFER;
+  assign take_valid         = issue && advance_a && job_source == SOURCE_BUFFER;
 
   always_comb
-    unique case (b_tag.source)
-      SOURCE_BUFFER:  b_data = take_data;
-      SOURCE_PATTERN: b_data = pattern_beat_data;
-      default:        b_data = array_q;
+    unique case (a_tag.source)
+      SOURCE_BUFFER:  a_data = take_data;
+      SOURCE_PATTERN: a_data = pattern_beat_data;
+      default:        a_data = array_q;
     endcase
 
   always_ff @(posedge clock)
-    if (reset)
+    if (reset) begin
+      a_valid <= 1'b0;
       b_valid <= 1'b0;
-    else if (advance_b)
-      b_valid <= issue;
-
-  always_ff @(posedge clock)
-    if (advance_b) begin
-      b_beat <= issue_beat;
-      b_tag  <= issue_tag;
+    end else begin
+      if (advance_a)
+        a_valid <= issue;
+      if (advance_b)
+        b_valid <= a_valid;
     end
 
-  // Stage O takes a held return beat ahead of stage B
+  always_ff @(posedge clock) begin
+    if (advance_a) begin
+      a_beat <= issue_beat;
+      a_tag  <= issue_tag;
+    end
+    if (advance_b) begin
+      b_beat <= a_beat;
+      b_tag  <= a_tag;
+      b_data <= a_data;
+    end
+  end
+
+  // Stage O takes a beat of stage B ahead of a held return beat
   typedef struct packed {
     logic [1:0]   beat;
     beat_tag_t    tag;
@@ -784,7 +812,7 @@ module device_cache
   stage_t o_out;
 
   always_comb
-    if (return_want)
+    if (!b_wants_o)
       o_in = '{beat: hold_beat[return_device], data: hold_data[return_device],
                tag: '{dest: hold_dest[return_device], fill: hold_fill[return_device],
                       set: hold_line[return_device][9:0], source: SOURCE_ARRAY}};
@@ -793,7 +821,7 @@ module device_cache
 
   stream_slice #(.WIDTH($bits(stage_t))) stage_o (
     .clock, .reset,
-    .in_valid  (return_want || (b_valid && (b_tag.dest == DEST_CHUNK || b_tag.dest == DEST_CHECK))),
+    .in_valid  (b_wants_o || return_want),
     .in_ready  (advance_o),
     .in_data   (o_in),
     .out_valid (o_valid),
@@ -810,7 +838,7 @@ module device_cache
 
   assign chunk_hold = o_beat == 2'd3 && chunk_message && data_pending;
 
-  assign o_take = o_tag.dest != DEST_CHUNK || (chunk_line_ready && !chunk_hold);
+  assign o_take = !o_blocked && (o_tag.dest != DEST_CHUNK || (chunk_line_ready && !chunk_hold));
 
   always_comb
     for (int d = 0; d < 2; d++) begin
@@ -881,7 +909,7 @@ module device_cache
   end
 
   assign return_want   = return_pick != '0;
-  assign return_take   = return_want && advance_o;
+  assign return_take   = return_want && advance_o && !b_wants_o;
   assign return_device = return_pick[1];
 
   always_ff @(posedge clock)
@@ -891,9 +919,9 @@ module device_cache
       return_last_device <= return_device;
 
   // Write the array from a fill beat in stage O or a sequencer beat in stage B
-  assign array_write         = o_fill || (b_valid && b_tag.dest == DEST_ARRAY && !o_fill_held);
-  assign array_write_address = o_fill_held ? {o_tag.set, o_beat} : {b_tag.set, b_beat};
-  assign array_write_data    = o_fill_held ? o_data : b_data;
+  assign array_write         = o_fill || b_array_write;
+  assign array_write_address = b_array_write ? {b_tag.set, b_beat} : {o_tag.set, o_beat};
+  assign array_write_data    = b_array_write ? b_data : o_data;
 
   // ---------------------------------------------------------------------------------------------
   // Consumers
@@ -906,7 +934,7 @@ module device_cache
 
   chunk_sender sender (
     .clock, .reset,
-    .line_valid   (o_valid && o_tag.dest == DEST_CHUNK && !chunk_hold),
+    .line_valid   (o_valid && o_tag.dest == DEST_CHUNK && !chunk_hold && !o_blocked),
     .line_ready   (chunk_line_ready),
     .line_address (chunk_line),
     .beat         (o_beat),
@@ -926,7 +954,7 @@ module device_cache
 
   line_checker read_check (
     .clock, .reset,
-    .beat_valid       (o_valid && o_tag.dest == DEST_CHECK),
+    .beat_valid       (o_valid && o_tag.dest == DEST_CHECK && !o_blocked),
     .beat             (o_beat),
     .data             (o_data),
     .expected_line    (check_line),
@@ -1007,10 +1035,12 @@ module device_cache
 
   // Finish lines at their consumers
   logic [BANKS-1:0] line_finish;
+  logic [BANKS-1:0] line_thread;
   logic [BANKS-1:0] line_clear;
 
   always_comb begin
     line_finish = '0;
+    line_thread = '0;
     line_clear  = '0;
     if (chunk_end && chunk_return_line) begin
       line_finish[chunk_bank] = !active_owed[chunk_bank];
@@ -1018,6 +1048,7 @@ module device_cache
     end
     if (result_valid) begin
       line_finish[check_bank] = 1'b1;
+      line_thread[check_bank] = 1'b1;
       line_clear[check_bank]  = 1'b1;
     end
   end
@@ -1025,11 +1056,15 @@ module device_cache
   // Finish a cycle later to keep the consumers' handshakes off the queue counters
   always_ff @(posedge clock)
     if (reset) begin
-      finish_main  <= '0;
-      clear_active <= '0;
+      finish_main   <= '0;
+      finish_write  <= '0;
+      finish_thread <= '0;
+      clear_active  <= '0;
     end else begin
-      finish_main  <= seq_finish | line_finish;
-      clear_active <= seq_clear | line_clear;
+      finish_main   <= seq_finish | line_finish;
+      finish_write  <= seq_written;
+      finish_thread <= seq_thread | line_thread;
+      clear_active  <= seq_clear | line_clear;
     end
 
   // ---------------------------------------------------------------------------------------------
@@ -1106,10 +1141,20 @@ module device_cache
     end
   end
 
+  // Copy the log fields of the read being checked from its queue head, which stays until the
+  // read finishes, so the block RAM's output has a cycle of its own
+  read_extra_t check_extra;
+  logic [2:0]  check_thread;
+
+  always_ff @(posedge clock) begin
+    check_extra  <= extra_head[check_bank];
+    check_thread <= queue_head[check_bank].payload[14:12];
+  end
+
   // Log a thread read whose line is stale or corrupt, unless the line is untracked
   logic read_tracked;
 
-  assign read_tracked = extra_head[check_bank].word[15:14] != HOST_U;
+  assign read_tracked = check_extra.word[15:14] != HOST_U;
 
   always_ff @(posedge clock)
     if (reset)
@@ -1122,9 +1167,9 @@ module device_cache
   always_ff @(posedge clock)
     if (result_valid)
       log_entry <= '{class_code: result_corrupt ? V_CORRUPT_DATA : V_STALE_DATA,
-                     thread: {1'b0, main_head[check_bank].payload[14:12]}, opcode: 4'd0, zero: '0,
-                     state_before: extra_head[check_bank].word, line: check_line,
-                     detail: result_header[31:16], index: extra_head[check_bank].pass_time};
+                     thread: {1'b0, check_thread}, opcode: 4'd0, zero: '0,
+                     state_before: check_extra.word, line: check_line,
+                     detail: result_header[31:16], index: check_extra.pass_time};
 
   // ---------------------------------------------------------------------------------------------
   // Sweeps
@@ -1135,8 +1180,9 @@ module device_cache
   logic flush_pending;
   logic all_idle;
 
-  assign all_idle = active == '0 && &main_empty && owed_pending == '0 && seq_state == SEQ_IDLE && front_state == FRONT_IDLE &&
-                    !b_valid && !o_valid &&
+  assign all_idle = active == '0 && &queue_empty && seq_state == SEQ_IDLE && front_state == FRONT_IDLE &&
+                    !ready_valid &&
+                    !a_valid && !b_valid && !o_valid &&
                     hold_valid == '0 &&
                     chunk_owner == OWNER_FREE && check_owner == OWNER_FREE;
 
@@ -1163,8 +1209,8 @@ module device_cache
           sweep_running <= 1'b0;
       end
       // Drop flushing once the last write-back is with the SDRAM port
-      if (flushing && !flush_pending && !sweep_request && !sweep_running && front_state == FRONT_IDLE &&
-          seq_state == SEQ_IDLE && !b_valid && request_valid == '0)
+      if (flushing && !flush_pending && !sweep_request && !sweep_running && front_state == FRONT_IDLE && !ready_valid &&
+          seq_state == SEQ_IDLE && !a_valid && !b_valid && request_valid == '0)
         flushing <= 1'b0;
     end
 
@@ -1174,7 +1220,7 @@ module device_cache
     if (!reset) begin
       if (return_take && !active[hold_line[return_device][2:0]])
         $fatal(1, "device_cache: line %04h returned for an idle bank", hold_line[return_device]);
-      if (front_state == FRONT_DECIDE && f_owed && !state_q.loaded)
+      if (decide_move && f_owed && !state_q.loaded)
         $warning("device_cache: owed line of set %03h is not loaded", f_set);
     end
 `endif
