@@ -105,13 +105,13 @@ $(LINK_OOC)/receive.json: $(LINK_RECEIVE_FILES)
 	@mkdir -p $(LINK_OOC)
 	@echo "link-ooc: synthesizing link_receive"
 	@TMPDIR=/tmp yosys -q -l $(LINK_OOC)/receive-synth.log \
-	  -p "read_slang $(LINK_RECEIVE_FILES) --top link_receive; synth_ecp5 -top link_receive -json $@; stat"
+	  -p "read_slang $(LINK_RECEIVE_FILES) --top link_receive; synth_ecp5 -nowidelut -top link_receive -json $@; stat"
 
 $(LINK_OOC)/transmit.json: $(LINK_TRANSMIT_FILES)
 	@mkdir -p $(LINK_OOC)
 	@echo "link-ooc: synthesizing link_transmit"
 	@TMPDIR=/tmp yosys -q -l $(LINK_OOC)/transmit-synth.log \
-	  -p "read_slang -D SYNTHESIS $(LINK_TRANSMIT_FILES) --top link_transmit; synth_ecp5 -top link_transmit -json $@; stat"
+	  -p "read_slang -D SYNTHESIS $(LINK_TRANSMIT_FILES) --top link_transmit; synth_ecp5 -nowidelut -top link_transmit -json $@; stat"
 
 # Clock targets a third above the running clocks
 $(LINK_OOC)/receive-clocks.py:

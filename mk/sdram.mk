@@ -56,7 +56,7 @@ $(SDRAM_BUILD)/pack/sdram_memory.json: $(SDRAM_RTL)
 	@echo "sdram-pack: synthesizing sdram_memory"
 	@mkdir -p $(SDRAM_BUILD)/pack
 	@TMPDIR=/tmp yosys -q -l $(SDRAM_BUILD)/pack/synth.log \
-	  -p "read_slang -D SYNTHESIS -v $(SDRAM_CELLS) $(SDRAM_RTL) --top sdram_memory; synth_ecp5 -top sdram_memory -json $@"
+	  -p "read_slang -D SYNTHESIS -v $(SDRAM_CELLS) $(SDRAM_RTL) --top sdram_memory; synth_ecp5 -nowidelut -top sdram_memory -json $@"
 
 sdram-pack: $(SDRAM_BUILD)/pack/sdram_memory.json
 	@echo "sdram-pack: packing on the SDRAM pins of the constraint file"
@@ -80,7 +80,7 @@ $(SDRAM_BUILD)/ooc/sdram_core.json: $(SDRAM_CORE)
 	@echo "sdram-ooc: synthesizing sdram_core"
 	@mkdir -p $(SDRAM_BUILD)/ooc
 	@TMPDIR=/tmp yosys -q -l $(SDRAM_BUILD)/ooc/synth.log \
-	  -p "read_slang -D SYNTHESIS $(SDRAM_CORE) --top sdram_core; synth_ecp5 -top sdram_core -json $@; tee -o $(SDRAM_BUILD)/ooc/stat.txt stat"
+	  -p "read_slang -D SYNTHESIS $(SDRAM_CORE) --top sdram_core; synth_ecp5 -nowidelut -top sdram_core -json $@; tee -o $(SDRAM_BUILD)/ooc/stat.txt stat"
 
 sdram-ooc: $(SDRAM_BUILD)/ooc/sdram_core.json
 	@printf 'ctx.addClock("sdram_clk", 160)\nctx.addClock("eng_clk", 120)\n' > $(SDRAM_BUILD)/ooc/clocks.py
