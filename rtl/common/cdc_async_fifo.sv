@@ -4,6 +4,7 @@ module cdc_async_fifo #(
   parameter int WIDTH = 32,
   parameter int DEPTH = 16,
   parameter bit BLOCK_RAM = 1'b0,
+  parameter bit FETCH_AHEAD = 1'b1,
   localparam int ADDRESS_BITS = $clog2(DEPTH)
 ) (
   input  logic                  write_clock,
@@ -83,7 +84,6 @@ module cdc_async_fifo #(
   pointer_t write_pointer, write_gray, write_pointer_next, write_gray_next;
   pointer_t read_gray_seen, read_pointer_seen;
   pointer_t read_gray, read_pointer_next, read_gray_next, write_gray_seen;
-  logic [ADDRESS_BITS-1:0] read_position;
   logic     write_full;
   logic     write_take;
   logic     read_take;
@@ -148,12 +148,10 @@ module cdc_async_fifo #(
 
   always_ff @(posedge read_clock)
     if (read_hold) begin
-      read_position     <= '0;
       read_gray         <= '0;
       read_pointer_next <= pointer_t'(1);
       read_gray_next    <= to_gray(pointer_t'(1));
     end else if (read_take) begin
-      read_position     <= read_pointer_next[ADDRESS_BITS-1:0];
       read_gray         <= read_gray_next;
       read_pointer_next <= read_pointer_next + 1'b1;
       read_gray_next    <= to_gray(read_pointer_next + 1'b1);
@@ -166,29 +164,70 @@ module cdc_async_fifo #(
   // is read again every cycle and is settled long before its write pointer reaches the read side.
 
   generate
-    if (BLOCK_RAM) begin : block
+    if (BLOCK_RAM || !FETCH_AHEAD) begin : direct
+      logic [ADDRESS_BITS-1:0] read_position;
       logic [ADDRESS_BITS-1:0] read_address;
+      logic [WIDTH-1:0]        read_word;
+
+      always_ff @(posedge read_clock)
+        if (read_hold) read_position <= '0;
+        else if (read_take) read_position <= read_pointer_next[ADDRESS_BITS-1:0];
+
       assign read_address = read_take ? read_pointer_next[ADDRESS_BITS-1:0] : read_position;
 
-      (* ram_style = "block" *) logic [WIDTH-1:0] storage [DEPTH];
+      if (BLOCK_RAM) begin : block
+        (* ram_style = "block" *) logic [WIDTH-1:0] storage [DEPTH];
+        always_ff @(posedge write_clock)
+          if (write_take) storage[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
+        always_ff @(posedge read_clock)
+          read_word <= storage[read_address];
+      end else begin : single
+        // Select the read address with the take, which puts the take ahead of the RAM read.
+        // Only a user with time to spare in its read clock can take this.
+        (* ram_style = "distributed" *) logic [WIDTH-1:0] storage [DEPTH];
+        always_ff @(posedge write_clock)
+          if (write_take) storage[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
+        always_ff @(posedge read_clock)
+          read_word <= storage[read_address];
+      end
+
+      assign read_data = read_word;
+    end else begin : distributed
+      // Keep one copy of the RAM and fetch up to two words ahead of the take into the head
+      // (read_data) and a spare register, from a registered address. The take then only enables
+      // the head, and the read pointer that the write side sees still moves with the take, so
+      // both registers hold entries that the write side cannot yet overwrite.
+      (* ram_style = "distributed" *) logic [WIDTH-1:0] storage [DEPTH];
+      logic [ADDRESS_BITS-1:0] fetch_position;
+      logic [WIDTH-1:0]        fetched;
+      logic [WIDTH-1:0]        spare;
+      logic                    spare_loaded;
+      logic                    fetch;
+
       always_ff @(posedge write_clock)
         if (write_take) storage[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
+
+      assign fetched = storage[fetch_position];
+
+      // Fetch the entry behind the head, or the head itself while the read side is stopped.
+      // A stopped read side outside a hold has no word in the head, so the stop stands for an
+      // empty head here.
+      assign fetch = !read_hold && !spare_loaded && (read_stopped ? !empty_if_stay : !empty_if_take);
+
       always_ff @(posedge read_clock)
-        read_data <= storage[read_address];
-    end else begin : distributed
-      // Read the head and the entry behind it from registered addresses, and let the take only
-      // choose between them, so that it never reaches the RAM address. Each read has its own
-      // copy of the RAM, because yosys turns two reads of one memory into one read of a
-      // multiplexed address.
-      (* ram_style = "distributed" *) logic [WIDTH-1:0] head_copy [DEPTH];
-      (* ram_style = "distributed" *) logic [WIDTH-1:0] next_copy [DEPTH];
-      always_ff @(posedge write_clock)
-        if (write_take) begin
-          head_copy[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
-          next_copy[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
+        if (read_hold) begin
+          fetch_position <= '0;
+          spare_loaded   <= 1'b0;
+        end else begin
+          if (fetch) fetch_position <= fetch_position + 1'b1;
+          spare_loaded <= spare_loaded ? !read_take : fetch && !read_stopped && !read_take;
         end
-      always_ff @(posedge read_clock)
-        read_data <= read_take ? next_copy[read_pointer_next[ADDRESS_BITS-1:0]] : head_copy[read_position];
+
+      // Load the head on a take or while it is empty, and the spare while it is empty
+      always_ff @(posedge read_clock) begin
+        if (read_take || read_stopped) read_data <= spare_loaded ? spare : fetched;
+        if (!spare_loaded) spare <= fetched;
+      end
     end
   endgenerate
 

@@ -69,14 +69,14 @@ module sdram_port (
     else beats_ahead <= beats_ahead + (beat_accept ? 5'd1 : 5'd0) - ((request_accept && request_write) ? 5'd4 : 5'd0);
 
   // Crossings into sdram_clk and back
-  cdc_async_fifo #(.WIDTH(17), .DEPTH(8)) commands (
+  cdc_async_fifo #(.WIDTH(17), .DEPTH(8), .FETCH_AHEAD(1'b0)) commands (
     .write_clock(eng_clk), .write_reset(eng_reset),
     .write_valid(request_valid && open && (!request_write || beats_ahead >= 5'd4)),
     .write_ready(command_ready), .write_data({request_write, request_line}), .write_free(),
     .read_clock(sdram_clk), .read_reset(sdram_reset),
     .read_valid(command_valid), .read_ready(command_take), .read_data({command_write, command_line}));
 
-  cdc_async_fifo #(.WIDTH(128), .DEPTH(16)) beats (
+  cdc_async_fifo #(.WIDTH(128), .DEPTH(16), .FETCH_AHEAD(1'b0)) beats (
     .write_clock(eng_clk), .write_reset(eng_reset),
     .write_valid(write_valid && open), .write_ready(beat_ready), .write_data(write_data), .write_free(),
     .read_clock(sdram_clk), .read_reset(sdram_reset),

@@ -1,7 +1,9 @@
 // Asynchronous FIFO testbench
 `timescale 1ps / 1ps
 
-module cdc_fifo_tb;
+module cdc_fifo_tb #(
+  parameter bit FETCH_AHEAD = 1'b1
+);
 
   int passed = 0;
   int failed = 0;
@@ -34,7 +36,7 @@ module cdc_fifo_tb;
   logic [31:0] write_data, read_data;
   logic [4:0]  write_free;
 
-  cdc_async_fifo #(.WIDTH(32), .DEPTH(16)) dut (
+  cdc_async_fifo #(.WIDTH(32), .DEPTH(16), .FETCH_AHEAD(FETCH_AHEAD)) dut (
     .write_clock, .write_reset, .write_valid, .write_ready, .write_data, .write_free,
     .read_clock, .read_reset, .read_valid, .read_ready, .read_data);
 
