@@ -30,10 +30,13 @@ module link_transmit
   input  answer_t      answer,
   input  logic         message_valid,
   output logic         message_ready,
+  // The zero bits 17:0 of a message slot are not carried
+  /* verilator lint_off UNUSEDSIGNAL */
   input  message_t     message,
   input  logic         completion_valid,
   output logic         completion_ready,
   input  message_t     completion,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic         chunk_valid,
   output logic         chunk_ready,
   input  logic [95:0]  chunk,
@@ -61,9 +64,9 @@ module link_transmit
   logic        answer_fifo_valid, answer_fifo_ready;
   answer_t     answer_fifo_data;
   logic        request_fifo_valid, request_fifo_ready;
-  message_t    request_fifo_data;
+  logic [29:0] request_fifo_data;
   logic        completion_fifo_valid, completion_fifo_ready;
-  message_t    completion_fifo_data;
+  logic [29:0] completion_fifo_data;
   logic        chunk_fifo_valid, chunk_fifo_ready;
   logic [95:0] chunk_fifo_data;
 
@@ -77,15 +80,16 @@ module link_transmit
     .read_clock(tx_clk), .read_reset(tx_reset), .read_valid(answer_fifo_valid), .read_ready(answer_fifo_ready),
     .read_data(answer_fifo_data));
 
-  cdc_async_fifo #(.WIDTH(48), .DEPTH(16)) completion_fifo (
+  // Carry a message without its zero bits 17:0, which the gather puts back
+  cdc_async_fifo #(.WIDTH(30), .DEPTH(16)) completion_fifo (
     .write_clock(eng_clk), .write_reset(eng_reset), .write_valid(completion_valid),
-    .write_ready(completion_ready), .write_data(completion), .write_free(),
+    .write_ready(completion_ready), .write_data(completion[47:18]), .write_free(),
     .read_clock(tx_clk), .read_reset(tx_reset), .read_valid(completion_fifo_valid),
     .read_ready(completion_fifo_ready), .read_data(completion_fifo_data));
 
-  cdc_async_fifo #(.WIDTH(48), .DEPTH(16)) request_fifo (
+  cdc_async_fifo #(.WIDTH(30), .DEPTH(16)) request_fifo (
     .write_clock(eng_clk), .write_reset(eng_reset), .write_valid(message_valid), .write_ready(message_ready),
-    .write_data(message), .write_free(),
+    .write_data(message[47:18]), .write_free(),
     .read_clock(tx_clk), .read_reset(tx_reset), .read_valid(request_fifo_valid), .read_ready(request_fifo_ready),
     .read_data(request_fifo_data));
 
@@ -110,8 +114,8 @@ module link_transmit
   /* verilator lint_on UNUSEDSIGNAL */
   logic        completion_next_one, completion_next_two, request_next_one, request_next_two;
   answer_t     answer_head [2];
-  message_t    completion_head [2];
-  message_t    request_head [2];
+  logic [29:0] completion_head [2];
+  logic [29:0] request_head [2];
   logic [1:0]  answer_pop, completion_pop, request_pop;
   logic        chunk_pop;
   logic [95:0] chunk_head;
@@ -131,12 +135,12 @@ module link_transmit
     .in_data(answer_fifo_data), .has_one(answer_one), .has_two(answer_two),
     .will_have_one(answer_next_one), .will_have_two(answer_next_two), .head(answer_head), .pop(answer_pop));
 
-  link_head_queue #(.WIDTH(48)) completion_heads (
+  link_head_queue #(.WIDTH(30)) completion_heads (
     .clock(tx_clk), .reset(tx_reset), .in_valid(completion_fifo_valid), .in_ready(completion_fifo_ready),
     .in_data(completion_fifo_data), .has_one(completion_one), .has_two(completion_two),
     .will_have_one(completion_next_one), .will_have_two(completion_next_two), .head(completion_head), .pop(completion_pop));
 
-  link_head_queue #(.WIDTH(48)) request_heads (
+  link_head_queue #(.WIDTH(30)) request_heads (
     .clock(tx_clk), .reset(tx_reset), .in_valid(request_fifo_valid), .in_ready(request_fifo_ready),
     .in_data(request_fifo_data), .has_one(request_one), .has_two(request_two),
     .will_have_one(request_next_one), .will_have_two(request_next_two), .head(request_head), .pop(request_pop));
@@ -413,14 +417,14 @@ module link_transmit
 
   always_comb begin
     gathered_body[95:48] = ({48{decided_slot0[0]}} & answer_slot(answer_head[0].opcode, answer_head[0].line)) |
-                           ({48{decided_slot0[1]}} & completion_head[0]) |
-                           ({48{decided_slot0[2]}} & request_head[0]) |
+                           ({48{decided_slot0[1]}} & {completion_head[0], 18'h0}) |
+                           ({48{decided_slot0[2]}} & {request_head[0], 18'h0}) |
                            ({48{decided_slot0[3]}} & chunk_head[95:48]);
     gathered_body[47:0]  = ({48{decided_slot1[0]}} & answer_slot(answer_head[1].opcode, answer_head[1].line)) |
-                           ({48{decided_slot1[1]}} & completion_head[0]) |
-                           ({48{decided_slot1[2]}} & completion_head[1]) |
-                           ({48{decided_slot1[3]}} & request_head[0]) |
-                           ({48{decided_slot1[4]}} & request_head[1]) |
+                           ({48{decided_slot1[1]}} & {completion_head[0], 18'h0}) |
+                           ({48{decided_slot1[2]}} & {completion_head[1], 18'h0}) |
+                           ({48{decided_slot1[3]}} & {request_head[0], 18'h0}) |
+                           ({48{decided_slot1[4]}} & {request_head[1], 18'h0}) |
                            ({48{decided_slot1[5]}} & chunk_head[47:0]);
   end
 
