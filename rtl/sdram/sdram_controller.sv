@@ -148,7 +148,18 @@ module sdram_controller #(
   logic [6:0] target;
   logic [1:0] move_phase;
 
-  assign target = 7'((8'(first_pass) + 8'(last_pass)) >> 1);
+  // Set the tap half a read window from the far end of a passing run that reaches either end of
+  // the delay range, because the window then extends beyond the range and the middle of the run
+  // is not its centre. A run inside the range, or across all of it, is set to its middle.
+  localparam logic [6:0] HALF_WINDOW = 7'd56;
+
+  always_comb
+    if (first_pass == 7'd0 && last_pass != 7'd127)
+      target = last_pass > HALF_WINDOW ? last_pass - HALF_WINDOW : 7'd0;
+    else if (last_pass == 7'd127 && first_pass != 7'd0)
+      target = first_pass < 7'd127 - HALF_WINDOW ? first_pass + HALF_WINDOW : 7'd127;
+    else
+      target = 7'((8'(first_pass) + 8'(last_pass)) >> 1);
 
   // Pick the line to activate next
   logic        source_valid;

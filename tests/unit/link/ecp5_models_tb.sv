@@ -49,7 +49,7 @@ module ecp5_models_tb;
     .CLKOP_ENABLE("ENABLED"), .CLKOP_DIV(12), .CLKOP_CPHASE(11), .CLKOP_FPHASE(0),
     .CLKOS_ENABLE("ENABLED"), .CLKOS_DIV(8), .CLKOS_CPHASE(7), .CLKOS_FPHASE(0),
     .CLKOS2_ENABLE("ENABLED"), .CLKOS2_DIV(6), .CLKOS2_CPHASE(5), .CLKOS2_FPHASE(0),
-    .CLKOS3_ENABLE("ENABLED"), .CLKOS3_DIV(6), .CLKOS3_CPHASE(8), .CLKOS3_FPHASE(0)
+    .CLKOS3_ENABLE("ENABLED"), .CLKOS3_DIV(6), .CLKOS3_CPHASE(7), .CLKOS3_FPHASE(4)
   ) pll_a (
     .CLKI(reference), .CLKFB(usb_clk), .PHASESEL1(1'b0), .PHASESEL0(1'b0), .PHASEDIR(1'b0),
     .PHASESTEP(1'b0), .PHASELOADREG(1'b0), .STDBY(1'b0), .PLLWAKESYNC(1'b0), .RST(1'b0),
@@ -100,14 +100,14 @@ module ecp5_models_tb;
 
   always @(posedge eng_clk) if (lock_a) eng_rises = eng_rises + 1;
 
-  // The SDRAM pin clock must lag sdram_clk by three VCO periods, 4,167 ps at 720 MHz
+  // The SDRAM pin clock must lag sdram_clk by two and a half VCO periods, 3,472 ps at 720 MHz
   realtime sdram_rise;
   initial sdram_rise = 0;
   always @(posedge sdram_clk) sdram_rise = $realtime;
   always @(posedge sdram_clk_shift)
     if (lock_a && sdram_rise > 0) begin
-      if ($realtime - sdram_rise - 4167 > sdram_error_max) sdram_error_max = $realtime - sdram_rise - 4167;
-      if (4167 - ($realtime - sdram_rise) > sdram_error_max) sdram_error_max = 4167 - ($realtime - sdram_rise);
+      if ($realtime - sdram_rise - 3472 > sdram_error_max) sdram_error_max = $realtime - sdram_rise - 3472;
+      if (3472 - ($realtime - sdram_rise) > sdram_error_max) sdram_error_max = 3472 - ($realtime - sdram_rise);
     end
 
   // The first 300 MHz rise after each reference rise must coincide with it

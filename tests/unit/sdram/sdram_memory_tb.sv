@@ -22,14 +22,16 @@ module sdram_memory_tb;
     if (errors <= 20) $display("[%0t ns] error: %s", $time / 1000, text);
   endtask
 
-  // Clocks: sdram 120 MHz with its copy half a period later, engine 90 MHz
+  // Clocks: sdram 120 MHz with its pin copy 3,472 ps later, engine 90 MHz
+  localparam int SHIFT = 3472;
+
   logic sdram_clk = 1'b0;
   logic eng_clk = 1'b0;
   logic sdram_clk_shift;
 
   always #4167 sdram_clk = !sdram_clk;
   always #5556 eng_clk = !eng_clk;
-  assign sdram_clk_shift = !sdram_clk;
+  assign #(SHIFT) sdram_clk_shift = sdram_clk;
 
   logic sdram_card_reset = 1'b1;
   logic eng_card_reset = 1'b1;
@@ -226,11 +228,18 @@ module sdram_memory_tb;
 
   // Passing taps for the board delay, from the capture window of the budget
   function automatic bit tap_fits(input int tap, input int return_delay);
-    int low = (3670 - return_delay + 24) / 25;
-    int high = (6500 - return_delay) / 25;
+    int low = (7837 - SHIFT - return_delay + 24) / 25;
+    int high = (10670 - SHIFT - return_delay) / 25;
     if (low < 0) low = 0;
     if (high > 127) high = 127;
     return tap >= low - 1 && tap <= high + 1;
+  endfunction
+
+  // Margin of a tap to the nearer edge of that window in ps, the window not clipped to the taps
+  function automatic int tap_margin(input int tap, input int return_delay);
+    int setup = 10670 - SHIFT - return_delay - 25 * tap;
+    int hold = 25 * tap - (7837 - SHIFT - return_delay);
+    return setup < hold ? setup : hold;
   endfunction
 
   // Run the cases
@@ -262,6 +271,10 @@ module sdram_memory_tb;
     check(training_failed == 2'b00, "training finds a read window on both devices");
     check(tap_fits(delay_tap[0], return_delay) && tap_fits(delay_tap[1], return_delay),
           "trained taps lie in the capture window of the board delay");
+    $display("[%0t ns] tap margins %0d and %0d ps", $time / 1000, tap_margin(delay_tap[0], return_delay),
+             tap_margin(delay_tap[1], return_delay));
+    check(tap_margin(delay_tap[0], return_delay) >= 500 && tap_margin(delay_tap[1], return_delay) >= 500,
+          "trained taps leave the 500 ps of assumed drift on both sides of the window");
 
     // One device alone
     $display("[%0t ns] case: random lines on device 0 alone", $time / 1000);
