@@ -70,11 +70,12 @@ module mantelet_top
     .CLKOS2_DIV(6),
     .CLKOS2_CPHASE(5),
     .CLKOS2_FPHASE(0),
-    // Delay the SDRAM pin clock by three VCO cycles, half a period at 120 MHz
+    // Delay the SDRAM pin clock by two and a half VCO cycles (3.472 ns), which moves the read
+    // window early enough that the trained input delay can centre it at the slow corner
     .CLKOS3_ENABLE("ENABLED"),
     .CLKOS3_DIV(6),
-    .CLKOS3_CPHASE(8),
-    .CLKOS3_FPHASE(0)
+    .CLKOS3_CPHASE(7),
+    .CLKOS3_FPHASE(4)
   ) pll_a (
     .CLKI(usb_clkout),
     .CLKFB(usb_clk),
