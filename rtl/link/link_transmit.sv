@@ -290,15 +290,23 @@ module link_transmit
   logic        turn_data_last, messages_data_last, last_new_answer;
 
   // Register the ready flags from the next fill and credit counts, so that they are exact in the
-  // cycle of the choice
+  // cycle of the choice. The request terms and the completion fills are kept as signals of their
+  // own, so that each is two LUT levels deep and the flags take one more.
+  (* keep *) logic request_ready_one, request_ready_two;
+  (* keep *) logic completion_ready_one, completion_ready_two;
+
+  assign request_ready_one    = request_next_one && credit_one_next;
+  assign request_ready_two    = request_next_two && credit_two_next;
+  assign completion_ready_one = completion_next_one;
+  assign completion_ready_two = completion_next_two;
+
   always_ff @(posedge tx_clk)
     if (tx_reset) begin
       ready_one <= 1'b0;
       ready_two <= 1'b0;
     end else begin
-      ready_one <= completion_next_one || (request_next_one && credit_one_next);
-      ready_two <= completion_next_two || (completion_next_one && request_next_one && credit_one_next) ||
-                   (request_next_two && credit_two_next);
+      ready_one <= completion_ready_one || request_ready_one;
+      ready_two <= completion_ready_two || (completion_ready_one && request_ready_one) || request_ready_two;
     end
 
   always_comb begin
@@ -387,6 +395,13 @@ module link_transmit
       decided_replay_next     <= replay_next;
     end
 
+  // Build the new-flit test flat from registers, apart from the choice of rule, and keep it as
+  // its own signal, so that it takes two LUT levels ahead of the pop registers
+  (* keep *) logic send_new;
+
+  assign send_new = link_state == UP && !replay_send_pending && !replay_active && !window_full &&
+                    (answer_one || chunk_one || ready_one || response_owed || request_owed);
+
   // Send and pop in the boundary cycle from registers loaded with the choice, which are
   // cleared again at the boundary
   always_ff @(posedge tx_clk)
@@ -399,13 +414,13 @@ module link_transmit
       response_credit_sent <= 1'b0;
       request_credit_sent  <= 1'b0;
     end else begin
-      new_sent             <= send == SEND_NEW;
-      answer_pop           <= send == SEND_NEW ? take_answers : 2'd0;
-      completion_pop       <= send == SEND_NEW ? take_completions : 2'd0;
-      request_pop          <= send == SEND_NEW ? take_requests : 2'd0;
-      chunk_pop            <= send == SEND_NEW && new_data;
-      response_credit_sent <= send == SEND_NEW && response_owed;
-      request_credit_sent  <= send == SEND_NEW && request_owed;
+      new_sent             <= send_new;
+      answer_pop           <= send_new ? take_answers : 2'd0;
+      completion_pop       <= send_new ? take_completions : 2'd0;
+      request_pop          <= send_new ? take_requests : 2'd0;
+      chunk_pop            <= send_new && new_data;
+      response_credit_sent <= send_new && response_owed;
+      request_credit_sent  <= send_new && request_owed;
     end
 
   // Gather the body from the heads named by the choice
