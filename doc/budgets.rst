@@ -609,7 +609,8 @@ SDRAM
 Both devices run at 120 MHz with CAS latency 3. The address and command bus
 is shared, every SDRAM pin leaves through a register in its I/O cell, and
 each device clock leaves through an ``ODDRX1F`` on ``sdram_clk_shift``,
-4.167 ns (three periods of the 720 MHz VCO, 180°) after ``sdram_clk``.
+3.472 ns (two and a half periods of the 720 MHz VCO, ``CLKOS3`` at
+``CPHASE`` 7 and ``FPHASE`` 4) after ``sdram_clk``.
 
 .. list-table:: Assumed figures
    :header-rows: 1
@@ -655,21 +656,26 @@ each device clock leaves through an ``ODDRX1F`` on ``sdram_clk_shift``,
 For commands and write data, the data and the device's clock leave through
 the same kind of output cell, so only their skew matters. Output skew
 (±0.8 ns) and flight mismatch (±0.4 ns) give a spread of ±1.2 ns. With the
-clock 4.167 ns after the data leaves, the device sees 1.47 ns of setup
-against tIS and 1.97 ns of hold against tIH.
+clock 3.472 ns after the data leaves, the device sees 0.77 ns of setup
+against tIS and 2.66 ns of hold against tIH.
 
 For read data, let R be the return delay: the clock output delay plus the
 flight both ways, 2.3 ns at the fast corner and 6.1 ns at the slow one.
 Counted from the ``sdram_clk`` edge whose shifted copy clocks the device,
-data is valid at the FPGA pins from R + 9.67 ns to R + 14.50 ns, a window of
-4.83 ns. The input register samples at 16.67 ns, and the trained ``DELAYF``
-adds d to the data path, so the setup margin is 16.17 - (R + 9.67 + d) and
-the hold margin is (R + 14.50 + d) - 18.17. Each controller scans its taps
-from 0 upward and sets the middle of the passing run. The trained taps that
-the SDRAM unit test measured at three return delays agree with these
-figures:
+data is valid at the FPGA pins from R + 8.97 ns (3.472 + tAC) to
+R + 13.81 ns (3.472 + 8.333 + tOH), a window of 4.83 ns. The input register
+samples at 16.67 ns, and the trained ``DELAYF`` adds d to the data path, so
+the setup margin is 7.20 - R - d and the hold margin is R + d - 4.36, both
+in ns. A tap passes while both margins are positive, which leaves a window
+of 2.83 ns, or 113 taps of 25 ps.
 
-.. list-table:: Read capture after training
+Each controller scans its taps from 0 upward and records the passing run.
+A run inside the delay range is set to its middle. A run that reaches tap 0
+or tap 127 is cut off by the range and not by the window, so its middle is
+not the centre of the window. Such a run is set 56 taps (half the window)
+from its far end, and at tap 0 or 127 where that lies outside the range.
+
+.. list-table:: Read capture after training, pin clock 3.472 ns after ``sdram_clk``
    :header-rows: 1
 
    * - Return delay R
@@ -678,31 +684,69 @@ figures:
      - Setup margin (ns)
      - Hold margin (ns)
    * - 2.3 ns (fast)
-     - 55 to 127
-     - 91
-     - 1.93
-     - 0.91
+     - 83 to 127
+     - 127
+     - 1.72
+     - 1.11
    * - 4.2 ns (typical)
-     - 0 to 92
-     - 46
-     - 1.15
-     - 1.68
+     - 7 to 119
+     - 63
+     - 1.42
+     - 1.41
    * - 6.1 ns (slow)
-     - 0 to 16
-     - 8
-     - 0.20
-     - 2.63
+     - 0 to 43
+     - 0
+     - 1.10
+     - 1.74
 
-The slow corner misses the 0.5 ns of drift by 0.30 ns. Its window lies so
-early that the centre would need a negative delay, so training can only
-clip it at tap 0. The unit test passes at that corner because its device
-model does not drift. Moving the device clock four fine steps earlier
-(``CLKOS3`` at ``CPHASE`` 7 and ``FPHASE`` 4, 3.472 ns after ``sdram_clk``)
-moves every read window 0.694 ns earlier. The same arithmetic then gives
-trained taps of about 105, 63 and 21, with the smallest margins 0.56 ns
-(fast, hold) and 0.57 ns (slow, setup), and leaves 0.77 ns of setup and
-2.66 ns of hold for commands. That change is derived only. It has not been
-made or run.
+The smallest margin is 1.10 ns, which covers the assumed 0.5 ns of drift
+with 0.60 ns to spare. With the pin clock at 4.167 ns and the middle of the
+run, the slow corner trained tap 8 with 0.20 ns of setup margin. The pin
+clock alone would leave 0.56 ns at the fast and the slow corner, and the
+training rule alone would leave 0.40 ns at the slow corner, so both are
+needed. The SDRAM unit test checks at each return delay that the trained
+tap lies in the window above and at least 500 ps from each edge. It passes
+at all three return delays (margins 1,110, 1,410 and 1,098 ps), and with
+the earlier pin clock and training rule it fails at 6.1 ns (203 ps). Its
+device model does not drift, so no run has shown a read that drifts after
+training.
+
+The routed delays inside the FPGA come from the whole-card run with the
+same pins (full-size run 2, seed 1). Every DQ input register is placed in
+its I/O cell, and the route from the input buffer through the ``DELAYF`` to
+the register is 0.600 ns on each of the 64 DQ pins. Routing therefore adds
+no skew between the DQ pins, and the setup and hold at the pin above hold
+for every pin. The other SDRAM paths that the run reports end at registers
+of the I/O cells within one ``sdram_clk`` period, so they do not reach the
+pins:
+
+.. list-table:: Routed delays to the SDRAM I/O cells, full-size run 2, seed 1
+   :header-rows: 1
+
+   * - Path
+     - Pins
+     - Delay (ns)
+   * - Input buffer to DQ input register
+     - 64
+     - 0.600 on every pin
+   * - Fabric to DQ output register
+     - 64
+     - 1.09 to 2.23
+   * - Fabric to DQ tristate register
+     - 64
+     - 3.04 to 4.31
+   * - Fabric to address, command, select and mask registers
+     - 14
+     - 1.23 to 6.04
+   * - Fabric to the ``DELAYF`` controls
+     - 64
+     - 1.04 to 2.87
+
+That run used the pin clock at 4.167 ns. The phase of ``CLKOS3`` is a PLL
+setting and changes no cell or net, so the same paths apply to the shifted
+clock, although no routed run has been made with it. nextpnr does not model
+the input buffer, the pad or the clock insertion at the I/O cells, which stay
+covered by the assumed figures above.
 
 USB FIFO
 ~~~~~~~~

@@ -42,7 +42,7 @@ Clocks
      - PLL A ``CLKOS2``
      - both SDRAM controllers, the command arbiter and the reset sequencer
    * - ``sdram_clk_shift``
-     - 120 MHz, 4.167 ns (180°) after ``sdram_clk``
+     - 120 MHz, 3.472 ns (150°) after ``sdram_clk``
      - PLL A ``CLKOS3``
      - the ``ODDRX1F`` cells of ``sd0_clk`` and ``sd1_clk`` only
    * - ``tx_pll_clk``
@@ -112,14 +112,15 @@ per side.
      - divide 6, 120 MHz, ``CPHASE`` 5
      - disabled
    * - ``CLKOS3``
-     - divide 6, 120 MHz, ``CPHASE`` 8, three VCO periods (4.167 ns) after
-       ``CLKOS2``
+     - divide 6, 120 MHz, ``CPHASE`` 7 and ``FPHASE`` 4, two and a half VCO
+       periods (3.472 ns) after ``CLKOS2``
      - disabled
 
 A coarse phase step is one VCO period (1.389 ns in PLL A) and a fine step an
-eighth of it (174 ps). The SDRAM read timing at the slow corner needs the
-pin clock earlier than it is now (see the budgets document and the design
-review), which is a change of ``CLKOS3`` alone.
+eighth of it (174 ps). The SDRAM pin clock sits four fine steps earlier
+than half a period, because the read window at the slow corner must lie
+late enough for the input delay to reach its centre (budgets document,
+section SDRAM).
 
 The reference monitor divides CLKOUT by 16 and samples bit 3 of the divider
 (a 3.75 MHz square wave) through two flip-flops of ``osc_clk``. The

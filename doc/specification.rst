@@ -889,7 +889,13 @@ with the other controller. Every access to one set in the cache, and every
 SDRAM access to one line, keeps the order of the bank passes that caused them.
 The controllers train their data-input delay taps at initialisation and after
 every SDRAM reset, because the read window at 120 MHz is narrower than the
-uncalibrated spread of the board and the pins.
+uncalibrated spread of the board and the pins. A controller reads the
+training pattern at every tap from 0 upward until the first failing tap after
+a passing one. A run that starts at tap 0 is set 56 taps below its last
+tap, and a run that ends at tap 127 is set 56 taps above its first tap, each
+limited to the range, because the window extends beyond the range there. Any
+other run, including one over every tap, is set to its middle. If no tap
+passes, the controller reports a training failure and keeps tap 127.
 
 Data pattern
 ~~~~~~~~~~~~
