@@ -481,13 +481,16 @@ Findings
        then 0.20 ns against the assumed 0.5 ns of drift, so a drifting read
        can return a wrong word and log corrupt data on clean traffic.
      - serious, on assumed figures
-     - *Proposed.* Move the SDRAM pin clock four fine steps earlier
-       (``CLKOS3`` ``CPHASE`` 7, ``FPHASE`` 4), which the budgets document
-       derives to leave at least 0.56 ns at every corner. The specification
-       needs nothing more.
-     - ``make sdram-test``: ran, passed at 6.1 ns, but its device model
-       does not drift. A run with the clock moved and drift added is not
-       written.
+     - *Fixed.* The SDRAM pin clock is four fine steps earlier
+       (``CLKOS3`` ``CPHASE`` 7, ``FPHASE`` 4), and a passing run that
+       reaches an end of the delay range is set half a window (56 taps)
+       from its far end. The budgets document derives at least 1.10 ns at
+       every corner, and the specification states the training rule.
+     - ``make sdram-test``: ran, trained taps 127, 63 and 0 at 2.3, 4.2
+       and 6.1 ns, each at least 1,098 ps from the window edges of the
+       budget, which the test checks against 500 ps. It fails at 6.1 ns
+       (203 ps) with the earlier clock and rule. Its device model does not
+       drift.
    * - DR-41
      - Every clean snoop takes 380 to 410 ns from pin to pin. The
        full-length run answered 93,247 snoops with a worst of 409.9 ns and

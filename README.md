@@ -148,9 +148,10 @@ that they name.
    (DR-62), so the 600 MB/s target relies on thread fills and write-backs.
 9. The snoop latency budget holds at the 8 UI of lane skew that the board
    assumption allows, with 11 ns of margin, and fails at 24 UI.
-10. The SDRAM read capture at the slow corner has 0.2 to 0.4 ns of margin
-    against an assumed 0.5 ns of drift. A later capture clock phase is
-    proposed in the budgets document but not built.
+10. The SDRAM read capture margin of at least 1.10 ns at every corner
+    (against an assumed 0.5 ns of drift) is derived from assumed board and
+    device figures and checked in the unit test, whose device model does
+    not drift. No routed run of the card has used the new pin clock phase.
 11. No routed run of this tree exists, so no hold check ran and no crossing
     was compared with its bound. The script that does it compares only the
     worst routed crossing of each clock pair, not every crossing listed in
