@@ -46,7 +46,9 @@ module link_align
     else if (!shift_apply) sample <= ~sample;
 
   // Keep the last four nibbles of each lane, newest bit at the bottom, and look for the marker
-  // at every bit offset as the nibbles arrive, so that taking a byte needs no comparator.
+  // at every bit offset as the nibbles arrive, so that taking a byte needs no comparator. The
+  // history moves four bits a cycle, so the flags of offsets 4 to 7 are those of offsets 0 to 3
+  // a cycle earlier and need no comparator either.
   logic [15:0] history [LANES];
   logic [7:0]  marker_at [LANES];
 
@@ -55,8 +57,10 @@ module link_align
       logic [15:0] next;
       next = {history[lane][11:0], lane_nibbles[4 * lane +: 4]};
       history[lane] <= next;
-      for (int position = 0; position < 8; position++)
-        marker_at[lane][position] <= next[position +: 8] == TRAIN_MARKER;
+      for (int position = 0; position < 4; position++) begin
+        marker_at[lane][position]     <= next[position +: 8] == TRAIN_MARKER;
+        marker_at[lane][position + 4] <= marker_at[lane][position];
+      end
     end
 
   // Take one byte per lane at its bit offset
