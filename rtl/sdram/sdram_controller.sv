@@ -151,15 +151,17 @@ module sdram_controller #(
   // Set the tap half a read window from the far end of a passing run that reaches either end of
   // the delay range, because the window then extends beyond the range and the middle of the run
   // is not its centre. A run inside the range, or across all of it, is set to its middle.
+  // The target is registered, so it lags the run by a cycle, and the set step never compares it
+  // in its first cycle.
   localparam logic [6:0] HALF_WINDOW = 7'd56;
 
-  always_comb
+  always_ff @(posedge clock)
     if (first_pass == 7'd0 && last_pass != 7'd127)
-      target = last_pass > HALF_WINDOW ? last_pass - HALF_WINDOW : 7'd0;
+      target <= last_pass > HALF_WINDOW ? last_pass - HALF_WINDOW : 7'd0;
     else if (last_pass == 7'd127 && first_pass != 7'd0)
-      target = first_pass < 7'd127 - HALF_WINDOW ? first_pass + HALF_WINDOW : 7'd127;
+      target <= first_pass < 7'd127 - HALF_WINDOW ? first_pass + HALF_WINDOW : 7'd127;
     else
-      target = 7'((8'(first_pass) + 8'(last_pass)) >> 1);
+      target <= 7'((8'(first_pass) + 8'(last_pass)) >> 1);
 
   // Pick the line to activate next
   logic        source_valid;
@@ -419,7 +421,7 @@ module sdram_controller #(
           if (!found) begin
             training_failed <= 1'b1;
             step            <= STEP_RUN;
-          end else if (tap == target) begin
+          end else if (move_phase != 2'd0 && tap == target) begin
             step <= STEP_RUN;
           end else begin
             delay_move <= move_phase == 2'd1;
