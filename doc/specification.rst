@@ -204,7 +204,9 @@ matters.
      - zero
 
 State codes in bits 19:18 are 0 for I, 1 for S and 2 for E (a grant) or A
-(exclusive, an intent or a state after a write).
+(exclusive, an intent or a state after a write). The transmit link does not
+carry bits 17:0 of a device message or completion and always sends them as
+zero.
 
 .. list-table:: Inbound messages (host to device)
    :header-rows: 1
