@@ -406,7 +406,6 @@ module engine_core
   logic [31:0] flit_reference_near, flit_reference;
   logic [31:0] time_reference;
   logic [31:0] reference;
-  logic        wrapped;
 
   always_ff @(posedge clock) begin
     flit_reference_near <= flit_index;
@@ -414,15 +413,10 @@ module engine_core
     time_reference      <= inbound_time;
   end
 
-  assign reference = log_merged.thread == 4'd8 ? flit_reference : time_reference;
-  assign wrapped   = log_merged.index > reference[INDEX_BITS-1:0];
-
-  always_comb begin
-    log_rebuilt = '{class_code: log_merged.class_code, thread: log_merged.thread, opcode: log_merged.opcode,
-                    zero: 2'd0, state_before: log_merged.state_before, line: log_merged.line,
-                    detail: log_merged.detail, index: '0};
-    log_rebuilt.index = {reference[31:INDEX_BITS] - (32-INDEX_BITS)'(wrapped), log_merged.index};
-  end
+  assign reference   = log_merged.thread == 4'd8 ? flit_reference : time_reference;
+  assign log_rebuilt = '{class_code: log_merged.class_code, thread: log_merged.thread, opcode: log_merged.opcode,
+                         zero: 2'd0, state_before: log_merged.state_before, line: log_merged.line,
+                         detail: log_merged.detail, index: rebuild_index(reference, log_merged.index)};
 
 `ifndef SYNTHESIS
   // Check the age of every rebuilt entry against the log bound of 512 flit times, plus the 32 flits

@@ -21,6 +21,11 @@ package engine_pkg;
 
   typedef logic [INDEX_BITS-1:0] short_index_t;
 
+  // Rebuild a full index from its low bits and a reference at or past it
+  function automatic logic [31:0] rebuild_index(logic [31:0] reference, short_index_t low);
+    return {reference[31:INDEX_BITS] - (32-INDEX_BITS)'(low > reference[INDEX_BITS-1:0]), low};
+  endfunction
+
   // inbound channels
   localparam logic [1:0] CHANNEL_SNOOP    = 2'd0;
   localparam logic [1:0] CHANNEL_RESPONSE = 2'd1;

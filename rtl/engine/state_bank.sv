@@ -69,6 +69,7 @@ module state_bank
     logic [11:0] version;          // written version less one
     logic [3:0]  writer;
     logic        corrupt;
+    logic [31:0] pass_time;        // TIME at the pass, for a thread read's cache action
   } pass_t;
 
   // A pass leaves at most two entries: its grant's and its snoop's. The bank bits of the line and
@@ -615,6 +616,7 @@ module state_bank
     a_pass         = '0;
     a_pass.line    = a_line;
     a_pass.index   = inbound_time[INDEX_BITS-1:0];
+    a_pass.pass_time = inbound_time;
     a_pass.version = check.version - 1'b1;
     a_pass.writer  = check.writer;
     a_pass.corrupt = check.corrupt;
@@ -659,7 +661,6 @@ module state_bank
   state_word_t ram_word;
   state_word_t f_word;
   state_word_t m_word;
-  logic [31:0] r_time, f_time, m_time;
 
   // Forwarding selects, found a stage early
   logic f_from_w, f_from_h1, f_from_h2;
@@ -730,7 +731,6 @@ module state_bank
     r_pass     <= a_pass;
     r_response <= pick_join || pick_response;
     r_slot     <= picked_slot;
-    r_time     <= inbound_time;
   end
 
   assign grant = response_memory[r_slot];
@@ -774,8 +774,6 @@ module state_bank
     m_from_w     <= f_valid && m_valid && f_pass.line == m_pass.line;
     m_tag_from_w <= f_valid && m_valid && f_pass.tag == m_pass.tag;
     m_entry      <= f_entry;
-    f_time       <= r_time;
-    m_time       <= f_time;
   end
 
   // Read the set's tag from block RAM with the address of stage R, so it is out in stage F. Each
@@ -993,7 +991,7 @@ module state_bank
     cache_form        = 1'b0;
     cache_form_action = '{kind: CACHE_THREAD_READ, tag: m_pass.tag, line: {m_pass.line, BANK},
                           old_line: m_pass.line[12:7], cached: set_holds, invalidate: m_pass.kind == PASS_SNP_INV,
-                          owed: 1'b0, version: word.ver, word: word, pass_time: m_time};
+                          owed: 1'b0, version: word.ver, word: word, pass_time: m_pass.pass_time};
     result_form       = 1'b0;
     result_outcome    = RESULT_DONE;
     tag_next          = m_tag;

@@ -1527,6 +1527,22 @@ module engine_tb;
     end_test();
   endtask
 
+  // Rebuild indexes on either side of a 4,096 boundary and of the 32-bit wrap
+  task automatic test_index_rebuild();
+    logic [31:0] references [6] = '{32'h0000_1234, 32'h0000_2001, 32'h0000_2000, 32'h0000_0003, 32'hABCD_E000,
+                                     32'h8000_0FFF};
+    logic [31:0] indexes [6]    = '{32'h0000_1230, 32'h0000_1FFE, 32'h0000_1001, 32'hFFFF_FFFD, 32'hABCD_E000,
+                                     32'h8000_0000};
+    logic [31:0] rebuilt;
+    begin_test("log index rebuilt across a 4,096 boundary and the 32-bit wrap");
+    foreach (indexes[i]) begin
+      rebuilt = rebuild_index(references[i], indexes[i][INDEX_BITS-1:0]);
+      if (rebuilt != indexes[i])
+        fail($sformatf("index %08x rebuilt from %08x as %08x", indexes[i], references[i], rebuilt));
+    end
+    end_test();
+  endtask
+
   // Every bank answers an idle snoop a fixed number of cycles after its flit is taken
   localparam int ANSWER_CYCLES = 12;
 
@@ -1697,6 +1713,7 @@ module engine_tb;
     failed = 0;
     cycle  = 0;
     test_sweep();
+    test_index_rebuild();
     test_messages_only();
     test_protocol_log();
     test_card_reset();
