@@ -70,12 +70,18 @@ class AgentCheck {
 
   // one bank's pass record in stage M
   void bank_pass(unsigned bank, const uint32_t* words) {
-    unsigned kind = unsigned(field(words, 125, 122));
-    bool attached = field(words, 121, 121);
-    uint16_t line = uint16_t((field(words, 120, 108) << 3) | bank);
-    unsigned tag = unsigned(field(words, 107, 100));
-    uint32_t index = uint32_t(field(words, 96, 65));
-    uint32_t response_index = uint32_t(field(words, 64, 33));
+    unsigned kind = unsigned(field(words, 117, 114));
+    bool attached = field(words, 113, 113);
+    uint16_t line = uint16_t((field(words, 112, 100) << 3) | bank);
+    unsigned tag = unsigned(field(words, 99, 92));
+    uint32_t pass_time = uint32_t(field(words, 31, 0));
+
+    // The pass carries the low 12 bits of its flit indexes, and its flit is the newest one taken
+    // with those bits
+    uint32_t newest = index_ - 1;
+    auto flit_of = [&](uint32_t low) { return newest - ((newest - low) & 0xFFFu); };
+    uint32_t index = flit_of(uint32_t(field(words, 88, 77)));
+    uint32_t response_index = flit_of(uint32_t(field(words, 76, 65)));
     auto channel_pass = [&](uint32_t flit, unsigned low, unsigned high) {
       auto found = slots_.find(flit);
       if (found != slots_.end())
@@ -107,7 +113,7 @@ class AgentCheck {
       pass.kind = kind == 10 ? mantelet::PassKind::timeout : mantelet::PassKind::operation;
       pass.thread = tag >> 5;
       pass.slot = tag & 31;
-      pass.index = index;
+      pass.index = pass_time;
       model_->pass(pass);
       break;
     default: break;   // the sweep writes every word and is fed as one call
