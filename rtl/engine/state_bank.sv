@@ -1329,7 +1329,7 @@ module state_bank
     else if (log_valid && log_ready)
       second_turn <= pair.second_valid && !second_turn;
 
-  // Queue the device requests without the fields that every request has the same
+  // Queue the device requests without the fields that are the same for every request
   request_entry_t request_head;
 
   engine_fifo #(.WIDTH($bits(request_entry_t)), .DEPTH(OUTPUT_DEPTH)) request_fifo (
