@@ -119,9 +119,11 @@ full card, which only a full-size run can give.
 `make lint` and `make tb-short` (22 passed, 0 failed, 1 skipped, as before)
 passed on commit 0c06586. The oldest engine log entry in the short suite was
 39 flits after its flit and 9 `TIME` after its pass, against the checked
-bound of 544. The engine's planted faults 45 and 46 (the new tag forwards
-removed) were caught. The other 44 were not run again, and their texts were
-checked to occur exactly once in the sources.
+bound of 544. Of the engine's planted faults, 5, 6, 10, 12, 30, 33, 45 and
+46 were run on the final sources and each was caught (45 and 46 remove the
+new tag forwards, 33 follows its line to the pass record's time). The other
+38 were not run again, and their texts were checked to occur exactly once in
+the sources.
 
 The log age check was seen to fail on a bad input. In a copy of the unit
 testbench whose flits carry indexes 200 apart, the first test that logs
