@@ -417,9 +417,18 @@ module device_cache
       endcase
   end
 
-  assign state_write     = decide_move && d_state_write;
-  assign state_write_set = f_set;
-  assign state_next      = d_state;
+  // Write the set copy a cycle after the decision, off the decision's own path. The next read of
+  // that set belongs to a later action of the same bank, which is picked only after this one.
+  always_ff @(posedge clock)
+    if (reset)
+      state_write <= 1'b0;
+    else
+      state_write <= decide_move && d_state_write;
+
+  always_ff @(posedge clock) begin
+    state_write_set <= f_set;
+    state_next      <= d_state;
+  end
 
   // ---------------------------------------------------------------------------------------------
   // Sequencer
