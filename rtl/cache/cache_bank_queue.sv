@@ -113,8 +113,8 @@ module cache_bank_queue
     end else begin
       reserved    <= reserved_next;
       others      <= others_next;
-      thread_room <= 7'(THREAD_POOL) - 7'(reserved_next) >= 7'd8;
-      cache_free  <= 7'(others_next) + 7'(HOST_MARGIN + 1) <= 7'(QUEUE_DEPTH - THREAD_POOL);
+      thread_room <= reserved_next <= 5'(THREAD_POOL - 8);
+      cache_free  <= others_next <= 5'(QUEUE_DEPTH - THREAD_POOL - HOST_MARGIN - 1);
     end
 
 `ifndef SYNTHESIS
