@@ -368,7 +368,7 @@ cycle, so a streamed line takes four cycles and a fill request one. The
 rate is then set by the sequencer and the SDRAMs, not by the choice. The
 cache's smoke test (``make cache-smoke``) runs thread reads and writes on
 all eight banks at once, at about 75% misses and with an SDRAM model that
-never stalls. It measured 642.4 MB/s at the SDRAM ports, against 490.6 MB/s
+never stalls. It measured 656.1 MB/s at the SDRAM ports, against 490.6 MB/s
 when the front end chose only while idle (run record "Device cache queues in
 block RAM").
 
