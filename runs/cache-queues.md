@@ -89,8 +89,8 @@ Every commit above passed `make cache-lint` and `make cache-test` (30 passed, 0 
 test. `make cache-plants` caught all eight planted faults on 05ead52 and 5160ec3, the last one
 (`overdraw`) by the bank queue's own room assertion. `make pattern-lint pattern-test` passed on
 750e370 with all seven of its planted faults caught, the overflow one now at the ninth line. `make
-lint` passed on 99fb706. `make tb-short` ended `22 passed, 0 failed, 1 skipped` on 750e370 and
-b8f6ebc, with 0 agent model reports in every run and 16 log entries matched in the `injection`
+lint` passed on 99fb706. `make tb-short` ended `22 passed, 0 failed, 1 skipped` on 750e370,
+b8f6ebc and 1cd6541 (the RTL of 5160ec3), with 0 agent model reports in every run and 16 log entries matched in the `injection`
 test, and the skipped section is the directed scenarios that cannot run through the pins, as
 before.
 
