@@ -378,8 +378,8 @@ actions queued (16 entries that the threads reserve and 16 for host
 requests and victim passes). An owed read needs its line in ``DEV`` M, so a
 set has at most one owed read queued, plus one behind each queued write of
 its line, which gives at most 128 + 32 owed reads. The queue therefore never
-holds more than 192 entries, and the testbenches stop on a write into a
-full queue. The write buffer needs eight lines, because a ``MEM_WR`` returns
+holds more than 192 entries, and the testbenches stop on a write that would
+fill a queue. The write buffer needs eight lines, because a ``MEM_WR`` returns
 its host-request credit with its ``CMP``, which leaves after the buffer has
 released the line.
 

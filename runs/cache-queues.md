@@ -69,6 +69,11 @@ The parts of the last tree (`make cache-cells`):
 | Front end and arrays | 2,738 | 2,481 | 31 |
 | Cache and helpers | 10,914 | 5,877 | 51 |
 
+The whole card's cell table (`make cells` on the tree of 075e4f0, whose RTL is that of 5160ec3)
+gives the device cache and pattern checker 5,890 LUT sites and 51 block RAMs, against 10,833 and 36
+on 8a62881. The whole card goes from 77,640 to 72,876 LUT sites and from 149 to 164 of the 208
+block RAMs.
+
 The smoke test's throughput section of the last tree reported:
 
 ```
@@ -106,6 +111,6 @@ taken from the decided job a cycle ahead. Neither was built.
 
 The log latency bound of the design review's DR-61 is not addressed. A thread read still waits behind
 every earlier action of its bank, and no depth of the cache queue was derived that keeps an entry
-within 512 flit times. The count of 5,877 LUT sites is for the cache alone, not from the whole
-card's cell table, and the whole card was not placed with this cache. The SDRAM model of the smoke
+within 512 flit times. The whole card was not placed or routed with this cache, so the packed
+logic-cell count is not known. The SDRAM model of the smoke
 test never stalls in the throughput section, and no rate was measured on the whole card.
