@@ -112,5 +112,5 @@ taken from the decided job a cycle ahead. Neither was built.
 The log latency bound of the design review's DR-61 is not addressed. A thread read still waits behind
 every earlier action of its bank, and no depth of the cache queue was derived that keeps an entry
 within 512 flit times. The whole card was not placed or routed with this cache, so the packed
-logic-cell count is not known. The SDRAM model of the smoke
-test never stalls in the throughput section, and no rate was measured on the whole card.
+logic-cell count is not known. The SDRAM model of the smoke test never stalls in the throughput
+section, and no rate was measured on the whole card.
