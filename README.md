@@ -125,9 +125,9 @@ that they name.
    out of context. The card must come down towards the plan's size before
    the regions can be placed again (issue 1).
 3. The threads (106.1 MHz) and the device cache (93.6 MHz) meet 90 MHz out
-   of context but not the third above it. The transmit link reaches 197.2,
-   199.5 and 202.7 MHz on three seeds against 200, limited by the answer
-   FIFO's read and the acknowledge window test.
+   of context but not the third above it. The link directions meet 200 MHz
+   on three seeds with 1% to 5% to spare (201.3 to 210.1 MHz), and both
+   together take 7,254 LUT sites against the 6,600 aimed for.
 4. The 600 MB/s of mixed line traffic is not shown on the whole card. The
    cache's smoke test reaches 490 to 508 MB/s at about 75% misses, because
    its front end picks a new action only when idle, a change that closed
