@@ -68,4 +68,4 @@ On the final tree, `make link-test` (54 loopback checks, both FIFO benches with 
 
 ## Not met or not run
 
-Both links together take 7,254 LUT sites in the whole card (3,648 receive, 3,527 transmit and 79 of link clocking and control), against the aim of 6,600, so that aim is missed by 654. The deskew is still about 2,700 of them, and no change to the byte select, the delay lines or the CRC shares was found that keeps every cycle of the search. The receive direction meets 200 MHz on all three seeds but with 1% to 5% to spare. No full-size place and route was run. Receive seed 3 before the changes was not run. Hold time is not reported by nextpnr for this device.
+Both links together take 7,254 LUT sites in the whole card (3,648 receive, 3,527 transmit and 79 of link clocking and control), against the plan's 6,000 (3,000 a direction) and 654 above 6,600, which allows 10% more. The deskew is still about 2,700 of them, and no change to the byte select, the delay lines or the CRC shares was found that keeps every cycle of the search. The receive direction meets 200 MHz on all three seeds but with 1% to 5% to spare. No full-size place and route was run. Receive seed 3 before the changes was not run. Hold time is not reported by nextpnr for this device.
