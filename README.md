@@ -127,7 +127,7 @@ that they name.
 3. The threads (106.1 MHz) and the device cache (93.6 MHz) meet 90 MHz out
    of context but not the third above it. The link directions meet 200 MHz
    on three seeds with 1% to 5% to spare (201.3 to 210.1 MHz), and both
-   together take 7,254 LUT sites against the 6,600 aimed for.
+   together take 7,254 LUT sites against the 6,000 of the plan.
 4. The 600 MB/s of mixed line traffic is not shown on the whole card. The
    cache's smoke test reaches 490 to 508 MB/s at about 75% misses, because
    its front end picks a new action only when idle, a change that closed
