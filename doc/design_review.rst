@@ -357,9 +357,11 @@ Findings
      - moderate
      - Each controller trains the ``DELAYF`` taps of its DQ inputs on a
        written pattern at initialisation and after every SDRAM reset. In
-       the specification. Training does not reach the slow corner (DR-40).
-     - ``make sdram-test``: ran, trained taps 91, 46 and 8 at return delays
-       of 2.3, 4.2 and 6.1 ns, and training fails as it should at 9 ns.
+       the specification. The slow corner is covered since the fix of DR-40.
+     - ``make sdram-test``: ran, trained taps 127, 63 and 0 at return
+       delays of 2.3, 4.2 and 6.1 ns with the pin clock of DR-40, and
+       training fails as it should at 9 ns (run by hand with
+       ``+return_delay=9000``).
    * - DR-29
      - A thread read that misses behind five queued lines gets its data
        about 71 flit times after its pass, so a stale-data entry breaks the
