@@ -64,7 +64,7 @@ Every change keeps the port behaviour. The loopback log of `make link-test`, and
 
 ## Tests
 
-On the final tree, `make link-test` (54 loopback checks, both FIFO benches with 14 each, the primitive models in Verilator and Icarus), `make sdram-test` (16 checks at each of the three return delays, the model checks and the packing with 88 I/O cells), `make lint` and `make cache-test` (30 passed) pass. `make tb-short` ended `22 passed, 0 failed, 1 skipped` with the figures of the earlier record, for example `snoop_stream` with 3,742 snoops, worst 362.3 ns and mean 359.5 ns. The alignment against its netlist (the steps of `make tb-netlist-align`, synthesized with `-nowidelut`) trained in cycle 204 or 220 in each of its eight draws, as before.
+On the final tree, `make link-test` (54 loopback checks, both FIFO benches with 14 each, the primitive models in Verilator and Icarus), `make sdram-test` (16 checks at each of the three return delays, the model checks and the packing with 88 I/O cells), `make lint` and `make cache-test` (30 passed) pass. `make tb-short` ended `22 passed, 0 failed, 1 skipped` with the figures of the earlier record, for example `snoop_stream` with 3,742 snoops, worst 362.3 ns and mean 359.5 ns. The alignment against its netlist (the steps of `make tb-netlist-align`, synthesized with `-nowidelut`) trained in cycle 204 or 220 in each of its eight draws, as before. `make faults` ended `15 passed, 0 failed` in 38 minutes. Its flat synthesis of the whole card gave 56,811 LUT4, 2,741 `CCU2C`, 1,769 `TRELLIS_DPR16X4` and 149 `DP16KD` (57,519, 2,732, 1,941 and 149 before), and packing filled 75,205 of the 83,640 `TRELLIS_COMB` (89%, against 76,993 or 92% before).
 
 ## Not met or not run
 
