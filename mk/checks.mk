@@ -1,0 +1,71 @@
+# Tests written from the specification: time-out boundary, trace freeze status, directed cases on the
+# engine, log latency of queued thread reads
+
+CHECKS_BUILD := $(BUILD)/checks
+CHECKS_VERILATOR := verilator --binary --timing -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+  --timescale 1ps/1ps
+
+# A run passes only when its last lines report no failure and at least one pass
+CHECKS_VERDICT = tail -n 5 $(1) | grep -Eq '^[1-9][0-9]* passed, 0 failed$$'
+
+TIMEOUT_SOURCES := rtl/pkg/mantelet_pkg.sv rtl/engine/engine_pkg.sv rtl/threads/thread_tracker.sv \
+  rtl/threads/thread_array.sv
+FREEZE_SOURCES := rtl/pkg/mantelet_pkg.sv rtl/common/cdc_bit_sync.sv rtl/common/cdc_gray_count.sv \
+  rtl/common/cdc_reset.sv rtl/trace/trace_direction.sv rtl/trace/flit_trace.sv
+
+.PHONY: timeout-test freeze-test
+
+# Build each testbench against a source tree, the project's own or a planted copy
+$(CHECKS_BUILD)/timeout/Vtimeout_tb: $(TIMEOUT_SOURCES) tests/unit/threads/timeout_tb.sv
+	@echo "timeout-test: building the time-out boundary testbench"
+	@mkdir -p $(CHECKS_BUILD)/timeout
+	@$(CHECKS_VERILATOR) --Mdir $(CHECKS_BUILD)/timeout --top-module timeout_tb $(TIMEOUT_SOURCES) \
+	  tests/unit/threads/timeout_tb.sv > $(CHECKS_BUILD)/timeout-build.log 2>&1 || \
+	  { grep -E '%Error' $(CHECKS_BUILD)/timeout-build.log | head -20; echo "timeout-test: FAILED to build"; exit 1; }
+
+$(CHECKS_BUILD)/freeze/Vfreeze_status_tb: $(FREEZE_SOURCES) tests/unit/trace/freeze_status_tb.sv
+	@echo "freeze-test: building the trace freeze status testbench"
+	@mkdir -p $(CHECKS_BUILD)/freeze
+	@$(CHECKS_VERILATOR) --Mdir $(CHECKS_BUILD)/freeze --top-module freeze_status_tb $(FREEZE_SOURCES) \
+	  tests/unit/trace/freeze_status_tb.sv > $(CHECKS_BUILD)/freeze-build.log 2>&1 || \
+	  { grep -E '%Error' $(CHECKS_BUILD)/freeze-build.log | head -20; echo "freeze-test: FAILED to build"; exit 1; }
+
+timeout-test: $(CHECKS_BUILD)/timeout/Vtimeout_tb
+	@echo "timeout-test: a request times out at exactly 4,096 of TIME after its pass"
+	@timeout 60 $< > $(CHECKS_BUILD)/timeout.log 2>&1; grep -v '^- ' $(CHECKS_BUILD)/timeout.log
+	@$(call CHECKS_VERDICT,$(CHECKS_BUILD)/timeout.log) || (echo "timeout-test: FAILED"; exit 1)
+
+freeze-test: $(CHECKS_BUILD)/freeze/Vfreeze_status_tb
+	@echo "freeze-test: positions read with frozen are the frozen ones"
+	@timeout 60 $< > $(CHECKS_BUILD)/freeze.log 2>&1; grep -v '^- ' $(CHECKS_BUILD)/freeze.log
+	@$(call CHECKS_VERDICT,$(CHECKS_BUILD)/freeze.log) || (echo "freeze-test: FAILED"; exit 1)
+
+# Plant each operator mutant that the older unit tests let through in a copy of its file, and
+# require the new test to fail on it. Each line of a list names the file, the original text and the
+# mutant, and a line whose text is not found exactly once fails the target.
+CHECKS_PLANT = python3 -c 'import sys; path, old, new = sys.argv[1:]; text = open(path).read(); \
+  sys.exit("text found %d times" % text.count(old)) if text.count(old) != 1 else open(path, "w").write(text.replace(old, new))'
+
+define checks_mutants
+	@mkdir -p $(CHECKS_BUILD)/mutants
+	@number=0; while IFS='|' read -r file original faulted; do \
+	  number=$$((number + 1)); copy=$(CHECKS_BUILD)/mutants/$(1)-$$number; \
+	  rm -rf $$copy; mkdir -p $$copy; cp -r rtl $$copy/; \
+	  $(CHECKS_PLANT) $$copy/$$file "$$original" "$$faulted" || { echo "$(1)-mutants: FAILED to plant $$number"; exit 1; }; \
+	  $(CHECKS_VERILATOR) --Mdir $$copy/obj --top-module $(2) $$(for s in $(3); do echo $$copy/$$s; done) $(4) \
+	    > $$copy/build.log 2>&1 || { echo "$(1)-mutants: FAILED to build mutant $$number"; exit 1; }; \
+	  timeout 60 $$copy/obj/V$(2) > $$copy/run.log 2>&1; \
+	  if $(call CHECKS_VERDICT,$$copy/run.log); then echo "$(1)-mutants: mutant $$number MISSED: $$faulted"; exit 1; fi; \
+	  echo "$(1)-mutants: mutant $$number caught ($$faulted): $$(grep -m1 'FAIL' $$copy/run.log)"; \
+	done < $(5); test $$number -gt 0 || { echo "$(1)-mutants: FAILED, no mutant listed"; exit 1; }
+endef
+
+.PHONY: timeout-mutants freeze-mutants
+
+timeout-mutants:
+	$(call checks_mutants,timeout,timeout_tb,$(TIMEOUT_SOURCES),tests/unit/threads/timeout_tb.sv,tests/unit/threads/timeout_mutants.txt)
+
+freeze-mutants:
+	$(call checks_mutants,freeze,freeze_status_tb,$(FREEZE_SOURCES),tests/unit/trace/freeze_status_tb.sv,tests/unit/trace/freeze_mutants.txt)
+
+CI_TARGETS += timeout-test freeze-test timeout-mutants freeze-mutants
