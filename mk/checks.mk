@@ -69,3 +69,39 @@ freeze-mutants:
 	$(call checks_mutants,freeze,freeze_status_tb,$(FREEZE_SOURCES),tests/unit/trace/freeze_status_tb.sv,tests/unit/trace/freeze_mutants.txt)
 
 CI_TARGETS += timeout-test freeze-test timeout-mutants freeze-mutants
+
+# Directed cases of the models on the engine, the state RAM preloaded by hierarchical reference
+# The engine's make file comes later, so its source list is read in the recipe and the
+# prerequisites take every engine file
+CASES_PREREQUISITES := $(wildcard rtl/pkg/*.sv rtl/engine/*.sv) tests/unit/engine/case_tb.sv
+CASES_MISSES := tests/unit/engine/case_misses.txt
+
+.PHONY: engine-cases
+
+$(CHECKS_BUILD)/cases/Vcase_tb: $(CASES_PREREQUISITES)
+	@echo "engine-cases: building the case testbench"
+	@mkdir -p $(CHECKS_BUILD)/cases
+	@verilator --binary --timing -j 2 --x-assign unique --x-initial unique -CFLAGS -O2 -Wno-fatal \
+	  tests/unit/engine/lint.vlt --Mdir $(CHECKS_BUILD)/cases --top-module case_tb $(ENGINE_SOURCES) tests/unit/engine/case_tb.sv \
+	  > $(CHECKS_BUILD)/cases-build.log 2>&1 || \
+	  { grep -E '%Error' $(CHECKS_BUILD)/cases-build.log | head -20; echo "engine-cases: FAILED to build"; exit 1; }
+
+# The bank's own forwarding check reports the first pass of each preloaded word, which its copy of
+# the RAM has not seen, so those lines are kept in the log only
+engine-cases: $(CHECKS_BUILD)/cases/Vcase_tb
+	@echo "engine-cases: writing the directed cases as engine commands"
+	@python3 tests/unit/engine/case_commands.py --out $(CHECKS_BUILD)/cases/commands $(sort $(wildcard tests/cases/*.scn))
+	@echo "engine-cases: running every case that the engine can run"
+	@timeout 120 $< +list=$(CHECKS_BUILD)/cases/commands/cases.list +verilator+rand+reset+2 +verilator+seed+7 \
+	  > $(CHECKS_BUILD)/cases.log 2>&1; grep -vE '^(- |state_bank|\[)' $(CHECKS_BUILD)/cases.log
+	@cases=$$(wc -l < $(CHECKS_BUILD)/cases/commands/cases.list); \
+	  total=$$(tail -n 5 $(CHECKS_BUILD)/cases.log | sed -nE 's/^([0-9]+) passed, ([0-9]+) failed$$/\1 + \2/p'); \
+	  if [ -z "$$total" ] || [ $$(($$total)) -ne $$cases ]; then echo "engine-cases: FAILED, $${total:-no} results for $$cases cases"; exit 1; fi; \
+	  failing=$$(sed -nE 's/^FAIL ([a-z0-9_]+).*/\1/p' $(CHECKS_BUILD)/cases.log | sort); \
+	  listed=$$(grep -v '^#' $(CASES_MISSES) | cut -f1 | sort); \
+	  for name in $$listed; do echo "engine-cases: listed miss $$name: $$(grep "^$$name	" $(CASES_MISSES) | cut -f2)"; done; \
+	  if [ "$$failing" != "$$listed" ]; then \
+	    echo "engine-cases: FAILED, failing cases [$$(echo $$failing)] differ from the listed misses [$$(echo $$listed)]"; exit 1; fi; \
+	  echo "engine-cases: $$cases cases run, every failure listed"
+
+CI_TARGETS += engine-cases
