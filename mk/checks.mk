@@ -105,3 +105,26 @@ engine-cases: $(CHECKS_BUILD)/cases/Vcase_tb
 	  echo "engine-cases: $$cases cases run, every failure listed"
 
 CI_TARGETS += engine-cases
+
+# Sixteen missing thread reads of one bank on the cache with both SDRAM controllers, each logged,
+# against the log latency bound of 512 flit times. It runs in under a minute but stays out of CI
+# while the bound is known to be missed.
+LOG_LATENCY_SOURCES = rtl/pkg/mantelet_pkg.sv rtl/engine/engine_pkg.sv $(filter %_pkg.sv,$(wildcard rtl/cache/*.sv)) \
+  $(filter-out %_pkg.sv,$(wildcard rtl/cache/*.sv)) rtl/engine/engine_fifo.sv rtl/engine/stream_slice.sv \
+  rtl/common/cdc_bit_sync.sv rtl/common/cdc_async_fifo.sv rtl/sdram/sdram_pads.sv rtl/sdram/sdram_arbiter.sv \
+  rtl/sdram/sdram_controller.sv rtl/sdram/sdram_port.sv rtl/sdram/sdram_core.sv rtl/sdram/sdram_memory.sv \
+  sim/sdram/sdram_model.sv
+
+.PHONY: log-latency-test
+
+$(CHECKS_BUILD)/latency/Vlog_latency_tb: $(LOG_LATENCY_SOURCES) $(wildcard sim/ecp5/*.v) tests/unit/engine/log_latency_tb.sv
+	@echo "log-latency-test: building the log latency testbench"
+	@mkdir -p $(CHECKS_BUILD)/latency
+	@$(CHECKS_VERILATOR) --Mdir $(CHECKS_BUILD)/latency --top-module log_latency_tb -y sim/ecp5 -y rtl/engine -y rtl/common \
+	  $(LOG_LATENCY_SOURCES) tests/unit/engine/log_latency_tb.sv > $(CHECKS_BUILD)/latency-build.log 2>&1 || \
+	  { grep -E '%Error' $(CHECKS_BUILD)/latency-build.log | head -20; echo "log-latency-test: FAILED to build"; exit 1; }
+
+log-latency-test: $(CHECKS_BUILD)/latency/Vlog_latency_tb
+	@echo "log-latency-test: each entry of a missing thread read within 512 flit times of its pass"
+	@timeout 60 $< > $(CHECKS_BUILD)/latency.log 2>&1; grep -vE '^(- |\[.*log entry)' $(CHECKS_BUILD)/latency.log
+	@$(call CHECKS_VERDICT,$(CHECKS_BUILD)/latency.log) || (echo "log-latency-test: FAILED"; exit 1)

@@ -1,0 +1,249 @@
+// Log latency of queued thread reads
+`timescale 1ps / 1ps
+
+module log_latency_tb;
+
+  import mantelet_pkg::*;
+  import engine_pkg::*;
+
+  localparam int  POWER_UP = 1200;
+  localparam int  READS = 16;
+  localparam int  BANK = 5;
+  localparam int  BOUND_FLITS = 512;
+  localparam real FLIT_PS = 13_333.3;
+
+  int passed = 0;
+  int failed = 0;
+
+  task automatic check(input bit condition, input string name);
+    if (condition) begin
+      passed++;
+      $display("[%0t ns] pass: %s", $time / 1000, name);
+    end else begin
+      failed++;
+      $display("[%0t ns] FAIL: %s", $time / 1000, name);
+    end
+  endtask
+
+  // Clocks: engine 90 MHz, SDRAM 120 MHz with its copy half a period later
+  logic clock = 1'b0;
+  logic sdram_clk = 1'b0;
+  logic sdram_clk_shift;
+
+  always #5556 clock = !clock;
+  always #4167 sdram_clk = !sdram_clk;
+  assign sdram_clk_shift = !sdram_clk;
+
+  logic                 reset = 1'b1;
+  logic                 sdram_card_reset = 1'b1;
+  logic                 flushing;
+  logic [7:0]           cache_valid = '0;
+  cache_action_t [7:0]  cache_action = '0;
+  logic [7:0]           cache_free;
+  logic [7:0]           thread_room;
+  logic [7:0][3:0]      reserve_count = '0;
+  logic [7:0]           check_valid;
+  write_check_t [7:0]   write_check;
+  logic                 completion_valid;
+  message_t             completion;
+  logic                 chunk_valid;
+  logic [95:0]          chunk;
+  logic                 log_valid;
+  log_entry_t           log_entry;
+  logic [1:0]           request_valid;
+  logic [1:0]           request_ready;
+  logic [1:0]           request_write;
+  logic [1:0][15:0]     request_line;
+  logic [1:0]           write_valid;
+  logic [1:0]           write_ready;
+  logic [1:0][127:0]    write_data;
+  logic [1:0]           read_valid;
+  logic [1:0]           read_ready;
+  logic [1:0][15:0]     read_line;
+  logic [1:0][127:0]    read_data;
+
+  device_cache dut (
+    .clock, .reset, .sweep_request(1'b0), .flushing,
+    .cache_valid, .cache_action, .cache_free, .thread_room, .reserve_count, .unreserve_count('0),
+    .chunk_in_valid(1'b0), .chunk_in_index(3'd0), .chunk_in_line(16'd0), .chunk_in(96'd0),
+    .check_valid, .check_ready('0), .check(write_check),
+    .completion_valid, .completion_ready(1'b1), .completion, .chunk_valid, .chunk_ready(1'b1), .chunk,
+    .log_valid, .log_ready(1'b1), .log_entry,
+    .request_valid, .request_ready, .request_write, .request_line,
+    .write_valid, .write_ready, .write_data,
+    .read_valid, .read_ready, .read_line, .read_data);
+
+  // Device memory and its two devices
+  logic            sdram_initialising;
+  logic [1:0]      training_failed;
+  logic [1:0][6:0] delay_tap;
+  wire  [11:0]     sd_a;
+  wire  [1:0]      sd_ba;
+  wire             sd_ras_n, sd_cas_n, sd_we_n, sd_cke;
+  wire  [31:0]     sd0_dq, sd1_dq;
+  wire             sd0_dqm, sd1_dqm, sd0_cs_n, sd1_cs_n, sd0_clk, sd1_clk;
+
+  sdram_memory #(.POWER_UP_CYCLES(POWER_UP)) memory (
+    .sdram_clk, .sdram_clk_shift, .sdram_card_reset, .sdram_reset_request(1'b0), .sdram_initialising,
+    .training_failed, .delay_tap,
+    .eng_clk(clock), .eng_card_reset(reset),
+    .request_valid, .request_ready, .request_write, .request_line,
+    .write_valid, .write_ready, .write_data,
+    .read_valid, .read_ready, .read_line, .read_data,
+    .sd_a, .sd_ba, .sd_ras_n, .sd_cas_n, .sd_we_n, .sd_cke,
+    .sd0_dq, .sd1_dq, .sd0_dqm, .sd1_dqm, .sd0_cs_n, .sd1_cs_n, .sd0_clk, .sd1_clk);
+
+  sdram_model #(.NAME("device 0"), .POWER_UP_CYCLES(POWER_UP)) device_0 (
+    .clk(sd0_clk), .cke(sd_cke), .cs_n(sd0_cs_n), .ras_n(sd_ras_n), .cas_n(sd_cas_n), .we_n(sd_we_n),
+    .ba(sd_ba), .a(sd_a), .dqm(sd0_dqm), .fpga_drive(!memory.pads.data_0[0].pad.tristate), .dq(sd0_dq));
+
+  sdram_model #(.NAME("device 1"), .POWER_UP_CYCLES(POWER_UP)) device_1 (
+    .clk(sd1_clk), .cke(sd_cke), .cs_n(sd1_cs_n), .ras_n(sd_ras_n), .cas_n(sd_cas_n), .we_n(sd_we_n),
+    .ba(sd_ba), .a(sd_a), .dqm(sd1_dqm), .fpga_drive(!memory.pads.data_1[0].pad.tristate), .dq(sd1_dq));
+
+  // TIME in flit times, counted as the bridge sends one flit every 13.33 ns
+  function automatic logic [31:0] flit_time();
+    return 32'($realtime / FLIT_PS);
+  endfunction
+
+  // Log entries as they leave the cache, with their latency from the pass
+  int          entries = 0;
+  int          worst = 0;
+  int          over_bound = 0;
+  logic [15:0] worst_line;
+
+  always @(posedge clock)
+    if (!reset && log_valid) begin
+      automatic int latency = int'(flit_time() - log_entry.index);
+      entries++;
+      if (latency > worst) begin
+        worst = latency;
+        worst_line = log_entry.line;
+      end
+      if (latency > BOUND_FLITS) over_bound++;
+      $display("[%0t ns] log entry class %0d line %04x pass at TIME %0d, %0d flit times later", $time / 1000,
+               log_entry.class_code, log_entry.line, log_entry.index, latency);
+    end
+
+  // Take reservations for the bank, at most eight in a cycle that shows room, as the threads do
+  // before they present their operations
+  task automatic reserve(input int count = 1);
+    while (count > 0) begin
+      @(negedge clock);
+      while (!thread_room[BANK]) @(negedge clock);
+      reserve_count[BANK] = 4'(count > 8 ? 8 : count);
+      count -= count > 8 ? 8 : count;
+      @(negedge clock);
+      reserve_count[BANK] = 4'd0;
+    end
+  endtask
+
+  // Hand the cache one action of a bank pass
+  task automatic pass(input cache_action_t action);
+    @(negedge clock);
+    cache_valid[BANK] = 1'b1;
+    cache_action[BANK] = action;
+    @(negedge clock);
+    cache_valid[BANK] = 1'b0;
+  endtask
+
+  // Hand the cache an eviction once the bank's queue has room for it
+  task automatic victim_pass(input logic [15:0] line, input logic [5:0] old_line);
+    cache_action_t victim = '0;
+    @(negedge clock);
+    while (!cache_free[BANK]) @(negedge clock);
+    victim.kind = CACHE_VICTIM;
+    victim.line = line;
+    victim.old_line = old_line;
+    cache_valid[BANK] = 1'b1;
+    cache_action[BANK] = victim;
+    @(negedge clock);
+    cache_valid[BANK] = 1'b0;
+  endtask
+
+  function automatic logic [15:0] line_of(input int set, input int high);
+    return 16'((high << 10) | (set << 3) | BANK);
+  endfunction
+
+  function automatic cache_action_t thread_action(input logic [2:0] kind, input int k, input logic [15:0] line);
+    cache_action_t action = '0;
+    action.kind = kind;
+    action.tag = 8'(k);
+    action.line = line;
+    action.version = 12'd7;
+    action.word = '{dev: DEV_E, host: HOST_I, bias: 1'b0, busy: 1'b0, ver: 12'd7};
+    action.pass_time = flit_time();
+    return action;
+  endfunction
+
+  // Sixteen reads that miss in one bank, one pass a cycle, each of a line that memory holds no
+  // pattern for, so that each is logged as corrupt
+  task automatic burst(input string name, input bit dirty_victims, input int held_high, input int write_high,
+                       input int read_high);
+    int first = entries;
+    int waited = 0;
+    worst = 0;
+    over_bound = 0;
+
+    // Fill the sets with written lines first, each behind the victim pass of the line it displaces,
+    // so that each miss then evicts a dirty line
+    if (dirty_victims) begin
+      for (int k = 0; k < READS; k++) begin
+        reserve();
+        victim_pass(line_of(k, write_high), 6'(held_high));
+        pass(thread_action(CACHE_THREAD_WRITE, k, line_of(k, write_high)));
+      end
+      repeat (2000) @(negedge clock);
+    end
+
+    // Reserve for every read, then pass them back to back
+    reserve(READS);
+    for (int k = 0; k < READS; k++) begin
+      if (dirty_victims) victim_pass(line_of(k, read_high), 6'(write_high));
+      pass(thread_action(CACHE_THREAD_READ, 16 + k, line_of(k, read_high)));
+    end
+
+    while (entries - first < READS && waited < 200_000) begin
+      @(negedge clock);
+      waited++;
+    end
+    $display("[%0t ns] %s: %0d entries, worst %0d flit times after the pass (line %04x)", $time / 1000, name,
+             entries - first, worst, worst_line);
+    check(entries - first == READS, $sformatf("%s: each of the %0d reads logs once", name, READS));
+    check(over_bound == 0, $sformatf("%s: every entry reaches the log within %0d flit times of its pass (worst %0d, %0d over)",
+                                     name, BOUND_FLITS, worst, over_bound));
+    repeat (2000) @(negedge clock);
+  endtask
+
+  initial begin
+    repeat (10) @(negedge clock);
+    reset = 1'b0;
+    sdram_card_reset = 1'b0;
+    @(negedge clock);
+    while (sdram_initialising !== 1'b0) @(negedge clock);
+    // Let the ports open after the data-input training
+    #(20_000_000);
+    $display("[%0t ns] SDRAM initialised, taps %0d and %0d", $time / 1000, delay_tap[0], delay_tap[1]);
+
+    $display("[%0t ns] case: sixteen reads miss on empty sets of bank %0d", $time / 1000, BANK);
+    burst("empty sets", 1'b0, 0, 0, 2);
+
+    // Repeat at other phases of the SDRAM clock and refresh
+    for (int round = 0; round < 4; round++) begin
+      $display("[%0t ns] case: sixteen reads miss on sets that hold dirty lines, round %0d", $time / 1000, round + 1);
+      #($urandom % 100_000);
+      burst($sformatf("dirty sets, round %0d", round + 1), 1'b1, 2 * round + 2, 2 * round + 3, 2 * round + 4);
+    end
+
+    $display("%0d passed, %0d failed", passed, failed);
+    $finish;
+  end
+
+  initial begin
+    #(2_000_000_000);
+    $display("[%0t ns] FAIL: time-out", $time / 1000);
+    $display("%0d passed, %0d failed", passed, failed + 1);
+    $finish;
+  end
+
+endmodule
