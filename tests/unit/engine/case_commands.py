@@ -21,16 +21,15 @@ PARTIAL_CHECKER = "entries of the pattern checker are checked as the thread read
                   "and TIME, without the stale or corrupt decision"
 PARTIAL_CONTENTS = "the device memory contents that the case preloads have no place on the engine"
 PARTIAL_VICTIM = "the bank's arbiter places the victim passes, not the case"
+PARTIAL_PLACED = "the victim passes are placed by holding cache_free low"
 
 
-# Cases whose outcome rests on a pass order that the engine's ports cannot set. The case runner of
-# the models runs a scheduled victim pass only before the next thread operation of its bank, while the
-# bank's arbiter picks it within a few cycles of the miss, so a snoop that the case places between
-# the two meets the victim line already evicted. Both orders are legal outcomes.
-NOT_ON_ENGINE = {
-    "spec_tag_snoop_before_victim": "places a snoop between a miss and its victim pass",
-    "spec_tag_waiting_held_line": "places a snoop between a miss and its victim pass",
-}
+# Cases whose outcome rests on where a victim pass is placed. The bank's arbiter picks a victim pass
+# within a few cycles of its miss, while the case runner of the models runs it only before the next
+# thread operation of its bank, or where the case names it. For these cases the testbench holds the
+# bank's cache_free low from each thread operation until the model would run the victim pass, which
+# only host requests and victim passes wait for.
+PLACED = {"spec_tag_snoop_before_victim", "spec_tag_waiting_held_line"}
 
 
 class CaseError(Exception):
@@ -105,6 +104,19 @@ def translate(path):
     partial = []
     title = None
     announced = {}
+    placed = path.stem in PLACED
+    named = any(line.split("#", 1)[0].split()[:1] == ["victim"] for line in path.read_text().splitlines())
+    free = 0xFF
+
+    def set_free(bank, value):
+        nonlocal free
+        new = (free | (1 << bank)) if value else (free & ~(1 << bank))
+        if new != free:
+            free = new
+            commands.append(f"V {free:02x}")
+
+    if placed:
+        partial.append(PARTIAL_PLACED)
     for number_of_line, text in enumerate(path.read_text().splitlines(), 1):
         words = text.split("#", 1)[0].split()
         if not words:
@@ -137,6 +149,8 @@ def translate(path):
                                          state_code(given["state"]) if "state" in given else 0)
                     if code == 7:
                         announced[line] = announced.get(line, 0) + 1
+                    if placed and code in (6, 7):
+                        set_free(line & 7, True)
                 commands.append(flit_command(1, (packed[0] << 48) | packed[1]))
             elif verb == "flit" and len(words) >= 3 and words[1] == "data":
                 given = keys(words[2:])
@@ -160,11 +174,20 @@ def translate(path):
             elif verb == "op":
                 if len(words) != 4 or words[2] not in KINDS:
                     raise CaseError("op <t> <read|write|flip> line=<n>")
-                commands.append(f"O {number(words[1])} {KINDS[words[2]]} {number(need(keys(words[3:]), 'line')):04x}")
+                line = number(need(keys(words[3:]), "line"))
+                if placed and not named:
+                    set_free(line & 7, True)
+                if placed:
+                    set_free(line & 7, False)
+                commands.append(f"O {number(words[1])} {KINDS[words[2]]} {line:04x}")
             elif verb == "timeout":
                 commands.append(f"T {number(words[1])} {number(need(keys(words[2:]), 'slot'))}")
             elif verb == "victim":
-                if PARTIAL_VICTIM not in partial:
+                if placed:
+                    line = number(need(keys(words[1:]), "line"))
+                    set_free(line & 7, True)
+                    set_free(line & 7, False)
+                elif PARTIAL_VICTIM not in partial:
                     partial.append(PARTIAL_VICTIM)
             elif verb == "contents":
                 if PARTIAL_CONTENTS not in partial:
@@ -220,6 +243,8 @@ def translate(path):
             raise CaseError(f"{path}:{number_of_line}: {problem}")
     if title is None or not any(command.startswith("E") for command in commands):
         raise CaseError(f"{path}: no name or no expectation")
+    if free != 0xFF:
+        commands.append("V ff")
     commands.append("END")
     return title, commands, partial
 
@@ -235,10 +260,6 @@ def main():
     failed = 0
     for name in arguments.cases:
         path = Path(name)
-        if path.stem in NOT_ON_ENGINE:
-            listing.append(f"{path.stem}\tnot run\t\t{NOT_ON_ENGINE[path.stem]}")
-            print(f"case-commands: {path.stem} not run on the engine: {NOT_ON_ENGINE[path.stem]}")
-            continue
         try:
             title, commands, partial = translate(path)
         except CaseError as problem:

@@ -28,6 +28,7 @@ module case_tb;
   logic       log_valid;
   log_entry_t log_entry;
   logic       snp_cur_enable = 1'b0;
+  logic [7:0] cache_room = '1;
   logic       sweeping;
   logic       cache_sweep_request;
 
@@ -75,7 +76,7 @@ module case_tb;
     .thread_valid        (thread_valid),
     .thread_ready        (thread_ready),
     .thread_op           (thread_op),
-    .cache_free          ('1),
+    .cache_free          (cache_room),
     .check_valid         (check_valid),
     .check_ready         (check_ready),
     .check               (check),
@@ -267,6 +268,7 @@ module case_tb;
     case_errors = 0;
     accepted = 0;
     snp_cur_enable = 1'b0;
+    cache_room = '1;
     reset <= 1'b0;
     @(posedge clock);
     wait (flit_ready && !sweeping);
@@ -447,6 +449,12 @@ module case_tb;
           "C": begin
             void'($fscanf(file, "%h %h %h %h", a, b, c, d));
             checks[a[2:0]].push_back('{line: a[15:0], version: b[11:0], writer: c[3:0], corrupt: d[0]});
+            settle();
+          end
+          "V": begin
+            void'($fscanf(file, "%h", a));
+            @(negedge clock);
+            cache_room = a[7:0];
             settle();
           end
           "S": begin
