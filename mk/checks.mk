@@ -86,8 +86,9 @@ $(CHECKS_BUILD)/cases/Vcase_tb: $(CASES_PREREQUISITES)
 	  > $(CHECKS_BUILD)/cases-build.log 2>&1 || \
 	  { grep -E '%Error' $(CHECKS_BUILD)/cases-build.log | head -20; echo "engine-cases: FAILED to build"; exit 1; }
 
-# The bank's own forwarding check reports the first pass of each preloaded word, which its copy of
-# the RAM has not seen, so those lines are kept in the log only
+# The bank's own forwarding check reports the first pass of each preloaded word, because its copy
+# of the RAM still holds the reset word there. Those reports stay in the log, and any other report
+# of the check fails the run.
 engine-cases: $(CHECKS_BUILD)/cases/Vcase_tb
 	@echo "engine-cases: writing the directed cases as engine commands"
 	@python3 tests/unit/engine/case_commands.py --out $(CHECKS_BUILD)/cases/commands $(sort $(wildcard tests/cases/*.scn))
@@ -102,7 +103,10 @@ engine-cases: $(CHECKS_BUILD)/cases/Vcase_tb
 	  for name in $$listed; do echo "engine-cases: listed miss $$name: $$(grep "^$$name	" $(CASES_MISSES) | cut -f2)"; done; \
 	  if [ "$$failing" != "$$listed" ]; then \
 	    echo "engine-cases: FAILED, failing cases [$$(echo $$failing)] differ from the listed misses [$$(echo $$listed)]"; exit 1; fi; \
-	  echo "engine-cases: $$cases cases run, every failure listed"
+	  forwards=$$(grep '^state_bank' $(CHECKS_BUILD)/cases.log | grep -vc 'earlier passes left 0c000$$'); \
+	  if [ $$forwards -ne 0 ]; then echo "engine-cases: FAILED, $$forwards forwarding reports beyond the preloaded words"; \
+	    grep '^state_bank' $(CHECKS_BUILD)/cases.log | grep -v 'earlier passes left 0c000$$' | head -5; exit 1; fi; \
+	  echo "engine-cases: $$cases cases run, every failure listed, no forwarding report beyond the preloaded words"
 
 CI_TARGETS += engine-cases
 
