@@ -1,5 +1,4 @@
-# Tests written from the specification: time-out boundary, trace freeze status, directed cases on the
-# engine, log latency of queued thread reads
+# Checks written from the specification
 
 CHECKS_BUILD := $(BUILD)/checks
 CHECKS_VERILATOR := verilator --binary --timing -j 2 -O2 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \

@@ -59,7 +59,6 @@ module timeout_tb;
   logic [7:0]     target_tag;
   logic [15:0]    target_line;
   logic [31:0]    target_pass_time;
-  int             target_result_cycle;
   int             timeouts_offered = 0;
   logic [31:0]    timeout_time;
   logic [15:0]    timeout_line;
@@ -103,7 +102,6 @@ module timeout_tb;
             target_tag = tag;
             target_line = op.line;
             target_pass_time = inbound_time;
-            target_result_cycle = cycle + PASS_CYCLES;
             schedule(b, tag, RESULT_WAITING, PASS_CYCLES);
           end else begin
             schedule(b, tag, RESULT_DONE, PASS_CYCLES);

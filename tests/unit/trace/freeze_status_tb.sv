@@ -5,7 +5,6 @@ module freeze_status_tb;
 
   localparam int  TRIALS = 400;
   localparam int  SETTLE_CYCLES = 40;
-  localparam real STOP_LIMIT = 60_000.0;
 
   int passed = 0;
   int failed = 0;
