@@ -61,6 +61,7 @@ class Bench {
   UsbBridge usb;
   Monitor monitor;
   std::vector<std::string> failures;
+  std::function<void(const Pins&, Time)> on_pins;   // every settled pass, for watchers of other pins
   uint64_t evaluations = 0;
   int skew[16] = {};
   double fractions[16] = {};
@@ -201,6 +202,7 @@ class Bench {
       device->eval();
       ++evaluations;
       device->get(pins);
+      if (on_pins) on_pins(pins, kernel.now);
       sampler.observe(pins, kernel.now);
       monitor.observe(*device, pins, kernel.now, pins.usb_rd_n, pins.usb_oe_n);
       usb.card_in_reset = monitor.now.valid && monitor.now.usb_reset;
