@@ -7,6 +7,7 @@
 #include "oracle.h"
 #include "runner.h"
 #include "scenario.h"
+#include "sdram_watch.h"
 
 namespace tb {
 
@@ -25,6 +26,27 @@ constexpr unsigned kSendIdle = 0;
 
 // lines that only scripted messages use, outside the host model's window
 constexpr uint16_t kScriptBase = 0x8000;
+
+// pass kinds in the bank's pass record
+constexpr unsigned kPassVictim = 6, kPassRead = 7, kPassWrite = 8, kPassFlip = 9, kPassTimeout = 10;
+constexpr unsigned kPassSweep = 11;
+constexpr unsigned kLinesPerBank = 8192;
+
+// SDRAM clock period and a line of 64 bytes in two bursts
+constexpr double kSdramCycle = 1e6 / 120.0;
+constexpr double kLineBytes = 64;
+
+// what every unit has moved up to one moment
+struct Activity {
+  Time when = 0;
+  std::array<uint64_t, 16> passes = {};
+  std::array<SdramCounts, 2> sdram;
+  mantelet::HostStats host;
+  uint64_t inbound = 0, outbound = 0, answers = 0;
+
+  uint64_t thread_operations() const { return passes[kPassRead] + passes[kPassWrite] + passes[kPassFlip]; }
+  uint64_t bursts() const { return sdram[0].columns() + sdram[1].columns(); }
+};
 
 mantelet::Flit message_flit(unsigned opcode, uint16_t line, unsigned tag = 0, unsigned state = 0) {
   mantelet::Flit flit;
@@ -82,8 +104,26 @@ class Card {
     };
     if (probes.passes) {
       bench->monitor.on_accepted = [this](const uint32_t* words) { agent.port_flit(words); };
-      bench->monitor.on_pass = [this](unsigned bank, const uint32_t* words) { agent.bank_pass(bank, words); };
+      bench->monitor.on_pass = [this](unsigned bank, const uint32_t* words) {
+        count_pass(bank, words);
+        agent.bank_pass(bank, words);
+      };
     }
+
+    // The SDRAM commands are read at the pins, and the end of the SDRAM reset from its probe
+    bench->on_pins = [this](const Pins& pins, Time when) {
+      sdram.observe(pins, when);
+      bool initialising = bench->monitor.now.valid && bench->monitor.now.sdram_reset;
+      if (sdram_initialising_ && !initialising) {
+        sdram_reopened_at = when;
+        sdram_first_activate = kNever;
+      }
+      sdram_initialising_ = initialising;
+    };
+    sdram.on_command = [this](unsigned, unsigned command, Time when) {
+      if (command == kSdramActivate && sdram_reopened_at != kNever && sdram_first_activate == kNever)
+        sdram_first_activate = when;
+    };
   }
 
   HostBridge& host() { return bench->host; }
@@ -328,7 +368,94 @@ class Card {
     if (summary.marked) context.figure("marked worst, replay removed", summary.marked_worst, "ns");
   }
 
+  // SDRAM commands at the pins, and the first activate after the ports last reopened
+  SdramWatch sdram;
+  Time sdram_reopened_at = kNever, sdram_first_activate = kNever;
+
+  // bank passes by kind, from stage M
+  std::array<uint64_t, 16> passes = {};
+
+  // The engine sweep is applied to the model once every bank has begun its own, because each
+  // bank finishes its queued passes first and none passes again until the sweep ends.
+  void arm_engine_sweep() {
+    sweep_armed_ = true;
+    sweep_banks_ = 0;
+  }
+  bool sweep_applied() const { return sweep_done_; }
+
+  Activity activity() {
+    Activity now;
+    now.when = bench->kernel.now;
+    now.passes = passes;
+    now.sdram = sdram.count;
+    now.host = host().host().stats();
+    now.inbound = host().accepted_by_card();
+    now.outbound = host().stats.received_accepted;
+    now.answers = host().done.size();
+    return now;
+  }
+
+  // fail unless the threads, the cache, both SDRAMs, host reads and writes and snoops all moved
+  void check_running(const Activity& from, const Activity& to, const char* when) {
+    uint64_t operations = to.thread_operations() - from.thread_operations();
+    uint64_t victims = to.passes[kPassVictim] - from.passes[kPassVictim];
+    uint64_t first = to.sdram[0].columns() - from.sdram[0].columns();
+    uint64_t second = to.sdram[1].columns() - from.sdram[1].columns();
+    uint64_t host_lines = to.host.reads + to.host.writes - from.host.reads - from.host.writes;
+    uint64_t answers = to.answers - from.answers;
+    context.progress("%s: %llu thread operations, %llu victim passes, %llu and %llu SDRAM bursts, %llu host reads "
+                     "and writes, %llu snoops answered",
+                     when, (unsigned long long)operations, (unsigned long long)victims, (unsigned long long)first,
+                     (unsigned long long)second, (unsigned long long)host_lines, (unsigned long long)answers);
+    context.check(operations > 0 && victims > 0 && first > 0 && second > 0 && host_lines > 0 && answers > 0,
+                  "%s: not every unit carried traffic", when);
+  }
+
+  // Sample the host-request credits that the host model holds at every flit time
+  uint64_t credit_samples = 0, credits_in_use = 0, credits_exhausted = 0;
+  void watch_credits(bool on) {
+    bool was = watching_credits_;
+    watching_credits_ = on;
+    if (on && !was) schedule_credit_sample();
+  }
+
+  uint32_t control() const { return control_; }
+  void forget_control(uint32_t cleared) { control_ &= ~cleared; }
+
  private:
+  bool sweep_armed_ = false, sweep_done_ = false;
+  unsigned sweep_banks_ = 0;
+  bool sdram_initialising_ = false;
+  bool watching_credits_ = false;
+
+  void count_pass(unsigned bank, const uint32_t* words) {
+    unsigned kind = (words[3] >> 26) & 15;
+    ++passes[kind];
+    if (!sweep_armed_) return;
+    if (kind == kPassSweep) {
+      sweep_banks_ |= 1u << bank;
+      if (sweep_banks_ == 0xFF) {
+        agent.sweep();
+        sweep_armed_ = false;
+        sweep_done_ = true;
+        context.progress("  every bank sweeping at %.1f us, sweep applied to the agent model", bench->now_ns() / 1000);
+      }
+    } else if (sweep_banks_ & (1u << bank)) {
+      context.fail("bank %u took a pass of kind %u during its sweep", bank, kind);
+    }
+  }
+
+  void schedule_credit_sample() {
+    bench->kernel.at(bench->kernel.now + Time(kFlitTime), [this] {
+      if (!watching_credits_) return;
+      unsigned free = host().host().link().credits(mantelet::LinkEndpoint::credit_req);
+      ++credit_samples;
+      credits_in_use += mantelet::REQ_CREDITS - std::min(free, mantelet::REQ_CREDITS);
+      if (free == 0) ++credits_exhausted;
+      schedule_credit_sample();
+    });
+  }
+
   unsigned next_script_line_ = 0;
   uint32_t control_ = 0;
   unsigned chosen_kind_ = 0, chosen_run_ = 0;
@@ -1036,15 +1163,33 @@ Register log_overflow("log_overflow_clear", {"short", "full"}, "top link engine"
 });
 
 // one reset alone in mid-traffic, then an access in its first cycle
-void reset_case(TestContext& context, int bit, const char* name) {
-  Card card(context, default_options(context));
+//
+// With busy set, the eight threads, host reads and writes over the threads' lines, the device cache
+// and both SDRAMs carry traffic beside the snoops up to the reset and again after it.
+void reset_case(TestContext& context, int bit, const char* name, bool busy = false) {
+  Card card(context, busy ? thread_options(context, 40) : default_options(context));
   if (!card.bring_up()) return;
   HostBridge& host = card.host();
+  Card::ThreadPlan plan = thread_plan(context.seed, 2047);
+  double busy_ns = context.full() ? 100000 : 40000;
+
+  // run every unit before the reset
+  if (busy) {
+    card.start_threads(plan);
+    host.set_traffic(true);
+    Activity started = card.activity();
+    card.bench->run_for_ns(busy_ns);
+    card.check_running(started, card.activity(), "before the reset");
+  }
   host.set_traffic(true);
   card.bench->run_for_ns(3000);
   uint32_t resets_before = card.read(kLinkResets, "LINK_RESETS");
   uint32_t snoops_before = card.read(kSnoops, "SNOOPS");
   host.set_traffic(true);
+  std::array<SdramCounts, 2> sdram_before = card.sdram.count;
+  uint64_t sweep_passes_before = card.passes[kPassSweep];
+  Time requested = card.bench->kernel.now;
+  if (busy && bit == 2) card.arm_engine_sweep();
 
   // queue the next request behind the reset so it waits at the port
   context.progress("%s reset requested at %.1f us", name, card.bench->now_ns() / 1000);
@@ -1076,6 +1221,7 @@ void reset_case(TestContext& context, int bit, const char* name) {
     host.set_traffic(true);
     card.bench->sampler.reset_alignment(card.bench->kernel.now);
     card.agent.card_reset();
+    card.forget_control(~0u);
     context.progress("  card reset seen at %.1f us, bridge session restarted", card.bench->now_ns() / 1000);
   }
 
@@ -1107,6 +1253,31 @@ void reset_case(TestContext& context, int bit, const char* name) {
     context.progress("  SDRAM ready %.1f us after the reset, %d refreshes during it", (card.bench->now_ns() - start) / 1000,
                      card.bench->device->sdram_refreshes() - refreshes);
     context.figure("SDRAM reset to ready", (card.bench->now_ns() - start) / 1000, "us");
+
+    // each device is initialised once more, and the first activate after the reopen is timed
+    if (busy) {
+      for (unsigned device = 0; device < 2; ++device) {
+        SdramCounts during = card.sdram.count[device].since(sdram_before[device]);
+        context.progress("  device %u during the reset: %llu mode register loads, %llu refreshes, %llu precharges",
+                         device, (unsigned long long)during.commands[kSdramModeLoad],
+                         (unsigned long long)during.commands[kSdramRefresh],
+                         (unsigned long long)during.commands[kSdramPrecharge]);
+        context.check(during.commands[kSdramModeLoad] == 1, "device %u loaded its mode register %llu times", device,
+                      (unsigned long long)during.commands[kSdramModeLoad]);
+        context.check(during.commands[kSdramRefresh] >= 2, "device %u refreshed %llu times", device,
+                      (unsigned long long)during.commands[kSdramRefresh]);
+      }
+      bool reopened = card.sdram_reopened_at != kNever && card.sdram_reopened_at > requested;
+      context.check(reopened, "the SDRAM ports were never seen to reopen");
+      bool accessed = reopened && card.bench->run_until_true(
+                                      [&] { return card.sdram_first_activate != kNever; }, 20000, 20);
+      context.check(accessed, "no SDRAM activate after the ports reopened");
+      if (accessed) {
+        double cycles = double(card.sdram_first_activate - card.sdram_reopened_at) / kSdramCycle;
+        context.progress("  first activate %.1f sdram_clk cycles after the ports reopened", cycles);
+        context.figure("first activate after the SDRAM ports reopen", cycles, "cycles");
+      }
+    }
   }
 
   // engine reset: watch the status bits until the sweep ends
@@ -1116,10 +1287,57 @@ void reset_case(TestContext& context, int bit, const char* name) {
     bool ended = card.bench->run_until_true([&] { return !card.bench->monitor.now.engine_reset; }, 400000, 500);
     context.check(ended, "engine reset never ended");
     context.progress("  engine reset ended at %.1f us", card.bench->now_ns() / 1000);
+
+    // one sweep, one pass a line in every bank, and the registers kept
+    if (busy) {
+      uint64_t swept = card.passes[kPassSweep] - sweep_passes_before;
+      context.progress("  %llu sweep passes", (unsigned long long)swept);
+      context.check(card.sweep_applied(), "no bank sweep seen in the pass records");
+      context.check(swept == 8ull * kLinesPerBank, "%llu sweep passes, one sweep of %u lines a bank expected",
+                    (unsigned long long)swept, kLinesPerBank);
+      for (unsigned thread = 0; thread < mantelet::THREADS; ++thread) {
+        uint32_t seed = card.read(kSeed + int(thread), "SEED");
+        context.check(seed == plan[thread].seed, "SEED[%u] reads %08x after the engine reset, %08x written", thread,
+                      seed, plan[thread].seed);
+      }
+    }
   }
   card.bench->run_until_true([&] { return card.bench->link_up(); }, bit == 0 ? 400000 : 60000, 200);
   card.bench->run_for_ns(4000);
-  card.drain(bit == 2 || bit == 0 ? 300000 : 60000);
+
+  // The card and engine resets stop the threads, the others leave them running. Every unit must
+  // then carry traffic again.
+  if (busy) {
+    bool kept = bit == 1 || bit == 3 || bit == 4;
+
+    // wait for the sweep and the SDRAM initialisation that follow a card reset
+    if (!kept) {
+      uint32_t status = 0;
+      bool ready = card.bench->run_until_true(
+          [&] {
+            card.bench->run_for_ns(2000);
+            return card.bench->read_register(kStatus, status) == 0 && (status & 0xE) == 0;
+          },
+          300000, 10);
+      context.check(ready, "STATUS %08x: engine or SDRAM not ready after the %s reset", status, name);
+    }
+    uint32_t control = card.read(kControl, "CONTROL");
+    context.progress("  CONTROL %08x after the reset", control);
+    if (kept) {
+      context.check(control & 1, "CONTROL %08x: the threads stopped across a %s reset", control, name);
+    } else {
+      context.check(!(control & 1), "CONTROL %08x: bit 0 still set after a %s reset", control, name);
+      card.forget_control(1);
+      card.start_threads(plan);
+    }
+    host.set_traffic(true);
+    Activity resumed = card.activity();
+    card.bench->run_for_ns(busy_ns);
+    card.check_running(resumed, card.activity(), "after the reset");
+    card.stop_threads();
+    card.bench->run_for_ns(20000);
+  }
+  card.drain(bit == 2 || bit == 0 || busy ? 300000 : 60000);
 
   // first access after the release
   Monitor& monitor = card.bench->monitor;
@@ -1127,7 +1345,7 @@ void reset_case(TestContext& context, int bit, const char* name) {
     context.progress("  engine port: ready in the first cycle after release %s, first flit %lld cycles after",
                      monitor.engine.ready_at_release ? "yes" : "no", (long long)monitor.engine.first_transfer_cycle);
     context.check(monitor.engine.ready_at_release, "engine flit port not ready in the first cycle after reset");
-    card.agent.sweep();
+    if (!busy) card.agent.sweep();
   }
   if (bit == 4 || bit == 0) {
     context.progress("  USB port: first access %lld cycles after release", (long long)monitor.usb.first_transfer_cycle);
@@ -1158,6 +1376,16 @@ Register reset_engine("reset_engine", {"short", "full"}, "top link engine", [](T
 Register reset_sdram("reset_sdram", {"short", "full"}, "top link engine sdram", [](TestContext& c) { reset_case(c, 3, "SDRAM"); });
 Register reset_usb("reset_usb", {"short", "full"}, "top link engine", [](TestContext& c) { reset_case(c, 4, "USB"); });
 
+// each reset again with every unit running
+const char* kEveryUnit = "top link engine sdram cache threads";
+Register reset_card_busy("reset_card_busy", {"short", "full"}, kEveryUnit, [](TestContext& c) { reset_case(c, 0, "card", true); });
+Register reset_link_busy("reset_link_busy", {"short", "full"}, kEveryUnit, [](TestContext& c) { reset_case(c, 1, "link", true); });
+Register reset_engine_busy("reset_engine_busy", {"short", "full"}, kEveryUnit,
+                           [](TestContext& c) { reset_case(c, 2, "engine", true); });
+Register reset_sdram_busy("reset_sdram_busy", {"short", "full"}, kEveryUnit,
+                          [](TestContext& c) { reset_case(c, 3, "SDRAM", true); });
+Register reset_usb_busy("reset_usb_busy", {"short", "full"}, kEveryUnit, [](TestContext& c) { reset_case(c, 4, "USB", true); });
+
 // injected violations of every class, scored against the log
 Register injection("injection", {"short", "full"}, "top link engine cache threads", [](TestContext& context) {
   Card card(context, thread_options(context, 40));
@@ -1170,6 +1398,173 @@ Register injection("injection", {"short", "full"}, "top link engine cache thread
   card.drain(200000);
   card.check_log_and_counters(false);
   card.finish();
+});
+
+// Line traffic at the SDRAM ports while snoops run at one a flit
+//
+// The threads work over eight times the lines that the cache holds, so most operations fill a line
+// and many write a dirty victim back. The host model reads and writes beside its snoops, in three
+// phases: over the threads' lower 2,048 lines as in the other thread tests, and over 4,096 and
+// 16,384 lines of its own above them. The host model snoops only lines in host bias that it holds
+// no transaction on, so the threads' flips and its own transactions decide how close it comes to
+// one snoop a flit. The rate counts every burst at the SDRAM pins over the measured span.
+constexpr uint16_t kRateLineMask = 0x1FFF;
+constexpr double kRateTarget = 600;   // MB/s
+
+void line_rate_phase(TestContext& context, uint16_t host_base, unsigned host_lines) {
+  BenchOptions options = thread_options(context, 40);
+  options.host.line_base = host_base;
+  options.host.line_count = host_lines;
+  Card card(context, options);
+  if (!card.bring_up()) return;
+  std::string label = std::to_string(host_lines) + " host lines from " + std::to_string(host_base);
+
+  // Time each flit from the pins to the engine's flit port, and each answer from its port to the
+  // pins. Both pairs are matched in order from the first flit, while nothing is in flight.
+  std::deque<Time> flits_in, answers_out;
+  card.bench->monitor.on_flit = [&](Time when) { flits_in.push_back(when); };
+  card.bench->monitor.on_answer = [&](Time when) { answers_out.push_back(when); };
+  card.host().fresh_times.clear();
+  card.host().answer_times.clear();
+
+  // warm the cache
+  card.start_threads(thread_plan(context.seed, kRateLineMask));
+  card.host().set_traffic(true);
+  double warm_ns = 50000, span_ns = 1000000, step_ns = 100000;
+  card.bench->run_for_ns(warm_ns);
+  context.progress("cache warmed for %.0f us, measuring for %.0f us", warm_ns / 1000, span_ns / 1000);
+
+  // measure in steps
+  Activity from = card.activity();
+  card.watch_credits(true);
+  for (double done = 0; done < span_ns; done += step_ns) {
+    Activity before = card.activity();
+    card.bench->run_for_ns(step_ns);
+    Activity after = card.activity();
+    double rate = double(after.bursts() - before.bursts()) * SdramWatch::kBytesPerColumn /
+                  (double(after.when - before.when) / 1e12) / 1e6;
+    context.progress("  %.0f us: %.1f MB/s at the SDRAM pins, %llu snoops answered", card.bench->now_ns() / 1000, rate,
+                     (unsigned long long)(after.answers - before.answers));
+  }
+  Activity to = card.activity();
+  card.watch_credits(false);
+  card.bench->monitor.on_flit = nullptr;
+  card.bench->monitor.on_answer = nullptr;
+  double seconds = double(to.when - from.when) / 1e12;
+  auto per_second = [&](uint64_t count) { return double(count) / seconds / 1e6; };
+
+  // report the traffic mix
+  uint64_t reads = to.passes[kPassRead] - from.passes[kPassRead];
+  uint64_t writes = to.passes[kPassWrite] - from.passes[kPassWrite];
+  uint64_t flips = to.passes[kPassFlip] - from.passes[kPassFlip];
+  uint64_t timeouts = to.passes[kPassTimeout] - from.passes[kPassTimeout];
+  uint64_t victims = to.passes[kPassVictim] - from.passes[kPassVictim];
+  context.progress("threads: %llu reads, %llu writes, %llu flips, %llu time-outs, %llu victim passes "
+                   "(%.2f million operations a second)",
+                   (unsigned long long)reads, (unsigned long long)writes, (unsigned long long)flips,
+                   (unsigned long long)timeouts, (unsigned long long)victims, per_second(reads + writes + flips));
+  const mantelet::HostStats& host_from = from.host;
+  const mantelet::HostStats& host_to = to.host;
+  context.progress("host: %llu snoops, %llu reads, %llu writes, %llu flips, %llu device requests served, "
+                   "%llu lines received",
+                   (unsigned long long)(host_to.snoops - host_from.snoops),
+                   (unsigned long long)(host_to.reads - host_from.reads),
+                   (unsigned long long)(host_to.writes - host_from.writes),
+                   (unsigned long long)(host_to.flips - host_from.flips),
+                   (unsigned long long)(host_to.device_requests - host_from.device_requests),
+                   (unsigned long long)(host_to.lines_received - host_from.lines_received));
+  context.figure("thread operations, " + label, per_second(reads + writes + flips), "million/s");
+  context.figure("host reads and writes, " + label,
+                 per_second(host_to.reads + host_to.writes - host_from.reads - host_from.writes), "million/s");
+
+  // report the link rates each way
+  context.figure("inbound flits accepted, " + label, per_second(to.inbound - from.inbound), "million/s");
+  context.figure("outbound flits accepted, " + label, per_second(to.outbound - from.outbound), "million/s");
+  context.figure("snoops answered, " + label, per_second(to.answers - from.answers), "million/s");
+
+  // report each SDRAM's data cycles and the line rate at the pins
+  double total = 0;
+  for (unsigned device = 0; device < 2; ++device) {
+    SdramCounts used = to.sdram[device].since(from.sdram[device]);
+    double bytes = double(used.columns()) * SdramWatch::kBytesPerColumn;
+    double efficiency = used.cycles ? 100.0 * double(used.columns() * SdramWatch::kBeatsPerColumn) / double(used.cycles) : 0;
+    total += bytes;
+    context.progress("device %u: %llu line reads, %llu line writes, %llu refreshes over %llu cycles, %.1f MB/s, "
+                     "data on %.1f%% of the cycles",
+                     device, (unsigned long long)(used.commands[kSdramRead] / 2),
+                     (unsigned long long)(used.commands[kSdramWrite] / 2),
+                     (unsigned long long)used.commands[kSdramRefresh], (unsigned long long)used.cycles,
+                     bytes / seconds / 1e6, efficiency);
+    context.figure("device " + std::to_string(device) + " efficiency, " + label, efficiency, "%");
+  }
+  double rate = total / seconds / 1e6;
+  context.figure("lines at the SDRAM ports, " + label, total / kLineBytes / seconds / 1e6, "million/s");
+  context.figure("line traffic at the SDRAM ports, " + label, rate, "MB/s");
+
+  // report the host-request credits
+  if (card.credit_samples) {
+    double share = 100.0 * double(card.credits_in_use) / double(card.credit_samples * mantelet::REQ_CREDITS);
+    double exhausted = 100.0 * double(card.credits_exhausted) / double(card.credit_samples);
+    context.progress("host-request credits: %.1f%% in use on average, all %u in use in %.1f%% of flit times",
+                     share, mantelet::REQ_CREDITS, exhausted);
+    context.figure("host-request credits in use, " + label, share, "%");
+    context.figure("flit times with every host-request credit in use, " + label, exhausted, "%");
+  }
+  context.check(rate >= kRateTarget, "%s: %.1f MB/s of line traffic at the SDRAM ports, %.0f MB/s needed",
+                label.c_str(), rate, kRateTarget);
+
+  // report the worst of each part of the snoop path
+  auto& fresh = card.host().fresh_times;
+  auto& answered = card.host().answer_times;
+  double in_worst = 0, out_worst = 0, in_total = 0, out_total = 0;
+  bool in_step = true;
+  size_t inbound = std::min(flits_in.size(), fresh.size()), outbound = std::min(answers_out.size(), answered.size());
+  for (size_t i = 0; i < inbound; ++i) {
+    double part = (double(flits_in[i]) - double(fresh[i])) / 1000;
+    in_step = in_step && part > 0;
+    in_total += part;
+    in_worst = std::max(in_worst, part);
+  }
+  for (size_t i = 0; i < outbound; ++i) {
+    double part = (double(answered[i]) - double(answers_out[i])) / 1000;
+    in_step = in_step && part > 0;
+    out_total += part;
+    out_worst = std::max(out_worst, part);
+  }
+  if (inbound && outbound && in_step)
+    context.progress("pins to the engine flit port: mean %.1f ns, worst %.1f ns; answer port to pins: mean %.1f ns, "
+                     "worst %.1f ns",
+                     in_total / double(inbound), in_worst, out_total / double(outbound), out_worst);
+  else
+    context.progress("latency not split at the engine's ports: a refused or repeated flit put the port and pin "
+                     "sequences out of step");
+
+  // report the link events, which mark snoops
+  const HostLinkStatistics& link = card.host().stats;
+  context.progress("RX_REFUSED %u, TX_REPLAYS %u, LINK_RESETS %08x; REPLAY from the bridge %llu, from the card %llu, "
+                   "%llu IDLE flits held by a full window, outbound window at least %d flits",
+                   card.read(kRxRefused, "RX_REFUSED"), card.read(kTxReplays, "TX_REPLAYS"),
+                   card.read(kLinkResets, "LINK_RESETS"), (unsigned long long)link.replay_requests_sent,
+                   (unsigned long long)link.replay_requests_received, (unsigned long long)link.window_held,
+                   link.max_outbound_window);
+
+  card.stop_threads();
+  card.bench->run_for_ns(20000);
+  card.drain(400000);
+  LatencySummary summary = card.latency(label.c_str());
+  context.figure("latency worst, " + label, summary.clean_worst, "ns");
+  if (summary.marked) context.figure("marked worst, replay removed, " + label, summary.marked_worst, "ns");
+  card.check_log_and_counters(true);
+  card.finish();
+}
+
+Register line_rate("line_rate", {"full"}, kEveryUnit, [](TestContext& context) {
+  context.progress("phase 1: host over the threads' lower 2,048 lines");
+  line_rate_phase(context, 0, 2048);
+  context.progress("phase 2: host over 4,096 lines of its own");
+  line_rate_phase(context, 0x4000, 4096);
+  context.progress("phase 3: host over 16,384 lines of its own");
+  line_rate_phase(context, 0x4000, 16384);
 });
 
 // directed cases from tests/cases
