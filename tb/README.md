@@ -19,6 +19,7 @@ log entry through its own calls.
 | Scoreboard | the latency of every snoop, the window that the card keeps open, and the contents of every outbound number seen twice |
 | USB bridge | FT232H-class synchronous FIFO at 60 MHz with `RXF#`, `TXE#`, `RD#`, `WR#` and `OE#`, random stalls, 7 ns clock to output and 3 ns from the card's output register to the bridge |
 | Monitor | watches `usb_clk`, the resets, the engine's flit and answer ports, stage M of every bank and the log's write port inside the card |
+| SDRAM watch | decodes the command that each device takes at the rising edge of its own clock pin, from the pins as they stood before the edge, and counts clock cycles and commands per device |
 
 The USB reference runs at exactly 16,668 ps without wander, because the PLL
 model only follows the reference period. The bridge clock carries the drift
@@ -96,12 +97,61 @@ and beside the host memory traffic and the threads, and the worst clean latency
 of the second run may exceed the first by one flit time at most, the wait
 that a turn allows.
 
+## Resets with every unit running
+
+`reset_card_busy`, `reset_link_busy`, `reset_engine_busy`, `reset_sdram_busy`
+and `reset_usb_busy` repeat the reset tests with the eight threads, host
+reads and writes over the threads' 2,048 lines, the device cache and both
+SDRAMs carrying traffic beside the snoops. Each test fails unless thread
+operations, victim passes, bursts on both SDRAMs, host reads or writes and
+answered snoops all occur in the 40 us before the reset (100 us in the full
+suite) and again in as long a span after it. The access in the first cycle
+after the release is the one of the plain reset tests, and the tests check
+these effects of each reset as well:
+
+| Reset | Checked |
+|---|---|
+| Card | `CONTROL` reads 0 once the sweep and the SDRAM initialisation have ended, the threads are started again, every unit carries traffic in the new session |
+| Link | `LINK_RESETS` rises by one with cause 4, `CONTROL` bit 0 stays set and the threads keep running |
+| Engine | `CONTROL` bit 0 clears, exactly 65,536 sweep passes (8,192 in each bank), `SEED` of every thread kept, and no bank takes another pass between its first sweep pass and the end of the sweep |
+| SDRAM | each device loads its mode register exactly once and refreshes at least twice during the reset, the first activate after the ports reopen (timed from the end of `sdram_reset` in `sdram_clk` cycles), `CONTROL` bit 0 stays set |
+| USB | `CONTROL` bit 0 stays set and the threads keep running |
+
+The engine sweep reaches the agent model once every bank has sent its first
+sweep pass through stage M, because a bank finishes its queued passes before
+it sweeps. Memory contents across the SDRAM reset are checked by the model
+through every line that the cache reads back afterwards.
+
+## Line rate
+
+`line_rate` runs in the full suite only. The threads work over 8,192 lines
+(`LINES` mask 0x1FFF), eight times the lines of the cache, with the mix of
+the other thread tests, and the host model starts a transaction in 40% of
+flit times while it offers a snoop in every flit. The test runs three
+phases with the host model over the threads' lower 2,048 lines, over 4,096
+lines of its own from line 0x4000, and over 16,384 lines from 0x4000. After
+50 us of warm-up it measures for 1 ms and prints:
+
+| Figure | How it is measured |
+|---|---|
+| traffic mix | thread reads, writes, flips and time-outs and victim passes from the pass records, host snoops, reads, writes and device requests served from the host model |
+| flit rates | inbound flits that the card acknowledged and outbound flits that the host accepted, a second |
+| line rate at the SDRAM ports | every read and write burst that a device takes at its pins, 32 bytes each, two to a line |
+| efficiency of each SDRAM | burst beats over clock cycles of that device |
+| host-request credits | the credits that the host model holds, sampled every flit time, as the mean share in use and the share of flit times with all eight in use |
+| worst snoop latency | as above, with the split at the engine's ports when no refused flit put the sequences out of step |
+
+Each phase fails below 600 MB/s at the SDRAM ports or with a snoop over
+400 ns. The host model snoops only host-bias lines on which it holds no
+transaction, so it offers fewer than one snoop a flit: the figure of
+answered snoops a second is printed for each phase and is not checked.
+
 ## Running
 
 | Target | What runs |
 |---|---|
 | `make tb-short` | the harness self-test on a loopback, then every short test (CI), under 5 minutes |
-| `make tb-full` | the same tests at full length: a 1 ms snoop stream, 60 error rounds, 2 ms of injection |
+| `make tb-full` | the same tests at full length: a 1 ms snoop stream, 60 error rounds, 2 ms of injection, and `line_rate` |
 | `make tb-coverage` | the short tests with line coverage, against a target of 90% of the RTL's lines |
 | `make tb-netlist` | the smoke test on the netlist from `synth_ecp5`, with the fabric cell models in `tb/netlist` |
 | `make tb-xcheck` | Icarus four-state runs after reset, on the RTL as written and with the configuration values |
