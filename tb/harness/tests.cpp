@@ -1324,9 +1324,9 @@ void reset_case(TestContext& context, int bit, const char* name, bool busy = fal
     uint32_t control = card.read(kControl, "CONTROL");
     context.progress("  CONTROL %08x after the reset", control);
     if (kept) {
-      context.check(control & 1, "CONTROL %08x: the threads stopped across a %s reset", control, name);
+      context.check(control & 1, "CONTROL %08x: the threads stopped across the %s reset", control, name);
     } else {
-      context.check(!(control & 1), "CONTROL %08x: bit 0 still set after a %s reset", control, name);
+      context.check(!(control & 1), "CONTROL %08x: bit 0 still set after the %s reset", control, name);
       card.forget_control(1);
       card.start_threads(plan);
     }
