@@ -100,7 +100,7 @@ that they name.
 | Snoops at one a flit | 74.6 million answered a second, each checked by the agent model (before the threads and cache were built) | `runs/tb-full.md` | yes |
 | Model-level injections flagged, per class | 110 of 110 in every class 1 to 8, no report on five clean seeds | `runs/model-injection.md` | yes |
 | RTL logs exactly what the model logs | 0 agent model reports on every short test, the `injection` test with threads and host traffic included | `runs/tb-short.md` | yes, on the short runs |
-| 600 MB/s of mixed line traffic | 879 MB/s in the cache unit test (a quarter each of thread reads and writes and host reads and writes, over four times the cache); 490 to 508 MB/s in the cache's own smoke test at about 75% misses on all eight banks | `runs/cache-rate.md` | no, not shown on the whole card |
+| 600 MB/s of mixed line traffic | on the whole card 632.5 MB/s at the SDRAM ports with the host on 4,096 lines of its own, 593.2 MB/s with the host on the threads' lines, at 57 to 67 million snoops a second | `runs/tb-full-2.md` | no, not in every phase and not at one snoop a flit |
 | Testbench line coverage at least 90% | not run on this tree (92.7% before the threads and the cache) | | not measured |
 | Netlist smoke test | 2 passed, 0 failed on the whole card's netlist (commit 7873eba): 372 snoops, worst 362.3 ns, no model report, `ID` and registers read | `runs/netlist-xcheck.md` | yes |
 | Four-state run, no unknown control output after reset | both runs clean, 20,000 samples each | `runs/netlist-xcheck.md` | yes |
@@ -128,10 +128,12 @@ that they name.
    of context but not the third above it. The transmit link reaches 197.2,
    199.5 and 202.7 MHz on three seeds against 200, limited by the answer
    FIFO's read and the acknowledge window test.
-4. The 600 MB/s of mixed line traffic is not shown on the whole card. The
-   cache's smoke test reaches 490 to 508 MB/s at about 75% misses, because
-   its front end picks a new action only when idle, a change that closed
-   timing at 93.6 MHz. The cache unit test reaches 879 MB/s on a lighter mix.
+4. The whole card carries 632.5 MB/s at the SDRAM ports with the host model
+   on 4,096 lines of its own, but 593.2 MB/s with the host on the threads'
+   lines, where the card also refused one undamaged flit and 19 snoops took
+   624.6 ns with the replay removed. With the host on 16,384 lines, 117 clean
+   snoops took more than 400 ns (worst 593.0 ns). The host model offers 57 to
+   67 million snoops a second in these runs, not one a flit.
 5. The netlist cell check runs in Icarus only, which orders a race between
    a block RAM's output and the flip-flops on its clock edge the other way
    from Verilator. A cell model fault of that kind (the block RAM model's
@@ -163,8 +165,9 @@ that they name.
     `thread_tracker.sv` and an `&&` made `||` in `flit_trace.sv`, found by a
     mutation run outside CI). They are not yet
     classified as equivalent or as gaps.
-14. The device cache is not tested under a card or SDRAM reset in mid-traffic,
-    and the top-level reset tests run without the threads.
+14. A card reset in mid-traffic stops SDRAM refresh for more than 1,875
+    cycles and can cut a line between its two bursts, which the SDRAM device
+    models count as violations (`reset_card_busy`, a listed miss).
 15. The agent model has no cache queue, so the owed mark of a joined pass,
     the lazy fill and the victim pass's need for cache room are checked only
     by the cache and engine unit tests.
