@@ -119,6 +119,21 @@ class Card {
         sdram_first_activate = kNever;
       }
       sdram_initialising_ = initialising;
+
+      // count eng_clk cycles in which the engine's flit port holds a flit without taking it
+      const Probes& probes = bench->monitor.now;
+      if (probes.valid && probes.eng_clk && !engine_clock_) {
+        if (probes.flit_valid && !probes.flit_ready && !probes.engine_reset) {
+          ++port_stall_;
+        } else if (port_stall_) {
+          if (port_stall_ > port_stall_longest) {
+            port_stall_longest = port_stall_;
+            port_stall_longest_at = when;
+          }
+          port_stall_ = 0;
+        }
+      }
+      engine_clock_ = probes.eng_clk;
     };
     sdram.on_command = [this](unsigned, unsigned command, Time when) {
       if (command == kSdramActivate && sdram_reopened_at != kNever && sdram_first_activate == kNever)
@@ -375,6 +390,10 @@ class Card {
   // bank passes by kind, from stage M
   std::array<uint64_t, 16> passes = {};
 
+  // the longest wait of a flit at the engine's flit port, in eng_clk cycles, outside engine resets
+  uint64_t port_stall_longest = 0;
+  Time port_stall_longest_at = 0;
+
   // The engine sweep is applied to the model once every bank has begun its own, because each
   // bank finishes its queued passes first and none passes again until the sweep ends.
   void arm_engine_sweep() {
@@ -426,6 +445,8 @@ class Card {
   bool sweep_armed_ = false, sweep_done_ = false;
   unsigned sweep_banks_ = 0;
   bool sdram_initialising_ = false;
+  uint8_t engine_clock_ = 0;
+  uint64_t port_stall_ = 0;
   bool watching_credits_ = false;
 
   void count_pass(unsigned bank, const uint32_t* words) {
@@ -1531,6 +1552,9 @@ void line_rate_phase(TestContext& context, uint16_t host_base, unsigned host_lin
     out_total += part;
     out_worst = std::max(out_worst, part);
   }
+  if (card.port_stall_longest)
+    context.progress("longest wait of a flit at the engine's flit port: %llu eng_clk cycles, ending at %.1f us",
+                     (unsigned long long)card.port_stall_longest, card.port_stall_longest_at / 1e6);
   if (inbound && outbound && in_step)
     context.progress("pins to the engine flit port: mean %.1f ns, worst %.1f ns; answer port to pins: mean %.1f ns, "
                      "worst %.1f ns",

@@ -150,7 +150,7 @@ answered snoops a second is printed for each phase and is not checked.
 
 | Target | What runs |
 |---|---|
-| `make tb-short` | the harness self-test on a loopback, then every short test (CI), under 5 minutes |
+| `make tb-short` | the harness self-test on a loopback, then every short test (CI), about 6 minutes |
 | `make tb-full` | the same tests at full length: a 1 ms snoop stream, 60 error rounds, 2 ms of injection, and `line_rate` |
 | `make tb-coverage` | the short tests with line coverage, against a target of 90% of the RTL's lines |
 | `make tb-netlist` | the smoke test on the netlist from `synth_ecp5`, with the fabric cell models in `tb/netlist` |
