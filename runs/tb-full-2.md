@@ -49,17 +49,32 @@ Over the threads' own lines the card carried 593.2 MB/s. The card refused
 one inbound flit and asked for its replay, although no flit was damaged, and
 the 19 snoops behind it took 624.6 ns with the replay time removed. The
 receiver refuses when 56 accepted snoops are unanswered, so answers were held
-back for about 56 flit times somewhere between the decoder and the composer.
-The cause was not traced.
+back for about 56 flit times between the receiver and the composer (see
+below).
 
 With the host model over 16,384 lines, 117 clean snoops took more than 400 ns
 (the first three at 449.9 ns, the worst 593.0 ns). No flit was refused or
 repeated. The worst time from the pins to the engine's flit port was 380.8 ns
 against a mean of 143.4 ns, so the engine held its flit port closed for up to
 about 18 flit times. The worst time from the answer port to the pins was
-174.4 ns against 84.8 ns. A decoder that stops when one bank's host-request
-queue is full, while host reads wait for SDRAM fills, would explain the
-first, but this was not confirmed.
+174.4 ns against 84.8 ns.
+
+A repeat of `line_rate` on the same tree, with the testbench of commit
+671b8e1 that also counts the `eng_clk` cycles in which the engine's flit port
+holds a flit without taking it, gave the same figures and these waits:
+
+| Phase | Longest wait at the engine's flit port |
+|---|---|
+| Host over lines 0 to 2,047 | 25 cycles (278 ns), ending at 469.9 us |
+| 4,096 lines from 0x4000 | none |
+| 16,384 lines from 0x4000 | 21 cycles (233 ns), ending at 1,168.2 us |
+
+The 21 cycles match the 237 ns by which the worst inbound time exceeds its
+mean, and the answers that pile up behind such a wait leave at two a flit,
+which explains the longer worst time from the answer port to the pins. In the
+first phase a wait of 25 cycles, with the answers already in flight, brings
+the unanswered snoops to the receiver's limit of 56, which explains the
+refused flit. Which unit behind the decoder closes the port was not traced.
 
 The host model snoops only lines in host bias on which it holds no
 transaction, so it never offered one snoop in every flit. It answered 57.1 to

@@ -140,6 +140,7 @@ lines of its own from line 0x4000, and over 16,384 lines from 0x4000. After
 | efficiency of each SDRAM | burst beats over clock cycles of that device |
 | host-request credits | the credits that the host model holds, sampled every flit time, as the mean share in use and the share of flit times with all eight in use |
 | worst snoop latency | as above, with the split at the engine's ports when no refused flit put the sequences out of step |
+| longest wait at the flit port | the most `eng_clk` cycles in a row in which the engine's flit port held a flit without taking it, outside engine resets |
 
 Each phase fails below 600 MB/s at the SDRAM ports or with a snoop over
 400 ns. The host model snoops only host-bias lines on which it holds no
