@@ -438,7 +438,6 @@ class Card {
     if (on && !was) schedule_credit_sample();
   }
 
-  uint32_t control() const { return control_; }
   void forget_control(uint32_t cleared) { control_ &= ~cleared; }
 
  private:

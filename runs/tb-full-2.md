@@ -111,7 +111,9 @@ one of them changes.
 `26 passed, 1 failed, 1 skipped`, the failure the listed `reset_card_busy`
 with three device model reports. The new tests took 16.4, 9.1, 14.4, 10.3 and
 9.2 s (card, link, engine, SDRAM, USB) with 40 us of traffic before and after
-each reset.
+each reset, while the full run shared the machine. A second run on commit
+4c32887, alone on its core, took 244 s and gave the same results, the new
+tests taking 13.5, 8.3, 12.5, 9.6 and 8.3 s.
 
 ## Checks seen to fail
 
