@@ -45,6 +45,13 @@ With the host model over 4,096 lines of its own, the card carried 632.5 MB/s
 at the SDRAM ports with every snoop answered within 383.2 ns. The two other
 phases fail.
 
+The host reads and writes came to 2.8 to 3.1 million a second (180 to
+196 MB/s of host lines) while the host-request credits were in use 81% to
+95% of the time. Eight credits at 3.06 million transactions a second make a
+loop of about 2.6 us a credit, against the 0.95 us that the design review
+(DR-62) assumes, so the host's share of the line traffic is smaller than that
+estimate. Thread fills and write-backs carry the rest.
+
 Over the threads' own lines the card carried 593.2 MB/s. The card refused
 one inbound flit and asked for its replay, although no flit was damaged, and
 the 19 snoops behind it took 624.6 ns with the replay time removed. The
