@@ -47,8 +47,9 @@ phases fail.
 
 The host reads and writes came to 2.8 to 3.1 million a second (180 to
 196 MB/s of host lines) while the host-request credits were in use 81% to
-95% of the time. Eight credits at 3.06 million transactions a second make a
-loop of about 2.6 us a credit, against the 0.95 us that the design review
+95% of the time. With the last phase's 7.6 credits in use on average and
+3.06 million transactions a second, each credit takes about 2.5 us to return,
+against the 0.95 us that the design review
 (DR-62) assumes, so the host's share of the line traffic is smaller than that
 estimate. Thread fills and write-backs carry the rest.
 
