@@ -17,6 +17,7 @@ using Model = Vmantelet_top;
 #else
 #include "Vmantelet_board.h"
 #include "Vmantelet_board___024root.h"
+#include "Vmantelet_board_cache_bank_queue.h"
 using Model = Vmantelet_board;
 #define CARD(name) root->mantelet_board__DOT__card__DOT__##name
 #endif
@@ -137,6 +138,47 @@ class VerilatedCard : public Device {
     probes.tx_decided = CARD(link__DOT__transmit__DOT__decided);
     probes.tx_next_sequence = CARD(link__DOT__transmit__DOT__next_sequence);
     probes.tx_acknowledged = CARD(link__DOT__transmit__DOT__acknowledged);
+
+    // queues behind the flit port
+    probes.queues = true;
+    probes.queues_have_room = CARD(engine__DOT__core__DOT__decoder__DOT__queues_have_room);
+    probes.decode = CARD(engine__DOT__core__DOT__decoder__DOT__decode);
+    probes.conflict = CARD(engine__DOT__core__DOT__decoder__DOT__conflict);
+    probes.sweep_phase = CARD(engine__DOT__core__DOT__decoder__DOT__sweep_phase);
+    probes.log_held = CARD(engine__DOT__core__DOT__decoder__DOT__log_held);
+    for (int b = 0; b < 8; ++b) {
+      probes.snoop_room[b] = CARD(engine__DOT__core__DOT__decoder__DOT__snoop_room)[b];
+      probes.response_room[b] = CARD(engine__DOT__core__DOT__decoder__DOT__response_room)[b];
+      probes.host_room[b] = CARD(engine__DOT__core__DOT__decoder__DOT__host_room)[b];
+    }
+#define BANK_QUEUES(b)                                                                            \
+    {                                                                                             \
+      Probes::BankQueues& q = probes.bank[b];                                                     \
+      q.snoop_fifo = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__snoop_fifo__DOT__count); \
+      q.snoop_head = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__snoop_head_valid); \
+      q.snoop_second = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__snoop_second_valid); \
+      q.response_read = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__response_read); \
+      q.response_write = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__response_write); \
+      q.host_fifo = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__host_fifo__DOT__count); \
+      q.host_valid = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__host_fifo_valid); \
+      q.host_ready = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__host_head_ready); \
+      uint64_t head = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__host_head); \
+      q.host_write = (head >> 55) & 1;                                                            \
+      q.host_line = uint16_t((((head >> 32) & 0x1FFF) << 3) | b);                                 \
+      q.cache_free = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__cache_free); \
+      q.check_valid = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__check_valid); \
+      uint64_t check = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__check); \
+      q.check_line = uint16_t((check >> 17) & 0xFFFF);                                            \
+      q.answer_credit = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__answer_credit); \
+      q.log_credit = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__log_credit); \
+      auto* cache_queue = root->__PVT__mantelet_board__DOT__card__DOT__cache__DOT__bank__BRA__##b##__KET____DOT__queue; \
+      q.cache_others = cache_queue->others;                                                       \
+      q.cache_reserved = cache_queue->reserved;                                                   \
+      q.cache_queue = cache_queue->main_queue__DOT__count;                                        \
+    }
+    BANK_QUEUES(0) BANK_QUEUES(1) BANK_QUEUES(2) BANK_QUEUES(3) BANK_QUEUES(4) BANK_QUEUES(5) BANK_QUEUES(6)
+    BANK_QUEUES(7)
+#undef BANK_QUEUES
   }
 
   // protocol violations and refreshes that the SDRAM device models counted

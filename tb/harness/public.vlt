@@ -26,3 +26,27 @@ public_flat_rd -module "link_transmit" -var "acknowledged"
 public_flat_rd -module "link_transmit" -var "window_full"
 public_flat_rd -module "link_transmit" -var "decided"
 public_flat_rd -module "link_transmit" -var "boundary"
+// Queue state behind the engine's flit port, for the line-rate test's port watch
+public_flat_rd -module "engine_decoder" -var "snoop_room"
+public_flat_rd -module "engine_decoder" -var "response_room"
+public_flat_rd -module "engine_decoder" -var "host_room"
+public_flat_rd -module "engine_decoder" -var "log_held"
+public_flat_rd -module "engine_decoder" -var "queues_have_room"
+public_flat_rd -module "engine_decoder" -var "decode"
+public_flat_rd -module "engine_decoder" -var "conflict"
+public_flat_rd -module "engine_decoder" -var "sweep_phase"
+public_flat_rd -module "engine_fifo" -var "count"
+public_flat_rd -module "state_bank" -var "snoop_head_valid"
+public_flat_rd -module "state_bank" -var "snoop_second_valid"
+public_flat_rd -module "state_bank" -var "response_read"
+public_flat_rd -module "state_bank" -var "response_write"
+public_flat_rd -module "state_bank" -var "host_head"
+public_flat_rd -module "state_bank" -var "host_fifo_valid"
+public_flat_rd -module "state_bank" -var "host_head_ready"
+public_flat_rd -module "state_bank" -var "cache_free"
+public_flat_rd -module "state_bank" -var "check_valid"
+public_flat_rd -module "state_bank" -var "check"
+public_flat_rd -module "state_bank" -var "answer_credit"
+public_flat_rd -module "state_bank" -var "log_credit"
+public_flat_rd -module "cache_bank_queue" -var "others"
+public_flat_rd -module "cache_bank_queue" -var "reserved"

@@ -5,6 +5,7 @@
 #include <memory>
 
 #include "oracle.h"
+#include "port_watch.h"
 #include "runner.h"
 #include "scenario.h"
 #include "sdram_watch.h"
@@ -103,8 +104,12 @@ class Card {
       ++chosen_run_;
     };
     if (probes.passes) {
-      bench->monitor.on_accepted = [this](const uint32_t* words) { agent.port_flit(words); };
+      bench->monitor.on_accepted = [this](const uint32_t* words) {
+        if (watching_port) port_watch.flit(words, bench->kernel.now);
+        agent.port_flit(words);
+      };
       bench->monitor.on_pass = [this](unsigned bank, const uint32_t* words) {
+        if (watching_port) port_watch.pass(bank, (words[3] >> 26) & 15);
         count_pass(bank, words);
         agent.bank_pass(bank, words);
       };
@@ -132,6 +137,7 @@ class Card {
           }
           port_stall_ = 0;
         }
+        if (watching_port) port_watch.observe(probes, when);
       }
       engine_clock_ = probes.eng_clk;
     };
@@ -393,6 +399,10 @@ class Card {
   // the longest wait of a flit at the engine's flit port, in eng_clk cycles, outside engine resets
   uint64_t port_stall_longest = 0;
   Time port_stall_longest_at = 0;
+
+  // the queues behind the flit port in every cycle that it holds a flit
+  PortWatch port_watch;
+  bool watching_port = false;
 
   // The engine sweep is applied to the model once every bank has begun its own, because each
   // bank finishes its queued passes first and none passes again until the sweep ends.
@@ -1457,6 +1467,7 @@ void line_rate_phase(TestContext& context, uint16_t host_base, unsigned host_lin
   // measure in steps
   Activity from = card.activity();
   card.watch_credits(true);
+  card.watching_port = true;
   for (double done = 0; done < span_ns; done += step_ns) {
     Activity before = card.activity();
     card.bench->run_for_ns(step_ns);
@@ -1468,6 +1479,8 @@ void line_rate_phase(TestContext& context, uint16_t host_base, unsigned host_lin
   }
   Activity to = card.activity();
   card.watch_credits(false);
+  card.watching_port = false;
+  card.port_watch.report(context);
   card.bench->monitor.on_flit = nullptr;
   card.bench->monitor.on_answer = nullptr;
   double seconds = double(to.when - from.when) / 1e12;
