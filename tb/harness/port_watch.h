@@ -37,6 +37,7 @@ class PortWatch {
   void observe(const Probes& now, Time when) {
     if (!now.queues) return;
     ++cycles;
+    last_ = when;
     for (unsigned b = 0; b < 8; ++b) figures(b, now.bank[b], now);
 
     // The port's ready is registered, so the reason lies in the cycle before
@@ -96,6 +97,7 @@ class PortWatch {
       context.fail("port watch saw no eng_clk cycle with the queues probed");
       return;
     }
+    if (run_) finish_run(last_);
     context.progress("port watch: %llu of %llu eng_clk cycles with a flit held at the port",
                      (unsigned long long)stall_cycles, (unsigned long long)cycles);
     for (auto& [reason, count] : reasons)
@@ -138,7 +140,7 @@ class PortWatch {
 
   Probes previous_;
   uint64_t run_ = 0;
-  Time run_from_ = 0;
+  Time run_from_ = 0, last_ = 0;
   Probes run_start_, worst_;
   std::map<std::string, uint64_t> run_reasons_;
   std::deque<Arrival> recent_;

@@ -1603,6 +1603,75 @@ Register line_rate("line_rate", {"full"}, kEveryUnit, [](TestContext& context) {
   line_rate_phase(context, 0x4000, 16384);
 });
 
+// Five MEM_WR messages to one bank ahead of their chunks
+//
+// The host may spend its eight host-request credits on writes to one bank and send every chunk
+// after the messages, as long as the chunks keep the order of their messages. Every write must
+// complete, which needs the flit port to keep taking the chunks of the write at the head of the
+// bank's host queue.
+constexpr unsigned kHeldWrites = 5;
+
+Register host_writes_one_bank("host_writes_one_bank", {"short", "full"}, "top link engine sdram cache",
+                              [](TestContext& context) {
+  Card card(context, default_options(context));
+  if (!card.bring_up()) return;
+
+  // wait for the SDRAM initialisation, so that every write can complete
+  uint32_t status = 0;
+  bool ready = card.bench->run_until_true(
+      [&] {
+        card.bench->run_for_ns(2000);
+        return card.bench->read_register(kStatus, status) == 0 && (status & 0xE) == 0;
+      },
+      300000, 10);
+  context.check(ready, "STATUS %08x: SDRAM not ready", status);
+  context.progress("SDRAM ready at %.1f us (STATUS %08x)", card.bench->now_ns() / 1000, status);
+
+  // count the completions of the scripted writes
+  unsigned completions = 0;
+  auto forward = card.host().on_message;
+  card.host().on_message = [&, forward](const mantelet::Message& message) {
+    if (message.opcode == mantelet::OP_CMP && message.line >= kScriptBase) ++completions;
+    if (forward) forward(message);
+  };
+
+  // send the messages first, one a flit, then their chunks in the same order
+  std::vector<uint16_t> lines;
+  for (unsigned i = 0; i < kHeldWrites; ++i) lines.push_back(uint16_t(kScriptBase + 8 * i));
+  for (unsigned i = 0; i < kHeldWrites; ++i)
+    card.send(message_flit(mantelet::OP_MEM_WR, lines[i], 0x40 + i, mantelet::ST_I));
+  for (uint16_t line : lines) {
+    mantelet::Line data = mantelet::pattern_line(1, 8, line);
+    for (unsigned chunk = 0; chunk < 6; ++chunk) {
+      mantelet::Flit flit;
+      flit.type = mantelet::FLIT_DATA;
+      flit.body = mantelet::chunk_body(data, line, chunk);
+      card.send(flit);
+    }
+  }
+  context.progress("%u MEM_WR messages to bank 0 scripted ahead of their %u chunks", kHeldWrites, kHeldWrites * 6);
+
+  // watch the flit port until every write has completed
+  card.watching_port = true;
+  bool done = card.bench->run_until_true([&] { return completions == kHeldWrites; }, 40000, 100);
+  card.watching_port = false;
+  context.progress("%u of %u writes completed by %.1f us; %s; RX_REFUSED %u", completions, kHeldWrites,
+                   card.bench->now_ns() / 1000,
+                   card.host().script_done() ? "every scripted flit sent" : "scripted flits still waiting",
+                   card.read(kRxRefused, "RX_REFUSED"));
+  card.port_watch.report(context);
+  context.check(done, "%u of %u MEM_WR to one bank completed within 40 us of their messages", completions,
+                kHeldWrites);
+  if (!done) {
+    card.host().on_message = forward;
+    return;
+  }
+  card.drain(60000);
+  card.check_log_and_counters(true);
+  card.host().on_message = forward;
+  card.finish();
+});
+
 // directed cases from tests/cases
 Register scenarios("scenarios", {"short", "full"}, "top link engine", [](TestContext& context) {
   auto cases = load_scenarios(context);
