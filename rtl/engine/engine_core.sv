@@ -59,9 +59,9 @@ module engine_core
   // Decoder
 
   crossbar_t         decoded;
-  logic [BANKS-1:0]  snoop_freed, response_freed, host_freed;
-  logic [BANKS-1:0]  snoop_freed_near, response_freed_near, host_freed_near;
-  logic [BANKS-1:0]  snoop_freed_back, response_freed_back, host_freed_back;
+  logic [BANKS-1:0]  snoop_freed, response_freed;
+  logic [BANKS-1:0]  snoop_freed_near, response_freed_near;
+  logic [BANKS-1:0]  snoop_freed_back, response_freed_back;
   logic [BANKS-1:0]  bank_sweeping;
   logic              sweeping_seen;
   logic              decoder_log_valid;
@@ -82,7 +82,6 @@ module engine_core
     .flit_index     (flit_index),
     .snoop_freed    (snoop_freed_back),
     .response_freed (response_freed_back),
-    .host_freed     (host_freed_back),
     .log_valid      (decoder_log_valid),
     .log_ready      (decoder_log_ready),
     .log_entry      (decoder_log),
@@ -97,18 +96,14 @@ module engine_core
     if (reset) begin
       snoop_freed_near    <= '0;
       response_freed_near <= '0;
-      host_freed_near     <= '0;
       snoop_freed_back    <= '0;
       response_freed_back <= '0;
-      host_freed_back     <= '0;
       sweeping_seen       <= 1'b1;
     end else begin
       snoop_freed_near    <= snoop_freed;
       response_freed_near <= response_freed;
-      host_freed_near     <= host_freed;
       snoop_freed_back    <= snoop_freed_near;
       response_freed_back <= response_freed_near;
-      host_freed_back     <= host_freed_near;
       sweeping_seen       <= bank_sweeping != '0;
     end
 
@@ -282,7 +277,6 @@ module engine_core
       .host_request   (host_request),
       .snoop_freed    (snoop_freed[b]),
       .response_freed (response_freed[b]),
-      .host_freed     (host_freed[b]),
       .response_taken (response_taken[b]),
       .host_taken     (host_taken[b]),
       .thread_valid   (thread_valid[b]),

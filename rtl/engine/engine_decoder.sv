@@ -19,7 +19,6 @@ module engine_decoder
 
   input  logic [7:0]  snoop_freed,
   input  logic [7:0]  response_freed,
-  input  logic [7:0]  host_freed,
 
   output logic        log_valid,
   input  logic        log_ready,
@@ -226,39 +225,37 @@ module engine_decoder
 
   logic [4:0] snoop_room [BANKS];
   logic [4:0] response_room [BANKS];
-  logic [3:0] host_room [BANKS];
   logic       queues_have_room;
 
   always_ff @(posedge clock)
     for (int b = 0; b < BANKS; b++) begin
       logic [1:0] snoop_use;
       logic [1:0] response_use;
-      logic [1:0] host_use;
       snoop_use    = '0;
       response_use = '0;
-      host_use     = '0;
       for (int s = 0; s < 2; s++)
         if (issue_route[s].valid && issue_route[s].line[2:0] == 3'(b))
           case (issue_route[s].channel)
             CHANNEL_SNOOP:    snoop_use    = snoop_use + 1'b1;
             CHANNEL_RESPONSE: response_use = response_use + 1'b1;
-            default:          host_use     = host_use + 1'b1;
+            default:          ;
           endcase
       if (reset) begin
         snoop_room[b]    <= 5'(SNOOP_DEPTH);
         response_room[b] <= 5'(RESPONSE_DEPTH);
-        host_room[b]     <= 4'(HOST_DEPTH);
       end else begin
         snoop_room[b]    <= snoop_room[b] - 5'(snoop_use) + 5'(snoop_freed[b]);
         response_room[b] <= response_room[b] - 5'(response_use) + 5'(response_freed[b]);
-        host_room[b]     <= host_room[b] - 4'(host_use) + 4'(host_freed[b]);
       end
     end
 
+  // Leave the host queues out. Each holds one entry for each of the host's eight host-request
+  // credits, and a credit returns only after its request leaves the queue, so a host request that
+  // waits for cache room must never close the port to the snoops of every bank.
   always_comb begin
     queues_have_room = 1'b1;
     for (int b = 0; b < BANKS; b++)
-      if (snoop_room[b] < 5'(ROOM) || response_room[b] < 5'(ROOM) || host_room[b] < 4'(ROOM))
+      if (snoop_room[b] < 5'(ROOM) || response_room[b] < 5'(ROOM))
         queues_have_room = 1'b0;
   end
 

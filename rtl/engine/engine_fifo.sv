@@ -46,4 +46,11 @@ module engine_fifo #(
       read_valid <= write_valid || (read_valid && !(pop && read_next == write_pointer));
     end
 
+`ifndef SYNTHESIS
+  // Stop on a write into a full FIFO, which a writer without its credit would cause
+  always_ff @(posedge clock)
+    if (!reset && write_valid && read_valid && write_pointer == read_pointer && !pop)
+      $fatal(1, "%m: write into a full FIFO of %0d entries", DEPTH);
+`endif
+
 endmodule

@@ -25,7 +25,6 @@ module state_bank
   input  host_entry_t     host_request,
   output logic            snoop_freed,
   output logic            response_freed,
-  output logic            host_freed,
   output logic            response_taken,
   output logic            host_taken,
 
@@ -437,7 +436,6 @@ module state_bank
 
   // Return the credit of a read at its pass. A write's credit returns from the cache once the
   // write buffer has released its data.
-  assign host_freed  = pick_host;
   assign host_taken  = pick_host && !host_head.write;
   assign check_ready = pick_host && host_head.write;
 
