@@ -934,13 +934,29 @@ threads that want one bank take turns. A thread offers, in this order, a
 time-out that is due, an operation to present again (no sooner than 16 cycles
 after the pass that turned it back), and the next new operation. It never
 offers an operation while an older operation of its own on the same line is
-still open, and it presents new operations to one bank in issue order.
+still open, and it presents new operations to one bank in issue order. The
+same-line test compares a 9-bit fold of the line, so a new operation can also
+wait behind an older open operation of another line.
 
 A pass answers each thread operation with an outcome: done, present again,
 waiting for a response, or abandoned by a time-out. A ``GO`` or ``GO_FLIP``
 pass gives done for the waiting operation. A time-out pass that finds the
 request already answered gives nothing, so the slot of a time-out in flight is
 not reused until the time-out has passed its bank.
+
+Only done can reach one thread from several banks in the same cycle, from
+``GO`` and ``GO_FLIP`` passes. Every other outcome answers a pass of the
+thread's own offer. A thread has one offer taken at a time and every pass
+takes the same five stages, so at most one such outcome reaches a thread in a
+cycle. The tracker depends on this, and its simulation stops if two arrive
+together.
+
+Each tracker scans its slots, one a cycle. The scan checks a waiting request
+for its time-out, against the ``TIME`` stamp written when the waiting outcome
+arrived, and it returns the reserved cache-queue entry of an operation that
+ended without a cache action (a flip, an abandoned or a withdrawn operation).
+A due time-out is therefore found within 34 cycles, and an entry is returned
+within 34 cycles after its operation ends.
 
 Time-outs count in the inbound time base ``TIME``: the number of flits with a
 good CRC received while the receiver is trained since the card reset, of every

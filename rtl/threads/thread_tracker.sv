@@ -330,6 +330,10 @@ module thread_tracker
   logic        cand_retry;
   slots_t      cand_hot;
   logic [4:0]  cand_slot;
+  logic        choice_timeout;
+  logic        choice_retry;
+  slots_t      choice_hot;
+  logic [4:0]  choice_slot;
   slots_t      pick_hot;
   logic [4:0]  pick_slot;
   logic        timeout_due;
@@ -347,8 +351,9 @@ module thread_tracker
   logic        withdraw;
   logic        timeout_taken;
 
-  // Choose a due time-out, then a retry, a cycle before the pick. The pick checks that the
-  // choice still holds, because a DONE can clear a due flag meanwhile.
+  // Choose a due time-out, then a retry, two cycles before the pick, so that the slot entry is
+  // read from the block RAM in between. The pick checks that the choice still holds, because a
+  // DONE can clear a due flag meanwhile.
   logic due_seen;
 
   always_ff @(posedge clock)
@@ -367,18 +372,27 @@ module thread_tracker
       cand_retry   <= 1'b0;
       cand_hot     <= '0;
       cand_slot    <= '0;
+      choice_timeout <= 1'b0;
+      choice_retry   <= 1'b0;
+      choice_hot     <= '0;
+      choice_slot    <= '0;
     end else begin
-      cand_timeout <= timeout_due;
-      cand_retry   <= !timeout_due && |retry_ready;
-      cand_hot     <= pick_hot;
-      cand_slot    <= pick_slot;
+      cand_timeout   <= timeout_due;
+      cand_retry     <= !timeout_due && |retry_ready;
+      cand_hot       <= pick_hot;
+      cand_slot      <= pick_slot;
+      choice_timeout <= cand_timeout;
+      choice_retry   <= cand_retry;
+      choice_hot     <= cand_hot;
+      choice_slot    <= cand_slot;
     end
 
-  assign pick_timeout = !offer_held && !entry_lost && cand_timeout && passing_count == '0 && |(cand_hot & due);
-  assign pick_retry   = !offer_held && !entry_lost && cand_retry && |(cand_hot & retry_ready);
+  assign pick_timeout = !offer_held && !entry_lost && choice_timeout && passing_count == '0 && |(choice_hot & due);
+  assign pick_retry   = !offer_held && !entry_lost && choice_retry && |(choice_hot & retry_ready);
 
   // Pick the next new operation when neither was chosen
   assign new_ready = running && primed && !offer_held && !cand_timeout && !cand_retry &&
+                     !choice_timeout && !choice_retry &&
                      next_free && !line_conflict;
   assign pick_new  = new_ready && |(thread_room & next_bank);
 
@@ -415,11 +429,11 @@ module thread_tracker
       offer_held     <= 1'b1;
       offer_granted  <= 1'b0;
       offer_first    <= pick_new;
-      offer_hot      <= pick_new ? next_hot : cand_hot;
+      offer_hot      <= pick_new ? next_hot : choice_hot;
       offer.thread   <= THREAD;
       offer.kind     <= pick_timeout ? THREAD_TIMEOUT : pick_retry ? pick_entry.kind : next_op.kind;
       offer.line     <= pick_new ? next_op.line : pick_entry.line;
-      offer.slot     <= pick_new ? next_slot : cand_slot;
+      offer.slot     <= pick_new ? next_slot : choice_slot;
       offer.reserved <= !pick_timeout;
     end
 
@@ -456,7 +470,7 @@ module thread_tracker
 
   // Read the entry of the slot chosen to present again, a cycle ahead of its pick. The write of
   // an issue takes the port instead, so no pick uses the read of that cycle.
-  assign entry_address = issued ? offer.slot : pick_slot;
+  assign entry_address = issued ? offer.slot : cand_slot;
 
   always_ff @(posedge clock) begin
     if (issued) slot_store[{5'b10000, entry_address}] <= {offer.kind, offer.line};
@@ -524,8 +538,8 @@ module thread_tracker
 
   assign new_hot      = pick_new ? next_hot : '0;
   assign withdrawn    = withdraw_first ? offer_hot : '0;
-  assign retried      = pick_retry ? cand_hot : '0;
-  assign timed_out    = pick_timeout ? cand_hot : '0;
+  assign retried      = pick_retry ? choice_hot : '0;
+  assign timed_out    = pick_timeout ? choice_hot : '0;
   assign waiting_next = (in_flight & hit_waiting) | (waiting & ~hit_end);
 
   always_ff @(posedge clock)
