@@ -456,6 +456,18 @@ module threads_tb;
         thread_ready[b] <= go_pass[b] < 0 && ($urandom % 100) < ready_percent;
         thread_room[b] <= pool_free[b] >= 8;
       end
+
+      // Planted: copy a RETRY for thread 2 onto a second bank in the same cycle, which no bank
+      // pipeline can produce
+      if (plant == "double" && next_index[2] > 20)
+        for (int b = 0; b < 7; b++)
+          if (result_edge[b].size() != 0 && result_edge[b][$] == edge_count + PASS_CYCLES &&
+              result_word[b][$].tag[7:5] == 3'd2 && result_word[b][$].outcome == RESULT_RETRY &&
+              (result_edge[b + 1].size() == 0 || result_edge[b + 1][$] < edge_count + PASS_CYCLES)) begin
+            result_edge[b + 1].push_back(edge_count + PASS_CYCLES);
+            result_word[b + 1].push_back(result_word[b][$]);
+            break;
+          end
     end
 
     if (time_running) inbound_time <= inbound_time + (($urandom % 6) == 0 ? 32'd0 : ($urandom % 50) == 0 ? 32'd2 : 32'd1);
