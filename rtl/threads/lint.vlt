@@ -6,6 +6,3 @@ lint_off -rule UNUSEDPARAM -file "*rtl/engine/engine_pkg.sv"
 
 // A wait never lasts 65,536 flits before its time-out is found, so 16 bits of TIME are kept
 lint_off -rule UNUSEDSIGNAL -file "*rtl/threads/thread_array.sv" -match "*inbound_time*"
-
-// A fold entry fills 13 bits of the block RAM word that it shares with the slot entries
-lint_off -rule UNUSEDSIGNAL -file "*rtl/threads/thread_tracker.sv" -match "*fold_read*"

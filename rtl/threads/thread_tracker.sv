@@ -270,7 +270,7 @@ module thread_tracker
   // slot still holds that number. Laps keep counting across starts. An entry left from before a
   // card reset, or from 256 laps back, can only delay an issue.
   (* ram_style = "block" *) logic [17:0] slot_store [1024];
-  logic [17:0] fold_read;
+  logic [12:0] fold_read;
   logic [12:0] fold_entry;
   logic        holder_current;
   logic        line_conflict;
@@ -283,11 +283,11 @@ module thread_tracker
   // Write the issued operation and read the next one on the same port
   always_ff @(posedge clock) begin
     if (pick_new) slot_store[{1'b0, next_fold}] <= 18'({next_lap, next_slot});
-    fold_read <= slot_store[{1'b0, next_fold}];
+    fold_read <= slot_store[{1'b0, next_fold}][12:0];
   end
 
   always_ff @(posedge clock)
-    fold_entry <= fold_read[12:0];
+    fold_entry <= fold_read;
 
   // Test the entry and the next slot ahead of the issue. The results are stale only in the three
   // cycles after an issue, while the offer register is still full, so no issue can use them.
