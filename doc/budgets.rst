@@ -255,6 +255,11 @@ Rates
      - derived, line traffic spread evenly. The full-length run sent every
        snoop to bank 3 for 250 µs at 74.6 million a second and refused no
        flit, without line traffic.
+   * - New thread operations, all threads
+     - 180 million/s, one in 4 cycles a thread
+     - at most 9.4 million for 600 MB/s of lines
+     - 5%
+     - derived from the offer path
    * - Device cache port, 128 bits a cycle
      - 1.44 GB/s
      - 600 MB/s of SDRAM traffic and at most 400 MB/s of outbound line data
@@ -354,6 +359,28 @@ pass, or 18.75 million passes a second. Spread over the eight banks this is
 2.3 million a bank, so the bank taking every snoop runs at 86%. Line traffic
 that also concentrates on that bank is not covered, and the threads'
 ``LINE_MASK`` settings decide whether it can.
+
+Threads
+~~~~~~~
+
+A new operation goes from the tracker's offer register through the
+selection register of its bank's arbiter to the bank register, and the
+thread picks again only after the bank has taken it. A thread therefore
+issues at most one new operation in 4 cycles, 22.5 million a second, and
+the eight threads 180 million. At 64 bytes a line, 600 MB/s needs at most
+9.4 million operations a second, 5% of the issue rate. A thread whose next line is still open, or whose retries and
+time-outs take the offer first, issues more slowly. The threads share no
+logic. Only the decode of each bank's result slot is made once in the
+array for all eight trackers.
+
+Each tracker accepts one outcome other than done a cycle, which the bank
+pipeline guarantees (see the specification, Stimulus threads), and any
+number of done outcomes, one from each bank. The slot scan visits each of
+the 32 slots once in 32 cycles. A due time-out is found within 34 cycles
+(about 28 flit times), under 1% of the 4,096 flits that it measures. A
+reservation of the cache queue is returned within 34 cycles after its
+operation ends. A late return only keeps the entry counted as taken, so it
+can slow the threads but never overdraws the bank's pool.
 
 The device cache moves 128 bits a cycle, 1.44 GB/s. Fills and write-backs
 for 600 MB/s and 400 MB/s of outbound line data take 1.0 GB/s (69%), which

@@ -955,8 +955,6 @@ Each tracker scans its slots, one a cycle. The scan checks a waiting request
 for its time-out, against the ``TIME`` stamp written when the waiting outcome
 arrived, and it returns the reserved cache-queue entry of an operation that
 ended without a cache action (a flip, an abandoned or a withdrawn operation).
-A due time-out is therefore found within 34 cycles, and an entry is returned
-within 34 cycles after its operation ends.
 
 Time-outs count in the inbound time base ``TIME``: the number of flits with a
 good CRC received while the receiver is trained since the card reset, of every
