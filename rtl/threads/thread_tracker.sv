@@ -276,7 +276,8 @@ module thread_tracker
   logic        line_conflict;
   logic        next_free;
 
-  // Clear the table at configuration. Lap 0 is never current, because the card reset starts at lap 1.
+  // Clear the table at configuration. Lap 0 is never current, because a card reset starts the
+  // laps at 1.
   initial
     for (int f = 0; f < 1024; f++) slot_store[f] = '0;
 
@@ -291,7 +292,8 @@ module thread_tracker
 
   // Test the entry and the next slot ahead of the issue. The results are stale only in the three
   // cycles after an issue, while the offer register is still full, so no issue can use them.
-  assign holder_current = fold_entry[4:0] < next_slot ? fold_entry[12:5] == next_lap : fold_entry[12:5] == last_lap;
+  assign holder_current = fold_entry[4:0] < next_slot ? fold_entry[12:5] == next_lap
+                                                      : fold_entry[12:5] == last_lap;
 
   always_ff @(posedge clock)
     if (reset) begin
@@ -387,7 +389,8 @@ module thread_tracker
       choice_slot    <= cand_slot;
     end
 
-  assign pick_timeout = !offer_held && !entry_lost && choice_timeout && passing_count == '0 && |(choice_hot & due);
+  assign pick_timeout = !offer_held && !entry_lost && choice_timeout && passing_count == '0 &&
+                        |(choice_hot & due);
   assign pick_retry   = !offer_held && !entry_lost && choice_retry && |(choice_hot & retry_ready);
 
   // Pick the next new operation when neither was chosen
