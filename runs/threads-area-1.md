@@ -21,6 +21,10 @@ commit earlier, on a netlist with the same cell counts).
 | Fmax at 120 MHz, seed 1 | 106.08 MHz | 102.15 MHz |
 | Fmax at 120 MHz, seed 2 | not run | 101.17 MHz |
 
+In the whole card's cell table (`make cells`, hierarchy kept) the threads with their trackers
+take 14,867 LUT sites and the arbiters 2,377, together 17,244 against 21,969 before, and the
+whole card 72,995 LUT sites and 157 block RAMs against 77,640 and 149.
+
 The plan gives the threads 17,600 LUTs and 8 block RAMs. The LUT sites are now under it, and
 the array takes 8 block RAMs more than the plan.
 
