@@ -63,5 +63,6 @@ register's valid bit through the take into a tracker's slot flags, and on seed 2
 offer register through its bank's round robin to the arbiter's turn register. Routing takes 78%
 of either path, because the static placer spreads the eight trackers over the die. No register
 stage was added on the offer, grant or result ports. The unit tests, the plants, `make lint` and
-`make tb-short` pass. The netlist smoke test and the four-state run were not made on the new
-array, and nothing was placed inside the whole card.
+`make tb-short` pass, and `make tb-xcheck` finds no unknown signal in 20,000 samples after
+reset in either of its runs. The netlist smoke test was not made on the new array, whose block
+RAMs now write on both ports, and nothing was placed inside the whole card.
