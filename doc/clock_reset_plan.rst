@@ -353,6 +353,13 @@ in placement. A row that no run measured says so.
      - two flip-flops each way
      - 6.67
      - not measured
+   * - eng
+     - usb
+     - trace frozen flag
+     - two flip-flops, and four more ``usb_clk`` cycles before ``frozen``
+       rises
+     - 11.11
+     - not measured
    * - rx, tx
      - usb
      - trace write positions, 10 bits each, and the filled flags
