@@ -38,6 +38,7 @@ top-test: $(TOP_BUILD)/register_bus/Vtb_register_bus $(TOP_BUILD)/reference_moni
 	$(TOP_BUILD)/reference_monitor/Vtb_reference_monitor | tee $(TOP_BUILD)/reference_monitor.out
 	grep -q '^[0-9]* passed, 0 failed' $(TOP_BUILD)/reference_monitor.out
 	python3 tests/unit/top/test_pnr_summary.py
+	python3 tests/unit/top/test_check_crossings.py
 
 # Planted faults, each in its own copy of the tree and tried only by the checks that reach its line
 #

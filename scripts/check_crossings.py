@@ -1,0 +1,268 @@
+#!/usr/bin/env python3
+# Routed clock crossings against the clock and reset plan
+
+import argparse
+import json
+import re
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[1]
+PLAN = ROOT / "doc" / "clock_reset_plan.rst"
+FREQUENCY = re.compile(r'^FREQUENCY (?:PORT|NET) "([^"]+)" ([0-9.]+) MHZ;$')
+
+# Clock names of the plan
+CLOCKS = {"rx": "rx_clk", "tx": "tx_clk", "eng": "eng_clk", "usb": "usb_clk", "sdram": "sdram_clk",
+          "osc": "osc_clk", "CLKOUT": "usb_clkout", "PLL lock": "lock"}
+
+# Capturing cells of each crossing of the plan, keyed by its From, To and the start of what it
+# carries. Each path is (launch clock, capture clock, pattern of the first capturing cell). The
+# pointers and acknowledges that run back against a crossing's direction belong to it, and so do
+# the clock-divider reset and the edge-clock stop of the gearing start, which nextpnr times as
+# paths into no clock.
+DEVICE = r"memory\.core\.device\[\d\]\.port\."
+BACK = r"(read_to_write|acknowledge_to_write|wants_to_write)\."
+FORWARD = r"(write_to_read|request_to_read)\."
+CROSSINGS = [
+    ("rx", "eng", "accepted flits", [
+        ("rx", "eng", r"link\.receive\.flit_fifo\." + FORWARD),
+        ("eng", "rx", r"link\.receive\.flit_fifo\." + BACK)]),
+    ("rx", "eng", "inbound time base", [("rx", "eng", r"link\.receive\.time_crossing\.sync\.")]),
+    ("rx", "eng", "device-request credits", [("rx", "eng", r"link\.receive\.credit_crossing\.sync\.")]),
+    ("rx", "eng", "error rate exceeded", [
+        ("rx", "eng", r"link\.receive\.(error|training)_crossing\.sync\.")]),
+    ("rx", "eng", "``rx_clk`` alive", [("rx", "eng", r"link\.receive\.tick_sync\.")]),
+    ("rx", "eng", "receive status", [
+        ("rx", "eng", r"link\.(receive\.status_crossing\.(to_destination\.|destination_value)|(trained|up|refusing)_eng)"),
+        ("eng", "rx", r"link\.receive\.status_crossing\.to_source\.")]),
+    ("eng", "rx", "``hold_off``", [("eng", "rx", r"link\.receive\.hold_sync\.")]),
+    ("eng", "rx, tx", "card reset and gearing reset", [
+        ("eng", "rx", r"(link\.rx_card_reset|link_clocks\.rx_reset_crossing|traces\.rx_reset_crossing)\.to_destination\."),
+        ("eng", "tx", r"(link\.tx_card_reset|link_clocks\.tx_reset_crossing|traces\.tx_reset_crossing)\.to_destination\."),
+        ("rx", "eng", r"(link\.rx_card_reset|link_clocks\.rx_reset_crossing|traces\.rx_reset_crossing)\.to_source\."),
+        ("tx", "eng", r"(link\.tx_card_reset|link_clocks\.tx_reset_crossing|traces\.tx_reset_crossing)\.to_source\."),
+        ("eng", "<async>", r"link_clocks\.(rx|tx)_(divider|sync)")]),
+    ("rx", "tx", "link events", [
+        ("rx", "tx", r"link\.transmit\.event_fifo\." + FORWARD),
+        ("tx", "rx", r"link\.transmit\.event_fifo\." + BACK)]),
+    ("rx", "tx", "receiver trained", [("rx", "tx", r"link\.transmit\.receive_state_sync\.")]),
+    ("tx", "rx", "answers sent", [("tx", "rx", r"link\.transmit\.answers_crossing\.sync\.")]),
+    ("tx", "rx", "transmit time base", [("tx", "rx", r"link\.transmit\.time_base_crossing\.sync\.")]),
+    ("eng", "tx", "answers (64)", [
+        ("eng", "tx", r"link\.transmit\.(answer|completion|request|chunk)_fifo\." + FORWARD),
+        ("tx", "eng", r"link\.transmit\.(answer|completion|request|chunk)_fifo\." + BACK)]),
+    ("eng", "tx", "response and host-request credits", [
+        ("eng", "tx", r"link\.transmit\.(response|request)_credit_crossing\.sync\.")]),
+    ("tx", "eng", "``TX_REPLAYS``", [
+        ("tx", "eng", r"link\.transmit\.(status_crossing\.(to_destination\.|destination_value)|up_eng)"),
+        ("eng", "tx", r"link\.transmit\.status_crossing\.to_source\.")]),
+    ("usb", "eng", "link reset and engine reset", [("usb", "eng", r"(link|engine)_crossing\.sync\.")]),
+    ("eng", "sdram", "line requests", [
+        ("eng", "sdram", DEVICE + r"(commands|beats)\." + FORWARD),
+        ("sdram", "eng", DEVICE + r"(commands|beats)\." + BACK)]),
+    ("sdram", "eng", "read beats", [
+        ("sdram", "eng", DEVICE + r"returns\." + FORWARD),
+        ("eng", "sdram", DEVICE + r"returns\." + BACK)]),
+    ("sdram", "eng", "close request", [
+        ("sdram", "eng", DEVICE + r"close_to_engine\."),
+        ("eng", "sdram", DEVICE + r"acknowledge_to_sdram\.")]),
+    ("usb", "sdram", "SDRAM reset request", [("usb", "sdram", r"sdram_crossing\.sync\.")]),
+    ("eng, sdram, osc", "usb", "``STATUS`` bits", [
+        ("eng", "usb", r"status_sync\."), ("sdram", "usb", r"status_sync\."), ("osc", "usb", r"status_sync\.")]),
+    ("usb", "osc", "card reset request", [("usb", "osc", r"monitor\.(request|clear)_sync\.")]),
+    ("osc", "usb", "clear acknowledge", [("osc", "usb", r"bus\.clear_sync\.")]),
+    ("CLKOUT", "osc", "reference present", [("CLKOUT", "osc", r"monitor\.reference_sync\.")]),
+    ("PLL lock", "osc", "lock of PLL A", [("PLL lock", "osc", r"monitor\.")]),
+    ("osc", "usb, eng, sdram", "card reset", [
+        ("osc", "usb", r"card_to_usb\."), ("osc", "eng", r"card_to_eng\."), ("osc", "sdram", r"card_to_sdram\.")]),
+    ("eng", "rx, tx", "trace freeze level", [
+        ("eng", "rx", r"traces\.receive\.freeze_sync\."), ("eng", "tx", r"traces\.transmit\.freeze_sync\."),
+        ("rx", "eng", r"traces\.stopped_sync\."), ("tx", "eng", r"traces\.stopped_sync\.")]),
+    ("eng", "usb", "trace frozen flag", [("eng", "usb", r"traces\.frozen_sync\.")]),
+    ("rx, tx", "usb", "trace write positions", [
+        ("rx", "usb", r"traces\.receive\.(position_crossing\.sync|filled_sync)\."),
+        ("tx", "usb", r"traces\.transmit\.(position_crossing\.sync|filled_sync)\.")]),
+    ("rx, tx", "usb", "trace entries", []),
+    # The register access comes last, because it takes every other register that the usb_clk
+    # side writes through the handshake.
+    ("usb", "eng", "register access", [("usb", "eng", r""), ("eng", "usb", r"bus\.(answer_value|acknowledge_sync)")]),
+]
+
+
+def clock_name(event):
+    name = event.replace("posedge ", "").replace("negedge ", "").strip()
+    return name.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
+
+
+def plan_rows(path):
+    """Rows of the crossing table, each a list of cell texts."""
+    text = Path(path).read_text()
+    start = text.index("\nCrossings\n")
+    end = text.index("\nResets\n", start)
+    rows, cell = [], None
+    for line in text[start:end].splitlines():
+        if line.startswith("   * - "):
+            rows.append([line[7:].strip()])
+        elif line.startswith("     - ") and rows:
+            rows[-1].append(line[7:].strip())
+        elif line.startswith("       ") and rows and line.strip():
+            rows[-1][-1] += " " + line.strip()
+    header, body = rows[0], rows[1:]
+    if header[:5] != ["From", "To", "Carries", "Method", "Bound (ns)"]:
+        raise ValueError(f"unexpected crossing table header {header}")
+    return body
+
+
+def clocks_of(text):
+    clocks = []
+    for part in text.split(","):
+        part = part.strip()
+        if part not in CLOCKS:
+            raise ValueError(f"unknown clock {part!r} in the plan")
+        clocks.append(part)
+    return clocks
+
+
+def bounds_of(row, periods):
+    """Bound of each launch and capture pair of one plan row, or None for an untimed row."""
+    sources, sinks, text = clocks_of(row[0]), clocks_of(row[1]), row[4]
+    pairs = [(source, sink) for source in sources for sink in sinks]
+    if text.lower().startswith("none"):
+        return None
+    if text.startswith("period of the domain"):
+        return {(source, sink): 1000.0 / periods[CLOCKS[sink]] for source, sink in pairs}
+    numbers = [float(value) for value in re.findall(r"^[0-9.]+|(?<=, )[0-9.]+", text)]
+    if len(numbers) == 1:
+        return {pair: numbers[0] for pair in pairs}
+    sides = sources if len(sources) == len(numbers) else sinks
+    if len(sides) != len(numbers):
+        raise ValueError(f"bounds {text!r} do not match the clocks of row {row[:3]}")
+    bound = dict(zip(sides, numbers))
+    return {(source, sink): bound[source if sides is sources else sink] for source, sink in pairs}
+
+
+def crossing_endpoints(report):
+    """Every register input captured in a clock other than the one that launched its data."""
+    endpoints = {}
+    for net in report["detailed_net_timings"]:
+        launch = clock_name(net["event"])
+        for endpoint in net["endpoints"]:
+            capture = clock_name(endpoint["event"])
+            if launch == capture:
+                continue
+            # A path into an output pad is an I/O path, not a crossing
+            if capture == "<async>" and endpoint["cell"].endswith("$tr_io"):
+                continue
+            key = (launch, capture, endpoint["cell"], endpoint["port"])
+            endpoints[key] = max(endpoints.get(key, 0.0), max(endpoint["delay"]))
+    return endpoints
+
+
+def check(report, plan, periods, nets):
+    """Match the plan's crossings in the report. Returns table lines and failures.
+
+    Without routed nets (None) the PLL lock, which only they time, is left unchecked."""
+    failures, lines = [], []
+    rows = plan_rows(plan)
+    endpoints = crossing_endpoints(report)
+    claimed = set()
+    results = {}
+
+    # Match the entries in their own order, so that the register access takes what is left
+    for source, sink, carries, paths in CROSSINGS:
+        index = next((i for i, row in enumerate(rows) if row[0] == source and row[1] == sink
+                      and row[2].startswith(carries)), None)
+        if index is None:
+            failures.append(f"cell map {source} -> {sink} ({carries}) matches no row of the plan")
+            continue
+        row = rows[index]
+        results[index] = []
+        bounds = bounds_of(row, periods)
+        if bounds is None:
+            results[index].append((None, None, "untimed in the plan"))
+            continue
+        for launch, capture, pattern in paths:
+            bound = bounds.get((launch, capture)) or max(bounds.values())
+            if launch == "PLL lock" and nets is None:
+                results[index].append((f"{launch} -> {capture}", None, "not checked, no routed nets"))
+                continue
+            if launch == "PLL lock":
+                delays = [delay for cell, delay in nets.get("lock", []) if re.match(pattern, cell)]
+            else:
+                matched = [k for k in endpoints if clock_name_of(k[0]) == launch and clock_name_of(k[1]) == capture
+                           and k not in claimed and re.match(pattern, k[2])]
+                claimed.update(matched)
+                delays = [endpoints[k] for k in matched]
+            pair = f"{launch} -> {capture}"
+            if not delays:
+                failures.append(f"crossing {pair} ({row[2][:40]}) not found in the routed design")
+                results[index].append((pair, None, "not found"))
+                continue
+            worst = max(delays)
+            verdict = "PASS" if worst <= bound else "FAIL"
+            if verdict == "FAIL":
+                failures.append(f"crossing {pair} ({row[2][:40]}) takes {worst:.2f} ns against {bound:.2f} ns")
+            results[index].append((pair, (worst, bound, len(delays)), verdict))
+    for index, row in enumerate(rows):
+        if index not in results:
+            failures.append(f"crossing {row[0]} -> {row[1]} ({row[2][:40]}) has no cell map")
+            results[index] = [(None, None, "no cell map")]
+
+    # Every crossing in the design must be one of the plan's
+    for key in sorted(set(endpoints) - claimed):
+        failures.append(f"unlisted crossing {key[0]} -> {key[1]} into {key[2]}.{key[3]} ({endpoints[key]:.2f} ns)")
+
+    lines += ["| From | To | Carries | Paths | Endpoints | Routed delay ns | Bound ns | Result |",
+              "|---|---|---|---|---|---|---|---|"]
+    for index, row in enumerate(rows):
+        carries = row[2] if len(row[2]) <= 48 else row[2][:45] + "..."
+        for pair, figures, verdict in results[index]:
+            if figures:
+                worst, bound, count = figures
+                lines.append(f"| {row[0]} | {row[1]} | {carries} | {pair} | {count} | {worst:.2f} | {bound:.2f} | {verdict} |")
+            else:
+                lines.append(f"| {row[0]} | {row[1]} | {carries} | {pair or ''} | | | | {verdict} |")
+    return lines, failures
+
+
+def clock_name_of(name):
+    for plan_name, clock in CLOCKS.items():
+        if clock == name:
+            return plan_name
+    return name
+
+
+def read_periods(lpf):
+    periods = {}
+    for line in Path(lpf).read_text().splitlines():
+        match = FREQUENCY.match(line.strip())
+        if match:
+            periods[match.group(1)] = float(match.group(2))
+    return periods
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Check the routed crossings against the clock plan")
+    parser.add_argument("report", help="nextpnr report.json of a routed run")
+    parser.add_argument("--plan", default=str(PLAN))
+    parser.add_argument("--lpf", default=str(ROOT / "constraints" / "mantelet.lpf"))
+    parser.add_argument("--nets", help="routed net delays written after routing")
+    arguments = parser.parse_args()
+
+    print(f"check_crossings: reading {arguments.report}", file=sys.stderr)
+    try:
+        report = json.loads(Path(arguments.report).read_text())
+        nets = json.loads(Path(arguments.nets).read_text()) if arguments.nets else {}
+        lines, failures = check(report, arguments.plan, read_periods(arguments.lpf), nets)
+    except (OSError, ValueError, KeyError) as error:
+        print(f"check_crossings: FAIL cannot check: {error}")
+        return 1
+    print("\n".join(lines))
+    for failure in failures:
+        print(f"check_crossings: FAIL {failure}")
+    print(f"check_crossings: {len(failures)} failures", file=sys.stderr)
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,40 @@
+# Routed delays of the nets that the timing report leaves out
+
+import json
+import os
+
+# Take the lane pads and the PLL lock outputs, because no clock launches them and nextpnr's
+# report lists only paths that start at a register
+LANES = ("rx_lane[", "tx_lane[", "rx_fclk", "tx_fclk")
+
+lanes = []
+lock = []
+for name, cell in ctx.cells:
+    if cell.type == "TRELLIS_IO" and name.startswith(LANES):
+        for port_name, port in cell.ports:
+            net = port.net
+            if net is None or str(port_name) not in ("O", "IOLDO"):
+                continue
+            if str(port_name) == "O":
+                for user in net.users:
+                    delay = ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))
+                    lanes.append({"pad": name, "direction": "in", "net": net.name, "to": user.cell.name,
+                                  "port": str(user.port), "delay": delay})
+            else:
+                driver = net.driver
+                for user in net.users:
+                    if user.cell.name != name:
+                        continue
+                    delay = ctx.getDelayNS(ctx.getNetinfoRouteDelay(net, user))
+                    lanes.append({"pad": name, "direction": "out", "net": net.name, "from": driver.cell.name,
+                                  "port": str(driver.port), "delay": delay})
+    if cell.type == "EHXPLLL":
+        for port_name, port in cell.ports:
+            if str(port_name) == "LOCK" and port.net is not None:
+                for user in port.net.users:
+                    lock.append([user.cell.name, ctx.getDelayNS(ctx.getNetinfoRouteDelay(port.net, user))])
+
+output = os.environ.get("ROUTED_NETS", "nets.json")
+with open(output, "w") as handle:
+    json.dump({"lanes": lanes, "lock": lock}, handle, indent=1)
+print(f"routed_nets: {len(lanes)} pad nets and {len(lock)} lock sinks written to {output}")

@@ -1,0 +1,84 @@
+#!/usr/bin/env python3
+# Routed crossing check on made-up reports
+
+import json
+import subprocess
+import sys
+import tempfile
+from pathlib import Path
+
+import routed_design
+
+ROOT = Path(__file__).resolve().parents[3]
+CHECK = ROOT / "scripts" / "check_crossings.py"
+PLAN = ROOT / "doc" / "clock_reset_plan.rst"
+LPF = ROOT / "constraints" / "mantelet.lpf"
+
+
+def renamed(report):
+    for net in report["detailed_net_timings"]:
+        for endpoint in net["endpoints"]:
+            endpoint["cell"] = endpoint["cell"].replace("time_crossing", "time_stamp_crossing")
+    return report
+
+
+def tight_plan(text):
+    # Make the bound of the first row, the accepted flits, tighter than its 1.5 ns path
+    head, tail = text.split("     - Gray-pointer FIFO in block RAM, 32 entries\n     - 6.67\n", 1)
+    return head + "     - Gray-pointer FIFO in block RAM, 32 entries\n     - 0.50\n" + tail
+
+
+def dropped_row(text):
+    start = text.index("   * - eng\n     - rx\n     - ``hold_off``")
+    end = text.index("   * - eng\n     - rx, tx\n     - card reset")
+    return text[:start] + text[end:]
+
+
+CASES = [
+    # name, report, plan, nets, expected status, expected text
+    ("clean design", routed_design.report(), None, routed_design.nets(), 0, "check_crossings: 0 failures"),
+    ("crossing renamed", renamed(routed_design.report()), None, routed_design.nets(), 1,
+     "crossing rx -> eng (inbound time base"),
+    ("bound too tight", routed_design.report(), tight_plan, routed_design.nets(), 1,
+     "takes 1.50 ns against 0.50 ns"),
+    ("unlisted crossing", routed_design.report(extra=[("usb_clk", "tx_clk", "link.transmit.flag_TRELLIS_FF_Q", "M")]),
+     None, routed_design.nets(), 1, "unlisted crossing usb_clk -> tx_clk"),
+    ("crossing over its bound", routed_design.report(delay=7.0), None, routed_design.nets(), 1,
+     "takes 7.00 ns against 6.67 ns"),
+    ("plan row removed", routed_design.report(), dropped_row, routed_design.nets(), 1, "matches no row of the plan"),
+    ("lock delays missing", routed_design.report(), None, {"lanes": [], "lock": []}, 1,
+     "crossing PLL lock -> osc (lock of PLL A"),
+    ("report missing", None, None, routed_design.nets(), 1, "cannot check"),
+]
+
+
+def main():
+    passed = failed = 0
+    with tempfile.TemporaryDirectory() as folder:
+        for name, report, doctor, nets, expected_status, expected_text in CASES:
+            case = Path(folder) / name.replace(" ", "_")
+            case.mkdir()
+            if report is not None:
+                (case / "report.json").write_text(json.dumps(report))
+            (case / "nets.json").write_text(json.dumps(nets))
+            plan = PLAN
+            if doctor:
+                plan = case / "plan.rst"
+                plan.write_text(doctor(PLAN.read_text()))
+            result = subprocess.run([sys.executable, str(CHECK), str(case / "report.json"), "--plan", str(plan),
+                                     "--lpf", str(LPF), "--nets", str(case / "nets.json")],
+                                    capture_output=True, text=True)
+            text = result.stdout + result.stderr
+            if (result.returncode != 0) == bool(expected_status) and expected_text in text:
+                passed += 1
+                print(f"test_check_crossings: pass {name}: status {result.returncode}, '{expected_text}'")
+            else:
+                failed += 1
+                print(f"test_check_crossings: FAIL {name}: status {result.returncode}, expected '{expected_text}'")
+                print(text)
+    print(f"{passed} passed, {failed} failed")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
