@@ -2,26 +2,82 @@
 # Place-and-route summary
 
 import argparse
+import json
 import re
 import sys
 from pathlib import Path
 
+import check_crossings
+
 FREQUENCY = re.compile(r'^FREQUENCY (?:PORT|NET) "([^"]+)" ([0-9.]+) MHZ;$')
 FMAX = re.compile(r"Max frequency for clock\s+'([^']+)': ([0-9.]+) MHz \((PASS|FAIL) at ([0-9.]+) MHz\)")
-DELAY = re.compile(r"Max delay (.+?)\s+-> (.+?)\s*: ([0-9.]+) ns")
 UTILISATION = re.compile(r"^Info:\s+(\w+):\s+(\d+)/\s*(\d+)\s+(\d+)%")
 HOLD_COUNT = re.compile(r"(\d+) Hold/min time violations")
 HOLD_CLOCK = re.compile(r"Hold/min time violation for clock '([^']+)'")
-
-# Crossings on the snoop path, in the order a snoop takes them
-SNOOP_CROSSINGS = [("rx_clk", "eng_clk"), ("eng_clk", "tx_clk"), ("rx_clk", "tx_clk"), ("tx_clk", "rx_clk")]
+LEGALISING = re.compile(r"Strict legalising (\d+) cells")
+LEGALISED = re.compile(r"HPWL after legalise")
+REGIONS = re.compile(r"^floorplan: (\d+) of (\d+) sites asked for, margin (\d+) tiles, (\d+) fabric cells constrained")
 
 
 def clock_name(event):
     """Turn a nextpnr clock event into the clock's own name."""
-    name = event.replace("posedge ", "").replace("negedge ", "").strip()
-    name = name.replace("$glbnet$", "").replace("$TRELLIS_IO_IN", "")
-    return name
+    return check_crossings.clock_name(event)
+
+
+def read_json(path, failures, what):
+    if not path.exists():
+        failures.append(f"no {what} ({path.name})")
+        return None
+    try:
+        return json.loads(path.read_text())
+    except ValueError as error:
+        failures.append(f"{what} unreadable: {error}")
+        return None
+
+
+def hold_rows(report, clocks):
+    """Shortest routed path into each clock's registers from the same clock."""
+    shortest = {}
+    for net in report["detailed_net_timings"]:
+        launch = clock_name(net["event"])
+        for endpoint in net["endpoints"]:
+            if clock_name(endpoint["event"]) == launch:
+                shortest[launch] = min(shortest.get(launch, 1e9), min(endpoint["delay"]))
+    return {clock: shortest.get(clock) for clock in clocks}
+
+
+def snoop_path(report, nets, failures):
+    """Routed figures of the lanes at both ends of the snoop path."""
+    rows = []
+    lanes = nets.get("lanes", [])
+
+    # Measure the pad wires of the data lanes
+    for direction, prefix, label in (("in", "rx_lane[", "Receive pad to IOLOGIC, 16 lanes"),
+                                     ("out", "tx_lane[", "IOLOGIC to transmit pad, 16 lanes")):
+        delays = [lane["delay"] for lane in lanes if lane["direction"] == direction and lane["pad"].startswith(prefix)]
+        if len(delays) != 16:
+            failures.append(f"snoop path: {len(delays)} {direction} lane pads routed, expected 16")
+        rows.append((label, max(delays) if delays else None, "routed pad wire"))
+
+    # Measure the input delay and the first and last fabric registers of the lanes
+    into_gearing, from_gearing, into_serializer = [], [], []
+    for net in report["detailed_net_timings"]:
+        driver = net["driver"]
+        for endpoint in net["endpoints"]:
+            cell, port = endpoint["cell"], endpoint["port"]
+            if driver.startswith("rx_lane[") and driver == cell and port == "DI":
+                into_gearing.append(max(endpoint["delay"]))
+            elif driver.startswith("rx_lane[") and net["port"].startswith("RXDATA"):
+                from_gearing.append(max(endpoint["delay"]))
+            elif cell.startswith("tx_lane[") and port.startswith("TXDATA"):
+                into_serializer.append(max(endpoint["delay"]))
+    for label, delays, count in (("Input delay to IDDRX2F, IOLOGIC model", into_gearing, 16),
+                                 ("IDDRX2F to the first fabric register", from_gearing, 64),
+                                 ("Last fabric register to ODDRX2F", into_serializer, 64)):
+        if len(delays) != count:
+            failures.append(f"snoop path: {len(delays)} paths for '{label}', expected {count}")
+        rows.append((label, max(delays) if delays else None, "routed, arrival after the launching clock edge"))
+    return rows
 
 
 def main():
@@ -29,18 +85,16 @@ def main():
     parser.add_argument("run", help="folder of the run, holding nextpnr.log")
     parser.add_argument("--seed", required=True)
     parser.add_argument("--lpf", default="constraints/mantelet.lpf")
+    parser.add_argument("--placed", action="store_true", help="a placement without routing, judged on its estimates")
     arguments = parser.parse_args()
 
     run = Path(arguments.run)
     failures = []
+    unchecked = []
     print(f"pnr_summary: reading {run / 'nextpnr.log'}", file=sys.stderr)
 
     # Read the targets from the constraint file
-    targets = {}
-    for line in Path(arguments.lpf).read_text().splitlines():
-        match = FREQUENCY.match(line.strip())
-        if match:
-            targets[match.group(1)] = float(match.group(2))
+    targets = check_crossings.read_periods(arguments.lpf)
     if not targets:
         failures.append(f"no FREQUENCY constraint found in {arguments.lpf}")
 
@@ -53,8 +107,9 @@ def main():
 
     # Take the figures after routing, or the placement estimates when routing never finished
     routed_at = max((i for i, line in enumerate(lines) if "Routing complete" in line), default=None)
-    if routed_at is None:
+    if routed_at is None and not arguments.placed:
         failures.append("routing did not complete")
+    if routed_at is None:
         placed = [i for i, line in enumerate(lines) if FMAX.search(line)]
         start = placed[0] if placed else len(lines)
     else:
@@ -74,17 +129,21 @@ def main():
         if "ignoring clock constraint" in line or "is unconstrained" in line:
             failures.append(line.replace("Warning: ", ""))
 
+    # Check that the floorplan ran and that the strict legalisation finished
+    floorplan = [REGIONS.match(line) for line in lines]
+    floorplan = [match for match in floorplan if match]
+    legalising = [int(m.group(1)) for m in map(LEGALISING.search, lines) if m]
+    legalised = any(LEGALISED.search(line) for line in lines)
+    if not floorplan:
+        failures.append("no floorplan report in the log")
+    if not legalising or not legalised:
+        failures.append("the strict legalisation did not finish")
+
     fmax = {}
     for line in final:
         match = FMAX.search(line)
         if match:
             fmax[clock_name(match.group(1))] = (float(match.group(2)), float(match.group(4)), match.group(3))
-
-    delays = {}
-    for line in final:
-        match = DELAY.search(line)
-        if match:
-            delays[(clock_name(match.group(1)), clock_name(match.group(2)))] = float(match.group(3))
 
     # Hold: the analyser prints a count and the worst paths only when something fails, so an
     # absent count means zero only where the final analysis is seen to have run
@@ -93,7 +152,10 @@ def main():
     hold_clocks = sorted({clock_name(m.group(1)) for m in map(HOLD_CLOCK.search, final) if m})
     if not analysed:
         hold = None
-        failures.append("hold not checked: no post-route timing analysis in the log")
+        if arguments.placed:
+            unchecked.append("hold, because the design is not routed")
+        else:
+            failures.append("hold not checked: no post-route timing analysis in the log")
     else:
         hold = sum(hold_counts)
         if hold_clocks and not hold:
@@ -109,10 +171,26 @@ def main():
     if not utilisation:
         failures.append("no utilisation table in the log")
 
+    report = read_json(run / "report.json", failures, "timing report")
+
     # Write the summary
-    output = [f"# Place and route, seed {arguments.seed}", ""]
-    output.append("Routed." if routed_at is not None else "Not routed: figures are placement estimates.")
+    output = [f"# {'Placement' if arguments.placed else 'Place and route'}, seed {arguments.seed}", ""]
+    if routed_at is not None:
+        output.append("Routed.")
+    else:
+        output.append("Not routed: figures are placement estimates.")
+    if floorplan:
+        asked, sites, margin, cells = floorplan[-1].groups()
+        output.append(f"Floorplan: {cells} fabric cells in regions, {asked} of {sites} LUT sites asked for, "
+                      f"margin {margin} tiles.")
+    if legalising:
+        state = "finished" if legalised else "did not finish"
+        output.append(f"Strict legalisation of {legalising[-1]} cells {state}.")
+    elapsed = run / "time.txt"
+    if elapsed.exists():
+        output.append(f"Run time: {elapsed.read_text().strip()}.")
     output.append("")
+
     output += ["| Clock | Target MHz | Fmax MHz | Result |", "|---|---|---|---|"]
     for clock, target in targets.items():
         if clock in fmax:
@@ -127,34 +205,58 @@ def main():
         failures.append(f"clock {clock} has no constraint of its own in the LPF")
         output.append(f"| {clock} | {constraint:.2f} (derived) | {achieved:.2f} | {verdict} |")
 
-    output += ["", "| Crossing | Routed delay ns | Faster period ns | Result |", "|---|---|---|---|"]
-    for (source, sink), delay in sorted(delays.items()):
-        periods = [1000.0 / targets[c] for c in (source, sink) if c in targets]
-        limit = min(periods) if periods else None
-        if limit is None:
-            verdict = "no period (pin or async)"
-        elif delay < limit:
-            verdict = "PASS"
-        else:
-            verdict = "FAIL"
-            failures.append(f"crossing {source} -> {sink} takes {delay:.2f} ns against {limit:.2f} ns")
-        marker = " (snoop path)" if (source, sink) in SNOOP_CROSSINGS else ""
-        limit_text = f"{limit:.2f}" if limit else ""
-        output.append(f"| {source} -> {sink}{marker} | {delay:.2f} | {limit_text} | {verdict} |")
-    for crossing in SNOOP_CROSSINGS:
-        if crossing not in delays:
-            failures.append(f"snoop-path crossing {crossing[0]} -> {crossing[1]} not reported")
-            output.append(f"| {crossing[0]} -> {crossing[1]} (snoop path) | | | not reported |")
-
-    output += ["", "| Resource | Used | Available | Share |", "|---|---|---|---|"]
-    for name, used, available, share in utilisation:
-        output.append(f"| {name} | {used} | {available} | {share}% |")
-
+    # Hold of every clock
     if hold is None:
         output += ["", "Hold: not checked, because the post-route timing analysis is missing.", ""]
     else:
         named = f" on {', '.join(hold_clocks)}" if hold_clocks else ""
         output += ["", f"Hold: {hold} violations after routing{named}.", ""]
+        output += ["| Clock | Hold violations | Shortest path ns |", "|---|---|---|"]
+        shortest = hold_rows(report, targets) if report else {}
+        for clock in targets:
+            violations = sum(1 for line in final if f"Hold/min time violation for clock '" in line
+                             and clock_name(HOLD_CLOCK.search(line).group(1)) == clock)
+            value = shortest.get(clock)
+            text = f"{value:.2f}" if value is not None else "no path timed"
+            output.append(f"| {clock} | {violations} | {text} |")
+        output.append("")
+
+    # Crossings of the clock plan
+    nets_path = run / "nets.json"
+    nets = None
+    if arguments.placed:
+        unchecked.append("the PLL lock crossing, because its delay needs routed nets")
+    else:
+        nets = read_json(nets_path, failures, "routed net delays") or {}
+    if report:
+        try:
+            table, crossing_failures = check_crossings.check(report, check_crossings.PLAN, targets, nets)
+        except (ValueError, KeyError) as error:
+            table, crossing_failures = [], [f"crossings not checked: {error}"]
+        kind = "routed" if routed_at is not None else "estimated after placement"
+        output += [f"Crossings of the clock and reset plan, delays {kind}:", ""] + table + [""]
+        failures += crossing_failures
+
+    # Lanes at both ends of the snoop path
+    if arguments.placed:
+        unchecked.append("the routed snoop path, because the design is not routed")
+    elif report:
+        rows = snoop_path(report, nets, failures)
+        output += ["Lanes of the snoop path, routed:", "", "| Stage | Worst ns | Basis |", "|---|---|---|"]
+        for label, value, basis in rows:
+            text = f"{value:.3f}" if value is not None else "not found"
+            output.append(f"| {label} | {text} | {basis} |")
+        output += ["", "The LVDS buffers and the IDDRX2F and ODDRX2F cells themselves have no delay in "
+                   "nextpnr's timing model, so these rows leave them out.", ""]
+
+    output += ["| Resource | Used | Available | Share |", "|---|---|---|---|"]
+    for name, used, available, share in utilisation:
+        output.append(f"| {name} | {used} | {available} | {share}% |")
+    output.append("")
+
+    if unchecked:
+        output.append("Not checked: " + "; ".join(unchecked) + ".")
+        output.append("")
     if failures:
         output.append("## Failures")
         output.append("")
