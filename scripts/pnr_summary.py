@@ -116,12 +116,12 @@ def main():
         start = routed_at
     final = lines[start:]
 
-    # Take crashes from the console output, which the log never sees
+    # Take crashes and the floorplan's report from the console output, which the log never sees
     console = run / "nextpnr.out"
-    if console.exists():
-        for line in console.read_text(errors="replace").splitlines():
-            if line.startswith(("terminate called", "  what():")) or "Assertion failure" in line:
-                failures.append(f"nextpnr crashed: {line.strip()}")
+    console_lines = console.read_text(errors="replace").splitlines() if console.exists() else []
+    for line in console_lines:
+        if line.startswith(("terminate called", "  what():")) or "Assertion failure" in line:
+            failures.append(f"nextpnr crashed: {line.strip()}")
 
     for line in lines:
         if line.startswith("ERROR:"):
@@ -130,7 +130,7 @@ def main():
             failures.append(line.replace("Warning: ", ""))
 
     # Check that the floorplan ran and that the strict legalisation finished
-    floorplan = [REGIONS.match(line) for line in lines]
+    floorplan = [REGIONS.match(line) for line in console_lines]
     floorplan = [match for match in floorplan if match]
     legalising = [int(m.group(1)) for m in map(LEGALISING.search, lines) if m]
     legalised = any(LEGALISED.search(line) for line in lines)

@@ -14,8 +14,9 @@ SUMMARY = ROOT / "scripts" / "pnr_summary.py"
 LPF = ROOT / "constraints" / "mantelet.lpf"
 
 # A routed run in nextpnr's words, every clock passing and no hold line
-CLEAN = """floorplan: 80536 of 83640 sites asked for, margin 3 tiles, 120394 fabric cells constrained, none left free
-Info: Device utilisation:
+CONSOLE = "floorplan: 80536 of 83640 sites asked for, margin 6 tiles, 120394 fabric cells constrained, none left free\n"
+
+CLEAN = """Info: Device utilisation:
 Info: 	          TRELLIS_IO:   136/  365    37%
 Info: 	          TRELLIS_FF: 20000/83640    23%
 Info: Strict legalising 120394 cells...
@@ -66,8 +67,8 @@ CASES = [
      routed_design.nets(), [], 1, "Hold: not checked"),
     ("legalisation unfinished", lambda t: t.replace("Info: HPWL after legalise", "Info: HPWL"), routed_design.report(),
      routed_design.nets(), [], 1, "the strict legalisation did not finish"),
-    ("floorplan missing", lambda t: t.replace("floorplan: ", "plan: "), routed_design.report(), routed_design.nets(),
-     [], 1, "no floorplan report in the log"),
+    ("floorplan missing", lambda t: t, routed_design.report(), routed_design.nets(), ["no console"], 1,
+     "no floorplan report in the log"),
     ("crossing over its bound", lambda t: t, routed_design.report(delay=7.0), routed_design.nets(), [], 1,
      "takes 7.00 ns against 6.67 ns"),
     ("routed net delays missing", lambda t: t, routed_design.report(), None, [], 1, "no routed net delays"),
@@ -86,6 +87,9 @@ def main():
             run = Path(folder) / name.replace(" ", "_")
             run.mkdir()
             (run / "nextpnr.log").write_text(doctor(CLEAN))
+            if "no console" not in options:
+                (run / "nextpnr.out").write_text(CONSOLE)
+            options = [option for option in options if option != "no console"]
             if report is not None:
                 (run / "report.json").write_text(json.dumps(report))
             if nets is not None:
