@@ -9,7 +9,7 @@ DEVICE := --85k --package CABGA756 --speed 8
 PNR_SEED := 1
 PNR_SEEDS := 2 3 4
 
-.PHONY: lint synth pack pnr-full pnr-seeds pnr-regions cells
+.PHONY: lint synth pack pnr-full pnr-seeds cells
 
 
 # Lint
@@ -62,22 +62,27 @@ pnr-seeds:
 
 # One seed: every clock constrained, nothing eased, a summary even when timing fails.
 #
-# The floorplan of scripts/floorplan.py is left out, because with the whole card in it the
-# static placer's strict legalisation did not finish in 40 minutes at 92% of the logic cells.
-pnr-seed-%: $(FLOW)/mantelet.json
+# The floorplan sizes its regions from the packed netlist, and the routed checks read the report,
+# the routed net delays and the clock plan.
+pnr-seed-%: $(FLOW)/mantelet.json scripts/floorplan.py
 	rm -rf $(FLOW)/seed-$* && mkdir -p $(FLOW)/seed-$*
-	-nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --seed $* --placer static \
+	-FLOORPLAN_REGIONS=$(FLOW)/seed-$*/regions.json ROUTED_NETS=$(FLOW)/seed-$*/nets.json /usr/bin/time -f "%e s" -o $(FLOW)/seed-$*/time.txt \
+	  nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --seed $* --placer static \
+	  --pre-place scripts/floorplan.py --post-route scripts/routed_nets.py \
 	  --write $(FLOW)/seed-$*/routed.json --textcfg $(FLOW)/seed-$*/mantelet.config \
 	  --report $(FLOW)/seed-$*/report.json --detailed-timing-report --log $(FLOW)/seed-$*/nextpnr.log > $(FLOW)/seed-$*/nextpnr.out 2>&1
 	-ecppack --compress $(FLOW)/seed-$*/mantelet.config $(FLOW)/seed-$*/mantelet.bit
-	python3 scripts/placement_image.py $(FLOW)/seed-$*/routed.json $(FLOW)/seed-$*/placement.png || true
+	python3 scripts/placement_image.py $(FLOW)/seed-$*/routed.json $(FLOW)/seed-$*/placement.png $(FLOW)/seed-$*/regions.json || true
 	python3 scripts/pnr_summary.py --seed $* --lpf $(LPF) $(FLOW)/seed-$* > $(FLOW)/seed-$*/summary.md; \
 	  status=$$?; cat $(FLOW)/seed-$*/summary.md; exit $$status
 
-# The committed seed with the placement regions of the floorplan document
-pnr-regions: $(FLOW)/mantelet.json scripts/floorplan.py
-	rm -rf $(FLOW)/regions-$(PNR_SEED) && mkdir -p $(FLOW)/regions-$(PNR_SEED)
-	-nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --seed $(PNR_SEED) --placer static --pre-place scripts/floorplan.py \
-	  --report $(FLOW)/regions-$(PNR_SEED)/report.json --detailed-timing-report \
-	  --log $(FLOW)/regions-$(PNR_SEED)/nextpnr.log > $(FLOW)/regions-$(PNR_SEED)/nextpnr.out 2>&1
-	python3 scripts/pnr_summary.py --seed $(PNR_SEED) --lpf $(LPF) $(FLOW)/regions-$(PNR_SEED)
+# Placement alone on one seed with the floorplan, to time the legaliser and read the estimates
+pnr-place-%: $(FLOW)/mantelet.json scripts/floorplan.py
+	rm -rf $(FLOW)/place-$* && mkdir -p $(FLOW)/place-$*
+	-FLOORPLAN_REGIONS=$(FLOW)/place-$*/regions.json /usr/bin/time -f "%e s" -o $(FLOW)/place-$*/time.txt \
+	  nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --seed $* --placer static --pre-place scripts/floorplan.py --no-route \
+	  --write $(FLOW)/place-$*/placed.json --report $(FLOW)/place-$*/report.json --detailed-timing-report \
+	  --log $(FLOW)/place-$*/nextpnr.log > $(FLOW)/place-$*/nextpnr.out 2>&1
+	python3 scripts/placement_image.py $(FLOW)/place-$*/placed.json $(FLOW)/place-$*/placement.png $(FLOW)/place-$*/regions.json || true
+	python3 scripts/pnr_summary.py --seed $* --lpf $(LPF) --placed $(FLOW)/place-$* > $(FLOW)/place-$*/summary.md; \
+	  status=$$?; cat $(FLOW)/place-$*/summary.md; exit $$status

@@ -1,73 +1,77 @@
 # Mantelet floorplan
 
-# Regions as (name, x0, y0, x1, y1), inclusive, in nextpnr's tile coordinates of the LFE5U-85F.
-# Block RAM rows lie at y 22, 46, 70 and 82, and each bank column below holds at least nine
-# DP16KD sites in every block RAM row it crosses.
-REGIONS = [
-    ("receive", 2, 2, 21, 93),
-    ("transmit", 106, 2, 124, 93),
-    ("receive_ram", 2, 24, 21, 93),
-    ("transmit_ram", 106, 24, 124, 93),
-    ("top", 22, 2, 105, 23),
-    ("top_band", 2, 2, 124, 23),
-    ("bank0", 22, 24, 42, 57),
-    ("bank1", 43, 24, 63, 57),
-    ("bank2", 64, 24, 84, 57),
-    ("bank3", 85, 24, 105, 57),
-    ("bank4", 22, 58, 42, 93),
-    ("bank5", 43, 58, 63, 93),
-    ("bank6", 64, 58, 84, 93),
-    ("bank7", 85, 58, 105, 93),
-]
+import json
+import os
 
-# Hierarchical name prefixes of each region, the first match winning
-PREFIXES = [("engine.core.bank[%d]." % b, "bank%d" % b) for b in range(8)] + [
+# Units by hierarchical name prefix, the first match winning
+PREFIXES = [(f"engine.core.bank[{b}].", f"bank{b}") for b in range(8)] + [
+    (f"engine.core.collect[{b}].", f"bank{b}") for b in range(8)] + [
+    (f"threads.thread[{t}].", f"thread{t}") for t in range(8)] + [
+    ("threads.", "arbiters"),
+    ("engine.core.decoder", "decoder"),
+    ("engine.core.encoder", "collectors"),
+    ("engine.core.answer_", "collectors"),
+    ("engine.", "crossbar"),
     ("link.capture.", "receive"),
     ("link.receive.", "receive"),
-    ("link.rx_card_reset.", "receive"),
+    ("link.rx_", "receive"),
+    ("link.control.", "receive"),
     ("link_clocks.rx_", "receive"),
-    ("link.transmit.", "transmit"),
-    ("link.serializer.", "transmit"),
-    ("link.tx_card_reset.", "transmit"),
-    ("link_clocks.tx_", "transmit"),
     ("traces.receive.", "receive"),
     ("traces.rx_", "receive"),
+    ("link.transmit.", "transmit"),
+    ("link.serializer.", "transmit"),
+    ("link.tx_", "transmit"),
+    ("link_clocks.tx_", "transmit"),
     ("traces.transmit.", "transmit"),
     ("traces.tx_", "transmit"),
-    ("cache.", "top_band"),
-    ("memory.", "top_band"),
-    ("bus.", "top"),
-    ("usb.", "top"),
-    ("registers.", "top"),
-    ("log.", "top"),
-    ("monitor.", "top"),
-    ("quiesce.", "top"),
-    ("status_sync.", "top"),
-    ("card_to_", "top"),
-    ("link_crossing.", "top"),
-    ("engine_crossing.", "top"),
-    ("sdram_crossing.", "top"),
+    ("cache.", "cache"),
+    ("memory.", "memory"),
+    ("link", "control"),
+    ("traces.", "control"),
+    ("", "control"),
 ]
 
-# Only fabric cells move, because I/O logic, clocks and PLLs have their sites already
+# Layout
+#
+# The receive and transmit links take a strip beside their pins on the left and right edges.
+# Between them the bands run from the top, where the SDRAM and USB pins are: the register bus
+# and SDRAM controllers, the device cache, the banks with the decoder on the left and the answer
+# collectors on the right, and the threads. Each strip, band and region gets a share of the die
+# in proportion to the cells of its units, so the layout follows the netlist.
+STRIPS = ["receive", None, "transmit"]
+BANDS = [
+    ["control", "memory"],
+    ["cache"],
+    ["decoder"] + [f"bank{b}" for b in range(8)] + ["collectors"],
+    [f"thread{t}" for t in range(8)],
+]
+
+# The crossbar and the thread arbiters join every region of their band, so they may use the
+# whole band.
+SPANS = {"crossbar": 2, "arbiters": 3}
+
+# Let each region reach this many tiles into its neighbours, so that the legaliser finds room
+# for a cell whose solver position lies just outside its region
+MARGIN = int(os.environ.get("FLOORPLAN_MARGIN", "6"))
+
+# Leave block RAM sites spare in a region's RAM area
+RAM_SPARE = 1.1
+
 FABRIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"}
 
-# Keep the block RAM of the link sides out of the row at y 22, which the device cache, the log and
-# the SDRAM read FIFOs need almost whole
-RAM_REGIONS = {"receive": "receive_ram", "transmit": "transmit_ram"}
 
-
-def region_of(name):
-    for prefix, region in PREFIXES:
+def unit_of(name):
+    for prefix, unit in PREFIXES:
         if name.startswith(prefix):
-            return region
+            return unit
     return None
 
 
 # Join the cells that must share a slice: carry chains, distributed RAM with its write slice,
-# wide-function muxes, and a flip-flop with the LUT on its DI input, which a flip-flop reaches only
-# inside its slice. The legaliser cannot split such a group between regions, so each group takes
-# the region that most of its named cells ask for.
+# and a flip-flop with the LUT on its DI input, which a flip-flop reaches only inside its slice.
+# The legaliser cannot split such a group between regions, so each group takes the region that
+# most of its cells ask for.
 parent = {}
 
 
@@ -78,21 +82,21 @@ def root(name):
 
 
 def join(first, second):
-    parent[root(first)] = root(second)
+    first, second = root(first), root(second)
+    if first != second:
+        parent[first] = second
 
 
 for name, net in ctx.nets:
     driver = net.driver
     if driver.cell is None or driver.cell.type not in ("TRELLIS_COMB", "TRELLIS_RAMW"):
         continue
-    users = []
     for user in net.users:
-        users.append((user.cell.name, user.cell.type, str(user.port)))
-    for user, kind, port in users:
+        port = str(user.port)
         if driver.cell.type == "TRELLIS_RAMW" or port in ("FCI", "FXA", "FXB"):
-            join(user, driver.cell.name)
-        elif kind == "TRELLIS_FF" and port == "DI":
-            join(user, driver.cell.name)
+            join(user.cell.name, driver.cell.name)
+        elif user.cell.type == "TRELLIS_FF" and port == "DI":
+            join(user.cell.name, driver.cell.name)
 
 # Place a link flip-flop whose clock belongs to the other side with its clock rather than its
 # module, because the crossings of the transmit link keep their receive-side registers in that
@@ -109,19 +113,19 @@ def side_of(name, cell):
     for port_name, port in cell.ports:
         if port_name == "CLK" and port.net is not None:
             for clock, side in SIDES.items():
-                if port.net.name.endswith(clock) and side != region_of(name):
+                if port.net.name.endswith(clock) and side != unit_of(name):
                     return side
     return None
 
 
-# Give a link LUT the side of the flip-flops that its logic feeds, walking back a few levels, so
-# that the logic in front of a moved register moves with it
 sides = {}
 for name, cell in ctx.cells:
     side = side_of(name, cell)
     if side:
         sides[name] = side
 
+# Give a link LUT the side of the flip-flops that its logic feeds, walking back a few levels, so
+# that the logic in front of a moved register moves with it
 for level in range(6):
     found = {}
     for name, net in ctx.nets:
@@ -145,32 +149,154 @@ votes = {}
 for name, cell in ctx.cells:
     if cell.type in FABRIC:
         side = sides.get(name)
-        region = side or region_of(name)
-        if region is not None:
-            group = votes.setdefault(root(name), {})
-            group[region] = group.get(region, 0) + (2 if side else 1)
+        unit = side or unit_of(name)
+        group = votes.setdefault(root(name), {})
+        group[unit] = group.get(unit, 0) + (2 if side else 1)
 
-# Create the regions
-for region, x0, y0, x1, y1 in REGIONS:
+placement = {}
+for name, cell in ctx.cells:
+    if cell.type in FABRIC:
+        group = votes[root(name)]
+        placement[name] = max(sorted(group), key=group.get)
+
+# Count the demand of each unit in LUT sites. A distributed RAM's write slice blocks the two
+# LUTs of its slice, and a slice holds two flip-flops for its two LUTs, so the larger of the
+# LUT sites and the flip-flops sets the area.
+luts, flipflops, rams = {}, {}, {}
+for name, cell in ctx.cells:
+    unit = placement.get(name)
+    if unit is None:
+        continue
+    if cell.type == "TRELLIS_COMB":
+        luts[unit] = luts.get(unit, 0) + 1
+    elif cell.type == "TRELLIS_RAMW":
+        luts[unit] = luts.get(unit, 0) + 2
+    elif cell.type == "TRELLIS_FF":
+        flipflops[unit] = flipflops.get(unit, 0) + 1
+    elif cell.type == "DP16KD":
+        rams[unit] = rams.get(unit, 0) + 1
+units = sorted(set(luts) | set(flipflops) | set(rams))
+demand = {unit: max(luts.get(unit, 0), flipflops.get(unit, 0), 1) for unit in units}
+
+# Read the fabric
+lut_sites = {}
+ram_sites = []
+for bel in ctx.getBels():
+    kind = str(ctx.getBelType(bel))
+    location = ctx.getBelLocation(bel)
+    if kind == "TRELLIS_COMB":
+        lut_sites[(location.x, location.y)] = lut_sites.get((location.x, location.y), 0) + 1
+    elif kind == "DP16KD":
+        ram_sites.append((location.x, location.y))
+columns = sorted({x for x, _ in lut_sites})
+rows = sorted({y for _, y in lut_sites})
+left, right, top, bottom = columns[0], columns[-1], rows[0], rows[-1]
+per_row = len(columns) * lut_sites[(left, top)]
+
+
+def capacity(x0, y0, x1, y1):
+    return sum(count for (x, y), count in lut_sites.items() if x0 <= x <= x1 and y0 <= y <= y1)
+
+
+def ram_capacity(x0, y0, x1, y1):
+    return sum(1 for x, y in ram_sites if x0 <= x <= x1 and y0 <= y <= y1)
+
+
+def split(first, last, weights, sites):
+    """Cut first..last into runs of tiles whose sites follow the weights."""
+    total = sum(weights)
+    bounds = []
+    start = first
+    done = 0.0
+    for index, weight in enumerate(weights):
+        done += weight
+        if index == len(weights) - 1:
+            end = last
+        else:
+            target = sites(first, last) * done / total
+            end = start
+            while end < last and sites(first, end) < target:
+                end += 1
+            end = max(start, min(end, last - (len(weights) - 1 - index)))
+        bounds.append((start, end))
+        start = end + 1
+    return bounds
+
+
+band_units = {unit for band in BANDS for unit in band}
+strip_demand = [demand.get(unit, 0) if unit else 0 for unit in STRIPS]
+strip_demand[1] = sum(demand.get(unit, 0) for unit in units if unit not in STRIPS)
+strip_bounds = split(left, right, strip_demand, lambda a, b: (b - a + 1) * len(rows))
+middle_x0, middle_x1 = strip_bounds[1]
+
+rectangles = {}
+for unit, (x0, x1) in zip(STRIPS, strip_bounds):
+    if unit:
+        rectangles[unit] = (x0, top, x1, bottom)
+
+# Share the middle between the bands, each band carrying the units that span it
+band_demand = [sum(demand.get(unit, 0) for unit in band) for band in BANDS]
+for unit, band in SPANS.items():
+    band_demand[band] += demand.get(unit, 0)
+band_bounds = split(top, bottom, band_demand, lambda a, b: capacity(middle_x0, a, middle_x1, b))
+for band, (y0, y1) in zip(BANDS, band_bounds):
+    weights = [demand.get(unit, 0) + 1 for unit in band]
+    for unit, (x0, x1) in zip(band, split(middle_x0, middle_x1, weights, lambda a, b: capacity(a, y0, b, y1))):
+        rectangles[unit] = (x0, y0, x1, y1)
+for unit, band in SPANS.items():
+    rectangles[unit] = (middle_x0, band_bounds[band][0], middle_x1, band_bounds[band][1])
+
+
+def grow(rectangle, steps):
+    x0, y0, x1, y1 = rectangle
+    return (max(left, x0 - steps), max(top, y0 - steps), min(right, x1 + steps), min(bottom, y1 + steps))
+
+
+# Widen each region by the margin, and give its block RAM an area of its own, grown one tile at
+# a time until it holds the unit's DP16KD with some to spare
+regions = {}
+for unit in units:
+    base = rectangles.get(unit, rectangles["control"])
+    regions[unit] = grow(base, MARGIN)
+    need = rams.get(unit, 0)
+    if need:
+        area = regions[unit]
+        while ram_capacity(*area) < need * RAM_SPARE and area != (left, top, right, bottom):
+            area = grow(area, 1)
+        regions[unit + "_ram"] = area
+
+for region, (x0, y0, x1, y1) in regions.items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
 
 # Constrain the fabric cells
-counts = {region: 0 for region, *_ in REGIONS}
-free = 0
 for name, cell in ctx.cells:
-    if cell.type not in FABRIC:
+    unit = placement.get(name)
+    if unit is None:
         continue
-    group = votes.get(root(name))
-    if not group:
-        free += 1
-        continue
-    region = max(sorted(group), key=group.get)
-    if cell.type == "DP16KD":
-        region = RAM_REGIONS.get(region, region)
+    region = unit + "_ram" if cell.type == "DP16KD" else unit
     ctx.constrainCellToRegion(name, region)
-    counts[region] += 1
 
-# Report the cells of each region
-for region, count in counts.items():
-    print(f"floorplan: {count} cells in {region}")
-print(f"floorplan: {free} fabric cells left free")
+# Report each region against the cells that it holds
+table = []
+for unit in units:
+    x0, y0, x1, y1 = regions[unit]
+    sites = capacity(x0, y0, x1, y1)
+    fill = demand[unit] / sites
+    line = (f"floorplan: {unit:10s} x {x0:3d} to {x1:3d}, y {y0:2d} to {y1:2d}: {luts.get(unit, 0):6d} LUT sites, "
+            f"{flipflops.get(unit, 0):6d} flip-flops in {sites:6d} sites ({100 * fill:.0f}%)")
+    if rams.get(unit):
+        area = regions[unit + "_ram"]
+        line += f", {rams[unit]} DP16KD in {ram_capacity(*area)} sites"
+    print(line)
+    table.append({"unit": unit, "region": regions[unit], "core": rectangles.get(unit, rectangles["control"]),
+                  "luts": luts.get(unit, 0),
+                  "flipflops": flipflops.get(unit, 0), "rams": rams.get(unit, 0), "sites": sites})
+total = sum(demand.values())
+print(f"floorplan: {total} of {capacity(left, top, right, bottom)} sites asked for, margin {MARGIN} tiles, "
+      f"{len(placement)} fabric cells constrained, none left free")
+
+# Write the regions for the placement picture
+output = os.environ.get("FLOORPLAN_REGIONS")
+if output:
+    with open(output, "w") as handle:
+        json.dump(table, handle, indent=1)

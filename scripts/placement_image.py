@@ -19,6 +19,10 @@ COLOURS = [
     ("link", (220, 60, 60)),
 ] + [(f"engine.core.bank[{b}].", (60, 110, 230) if b % 2 == 0 else (40, 190, 210)) for b in range(8)] + [
     ("engine", (150, 150, 240)),
+] + [(f"threads.thread[{t}].", (200, 90, 150) if t % 2 == 0 else (230, 130, 190)) for t in range(8)] + [
+    ("threads", (170, 60, 120)),
+    ("cache", (110, 200, 110)),
+    ("traces", (200, 200, 200)),
     ("memory", (230, 210, 60)),
     ("log", (240, 170, 30)),
     ("registers", (160, 80, 200)),
@@ -30,7 +34,6 @@ COLOURS = [
 OTHER = (90, 90, 90)
 BACKGROUND = (16, 16, 24)
 OUTLINE = (235, 235, 235)
-REGION = re.compile(r'\("(\w+)", (\d+), (\d+), (\d+), (\d+)\)')
 
 
 def unit_of(name):
@@ -55,8 +58,8 @@ def write_png(path, width, height, pixels):
 
 
 def main():
-    if len(sys.argv) != 3:
-        print("usage: placement_image.py routed.json picture.png", file=sys.stderr)
+    if len(sys.argv) not in (3, 4):
+        print("usage: placement_image.py routed.json picture.png [regions.json]", file=sys.stderr)
         return 2
     design = json.load(open(sys.argv[1]))
     module = next(m for m in design["modules"].values() if m.get("attributes", {}).get("top"))
@@ -86,10 +89,10 @@ def main():
             for column in range(x * SCALE, x * SCALE + SCALE - 1):
                 pixels[row][column] = shade
 
-    # Outline the floorplan regions
-    floorplan = Path(__file__).with_name("floorplan.py")
-    for match in REGION.finditer(floorplan.read_text() if floorplan.exists() else ""):
-        x0, y0, x1, y1 = (int(value) for value in match.groups()[1:])
+    # Outline the floorplan regions, without their margins where the floorplan gave one
+    regions = json.load(open(sys.argv[3])) if len(sys.argv) == 4 and Path(sys.argv[3]).exists() else []
+    for entry in regions:
+        x0, y0, x1, y1 = entry.get("core", entry["region"])
         for column in range(x0 * SCALE, min(width, (x1 + 1) * SCALE)):
             for row in (y0 * SCALE, min(height, (y1 + 1) * SCALE) - 1):
                 pixels[row][column] = OUTLINE
