@@ -191,7 +191,6 @@ for bel in ctx.getBels():
 columns = sorted({x for x, _ in lut_sites})
 rows = sorted({y for _, y in lut_sites})
 left, right, top, bottom = columns[0], columns[-1], rows[0], rows[-1]
-per_row = len(columns) * lut_sites[(left, top)]
 
 
 def capacity(x0, y0, x1, y1):
@@ -223,7 +222,7 @@ def split(first, last, weights, sites):
     return bounds
 
 
-band_units = {unit for band in BANDS for unit in band}
+# Cut the columns into the link strips and the middle
 strip_demand = [demand.get(unit, 0) if unit else 0 for unit in STRIPS]
 strip_demand[1] = sum(demand.get(unit, 0) for unit in units if unit not in STRIPS)
 strip_bounds = split(left, right, strip_demand, lambda a, b: (b - a + 1) * len(rows))
