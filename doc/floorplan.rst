@@ -2,104 +2,377 @@ Mantelet floorplan
 ==================
 
 The floorplan follows the frozen board. Inbound lanes land on the left edge
-and outbound lanes leave on the right, so the receive link sits against the
-left banks and the transmit link against the right banks. The eight state
-banks fill the middle band between them, each in a region of its own, and the
-register bus, the USB interface, the reference monitor, the violation log and
-the SDRAM controllers sit under the top banks that hold the USB bridge and
-both SDRAMs. The decoder, the crossbar, the answer collector and the encoder
-are left free, so the placer puts them on the routes between the links and
-the banks.
+and outbound lanes leave on the right, so the receive link takes a strip of
+columns against the left banks and the transmit link a strip against the
+right banks, each the full height of the die. Between the strips the card is
+laid out in four bands from the top, where the SDRAM and USB pins are:
 
-The regions are written in ``scripts/floorplan.py``, which nextpnr runs after
-packing (``--pre-place``) in ``make pnr-regions``. With the whole card the
-logic cells are 92% full, and the static placer's strict legalisation did
-not finish within 40 minutes with these regions, so ``make pnr-full`` and
-``make pnr-seeds`` now place the card without them (see the third full-size
-run record). The cache and its helpers have the top band from edge to edge,
-the trace RAMs follow their link side, and the block RAM of each link side
-keeps out of the row at y 22, which the cache needs almost whole. A cell
-is placed in a region when its hierarchical name starts with one of the
-region's prefixes. Only fabric cells (LUTs, flip-flops, distributed RAM and
-block RAM) are constrained, because the I/O logic, the edge clocks and the
-PLLs have fixed sites.
+#. the register bus, USB interface, reference monitor, violation log and
+   reset crossings (``control``) on the left, under the USB pins, and the
+   SDRAM controllers (``memory``) to their right, under the SDRAM pins,
+#. the device cache with its bank queues, write buffer and checkers,
+#. the decoder on the left, the eight state banks and the answer collectors
+   and encoder on the right, so that a snoop runs from the receive strip
+   through a bank to the transmit strip along one band,
+#. the eight threads.
 
-Cells that must share a slice are given one region as a group: a carry
-chain, a distributed RAM with its write slice, a wide-function mux, and a
-flip-flop with the LUT on its ``DI`` input. The group takes the region that
-most of its named cells ask for. Without this the placer cannot legalise the
-design, because some groups straddle two units. For example the first
+The crossbar, which joins the decoder to every bank, may use the whole bank
+band, and the thread arbiters the whole thread band. Every fabric cell of the
+card is placed in a region, so no group is left for the placer to fit round
+the rest.
+
+The regions are made by ``scripts/floorplan.py``, which nextpnr runs after
+packing (``--pre-place``) in ``make pnr-full``, ``make pnr-seeds`` and
+``make pnr-place-N``. The script does not hold fixed coordinates. It reads
+the packed netlist, counts the cells of each unit, and cuts the die so that
+each strip, band and region has a share of the LUT sites in proportion to
+its cells. As the units shrink, every region keeps the same share of the
+die and gains room.
+
+Sizing
+------
+
+A unit's demand is the larger of its LUT sites and its flip-flops, because a
+slice holds two LUTs and two flip-flops. LUT sites count each
+``TRELLIS_COMB`` once and each ``TRELLIS_RAMW`` twice, because a distributed
+RAM's write port blocks the two LUTs of its slice. The fabric has 123 columns
+(x 2 to 124) and 85 rows of logic tiles (y 2 to 93, without the DSP rows at
+y 10, 34 and 58 and the block RAM rows at y 22, 46, 70 and 82), 8 LUT sites a
+tile and 83,640 in all.
+
+The cuts are made in this order:
+
+#. the columns into the receive strip, the middle and the transmit strip,
+   by the demand of the two links (their traces and clocking included)
+   against everything else,
+#. the middle into the four bands, each band carrying the units that span
+   it,
+#. each band into its regions, by the demand of each unit.
+
+Each region is then widened by a margin of 6 tiles on every side, clipped to
+the fabric, so that neighbouring regions overlap. The static placer spreads
+the cells before it legalises them, and with a margin of 3 tiles on the
+whole card its spreading did not settle (see the fourth full-size run
+record). A unit with block RAM gets a second region for its ``DP16KD`` cells,
+which starts as its logic region and grows by one tile on every side until
+it holds 1.1 times the unit's block RAMs. The banks' block RAM regions reach
+into the thread band, because the bank band crosses only the block RAM row
+at y 46.
+
+Set ``FLOORPLAN_MARGIN`` in the environment to try another margin, and
+``FLOORPLAN_REGIONS`` to a file name to have the regions written as JSON.
+The seed and placement targets write ``regions.json`` beside the log and
+outline the regions, without their margins, in ``placement.png``.
+
+Cells and groups
+----------------
+
+A cell belongs to the unit of the first name prefix that it matches:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Region
+     - Name prefixes
+   * - ``receive``
+     - ``link.capture``, ``link.receive``, ``link.rx_``, ``link.control``,
+       ``link_clocks.rx_``, ``traces.receive``, ``traces.rx_``
+   * - ``transmit``
+     - ``link.transmit``, ``link.serializer``, ``link.tx_``,
+       ``link_clocks.tx_``, ``traces.transmit``, ``traces.tx_``
+   * - ``bank0`` to ``bank7``
+     - ``engine.core.bank[b]``, ``engine.core.collect[b]``
+   * - ``decoder``
+     - ``engine.core.decoder``
+   * - ``collectors``
+     - ``engine.core.encoder``, ``engine.core.answer_``
+   * - ``crossbar``
+     - every other ``engine`` cell
+   * - ``thread0`` to ``thread7``
+     - ``threads.thread[t]``
+   * - ``arbiters``
+     - every other ``threads`` cell
+   * - ``cache``
+     - ``cache``
+   * - ``memory``
+     - ``memory``
+   * - ``control``
+     - everything else
+
+Cells that must share a slice form one group, and the group takes the
+region that most of its cells ask for. The groups are a carry chain, a
+distributed RAM with its write slice, and a flip-flop with the LUT on its
+``DI`` input, which a flip-flop reaches only inside its slice. The legaliser
+cannot split such a group between regions. For example the first
 synchronizer flip-flop of the receiver's trained flag, in the transmit link,
 takes its ``DI`` straight from a LUT of the receive link, so it is placed
-with that LUT on the left and the crossing runs from there.
+with that LUT on the left and the crossing runs from there. A tie goes to
+the region whose name sorts first.
 
 A flip-flop of the link whose clock belongs to the other side goes with its
 clock rather than its module. The transmit link holds the receive-side
 registers of three crossings (the link event FIFO's write side and the
 Gray-coded counts of answers sent and of the transmit time base), and these
-are placed in the receive region together with the logic in front of them,
+are placed in the receive strip together with the logic in front of them,
 found by walking back from each register through up to six levels of LUTs.
 The distributed RAM of the event FIFO stays on its read side in the transmit
-region, so that only the write crosses the die and the read address never
+strip, so that only the write crosses the die and the read address never
 makes a round trip. The clock rule leaves alone a flip-flop whose clock
-matches its module, such as a synchronizer's first stage, which then shares
-the vote with the LUT on its ``DI`` input. A tie goes to the region whose name
-sorts first, which puts the trained-flag synchronizer on the receive side.
+matches its module, such as a synchronizer's first stage.
 
-Regions
--------
+Only fabric cells (LUTs, flip-flops, distributed RAM and block RAM) are
+constrained, because the I/O logic, the edge clocks and the PLLs have fixed
+sites.
 
-Coordinates are nextpnr's tile columns (x) and rows (y) of the LFE5U-85F.
-Fabric spans x 2 to 124 and y 2 to 93, and the block RAM rows lie at y 22,
-46, 70 and 82. The receive and transmit pins occupy rows 20 to 71 of the
-left and right edges.
+Regions of the current card
+---------------------------
+
+The regions below are those of the tree that the fourth full-size run placed,
+with the 6-tile margin included. The fill is the unit's demand against the
+LUT sites of its own region, so it leaves out what the neighbours that
+overlap it take. Together the units ask for 80,536 of the 83,640 LUT sites
+(96%).
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 22 28 36
+   :widths: 16 14 12 14 14 12 18
 
    * - Region
-     - x, y
-     - Cells (name prefix)
-     - Reason
+     - x
+     - y
+     - LUT sites
+     - Flip-flops
+     - Fill
+     - DP16KD in its block RAM area
+   * - ``arbiters``
+     - 3 to 123
+     - 62 to 93
+     - 1,520
+     - 365
+     - 5%
+     -
+   * - ``bank0``
+     - 7 to 31
+     - 20 to 73
+     - 3,978
+     - 1,927
+     - 41%
+     - 9 in 33
+   * - ``bank1``
+     - 20 to 44
+     - 20 to 73
+     - 3,927
+     - 1,924
+     - 40%
+     - 9 in 33
+   * - ``bank2``
+     - 33 to 57
+     - 20 to 73
+     - 3,878
+     - 1,924
+     - 40%
+     - 9 in 33
+   * - ``bank3``
+     - 46 to 70
+     - 20 to 73
+     - 3,869
+     - 1,924
+     - 39%
+     - 9 in 30
+   * - ``bank4``
+     - 59 to 83
+     - 20 to 73
+     - 3,875
+     - 1,924
+     - 40%
+     - 9 in 30
+   * - ``bank5``
+     - 72 to 96
+     - 20 to 73
+     - 3,809
+     - 1,924
+     - 39%
+     - 9 in 33
+   * - ``bank6``
+     - 85 to 109
+     - 20 to 73
+     - 3,812
+     - 1,924
+     - 39%
+     - 9 in 33
+   * - ``bank7``
+     - 98 to 122
+     - 20 to 73
+     - 3,874
+     - 2,053
+     - 40%
+     - 9 in 33
+   * - ``cache``
+     - 3 to 123
+     - 4 to 31
+     - 11,933
+     - 5,245
+     - 47%
+     - 36 in 52
+   * - ``collectors``
+     - 111 to 123
+     - 20 to 73
+     - 479
+     - 198
+     - 9%
+     -
+   * - ``control``
+     - 3 to 65
+     - 2 to 15
+     - 2,760
+     - 1,627
+     - 42%
+     - 2 in 30
+   * - ``crossbar``
+     - 3 to 123
+     - 20 to 73
+     - 718
+     - 374
+     - 2%
+     -
+   * - ``decoder``
+     - 3 to 18
+     - 20 to 73
+     - 929
+     - 931
+     - 15%
+     -
+   * - ``memory``
+     - 54 to 123
+     - 2 to 15
+     - 3,246
+     - 1,371
+     - 45%
+     - 8 in 32
    * - ``receive``
-     - 2 to 21, 2 to 93
-     - ``link.capture``, ``link.receive``, ``link_clocks.rx_``
-     - beside the receive pins and their edge clock, the full height of the
-       side, with eight block RAM sites in each row for the flit FIFO
+     - 2 to 14
+     - 2 to 93
+     - 4,192
+     - 3,742
+     - 47%
+     - 12 in 20
+   * - ``thread0``
+     - 3 to 28
+     - 62 to 93
+     - 2,443
+     - 1,154
+     - 39%
+     - 1 in 24
+   * - ``thread1``
+     - 17 to 42
+     - 62 to 93
+     - 2,329
+     - 1,154
+     - 37%
+     - 1 in 24
+   * - ``thread2``
+     - 31 to 56
+     - 62 to 93
+     - 2,422
+     - 1,154
+     - 39%
+     - 1 in 24
+   * - ``thread3``
+     - 45 to 69
+     - 62 to 93
+     - 2,388
+     - 1,154
+     - 40%
+     - 1 in 20
+   * - ``thread4``
+     - 58 to 83
+     - 62 to 93
+     - 2,365
+     - 1,154
+     - 38%
+     - 1 in 22
+   * - ``thread5``
+     - 72 to 96
+     - 62 to 93
+     - 2,368
+     - 1,154
+     - 39%
+     - 1 in 22
+   * - ``thread6``
+     - 85 to 110
+     - 62 to 93
+     - 2,352
+     - 1,154
+     - 38%
+     - 1 in 22
+   * - ``thread7``
+     - 99 to 123
+     - 62 to 93
+     - 2,362
+     - 1,154
+     - 39%
+     - 1 in 20
    * - ``transmit``
-     - 106 to 124, 2 to 93
-     - ``link.transmit``, ``link.serializer``, ``link_clocks.tx_``
-     - beside the transmit pins, the full height of the side, with seven
-       block RAM sites in each row for the replay buffer
-   * - ``receive_ram``, ``transmit_ram``
-     - the link columns, 24 to 93
-     - the block RAM of the receive and transmit regions, with the traces
-       (``traces.receive``, ``traces.transmit``)
-     - keeps the flit FIFO, the replay buffer and the trace RAMs out of the
-       row at y 22
-   * - ``top``
-     - 22 to 105, 2 to 23
-     - ``bus``, ``usb``, ``registers``, ``log``, ``monitor``, ``quiesce`` and
-       the reset and status crossings
-     - under the USB pins of bank 1
-   * - ``top_band``
-     - 2 to 124, 2 to 23
-     - ``cache``, ``memory``
-     - under the SDRAM pins, with the whole block RAM row at y 22 (52 sites)
-       for the 36 DP16KD of the cache, the log and the SDRAM read FIFOs
-   * - ``bank0`` to ``bank3``
-     - 22 to 42, 43 to 63, 64 to 84 and 85 to 105, 24 to 57
-     - ``engine.core.bank[b].bank``
-     - one block RAM row (y 46) with nine or ten sites, against the nine
-       DP16KD of a bank
-   * - ``bank4`` to ``bank7``
-     - the same columns, 58 to 93
-     - ``engine.core.bank[b].bank``
-     - two block RAM rows (y 70 and 82)
+     - 112 to 124
+     - 2 to 93
+     - 4,706
+     - 3,043
+     - 53%
+     - 11 in 16
 
-Each bank column is 21 tiles wide, about 5,400 LUT sites over its height,
-against the 2,758 LUT cells that a bank took when it was placed and routed
-alone out of context, so a bank fills about half of its region and the crossbar and the queues around it still find room.
-The upper banks are the tightest in block RAM: their nine DP16KD must use
-nine of the nine or ten sites of row 46.
+Placement
+---------
+
+You place the card without routing it with ``make pnr-place-N`` (seed N),
+which writes its summary, the regions and the picture to
+``build/flow/place-N``, and with routing with ``make pnr-full`` and
+``make pnr-seeds``. Each keeps ``--placer static``.
+
+The fourth full-size run record gives the placements made with this
+floorplan. On the current card the spreading settles with a margin of 6 or
+10 tiles after about 9 minutes, but the strict legalisation of its 79,454
+logic cells did not finish within the time of the runs, because 96% of the
+LUT sites are asked for and every cell must find a legal site inside its
+region. With a margin of 3 tiles the spreading did not settle at all. The
+card is being reduced to 80% of the LUT sites, and the regions follow the
+reduction without edits. On the smaller card of the second full-size run
+(45% of the LUT sites) the same floorplan legalised at once and routed, with
+``eng_clk`` at 83.81 MHz against the 90.11 MHz of the fixed regions it
+replaces.
+
+Checks after routing
+--------------------
+
+Each seed of ``make pnr-full`` and ``make pnr-seeds`` ends with
+``scripts/pnr_summary.py``, which writes ``summary.md`` beside the log even
+when timing fails and exits non-zero on any failure. After routing, nextpnr
+runs ``scripts/routed_nets.py``, which writes the routed delays of the nets
+that the timing report leaves out, because no register launches them: the
+lane pads and the PLL lock outputs (``nets.json``). The summary holds:
+
+* the Fmax of every clock of the LPF against its target,
+* the hold check of every clock, with nextpnr's count of hold violations and
+  the shortest routed path into the clock's registers,
+* every crossing of the clock and reset plan, found by its first capturing
+  registers in the report of the routed design, with its routed delay
+  against the plan's bound, from ``scripts/check_crossings.py``,
+* the lanes at both ends of the snoop path: the pad wires, the input delay
+  into the ``IDDRX2F``, and the routed paths from the ``IDDRX2F`` to the
+  first fabric register and from the last fabric register to the
+  ``ODDRX2F``,
+* the utilisation, and the floorplan's and the legaliser's state.
+
+A crossing fails when it exceeds its bound, when the cells that the check
+expects for it are missing, or when the report holds a path between two
+clocks that no row of the plan claims. The cell names that identify each
+crossing are kept in ``scripts/check_crossings.py``, next to the plan row
+they belong to, so a renamed synchronizer or a new crossing must be entered
+there and in the plan. The register access takes every register that the
+``usb_clk`` side writes through its handshake, so it is matched last.
+
+nextpnr does not time a read of distributed RAM against the clock of its
+write, so the data of a crossing FIFO in distributed RAM has no routed
+figure. Only its pointers, which decide when the data is read, are checked.
+The LVDS buffers and the ``IDDRX2F`` and ``ODDRX2F`` cells have no delay in
+nextpnr's timing model either, so the lane figures leave them out.
