@@ -187,8 +187,8 @@ def main():
         state = "finished" if legalised else "did not finish"
         output.append(f"Strict legalisation of {legalising[-1]} cells {state}.")
     elapsed = run / "time.txt"
-    if elapsed.exists():
-        output.append(f"Run time: {elapsed.read_text().strip()}.")
+    if elapsed.exists() and elapsed.read_text().strip():
+        output.append(f"Run time: {elapsed.read_text().strip().splitlines()[-1]}.")
     output.append("")
 
     output += ["| Clock | Target MHz | Fmax MHz | Result |", "|---|---|---|---|"]
