@@ -99,7 +99,7 @@ def plan_rows(path):
     text = Path(path).read_text()
     start = text.index("\nCrossings\n")
     end = text.index("\nResets\n", start)
-    rows, cell = [], None
+    rows = []
     for line in text[start:end].splitlines():
         if line.startswith("   * - "):
             rows.append([line[7:].strip()])
