@@ -49,15 +49,19 @@ The cuts are made in this order:
    it,
 #. each band into its regions, by the demand of each unit.
 
-Each region is then widened by a margin of 6 tiles on every side, clipped to
-the fabric, so that neighbouring regions overlap. The static placer spreads
-the cells before it legalises them, and with a margin of 3 tiles on the
-whole card its spreading did not settle (see the fourth full-size run
-record). A unit with block RAM gets a second region for its ``DP16KD`` cells,
+Each region is then widened by a margin of 20 tiles on every side, clipped
+to the fabric, so that neighbouring regions overlap. The margin is this wide
+because the current card asks for 96% of the LUT sites. With margins of 6
+and 10 tiles the static placer's strict legalisation did not finish within
+an hour, and with 3 tiles its spreading did not settle (see the fourth
+full-size run record). At 20 tiles a bank may use about 53 of the 123
+columns and most of the height, so the regions keep each unit on its side
+of the die and in its band rather than in a column of its own. Once the card
+is down to 80% of the LUT sites, try a smaller margin again.
+
+A unit with block RAM gets a second region for its ``DP16KD`` cells,
 which starts as its logic region and grows by one tile on every side until
-it holds 1.1 times the unit's block RAMs. The banks' block RAM regions reach
-into the thread band, because the bank band crosses only the block RAM row
-at y 46.
+it holds 1.1 times the unit's block RAMs.
 
 Set ``FLOORPLAN_MARGIN`` in the environment to try another margin, and
 ``FLOORPLAN_REGIONS`` to a file name to have the regions written as JSON.
@@ -129,7 +133,7 @@ Regions of the current card
 ---------------------------
 
 The regions below are those of the tree that the fourth full-size run placed,
-with the 6-tile margin included. The fill is the unit's demand against the
+with the 20-tile margin included. The fill is the unit's demand against the
 LUT sites of its own region, so it leaves out what the neighbours that
 overlap it take. Together the units ask for 80,536 of the 83,640 LUT sites
 (96%).
@@ -146,180 +150,180 @@ overlap it take. Together the units ask for 80,536 of the 83,640 LUT sites
      - Fill
      - DP16KD in its block RAM area
    * - ``arbiters``
-     - 3 to 123
-     - 62 to 93
+     - 2 to 124
+     - 48 to 93
      - 1,520
      - 365
-     - 5%
+     - 4%
      -
    * - ``bank0``
-     - 7 to 31
-     - 20 to 73
+     - 2 to 45
+     - 6 to 87
      - 3,978
      - 1,927
-     - 41%
-     - 9 in 33
+     - 15%
+     - 9 in 76
    * - ``bank1``
-     - 20 to 44
-     - 20 to 73
+     - 6 to 58
+     - 6 to 87
      - 3,927
      - 1,924
-     - 40%
-     - 9 in 33
+     - 12%
+     - 9 in 96
    * - ``bank2``
-     - 33 to 57
-     - 20 to 73
+     - 19 to 71
+     - 6 to 87
      - 3,878
      - 1,924
-     - 40%
-     - 9 in 33
+     - 12%
+     - 9 in 92
    * - ``bank3``
-     - 46 to 70
-     - 20 to 73
+     - 32 to 84
+     - 6 to 87
      - 3,869
      - 1,924
-     - 39%
-     - 9 in 30
+     - 12%
+     - 9 in 92
    * - ``bank4``
-     - 59 to 83
-     - 20 to 73
+     - 45 to 97
+     - 6 to 87
      - 3,875
      - 1,924
-     - 40%
-     - 9 in 30
+     - 12%
+     - 9 in 88
    * - ``bank5``
-     - 72 to 96
-     - 20 to 73
+     - 58 to 110
+     - 6 to 87
      - 3,809
      - 1,924
-     - 39%
-     - 9 in 33
+     - 12%
+     - 9 in 92
    * - ``bank6``
-     - 85 to 109
-     - 20 to 73
+     - 71 to 123
+     - 6 to 87
      - 3,812
      - 1,924
-     - 39%
-     - 9 in 33
+     - 12%
+     - 9 in 92
    * - ``bank7``
-     - 98 to 122
-     - 20 to 73
+     - 84 to 124
+     - 6 to 87
      - 3,874
      - 2,053
-     - 40%
-     - 9 in 33
+     - 16%
+     - 9 in 68
    * - ``cache``
-     - 3 to 123
-     - 4 to 31
+     - 2 to 124
+     - 2 to 45
      - 11,933
      - 5,245
-     - 47%
+     - 30%
      - 36 in 52
    * - ``collectors``
-     - 111 to 123
-     - 20 to 73
+     - 97 to 124
+     - 6 to 87
      - 479
      - 198
-     - 9%
+     - 3%
      -
    * - ``control``
-     - 3 to 65
-     - 2 to 15
+     - 2 to 79
+     - 2 to 29
      - 2,760
      - 1,627
-     - 42%
-     - 2 in 30
+     - 17%
+     - 2 in 33
    * - ``crossbar``
-     - 3 to 123
-     - 20 to 73
+     - 2 to 124
+     - 6 to 87
      - 718
      - 374
-     - 2%
+     - 1%
      -
    * - ``decoder``
-     - 3 to 18
-     - 20 to 73
+     - 2 to 32
+     - 6 to 87
      - 929
      - 931
-     - 15%
+     - 5%
      -
    * - ``memory``
-     - 54 to 123
-     - 2 to 15
+     - 40 to 124
+     - 2 to 29
      - 3,246
      - 1,371
-     - 45%
-     - 8 in 32
+     - 18%
+     - 8 in 36
    * - ``receive``
-     - 2 to 14
+     - 2 to 28
      - 2 to 93
      - 4,192
      - 3,742
-     - 47%
-     - 12 in 20
+     - 23%
+     - 12 in 48
    * - ``thread0``
-     - 3 to 28
-     - 62 to 93
+     - 2 to 42
+     - 48 to 93
      - 2,443
      - 1,154
-     - 39%
-     - 1 in 24
+     - 17%
+     - 1 in 36
    * - ``thread1``
-     - 17 to 42
-     - 62 to 93
+     - 3 to 56
+     - 48 to 93
      - 2,329
      - 1,154
-     - 37%
-     - 1 in 24
+     - 13%
+     - 1 in 48
    * - ``thread2``
-     - 31 to 56
-     - 62 to 93
+     - 17 to 70
+     - 48 to 93
      - 2,422
      - 1,154
-     - 39%
-     - 1 in 24
+     - 13%
+     - 1 in 46
    * - ``thread3``
-     - 45 to 69
-     - 62 to 93
+     - 31 to 83
+     - 48 to 93
      - 2,388
      - 1,154
-     - 40%
-     - 1 in 20
+     - 13%
+     - 1 in 46
    * - ``thread4``
-     - 58 to 83
-     - 62 to 93
+     - 44 to 97
+     - 48 to 93
      - 2,365
      - 1,154
-     - 38%
-     - 1 in 22
+     - 13%
+     - 1 in 46
    * - ``thread5``
-     - 72 to 96
-     - 62 to 93
+     - 58 to 110
+     - 48 to 93
      - 2,368
      - 1,154
-     - 39%
-     - 1 in 22
+     - 13%
+     - 1 in 46
    * - ``thread6``
-     - 85 to 110
-     - 62 to 93
+     - 71 to 124
+     - 48 to 93
      - 2,352
      - 1,154
-     - 38%
-     - 1 in 22
+     - 13%
+     - 1 in 46
    * - ``thread7``
-     - 99 to 123
-     - 62 to 93
+     - 85 to 124
+     - 48 to 93
      - 2,362
      - 1,154
-     - 39%
-     - 1 in 20
+     - 17%
+     - 1 in 32
    * - ``transmit``
-     - 112 to 124
+     - 98 to 124
      - 2 to 93
      - 4,706
      - 3,043
-     - 53%
-     - 11 in 16
+     - 26%
+     - 11 in 44
 
 Placement
 ---------
@@ -330,16 +334,18 @@ which writes its summary, the regions and the picture to
 ``make pnr-seeds``. Each keeps ``--placer static``.
 
 The fourth full-size run record gives the placements made with this
-floorplan. On the current card the spreading settles with a margin of 6 or
-10 tiles after about 9 minutes, but the strict legalisation of its 79,454
-logic cells did not finish within the time of the runs, because 96% of the
-LUT sites are asked for and every cell must find a legal site inside its
-region. With a margin of 3 tiles the spreading did not settle at all. The
-card is being reduced to 80% of the LUT sites, and the regions follow the
-reduction without edits. On the smaller card of the second full-size run
-(45% of the LUT sites) the same floorplan legalised at once and routed, with
-``eng_clk`` at 83.81 MHz against the 90.11 MHz of the fixed regions it
-replaces.
+floorplan. On the current card, with the margin of 20 tiles, the spreading
+settles after about 9 minutes and the strict legalisation of the 79,454
+logic cells finishes within 3 minutes after it. The placement of seed 4
+took 1,300 s, and the placer estimated 44.15 MHz on ``eng_clk``, 111.02 MHz
+on ``rx_clk``, 122.03 MHz on ``tx_clk`` and 135.85 MHz on ``sdram_clk``, so
+the links and the SDRAM controllers gain on the placement without regions
+and ``eng_clk`` loses 10%. With margins of
+6 and 10 tiles the legalisation did not finish within an hour, and with 3
+tiles the spreading did not settle. On the smaller card of the second
+full-size run (45% of the LUT sites) the floorplan with a 6-tile margin
+legalised at once and routed, with ``eng_clk`` at 83.81 MHz against the
+90.11 MHz of the fixed regions that it replaces.
 
 Checks after routing
 --------------------

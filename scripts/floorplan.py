@@ -51,9 +51,9 @@ BANDS = [
 # whole band.
 SPANS = {"crossbar": 2, "arbiters": 3}
 
-# Let each region reach this many tiles into its neighbours, so that the legaliser finds room
-# for a cell whose solver position lies just outside its region
-MARGIN = int(os.environ.get("FLOORPLAN_MARGIN", "6"))
+# Let each region reach this many tiles into its neighbours. With the card at 96% of the LUT
+# sites the strict legaliser finished with 20 tiles, but not within an hour with 6 or 10.
+MARGIN = int(os.environ.get("FLOORPLAN_MARGIN", "20"))
 
 # Leave block RAM sites spare in a region's RAM area
 RAM_SPARE = 1.1

@@ -228,7 +228,9 @@ def main():
         unchecked.append("the PLL lock crossing, because its delay needs routed nets")
     else:
         nets = read_json(nets_path, failures, "routed net delays") or {}
-    if report:
+    if report and arguments.placed and not report.get("detailed_net_timings"):
+        unchecked.append("the crossings, because nextpnr writes no net timings without routing")
+    elif report:
         try:
             table, crossing_failures = check_crossings.check(report, check_crossings.PLAN, targets, nets)
         except (ValueError, KeyError) as error:

@@ -24,18 +24,40 @@ trouble. The logic is the problem.
 |---|---|---|---|
 | 1 | 3 | not settled after 1,229 iterations (19.5 min), `COMB` overlap still 20.6% | not reached, run stopped |
 | 2 | 3 | not settled after 919 iterations (13.6 min), overlap 22.0% | not reached, run stopped |
-| 1 | 6 | settled at iteration 547 after 8.5 min | LEGALISE_1 |
+| 1 | 6 | settled at iteration 547 after 8.5 min | stopped after 90 min unfinished |
 | 2 | 6 | settled after 11.4 min | stopped after 24 min unfinished, to free a core for the run below |
-| 3 | 10 | settled after 8.6 min | LEGALISE_3 |
+| 3 | 10 | settled after 8.6 min | stopped after 69 min unfinished |
+| 4 | 20 | settled after about 9 min | finished within 3 min, 10.7 min from the start at the latest |
 
 ```
 Info: overlap: COMB=19.8%, FF=5.0%, RAM=0.0%, MUL=0.0%
 Info: Strict legalising 79454 cells...
 ```
 
-No run of the current card reached the placer's timing estimate, so there is no Fmax figure for
-it, and nothing was routed. The strict legalisation with regions is therefore not shown to
-finish on this tree.
+With the margin of 20 tiles, `make pnr-place-4` by hand (`FLOORPLAN_MARGIN=20`, now the default)
+placed the current card in 1,300 s, 848 s of it simulated annealing after the legalisation. The
+placer's estimates, against the third run's placement without regions:
+
+| Clock | Target MHz | Seed 4, regions, margin 20 | Third run, no regions, seeds 1 to 4 |
+|---|---|---|---|
+| `eng_clk` | 90 | 44.15 | 49.01 to 51.66 |
+| `rx_clk` | 150 | 111.02 | 105.92 to 112.57 |
+| `tx_clk` | 150 | 122.03 | 76.01 to 95.08 |
+| `sdram_clk` | 120 | 135.85 | 96.01 to 124.70 |
+| `usb_clk` | 60 | 73.82 | 72.56 to 82.93 |
+| `osc_clk` | 50 | 241.14 | 158.73 to 217.11 |
+
+```
+Info: Strict legalising 79454 cells...
+Info: HPWL after legalise: 884918.000000 (delta: 312636.875000)
+Info: Max frequency for clock          '$glbnet$eng_clk': 44.15 MHz (FAIL at 90.00 MHz)
+```
+
+The regions bring the transmit link and the SDRAM controllers close to their pins, but
+`eng_clk` is 10% lower than without regions, so the card is still far from closing. Only one seed
+was placed with this margin, so the spread between seeds is not known, and nothing was routed.
+The picture `pnr-full-4-placement.png` shows this placement, with the regions outlined without
+their margins.
 
 ## Cause
 
@@ -44,20 +66,25 @@ places each cell only on a free and legal site inside its region, and near the e
 such a site is rare, so it rips up other cells and searches ever wider. The unconstrained
 placement of the third run legalised the same card, because any free site was good enough
 there. A margin of 3 tiles also kept the spreading from settling, so the default margin is now
-6 tiles. The remedy is the reduction of the card to 80% of the LUT sites that the other units are
-making now. The floorplan takes that up without edits, because every region is sized from the
-netlist.
+6 tiles, and with 6 and 10 tiles the legaliser did not finish within an hour. With 20 tiles,
+where a bank may use 53 of the 123 columns and most of the height, it finished within minutes,
+so the default margin is now 20 tiles. The regions then keep each unit on its side of the die and
+in its band, but no longer in a column of its own. The lasting remedy is the reduction of the card
+to 80% of the LUT sites that the other units are making now, after which a smaller margin should
+be tried again. The floorplan takes the reduction up without edits, because every region is sized
+from the netlist.
 
 ## The same floorplan on the second run's card
 
 To show the whole seed target, floorplan, routing, routed checks and summary, the netlist of the
 second full-size run (round 4, 35,486 `TRELLIS_COMB`, no threads, cache or traces) was placed and
-routed with `make pnr-seed-1 FLOW=... -o .../mantelet.json` on this branch. Its units ask for
+routed with `make pnr-seed-1 FLOW=... -o .../mantelet.json` on this branch, with the margin of 6
+tiles that was the default then. Its units ask for
 37,316 LUT sites (45%). The strict legalisation of 35,714 cells finished within the first 12
 minutes, simulated annealing took 514 s and the router 509 s, 1,217 s in all, and the bitstream
 packed.
 
-| Clock | Target MHz | Estimate after placement | Routed, sized floorplan | Routed, round 4 floorplan |
+| Clock | Target MHz | Estimate after placement | Routed, sized floorplan, margin 6 | Routed, round 4 floorplan |
 |---|---|---|---|---|
 | `eng_clk` | 90 | 63.53 | 83.81 (miss) | 90.11 |
 | `rx_clk` | 150 | 118.11 | 155.74 | 166.11 |
