@@ -64,9 +64,9 @@ their margins.
 The units ask for 96% of the LUT sites. With every cell confined to a region, the legaliser
 places each cell only on a free and legal site inside its region, and near the end of the queue
 such a site is rare, so it rips up other cells and searches ever wider. The unconstrained
-placement of the third run legalised the same card, because any free site was good enough
-there. A margin of 3 tiles also kept the spreading from settling, so the default margin is now
-6 tiles, and with 6 and 10 tiles the legaliser did not finish within an hour. With 20 tiles,
+placement of the third run legalised a card of the same size, because any free site was good enough
+there. A margin of 3 tiles also kept the spreading from settling, and with 6 and 10 tiles the
+legaliser did not finish within an hour. With 20 tiles,
 where a bank may use 53 of the 123 columns and most of the height, it finished within minutes,
 so the default margin is now 20 tiles. The regions then keep each unit on its side of the die and
 in its band, but no longer in a column of its own. The lasting remedy is the reduction of the card
