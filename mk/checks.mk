@@ -95,7 +95,7 @@ engine-cases: $(CHECKS_BUILD)/cases/Vcase_tb
 	@timeout 120 $< +list=$(CHECKS_BUILD)/cases/commands/cases.list +verilator+rand+reset+2 +verilator+seed+7 \
 	  > $(CHECKS_BUILD)/cases.log 2>&1; grep -vE '^(- |state_bank|\[)' $(CHECKS_BUILD)/cases.log
 	@cases=$$(wc -l < $(CHECKS_BUILD)/cases/commands/cases.list); \
-	  total=$$(tail -n 5 $(CHECKS_BUILD)/cases.log | sed -nE 's/^([0-9]+) passed, ([0-9]+) failed$$/\1 + \2/p'); \
+	  total=$$(sed -nE 's/^([0-9]+) passed, ([0-9]+) failed$$/\1 + \2/p' $(CHECKS_BUILD)/cases.log | tail -n 1); \
 	  if [ -z "$$total" ] || [ $$(($$total)) -ne $$cases ]; then echo "engine-cases: FAILED, $${total:-no} results for $$cases cases"; exit 1; fi; \
 	  failing=$$(sed -nE 's/^FAIL ([a-z0-9_]+).*/\1/p' $(CHECKS_BUILD)/cases.log | sort); \
 	  listed=$$(grep -v '^#' $(CASES_MISSES) | cut -f1 | sort); \

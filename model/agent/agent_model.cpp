@@ -590,8 +590,9 @@ void AgentModel::pass_request(Inbound& inbound)
         return;
     }
 
-    // MEM_WR: classify with the data check
+    // MEM_WR: classify with the data check, in which only the host's writer is clean
     LineCheck check = check_line(inbound.data, message.line, (word.ver + 1) & 0xFFF);
+    if (header_writer(inbound.data.words[0]) != WRITER_HOST) check.corrupt = true;
     unsigned class_code = 0;
     if (tracked) {
         if (word.dev == DEV_M) class_code = V_BOTH_MODIFIED;
