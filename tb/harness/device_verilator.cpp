@@ -105,6 +105,12 @@ class VerilatedCard : public Device {
 
 #ifndef TB_NETLIST
   // internal signals named in public.vlt
+  // entries of a FIFO from its pointers, the pointers being equal when it is full
+  static uint8_t occupancy(unsigned write, unsigned read, bool valid, unsigned depth) {
+    unsigned count = (write - read) & (depth - 1);
+    return uint8_t(valid && count == 0 ? depth : count);
+  }
+
   void probe(Probes& probes) override {
     auto* root = top_->rootp;
     probes.valid = true;
@@ -149,22 +155,26 @@ class VerilatedCard : public Device {
     for (int b = 0; b < 8; ++b) {
       probes.snoop_room[b] = CARD(engine__DOT__core__DOT__decoder__DOT__snoop_room)[b];
       probes.response_room[b] = CARD(engine__DOT__core__DOT__decoder__DOT__response_room)[b];
-      probes.host_room[b] = CARD(engine__DOT__core__DOT__decoder__DOT__host_room)[b];
     }
 #define BANK_QUEUES(b)                                                                            \
     {                                                                                             \
       Probes::BankQueues& q = probes.bank[b];                                                     \
-      q.snoop_fifo = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__snoop_fifo__DOT__count); \
+      q.snoop_fifo = occupancy(CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__snoop_fifo__DOT__write_pointer), \
+                               CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__snoop_fifo__DOT__read_pointer), \
+                               CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__snoop_fifo_valid), 16); \
       q.snoop_head = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__snoop_head_valid); \
       q.snoop_second = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__snoop_second_valid); \
       q.response_read = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__response_read); \
       q.response_write = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__response_write); \
-      q.host_fifo = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__host_fifo__DOT__count); \
+      q.host_fifo = occupancy(CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__host_fifo__DOT__write_pointer), \
+                              CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__host_fifo__DOT__read_pointer), \
+                              CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__host_fifo_valid), 8); \
+      probes.host_room[b] = uint8_t(8 - q.host_fifo);                                              \
       q.host_valid = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__host_fifo_valid); \
       q.host_ready = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__host_head_ready); \
       uint64_t head = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__host_head); \
-      q.host_write = (head >> 55) & 1;                                                            \
-      q.host_line = uint16_t((((head >> 32) & 0x1FFF) << 3) | b);                                 \
+      q.host_write = (head >> 35) & 1;                                                            \
+      q.host_line = uint16_t((((head >> 12) & 0x1FFF) << 3) | b);                                 \
       q.cache_free = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__cache_free); \
       q.check_valid = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__check_valid); \
       uint64_t check = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__check); \
@@ -174,7 +184,7 @@ class VerilatedCard : public Device {
       auto* cache_queue = root->__PVT__mantelet_board__DOT__card__DOT__cache__DOT__bank__BRA__##b##__KET____DOT__queue; \
       q.cache_others = cache_queue->others;                                                       \
       q.cache_reserved = cache_queue->reserved;                                                   \
-      q.cache_queue = cache_queue->main_queue__DOT__count;                                        \
+      q.cache_queue = cache_queue->__PVT__queue__DOT__count;                                      \
     }
     BANK_QUEUES(0) BANK_QUEUES(1) BANK_QUEUES(2) BANK_QUEUES(3) BANK_QUEUES(4) BANK_QUEUES(5) BANK_QUEUES(6)
     BANK_QUEUES(7)

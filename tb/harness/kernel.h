@@ -57,7 +57,8 @@ struct Probes {
   uint8_t tx_next_sequence = 0, tx_acknowledged = 0;
   bool queues = false;                        // the queues behind the flit port can be read
   uint8_t queues_have_room = 0, decode = 0, conflict = 0, sweep_phase = 0, log_held = 0;
-  uint8_t snoop_room[8] = {}, response_room[8] = {}, host_room[8] = {};   // as the decoder counts them
+  uint8_t snoop_room[8] = {}, response_room[8] = {};   // as the decoder counts them
+  uint8_t host_room[8] = {};   // free entries of each bank's host queue
   struct BankQueues {
     uint8_t snoop_fifo = 0, snoop_head = 0, snoop_second = 0, response_read = 0, response_write = 0;
     uint8_t host_fifo = 0, host_valid = 0, host_ready = 0, host_write = 0, cache_free = 0, check_valid = 0;

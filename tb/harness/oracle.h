@@ -14,6 +14,9 @@
 namespace tb {
 
 // feeds the bit-exact model what the bridge saw, in a legal order
+// kind of one bank's pass record in stage M
+inline unsigned pass_record_kind(const uint32_t* words) { return (words[3] >> 18) & 15; }
+
 class AgentCheck {
  public:
   AgentCheck() { model_ = std::make_unique<mantelet::AgentModel>(); }

@@ -189,7 +189,6 @@ class PortWatch {
     for (unsigned b = 0; b < 8; ++b) {
       if (p.snoop_room[b] < kRoom) add("snoop queue of bank " + std::to_string(b));
       if (p.response_room[b] < kRoom) add("response queue of bank " + std::to_string(b));
-      if (p.host_room[b] < kRoom) add("host queue of bank " + std::to_string(b));
     }
     if (p.log_held > kLogRoom) add("the decoder's log FIFO");
     if (p.decode && p.conflict) add("a split flit");

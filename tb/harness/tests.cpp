@@ -109,7 +109,7 @@ class Card {
         agent.port_flit(words);
       };
       bench->monitor.on_pass = [this](unsigned bank, const uint32_t* words) {
-        if (watching_port) port_watch.pass(bank, (words[3] >> 26) & 15);
+        if (watching_port) port_watch.pass(bank, pass_record_kind(words));
         count_pass(bank, words);
         agent.bank_pass(bank, words);
       };
@@ -459,7 +459,7 @@ class Card {
   bool watching_credits_ = false;
 
   void count_pass(unsigned bank, const uint32_t* words) {
-    unsigned kind = (words[3] >> 26) & 15;
+    unsigned kind = pass_record_kind(words);
     ++passes[kind];
     if (!sweep_armed_) return;
     if (kind == kPassSweep) {
