@@ -56,6 +56,24 @@ module engine_core
 );
 
   // ---------------------------------------------------------------------------------------------
+  // Reset copies
+  //
+  // Copy the reset beside the decoder, the crossbar and the collectors, and beside each bank
+  // further down, so that no reset net crosses the die inside a logic path. Every consumer is one
+  // cycle behind the reset input. Each copy keeps its own register, because synthesis would
+  // otherwise merge the copies back into one.
+
+  /* verilator lint_off PROCASSINIT */
+  logic decoder_reset   = 1'b1;
+  logic crossbar_reset  = 1'b1;
+  logic collector_reset = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  (* keep *) always_ff @(posedge clock) decoder_reset   <= reset;
+  (* keep *) always_ff @(posedge clock) crossbar_reset  <= reset;
+  (* keep *) always_ff @(posedge clock) collector_reset <= reset;
+
+  // ---------------------------------------------------------------------------------------------
   // Decoder
 
   crossbar_t         decoded;
@@ -71,7 +89,7 @@ module engine_core
 
   engine_decoder decoder (
     .clock          (clock),
-    .reset          (reset),
+    .reset          (decoder_reset),
     .engine_sweep   (engine_sweep),
     .banks_sweeping (sweeping_seen),
     .sweeping       (sweeping),
@@ -93,7 +111,7 @@ module engine_core
 
   // Return the freed entries and the sweep state to the decoder, in two steps across the die
   always_ff @(posedge clock)
-    if (reset) begin
+    if (decoder_reset) begin
       snoop_freed_near    <= '0;
       response_freed_near <= '0;
       snoop_freed_back    <= '0;
@@ -123,7 +141,7 @@ module engine_core
   logic             sweep_start_near;
 
   always_ff @(posedge clock)
-    if (reset) begin
+    if (decoder_reset) begin
       banks_drained       <= 1'b0;
       flush_phase         <= FLUSH_IDLE;
       cache_sweep_request <= 1'b0;
@@ -163,7 +181,7 @@ module engine_core
   // Broadcast every stage but the last, which each bank holds for its own messages
   for (genvar stage = 1; stage < CROSSBAR_STAGES; stage++) begin : crossbar_stage
     always_ff @(posedge clock)
-      if (reset) begin
+      if (crossbar_reset) begin
         crossbar[stage].slot[0].valid <= 1'b0;
         crossbar[stage].slot[1].valid <= 1'b0;
         crossbar[stage].sweep         <= 1'b0;
@@ -201,6 +219,13 @@ module engine_core
     snoop_entry_t    snoop;
     response_entry_t response;
     host_entry_t     host_request;
+
+    // Copy the reset beside the bank
+    /* verilator lint_off PROCASSINIT */
+    logic bank_reset = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    (* keep *) always_ff @(posedge clock) bank_reset <= reset;
 
     // Pick this bank's messages and the sweep mark off the crossbar
     always_comb begin
@@ -243,7 +268,7 @@ module engine_core
 
     // Hold them in the bank's own last crossbar stage
     always_ff @(posedge clock)
-      if (reset) begin
+      if (bank_reset) begin
         snoop_valid    <= 1'b0;
         response_valid <= 1'b0;
         host_valid     <= 1'b0;
@@ -261,7 +286,7 @@ module engine_core
 
     state_bank #(.BANK(3'(b))) bank (
       .clock          (clock),
-      .reset          (reset),
+      .reset          (bank_reset),
       .sweep_request  (sweep_request),
       .sweep_drained  (bank_drained[b]),
       .sweep_start    (sweep_start),
@@ -309,7 +334,7 @@ module engine_core
   for (genvar b = 0; b < BANKS; b++) begin : collect
     stream_slice #(.WIDTH($bits(answer_t))) answer_slice (
       .clock     (clock),
-      .reset     (reset),
+      .reset     (collector_reset),
       .in_valid  (answer_offered[b]),
       .in_ready  (answer_accepted[b]),
       .in_data   (answer_offer[b]),
@@ -320,7 +345,7 @@ module engine_core
 
     stream_slice #(.WIDTH($bits(engine_log_t)), .FULL_RATE(1'b0)) log_slice (
       .clock     (clock),
-      .reset     (reset),
+      .reset     (collector_reset),
       .in_valid  (log_offered[b]),
       .in_ready  (log_accepted[b]),
       .in_data   (log_offer[b]),
@@ -331,7 +356,7 @@ module engine_core
 
     stream_slice #(.WIDTH($bits(message_t)), .FULL_RATE(1'b0)) request_slice (
       .clock     (clock),
-      .reset     (reset),
+      .reset     (collector_reset),
       .in_valid  (request_offered[b]),
       .in_ready  (request_accepted[b]),
       .in_data   (request_offer[b]),
@@ -352,7 +377,7 @@ module engine_core
 
   stream_merge #(.WIDTH($bits(answer_t)), .SOURCES(BANKS)) answer_collector (
     .clock        (clock),
-    .reset        (reset),
+    .reset        (collector_reset),
     .source_valid (answer_waiting),
     .source_ready (answer_taken),
     .source_data  (bank_answer),
@@ -363,7 +388,7 @@ module engine_core
 
   stream_slice #(.WIDTH($bits(answer_t))) answer_out (
     .clock     (clock),
-    .reset     (reset),
+    .reset     (collector_reset),
     .in_valid  (answer_merged_valid),
     .in_ready  (answer_merged_ready),
     .in_data   (answer_merged),
@@ -374,7 +399,7 @@ module engine_core
 
   stream_slice #(.WIDTH($bits(engine_log_t)), .FULL_RATE(1'b0)) decoder_log_slice (
     .clock     (clock),
-    .reset     (reset),
+    .reset     (collector_reset),
     .in_valid  (decoder_log_valid),
     .in_ready  (decoder_log_ready),
     .in_data   (decoder_log),
@@ -385,7 +410,7 @@ module engine_core
 
   grant_merge #(.WIDTH($bits(engine_log_t)), .SOURCES(BANKS + 1)) log_collector (
     .clock        (clock),
-    .reset        (reset),
+    .reset        (collector_reset),
     .source_valid (log_waiting),
     .source_ready (log_taken),
     .source_data  (bank_log),
@@ -425,7 +450,7 @@ module engine_core
   assign age = reference - log_rebuilt.index;
 
   always_ff @(posedge clock)
-    if (reset) begin
+    if (collector_reset) begin
       worst_flit_age <= 0;
       worst_time_age <= 0;
     end else if (log_merged_valid && log_merged_ready) begin
@@ -446,7 +471,7 @@ module engine_core
 
   stream_slice #(.WIDTH($bits(log_entry_t)), .FULL_RATE(1'b0)) log_out (
     .clock     (clock),
-    .reset     (reset),
+    .reset     (collector_reset),
     .in_valid  (log_merged_valid),
     .in_ready  (log_merged_ready),
     .in_data   (log_rebuilt),
@@ -457,7 +482,7 @@ module engine_core
 
   request_encoder encoder (
     .clock          (clock),
-    .reset          (reset),
+    .reset          (collector_reset),
     .request_valid  (request_waiting),
     .request_ready  (request_taken),
     .request        (bank_request),
@@ -472,7 +497,7 @@ module engine_core
   logic write_released;
 
   always_ff @(posedge clock)
-    if (reset) begin
+    if (collector_reset) begin
       response_taken_near <= '0;
       host_taken_near     <= '0;
       write_released      <= 1'b0;
@@ -484,14 +509,14 @@ module engine_core
 
   pulse_merge #(.SOURCES(BANKS)) response_credits (
     .clock  (clock),
-    .reset  (reset),
+    .reset  (collector_reset),
     .pulses (response_taken_near),
     .pulse  (rsp_credit_free)
   );
 
   pulse_merge #(.SOURCES(BANKS + 1)) host_credits (
     .clock  (clock),
-    .reset  (reset),
+    .reset  (collector_reset),
     .pulses ({write_released, host_taken_near}),
     .pulse  (req_credit_free)
   );

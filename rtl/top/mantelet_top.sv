@@ -190,12 +190,59 @@ module mantelet_top
 
   // Bring the card reset into each domain, asserted from configuration
   logic card_reset_usb;
-  logic card_reset_eng;
+  logic card_reset_eng_root;
   logic card_reset_sdram;
 
   reset_synchronizer card_to_usb (.clock(usb_clk), .in(card_reset), .out(card_reset_usb));
-  reset_synchronizer card_to_eng (.clock(eng_clk), .in(card_reset), .out(card_reset_eng));
+  reset_synchronizer card_to_eng (.clock(eng_clk), .in(card_reset), .out(card_reset_eng_root));
   reset_synchronizer card_to_sdram (.clock(sdram_clk), .in(card_reset), .out(card_reset_sdram));
+
+  // Copy the eng_clk card reset for each large unit
+  //
+  // Every unit on eng_clk takes the card reset two stages after the synchronizer: one copy per
+  // unit here, then a copy beside its logic. The engine and the thread array make their second
+  // copies inside, and the others take theirs here. Each copy keeps its own register, because
+  // synthesis would otherwise merge registers that share one input back into a single net.
+  localparam int ENG_ENGINE    = 0;
+  localparam int ENG_THREADS   = 1;
+  localparam int ENG_CACHE     = 2;
+  localparam int ENG_LINK      = 3;
+  localparam int ENG_CLOCKING  = 4;
+  localparam int ENG_MEMORY    = 5;
+  localparam int ENG_TRACE     = 6;
+  localparam int ENG_LOG       = 7;
+  localparam int ENG_REGISTERS = 8;
+  localparam int ENG_UNITS     = 9;
+
+  logic [ENG_UNITS-1:0]         eng_unit_reset;
+  logic [ENG_UNITS-1:ENG_CACHE] eng_near_reset;
+
+  for (genvar u = 0; u < ENG_UNITS; u++) begin : eng_unit_copy
+    /* verilator lint_off PROCASSINIT */
+    logic copy = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    (* keep *) always_ff @(posedge eng_clk)
+      copy <= card_reset_eng_root;
+
+    assign eng_unit_reset[u] = copy;
+  end
+
+  for (genvar u = ENG_CACHE; u < ENG_UNITS; u++) begin : eng_near_copy
+    /* verilator lint_off PROCASSINIT */
+    logic copy = 1'b1;
+    /* verilator lint_on PROCASSINIT */
+
+    (* keep *) always_ff @(posedge eng_clk)
+      copy <= eng_unit_reset[u];
+
+    assign eng_near_reset[u] = copy;
+  end
+
+  // Name the register copy as the card reset that the testbench watches on eng_clk
+  logic card_reset_eng;
+
+  assign card_reset_eng = eng_near_reset[ENG_REGISTERS];
 
   // USB reset, held for a few cycles after its answer has left
   logic       usb_request;
@@ -258,7 +305,7 @@ module mantelet_top
     .training_failed(training_failed),
     .delay_tap(delay_tap),
     .eng_clk(eng_clk),
-    .eng_card_reset(card_reset_eng),
+    .eng_card_reset(eng_near_reset[ENG_MEMORY]),
     .request_valid(memory_request_valid),
     .request_ready(memory_request_ready),
     .request_write(memory_request_write),
@@ -305,7 +352,7 @@ module mantelet_top
     .rx_fclk_pad_clk(rx_fclk),
     .tx_pll_clk(tx_pll_clk),
     .eng_clk(eng_clk),
-    .eng_reset(card_reset_eng),
+    .eng_reset(eng_near_reset[ENG_CLOCKING]),
     .rx_restart(rx_restart),
     .tx_restart(tx_restart),
     .rx_eclk(rx_eclk),
@@ -365,7 +412,7 @@ module mantelet_top
     .tx_clk(tx_clk),
     .tx_gear_reset(tx_gear_reset),
     .eng_clk(eng_clk),
-    .eng_reset(card_reset_eng),
+    .eng_reset(eng_near_reset[ENG_LINK]),
     .flit_valid(flit_valid),
     .flit_ready(flit_ready),
     .flit(flit),
@@ -463,7 +510,7 @@ module mantelet_top
 
   mantelet_engine engine (
     .eng_clk(eng_clk),
-    .eng_reset(card_reset_eng),
+    .eng_reset(eng_unit_reset[ENG_ENGINE]),
     .engine_sweep(engine_sweep),
     .sweeping(engine_sweeping),
     .flit_valid(flit_valid),
@@ -524,7 +571,7 @@ module mantelet_top
 
   thread_array threads (
     .clock(eng_clk),
-    .reset(card_reset_eng),
+    .reset(eng_unit_reset[ENG_THREADS]),
     .run(control[0]),
     .seed(seed_word),
     .mix(mix_word),
@@ -545,7 +592,7 @@ module mantelet_top
   // Device cache
   device_cache cache (
     .clock(eng_clk),
-    .reset(card_reset_eng),
+    .reset(eng_near_reset[ENG_CACHE]),
     .sweep_request(cache_sweep_request),
     .flushing(cache_flushing),
     .cache_valid(cache_valid),
@@ -590,7 +637,7 @@ module mantelet_top
 
   stream_merge #(.WIDTH($bits(log_entry_t)), .SOURCES(2)) log_sources (
     .clock(eng_clk),
-    .reset(card_reset_eng),
+    .reset(eng_near_reset[ENG_LOG]),
     .source_valid({cache_log_valid, engine_log_valid}),
     .source_ready({cache_log_ready, engine_log_ready}),
     .source_data({cache_log_entry, engine_log_entry}),
@@ -614,7 +661,7 @@ module mantelet_top
 
   violation_log log (
     .eng_clk(eng_clk),
-    .card_reset(card_reset_eng),
+    .card_reset(eng_near_reset[ENG_LOG]),
     .log_valid(log_valid),
     .log_ready(log_ready),
     .log_entry(log_entry),
@@ -683,7 +730,7 @@ module mantelet_top
     .tx_trace_flit(tx_trace_flit),
     .tx_trace_status(tx_trace_status),
     .eng_clk(eng_clk),
-    .eng_reset(card_reset_eng),
+    .eng_reset(eng_near_reset[ENG_TRACE]),
     .freeze_request(control[1]),
     .first_entry(first_entry),
     .unfreeze(log_clear),
