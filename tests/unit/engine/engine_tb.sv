@@ -216,8 +216,14 @@ module engine_tb;
   int unsigned flush_request_cycle;
   int unsigned flush_end_cycle;
 
+  // Follow the engine's own reset, which it registers once beside each bank and shared block
+  logic engine_in_reset = 1'b1;
+
   always @(posedge clock)
-    if (reset) begin
+    engine_in_reset <= reset;
+
+  always @(posedge clock)
+    if (engine_in_reset) begin
       cache_flushing <= 1'b0;
       flush_left     <= 0;
     end else if (cache_sweep_request) begin
@@ -233,11 +239,11 @@ module engine_tb;
       flush_end_cycle <= cycle;
     end
 
-  // Record nothing while reset is applied, when the outputs still hold their power-up values
+  // Record nothing while the engine is in reset, when the outputs still hold their power-up values
   always @(posedge clock) begin
     cycle <= cycle + 1;
     sweeping_before <= sweeping;
-    if (!reset) begin
+    if (!engine_in_reset) begin
       if (flit_valid && flit_ready && sweeping)
         sweep_accepts <= sweep_accepts + 1;
       if (sweeping)
