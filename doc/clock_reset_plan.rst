@@ -391,6 +391,92 @@ No port accepts a transfer while the logic behind it is in reset. A stream
 holds ready low, an SDRAM stream is closed, and a register access to the
 engine answers status 0x01 after 256 ``usb_clk`` cycles.
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+The card reset is a level of ``osc_clk``. In ``eng_clk`` it would reach some
+eleven thousand cell inputs across the whole die from the one synchronizer
+register, and it also enters logic cones (ready and valid terms), so it is
+distributed as a tree of registers. Every register of the tree starts
+asserted at configuration and is kept apart in synthesis, which would
+otherwise merge copies with one input back into one net. Every consumer in
+one domain sits the same number of stages after the synchronizer, so the
+units of a domain leave reset in the same cycle as each other.
+
+.. list-table:: Reset stages of each domain
+   :header-rows: 1
+   :widths: 14 20 40 26
+
+   * - Domain
+     - Stages from ``card_reset``
+     - Registers on the way
+     - Copies
+   * - ``eng_clk``
+     - 4
+     - synchronizer (2), one copy per unit at the top level, one copy beside
+       the logic
+     - see the table below
+   * - ``usb_clk``
+     - 2
+     - synchronizer
+     - none. The USB reset adds its 15-cycle hold to the synchronizer output.
+   * - ``sdram_clk``
+     - 2
+     - synchronizer
+     - none. The sequencer adds the SDRAM reset phases.
+   * - ``rx_clk``, ``tx_clk``
+     - 4 in ``eng_clk``, then the handshake
+     - the link's own ``eng_clk`` copy, then the reset handshake into the
+       link clock
+     - none. The receiver registers its lane reset once more.
+
+.. list-table:: Copies of the ``eng_clk`` card reset
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Unit
+     - Top-level copy
+     - Copy beside the logic
+   * - engine
+     - one
+     - inside the engine: one per bank, one each for the decoder, the
+       crossbar and the collectors
+   * - thread array
+     - one
+     - inside the array: one per tracker and one for its arbiters
+   * - device cache, link, link clocking, SDRAM ports, traces, log with its
+       source merge
+     - one each
+     - one each, at the top level
+   * - engine registers, with the engine reset sequencer and the link and
+       engine reset request synchronizers
+     - one
+     - one, at the top level. Its output is the ``card_reset_eng`` that the
+       testbench watches.
+
+The other domains keep a single synchronizer output, because none of their
+reset nets reaches five hundred loads (reset tree run record).
+
+The engine and the thread array therefore enter and leave reset one cycle
+after their own reset input, and a unit testbench that drives that input
+directly must treat the unit as in reset one cycle later.
+
+The ``eng_clk`` units enter and leave the card reset two cycles (22 ns)
+later than the synchronizer output, and so 22 ns later relative to
+``usb_clk`` and ``sdram_clk`` than before. The specification states nothing
+that this changes. The
+release follows the last cause by 2,048 ``osc_clk`` cycles, the bank sweep
+that follows takes 8,192 cycles, and the receiver refuses flits until the
+sweep ends. The register bus leaves reset with ``usb_clk`` as before. Its
+accesses into ``eng_clk`` meet the engine registers, whose responder is held
+by the same delayed copy and then by the sweep, so an engine register
+access in the first ``usb_clk`` cycle after the release answers 0x01. ``STATUS`` bit 2 comes from
+the reset sequencer, which is held by that copy too, so it shows the engine
+sweeping from the card reset until the sweep ends. Every crossing into
+``eng_clk`` is asynchronous, and each asynchronous FIFO holds both of its
+sides until both have seen the reset, so the later release moves no transfer
+from one side of a crossing to the other.
+
 Card reset
 ~~~~~~~~~~
 
