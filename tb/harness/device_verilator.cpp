@@ -27,6 +27,12 @@ namespace tb {
 namespace {
 int coverage_runs = 0;
 
+// Occupancy of an engine FIFO from its pointers, full when they are equal and it holds an entry
+unsigned fifo_count(unsigned write_pointer, unsigned read_pointer, bool not_empty, unsigned depth) {
+  unsigned count = (write_pointer - read_pointer) & (depth - 1);
+  return count == 0 && not_empty ? depth : count;
+}
+
 // The SDRAM data buses are pins of the card alone, and have no enable when nothing drives them
 template <typename Top> auto enable_zero(Top* top, int) -> decltype(uint32_t(top->sd0_dq__en)) { return top->sd0_dq__en; }
 template <typename Top> uint32_t enable_zero(Top*, long) { return 0; }
@@ -149,17 +155,22 @@ class VerilatedCard : public Device {
     for (int b = 0; b < 8; ++b) {
       probes.snoop_room[b] = CARD(engine__DOT__core__DOT__decoder__DOT__snoop_room)[b];
       probes.response_room[b] = CARD(engine__DOT__core__DOT__decoder__DOT__response_room)[b];
-      probes.host_room[b] = CARD(engine__DOT__core__DOT__decoder__DOT__host_room)[b];
+      // The decoder holds the flit port for the snoop and response queues only
+      probes.host_room[b] = 8;
     }
 #define BANK_QUEUES(b)                                                                            \
     {                                                                                             \
       Probes::BankQueues& q = probes.bank[b];                                                     \
-      q.snoop_fifo = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__snoop_fifo__DOT__count); \
+      q.snoop_fifo = fifo_count(CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__snoop_fifo__DOT__write_pointer), \
+                                CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__snoop_fifo__DOT__read_pointer), \
+                                CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__snoop_fifo__DOT__read_valid), 16); \
       q.snoop_head = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__snoop_head_valid); \
       q.snoop_second = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__snoop_second_valid); \
       q.response_read = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__response_read); \
       q.response_write = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__response_write); \
-      q.host_fifo = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__host_fifo__DOT__count); \
+      q.host_fifo = fifo_count(CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__host_fifo__DOT__write_pointer), \
+                               CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__host_fifo__DOT__read_pointer), \
+                               CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__host_fifo__DOT__read_valid), 8); \
       q.host_valid = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__host_fifo_valid); \
       q.host_ready = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__host_head_ready); \
       uint64_t head = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__host_head); \
@@ -174,7 +185,7 @@ class VerilatedCard : public Device {
       auto* cache_queue = root->__PVT__mantelet_board__DOT__card__DOT__cache__DOT__bank__BRA__##b##__KET____DOT__queue; \
       q.cache_others = cache_queue->others;                                                       \
       q.cache_reserved = cache_queue->reserved;                                                   \
-      q.cache_queue = cache_queue->main_queue__DOT__count;                                        \
+      q.cache_queue = cache_queue->queue__DOT__count;                                             \
     }
     BANK_QUEUES(0) BANK_QUEUES(1) BANK_QUEUES(2) BANK_QUEUES(3) BANK_QUEUES(4) BANK_QUEUES(5) BANK_QUEUES(6)
     BANK_QUEUES(7)

@@ -29,13 +29,14 @@ public_flat_rd -module "link_transmit" -var "boundary"
 // Queue state behind the engine's flit port, for the line-rate test's port watch
 public_flat_rd -module "engine_decoder" -var "snoop_room"
 public_flat_rd -module "engine_decoder" -var "response_room"
-public_flat_rd -module "engine_decoder" -var "host_room"
 public_flat_rd -module "engine_decoder" -var "log_held"
 public_flat_rd -module "engine_decoder" -var "queues_have_room"
 public_flat_rd -module "engine_decoder" -var "decode"
 public_flat_rd -module "engine_decoder" -var "conflict"
 public_flat_rd -module "engine_decoder" -var "sweep_phase"
-public_flat_rd -module "engine_fifo" -var "count"
+public_flat_rd -module "engine_fifo" -var "write_pointer"
+public_flat_rd -module "engine_fifo" -var "read_pointer"
+public_flat_rd -module "engine_fifo" -var "read_valid"
 public_flat_rd -module "state_bank" -var "snoop_head_valid"
 public_flat_rd -module "state_bank" -var "snoop_second_valid"
 public_flat_rd -module "state_bank" -var "response_read"
@@ -50,3 +51,4 @@ public_flat_rd -module "state_bank" -var "answer_credit"
 public_flat_rd -module "state_bank" -var "log_credit"
 public_flat_rd -module "cache_bank_queue" -var "others"
 public_flat_rd -module "cache_bank_queue" -var "reserved"
+public_flat_rd -module "cache_fifo" -var "count"
