@@ -71,6 +71,8 @@ resets.
 | `make top-test` | 8 passed, 0 failed |
 | `make pack` | passed, 136 pins and 12 clocks match |
 | engine planted faults 36, 41 and 42 (the rows in `engine_core.sv`) | each caught |
+| `make cache-test` | 30 passed, 0 failed |
+| `make engine-cases` | 119 passed, 1 failed (the listed miss `spec_obligation3_writer`), each case one cycle later than before; the target itself fails on both trees, see below |
 | `make tb-short` | 23 passed, 5 failed, 1 skipped, the same list as the tree before |
 
 The engine unit testbench failed 2 of 24 tests with the engine change alone. The sweep test
@@ -101,6 +103,11 @@ with the same problems. Each sees no thread operation and no victim pass in the 
 before its reset, and `reset_engine_busy` also sees no sweep pass and 200 answer reports from the
 agent model after the sweep. These come from the pass records that the testbench reads, or from
 the threads, and not from the reset tree, because the tree before fails them in the same way.
+`make engine-cases` reports "no results for 120 cases" on the tree before and on this one,
+because its summary line is now the sixth line from the end of the log and the target reads only
+the last five. The case results themselves match the tree before line for line, apart from each
+case starting one cycle later, and no forwarding report goes beyond the preloaded words.
+
 ## Not run
 
 No placement or routing of the card ran with the tree, so the effect on the `eng_clk` path is not
