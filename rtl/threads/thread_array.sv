@@ -31,6 +31,31 @@ module thread_array
   localparam int THREADS = 8;
 
   // ---------------------------------------------------------------------------------------------
+  // Reset copies
+
+  // Register one reset copy for each tracker and one for the arbiters, so the array leaves reset a
+  // cycle after its input and no reset net reaches across the die into logic. The keep goes on the
+  // process, because yosys merges the flip-flops when only the variable carries it.
+  logic [THREADS-1:0] tracker_reset;
+  logic               arbiter_reset;
+
+  for (genvar t = 0; t < THREADS; t++) begin : reset_copy
+    logic copy;
+
+    (* keep *) always_ff @(posedge clock)
+      copy <= reset;
+
+    assign tracker_reset[t] = copy;
+  end
+
+  logic arbiter_copy;
+
+  (* keep *) always_ff @(posedge clock)
+    arbiter_copy <= reset;
+
+  assign arbiter_reset = arbiter_copy;
+
+  // ---------------------------------------------------------------------------------------------
   // Start and stop
 
   logic run_seen;
@@ -43,7 +68,7 @@ module thread_array
   assign start = run && !started && (start_waiting || !run_seen) && threads_idle;
 
   always_ff @(posedge clock)
-    if (reset) begin
+    if (arbiter_reset) begin
       run_seen      <= 1'b0;
       start_waiting <= 1'b0;
       started       <= 1'b0;
@@ -78,7 +103,7 @@ module thread_array
   for (genvar t = 0; t < THREADS; t++) begin : thread
     thread_tracker #(.THREAD(3'(t))) tracker (
       .clock,
-      .reset,
+      .reset           (tracker_reset[t]),
       .start,
       .running         (started),
       .seed            (seed[t]),
@@ -105,7 +130,7 @@ module thread_array
   end
 
   always_ff @(posedge clock)
-    if (reset)
+    if (arbiter_reset)
       threads_idle <= 1'b1;
     else
       threads_idle <= &idle;
@@ -174,10 +199,14 @@ module thread_array
     for (int b = 0; b < BANKS; b++) begin
       answered[b]  = result_valid[b] && thread_result[b].outcome == RESULT_DONE &&
                      thread_result[b].tag == {held_thread[b], held[b].slot};
-      take[b]      = offered[b] && thread_ready[b];
       dropped[b]   = offered[b] && ((held[b].kind == THREAD_TIMEOUT && answered[b]) || (held_first[b] && !started));
-      bank_free[b] = !offered[b] || take[b] || dropped[b];
+      bank_free[b] = !offered[b] || dropped[b];
     end
+
+  // Offer nothing that is dropped in this cycle, so a bank never takes a withdrawn operation. Keep
+  // every port quiet in the first cycle of a reset as well.
+  assign thread_valid = arbiter_reset ? '0 : offered & ~dropped;
+  assign take         = thread_valid & thread_ready;
 
   // Select a thread a cycle before its operation enters the bank register. A selection whose
   // offer was withdrawn is dropped a cycle later, and the load checks the same conditions as the
@@ -211,8 +240,11 @@ module thread_array
         end
     end
 
+  // Load the bank register only when it was empty at the start of the cycle or its operation is
+  // dropped. A take empties it without a load, which leaves one idle cycle between two operations
+  // of a bank but keeps thread_ready out of the selection and the trackers.
   always_ff @(posedge clock)
-    if (reset) begin
+    if (arbiter_reset) begin
       selected    <= '0;
       select_hot  <= '0;
       after       <= '0;
@@ -234,11 +266,9 @@ module thread_array
             held_thread[b] <= index_of(select_hot[b]);
             held_first[b]  <= chosen_first[b];
           end
-        end
+        end else if (take[b])
+          offered[b] <= 1'b0;
       end
-
-  // Keep every port quiet in the first cycle of a reset as well
-  assign thread_valid = reset ? '0 : offered;
 
   always_comb
     for (int b = 0; b < BANKS; b++) begin
@@ -249,14 +279,52 @@ module thread_array
       thread_op[b].reserved = held[b].kind != THREAD_TIMEOUT;
     end
 
+  logic [THREADS-1:0] taken_now;
+
   always_comb begin
-    granted = '0;
-    taken   = '0;
+    granted   = '0;
+    taken_now = '0;
     for (int b = 0; b < BANKS; b++) begin
       granted = granted | grant[b];
-      if (take[b]) taken[held_thread[b]] = 1'b1;
+      if (take[b]) taken_now[held_thread[b]] = 1'b1;
     end
   end
+
+  // Tell each tracker of its take a cycle later, from a register. The tracker still holds the
+  // operation then, and it never withdraws an operation in the cycle its take arrives.
+  always_ff @(posedge clock)
+    if (arbiter_reset)
+      taken <= '0;
+    else
+      taken <= taken_now;
+
+`ifndef SYNTHESIS
+  // Stop when a bank takes an operation that its tracker no longer offers, or that is dropped
+  logic [BANKS-1:0][THREADS-1:0] held_grant;
+
+  always_ff @(posedge clock)
+    for (int b = 0; b < BANKS; b++)
+      if (bank_free[b] && advance[b]) held_grant[b] <= select_hot[b];
+
+  always_ff @(posedge clock)
+    if (!arbiter_reset)
+      for (int b = 0; b < BANKS; b++)
+        if (take[b]) begin
+          automatic int t = int'(held_thread[b]);
+          if (dropped[b])
+            $fatal(1, "thread_array: bank %0d took the operation that it drops", b);
+          if (held_grant[b] != THREADS'(1) << t)
+            $fatal(1, "thread_array: bank %0d took an operation granted to trackers %b", b, held_grant[b]);
+          if (!offer_held[t] || offer[t].slot != held[b].slot || offer[t].kind != held[b].kind ||
+              offer[t].line != {held[b].line, 3'(b)})
+            $fatal(1, "thread_array: bank %0d took slot %0d, which tracker %0d no longer offers", b, held[b].slot, t);
+          if (cancel[t] || (offer_first[t] && !started))
+            $fatal(1, "thread_array: bank %0d took slot %0d, which tracker %0d withdraws", b, held[b].slot, t);
+          for (int other = 0; other < b; other++)
+            if (take[other] && held_thread[other] == held_thread[b])
+              $fatal(1, "thread_array: banks %0d and %0d took operations of tracker %0d together", other, b, t);
+        end
+`endif
 
   // ---------------------------------------------------------------------------------------------
   // Reservations
@@ -267,7 +335,7 @@ module thread_array
     for (int b = 0; b < BANKS; b++) begin
       reserve_count[b] = '0;
       for (int t = 0; t < THREADS; t++)
-        if (!reset && thread_room[b] && reserve_banks[t][b])
+        if (!arbiter_reset && thread_room[b] && reserve_banks[t][b])
           reserve_count[b] = reserve_count[b] + 1'b1;
     end
 
@@ -284,11 +352,11 @@ module thread_array
   logic [BANKS-1:0][3:0] unreserve_held;
 
   always_ff @(posedge clock)
-    if (reset)
+    if (arbiter_reset)
       unreserve_held <= '0;
     else
       unreserve_held <= unreserve_sum;
 
-  assign unreserve_count = reset ? '0 : unreserve_held;
+  assign unreserve_count = arbiter_reset ? '0 : unreserve_held;
 
 endmodule

@@ -324,6 +324,7 @@ module thread_tracker
   // Offer
 
   logic        offer_granted;
+  logic        offer_free;
   slots_t      offer_hot;
   logic [2:0]  passing_count;
   slots_t      passing_hot;
@@ -389,12 +390,13 @@ module thread_tracker
       choice_slot    <= cand_slot;
     end
 
-  assign pick_timeout = !offer_held && !entry_lost && choice_timeout && passing_count == '0 &&
+  // Pick no time-out as another is reported taken, because the pass window holds one slot
+  assign pick_timeout = offer_free && !entry_lost && choice_timeout && passing_count == '0 && !timeout_taken &&
                         |(choice_hot & due);
-  assign pick_retry   = !offer_held && !entry_lost && choice_retry && |(choice_hot & retry_ready);
+  assign pick_retry   = offer_free && !entry_lost && choice_retry && |(choice_hot & retry_ready);
 
   // Pick the next new operation when neither was chosen
-  assign new_ready = running && primed && !offer_held && !cand_timeout && !cand_retry &&
+  assign new_ready = running && primed && offer_free && !cand_timeout && !cand_retry &&
                      !choice_timeout && !choice_retry &&
                      next_free && !line_conflict;
   assign pick_new  = new_ready && |(thread_room & next_bank);
@@ -411,6 +413,15 @@ module thread_tracker
         timeout_answered = 1'b1;
   end
 
+  // The array reports a take a cycle after the bank took the operation, and the offer register
+  // still holds it then. A take and a withdrawal never meet on one operation. The array drops its
+  // copy, and offers nothing to the bank, in every cycle in which the tracker would withdraw it (a
+  // DONE for a held time-out from its own bank, or a new operation while the threads stop), and it
+  // loads no copy in a cycle in which this tracker cancels. So every operation that is taken was
+  // still offered in the cycle of its take, and the withdrawal below waits on taken, one cycle
+  // later. The cycle in which the take arrives counts as free, so a thread picks as often as when
+  // the take was seen at once.
+  assign offer_free      = !offer_held || taken;
   assign timeout_offered = offer_held && offer.kind == THREAD_TIMEOUT;
   assign cancel          = timeout_offered && timeout_answered;
   assign withdraw_first  = offer_held && offer_first && !running && !taken;
@@ -425,8 +436,8 @@ module thread_tracker
       offer_first   <= 1'b0;
       offer_hot     <= '0;
       offer         <= '0;
-    end else if (offer_held) begin
-      if (taken || withdraw) offer_held <= 1'b0;
+    end else if (!offer_free) begin
+      if (withdraw) offer_held <= 1'b0;
       if (granted) offer_granted <= 1'b1;
     end else if (pick_timeout || pick_retry || pick_new) begin
       offer_held     <= 1'b1;
@@ -438,9 +449,12 @@ module thread_tracker
       offer.line     <= pick_new ? next_op.line : pick_entry.line;
       offer.slot     <= pick_new ? next_slot : choice_slot;
       offer.reserved <= !pick_timeout;
-    end
+    end else
+      offer_held <= 1'b0;
 
-  // Hold a slot whose time-out is taken until the time-out pass has ended
+  // Hold a slot whose time-out is taken until the time-out pass has ended. The window opens as
+  // the take is reported, a cycle after the bank took it, and lasts five cycles, so it still
+  // covers every DONE that a GO ahead of the time-out in the bank pipeline can send.
   always_ff @(posedge clock)
     if (reset) begin
       passing_count <= '0;

@@ -64,6 +64,7 @@ module threads_tb;
   always #5.556 clock = !clock;
 
   logic                  reset = 1'b1;
+  logic                  bank_reset = 1'b1;
   logic                  run = 1'b0;
   logic [7:0][31:0]      seed;
   logic [7:0][15:0]      mix;
@@ -339,11 +340,16 @@ module threads_tb;
     endcase
   endfunction
 
+  // Delay the reset of the bank stand-ins by the cycle that the array's own reset copies take,
+  // as every unit on the engine clock is delayed alike
+  always @(posedge clock)
+    bank_reset <= reset;
+
   // Per-cycle stand-in of the banks and the cache pool
   always @(posedge clock) begin
     edge_count++;
 
-    if (reset) begin
+    if (bank_reset) begin
       if (thread_valid != '0 || reserve_count != '0 || unreserve_count != '0)
         error("reset", $sformatf("ports move in reset: valid %02h, reserve %08h, unreserve %08h",
                                  thread_valid, reserve_count, unreserve_count));
@@ -456,6 +462,22 @@ module threads_tb;
         thread_ready[b] <= go_pass[b] < 0 && ($urandom % 100) < ready_percent;
         thread_room[b] <= pool_free[b] >= 8;
       end
+
+      // Planted: answer a held time-out from the next bank, which no bank can do, and take it in
+      // the cycle of that answer. The tracker withdraws the time-out while its bank copy stays.
+      if (plant == "handoff" && event_count("planted") == 0 && event_count("timeout") > 5)
+        for (int b = 0; b < 8; b++)
+          if (thread_valid[b] && !thread_ready[b] && thread_op[b].kind == THREAD_TIMEOUT && go_pass[b] < 0) begin
+            automatic thread_result_t answer = '0;
+            answer.tag = {thread_op[b].thread, thread_op[b].slot};
+            answer.outcome = RESULT_DONE;
+            result_valid[(b + 1) % 8] <= 1'b1;
+            thread_result[(b + 1) % 8] <= answer;
+            thread_ready[b] <= 1'b1;
+            seen("planted");
+            $display("[%0d] planted: DONE for tag %02h from bank %0d", edge_count, answer.tag, (b + 1) % 8);
+            break;
+          end
 
       // Planted: copy a RETRY for thread 2 onto a second bank in the same cycle, which no bank
       // pipeline can produce
