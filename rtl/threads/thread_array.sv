@@ -177,6 +177,7 @@ module thread_array
   held_t [BANKS-1:0]             held;
   logic [BANKS-1:0][2:0]         held_thread;
   logic [BANKS-1:0]              held_first;
+  logic [BANKS-1:0]              held_cancel;
   logic [BANKS-1:0]              take;
   logic [BANKS-1:0]              dropped;
   logic [BANKS-1:0]              bank_free;
@@ -199,7 +200,8 @@ module thread_array
     for (int b = 0; b < BANKS; b++) begin
       answered[b]  = result_valid[b] && thread_result[b].outcome == RESULT_DONE &&
                      thread_result[b].tag == {held_thread[b], held[b].slot};
-      dropped[b]   = offered[b] && ((held[b].kind == THREAD_TIMEOUT && answered[b]) || (held_first[b] && !started));
+      dropped[b]   = offered[b] && (held_cancel[b] || (held[b].kind == THREAD_TIMEOUT && answered[b]) ||
+                                    (held_first[b] && !started));
       bank_free[b] = !offered[b] || dropped[b];
     end
 
@@ -210,7 +212,9 @@ module thread_array
 
   // Select a thread a cycle before its operation enters the bank register. A selection whose
   // offer was withdrawn is dropped a cycle later, and the load checks the same conditions as the
-  // withdrawal itself, so no withdrawn operation reaches the bank.
+  // withdrawal itself, so no withdrawn operation reaches the bank. A time-out cancelled in the
+  // cycle of its load is still loaded and dropped in the next cycle, which keeps the tracker's
+  // cancel off the path into the bank register.
   always_comb
     for (int b = 0; b < BANKS; b++) begin
       for (int t = 0; t < THREADS; t++)
@@ -252,6 +256,7 @@ module thread_array
       held        <= '0;
       held_thread <= '0;
       held_first  <= '0;
+      held_cancel <= '0;
     end else
       for (int b = 0; b < BANKS; b++) begin
         if (select_free[b]) begin
@@ -260,11 +265,12 @@ module thread_array
           if (|grant[b]) after[b] <= above(grant[b]);
         end
         if (bank_free[b]) begin
-          offered[b] <= advance[b] && chosen_live[b] && !chosen_cancel[b] && !(chosen_first[b] && !started);
+          offered[b] <= advance[b] && chosen_live[b] && !(chosen_first[b] && !started);
           if (advance[b]) begin
             held[b]        <= chosen[b];
             held_thread[b] <= index_of(select_hot[b]);
             held_first[b]  <= chosen_first[b];
+            held_cancel[b] <= chosen_cancel[b];
           end
         end else if (take[b])
           offered[b] <= 1'b0;

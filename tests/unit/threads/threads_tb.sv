@@ -100,6 +100,9 @@ module threads_tb;
   int          next_index [8];
   int          done_count [8];
   int          took_edge [8];
+  int          bank_took_edge [8];
+  int          thread_gap = 1000000;
+  int          bank_gap = 1000000;
   int          open_count = 0;
   int          timeouts_in_flight = 0;
 
@@ -152,6 +155,7 @@ module threads_tb;
       go_list[b].delete();
       return_edge[b].delete();
       go_pass[b] = -1;
+      bank_took_edge[b] = -1;
       pool_free[b] = POOL;
       held[b] = 0;
       live[b] = 0;
@@ -217,7 +221,12 @@ module threads_tb;
     tag = {op.thread, op.slot};
     if (op.line[2:0] != b[2:0]) error("tag", $sformatf("thread %0d slot %0d line %04h offered to bank %0d", t, s, op.line, b));
     if (took_edge[t] == edge_count) error("tag", $sformatf("thread %0d had two operations taken in one cycle", t));
+
+    // Measure the shortest spacing of the takes of one thread and of one bank
+    if (took_edge[t] >= 0 && edge_count - took_edge[t] < thread_gap) thread_gap = edge_count - took_edge[t];
+    if (bank_took_edge[b] >= 0 && edge_count - bank_took_edge[b] < bank_gap) bank_gap = edge_count - bank_took_edge[b];
     took_edge[t] = edge_count;
+    bank_took_edge[b] = edge_count;
 
     // Time-out of a waiting request
     if (op.kind == THREAD_TIMEOUT) begin
@@ -649,6 +658,8 @@ module threads_tb;
     check(error_count("stop") == 0, "no operation is issued after the stop");
     check(error_count("idle") == 0, "threads_idle never rises with an operation open");
     check(error_count("reset") == 0 && event_count("reset cycle") > 10, "no port moves in reset");
+    check(thread_gap == 4, $sformatf("a thread has an operation taken every 4 cycles at best (shortest gap %0d, %0d for a bank)",
+                                     thread_gap, bank_gap));
 
     $display("port signature %016h", port_signature);
     $display("%0d passed, %0d failed", passed, failed);
