@@ -259,7 +259,8 @@ Rates
      - 180 million/s, one in 4 cycles a thread
      - at most 9.4 million for 600 MB/s of lines
      - 5%
-     - derived from the offer path
+     - derived from the offer path, and the 4-cycle spacing measured in the
+       threads' unit testbench
    * - Device cache port, 128 bits a cycle
      - 1.44 GB/s
      - 600 MB/s of SDRAM traffic and at most 400 MB/s of outbound line data
@@ -364,11 +365,19 @@ Threads
 ~~~~~~~
 
 A new operation goes from the tracker's offer register through the
-selection register of its bank's arbiter to the bank register, and the
-thread picks again only after the bank has taken it. A thread therefore
-issues at most one new operation in 4 cycles, 22.5 million a second, and
-the eight threads 180 million. At 64 bytes a line, 600 MB/s needs at most
-9.4 million operations a second, 5% of the issue rate. A thread whose next line is still open, or whose retries and
+selection register of its bank's arbiter to the bank register. The bank
+takes it there, the take reaches the tracker from a register one cycle
+later, and the thread picks again in that cycle. A thread therefore issues
+at most one new operation in 4 cycles, 22.5 million a second, and the eight
+threads 180 million. The threads' unit testbench measured 4 cycles as the
+shortest spacing of two takes of one thread (``make threads-test``). The
+bank register loads only when it was empty at the start of a cycle, so a
+bank takes at most one thread operation in 2 cycles, 45 million a second.
+At 64 bytes a line, 600 MB/s needs at most 9.4 million operations a second,
+5% of the issue rate, and 21% of one bank's rate even if every line falls in
+one bank. A bank that takes every snoop has 15 million passes a second left
+for everything else, below its 45 million, so the bank register never sets
+its rate. A thread whose next line is still open, or whose retries and
 time-outs take the offer first, issues more slowly. The threads share no
 logic. Only the decode of each bank's result slot is made once in the
 array for all eight trackers.

@@ -958,6 +958,33 @@ still open, and it presents new operations to one bank in issue order. The
 same-line test compares a 9-bit fold of the line, so a new operation can also
 wait behind an older open operation of another line.
 
+Each bank's arbiter hands the chosen operation to its bank through a bank
+register, and the bank sees nothing else. The register offers its operation
+(``thread_valid``) in every cycle in which it is not being dropped, and the
+bank takes it in a cycle in which it asserts ``thread_ready`` while the
+operation is offered. A take empties the register, and the register loads
+again only in a cycle that began with it empty, so a bank takes at most one
+thread operation every second cycle. The tracker learns of the take one cycle
+later, and it may pick its next offer in that same cycle.
+
+A thread withdraws an offer that has not been taken in two cases: a time-out
+whose request receives ``DONE`` from its bank, and a new operation while the
+threads are stopped. The bank register drops the operation in the same cycle,
+and it never offers a dropped operation, so an operation is either taken once
+or withdrawn, never both. A time-out cancelled in the cycle in which it enters
+the bank register is dropped in the next cycle. The simulation stops if a bank
+takes an operation that its tracker no longer offers or is withdrawing, or one
+granted to other than exactly one tracker.
+
+The slot of a taken time-out is held until its pass has ended, from the cycle
+in which the take reaches the tracker for five cycles. A ``DONE`` that arrives
+in that window leaves the slot busy until the window closes.
+
+The threads' own reset is their reset input delayed by one cycle, from a
+separate register for each tracker and one for the arbiters. The ports toward
+the banks are quiet while that delayed reset is asserted, so the banks must
+see the same delay.
+
 A pass answers each thread operation with an outcome: done, present again,
 waiting for a response, or abandoned by a time-out. A ``GO`` or ``GO_FLIP``
 pass gives done for the waiting operation. A time-out pass that finds the
