@@ -177,7 +177,6 @@ module thread_array
   held_t [BANKS-1:0]             held;
   logic [BANKS-1:0][2:0]         held_thread;
   logic [BANKS-1:0]              held_first;
-  logic [BANKS-1:0]              held_cancel;
   logic [BANKS-1:0]              take;
   logic [BANKS-1:0]              dropped;
   logic [BANKS-1:0]              bank_free;
@@ -192,6 +191,7 @@ module thread_array
   held_t [BANKS-1:0]             chosen;
   logic [BANKS-1:0]              chosen_first;
   logic [BANKS-1:0]              chosen_cancel;
+  logic [BANKS-1:0]              chosen_answered;
   logic [BANKS-1:0]              chosen_live;
 
   // Drop a held time-out whose GO passes first, and a held new operation once the threads stop.
@@ -200,8 +200,7 @@ module thread_array
     for (int b = 0; b < BANKS; b++) begin
       answered[b]  = result_valid[b] && thread_result[b].outcome == RESULT_DONE &&
                      thread_result[b].tag == {held_thread[b], held[b].slot};
-      dropped[b]   = offered[b] && (held_cancel[b] || (held[b].kind == THREAD_TIMEOUT && answered[b]) ||
-                                    (held_first[b] && !started));
+      dropped[b]   = offered[b] && ((held[b].kind == THREAD_TIMEOUT && answered[b]) || (held_first[b] && !started));
       bank_free[b] = !offered[b] || dropped[b];
     end
 
@@ -212,9 +211,9 @@ module thread_array
 
   // Select a thread a cycle before its operation enters the bank register. A selection whose
   // offer was withdrawn is dropped a cycle later, and the load checks the same conditions as the
-  // withdrawal itself, so no withdrawn operation reaches the bank. A time-out cancelled in the
-  // cycle of its load is still loaded and dropped in the next cycle, which keeps the tracker's
-  // cancel off the path into the bank register.
+  // withdrawal itself, so no withdrawn operation reaches the bank. The load compares the bank's
+  // own result with the chosen time-out instead of taking the tracker's cancel, which is slow.
+  // A DONE of the cycle before would already have withdrawn the offer, so the two agree.
   always_comb
     for (int b = 0; b < BANKS; b++) begin
       for (int t = 0; t < THREADS; t++)
@@ -242,6 +241,9 @@ module thread_array
           chosen_first[b]  = chosen_first[b] | offer_first[t];
           chosen_cancel[b] = chosen_cancel[b] | cancel[t];
         end
+      chosen_answered[b] = chosen[b].kind == THREAD_TIMEOUT && result_valid[b] &&
+                           thread_result[b].outcome == RESULT_DONE &&
+                           thread_result[b].tag == {index_of(select_hot[b]), chosen[b].slot};
     end
 
   // Load the bank register only when it was empty at the start of the cycle or its operation is
@@ -256,7 +258,6 @@ module thread_array
       held        <= '0;
       held_thread <= '0;
       held_first  <= '0;
-      held_cancel <= '0;
     end else
       for (int b = 0; b < BANKS; b++) begin
         if (select_free[b]) begin
@@ -265,12 +266,11 @@ module thread_array
           if (|grant[b]) after[b] <= above(grant[b]);
         end
         if (bank_free[b]) begin
-          offered[b] <= advance[b] && chosen_live[b] && !(chosen_first[b] && !started);
+          offered[b] <= advance[b] && chosen_live[b] && !chosen_answered[b] && !(chosen_first[b] && !started);
           if (advance[b]) begin
             held[b]        <= chosen[b];
             held_thread[b] <= index_of(select_hot[b]);
             held_first[b]  <= chosen_first[b];
-            held_cancel[b] <= chosen_cancel[b];
           end
         end else if (take[b])
           offered[b] <= 1'b0;
@@ -311,6 +311,13 @@ module thread_array
   always_ff @(posedge clock)
     for (int b = 0; b < BANKS; b++)
       if (bank_free[b] && advance[b]) held_grant[b] <= select_hot[b];
+
+  // Stop when a load disagrees with the tracker's own cancel
+  always_ff @(posedge clock)
+    if (!arbiter_reset)
+      for (int b = 0; b < BANKS; b++)
+        if (bank_free[b] && advance[b] && chosen_live[b] && chosen_cancel[b] != chosen_answered[b])
+          $fatal(1, "thread_array: bank %0d loads slot %0d against its tracker's cancel", b, chosen[b].slot);
 
   always_ff @(posedge clock)
     if (!arbiter_reset)

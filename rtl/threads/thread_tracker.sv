@@ -413,14 +413,11 @@ module thread_tracker
         timeout_answered = 1'b1;
   end
 
-  // The array reports a take a cycle after the bank took the operation, and the offer register
-  // still holds it then. A take and a withdrawal never meet on one operation. The array drops its
-  // copy, and offers nothing to the bank, in every cycle in which the tracker would withdraw it (a
-  // DONE for a held time-out from its own bank, or a new operation while the threads stop), and it
-  // loads no copy in a cycle in which this tracker cancels. So every operation that is taken was
-  // still offered in the cycle of its take, and the withdrawal below waits on taken, one cycle
-  // later. The cycle in which the take arrives counts as free, so a thread picks as often as when
-  // the take was seen at once.
+  // The array reports a take a cycle after the bank took the operation, while the offer register
+  // still holds it. A take and a withdrawal never meet on one operation, because the array stops
+  // offering its copy in every cycle in which this tracker withdraws, so a taken operation was
+  // still held in the cycle of its take. The cycle in which the take arrives counts as free, so a
+  // thread picks as often as when the take was seen at once.
   assign offer_free      = !offer_held || taken;
   assign timeout_offered = offer_held && offer.kind == THREAD_TIMEOUT;
   assign cancel          = timeout_offered && timeout_answered;
@@ -429,19 +426,22 @@ module thread_tracker
   assign timeout_taken   = timeout_offered && taken;
   assign offer_valid     = offer_held && !offer_granted && !(offer_first && !running);
 
+  // Clear the grant flag whenever the register frees, which keeps the pick out of its input
   always_ff @(posedge clock)
     if (reset) begin
       offer_held    <= 1'b0;
       offer_granted <= 1'b0;
+    end else begin
+      offer_held    <= offer_free ? pick_timeout || pick_retry || pick_new : !withdraw;
+      offer_granted <= !offer_free && (offer_granted || granted);
+    end
+
+  always_ff @(posedge clock)
+    if (reset) begin
       offer_first   <= 1'b0;
       offer_hot     <= '0;
       offer         <= '0;
-    end else if (!offer_free) begin
-      if (withdraw) offer_held <= 1'b0;
-      if (granted) offer_granted <= 1'b1;
-    end else if (pick_timeout || pick_retry || pick_new) begin
-      offer_held     <= 1'b1;
-      offer_granted  <= 1'b0;
+    end else if (offer_free && (pick_timeout || pick_retry || pick_new)) begin
       offer_first    <= pick_new;
       offer_hot      <= pick_new ? next_hot : choice_hot;
       offer.thread   <= THREAD;
@@ -449,8 +449,7 @@ module thread_tracker
       offer.line     <= pick_new ? next_op.line : pick_entry.line;
       offer.slot     <= pick_new ? next_slot : choice_slot;
       offer.reserved <= !pick_timeout;
-    end else
-      offer_held <= 1'b0;
+    end
 
   // Hold a slot whose time-out is taken until the time-out pass has ended. The window opens as
   // the take is reported, a cycle after the bank took it, and lasts five cycles, so it still
