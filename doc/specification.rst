@@ -971,10 +971,10 @@ A thread withdraws an offer that has not been taken in two cases: a time-out
 whose request receives ``DONE`` from its bank, and a new operation while the
 threads are stopped. The bank register drops the operation in the same cycle,
 and it never offers a dropped operation, so an operation is either taken once
-or withdrawn, never both. A time-out cancelled in the cycle in which it enters
-the bank register is dropped in the next cycle. The simulation stops if a bank
-takes an operation that its tracker no longer offers or is withdrawing, or one
-granted to other than exactly one tracker.
+or withdrawn, never both. A time-out whose ``DONE`` arrives in the cycle in
+which it would enter the bank register is not loaded. The simulation stops if a
+bank takes an operation that its tracker no longer offers or is withdrawing, or
+one granted to other than exactly one tracker.
 
 The slot of a taken time-out is held until its pass has ended, from the cycle
 in which the take reaches the tracker for five cycles. A ``DONE`` that arrives
