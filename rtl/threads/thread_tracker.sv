@@ -324,6 +324,7 @@ module thread_tracker
   // Offer
 
   logic        offer_granted;
+  logic        offer_free;
   slots_t      offer_hot;
   logic [2:0]  passing_count;
   slots_t      passing_hot;
@@ -389,12 +390,13 @@ module thread_tracker
       choice_slot    <= cand_slot;
     end
 
-  assign pick_timeout = !offer_held && !entry_lost && choice_timeout && passing_count == '0 &&
+  // Pick no time-out as another is reported taken, because the pass window holds one slot
+  assign pick_timeout = offer_free && !entry_lost && choice_timeout && passing_count == '0 && !timeout_taken &&
                         |(choice_hot & due);
-  assign pick_retry   = !offer_held && !entry_lost && choice_retry && |(choice_hot & retry_ready);
+  assign pick_retry   = offer_free && !entry_lost && choice_retry && |(choice_hot & retry_ready);
 
   // Pick the next new operation when neither was chosen
-  assign new_ready = running && primed && !offer_held && !cand_timeout && !cand_retry &&
+  assign new_ready = running && primed && offer_free && !cand_timeout && !cand_retry &&
                      !choice_timeout && !choice_retry &&
                      next_free && !line_conflict;
   assign pick_new  = new_ready && |(thread_room & next_bank);
@@ -411,6 +413,12 @@ module thread_tracker
         timeout_answered = 1'b1;
   end
 
+  // The array reports a take a cycle after the bank took the operation, while the offer register
+  // still holds it. A take and a withdrawal never meet on one operation, because the array stops
+  // offering its copy in every cycle in which this tracker withdraws, so a taken operation was
+  // still held in the cycle of its take. The cycle in which the take arrives counts as free, so a
+  // thread picks as often as when the take was seen at once.
+  assign offer_free      = !offer_held || taken;
   assign timeout_offered = offer_held && offer.kind == THREAD_TIMEOUT;
   assign cancel          = timeout_offered && timeout_answered;
   assign withdraw_first  = offer_held && offer_first && !running && !taken;
@@ -418,19 +426,22 @@ module thread_tracker
   assign timeout_taken   = timeout_offered && taken;
   assign offer_valid     = offer_held && !offer_granted && !(offer_first && !running);
 
+  // Clear the grant flag whenever the register frees, which keeps the pick out of its input
   always_ff @(posedge clock)
     if (reset) begin
       offer_held    <= 1'b0;
       offer_granted <= 1'b0;
+    end else begin
+      offer_held    <= offer_free ? pick_timeout || pick_retry || pick_new : !withdraw;
+      offer_granted <= !offer_free && (offer_granted || granted);
+    end
+
+  always_ff @(posedge clock)
+    if (reset) begin
       offer_first   <= 1'b0;
       offer_hot     <= '0;
       offer         <= '0;
-    end else if (offer_held) begin
-      if (taken || withdraw) offer_held <= 1'b0;
-      if (granted) offer_granted <= 1'b1;
-    end else if (pick_timeout || pick_retry || pick_new) begin
-      offer_held     <= 1'b1;
-      offer_granted  <= 1'b0;
+    end else if (offer_free && (pick_timeout || pick_retry || pick_new)) begin
       offer_first    <= pick_new;
       offer_hot      <= pick_new ? next_hot : choice_hot;
       offer.thread   <= THREAD;
@@ -440,7 +451,9 @@ module thread_tracker
       offer.reserved <= !pick_timeout;
     end
 
-  // Hold a slot whose time-out is taken until the time-out pass has ended
+  // Hold a slot whose time-out is taken until the time-out pass has ended. The window opens as
+  // the take is reported, a cycle after the bank took it, and lasts five cycles, so it still
+  // covers every DONE that a GO ahead of the time-out in the bank pipeline can send.
   always_ff @(posedge clock)
     if (reset) begin
       passing_count <= '0;

@@ -64,6 +64,7 @@ module threads_tb;
   always #5.556 clock = !clock;
 
   logic                  reset = 1'b1;
+  logic                  bank_reset = 1'b1;
   logic                  run = 1'b0;
   logic [7:0][31:0]      seed;
   logic [7:0][15:0]      mix;
@@ -99,6 +100,9 @@ module threads_tb;
   int          next_index [8];
   int          done_count [8];
   int          took_edge [8];
+  int          bank_took_edge [8];
+  int          thread_gap = 1000000;
+  int          bank_gap = 1000000;
   int          open_count = 0;
   int          timeouts_in_flight = 0;
 
@@ -151,6 +155,7 @@ module threads_tb;
       go_list[b].delete();
       return_edge[b].delete();
       go_pass[b] = -1;
+      bank_took_edge[b] = -1;
       pool_free[b] = POOL;
       held[b] = 0;
       live[b] = 0;
@@ -216,7 +221,12 @@ module threads_tb;
     tag = {op.thread, op.slot};
     if (op.line[2:0] != b[2:0]) error("tag", $sformatf("thread %0d slot %0d line %04h offered to bank %0d", t, s, op.line, b));
     if (took_edge[t] == edge_count) error("tag", $sformatf("thread %0d had two operations taken in one cycle", t));
+
+    // Measure the shortest spacing of the takes of one thread and of one bank
+    if (took_edge[t] >= 0 && edge_count - took_edge[t] < thread_gap) thread_gap = edge_count - took_edge[t];
+    if (bank_took_edge[b] >= 0 && edge_count - bank_took_edge[b] < bank_gap) bank_gap = edge_count - bank_took_edge[b];
     took_edge[t] = edge_count;
+    bank_took_edge[b] = edge_count;
 
     // Time-out of a waiting request
     if (op.kind == THREAD_TIMEOUT) begin
@@ -339,11 +349,16 @@ module threads_tb;
     endcase
   endfunction
 
+  // Delay the reset of the bank stand-ins by the cycle that the array's own reset copies take,
+  // as every unit on the engine clock is delayed alike
+  always @(posedge clock)
+    bank_reset <= reset;
+
   // Per-cycle stand-in of the banks and the cache pool
   always @(posedge clock) begin
     edge_count++;
 
-    if (reset) begin
+    if (bank_reset) begin
       if (thread_valid != '0 || reserve_count != '0 || unreserve_count != '0)
         error("reset", $sformatf("ports move in reset: valid %02h, reserve %08h, unreserve %08h",
                                  thread_valid, reserve_count, unreserve_count));
@@ -456,6 +471,22 @@ module threads_tb;
         thread_ready[b] <= go_pass[b] < 0 && ($urandom % 100) < ready_percent;
         thread_room[b] <= pool_free[b] >= 8;
       end
+
+      // Planted: answer a held time-out from the next bank, which no bank can do, and take it in
+      // the cycle of that answer. The tracker withdraws the time-out while its bank copy stays.
+      if (plant == "handoff" && event_count("planted") == 0 && event_count("timeout") > 5)
+        for (int b = 0; b < 8; b++)
+          if (thread_valid[b] && !thread_ready[b] && thread_op[b].kind == THREAD_TIMEOUT && go_pass[b] < 0) begin
+            automatic thread_result_t answer = '0;
+            answer.tag = {thread_op[b].thread, thread_op[b].slot};
+            answer.outcome = RESULT_DONE;
+            result_valid[(b + 1) % 8] <= 1'b1;
+            thread_result[(b + 1) % 8] <= answer;
+            thread_ready[b] <= 1'b1;
+            seen("planted");
+            $display("[%0d] planted: DONE for tag %02h from bank %0d", edge_count, answer.tag, (b + 1) % 8);
+            break;
+          end
 
       // Planted: copy a RETRY for thread 2 onto a second bank in the same cycle, which no bank
       // pipeline can produce
@@ -627,6 +658,8 @@ module threads_tb;
     check(error_count("stop") == 0, "no operation is issued after the stop");
     check(error_count("idle") == 0, "threads_idle never rises with an operation open");
     check(error_count("reset") == 0 && event_count("reset cycle") > 10, "no port moves in reset");
+    check(thread_gap == 4, $sformatf("a thread has an operation taken every 4 cycles at best (shortest gap %0d, %0d for a bank)",
+                                     thread_gap, bank_gap));
 
     $display("port signature %016h", port_signature);
     $display("%0d passed, %0d failed", passed, failed);
