@@ -184,7 +184,7 @@ class VerilatedCard : public Device {
       auto* cache_queue = root->__PVT__mantelet_board__DOT__card__DOT__cache__DOT__bank__BRA__##b##__KET____DOT__queue; \
       q.cache_others = cache_queue->others;                                                       \
       q.cache_reserved = cache_queue->reserved;                                                   \
-      q.cache_queue = cache_queue->__PVT__queue__DOT__count;                                      \
+      q.cache_queue = cache_queue->queue__DOT__count;                                            \
     }
     BANK_QUEUES(0) BANK_QUEUES(1) BANK_QUEUES(2) BANK_QUEUES(3) BANK_QUEUES(4) BANK_QUEUES(5) BANK_QUEUES(6)
     BANK_QUEUES(7)
