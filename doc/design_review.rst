@@ -9,10 +9,10 @@ second review, and DR-20 to DR-30 from the derivation of the budgets. DR-31
 to DR-48 were found later by the protocol models, the model-level runs, the
 unit and top-level testbenches and the place-and-route runs, DR-49 to
 DR-52 by working cases through the design of the cache tags, the cache
-actions and the trackers, DR-53 by the netlist smoke test, and DR-54 to
+actions and the trackers, DR-53 by the netlist smoke test, DR-54 to
 DR-62 by a review of that design made from the requirements and the
-specification alone. Every row has
-been checked against the current specification.
+specification alone, and DR-63 to DR-66 by the line-rate and directed-case
+runs and the first routed runs of the whole card.
 
 Severity is serious when clean traffic can produce a report, a lost or late
 answer, a hang or a wrong line, or when a sign-off target is missed,
@@ -730,7 +730,9 @@ Findings
      - moderate
      - None yet. The bound holds for entries that a bank pass logs. The
        cache queue depth that keeps the bound is to be derived.
-     - not run
+     - ``make log-latency-test`` (outside CI): sixteen reads in bank 5 that
+       each evict a dirty line log up to 526 to 531 flit times after their
+       pass, over 512, inside the 1,024-flit window. Fails.
    * - DR-62
      - Eight host-request credits over a loop of about 0.95 µs (the
        acknowledge round trip and the pass) carry at most about 8.4 million
@@ -739,7 +741,56 @@ Findings
      - The 600 MB/s of mixed line traffic counts thread fills and
        write-backs as well as host lines. The share of host lines is
        limited by the credits.
-     - not run
+     - ``line_rate`` in the full suite prints the share of the credits in
+       use: 81% to 95%, each credit out about 2.5 µs.
+   * - DR-63
+     - The decoder closed the flit port while any bank's host queue held
+       more than four entries. A host request waits in that queue for cache
+       room, so the snoops of every bank stopped behind one busy bank (21 to
+       25 cycles, clean snoops up to 593.0 ns at line rate), and five
+       ``MEM_WR`` messages to one bank sent ahead of their chunks stopped the
+       link for good.
+     - serious
+     - A bank's host queue holds one entry for each of the eight
+       host-request credits, and a credit returns only after its request
+       leaves the queue, so the decoder no longer counts host room. Engine
+       FIFOs stop the simulation on a write into a full FIFO.
+     - ``host_writes_one_bank`` (short suite): 5 of 5 writes in 2 µs;
+       ``line_rate``: longest port wait 1 cycle, clean snoops 383.2 ns.
+   * - DR-64
+     - A bank's thread pick reached the trackers in the same cycle (the
+       bank's ``thread_ready`` through the array's take into the tracker's
+       time-out and withdraw logic and into the array's selection), about
+       eleven LUT levels and two cross-die wires. The routed card reached
+       58 to 64 MHz on ``eng_clk``.
+     - serious
+     - The array's bank register is emptied by a take or a drop and loaded
+       only when it was empty, the bank sees no operation that the array
+       drops in that cycle, and ``taken`` reaches the trackers a cycle
+       late. A bank takes at most one thread operation every second cycle.
+       In the specification.
+     - ``make threads-test`` with the take spacing and a planted
+       ``handoff`` fault; the array asserts that no operation is both taken
+       and dropped.
+   * - DR-65
+     - One synchronized card reset drove 11,205 loads on ``eng_clk`` across
+       the die and entered logic cones, so the worst routed path of the card
+       started at it.
+     - moderate
+     - A reset tree of registered copies, one for each unit and one for each
+       bank and tracker, the same number of stages to every consumer. In the
+       clock and reset plan.
+     - ``scripts/reset_fanout.py``: largest copy 655 loads; the reset tests
+       of the short suite.
+   * - DR-66
+     - The agent model took a ``MEM_WR`` line with a thread's writer as
+       clean, while the specification and the line checker take any writer
+       but 8 as corrupt. The RTL and the model would log differently on
+       such a line.
+     - moderate
+     - The model follows the specification, and the directed case expects
+       class 5.
+     - ``make engine-cases``: 120 of 120 cases pass on the engine.
 
 Cases worked through the specification
 --------------------------------------

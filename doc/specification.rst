@@ -1135,10 +1135,12 @@ Each link direction has a trace of its last 1,024 flits. An entry is the
 that arrives after training, the transmit trace every flit sent. In the
 transmit trace, bit 15 marks a sequenced flit (new or replayed), bit 14 is
 set, and the index counts the flits sent since the card reset. Both traces
-freeze when the first entry after a log clear is written, or on command. The
-entry reaches the log at most 512 flit times after its flit (a thread read
-waits for at most 8 lines queued at its SDRAM), so the frozen window of 1,024
-flits always holds the flit that caused the first entry.
+freeze when the first entry after a log clear is written, or on command. An
+entry that a bank pass or the decoder logs reaches the log at most 512 flit
+times after its flit, so the frozen window of 1,024 flits holds the flit that
+caused it. A thread read's entry waits for the line behind every earlier
+action of its bank's cache queue, and no queue depth bounds that wait yet
+(design review DR-61, 531 flit times in the worst case tested).
 
 Inside the engine, the queues, the bank passes and the log collector carry
 only bits 11:0 of a flit index or of ``TIME``. The engine rebuilds word 2 of
