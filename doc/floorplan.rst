@@ -59,6 +59,15 @@ columns and most of the height, so the regions keep each unit on its side
 of the die and in its band rather than in a column of its own. Once the card
 is down to 80% of the LUT sites, try a smaller margin again.
 
+At 71% of the LUT sites (fifth full-size run record) the card places and
+routes with the margin of 20 tiles on every seed. With 10 tiles it placed,
+but its router still had 227,000 overused wires after 28 minutes. With the
+regions the transmit link stays together and meets ``tx_clk`` on three of
+four seeds, while ``eng_clk`` comes out 3 to 10 MHz lower than without
+regions, because overlapping bank and thread regions 53 columns wide let
+each bank and thread spread. Tighter regions for the banks and the threads
+are the next step.
+
 A unit with block RAM gets a second region for its ``DP16KD`` cells,
 which starts as its logic region and grows by one tile on every side until
 it holds 1.1 times the unit's block RAMs.
