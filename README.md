@@ -52,8 +52,9 @@ make -j6 --output-sync=target ci
 ```
 
 `.ci/run` installs what the stages use and runs this command on a clean
-checkout. The stages run side by side, and the planted faults start once the
-checks that they reuse have passed.
+checkout. The stages run side by side. The planted faults are planted and tried
+in copies of the tree from the start, and only their confirmation waits for the
+clean checks that caught them.
 
 ## Make targets
 
@@ -67,115 +68,173 @@ checks that they reuse have passed.
 | `tb-short` | short top-level testbench | yes |
 | `check-constraints` | constraint file against the interface document's pin and clock tables | yes |
 | `synth`, `pack` | `synth_ecp5` of the whole design and packing for the device with the real constraint file | yes |
+| `timeout-test`, `freeze-test`, `timeout-mutants`, `freeze-mutants` | the thread time-out at 4,095 and 4,096 flits and the trace freeze, and the operator mutants that they kill | yes |
+| `engine-cases` | every directed case of `tests/cases/` on the engine, the state RAM preloaded | yes |
 | `faults` | the planted faults, each of which a check must catch | yes |
+| `log-latency-test` | sixteen missing thread reads in one bank and the age of their log entries (fails, see the known issues) | no |
+| `cells` | LUT sites, distributed and block RAM of every unit, from a synthesis that keeps the hierarchy | no |
 | `model` | Murphi models (needs Debian's `rumur`) | no |
 | `model-runs` | full injection and clean-traffic runs of the C++ models | no |
-| `pnr-full`, `pnr-seeds` | full-size place and route, committed seed and three more | no |
+| `pnr-full`, `pnr-seeds` | full-size place and route with the floorplan, committed seed and three more, each with its summary | no |
 | `link-ooc`, `link-ooc-seeds`, `engine-ooc`, `sdram-ooc`, `threads-ooc`, `cache-ooc`, `pattern-ooc`, `trace-ooc` | out-of-context timing of each unit | no |
 | `tb-full`, `tb-coverage`, `tb-netlist`, `tb-xcheck` | release runs of the testbench | no |
-| `release` | every run above from a clean checkout | no |
+| `release` | every run above that is not in CI, side by side, after CI | no |
+
+## Building the image
+
+You need the tools that the machine provides: yosys with `read_slang`, nextpnr-ecp5, ecppack,
+Verilator and Icarus Verilog. Make `build/` a link to a scratch folder if you want the results
+outside the checkout, then run:
+
+```
+make synth pack     # synthesis and packing with the real constraint file, about 10 minutes
+make pnr-full       # place and route on the committed seed, with the floorplan, then the bitstream
+make pnr-seeds      # the same on seeds 2 to 4, side by side
+```
+
+`make pnr-full` writes `build/flow/seed-1/mantelet.bit`, the routed netlist, nextpnr's report and
+`summary.md`, which gives the Fmax of every clock, the hold check, every crossing of the clock
+and reset plan against its bound, the routed lane delays and a placement picture. The target fails
+when a clock, a hold check or a crossing misses, but it still writes the summary.
+
+## Loading the card
+
+The bitstream goes into the FPGA's configuration SRAM over JTAG. ecppack can also write the same
+image as an SVF file for any JTAG player:
+
+```
+ecppack --compress --svf build/flow/seed-1/mantelet.svf build/flow/seed-1/mantelet.config
+```
+
+After configuration the card waits for the 60 MHz clock of the USB bridge, locks both PLLs,
+initialises the SDRAMs, sweeps the state banks and trains the link. `STATUS` bit 0 shows the link up.
+
+## Running the threads
+
+Every register access is a byte sequence on the USB FIFO: `52 AH AL` reads a register and is
+answered by a status byte and the 32-bit value, `57 AH AL D3 D2 D1 D0` writes one and is answered by
+the status byte (`doc/interface.rst`, Register access). A typical run:
+
+1. Read `ID` (0x0000), which gives 0x4D4E544C.
+2. Write `SEED[t]`, `MIX[t]` and `LINES[t]` of each thread (0x0008, 0x0010 and 0x0018 plus the
+   thread number). `MIX` bits 7:0 set the share of reads and bits 15:8 the share of reads and writes,
+   out of 256. `LINES` gives the base line and the mask of the thread's window.
+3. Write `CONTROL` (0x0002) bit 0 to start the threads. Bit 2 enables `SNP_CUR`.
+4. Read `OPERATIONS[t]` (0x0060 plus the thread) to see the threads progress, and `SNOOPS` and
+   `SNOOP_LATENCY_MAX` for the host's snoops.
+5. Clear bit 0 of `CONTROL` to stop. A new start waits until every open operation has ended.
+
+## Reading the violation log and the trace
+
+`VIOLATIONS[c]` (0x0030 plus the class) counts each class. `LOG_COUNT` gives the entries waiting
+and `LOG_LOST` those discarded while the log was full. Read `LOG_POP` three times for each entry;
+the three words give the class, the thread, the opcode, the state word before the pass, the line,
+the data header or tag, and the flit index or `TIME` (specification, Log and trace).
+
+The first entry after a log clear freezes both traces, and `CONTROL` bit 1 freezes them on command.
+`TRACE_STATUS` (0x0050) bit 0 shows them frozen, with the write position of each. To read an entry,
+write its direction and number to `TRACE_SELECT` (0x0051), then read `TRACE_DATA` (0x0052 to 0x0056):
+four words of the flit and its 16-bit status. `LOG_CLEAR` empties the log and unfreezes the traces.
 
 ## Status
 
-Every unit of the card is built: the link, the engine with its eight state
-banks and their cache tags, the eight stimulus threads, the device cache with
-its pattern checker and write buffer, the SDRAM controllers, the traces, the
-register bus and the violation log. The figures below come from the runs
-recorded in `runs/`, and each run record names the commit of its tree: the
-testbench and CI figures come from commit 743c403 (CI passed again on
-7873eba), the netlist smoke test from 7873eba, the full-size place and route
-and the four-state runs from 42e3994, and the unit records from the commits
-that they name.
+Every unit of the card is built and runs in the short top-level testbench. The
+figures below come from the runs recorded in `runs/`, each of which names the
+commit of its tree. The RTL of this release of the status is that of commit
+53dd547: its short testbench, line-rate run, placement and routing and CI come
+from that tree; the unit records name their own commits.
 
 | Target | Figure | Run | Met |
 |---|---|---|---|
-| Every clock meets timing, hold too, on the committed seed | placement estimate on seed 1: `eng_clk` 49.01, `rx_clk` 105.92, `tx_clk` 92.35, `sdram_clk` 115.53, `usb_clk` 72.56 MHz | `runs/pnr-full-3.md` | no |
-| ... and on at least one of three other seeds | placement estimates of seeds 2 to 4: `eng_clk` 50.40 to 51.66 MHz, `tx_clk` 76.01 to 95.08 MHz | `runs/pnr-full-3.md` | no |
-| Bitstream packs | packing of the synthesized card passes in CI; no routed bitstream of this tree | `runs/pnr-full-3.md` | packing only |
-| About 52,000 LUTs and 150 block RAMs | 57,519 LUT4, 2,732 `CCU2C`, 1,941 `TRELLIS_DPR16X4`, 149 `DP16KD` after synthesis; 76,993 `TRELLIS_COMB` (92%) after packing | `runs/pnr-full-3.md` | no, LUTs over |
-| Snoop answered within 400 ns, pin to pin, clean traffic | worst 362.3 ns over the clean snoops of every short test with lane skew drawn up to 24 UI, 375.6 ns with injected violations | `runs/tb-short.md` | yes, as measured |
-| Answers never queue behind data or other messages (DR-1) | 1,451 snoops at one a flit beside host reads and writes, device requests and the eight threads: worst 361.0 ns, against 362.3 ns alone | `runs/tb-short.md` | yes |
-| Snoops across a replay or retrain, replay time removed | worst 386.7 ns (`dr11_replay_window`), 362.3 ns with CRC errors both ways, 361.6 ns across a lost forwarded clock | `runs/tb-short.md` | yes |
-| Snoop latency budget with every wait | 389.0 ns at the 8 UI of lane skew that the board assumption allows, 415.5 ns at 24 UI | `doc/budgets.rst` | at 8 UI only |
-| Snoops at one a flit | 74.6 million answered a second, each checked by the agent model (before the threads and cache were built) | `runs/tb-full.md` | yes |
+| Every clock meets timing, hold too, on the committed seed | seed 1 with the floorplan: `eng_clk` 73.24, `rx_clk` 123.89, `tx_clk` 144.49, `sdram_clk` 145.31, `usb_clk` 91.36 MHz; hold met, 0 violations | `runs/pnr-full-5.md` | no |
+| ... and on at least one of three other seeds | seeds 2 to 4: `eng_clk` 74.97 to 77.86, `rx_clk` 120.21 to 126.37, `tx_clk` 157.46 to 163.93 MHz, hold met; without regions `eng_clk` 81.70 and 84.52 MHz | `runs/pnr-full-5.md` | no |
+| Every crossing of the clock and reset plan bounded in the routed delays | every listed crossing found in the routed design and within its bound on seeds 1 to 3; on seed 4 the register access from `eng_clk` to `usb_clk` takes 11.84 ns against 11.11 | `runs/pnr-full-5.md` | on three of four seeds |
+| Bitstream packs | packed by `ecppack` from the routed committed seed (not committed) | `runs/pnr-full-5.md` | yes |
+| At most 80% of the LUT sites after packing | 59,648 `TRELLIS_COMB` of 83,640 (71%), 932 `TRELLIS_RAMW`; 92% before this work | `runs/cells-2.md` | yes |
+| About 52,000 LUTs and 150 block RAMs | 59,629 LUT sites with the hierarchy kept (LUT4, carry and distributed RAM counted as sites), 180 `DP16KD` | `runs/cells-2.md` | no, both over |
+| Snoop answered within 400 ns, pin to pin, clean traffic | worst 365.7 ns over the clean snoops of every short test with lane skew drawn up to 24 UI; 384.6 ns beside the threads, host traffic and a link reset | `tb/` short suite on 53dd547 | yes, as measured |
+| Answers never queue behind data or other messages (DR-1) | 1,445 snoops at one a flit beside host reads and writes, device requests and the eight threads: worst 364.2 ns, against 365.5 ns alone | short suite on 53dd547 | yes |
+| Snoops across a replay or retrain, replay time removed | worst 386.7 ns (`dr11_replay_window`), 365.5 ns with CRC errors both ways, 363.9 ns across a lost forwarded clock | short suite on 53dd547 | yes |
+| Snoop latency budget with every wait | 389.0 ns at the 8 UI of lane skew that the board assumption allows, 415.5 ns at 24 UI; the routed pad wires (0.05 and 0.10 ns) are inside the budget's pad terms | `doc/budgets.rst` | at 8 UI only |
+| Line rate with snoops | 726.6 to 756.7 MB/s at the SDRAM ports (efficiency 74.9% to 80.2%) beside 55 to 65 million snoops a second from the host model, worst clean snoop 386.0 ns, no model report; 74.6 million snoops a second answered alone | `runs/tb-full-3.md` | yes for 600 MB/s; the host model does not offer one snoop a flit beside it |
 | Model-level injections flagged, per class | 110 of 110 in every class 1 to 8, no report on five clean seeds | `runs/model-injection.md` | yes |
-| RTL logs exactly what the model logs | 0 agent model reports on every short test, the `injection` test with threads and host traffic included | `runs/tb-short.md` | yes, on the short runs |
-| 600 MB/s of mixed line traffic | on the whole card 632.5 MB/s at the SDRAM ports with the host on 4,096 lines of its own, 593.2 MB/s with the host on the threads' lines, at 57 to 67 million snoops a second | `runs/tb-full-2.md` | no, not in every phase and not at one snoop a flit |
+| RTL logs exactly what the model logs | 0 agent model reports on every short test, the `injection` test and the busy reset tests included; 120 of 120 directed cases pass on the engine | short suite, `make engine-cases` on 53dd547 | yes, on the short runs |
+| Resets of every domain, alone, in mid-traffic with every unit running, and the first access after | every reset passes alone and busy except a card reset in mid-traffic, which the SDRAM device models flag | short suite on 53dd547 | no for the busy card reset |
 | Testbench line coverage at least 90% | not run on this tree (92.7% before the threads and the cache) | | not measured |
-| Netlist smoke test | 2 passed, 0 failed on the whole card's netlist (commit 7873eba): 372 snoops, worst 362.3 ns, no model report, `ID` and registers read | `runs/netlist-xcheck.md` | yes |
-| Four-state run, no unknown control output after reset | both runs clean, 20,000 samples each | `runs/netlist-xcheck.md` | yes |
-| Out of context, a third faster than the clock | link, bank, engine, SDRAM, traces and pattern helpers met; threads 106.1 and cache 93.6 MHz against 120; transmit link 197.2 to 202.7 MHz against 200 | `runs/ooc-units-2.md`, `runs/ooc-link-3.md`, `runs/sdram-ooc.md` | no for the threads, the cache and the transmit link |
-| SDRAM efficiency at least 62.5% on mixed traffic | 84.6% to 86.3% in the unit test | `runs/sdram-test.md` | yes, unit level |
+| Netlist smoke test | not run on this tree (2 passed, 0 failed on 7873eba) | `runs/netlist-xcheck.md` | not run |
+| Four-state run, no unknown control output after reset | not run on the whole card of this tree (clean on 42e3994) | `runs/netlist-xcheck.md` | not run |
+| Out of context, a third faster than the clock | transmit link 201.9 to 207.8 MHz and receive link 201.3 to 210.1 on three seeds, SDRAM 165.5 and 175.3 against 160, bank 119.5 to 123.6 on four seeds against 120; whole engine 109.1 and 109.8, threads 102.7 to 116.1, cache 109.5 and 110.9 against 120 | `runs/ooc-link-4.md`, `runs/engine-size.md`, `runs/threads-area-1.md`, `runs/cache-queues.md` | links and SDRAM yes; engine, threads and cache no |
+| SDRAM read capture margin | at least 1.10 ns against 0.5 ns of assumed drift, with the pin clock 3.472 ns after `sdram_clk` and the routed 0.600 ns from input buffer to register | `doc/budgets.rst` | yes, on assumed device and board figures |
 | Protocol models | three models pass, every planted fault caught | `doc/protocol_models.rst` | yes |
-| CI in about twenty minutes | 24 minutes (1,439 s) from a clean build of commit 743c403, stages side by side; 31 minutes (1,857 s) for commit 7873eba while the netlist run shared the machine | `.ci/run` | no |
+| CI in about twenty minutes | CI passed in 1,069 s on a clean checkout of 53dd547 while five full-size runs shared the machine, and in 920 s on 3f8dcb9 | `.ci/run` | yes |
 
 ## Known issues
 
-1. The design is larger than the plan. Synthesis gives 57,519 LUT4 against
-   about 52,000, and packing fills 92% of the logic cells. The state banks
-   take about 3,500 cells each against 1,700, the threads 18,853 LUT4 against
-   17,600, and the device cache with its helpers 7,415 LUT4 and 36 block RAMs
-   against 4,000 and 34. Nothing was cut to fit.
-2. The full-size place and route of the whole card misses every fast
-   clock. With the placement regions, the static placer's strict
-   legalisation did not finish in 40 minutes on any seed, and without them
-   the placer's estimate is 49 to 52 MHz on `eng_clk` and 76 to 113 MHz on
-   the link clocks. The placer spreads a design at 92% of the logic cells
-   over the die, so the loss is distance, while every unit meets its clock
-   out of context. The card must come down towards the plan's size before
-   the regions can be placed again (issue 1).
-3. The threads (106.1 MHz) and the device cache (93.6 MHz) meet 90 MHz out
-   of context but not the third above it. The link directions meet 200 MHz
-   on three seeds with 1% to 5% to spare (201.3 to 210.1 MHz), and both
-   together take 7,254 LUT sites against the 6,000 of the plan.
-4. The whole card carries 632.5 MB/s at the SDRAM ports with the host model
-   on 4,096 lines of its own, but 593.2 MB/s with the host on the threads'
-   lines, where the card also refused one undamaged flit and 19 snoops took
-   624.6 ns with the replay removed. With the host on 16,384 lines, 117 clean
-   snoops took more than 400 ns (worst 593.0 ns). The host model offers 57 to
-   67 million snoops a second in these runs, not one a flit.
-5. The netlist cell check runs in Icarus only, which orders a race between
-   a block RAM's output and the flip-flops on its clock edge the other way
-   from Verilator. A cell model fault of that kind (the block RAM model's
-   blocking update, now fixed) therefore passed the check and showed only
-   in the netlist smoke test.
+1. The card does not meet `eng_clk` or the link clocks at full size. On the committed seed the routed
+   `eng_clk` is 73.24 MHz against 90, `rx_clk` 123.89 and `tx_clk` 144.49
+   against 150; the best seeds reach 84.52, 156.57 and 163.93 MHz. Three
+   different attempts have missed closure (the card at 92% with regions and
+   without, and the reduced card at 71%). What limits it now is recorded in
+   the fifth full-size run record: the thread results and the array's
+   `started` flag fanning out to the trackers and the cache across the die,
+   the snoop-room loop between a bank and the decoder, and the single reset
+   registers of the two link domains. The regions hold the transmit link
+   together but let the banks and threads spread, so they cost `eng_clk`
+   3 to 10 MHz against a run without them.
+2. The card is over the plan's size: 59,629 LUT sites against about 52,000
+   and 180 block RAMs against 150. The banks take 2,601 LUT sites each
+   against 1,700 (the response queue's join logic alone about 690), the two
+   links 7,254 against 6,000 (the deskew about 2,700) and the cache 5,846
+   against 4,000. Nothing was cut to fit, and the fill after packing is 71%.
+3. The whole engine (109.1 and 109.8 MHz), the threads (102.7 to 116.1 MHz on
+   four seeds) and the cache (109.5 and 110.9 MHz) meet 90 MHz out of
+   context but not the third above it. The threads' worst path is now their
+   grant loop, the cache's the issue chain behind stage B, the engine's the
+   banks' stage M and W logic.
+4. The host model offers 55 to 65 million snoops a second beside the line
+   traffic, not one a flit, so 600 MB/s and snoops at the full rate were not
+   shown together. The routed lane figures of the snoop path leave out the
+   LVDS buffers and the IDDRX2F and ODDRX2F cells, which nextpnr does not
+   time, so the latency budget keeps its pad estimates.
+5. A thread read's log entry can reach the log later than 512 flit times
+   after its pass (531 with sixteen reads in one bank that each evict a dirty
+   line, `make log-latency-test`, DR-61). It stays inside the 1,024-flit trace
+   window in that test, but no queue depth bounds the wait.
 6. A ``GO`` that arrives close to the 4,096-flit deadline can lose the race
    to its time-out, and a request that waits for a device-request credit
    starts its count before it leaves (DR-60). Clean traffic answers within
    441 `TIME` in the model runs, far from the limit.
-7. The log latency bound of 512 flit times, which keeps the first entry's
-   flit inside the frozen trace, is not enforced for thread-read entries
-   when many misses queue at one SDRAM (DR-61).
-8. Eight host-request credits carry at most about 540 MB/s of host lines
-   (DR-62), so the 600 MB/s target relies on thread fills and write-backs.
+7. Eight host-request credits carry at most about 540 MB/s of host lines
+   (DR-62); each credit was out about 2.5 µs in the line-rate run.
+8. A card reset in mid-traffic stops SDRAM refresh for more than 1,875
+   cycles and can cut a line between its two bursts, which the SDRAM device
+   models count as violations (`reset_card_busy`, a listed miss). The
+   specification keeps no memory across a card reset, so no line is checked
+   wrongly, but the card and the device models disagree.
 9. The snoop latency budget holds at the 8 UI of lane skew that the board
    assumption allows, with 11 ns of margin, and fails at 24 UI.
-10. The SDRAM read capture margin of at least 1.10 ns at every corner
-    (against an assumed 0.5 ns of drift) is derived from assumed board and
-    device figures and checked in the unit test, whose device model does
-    not drift. No routed run of the card has used the new pin clock phase.
-11. No routed run of this tree exists, so no hold check ran and no crossing
-    was compared with its bound. The script that does it compares only the
-    worst routed crossing of each clock pair, not every crossing listed in
-    the clock and reset plan.
-12. The directed cases in `tests/cases/` run on the C++ models only. None
-    can run on the RTL through the pins, because each preloads a state word
-    or places a pass.
-13. The unit tests of the threads and the trace let two operator mutants
-    through that change port behaviour (a `>=` made `>` in
-    `thread_tracker.sv` and an `&&` made `||` in `flit_trace.sv`, found by a
-    mutation run outside CI). They are not yet
-    classified as equivalent or as gaps.
-14. A card reset in mid-traffic stops SDRAM refresh for more than 1,875
-    cycles and can cut a line between its two bursts, which the SDRAM device
-    models count as violations (`reset_card_busy`, a listed miss).
-15. The agent model has no cache queue, so the owed mark of a joined pass,
+10. The SDRAM read capture margin is derived from assumed board and device
+    figures and checked in the unit test, whose device model does not drift.
+11. The register access crossing from `eng_clk` to `usb_clk` exceeds its
+    bound of 11.11 ns by about 0.5 ns in the routed runs (the read data of the
+    engine's registers).
+12. The directed cases run on the engine in a unit testbench, 61 of 120 in
+    full and 59 in part: the engine has no line data, so data, `CMP` and
+    forwarded lines are checked as the cache actions that carry them, and the
+    preloads of line contents have nowhere to go.
+13. The rebuild of 12-bit flit indexes is exact while an entry is less than
+    4,096 flits old. With every bank's log queue full, a time-out entry could
+    wait about 1,900 `TIME` counts, past the 544 that the testbench checks.
+14. The one-outcome-per-cycle rule of the thread results and the 192-entry
+    bound of a cache bank queue are checked only by simulation assertions.
+15. The netlist cell check runs in Icarus only, which orders a race between a
+    block RAM's output and the flip-flops on its clock edge the other way from
+    Verilator.
+16. The agent model has no cache queue, so the owed mark of a joined pass,
     the lazy fill and the victim pass's need for cache room are checked only
     by the cache and engine unit tests.
-16. Line coverage was not measured on this tree.
-17. CI takes 24 to 31 minutes against the aim of twenty. Synthesis of the
-    whole card takes about 8 minutes and the planted faults about 13 after
-    it, because each fault waits for the checks that it reuses.
+17. Line coverage, the netlist smoke test and the four-state run were not
+    run on this tree.
 18. `make model` needs Debian's `rumur`, which CI does not install, so the
     Murphi models run outside CI only. The message model runs at one line,
     because a two-line run was stopped undecided after 600 s.
