@@ -140,9 +140,11 @@ four words of the flit and its 16-bit status. `LOG_CLEAR` empties the log and un
 
 Every unit of the card is built and runs in the short top-level testbench. The
 figures below come from the runs recorded in `runs/`, each of which names the
-commit of its tree. The RTL of this release of the status is that of commit
-53dd547: its short testbench, line-rate run, placement and routing and CI come
-from that tree; the unit records name their own commits.
+commit of its tree. The figures of the whole card (short and full suites,
+coverage, netlist and four-state runs, placement and routing, CI) come from the
+tree of commit 53dd547. Its later commits change only documents, run records,
+the release target and the list of known testbench misses. The unit records
+name their own commits.
 
 | Target | Figure | Run | Met |
 |---|---|---|---|
