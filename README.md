@@ -228,7 +228,9 @@ name their own commits.
     4,096 flits old. With every bank's log queue full, a time-out entry could
     wait about 1,900 `TIME` counts, past the 544 that the testbench checks.
 14. The one-outcome-per-cycle rule of the thread results and the 192-entry
-    bound of a cache bank queue are checked only by simulation assertions.
+    bound of a cache bank queue are checked only by simulation assertions,
+    and the write buffer's eight lines suffice only because a `MEM_WR`'s
+    credit returns with its `CMP`.
 15. The netlist cell check runs in Icarus only, which orders a race between a
     block RAM's output and the flip-flops on its clock edge the other way from
     Verilator.
@@ -237,6 +239,11 @@ name their own commits.
     by the cache and engine unit tests.
 17. Line coverage, the netlist smoke test and the four-state run were not
     run on this tree.
-18. `make model` needs Debian's `rumur`, which CI does not install, so the
+18. Violations are injected through the pins into the RTL only in the short
+    suite's `injection` and `protocol_classes` tests. The run of at least 100
+    injections of every class through the pins, with the RTL's log compared
+    with the model's, is not built; the 110 of 110 per class are model
+    against model.
+19. `make model` needs Debian's `rumur`, which CI does not install, so the
     Murphi models run outside CI only. The message model runs at one line,
     because a two-line run was stopped undecided after 600 s.
