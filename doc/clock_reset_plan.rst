@@ -582,37 +582,45 @@ has already begun and then returns to idle, so no access is repeated.
 Reset tests
 -----------
 
-Each reset is tested alone in mid-traffic, with an access in the first cycle
-after it ends. Every top-level reset test below ran in the short and the
-full suite, and each is a listed miss only because its clean snoops exceed
-the 400 ns bound.
+Each reset is tested alone, in mid-traffic with every unit running, and with
+an access in the first cycle after it ends. The quiet tests run without the
+threads. The busy tests run the eight threads, host reads and writes over the
+threads' lines, the cache and both SDRAMs beside the snoops, and require
+thread operations, victim passes, bursts on both SDRAMs, host traffic and
+answered snoops both before and after the reset. Every test below ran in the
+short and the full suite on the tree of the fifth full-size run.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 18 41 41
 
-   * - Test
-     - Shown
-     - Not shown yet
-   * - ``reset_card``
-     - USB access taken one cycle after the release, one sweep
-     - a card reset while threads run (the reset tests run without the
-       threads)
-   * - ``reset_link``
-     - ``LINK_RESETS`` cause 4 after a register request
-     - a link reset with device requests outstanding
-   * - ``reset_engine``
-     - flit port ready in the first cycle after the release, first flit 42
-       cycles later
-     - outstanding requests, a dropped response and dirty lines (tested in
-       the engine unit test only)
-   * - ``reset_sdram``
-     - memory ready 69.8 µs after the reset, refresh kept
-     - the first access after the reopen, because the test sends no line
-       traffic
-   * - ``reset_usb``
-     - USB access taken in the first cycle after the release
-     -
+   * - Reset
+     - Quiet test
+     - Busy test
+   * - card
+     - ``reset_card``: USB access taken one cycle after the release, one
+       sweep
+     - ``reset_card_busy``: ``CONTROL`` reads 0, the threads restart, every
+       unit carries traffic again. A listed miss, because the SDRAM device
+       models count refresh stopped for more than 1,875 cycles and a line cut
+       between its bursts
+   * - link
+     - ``reset_link``: ``LINK_RESETS`` cause 4 after a register request
+     - ``reset_link_busy``: ``LINK_RESETS`` rises by one with cause 4, the
+       threads keep running. No first-cycle access, because the lanes train
+       first
+   * - engine
+     - ``reset_engine``: flit port ready in the first cycle after the release
+     - ``reset_engine_busy``: ``CONTROL`` bit 0 clears, exactly 65,536 sweep
+       passes, the seeds kept, no other pass in a bank during its sweep
+   * - SDRAM
+     - ``reset_sdram``: memory ready 68.0 µs after the reset, refresh kept
+     - ``reset_sdram_busy``: one mode-register load and at least two
+       refreshes a device, the first activate 7.4 ``sdram_clk`` cycles after
+       the ports reopen
+   * - USB
+     - ``reset_usb``: USB access taken in the first cycle after the release
+     - ``reset_usb_busy``: the threads keep running
 
 The unit benches also reset in traffic: the crossing FIFO bench resets each
 side in traffic and accesses in the first cycle after, the register bus
@@ -622,4 +630,4 @@ loss, lock loss and the register request, and the SDRAM unit bench covers
 the SDRAM reset in mid-traffic and the contents kept across it. Of these,
 only the SDRAM unit test has a run record (15 of 15 passed at each of three
 board delays). The Icarus four-state run after reset (``make tb-xcheck``)
-has no run record.
+ran clean on the same tree (netlist and four-state record).
