@@ -6,7 +6,8 @@ export BUILD
 
 include $(sort $(wildcard mk/*.mk))
 
-# The planted faults go first, because their copies build on their own and take longest
+# The planted faults and the synthesis go first, because they take longest and the checks after
+# them wait for nothing else
 .PHONY: ci
-ci: faults-plant $(CI_TARGETS)
+ci: faults-plant synth tb-short $(CI_TARGETS)
 	@echo "ci: all stages passed"
