@@ -168,7 +168,7 @@ name their own commits.
 | Out of context, a third faster than the clock | transmit link 201.9 to 207.8 MHz and receive link 201.3 to 210.1 on three seeds, SDRAM 165.5 and 175.3 against 160, bank 119.5 to 123.6 on four seeds against 120; whole engine 109.1 and 109.8, threads 102.7 to 116.1, cache 109.5 and 110.9 against 120 | `runs/ooc-link-4.md`, `runs/engine-size.md`, `runs/threads-area-1.md`, `runs/cache-queues.md` | links and SDRAM yes; engine, threads and cache no |
 | SDRAM read capture margin | at least 1.10 ns against 0.5 ns of assumed drift, with the pin clock 3.472 ns after `sdram_clk` and the routed 0.600 ns from input buffer to register | `doc/budgets.rst` | yes, on assumed device and board figures |
 | Protocol models | three models pass, every planted fault caught | `doc/protocol_models.rst` | yes |
-| CI in about twenty minutes | CI passed in 1,069 s on a clean checkout of 53dd547 while five full-size runs shared the machine, and in 920 s on 3f8dcb9 | `.ci/run` | yes |
+| CI in about twenty minutes | CI passed in 891 s on a clean checkout of f211fbd, with nothing else running, and in 1,069 s on 53dd547 while five full-size runs shared the machine | `.ci/run` | yes |
 
 ## Known issues
 
