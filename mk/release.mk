@@ -10,6 +10,15 @@ RELEASE_RUNS := ci model model-runs link-ooc engine-ooc sdram-ooc threads-ooc ca
 
 .PHONY: release
 
+# Keep the whole output, then gather the figures of every run into one record, which fails on a
+# result that it cannot find
+release: SHELL := /bin/bash
 release:
-	$(MAKE) -k -j$(RELEASE_JOBS) --output-sync=target $(RELEASE_RUNS)
+	mkdir -p $(BUILD)/release
+	set -o pipefail; $(MAKE) -k -j$(RELEASE_JOBS) --output-sync=target $(RELEASE_RUNS) 2>&1 | tee $(BUILD)/release/release.log; \
+	  echo $$? > $(BUILD)/release/status
+	python3 scripts/release_record.py $(BUILD) --log $(BUILD)/release/release.log --commit "$$(git describe --always --dirty)" \
+	  --seeds $(PNR_SEED) $(PNR_SEEDS) > $(BUILD)/release/record.md; echo $$? > $(BUILD)/release/record.status; cat $(BUILD)/release/record.md
+	@test "$$(cat $(BUILD)/release/status)" = 0 || { echo "release: a run failed"; exit 1; }
+	@test "$$(cat $(BUILD)/release/record.status)" = 0 || { echo "release: the record misses a result"; exit 1; }
 	@echo "release: all runs finished"
