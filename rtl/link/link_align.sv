@@ -238,6 +238,7 @@ module link_align
   logic [2:0] delayed_marker [LANES];
   logic [7:0] aligned [LANES];
   logic [LANES-1:0] aligned_marker;
+  logic [LANES-1:0] marker_chosen;
   logic       aligned_valid;
   logic [2:0] aligned_slot;
   logic [2:0] marker_position;
@@ -251,24 +252,30 @@ module link_align
         delayed[lane][1] <= skew[lane] == 2'd2 ? lane_byte[lane] : delayed[lane][2];
         delayed[lane][0] <= skew[lane] == 2'd1 ? lane_byte[lane] : delayed[lane][1];
         delayed_marker[lane] <= {delayed_marker[lane][1:0], lane_marker[lane]};
-        case (skew[lane])
-          2'd0: aligned_marker[lane] <= lane_marker[lane];
-          2'd1: aligned_marker[lane] <= delayed_marker[lane][0];
-          2'd2: aligned_marker[lane] <= delayed_marker[lane][1];
-          default: aligned_marker[lane] <= delayed_marker[lane][2];
-        endcase
+        aligned_marker[lane] <= marker_chosen[lane];
       end
+      all_marker <= &marker_chosen;
     end
   end
+
+  // Choose each lane's marker flag at the depth of its skew
+  always_comb
+    for (int lane = 0; lane < LANES; lane++)
+      case (skew[lane])
+        2'd0: marker_chosen[lane] = lane_marker[lane];
+        2'd1: marker_chosen[lane] = delayed_marker[lane][0];
+        2'd2: marker_chosen[lane] = delayed_marker[lane][1];
+        default: marker_chosen[lane] = delayed_marker[lane][2];
+      endcase
 
   // Select each lane's deskewed byte, which the hand-on registers take straight away
   always_comb
     for (int lane = 0; lane < LANES; lane++) aligned[lane] = skew_zero[lane] ? lane_byte[lane] : delayed[lane][0];
 
   // Check the deskewed marker in four blocks
-
-  assign all_marker = &aligned_marker;
-
+  //
+  // The all-lanes test is registered beside the lane flags, from the same choice, so the state
+  // machine reads one flag instead of a 16-lane AND spread over the strip.
   assign verify_failed = aligned_valid && settled && aligned_slot == marker_position && !all_marker;
 
   always_ff @(posedge rx_clk)
