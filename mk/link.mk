@@ -116,7 +116,7 @@ $(LINK_OOC)/receive.json: $(LINK_RECEIVE_FILES)
 	@mkdir -p $(LINK_OOC)
 	@echo "link-ooc: synthesizing link_receive"
 	@TMPDIR=/tmp yosys -q -l $(LINK_OOC)/receive-synth.log \
-	  -p "read_slang $(LINK_RECEIVE_FILES) --top link_receive; synth_ecp5 -nowidelut -top link_receive -json $@; stat"
+	  -p "read_slang -D SYNTHESIS $(LINK_RECEIVE_FILES) --top link_receive; synth_ecp5 -nowidelut -top link_receive -json $@; stat"
 
 $(LINK_OOC)/transmit.json: $(LINK_TRANSMIT_FILES)
 	@mkdir -p $(LINK_OOC)

@@ -52,9 +52,23 @@ module link_receive
   localparam int FIFO_MARGIN = 8;
   localparam int EVENT_MARGIN = 4;
 
-  // Register the lane reset, because it reaches every lane register across the edge of the die
+  // Copy the card reset for each group of consumers
+  //
+  // One register would drive every group along the tall receive strip, so each group takes a
+  // copy of its own beside its logic. Every copy, the lane reset included, is one stage after
+  // rx_reset, so the whole receive side leaves the card reset in the same cycle. Each copy is
+  // kept, because synthesis would otherwise merge registers with one input.
+  /* verilator lint_off PROCASSINIT */
   logic lane_reset = 1'b1;
-  always_ff @(posedge rx_clk) lane_reset <= rx_reset | rx_gear_reset;
+  logic counter_reset = 1'b1;
+  logic crossing_reset = 1'b1;
+  logic fifo_reset_write = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  (* keep *) always_ff @(posedge rx_clk) lane_reset       <= rx_reset | rx_gear_reset;
+  (* keep *) always_ff @(posedge rx_clk) counter_reset    <= rx_reset;
+  (* keep *) always_ff @(posedge rx_clk) crossing_reset   <= rx_reset;
+  (* keep *) always_ff @(posedge rx_clk) fifo_reset_write <= rx_reset;
 
   // Align and deskew the lanes
   logic         aligned_valid;
@@ -155,6 +169,7 @@ module link_receive
   logic        error_leaving;
   logic        window_step;
   logic        window_bad;
+  logic        window_at_limit;
   logic        accept;
   logic        refuse;
   logic        good;
@@ -269,8 +284,7 @@ module link_receive
     end
 
     // Stop at the seventeenth error in 1,024 flits until the link reset arrives
-    if (!lane_reset && window_step && window_bad &&
-        window_errors - 5'(window_full && error_leaving) == 5'(ERROR_LIMIT)) begin
+    if (!lane_reset && window_step && window_bad && window_at_limit) begin
       stopped     <= 1'b1;
       error_pulse <= 1'b1;
     end
@@ -317,6 +331,15 @@ module link_receive
     if (window_step && phase != 2'd3) collected[phase] <= window_bad;
   end
 
+  // Test the error count a cycle ahead of the step that reads it
+  //
+  // The count, the full flag and the leaving bit change only at a step, and steps are at least
+  // two cycles apart because a flit takes two cycles, so the registered test is exact at the
+  // next step. The test then sits in a register beside the stop logic instead of a carry chain
+  // routed down the receive strip. The loopback bench checks the spacing and the stop.
+  always_ff @(posedge rx_clk)
+    window_at_limit <= window_errors - 5'(window_full && error_leaving) == 5'(ERROR_LIMIT);
+
   always_ff @(posedge rx_clk)
     if (lane_reset) begin
       window_position <= '0;
@@ -333,9 +356,19 @@ module link_receive
       end
     end
 
+`ifndef SYNTHESIS
+  // Stop if two window steps come in consecutive cycles, which the early limit test cannot follow
+  logic step_before = 1'b0;
+
+  always_ff @(posedge rx_clk) begin
+    step_before <= window_step;
+    if (window_step && step_before) $fatal(1, "link_receive: error window stepped in two cycles in a row");
+  end
+`endif
+
   // Counters kept across link resets
   always_ff @(posedge rx_clk)
-    if (rx_reset) begin
+    if (counter_reset) begin
       expected        <= '0;
       expected_next   <= 6'd1;
       snoops_accepted <= '0;
@@ -358,7 +391,6 @@ module link_receive
   // because the next flit is decided a cycle later.
   logic         push;
   logic [113:0] push_word;
-  logic         fifo_reset_write;
 
   // Date the stamp back by the lane skew, so that the latency runs from the earliest lane.
   logic [15:0] stamp_spread;
@@ -399,8 +431,6 @@ module link_receive
   logic [113:0] read_word;
   logic [31:0]  index;
 
-  assign fifo_reset_write = rx_reset;
-
   cdc_async_fifo #(.WIDTH(114), .DEPTH(32), .BLOCK_RAM(1'b1)) flit_fifo (
     .write_clock(rx_clk), .write_reset(fifo_reset_write), .write_valid(push), .write_ready(fifo_ready),
     .write_data(push_word), .write_free(flit_free),
@@ -416,7 +446,7 @@ module link_receive
 
   // Inbound time base, every good flit since the card reset
   cdc_gray_count #(.WIDTH(32)) time_crossing (
-    .source_clock(rx_clk), .source_reset(rx_reset), .increment(good),
+    .source_clock(rx_clk), .source_reset(crossing_reset), .increment(good),
     .destination_clock(eng_clk), .destination_count(inbound_time));
 
   // Crossings to the engine
@@ -426,7 +456,7 @@ module link_receive
   logic [104:0] status_rx, status_eng;
 
   cdc_gray_count #(.WIDTH(16)) credit_crossing (
-    .source_clock(rx_clk), .source_reset(rx_reset), .increment(accept && decide_frame[113]),
+    .source_clock(rx_clk), .source_reset(crossing_reset), .increment(accept && decide_frame[113]),
     .destination_clock(eng_clk), .destination_count(credits_seen));
 
   always_ff @(posedge eng_clk)
@@ -448,7 +478,7 @@ module link_receive
 
   // Divide rx_clk by eight for the clock monitor in eng_clk
   always_ff @(posedge rx_clk)
-    if (rx_reset) begin
+    if (crossing_reset) begin
       clock_divider <= '0;
       clock_tick    <= 1'b0;
     end else begin
@@ -461,7 +491,7 @@ module link_receive
   assign status_rx = {trained, up, refusing, expected, accepted_local, crc_errors, refused};
 
   cdc_snapshot #(.WIDTH(105)) status_crossing (
-    .source_clock(rx_clk), .source_reset(rx_reset), .source_value(status_rx),
+    .source_clock(rx_clk), .source_reset(crossing_reset), .source_value(status_rx),
     .destination_clock(eng_clk), .destination_reset(eng_reset), .destination_value(status_eng));
 
   assign receive_status  = status_eng[104:96];

@@ -147,6 +147,7 @@ module link_loopback_tb;
   int          block_steps_seen [2], phase_shifts_seen [2], window_loads_seen [2], handed_on_seen [2];
   int          completions_delivered [2];
   int          composer_errors [2];
+  int          stop_errors [2], stops_seen [2];
   int          window_overruns [2];
   int          turns_taken [2];
   int          chunks_delivered [2];
@@ -461,6 +462,32 @@ module link_loopback_tb;
       if (timing_rule_errors[side] <= 5) $display("[%0t ns] side %0d: %s", $time / 1000, side, text);
     endtask
 
+    // Follow the error window with a list of the last 1,024 decisions, and check that the
+    // receiver stops exactly one cycle after the step that brings the count to seventeen
+    bit window_history [$];
+    int window_bad_count;
+    bit stop_expected;
+
+    always @(posedge rx_clk) begin
+      if (stop_expected != link.receive.error_pulse) begin
+        stop_errors[side]++;
+        if (stop_errors[side] <= 5)
+          $display("[%0t ns] side %0d: error stop %0b, expected %0b with %0d errors in the window",
+                   $time / 1000, side, link.receive.error_pulse, stop_expected, window_bad_count);
+      end
+      if (link.receive.error_pulse) stops_seen[side]++;
+      stop_expected = 1'b0;
+      if (link.receive.lane_reset) begin
+        window_history.delete();
+        window_bad_count = 0;
+      end else if (link.receive.window_step) begin
+        window_history.push_back(link.receive.window_bad);
+        window_bad_count += int'(link.receive.window_bad);
+        if (window_history.size() > 1024) window_bad_count -= int'(window_history.pop_front());
+        stop_expected = link.receive.window_bad && window_bad_count == ERROR_LIMIT + 1;
+      end
+    end
+
     logic [1:0] streak_before [LANES];
     logic [2:0] offset_before [LANES], marker_slot_before [LANES], seen_slot_before [LANES];
     logic       seen_before [LANES], seen_same_before [LANES];
@@ -707,6 +734,8 @@ module link_loopback_tb;
       handed_on_seen[side] = 0;
       completions_delivered[side] = 0;
       composer_errors[side] = 0;
+      stop_errors[side] = 0;
+      stops_seen[side] = 0;
       window_overruns[side] = 0;
       turns_taken[side] = 0;
       chunks_delivered[side] = 0;
@@ -966,6 +995,9 @@ module link_loopback_tb;
           phase_shifts_seen[0] + phase_shifts_seen[1] > 0 && window_loads_seen[0] > 0 && window_loads_seen[1] > 0 &&
           handed_on_seen[0] > 0 && handed_on_seen[1] > 0,
           "receive: search state held to each block end, phase shifts on a low sample, window words read ahead, delay lines refilled");
+    $display("[%0t ns] error stops %0d and %0d", $time / 1000, stops_seen[0], stops_seen[1]);
+    check(stop_errors[0] == 0 && stop_errors[1] == 0 && stops_seen[0] + stops_seen[1] > 0,
+          "error window: the receiver stops exactly at the seventeenth error in 1,024 flits");
     $display("[%0t ns] composer turns %0d and %0d", $time / 1000, turns_taken[0], turns_taken[1]);
     check(composer_errors[0] == 0 && composer_errors[1] == 0 && turns_taken[0] + turns_taken[1] > 0,
           "composer: every new flit follows the rules, turns included");
