@@ -13,6 +13,7 @@ module link_head_queue #(
   output logic             has_two,
   output logic             will_have_one,
   output logic             will_have_two,
+  output logic             has_one_next,
   output logic [WIDTH-1:0] head [2],
   input  logic [1:0]       pop
 );
@@ -56,7 +57,8 @@ module link_head_queue #(
   // boundary. A full queue never takes the word in early, but it already shows two entries.
   logic incoming;
 
-  assign incoming = EARLY_FLAGS && in_valid && in_ready;
+  assign incoming     = EARLY_FLAGS && in_valid && in_ready;
+  assign has_one_next = !reset && (will_have_one || incoming);
 
   // Drop the popped entries and append the staged one, and keep the fill flags registered
   always_ff @(posedge clock)
@@ -68,7 +70,7 @@ module link_head_queue #(
     end else begin
       count   <= count_next;
       full    <= count_next == 2'd3;
-      has_one <= will_have_one || incoming;
+      has_one <= has_one_next;
       has_two <= will_have_two || (count_next == 2'd1 && incoming);
     end
 

@@ -56,9 +56,30 @@ module link_transmit
   output logic [15:0]  latency_max
 );
 
-  // Register the lane reset, because it reaches every lane register across the edge of the die
-  logic lane_reset;
-  always_ff @(posedge tx_clk) lane_reset <= tx_reset | tx_gear_reset;
+  // Copy the card reset for each group of consumers
+  //
+  // One register would drive the whole transmit side from wherever it is placed, so each group
+  // takes a copy of its own beside its logic. Every copy, the lane reset included, is one stage
+  // after tx_reset, so the whole transmit side leaves the card reset in the same cycle. The
+  // write side of the event FIFO takes its copy of rx_reset in the same way. Each copy is kept,
+  // because synthesis would otherwise merge registers with one input.
+  /* verilator lint_off PROCASSINIT */
+  logic lane_reset = 1'b1;
+  logic answer_reset = 1'b1;
+  logic queue_reset = 1'b1;
+  logic event_reset = 1'b1;
+  logic composer_reset = 1'b1;
+  logic status_reset = 1'b1;
+  logic event_write_reset = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  (* keep *) always_ff @(posedge tx_clk) lane_reset     <= tx_reset | tx_gear_reset;
+  (* keep *) always_ff @(posedge tx_clk) answer_reset   <= tx_reset;
+  (* keep *) always_ff @(posedge tx_clk) queue_reset    <= tx_reset;
+  (* keep *) always_ff @(posedge tx_clk) event_reset    <= tx_reset;
+  (* keep *) always_ff @(posedge tx_clk) composer_reset <= tx_reset;
+  (* keep *) always_ff @(posedge tx_clk) status_reset   <= tx_reset;
+  (* keep *) always_ff @(posedge rx_clk) event_write_reset <= rx_reset;
 
   // Queues from the engine
   logic        answer_fifo_valid, answer_fifo_ready;
@@ -77,26 +98,26 @@ module link_transmit
   cdc_async_fifo #(.WIDTH(36), .DEPTH(ANSWER_DEPTH)) answer_fifo (
     .write_clock(eng_clk), .write_reset(eng_reset), .write_valid(answer_valid), .write_ready(answer_ready),
     .write_data(answer), .write_free(),
-    .read_clock(tx_clk), .read_reset(tx_reset), .read_valid(answer_fifo_valid), .read_ready(answer_fifo_ready),
+    .read_clock(tx_clk), .read_reset(answer_reset), .read_valid(answer_fifo_valid), .read_ready(answer_fifo_ready),
     .read_data(answer_fifo_data));
 
   // Carry a message without its zero bits 17:0, which the gather puts back
   cdc_async_fifo #(.WIDTH(30), .DEPTH(16)) completion_fifo (
     .write_clock(eng_clk), .write_reset(eng_reset), .write_valid(completion_valid),
     .write_ready(completion_ready), .write_data(completion[47:18]), .write_free(),
-    .read_clock(tx_clk), .read_reset(tx_reset), .read_valid(completion_fifo_valid),
+    .read_clock(tx_clk), .read_reset(queue_reset), .read_valid(completion_fifo_valid),
     .read_ready(completion_fifo_ready), .read_data(completion_fifo_data));
 
   cdc_async_fifo #(.WIDTH(30), .DEPTH(16)) request_fifo (
     .write_clock(eng_clk), .write_reset(eng_reset), .write_valid(message_valid), .write_ready(message_ready),
     .write_data(message[47:18]), .write_free(),
-    .read_clock(tx_clk), .read_reset(tx_reset), .read_valid(request_fifo_valid), .read_ready(request_fifo_ready),
+    .read_clock(tx_clk), .read_reset(queue_reset), .read_valid(request_fifo_valid), .read_ready(request_fifo_ready),
     .read_data(request_fifo_data));
 
   cdc_async_fifo #(.WIDTH(96), .DEPTH(16)) chunk_fifo (
     .write_clock(eng_clk), .write_reset(eng_reset), .write_valid(chunk_valid), .write_ready(chunk_ready),
     .write_data(chunk), .write_free(),
-    .read_clock(tx_clk), .read_reset(tx_reset), .read_valid(chunk_fifo_valid), .read_ready(chunk_fifo_ready),
+    .read_clock(tx_clk), .read_reset(queue_reset), .read_valid(chunk_fifo_valid), .read_ready(chunk_fifo_ready),
     .read_data(chunk_fifo_data));
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -106,11 +127,13 @@ module link_transmit
   // FIFO in the cycle that it is popped. The other queues show two entries to the composer.
   logic        answer_one, answer_two, completion_one, completion_two;
   logic        chunk_one;
+  logic        answer_one_next, chunk_one_next;
   // The composer reads ready flags of its own, built from the next fill of the completion and
   // request queues, so some fill flags of the queues are not read.
   /* verilator lint_off UNUSEDSIGNAL */
   logic        request_one, request_two;
   logic        answer_next_one, answer_next_two;
+  logic        completion_one_next, request_one_next;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        completion_next_one, completion_next_two, request_next_one, request_next_two;
   answer_t     answer_head [2];
@@ -121,29 +144,31 @@ module link_transmit
   logic [95:0] chunk_head;
 
   assign chunk_fifo_ready = !chunk_one || chunk_pop;
+  assign chunk_one_next   = !queue_reset && (chunk_fifo_ready ? chunk_fifo_valid : chunk_one);
 
-  always_ff @(posedge tx_clk)
-    if (tx_reset) chunk_one <= 1'b0;
-    else if (chunk_fifo_ready) chunk_one <= chunk_fifo_valid;
+  always_ff @(posedge tx_clk) chunk_one <= chunk_one_next;
 
   always_ff @(posedge tx_clk)
     if (chunk_fifo_ready) chunk_head <= chunk_fifo_data;
 
   // The answer flags count a word as it is staged, a cycle before it reaches the heads
   link_head_queue #(.WIDTH(36), .EARLY_FLAGS(1'b1)) answer_heads (
-    .clock(tx_clk), .reset(tx_reset), .in_valid(answer_fifo_valid), .in_ready(answer_fifo_ready),
+    .clock(tx_clk), .reset(answer_reset), .in_valid(answer_fifo_valid), .in_ready(answer_fifo_ready),
     .in_data(answer_fifo_data), .has_one(answer_one), .has_two(answer_two),
-    .will_have_one(answer_next_one), .will_have_two(answer_next_two), .head(answer_head), .pop(answer_pop));
+    .will_have_one(answer_next_one), .will_have_two(answer_next_two), .has_one_next(answer_one_next),
+    .head(answer_head), .pop(answer_pop));
 
   link_head_queue #(.WIDTH(30)) completion_heads (
-    .clock(tx_clk), .reset(tx_reset), .in_valid(completion_fifo_valid), .in_ready(completion_fifo_ready),
+    .clock(tx_clk), .reset(queue_reset), .in_valid(completion_fifo_valid), .in_ready(completion_fifo_ready),
     .in_data(completion_fifo_data), .has_one(completion_one), .has_two(completion_two),
-    .will_have_one(completion_next_one), .will_have_two(completion_next_two), .head(completion_head), .pop(completion_pop));
+    .will_have_one(completion_next_one), .will_have_two(completion_next_two), .has_one_next(completion_one_next),
+    .head(completion_head), .pop(completion_pop));
 
   link_head_queue #(.WIDTH(30)) request_heads (
-    .clock(tx_clk), .reset(tx_reset), .in_valid(request_fifo_valid), .in_ready(request_fifo_ready),
+    .clock(tx_clk), .reset(queue_reset), .in_valid(request_fifo_valid), .in_ready(request_fifo_ready),
     .in_data(request_fifo_data), .has_one(request_one), .has_two(request_two),
-    .will_have_one(request_next_one), .will_have_two(request_next_two), .head(request_head), .pop(request_pop));
+    .will_have_one(request_next_one), .will_have_two(request_next_two), .has_one_next(request_one_next),
+    .head(request_head), .pop(request_pop));
 
 
   // Credits freed for the host
@@ -173,7 +198,7 @@ module link_transmit
   /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge tx_clk)
-    if (tx_reset) begin
+    if (event_reset) begin
       response_freed_last <= '0;
       request_freed_last  <= '0;
       response_freed_step <= 1'b0;
@@ -186,11 +211,11 @@ module link_transmit
     end
 
   link_credit_level #(.LEVELS(RSP_CREDITS), .START(0)) response_owed_count (
-    .clock(tx_clk), .reset(tx_reset), .up(response_freed_step), .down({1'b0, response_credit_sent}),
+    .clock(tx_clk), .reset(event_reset), .up(response_freed_step), .down({1'b0, response_credit_sent}),
     .level(response_owed_level), .level_next(response_owed_next));
 
   link_credit_level #(.LEVELS(REQ_CREDITS), .START(0)) request_owed_count (
-    .clock(tx_clk), .reset(tx_reset), .up(request_freed_step), .down({1'b0, request_credit_sent}),
+    .clock(tx_clk), .reset(event_reset), .up(request_freed_step), .down({1'b0, request_credit_sent}),
     .level(request_owed_level), .level_next(request_owed_next));
 
   assign response_owed = response_owed_level[0];
@@ -206,9 +231,9 @@ module link_transmit
   // The receive link pushes only while the free count allows, so ready stays open.
   /* verilator lint_off PINCONNECTEMPTY */
   cdc_async_fifo #(.WIDTH($bits(link_event_t)), .DEPTH(16)) event_fifo (
-    .write_clock(rx_clk), .write_reset(rx_reset), .write_valid(event_valid), .write_ready(),
+    .write_clock(rx_clk), .write_reset(event_write_reset), .write_valid(event_valid), .write_ready(),
     .write_data(event_word), .write_free(event_free),
-    .read_clock(tx_clk), .read_reset(tx_reset), .read_valid(event_read_valid), .read_ready(1'b1),
+    .read_clock(tx_clk), .read_reset(event_reset), .read_valid(event_read_valid), .read_ready(1'b1),
     .read_data(event_read));
   /* verilator lint_on PINCONNECTEMPTY */
 
@@ -225,7 +250,7 @@ module link_transmit
   // Flit boundary every second cycle
   logic boundary;
   always_ff @(posedge tx_clk)
-    if (tx_reset) boundary <= 1'b1;
+    if (composer_reset) boundary <= 1'b1;
     else boundary <= ~boundary;
 
   // Sequence state
@@ -288,6 +313,7 @@ module link_transmit
   logic [3:0]  slot0_source;
   logic [5:0]  slot1_source;
   logic        turn_data_last, messages_data_last, last_new_answer;
+  logic        turn_due, data_due;
 
   // Register the ready flags from the next fill and credit counts, so that they are exact in the
   // cycle of the choice. The request terms and the completion fills are kept as signals of their
@@ -300,39 +326,42 @@ module link_transmit
   assign completion_ready_one = completion_next_one;
   assign completion_ready_two = completion_next_two;
 
+  logic ready_one_next;
+
+  assign ready_one_next = !composer_reset && (completion_ready_one || request_ready_one);
+
   always_ff @(posedge tx_clk)
-    if (tx_reset) begin
+    if (composer_reset) begin
       ready_one <= 1'b0;
       ready_two <= 1'b0;
     end else begin
-      ready_one <= completion_ready_one || request_ready_one;
+      ready_one <= ready_one_next;
       ready_two <= completion_ready_two || (completion_ready_one && request_ready_one) || request_ready_two;
     end
+
 
   always_comb begin
     logic message_in_slot0, message_in_slot1;
 
     // Pick the rule
-    new_rule = RULE_NONE;
-    new_data = 1'b0;
-    if (last_new_answer && (chunk_one || ready_one)) begin
-      new_rule = RULE_TURN;
-      new_data = chunk_one && (!ready_one || !turn_data_last);
-    end else if (answer_one) begin
-      new_rule = RULE_ANSWERS;
-    end else if (chunk_one || ready_one) begin
-      new_rule = RULE_MESSAGES;
-      new_data = chunk_one && (!ready_one || !messages_data_last);
-    end else if (response_owed || request_owed) begin
-      new_rule = RULE_CREDITS;
-    end
+    if (turn_due) new_rule = RULE_TURN;
+    else if (answer_one) new_rule = RULE_ANSWERS;
+    else if (chunk_one || ready_one) new_rule = RULE_MESSAGES;
+    else if (response_owed || request_owed) new_rule = RULE_CREDITS;
+    else new_rule = RULE_NONE;
+    new_data      = data_due;
     new_available = new_rule != RULE_NONE;
 
-    // Answers first, then ready messages in the free slots
-    answer_slot0 = !new_data && answer_one && (new_rule == RULE_TURN || new_rule == RULE_ANSWERS);
-    answer_slot1 = !new_data && answer_two && new_rule == RULE_ANSWERS;
-    message_in_slot0 = !new_data && !answer_slot0 && ready_one;
-    message_in_slot1 = !new_data && !answer_slot1 && (answer_slot0 ? ready_one : ready_two);
+    // Fill answers first, then ready messages in the free slots
+    //
+    // The terms are written flat. A flit without data puts a waiting answer in slot 0 under
+    // every rule, because only the turn and the answer rule can find one waiting, and data is
+    // never chosen outside a turn while an answer waits. Slot 1 takes the second answer
+    // unless the flit is a turn.
+    answer_slot0     = !new_data && answer_one;
+    answer_slot1     = !turn_due && answer_two;
+    message_in_slot0 = !new_data && !answer_one && ready_one;
+    message_in_slot1 = !new_data && !answer_slot1 && (answer_one ? ready_one : ready_two);
 
     slot0_source[0] = answer_slot0;
     slot0_source[1] = message_in_slot0 && completion_one;
@@ -340,10 +369,10 @@ module link_transmit
     slot0_source[3] = new_data;
 
     slot1_source[0] = answer_slot1;
-    slot1_source[1] = message_in_slot1 && answer_slot0 && completion_one;
-    slot1_source[2] = message_in_slot1 && !answer_slot0 && completion_two;
-    slot1_source[3] = message_in_slot1 && (answer_slot0 ? !completion_one : (completion_one && !completion_two));
-    slot1_source[4] = message_in_slot1 && !answer_slot0 && !completion_one;
+    slot1_source[1] = message_in_slot1 && answer_one && completion_one;
+    slot1_source[2] = message_in_slot1 && !answer_one && completion_two;
+    slot1_source[3] = message_in_slot1 && (answer_one ? !completion_one : (completion_one && !completion_two));
+    slot1_source[4] = message_in_slot1 && !answer_one && !completion_one;
     slot1_source[5] = new_data;
 
     take_answers     = 2'(answer_slot0) + 2'(answer_slot1);
@@ -395,17 +424,59 @@ module link_transmit
       decided_replay_next     <= replay_next;
     end
 
-  // Build the new-flit test flat from registers, apart from the choice of rule, and keep it as
-  // its own signal, so that it takes two LUT levels ahead of the pop registers
-  (* keep *) logic send_new;
+  // Precompute the data choice
+  //
+  // The choice depends on the composer's own history, which the last new flit sets at the
+  // boundary, and on four flags. Each input is taken as the value that its register loads, once
+  // for each value of the ready flag, whose next value is the deepest, so the two registers
+  // hold exactly what the choice would compute from the registered flags in the cycle after.
+  // The ready flag then selects between them. The simulation stops if the selected value differs.
+  logic last_answer_next, turn_data_next, messages_data_next;
+  logic data_if_ready, data_if_waiting;
 
-  assign send_new = link_state == UP && !replay_send_pending && !replay_active && !window_full &&
-                    (answer_one || chunk_one || ready_one || response_owed || request_owed);
+  assign last_answer_next   = !composer_reset && (new_sent ? decided_answers != 2'd0 : last_new_answer);
+  assign turn_data_next     = !composer_reset &&
+                              (new_sent && decided_rule == RULE_TURN && decided_both ? decided_data : turn_data_last);
+  assign messages_data_next = !composer_reset &&
+                              (new_sent && decided_rule == RULE_MESSAGES && decided_both ? decided_data : messages_data_last);
+
+  always_ff @(posedge tx_clk) begin
+    last_new_answer    <= last_answer_next;
+    turn_data_last     <= turn_data_next;
+    messages_data_last <= messages_data_next;
+    data_if_ready      <= last_answer_next ? chunk_one_next && !turn_data_next :
+                                             !answer_one_next && chunk_one_next && !messages_data_next;
+    data_if_waiting    <= chunk_one_next && (last_answer_next || !answer_one_next);
+  end
+
+  assign turn_due = last_new_answer && (chunk_one || ready_one);
+  assign data_due = ready_one ? data_if_ready : data_if_waiting;
+
+`ifndef SYNTHESIS
+  // Stop if the precomputed data choice differs from the registered flags that it stands for
+  always_ff @(posedge tx_clk)
+    if (!composer_reset && !boundary) begin
+      if (data_due != (last_new_answer && (chunk_one || ready_one) ?
+                       chunk_one && (!ready_one || !turn_data_last) :
+                       !answer_one && chunk_one && (!ready_one || !messages_data_last)))
+        $fatal(1, "link_transmit: precomputed data choice %b differs from the flags", data_due);
+    end
+`endif
+
+  // Build the new-flit test flat from registers, apart from the choice of rule, in two halves
+  // kept as signals of their own, so that synthesis does not chain its thirteen inputs
+  (* keep *) logic send_clear, new_waiting;
+  logic send_new;
+
+  assign send_clear  = link_state == UP && !replay_send_pending && !replay_active && !window_full;
+  assign new_waiting = answer_one || chunk_one || ready_one || response_owed || request_owed;
+  assign send_new    = send_clear && new_waiting;
 
   // Send and pop in the boundary cycle from registers loaded with the choice, which are
-  // cleared again at the boundary
+  // cleared again at the boundary. A pop or a credit implies that something waits, so these
+  // registers test only the clear half of the new-flit test, one LUT level less.
   always_ff @(posedge tx_clk)
-    if (tx_reset || boundary) begin
+    if (composer_reset || boundary) begin
       new_sent             <= 1'b0;
       answer_pop           <= '0;
       completion_pop       <= '0;
@@ -415,12 +486,12 @@ module link_transmit
       request_credit_sent  <= 1'b0;
     end else begin
       new_sent             <= send_new;
-      answer_pop           <= send_new ? take_answers : 2'd0;
-      completion_pop       <= send_new ? take_completions : 2'd0;
-      request_pop          <= send_new ? take_requests : 2'd0;
-      chunk_pop            <= send_new && new_data;
-      response_credit_sent <= send_new && response_owed;
-      request_credit_sent  <= send_new && request_owed;
+      answer_pop           <= send_clear ? take_answers : 2'd0;
+      completion_pop       <= send_clear ? take_completions : 2'd0;
+      request_pop          <= send_clear ? take_requests : 2'd0;
+      chunk_pop            <= send_clear && new_data;
+      response_credit_sent <= send_clear && response_owed;
+      request_credit_sent  <= send_clear && request_owed;
     end
 
   // Gather the body from the heads named by the choice
@@ -508,7 +579,7 @@ module link_transmit
   always_ff @(posedge tx_clk) credit_returned <= events_valid && events.device_credit;
 
   link_credit_level #(.LEVELS(DEV_REQ_CREDITS), .START(DEV_REQ_CREDITS)) device_credit_count (
-    .clock(tx_clk), .reset(tx_reset), .up(credit_returned), .down(request_pop),
+    .clock(tx_clk), .reset(event_reset), .up(credit_returned), .down(request_pop),
     .level(device_credits), .level_next(device_credits_next));
 
   assign credit_one_next = device_credits_next[0];
@@ -523,7 +594,7 @@ module link_transmit
   assign event_position = distance(acknowledged, event_read.control_sequence);
 
   always_ff @(posedge tx_clk) begin
-    events_valid  <= event_read_valid && !tx_reset;
+    events_valid  <= event_read_valid && !event_reset;
     events        <= event_read;
     advance_fits  <= event_advance <= outstanding;
     position_fits <= event_position < outstanding;
@@ -531,13 +602,10 @@ module link_transmit
 
   always_ff @(posedge tx_clk) begin
     replay_started <= 1'b0;
-    if (tx_reset) begin
+    if (composer_reset) begin
       next_sequence        <= '0;
       acknowledged         <= '0;
       acknowledge_to_send  <= '0;
-      last_new_answer      <= 1'b0;
-      turn_data_last       <= 1'b0;
-      messages_data_last   <= 1'b0;
     end else begin
       // Take acknowledges and credits from the events
       if (events_valid) begin
@@ -545,13 +613,8 @@ module link_transmit
         if (events.acknowledge_valid && advance_fits) acknowledged <= events.acknowledge;
       end
 
-      // Number new flits and alternate the turns
-      if (new_sent) begin
-        next_sequence   <= next_sequence + 6'd1;
-        last_new_answer <= decided_answers != 2'd0;
-        if (decided_rule == RULE_TURN && decided_both) turn_data_last <= decided_data;
-        if (decided_rule == RULE_MESSAGES && decided_both) messages_data_last <= decided_data;
-      end
+      // Number new flits
+      if (new_sent) next_sequence <= next_sequence + 6'd1;
     end
 
     if (lane_reset) begin
@@ -681,7 +744,7 @@ module link_transmit
       trace_flit   <= finished_flit;
       trace_status <= {crc_sequenced, 1'b1, trace_index};
     end
-    if (tx_reset) trace_index <= '0;
+    if (status_reset) trace_index <= '0;
     else if (!boundary && !lane_reset) trace_index <= trace_index + 14'd1;
   end
 
@@ -691,22 +754,22 @@ module link_transmit
   logic        answer_sent;
 
   always_ff @(posedge tx_clk)
-    if (tx_reset) time_base <= '0;
+    if (status_reset) time_base <= '0;
     else time_base <= time_base + 16'd1;
 
   cdc_gray_count #(.WIDTH(16)) time_base_crossing (
-    .source_clock(tx_clk), .source_reset(tx_reset), .increment(1'b1),
+    .source_clock(tx_clk), .source_reset(status_reset), .increment(1'b1),
     .destination_clock(rx_clk), .destination_count(time_base_rx));
 
   // Count at most one answer a cycle so that the Gray count moves one step at a time
   always_ff @(posedge tx_clk)
-    if (tx_reset) answers_taken <= '0;
+    if (status_reset) answers_taken <= '0;
     else if (boundary) answers_taken <= answer_pop;
 
   assign answer_sent = boundary ? answers_taken == 2'd2 : answers_taken != 2'd0;
 
   cdc_gray_count #(.WIDTH(16)) answers_crossing (
-    .source_clock(tx_clk), .source_reset(tx_reset), .increment(answer_sent),
+    .source_clock(tx_clk), .source_reset(status_reset), .increment(answer_sent),
     .destination_clock(rx_clk), .destination_count(answers_sent_rx));
 
   // Measure the snoop latency
@@ -730,7 +793,7 @@ module link_transmit
   // Count the answers for the status a cycle late, because the pulse is combined from the flit
   // boundary and reaches the 32-bit count from across the composer
   logic        answer_counted;
-  always_ff @(posedge tx_clk) answer_counted <= answer_sent && !tx_reset;
+  always_ff @(posedge tx_clk) answer_counted <= answer_sent && !status_reset;
 
   // Read the pops from the choice registers, so that the pop registers drive only the heads
   always_ff @(posedge tx_clk) begin
@@ -765,7 +828,7 @@ module link_transmit
   end
 
   always_ff @(posedge tx_clk)
-    if (tx_reset) begin
+    if (status_reset) begin
       worst          <= '0;
       worst_seen     <= 1'b0;
       worst_reported <= '0;
@@ -783,7 +846,7 @@ module link_transmit
   logic [86:0] status_eng;
 
   cdc_snapshot #(.WIDTH(87)) status_crossing (
-    .source_clock(tx_clk), .source_reset(tx_reset),
+    .source_clock(tx_clk), .source_reset(status_reset),
     .source_value({link_state == UP, next_sequence, replays_total, answers_total, worst_reported}),
     .destination_clock(eng_clk), .destination_reset(eng_reset), .destination_value(status_eng));
 
