@@ -425,10 +425,10 @@ units of a domain leave reset in the same cycle as each other.
      - synchronizer
      - none. The sequencer adds the SDRAM reset phases.
    * - ``rx_clk``, ``tx_clk``
-     - 4 in ``eng_clk``, then the handshake
-     - the link's own ``eng_clk`` copy, then the reset handshake into the
-       link clock
-     - none. The receiver registers its lane reset once more.
+     - 4 in ``eng_clk``, then the handshake, then 1
+     - the link's own ``eng_clk`` copy, the reset handshake into the link
+       clock, and one copy beside each group of consumers
+     - see the link table below
 
 .. list-table:: Copies of the ``eng_clk`` card reset
    :header-rows: 1
@@ -454,8 +454,73 @@ units of a domain leave reset in the same cycle as each other.
      - one, at the top level. Its output is the ``card_reset_eng`` that the
        testbench watches.
 
-The other domains keep a single synchronizer output, because none of their
-reset nets reaches five hundred loads (reset tree run record).
+The handshake of each link clock ends in one register. It drives fewer than
+five hundred loads, but they lie along the whole receive or transmit strip and
+include ready terms of the crossing FIFOs, so in the fifth full-size run
+without regions that register started the worst ``rx_clk`` and ``tx_clk``
+paths (3.5 to 6.6 ns of routing). Each link clock therefore has one copy for
+each group of consumers, kept apart in synthesis like the ``eng_clk`` copies.
+The lane reset, which also takes the gearing reset, is one of them, so every
+consumer of a link clock leaves the card reset in the same cycle, one cycle
+after the handshake.
+
+.. list-table:: Copies of the card reset in the link clocks
+   :header-rows: 1
+   :widths: 14 22 46 18
+
+   * - Clock
+     - Copy
+     - Consumers
+     - Loads
+   * - ``rx_clk``
+     - ``lane_reset``
+     - alignment, deskew, decision, error window (with the gearing reset)
+     - 309
+   * - ``rx_clk``
+     - ``counter_reset``
+     - expected number, snoops accepted, flit, error and refusal counts
+     - 124
+   * - ``rx_clk``
+     - ``crossing_reset``
+     - inbound time and credit counters, status snapshot, clock divider
+     - 203
+   * - ``rx_clk``
+     - ``fifo_reset_write``
+     - write side of the flit FIFO
+     - 2
+   * - ``rx_clk``
+     - ``event_write_reset``
+     - write side of the link event FIFO, placed with the receive link
+     - 2
+   * - ``tx_clk``
+     - ``lane_reset``
+     - training state and replay pointers (with the gearing reset)
+     - 26
+   * - ``tx_clk``
+     - ``answer_reset``
+     - read side of the answer FIFO and its head registers
+     - 11
+   * - ``tx_clk``
+     - ``queue_reset``
+     - read sides and heads of the completion, request and chunk queues
+     - 24
+   * - ``tx_clk``
+     - ``event_reset``
+     - read side of the link event FIFO, credit counts
+     - 79
+   * - ``tx_clk``
+     - ``composer_reset``
+     - flit boundary, ready flags, pops, sequence and acknowledge state
+     - 26
+   * - ``tx_clk``
+     - ``status_reset``
+     - time base, answers sent, trace index, latency and status counters
+     - 265
+
+The loads are cell inputs in the out-of-context netlists of each direction
+(``make link-ooc-seeds``, counted by ``scripts/reset_fanout.py``). The
+SDRAM and USB domains keep a single synchronizer output, because none of
+their reset nets reaches five hundred loads (reset tree run record).
 
 The engine and the thread array therefore enter and leave reset one cycle
 after their own reset input, and a unit testbench that drives that input
