@@ -289,10 +289,6 @@ module link_align
       fit_waiting     <= 1'b0;
       phase_checked   <= 1'b0;
       shift_apply     <= 1'b0;
-      for (int lane = 0; lane < LANES; lane++) begin
-        skew[lane]      <= '0;
-        skew_zero[lane] <= 1'b1;
-      end
     end else begin
       shift_apply <= 1'b0;
       case (state)
@@ -325,10 +321,6 @@ module link_align
             fit_waiting   <= 1'b1;
           end else if (deskew_ok) begin
             marker_position <= latest;
-            for (int lane = 0; lane < LANES; lane++) begin
-              skew[lane]      <= 2'(latest - marker_slot[lane]);
-              skew_zero[lane] <= 2'(latest - marker_slot[lane]) == 2'd0;
-            end
             settled  <= 1'b0;
             verified <= '0;
             state    <= VERIFY;
@@ -347,6 +339,24 @@ module link_align
         default: ;
       endcase
     end
+
+  // Load every lane's skew when the fit is taken
+  //
+  // The load enable reaches the skew registers of all 16 lanes, so it is kept as a signal of its
+  // own, two LUT levels from the state registers, rather than merged into the state logic.
+  (* keep *) logic skew_load;
+
+  assign skew_load = state == DESKEW && !fit_waiting && deskew_ok && phase_checked;
+
+  always_ff @(posedge rx_clk)
+    for (int lane = 0; lane < LANES; lane++)
+      if (reset) begin
+        skew[lane]      <= '0;
+        skew_zero[lane] <= 1'b1;
+      end else if (skew_load) begin
+        skew[lane]      <= 2'(latest - marker_slot[lane]);
+        skew_zero[lane] <= 2'(latest - marker_slot[lane]) == 2'd0;
+      end
 
   // Hand on every deskewed flit once trained
   //
