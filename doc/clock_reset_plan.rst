@@ -475,7 +475,7 @@ after the handshake.
    * - ``rx_clk``
      - ``lane_reset``
      - alignment, deskew, decision, error window (with the gearing reset)
-     - 309
+     - 306
    * - ``rx_clk``
      - ``counter_reset``
      - expected number, snoops accepted, flit, error and refusal counts

@@ -3,7 +3,7 @@
 The fifth full-size run record (tree 53dd547) names four link paths that keep `rx_clk` and `tx_clk`
 below 150 MHz at full size. This round cuts each of them in the RTL. No full-size place and route was
 made on the new tree, so the routed figures of these paths at full size are not known yet. The
-out-of-context runs below are `make link-ooc-seeds LINK_SEEDS="1 2"` (yosys 0.69, `synth_ecp5
+out-of-context runs below are `make link-ooc-seeds` on seeds 1 to 3 (yosys 0.69, `synth_ecp5
 -nowidelut`, nextpnr-ecp5 0.11.1 `--85k --package CABGA756 --speed 8 --out-of-context`, 200 MHz on
 both link clocks and 120 MHz on `eng_clk`).
 
@@ -45,30 +45,39 @@ choice, the answer slots and the message slots one after another in the cycle be
   only the clear half of the new-flit test, because a pop or a credit implies that something waits. No
   cycle is added, so the snoop latency budget keeps its figures.
 - The alignment loads its all-lanes marker test beside the lane flags, from the same choice.
+- The alignment's skew load enable, which reaches the skew registers of all 16 lanes, is a kept
+  signal of its own. Receive seed 3 had run from the state registers through four merged LUT levels
+  into those enables (5.38 ns) before this change.
 
 ## Results
 
-Before is main at commit 7402c57, after is the branch at db1d710. The middle column is the first
-composer change, with the whole data choice precomputed and the new-flit test in one piece.
+Before is main at commit 7402c57 (seeds 1 and 2 only). The receive middle column is commit db1d710,
+before the skew load change, and the transmit middle column is the first composer change, with the
+whole data choice precomputed and the new-flit test in one piece. After is commit 9a59c3c.
 
-| Seed | Receive before (MHz) | Receive after | Transmit before | Transmit, first composer change | Transmit after |
-|---|---|---|---|---|---|
-| 1 | 201.33 | 214.68 | 206.40 | 202.27 | 192.64 |
-| 2 | 202.06 | 207.08 | 207.81 | 196.39 | 214.13 |
+| Seed | Receive before (MHz) | Receive, db1d710 | Receive after | Transmit before | Transmit, first composer change | Transmit after |
+|---|---|---|---|---|---|---|
+| 1 | 201.33 | 214.68 | 215.80 | 206.40 | 202.27 | 192.64 |
+| 2 | 202.06 | 207.08 | 193.91 | 207.81 | 196.39 | 214.13 |
+| 3 | not run | 185.80 | 204.29 | not run | not run | 214.22 |
 
 The worst paths after the change:
 
 ```
-receive seed 1:  align.marker_slot -> align.early_byte                        4.66 ns, 3.36 ns routing
-receive seed 2:  align.skew_zero -> align.flit_crc_part                       4.83 ns, 3.71 ns routing
+receive seed 1:  lane_reset -> act_start                                      4.63 ns, 3.34 ns routing
+receive seed 2:  align.marker_slot -> align.early_byte, five LUT levels       5.16 ns, 3.86 ns routing
+receive seed 3:  align.marker_slot -> align.early_byte, five LUT levels       4.90 ns, 3.60 ns routing
 transmit seed 1: acknowledged -> advance_fits -> position_fits (carry chains)  5.19 ns, 3.17 ns routing
 transmit seed 2: chunk_fifo.write_to_read.stable -> spare_loaded              4.67 ns, 3.37 ns routing
+transmit seed 3: 214.22 MHz, not examined
 ```
 
 None of the five paths above appears in the out-of-context runs, before or after. They come from the
 placement of the whole card, so these runs only show that the direction still meets its own timing.
 Transmit seed 1 misses 200 MHz on the acknowledge window test, which the fourth link round already
-found worst on seed 1 (4.84 ns) and which this round did not change. The composer path of the first
+found worst on seed 1 (4.84 ns), and receive seed 2 on the search's early-byte test, which that round
+found worst on its seed 1 (4.96 ns). This round changed neither. The spread between seeds (185.8 to
+215.8 MHz on one receive netlist) is larger than any gain of a single change here. The composer path of the first
 change (ready flag into the data choice, 5.09 ns on seed 2) is gone in the final tree.
 
 Reset fan-out in the out-of-context netlists after the change, from `python3 scripts/reset_fanout.py
@@ -76,7 +85,7 @@ build/link/ooc/receive.json --top link_receive` and the same for `link_transmit`
 
 | Clock | Copy | Inputs |
 |---|---|---|
-| `rx_clk` | `lane_reset` | 309 |
+| `rx_clk` | `lane_reset` | 306 |
 | `rx_clk` | `crossing_reset` | 203 |
 | `rx_clk` | `counter_reset` | 124 |
 | `rx_clk` | `fifo_reset_write`, `event_write_reset` | 2 each |
@@ -95,13 +104,13 @@ reset and 404 on `link.tx_reset`.
 | Check | Result |
 |---|---|
 | `make link-lint` | clean |
-| `make link-test` | loopback 55 passed, 0 failed (one check more than before, the error window below); both FIFO benches 14 passed; primitive models 10 passed in Verilator and Icarus |
+| `make link-test`, on db1d710 and on 9a59c3c (identical loopback logs) | loopback 55 passed, 0 failed (one check more than before, the error window below); both FIFO benches 14 passed; primitive models 10 passed in Verilator and Icarus |
 | Loopback error window check, with the limit test planted at 15 in a copy of the tree | caught: `53 passed, 2 failed`, the stop came at the sixteenth error three times |
 | Composer choice, old form against the flat form and against the data choice split by the ready flag, every flag state in which a second entry has a first (a script outside the repository) | 864 states, 0 differ in either. With slot 1 allowed to take the second answer in a turn, 120 differ |
 
 | Composer assertion, with the data choice for a waiting ready flag planted without the turn term in a copy of the tree | caught: the loopback run stopped with `precomputed data choice 0 differs from the flags` |
 | `make lint` | passed |
-| `make tb-short TB_JOBS=2` | `27 passed, 1 failed, 1 skipped`, the same list as on main: the listed miss `reset_card_busy` and the `scenarios` test that cannot run through the pins. The precompute and window assertions never fired |
+| `make tb-short TB_JOBS=2`, on db1d710 and again on 9a59c3c | `27 passed, 1 failed, 1 skipped` both times, the same list as on main: the listed miss `reset_card_busy` and the `scenarios` test that cannot run through the pins. The precompute and window assertions never fired |
 
 The window check keeps its own list of the last 1,024 decisions and expects the stop exactly one
 cycle after the step that brings the count to seventeen. In the loopback run it saw one stop (the
@@ -111,7 +120,7 @@ error burst) and no stop in the test with two groups of 16 errors.
 
 The short suite's snoop figures moved by about half a `tx_clk` cycle:
 
-| Test | Main, 7402c57 (worst / mean ns) | Branch, db1d710 |
+| Test | Main, 7402c57 (worst / mean ns) | Branch, db1d710 and 9a59c3c |
 |---|---|---|
 | `snoop_stream`, 3,742 snoops | 365.5 / 356.5 | 369.0 / 358.5 |
 | `dr1_answers_first`, snoops alone | 365.5 / 356.5 | 369.0 / 358.1 |
