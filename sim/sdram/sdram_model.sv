@@ -25,6 +25,7 @@ module sdram_model #(
   localparam int T_RCD = 3;
   localparam int T_RP = 3;
   localparam int T_RAS = 6;
+  localparam int T_RAS_MAX = 14400;
   localparam int T_RC = 8;
   localparam int T_RRD = 2;
   localparam int T_WR = 2;
@@ -190,6 +191,15 @@ module sdram_model #(
     // Check the refresh interval once the device is initialised
     if (mode_loaded && cycle - last_refresh > REFRESH_LIMIT && cycle - last_refresh == REFRESH_LIMIT + 1)
       fail("refresh interval", $sformatf("no refresh for %0d cycles", REFRESH_LIMIT + 1));
+
+    // Check that no row stays open past the longest activate-to-precharge time (120 us)
+    for (int b = 0; b < 4; b++)
+      if (bank_active[b] && cycle - bank_activated[b] == T_RAS_MAX + 1)
+        fail("tRAS max", $sformatf("row of bank %0d open for more than %0d cycles", b, T_RAS_MAX));
+
+    // Refuse a low clock enable while data moves, because the model does not suspend bursts
+    if (clock_enabled && !cke && (read_due[cycle % SLOTS] || write_due[cycle % SLOTS]))
+      fail("clock suspend", "clock enable low during a burst");
 
     // Drive read data due at this edge, CAS latency after its command
     if (read_due[cycle % SLOTS]) begin

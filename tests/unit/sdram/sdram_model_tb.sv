@@ -108,6 +108,14 @@ module sdram_model_tb;
     line(WRITE, 2'd2, 12'h020);
     check(model.failed == baseline, "a good initialisation and three lines raise no check");
 
+    // A second initialisation without the power-up wait, as after a card or SDRAM reset
+    issue(PRECHARGE, 0, 12'h400, 4);
+    issue(REFRESH, 0, 12'h000, 9);
+    issue(REFRESH, 0, 12'h000, 9);
+    issue(MODE, 0, 12'h033, 3);
+    line(READ, 2'd1, 12'h010);
+    check(model.failed == baseline && model.mode_loads == 2, "a second initialisation and a line raise no check");
+
     // Column command too soon after activate
     baseline = count("tRCD");
     issue(ACTIVATE, 0, 12'h001, 0);
@@ -194,10 +202,28 @@ module sdram_model_tb;
     issue(READ, 0, 12'h408, 30);
     expect_check("bus contention");
 
+    // Clock enable dropped inside a write burst
+    baseline = count("clock suspend");
+    issue(ACTIVATE, 0, 12'h001, 1);
+    issue(WRITE, 0, 12'h000, 1);
+    cke = 1'b0;
+    wait_cycles(2);
+    cke = 1'b1;
+    wait_cycles(12);
+    issue(PRECHARGE, 0, 12'h400, 10);
+    expect_check("clock suspend");
+
     // No refresh for longer than the limit
     baseline = count("refresh interval");
     wait_cycles(1900);
     expect_check("refresh interval");
+
+    // A row left open past 120 us, as a line cut by a reset and closed only by the next
+    // initialisation would be
+    baseline = count("tRAS max");
+    issue(ACTIVATE, 0, 12'h001, 14500);
+    issue(PRECHARGE, 0, 12'h400, 10);
+    expect_check("tRAS max");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
