@@ -6,7 +6,7 @@ module sdram_controller #(
 ) (
   input  logic         clock,
   input  logic         reset,
-  input  logic         card_reset,
+  input  logic         hold,
   output logic         ready,
   output logic         idle,
   output logic         training_failed,
@@ -101,15 +101,24 @@ module sdram_controller #(
     end
   end
 
-  // Refresh timer, kept through an SDRAM reset
-  logic [10:0] refresh_count;
+  // Refresh timer and the loaded mode, kept through every reset
+  //
+  // Neither has a reset, because refresh must go on through a card reset once the device holds
+  // its mode. Both start at their configuration values.
+  /* verilator lint_off PROCASSINIT */
+  logic [10:0] refresh_count = '0;
+  logic        configured = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic        refresh_due;
 
   assign refresh_due = refresh_count >= 11'(REFRESH_INTERVAL);
 
   always_ff @(posedge clock)
-    if (card_reset || (other_grant && other_command == REFRESH)) refresh_count <= '0;
+    if (other_grant && other_command == REFRESH) refresh_count <= '0;
     else if (refresh_count != '1) refresh_count <= refresh_count + 11'd1;
+
+  always_ff @(posedge clock)
+    if (other_grant && other_command == MODE) configured <= 1'b1;
 
   // Line in flight: activated, then its burst of sixteen words
   logic        pending_valid;
@@ -201,7 +210,7 @@ module sdram_controller #(
       activate_request <= 1'b0;
     end else begin
       activate_request  <= source_valid && bank_timer[source_line[2:1]] <= 5'd1 && wait_ok && credit_ok
-                           && !refresh_due && !activate_grant && !other_grant;
+                           && !refresh_due && !activate_grant && !other_grant && !hold;
       activate_bank     <= source_line[2:1];
       activate_row      <= source_line[14:3];
       request_training  <= source_training;
@@ -234,6 +243,13 @@ module sdram_controller #(
       end
       default: want_other = refresh_due && line_quiet;
     endcase
+
+    // Only refresh while held, and only a device that holds its mode
+    if (hold) begin
+      want_other   = configured && refresh_due && line_quiet;
+      want_command = REFRESH;
+      want_address = '0;
+    end
   end
 
   always_ff @(posedge clock)
@@ -251,6 +267,11 @@ module sdram_controller #(
   assign column_bank    = burst_line[2:1];
   assign column_address = {1'b0, burst_word[3], 4'b0, burst_training, burst_line[15], burst_word[3], 3'b0};
 
+  // Mask the rest of a write that a card reset overtakes, because its beats are gone with the
+  // engine-side FIFO
+  logic data_masked;
+
+  assign mask       = data_masked || hold;
   assign drive_next = burst_active && burst_write;
   assign data_next  = burst_training ? PATTERN[burst_word[2:0]] : data[32 * burst_word[1:0] +: 32];
   assign data_take  = burst_active && burst_write && !burst_training && burst_word[1:0] == 2'd3;
@@ -293,7 +314,7 @@ module sdram_controller #(
       last_pass        <= '0;
       move_phase       <= '0;
       tap              <= '0;
-      mask             <= 1'b1;
+      data_masked      <= 1'b1;
       ready            <= 1'b0;
       training_failed  <= 1'b0;
       delay_load_n     <= 1'b1;
@@ -329,7 +350,7 @@ module sdram_controller #(
       if (burst_active) begin
         burst_word <= burst_word + 4'd1;
         if (burst_word == 4'd15) burst_active <= 1'b0;
-        if (burst_write && !burst_training && !data_valid) underrun <= 1'b1;
+        if (burst_write && !burst_training && !data_valid && !hold) underrun <= 1'b1;
       end
       if (pending_valid) begin
         if (pending_count) begin
@@ -375,16 +396,16 @@ module sdram_controller #(
       pending_beats <= pending_beats + ((activate_grant && !request_is_write && !request_training) ? 4'd4 : 4'd0)
                        - (read_push ? 4'd1 : 4'd0);
 
-      // Step through initialisation, training and operation
+      // Step through initialisation, training and operation, never while held
       delay_load_n <= 1'b1;
       delay_move   <= 1'b0;
-      case (step)
+      if (!hold) case (step)
         STEP_PRECHARGE:      if (other_grant) step <= STEP_REFRESH_FIRST;
         STEP_REFRESH_FIRST:  if (other_grant) step <= STEP_REFRESH_SECOND;
         STEP_REFRESH_SECOND: if (other_grant) step <= STEP_MODE;
         STEP_MODE: if (other_grant) begin
           step         <= STEP_TRAIN_WRITE;
-          mask         <= 1'b0;
+          data_masked  <= 1'b0;
           train_issued <= 1'b0;
         end
         STEP_TRAIN_WRITE: if (train_issued && line_quiet && !activate_grant) step <= STEP_TRAIN_LOAD;
@@ -433,7 +454,8 @@ module sdram_controller #(
       endcase
     end
 
-  assign idle = step == STEP_RUN && line_quiet && !capture_armed && !capture_active && banks_quiet
-                && !activate_request;
+  // Report idle only once no command is asked for, so that a reset that follows cuts nothing
+  assign idle = line_quiet && !capture_armed && !capture_active && banks_quiet && !activate_request
+                && !other_request && !want_other;
 
 endmodule

@@ -40,7 +40,7 @@ module sdram_core #(
   output logic [1:0]        delay_direction
 );
 
-  typedef enum logic [2:0] {POWER_UP, INITIALISE, OPENING, RUNNING, CLOSING, DRAINING, RESETTING} phase_t;
+  typedef enum logic [2:0] {POWER_UP, INITIALISE, OPENING, RUNNING, CLOSING, DRAINING, RESETTING, HOLDING} phase_t;
 
   // Wait after a close before trusting the FIFOs to be empty, so that the last pointer moves
   // written before the close have crossed.
@@ -51,6 +51,7 @@ module sdram_core #(
   logic        reset_pending;
   logic        close_request;
   logic        controller_reset;
+  logic        controller_hold;
   logic [1:0]  ready;
   logic [1:0]  idle;
   logic [1:0]  closed;
@@ -83,14 +84,27 @@ module sdram_core #(
   logic [1:0]         underrun;
   logic               schedule_error;
 
-  // Sequence power-up and SDRAM resets for both devices
+  // Remember that the power-up wait has passed, which only configuration clears
+  /* verilator lint_off PROCASSINIT */
+  logic powered = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge sdram_clk)
+    if (phase == INITIALISE) powered <= 1'b1;
+
+  // Sequence power-up, card resets and SDRAM resets for both devices
+  //
+  // A card reset after the power-up wait holds the controllers instead of resetting them. They
+  // finish the line in flight, whose second column the arbiter has already reserved, and go on
+  // refreshing with the clock enable kept high. Once the reset ends and both are idle, they
+  // initialise again without the power-up wait.
   always_ff @(posedge sdram_clk)
     if (sdram_card_reset) begin
-      phase         <= POWER_UP;
+      phase         <= powered ? HOLDING : POWER_UP;
       phase_count   <= 14'(POWER_UP_CYCLES - 1);
       reset_pending <= 1'b0;
       close_request <= 1'b1;
-      clock_enable  <= 1'b0;
+      clock_enable  <= powered;
     end else begin
       clock_enable <= 1'b1;
       if (phase_count != '0) phase_count <= phase_count - 14'd1;
@@ -114,13 +128,18 @@ module sdram_core #(
           phase       <= RESETTING;
         end
         RESETTING: if (phase_count == '0) phase <= INITIALISE;
+        HOLDING: if (idle == 2'b11) begin
+          phase_count <= 14'd3;
+          phase       <= RESETTING;
+        end
         default: phase <= POWER_UP;
       endcase
       if (phase == RUNNING && reset_pending) reset_pending <= 1'b0;
       if (sdram_reset_request) reset_pending <= 1'b1;
     end
 
-  assign controller_reset   = sdram_card_reset || phase == POWER_UP || phase == RESETTING;
+  assign controller_reset   = (sdram_card_reset && !powered) || phase == POWER_UP || phase == RESETTING;
+  assign controller_hold    = sdram_card_reset || phase == HOLDING;
   assign sdram_initialising = phase != RUNNING;
 
   // Ports, controllers and their crossings
@@ -138,7 +157,7 @@ module sdram_core #(
       .return_push(return_push[d]), .return_word(return_word[d]), .return_free(return_free[d]));
 
     sdram_controller #(.REFRESH_INTERVAL(REFRESH_INTERVAL), .READ_CAPTURE(READ_CAPTURE)) controller (
-      .clock(sdram_clk), .reset(controller_reset), .card_reset(sdram_card_reset),
+      .clock(sdram_clk), .reset(controller_reset), .hold(controller_hold),
       .ready(ready[d]), .idle(idle[d]), .training_failed(training_failed[d]), .tap(delay_tap[d]),
       .request_valid(command_valid[d]), .request_take(command_take[d]),
       .request_write(command_write[d]), .request_line(command_line[d]),

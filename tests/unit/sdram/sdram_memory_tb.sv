@@ -108,27 +108,30 @@ module sdram_memory_tb;
 
   // Drive one device: four beats and then the request for a write, the request alone for a read.
   // Every stream is driven and sampled at the falling edge, and a word moves at the rising edge
-  // after a falling edge that saw valid and ready.
+  // after a falling edge that saw valid and ready. A card reset abandons the line being sent.
   for (genvar d = 0; d < 2; d++) begin : driver
     initial begin
       logic [15:0]  line;
       logic [511:0] value;
       bit           write;
+      bit           abandoned;
       int           serial = 0;
       @(negedge eng_card_reset);
       forever begin
         @(negedge eng_clk);
-        if (!running[d]) continue;
+        if (!running[d] || eng_card_reset) continue;
         line  = 16'((($urandom % (line_span + 1)) & 16'hFFFE) | d);
         write = ($urandom % 100) < write_percent || (reads_only_known != 0 && !reference[d].exists(int'(line)));
+        abandoned = 1'b0;
         if (write) begin
           serial++;
           value = pattern(d, line, serial);
-          for (int b = 0; b < 4; b++) begin
+          for (int b = 0; b < 4 && !abandoned; b++) begin
             write_valid[d] = 1'b1;
             write_data[d]  = value[128 * b +: 128];
-            while (!write_ready[d]) @(negedge eng_clk);
-            @(negedge eng_clk);
+            while (!write_ready[d] && !eng_card_reset) @(negedge eng_clk);
+            abandoned = eng_card_reset;
+            if (!abandoned) @(negedge eng_clk);
             write_valid[d] = 1'b0;
             if (b == 1 && pause_after_two_beats[d]) begin
               paused[d] = 1'b1;
@@ -137,13 +140,16 @@ module sdram_memory_tb;
             end
           end
         end
+        if (abandoned) continue;
         request_valid[d] = 1'b1;
         request_write[d] = write;
         request_line[d]  = line;
         #1;
-        while (!request_ready[d]) @(negedge eng_clk);
-        @(negedge eng_clk);
+        while (!request_ready[d] && !eng_card_reset) @(negedge eng_clk);
+        abandoned = eng_card_reset;
+        if (!abandoned) @(negedge eng_clk);
         request_valid[d] = 1'b0;
+        if (abandoned) continue;
         if (write) begin
           reference[d][int'(line)] = value;
           lines_written[d]++;
@@ -196,9 +202,21 @@ module sdram_memory_tb;
   int moved_in_reset = 0;
 
   always @(negedge eng_clk)
-    if (!eng_card_reset && (dut.core.phase == dut.core.RESETTING || dut.core.phase == dut.core.INITIALISE || dut.core.phase == dut.core.POWER_UP))
+    if (!eng_card_reset && (dut.core.phase == dut.core.RESETTING || dut.core.phase == dut.core.INITIALISE ||
+                            dut.core.phase == dut.core.POWER_UP || dut.core.phase == dut.core.HOLDING))
       for (int d = 0; d < 2; d++)
         if ((request_valid[d] && request_ready[d]) || (write_valid[d] && write_ready[d])) moved_in_reset++;
+
+  // Watch the clock enable and the power-up wait once the devices are initialised
+  bit initialised = 1'b0;
+  int clock_enable_low = 0;
+  int power_up_again = 0;
+
+  always @(posedge sdram_clk)
+    if (initialised) begin
+      if (!sd_cke) clock_enable_low++;
+      if (dut.core.phase == dut.core.POWER_UP) power_up_again++;
+    end
 
   // Check the read FIFO never overflows and bursts never run dry
   int overflows = 0;
@@ -249,6 +267,9 @@ module sdram_memory_tb;
   int  loads_before;
   bit  first_taken;
   bit  corrupt;
+  bit  cut;
+  int  refreshes_before [2];
+  int  hold_cycles;
 
   initial begin
     if (!$value$plusargs("return_delay=%d", return_delay)) return_delay = 2300;
@@ -267,6 +288,7 @@ module sdram_memory_tb;
     // Power-up, initialisation and training
     $display("[%0t ns] case: power-up and training", $time / 1000);
     wait (!sdram_initialising);
+    initialised = 1'b1;
     $display("[%0t ns] taps %0d and %0d", $time / 1000, delay_tap[0], delay_tap[1]);
     check(training_failed == 2'b00, "training finds a read window on both devices");
     check(tap_fits(delay_tap[0], return_delay) && tap_fits(delay_tap[1], return_delay),
@@ -347,6 +369,58 @@ module sdram_memory_tb;
     running[1] = 1'b0;
     drain(20000);
     check(errors == 0, "lines written before the reset read back unchanged");
+
+    // Card reset in mid-traffic, between the two columns of a write. It is held for 6,400 cycles,
+    // about the 2,048 oscillator cycles that the reference monitor holds it after a request.
+    $display("[%0t ns] case: card reset in mid-traffic", $time / 1000);
+    if (!$value$plusargs("hold_cycles=%d", hold_cycles)) hold_cycles = 6400;
+    write_percent = 50;
+    running[0] = 1'b1;
+    running[1] = 1'b1;
+    repeat (300) @(posedge eng_clk);
+    @(posedge sdram_clk iff (dut.core.device[0].controller.burst_active && dut.core.device[0].controller.burst_write &&
+                             !dut.core.device[0].controller.burst_training && dut.core.device[0].controller.burst_word == 4'd3));
+    cut = 1'b1;
+    loads_before = device_0.mode_loads;
+    refreshes_before[0] = device_0.refreshes;
+    refreshes_before[1] = device_1.refreshes;
+    sdram_card_reset <= 1'b1;
+    eng_card_reset <= 1'b1;
+    repeat (hold_cycles) @(posedge sdram_clk);
+    sdram_card_reset <= 1'b0;
+    eng_card_reset <= 1'b0;
+    $display("[%0t ns] card reset released, %0d and %0d refreshes while it was held", $time / 1000,
+             device_0.refreshes - refreshes_before[0], device_1.refreshes - refreshes_before[1]);
+    check(device_0.refreshes - refreshes_before[0] >= hold_cycles / 1875 &&
+          device_1.refreshes - refreshes_before[1] >= hold_cycles / 1875, "refresh goes on through the card reset");
+
+    // Keep nothing across the card reset: the lines and reads in flight are gone
+    for (int d = 0; d < 2; d++) begin
+      reference[d].delete();
+      expected_line[d].delete();
+      expected_data[d].delete();
+      expected_known[d].delete();
+      read_beat[d] = 0;
+    end
+    reads_only_known = 1;
+    written_before = lines_written[0] + lines_written[1];
+    wait (!sdram_initialising);
+    $display("[%0t ns] ports reopened, taps %0d and %0d", $time / 1000, delay_tap[0], delay_tap[1]);
+    repeat (3000) @(posedge eng_clk);
+    running[0] = 1'b0;
+    running[1] = 1'b0;
+    drain(20000);
+    check(cut, "the card reset arrived between the two columns of a write");
+    check(device_0.mode_loads == loads_before + 1 && training_failed == 2'b00,
+          "devices initialised and trained again after the card reset");
+    check(clock_enable_low == 0 && power_up_again == 0, $sformatf(
+          "clock enable kept high and no second power-up wait (%0d cycles low, %0d waiting)", clock_enable_low, power_up_again));
+    check(errors == 0 && lines_written[0] + lines_written[1] > written_before,
+          "traffic after the card reset reads back the reference");
+    check(moved_in_reset == 0, "no stream moves while the controllers are held, reset or initialising");
+    check(device_0.max_refresh_gap <= 1875 && device_1.max_refresh_gap <= 1875,
+          $sformatf("refresh never starved across the card reset: longest gaps %0d and %0d cycles",
+                    device_0.max_refresh_gap, device_1.max_refresh_gap));
 
     // Protocol and device checks over the whole run
     check(device_0.failed == 0 && device_1.failed == 0, "device timing checks: none violated");
