@@ -45,6 +45,11 @@ class SdramWatch {
   std::array<SdramCounts, 2> count;
   std::function<void(unsigned, unsigned, Time)> on_command;   // device, command, time
 
+  // Longest run of cycles without a refresh once the device has loaded its mode register, and
+  // whether a line has sent its first column and not yet its second
+  std::array<uint64_t, 2> longest_refresh_gap = {0, 0};
+  std::array<bool, 2> pair_open = {false, false};
+
   void observe(const Pins& pins, Time now) {
     if (now != time_) {
       held_ = last_;
@@ -64,12 +69,24 @@ class SdramWatch {
     if (select_n || !held_.sd_cke) return;
     unsigned command = unsigned(held_.sd_ras_n & 1) << 2 | unsigned(held_.sd_cas_n & 1) << 1 | (held_.sd_we_n & 1);
     ++count[device].commands[command];
+
+    // track the refresh gap and the column pairs
+    uint64_t cycle = count[device].cycles;
+    if (command == kSdramModeLoad) configured_[device] = true;
+    if (command == kSdramRefresh) {
+      if (configured_[device] && cycle - last_refresh_[device] > longest_refresh_gap[device])
+        longest_refresh_gap[device] = cycle - last_refresh_[device];
+      last_refresh_[device] = cycle;
+    }
+    if (command == kSdramRead || command == kSdramWrite) pair_open[device] = !(held_.sd_a & 0x400);
     if (command != kSdramNop && on_command) on_command(device, command, now);
   }
 
   Pins held_, last_;
   Time time_ = kNever;
   std::array<uint8_t, 2> clock_ = {0, 0};
+  std::array<bool, 2> configured_ = {false, false};
+  std::array<uint64_t, 2> last_refresh_ = {0, 0};
 };
 
 }  // namespace tb

@@ -1245,6 +1245,11 @@ void reset_case(TestContext& context, int bit, const char* name, bool busy = fal
   usb.send({0x52, 0x00, uint8_t(kId)});
 
   if (bit == 0) {
+    // note whether the card reset found a line between its two columns on either device
+    std::array<bool, 2> cut = card.sdram.pair_open;
+    context.progress("  column pair open when the card reset took hold: device 0 %s, device 1 %s", cut[0] ? "yes" : "no",
+                     cut[1] ? "yes" : "no");
+
     // a card reset starts a new session on both sides
     card.bench->run_until_true([&] { return card.bench->monitor.now.card_reset_eng; }, 20000, 20);
     host.card_reset();
@@ -1350,6 +1355,22 @@ void reset_case(TestContext& context, int bit, const char* name, bool busy = fal
           },
           300000, 10);
       context.check(ready, "STATUS %08x: engine or SDRAM not ready after the %s reset", status, name);
+    }
+
+    // the card reset holds the SDRAM controllers, so refresh goes on and each device is initialised once more
+    if (bit == 0) {
+      for (unsigned device = 0; device < 2; ++device) {
+        SdramCounts during = card.sdram.count[device].since(sdram_before[device]);
+        uint64_t gap = card.sdram.longest_refresh_gap[device];
+        context.progress("  device %u across the card reset: %llu mode register loads, %llu refreshes in %.1f us, "
+                         "longest refresh gap %llu cycles",
+                         device, (unsigned long long)during.commands[kSdramModeLoad],
+                         (unsigned long long)during.commands[kSdramRefresh], double(during.cycles) * kSdramCycle / 1e6,
+                         (unsigned long long)gap);
+        context.check(during.commands[kSdramModeLoad] == 1, "device %u loaded its mode register %llu times", device,
+                      (unsigned long long)during.commands[kSdramModeLoad]);
+        context.check(gap <= 1875, "device %u went %llu cycles without a refresh", device, (unsigned long long)gap);
+      }
     }
     uint32_t control = card.read(kControl, "CONTROL");
     context.progress("  CONTROL %08x after the reset", control);
