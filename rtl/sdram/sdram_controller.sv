@@ -454,8 +454,12 @@ module sdram_controller #(
       endcase
     end
 
-  // Report idle only once no command is asked for, so that a reset that follows cuts nothing
-  assign idle = line_quiet && !capture_armed && !capture_active && banks_quiet && !activate_request
-                && !other_request && !want_other;
+  // Report idle only once no command is asked for, so that a reset that follows cuts nothing.
+  // The flag is registered for the sequencer's counter load, and nothing can start in the cycle
+  // that it lags, because a request takes a cycle to form from the terms that it requires low.
+  always_ff @(posedge clock)
+    if (reset) idle <= 1'b0;
+    else idle <= line_quiet && !capture_armed && !capture_active && banks_quiet && !activate_request
+                 && !other_request && !want_other;
 
 endmodule
