@@ -495,10 +495,11 @@ After the release:
    cycles, 91 µs), and clears its open-request table. This is the only sweep
    of a card reset. The receiver refuses flits and engine register accesses
    answer 0x01 until it ends.
-#. The SDRAM sequencer waits 12,000 cycles (100 µs), then each controller
-   precharges, refreshes twice, loads its mode register (burst of eight,
-   CAS latency 3), trains its data-input taps, and the engine-side streams
-   open.
+#. After configuration the SDRAM sequencer waits 12,000 cycles (100 µs).
+   After a later card reset it waits instead until both controllers are idle
+   (below). Each controller then precharges, refreshes twice, loads its mode
+   register (burst of eight, CAS latency 3), trains its data-input taps, and
+   the engine-side streams open.
 #. The gearing of both directions starts, the link trains, and both
    directions begin at sequence number 0 with the initial credits.
 #. The threads stay idle until ``CONTROL`` bit 0 is set.
@@ -506,6 +507,54 @@ After the release:
 The short top-level run measured the link and the engine ready 199 to
 201 µs after the start of the run, and a USB access taken one cycle after the
 release.
+
+The card keeps nothing of the SDRAM contents across a card reset, but the
+devices must still see only the command sequences that their data sheet
+allows. A card reset that arrives after the power-up wait therefore holds
+the controllers and the arbiter instead of resetting them. While it is
+asserted, they start no new line and no initialisation step. A line whose
+activate was granted finishes with its second column, whose slot the
+arbiter reserved with the activate, and the rest of a write whose beats
+were lost with the engine-side FIFO is masked. The clock enable stays high,
+and each controller refreshes its device every 1,800 cycles once the device
+has loaded its mode register. When the reset ends and both controllers are
+idle, with no refresh due or running, they are reset for four cycles and
+initialise as after an SDRAM reset. The refresh timer and the flag of a
+loaded mode register have no reset and start at their configuration values.
+
+.. list-table:: What the SDRAMs see across a card reset
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Device rule (MT48LC4M32B2 data sheet)
+     - Limit
+     - During a card reset
+   * - Refresh
+     - 4,096 rows in 64 ms. The device models require a refresh at least
+       every 1,875 cycles (15.6 µs).
+     - every 1,800 cycles, as in operation
+   * - Longest activate to precharge (tRAS)
+     - 120 µs, 14,400 cycles
+     - the line in flight closes with its auto-precharge column
+   * - Write burst cut by a precharge
+     - allowed, with the data masked at the precharge
+     - never done, because a column pair always completes
+   * - Clock enable low inside a burst
+     - suspends the burst
+     - kept high
+   * - Initialisation
+     - 100 µs after power-up, then precharge all, two refreshes and the
+       mode register. The two refreshes are repeated after the refresh
+       period has been exceeded.
+     - the full sequence, with the wait only after configuration
+
+A card reset caused by a lost reference or a lost lock stops or disturbs
+``sdram_clk``, and nothing holds for the devices while it lasts. They miss
+refreshes, and their contents may be lost, which the specification allows.
+The two refreshes of the initialisation that follows are the recovery that
+the data sheet gives for a refresh period that was exceeded. A card reset
+during the power-up wait resets the controllers and starts the wait again
+with the clock enable low, as at configuration.
 
 Link reset
 ~~~~~~~~~~
@@ -588,7 +637,10 @@ threads. The busy tests run the eight threads, host reads and writes over the
 threads' lines, the cache and both SDRAMs beside the snoops, and require
 thread operations, victim passes, bursts on both SDRAMs, host traffic and
 answered snoops both before and after the reset. Every test below ran in the
-short and the full suite on the tree of the fifth full-size run.
+short and the full suite on the tree of the fifth full-size run, except the
+busy card reset, which ran in the short suite only, on the tree that holds
+the SDRAM controllers through a card reset (run record "SDRAM controllers
+through a card reset").
 
 .. list-table::
    :header-rows: 1
@@ -601,9 +653,11 @@ short and the full suite on the tree of the fifth full-size run.
      - ``reset_card``: USB access taken one cycle after the release, one
        sweep
      - ``reset_card_busy``: ``CONTROL`` reads 0, the threads restart, every
-       unit carries traffic again. A listed miss, because the SDRAM device
-       models count refresh stopped for more than 1,875 cycles and a line cut
-       between its bursts
+       unit carries traffic again. The reset found a column pair open on
+       device 1. Each device loaded its mode register once and refreshed 12
+       times in the 146 µs up to the end of the initialisation, the longest
+       refresh gap was 1,821 cycles, and the device models counted no
+       violation
    * - link
      - ``reset_link``: ``LINK_RESETS`` cause 4 after a register request
      - ``reset_link_busy``: ``LINK_RESETS`` rises by one with cause 4, the
@@ -627,7 +681,8 @@ side in traffic and accesses in the first cycle after, the register bus
 bench covers the card, link, engine and USB reset requests and the sweep
 after a card reset, the reference monitor bench covers power-on, reference
 loss, lock loss and the register request, and the SDRAM unit bench covers
-the SDRAM reset in mid-traffic and the contents kept across it. Of these,
-only the SDRAM unit test has a run record (15 of 15 passed at each of three
+the SDRAM reset in mid-traffic, the contents kept across it, and a card
+reset held for 6,400 cycles between the two columns of a write. Of these,
+only the SDRAM unit test has a run record (23 of 23 passed at each of three
 board delays). The Icarus four-state run after reset (``make tb-xcheck``)
 ran clean on the same tree (netlist and four-state record).

@@ -902,8 +902,8 @@ of a line when it grants the activate, so the second command never collides
 with the other controller. Every access to one set in the cache, and every
 SDRAM access to one line, keeps the order of the bank passes that caused them.
 The controllers train their data-input delay taps at initialisation and after
-every SDRAM reset, because the read window at 120 MHz is narrower than the
-uncalibrated spread of the board and the pins. A controller reads the
+every SDRAM or card reset, because the read window at 120 MHz is narrower
+than the uncalibrated spread of the board and the pins. A controller reads the
 training pattern at every tap from 0 upward until the first failing tap after
 a passing one. A run that starts at tap 0 is set 56 taps below its last
 tap, and a run that ends at tap 127 is set 56 taps above its first tap, each
@@ -1239,7 +1239,8 @@ Resets
    * - Card
      - configuration done, loss of the reference clock or of a PLL's lock,
        register
-     - every domain. Tracked state, the log and the traces are lost.
+     - every domain. Tracked state, the log and the traces are lost. The
+       SDRAM controllers are held rather than reset (below).
    * - Link
      - lost forwarded clock, error rate, training from the bridge, register
      - lane logic of both directions. Sequence numbers, replay buffer, credits
@@ -1256,6 +1257,15 @@ Resets
      - register
      - the register bus and USB interface. A transaction in flight is
        abandoned and both sides of its crossing return to idle.
+
+The card keeps no memory across a card reset, because every line is
+untracked afterwards, but the SDRAMs still see only legal command sequences.
+A card reset after the power-up wait holds the SDRAM controllers instead of
+resetting them. They finish the line in flight, keep refreshing, and
+initialise the devices again without the power-up wait once the reset ends.
+While ``sdram_clk`` is stopped or out of lock, the devices miss refreshes and
+may lose their contents. The clock and reset plan, section Card reset, gives
+what the devices see.
 
 The engine reset runs in this order. The threads stop issuing. The receiver
 keeps accepting flits until every tracker is empty, by its response or by a

@@ -161,11 +161,11 @@ name their own commits.
 | Line rate with snoops | 726.6 to 756.7 MB/s at the SDRAM ports (efficiency 74.9% to 80.2%) beside 55 to 65 million snoops a second from the host model, worst clean snoop 386.0 ns, no model report; 74.6 million snoops a second answered alone | `runs/tb-full-3.md` | yes for 600 MB/s; the host model does not offer one snoop a flit beside it |
 | Model-level injections flagged, per class | 110 of 110 in every class 1 to 8, no report on five clean seeds | `runs/model-injection.md` | yes |
 | RTL logs exactly what the model logs | 0 agent model reports on every short test, the `injection` test and the busy reset tests included; 120 of 120 directed cases pass on the engine | short suite, `make engine-cases` on 53dd547 | yes, on the short runs |
-| Resets of every domain, alone, in mid-traffic with every unit running, and the first access after | every reset passes alone and busy except a card reset in mid-traffic, which the SDRAM device models flag | short suite on 53dd547 | no for the busy card reset |
+| Resets of every domain, alone, in mid-traffic with every unit running, and the first access after | every reset passes alone and busy. In the busy card reset the SDRAM controllers are held: 12 refreshes a device across it, longest refresh gap 1,821 cycles, no device-model violation | short suite on 53dd547; the busy card reset on ec726f3 (`runs/sdram-card-reset.md`) | yes |
 | Testbench line coverage at least 90% | not run on this tree (92.7% before the threads and the cache) | | not measured |
 | Netlist smoke test | not run on this tree (2 passed, 0 failed on 7873eba) | `runs/netlist-xcheck.md` | not run |
 | Four-state run, no unknown control output after reset | not run on the whole card of this tree (clean on 42e3994) | `runs/netlist-xcheck.md` | not run |
-| Out of context, a third faster than the clock | transmit link 201.9 to 207.8 MHz and receive link 201.3 to 210.1 on three seeds, SDRAM 165.5 and 175.3 against 160, bank 119.5 to 123.6 on four seeds against 120; whole engine 109.1 and 109.8, threads 102.7 to 116.1, cache 109.5 and 110.9 against 120 | `runs/ooc-link-4.md`, `runs/engine-size.md`, `runs/threads-area-1.md`, `runs/cache-queues.md` | links and SDRAM yes; engine, threads and cache no |
+| Out of context, a third faster than the clock | transmit link 201.9 to 207.8 MHz and receive link 201.3 to 210.1 on three seeds, SDRAM 175.3 and 164.0 against 160, bank 119.5 to 123.6 on four seeds against 120; whole engine 109.1 and 109.8, threads 102.7 to 116.1, cache 109.5 and 110.9 against 120 | `runs/ooc-link-4.md`, `runs/sdram-card-reset.md`, `runs/engine-size.md`, `runs/threads-area-1.md`, `runs/cache-queues.md` | links and SDRAM yes; engine, threads and cache no |
 | SDRAM read capture margin | at least 1.10 ns against 0.5 ns of assumed drift, with the pin clock 3.472 ns after `sdram_clk` and the routed 0.600 ns from input buffer to register | `doc/budgets.rst` | yes, on assumed device and board figures |
 | Protocol models | three models pass, every planted fault caught | `doc/protocol_models.rst` | yes |
 | CI in about twenty minutes | CI passed in 891 s on a clean checkout of f211fbd, with nothing else running, and in 1,069 s on 53dd547 while five full-size runs shared the machine | `.ci/run` | yes |
@@ -208,11 +208,6 @@ name their own commits.
    441 `TIME` in the model runs, far from the limit.
 7. Eight host-request credits carry at most about 540 MB/s of host lines
    (DR-62); each credit was out about 2.5 µs in the line-rate run.
-8. A card reset in mid-traffic stops SDRAM refresh for more than 1,875
-   cycles and can cut a line between its two bursts, which the SDRAM device
-   models count as violations (`reset_card_busy`, a listed miss). The
-   specification keeps no memory across a card reset, so no line is checked
-   wrongly, but the card and the device models disagree.
 9. The snoop latency budget holds at the 8 UI of lane skew that the board
    assumption allows, with 11 ns of margin, and fails at 24 UI.
 10. The SDRAM read capture margin is derived from assumed board and device
