@@ -111,7 +111,7 @@ these effects of each reset as well:
 
 | Reset | Checked |
 |---|---|
-| Card | `CONTROL` reads 0 once the sweep and the SDRAM initialisation have ended, the threads are started again, every unit carries traffic in the new session |
+| Card | `CONTROL` reads 0 once the sweep and the SDRAM initialisation have ended, the threads are started again, every unit carries traffic in the new session, each device loads its mode register exactly once and never goes more than 1,875 cycles without a refresh, and the test prints whether a line was between its two columns when the reset took hold |
 | Link | `LINK_RESETS` rises by one with cause 4, `CONTROL` bit 0 stays set and the threads keep running |
 | Engine | `CONTROL` bit 0 clears, exactly 65,536 sweep passes (8,192 in each bank), `SEED` of every thread kept, and no bank takes another pass between its first sweep pass and the end of the sweep |
 | SDRAM | each device loads its mode register exactly once and refreshes at least twice during the reset, the first activate after the ports reopen (timed from the end of `sdram_reset` in `sdram_clk` cycles), `CONTROL` bit 0 stays set |
