@@ -93,6 +93,7 @@ module thread_array
   logic [THREADS-1:0][2:0]       unreserve_bank;
   logic [THREADS-1:0]            idle;
   logic [BANKS-1:0][31:0]        result_hot;
+  logic [BANKS-1:0]              room_seen;
 
   // Decode the slot of every bank's result once for all eight threads
   always_comb
@@ -120,7 +121,7 @@ module thread_array
       .granted         (granted[t]),
       .taken           (taken[t]),
       .cancel          (cancel[t]),
-      .thread_room,
+      .thread_room     (room_seen),
       .reserve_banks   (reserve_banks[t]),
       .unreserve_valid (unreserve_valid[t]),
       .unreserve_bank  (unreserve_bank[t]),
@@ -342,15 +343,47 @@ module thread_array
   // ---------------------------------------------------------------------------------------------
   // Reservations
 
-  // A thread reserves only for the bank of its next operation, and only while that bank has
-  // room, so the count follows the room flag in the same cycle.
+  // Register the cache's room flag on its way in and each bank's count of new picks on its way
+  // out, so no path runs from the cache through a tracker back to the cache. The flag that the
+  // trackers see then leaves out the picks of the last three cycles. A thread picks a new
+  // operation at most once in four cycles, so those are at most eight, which the flag's margin of
+  // eight free entries already covers.
+  logic [BANKS-1:0][3:0] reserve_sum;
+  logic [BANKS-1:0][3:0] reserve_held;
+
   always_comb
     for (int b = 0; b < BANKS; b++) begin
-      reserve_count[b] = '0;
+      reserve_sum[b] = '0;
       for (int t = 0; t < THREADS; t++)
-        if (!arbiter_reset && thread_room[b] && reserve_banks[t][b])
-          reserve_count[b] = reserve_count[b] + 1'b1;
+        if (room_seen[b] && reserve_banks[t][b])
+          reserve_sum[b] = reserve_sum[b] + 1'b1;
     end
+
+  always_ff @(posedge clock)
+    if (arbiter_reset) begin
+      room_seen    <= '0;
+      reserve_held <= '0;
+    end else begin
+      room_seen    <= thread_room;
+      reserve_held <= reserve_sum;
+    end
+
+  assign reserve_count = arbiter_reset ? '0 : reserve_held;
+
+`ifndef SYNTHESIS
+  // Stop when the picks that the room flag has not seen exceed its margin
+  logic [BANKS-1:0][3:0] reserve_before;
+
+  always_ff @(posedge clock)
+    reserve_before <= reserve_held;
+
+  always_ff @(posedge clock)
+    if (!arbiter_reset)
+      for (int b = 0; b < BANKS; b++)
+        if (reserve_sum[b] != '0 && 5'(reserve_sum[b]) + 5'(reserve_held[b]) + 5'(reserve_before[b]) > 5'd8)
+          $fatal(1, "thread_array: bank %0d reserves %0d, %0d and %0d entries in three cycles", b,
+                 reserve_before[b], reserve_held[b], reserve_sum[b]);
+`endif
 
   logic [BANKS-1:0][3:0] unreserve_sum;
 

@@ -121,6 +121,8 @@ module threads_tb;
   int             held [8];
   int             live [8];
   int             return_edge [8][$];
+  logic [7:0]     room_one_back = '1;
+  logic [7:0]     room_two_back = '1;
 
   // Stimulus controls
   int  ready_percent = 75;
@@ -367,6 +369,8 @@ module threads_tb;
       result_valid <= '0;
       thread_ready <= '1;
       thread_room <= '1;
+      room_one_back = '1;
+      room_two_back = '1;
       reset_tail = 8;
     end else begin
       if (reset_tail > 0) reset_tail--;
@@ -377,11 +381,12 @@ module threads_tb;
       if (threads_idle && open_count + phantom != 0)
         error("idle", $sformatf("threads_idle with %0d operations open", open_count + phantom));
 
-      // Reservations taken and given back
+      // Reservations taken and given back. A count arrives a cycle after its picks, which saw the
+      // room flag a cycle late.
       for (int b = 0; b < 8; b++) begin
         automatic int taken = reserve_count[b];
         automatic int given = unreserve_count[b];
-        if (taken != 0 && !thread_room[b]) error("reservation", $sformatf("bank %0d: %0d entries taken without room", b, taken));
+        if (taken != 0 && !room_two_back[b]) error("reservation", $sformatf("bank %0d: %0d entries taken without room", b, taken));
         if (taken > 8) error("reservation", $sformatf("bank %0d: %0d entries taken in one cycle", b, taken));
         if (plant == "reservation" && taken != 0 && event_count("planted") == 0) begin
           taken--;
@@ -471,6 +476,8 @@ module threads_tb;
         thread_ready[b] <= go_pass[b] < 0 && ($urandom % 100) < ready_percent;
         thread_room[b] <= pool_free[b] >= 8;
       end
+      room_two_back = room_one_back;
+      room_one_back = thread_room;
 
       // Planted: answer a held time-out from the next bank, which no bank can do, and take it in
       // the cycle of that answer. The tracker withdraws the time-out while its bank copy stays.
