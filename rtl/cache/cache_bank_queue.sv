@@ -93,7 +93,9 @@ module cache_bank_queue
       write_done <= 1'b0;
 
   // Count reservations and the entries of other kinds. Both outputs are registered from the
-  // counts after this cycle's changes, so a full take of 8 in the next cycle still fits.
+  // counts after this cycle's changes, and thread_room keeps 8 entries free for the takes that it
+  // has not yet seen. The threads register the flag and their counts, so those are the takes of
+  // three cycles, at most one from each thread.
   logic [4:0] reserved;
   logic [4:0] reserved_next;
   logic [4:0] others;
