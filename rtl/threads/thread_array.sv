@@ -202,7 +202,7 @@ module thread_array
       answered[b]  = result_valid[b] && thread_result[b].outcome == RESULT_DONE &&
                      thread_result[b].tag == {held_thread[b], held[b].slot};
       dropped[b]   = offered[b] && ((held[b].kind == THREAD_TIMEOUT && answered[b]) || (held_first[b] && !started));
-      bank_free[b] = !offered[b] || dropped[b];
+      bank_free[b] = !offered[b];
     end
 
   // Offer nothing that is dropped in this cycle, so a bank never takes a withdrawn operation. Keep
@@ -247,9 +247,9 @@ module thread_array
                            thread_result[b].tag == {index_of(select_hot[b]), chosen[b].slot};
     end
 
-  // Load the bank register only when it was empty at the start of the cycle or its operation is
-  // dropped. A take empties it without a load, which leaves one idle cycle between two operations
-  // of a bank but keeps thread_ready out of the selection and the trackers.
+  // Load the bank register only when it was empty at the start of the cycle. A take or a drop
+  // empties it without a load, which leaves one idle cycle between two operations of a bank but
+  // keeps thread_ready and the bank's own result out of the selection and the trackers.
   always_ff @(posedge clock)
     if (arbiter_reset) begin
       selected    <= '0;
@@ -273,7 +273,7 @@ module thread_array
             held_thread[b] <= index_of(select_hot[b]);
             held_first[b]  <= chosen_first[b];
           end
-        end else if (take[b])
+        end else if (take[b] || dropped[b])
           offered[b] <= 1'b0;
       end
 
