@@ -109,6 +109,7 @@ module thread_array
   logic [THREADS-1:0]            offer_first;
   logic [THREADS-1:0]            offer_held;
   logic [THREADS-1:0]            granted;
+  logic [THREADS-1:0]            offer_granted;
   logic [THREADS-1:0]            taken;
   logic [THREADS-1:0]            cancel;
   logic [THREADS-1:0][BANKS-1:0] reserve_banks;
@@ -141,7 +142,6 @@ module thread_array
       .offer           (offer[t]),
       .offer_first     (offer_first[t]),
       .offer_held      (offer_held[t]),
-      .granted         (granted[t]),
       .taken           (taken[t]),
       .cancel          (cancel[t]),
       .thread_room     (room_seen),
@@ -241,7 +241,7 @@ module thread_array
   always_comb
     for (int b = 0; b < BANKS; b++) begin
       for (int t = 0; t < THREADS; t++)
-        request[b][t] = offer_valid[t] && offer[t].line[2:0] == 3'(b);
+        request[b][t] = offer_valid[t] && !offer_granted[t] && offer[t].line[2:0] == 3'(b);
       advance[b]     = selected[b] && bank_free[b];
       select_free[b] = !selected[b] || advance[b] || !(|(select_hot[b] & offer_held));
       if (!select_free[b])
@@ -327,6 +327,14 @@ module thread_array
       taken <= '0;
     else
       taken <= taken_now;
+
+  // Keep each thread's grant flag beside the arbiters, so the grant loop stays out of the
+  // trackers. The flag clears as the offer register frees, exactly as the tracker frees it.
+  always_ff @(posedge clock)
+    if (arbiter_reset)
+      offer_granted <= '0;
+    else
+      offer_granted <= offer_held & ~taken & (offer_granted | granted);
 
 `ifndef SYNTHESIS
   // Stop when a bank takes an operation that its tracker no longer offers, or that is dropped

@@ -26,7 +26,6 @@ module thread_tracker
   output thread_op_t                 offer,
   output logic                       offer_first,
   output logic                       offer_held,
-  input  logic                       granted,
   input  logic                       taken,
   output logic                       cancel,
 
@@ -323,7 +322,6 @@ module thread_tracker
   // ---------------------------------------------------------------------------------------------
   // Offer
 
-  logic        offer_granted;
   logic        offer_free;
   slots_t      offer_hot;
   logic [2:0]  passing_count;
@@ -424,17 +422,13 @@ module thread_tracker
   assign withdraw_first  = offer_held && offer_first && !running && !taken;
   assign withdraw        = withdraw_first || (cancel && !taken);
   assign timeout_taken   = timeout_offered && taken;
-  assign offer_valid     = offer_held && !offer_granted && !(offer_first && !running);
+  assign offer_valid     = offer_held && !(offer_first && !running);
 
-  // Clear the grant flag whenever the register frees, which keeps the pick out of its input
   always_ff @(posedge clock)
-    if (reset) begin
-      offer_held    <= 1'b0;
-      offer_granted <= 1'b0;
-    end else begin
-      offer_held    <= offer_free ? pick_timeout || pick_retry || pick_new : !withdraw;
-      offer_granted <= !offer_free && (offer_granted || granted);
-    end
+    if (reset)
+      offer_held <= 1'b0;
+    else
+      offer_held <= offer_free ? pick_timeout || pick_retry || pick_new : !withdraw;
 
   always_ff @(posedge clock)
     if (reset) begin
