@@ -117,7 +117,6 @@ module thread_array
   logic [THREADS-1:0][2:0]       unreserve_bank;
   logic [THREADS-1:0]            idle;
   logic [BANKS-1:0][31:0]        result_hot;
-  logic [BANKS-1:0]              room_seen;
 
   // Decode the slot of every bank's result once for all eight threads
   always_comb
@@ -144,7 +143,7 @@ module thread_array
       .offer_held      (offer_held[t]),
       .taken           (taken[t]),
       .cancel          (cancel[t]),
-      .thread_room     (room_seen),
+      .thread_room,
       .reserve_banks   (reserve_banks[t]),
       .unreserve_valid (unreserve_valid[t]),
       .unreserve_bank  (unreserve_bank[t]),
@@ -374,11 +373,11 @@ module thread_array
   // ---------------------------------------------------------------------------------------------
   // Reservations
 
-  // Register the cache's room flag on its way in and each bank's count of new picks on its way
-  // out, so no path runs from the cache through a tracker back to the cache. The flag that the
-  // trackers see then leaves out the picks of the last three cycles. A thread picks a new
-  // operation at most once in four cycles, so those are at most eight, which the flag's margin of
-  // eight free entries already covers.
+  // Count each bank's new operations from the trackers' issue registers into a register here,
+  // so no path runs from the cache's room flag through a pick back into the cache. The cache
+  // counts a pick two cycles after it, and the flag that a pick sees leaves out the picks of the
+  // last three cycles. A thread picks a new operation at most once in four cycles, so those are
+  // at most eight, which the flag's margin of eight free entries already covers.
   logic [BANKS-1:0][3:0] reserve_sum;
   logic [BANKS-1:0][3:0] reserve_held;
 
@@ -386,23 +385,20 @@ module thread_array
     for (int b = 0; b < BANKS; b++) begin
       reserve_sum[b] = '0;
       for (int t = 0; t < THREADS; t++)
-        if (room_seen[b] && reserve_banks[t][b])
+        if (reserve_banks[t][b])
           reserve_sum[b] = reserve_sum[b] + 1'b1;
     end
 
   always_ff @(posedge clock)
-    if (arbiter_reset) begin
-      room_seen    <= '0;
+    if (arbiter_reset)
       reserve_held <= '0;
-    end else begin
-      room_seen    <= thread_room;
+    else
       reserve_held <= reserve_sum;
-    end
 
   assign reserve_count = arbiter_reset ? '0 : reserve_held;
 
 `ifndef SYNTHESIS
-  // Stop when the picks that the room flag has not seen exceed its margin
+  // Stop when the picks that a room flag has not seen exceed its margin
   logic [BANKS-1:0][3:0] reserve_before;
 
   always_ff @(posedge clock)

@@ -399,7 +399,6 @@ module thread_tracker
                      next_free && !line_conflict;
   assign pick_new  = new_ready && |(thread_room & next_bank);
 
-  assign reserve_banks = new_ready ? next_bank : '0;
 
   // A GO that passes before its time-out is taken withdraws the time-out, seen either as the
   // result arrives or, when the time-out was picked in that same cycle, a cycle later.
@@ -477,6 +476,10 @@ module thread_tracker
   always_ff @(posedge clock)
     if (issued)
       slot_bank[offer.slot] <= offer.line[2:0];
+
+  // Report the issue's reservation from the same registers, which keeps the array's count off the
+  // pick
+  assign reserve_banks = issued ? 8'(1) << offer.line[2:0] : '0;
 
   // Read the entry of the slot chosen to present again, a cycle ahead of its pick. The write of
   // an issue takes the port instead, so no pick uses the read of that cycle.

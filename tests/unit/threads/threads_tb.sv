@@ -381,8 +381,7 @@ module threads_tb;
       if (threads_idle && open_count + phantom != 0)
         error("idle", $sformatf("threads_idle with %0d operations open", open_count + phantom));
 
-      // Reservations taken and given back. A count arrives a cycle after its picks, which saw the
-      // room flag a cycle late.
+      // Reservations taken and given back. A count arrives two cycles after its picks.
       for (int b = 0; b < 8; b++) begin
         automatic int taken = reserve_count[b];
         automatic int given = unreserve_count[b];
