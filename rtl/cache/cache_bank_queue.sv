@@ -94,7 +94,7 @@ module cache_bank_queue
 
   // Count reservations and the entries of other kinds. Both outputs are registered from the
   // counts after this cycle's changes, and thread_room keeps 8 entries free for the takes that it
-  // has not yet seen. The threads register the flag and their counts, so those are the takes of
+  // has not yet seen. The threads count a take two cycles after it, so those are the takes of
   // three cycles, at most one from each thread.
   logic [4:0] reserved;
   logic [4:0] reserved_next;
