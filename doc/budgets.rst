@@ -372,7 +372,9 @@ at most one new operation in 4 cycles, 22.5 million a second, and the eight
 threads 180 million. The threads' unit testbench measured 4 cycles as the
 shortest spacing of two takes of one thread (``make threads-test``). The
 bank register loads only when it was empty at the start of a cycle, so a
-bank takes at most one thread operation in 2 cycles, 45 million a second.
+bank takes at most one thread operation in 2 cycles, 45 million a second. A
+dropped operation also leaves the register empty for a cycle, but only a
+time-out answered before its take and a new operation at a stop are dropped.
 At 64 bytes a line, 600 MB/s needs at most 9.4 million operations a second,
 5% of the issue rate, and 21% of one bank's rate even if every line falls in
 one bank. A bank that takes every snoop has 15 million passes a second left
@@ -390,6 +392,14 @@ the 32 slots once in 32 cycles. A due time-out is found within 34 cycles
 reservation of the cache queue is returned within 34 cycles after its
 operation ends. A late return only keeps the entry counted as taken, so it
 can slow the threads but never overdraws the bank's pool.
+
+The count of new picks passes the trackers' issue registers and a register
+in the array, so the cache counts a pick two cycles after it is made, and the
+room flag that a pick sees misses the picks of three cycles. Because a thread
+picks at most once in 4 cycles, those are at most one a thread, eight in all,
+which is the margin of 8 free entries that the flag keeps in a pool of 16. The
+late count only lets the flag stay set longer, and a returned entry reaches
+the threads as soon as before.
 
 The device cache moves 128 bits a cycle, 1.44 GB/s. Fills and write-backs
 for 600 MB/s and 400 MB/s of outbound line data take 1.0 GB/s (69%), which

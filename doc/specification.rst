@@ -820,6 +820,16 @@ action. An operation that ends without a cache action (a flip, or a time-out)
 returns its entry. A ``GO`` pass therefore never waits for room, and a host
 request passes only while the queue has room beyond the reserved entries.
 
+A thread reserves the entry as it picks a new operation, and only while the
+room flag of the operation's bank is set. The cache sets the flag while at
+most 8 of the bank's 16 reservable entries are taken. The count of a cycle's
+picks passes the trackers' issue registers and a register in the array, and
+the cache adds it two cycles after the picks, so the flag that a pick sees
+leaves out the picks of the last three cycles. A thread picks a new operation
+at most once in four cycles, so those picks number at most eight and the pool
+is never overdrawn. The simulation stops if the picks of one bank in three
+cycles exceed eight, or if a bank holds more than 16 reservations.
+
 Device cache work
 ~~~~~~~~~~~~~~~~~
 
@@ -962,19 +972,20 @@ Each bank's arbiter hands the chosen operation to its bank through a bank
 register, and the bank sees nothing else. The register offers its operation
 (``thread_valid``) in every cycle in which it is not being dropped, and the
 bank takes it in a cycle in which it asserts ``thread_ready`` while the
-operation is offered. A take empties the register, and the register loads
-again only in a cycle that began with it empty, so a bank takes at most one
-thread operation every second cycle. The tracker learns of the take one cycle
-later, and it may pick its next offer in that same cycle.
+operation is offered. A take or a drop empties the register, and the register
+loads again only in a cycle that began with it empty, so a bank takes at most
+one thread operation every second cycle. The tracker learns of the take one
+cycle later, and it may pick its next offer in that same cycle.
 
 A thread withdraws an offer that has not been taken in two cases: a time-out
 whose request receives ``DONE`` from its bank, and a new operation while the
-threads are stopped. The bank register drops the operation in the same cycle,
-and it never offers a dropped operation, so an operation is either taken once
-or withdrawn, never both. A time-out whose ``DONE`` arrives in the cycle in
-which it would enter the bank register is not loaded. The simulation stops if a
-bank takes an operation that its tracker no longer offers or is withdrawing, or
-one granted to other than exactly one tracker.
+threads are stopped. The bank register drops the time-out in the same cycle,
+and the new operation as soon as the threads stop, a cycle before its tracker
+withdraws it. It never offers a dropped operation, so an operation is either
+taken once or withdrawn, never both. A time-out whose ``DONE`` arrives in the
+cycle in which it would enter the bank register is not loaded. The simulation
+stops if a bank takes an operation that its tracker no longer offers or is
+withdrawing, or one granted to other than exactly one tracker.
 
 The slot of a taken time-out is held until its pass has ended, from the cycle
 in which the take reaches the tracker for five cycles. A ``DONE`` that arrives
@@ -983,7 +994,8 @@ in that window leaves the slot busy until the window closes.
 The threads' own reset is their reset input delayed by one cycle, from a
 separate register for each tracker and one for the arbiters. The ports toward
 the banks are quiet while that delayed reset is asserted, so the banks must
-see the same delay.
+see the same delay. Each tracker also takes the start and the run flag from
+registers of its own, a cycle after the arbiters.
 
 A pass answers each thread operation with an outcome: done, present again,
 waiting for a response, or abandoned by a time-out. A ``GO`` or ``GO_FLIP``
