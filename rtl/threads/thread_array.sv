@@ -78,29 +78,6 @@ module thread_array
       started       <= run && (started || start);
     end
 
-  // Give each tracker its own copy of the start and of the run flag, a cycle after the arbiters'
-  // own, so neither fans out across the die into a pick. When the threads stop, the arbiters drop
-  // a first offer at once and its tracker withdraws it a cycle later.
-  logic [THREADS-1:0] tracker_start;
-  logic [THREADS-1:0] tracker_running;
-
-  for (genvar t = 0; t < THREADS; t++) begin : run_copy
-    logic start_copy;
-    logic running_copy;
-
-    (* keep *) always_ff @(posedge clock)
-      if (tracker_reset[t]) begin
-        start_copy   <= 1'b0;
-        running_copy <= 1'b0;
-      end else begin
-        start_copy   <= start;
-        running_copy <= started;
-      end
-
-    assign tracker_start[t]   = start_copy;
-    assign tracker_running[t] = running_copy;
-  end
-
   // ---------------------------------------------------------------------------------------------
   // Threads
 
@@ -128,8 +105,8 @@ module thread_array
     thread_tracker #(.THREAD(3'(t))) tracker (
       .clock,
       .reset           (tracker_reset[t]),
-      .start           (tracker_start[t]),
-      .running         (tracker_running[t]),
+      .start,
+      .running         (started),
       .seed            (seed[t]),
       .mix             (mix[t]),
       .lines           (lines[t]),
