@@ -979,13 +979,12 @@ cycle later, and it may pick its next offer in that same cycle.
 
 A thread withdraws an offer that has not been taken in two cases: a time-out
 whose request receives ``DONE`` from its bank, and a new operation while the
-threads are stopped. The bank register drops the time-out in the same cycle,
-and the new operation as soon as the threads stop, a cycle before its tracker
-withdraws it. It never offers a dropped operation, so an operation is either
-taken once or withdrawn, never both. A time-out whose ``DONE`` arrives in the
-cycle in which it would enter the bank register is not loaded. The simulation
-stops if a bank takes an operation that its tracker no longer offers or is
-withdrawing, or one granted to other than exactly one tracker.
+threads are stopped. The bank register drops the operation in the same cycle,
+and it never offers a dropped operation, so an operation is either taken once
+or withdrawn, never both. A time-out whose ``DONE`` arrives in the cycle in
+which it would enter the bank register is not loaded. The simulation stops if a
+bank takes an operation that its tracker no longer offers or is withdrawing, or
+one granted to other than exactly one tracker.
 
 The slot of a taken time-out is held until its pass has ended, from the cycle
 in which the take reaches the tracker for five cycles. A ``DONE`` that arrives
@@ -994,8 +993,7 @@ in that window leaves the slot busy until the window closes.
 The threads' own reset is their reset input delayed by one cycle, from a
 separate register for each tracker and one for the arbiters. The ports toward
 the banks are quiet while that delayed reset is asserted, so the banks must
-see the same delay. Each tracker also takes the start and the run flag from
-registers of its own, a cycle after the arbiters.
+see the same delay.
 
 A pass answers each thread operation with an outcome: done, present again,
 waiting for a response, or abandoned by a time-out. A ``GO`` or ``GO_FLIP``
