@@ -399,7 +399,6 @@ module thread_tracker
                      next_free && !line_conflict;
   assign pick_new  = new_ready && |(thread_room & next_bank);
 
-
   // A GO that passes before its time-out is taken withdraws the time-out, seen either as the
   // result arrives or, when the time-out was picked in that same cycle, a cycle later.
   always_comb begin
