@@ -820,6 +820,16 @@ action. An operation that ends without a cache action (a flip, or a time-out)
 returns its entry. A ``GO`` pass therefore never waits for room, and a host
 request passes only while the queue has room beyond the reserved entries.
 
+A thread reserves the entry as it picks a new operation, and only while the
+room flag of the operation's bank is set. The cache sets the flag while at
+most 8 of the bank's 16 reservable entries are taken. The count of a cycle's
+picks passes the trackers' issue registers and a register in the array, and
+the cache adds it two cycles after the picks, so the flag that a pick sees
+leaves out the picks of the last three cycles. A thread picks a new operation
+at most once in four cycles, so those picks number at most eight and the pool
+is never overdrawn. The simulation stops if the picks of one bank in three
+cycles exceed eight, or if a bank holds more than 16 reservations.
+
 Device cache work
 ~~~~~~~~~~~~~~~~~
 
@@ -962,10 +972,10 @@ Each bank's arbiter hands the chosen operation to its bank through a bank
 register, and the bank sees nothing else. The register offers its operation
 (``thread_valid``) in every cycle in which it is not being dropped, and the
 bank takes it in a cycle in which it asserts ``thread_ready`` while the
-operation is offered. A take empties the register, and the register loads
-again only in a cycle that began with it empty, so a bank takes at most one
-thread operation every second cycle. The tracker learns of the take one cycle
-later, and it may pick its next offer in that same cycle.
+operation is offered. A take or a drop empties the register, and the register
+loads again only in a cycle that began with it empty, so a bank takes at most
+one thread operation every second cycle. The tracker learns of the take one
+cycle later, and it may pick its next offer in that same cycle.
 
 A thread withdraws an offer that has not been taken in two cases: a time-out
 whose request receives ``DONE`` from its bank, and a new operation while the

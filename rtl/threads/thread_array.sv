@@ -86,6 +86,7 @@ module thread_array
   logic [THREADS-1:0]            offer_first;
   logic [THREADS-1:0]            offer_held;
   logic [THREADS-1:0]            granted;
+  logic [THREADS-1:0]            offer_granted;
   logic [THREADS-1:0]            taken;
   logic [THREADS-1:0]            cancel;
   logic [THREADS-1:0][BANKS-1:0] reserve_banks;
@@ -117,7 +118,6 @@ module thread_array
       .offer           (offer[t]),
       .offer_first     (offer_first[t]),
       .offer_held      (offer_held[t]),
-      .granted         (granted[t]),
       .taken           (taken[t]),
       .cancel          (cancel[t]),
       .thread_room,
@@ -201,7 +201,7 @@ module thread_array
       answered[b]  = result_valid[b] && thread_result[b].outcome == RESULT_DONE &&
                      thread_result[b].tag == {held_thread[b], held[b].slot};
       dropped[b]   = offered[b] && ((held[b].kind == THREAD_TIMEOUT && answered[b]) || (held_first[b] && !started));
-      bank_free[b] = !offered[b] || dropped[b];
+      bank_free[b] = !offered[b];
     end
 
   // Offer nothing that is dropped in this cycle, so a bank never takes a withdrawn operation. Keep
@@ -217,7 +217,7 @@ module thread_array
   always_comb
     for (int b = 0; b < BANKS; b++) begin
       for (int t = 0; t < THREADS; t++)
-        request[b][t] = offer_valid[t] && offer[t].line[2:0] == 3'(b);
+        request[b][t] = offer_valid[t] && !offer_granted[t] && offer[t].line[2:0] == 3'(b);
       advance[b]     = selected[b] && bank_free[b];
       select_free[b] = !selected[b] || advance[b] || !(|(select_hot[b] & offer_held));
       if (!select_free[b])
@@ -246,9 +246,9 @@ module thread_array
                            thread_result[b].tag == {index_of(select_hot[b]), chosen[b].slot};
     end
 
-  // Load the bank register only when it was empty at the start of the cycle or its operation is
-  // dropped. A take empties it without a load, which leaves one idle cycle between two operations
-  // of a bank but keeps thread_ready out of the selection and the trackers.
+  // Load the bank register only when it was empty at the start of the cycle. A take or a drop
+  // empties it without a load, which leaves one idle cycle between two operations of a bank but
+  // keeps thread_ready and the bank's own result out of the selection and the trackers.
   always_ff @(posedge clock)
     if (arbiter_reset) begin
       selected    <= '0;
@@ -272,7 +272,7 @@ module thread_array
             held_thread[b] <= index_of(select_hot[b]);
             held_first[b]  <= chosen_first[b];
           end
-        end else if (take[b])
+        end else if (take[b] || dropped[b])
           offered[b] <= 1'b0;
       end
 
@@ -303,6 +303,14 @@ module thread_array
       taken <= '0;
     else
       taken <= taken_now;
+
+  // Keep each thread's grant flag beside the arbiters, so the grant loop stays out of the
+  // trackers. The flag clears as the offer register frees, exactly as the tracker frees it.
+  always_ff @(posedge clock)
+    if (arbiter_reset)
+      offer_granted <= '0;
+    else
+      offer_granted <= offer_held & ~taken & (offer_granted | granted);
 
 `ifndef SYNTHESIS
   // Stop when a bank takes an operation that its tracker no longer offers, or that is dropped
@@ -342,15 +350,44 @@ module thread_array
   // ---------------------------------------------------------------------------------------------
   // Reservations
 
-  // A thread reserves only for the bank of its next operation, and only while that bank has
-  // room, so the count follows the room flag in the same cycle.
+  // Count each bank's new operations from the trackers' issue registers into a register here,
+  // so no path runs from the cache's room flag through a pick back into the cache. The cache
+  // counts a pick two cycles after it, and the flag that a pick sees leaves out the picks of the
+  // last three cycles. A thread picks a new operation at most once in four cycles, so those are
+  // at most eight, which the flag's margin of eight free entries already covers.
+  logic [BANKS-1:0][3:0] reserve_sum;
+  logic [BANKS-1:0][3:0] reserve_held;
+
   always_comb
     for (int b = 0; b < BANKS; b++) begin
-      reserve_count[b] = '0;
+      reserve_sum[b] = '0;
       for (int t = 0; t < THREADS; t++)
-        if (!arbiter_reset && thread_room[b] && reserve_banks[t][b])
-          reserve_count[b] = reserve_count[b] + 1'b1;
+        if (reserve_banks[t][b])
+          reserve_sum[b] = reserve_sum[b] + 1'b1;
     end
+
+  always_ff @(posedge clock)
+    if (arbiter_reset)
+      reserve_held <= '0;
+    else
+      reserve_held <= reserve_sum;
+
+  assign reserve_count = arbiter_reset ? '0 : reserve_held;
+
+`ifndef SYNTHESIS
+  // Stop when the picks that a room flag has not seen exceed its margin
+  logic [BANKS-1:0][3:0] reserve_before;
+
+  always_ff @(posedge clock)
+    reserve_before <= reserve_held;
+
+  always_ff @(posedge clock)
+    if (!arbiter_reset)
+      for (int b = 0; b < BANKS; b++)
+        if (reserve_sum[b] != '0 && 5'(reserve_sum[b]) + 5'(reserve_held[b]) + 5'(reserve_before[b]) > 5'd8)
+          $fatal(1, "thread_array: bank %0d reserves %0d, %0d and %0d entries in three cycles", b,
+                 reserve_before[b], reserve_held[b], reserve_sum[b]);
+`endif
 
   logic [BANKS-1:0][3:0] unreserve_sum;
 

@@ -26,7 +26,6 @@ module thread_tracker
   output thread_op_t                 offer,
   output logic                       offer_first,
   output logic                       offer_held,
-  input  logic                       granted,
   input  logic                       taken,
   output logic                       cancel,
 
@@ -323,7 +322,6 @@ module thread_tracker
   // ---------------------------------------------------------------------------------------------
   // Offer
 
-  logic        offer_granted;
   logic        offer_free;
   slots_t      offer_hot;
   logic [2:0]  passing_count;
@@ -401,8 +399,6 @@ module thread_tracker
                      next_free && !line_conflict;
   assign pick_new  = new_ready && |(thread_room & next_bank);
 
-  assign reserve_banks = new_ready ? next_bank : '0;
-
   // A GO that passes before its time-out is taken withdraws the time-out, seen either as the
   // result arrives or, when the time-out was picked in that same cycle, a cycle later.
   always_comb begin
@@ -424,17 +420,13 @@ module thread_tracker
   assign withdraw_first  = offer_held && offer_first && !running && !taken;
   assign withdraw        = withdraw_first || (cancel && !taken);
   assign timeout_taken   = timeout_offered && taken;
-  assign offer_valid     = offer_held && !offer_granted && !(offer_first && !running);
+  assign offer_valid     = offer_held && !(offer_first && !running);
 
-  // Clear the grant flag whenever the register frees, which keeps the pick out of its input
   always_ff @(posedge clock)
-    if (reset) begin
-      offer_held    <= 1'b0;
-      offer_granted <= 1'b0;
-    end else begin
-      offer_held    <= offer_free ? pick_timeout || pick_retry || pick_new : !withdraw;
-      offer_granted <= !offer_free && (offer_granted || granted);
-    end
+    if (reset)
+      offer_held <= 1'b0;
+    else
+      offer_held <= offer_free ? pick_timeout || pick_retry || pick_new : !withdraw;
 
   always_ff @(posedge clock)
     if (reset) begin
@@ -483,6 +475,10 @@ module thread_tracker
   always_ff @(posedge clock)
     if (issued)
       slot_bank[offer.slot] <= offer.line[2:0];
+
+  // Report the issue's reservation from the same registers, which keeps the array's count off the
+  // pick
+  assign reserve_banks = issued ? 8'(1) << offer.line[2:0] : '0;
 
   // Read the entry of the slot chosen to present again, a cycle ahead of its pick. The write of
   // an issue takes the port instead, so no pick uses the read of that cycle.
