@@ -114,7 +114,7 @@ module cache_bank_queue
       reserved    <= reserved_next;
       others      <= others_next;
       thread_room <= reserved_next <= 5'(THREAD_POOL - 8);
-      cache_free  <= others_next <= 5'(QUEUE_DEPTH - THREAD_POOL - HOST_MARGIN - 1);
+      cache_free  <= others_next <= 5'(HOST_POOL - HOST_MARGIN - 1);
     end
 
 `ifndef SYNTHESIS
@@ -123,7 +123,7 @@ module cache_bank_queue
     if (!reset) begin
       if (reserved > 5'(THREAD_POOL))
         $fatal(1, "cache_bank_queue: %0d entries reserved in a pool of %0d", reserved, THREAD_POOL);
-      if (others > 5'(QUEUE_DEPTH - THREAD_POOL))
+      if (others > 5'(HOST_POOL))
         $fatal(1, "cache_bank_queue: %0d host and victim entries queued", others);
       if ((finish_main || owed_pop) && !head_valid)
         $fatal(1, "cache_bank_queue: an action leaves an empty queue");

@@ -4,12 +4,18 @@ package cache_core_pkg;
 
   import mantelet_pkg::*;
 
-  localparam int QUEUE_DEPTH = 32;     // actions of one bank, owed reads apart
-  localparam int THREAD_POOL = 16;     // of those, entries the threads may reserve
+  localparam int THREAD_POOL = 16;     // entries the threads may reserve
   localparam int HOST_MARGIN = 6;      // host and victim passes that can be in flight unseen
 
-  // A bank owes at most one read for each of its 128 sets and one behind each queued action, so
-  // its queue holds at most 32 + 128 + 32 = 192 entries with the owed reads in pass order.
+  // Host requests and victim passes of one bank, those in flight included. A thread read that
+  // follows its own victim then waits behind at most this many write-backs and their reads, which
+  // keeps its log entry within 512 flit times of its pass. It must exceed HOST_MARGIN so that the
+  // room threshold below it is not negative.
+  localparam int HOST_POOL = 8;
+
+  // A bank has at most THREAD_POOL + HOST_POOL = 24 actions queued. It owes at most one read for
+  // each of its 128 sets and one behind each queued action, so its queue holds at most
+  // 24 + 128 + 24 = 176 entries with the owed reads in pass order.
   localparam int BANK_QUEUE_DEPTH = 256;
 
   // One queued action, the bank bits of the line implied by its queue
