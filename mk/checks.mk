@@ -110,8 +110,7 @@ engine-cases: $(CHECKS_BUILD)/cases/Vcase_tb
 CI_TARGETS += engine-cases
 
 # Sixteen missing thread reads of one bank on the cache with both SDRAM controllers, each logged,
-# against the log latency bound of 512 flit times. It runs in under a minute but stays out of CI
-# while the bound is known to be missed.
+# against the log latency bound of 512 flit times
 LOG_LATENCY_SOURCES = rtl/pkg/mantelet_pkg.sv rtl/engine/engine_pkg.sv $(filter %_pkg.sv,$(wildcard rtl/cache/*.sv)) \
   $(filter-out %_pkg.sv,$(wildcard rtl/cache/*.sv)) rtl/engine/engine_fifo.sv rtl/engine/stream_slice.sv \
   rtl/common/cdc_bit_sync.sv rtl/common/cdc_async_fifo.sv rtl/sdram/sdram_pads.sv rtl/sdram/sdram_arbiter.sv \
@@ -131,3 +130,36 @@ log-latency-test: $(CHECKS_BUILD)/latency/Vlog_latency_tb
 	@echo "log-latency-test: each entry of a missing thread read within 512 flit times of its pass"
 	@timeout 60 $< > $(CHECKS_BUILD)/latency.log 2>&1; grep -vE '^(- |\[.*log entry)' $(CHECKS_BUILD)/latency.log
 	@$(call CHECKS_VERDICT,$(CHECKS_BUILD)/latency.log) || (echo "log-latency-test: FAILED"; exit 1)
+
+CI_TARGETS += log-latency-test
+
+# The same bursts with every victim passed ahead of the reads. It stays out of CI because the
+# sixteen fills then wait behind write-backs that the host and victim limit does not count.
+.PHONY: log-latency-order log-latency-old-depth
+
+log-latency-order: $(CHECKS_BUILD)/latency/Vlog_latency_tb
+	@echo "log-latency-order: the same reads with every victim passed first"
+	@timeout 60 $< +victims_first > $(CHECKS_BUILD)/latency-order.log 2>&1; \
+	  grep -vE '^(- |\[.*log entry)' $(CHECKS_BUILD)/latency-order.log
+	@$(call CHECKS_VERDICT,$(CHECKS_BUILD)/latency-order.log) || (echo "log-latency-order: FAILED"; exit 1)
+
+# Plant the earlier limit of sixteen host and victim entries in a copy of the cache, and require
+# the latency test to fail on it
+LOG_LATENCY_OLD := $(CHECKS_BUILD)/latency-old-depth
+
+log-latency-old-depth:
+	@echo "log-latency-old-depth: building the latency testbench with HOST_POOL = 16"
+	@rm -rf $(LOG_LATENCY_OLD); mkdir -p $(LOG_LATENCY_OLD); cp -r rtl $(LOG_LATENCY_OLD)/
+	@$(CHECKS_PLANT) $(LOG_LATENCY_OLD)/rtl/cache/cache_core_pkg.sv "localparam int HOST_POOL = 8;" \
+	  "localparam int HOST_POOL = 16;" || { echo "log-latency-old-depth: FAILED to plant"; exit 1; }
+	@$(CHECKS_VERILATOR) --Mdir $(LOG_LATENCY_OLD)/obj --top-module log_latency_tb -y sim/ecp5 \
+	  -y $(LOG_LATENCY_OLD)/rtl/engine -y $(LOG_LATENCY_OLD)/rtl/common \
+	  $(foreach s,$(LOG_LATENCY_SOURCES),$(if $(filter rtl/%,$(s)),$(LOG_LATENCY_OLD)/$(s),$(s))) \
+	  tests/unit/engine/log_latency_tb.sv > $(LOG_LATENCY_OLD)/build.log 2>&1 || \
+	  { grep -E '%Error' $(LOG_LATENCY_OLD)/build.log | head -20; echo "log-latency-old-depth: FAILED to build"; exit 1; }
+	@timeout 60 $(LOG_LATENCY_OLD)/obj/Vlog_latency_tb > $(LOG_LATENCY_OLD)/run.log 2>&1; \
+	  grep -E 'worst|passed' $(LOG_LATENCY_OLD)/run.log | grep -v '^\[.*pass:'
+	@if $(call CHECKS_VERDICT,$(LOG_LATENCY_OLD)/run.log); then echo "log-latency-old-depth: MISSED, the test passes with the old limit"; exit 1; fi
+	@grep -q 'FAIL: .*within 512 flit times' $(LOG_LATENCY_OLD)/run.log || \
+	  { echo "log-latency-old-depth: FAILED, the run ended without a latency verdict"; exit 1; }
+	@echo "log-latency-old-depth: caught, $$(grep -c 'FAIL: .*within 512 flit times' $(LOG_LATENCY_OLD)/run.log) bursts over 512 flit times with the old limit"

@@ -15,6 +15,10 @@ module log_latency_tb;
   int passed = 0;
   int failed = 0;
 
+  // Pass every victim of a burst ahead of its reads, as a bank does when its victim passes win
+  // the arbiter over the thread operations, instead of each victim just ahead of its read
+  bit victims_first = 1'b0;
+
   task automatic check(input bit condition, input string name);
     if (condition) begin
       passed++;
@@ -198,8 +202,10 @@ module log_latency_tb;
 
     // Reserve for every read, then pass them back to back
     reserve(READS);
+    if (dirty_victims && victims_first)
+      for (int k = 0; k < READS; k++) victim_pass(line_of(k, read_high), 6'(write_high));
     for (int k = 0; k < READS; k++) begin
-      if (dirty_victims) victim_pass(line_of(k, read_high), 6'(write_high));
+      if (dirty_victims && !victims_first) victim_pass(line_of(k, read_high), 6'(write_high));
       pass(thread_action(CACHE_THREAD_READ, 16 + k, line_of(k, read_high)));
     end
 
@@ -216,6 +222,7 @@ module log_latency_tb;
   endtask
 
   initial begin
+    victims_first = $test$plusargs("victims_first");
     repeat (10) @(negedge clock);
     reset = 1'b0;
     sdram_card_reset = 1'b0;
@@ -230,7 +237,8 @@ module log_latency_tb;
 
     // Repeat at other phases of the SDRAM clock and refresh
     for (int round = 0; round < 4; round++) begin
-      $display("[%0t ns] case: sixteen reads miss on sets that hold dirty lines, round %0d", $time / 1000, round + 1);
+      $display("[%0t ns] case: sixteen reads miss on sets that hold dirty lines, round %0d%s", $time / 1000, round + 1,
+               victims_first ? ", every victim first" : "");
       #($urandom % 100_000);
       burst($sformatf("dirty sets, round %0d", round + 1), 1'b1, 2 * round + 2, 2 * round + 3, 2 * round + 4);
     end
