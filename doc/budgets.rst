@@ -409,13 +409,13 @@ when the front end chose only while idle (run record "Device cache queues in
 block RAM").
 
 Each bank's actions wait in one queue of 256 entries in block RAM, in pass
-order and with the owed reads among them. A bank has at most 32 other
-actions queued (16 entries that the threads reserve and 16 for host
-requests and victim passes). An owed read needs its line in ``DEV`` M, so a
-set has at most one owed read queued, plus one behind each queued write of
-its line, which gives at most 128 + 32 owed reads. The queue therefore never
-holds more than 192 entries, and the testbenches stop on a write that would
-fill a queue. The write buffer needs eight lines, because a ``MEM_WR`` returns
+order and with the owed reads among them. A bank has at most 24 other
+actions queued (16 entries that the threads reserve and 8 for host
+requests and victim passes, a limit that Log latency derives). An owed read
+needs its line in ``DEV`` M, so a set has at most one owed read queued, plus
+one behind each queued write of its line, which gives at most 128 + 24 owed
+reads. The queue therefore never holds more than 176 entries, and the
+testbenches stop on a write that would fill a queue. The write buffer needs eight lines, because a ``MEM_WR`` returns
 its host-request credit with its ``CMP``, which leaves after the buffer has
 released the line.
 
@@ -567,6 +567,109 @@ assumption and nothing at the 24 UI that the deskew accepts. None of these
 terms has been measured. The top-level runs with the bridge's share at
 693 ns and 907 ns found the card keeping 64 flits unacknowledged, one more
 than the window allows, so they say nothing yet about the round trip.
+
+Log latency
+-----------
+
+The specification allows 512 flit times (6.83 µs) from a flit or a pass to
+its log entry, so that the frozen trace of 1,024 flits still holds the flit.
+An entry of a bank pass leaves the bank within the pass. A thread read is
+logged by the pattern checker once its line is back, and the cache carries
+out each bank's actions one at a time, so the entry waits for every action
+queued ahead of the read in its bank and for every line ahead of its fill at
+its SDRAM.
+
+.. list-table:: Service times of one bank's work
+   :header-rows: 1
+   :widths: 52 14 34
+
+   * - Work
+     - Flit times
+     - Basis
+   * - One line at one SDRAM, every line in the same SDRAM bank with a new
+       row (23 cycles, the controller's write bank time and read-to-write
+       spacing)
+     - 14.4
+     - derived
+   * - A thread read that fills, with nothing else at its SDRAM
+     - 27.8
+     - measured, entries 27 to 28 flit times apart
+   * - A victim's write-back of a dirty line and the fill queued behind it
+     - 45.5
+     - measured, entries 44 to 46 apart while nothing throttles them
+   * - Lines ahead of a fill at its SDRAM, eight in the port's command FIFO
+       and one that the controller is serving
+     - up to 9 x 14.4 = 130
+     - derived
+
+The measured rows come from ``make log-latency-test`` (sixteen missing reads
+in bank 5, both SDRAM controllers and device models, no other traffic). A
+fill costs about twice its time at the SDRAM because the bank's next action
+starts only once the line has been checked, after the crossings and the
+return path.
+
+The cache keeps at most ``HOST_POOL`` = 8 host requests and victim passes of
+each bank queued, counting the up to six that can still be in the bank's
+pipeline when the room flag falls, and it stops the simulation if a ninth
+arrives. A thread read that misses on a held set passes only after its own
+victim pass. When each read of a burst follows its own victim, a read
+therefore waits behind at most eight victims with their reads and the read
+already under way:
+
+   8 x 45.5 + 27.8 = 392 flit times
+
+This leaves 120 flit times for refresh and the log port. The limit may be
+at most (512 - 27.8) / 45.5 = 10 and must exceed the six passes in flight,
+or the room flag's threshold (``HOST_POOL`` less 7) would be negative. At 8
+the flag shows room while at most one such action is queued.
+
+.. list-table:: Worst log latency of sixteen missing reads in one bank, flit times
+   :header-rows: 1
+
+   * - Case
+     - 16 host and victim entries (tree of 7402c57)
+     - 8 entries (tree of 65de6b2)
+   * - Empty sets, no victims
+     - 445
+     - 445
+   * - Dirty sets, each victim just ahead of its read, four rounds
+     - 527, 526, 530, 531
+     - 137, 136, 137, 141
+   * - Dirty sets, every victim ahead of the reads (``make
+       log-latency-order``), four rounds
+     - 620 to 621 (old limit planted by hand)
+     - 522 to 523
+
+The limit does not cut the line rate. The cache's smoke test measured 673.0
+MB/s at the SDRAM ports with it, against 656.1 MB/s before, and the cache's
+unit test 956 MB/s of mixed traffic, against 937 MB/s in the run record of
+the cache queues.
+
+The limit bounds only the case in which each read follows its own victim,
+and with the SDRAMs serving that bank alone. These waits are not bounded by
+it:
+
+* Fills whose victims ran well ahead of them. The arbiter picks victim
+  passes before thread operations, so under snoop load a bank can pass
+  several victims before any of their reads. Sixteen fills alone take 445
+  flit times, so four write-backs still at the SDRAM ahead of them take the
+  last read past 512, as the last row shows.
+* Lines of the other three banks of the device and host writes. Each fill
+  can find nine lines ahead at its SDRAM. The host's eight credits carry
+  about 8.4 million lines a second (design review DR-62), more than the 5.2
+  million that one device serves in the pattern above, so host writes aimed
+  at one device can keep it that full. A fill then takes 27.8 + 130 = 158
+  flit times.
+* Host reads, whose six chunks leave at the link's rate, and owed reads,
+  which are never refused.
+
+With every wait counted, only three SDRAM actions of a bank, the read's own
+included, fit in 512 flit times (3 x 158 = 474). Sixteen thread entries
+cannot be cut to three, because the threads' room flag must leave room for
+eight reservations taken in one cycle, so the pool is at least eight. A
+bound for every case therefore needs the threads to take their reservations
+fewer at a time, with a pool of three, and that is not built. The known
+issues list the miss.
 
 External interfaces
 -------------------

@@ -728,11 +728,19 @@ Findings
        can reach the log about 1,280 flit times after its ``GO``, outside
        the frozen window.
      - moderate
-     - None yet. The bound holds for entries that a bank pass logs. The
-       cache queue depth that keeps the bound is to be derived.
-     - ``make log-latency-test`` (outside CI): sixteen reads in bank 5 that
-       each evict a dirty line log up to 526 to 531 flit times after their
-       pass, over 512, inside the 1,024-flit window. Fails.
+     - In part. The cache queues at most eight host requests and victim
+       passes of a bank, those in flight included, so a read that follows
+       its own victim waits behind at most eight write-backs and their reads
+       (392 flit times derived). Fills whose victims ran ahead, lines of
+       other banks or host writes at the same SDRAM, host reads and owed
+       reads are not bounded by it. Every wait counted allows three SDRAM
+       actions of a bank, below the threads' pool of sixteen. The budgets
+       derive both. In the specification, and the row stays open.
+     - ``make log-latency-test`` (in CI): 445 flit times on empty sets and
+       136 to 141 behind dirty victims, passes. ``make
+       log-latency-old-depth``: the old limit of sixteen gives 526 to 531
+       and is caught. ``make log-latency-order`` (outside CI), every victim
+       ahead of the reads: 522 to 523, fails.
    * - DR-62
      - Eight host-request credits over a loop of about 0.95 µs (the
        acknowledge round trip and the pass) carry at most about 8.4 million
