@@ -819,6 +819,10 @@ bank's cache queue from its first presentation until the cache takes its
 action. An operation that ends without a cache action (a flip, or a time-out)
 returns its entry. A ``GO`` pass therefore never waits for room, and a host
 request passes only while the queue has room beyond the reserved entries.
+Each bank's queue holds at most 16 reserved thread entries and 8 host
+requests and victim passes, counting the passes still in the bank pipeline,
+and the cache shows room for a host request or victim pass only while it
+holds at most one of them for that bank.
 
 Device cache work
 ~~~~~~~~~~~~~~~~~
@@ -1138,9 +1142,12 @@ set, and the index counts the flits sent since the card reset. Both traces
 freeze when the first entry after a log clear is written, or on command. An
 entry that a bank pass or the decoder logs reaches the log at most 512 flit
 times after its flit, so the frozen window of 1,024 flits holds the flit that
-caused it. A thread read's entry waits for the line behind every earlier
-action of its bank's cache queue, and no queue depth bounds that wait yet
-(design review DR-61, 531 flit times in the worst case tested).
+caused it. A thread read's entry waits for its line behind every earlier
+action of its bank's cache queue. The limit of eight host requests and
+victim passes keeps it within 512 flit times of the pass while each read
+follows its own victim pass. Fills whose victims ran ahead of them, and
+lines of other banks or of host writes at the same SDRAM, can make it later
+(design review DR-61, 523 flit times in the worst case tested).
 
 Inside the engine, the queues, the bank passes and the log collector carry
 only bits 11:0 of a flit index or of ``TIME``. The engine rebuilds word 2 of
