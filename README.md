@@ -71,7 +71,8 @@ clean checks that caught them.
 | `timeout-test`, `freeze-test`, `timeout-mutants`, `freeze-mutants` | the thread time-out at 4,095 and 4,096 flits and the trace freeze, and the operator mutants that they kill | yes |
 | `engine-cases` | every directed case of `tests/cases/` on the engine, the state RAM preloaded | yes |
 | `faults` | the planted faults, each of which a check must catch | yes |
-| `log-latency-test` | sixteen missing thread reads in one bank and the age of their log entries (fails, see the known issues) | no |
+| `log-latency-test` | sixteen missing thread reads in one bank and the age of their log entries | yes |
+| `log-latency-order`, `log-latency-old-depth` | the same reads with every victim ahead of them (fails, see the known issues), and the latency test against the earlier host and victim limit, which it must fail | no |
 | `cells` | LUT sites, distributed and block RAM of every unit, from a synthesis that keeps the hierarchy | no |
 | `model` | Murphi models (needs Debian's `rumur`) | no |
 | `model-runs` | full injection and clean-traffic runs of the C++ models | no |
@@ -198,10 +199,15 @@ name their own commits.
    shown together. The routed lane figures of the snoop path leave out the
    LVDS buffers and the IDDRX2F and ODDRX2F cells, which nextpnr does not
    time, so the latency budget keeps its pad estimates.
-5. A thread read's log entry can reach the log later than 512 flit times
-   after its pass (531 with sixteen reads in one bank that each evict a dirty
-   line, `make log-latency-test`, DR-61). It stays inside the 1,024-flit trace
-   window in that test, but no queue depth bounds the wait.
+5. A thread read's log entry can still reach the log later than 512 flit
+   times after its pass (DR-61). The cache now queues at most eight host
+   requests and victim passes of a bank, which keeps a read that follows its
+   own victim within the bound (`make log-latency-test`, 141 at worst, 531
+   before). With every victim of sixteen reads passed ahead of them the last
+   entry takes 523 (`make log-latency-order`), and lines of other banks or of
+   host writes at the same SDRAM add up to 130 flit times to each fill.
+   Every wait counted allows three SDRAM actions of a bank, and the threads'
+   reservation pool cannot go below eight (Mantelet budgets, Log latency).
 6. A ``GO`` that arrives close to the 4,096-flit deadline can lose the race
    to its time-out, and a request that waits for a device-request credit
    starts its count before it leaves (DR-60). Clean traffic answers within
@@ -227,7 +233,7 @@ name their own commits.
 13. The rebuild of 12-bit flit indexes is exact while an entry is less than
     4,096 flits old. With every bank's log queue full, a time-out entry could
     wait about 1,900 `TIME` counts, past the 544 that the testbench checks.
-14. The one-outcome-per-cycle rule of the thread results and the 192-entry
+14. The one-outcome-per-cycle rule of the thread results and the 176-entry
     bound of a cache bank queue are checked only by simulation assertions,
     and the write buffer's eight lines suffice only because a `MEM_WR`'s
     credit returns with its `CMP`.
