@@ -133,15 +133,22 @@ log-latency-test: $(CHECKS_BUILD)/latency/Vlog_latency_tb
 
 CI_TARGETS += log-latency-test
 
-# The same bursts with every victim passed ahead of the reads. It stays out of CI because the
-# sixteen fills then wait behind write-backs that the host and victim limit does not count.
-.PHONY: log-latency-order log-latency-old-depth
+# The same bursts with every victim passed ahead of the reads, and in the four banks of one
+# device at once. Both stay out of CI because their fills wait behind write-backs and lines that
+# the host and victim limit does not count.
+.PHONY: log-latency-order log-latency-shared log-latency-old-depth
 
 log-latency-order: $(CHECKS_BUILD)/latency/Vlog_latency_tb
 	@echo "log-latency-order: the same reads with every victim passed first"
 	@timeout 60 $< +victims_first > $(CHECKS_BUILD)/latency-order.log 2>&1; \
 	  grep -vE '^(- |\[.*log entry)' $(CHECKS_BUILD)/latency-order.log
 	@$(call CHECKS_VERDICT,$(CHECKS_BUILD)/latency-order.log) || (echo "log-latency-order: FAILED"; exit 1)
+
+log-latency-shared: $(CHECKS_BUILD)/latency/Vlog_latency_tb
+	@echo "log-latency-shared: the same reads in banks 1, 3, 5 and 7 at once, all on device 1"
+	@timeout 60 $< +shared_device > $(CHECKS_BUILD)/latency-shared.log 2>&1; \
+	  grep -vE '^(- |\[.*log entry)' $(CHECKS_BUILD)/latency-shared.log
+	@$(call CHECKS_VERDICT,$(CHECKS_BUILD)/latency-shared.log) || (echo "log-latency-shared: FAILED"; exit 1)
 
 # Plant the earlier limit of sixteen host and victim entries in a copy of the cache, and require
 # the latency test to fail on it

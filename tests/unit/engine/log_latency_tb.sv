@@ -19,6 +19,11 @@ module log_latency_tb;
   // the arbiter over the thread operations, instead of each victim just ahead of its read
   bit victims_first = 1'b0;
 
+  // Banks that run each burst at once. The four odd banks share device 1.
+  int burst_banks[$] = '{BANK};
+  string banks_text;
+  string order_text;
+
   task automatic check(input bit condition, input string name);
     if (condition) begin
       passed++;
@@ -131,42 +136,42 @@ module log_latency_tb;
 
   // Take reservations for the bank, at most eight in a cycle that shows room, as the threads do
   // before they present their operations
-  task automatic reserve(input int count = 1);
+  task automatic reserve(input int count = 1, input int bank = BANK);
     while (count > 0) begin
       @(negedge clock);
-      while (!thread_room[BANK]) @(negedge clock);
-      reserve_count[BANK] = 4'(count > 8 ? 8 : count);
+      while (!thread_room[bank]) @(negedge clock);
+      reserve_count[bank] = 4'(count > 8 ? 8 : count);
       count -= count > 8 ? 8 : count;
       @(negedge clock);
-      reserve_count[BANK] = 4'd0;
+      reserve_count[bank] = 4'd0;
     end
   endtask
 
   // Hand the cache one action of a bank pass
-  task automatic pass(input cache_action_t action);
+  task automatic pass(input cache_action_t action, input int bank = BANK);
     @(negedge clock);
-    cache_valid[BANK] = 1'b1;
-    cache_action[BANK] = action;
+    cache_valid[bank] = 1'b1;
+    cache_action[bank] = action;
     @(negedge clock);
-    cache_valid[BANK] = 1'b0;
+    cache_valid[bank] = 1'b0;
   endtask
 
   // Hand the cache an eviction once the bank's queue has room for it
-  task automatic victim_pass(input logic [15:0] line, input logic [5:0] old_line);
+  task automatic victim_pass(input logic [15:0] line, input logic [5:0] old_line, input int bank = BANK);
     cache_action_t victim = '0;
     @(negedge clock);
-    while (!cache_free[BANK]) @(negedge clock);
+    while (!cache_free[bank]) @(negedge clock);
     victim.kind = CACHE_VICTIM;
     victim.line = line;
     victim.old_line = old_line;
-    cache_valid[BANK] = 1'b1;
-    cache_action[BANK] = victim;
+    cache_valid[bank] = 1'b1;
+    cache_action[bank] = victim;
     @(negedge clock);
-    cache_valid[BANK] = 1'b0;
+    cache_valid[bank] = 1'b0;
   endtask
 
-  function automatic logic [15:0] line_of(input int set, input int high);
-    return 16'((high << 10) | (set << 3) | BANK);
+  function automatic logic [15:0] line_of(input int set, input int high, input int bank = BANK);
+    return 16'((high << 10) | (set << 3) | bank);
   endfunction
 
   function automatic cache_action_t thread_action(input logic [2:0] kind, input int k, input logic [15:0] line);
@@ -182,40 +187,53 @@ module log_latency_tb;
 
   // Sixteen reads that miss in one bank, one pass a cycle, each of a line that memory holds no
   // pattern for, so that each is logged as corrupt
-  task automatic burst(input string name, input bit dirty_victims, input int held_high, input int write_high,
-                       input int read_high);
-    int first = entries;
-    int waited = 0;
-    worst = 0;
-    over_bound = 0;
-
+  task automatic bank_burst(input int bank, input bit dirty_victims, input int held_high, input int write_high,
+                            input int read_high);
     // Fill the sets with written lines first, each behind the victim pass of the line it displaces,
     // so that each miss then evicts a dirty line
     if (dirty_victims) begin
       for (int k = 0; k < READS; k++) begin
-        reserve();
-        victim_pass(line_of(k, write_high), 6'(held_high));
-        pass(thread_action(CACHE_THREAD_WRITE, k, line_of(k, write_high)));
+        reserve(1, bank);
+        victim_pass(line_of(k, write_high, bank), 6'(held_high), bank);
+        pass(thread_action(CACHE_THREAD_WRITE, k, line_of(k, write_high, bank)), bank);
       end
       repeat (2000) @(negedge clock);
     end
 
     // Reserve for every read, then pass them back to back
-    reserve(READS);
+    reserve(READS, bank);
     if (dirty_victims && victims_first)
-      for (int k = 0; k < READS; k++) victim_pass(line_of(k, read_high), 6'(write_high));
+      for (int k = 0; k < READS; k++) victim_pass(line_of(k, read_high, bank), 6'(write_high), bank);
     for (int k = 0; k < READS; k++) begin
-      if (dirty_victims && !victims_first) victim_pass(line_of(k, read_high), 6'(write_high));
-      pass(thread_action(CACHE_THREAD_READ, 16 + k, line_of(k, read_high)));
+      if (dirty_victims && !victims_first) victim_pass(line_of(k, read_high, bank), 6'(write_high), bank);
+      pass(thread_action(CACHE_THREAD_READ, 16 + k, line_of(k, read_high, bank)), bank);
     end
+  endtask
 
-    while (entries - first < READS && waited < 200_000) begin
+  // Run the burst in every bank of the list at once and check every entry
+  task automatic burst(input string name, input bit dirty_victims, input int held_high, input int write_high,
+                       input int read_high);
+    int first = entries;
+    int waited = 0;
+    int reads = READS * burst_banks.size();
+    worst = 0;
+    over_bound = 0;
+
+    foreach (burst_banks[i]) begin
+      automatic int bank = burst_banks[i];
+      fork
+        bank_burst(bank, dirty_victims, held_high, write_high, read_high);
+      join_none
+    end
+    wait fork;
+
+    while (entries - first < reads && waited < 200_000) begin
       @(negedge clock);
       waited++;
     end
     $display("[%0t ns] %s: %0d entries, worst %0d flit times after the pass (line %04x)", $time / 1000, name,
              entries - first, worst, worst_line);
-    check(entries - first == READS, $sformatf("%s: each of the %0d reads logs once", name, READS));
+    check(entries - first == reads, $sformatf("%s: each of the %0d reads logs once", name, reads));
     check(over_bound == 0, $sformatf("%s: every entry reaches the log within %0d flit times of its pass (worst %0d, %0d over)",
                                      name, BOUND_FLITS, worst, over_bound));
     repeat (2000) @(negedge clock);
@@ -223,6 +241,9 @@ module log_latency_tb;
 
   initial begin
     victims_first = $test$plusargs("victims_first");
+    if ($test$plusargs("shared_device")) burst_banks = '{1, 3, 5, 7};
+    banks_text = burst_banks.size() > 1 ? "banks 1, 3, 5 and 7 at once" : $sformatf("bank %0d", BANK);
+    order_text = victims_first ? ", every victim first" : "";
     repeat (10) @(negedge clock);
     reset = 1'b0;
     sdram_card_reset = 1'b0;
@@ -232,13 +253,13 @@ module log_latency_tb;
     #(20_000_000);
     $display("[%0t ns] SDRAM initialised, taps %0d and %0d", $time / 1000, delay_tap[0], delay_tap[1]);
 
-    $display("[%0t ns] case: sixteen reads miss on empty sets of bank %0d", $time / 1000, BANK);
+    $display("[%0t ns] case: sixteen reads miss on empty sets of %s", $time / 1000, banks_text);
     burst("empty sets", 1'b0, 0, 0, 2);
 
     // Repeat at other phases of the SDRAM clock and refresh
     for (int round = 0; round < 4; round++) begin
       $display("[%0t ns] case: sixteen reads miss on sets that hold dirty lines, round %0d%s", $time / 1000, round + 1,
-               victims_first ? ", every victim first" : "");
+               order_text);
       #($urandom % 100_000);
       burst($sformatf("dirty sets, round %0d", round + 1), 1'b1, 2 * round + 2, 2 * round + 3, 2 * round + 4);
     end
