@@ -639,6 +639,16 @@ the flag shows room while at most one such action is queued.
        log-latency-order``), four rounds
      - 620 to 621 (old limit planted by hand)
      - 522 to 523
+   * - Banks 1, 3, 5 and 7 at once, all on device 1 (``make
+       log-latency-shared``), empty sets
+     - not run
+     - 646
+   * - The same four banks, dirty sets, each victim just ahead of its read
+     - not run
+     - 318 to 319
+   * - The same four banks, every victim first (both switches, run by hand)
+     - not run
+     - 744 to 754
 
 The limit does not cut the line rate. The cache's smoke test measured 673.0
 MB/s at the SDRAM ports with it, against 656.1 MB/s before, and the cache's
@@ -655,7 +665,10 @@ it:
   flit times, so four write-backs still at the SDRAM ahead of them take the
   last read past 512, as the last row shows.
 * Lines of the other three banks of the device and host writes. Each fill
-  can find nine lines ahead at its SDRAM. The host's eight credits carry
+  can find nine lines ahead at its SDRAM, and sixteen reads in each of the
+  four banks of one device already take 646 flit times with no victim at
+  all. The four banks' lines lie in four SDRAM banks there, so they take 16
+  cycles each rather than 23. The host's eight credits carry
   about 8.4 million lines a second (design review DR-62), more than the 5.2
   million that one device serves in the pattern above, so host writes aimed
   at one device can keep it that full. A fill then takes 27.8 + 130 = 158

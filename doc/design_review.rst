@@ -739,8 +739,9 @@ Findings
      - ``make log-latency-test`` (in CI): 445 flit times on empty sets and
        136 to 141 behind dirty victims, passes. ``make
        log-latency-old-depth``: the old limit of sixteen gives 526 to 531
-       and is caught. ``make log-latency-order`` (outside CI), every victim
-       ahead of the reads: 522 to 523, fails.
+       and is caught. Outside CI and failing: ``make log-latency-order``,
+       every victim ahead of the reads, 522 to 523, and ``make
+       log-latency-shared``, sixteen reads in each bank of one device, 646.
    * - DR-62
      - Eight host-request credits over a loop of about 0.95 µs (the
        acknowledge round trip and the pass) carry at most about 8.4 million
