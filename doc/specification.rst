@@ -1147,7 +1147,7 @@ action of its bank's cache queue. The limit of eight host requests and
 victim passes keeps it within 512 flit times of the pass while each read
 follows its own victim pass. Fills whose victims ran ahead of them, and
 lines of other banks or of host writes at the same SDRAM, can make it later
-(design review DR-61, 523 flit times in the worst case tested).
+(design review DR-61, 754 flit times in the worst case tested).
 
 Inside the engine, the queues, the bank passes and the log collector carry
 only bits 11:0 of a flit index or of ``TIME``. The engine rebuilds word 2 of
