@@ -72,7 +72,7 @@ clean checks that caught them.
 | `engine-cases` | every directed case of `tests/cases/` on the engine, the state RAM preloaded | yes |
 | `faults` | the planted faults, each of which a check must catch | yes |
 | `log-latency-test` | sixteen missing thread reads in one bank and the age of their log entries | yes |
-| `log-latency-order`, `log-latency-old-depth` | the same reads with every victim ahead of them (fails, see the known issues), and the latency test against the earlier host and victim limit, which it must fail | no |
+| `log-latency-order`, `log-latency-shared`, `log-latency-old-depth` | the same reads with every victim ahead of them, and in the four banks of one device at once (both fail, see the known issues), and the latency test against the earlier host and victim limit, which it must fail | no |
 | `cells` | LUT sites, distributed and block RAM of every unit, from a synthesis that keeps the hierarchy | no |
 | `model` | Murphi models (needs Debian's `rumur`) | no |
 | `model-runs` | full injection and clean-traffic runs of the C++ models | no |
@@ -204,8 +204,9 @@ name their own commits.
    requests and victim passes of a bank, which keeps a read that follows its
    own victim within the bound (`make log-latency-test`, 141 at worst, 531
    before). With every victim of sixteen reads passed ahead of them the last
-   entry takes 523 (`make log-latency-order`), and lines of other banks or of
-   host writes at the same SDRAM add up to 130 flit times to each fill.
+   entry takes 523 (`make log-latency-order`), sixteen reads in each of the
+   four banks of one device take 646 (`make log-latency-shared`), and host
+   writes at the same SDRAM can add up to 130 flit times to each fill.
    Every wait counted allows three SDRAM actions of a bank, and the threads'
    reservation pool cannot go below eight (Mantelet budgets, Log latency).
 6. A ``GO`` that arrives close to the 4,096-flit deadline can lose the race
