@@ -9,8 +9,8 @@ package cache_core_pkg;
 
   // Host requests and victim passes of one bank, those in flight included. A thread read that
   // follows its own victim then waits behind at most this many write-backs and their reads, which
-  // keeps its log entry within 512 flit times of its pass. It must exceed HOST_MARGIN so that the
-  // room threshold below it is not negative.
+  // keeps its log entry within 512 flit times of its pass. It must exceed HOST_MARGIN, because the
+  // room flag rises at HOST_POOL - HOST_MARGIN - 1 entries or fewer.
   localparam int HOST_POOL = 8;
 
   // A bank has at most THREAD_POOL + HOST_POOL = 24 actions queued. It owes at most one read for
