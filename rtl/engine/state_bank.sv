@@ -136,6 +136,7 @@ module state_bank
   logic        sweep_armed;
   logic        engine_sweep;
   logic        passes_held;
+  logic        passes_held_next;
   logic        queues_empty;
   logic        pipeline_empty;
 
@@ -145,7 +146,6 @@ module state_bank
       sweep_armed   <= 1'b0;
       sweep_drained <= 1'b0;
       engine_sweep  <= 1'b0;
-      passes_held   <= 1'b1;
       sweep_line    <= '0;
     end else begin
       // Wait for every message that came before the mark, and for its cache action
@@ -154,7 +154,6 @@ module state_bank
       else if (sweep_armed && queues_empty && pipeline_empty) begin
         sweep_armed   <= 1'b0;
         sweep_drained <= 1'b1;
-        passes_held   <= 1'b1;
       end
 
       // Start once the cache has flushed
@@ -169,10 +168,25 @@ module state_bank
         if (sweep_line == 13'h1FFF) begin
           card_sweep   <= 1'b0;
           engine_sweep <= 1'b0;
-          passes_held  <= 1'b0;
         end
       end
     end
+
+  // Hold the passes from the drain until the sweep has visited every line. The next value is
+  // formed apart, because the snoop pick is registered from it.
+  always_comb begin
+    passes_held_next = passes_held;
+    if (!sweep_request && sweep_armed && queues_empty && pipeline_empty)
+      passes_held_next = 1'b1;
+    if ((card_sweep || engine_sweep) && sweep_line == 13'h1FFF)
+      passes_held_next = 1'b0;
+  end
+
+  always_ff @(posedge clock)
+    if (reset)
+      passes_held <= 1'b1;
+    else
+      passes_held <= passes_held_next;
 
   assign sweeping = card_sweep || sweep_armed || sweep_drained || engine_sweep;
 
@@ -538,6 +552,27 @@ module state_bank
       victim_room    <= victim_credit >= 5'd3;
     end
 
+  // Decide the snoop pick a cycle ahead from the next head flag, rooms and hold, so that the pick
+  // leaves a flip-flop. It must equal the pick from the registered flags in every cycle.
+  logic snoop_head_next;
+  logic snoop_pick_next;
+
+  assign snoop_head_next = snoop_head_load ? snoop_second_valid || snoop_valid : snoop_head_valid;
+  assign snoop_pick_next = snoop_head_next && answer_credit >= 5'd3 && log_credit >= 5'd3 &&
+                           !passes_held_next;
+
+  always_ff @(posedge clock)
+    if (reset)
+      pick_snoop <= 1'b0;
+    else
+      pick_snoop <= snoop_pick_next;
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clock)
+    if (!reset && pick_snoop != (!passes_held && snoop_head_valid && answer_room && log_room))
+      $fatal(1, "%m: registered snoop pick %0d differs from the head, rooms and hold", pick_snoop);
+`endif
+
   // ---------------------------------------------------------------------------------------------
   // Stage A: arbiter
 
@@ -563,15 +598,12 @@ module state_bank
 
   // Pick in the order of the pass arbiter
   always_comb begin
-    pick_snoop    = 1'b0;
     pick_response = 1'b0;
     pick_host     = 1'b0;
     pick_victim   = 1'b0;
     pick_thread   = 1'b0;
-    if (!passes_held) begin
-      if (snoop_eligible)
-        pick_snoop = 1'b1;
-      else if (response_eligible)
+    if (!passes_held && !pick_snoop) begin
+      if (response_eligible)
         pick_response = 1'b1;
       else if (host_eligible)
         pick_host = 1'b1;
