@@ -328,11 +328,13 @@ module engine_core
 
   end
 
-  // Cut the routes to the collectors, answers at full rate and the rest at half. The slices sit
-  // outside the banks, beside the collectors, so that each long route carries a valid or a ready
-  // one way and no handshake makes the round trip in one cycle.
-  for (genvar b = 0; b < BANKS; b++) begin : collect
-    stream_slice #(.WIDTH($bits(answer_t))) answer_slice (
+  // Cut the routes to the collectors, answers at full rate and the rest at half, so that each
+  // long route carries a valid or a ready one way and no handshake makes the round trip in one
+  // cycle. The answer slices are named under answer_ to be placed with the answer collector,
+  // whose choice reads every slice and returns a ready to each in the same cycle. Placed beside
+  // their banks, they spread that loop over the whole bank band.
+  for (genvar b = 0; b < BANKS; b++) begin : answer_slices
+    stream_slice #(.WIDTH($bits(answer_t))) slice (
       .clock     (clock),
       .reset     (collector_reset),
       .in_valid  (answer_offered[b]),
@@ -342,7 +344,9 @@ module engine_core
       .out_ready (answer_taken[b]),
       .out_data  (bank_answer[b])
     );
+  end
 
+  for (genvar b = 0; b < BANKS; b++) begin : collect
     stream_slice #(.WIDTH($bits(engine_log_t)), .FULL_RATE(1'b0)) log_slice (
       .clock     (clock),
       .reset     (collector_reset),

@@ -11,7 +11,7 @@ import sys
 UNITS = [
     ("bank", re.compile(r"^core\.bank\[\d\]\.bank\.")),
     ("bank input stage", re.compile(r"^core\.bank\[\d\]\.")),
-    ("collector slices", re.compile(r"^core\.collect\[\d\]\.")),
+    ("collector slices", re.compile(r"^core\.(collect|answer_slices)\[\d\]\.")),
     ("crossbar stage", re.compile(r"^core\.crossbar")),
     ("decoder", re.compile(r"^core\.decoder\.")),
     ("collectors and encoder", re.compile(r"^core\.(answer_collector|answer_out|log_collector|log_out|encoder|"
