@@ -1083,6 +1083,32 @@ module engine_tb;
     end_test();
   endtask
 
+  // Hold the log stream while snoops of one line log class 1, so that the bank runs out of log
+  // room and its snoops wait for it
+  task automatic test_log_stall();
+    int unsigned index;
+    begin_test("snoops that log while the log stream is held");
+    make_modified(16'h0C05, 8'h44);
+    index = send(slot(OP_SNP_INV, 8'd0, 16'h0C05));
+    expect_answer(OP_RSP_I_FWD_M, 16'h0C05, index);
+    settle(20);
+    log_ready <= 1'b0;
+    for (int i = 0; i < 40; i++) begin
+      index = send(slot(OP_SNP_INV, 8'd0, 16'h0C05));
+      expect_answer(OP_RSP_I, 16'h0C05, index);
+      expect_log(V_SNOOP_STATE, 4'd8, OP_SNP_INV, word(DEV_I, HOST_A, 1'b0, 1'b0, 1), 16'h0C05, 16'd0,
+                 index);
+    end
+    repeat (200) @(posedge clock);
+    if (answers.size() > 24)
+      fail($sformatf("%0d answers left while the log stream was held", answers.size()));
+    log_ready <= 1'b1;
+    settle();
+    probe(16'h0C05, word(DEV_I, HOST_A, 1'b0, 1'b0, 1));
+    settle();
+    end_test();
+  endtask
+
   task automatic test_class_eight();
     int unsigned index;
     begin_test("class 8 in the banks");
@@ -1729,6 +1755,7 @@ module engine_tb;
     test_write_distances();
     test_snoop_rate(1'b0);
     test_snoop_rate(1'b1);
+    test_log_stall();
     test_grant_order();
     test_stray_responses();
     test_class_two_three();

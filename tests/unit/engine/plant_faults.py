@@ -123,6 +123,12 @@ FAULTS = [
      [("else if (w_valid && w_line[6:0] == f_pass.line[6:0])", "else if (1'b0)")]),
     ("tag of the pass three ahead not forwarded", "state_bank.sv",
      [("else if (h1_valid && h1_line[6:0] == f_pass.line[6:0])", "else if (1'b0)")]),
+    ("registered snoop pick ignores the log room", "state_bank.sv",
+     [("answer_credit >= 5'd3 && log_credit >= 5'd3 &&", "answer_credit >= 5'd3 &&")]),
+    ("registered snoop pick from the present hold", "state_bank.sv",
+     [("                           !passes_held_next;", "                           !passes_held;")]),
+    ("registered snoop pick from the present head", "state_bank.sv",
+     [("assign snoop_pick_next = snoop_head_next &&", "assign snoop_pick_next = snoop_head_valid &&")]),
 ]
 
 
