@@ -71,6 +71,10 @@ on seed 1 of main). The decoder's room counters reach 8.61 ns on seed 1 (8.48 ns
 changed, because counting the room a cycle later would need a larger margin in the flit port and change
 when flits are refused.
 
+`tests/unit/engine/route_paths.py` on seed 1 counts the answer slices as collector slices. Their worst
+route from a bank is 3.25 ns (arrival 4.88 ns), and from the slices to the collectors 0.98 ns (arrival
+4.64 ns).
+
 ## Checks
 
 `make engine-lint`, `make engine-test` (25 passed, 0 failed in both builds, with the new test of snoops
