@@ -51,6 +51,14 @@ BANDS = [
 # whole band.
 SPANS = {"crossbar": 2, "arbiters": 3}
 
+# Constrain only the units that sit at their pins: the two links and the SDRAM and USB side. The
+# engine, the threads and the cache are left to the placer, because regions for them held each
+# bank and thread in a region 53 columns wide and cost 3 to 10 MHz on eng_clk against no regions.
+PINNED = {"receive", "transmit", "memory", "control"}
+
+# Lane pads of each link, whose rows bound its region
+LANES = {"receive": "rx_lane[", "transmit": "tx_lane["}
+
 # Let each region reach this many tiles into its neighbours. With the card at 96% of the LUT
 # sites the strict legaliser finished with 20 tiles, but not within an hour with 6 or 10.
 MARGIN = int(os.environ.get("FLOORPLAN_MARGIN", "20"))
@@ -228,10 +236,24 @@ strip_demand[1] = sum(demand.get(unit, 0) for unit in units if unit not in STRIP
 strip_bounds = split(left, right, strip_demand, lambda a, b: (b - a + 1) * len(rows))
 middle_x0, middle_x1 = strip_bounds[1]
 
+# Bound each link strip by the rows of its lane pads. A strip the full height of the die let the
+# receive link spread over 53 rows, and its window test ran from y 66 to y 13.
+def pad_rows(prefix):
+    found = []
+    for name, cell in ctx.cells:
+        if cell.type == "TRELLIS_IO" and name.startswith(prefix) and "BEL" in cell.attrs:
+            found.append(int(str(cell.attrs["BEL"]).split("/")[1][1:]))
+    if not found:
+        raise RuntimeError(f"floorplan: no placed lane pad named {prefix}*")
+    return max(top, min(found)), min(bottom, max(found))
+
+
 rectangles = {}
+strip_rows = {}
 for unit, (x0, x1) in zip(STRIPS, strip_bounds):
     if unit:
-        rectangles[unit] = (x0, top, x1, bottom)
+        strip_rows[unit] = pad_rows(LANES[unit])
+        rectangles[unit] = (x0, strip_rows[unit][0], x1, strip_rows[unit][1])
 
 # Share the middle between the bands, each band carrying the units that span it
 band_demand = [sum(demand.get(unit, 0) for unit in band) for band in BANDS]
@@ -251,12 +273,15 @@ def grow(rectangle, steps):
     return (max(left, x0 - steps), max(top, y0 - steps), min(right, x1 + steps), min(bottom, y1 + steps))
 
 
-# Widen each region by the margin, and give its block RAM an area of its own, grown one tile at
-# a time until it holds the unit's DP16KD with some to spare
+# Widen each pinned region by the margin, and give its block RAM an area of its own, grown one
+# tile at a time until it holds the unit's DP16KD with some to spare
 regions = {}
-for unit in units:
+for unit in sorted(PINNED & set(units)):
     base = rectangles.get(unit, rectangles["control"])
     regions[unit] = grow(base, MARGIN)
+    if unit in strip_rows:
+        x0, _, x1, _ = regions[unit]
+        regions[unit] = (x0, strip_rows[unit][0], x1, strip_rows[unit][1])
     need = rams.get(unit, 0)
     if need:
         area = regions[unit]
@@ -267,17 +292,21 @@ for unit in units:
 for region, (x0, y0, x1, y1) in regions.items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
 
-# Constrain the fabric cells
+# Constrain the fabric cells of the pinned units
+constrained = 0
 for name, cell in ctx.cells:
     unit = placement.get(name)
-    if unit is None:
+    if unit not in regions:
         continue
     region = unit + "_ram" if cell.type == "DP16KD" else unit
     ctx.constrainCellToRegion(name, region)
+    constrained += 1
 
 # Report each region against the cells that it holds
 table = []
-for unit in units:
+for unit in sorted(regions):
+    if unit.endswith("_ram"):
+        continue
     x0, y0, x1, y1 = regions[unit]
     sites = capacity(x0, y0, x1, y1)
     fill = demand[unit] / sites
@@ -290,9 +319,13 @@ for unit in units:
     table.append({"unit": unit, "region": regions[unit], "core": rectangles.get(unit, rectangles["control"]),
                   "luts": luts.get(unit, 0),
                   "flipflops": flipflops.get(unit, 0), "rams": rams.get(unit, 0), "sites": sites})
+for unit in units:
+    if unit not in regions:
+        print(f"floorplan: {unit:10s} free: {luts.get(unit, 0):6d} LUT sites, {flipflops.get(unit, 0):6d} flip-flops"
+              + (f", {rams[unit]} DP16KD" if rams.get(unit) else ""))
 total = sum(demand.values())
 print(f"floorplan: {total} of {capacity(left, top, right, bottom)} sites asked for, margin {MARGIN} tiles, "
-      f"{len(placement)} fabric cells constrained, none left free")
+      f"{constrained} fabric cells constrained, {len(placement) - constrained} left free")
 
 # Write the regions for the placement picture
 output = os.environ.get("FLOORPLAN_REGIONS")
