@@ -94,6 +94,14 @@ module register_bus #(
 
   logic [$clog2(TIMEOUT_CYCLES+1)-1:0] wait_count;
 
+  // Sample the engine's read data into a register with no logic in front of it. The engine holds
+  // the data from its acknowledge until the request drops, so the sample is settled by the time the
+  // acknowledge has passed its synchronizer, and the routed check sees the crossing alone.
+  logic [31:0] read_sample;
+
+  always_ff @(posedge usb_clk)
+    read_sample <= access_read_data;
+
   // Answer bytes
   logic [7:0]  answer_status;
   logic [31:0] answer_value;
@@ -236,7 +244,7 @@ module register_bus #(
             access_request <= 1'b1;
           if (access_request && acknowledge_seen) begin
             access_request <= 1'b0;
-            answer_value   <= access_write ? 32'd0 : access_read_data;
+            answer_value   <= access_write ? 32'd0 : read_sample;
             answer_status  <= STATUS_DONE;
             phase          <= ANSWER;
           end else if (wait_count == TIMEOUT_CYCLES[$bits(wait_count)-1:0] - 1'b1) begin
