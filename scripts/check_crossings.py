@@ -69,7 +69,7 @@ CROSSINGS = [
     ("usb", "sdram", "SDRAM reset request", [("usb", "sdram", r"sdram_crossing\.sync\.")]),
     ("eng, sdram, osc", "usb", "``STATUS`` bits", [
         ("eng", "usb", r"status_sync\."), ("sdram", "usb", r"status_sync\."), ("osc", "usb", r"status_sync\.")]),
-    ("usb", "osc", "card reset request", [("usb", "osc", r"monitor\.(request|clear)_sync\.")]),
+    ("usb", "osc", "card reset request", [("usb", "osc", r"monitor\.((request|clear)_sync\.|(lock|reference)_sticky)")]),
     ("osc", "usb", "clear acknowledge", [("osc", "usb", r"bus\.clear_sync\.")]),
     ("CLKOUT", "osc", "reference present", [("CLKOUT", "osc", r"monitor\.reference_sync\.")]),
     ("PLL lock", "osc", "lock of PLL A", [("PLL lock", "osc", r"monitor\.")]),
@@ -85,7 +85,7 @@ CROSSINGS = [
     ("rx, tx", "usb", "trace entries", []),
     # The register access comes last, because it takes every other register that the usb_clk
     # side writes through the handshake.
-    ("usb", "eng", "register access", [("usb", "eng", r""), ("eng", "usb", r"bus\.(answer_value|acknowledge_sync)")]),
+    ("usb", "eng", "register access", [("usb", "eng", r""), ("eng", "usb", r"bus\.(read_sample|acknowledge_sync)")]),
 ]
 
 
@@ -141,30 +141,141 @@ def bounds_of(row, periods):
     return {(source, sink): bound[source if sides is sources else sink] for source, sink in pairs}
 
 
-def crossing_endpoints(report):
-    """Every register input captured in a clock other than the one that launched its data."""
-    endpoints = {}
+def entries_by_input(report):
+    """The report's delays into each register input, by capture clock, with the net's launch clock."""
+    groups = {}
     for net in report["detailed_net_timings"]:
         launch = clock_name(net["event"])
         for endpoint in net["endpoints"]:
             capture = clock_name(endpoint["event"])
-            if launch == capture:
-                continue
             # A path into an output pad is an I/O path, not a crossing
             if capture == "<async>" and endpoint["cell"].endswith("$tr_io"):
                 continue
-            key = (launch, capture, endpoint["cell"], endpoint["port"])
-            endpoints[key] = max(endpoints.get(key, 0.0), max(endpoint["delay"]))
-    return endpoints
+            group = groups.setdefault((capture, endpoint["cell"], endpoint["port"]), {"launch": launch, "delays": []})
+            group["delays"].append(max(endpoint["delay"]))
+    return groups
 
 
-def check(report, plan, periods, nets):
+# Inputs of a LUT cell that carry data, without the write side of a distributed RAM
+COMB_INPUTS = {"A", "B", "C", "D", "M", "FCI", "FXA", "FXB", "DI0", "DI1", "F1"}
+
+
+class LaunchClocks:
+    """Clocks of the registers behind a register input, from the routed netlist."""
+
+    def __init__(self, netlist):
+        module = netlist["modules"]["top"]
+        self.cells = module["cells"]
+        self.driver = {}
+        for name, cell in self.cells.items():
+            for port, direction in cell["port_directions"].items():
+                if direction == "output":
+                    for bit in cell["connections"].get(port, []):
+                        self.driver[bit] = (name, port)
+        self.net_name = {}
+        for name, net in module["netnames"].items():
+            for bit in net["bits"]:
+                if isinstance(bit, int):
+                    self.net_name.setdefault(bit, name)
+
+    def clock_of(self, cell, port):
+        """Launch domain of a sequential output, as nextpnr names it, and its kind."""
+        kind = cell["type"]
+        if kind == "TRELLIS_IO":
+            return "<async>", "pad"
+        if kind == "EHXPLLL":
+            return "<async>", "lock"
+        if kind == "DP16KD":
+            clock_port = "CLKA" if port.startswith("DOA") else "CLKB"
+        elif kind in ("TRELLIS_FF", "IOLOGIC", "SIOLOGIC"):
+            clock_port = "CLK"
+        else:
+            return "<async>", kind
+        bits = cell["connections"].get(clock_port, [])
+        if not bits or bits[0] not in self.net_name:
+            return "<async>", "unclocked"
+        return clock_name(self.net_name[bits[0]]), "register"
+
+    def __call__(self, cell_name, port):
+        """Every launch domain that reaches one register input, each with the kinds of its sources."""
+        found = {}
+        seen = set()
+        pending = [(cell_name, port)]
+        while pending:
+            name, input_port = pending.pop()
+            bits = self.cells[name]["connections"].get(input_port, [])
+            for bit in bits:
+                if bit not in self.driver:
+                    continue
+                source, source_port = self.driver[bit]
+                if (source, source_port) in seen:
+                    continue
+                seen.add((source, source_port))
+                cell = self.cells[source]
+                # Walk back through the LUTs, and through the IOLOGIC bypass to its pad
+                if cell["type"] == "TRELLIS_COMB":
+                    pending += [(source, p) for p in cell["port_directions"] if p in COMB_INPUTS]
+                elif cell["type"] in ("IOLOGIC", "SIOLOGIC") and source_port == "INDD":
+                    pending.append((source, "PADDI"))
+                else:
+                    domain, kind = self.clock_of(cell, source_port)
+                    found.setdefault(domain, set()).add(kind)
+        return found
+
+
+def crossing_endpoints(report, netlist=None):
+    """Every register input captured in a clock other than one that launched its data.
+
+    nextpnr writes one entry for each launch and capture clock of a register input, but names the
+    launch clock once for the whole net, that of its first entry. An input with one entry has the
+    net's launch clock. An input reached from several clocks has more entries, and their clocks
+    are taken from the registers behind it in the routed netlist. Its delays cannot be told apart,
+    so each crossing into it is given the largest, which bounds it from above.
+
+    Returns the crossings, keyed by (launch, capture, cell, port), each as (delay, bound only), and
+    the inputs that could not be resolved."""
+    endpoints, unresolved = {}, []
+    launch_clocks = LaunchClocks(netlist) if netlist else None
+    for (capture, cell, port), group in entries_by_input(report).items():
+        delays = group["delays"]
+        if len(delays) == 1:
+            launches = {group["launch"]: (delays[0], False)}
+        elif launch_clocks is None:
+            unresolved.append(f"{cell}.{port} is reached from {len(delays)} clocks, and no routed netlist names them")
+            continue
+        else:
+            if cell not in launch_clocks.cells:
+                unresolved.append(f"{cell}.{port} is not in the routed netlist")
+                continue
+            domains = launch_clocks(cell, port)
+            if len(domains) != len(delays) or group["launch"] not in domains:
+                unresolved.append(f"{cell}.{port} has {len(delays)} launch entries, but the netlist finds "
+                                  f"{', '.join(sorted(domains)) or 'no register'} behind it")
+                continue
+            launches = {}
+            for domain, kinds in domains.items():
+                # A path from a pad is an I/O path, and the PLL lock has a plan row of its own
+                if domain == "<async>":
+                    if "lock" in kinds:
+                        launches["lock"] = (max(delays), True)
+                    continue
+                launches[domain] = (max(delays), True)
+        for launch, figure in launches.items():
+            if launch != capture:
+                endpoints[(launch, capture, cell, port)] = figure
+    return endpoints, unresolved
+
+
+def check(report, plan, periods, nets, netlist=None):
     """Match the plan's crossings in the report. Returns table lines and failures.
 
-    Without routed nets (None) the PLL lock, which only they time, is left unchecked."""
+    Without routed nets (None) the PLL lock, which only they time, is left unchecked. Without the
+    routed netlist a register input reached from several clocks fails, because the report alone
+    does not say which of its delays is the crossing's."""
     failures, lines = [], []
     rows = plan_rows(plan)
-    endpoints = crossing_endpoints(report)
+    endpoints, unresolved = crossing_endpoints(report, netlist)
+    failures += [f"crossing delay not attributed: {text}" for text in unresolved]
     claimed = set()
     results = {}
 
@@ -186,22 +297,24 @@ def check(report, plan, periods, nets):
             if launch == "PLL lock" and nets is None:
                 results[index].append((f"{launch} -> {capture}", None, "not checked, no routed nets"))
                 continue
+            matched = [k for k in endpoints if clock_name_of(k[0]) == launch and clock_name_of(k[1]) == capture
+                       and k not in claimed and re.match(pattern, k[2])]
+            claimed.update(matched)
             if launch == "PLL lock":
-                delays = [delay for cell, delay in nets.get("lock", []) if re.match(pattern, cell)]
+                delays = [(delay, False) for cell, delay in nets.get("lock", []) if re.match(pattern, cell)]
+                delays += [endpoints[k] for k in matched]
             else:
-                matched = [k for k in endpoints if clock_name_of(k[0]) == launch and clock_name_of(k[1]) == capture
-                           and k not in claimed and re.match(pattern, k[2])]
-                claimed.update(matched)
                 delays = [endpoints[k] for k in matched]
             pair = f"{launch} -> {capture}"
             if not delays:
                 failures.append(f"crossing {pair} ({row[2][:40]}) not found in the routed design")
                 results[index].append((pair, None, "not found"))
                 continue
-            worst = max(delays)
+            worst, bound_only = max(delays)
             verdict = "PASS" if worst <= bound else "FAIL"
             if verdict == "FAIL":
-                failures.append(f"crossing {pair} ({row[2][:40]}) takes {worst:.2f} ns against {bound:.2f} ns")
+                shared = ", a delay shared with another clock's paths into the same register" if bound_only else ""
+                failures.append(f"crossing {pair} ({row[2][:40]}) takes {worst:.2f} ns against {bound:.2f} ns{shared}")
             results[index].append((pair, (worst, bound, len(delays)), verdict))
     for index, row in enumerate(rows):
         if index not in results:
@@ -210,7 +323,7 @@ def check(report, plan, periods, nets):
 
     # Every crossing in the design must be one of the plan's
     for key in sorted(set(endpoints) - claimed):
-        failures.append(f"unlisted crossing {key[0]} -> {key[1]} into {key[2]}.{key[3]} ({endpoints[key]:.2f} ns)")
+        failures.append(f"unlisted crossing {key[0]} -> {key[1]} into {key[2]}.{key[3]} ({endpoints[key][0]:.2f} ns)")
 
     lines += ["| From | To | Carries | Paths | Endpoints | Routed delay ns | Bound ns | Result |",
               "|---|---|---|---|---|---|---|---|"]
@@ -247,13 +360,15 @@ def main():
     parser.add_argument("--plan", default=str(PLAN))
     parser.add_argument("--lpf", default=str(ROOT / "constraints" / "mantelet.lpf"))
     parser.add_argument("--nets", help="routed net delays written after routing")
+    parser.add_argument("--netlist", help="routed netlist, to name the clocks of a register reached from several")
     arguments = parser.parse_args()
 
     print(f"check_crossings: reading {arguments.report}", file=sys.stderr)
     try:
         report = json.loads(Path(arguments.report).read_text())
         nets = json.loads(Path(arguments.nets).read_text()) if arguments.nets else {}
-        lines, failures = check(report, arguments.plan, read_periods(arguments.lpf), nets)
+        netlist = json.loads(Path(arguments.netlist).read_text()) if arguments.netlist else None
+        lines, failures = check(report, arguments.plan, read_periods(arguments.lpf), nets, netlist)
     except (OSError, ValueError, KeyError) as error:
         print(f"check_crossings: FAIL cannot check: {error}")
         return 1

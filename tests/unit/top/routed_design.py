@@ -51,7 +51,7 @@ CROSSINGS = [
     ("rx_clk", "usb_clk", "traces.receive.position_crossing.sync.metastable_TRELLIS_FF_Q", "M"),
     ("tx_clk", "usb_clk", "traces.transmit.filled_sync.metastable_TRELLIS_FF_Q", "M"),
     ("usb_clk", "eng_clk", "registers.seed_TRELLIS_FF_Q", "CE"),
-    ("eng_clk", "usb_clk", "bus.answer_value_TRELLIS_FF_Q", "DI"),
+    ("eng_clk", "usb_clk", "bus.read_sample_TRELLIS_FF_Q", "M"),
 ]
 
 
@@ -91,3 +91,38 @@ def nets(lock_delay=3.0):
     lanes = [{"pad": f"rx_lane[{lane}]$tr_io", "direction": "in", "delay": 0.05} for lane in range(16)]
     lanes += [{"pad": f"tx_lane[{lane}]$tr_io", "direction": "out", "delay": 0.1} for lane in range(16)]
     return {"lanes": lanes, "lock": [["monitor.lock_sync.metastable_TRELLIS_FF_Q", lock_delay]]}
+
+
+def shared_input(report, first, second, delays, cell="log.read_index_TRELLIS_FF_Q", capture="eng_clk"):
+    """Add a register input reached from two clocks, written as nextpnr writes it: two entries,
+    and only the first entry's launch clock named on the net."""
+    report["detailed_net_timings"].append({
+        "driver": cell + "_DI_LUT4_Z", "port": "F", "net": cell + "_DI", "event": event(first),
+        "endpoints": [{"cell": cell, "port": "DI", "delay": [delay / 2, delay], "event": event(capture)}
+                      for delay in delays]})
+    return report
+
+
+def netlist(cell="log.read_index_TRELLIS_FF_Q", clocks=("eng_clk", "usb_clk"), capture="eng_clk"):
+    """A routed netlist holding one register whose LUT takes a register of each given clock."""
+    cells, netnames = {}, {}
+    bit = 10
+
+    def net(name):
+        nonlocal bit
+        bit += 1
+        netnames[name] = {"bits": [bit]}
+        return bit
+
+    clock_bits = {clock: net("$glbnet$" + clock) for clock in set(clocks) | {capture}}
+    lut = {"type": "TRELLIS_COMB", "port_directions": {"A": "input", "B": "input", "C": "input", "F": "output"},
+           "connections": {"F": [net(cell + "_DI")]}}
+    for index, clock in enumerate(clocks):
+        source = f"source_{index}_TRELLIS_FF_Q"
+        cells[source] = {"type": "TRELLIS_FF", "port_directions": {"CLK": "input", "Q": "output"},
+                         "connections": {"CLK": [clock_bits[clock]], "Q": [net(source + "_Q")]}}
+        lut["connections"]["ABC"[index]] = cells[source]["connections"]["Q"]
+    cells[cell + "_DI_LUT4_Z"] = lut
+    cells[cell] = {"type": "TRELLIS_FF", "port_directions": {"CLK": "input", "DI": "input", "Q": "output"},
+                   "connections": {"CLK": [clock_bits[capture]], "DI": lut["connections"]["F"], "Q": [net(cell + "_Q")]}}
+    return {"modules": {"top": {"cells": cells, "netnames": netnames}}}

@@ -49,6 +49,24 @@ CASES = [
     ("lock delays missing", routed_design.report(), None, {"lanes": [], "lock": []}, 1,
      "crossing PLL lock -> osc (lock of PLL A"),
     ("report missing", None, None, routed_design.nets(), 1, "cannot check"),
+    ("input of two clocks without a netlist",
+     routed_design.shared_input(routed_design.report(), "eng_clk", "usb_clk", [9.0, 3.0]), None, routed_design.nets(), 1,
+     "is reached from 2 clocks, and no routed netlist names them"),
+    ("input of two clocks, crossing within its bound",
+     (routed_design.shared_input(routed_design.report(), "eng_clk", "usb_clk", [9.0, 3.0]), routed_design.netlist()),
+     None, routed_design.nets(), 0, "check_crossings: 0 failures"),
+    ("input of two clocks, crossing hidden behind an own-clock entry",
+     (routed_design.shared_input(routed_design.report(), "eng_clk", "usb_clk", [12.0, 3.0]), routed_design.netlist()),
+     None, routed_design.nets(), 1, "takes 12.00 ns against 11.11 ns, a delay shared with another clock"),
+    ("input of two clocks, netlist finds one",
+     (routed_design.shared_input(routed_design.report(), "eng_clk", "usb_clk", [9.0, 3.0]),
+      routed_design.netlist(clocks=("eng_clk",))),
+     None, routed_design.nets(), 1, "has 2 launch entries, but the netlist finds eng_clk behind it"),
+    ("read data captured through the answer mux",
+     (routed_design.shared_input(routed_design.report(), "eng_clk", "usb_clk", [2.5, 11.8],
+                                 cell="bus.answer_value_TRELLIS_FF_Q", capture="usb_clk"),
+      routed_design.netlist(cell="bus.answer_value_TRELLIS_FF_Q", capture="usb_clk")),
+     None, routed_design.nets(), 1, "unlisted crossing eng_clk -> usb_clk into bus.answer_value_TRELLIS_FF_Q.DI"),
 ]
 
 
@@ -56,8 +74,13 @@ def main():
     passed = failed = 0
     with tempfile.TemporaryDirectory() as folder:
         for name, report, doctor, nets, expected_status, expected_text in CASES:
-            case = Path(folder) / name.replace(" ", "_")
+            case = Path(folder) / name.replace(" ", "_").replace(",", "")
             case.mkdir()
+            options = []
+            if isinstance(report, tuple):
+                report, netlist = report
+                (case / "routed.json").write_text(json.dumps(netlist))
+                options = ["--netlist", str(case / "routed.json")]
             if report is not None:
                 (case / "report.json").write_text(json.dumps(report))
             (case / "nets.json").write_text(json.dumps(nets))
@@ -66,7 +89,7 @@ def main():
                 plan = case / "plan.rst"
                 plan.write_text(doctor(PLAN.read_text()))
             result = subprocess.run([sys.executable, str(CHECK), str(case / "report.json"), "--plan", str(plan),
-                                     "--lpf", str(LPF), "--nets", str(case / "nets.json")],
+                                     "--lpf", str(LPF), "--nets", str(case / "nets.json")] + options,
                                     capture_output=True, text=True)
             text = result.stdout + result.stderr
             if (result.returncode != 0) == bool(expected_status) and expected_text in text:
