@@ -16,7 +16,8 @@ HOLD_COUNT = re.compile(r"(\d+) Hold/min time violations")
 HOLD_CLOCK = re.compile(r"Hold/min time violation for clock '([^']+)'")
 LEGALISING = re.compile(r"Strict legalising (\d+) cells")
 LEGALISED = re.compile(r"HPWL after legalise")
-REGIONS = re.compile(r"^floorplan: (\d+) of (\d+) sites asked for, margin (\d+) tiles, (\d+) fabric cells constrained")
+REGIONS = re.compile(r"^floorplan: (\d+) of (\d+) sites asked for, margin (\d+) tiles, (\d+) fabric cells constrained"
+                     r"(?:, (\d+) left free)?")
 
 
 def clock_name(event):
@@ -180,8 +181,9 @@ def main():
     else:
         output.append("Not routed: figures are placement estimates.")
     if floorplan:
-        asked, sites, margin, cells = floorplan[-1].groups()
-        output.append(f"Floorplan: {cells} fabric cells in regions, {asked} of {sites} LUT sites asked for, "
+        asked, sites, margin, cells, free = floorplan[-1].groups()
+        left = f", {free} left to the placer" if free else ""
+        output.append(f"Floorplan: {cells} fabric cells in regions{left}, {asked} of {sites} LUT sites asked for, "
                       f"margin {margin} tiles.")
     if legalising:
         state = "finished" if legalised else "did not finish"
@@ -231,8 +233,11 @@ def main():
     if report and arguments.placed and not report.get("detailed_net_timings"):
         unchecked.append("the crossings, because nextpnr writes no net timings without routing")
     elif report:
+        # Name the clocks behind a register reached from several, which the report leaves out
+        netlist_path = run / ("placed.json" if arguments.placed else "routed.json")
+        netlist = json.loads(netlist_path.read_text()) if netlist_path.exists() else None
         try:
-            table, crossing_failures = check_crossings.check(report, check_crossings.PLAN, targets, nets)
+            table, crossing_failures = check_crossings.check(report, check_crossings.PLAN, targets, nets, netlist)
         except (ValueError, KeyError) as error:
             table, crossing_failures = [], [f"crossings not checked: {error}"]
         kind = "routed" if routed_at is not None else "estimated after placement"

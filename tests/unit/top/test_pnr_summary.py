@@ -14,7 +14,7 @@ SUMMARY = ROOT / "scripts" / "pnr_summary.py"
 LPF = ROOT / "constraints" / "mantelet.lpf"
 
 # A routed run in nextpnr's words, every clock passing and no hold line
-CONSOLE = "floorplan: 80536 of 83640 sites asked for, margin 6 tiles, 120394 fabric cells constrained, none left free\n"
+CONSOLE = "floorplan: 61527 of 83640 sites asked for, margin 20 tiles, 22644 fabric cells constrained, 73162 left free\n"
 
 CLEAN = """Info: Device utilisation:
 Info: 	          TRELLIS_IO:   136/  365    37%
@@ -59,6 +59,11 @@ HOLD_ANCHOR = "Info: Max delay posedge $glbnet$rx_clk           -> posedge $glbn
 # name, log doctor, report, nets, options, expected status, expected line
 CASES = [
     ("clean log", lambda t: t, routed_design.report(), routed_design.nets(), [], 0, "Hold: 0 violations after routing."),
+    ("floorplan read", lambda t: t, routed_design.report(), routed_design.nets(), [], 0,
+     "Floorplan: 22644 fabric cells in regions, 73162 left to the placer"),
+    ("register of two clocks without the routed netlist", lambda t: t,
+     routed_design.shared_input(routed_design.report(), "eng_clk", "usb_clk", [9.0, 3.0]), routed_design.nets(), [], 1,
+     "is reached from 2 clocks, and no routed netlist names them"),
     ("hold violations added", lambda t: t.replace(HOLD_ANCHOR, HOLD_LINES + HOLD_ANCHOR, 1),
      routed_design.report(), routed_design.nets(), [], 1, "Hold: 2 violations after routing on rx_clk."),
     ("post-route analysis removed", without_post_route_fmax, routed_design.report(), routed_design.nets(), [], 1,
