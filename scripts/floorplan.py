@@ -54,13 +54,14 @@ SPANS = {"crossbar": 2, "arbiters": 3}
 # Constrain only the units that sit at their pins: the two links and the SDRAM and USB side. The
 # engine, the threads and the cache are left to the placer, because regions for them held each
 # bank and thread in a region 53 columns wide and cost 3 to 10 MHz on eng_clk against no regions.
-PINNED = {"receive", "transmit", "memory", "control"}
+PINNED = set(os.environ.get("FLOORPLAN_UNITS", "receive,transmit,memory,control").split(","))
 
 # Lane pads of each link, whose rows bound its region
 LANES = {"receive": "rx_lane[", "transmit": "tx_lane["}
 
-# Let each region reach this many tiles into its neighbours. With the card at 96% of the LUT
-# sites the strict legaliser finished with 20 tiles, but not within an hour with 6 or 10.
+# Let each region reach this many tiles beyond its share. With every unit in a region and the
+# card at 96% of the LUT sites the strict legaliser finished with 20 tiles, but not within an
+# hour with 6 or 10.
 MARGIN = int(os.environ.get("FLOORPLAN_MARGIN", "20"))
 
 # Leave block RAM sites spare in a region's RAM area
