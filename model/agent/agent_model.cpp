@@ -300,6 +300,7 @@ void AgentModel::log(unsigned source, unsigned class_code, unsigned thread, unsi
     entry.index = index;
     counters_.log_entries++;
     counters_.violations[class_code]++;
+    if (on_log) on_log(entry);
     if (generate_) {
         if (source == DECODER_SOURCE) output_.decoder_log.push_back(entry);
         else if (source == CHECKER_SOURCE) output_.checker_log.push_back(entry);

@@ -5,6 +5,7 @@
 #include "../common/mantelet.hpp"
 
 #include <deque>
+#include <functional>
 #include <map>
 #include <set>
 #include <string>
@@ -115,6 +116,9 @@ public:
     void log_clear();
     void check_word(uint16_t line, uint32_t word);
     void check_register(unsigned address, uint32_t value);
+
+    // Every entry that the model logs, as it logs it
+    std::function<void(const LogEntry&)> on_log;
 
     // Verdict
     void finish();

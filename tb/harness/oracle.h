@@ -229,6 +229,7 @@ class AgentCheck {
     return reports;
   }
   uint32_t index() const { return index_; }
+  mantelet::AgentModel& model() { return *model_; }
   uint64_t inbound_count() const { return inbound_count_; }
   uint64_t outbound_count() const { return outbound_count_; }
 
