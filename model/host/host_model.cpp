@@ -188,6 +188,7 @@ void HostModel::outbound_message(const Message& message)
             return;
         }
         line.state = line.goal == Goal::share || line.goal == Goal::peek ? HOST_S : HOST_A;
+        line.only_copy = forward && line.state == HOST_A;
         if (forward) {
             line.step = Step::forward;
             if (line.early_data) data_arrived(message.line);
@@ -426,6 +427,7 @@ void HostModel::write(uint16_t address, Goal goal, unsigned inject_class)
     out.inject_class = inject_class;
     line.version = version & 0xFFF;
     line.state = HOST_I;
+    line.only_copy = false;
     if (goal == Goal::serve) requests_.push_front(out);
     else requests_.push_back(out);
     stats_.writes++;
@@ -462,6 +464,10 @@ void HostModel::serve(uint16_t address)
     unsigned kind = line.serving.opcode;
     bool held = line.state == HOST_A && line.tracked;
 
+    // A grant without the write-back drops the host's copy. After SNP_INV forwarded the line the
+    // device memory is a write behind, so such a grant would make later reads of the line stale.
+    bool droppable = held && !line.only_copy;
+
     // Stray response ahead of the real one
     if (armed_[V_STRAY_RESPONSE]) {
         armed_[V_STRAY_RESPONSE]--;
@@ -477,14 +483,14 @@ void HostModel::serve(uint16_t address)
     }
 
     // Grants without the write-back
-    if (held && kind != OP_FLIP_REQ && armed_[V_BOTH_MODIFIED]) {
+    if (droppable && kind != OP_FLIP_REQ && armed_[V_BOTH_MODIFIED]) {
         armed_[V_BOTH_MODIFIED]--;
         line.state = HOST_I;
         respond(address, OP_GO, ST_E, V_BOTH_MODIFIED, "GO E on a line held in A");
         line.goal = Goal::none;
         return;
     }
-    if (held && kind == OP_FLIP_REQ && armed_[V_BIAS_CACHED]) {
+    if (droppable && kind == OP_FLIP_REQ && armed_[V_BIAS_CACHED]) {
         armed_[V_BIAS_CACHED]--;
         line.state = HOST_I;
         line.device_bias = true;
@@ -492,7 +498,7 @@ void HostModel::serve(uint16_t address)
         line.goal = Goal::none;
         return;
     }
-    if (held && kind == OP_RD_SHARED && armed8_[2]) {
+    if (droppable && kind == OP_RD_SHARED && armed8_[2]) {
         armed8_[2]--;
         line.state = HOST_I;
         respond(address, OP_GO, ST_S, V_HOST_PROTOCOL, "GO S on a line held in A");

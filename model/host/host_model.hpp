@@ -108,6 +108,7 @@ private:
         Line data;
         uint64_t hold_until = 0;
         bool holding = false;
+        bool only_copy = false;   // held in A with data forwarded by the device, which kept none
         unsigned responses_queued = 0;
         std::deque<Message> requests;
         Message serving;
