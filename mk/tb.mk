@@ -18,7 +18,7 @@ TB_VERILATOR := verilator --cc --exe --build --timing -j $(TB_JOBS) \
   --pins-inout-enables --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -O2 -CFLAGS "$(TB_CFLAGS)"
 
-.PHONY: tb-build tb-selftest tb-short tb-full tb-coverage
+.PHONY: tb-build tb-selftest tb-short tb-full tb-injection tb-coverage
 CI_TARGETS += tb-short
 
 # Harness self-test on a loopback, no RTL
@@ -51,6 +51,12 @@ tb-full: $(TB_BUILD)/rtl/mantelet_tb
 	($< --suite full --seed $(TB_SEED) --units "$(TB_UNITS)" --known $(TB_KNOWN) \
 	  --report $(TB_BUILD)/tb-full.md; echo $$? > $(TB_BUILD)/tb-full.status) 2>&1 | tee $(TB_BUILD)/tb-full.log
 	exit $$(cat $(TB_BUILD)/tb-full.status)
+
+# The injection and clean runs of the full suite alone
+tb-injection: $(TB_BUILD)/rtl/mantelet_tb
+	($< --suite full --only "injection_pins clean_pins" --seed $(TB_SEED) --units "$(TB_UNITS)" --known $(TB_KNOWN) \
+	  --report $(TB_BUILD)/tb-injection.md; echo $$? > $(TB_BUILD)/tb-injection.status) 2>&1 | tee $(TB_BUILD)/tb-injection.log
+	exit $$(cat $(TB_BUILD)/tb-injection.status)
 
 # Line coverage of the RTL over the short suite
 TB_COVERAGE_TARGET ?= 90

@@ -323,6 +323,11 @@ definite: it can name the class that the agent must log.
 | 7 `TIMEOUT` | a device request that the host never answers |
 | 8 `HOST_PROTOCOL` | a reserved opcode (12 to 15) on any line, a line of data chunks that no `MEM_WR` announced on a tracked line, or `GO` S to an `RD_SHARED` on a line held in A |
 
+Classes 2 and 3 and the `GO` S of class 8 drop the host's copy without a
+write-back. The host never chooses a line for them that it took with data
+forwarded on `SNP_INV`, because the device keeps no copy of such a line and its
+memory is a write behind, so later thread reads of the line would be stale.
+
 An injection is flagged when the log holds an entry of the same class on the
 same line, at the injected flit's index (class 7: for the same thread, at a
 later index). The host lists chunks 1 to 5 of each stray line in
