@@ -160,6 +160,7 @@ name their own commits.
 | Snoop latency budget with every wait | 389.0 ns at the 8 UI of lane skew that the board assumption allows, 415.5 ns at 24 UI; the routed pad wires (0.05 and 0.10 ns) are inside the budget's pad terms | `doc/budgets.rst` | at 8 UI only |
 | Line rate with snoops | 726.6 to 756.7 MB/s at the SDRAM ports (efficiency 74.9% to 80.2%) beside 55 to 65 million snoops a second from the host model, worst clean snoop 386.0 ns, no model report; 74.6 million snoops a second answered alone | `runs/tb-full-3.md` | yes for 600 MB/s; the host model does not offer one snoop a flit beside it |
 | Model-level injections flagged, per class | 110 of 110 in every class 1 to 8, no report on five clean seeds | `runs/model-injection.md` | yes |
+| Injections through the pins flagged, per class, and the log read over USB equal to the model's | 110 of 110 in every class 1 to 8 on the whole card, 1,065 entries read, each equal to the model's; no report on five clean seeds of 2 ms | `runs/tb-injection.md` (35a0459) | yes |
 | RTL logs exactly what the model logs | 0 agent model reports on every short test, the `injection` test and the busy reset tests included; 120 of 120 directed cases pass on the engine | short suite, `make engine-cases` on 53dd547 | yes, on the short runs |
 | Resets of every domain, alone, in mid-traffic with every unit running, and the first access after | every reset passes alone and busy except a card reset in mid-traffic, which the SDRAM device models flag | short suite on 53dd547 | no for the busy card reset |
 | Testbench line coverage at least 90% | not run on this tree (92.7% before the threads and the cache) | | not measured |
@@ -239,11 +240,13 @@ name their own commits.
     by the cache and engine unit tests.
 17. Line coverage, the netlist smoke test and the four-state run were not
     run on this tree.
-18. Violations are injected through the pins into the RTL only in the short
-    suite's `injection` and `protocol_classes` tests. The run of at least 100
-    injections of every class through the pins, with the RTL's log compared
-    with the model's, is not built; the 110 of 110 per class are model
-    against model.
+18. The run through the pins injects on one seed and without link faults.
+    The host model never sends `SNP_CUR` or reserved opcodes 8 to 11, so
+    those class 8 violations are injected only by the short suite's
+    `protocol_classes` test, and it never damages a line that a thread
+    reads. The agent model does not follow device memory after the host
+    drops the only current copy of a line, so the host injects no grant
+    without the write-back on such a line.
 19. `make model` needs Debian's `rumur`, which CI does not install, so the
     Murphi models run outside CI only. The message model runs at one line,
     because a two-line run was stopped undecided after 600 s.
