@@ -97,6 +97,49 @@ and beside the host memory traffic and the threads, and the worst clean latency
 of the second run may exceed the first by one flit time at most, the wait
 that a turn allows.
 
+## Injection through the pins
+
+`injection_pins` and `clean_pins` run in the full suite, and `make tb-injection`
+runs the two alone. Both run the whole card with the eight threads and the host
+memory traffic above, and the host model keeps a line in A for up to 10,000
+flit times instead of 600. Classes 2 and 3 and the `GO` S of class 8 each need
+a device request on a line that the host holds in A, and with the default hold
+too few of them arrive.
+
+`injection_pins` arms 110 violations of each class 1 to 8 in the host model,
+spread evenly over the first 4.5 ms of 5 ms of traffic. The host picks every
+injection from its own state, by the injection methods of the model
+documentation. Every 20 us the bench reads `LOG_COUNT` and pops each waiting
+entry with three `LOG_POP` reads through the USB bridge, so the log never
+fills. After the traffic the bench stops the threads, lets the host drain,
+waits 80 us for the withheld device requests to time out and reads the log
+empty.
+
+Each entry read is compared with the agent model's own entries of the same
+source (a bank, the decoder or the pattern checker) in that source's order,
+because the order between sources is free. Every entry that only one side
+holds is printed as a log miss. The entries read are then scored against the
+host's injections: an injection is flagged by an entry of its class on its line
+at its flit index (class 7: for its thread). Every missed injection and every
+entry that matches no injection is printed. The test fails when a class has
+fewer than 100 injections or flags fewer than 99% of them, on any log miss or
+unmatched entry, when `VIOLATIONS[c]` differs from the entries of class `c` read
+or `LOG_LOST` is not zero, and on every check of the other tests (agent model
+report, host finding, snoop over 400 ns, USB contention).
+
+`clean_pins` runs 2 ms of the same traffic without injections on five seeds,
+`TB_SEED` and the four after it, and reads the log in the same way. Any entry
+read, any entry that the model logs and any `VIOLATIONS` count above zero fail
+it.
+
+These violations are not injected through the pins in these two tests:
+
+| Violation | Reason |
+|---|---|
+| class 8 `SNP_CUR` while disabled, reserved opcodes 8 to 11 | the host model never sends them. `protocol_classes` sends them as scripted flits. |
+| classes 4 and 5 on a thread read | the host can only damage a line through `MEM_WR`, and a corrupt `MEM_WR` leaves the line untracked. The host injects both classes through `MEM_WR`. |
+| any class beside link faults | the runs have no CRC errors, lost lanes or lost clocks |
+
 ## Resets with every unit running
 
 `reset_card_busy`, `reset_link_busy`, `reset_engine_busy`, `reset_sdram_busy`
@@ -152,7 +195,8 @@ answered snoops a second is printed for each phase and is not checked.
 | Target | What runs |
 |---|---|
 | `make tb-short` | the harness self-test on a loopback, then every short test (CI), about 6 minutes |
-| `make tb-full` | the same tests at full length: a 1 ms snoop stream, 60 error rounds, 2 ms of injection, and `line_rate` |
+| `make tb-full` | the same tests at full length: a 1 ms snoop stream, 60 error rounds, 2 ms of injection, and `line_rate`, `injection_pins` and `clean_pins` |
+| `make tb-injection` | `injection_pins` and `clean_pins` alone, about 12 minutes |
 | `make tb-coverage` | the short tests with line coverage, against a target of 90% of the RTL's lines |
 | `make tb-netlist` | the smoke test on the netlist from `synth_ecp5`, with the fabric cell models in `tb/netlist` |
 | `make tb-xcheck` | Icarus four-state runs after reset, on the RTL as written and with the configuration values |
