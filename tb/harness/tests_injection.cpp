@@ -29,16 +29,13 @@ constexpr unsigned kCleanSeeds = 5;
 constexpr double kPollInterval = 20000;
 constexpr double kReportInterval = 250000;
 
-// The host keeps a line in A for up to 6,000 flit times, ten times its default, so that about 3% of
-// the lines are held at a time. Classes 2 and 3 and the GO S of class 8 need a device request on a
-// held line, which the default hold gives only about ten times a millisecond.
+// The host keeps a line in A for up to 10,000 flit times instead of 600. Classes 2 and 3 and the
+// GO S of class 8 need a device request on a held line, and with the default hold class 3 found only
+// 10 of them in 3 ms.
 constexpr unsigned kHoldFlits = 10000;
 
 // A withheld device request times out 4,096 flit times after its pass, about 55 us
 constexpr double kTimeoutWait = 80000;
-
-const char* kNames[9] = {"", "SNOOP_STATE", "BOTH_MODIFIED", "BIAS_CACHED", "STALE_DATA", "CORRUPT_DATA",
-                         "STRAY_RESPONSE", "TIMEOUT", "HOST_PROTOCOL"};
 
 // the whole card with its threads and host memory traffic, read through the USB port
 class PinCard {
@@ -327,8 +324,8 @@ Register injection_pins("injection_pins", {"full"}, "top link engine sdram cache
     bool enough = entry.injected >= kNeeded;
     bool flagged = entry.flagged * 100 >= entry.injected * 99;
     context.progress("class %u %-15s injected %4u flagged %4u missed %3zu (%.1f%%), VIOLATIONS %u, %u left armed%s",
-                     code, kNames[code], entry.injected, entry.flagged, entry.missed.size(), percent, counted[code],
-                     card.host().armed(code), enough && flagged ? "" : "  FAIL");
+                     code, mantelet::class_name(code), entry.injected, entry.flagged, entry.missed.size(), percent,
+                     counted[code], card.host().armed(code), enough && flagged ? "" : "  FAIL");
     for (const mantelet::Injection& missed : entry.missed)
       context.progress("  miss: class %u line 0x%04x flit %u tag %u thread %u: %s", missed.class_code, missed.line,
                        missed.index, missed.tag, missed.thread, missed.method.c_str());
