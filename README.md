@@ -160,7 +160,7 @@ name their own commits.
 | Snoop latency budget with every wait | 389.0 ns at the 8 UI of lane skew that the board assumption allows, 415.5 ns at 24 UI; the routed pad wires (0.05 and 0.10 ns) are inside the budget's pad terms | `doc/budgets.rst` | at 8 UI only |
 | Line rate with snoops | 726.6 to 756.7 MB/s at the SDRAM ports (efficiency 74.9% to 80.2%) beside 55 to 65 million snoops a second from the host model, worst clean snoop 386.0 ns, no model report; 74.6 million snoops a second answered alone | `runs/tb-full-3.md` | yes for 600 MB/s; the host model does not offer one snoop a flit beside it |
 | Model-level injections flagged, per class | 110 of 110 in every class 1 to 8, no report on five clean seeds | `runs/model-injection.md` | yes |
-| Injections through the pins flagged, per class, and the log read over USB equal to the model's | 110 of 110 in every class 1 to 8 on the whole card, 1,065 entries read, each equal to the model's; no report on five clean seeds of 2 ms | `runs/tb-injection.md` (35a0459) | yes |
+| Injections through the pins flagged, per class, and the log read over USB equal to the model's | 110 of 110 in every class 1 to 8 on the whole card, 1,065 entries read, each equal to the model's; no report on five clean seeds of 2 ms | `runs/tb-injection.md` (c2f69c4) | yes |
 | RTL logs exactly what the model logs | 0 agent model reports on every short test, the `injection` test and the busy reset tests included; 120 of 120 directed cases pass on the engine | short suite, `make engine-cases` on 53dd547 | yes, on the short runs |
 | Resets of every domain, alone, in mid-traffic with every unit running, and the first access after | every reset passes alone and busy except a card reset in mid-traffic, which the SDRAM device models flag | short suite on 53dd547 | no for the busy card reset |
 | Testbench line coverage at least 90% | not run on this tree (92.7% before the threads and the cache) | | not measured |
