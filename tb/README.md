@@ -101,7 +101,7 @@ that a turn allows.
 
 `injection_pins` and `clean_pins` run in the full suite, and `make tb-injection`
 runs the two alone. Both run the whole card with the eight threads and the host
-memory traffic above, and the host model keeps a line in A for up to 10,000
+memory traffic above, and the host model keeps a line in S or A for up to 10,000
 flit times instead of 600. Classes 2 and 3 and the `GO` S of class 8 each need
 a device request on a line that the host holds in A, and with the default hold
 too few of them arrive.
