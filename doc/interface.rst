@@ -120,8 +120,11 @@ Register access
 
 The host reaches the registers through the USB FIFO as a byte stream. A
 request is a command byte, a 16-bit register address (high byte first) and,
-for a write, a 32-bit value (high byte first). Every request is answered with
-a status byte, followed by the 32-bit value for a read.
+for a write, a 32-bit value (high byte first). The card takes one request at
+a time, and its answer leaves before the next command byte is read. A read is
+always answered with the status byte and four value bytes, and the value is
+zero unless the status is 0x00. A write is answered with the status byte
+alone.
 
 .. list-table::
    :header-rows: 1
@@ -149,7 +152,13 @@ a status byte, followed by the 32-bit value for a read.
    * - 0x02
      - no register at this address
    * - 0x03
-     - unknown command. The bytes up to the next command byte are discarded.
+     - unknown command, the status byte alone. Only the first byte of a run
+       of unknown bytes is answered, and the bytes up to the next command
+       byte (0x52 or 0x57) are discarded.
+
+A write to a read-only register and a read of a W1P register are answered
+0x00 and change nothing. A read of ``LOG_POP`` while the log is empty returns
+zero and pops nothing.
 
 Register map
 ------------
@@ -191,7 +200,8 @@ one that acts once and reads as zero, RP a read that pops.
      - usb
      - bit 0 link up, bit 1 engine quiescing, bit 2 engine sweeping, bit 3
        SDRAM initialising, bit 8 reference lost (sticky), bit 9 PLL lock lost
-       (sticky), bits 12:8 clear on read
+       (sticky). A read that returns bit 8 or 9 set clears the bits that it
+       returned, so a later read shows only a new loss.
    * - 0x0008 + t
      - ``SEED[t]``
      - RW
@@ -237,8 +247,9 @@ one that acts once and reads as zero, RP a read that pops.
      - ``LINK_RESETS``
      - RO
      - eng
-     - link resets, bits 31:28 the cause of the last (1 clock, 2 error rate,
-       3 bridge training, 4 register)
+     - bits 27:0 the link resets since the card reset, bits 31:28 the cause
+       of the last (1 clock, 2 error rate, 3 bridge training, 4 register).
+       The training after a card reset is not counted.
    * - 0x0026
      - ``SNOOPS``
      - RO
@@ -259,7 +270,8 @@ one that acts once and reads as zero, RP a read that pops.
      - ``LOG_COUNT``
      - RO
      - eng
-     - entries waiting in the log
+     - whole entries waiting in the log (0 to 256). An entry counts until its
+       third word has been popped.
    * - 0x0041
      - ``LOG_LOST``
      - RO
@@ -269,7 +281,8 @@ one that acts once and reads as zero, RP a read that pops.
      - ``LOG_POP``
      - RP
      - eng
-     - the next word of the oldest entry. Three reads take one entry.
+     - the next word of the oldest entry, words 0, 1 and 2 in turn. Three
+       reads take one entry.
    * - 0x0043
      - ``LOG_CLEAR``
      - W1P
@@ -285,13 +298,15 @@ one that acts once and reads as zero, RP a read that pops.
      - ``TRACE_SELECT``
      - RW
      - usb
-     - bit 12 direction (0 receive, 1 transmit), bits 9:0 entry
+     - bit 12 direction (0 receive, 1 transmit), bits 9:0 entry. Bits 11:10
+       are kept and read back but select nothing.
    * - 0x0052 to 0x0056
      - ``TRACE_DATA``
      - RO
      - usb
      - the selected entry: flit bits 127:96, 95:64, 63:32, 31:0, then the
-       16-bit status
+       16-bit status in bits 15:0. An entry not written since the card reset
+       reads as zero.
    * - 0x0060 + t
      - ``OPERATIONS[t]``
      - RO
@@ -387,7 +402,11 @@ are built to until the specification states it.
        answer, the host matching them by address.
    * - A reset with traffic in flight
      - A card reset loses everything in flight, and both directions start
-       again at sequence number 0 with the initial credits. A link reset
+       again at sequence number 0 with the initial credits. At the SDRAM
+       pins, a card reset after the power-up wait lets the line whose
+       activate was granted finish with its second column, masks the rest
+       of a write whose data was lost, and keeps refreshing each device
+       that holds its mode. A link reset
        drops the flits on the wire, and after ``RESUME`` each side replays
        from the number the other expects, so no message is lost or
        repeated. An engine reset answers every accepted snoop, lets every
@@ -447,7 +466,7 @@ are built to until the specification states it.
      - The access has no effect and answers status 0x01 after 256
        ``usb_clk`` cycles. An access to an engine register while the banks
        sweep, after a card reset or an engine reset, answers the same way.
-       ``SEED, ``MIX`` and ``LINES`` written
+       ``SEED``, ``MIX`` and ``LINES`` written
        while the threads run take effect when the threads are next started.
 
 .. include:: interface_pins.rst
