@@ -267,11 +267,13 @@ delay set to zero, so it needs no shifted clock of its own. The receive clocks
 come from the bridge's forwarded clock and are unrelated to both PLLs.
 
 The SDRAM clock pins carry ``sdram_clk_shift``, which lags ``sdram_clk`` by
-half a period (4.17 ns). A write command or datum launched at an edge of
-``sdram_clk`` then reaches the devices with 4.17 ns of setup and of hold,
-against 1.5 ns and 0.8 ns needed (assumed device figures). Read data, valid
-5.4 ns after the device's clock edge, is captured at the second edge of
-``sdram_clk`` after it.
+3.472 ns (150 degrees, two and a half periods of the 720 MHz VCO). Commands
+and write data leave at an edge of ``sdram_clk`` and are taken by the
+devices at the shifted edge that follows. Read data is captured at the
+second edge of ``sdram_clk`` after the edge whose shifted copy clocked the
+device, through the data-input delay that the controllers train. The
+budgets document, section SDRAM, derives the setup, hold and read margins
+from the assumed device and board figures.
 
 The internal oscillator (OSCG, 310 MHz divided by 8, 38.75 MHz nominal)
 clocks the reference monitor. It is constrained at 50 MHz to cover its
@@ -285,7 +287,7 @@ spread.
    usb_clk, 60 MHz, PLL A CLKOP (feedback), FREQUENCY NET "usb_clk" 60 MHZ
    eng_clk, 90 MHz, PLL A CLKOS, FREQUENCY NET "eng_clk" 90 MHZ
    sdram_clk, 120 MHz, PLL A CLKOS2, FREQUENCY NET "sdram_clk" 120 MHZ
-   sdram_clk_shift, 120 MHz, "PLL A CLKOS3, 180 degrees after sdram_clk", FREQUENCY NET "sdram_clk_shift" 120 MHZ
+   sdram_clk_shift, 120 MHz, "PLL A CLKOS3, 150 degrees (3.472 ns) after sdram_clk", FREQUENCY NET "sdram_clk_shift" 120 MHZ
    tx_pll_clk, 300 MHz, PLL B CLKOP (feedback), FREQUENCY NET "tx_pll_clk" 300 MHZ
    tx_eclk, 300 MHz, ECLKSYNCB of tx_pll_clk, FREQUENCY NET "tx_eclk" 300 MHZ
    tx_clk, 150 MHz, CLKDIVF of tx_eclk, FREQUENCY NET "tx_clk" 150 MHZ
@@ -306,7 +308,8 @@ spread.
      - EHXPLL_UL
      - 1
      - 1 (from CLKOP)
-     - CLKOP 12, CLKOS 8, CLKOS2 6, CLKOS3 6 (three VCO cycles later)
+     - CLKOP 12, CLKOS 8, CLKOS2 6, CLKOS3 6 (two and a half VCO cycles
+       after CLKOS2)
    * - B
      - EHXPLL_UR
      - 1
