@@ -160,13 +160,16 @@ capturing register, the period of the faster clock. nextpnr does not honour
 false paths, so these paths appear in its report as ordinary paths and each
 bound is checked against the routed delays.
 
-The routed figures come from two runs, and neither is the repository's own
-top level placed and routed. The first full-size run routed a netlist that
-had been edited outside the repository, and its report gives the worst path
-of each clock pair. The whole-design link runs 1 to 4 used a copy of the top
-level with the revised link ports and report only that the crossings on the
-snoop path stayed below 2.3 ns. The run of the tree's own top level stopped
-in placement. A row that no run measured says so.
+The routed delays are the smallest and largest worst path of each row over
+the six routed runs of the fifth full-size run (tree of commit 53dd547, seeds
+1 to 4 with the floorplan regions and seeds 1 and 2 without), read from their
+reports by ``scripts/check_crossings.py`` of this tree. ``make pnr-seed-N``
+writes the same table for its own run in ``summary.md``, one line for each
+direction of a row, and fails on a crossing over its bound or one that the
+plan does not list. That run's summaries still listed the SDRAM training
+result as an unlisted crossing, because its row was missing. The changes
+since that tree (the read data sample of the register access and the reset
+copies of the link clocks) have not been placed and routed.
 
 .. list-table::
    :header-rows: 1
@@ -183,190 +186,206 @@ in placement. A row that no run measured says so.
      - accepted flits, 114 bits
      - Gray-pointer FIFO in block RAM, 32 entries
      - 6.67
-     - 1.33 ns, worst of the pair (full-size run 1, edited netlist). Below
-       2.3 ns (link runs 1 to 4).
+     - 0.94 to 1.26 ns, pointers back 0.94 to 1.17 ns
    * - rx
      - eng
      - inbound time base ``TIME``, 32 bits
      - Gray-coded counter
      - 6.67
-     - as above
+     - 1.12 to 1.33 ns
    * - rx
      - eng
      - device-request credits received, 16 bits
      - Gray-coded counter
      - 6.67
-     - as above
+     - 1.12 to 1.32 ns
    * - rx
      - eng
      - error rate exceeded, training seen from the bridge
      - pulse synchronizers
      - 6.67
-     - as above
+     - 0.94 to 1.13 ns
    * - rx
      - eng
      - ``rx_clk`` alive, a toggle every four ``rx_clk`` cycles
      - two flip-flops
      - 6.67
-     - as above
+     - 0.76 to 1.38 ns
    * - rx
      - eng
      - receive status and counters, 105 bits
      - snapshot
      - 6.67
-     - as above
+     - 1.31 to 1.78 ns, acknowledge back 0.76 to 0.94 ns
    * - eng
      - rx
      - ``hold_off`` (refusal during an engine reset)
      - two flip-flops
      - 6.67
-     - not reported separately
+     - 0.78 to 0.97 ns
    * - eng
      - rx, tx
      - card reset and gearing reset
      - reset handshake that holds the request until the link clock answers
      - 6.67
-     - not reported separately
+     - into rx 0.92 to 0.98 ns, into tx 0.92 to 1.38 ns, answers back 0.94 to
+       1.35 ns, divider reset and clock stop 1.42 to 2.05 ns
    * - rx
      - tx
      - link events: ``ACK``, ``REPLAY`` and ``RESUME`` received, credits
        received, a ``REPLAY`` to send, the expected number
      - Gray-pointer FIFO, 16 entries
      - 6.67
-     - 1.22 ns (full-size run 1, edited netlist)
+     - 1.13 to 3.73 ns, pointers back 0.95 to 3.77 ns
    * - rx
      - tx
      - receiver trained, peer trained
      - two flip-flops
      - 6.67
-     - as above
+     - 1.26 to 3.65 ns
    * - tx
      - rx
      - answers sent, for the snoop budget, 16 bits
      - Gray-coded counter
      - 6.67
-     - 1.14 ns (full-size run 1, edited netlist)
+     - 0.94 to 3.82 ns
    * - tx
      - rx
      - transmit time base for the acceptance stamp, 16 bits
      - Gray-coded counter
      - 6.67
-     - as above
+     - 0.97 to 3.76 ns
    * - eng
      - tx
      - answers (64), completions (16), device requests (16), data chunks
        (16)
      - four Gray-pointer FIFOs in distributed RAM
      - 6.67
-     - 1.14 ns (full-size run 1, edited netlist). Below 2.3 ns (link runs 1
-       to 4).
+     - 0.97 to 1.40 ns, pointers back 1.17 to 1.46 ns
    * - eng
      - tx
      - response and host-request credits freed, 16 bits each
      - Gray-coded counters
      - 6.67
-     - as above
+     - 1.12 to 1.53 ns
    * - tx
      - eng
      - ``TX_REPLAYS``, ``SNOOPS``, ``SNOOP_LATENCY_MAX``, 87 bits
      - snapshot
      - 6.67
-     - not reported separately
+     - 1.40 to 1.83 ns, acknowledge back 0.77 to 0.98 ns
    * - usb
      - eng
      - register access (address, write data, read data)
-     - four-phase handshake, 256-cycle time-out on the ``usb_clk`` side
+     - four-phase handshake, 256-cycle time-out on the ``usb_clk`` side.
+       The read data is taken into a ``usb_clk`` register with no logic in
+       front of it, which the answer reads once the acknowledge has passed
+       its synchronizer.
      - 11.11
-     - 6.88 ns (full-size run 1, edited netlist)
+     - address and write data 8.17 to 9.35 ns, acknowledge back 0.92 to 1.35
+       ns. Read data 10.53 to 11.84 ns, over the bound on seeds 3 and 4 with
+       regions and seed 2 without, measured into the answer register through
+       its multiplexer. The sample register of this tree has not been routed.
    * - usb
      - eng
      - link reset and engine reset requests
      - pulse synchronizers
      - 11.11
-     - as above
+     - 1.12 to 1.42 ns
    * - eng
      - sdram
      - line requests (8 entries) and write beats (16 entries), per device
      - Gray-pointer FIFOs in distributed RAM
      - 8.33
-     - not measured. The out-of-context run of the SDRAM unit did not
-       compare them with the bound.
+     - 1.13 to 1.38 ns, pointers back 1.15 to 1.41 ns
    * - sdram
      - eng
      - read beats with their line, 144 bits, per device
      - Gray-pointer FIFO in block RAM, 16 entries
      - 8.33
-     - not measured
+     - 1.06 to 1.37 ns, pointers back 1.12 to 1.36 ns
    * - sdram
      - eng
      - close request around an SDRAM reset, and its acknowledge back
      - two flip-flops each way, per device
      - 8.33
-     - not measured
+     - 0.76 to 1.14 ns, acknowledge back 0.77 to 0.97 ns
    * - usb
      - sdram
      - SDRAM reset request
      - pulse synchronizer
      - 8.33
-     - not measured
+     - 0.77 to 1.29 ns
+   * - sdram
+     - usb
+     - SDRAM training result for ``SDRAM_TRAINING``: the tap of each device
+       and the two failure flags, 16 bits
+     - two flip-flops each bit. The value changes only while ``STATUS`` bit 3
+       is set, which is held until after training, so a read made while the
+       bit is clear sees the settled value.
+     - 8.33
+     - 1.16 to 1.40 ns
    * - eng, sdram, osc
      - usb
      - ``STATUS`` bits: link up, quiescing, sweeping, SDRAM initialising,
        reference lost, lock lost
      - two flip-flops each
      - 11.11, 8.33, 16.67
-     - not measured
+     - from eng 2.99 to 5.18 ns, from sdram 1.89 to 2.32 ns, from osc 0.93 to
+       1.13 ns
    * - usb
      - osc
      - card reset request, cause clear request (mask held stable while it
        is raised)
      - two flip-flops each
      - 16.67
-     - not measured
+     - 2.74 to 4.92 ns
    * - osc
      - usb
      - clear acknowledge
      - two flip-flops
      - 16.67
-     - not measured
+     - 0.92 to 1.11 ns
    * - CLKOUT
      - osc
      - reference present (CLKOUT divided by 16)
      - two flip-flops
      - 16.67
-     - not measured
+     - 1.47 to 2.66 ns
    * - PLL lock
      - osc
      - lock of PLL A and PLL B
      - two flip-flops
      - 20.0 (the 50 MHz constraint)
-     - not measured
+     - 3.36 to 4.43 ns
    * - osc
      - usb, eng, sdram
      - card reset
      - two flip-flops of each domain
      - period of the domain
-     - not measured
+     - into usb 0.93 to 1.27 ns, into eng 0.77 to 1.40 ns, into sdram 0.85 to
+       1.38 ns
 
    * - eng
      - rx, tx
      - trace freeze level, and each side's answer that it has stopped
      - two flip-flops each way
      - 6.67
-     - not measured
+     - into rx 0.77 to 1.13 ns, into tx 0.92 to 2.51 ns, answers back 0.91 to
+       1.25 ns
    * - eng
      - usb
      - trace frozen flag
      - two flip-flops, and four more ``usb_clk`` cycles before ``frozen``
        rises
      - 11.11
-     - not measured
+     - 0.92 to 1.57 ns
    * - rx, tx
      - usb
      - trace write positions, 10 bits each, and the filled flags
      - Gray-coded counters and two flip-flops
      - 16.67
-     - not measured
+     - from rx 1.10 to 1.38 ns, from tx 0.96 to 1.15 ns
    * - rx, tx
      - usb
      - trace entries, 144 bits, read through the block RAM's second port
@@ -423,7 +442,9 @@ units of a domain leave reset in the same cycle as each other.
    * - ``sdram_clk``
      - 2
      - synchronizer
-     - none. The sequencer adds the SDRAM reset phases.
+     - none. The sequencer adds the SDRAM reset phases, and after the
+       power-up wait it holds the controllers through a card reset instead
+       of resetting them (Card reset).
    * - ``rx_clk``, ``tx_clk``
      - 4 in ``eng_clk``, then the handshake, then 1
      - the link's own ``eng_clk`` copy, the reset handshake into the link
@@ -545,11 +566,11 @@ from one side of a crossing to the other.
 Card reset
 ~~~~~~~~~~
 
-The reference monitor holds the card reset from configuration for 4,096
-``osc_clk`` cycles (about 106 µs). It asserts it again when CLKOUT shows no
-edge for 32 cycles (about 0.8 µs), when either PLL loses lock, or on
-``RESET`` bit 0, and releases it 2,048 cycles (about 53 µs) after the last
-cause has gone. A missing reference also holds both PLLs in reset until 64
+The reference monitor holds the card reset from configuration until 4,096
+``osc_clk`` cycles (about 106 µs) after both PLLs have locked. It asserts it
+again when the divided CLKOUT shows no edge for 32 cycles (about 0.8 µs),
+when either PLL loses lock, or on ``RESET`` bit 0, and releases it 2,048
+cycles (about 53 µs) after the last cause has gone. A missing reference also holds both PLLs in reset until 64
 cycles after it returns. The reference loss and the lock loss are kept as
 sticky bits for ``STATUS``. Tracked state, the log and the traces are lost.
 
