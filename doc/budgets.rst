@@ -132,7 +132,11 @@ derived and added on top.
 The measured rows add up to 329.8 ns, which is exactly the worst clean snoop
 of the stage run, so one snoop met the worst phase of both crossings and of
 the flit boundary at once. The run's mean is 318 ns. The derived and
-estimated rows add 45.55 ns.
+estimated rows add 45.55 ns. The same run on the tree of commit
+``b91a42a``, with the registered snoop pick and the precomputed composer
+choice, gave every stage the same number of cycles, a worst clean snoop of
+328.8 ns (mean 318.9 ns) and ``SNOOP_LATENCY_MAX`` 333.3 ns, so the table
+stands. That run was made without lane skew only.
 
 The arbiter wait covers two passes, the pass that the arbiter chose in the
 cycle in which the snoop reached the head of its queue and a queued ``GO``
@@ -689,7 +693,8 @@ it:
 With every wait counted, only three SDRAM actions of a bank, the read's own
 included, fit in 512 flit times (3 x 158 = 474). Sixteen thread entries
 cannot be cut to three, because the threads' room flag must leave room for
-eight reservations taken in one cycle, so the pool is at least eight. A
+the eight reservations of the three cycles of picks that it has not yet
+seen, so the pool is at least eight. A
 bound for every case therefore needs the threads to take their reservations
 fewer at a time, with a pool of three, and that is not built. The known
 issues list the miss.
@@ -928,7 +933,9 @@ pins:
 
 That run used the pin clock at 4.167 ns. The phase of ``CLKOS3`` is a PLL
 setting and changes no cell or net, so the same paths apply to the shifted
-clock, although no routed run has been made with it. nextpnr does not model
+clock. The fifth full-size run routed the card with the pin clock at
+3.472 ns and met ``sdram_clk`` on all six of its runs (137.99 to 146.20 MHz),
+but its delays to the SDRAM I/O cells were not read out. nextpnr does not model
 the input buffer, the pad or the clock insertion at the I/O cells, which stay
 covered by the assumed figures above.
 
