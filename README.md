@@ -77,26 +77,37 @@ clean checks that caught them.
 | `model` | Murphi models (needs Debian's `rumur`) | no |
 | `model-runs` | full injection and clean-traffic runs of the C++ models | no |
 | `pnr-full`, `pnr-seeds` | full-size place and route with the floorplan, committed seed and three more, each with its summary | no |
+| `pnr-place-N` | placement alone on seed N with the floorplan, with the placer's timing estimate | no |
 | `link-ooc`, `link-ooc-seeds`, `engine-ooc`, `sdram-ooc`, `threads-ooc`, `cache-ooc`, `pattern-ooc`, `trace-ooc` | out-of-context timing of each unit | no |
 | `tb-full`, `tb-coverage`, `tb-netlist`, `tb-xcheck` | release runs of the testbench | no |
+| `tb-injection` | the injection and clean runs through the pins of the full suite, alone | no |
+| `latency-stages` | the snoop latency of each stage on the whole top level (not part of the release) | no |
 | `release` | every run above that is not in CI, side by side, after CI | no |
 
 ## Building the image
 
-You need the tools that the machine provides: yosys with `read_slang`, nextpnr-ecp5, ecppack,
-Verilator and Icarus Verilog. Make `build/` a link to a scratch folder if you want the results
-outside the checkout, then run:
+You need the tools that the machine provides: yosys 0.69 with `read_slang`, nextpnr-ecp5 0.11.1,
+ecppack, Verilator 5.046, Icarus Verilog 13 and Python 3. Every result goes into `build/`, which you
+can make a link to a scratch folder. Then run:
 
 ```
 make synth pack     # synthesis and packing with the real constraint file, about 10 minutes
-make pnr-full       # place and route on the committed seed, with the floorplan, then the bitstream
-make pnr-seeds      # the same on seeds 2 to 4, side by side
+make pnr-full       # place and route on the committed seed, then the bitstream, about an hour
+make pnr-seeds      # the same on seeds 2 to 4, three nextpnr runs side by side
 ```
 
-`make pnr-full` writes `build/flow/seed-1/mantelet.bit`, the routed netlist, nextpnr's report and
-`summary.md`, which gives the Fmax of every clock, the hold check, every crossing of the clock
-and reset plan against its bound, the routed lane delays and a placement picture. The target fails
-when a clock, a hold check or a crossing misses, but it still writes the summary.
+`make synth` writes the netlist, and `make pack` packs it for the device with
+`constraints/mantelet.lpf` and fails unless every port of the netlist has exactly one pin and every
+constrained clock exists. The constraint file is generated from the pin and clock tables of
+`doc/interface_pins.rst`. To move a pin, you edit the table and run `python3 scripts/make_lpf.py`,
+which checks every pin against the device database before it writes the file. `make
+check-constraints` fails when the committed file differs from a fresh one.
+
+`make pnr-full` places with the floorplan regions of the links and of the SDRAM and USB side
+(`doc/floorplan.rst`) and writes its results into `build/flow/seed-1/` (see Run outputs). The target
+fails when a clock, a hold check or a crossing misses, but it still writes the summary and the
+bitstream. Load a bitstream only from a run whose summary passes. No run of this tree has closed
+yet (see the known issues).
 
 ## Loading the card
 
@@ -107,35 +118,104 @@ image as an SVF file for any JTAG player:
 ecppack --compress --svf build/flow/seed-1/mantelet.svf build/flow/seed-1/mantelet.config
 ```
 
-After configuration the card waits for the 60 MHz clock of the USB bridge, locks both PLLs,
-initialises the SDRAMs, sweeps the state banks and trains the link. `STATUS` bit 0 shows the link up.
+The USB bridge must run in synchronous FIFO mode, because its 60 MHz CLKOUT is the card's only
+reference clock, and the card stays in reset without it. After configuration the card holds its
+reset until both PLLs have locked and 106 µs more. It then sweeps the state banks (91 µs),
+initialises and trains both SDRAMs, and trains the link with the bridge. The short top-level
+testbench measured the link and the engine ready about 200 µs after the start. Read `STATUS`
+(0x0004) until bit 0 (link up) is set and bits 2 (sweeping) and 3 (SDRAM initialising) are clear.
+Engine registers answer status 0x01 until the sweep has ended. `SDRAM_TRAINING` (0x0068) then gives
+the trained input delay tap of each device, and bits 17:16 flag a device whose training failed.
+
+## Reading and writing registers
+
+Every register access is a byte sequence on the USB FIFO:
+
+| Access | You send | The card answers |
+|---|---|---|
+| read | `52 AH AL` | a status byte and the value, `ST D3 D2 D1 D0` |
+| write | `57 AH AL D3 D2 D1 D0` | a status byte, `ST` |
+
+Status 0x00 means done, 0x01 that the domain behind the register was in reset and the access had no
+effect (answered after 256 `usb_clk` cycles, 4.3 µs), 0x02 that no register has that address, and
+0x03 an unknown command byte. A read always brings five bytes. You can send requests back to back,
+and the card takes each one after it has answered the one before. The interface document gives the
+register map (Register map) and the byte format (Register access).
+
+The `RESET` register (0x0003) starts a reset of one domain. The write is answered in every case,
+before a card or USB reset takes effect.
+
+| Bit | Reset | When it has ended |
+|---|---|---|
+| 0 | card: every register, the log, the traces and all tracked state are lost | as after configuration |
+| 1 | link: the lanes retrain, and tracked state and traffic are kept | `LINK_STATUS` (0x0020) bit 1 set again, `LINK_RESETS` one higher with cause 4 |
+| 2 | engine: the threads stop, the engine drains, and the banks are swept to untracked | `STATUS` bits 1 and 2 clear. `CONTROL` bit 0 reads 0, and the settings are kept |
+| 3 | SDRAM: both devices are initialised and trained again, and their contents are kept | `STATUS` bit 3 clear, about 70 µs |
+| 4 | USB: the register bus and the FIFO interface | 15 `usb_clk` cycles after the answer |
 
 ## Running the threads
 
-Every register access is a byte sequence on the USB FIFO: `52 AH AL` reads a register and is
-answered by a status byte and the 32-bit value, `57 AH AL D3 D2 D1 D0` writes one and is answered by
-the status byte (`doc/interface.rst`, Register access). A typical run:
+1. Read `ID` (0x0000), which gives 0x4D4E544C, and `BUILD` (0x0001), which gives 2.
+2. Write `SEED[t]`, `MIX[t]` and `LINES[t]` of each thread `t` (0x0008, 0x0010 and 0x0018 plus
+   `t`). A thread draws its operations from its seed alone (seed 0 stands for 0x2545F491), so the
+   same seeds give the same operations whatever the host does. `MIX` bits 7:0 (`READ_LIMIT`) and
+   15:8 (`WRITE_LIMIT`) divide the 256 values of a byte: below `READ_LIMIT` a read, below
+   `WRITE_LIMIT` a write, and otherwise a bias flip, so 0xC080 gives half reads, a quarter writes
+   and a quarter flips. `LINES` bits 15:0 (`LINE_BASE`) and 31:16 (`LINE_MASK`) place the thread:
+   its line is a random 16-bit value masked by `LINE_MASK` and added to `LINE_BASE`, so 0x00FF1000
+   keeps it on lines 0x1000 to 0x10FF. The settings take effect at the next start.
+3. Write `CONTROL` (0x0002) to 1 to start. `CONTROL` is written whole (bit 0 runs the threads, bit 1
+   freezes the traces, bit 2 enables `SNP_CUR`), so you write 5 to run with `SNP_CUR` enabled. A
+   start waits until every operation of the last run has ended.
+4. Read `OPERATIONS[t]` (0x0060 plus `t`, operations completed since the start) to follow the
+   threads, `SNOOPS` (0x0026) and `SNOOP_LATENCY_MAX` (0x0027, in `tx_clk` cycles of 6.67 ns, pin to
+   pin) for the host's snoops, and the link counters at 0x0020 to 0x0025.
+5. Write `CONTROL` with bit 0 clear to stop. The threads issue nothing new, and their open
+   operations still complete or time out.
 
-1. Read `ID` (0x0000), which gives 0x4D4E544C.
-2. Write `SEED[t]`, `MIX[t]` and `LINES[t]` of each thread (0x0008, 0x0010 and 0x0018 plus the
-   thread number). `MIX` bits 7:0 set the share of reads and bits 15:8 the share of reads and writes,
-   out of 256. `LINES` gives the base line and the mask of the thread's window.
-3. Write `CONTROL` (0x0002) bit 0 to start the threads. Bit 2 enables `SNP_CUR`.
-4. Read `OPERATIONS[t]` (0x0060 plus the thread) to see the threads progress, and `SNOOPS` and
-   `SNOOP_LATENCY_MAX` for the host's snoops.
-5. Clear bit 0 of `CONTROL` to stop. A new start waits until every open operation has ended.
+## Reading the violation log
 
-## Reading the violation log and the trace
+`VIOLATIONS[c]` (0x0030 plus the class, 1 to 8) counts every violation of its class, even one that
+the log had no room for. `LOG_COUNT` (0x0040) gives the whole entries waiting, up to 256, and
+`LOG_LOST` (0x0041) those discarded while the log was full. Read `LOG_POP` (0x0042) three times for
+each entry, word 0 first. The words give the class, the thread, the opcode, the state word before
+the pass, the line, the data header or tag, and the flit index or `TIME` (specification, Log and
+trace). An entry counts in `LOG_COUNT` until its third word has been read, and a read of an empty
+log returns zero. Write 1 to `LOG_CLEAR` (0x0043) to empty the log.
 
-`VIOLATIONS[c]` (0x0030 plus the class) counts each class. `LOG_COUNT` gives the entries waiting
-and `LOG_LOST` those discarded while the log was full. Read `LOG_POP` three times for each entry;
-the three words give the class, the thread, the opcode, the state word before the pass, the line,
-the data header or tag, and the flit index or `TIME` (specification, Log and trace).
+## Reading the frozen trace
 
-The first entry after a log clear freezes both traces, and `CONTROL` bit 1 freezes them on command.
-`TRACE_STATUS` (0x0050) bit 0 shows them frozen, with the write position of each. To read an entry,
-write its direction and number to `TRACE_SELECT` (0x0051), then read `TRACE_DATA` (0x0052 to 0x0056):
-four words of the flit and its 16-bit status. `LOG_CLEAR` empties the log and unfreezes the traces.
+Each link direction keeps a trace of its last 1,024 flits. The first log entry after a card reset or
+a log clear freezes both traces, and so does `CONTROL` bit 1 while it is set. Wait until
+`TRACE_STATUS` (0x0050) bit 0 shows them frozen, because a read of a running trace can return a
+half-written entry. Bits 25:16 and 13:4 of `TRACE_STATUS` give the receive and transmit write
+positions, each the entry that would have been written next, so once a trace has wrapped its oldest
+entry sits at the position and its newest just below it.
+
+To read an entry, write its direction (bit 12, 0 receive and 1 transmit) and number (bits 9:0) to
+`TRACE_SELECT` (0x0051), then read `TRACE_DATA` (0x0052 to 0x0056): flit bits 127:96, 95:64, 63:32
+and 31:0, and the 16-bit status (bit 15 accepted, or sequenced in the transmit trace, bit 14 CRC
+good, bits 13:0 the low bits of the flit index). An entry not written since the card reset reads as
+zero. `LOG_CLEAR` releases a freeze that an entry caused, and the traces run again unless `CONTROL`
+bit 1 is set.
+
+## Run outputs
+
+Each target writes into `build/`, and none of these files is committed.
+
+| Target | Writes |
+|---|---|
+| `synth` | `flow/mantelet.json` (netlist), `flow/synth.log`, `flow/synth_stat.txt` (cell counts) |
+| `pack` | `flow/pack.log`, with the device utilisation |
+| `cells` | `flow/cells.md`, LUT sites and RAM of every unit |
+| `pnr-seed-N` (`pnr-full` is seed 1, `pnr-seeds` seeds 2 to 4) | in `flow/seed-N/`: `summary.md` (Fmax and hold of every clock, every crossing of the clock and reset plan against its bound, the routed lane delays, the resources and the failures), `report.json` (worst path of every clock pair), `nextpnr.log`, `routed.json`, `mantelet.config`, `mantelet.bit`, `regions.json`, `nets.json`, `placement.png` and `time.txt` |
+| `pnr-place-N` | the same for placement alone, in `flow/place-N/` |
+| `tb-short`, `tb-full`, `tb-injection` | `tb/tb-short.md` (the results of every test) with `tb-short.log` and `tb-short.status`, and the same for the other two |
+| `tb-coverage` | `tb/coverage/merged.dat` and the annotated sources in `tb/coverage/annotated/`, and prints the line coverage against 90% |
+| `tb-netlist` | `tb/tb-netlist.md` and `tb/netlist/cells.log` |
+| `tb-xcheck` | `tb/xcheck/rtl.log` and `tb/xcheck/configured.log` |
+| `latency-stages` | `latency/skew0/stages.md` (the snoop latency of each stage) and `run.log`. `LATENCY_SKEW=N` skews the lanes by up to N bits |
+| `release` | `release/release.log` (the output of every run) and `release/record.md` (the figures of every run) |
 
 ## Status
 
