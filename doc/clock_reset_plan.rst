@@ -511,7 +511,8 @@ after the handshake.
      - 2
    * - ``rx_clk``
      - ``event_write_reset``
-     - write side of the link event FIFO, placed with the receive link
+     - write side of the link event FIFO, which is part of the transmit
+       link and placed in its region
      - 2
    * - ``tx_clk``
      - ``lane_reset``
@@ -539,7 +540,10 @@ after the handshake.
      - 265
 
 The loads are cell inputs in the out-of-context netlists of each direction
-(``make link-ooc-seeds``, counted by ``scripts/reset_fanout.py``). The
+(``make link-ooc-seeds``, counted by ``scripts/reset_fanout.py``). In the
+whole-card netlist of commit ``b91a42a`` (``make synth``) the receive
+``lane_reset`` drives 333 inputs and the transmit ``queue_reset`` 25, and
+every other copy the loads above. The
 SDRAM and USB domains keep a single synchronizer output, because none of
 their reset nets reaches five hundred loads (reset tree run record).
 
