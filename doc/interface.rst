@@ -327,9 +327,7 @@ Requests on one line always meet in that line's bank, where every
 operation takes exactly one pass and sees the word that the previous pass
 left. Where two passes can come in either order, the order is free, the
 bank records it, and the bit-exact model takes it from that record. The
-outcomes below follow from the specification. A rule marked *(not yet in
-the specification)* is the outcome that the RTL, the model and the testbench
-are built to until the specification states it.
+outcomes below follow from the specification.
 
 .. list-table::
    :header-rows: 1
