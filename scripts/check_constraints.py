@@ -112,6 +112,55 @@ def check_netlist(path, locate, frequency, errors):
             errors.append(f"{path}: clock net {name} is not in the netlist")
 
 
+# Bank voltage that each I/O standard needs
+IODB = Path("/usr/local/share/trellis/database/ECP5/LFE5U-85F/iodb.json")
+PACKAGE = "CABGA756"
+STANDARD_VCCIO = {"LVDS25": "2.5 V", "LVCMOS33": "3.3 V"}
+
+
+def check_banks(pins, banks, errors):
+    """The bank table of the pin plan against the pin table and the device's bonded pins."""
+    database = json.loads(IODB.read_text())
+    package = database["packages"][PACKAGE]
+    metadata = {(m["row"], m["col"], m["pio"]): m for m in database["pio_metadata"]}
+    last_column = max(site["col"] for site in package.values())
+
+    # Count the bonded pins and find the side of each bank
+    bonded, sides = {}, {}
+    for site in package.values():
+        bank = str(metadata[(site["row"], site["col"], site["pio"])]["bank"])
+        bonded[bank] = bonded.get(bank, 0) + 1
+        side = ("top" if site["row"] == 0 else "left" if site["col"] == 0
+                else "right" if site["col"] == last_column else "bottom")
+        sides.setdefault(bank, set()).add(side)
+
+    # Count the pins that the pin table takes in each bank, complements included
+    used, voltages = {}, {}
+    for row in pins:
+        taken = 2 if row["Complement"] else 1
+        used[row["Bank"]] = used.get(row["Bank"], 0) + taken
+        voltages.setdefault(row["Bank"], set()).add(STANDARD_VCCIO.get(row["I/O standard"], "?"))
+
+    listed = set()
+    for row in banks:
+        bank = row["Bank"]
+        where = f"bank table line {row['line']} (bank {bank})"
+        listed.add(bank)
+        if bank not in bonded:
+            errors.append(f"{where}: no such bank in {PACKAGE}")
+            continue
+        if row["Used"] != str(used.get(bank, 0)):
+            errors.append(f"{where}: {row['Used']} pins used, the pin table takes {used.get(bank, 0)}")
+        if row["Bonded"] != str(bonded[bank]):
+            errors.append(f"{where}: {row['Bonded']} pins bonded, the device has {bonded[bank]}")
+        if sides[bank] != {row["Side"]}:
+            errors.append(f"{where}: side {row['Side']}, the device puts it {', '.join(sorted(sides[bank]))}")
+        if bank in voltages and voltages[bank] != {row["VCCIO"]}:
+            errors.append(f"{where}: VCCIO {row['VCCIO']}, its pins need {', '.join(sorted(voltages[bank]))}")
+    for bank in sorted(set(used) - listed):
+        errors.append(f"bank table: bank {bank} holds {used[bank]} pins but has no row")
+
+
 # The device of the specification, as nextpnr names it
 DEVICE_OPTIONS = "--85k --package CABGA756 --speed 8"
 FORBIDDEN_OPTIONS = ("--timing-allow-fail", "--lpf-allow-unconstrained", "--freq", "--ignore-rel-clk")
@@ -142,14 +191,18 @@ def main():
     parser.add_argument("lpf", nargs="?", default=str(tables.ROOT / "constraints" / "mantelet.lpf"))
     parser.add_argument("--netlist", help="synthesized JSON netlist to check names against")
     parser.add_argument("--flow", help="make fragment of the flow to check its settings")
+    parser.add_argument("--pins", default=str(tables.PINS_DOCUMENT), help="pin plan with the pin, clock and bank tables")
     arguments = parser.parse_args()
 
     errors = []
     try:
-        print("check_constraints: reading the pin, clock and port tables")
-        pins = tables.pin_rows()
-        clocks = tables.clock_rows()
+        print("check_constraints: reading the pin, clock, bank and port tables")
+        pins = tables.pin_rows(arguments.pins)
+        clocks = tables.clock_rows(arguments.pins)
         check_ports(pins, errors)
+
+        print(f"check_constraints: comparing the bank table with the pins and {IODB}")
+        check_banks(pins, tables.bank_rows(arguments.pins), errors)
 
         print(f"check_constraints: reading {arguments.lpf}")
         locate, iobuf, frequency = read_lpf(arguments.lpf, errors)

@@ -53,6 +53,40 @@ def csv_table(path, caption):
     return rows
 
 
+def list_table(path, caption):
+    """Return the rows of the list-table with this caption, each a dict by the header cells."""
+    lines = Path(path).read_text().splitlines()
+    try:
+        start = lines.index(f".. list-table:: {caption}")
+    except ValueError:
+        raise TableError(f"{path}: no list-table '{caption}'")
+
+    entries = []
+    for number in range(start + 1, len(lines)):
+        line = lines[number]
+        if line.strip() and not line.startswith("   "):
+            break
+        row = re.match(r"^   \* - (.*)$", line)
+        cell = re.match(r"^     - ?(.*)$", line)
+        more = re.match(r"^       (\S.*)$", line)
+        if row:
+            entries.append(([row.group(1).strip()], number + 1))
+        elif cell and entries:
+            entries[-1][0].append(cell.group(1).strip())
+        elif more and entries:
+            entries[-1][0][-1] += " " + more.group(1)
+    if len(entries) < 2:
+        raise TableError(f"{path}: list-table '{caption}' has no rows")
+
+    header = entries[0][0]
+    rows = []
+    for cells, line_number in entries[1:]:
+        if len(cells) != len(header):
+            raise TableError(f"{path}:{line_number}: {len(cells)} cells, expected {len(header)}")
+        rows.append(dict(zip(header, cells), line=line_number))
+    return rows
+
+
 def pin_rows(path=PINS_DOCUMENT):
     """Pin table rows, each with its port bit name as the LPF writes it."""
     rows = csv_table(path, "Pins")
@@ -63,6 +97,10 @@ def pin_rows(path=PINS_DOCUMENT):
 
 def clock_rows(path=PINS_DOCUMENT):
     return csv_table(path, "Clocks")
+
+
+def bank_rows(path=PINS_DOCUMENT):
+    return list_table(path, "Pins used per bank")
 
 
 def port_widths(path=INTERFACE_DOCUMENT):

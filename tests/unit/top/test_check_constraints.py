@@ -10,6 +10,7 @@ ROOT = Path(__file__).resolve().parents[3]
 CHECK = ROOT / "scripts" / "check_constraints.py"
 GOOD = (ROOT / "constraints" / "mantelet.lpf").read_text()
 FLOW = (ROOT / "mk" / "flow.mk").read_text()
+PINS = (ROOT / "doc" / "interface_pins.rst").read_text()
 
 
 def replace(text, old, new):
@@ -37,8 +38,20 @@ FLOW_CASES = [
 ]
 
 
-def run(lpf, flow):
-    result = subprocess.run([sys.executable, str(CHECK), str(lpf), "--flow", str(flow)],
+# Faults in the bank table of the pin plan
+BANK_ROW = "   * - 6\n     - left\n     - 2.5 V\n     - 16\n     - 64\n"
+
+PINS_CASES = [
+    ("bank count of used pins wrong", lambda t: replace(t, "     - 3.3 V\n     - 46\n", "     - 3.3 V\n     - 48\n")),
+    ("bank voltage wrong", lambda t: replace(t, "   * - 7\n     - left\n     - 2.5 V", "   * - 7\n     - left\n     - 3.3 V")),
+    ("bank on the wrong side", lambda t: replace(t, "   * - 2\n     - right", "   * - 2\n     - left")),
+    ("bank row removed", lambda t: replace(t, BANK_ROW, "")),
+    ("bank table missing", lambda t: replace(t, ".. list-table:: Pins used per bank", ".. list-table:: Banks")),
+]
+
+
+def run(lpf, flow, pins):
+    result = subprocess.run([sys.executable, str(CHECK), str(lpf), "--flow", str(flow), "--pins", str(pins)],
                             capture_output=True, text=True)
     return result.returncode, result.stdout
 
@@ -48,11 +61,13 @@ def main():
     with tempfile.TemporaryDirectory() as folder:
         lpf = Path(folder) / "bad.lpf"
         flow = Path(folder) / "flow.mk"
+        pins = Path(folder) / "interface_pins.rst"
 
         # Check that the committed files pass
         lpf.write_text(GOOD)
         flow.write_text(FLOW)
-        status, output = run(lpf, flow)
+        pins.write_text(PINS)
+        status, output = run(lpf, flow, pins)
         if status == 0:
             passed += 1
             print("test_check_constraints: pass committed files accepted")
@@ -62,11 +77,13 @@ def main():
             print(output)
 
         # Check that every planted fault is rejected
-        for name, plant in LPF_CASES + FLOW_CASES:
+        for name, plant in LPF_CASES + FLOW_CASES + PINS_CASES:
             is_flow = (name, plant) in FLOW_CASES
-            lpf.write_text(GOOD if is_flow else plant(GOOD))
+            is_pins = (name, plant) in PINS_CASES
+            lpf.write_text(GOOD if is_flow or is_pins else plant(GOOD))
             flow.write_text(plant(FLOW) if is_flow else FLOW)
-            status, output = run(lpf, flow)
+            pins.write_text(plant(PINS) if is_pins else PINS)
+            status, output = run(lpf, flow, pins)
             reasons = [line for line in output.splitlines() if "FAIL" in line]
             if status != 0 and reasons:
                 passed += 1
