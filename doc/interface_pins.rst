@@ -107,7 +107,9 @@ data pin has an input delay that the controllers train.
 
 The table gives every pin. The complement column names the B pin of each
 LVDS pair, and the pair side of a single-ended pin is that of its I/O cell.
-The constraint file is generated from this table.
+The constraint file is generated from this table, and ``make
+check-constraints`` compares the bank table above with it and with the
+device database.
 
 .. csv-table:: Pins
    :header: "Port", "Bit", "Pin", "Bank", "I/O standard", "Pair side", "Complement"

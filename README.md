@@ -66,7 +66,7 @@ clean checks that caught them.
 | `threads-lint`, `threads-test`, `cache-lint`, `cache-test`, `pattern-lint`, `pattern-test`, `trace-lint`, `trace-test` | lint and unit tests of the threads, the cache and its helpers, and the traces | yes |
 | `lint` | Verilator lint of the whole design | yes |
 | `tb-short` | short top-level testbench | yes |
-| `check-constraints` | constraint file against the interface document's pin and clock tables | yes |
+| `check-constraints` | constraint file against the interface document's pin and clock tables, and the bank table against the pins and the device | yes |
 | `synth`, `pack` | `synth_ecp5` of the whole design and packing for the device with the real constraint file | yes |
 | `timeout-test`, `freeze-test`, `timeout-mutants`, `freeze-mutants` | the thread time-out at 4,095 and 4,096 flits and the trace freeze, and the operator mutants that they kill | yes |
 | `engine-cases` | every directed case of `tests/cases/` on the engine, the state RAM preloaded | yes |
