@@ -103,11 +103,11 @@ constrained clock exists. The constraint file is generated from the pin and cloc
 which checks every pin against the device database before it writes the file. `make
 check-constraints` fails when the committed file differs from a fresh one.
 
-`make pnr-full` places with the floorplan regions of the links and of the SDRAM and USB side
-(`doc/floorplan.rst`) and writes its results into `build/flow/seed-1/` (see Run outputs). The target
+`make pnr-full` places with the regions of `scripts/floorplan.py`, which the floorplan document
+describes, and writes its results into `build/flow/seed-1/` (see Run outputs). The target
 fails when a clock, a hold check or a crossing misses, but it still writes the summary and the
-bitstream. Load a bitstream only from a run whose summary passes. No run of this tree has closed
-yet (see the known issues).
+bitstream. Load a bitstream only from a run whose summary passes. No full-size run has met every
+clock yet (see the known issues).
 
 ## Loading the card
 
