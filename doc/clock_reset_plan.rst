@@ -320,9 +320,7 @@ copies of the link clocks) have not been placed and routed.
      - usb
      - SDRAM training result for ``SDRAM_TRAINING``: the tap of each device
        and the two failure flags, 16 bits
-     - two flip-flops each bit. The value changes only while ``STATUS`` bit 3
-       is set, which is held until after training, so a read made while the
-       bit is clear sees the settled value.
+     - snapshot handshake, so the 16 bits always arrive together
      - 8.33
      - 1.16 to 1.40 ns
    * - eng, sdram, osc

@@ -743,13 +743,16 @@ module mantelet_top
     .tx_position(trace_tx_position)
   );
 
-  // SDRAM training results into usb_clk; they change only while the SDRAM initialises
+  // SDRAM training results into usb_clk
   logic [15:0] training_seen;
 
-  cdc_bit_sync #(.WIDTH(16)) training_sync (
-    .clock(usb_clk),
-    .in({training_failed, delay_tap[1], delay_tap[0]}),
-    .out(training_seen)
+  cdc_snapshot #(.WIDTH(16)) training_sync (
+    .source_clock(sdram_clk),
+    .source_reset(card_reset_sdram),
+    .source_value({training_failed, delay_tap[1], delay_tap[0]}),
+    .destination_clock(usb_clk),
+    .destination_reset(card_reset_usb),
+    .destination_value(training_seen)
   );
 
   // Status bits into usb_clk
