@@ -17,6 +17,7 @@ constexpr uint64_t CREDIT_CYCLES = 4;
 AgentDevice::AgentDevice() : link_(true)
 {
     model_.set_generate(true);
+    model_.set_request_times(true);
     link_.set_credits(DEV_REQ_CREDITS, 0);
     link_.refuse = [this] {
         return snoops_accepted_ - answers_sent_ >= SNOOP_BUDGET || RX_FIFO_DEPTH - fifo_.size() < RX_FIFO_MARGIN;
@@ -26,6 +27,7 @@ AgentDevice::AgentDevice() : link_(true)
         rx.type = flit.type;
         rx.body = flit.body;
         rx.index = index;
+        rx.time = (uint32_t)link_.stats().good - 1;
         fifo_.push_back(rx);
         if (flit.type == FLIT_MSG)
             for (unsigned slot = 0; slot < 2; slot++) {
@@ -85,10 +87,15 @@ void AgentDevice::engine_cycle()
         }
     }
 
-    // One pass per bank
+    // One pass per bank. A time-out waits until every flit that arrived before its deadline has
+    // left the decoder.
     uint32_t time = (uint32_t)link_.stats().good;
+    uint32_t handed = time < 4 ? 0 : time - 4;
+    if (!decode_.empty()) handed = std::min(handed, decode_.front().second.time);
+    else if (!fifo_.empty()) handed = std::min(handed, fifo_.front().time);
     model_.cycle(cycle_);
     model_.inbound_time(time);
+    model_.set_deadline_time(handed);
     if (taps.time) taps.time(time);
     for (unsigned bank = 0; bank < BANKS; bank++) {
         Pass pass;
@@ -160,6 +167,10 @@ bool AgentDevice::compose(Flit& flit)
             message = requests_.front();
             requests_.pop_front();
             link_.take_credit(LinkEndpoint::credit_rsp);
+            if (message.opcode != OP_BIAS_HOST) {
+                model_.request_sent(message.tag, (uint32_t)link_.stats().good);
+                if (taps.request_sent) taps.request_sent(message.tag, (uint32_t)link_.stats().good);
+            }
             credit = link_.credits(LinkEndpoint::credit_rsp) > 0;
         }
         return message;

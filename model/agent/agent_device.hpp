@@ -15,6 +15,7 @@ struct DeviceTaps {
     std::function<void(const RxFlit&)> flit;
     std::function<void(const Pass&)> pass;
     std::function<void(const LogEntry&)> log;
+    std::function<void(unsigned, uint32_t)> request_sent;
 };
 
 class AgentDevice {

@@ -67,6 +67,8 @@ void AgentModel::card_reset()
     for (auto& queue : victim_ready_) queue.clear();
     for (auto& table : open_) table.fill(OpenRequest());
     for (auto& due : due_) due.clear();
+    start_.fill(0);
+    abandoned_.fill(Abandoned());
     for (auto& thread : threads_) {
         thread.running = false;
         thread.ops.clear();
@@ -186,6 +188,26 @@ void AgentModel::inbound_time(uint32_t time)
     time_known_ = true;
 }
 
+// A device request leaves with its credit, and its count starts
+void AgentModel::request_sent(unsigned tag, uint32_t time)
+{
+    event_++;
+    tag &= 0xFF;
+    start_[tag] = time;
+    ThreadState& state = threads_[tag >> 5];
+    uint32_t number = state.slot_low[tag & 31];
+    if (number >= state.ops.size() || state.ops[number].status != Status::open || state.ops[number].sent) {
+        report(format("request of tag %u leaves with no request waiting for its credit", tag));
+        return;
+    }
+    ThreadOp& op = state.ops[number];
+    if (time < op.request_index)
+        report(format("request of tag %u leaves at TIME %u, before its pass at %u", tag, time, op.request_index));
+    op.sent = true;
+    op.start = time;
+    if (request_times_) due_[bank_of(op.op.line)].insert({time + TIMEOUT_FLITS, tag});
+}
+
 // Accepted flits
 void AgentModel::flit(const RxFlit& rx)
 {
@@ -216,6 +238,7 @@ void AgentModel::flit(const RxFlit& rx)
         Inbound inbound;
         inbound.message = message;
         inbound.index = rx.index;
+        inbound.time = rx.time;
         inbound.slot = slot;
         switch (message.opcode) {
         case OP_SNP_DATA:
@@ -498,7 +521,8 @@ void AgentModel::pass_response(Inbound& inbound)
     if (generate_) output_.response_credits++;
     OpenRequest& entry = open_[bank][message.tag];
 
-    // Match the open request
+    // Match the open request. The card compares the low 16 bits of the flit's TIME with the start
+    // of the tag's latest request to leave.
     bool match = entry.valid && entry.line == message.line;
     if (match) {
         if (message.opcode == OP_GO_FLIP) match = entry.kind == OP_FLIP_REQ;
@@ -506,6 +530,19 @@ void AgentModel::pass_response(Inbound& inbound)
         else if (message.state == ST_E) match = entry.kind == OP_RD_SHARED || entry.kind == OP_RD_OWN;
         else match = false;
     }
+    bool late = request_times_ && (uint16_t)(inbound.time - start_[message.tag]) >= TIMEOUT_FLITS;
+    if (match && late) {
+        match = false;
+        counters_.late_responses++;
+    }
+
+    // A response in time must pass ahead of its request's time-out
+    const Abandoned& abandoned = abandoned_[message.tag];
+    if (!entry.valid && request_times_ && abandoned.valid && abandoned.line == message.line &&
+        inbound.time >= abandoned.start && inbound.time - abandoned.start < TIMEOUT_FLITS)
+        report(format("illegal order: the time-out of tag %u passed ahead of the %s of flit %u, which arrived at "
+                      "TIME %u before its deadline %u", message.tag, inbound_name(message.opcode), inbound.index,
+                      inbound.time, abandoned.start + TIMEOUT_FLITS));
 
     // Classify
     unsigned class_code = 0;
@@ -530,7 +567,7 @@ void AgentModel::pass_response(Inbound& inbound)
     if (!has_op) {
         report(format("open request tag %u has no open operation", message.tag));
     } else {
-        due_[bank].erase({state.ops[number].request_index + TIMEOUT_FLITS, message.tag});
+        if (state.ops[number].sent) due_[bank].erase({state.ops[number].start + TIMEOUT_FLITS, message.tag});
         counters_.grants++;
         counters_.grant_time_max = std::max<uint64_t>(counters_.grant_time_max, time_ - state.ops[number].request_index);
     }
@@ -651,10 +688,12 @@ void AgentModel::send_request(unsigned thread, uint32_t number, unsigned kind, u
     unsigned bank = bank_of(op.op.line);
     if (open_[bank][tag].valid) report(format("request tag %u sent while its entry is open", tag));
     open_[bank][tag] = {true, kind, op.op.line};
-    due_[bank].insert({index + TIMEOUT_FLITS, tag});
     op.status = Status::open;
     op.request_index = index;
     op.request_kind = kind;
+    op.sent = !request_times_;
+    op.start = index;
+    if (!request_times_) due_[bank].insert({index + TIMEOUT_FLITS, tag});
     threads_[thread].last_request[slot] = number;
     words_[op.op.line].busy = true;
     if (kind == OP_RD_SHARED || kind == OP_RD_OWN) tags_[set_of(op.op.line)].pinned = true;
@@ -911,15 +950,17 @@ void AgentModel::pass_timeout(const Pass& pass)
     if (!open) {
         // Late time-out of an answered request
         int64_t last = state.last_request[pass.slot];
-        if (last < 0 || pass.index < state.ops[last].request_index + TIMEOUT_FLITS ||
+        if (last < 0 || !state.ops[last].sent || pass.index < state.ops[last].start + TIMEOUT_FLITS ||
             bank_of(state.ops[last].op.line) != pass.bank)
             report(format("illegal order: %s with no request due", pass.text().c_str()));
         return;
     }
     ThreadOp& op = state.ops[number];
-    if (pass.index < op.request_index + TIMEOUT_FLITS)
-        report(format("illegal order: %s at index %u before the request of index %u is due", pass.text().c_str(),
-                      pass.index, op.request_index));
+    if (!op.sent)
+        report(format("illegal order: %s for a request that has not left", pass.text().c_str()));
+    else if (pass.index < op.start + TIMEOUT_FLITS)
+        report(format("illegal order: %s at index %u before the request of start %u is due", pass.text().c_str(),
+                      pass.index, op.start));
     if (bank_of(op.op.line) != pass.bank) {
         report(format("illegal order: %s for a request of bank %u", pass.text().c_str(), bank_of(op.op.line)));
         return;
@@ -929,9 +970,21 @@ void AgentModel::pass_timeout(const Pass& pass)
     uint16_t line = op.op.line;
     unsigned tag = (pass.thread << 5) | pass.slot;
     StateWord before = words_[line];
+
+    // Every response that arrived in time and has reached the bank passes first
+    if (request_times_ && op.sent)
+        for (Key key : queues_[pass.bank][(int)Channel::response]) {
+            const Inbound& response = inbound_.at(key);
+            if (response.message.tag == tag && response.message.line == line && response.time >= op.start &&
+                response.time - op.start < TIMEOUT_FLITS)
+                report(format("illegal order: %s passes ahead of the %s of flit %u, which arrived before its deadline",
+                              pass.text().c_str(), inbound_name(response.message.opcode), response.index));
+        }
+
     log(pass.bank, V_TIMEOUT, pass.thread, 0, before, line, 0, pass.index);
     open_[pass.bank][tag].valid = false;
-    due_[pass.bank].erase({op.request_index + TIMEOUT_FLITS, tag});
+    due_[pass.bank].erase({op.start + TIMEOUT_FLITS, tag});
+    abandoned_[tag] = {true, op.start, line};
     if (op.request_kind == OP_RD_SHARED || op.request_kind == OP_RD_OWN) unpin(line, "time-out");
     words_[line].busy = false;
     op.timed_out = true;
@@ -1199,8 +1252,8 @@ void AgentModel::finish()
     for (unsigned t = 0; t < THREADS; t++)
         for (size_t n = 0; n < threads_[t].ops.size(); n++) {
             const ThreadOp& op = threads_[t].ops[n];
-            if (op.status == Status::open && time_known_ && time_ >= op.request_index + TIMEOUT_FLITS + 512)
-                report(format("thread %u operation %zu request of index %u never timed out", t, n, op.request_index));
+            if (op.status == Status::open && op.sent && time_known_ && time_ >= op.start + TIMEOUT_FLITS + 512)
+                report(format("thread %u operation %zu request of start %u never timed out", t, n, op.start));
             if (op.status == Status::waiting)
                 report(format("thread %u operation %zu on line 0x%04x never took effect", t, n, op.op.line));
         }
@@ -1281,7 +1334,8 @@ bool AgentModel::schedule(unsigned bank, uint32_t accepted, Pass& pass)
 
     // Due time-outs
     pass.index = std::max(accepted, bank_index_[bank]);
-    if (!due_[bank].empty() && due_[bank].begin()->first <= pass.index) {
+    uint32_t reached = request_times_ ? std::min(pass.index, deadline_time_) : pass.index;
+    if (!due_[bank].empty() && due_[bank].begin()->first <= reached) {
         pass.kind = PassKind::timeout;
         pass.thread = due_[bank].begin()->second >> 5;
         pass.slot = due_[bank].begin()->second & 31;

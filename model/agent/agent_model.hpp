@@ -72,6 +72,7 @@ struct ModelCounters {
     uint64_t kept_turned_back = 0;      // other-line reads and writes turned back by a kept set
     uint64_t grants = 0;
     uint64_t grant_time_max = 0;        // TIME from a request pass to its GO or GO_FLIP pass
+    uint64_t late_responses = 0;        // responses that arrived at or past their deadline
     uint64_t decoder_passes = 0;
     uint64_t log_entries = 0;
     std::array<uint64_t, 9> violations{};
@@ -100,9 +101,15 @@ public:
     void set_waiting_rule(WaitingRule rule) { waiting_rule_ = rule; }
     void set_victim_keeps_set(bool keep) { victim_keeps_set_ = keep; }
 
+    // With request times on, the count of a device request starts when it leaves with its credit
+    // (request_sent), and a response whose flit arrived 4,096 or more after that start is late.
+    // Without them, the count starts at the pass and no response is late.
+    void set_request_times(bool known) { request_times_ = known; }
+
     // Inputs in time order
     void flit(const RxFlit& flit);
     void inbound_time(uint32_t time);
+    void request_sent(unsigned tag, uint32_t time);
     void pass(const Pass& pass);
 
     // Observations
@@ -133,6 +140,7 @@ public:
     bool schedule(unsigned bank, uint32_t accepted, Pass& pass);
     PassOutput take_output();
     void set_thread_limit(uint64_t operations) { thread_limit_ = operations; }
+    void set_deadline_time(uint32_t time) { deadline_time_ = time; }
     bool threads_idle() const;
     bool quiet() const;
     int64_t waiting_operation(unsigned thread, OpKind kind, uint16_t line) const;
@@ -145,6 +153,7 @@ private:
         Message message;
         Channel channel = Channel::snoop;
         uint32_t index = 0;
+        uint32_t time = 0;
         unsigned slot = 0;
         bool passed = false;
         bool data_ready = false;
@@ -160,6 +169,8 @@ private:
         Status status = Status::unpresented;
         uint32_t request_index = 0;
         unsigned request_kind = 0;
+        bool sent = false;          // the request has left with its credit
+        uint32_t start = 0;         // TIME at which its count starts
         bool timed_out = false;
         uint64_t retry_cycle = 0;   // generate mode
     };
@@ -242,6 +253,17 @@ private:
     std::array<ThreadState, THREADS> threads_;
     std::array<uint32_t, BANKS> bank_index_{};
     std::array<std::set<std::pair<uint32_t, unsigned>>, BANKS> due_;
+
+    // Start of each tag's latest request to leave, and the last request of each tag that timed out
+    struct Abandoned {
+        bool valid = false;
+        uint32_t start = 0;
+        uint16_t line = 0;
+    };
+    std::array<uint32_t, 256> start_{};
+    std::array<Abandoned, 256> abandoned_{};
+    bool request_times_ = false;
+    uint32_t deadline_time_ = 0;
 
     std::map<Key, Inbound> inbound_;
     std::array<std::array<std::deque<Key>, 3>, BANKS> queues_;

@@ -246,6 +246,7 @@ struct RxFlit {
     unsigned type = FLIT_MSG;
     u128 body = 0;
     uint32_t index = 0;
+    uint32_t time = 0;   // TIME when the flit arrived: the good flits received before it
 };
 
 }  // namespace mantelet

@@ -5,6 +5,7 @@
 #include <algorithm>
 #include <cstdio>
 #include <cstdlib>
+#include <deque>
 #include <fstream>
 #include <map>
 #include <sstream>
@@ -118,6 +119,12 @@ private:
     std::vector<Expectation> expectations_;
     std::map<uint64_t, int> event_lines_;
     bool victims_named_ = false;
+
+    // Device requests leave in pass order while the card holds a device-request credit
+    void send_requests();
+    unsigned credits_ = DEV_REQ_CREDITS;
+    size_t requests_seen_ = 0;
+    std::deque<Message> unsent_;
 };
 
 void CaseRun::collect()
@@ -125,10 +132,24 @@ void CaseRun::collect()
     PassOutput out = model_.take_output();
     answers_.insert(answers_.end(), out.answers.begin(), out.answers.end());
     messages_.insert(messages_.end(), out.messages.begin(), out.messages.end());
+    send_requests();
     lines_.insert(lines_.end(), out.lines.begin(), out.lines.end());
     log_.insert(log_.end(), out.log.begin(), out.log.end());
     log_.insert(log_.end(), out.checker_log.begin(), out.checker_log.end());
     log_.insert(log_.end(), out.decoder_log.begin(), out.decoder_log.end());
+}
+
+void CaseRun::send_requests()
+{
+    for (; requests_seen_ < messages_.size(); requests_seen_++) {
+        const Message& message = messages_[requests_seen_];
+        if (message.opcode >= OP_RD_SHARED && message.opcode <= OP_BIAS_HOST) unsent_.push_back(message);
+    }
+    while (credits_ > 0 && !unsent_.empty()) {
+        credits_--;
+        if (unsent_.front().opcode != OP_BIAS_HOST) model_.request_sent(unsent_.front().tag, model_.flits_fed());
+        unsent_.pop_front();
+    }
 }
 
 void CaseRun::do_pass(const Pass& pass)
@@ -157,6 +178,7 @@ void CaseRun::feed_flit(unsigned type, u128 body)
     rx.type = type;
     rx.body = body;
     rx.index = model_.flits_fed();
+    rx.time = rx.index;
     event_lines_[model_.events() + 1] = line_;
     model_.flit(rx);
     collect();
@@ -293,6 +315,15 @@ void CaseRun::event(const std::vector<std::string>& words)
             throw CaseError("snp_cur needs: snp_cur <enable|disable>");
         event_lines_[model_.events() + 1] = line_;
         model_.set_snp_cur_enable(words[1] == "enable");
+        return;
+    }
+
+    // A device-request credit returned by the host
+    if (verb == "credit") {
+        if (words.size() != 1) throw CaseError("credit takes no arguments");
+        event_lines_[model_.events() + 1] = line_;
+        credits_++;
+        send_requests();
         return;
     }
 
@@ -478,6 +509,7 @@ bool CaseRun::run()
         return false;
     }
     model_.set_generate(true);
+    model_.set_request_times(true);
     std::string text;
 
     // A case that places any victim pass places all of them

@@ -152,6 +152,7 @@ int main(int argc, char** argv)
     AgentModel checker;
     checker.set_victim_keeps_set(options.keep);
     checker.set_waiting_rule(options.waiting_rule);
+    checker.set_request_times(true);
     checker.set_threads(settings);
     checker.start_threads();
     uint64_t answers_seen = 0, passes_seen = 0, log_seen = 0;
@@ -170,6 +171,7 @@ int main(int argc, char** argv)
                 if (opcode >= OP_SNP_DATA && opcode <= OP_SNP_CUR) snoop_keys.insert(rx.index * 2ull + slot);
             }
         };
+        device.taps.request_sent = [&](unsigned tag, uint32_t time) { checker.request_sent(tag, time); };
         device.taps.time = [&](uint32_t time) {
             checker.inbound_time(time);
             if (events && time != last_time) std::fprintf(events, "time %u\n", time);

@@ -4,6 +4,7 @@
 #include "reference.hpp"
 
 #include <cstdlib>
+#include <deque>
 #include <fstream>
 #include <map>
 #include <sstream>
@@ -163,6 +164,11 @@ private:
     std::vector<Expect> expects_;
     std::map<uint64_t, int> event_lines_;
     bool victims_named_ = false;
+
+    // Device requests leave in pass order against the card's device-request credits
+    void send_requests();
+    unsigned credits_ = m::DEV_REQ_CREDITS;
+    std::deque<m::Message> unsent_;
 };
 
 void Case::pass(const m::Pass& pass)
@@ -178,11 +184,21 @@ void Case::pass(const m::Pass& pass)
         messages_.push_back(message);
         if (message.opcode == m::OP_RD_SHARED || message.opcode == m::OP_RD_OWN || message.opcode == m::OP_FLIP_REQ)
             request_line_[message.tag] = message.line;
+        if (message.opcode >= m::OP_RD_SHARED && message.opcode <= m::OP_BIAS_HOST) unsent_.push_back(message);
     }
+    send_requests();
     lines_.insert(lines_.end(), out.lines.begin(), out.lines.end());
     log_.insert(log_.end(), out.log.begin(), out.log.end());
     log_.insert(log_.end(), out.checker_log.begin(), out.checker_log.end());
     log_.insert(log_.end(), out.decoder_log.begin(), out.decoder_log.end());
+}
+
+void Case::send_requests()
+{
+    for (; credits_ > 0 && !unsent_.empty(); unsent_.pop_front()) {
+        credits_--;
+        if (unsent_.front().opcode != m::OP_BIAS_HOST) model_.request_sent(unsent_.front().tag, model_.flits_fed());
+    }
 }
 
 void Case::victims(unsigned bank)
@@ -203,6 +219,7 @@ void Case::feed(unsigned type, reference::u128 body)
     rx.type = type;
     rx.body = body;
     rx.index = model_.flits_fed();
+    rx.time = rx.index;
     event_lines_[model_.events() + 1] = line_;
     model_.flit(rx);
     m::PassOutput out = model_.take_output();
@@ -368,6 +385,14 @@ void Case::event(const Words& words)
         return;
     }
 
+    // Device-request credit from the host
+    if (verb == "credit" && words.size() == 1) {
+        event_lines_[model_.events() + 1] = line_;
+        credits_++;
+        send_requests();
+        return;
+    }
+
     // Tracker time-out
     if (verb == "timeout") {
         if (words.size() != 3) throw CaseError("timeout <t> slot=<n>");
@@ -502,6 +527,7 @@ bool Case::run()
         return false;
     }
     model_.set_generate(true);
+    model_.set_request_times(true);
     std::string failure;
 
     // A case that places any victim pass places all of them
