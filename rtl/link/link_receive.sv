@@ -357,16 +357,22 @@ module link_receive
   // Push accepted flits straight from the act cycle. The decided frame holds through that cycle,
   // because the next flit is decided a cycle later.
   logic         push;
-  logic [113:0] push_word;
+  logic [129:0] push_word;
   logic         fifo_reset_write;
+  logic [15:0]  time_local;
 
   // Date the stamp back by the lane skew, so that the latency runs from the earliest lane.
   logic [15:0] stamp_spread;
 
   always_ff @(posedge rx_clk) stamp_spread <= stamp - 16'(lane_spread);
 
+  // Count the good flits beside TIME, so that each accepted flit carries the TIME that it arrived at
+  always_ff @(posedge rx_clk)
+    if (rx_reset) time_local <= '0;
+    else if (good) time_local <= time_local + 16'd1;
+
   assign push      = accept;
-  assign push_word = {kind, decide_frame[111:16], stamp_spread};
+  assign push_word = {time_local, kind, decide_frame[111:16], stamp_spread};
 
   // Push link events
   always_ff @(posedge rx_clk) begin
@@ -396,12 +402,12 @@ module link_receive
   end
 
   // Flit FIFO to the engine
-  logic [113:0] read_word;
+  logic [129:0] read_word;
   logic [31:0]  index;
 
   assign fifo_reset_write = rx_reset;
 
-  cdc_async_fifo #(.WIDTH(114), .DEPTH(32), .BLOCK_RAM(1'b1)) flit_fifo (
+  cdc_async_fifo #(.WIDTH(130), .DEPTH(32), .BLOCK_RAM(1'b1)) flit_fifo (
     .write_clock(rx_clk), .write_reset(fifo_reset_write), .write_valid(push), .write_ready(fifo_ready),
     .write_data(push_word), .write_free(flit_free),
     .read_clock(eng_clk), .read_reset(eng_reset), .read_valid(flit_valid), .read_ready(flit_ready),
@@ -412,7 +418,8 @@ module link_receive
     if (eng_reset) index <= '0;
     else if (flit_valid && flit_ready) index <= index + 32'd1;
 
-  assign flit = '{kind: read_word[113:112], body: read_word[111:16], index: index, stamp: read_word[15:0]};
+  assign flit = '{arrival: read_word[129:114], kind: read_word[113:112], body: read_word[111:16], index: index,
+                  stamp: read_word[15:0]};
 
   // Inbound time base, every good flit since the card reset
   cdc_gray_count #(.WIDTH(32)) time_crossing (

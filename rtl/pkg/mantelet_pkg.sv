@@ -74,7 +74,10 @@ package mantelet_pkg;
   } message_t;
 
   // streams between units
+  // The arrival is the low bits of TIME as the flit arrived, and goes first so that the other fields
+  // keep their places in the word.
   typedef struct packed {
+    logic [15:0] arrival;
     logic [1:0]  kind;
     logic [95:0] body;
     logic [31:0] index;

@@ -169,6 +169,8 @@ def translate(path):
                     commands.append(f"C {address:04x} {version:03x} {writer:x} {int(corrupt)}")
             elif verb == "flit" and len(words) == 3 and words[1] == "idle":
                 commands.append(f"I {number(words[2])}")
+            elif verb == "credit" and len(words) == 1:
+                commands.append("R")
             elif verb == "snp_cur" and len(words) == 2 and words[1] in ("enable", "disable"):
                 commands.append(f"S {int(words[1] == 'enable')}")
             elif verb == "op":

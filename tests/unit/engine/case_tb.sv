@@ -28,6 +28,7 @@ module case_tb;
   logic       log_valid;
   log_entry_t log_entry;
   logic       snp_cur_enable = 1'b0;
+  logic       credit_return = 1'b0;
   logic [7:0] cache_room = '1;
   logic       sweeping;
   logic       cache_sweep_request;
@@ -67,7 +68,7 @@ module case_tb;
     .rsp_credit_free     (rsp_credit_free),
     .req_credit_free     (req_credit_free),
     .write_credit_free   (1'b0),
-    .dev_req_credit      (1'b0),
+    .dev_req_credit      (credit_return),
     .log_valid           (log_valid),
     .log_ready           (1'b1),
     .log_entry           (log_entry),
@@ -150,6 +151,7 @@ module case_tb;
       automatic rx_flit_t next = flits[0];
       next.index = accepted;
       next.stamp = 16'(accepted);
+      next.arrival = 16'(accepted);
       flit <= next;
     end
     for (int b = 0; b < BANKS; b++) begin
@@ -443,7 +445,7 @@ module case_tb;
           end
           "I": begin
             void'($fscanf(file, "%d", a));
-            for (int i = 0; i < a; i++) flits.push_back('{kind: FLIT_MSG, body: '0, index: '0, stamp: '0});
+            for (int i = 0; i < a; i++) flits.push_back('{arrival: '0, kind: FLIT_MSG, body: '0, index: '0, stamp: '0});
             settle();
           end
           "C": begin
@@ -460,6 +462,13 @@ module case_tb;
           "S": begin
             void'($fscanf(file, "%d", a));
             snp_cur_enable = a[0];
+          end
+          "R": begin
+            @(negedge clock);
+            credit_return = 1'b1;
+            @(negedge clock);
+            credit_return = 1'b0;
+            settle();
           end
           "O": begin
             void'($fscanf(file, "%d %d %h", a, b, c));
