@@ -49,6 +49,10 @@ module engine_core
   output cache_action_t [BANKS-1:0]   cache_action,
   output logic [BANKS-1:0]            result_valid,
   output thread_result_t [BANKS-1:0]  thread_result,
+  output logic                        request_sent_valid,
+  output logic [7:0]                  request_sent_tag,
+  output logic [15:0]                 request_sent_time,
+  output logic [15:0]                 deadline_time,
   output logic                        chunk_in_valid,
   output logic [2:0]                  chunk_in_index,
   output logic [15:0]                 chunk_in_line,
@@ -86,6 +90,10 @@ module engine_core
   logic              decoder_log_ready;
   engine_log_t       decoder_log;
   logic [31:0]       flit_index;
+  logic              sent_near, sent_back;
+  logic [7:0]        sent_tag_near, sent_tag_back;
+  logic [15:0]       sent_time_near, sent_time_back;
+  logic [15:0]       handed_time;
 
   engine_decoder decoder (
     .clock          (clock),
@@ -98,6 +106,11 @@ module engine_core
     .flit           (flit),
     .route          (decoded),
     .flit_index     (flit_index),
+    .sent_valid     (sent_back),
+    .sent_tag       (sent_tag_back),
+    .sent_time      (sent_time_back),
+    .inbound_time   (inbound_time[15:0]),
+    .handed_time    (handed_time),
     .snoop_freed    (snoop_freed_back),
     .response_freed (response_freed_back),
     .log_valid      (decoder_log_valid),
@@ -240,8 +253,9 @@ module engine_core
       // Leave the fields of a channel without a message as they fall, because its valid is low
       snoop_next     = '{opcode: word.slot[0].opcode[1:0], line: word.slot[0].line[15:3],
                          index: word.index, stamp: word.stamp};
-      response_next  = '{flip: word.slot[0].opcode == OP_GO_FLIP, state: word.slot[0].state,
-                         tag: word.slot[0].tag, line: word.slot[0].line[15:3], index: word.index};
+      response_next  = '{late: word.slot[0].late, flip: word.slot[0].opcode == OP_GO_FLIP,
+                         state: word.slot[0].state, tag: word.slot[0].tag, line: word.slot[0].line[15:3],
+                         index: word.index};
       host_next      = '{write: word.slot[0].opcode == OP_MEM_WR, state: word.slot[0].state,
                          tag: word.slot[0].tag, line: word.slot[0].line[15:3], index: word.index};
       for (int s = 0; s < 2; s++)
@@ -255,8 +269,9 @@ module engine_core
             CHANNEL_RESPONSE: begin
               response_found = 1'b1;
               response_first = s == 0;
-              response_next  = '{flip: word.slot[s].opcode == OP_GO_FLIP, state: word.slot[s].state,
-                                 tag: word.slot[s].tag, line: word.slot[s].line[15:3], index: word.index};
+              response_next  = '{late: word.slot[s].late, flip: word.slot[s].opcode == OP_GO_FLIP,
+                                 state: word.slot[s].state, tag: word.slot[s].tag,
+                                 line: word.slot[s].line[15:3], index: word.index};
             end
             default: begin
               host_found = 1'b1;
@@ -489,8 +504,40 @@ module engine_core
     .message_valid  (message_valid),
     .message_ready  (message_ready),
     .message        (message),
-    .dev_req_credit (dev_req_credit)
+    .dev_req_credit (dev_req_credit),
+    .inbound_time   (inbound_time[15:0]),
+    .sent_valid     (request_sent_valid),
+    .sent_tag       (request_sent_tag),
+    .sent_time      (request_sent_time)
   );
+
+  // Carry each request's start to the decoder, in two steps across the die. A response cannot
+  // arrive before its request has reached the host, so the delay decides nothing.
+  always_ff @(posedge clock)
+    if (decoder_reset) begin
+      sent_near <= 1'b0;
+      sent_back <= 1'b0;
+    end else begin
+      sent_near      <= request_sent_valid;
+      sent_tag_near  <= request_sent_tag;
+      sent_time_near <= request_sent_time;
+      sent_back      <= sent_near;
+      sent_tag_back  <= sent_tag_near;
+      sent_time_back <= sent_time_near;
+    end
+
+  // Delay the decoder's reference by the crossbar and the bank's own queue register and write, so
+  // that a flit reported handed on has its responses in their queues before a tracker sees it
+  localparam int DEADLINE_DELAY = CROSSBAR_STAGES + 2;
+
+  logic [15:0] deadline_delay [DEADLINE_DELAY];
+
+  always_ff @(posedge clock) begin
+    deadline_delay[0] <= handed_time;
+    for (int d = 1; d < DEADLINE_DELAY; d++) deadline_delay[d] <= deadline_delay[d-1];
+  end
+
+  assign deadline_time = deadline_delay[DEADLINE_DELAY-1];
 
   // Return a credit for every response and MEM_RD that leaves its queue, and for every MEM_WR
   // whose data the cache has released

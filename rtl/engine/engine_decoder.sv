@@ -17,6 +17,13 @@ module engine_decoder
   output crossbar_t   route,
   output logic [31:0] flit_index,
 
+  // device requests as they leave with their credits, and the deadline reference of the trackers
+  input  logic        sent_valid,
+  input  logic [7:0]  sent_tag,
+  input  logic [15:0] sent_time,
+  input  logic [15:0] inbound_time,
+  output logic [15:0] handed_time,
+
   input  logic [7:0]  snoop_freed,
   input  logic [7:0]  response_freed,
 
@@ -71,6 +78,22 @@ module engine_decoder
   assign flit_index = input_flit.index;
 
   // ---------------------------------------------------------------------------------------------
+  // Request starts
+  //
+  // Keep the TIME at which each tag's latest request left. A response is late when its flit
+  // arrived 4,096 or more after that start, and the bank then treats it as stray.
+
+  (* ram_style = "distributed" *) logic [15:0] start_table [256];
+  logic [15:0] slot_start [2];
+  logic        slot_late [2];
+
+  initial
+    for (int t = 0; t < 256; t++) start_table[t] = '0;
+
+  always_ff @(posedge clock)
+    if (sent_valid) start_table[sent_tag] <= sent_time;
+
+  // ---------------------------------------------------------------------------------------------
   // Slot decode
 
   message_t slot_message [2];
@@ -81,6 +104,12 @@ module engine_decoder
 
   assign slot_message[0] = input_flit.body[95:48];
   assign slot_message[1] = input_flit.body[47:0];
+
+  always_comb
+    for (int s = 0; s < 2; s++) begin
+      slot_start[s] = start_table[slot_message[s].tag];
+      slot_late[s]  = (input_flit.arrival - slot_start[s]) >= 16'(TIMEOUT_FLITS);
+    end
 
   always_comb
     for (int s = 0; s < 2; s++) begin
@@ -99,6 +128,7 @@ module engine_decoder
           end
           OP_GO, OP_GO_FLIP: begin
             slot_route[s].valid   = 1'b1;
+            slot_route[s].late    = slot_late[s];
             slot_route[s].channel = CHANNEL_RESPONSE;
           end
           OP_MEM_RD, OP_MEM_WR: begin
@@ -161,6 +191,7 @@ module engine_decoder
   logic        pending_announce;
   short_index_t held_index;
   logic [15:0] held_stamp;
+  logic [15:0] held_time;
 
   route_t      issue_route [2];
   logic        issue_reserved [2];
@@ -205,7 +236,24 @@ module engine_decoder
       pending_announce <= slot_announce[1];
       held_index       <= input_flit.index[INDEX_BITS-1:0];
       held_stamp       <= input_flit.stamp;
+      held_time        <= input_flit.arrival;
     end
+
+  // Report the TIME of the oldest accepted flit that has not left the decoder. With none inside,
+  // report TIME less four flits, which covers the skew between the FIFO's pointer crossing and
+  // the crossing of TIME. A time-out waits for this reference, so that every response that
+  // arrived before its deadline is in its bank's queue ahead of the time-out.
+  always_ff @(posedge clock)
+    if (reset)
+      handed_time <= '0;
+    else if (pending_valid)
+      handed_time <= held_time;
+    else if (input_valid)
+      handed_time <= input_flit.arrival;
+    else if (flit_valid)
+      handed_time <= flit.arrival;
+    else
+      handed_time <= inbound_time - 16'd4;
 
   always_ff @(posedge clock)
     if (reset) begin

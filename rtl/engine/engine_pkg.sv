@@ -31,9 +31,11 @@ package engine_pkg;
   localparam logic [1:0] CHANNEL_RESPONSE = 2'd1;
   localparam logic [1:0] CHANNEL_HOST     = 2'd2;
 
-  // one decoded message on the crossbar
+  // one decoded message on the crossbar. A response is late when its flit arrived at or past the
+  // deadline of its tag's latest request to leave.
   typedef struct packed {
     logic       valid;
+    logic       late;
     logic [1:0] channel;
     logic [3:0] opcode;
     logic [7:0] tag;
@@ -58,6 +60,7 @@ package engine_pkg;
   } snoop_entry_t;
 
   typedef struct packed {
+    logic                  late;
     logic                  flip;
     logic [1:0]            state;
     logic [7:0]            tag;

@@ -41,6 +41,10 @@ module mantelet_engine
   input  thread_op_t [BANKS-1:0]      thread_op,
   output logic [BANKS-1:0]            result_valid,
   output thread_result_t [BANKS-1:0]  thread_result,
+  output logic                        request_sent_valid,
+  output logic [7:0]                  request_sent_tag,
+  output logic [15:0]                 request_sent_time,
+  output logic [15:0]                 deadline_time,
 
   // device cache
   output logic [BANKS-1:0]            cache_valid,
@@ -91,6 +95,10 @@ module mantelet_engine
     .cache_action        (cache_action),
     .result_valid        (result_valid),
     .thread_result       (thread_result),
+    .request_sent_valid  (request_sent_valid),
+    .request_sent_tag    (request_sent_tag),
+    .request_sent_time   (request_sent_time),
+    .deadline_time       (deadline_time),
     .chunk_in_valid      (chunk_in_valid),
     .chunk_in_index      (chunk_in_index),
     .chunk_in_line       (chunk_in_line),

@@ -14,7 +14,13 @@ module request_encoder
   output logic                  message_valid,
   input  logic                  message_ready,
   output message_t              message,
-  input  logic                  dev_req_credit
+  input  logic                  dev_req_credit,
+
+  // each request that leaves with a credit, and TIME as it leaves
+  input  logic [15:0]           inbound_time,
+  output logic                  sent_valid,
+  output logic [7:0]            sent_tag,
+  output logic [15:0]           sent_time
 );
 
   logic       merged_valid;
@@ -51,6 +57,16 @@ module request_encoder
     .out_ready (message_ready),
     .out_data  (message)
   );
+
+  // Start the count of a request as it takes its credit. BIAS_HOST has no time-out.
+  always_ff @(posedge clock)
+    if (reset)
+      sent_valid <= 1'b0;
+    else begin
+      sent_valid <= gate_valid && gate_ready && merged.opcode != OP_BIAS_HOST;
+      sent_tag   <= merged.tag;
+      sent_time  <= inbound_time;
+    end
 
   // Count credits, holding the count at its top against a host that returns too many
   always_ff @(posedge clock)

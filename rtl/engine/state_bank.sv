@@ -55,7 +55,9 @@ module state_bank
 
   typedef logic [LINE_INDEX-1:0] line_t;
 
+  // The late flag goes first so that the pass record keeps its field positions for the testbench
   typedef struct packed {
+    logic        late;             // the grant's flit arrived at or past its request's deadline
     pass_kind_t  kind;
     logic        attached;         // a snoop that carries an earlier grant of its line
     line_t       line;
@@ -93,6 +95,7 @@ module state_bank
   } log_pair_t;
 
   typedef struct packed {
+    logic        late;
     logic        flip;
     logic [1:0]  state;
     logic [7:0]  tag;
@@ -370,7 +373,7 @@ module state_bank
   // Store the grant's fields, and a copy of its line for the arbiter to read at the head
   always_ff @(posedge clock)
     if (response_valid) begin
-      response_memory[response_write[3:0]] <= '{flip: response.flip, state: response.state,
+      response_memory[response_write[3:0]] <= '{late: response.late, flip: response.flip, state: response.state,
                                                 tag: response.tag, index: response.index};
       response_lines[response_write[3:0]]  <= response.line;
     end
@@ -742,6 +745,7 @@ module state_bank
       f_pass.tag   <= grant.tag;
       f_pass.state <= grant.state;
       f_pass.flip  <= grant.flip;
+      f_pass.late  <= grant.late;
     end
     f_from_w  <= m_valid && m_pass.line == r_pass.line;
     f_from_h1 <= w_valid && w_line == r_pass.line;
@@ -950,7 +954,7 @@ module state_bank
       kind_match = entry_kind == OPEN_SHARED;
     else if (m_pass.state == ST_E)
       kind_match = entry_kind == OPEN_SHARED || entry_kind == OPEN_OWN;
-    granted = entry_valid && entry_line && kind_match;
+    granted = entry_valid && entry_line && kind_match && !m_pass.late;
   end
 
   assign untracked      = word.host == HOST_U;
