@@ -10,7 +10,10 @@ module thread_array
   input  logic [7:0][31:0]            seed,
   input  logic [7:0][15:0]            mix,
   input  logic [7:0][31:0]            lines,
-  input  logic [31:0]                 inbound_time,
+  input  logic [15:0]                 deadline_time,
+  input  logic                        request_sent_valid,
+  input  logic [7:0]                  request_sent_tag,
+  input  logic [15:0]                 request_sent_time,
   output logic                        threads_idle,
 
   // banks
@@ -109,7 +112,10 @@ module thread_array
       .seed            (seed[t]),
       .mix             (mix[t]),
       .lines           (lines[t]),
-      .inbound_time    (inbound_time[15:0]),
+      .deadline_time   (deadline_time),
+      .request_sent_valid,
+      .request_sent_tag,
+      .request_sent_time,
       .result_valid,
       .thread_result,
       .result_hot,

@@ -14,7 +14,10 @@ module thread_tracker
   input  logic [31:0]                seed,
   input  logic [15:0]                mix,
   input  logic [31:0]                lines,
-  input  logic [15:0]                inbound_time,
+  input  logic [15:0]                deadline_time,
+  input  logic                       request_sent_valid,
+  input  logic [7:0]                 request_sent_tag,
+  input  logic [15:0]                request_sent_time,
 
   // results as they leave the banks
   input  logic [BANKS-1:0]           result_valid,
@@ -160,8 +163,6 @@ module thread_tracker
   logic [7:0]            own_group;
   logic [3:0]            own_member;
   logic                  own_retry;
-  logic                  own_waits;
-  logic [4:0]            own_slot;
   slots_t                own_hot;
   logic [3:0]            done_count;
   slots_t                ended;       // DONE, WAITING or ABANDONED
@@ -202,16 +203,12 @@ module thread_tracker
       own_group   <= '0;
       own_member  <= '0;
       own_retry   <= 1'b0;
-      own_waits   <= 1'b0;
-      own_slot    <= '0;
       done_count  <= '0;
     end else begin
       done_seen   <= done_arriving;
       own_group   <= own_arriving ? 8'(1) << own_slot_arriving[4:2] : '0;
       own_member  <= 4'(1) << own_slot_arriving[1:0];
       own_retry   <= own_outcome_arriving == RESULT_RETRY;
-      own_waits   <= own_arriving && own_outcome_arriving == RESULT_WAITING;
-      own_slot    <= own_slot_arriving;
       done_count  <= done_total;
     end
 
@@ -503,9 +500,12 @@ module thread_tracker
   // ---------------------------------------------------------------------------------------------
   // Time stamps of waiting requests
 
-  // Write the stamp as the request starts waiting. The scan reads a slot only once it is waiting,
-  // a cycle after the write.
+  // Write the stamp as the request leaves with its credit, which can be before or after the
+  // WAITING outcome arrives. The scan checks a slot only once it is waiting and sent, a cycle after
+  // the write.
   (* ram_style = "block" *) logic [15:0] stamp_table [SLOTS];
+  slots_t      sent;
+  logic        sent_mine;
   logic [4:0]  scan_slot;
   slots_t      scan_hot;
   slots_t      check_hot;
@@ -516,8 +516,17 @@ module thread_tracker
   logic [15:0] elapsed;
   logic        found_due;
 
+  assign sent_mine = request_sent_valid && request_sent_tag[7:5] == THREAD;
+
   always_ff @(posedge clock)
-    if (own_waits) stamp_table[own_slot] <= inbound_time;
+    if (sent_mine) stamp_table[request_sent_tag[4:0]] <= request_sent_time;
+
+  // Clear the flag as a new operation takes the slot
+  always_ff @(posedge clock)
+    if (reset)
+      sent <= '0;
+    else
+      sent <= (sent & ~(pick_new ? next_hot : '0)) | (sent_mine ? slots_t'(1) << request_sent_tag[4:0] : '0);
 
   always_ff @(posedge clock)
     read_stamp <= stamp_table[scan_slot];
@@ -535,13 +544,14 @@ module thread_tracker
       scan_slot   <= scan_slot + 1'b1;
       scan_hot    <= {scan_hot[SLOTS-2:0], scan_hot[SLOTS-1]};
       check_hot   <= {check_hot[SLOTS-2:0], check_hot[SLOTS-1]};
-      read_ok     <= |(scan_hot & waiting);
+      read_ok     <= |(scan_hot & waiting & sent);
       check_ok    <= read_ok;
       check_stamp <= read_stamp;
     end
 
-  assign elapsed   = inbound_time - check_stamp;
-  assign found_due = check_ok && elapsed >= 16'(TIMEOUT_FLITS);
+  // The reference can lag the start, so a negative difference is not yet due
+  assign elapsed   = deadline_time - check_stamp;
+  assign found_due = check_ok && !elapsed[15] && elapsed >= 16'(TIMEOUT_FLITS);
 
   // ---------------------------------------------------------------------------------------------
   // Slot states

@@ -508,6 +508,12 @@ module mantelet_top
   // written the line and released its buffer
   assign write_credit_free = completion_valid && completion_ready && completion.opcode == OP_CMP;
 
+  // Device requests as they leave, and the reference that the trackers' time-outs wait for
+  logic        request_sent_valid;
+  logic [7:0]  request_sent_tag;
+  logic [15:0] request_sent_time;
+  logic [15:0] deadline_time;
+
   mantelet_engine engine (
     .eng_clk(eng_clk),
     .eng_reset(eng_unit_reset[ENG_ENGINE]),
@@ -535,6 +541,10 @@ module mantelet_top
     .thread_op(thread_op),
     .result_valid(result_valid),
     .thread_result(thread_result),
+    .request_sent_valid(request_sent_valid),
+    .request_sent_tag(request_sent_tag),
+    .request_sent_time(request_sent_time),
+    .deadline_time(deadline_time),
     .cache_valid(cache_valid),
     .cache_action(cache_action),
     .cache_free(cache_free),
@@ -576,7 +586,10 @@ module mantelet_top
     .seed(seed_word),
     .mix(mix_word),
     .lines(lines_word),
-    .inbound_time(inbound_time),
+    .deadline_time(deadline_time),
+    .request_sent_valid(request_sent_valid),
+    .request_sent_tag(request_sent_tag),
+    .request_sent_time(request_sent_time),
     .threads_idle(threads_idle),
     .thread_valid(thread_valid),
     .thread_ready(thread_ready),

@@ -70,6 +70,9 @@ module threads_tb;
   logic [7:0][15:0]      mix;
   logic [7:0][31:0]      lines;
   logic [31:0]           inbound_time = 32'hFFFF_F000;
+  logic                  request_sent_valid = 1'b0;
+  logic [7:0]            request_sent_tag = '0;
+  logic [15:0]           request_sent_time = '0;
   logic                  threads_idle;
   logic [7:0]            thread_valid;
   logic [7:0]            thread_ready = '1;
@@ -82,7 +85,8 @@ module threads_tb;
   logic [7:0][31:0]      operations_done;
 
   thread_array dut (
-    .clock, .reset, .run, .seed, .mix, .lines, .inbound_time, .threads_idle,
+    .clock, .reset, .run, .seed, .mix, .lines, .deadline_time(inbound_time[15:0]), .request_sent_valid,
+    .request_sent_tag, .request_sent_time, .threads_idle,
     .thread_valid, .thread_ready, .thread_op, .result_valid, .thread_result,
     .thread_room, .reserve_count, .unreserve_count, .operations_done);
 
@@ -315,6 +319,19 @@ module threads_tb;
     schedule_result(b, tag, bank_outcome(tag, b));
   endfunction
 
+  // Each request leaves with its credit as its WAITING outcome arrives, one a cycle, carrying
+  // TIME at that outcome
+  logic [7:0]  sent_tags [$];
+  logic [15:0] sent_times [$];
+
+  always @(negedge clock) begin
+    request_sent_valid <= sent_tags.size() != 0;
+    if (sent_tags.size() != 0) begin
+      request_sent_tag  <= sent_tags.pop_front();
+      request_sent_time <= sent_times.pop_front();
+    end
+  end
+
   // Follow a result as the unit receives it
   function automatic void deliver(input int b, input thread_result_t result);
     int t = result.tag[7:5];
@@ -327,6 +344,8 @@ module threads_tb;
       RESULT_WAITING: begin
         slot_state[t][s] = WAITING;
         slot_wait_time[t][s] = inbound_time + (plant == "timeout" ? 32'd300 : 32'd0);
+        sent_tags.push_back(result.tag);
+        sent_times.push_back(inbound_time[15:0]);
         seen("waiting");
       end
       default: begin

@@ -36,6 +36,11 @@ module timeout_tb;
   logic [7:0][15:0]      mix;
   logic [7:0][31:0]      lines;
   logic [31:0]           inbound_time = '0;
+  logic [15:0]           reference_lag = '0;
+  logic [15:0]           deadline_time;
+  logic                  request_sent_valid = 1'b0;
+  logic [7:0]            request_sent_tag = '0;
+  logic [15:0]           request_sent_time = '0;
   logic                  threads_idle;
   logic [7:0]            thread_valid;
   logic [7:0]            thread_ready = '1;
@@ -47,18 +52,25 @@ module timeout_tb;
   logic [7:0][3:0]       unreserve_count;
   logic [7:0][31:0]      operations_done;
 
+  // The decoder's reference trails TIME by the flits still inside the engine
+  assign deadline_time = inbound_time[15:0] - reference_lag;
+
   thread_array dut (
-    .clock, .reset, .run, .seed, .mix, .lines, .inbound_time, .threads_idle,
+    .clock, .reset, .run, .seed, .mix, .lines, .deadline_time, .request_sent_valid, .request_sent_tag,
+    .request_sent_time, .threads_idle,
     .thread_valid, .thread_ready, .thread_op, .result_valid, .thread_result,
     .thread_room, .reserve_count, .unreserve_count, .operations_done);
 
   // Bank stand-ins: the target thread's operation that the test asks for waits for a response,
   // every other operation is done at its pass
   bit             want_waiting = 1'b0;
+  bit             hold_credit = 1'b0;
   bit             target_open = 1'b0;
+  bit             target_sent = 1'b0;
   logic [7:0]     target_tag;
   logic [15:0]    target_line;
   logic [31:0]    target_pass_time;
+  logic [31:0]    target_start;
   int             timeouts_offered = 0;
   logic [31:0]    timeout_time;
   logic [15:0]    timeout_line;
@@ -89,7 +101,7 @@ module timeout_tb;
               timeout_time = inbound_time;
               timeout_line = op.line;
               timeout_reserved = op.reserved;
-              if (inbound_time - target_pass_time < 32'd4096) early_timeouts++;
+              if (!target_sent || inbound_time - target_start < 32'd4096) early_timeouts++;
               target_open = 1'b0;
               schedule(b, tag, RESULT_ABANDONED, PASS_CYCLES);
             end else begin
@@ -102,6 +114,7 @@ module timeout_tb;
             target_tag = tag;
             target_line = op.line;
             target_pass_time = inbound_time;
+            target_sent = 1'b0;
             schedule(b, tag, RESULT_WAITING, PASS_CYCLES);
           end else begin
             schedule(b, tag, RESULT_DONE, PASS_CYCLES);
@@ -120,6 +133,18 @@ module timeout_tb;
       end else begin
         result_valid[b] <= 1'b0;
       end
+
+  // Send the target's request as it passes, unless the test holds its credit back
+  always @(negedge clock) begin
+    request_sent_valid <= 1'b0;
+    if (target_open && !target_sent && !hold_credit) begin
+      target_sent = 1'b1;
+      target_start = inbound_time;
+      request_sent_valid <= 1'b1;
+      request_sent_tag   <= target_tag;
+      request_sent_time  <= inbound_time[15:0];
+    end
+  end
 
   // Advance TIME as flits arrive, five flits in six engine cycles
   task automatic advance_to(input logic [31:0] target);
@@ -143,25 +168,80 @@ module timeout_tb;
     repeat (PASS_CYCLES + STAMP_CYCLES) @(negedge clock);
   endtask
 
-  // A request must not time out at 4,095 and must time out at 4,096
+  // A request must not time out at 4,095 and must time out at 4,096 after it leaves
   task automatic boundary(input logic [31:0] start, input string name);
     int offered_before;
     int waited = 0;
     open_request(start, name);
+    start = target_start;
     offered_before = timeouts_offered;
     advance_to(start + 32'd4095);
     repeat (HOLD_CYCLES) @(negedge clock);
     check(timeouts_offered == offered_before,
-          $sformatf("%s: no time-out while TIME stands 4,095 after the pass", name));
+          $sformatf("%s: no time-out while TIME stands 4,095 after the start", name));
     inbound_time = start + 32'd4096;
     while (timeouts_offered == offered_before && waited < HOLD_CYCLES) begin
       @(negedge clock);
       waited++;
     end
     check(timeouts_offered == offered_before + 1 && timeout_time == start + 32'd4096,
-          $sformatf("%s: time-out offered %0d cycles after TIME reached 4,096 after the pass", name, waited));
+          $sformatf("%s: time-out offered %0d cycles after TIME reached 4,096 after the start", name, waited));
     check(timeout_line == target_line && !timeout_reserved,
           $sformatf("%s: the time-out names line %04h, without a reservation", name, timeout_line));
+    repeat (2 * HOLD_CYCLES) @(negedge clock);
+  endtask
+
+  // A request held for its credit counts from the time it leaves, not from its pass
+  task automatic held_for_credit(input logic [31:0] start, input string name);
+    int offered_before;
+    int waited = 0;
+    hold_credit = 1'b1;
+    open_request(start, name);
+    offered_before = timeouts_offered;
+    advance_to(start + 32'd5000);
+    check(timeouts_offered == offered_before,
+          $sformatf("%s: no time-out while the request waits 5,000 for its credit", name));
+    hold_credit = 1'b0;
+    @(negedge clock);
+    @(negedge clock);
+    $display("[%0d] %s: the request leaves at TIME %08h", cycle, name, target_start);
+    advance_to(target_start + 32'd4095);
+    repeat (HOLD_CYCLES) @(negedge clock);
+    check(timeouts_offered == offered_before,
+          $sformatf("%s: no time-out at 4,095 after it leaves, %0d after its pass", name,
+                    inbound_time - target_pass_time));
+    inbound_time = target_start + 32'd4096;
+    while (timeouts_offered == offered_before && waited < HOLD_CYCLES) begin
+      @(negedge clock);
+      waited++;
+    end
+    check(timeouts_offered == offered_before + 1 && timeout_time == target_start + 32'd4096,
+          $sformatf("%s: time-out offered %0d cycles after TIME reached 4,096 after it left", name, waited));
+    repeat (2 * HOLD_CYCLES) @(negedge clock);
+  endtask
+
+  // The time-out waits for the decoder's reference, which trails TIME while flits are inside the
+  // engine, and a reference behind the start is not a time-out
+  task automatic reference_behind(input logic [31:0] start, input string name);
+    int offered_before;
+    int waited = 0;
+    reference_lag = 16'd200;
+    open_request(start, name);
+    offered_before = timeouts_offered;
+    repeat (HOLD_CYCLES) @(negedge clock);
+    check(timeouts_offered == offered_before,
+          $sformatf("%s: no time-out while the reference stands 200 behind the start", name));
+    advance_to(target_start + 32'd4096 + 32'd199);
+    repeat (HOLD_CYCLES) @(negedge clock);
+    check(timeouts_offered == offered_before,
+          $sformatf("%s: no time-out while the reference stands 4,095 after the start", name));
+    reference_lag = 16'd0;
+    while (timeouts_offered == offered_before && waited < HOLD_CYCLES) begin
+      @(negedge clock);
+      waited++;
+    end
+    check(timeouts_offered == offered_before + 1,
+          $sformatf("%s: time-out offered %0d cycles after the reference reached 4,096", name, waited));
     repeat (2 * HOLD_CYCLES) @(negedge clock);
   endtask
 
@@ -200,6 +280,12 @@ module timeout_tb;
 
     $display("[%0d] case: time-out boundary across the wrap of TIME", cycle);
     boundary(32'hFFFF_F800, "wrap of 32 bits");
+
+    $display("[%0d] case: a request held for its credit", cycle);
+    held_for_credit(32'h0008_0000, "credit held");
+
+    $display("[%0d] case: the decoder's reference behind the start", cycle);
+    reference_behind(32'h000C_0000, "reference behind");
 
     $display("[%0d] case: response just before the deadline", cycle);
     answered_in_time(32'h0004_0000, "response at 4,095");
