@@ -539,7 +539,7 @@ void AgentModel::pass_response(Inbound& inbound)
     // A response in time must pass ahead of its request's time-out
     const Abandoned& abandoned = abandoned_[message.tag];
     if (!entry.valid && request_times_ && abandoned.valid && abandoned.line == message.line &&
-        inbound.time >= abandoned.start && inbound.time - abandoned.start < TIMEOUT_FLITS)
+        (uint16_t)(inbound.time - abandoned.start) < TIMEOUT_FLITS)
         report(format("illegal order: the time-out of tag %u passed ahead of the %s of flit %u, which arrived at "
                       "TIME %u before its deadline %u", message.tag, inbound_name(message.opcode), inbound.index,
                       inbound.time, abandoned.start + TIMEOUT_FLITS));
@@ -975,8 +975,8 @@ void AgentModel::pass_timeout(const Pass& pass)
     if (request_times_ && op.sent)
         for (Key key : queues_[pass.bank][(int)Channel::response]) {
             const Inbound& response = inbound_.at(key);
-            if (response.message.tag == tag && response.message.line == line && response.time >= op.start &&
-                response.time - op.start < TIMEOUT_FLITS)
+            if (response.message.tag == tag && response.message.line == line &&
+                (uint16_t)(response.time - op.start) < TIMEOUT_FLITS)
                 report(format("illegal order: %s passes ahead of the %s of flit %u, which arrived before its deadline",
                               pass.text().c_str(), inbound_name(response.message.opcode), response.index));
         }
