@@ -128,7 +128,10 @@ class VerilatedCard : public Device {
     probes.log_valid = CARD(log_valid);
     probes.log_ready = CARD(log_ready);
     for (int word = 0; word < 3; ++word) probes.log_words[word] = CARD(log_entry)[2 - word];
-    for (int word = 0; word < 5; ++word) probes.flit_words[word] = CARD(flit)[word];
+    for (int word = 0; word < 6; ++word) probes.flit_words[word] = CARD(flit)[word];
+    probes.sent_valid = CARD(request_sent_valid);
+    probes.sent_tag = CARD(request_sent_tag);
+    probes.sent_time = CARD(request_sent_time);
     probes.passes = true;
 #define BANK_PASS(b)                                                                              \
     probes.pass_valid[b] = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__m_valid); \

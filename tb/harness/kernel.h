@@ -48,7 +48,10 @@ struct Probes {
   uint8_t sdram_reset = 0, flit_valid = 0, flit_ready = 0, answer_valid = 0, answer_ready = 0;
   uint8_t log_valid = 0, log_ready = 0;
   uint32_t log_words[3] = {0, 0, 0};   // the entry at the log's write port, word 0 first
-  uint32_t flit_words[5] = {0, 0, 0, 0, 0};   // the accepted-flit word, least significant first
+  uint32_t flit_words[6] = {0, 0, 0, 0, 0, 0};   // the accepted-flit word, least significant first
+  uint8_t sent_valid = 0;                     // a device request leaves with its credit
+  uint8_t sent_tag = 0;
+  uint16_t sent_time = 0;                     // TIME as it leaves, low 16 bits
   bool passes = false;                        // the bank pipelines can be read
   uint8_t pass_valid[8] = {};                 // each bank's stage M
   uint32_t pass_words[8][4] = {};             // the pass record in stage M, least significant first

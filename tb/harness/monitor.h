@@ -42,6 +42,7 @@ class Monitor {
   std::function<void(Time)> on_flit, on_answer;                  // transfers at the engine's ports
   std::function<void(const uint32_t*)> on_accepted;             // each accepted-flit word
   std::function<void(unsigned, const uint32_t*)> on_pass;        // each bank pass in stage M
+  std::function<void(unsigned, unsigned)> on_request_sent;       // tag and TIME of a request leaving
   uint64_t log_arrivals = 0;
 
   void observe(Device& device, const Pins& pins, Time time, uint8_t usb_rd_n, uint8_t usb_oe_n) {
@@ -62,6 +63,8 @@ class Monitor {
       if (before.passes && on_pass && !before.card_reset_eng && !now.card_reset_eng)
         for (unsigned bank = 0; bank < 8; ++bank)
           if (before.pass_valid[bank]) on_pass(bank, before.pass_words[bank]);
+      if (before.passes && before.sent_valid && on_request_sent && !before.card_reset_eng)
+        on_request_sent(before.sent_tag, before.sent_time);
       if (before.answer_valid && before.answer_ready && on_answer) on_answer(time);
       if (before.log_valid && before.log_ready && !before.card_reset_eng) {
         ++log_arrivals;

@@ -47,6 +47,7 @@ class AgentCheck {
     rx.body = (mantelet::u128(field(words, 143, 112)) << 64) | (mantelet::u128(field(words, 111, 80)) << 32) |
               field(words, 79, 48);
     rx.index = uint32_t(field(words, 47, 16));
+    rx.time = uint32_t(field(words, 161, 146));
     if (rx.index == 0 && index_ != 0) reset_model();
     model_->flit(rx);
     ++inbound_count_;
@@ -78,6 +79,7 @@ class AgentCheck {
     uint16_t line = uint16_t((field(words, 112, 100) << 3) | bank);
     unsigned tag = unsigned(field(words, 99, 92));
     uint32_t pass_time = uint32_t(field(words, 31, 0));
+    if (kind >= 7 && kind <= 10) latest_time_ = pass_time;
 
     // The pass carries the low 12 bits of its flit indexes, and its flit is the newest one taken
     // with those bits
@@ -122,6 +124,14 @@ class AgentCheck {
     default: break;   // the sweep writes every word and is fed as one call
     }
   }
+
+  // A device request leaving with its credit. The card gives the low 16 bits of TIME, which are
+  // placed beside the TIME of the latest thread pass.
+  void request_sent(unsigned tag, unsigned time) {
+    uint32_t full = latest_time_ + uint32_t(int32_t(int16_t(uint16_t(time) - uint16_t(latest_time_))));
+    model_->request_sent(tag, full);
+  }
+  void request_times(bool known) { model_->set_request_times(known); }
 
   // an inbound flit that the card accepted, as the host bridge saw it acknowledged
   void accepted(const mantelet::RxFlit& rx) {
@@ -306,6 +316,7 @@ class AgentCheck {
   }
   std::unique_ptr<mantelet::AgentModel> model_;
   uint32_t index_ = 0;
+  uint32_t latest_time_ = 0;
   uint64_t inbound_count_ = 0, outbound_count_ = 0;
   bool arrivals_seen_ = false;
 };

@@ -79,6 +79,7 @@ class Card {
     bench->device->probe(probes);
     agent.arrivals_watched = probes.valid;
     agent.bank_passes = probes.passes;
+    agent.request_times(probes.passes);
     bench->monitor.on_log = [this](const std::array<uint32_t, 3>& words) { agent.arrival(words); };
 
     // The transmit link's choices show the bench which outbound flits were held by a full window
@@ -108,6 +109,7 @@ class Card {
         if (watching_port) port_watch.flit(words, bench->kernel.now);
         agent.port_flit(words);
       };
+      bench->monitor.on_request_sent = [this](unsigned tag, unsigned time) { agent.request_sent(tag, time); };
       bench->monitor.on_pass = [this](unsigned bank, const uint32_t* words) {
         if (watching_port) port_watch.pass(bank, pass_record_kind(words));
         count_pass(bank, words);
