@@ -94,6 +94,7 @@ module engine_core
   logic [7:0]        sent_tag_near, sent_tag_back;
   logic [15:0]       sent_time_near, sent_time_back;
   logic [15:0]       handed_time;
+  logic [1:0]        route_late;
 
   engine_decoder decoder (
     .clock          (clock),
@@ -111,6 +112,7 @@ module engine_core
     .sent_time      (sent_time_back),
     .inbound_time   (inbound_time[15:0]),
     .handed_time    (handed_time),
+    .route_late     (route_late),
     .snoop_freed    (snoop_freed_back),
     .response_freed (response_freed_back),
     .log_valid      (decoder_log_valid),
@@ -191,15 +193,25 @@ module engine_core
 
   assign crossbar[0] = decoded;
 
-  // Broadcast every stage but the last, which each bank holds for its own messages
+  // Broadcast every stage but the last, which each bank holds for its own messages. The first
+  // stage takes each response's late mark, which the decoder forms a cycle after the route.
+  if (CROSSBAR_STAGES < 2) begin : crossbar_too_short
+    $error("the crossbar needs a broadcast stage to carry the late mark");
+  end
+
   for (genvar stage = 1; stage < CROSSBAR_STAGES; stage++) begin : crossbar_stage
     always_ff @(posedge clock)
       if (crossbar_reset) begin
         crossbar[stage].slot[0].valid <= 1'b0;
         crossbar[stage].slot[1].valid <= 1'b0;
         crossbar[stage].sweep         <= 1'b0;
-      end else
+      end else begin
         crossbar[stage] <= crossbar[stage-1];
+        if (stage == 1) begin
+          crossbar[stage].slot[0].late <= route_late[0];
+          crossbar[stage].slot[1].late <= route_late[1];
+        end
+      end
   end
 
   // ---------------------------------------------------------------------------------------------

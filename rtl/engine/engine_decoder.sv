@@ -23,6 +23,7 @@ module engine_decoder
   input  logic [15:0] sent_time,
   input  logic [15:0] inbound_time,
   output logic [15:0] handed_time,
+  output logic [1:0]  route_late,
 
   input  logic [7:0]  snoop_freed,
   input  logic [7:0]  response_freed,
@@ -78,22 +79,6 @@ module engine_decoder
   assign flit_index = input_flit.index;
 
   // ---------------------------------------------------------------------------------------------
-  // Request starts
-  //
-  // Keep the TIME at which each tag's latest request left. A response is late when its flit
-  // arrived 4,096 or more after that start, and the bank then treats it as stray.
-
-  (* ram_style = "distributed" *) logic [15:0] start_table [256];
-  logic [15:0] slot_start [2];
-  logic        slot_late [2];
-
-  initial
-    for (int t = 0; t < 256; t++) start_table[t] = '0;
-
-  always_ff @(posedge clock)
-    if (sent_valid) start_table[sent_tag] <= sent_time;
-
-  // ---------------------------------------------------------------------------------------------
   // Slot decode
 
   message_t slot_message [2];
@@ -104,12 +89,6 @@ module engine_decoder
 
   assign slot_message[0] = input_flit.body[95:48];
   assign slot_message[1] = input_flit.body[47:0];
-
-  always_comb
-    for (int s = 0; s < 2; s++) begin
-      slot_start[s] = start_table[slot_message[s].tag];
-      slot_late[s]  = (input_flit.arrival - slot_start[s]) >= 16'(TIMEOUT_FLITS);
-    end
 
   always_comb
     for (int s = 0; s < 2; s++) begin
@@ -128,7 +107,6 @@ module engine_decoder
           end
           OP_GO, OP_GO_FLIP: begin
             slot_route[s].valid   = 1'b1;
-            slot_route[s].late    = slot_late[s];
             slot_route[s].channel = CHANNEL_RESPONSE;
           end
           OP_MEM_RD, OP_MEM_WR: begin
@@ -267,6 +245,39 @@ module engine_decoder
       route.index   <= issue_index;
       route.stamp   <= issue_stamp;
     end
+
+  // ---------------------------------------------------------------------------------------------
+  // Request starts
+  //
+  // Keep the TIME at which each tag's latest request left, in one block RAM for each slot. A
+  // response is late when its flit arrived 4,096 or more after that start, and the bank then
+  // treats it as stray. The RAMs are read with the route register's tags, so the mark is formed in
+  // the cycle after the route and the crossbar's first stage carries it.
+
+  (* ram_style = "block", no_rw_check *) logic [15:0] start_first [256];
+  (* ram_style = "block", no_rw_check *) logic [15:0] start_second [256];
+  logic [15:0] first_start;
+  logic [15:0] second_start;
+  logic [15:0] route_arrival;
+
+  initial
+    for (int t = 0; t < 256; t++) begin
+      start_first[t]  = '0;
+      start_second[t] = '0;
+    end
+
+  always_ff @(posedge clock) begin
+    if (sent_valid) begin
+      start_first[sent_tag]  <= sent_time;
+      start_second[sent_tag] <= sent_time;
+    end
+    first_start  <= start_first[issue_route[0].tag];
+    second_start <= start_second[issue_route[1].tag];
+    route_arrival <= pending_valid ? held_time : input_flit.arrival;
+  end
+
+  assign route_late[0] = (route_arrival - first_start) >= 16'(TIMEOUT_FLITS);
+  assign route_late[1] = (route_arrival - second_start) >= 16'(TIMEOUT_FLITS);
 
   // ---------------------------------------------------------------------------------------------
   // Queue room in each bank
