@@ -54,6 +54,10 @@ module engine_tb;
   logic [95:0]                chunk_in;
   logic                       cache_sweep_request;
   logic                       cache_flushing = 1'b0;
+  logic                       request_sent_valid;
+  logic [7:0]                 request_sent_tag;
+  logic [15:0]                request_sent_time;
+  logic [15:0]                deadline_time;
 
 `ifdef ENGINE_CORE
   engine_core dut (
@@ -97,6 +101,10 @@ module engine_tb;
     .cache_action        (cache_action),
     .result_valid        (result_valid),
     .thread_result       (thread_result),
+    .request_sent_valid  (request_sent_valid),
+    .request_sent_tag    (request_sent_tag),
+    .request_sent_time   (request_sent_time),
+    .deadline_time       (deadline_time),
     .chunk_in_valid      (chunk_in_valid),
     .chunk_in_index      (chunk_in_index),
     .chunk_in_line       (chunk_in_line),
@@ -163,6 +171,7 @@ module engine_tb;
       next       = flits[0];
       next.index = INDEX_BASE + accepted;
       next.stamp = 16'h8000 | 16'(accepted);
+      next.arrival = inbound_time[15:0];
       flit       <= next;
     end
     for (int b = 0; b < BANKS; b++) begin
