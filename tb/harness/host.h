@@ -50,6 +50,7 @@ class HostBridge {
   bool verbose = false;
   bool snooping = false;
   std::deque<Time> fresh_times;    // first bit of each new sequenced flit on the pins, in order
+  std::deque<uint64_t> fresh_clocks;   // the flit count on the pins of each new sequenced flit
   std::deque<Time> answer_times;   // last bit of each answer taken, in order
 
   // observers of what crossed the link
@@ -143,7 +144,16 @@ class HostBridge {
     }
     if (flit.type == mantelet::FLIT_DATA) scripted_lines_.insert(mantelet::chunk_address(flit.body));
   }
-  bool script_done() const { return scripted_.empty(); }
+  bool script_done() const { return scripted_.empty() && timed_.empty(); }
+
+  // a scripted flit that must reach the pins in the flit time numbered pin_clock, counted as
+  // flit_clock() counts them
+  void script_at(uint64_t pin_clock, const mantelet::Flit& flit) {
+    timed_.push_back({pin_clock, flit});
+    for (unsigned slot = 0; slot < 2 && flit.type == mantelet::FLIT_MSG; ++slot)
+      if (flit.slot(slot).opcode) scripted_lines_.insert(flit.slot(slot).line);
+  }
+  uint64_t flit_clock() const { return flit_clock_; }
 
   // every injection the host model made in this test, across card resets
   std::vector<mantelet::Injection> injections() const {
@@ -171,6 +181,15 @@ class HostBridge {
   // next flit on the inbound lanes
   Flit next_flit(Time first_bit) {
     ++flit_clock_;
+
+    // The flit composed now leaves the bridge's wire after wire_delay_ more flit times
+    while (!timed_.empty() && timed_.front().first <= flit_clock_ + uint64_t(wire_delay_)) {
+      if (timed_.front().first < flit_clock_ + uint64_t(wire_delay_))
+        error("timed flit for pin flit %llu composed at %llu", (unsigned long long)timed_.front().first,
+              (unsigned long long)(flit_clock_ + uint64_t(wire_delay_)));
+      scripted_.push_front(timed_.front().second);
+      timed_.pop_front();
+    }
     const mantelet::LinkStats before = host_->link().stats();
     mantelet::WireFlit wire = host_->transmit();
     const mantelet::LinkStats& after = host_->link().stats();
@@ -295,6 +314,7 @@ class HostBridge {
     if (out.fresh) {
       ++stats.sent_new;
       fresh_times.push_back(first_bit);
+      fresh_clocks.push_back(flit_clock_);
     }
     else if (out.repeat) ++stats.sent_repeat;
     else ++stats.sent_other;
@@ -616,6 +636,7 @@ class HostBridge {
   std::vector<mantelet::Injection> retired_injections_;
   size_t host_errors_seen_ = 0;
   std::deque<mantelet::Flit> scripted_;
+  std::deque<std::pair<uint64_t, mantelet::Flit>> timed_;
   std::set<uint16_t> scripted_lines_;
   std::deque<mantelet::Flit> sent_new_;
   unsigned card_ack_ = 0;
