@@ -20,6 +20,10 @@ constexpr uint32_t kTimeout = 4096;
 constexpr uint16_t kLegalLine = 0x9001, kLateLine = 0x9002, kMarkerLine = 0x9103;
 constexpr unsigned kLateThread = 1;
 
+// snoops that crowd the decoder ahead of the legal GO, to lines of bank 5
+constexpr unsigned kCrowd = 32;
+constexpr uint16_t kCrowdBase = 0xA005;
+
 struct Arrival {
   uint32_t index = 0;
   uint16_t time = 0;
@@ -195,19 +199,32 @@ Register deadline("deadline", {"short", "full"}, "top engine threads", [](TestCo
   uint16_t late_arrival = uint16_t(late.start + kTimeout);
   uint64_t legal_clock = marked_clock + uint16_t(legal_arrival - marked.time);
   uint64_t late_clock = marked_clock + uint16_t(late_arrival - marked.time);
-  if (legal_clock == late_clock) {
-    mantelet::Flit both = go_flit(legal.tag, kLegalLine);
-    both.set_slot(1, go_flit(late.tag, kLateLine).slot(0));
-    host.script_at(legal_clock, both);
-  } else if (legal_clock < late_clock) {
-    host.script_at(legal_clock, go_flit(legal.tag, kLegalLine));
-    host.script_at(late_clock, go_flit(late.tag, kLateLine));
-  } else {
-    host.script_at(late_clock, go_flit(late.tag, kLateLine));
-    host.script_at(legal_clock, go_flit(legal.tag, kLegalLine));
+  std::map<uint64_t, mantelet::Flit> timed;
+  timed[legal_clock] = go_flit(legal.tag, kLegalLine);
+  if (legal_clock == late_clock)
+    timed[legal_clock].set_slot(1, go_flit(late.tag, kLateLine).slot(0));
+  else
+    timed[late_clock] = go_flit(late.tag, kLateLine);
+
+  // Crowd the decoder just ahead of the legal GO. A flit with two snoops to one bank takes the
+  // decoder two cycles, so the GO waits in the receive FIFO while TIME passes its deadline.
+  unsigned crowded = 0;
+  for (unsigned back = 1; back <= kCrowd; ++back) {
+    if (timed.count(legal_clock - back)) continue;
+    mantelet::Flit pair;
+    pair.type = mantelet::FLIT_MSG;
+    for (unsigned slot = 0; slot < 2; ++slot) {
+      mantelet::Message snoop_message;
+      snoop_message.opcode = mantelet::OP_SNP_DATA;
+      snoop_message.line = uint16_t(kCrowdBase + 8 * (2 * back + slot));
+      pair.set_slot(slot, snoop_message);
+    }
+    timed[legal_clock - back] = pair;
+    ++crowded;
   }
-  context.progress("GO S of tag %02x timed for TIME %u, of tag %02x for TIME %u", legal.tag, legal_arrival, late.tag,
-                   late_arrival);
+  for (const auto& [clock, flit] : timed) host.script_at(clock, flit);
+  context.progress("GO S of tag %02x timed for TIME %u behind %u flits of two snoops, of tag %02x for TIME %u",
+                   legal.tag, legal_arrival, crowded, late.tag, late_arrival);
 
   // Wait for both GOs, then for the late request's time-out
   const Arrival* legal_go = nullptr;
