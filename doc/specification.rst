@@ -393,7 +393,8 @@ breaks a rule only when it injects a violation.
    that a line has moved to host bias from ``BIAS_HOST`` and to device bias
    from its own ``GO_FLIP``. Uncached reads (``MEM_RD`` with intent I) are
    allowed in either bias.
-#. The host answers every device request within the time-out.
+#. The host answers every device request within the time-out, counted as
+   Time-outs (under Stimulus threads) gives it.
 
 
 Link layer
@@ -746,8 +747,9 @@ fills the entry of its tag, and the pass of its response or time-out clears
 it. A response goes to the bank named by its own line address, so a response
 whose line belongs to another bank than its request finds no valid entry and
 is logged as stray. A time-out reaches the bank from the thread's tracker as
-an operation of its own, and the order of a time-out and a late response on
-the same tag is whatever order their passes take.
+an operation of its own. A response that arrived in time always passes before
+its request's time-out, and a late response is stray whichever of the two
+passes first (see Time-outs).
 
 Victim pass and owed data
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -999,20 +1001,61 @@ cycle. The tracker depends on this, and its simulation stops if two arrive
 together.
 
 Each tracker scans its slots, one a cycle. The scan checks a waiting request
-for its time-out, against the ``TIME`` stamp written when the waiting outcome
-arrived, and it returns the reserved cache-queue entry of an operation that
+that has left for its time-out, against the start written as it left (see
+Time-outs), and it returns the reserved cache-queue entry of an operation that
 ended without a cache action (a flip, an abandoned or a withdrawn operation).
 
-Time-outs count in the inbound time base ``TIME``: the number of flits with a
-good CRC received while the receiver is trained since the card reset, of every
-type but training flits, accepted or not. It
-keeps running while the host is idle, because the bridge sends ``IDLE`` flits
-then, and it stops only while the link is down. A request times out when
-``TIME`` has advanced by 4,096 since the pass that sent it, without its
-response. A time-out that finds no open request for its tag and line has no effect.
 ``MIX`` and ``LINES`` take effect when the threads are next started. A start
 waits until every tracker slot is free, because an operation dropped with its
 slot could leave its set kept or pinned for ever.
+
+Time-outs
+~~~~~~~~~
+
+Time-outs count in the inbound time base ``TIME``: the number of flits with a
+good CRC received while the receiver is trained since the card reset, of every
+type but training flits, accepted or not. It keeps running while the host is
+idle, because the bridge sends ``IDLE`` flits then, and it stops only while
+the link is down. Every accepted flit has an arrival time, the value of
+``TIME`` when it arrived, which is the number of good flits received before
+it. The arrival is measured at the receiver, so the receive FIFO, the decoder
+and the bank queues add nothing to it.
+
+The count of a device request starts when the request takes its
+device-request credit and leaves the engine, and its start is the value of
+``TIME`` in that cycle. A request that waits for a credit therefore does not
+count the wait, which only the host controls. Its deadline is the start plus
+4,096.
+
+.. list-table:: A response and its deadline
+   :header-rows: 1
+
+   * - Arrival of the response's flit
+     - Outcome
+   * - below the deadline
+     - On time. The response is served as in Responses, and the time-out
+       that follows it finds no open request and has no effect.
+   * - at or past the deadline
+     - Late. The response is logged as class 6 and changes nothing, and the
+       request stays open until its time-out, which logs class 7 and abandons
+       the operation. The two entries come in the order of their passes.
+
+For example, a request that leaves at ``TIME`` 100 is answered in time by a
+``GO`` in a flit that arrives at 4,195, and a ``GO`` that arrives at 4,196 is
+late. The decoder keeps the start of each tag's latest request to leave, and
+compares the low 16 bits of a response's arrival with it. A host cannot answer
+a request before it has left, so a response is never compared with an earlier
+request of its tag.
+
+A tracker offers a time-out only once the request has left and every flit
+that arrived before its deadline has reached its bank's queues. The engine
+reports the arrival of the oldest flit still in the receive FIFO or the
+decoder, or ``TIME`` less four while both are empty, and delays the report by
+the crossbar and the bank's queue write. The time-out becomes due when that
+report has advanced by 4,096 since the start. Because the arbiter picks
+responses before thread operations, every response that arrived in time
+passes ahead of the time-out. A time-out that finds no open request for its
+tag and line has no effect.
 
 Violation classes
 ~~~~~~~~~~~~~~~~~
@@ -1061,12 +1104,13 @@ any snoop, so classes 1 and 3 are checked for it first.
      - ``STRAY_RESPONSE``
      - ``GO`` or ``GO_FLIP`` whose tag names no open request, or a request on
        another line, or a request of another kind (``GO`` S for ``RD_OWN``
-       is of another kind).
+       is of another kind), or whose flit arrived at or past its request's
+       deadline (Time-outs).
      - no change, and the request stays open
    * - 7
      - ``TIMEOUT``
-     - A device request not answered before ``TIME`` has advanced by 4,096
-       since the pass that sent it.
+     - A device request not answered by a flit that arrived before its
+       deadline, 4,096 of ``TIME`` after it left with its credit.
      - ``BUSY`` 0, the operation is abandoned
    * - 8
      - ``HOST_PROTOCOL``
@@ -1303,7 +1347,9 @@ moves when both are high.
      - ``{TYPE[1:0], BODY[95:0], INDEX[31:0], STAMP[15:0]}``, where ``INDEX``
        counts accepted flits and ``STAMP`` is the transmit time base (below)
        when the flit was accepted. Only accepted flits enter the crossing, so
-       ``INDEX`` is counted at its engine side and the FIFO word is 114 bits.
+       ``INDEX`` is counted at its engine side. The receive link puts the
+       flit's arrival time, the low 16 bits of ``TIME``, ahead of the other
+       fields, and the FIFO word is 130 bits.
    * - answer
      - answer collector to composer
      - ``{OPCODE[3:0], LINE[15:0], STAMP[15:0]}``, the stamp of the snoop's
@@ -1315,8 +1361,16 @@ moves when both are high.
      - cache to composer
      - a 48-bit message slot
    * - inbound time
-     - receive link to threads
+     - receive link to engine
      - ``TIME``, a Gray-coded 32-bit count crossing into ``eng_clk``
+   * - request departure
+     - encoder to decoder and threads, no ready
+     - ``{TAG[7:0], START[15:0]}`` of each ``RD_SHARED``, ``RD_OWN`` and
+       ``FLIP_REQ`` as it takes its credit
+   * - deadline reference
+     - decoder to threads
+     - the low 16 bits of ``TIME`` up to which every accepted flit has
+       reached its bank (Time-outs)
    * - data chunk
      - cache to composer
      - a 96-bit chunk body
