@@ -413,14 +413,16 @@ are built to until the specification states it.
        ``RSP_S_FWD_M`` and forwards the new version. A snoop followed by a
        same-line ``GO`` breaks host obligation 1, and the order of those
        passes is free.
-   * - A time-out and a late response on one tag
-     - The order of the passes is free. If the time-out passes first, it
-       logs class 7, clears ``BUSY``, abandons the operation and frees the
-       slot, and the late response finds no open request and logs class 6
-       with no change. If the response passes first, the request completes,
-       and the time-out pass finds no open request for its tag and line,
-       has no effect and logs nothing. The tracker frees the slot once, at
-       the first of the two passes.
+   * - A time-out and a response on one tag
+     - The flit's arrival decides, not the order of the passes. A response
+       whose flit arrived below the deadline (the start, when the request
+       took its credit, plus 4,096 of ``TIME``) always passes first and
+       completes the request, and the time-out pass that follows finds no
+       open request, has no effect and logs nothing. A response that
+       arrived at or past the deadline logs class 6 with no change whichever
+       passes first, and the time-out logs class 7, clears ``BUSY``,
+       abandons the operation and frees the slot. The two entries come in
+       the order of their passes. The tracker frees the slot once.
    * - A ``MEM_RD`` and a thread write of one line
      - The order of the passes is free. If the ``MEM_RD`` passes first,
        ``MEM_DATA`` carries the version before the write, because the
