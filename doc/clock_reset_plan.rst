@@ -180,7 +180,7 @@ in placement. A row that no run measured says so.
      - Routed delay
    * - rx
      - eng
-     - accepted flits, 114 bits
+     - accepted flits, 130 bits
      - Gray-pointer FIFO in block RAM, 32 entries
      - 6.67
      - 1.33 ns, worst of the pair (full-size run 1, edited netlist). Below
