@@ -66,7 +66,9 @@ for (auto& r : model.reports()) printf("%llu: %s\n", (unsigned long long)r.event
 | `preload_line(line, data)` | model only. Sets the contents that the next read of the line returns, without changing its word. |
 | `engine_sweep()` | when the engine reset sweeps the banks |
 | `set_snp_cur_enable(enable)` | when CONTROL bit 2 changes. It is clear after a card reset. |
-| `flit(RxFlit)` | each word moving on the accepted flit stream (`type`, `body`, `index`) |
+| `flit(RxFlit)` | each word moving on the accepted flit stream (`type`, `body`, `index`, and `time`, the flit's arrival: the good flits received before it) |
+| `set_request_times(known)` | once, when you can also call `request_sent`. With it, a request counts from the time it leaves and a late response is stray (specification, Time-outs). Without it, a request counts from its pass and no response is late. |
+| `request_sent(tag, time)` | each `RD_SHARED`, `RD_OWN` and `FLIP_REQ` as it takes its device-request credit, with `TIME` in that cycle |
 | `inbound_time(time)` | the inbound time base `TIME` whenever it changes, or at least before each pass that carries it. Without it the model cannot check that a pass's `TIME` is not ahead, nor report a time-out that never came, and it predicts `TIME` 0 for a checker entry of a read that a `GO` completes. |
 | `pass(Pass)` | each bank pass, when it reaches stage M |
 | `answer(opcode, line)` | an answer taken from the answer stream, if you watch that stream instead of the slots |
@@ -132,8 +134,11 @@ then applies it as observed so that one fault gives one report.
 * A thread presents a new operation only after its earlier operations on the
   same line have completed, and only while the threads run. Operations that
   were answered with RETRY are presented again after a stop as well.
-* A time-out passes only once `TIME` has advanced by 4,096 since the request's
-  pass, and a victim pass only after the miss that scheduled it. A victim pass
+* A time-out passes only once its request has left and `TIME` has advanced by
+  4,096 since its start, and never ahead of a response of its request whose
+  flit arrived before the deadline, whether that response waits in its bank's
+  queue or arrives later. A victim pass passes only after the miss that
+  scheduled it. A victim pass
   that finds its set pinned by an open request is reported, and so is a `GO` or
   time-out of a `RD_SHARED` or `RD_OWN` whose set holds another line.
 * The `TIME` of operation and time-out passes never decreases within a bank
@@ -185,8 +190,10 @@ register <address> <value>
 finish
 ```
 
-`build/cmodel/model-loop --events FILE` writes such a file from a closed-loop
-run, which you can use as an example. The tool prints each report with the line
+The file format has no arrival times and no request departures, so
+`agent-check` counts each request from its pass and treats no response as
+late. `build/cmodel/model-loop --events FILE` writes such a file from a
+closed-loop run, which you can use as an example. The tool prints each report with the line
 number of the event that raised it,
 prints `agent-check: PASS` or `agent-check: FAIL (<n> reports)` and exits with 1
 on any report or any line that it cannot parse.
@@ -229,6 +236,7 @@ lines.
 |---|---|
 | `snp_cur enable`, `snp_cur disable` | sets or clears CONTROL bit 2 for the messages that follow. A case starts with the bit clear. |
 | `victim line=<n>` | the victim pass on line n, which a miss must have scheduled, takes its pass now |
+| `credit` | the host returns one device-request credit. The card starts with sixteen, and device requests leave in pass order while it holds one, each with its start at the current `TIME`. |
 | `expect answer <RSP_*_FWD_M> line=<n> version=<v> writer=<w>` | as the answer without the two keys, and the forwarded line must be the pattern of that version and writer |
 | `contents <line> version=<n> writer=<n> [corrupt=<word>]` | model only. The next read of the line returns this pattern, and the word is unchanged. |
 
@@ -236,7 +244,8 @@ A case that has no `victim` line runs each victim pass ahead of the next `op`
 or `timeout` of its bank, after every message that reaches the bank before it,
 which is the arbiter's order. A case with a `victim` line places every victim
 pass itself, and any left over run at the end. `TIME` at a pass is the number
-of flits fed before it, so a `GO` in flit k passes at `TIME` k + 1.
+of flits fed before it, so a `GO` in flit k arrives at `TIME` k and passes at
+`TIME` k + 1.
 
 ## Host model
 
@@ -340,7 +349,9 @@ offers one operation a cycle: a retry once 20 cycles have passed since the pass
 that returned RETRY (4 cycles for the result, 16 of waiting), else its next new
 operation. A victim pass can be picked 4 cycles after the pass of its miss,
 so up to three thread passes picked behind the miss reach the set before it,
-as in the bank pipeline. A bank picks a thread operation only while its victim
+as in the bank pipeline. A device request counts from the flit time at which
+the composer takes its credit, and a time-out waits until every flit that
+arrived before its deadline has left the decoder. A bank picks a thread operation only while its victim
 queue holds fewer than 8 entries. A second
 `AgentModel` checks the device through exactly the calls that a testbench
 makes, so every closed-loop run also exercises the observed-order checks.

@@ -97,6 +97,22 @@ and beside the host memory traffic and the threads, and the worst clean latency
 of the second run may exceed the first by one flit time at most, the wait
 that a turn allows.
 
+## Time-out deadline
+
+`deadline` times two answers to the flit. Thread 1 reads a line of its own
+and the other threads read one shared line, so exactly two `RD_SHARED` leave
+the card, and the host model is told to leave both unanswered. The bench reads
+the start of each count from the encoder's report, learns where `TIME` stands
+against its own flit count on the pins from a marker snoop, and then sends a
+`GO` S that arrives at the start plus 4,095 for one request and one that
+arrives at the start plus 4,096 for the other. Just ahead of the first `GO`
+it sends 32 flits that each carry two snoops to one bank, which the decoder
+takes in two cycles each, so that `GO` waits in the receive FIFO while `TIME`
+passes its deadline. The test checks the arrival of each `GO` at the engine,
+that the log holds class 6 for the second `GO` and class 7 for its request
+and nothing else, and the agent model's report, which includes the order of
+every time-out against the responses that arrived in time.
+
 ## Resets with every unit running
 
 `reset_card_busy`, `reset_link_busy`, `reset_engine_busy`, `reset_sdram_busy`
