@@ -521,12 +521,13 @@ module thread_tracker
   always_ff @(posedge clock)
     if (sent_mine) stamp_table[request_sent_tag[4:0]] <= request_sent_time;
 
-  // Clear the flag as a new operation takes the slot
+  // Clear the flag a cycle after a new operation takes the slot, from the offer register, which
+  // keeps the pick's fan-out as it was. No request of the slot can leave that early.
   always_ff @(posedge clock)
     if (reset)
       sent <= '0;
     else
-      sent <= (sent & ~(pick_new ? next_hot : '0)) | (sent_mine ? slots_t'(1) << request_sent_tag[4:0] : '0);
+      sent <= (sent & ~(issued ? offer_hot : '0)) | (sent_mine ? slots_t'(1) << request_sent_tag[4:0] : '0);
 
   always_ff @(posedge clock)
     read_stamp <= stamp_table[scan_slot];
