@@ -1023,7 +1023,8 @@ and the bank queues add nothing to it.
 
 The count of a device request starts when the request takes its
 device-request credit and leaves the engine, and its start is the value of
-``TIME`` in that cycle. A request that waits for a credit therefore does not
+``TIME`` that the engine sees in that cycle. A request that waits for a credit
+therefore does not
 count the wait, which only the host controls. Its deadline is the start plus
 4,096.
 
