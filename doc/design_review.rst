@@ -717,10 +717,22 @@ Findings
        its count before it leaves. Either can turn a late but legal answer
        into class 7 followed by class 6.
      - moderate
-     - None yet. Clean traffic answers within a few hundred flits, far from
-       the limit. The count from the pass is kept, and the race is listed
-       in the known issues.
-     - not run
+     - The count starts when the request takes its device-request credit,
+       and a response is judged by the arrival of its flit at the receiver:
+       below the start plus 4,096 it is served, at or past it it is class 6
+       and the request ends with its time-out. A tracker offers the time-out
+       only once the engine reports that every flit before the deadline has
+       reached its bank, so a response in time always passes first. In the
+       specification (Time-outs).
+     - ``make model-test`` and ``make engine-cases``,
+       ``spec_dr60_go_last_legal_flit``, ``spec_dr60_go_first_late_flit`` and
+       ``spec_dr60_credit_held_request``: ran, pass. On the engine without the
+       late mark the first-late case fails. ``make timeout-test``, a request
+       held 5,000 for its credit and a reference behind the start: ran,
+       pass, and ``timeout-mutants`` catches a count that starts before the
+       request leaves. ``make tb-short``, ``deadline``: ran, pass on seeds 1
+       to 4. With the trackers fed ``TIME`` instead of the reference it fails
+       on seeds 1, 3 and 4 with class 7 ahead of the legal ``GO``.
    * - DR-61
      - The log latency bound of 512 flit times assumes at most eight lines
        queued ahead of a thread read at its SDRAM. Sixteen missing reads in
