@@ -68,7 +68,7 @@ clean checks that caught them.
 | `tb-short` | short top-level testbench | yes |
 | `check-constraints` | constraint file against the interface document's pin and clock tables | yes |
 | `synth`, `pack` | `synth_ecp5` of the whole design and packing for the device with the real constraint file | yes |
-| `timeout-test`, `freeze-test`, `timeout-mutants`, `freeze-mutants` | the thread time-out at 4,095 and 4,096 flits and the trace freeze, and the operator mutants that they kill | yes |
+| `timeout-test`, `freeze-test`, `timeout-mutants`, `freeze-mutants` | the thread time-out at 4,095 and 4,096 flits after its request left, a request held for its credit, and the trace freeze, and the operator mutants that they kill | yes |
 | `engine-cases` | every directed case of `tests/cases/` on the engine, the state RAM preloaded | yes |
 | `faults` | the planted faults, each of which a check must catch | yes |
 | `log-latency-test` | sixteen missing thread reads in one bank and the age of their log entries (fails, see the known issues) | no |
@@ -202,10 +202,13 @@ name their own commits.
    after its pass (531 with sixteen reads in one bank that each evict a dirty
    line, `make log-latency-test`, DR-61). It stays inside the 1,024-flit trace
    window in that test, but no queue depth bounds the wait.
-6. A ``GO`` that arrives close to the 4,096-flit deadline can lose the race
-   to its time-out, and a request that waits for a device-request credit
-   starts its count before it leaves (DR-60). Clean traffic answers within
-   441 `TIME` in the model runs, far from the limit.
+6. The deadline of a device request starts at `TIME` as the engine sees it
+   when the request takes its credit, and the request then crosses the
+   composer and the transmit link before the host sees it, so a host must
+   keep that outbound delay as its margin (specification, Time-outs,
+   DR-60). No test sends a timed `GO` across a replay, and the event files
+   of `agent-check` carry no request departures, so that tool still counts
+   each request from its pass (`runs/dr60-deadline.md`).
 7. Eight host-request credits carry at most about 540 MB/s of host lines
    (DR-62); each credit was out about 2.5 µs in the line-rate run.
 8. A card reset in mid-traffic stops SDRAM refresh for more than 1,875
