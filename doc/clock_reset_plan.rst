@@ -183,7 +183,7 @@ copies of the link clocks) have not been placed and routed.
      - Routed delay
    * - rx
      - eng
-     - accepted flits, 114 bits
+     - accepted flits, 130 bits
      - Gray-pointer FIFO in block RAM, 32 entries
      - 6.67
      - 0.94 to 1.26 ns, pointers back 0.94 to 1.17 ns

@@ -17,6 +17,14 @@ module engine_decoder
   output crossbar_t   route,
   output logic [31:0] flit_index,
 
+  // device requests as they leave with their credits, and the deadline reference of the trackers
+  input  logic        sent_valid,
+  input  logic [7:0]  sent_tag,
+  input  logic [15:0] sent_time,
+  input  logic [15:0] inbound_time,
+  output logic [15:0] handed_time,
+  output logic [1:0]  route_late,
+
   input  logic [7:0]  snoop_freed,
   input  logic [7:0]  response_freed,
 
@@ -161,6 +169,7 @@ module engine_decoder
   logic        pending_announce;
   short_index_t held_index;
   logic [15:0] held_stamp;
+  logic [15:0] held_time;
 
   route_t      issue_route [2];
   logic        issue_reserved [2];
@@ -205,7 +214,24 @@ module engine_decoder
       pending_announce <= slot_announce[1];
       held_index       <= input_flit.index[INDEX_BITS-1:0];
       held_stamp       <= input_flit.stamp;
+      held_time        <= input_flit.arrival;
     end
+
+  // Report the TIME of the oldest accepted flit that has not left the decoder. With none inside,
+  // report TIME less four flits, which covers the skew between the FIFO's pointer crossing and
+  // the crossing of TIME. A time-out waits for this reference, so that every response that
+  // arrived before its deadline is in its bank's queue ahead of the time-out.
+  always_ff @(posedge clock)
+    if (reset)
+      handed_time <= '0;
+    else if (pending_valid)
+      handed_time <= held_time;
+    else if (input_valid)
+      handed_time <= input_flit.arrival;
+    else if (flit_valid)
+      handed_time <= flit.arrival;
+    else
+      handed_time <= inbound_time - 16'd4;
 
   always_ff @(posedge clock)
     if (reset) begin
@@ -219,6 +245,39 @@ module engine_decoder
       route.index   <= issue_index;
       route.stamp   <= issue_stamp;
     end
+
+  // ---------------------------------------------------------------------------------------------
+  // Request starts
+  //
+  // Keep the TIME at which each tag's latest request left, in one block RAM for each slot. A
+  // response is late when its flit arrived 4,096 or more after that start, and the bank then
+  // treats it as stray. The RAMs are read with the route register's tags, so the mark is formed in
+  // the cycle after the route and the crossbar's first stage carries it.
+
+  (* ram_style = "block", no_rw_check *) logic [15:0] start_first [256];
+  (* ram_style = "block", no_rw_check *) logic [15:0] start_second [256];
+  logic [15:0] first_start;
+  logic [15:0] second_start;
+  logic [15:0] route_arrival;
+
+  initial
+    for (int t = 0; t < 256; t++) begin
+      start_first[t]  = '0;
+      start_second[t] = '0;
+    end
+
+  always_ff @(posedge clock) begin
+    if (sent_valid) begin
+      start_first[sent_tag]  <= sent_time;
+      start_second[sent_tag] <= sent_time;
+    end
+    first_start  <= start_first[issue_route[0].tag];
+    second_start <= start_second[issue_route[1].tag];
+    route_arrival <= pending_valid ? held_time : input_flit.arrival;
+  end
+
+  assign route_late[0] = (route_arrival - first_start) >= 16'(TIMEOUT_FLITS);
+  assign route_late[1] = (route_arrival - second_start) >= 16'(TIMEOUT_FLITS);
 
   // ---------------------------------------------------------------------------------------------
   // Queue room in each bank
