@@ -275,15 +275,18 @@ in placement. A row that no run measured says so.
    * - usb
      - eng
      - register access (address, write data, read data)
-     - four-phase handshake, 256-cycle time-out on the ``usb_clk`` side
+     - four-phase handshake, 256-cycle time-out on the ``usb_clk`` side,
+       read data sampled by a ``usb_clk`` register of its own
+       (``bus.read_sample``)
      - 11.11
-     - 6.88 ns (full-size run 1, edited netlist)
+     - 8.90 ns from ``usb_clk``, 2.13 ns for the read data (floorplan run,
+       seed 3)
    * - usb
      - eng
      - link reset and engine reset requests
      - pulse synchronizers
      - 11.11
-     - as above
+     - 6.88 ns (full-size run 1, edited netlist)
    * - eng
      - sdram
      - line requests (8 entries) and write beats (16 entries), per device

@@ -1,33 +1,102 @@
 Mantelet floorplan
 ==================
 
-The floorplan follows the frozen board. Inbound lanes land on the left edge
-and outbound lanes leave on the right, so the receive link takes a strip of
-columns against the left banks and the transmit link a strip against the
-right banks, each the full height of the die. Between the strips the card is
-laid out in four bands from the top, where the SDRAM and USB pins are:
-
-#. the register bus, USB interface, reference monitor, violation log and
-   reset crossings (``control``) on the left, under the USB pins, and the
-   SDRAM controllers (``memory``) to their right, under the SDRAM pins,
-#. the device cache with its bank queues, write buffer and checkers,
-#. the decoder on the left, the eight state banks and the answer collectors
-   and encoder on the right, so that a snoop runs from the receive strip
-   through a bank to the transmit strip along one band,
-#. the eight threads.
-
-The crossbar, which joins the decoder to every bank, may use the whole bank
-band, and the thread arbiters the whole thread band. Every fabric cell of the
-card is placed in a region, so no group is left for the placer to fit round
-the rest.
+The floorplan holds only the units that belong at their pins. The receive
+link takes a strip of columns against the left banks, and the transmit link a
+strip against the right banks, each as tall as the rows of its lane pads. The
+register bus, USB interface, reference monitor, violation log and reset
+crossings (``control``) take the top band on the left, under the USB pins,
+and the SDRAM controllers (``memory``) the top band to their right, under the
+SDRAM pins. The engine (decoder, crossbar, the eight state banks and the
+answer collectors), the eight threads with their arbiters and the device
+cache have no region. The placer puts them where their own connections pull
+them, and it may also use the free sites inside the four regions.
 
 The regions are made by ``scripts/floorplan.py``, which nextpnr runs after
 packing (``--pre-place``) in ``make pnr-full``, ``make pnr-seeds`` and
 ``make pnr-place-N``. The script does not hold fixed coordinates. It reads
-the packed netlist, counts the cells of each unit, and cuts the die so that
-each strip, band and region has a share of the LUT sites in proportion to
-its cells. As the units shrink, every region keeps the same share of the
-die and gains room.
+the packed netlist and the sites of the lane pads, counts the cells of each
+unit, and cuts the die so that each strip and band has a share of the LUT
+sites in proportion to its cells.
+
+Why the engine is left free
+---------------------------
+
+The fifth full-size run record placed the same netlist (59,648
+``TRELLIS_COMB``, 71% of the LUT sites) with regions for every unit and with
+none. The overlapping bank and thread regions, 53 columns wide, let each bank
+and thread spread across half the die, and ``eng_clk`` came out 3 to 10 MHz
+lower than without regions. Without regions the transmit link missed
+instead, because its reset register was placed at x 25, on the far side of
+the die from the logic that it drives at x 113 to 119. The receive link's
+reset was placed at x 107 in the same way. With regions the receive link's
+window test ran from y 66 to y 13 inside a strip the full height of the die.
+
+The floorplan run record placed that netlist again with regions only for
+the links and the two pin sides. The table gives the routed Fmax of each
+clock in MHz.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 22 16 20 18
+
+   * - Clock
+     - Target
+     - Every unit in a region, seeds 1 to 4
+     - No regions, seeds 1 and 2
+     - Links, SDRAM and USB side, seeds 2 and 3
+     - Links and SDRAM side, seed 2
+   * - ``eng_clk``
+     - 90
+     - 73.24, 74.97, 77.86, 75.72
+     - 81.70, 84.52
+     - 78.85, 71.26
+     - still routing
+   * - ``rx_clk``
+     - 150
+     - 123.89, 125.98, 120.21, 126.37
+     - 134.14, 156.57
+     - 125.83, 139.55
+     - still routing
+   * - ``tx_clk``
+     - 150
+     - 144.49, 159.16, 157.46, 163.93
+     - 141.64, 138.35
+     - 166.83, 159.69
+     - still routing
+   * - ``sdram_clk``
+     - 120
+     - 144.59 to 146.20
+     - 137.99, 138.03
+     - 143.78, 132.78
+     - still routing
+   * - ``usb_clk``
+     - 60
+     - 84.46 to 91.95
+     - 89.64, 94.96
+     - 92.40, 94.43
+     - still routing
+
+Seed 3 of the floorplan run used the netlist with the register bus's read
+sample, whose mapping differs by 0.3% of the LUTs, and seed 1 stalled in the
+router (see Placement). Hold was met on every routed seed.
+
+The link regions are kept because they settle ``tx_clk``. It passes on both
+routed seeds, and the placer's estimate for it rose from 117 to 129 MHz with
+every unit in a region to 141 to 148 MHz. Bounding the receive strip by the
+lane rows did not shorten the receive link's worst path, which runs from the
+window test at the bottom of the lanes to ``stopped`` near the top (3.1 to
+3.4 ns of route over about 50 rows), so that path needs a change in the
+receive link itself. Leaving the engine free did not bring ``eng_clk`` to the
+figures without regions. Its worst paths are loops between units (a bank's
+log room through its answer and request room into a thread pick, and the
+array's ``started`` flag through a tracker into the cache's thread room),
+and the placer spreads such a loop over the die with or without regions.
+The run of seed 2 with the ``control`` units left free as well tests whether
+the top-left region pulls the engine's log and register logic away from the
+banks. Its placement estimate for ``eng_clk`` was 63.40 MHz against 58.25 MHz
+with the ``control`` region and 63.15 MHz without any region, and its route
+had not finished when this document was written.
 
 Sizing
 ------
@@ -45,48 +114,42 @@ The cuts are made in this order:
 #. the columns into the receive strip, the middle and the transmit strip,
    by the demand of the two links (their traces and clocking included)
    against everything else,
-#. the middle into the four bands, each band carrying the units that span
-   it,
-#. each band into its regions, by the demand of each unit.
+#. the middle into four bands from the top, by the demand of the units of
+   each band (the register and SDRAM side, the cache, the banks, the
+   threads),
+#. each band into its units, by the demand of each.
 
-Each region is then widened by a margin of 20 tiles on every side, clipped
-to the fabric, so that neighbouring regions overlap. The margin is this wide
-because the current card asks for 96% of the LUT sites. With margins of 6
-and 10 tiles the static placer's strict legalisation did not finish within
-an hour, and with 3 tiles its spreading did not settle (see the fourth
-full-size run record). At 20 tiles a bank may use about 53 of the 123
-columns and most of the height, so the regions keep each unit on its side
-of the die and in its band rather than in a column of its own. Once the card
-is down to 80% of the LUT sites, try a smaller margin again.
-
-At 71% of the LUT sites (fifth full-size run record) the card places and
-routes with the margin of 20 tiles on every seed. With 10 tiles it placed,
-but its router still had 227,000 overused wires after 28 minutes. With the
-regions the transmit link stays together and meets ``tx_clk`` on three of
-four seeds, while ``eng_clk`` comes out 3 to 10 MHz lower than without
-regions, because overlapping bank and thread regions 53 columns wide let
-each bank and thread spread. Tighter regions for the banks and the threads
-are the next step.
+Only the top band's two units and the two strips become regions. Each is
+widened by a margin of 20 tiles on every side and clipped to the fabric. The
+strips are then cut to the rows between the first and the last lane pad of
+their link (y 20 to 71 on both sides), so that a link is never spread over
+more rows than its lanes span. The margin is the one that the fifth
+full-size run placed and routed on every seed, and with the middle of the
+die free it no longer decides whether the legaliser finishes.
 
 A unit with block RAM gets a second region for its ``DP16KD`` cells,
 which starts as its logic region and grows by one tile on every side until
 it holds 1.1 times the unit's block RAMs.
 
-Set ``FLOORPLAN_MARGIN`` in the environment to try another margin, and
-``FLOORPLAN_REGIONS`` to a file name to have the regions written as JSON.
+Set ``FLOORPLAN_MARGIN`` in the environment to try another margin,
+``FLOORPLAN_UNITS`` to the comma-separated units that get regions (by
+default ``receive,transmit,memory,control``, and any unit of the table below
+may be named), and ``FLOORPLAN_REGIONS`` to a file name to have the regions
+written as JSON.
 The seed and placement targets write ``regions.json`` beside the log and
 outline the regions, without their margins, in ``placement.png``.
 
 Cells and groups
 ----------------
 
-A cell belongs to the unit of the first name prefix that it matches:
+A cell belongs to the unit of the first name prefix that it matches. Only
+the first four units of the table have regions.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
-   * - Region
+   * - Unit
      - Name prefixes
    * - ``receive``
      - ``link.capture``, ``link.receive``, ``link.rx_``, ``link.control``,
@@ -94,6 +157,10 @@ A cell belongs to the unit of the first name prefix that it matches:
    * - ``transmit``
      - ``link.transmit``, ``link.serializer``, ``link.tx_``,
        ``link_clocks.tx_``, ``traces.transmit``, ``traces.tx_``
+   * - ``memory``
+     - ``memory``
+   * - ``control``
+     - everything not named below
    * - ``bank0`` to ``bank7``
      - ``engine.core.bank[b]``, ``engine.core.collect[b]``
    * - ``decoder``
@@ -108,20 +175,16 @@ A cell belongs to the unit of the first name prefix that it matches:
      - every other ``threads`` cell
    * - ``cache``
      - ``cache``
-   * - ``memory``
-     - ``memory``
-   * - ``control``
-     - everything else
 
-Cells that must share a slice form one group, and the group takes the
-region that most of its cells ask for. The groups are a carry chain, a
-distributed RAM with its write slice, and a flip-flop with the LUT on its
-``DI`` input, which a flip-flop reaches only inside its slice. The legaliser
-cannot split such a group between regions. For example the first
-synchronizer flip-flop of the receiver's trained flag, in the transmit link,
-takes its ``DI`` straight from a LUT of the receive link, so it is placed
-with that LUT on the left and the crossing runs from there. A tie goes to
-the region whose name sorts first.
+Cells that must share a slice form one group, and the group takes the unit
+that most of its cells ask for. The groups are a carry chain, a distributed
+RAM with its write slice, and a flip-flop with the LUT on its ``DI`` input,
+which a flip-flop reaches only inside its slice. The legaliser cannot split
+such a group between regions. For example the first synchronizer flip-flop
+of the receiver's trained flag, in the transmit link, takes its ``DI``
+straight from a LUT of the receive link, so it is placed with that LUT on
+the left and the crossing runs from there. A tie goes to the unit whose name
+sorts first. A group that goes to a free unit is left free.
 
 A flip-flop of the link whose clock belongs to the other side goes with its
 clock rather than its module. The transmit link holds the receive-side
@@ -141,11 +204,10 @@ sites.
 Regions of the current card
 ---------------------------
 
-The regions below are those of the tree that the fourth full-size run placed,
-with the 20-tile margin included. The fill is the unit's demand against the
-LUT sites of its own region, so it leaves out what the neighbours that
-overlap it take. Together the units ask for 80,536 of the 83,640 LUT sites
-(96%).
+The regions below are those of the tree that the runs of the table above
+placed, with the margin included. The fill is the unit's demand against the
+LUT sites of its own region. Together the units ask for 61,527 of the 83,640
+LUT sites (74%), and 22,644 of the 95,806 fabric cells are in a region.
 
 .. list-table::
    :header-rows: 1
@@ -158,181 +220,34 @@ overlap it take. Together the units ask for 80,536 of the 83,640 LUT sites
      - Flip-flops
      - Fill
      - DP16KD in its block RAM area
-   * - ``arbiters``
-     - 2 to 124
-     - 48 to 93
-     - 1,520
-     - 365
-     - 4%
-     -
-   * - ``bank0``
-     - 2 to 45
-     - 6 to 87
-     - 3,978
-     - 1,927
-     - 15%
-     - 9 in 76
-   * - ``bank1``
-     - 6 to 58
-     - 6 to 87
-     - 3,927
-     - 1,924
-     - 12%
-     - 9 in 96
-   * - ``bank2``
-     - 19 to 71
-     - 6 to 87
-     - 3,878
-     - 1,924
-     - 12%
-     - 9 in 92
-   * - ``bank3``
-     - 32 to 84
-     - 6 to 87
-     - 3,869
-     - 1,924
-     - 12%
-     - 9 in 92
-   * - ``bank4``
-     - 45 to 97
-     - 6 to 87
-     - 3,875
-     - 1,924
-     - 12%
-     - 9 in 88
-   * - ``bank5``
-     - 58 to 110
-     - 6 to 87
-     - 3,809
-     - 1,924
-     - 12%
-     - 9 in 92
-   * - ``bank6``
-     - 71 to 123
-     - 6 to 87
-     - 3,812
-     - 1,924
-     - 12%
-     - 9 in 92
-   * - ``bank7``
-     - 84 to 124
-     - 6 to 87
-     - 3,874
-     - 2,053
-     - 16%
-     - 9 in 68
-   * - ``cache``
-     - 2 to 124
-     - 2 to 45
-     - 11,933
-     - 5,245
-     - 30%
-     - 36 in 52
-   * - ``collectors``
-     - 97 to 124
-     - 6 to 87
-     - 479
-     - 198
-     - 3%
-     -
    * - ``control``
-     - 2 to 79
-     - 2 to 29
-     - 2,760
-     - 1,627
-     - 17%
-     - 2 in 33
-   * - ``crossbar``
-     - 2 to 124
-     - 6 to 87
-     - 718
-     - 374
-     - 1%
-     -
-   * - ``decoder``
-     - 2 to 32
-     - 6 to 87
-     - 929
-     - 931
-     - 5%
-     -
+     - 2 to 89
+     - 2 to 31
+     - 2,926
+     - 1,645
+     - 15%
+     - 2 in 38
    * - ``memory``
-     - 40 to 124
-     - 2 to 29
-     - 3,246
-     - 1,371
-     - 18%
-     - 8 in 36
+     - 50 to 124
+     - 2 to 31
+     - 2,418
+     - 1,385
+     - 14%
+     - 8 in 31
    * - ``receive``
-     - 2 to 28
-     - 2 to 93
-     - 4,192
+     - 2 to 29
+     - 20 to 71
+     - 3,998
      - 3,742
-     - 23%
-     - 12 in 48
-   * - ``thread0``
-     - 2 to 42
-     - 48 to 93
-     - 2,443
-     - 1,154
-     - 17%
-     - 1 in 36
-   * - ``thread1``
-     - 3 to 56
-     - 48 to 93
-     - 2,329
-     - 1,154
-     - 13%
-     - 1 in 48
-   * - ``thread2``
-     - 17 to 70
-     - 48 to 93
-     - 2,422
-     - 1,154
-     - 13%
-     - 1 in 46
-   * - ``thread3``
-     - 31 to 83
-     - 48 to 93
-     - 2,388
-     - 1,154
-     - 13%
-     - 1 in 46
-   * - ``thread4``
-     - 44 to 97
-     - 48 to 93
-     - 2,365
-     - 1,154
-     - 13%
-     - 1 in 46
-   * - ``thread5``
-     - 58 to 110
-     - 48 to 93
-     - 2,368
-     - 1,154
-     - 13%
-     - 1 in 46
-   * - ``thread6``
-     - 71 to 124
-     - 48 to 93
-     - 2,352
-     - 1,154
-     - 13%
-     - 1 in 46
-   * - ``thread7``
-     - 85 to 124
-     - 48 to 93
-     - 2,362
-     - 1,154
-     - 17%
-     - 1 in 32
+     - 38%
+     - 12 in 36
    * - ``transmit``
      - 98 to 124
-     - 2 to 93
-     - 4,706
-     - 3,043
-     - 26%
-     - 11 in 44
+     - 20 to 71
+     - 3,570
+     - 3,099
+     - 35%
+     - 11 in 33
 
 Placement
 ---------
@@ -340,21 +255,16 @@ Placement
 You place the card without routing it with ``make pnr-place-N`` (seed N),
 which writes its summary, the regions and the picture to
 ``build/flow/place-N``, and with routing with ``make pnr-full`` and
-``make pnr-seeds``. Each keeps ``--placer static``.
+``make pnr-seeds``. Each keeps ``--placer static`` and every clock
+constrained, with no option that allows a failing or unconstrained clock.
 
-The fourth full-size run record gives the placements made with this
-floorplan. On the current card, with the margin of 20 tiles, the spreading
-settles after about 9 minutes and the strict legalisation of the 79,454
-logic cells finishes within 3 minutes after it. The placement of seed 4
-took 1,300 s, and the placer estimated 44.15 MHz on ``eng_clk``, 111.02 MHz
-on ``rx_clk``, 122.03 MHz on ``tx_clk`` and 135.85 MHz on ``sdram_clk``, so
-the links and the SDRAM controllers gain on the placement without regions
-and ``eng_clk`` loses 10%. With margins of
-6 and 10 tiles the legalisation did not finish within an hour, and with 3
-tiles the spreading did not settle. On the smaller card of the second
-full-size run (45% of the LUT sites) the floorplan with a 6-tile margin
-legalised at once and routed, with ``eng_clk`` at 83.81 MHz against the
-90.11 MHz of the fixed regions that it replaces.
+With the engine, threads and cache free, the static placer's spreading and
+the strict legalisation of the 66,373 logic cells finished on every seed of
+the floorplan run record, in about 15 minutes with three runs side by side.
+Routing took 22 and 25 minutes on seeds 3 and 2. On seed 1 the router stalled on
+single arcs (batches of 1,000 arcs took up to 345 s instead of 1 to 2 s) and
+was stopped with 218,799 arcs left, so its cause is not known and the
+committed seed has no routed figure with this floorplan yet.
 
 Checks after routing
 --------------------
@@ -385,6 +295,26 @@ crossing are kept in ``scripts/check_crossings.py``, next to the plan row
 they belong to, so a renamed synchronizer or a new crossing must be entered
 there and in the plan. The register access takes every register that the
 ``usb_clk`` side writes through its handshake, so it is matched last.
+
+A register input that logic of two clocks reaches needs the routed netlist
+as well. nextpnr's report gives such an input one delay for each launching
+clock but names the launching clock only once for the whole net, that of
+its first entry. The check therefore walks back from the input through its
+LUTs in ``routed.json`` to the registers behind it, takes their clocks, and
+gives each crossing into the input the largest of its delays, which bounds
+the crossing from above. The input fails when the netlist is missing or
+finds a different number of clocks than the report has entries. Before this
+rule, the ``usb_clk`` side's own worst path into the answer register
+(``bus.answer_value``, 10.40 to 11.84 ns on the six routed runs of the fifth
+full-size run record, and on four of them exactly the period at ``usb_clk``'s
+Fmax) was read as the register access from ``eng_clk``. On the 14 answer
+bits whose net the report names with ``eng_clk`` first, the read data itself
+took 2.20 to 3.73 ns. The read data is now taken into a ``usb_clk`` register
+of its own (``bus.read_sample``) with no logic in front of it, so that the
+crossing is timed alone. The rule also brought in paths that the report had
+hidden behind an own-clock entry, the register address of ``usb_clk`` into
+the violation log's read logic and the clear mask into the sticky causes of
+the reference monitor.
 
 nextpnr does not time a read of distributed RAM against the clock of its
 write, so the data of a crossing FIFO in distributed RAM has no routed
