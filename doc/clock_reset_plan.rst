@@ -277,15 +277,12 @@ copies of the link clocks) have not been placed and routed.
    * - usb
      - eng
      - register access (address, write data, read data)
-     - four-phase handshake, 256-cycle time-out on the ``usb_clk`` side.
-       The read data is taken into a ``usb_clk`` register with no logic in
-       front of it, which the answer reads once the acknowledge has passed
-       its synchronizer.
+     - four-phase handshake, 256-cycle time-out on the ``usb_clk`` side,
+       read data sampled by a ``usb_clk`` register of its own
+       (``bus.read_sample``)
      - 11.11
-     - address and write data 8.17 to 9.35 ns, acknowledge back 0.92 to 1.35
-       ns. Read data 10.53 to 11.84 ns, over the bound on seeds 3 and 4 with
-       regions and seed 2 without, measured into the answer register through
-       its multiplexer. The sample register of this tree has not been routed.
+     - 8.90 ns from ``usb_clk``, 2.13 ns for the read data (floorplan run,
+       seed 3)
    * - usb
      - eng
      - link reset and engine reset requests
