@@ -451,8 +451,11 @@ void play(Run& run)
         inbound.pop_front();
         outbound.pop_front();
 
-        // Drain after the traffic time
-        if (!draining && time >= run.flits) {
+        // Drain after the traffic time. An injection that needs a line held in A without forwarded
+        // data can wait long for its chance, so traffic runs on while one is armed, up to four times
+        // the traffic time.
+        bool armed_left = run.inject_count && host.armed(run.inject_class) != 0;
+        if (!draining && time >= run.flits && (!armed_left || time >= 4 * run.flits)) {
             draining = true;
             drain_start = time;
             host.set_traffic(false);
