@@ -63,11 +63,14 @@ pnr-seeds:
 # One seed: every clock constrained, nothing eased, a summary even when timing fails.
 #
 # The floorplan sizes its regions from the packed netlist, and the routed checks read the report,
-# the routed net delays and the clock plan.
+# the routed net delays and the clock plan. A run is stopped after PNR_TIME_LIMIT seconds, because
+# some placements of the annealer have stalled for over half an hour, and the summary then fails.
+PNR_TIME_LIMIT ?= 6600
+
 pnr-seed-%: $(FLOW)/mantelet.json scripts/floorplan.py
 	rm -rf $(FLOW)/seed-$* && mkdir -p $(FLOW)/seed-$*
 	-FLOORPLAN_REGIONS=$(FLOW)/seed-$*/regions.json ROUTED_NETS=$(FLOW)/seed-$*/nets.json /usr/bin/time -f "%e s" -o $(FLOW)/seed-$*/time.txt \
-	  nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --seed $* --placer static \
+	  timeout $(PNR_TIME_LIMIT) nextpnr-ecp5 $(DEVICE) --json $< --lpf $(LPF) --seed $* --placer static \
 	  --pre-place scripts/floorplan.py --post-route scripts/routed_nets.py \
 	  --write $(FLOW)/seed-$*/routed.json --textcfg $(FLOW)/seed-$*/mantelet.config \
 	  --report $(FLOW)/seed-$*/report.json --detailed-timing-report --log $(FLOW)/seed-$*/nextpnr.log > $(FLOW)/seed-$*/nextpnr.out 2>&1

@@ -191,6 +191,8 @@ def main():
     elapsed = run / "time.txt"
     if elapsed.exists() and elapsed.read_text().strip():
         output.append(f"Run time: {elapsed.read_text().strip().splitlines()[-1]}.")
+        if "status 124" in elapsed.read_text():
+            failures.append("nextpnr was stopped at the time limit")
     output.append("")
 
     output += ["| Clock | Target MHz | Fmax MHz | Result |", "|---|---|---|---|"]
