@@ -51,13 +51,11 @@ BANDS = [
 # whole band.
 SPANS = {"crossbar": 2, "arbiters": 3}
 
-# Constrain only the units that sit at their pins: the two links and the SDRAM and USB side. The
-# engine, the threads and the cache are left to the placer, because regions for them held each
-# bank and thread in a region 53 columns wide and cost 3 to 10 MHz on eng_clk against no regions.
-PINNED = set(os.environ.get("FLOORPLAN_UNITS", "receive,transmit,memory,control").split(","))
-
-# Lane pads of each link, whose rows bound its region
-LANES = {"receive": "rx_lane[", "transmit": "tx_lane["}
+# Constrain only the two links, which sit at their lane pins. The engine, the threads and the cache
+# are left to the placer, because regions for them held each bank and thread in a region 53
+# columns wide and cost 3 to 10 MHz on eng_clk against no regions. The SDRAM and USB side meet
+# their clocks without regions.
+PINNED = set(os.environ.get("FLOORPLAN_UNITS", "receive,transmit").split(","))
 
 # Let each region reach this many tiles beyond its share. With every unit in a region and the
 # card at 96% of the LUT sites the strict legaliser finished with 20 tiles, but not within an
@@ -237,24 +235,12 @@ strip_demand[1] = sum(demand.get(unit, 0) for unit in units if unit not in STRIP
 strip_bounds = split(left, right, strip_demand, lambda a, b: (b - a + 1) * len(rows))
 middle_x0, middle_x1 = strip_bounds[1]
 
-# Bound each link strip by the rows of its lane pads. A strip the full height of the die let the
-# receive link spread over 53 rows, and its window test ran from y 66 to y 13.
-def pad_rows(prefix):
-    found = []
-    for name, cell in ctx.cells:
-        if cell.type == "TRELLIS_IO" and name.startswith(prefix) and "BEL" in cell.attrs:
-            found.append(int(str(cell.attrs["BEL"]).split("/")[1][1:]))
-    if not found:
-        raise RuntimeError(f"floorplan: no placed lane pad named {prefix}*")
-    return max(top, min(found)), min(bottom, max(found))
-
-
+# Give each link a strip the full height of the die. Strips cut to the rows of the lane pads
+# brought no gain on rx_clk, and three of four placements with them stalled in the annealer.
 rectangles = {}
-strip_rows = {}
 for unit, (x0, x1) in zip(STRIPS, strip_bounds):
     if unit:
-        strip_rows[unit] = pad_rows(LANES[unit])
-        rectangles[unit] = (x0, strip_rows[unit][0], x1, strip_rows[unit][1])
+        rectangles[unit] = (x0, top, x1, bottom)
 
 # Share the middle between the bands, each band carrying the units that span it
 band_demand = [sum(demand.get(unit, 0) for unit in band) for band in BANDS]
@@ -280,9 +266,6 @@ regions = {}
 for unit in sorted(PINNED & set(units)):
     base = rectangles.get(unit, rectangles["control"])
     regions[unit] = grow(base, MARGIN)
-    if unit in strip_rows:
-        x0, _, x1, _ = regions[unit]
-        regions[unit] = (x0, strip_rows[unit][0], x1, strip_rows[unit][1])
     need = rams.get(unit, 0)
     if need:
         area = regions[unit]
