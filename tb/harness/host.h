@@ -99,6 +99,7 @@ class HostBridge {
     inbound_line_.clear();
     outbound_line_.clear();
     events_.clear();
+    recent_events_.clear();
     lost_.clear();
     was_running_ = false;
     fillers_seen_ = false;
@@ -313,6 +314,7 @@ class HostBridge {
           record.first_start = first_bit;
           record.last_start = first_bit;
           record.copies = 1;
+          record.open_at_send = int(open_.size());
           open_[message.line] = records_.size();
           records_.push_back(record);
         } else {
@@ -565,6 +567,9 @@ class HostBridge {
     Time answer_start = original_end > Time(kFlitTime) ? original_end - Time(kFlitTime) : 0;
     double removed = lost_between(record.last_start, std::max(answer_start, record.last_start));
     record.adjusted = (double(original_end - record.last_start) - removed) / 1000.0;
+    record.removed = removed / 1000.0;
+    for (Time t : recent_events_)
+      if (t <= record.first_start) record.after_event = double(record.first_start - t) / 1000.0;
     if (verbose && record.marked)
       std::printf("    [host] marked snoop %04x raw %.1f ns adjusted %.1f ns copies %d: sent %.1f, last copy %.1f, "
                   "answer %.1f, first copy of the answer %.1f, removed %.1f ns\n",
@@ -591,6 +596,8 @@ class HostBridge {
 
   void link_event(Time when, const char* what) {
     events_.push_back(when);
+    recent_events_.push_back(when);
+    if (recent_events_.size() > 32) recent_events_.pop_front();
     if (verbose) std::printf("    [host %10.1f ns] %s\n", when / 1000.0, what);
   }
   void lost(Time from, Time to) {
@@ -634,6 +641,7 @@ class HostBridge {
   std::deque<Outgoing> inbound_line_;
   std::deque<ReceivedFlit> outbound_line_;
   std::deque<Time> events_;
+  std::deque<Time> recent_events_;   // kept for the figures, whatever the open snoops
   std::deque<std::pair<Time, Time>> lost_;
   ReceivedFlit current_;
   Time last_end_ = 0;

@@ -33,6 +33,9 @@ struct SnoopRecord {
   Time answer_end = 0;
   bool marked = false;
   double raw = 0, adjusted = 0;   // ns
+  double removed = 0;             // ns taken out of a marked snoop's span
+  double after_event = -1;        // ns from the latest link event to the snoop's first bit, -1 for none kept
+  int open_at_send = 0;           // snoops still unanswered when its first copy was sent
 };
 
 struct LatencySummary {
