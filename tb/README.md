@@ -80,6 +80,15 @@ The full-window IDLE flits are read from the transmit link's choices, so the
 netlist runs, which cannot see them, remove none. `snoop_stream` also splits
 the mean latency at the engine's ports.
 
+Two full-suite tests look at the tail. `latency_faults` runs the threads and
+host traffic for 5 ms beside a CRC error each way every 50 us and two
+forwarded-clock losses of 1.5 us. `latency_log_burst` sends runs of 4 to 32
+reserved opcodes beside snoops at one a flit. Both print the snoops in 10 ns
+bins above 360 ns, and for each snoop over the bound its copies, the time
+removed, its distance from the last link event and its split at the engine's
+flit port and stage M of its bank. They also print why the decoder held its
+flit port (`port_watch.h`).
+
 ## Threads and host memory traffic
 
 The tests that need the threads and the device cache (`dr1_answers_first`
