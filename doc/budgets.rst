@@ -210,6 +210,96 @@ deskew measured, in cycles of four bits rounded up. In the stage run the
 register read 333.3, 346.7 and 373.3 ns at 0, 8 and 24 UI of skew, against
 measured worst values of 329.8, 343.4 and 369.9 ns, so it never reads low.
 
+Testbench figures
+~~~~~~~~~~~~~~~~~
+
+The top-level testbench draws a delay of up to 24 UI for every inbound lane
+and always sets one lane to 0 and one to 24, so each of its figures is a
+24 UI figure. Its pins have no pad or buffer delay. Compare a testbench
+worst case with the 24 UI total less the two pad estimates, 405.5 ns, and
+not with the 389.0 ns at 8 UI. The worst clean snoop of ``latency_faults``
+(full suite, 5 ms of the threads and host traffic beside 100 CRC errors each
+way and two forwarded-clock losses, tree of commit ``e6a088e``) was 393.1 ns
+on seed 3 and 383.4 ns on seed 2, and the injection runs through the pins
+reached 392.0 ns. These lie inside the 24 UI budget, so no term is missing
+for them. Note that the testbench then checks 400 ns against figures that
+leave out the 10 ns of pads, so at 24 UI it passes snoops that the pins would
+count as late.
+
+Answers behind a backlog
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A replay or a retrain leaves answers waiting in the answer queue. Once new
+flits go out again, composer rule 1 still makes every flit after an answer a
+turn while a data chunk or a ready message waits. The composer then sends one
+answer a flit on average, whichever of them waits (the patterns of Link and
+composer below), and that is exactly the rate at which snoops arrive at full
+rate. The backlog stays as long as the run of snoops and the other queues
+last, and every answer of the run waits behind it. The drain of 56 answers in
+28 flits that Snoop budget and answer queue derives holds only while nothing
+else waits.
+
+The inbound replay after a retrain is such a run. In ``reset_link_busy``
+(seed 1, tree of commit ``e6a088e``) the bridge replays one snoop a flit
+from 261.96 µs. From 262.38 µs the answers leave two, one and none in every
+three flits, and from 262.82 µs two in every two, while only chunks wait.
+The 37 marked snoops from which nothing was removed measure 361.5 to
+377.1 ns. With the threads' own start and run registers that commit
+``b9b39e9`` removed, the same run measures 377.1 and 390.4 ns alternately for
+34 snoops, and on the earlier tree it measured 400.0 to 400.2 ns for 23. The card acts as the composer rules say in each
+case, and the backlog was one or two flits longer. The specification removes
+from a marked snoop only the flit times inside its own span, and these
+snoops were accepted after the outbound replay had ended, so the wait behind
+the backlog is counted in full. A rule that lets the composer skip turns
+while more than two answers wait would drain the backlog at one answer a
+flit. Neither that rule nor a wider removal is in the specification.
+
+Log entries ahead of a snoop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The violation log takes an entry every fourth ``eng_clk`` cycle (22.5
+million a second). The decoder logs reserved opcodes and stray chunks
+itself, and it closes its flit port while more than ten of its own entries
+wait. A bank likewise picks no snoop while its log output has fewer than
+three free entries. Every snoop behind a closed port waits in the
+receive-to-engine FIFO, which the table above does not allow for. The
+bound therefore holds only while violations arrive more slowly than the
+log takes them.
+
+``latency_log_burst`` (full suite, seed 1, snoops at one a flit) sends runs
+of reserved opcodes, two a flit, and gives the worst clean snoop after each
+run:
+
+.. list-table:: Clean snoops after a run of reserved opcodes, tree of commit ``e6a088e``
+   :header-rows: 1
+
+   * - Reserved opcodes
+     - 4
+     - 8
+     - 12
+     - 16
+     - 24
+     - 32
+   * - Worst clean snoop (ns)
+     - 381.4
+     - 394.1
+     - 419.8
+     - 432.4
+     - 391.2
+     - 483.9
+
+From 24 on the receive FIFO also filled and the receiver refused flits, so
+the snoops around the refusal were marked, and they measured up to 964.0 ns
+with the replay time removed. The whole excess lies between the pins and the flit port (up to
+262.8 ns there, against 159 ns in the clean runs). A ``latency_faults`` run
+with 110 injections of every class armed at once gave 52 clean snoops over
+the bound, up to 511.9 ns, with the port held 14 cycles for the decoder's log
+FIFO. With the injections armed evenly over 5 ms, as the injection run
+through the pins arms them, the worst clean snoop was 389.3 ns on seed 3 and
+387.4 ns on seed 2. A log that takes an entry every cycle would cover a
+stray line and short runs, but two reserved opcodes a flit still exceed one
+entry a cycle.
+
 Rates
 -----
 
