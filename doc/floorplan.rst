@@ -1,16 +1,15 @@
 Mantelet floorplan
 ==================
 
-The floorplan holds only the units that belong at their pins. The receive
-link takes a strip of columns against the left banks, and the transmit link a
-strip against the right banks, each as tall as the rows of its lane pads. The
-register bus, USB interface, reference monitor, violation log and reset
-crossings (``control``) take the top band on the left, under the USB pins,
-and the SDRAM controllers (``memory``) the top band to their right, under the
-SDRAM pins. The engine (decoder, crossbar, the eight state banks and the
+The floorplan holds only the two links, which belong at their lane pins. The
+receive link takes a strip of columns against the left banks and the
+transmit link a strip against the right banks, each the full height of the
+die. Everything else has no region: the register bus, USB interface,
+reference monitor, violation log and reset crossings, the SDRAM
+controllers, the engine (decoder, crossbar, the eight state banks and the
 answer collectors), the eight threads with their arbiters and the device
-cache have no region. The placer puts them where their own connections pull
-them, and it may also use the free sites inside the four regions.
+cache. The placer puts them where their own connections pull them, and it
+may also use the free sites inside the two strips.
 
 The regions are made by ``scripts/floorplan.py``, which nextpnr runs after
 packing (``--pre-place``) in ``make pnr-full``, ``make pnr-seeds`` and
@@ -119,13 +118,14 @@ The cuts are made in this order:
    threads),
 #. each band into its units, by the demand of each.
 
-Only the top band's two units and the two strips become regions. Each is
-widened by a margin of 20 tiles on every side and clipped to the fabric. The
-strips are then cut to the rows between the first and the last lane pad of
-their link (y 20 to 71 on both sides), so that a link is never spread over
-more rows than its lanes span. The margin is the one that the fifth
-full-size run placed and routed on every seed, and with the middle of the
-die free it no longer decides whether the legaliser finishes.
+Only the two strips become regions. Each is widened by a margin of 20
+tiles on every side and clipped to the fabric. The margin is the one that the
+fifth full-size run placed and routed on every seed. The strips were once
+cut to the rows between the first and the last lane pad of their link (y 20
+to 71). That gained nothing on ``rx_clk``, whose worst path was then changed
+in the receive link itself, and three of the four placements made with the
+cut strips and the SDRAM and USB regions stalled in the annealer after its
+tenth iteration for over half an hour, so the strips are full height again.
 
 A unit with block RAM gets a second region for its ``DP16KD`` cells,
 which starts as its logic region and grows by one tile on every side until
@@ -133,8 +133,7 @@ it holds 1.1 times the unit's block RAMs.
 
 Set ``FLOORPLAN_MARGIN`` in the environment to try another margin,
 ``FLOORPLAN_UNITS`` to the comma-separated units that get regions (by
-default ``receive,transmit,memory,control``, and any unit of the table below
-may be named), and ``FLOORPLAN_REGIONS`` to a file name to have the regions
+default ``receive,transmit``, and any unit of the table below may be named), and ``FLOORPLAN_REGIONS`` to a file name to have the regions
 written as JSON.
 The seed and placement targets write ``regions.json`` beside the log and
 outline the regions, without their margins, in ``placement.png``.
@@ -142,8 +141,8 @@ outline the regions, without their margins, in ``placement.png``.
 Cells and groups
 ----------------
 
-A cell belongs to the unit of the first name prefix that it matches. Only
-the first four units of the table have regions.
+A cell belongs to the unit of the first name prefix that it matches. By
+default only the first two units of the table have regions.
 
 .. list-table::
    :header-rows: 1
