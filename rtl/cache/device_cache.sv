@@ -531,7 +531,6 @@ module device_cache
   logic last_issue;
   logic back_load;
   logic front_load;
-  logic request_load;
   logic back_free;
 
   assign last_issue    = seq_state == SEQ_STREAM && advance_a && issue_beat == 2'd3;
@@ -542,7 +541,6 @@ module device_cache
   assign back_load     = (last_issue && job_request && request_free[job_device]) ||
                          (seq_state == SEQ_REQUEST && request_free[job_device]);
   assign front_load    = front_take && !f_stream && f_request && request_free[ready_set[0]] && !back_load;
-  assign request_load  = back_load || front_load;
 
   always_ff @(posedge clock)
     if (reset)
@@ -615,30 +613,41 @@ module device_cache
 
   // Hand the request to a register of its device, which keeps the device's requests in order
   // and lets the sequencer go on while a write request waits for its beats to reach the port
-  logic        load_device;
-  logic        load_write;
-  logic [15:0] load_line;
+  logic       back_pending;
+  logic [1:0] load_device;
 
-  assign load_device = back_load ? job_device : ready_set[0];
-  assign load_write  = back_load ? job_request_write : f_request_write;
-  assign load_line   = back_load ? job_request_line : f_request_line;
+  // Select the request data from registers alone. A job with a request on its last beat or
+  // waiting for its device leaves the front end no load, so that job is always the source then.
+  assign back_pending = job_request && (seq_state == SEQ_REQUEST || (seq_state == SEQ_STREAM && issue_beat == 2'd3));
+
+  always_comb
+    for (int d = 0; d < 2; d++)
+      load_device[d] = (back_load && job_device == 1'(d)) || (front_load && ready_set[0] == 1'(d));
 
   always_ff @(posedge clock)
     if (reset)
       request_valid <= '0;
     else
       for (int d = 0; d < 2; d++)
-        if (request_load && load_device == 1'(d))
+        if (load_device[d])
           request_valid[d] <= 1'b1;
         else if (request_ready[d])
           request_valid[d] <= 1'b0;
 
+  // Load the data of a free register every cycle, which only its valid bit qualifies
   always_ff @(posedge clock)
     for (int d = 0; d < 2; d++)
-      if (request_load && load_device == 1'(d)) begin
-        request_write[d] <= load_write;
-        request_line[d]  <= load_line;
+      if (request_free[d]) begin
+        request_write[d] <= back_pending ? job_request_write : f_request_write;
+        request_line[d]  <= back_pending ? job_request_line : f_request_line;
       end
+
+`ifndef SYNTHESIS
+  // Stop on a request load from the source that the data select did not choose
+  always_ff @(posedge clock)
+    if (!reset && ((back_load && !back_pending) || (front_load && back_pending)))
+      $fatal(1, "device_cache: request loaded from the unselected source");
+`endif
 
   // Finish the job
   logic [BANKS-1:0] seq_finish;
@@ -733,27 +742,34 @@ module device_cache
   // Stage B goes first, into stage O ahead of a held return beat and onto the array port ahead of
   // a fill beat in stage O, so its take depends on registers alone and the sequencer's issue
   // stays off the return path and the consumers.
-  logic b_wants_o;
-  logic b_array_write;
-  logic b_take;
-  logic o_fill;
-  logic o_blocked;
+  logic       b_wants_o;
+  logic       b_array_write;
+  logic       b_stall;
+  logic [1:0] b_to_sdram;
+  logic       o_fill;
+  logic       o_blocked;
 
-  assign b_wants_o     = b_valid && (b_tag.dest == DEST_CHUNK || b_tag.dest == DEST_CHECK);
-  assign b_array_write = b_valid && b_tag.dest == DEST_ARRAY;
+  // Keep stage B's consumer as one-hot registers, loaded with the beat, so that the stall of the
+  // stream pipe is one small function of registers and the port's room flags
+  always_ff @(posedge clock)
+    if (reset) begin
+      b_wants_o     <= 1'b0;
+      b_array_write <= 1'b0;
+      b_to_sdram    <= '0;
+    end else if (advance_b) begin
+      b_wants_o     <= a_valid && (a_tag.dest == DEST_CHUNK || a_tag.dest == DEST_CHECK);
+      b_array_write <= a_valid && a_tag.dest == DEST_ARRAY;
+      b_to_sdram[0] <= a_valid && a_tag.dest == DEST_SDRAM && !a_tag.set[0];
+      b_to_sdram[1] <= a_valid && a_tag.dest == DEST_SDRAM && a_tag.set[0];
+    end
 
-  always_comb
-    unique case (b_tag.dest)
-      DEST_ARRAY: b_take = 1'b1;
-      DEST_SDRAM: b_take = write_ready[b_tag.set[0]];
-      default:    b_take = advance_o;
-    endcase
+  assign b_stall = (b_to_sdram & ~write_ready) != '0 || (b_wants_o && !advance_o);
 
   // A fill beat in stage O waits while stage B writes the array, and so does its consumer
   assign o_blocked = o_tag.fill && b_array_write;
   assign o_fill    = o_valid && o_tag.fill && o_take;
 
-  assign advance_b = !b_valid || b_take;
+  assign advance_b = !b_stall;
   assign advance_a = !a_valid || advance_b;
   assign issue_tag = '{dest: job_dest, fill: 1'b0, set: job_set, source: job_source};
 
@@ -851,7 +867,7 @@ module device_cache
 
   always_comb
     for (int d = 0; d < 2; d++) begin
-      write_valid[d] = b_valid && b_tag.dest == DEST_SDRAM && b_tag.set[0] == 1'(d);
+      write_valid[d] = b_to_sdram[d];
       write_data[d]  = b_data;
     end
 
@@ -1224,13 +1240,20 @@ module device_cache
     end
 
 `ifndef SYNTHESIS
-  // Stop on a fill for a bank with nothing under way, or an owed read of a line never loaded
+  // Stop on a fill for a bank with nothing under way, an owed read of a line never loaded, or a
+  // beat in stage B whose consumer flags do not match its tag
   always_ff @(posedge clock)
     if (!reset) begin
       if (return_take && !active[hold_line[return_device][2:0]])
         $fatal(1, "device_cache: line %04h returned for an idle bank", hold_line[return_device]);
       if (decide_move && f_owed && !state_q.loaded)
         $warning("device_cache: owed line of set %03h is not loaded", f_set);
+      if (b_valid && b_tag.dest == DEST_NONE)
+        $fatal(1, "device_cache: beat without a consumer in stage B");
+      if (b_wants_o != (b_valid && (b_tag.dest == DEST_CHUNK || b_tag.dest == DEST_CHECK)) ||
+          b_array_write != (b_valid && b_tag.dest == DEST_ARRAY) ||
+          b_to_sdram != (b_valid && b_tag.dest == DEST_SDRAM ? (b_tag.set[0] ? 2'b10 : 2'b01) : 2'b00))
+        $fatal(1, "device_cache: consumer flags of stage B disagree with its tag");
     end
 `endif
 
