@@ -478,7 +478,7 @@ module cache_smoke_tb;
       state_cycles[dut.seq_state]++;
       if (dut.seq_state == 0 && dut.candidate == 0) no_candidate++;
       if (dut.o_valid) o_busy++;
-      if (dut.b_valid && !dut.b_take) b_stall++;
+      if (dut.b_valid && dut.b_stall) b_stall++;
     end
 
   for (genvar b = 0; b < 8; b++) begin : traffic
