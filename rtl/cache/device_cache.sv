@@ -531,16 +531,35 @@ module device_cache
   logic last_issue;
   logic back_load;
   logic front_load;
-  logic back_free;
+  logic back_pending;
 
-  assign last_issue    = seq_state == SEQ_STREAM && advance_a && issue_beat == 2'd3;
-  assign job_done_late = end_ready && (seq_state == SEQ_END || (last_issue && (!job_request || request_free[job_device])) ||
-                                       (seq_state == SEQ_REQUEST && request_free[job_device]));
-  assign back_free     = seq_state == SEQ_IDLE || job_done_late;
-  assign front_take    = ready_valid && back_free;
-  assign back_load     = (last_issue && job_request && request_free[job_device]) ||
-                         (seq_state == SEQ_REQUEST && request_free[job_device]);
-  assign front_load    = front_take && !f_stream && f_request && request_free[ready_set[0]] && !back_load;
+  assign last_issue   = seq_state == SEQ_STREAM && advance_a && issue_beat == 2'd3;
+  assign back_pending = job_request && (seq_state == SEQ_REQUEST || (seq_state == SEQ_STREAM && issue_beat == 2'd3));
+
+  // Split every end of a job into a part formed from registers and a part that waits only for
+  // the stream pipe's advance, and keep both, so that the advance is the last input of the
+  // front end's take and of the request loads
+  (* keep *) logic end_if_advance;
+  (* keep *) logic end_without_advance;
+  (* keep *) logic take_if_advance;
+  (* keep *) logic take_without_advance;
+  (* keep *) logic front_request_load;
+
+  assign end_if_advance       = end_ready && seq_state == SEQ_STREAM && issue_beat == 2'd3 &&
+                                (!job_request || request_free[job_device]);
+  assign end_without_advance  = end_ready && (seq_state == SEQ_END || (seq_state == SEQ_REQUEST && request_free[job_device]));
+  assign take_if_advance      = ready_valid && end_if_advance;
+  assign take_without_advance = ready_valid && (seq_state == SEQ_IDLE || end_without_advance);
+
+  assign job_done_late = end_without_advance || (end_if_advance && advance_a);
+  assign front_take    = take_without_advance || (take_if_advance && advance_a);
+
+  // A job that still has its request to hand over leaves the front end no load
+  assign front_request_load = !f_stream && f_request && request_free[ready_set[0]] && !back_pending;
+
+  assign back_load  = (last_issue && job_request && request_free[job_device]) ||
+                      (seq_state == SEQ_REQUEST && request_free[job_device]);
+  assign front_load = front_take && front_request_load;
 
   always_ff @(posedge clock)
     if (reset)
@@ -574,7 +593,7 @@ module device_cache
         issue_beat <= '0;
         if (f_stream)
           seq_state <= f_dest == DEST_CHUNK || f_dest == DEST_CHECK ? SEQ_LOCK : SEQ_STREAM;
-        else if (f_request && !front_load)
+        else if (f_request && !front_request_load)
           seq_state <= SEQ_REQUEST;
         else if (f_request)
           seq_state <= SEQ_IDLE;
@@ -594,7 +613,7 @@ module device_cache
       job_request_write <= f_request_write;
       job_request_line  <= f_request_line;
       job_message       <= f_message;
-      job_cmp           <= f_cmp && !front_load;
+      job_cmp           <= f_cmp && !front_request_load;
       job_finish        <= f_finish;
       job_clear         <= f_clear;
       job_line          <= f_line;
@@ -612,17 +631,21 @@ module device_cache
     end
 
   // Hand the request to a register of its device, which keeps the device's requests in order
-  // and lets the sequencer go on while a write request waits for its beats to reach the port
-  logic       back_pending;
-  logic [1:0] load_device;
-
-  // Select the request data from registers alone. A job with a request on its last beat or
-  // waiting for its device leaves the front end no load, so that job is always the source then.
-  assign back_pending = job_request && (seq_state == SEQ_REQUEST || (seq_state == SEQ_STREAM && issue_beat == 2'd3));
+  // and lets the sequencer go on while a write request waits for its beats to reach the port.
+  // Each device's load is again split around the stream pipe's advance.
+  (* keep *) logic [1:0] load_if_advance;
+  (* keep *) logic [1:0] load_without_advance;
+  logic [1:0]            load_device;
 
   always_comb
-    for (int d = 0; d < 2; d++)
-      load_device[d] = (back_load && job_device == 1'(d)) || (front_load && ready_set[0] == 1'(d));
+    for (int d = 0; d < 2; d++) begin
+      load_if_advance[d]      = (seq_state == SEQ_STREAM && issue_beat == 2'd3 && job_request && request_free[d] &&
+                                 job_device == 1'(d)) ||
+                                (take_if_advance && front_request_load && ready_set[0] == 1'(d));
+      load_without_advance[d] = (seq_state == SEQ_REQUEST && request_free[d] && job_device == 1'(d)) ||
+                                (take_without_advance && front_request_load && ready_set[0] == 1'(d));
+      load_device[d]          = load_without_advance[d] || (load_if_advance[d] && advance_a);
+    end
 
   always_ff @(posedge clock)
     if (reset)
@@ -634,7 +657,9 @@ module device_cache
         else if (request_ready[d])
           request_valid[d] <= 1'b0;
 
-  // Load the data of a free register every cycle, which only its valid bit qualifies
+  // Load the data of a free register every cycle, which only its valid bit qualifies. The select
+  // is formed from registers, because a job with its request still to hand over is the only
+  // source that can load then.
   always_ff @(posedge clock)
     for (int d = 0; d < 2; d++)
       if (request_free[d]) begin
@@ -643,10 +668,16 @@ module device_cache
       end
 
 `ifndef SYNTHESIS
-  // Stop on a request load from the source that the data select did not choose
+  // Stop on a request load from a source that the data select did not choose, or a split load
+  // that differs from the sequencer's own
   always_ff @(posedge clock)
-    if (!reset && ((back_load && !back_pending) || (front_load && back_pending)))
-      $fatal(1, "device_cache: request loaded from the unselected source");
+    if (!reset) begin
+      if ((back_load && !back_pending) || (front_load && back_pending))
+        $fatal(1, "device_cache: request loaded from the unselected source");
+      if (load_device != ({back_load && job_device, back_load && !job_device} |
+                          {front_load && ready_set[0], front_load && !ready_set[0]}))
+        $fatal(1, "device_cache: split request load disagrees with the sequencer");
+    end
 `endif
 
   // Finish the job
