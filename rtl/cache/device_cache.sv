@@ -245,14 +245,30 @@ module device_cache
   queue_entry_t f_entry;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // Select the picked offer with the one-hot pick itself, which keeps the encoder of the bank
+  // number off the path into the latched entry
+  logic [$bits(queue_entry_t)-1:0] pick_bits;
+  queue_entry_t                    pick_entry;
+  logic                            pick_owed;
+
+  always_comb begin
+    pick_bits = '0;
+    pick_owed = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      pick_bits = pick_bits | (offer_entry[b] & {$bits(queue_entry_t){pick_one_hot[b]}});
+      pick_owed = pick_owed | (offer_owed[b] && pick_one_hot[b]);
+    end
+    pick_entry = queue_entry_t'(pick_bits);
+  end
+
   always_ff @(posedge clock)
     if (pick) begin
       f_sweep      <= 1'b0;
-      f_owed       <= offer_owed[pick_bank];
+      f_owed       <= pick_owed;
       f_bank       <= pick_bank;
-      f_set        <= {offer_entry[pick_bank].set, pick_bank};
-      f_entry      <= offer_entry[pick_bank];
-      f_invalidate <= offer_entry[pick_bank].invalidate;
+      f_set        <= {pick_entry.set, pick_bank};
+      f_entry      <= pick_entry;
+      f_invalidate <= pick_entry.invalidate;
     end else if (sweep_pick) begin
       f_sweep      <= 1'b1;
       f_owed       <= 1'b0;
