@@ -422,6 +422,18 @@ never stalls. It measured 656.1 MB/s at the SDRAM ports, against 490.6 MB/s
 when the front end chose only while idle (run record "Device cache queues in
 block RAM").
 
+Each SDRAM port gives the cache registered room flags for its command and
+data FIFOs, so that the cache's issue and request logic starts from
+registers. A flag is formed from its FIFO's free count, which lags by a
+cycle and can be one too high, and one more transfer can be taken in the
+cycle in which the flag is formed. The flag therefore falls while fewer
+than three entries are free. A transfer can still fill a FIFO, but never
+finds it full, and the port stops the simulation if one does. With a margin
+of one entry the data FIFO overflowed in the cache's unit test. With the
+flags, the cache's unit test (``make cache-test``, both SDRAM controllers)
+measured 952 MB/s of mixed traffic against 956 MB/s without them, and the
+smoke test, whose SDRAM model has no port, still measured 673.0 MB/s.
+
 Each bank's actions wait in one queue of 256 entries in block RAM, in pass
 order and with the owed reads among them. A bank has at most 24 other
 actions queued (16 entries that the threads reserve and 8 for host
