@@ -21,8 +21,8 @@ The port formed its ready terms from the close register and the FIFOs' full flag
 cache the stall of stream stage B decoded its tag, stage A's advance followed it, and the end of
 the job, the front end's take and the load of a device's request register were formed after the
 advance. The load then selected the request data through a shared `load_device` term that fanned
-out to all 34 request registers. Out of context, after the chain was cut, the encoder of the picked
-bank number sat between the round-robin pick and the latched queue entry.
+out to all 34 request registers. Out of context, the worst path on both seeds ran from the
+round-robin pick through the encoder of the picked bank number into the latched queue entry.
 
 ## Fix
 
@@ -44,7 +44,7 @@ bank number sat between the round-robin pick and the latched queue entry.
 
 | Tree | Seed 1 | Seed 2 | Worst path |
 |---|---|---|---|
-| 192ee72, before | 110.24 MHz | 104.18 MHz | the pick and the issue chain behind stage B |
+| 192ee72, before | 110.24 MHz | 104.18 MHz | `offer` / `clear_active` -> pick carry chain -> bank encoder -> `f_set` (seed 1), `f_entry` (seed 2) |
 | port flags, stage B flags and request data select | 100.38 MHz | 95.27 MHz | `stage_o` spare -> `b_stall` -> `advance_a` -> `last_issue` -> `front_take` -> `seq_state`, eleven LUTs (seed 2); write buffer's take match (seed 1) |
 | split around the advance | 103.33 MHz | 110.12 MHz | job set -> write buffer's take match -> LUT RAM address (seed 1); `clear_active` -> pick carry chain -> bank encoder -> `f_entry` (seed 2) |
 | one-hot select of the pick | 126.89 MHz | 123.67 MHz | `clear_active` -> pick -> `f_entry`, 7.88 ns (seed 1); job set -> write buffer's take match, 8.09 ns (seed 2) |
