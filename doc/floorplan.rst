@@ -127,9 +127,11 @@ in the receive link itself, and three of the four placements made with the
 cut strips and the SDRAM and USB regions stalled in the annealer after its
 tenth iteration for over half an hour, so the strips are full height again.
 
-A unit with block RAM gets a second region for its ``DP16KD`` cells,
-which starts as its logic region and grows by one tile on every side until
-it holds 1.1 times the unit's block RAMs.
+The block RAMs of a link are not constrained. With them held in a region of
+their own, grown until it held 1.1 times the link's ``DP16KD``, the annealer
+looped after its tenth iteration for over half an hour on seed 3, and on the
+same netlist and seed without that region it refined normally. The placer
+pulls a link's block RAMs next to its logic by their connections.
 
 Set ``FLOORPLAN_MARGIN`` in the environment to try another margin,
 ``FLOORPLAN_UNITS`` to the comma-separated units that get regions (by
@@ -196,9 +198,9 @@ strip, so that only the write crosses the die and the read address never
 makes a round trip. The clock rule leaves alone a flip-flop whose clock
 matches its module, such as a synchronizer's first stage.
 
-Only fabric cells (LUTs, flip-flops, distributed RAM and block RAM) are
-constrained, because the I/O logic, the edge clocks and the PLLs have fixed
-sites.
+Only logic cells (LUTs, flip-flops and distributed RAM) are constrained,
+because the I/O logic, the edge clocks and the PLLs have fixed sites and the
+block RAMs stay free.
 
 Regions of the current card
 ---------------------------

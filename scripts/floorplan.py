@@ -62,9 +62,6 @@ PINNED = set(os.environ.get("FLOORPLAN_UNITS", "receive,transmit").split(","))
 # hour with 6 or 10.
 MARGIN = int(os.environ.get("FLOORPLAN_MARGIN", "20"))
 
-# Leave block RAM sites spare in a region's RAM area
-RAM_SPARE = 1.1
-
 FABRIC = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"}
 
 
@@ -187,14 +184,11 @@ demand = {unit: max(luts.get(unit, 0), flipflops.get(unit, 0), 1) for unit in un
 
 # Read the fabric
 lut_sites = {}
-ram_sites = []
 for bel in ctx.getBels():
     kind = str(ctx.getBelType(bel))
     location = ctx.getBelLocation(bel)
     if kind == "TRELLIS_COMB":
         lut_sites[(location.x, location.y)] = lut_sites.get((location.x, location.y), 0) + 1
-    elif kind == "DP16KD":
-        ram_sites.append((location.x, location.y))
 columns = sorted({x for x, _ in lut_sites})
 rows = sorted({y for _, y in lut_sites})
 left, right, top, bottom = columns[0], columns[-1], rows[0], rows[-1]
@@ -202,10 +196,6 @@ left, right, top, bottom = columns[0], columns[-1], rows[0], rows[-1]
 
 def capacity(x0, y0, x1, y1):
     return sum(count for (x, y), count in lut_sites.items() if x0 <= x <= x1 and y0 <= y <= y1)
-
-
-def ram_capacity(x0, y0, x1, y1):
-    return sum(1 for x, y in ram_sites if x0 <= x <= x1 and y0 <= y <= y1)
 
 
 def split(first, last, weights, sites):
@@ -260,45 +250,36 @@ def grow(rectangle, steps):
     return (max(left, x0 - steps), max(top, y0 - steps), min(right, x1 + steps), min(bottom, y1 + steps))
 
 
-# Widen each pinned region by the margin, and give its block RAM an area of its own, grown one
-# tile at a time until it holds the unit's DP16KD with some to spare
+# Widen each pinned region by the margin
 regions = {}
 for unit in sorted(PINNED & set(units)):
     base = rectangles.get(unit, rectangles["control"])
     regions[unit] = grow(base, MARGIN)
-    need = rams.get(unit, 0)
-    if need:
-        area = regions[unit]
-        while ram_capacity(*area) < need * RAM_SPARE and area != (left, top, right, bottom):
-            area = grow(area, 1)
-        regions[unit + "_ram"] = area
 
 for region, (x0, y0, x1, y1) in regions.items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
 
-# Constrain the fabric cells of the pinned units
+# Constrain the logic cells of the pinned units. Their block RAMs stay free, because the annealer
+# looped for over half an hour on seed 3 with them held in a region of their own and refined the
+# same netlist and seed normally without.
 constrained = 0
 for name, cell in ctx.cells:
     unit = placement.get(name)
-    if unit not in regions:
+    if unit not in regions or cell.type == "DP16KD":
         continue
-    region = unit + "_ram" if cell.type == "DP16KD" else unit
-    ctx.constrainCellToRegion(name, region)
+    ctx.constrainCellToRegion(name, unit)
     constrained += 1
 
 # Report each region against the cells that it holds
 table = []
 for unit in sorted(regions):
-    if unit.endswith("_ram"):
-        continue
     x0, y0, x1, y1 = regions[unit]
     sites = capacity(x0, y0, x1, y1)
     fill = demand[unit] / sites
     line = (f"floorplan: {unit:10s} x {x0:3d} to {x1:3d}, y {y0:2d} to {y1:2d}: {luts.get(unit, 0):6d} LUT sites, "
             f"{flipflops.get(unit, 0):6d} flip-flops in {sites:6d} sites ({100 * fill:.0f}%)")
     if rams.get(unit):
-        area = regions[unit + "_ram"]
-        line += f", {rams[unit]} DP16KD in {ram_capacity(*area)} sites"
+        line += f", {rams[unit]} DP16KD left free"
     print(line)
     table.append({"unit": unit, "region": regions[unit], "core": rectangles.get(unit, rectangles["control"]),
                   "luts": luts.get(unit, 0),
