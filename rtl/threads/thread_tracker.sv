@@ -397,9 +397,20 @@ module thread_tracker
   assign pick_new  = new_ready && |(thread_room & next_bank);
 
   // A GO that passes before its time-out is taken withdraws the time-out, seen either as the
-  // result arrives or, when the time-out was picked in that same cycle, a cycle later.
+  // result arrives or, when the time-out was picked in that same cycle, a cycle later. The later
+  // case is registered from the DONE flags and the slot that the offer will hold, to keep the own
+  // result decode off the offer. Only a time-out can be withdrawn this way, and a time-out enters
+  // the offer from the choice, so the choice stands for every slot that the offer can take.
+  logic done_offered;
+
+  always_ff @(posedge clock)
+    if (reset)
+      done_offered <= 1'b0;
+    else
+      done_offered <= |(done_arriving & (offer_free ? choice_hot : offer_hot));
+
   always_comb begin
-    timeout_answered = |(hit_done & offer_hot);
+    timeout_answered = done_offered;
     for (int p = 0; p < BANKS; p++)
       if (result_valid[p] && thread_result[p].outcome == RESULT_DONE &&
           thread_result[p].tag == {THREAD, offer.slot})
@@ -418,6 +429,14 @@ module thread_tracker
   assign withdraw        = withdraw_first || (cancel && !taken);
   assign timeout_taken   = timeout_offered && taken;
   assign offer_valid     = offer_held && !(offer_first && !running);
+
+`ifndef SYNTHESIS
+  // Stop when the registered DONE disagrees with the decoded results for an offered time-out
+  always_ff @(posedge clock)
+    if (!reset && timeout_offered && done_offered != |(hit_done & offer_hot))
+      $fatal(1, "thread_tracker %0d: registered DONE %b for slot %0d against the decoded results",
+             THREAD, done_offered, offer.slot);
+`endif
 
   always_ff @(posedge clock)
     if (reset)
