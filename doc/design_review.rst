@@ -11,8 +11,10 @@ unit and top-level testbenches and the place-and-route runs, DR-49 to
 DR-52 by working cases through the design of the cache tags, the cache
 actions and the trackers, DR-53 by the netlist smoke test, DR-54 to
 DR-62 by a review of that design made from the requirements and the
-specification alone, and DR-63 to DR-66 by the line-rate and directed-case
-runs and the first routed runs of the whole card.
+specification alone, DR-63 to DR-66 by the line-rate and directed-case
+runs and the first routed runs of the whole card, and DR-67 to DR-71 by the
+reset, injection and latency runs through the pins and the routed runs that
+followed.
 
 Severity is serious when clean traffic can produce a report, a lost or late
 answer, a hang or a wrong line, or when a sign-off target is missed,
@@ -799,10 +801,12 @@ Findings
        started at it.
      - moderate
      - A reset tree of registered copies, one for each unit and one for each
-       bank and tracker, the same number of stages to every consumer. In the
-       clock and reset plan.
-     - ``scripts/reset_fanout.py``: largest copy 655 loads; the reset tests
-       of the short suite.
+       bank and tracker, the same number of stages to every consumer. The
+       link domains, whose single reset registers then limited ``rx_clk`` and
+       ``tx_clk``, have a registered copy for each consumer group, four in
+       ``rx_clk`` and six in ``tx_clk``. In the clock and reset plan.
+     - ``scripts/reset_fanout.py``: largest copy 655 loads on ``eng_clk``,
+       306 in the links; the reset tests of the short suite.
    * - DR-66
      - The agent model took a ``MEM_WR`` line with a thread's writer as
        clean, while the specification and the line checker take any writer
@@ -812,6 +816,61 @@ Findings
      - The model follows the specification, and the directed case expects
        class 5.
      - ``make engine-cases``: 120 of 120 cases pass on the engine.
+   * - DR-67
+     - A card reset reset the SDRAM controllers at once. A line caught
+       between its two bursts left its row open past the 120 µs that the
+       parts allow, refresh stopped for about 19,500 cycles and the clock
+       enable dropped inside a burst.
+     - moderate
+     - The controllers are held through a card reset: they finish the line
+       in flight, keep refreshing and initialise again without the power-up
+       wait (specification, SDRAM; clock and reset plan).
+     - ``reset_card_busy`` in the short suite passes, with the SDRAM device
+       models' new checks of the longest row opening and of the clock
+       enable (``runs/sdram-card-reset.md``).
+   * - DR-68
+     - The 16-bit SDRAM training result crossed into ``usb_clk`` through two
+       flip-flops a bit, against the rule that multi-bit values cross in a
+       FIFO or a handshake.
+     - minor
+     - A snapshot handshake, as the other status values use. In the clock
+       and reset plan.
+     - The routed crossing check finds the row; ``registers`` in the short
+       suite reads ``SDRAM_TRAINING``.
+   * - DR-69
+     - The violation log takes one entry every fourth ``eng_clk`` cycle. A
+       burst of host violations that the decoder logs itself (reserved
+       opcodes, stray chunks) fills the decoder's log queue past ten, the
+       flit port closes and the clean snoops behind the burst wait in the
+       receive FIFO, a wait that the snoop latency budget has no term for.
+     - serious
+     - Proposed: a log that takes an entry every cycle, or a violation rate
+       in the specification under which the 400 ns holds. Listed in the
+       known issues.
+     - ``latency_log_burst`` in the full suite, a listed miss: 12 reserved
+       opcodes in six flits give 419.8 ns, 32 give 483.9 ns.
+   * - DR-70
+     - After a retrain the bridge replays the waiting snoops at one a flit.
+       While a chunk or message waits, the composer's turns hold answers at
+       one a flit too, so the backlog that the retrain left stays, and the
+       marked snoops carry it (400.0 to 400.2 ns on one seed of an earlier
+       tree with the threads started a cycle later).
+     - moderate
+     - None yet. The card follows its rules. The specification removes only
+       the time inside a snoop's own replay, and the budget's drain of 56
+       answers in 28 flits holds only while nothing else waits (Mantelet
+       budgets, snoop latency).
+     - ``reset_link_busy`` on seeds 1 to 6 of this tree: marked worst 369.4
+       to 390.6 ns; ``latency_faults`` in the full suite.
+   * - DR-71
+     - With a block RAM area of its own for each link's ``DP16KD``, the
+       annealer of nextpnr looped after its tenth iteration for over half an
+       hour on some seeds.
+     - moderate
+     - The block RAMs of the links are left free (Mantelet floorplan), and a
+       seed is stopped after 5,400 s and fails its summary.
+     - Seed 3 of the same netlist: looped with the area, refined normally
+       without it.
 
 Cases worked through the specification
 --------------------------------------
