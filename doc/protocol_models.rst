@@ -23,7 +23,9 @@ You run every model and every planted fault with::
 
     make model
 
-Each run generates C with ``rumur --threads 2``, compiles it with
+Each run generates C with ``rumur --threads 2`` (one thread for a planted
+fault, so that the property that fails first is the same on every run),
+compiles it with
 ``cc -O2 -mcx16`` and runs the verifier under a limit of 300 s
 (``MODEL_TIME_LIMIT``). The target prints one line per run with the states
 explored and the verdict, and fails if any model finds an error, if any
@@ -381,8 +383,11 @@ Pipeline model results
 ~~~~~~~~~~~~~~~~~~~~~~
 
 These figures are the bank pipeline entries of the ``make model`` run given
-under Results. The states of a caught fault depend on the order in which the
-two verifier threads explore, so they change from run to run.
+under Results. The states of a caught fault came from two verifier threads
+there, whose order of search changes from run to run. Planted faults now
+run with one thread, and the row of ``bank_pipeline_fill_at_miss`` gives its
+one-thread figures: with two threads it was caught by either of two
+properties, depending on the order.
 
 .. list-table:: Pipeline model runs
    :header-rows: 1
@@ -435,9 +440,9 @@ two verifier threads explore, so they change from run to run.
      - under 1 s
    * - ``bank_pipeline_fill_at_miss``
      - the fill is queued at the miss pass
-     - victim data is not the version of its word
-     - 215,532
-     - 1 s
+     - owed data is not the version of the snoop
+     - 1,601,148
+     - 21 s
    * - ``bank_pipeline_victim_on_pinned``
      - a miss schedules the victim pass on a pinned set
      - victim pass on a pinned set

@@ -24,7 +24,7 @@ MODEL_CASES := \
   "bank_pipeline_thread_before_snoop|bank_pipeline.m|snoop waited behind another operation|s/SNOOP_PRIORITY: true/SNOOP_PRIORITY: false/" \
   "bank_pipeline_miss_takes_effect|bank_pipeline.m|open request is held by its pinned set|s/MISS_RETRIES: true/MISS_RETRIES: false/" \
   "bank_pipeline_tag_at_miss|bank_pipeline.m|modified line is held by its set|s/TAG_AT_VICTIM: true/TAG_AT_VICTIM: false/" \
-  "bank_pipeline_fill_at_miss|bank_pipeline.m|victim data is not the version of its word|s/FILL_AT_VICTIM: true/FILL_AT_VICTIM: false/" \
+  "bank_pipeline_fill_at_miss|bank_pipeline.m|owed data is not the version of the snoop|s/FILL_AT_VICTIM: true/FILL_AT_VICTIM: false/" \
   "bank_pipeline_victim_on_pinned|bank_pipeline.m|victim pass on a pinned set|s/PIN_BLOCKS_VICTIM: true/PIN_BLOCKS_VICTIM: false/" \
   "bank_pipeline_requests_only_waiting_rule|bank_pipeline.m|pass|s/WAITING_TURNS_BACK_ALL: true/WAITING_TURNS_BACK_ALL: false/" \
   "bank_pipeline_held_write_on_waiting_set|bank_pipeline.m|victim pass on a pinned set|s/HELD_WRITE_PASSES_WAITING: false/HELD_WRITE_PASSES_WAITING: true/" \

@@ -10,6 +10,10 @@ shift 4
 
 limit=${MODEL_TIME_LIMIT:-300}
 threads=${MODEL_THREADS:-2}
+
+# Search a planted fault with one thread, because with two the first property to fail depends on
+# the threads' timing and the expected one is not always the one reported
+[ "$expect" = pass ] || threads=1
 mkdir -p "$build"
 
 # Apply the variant's constant changes
