@@ -104,7 +104,9 @@ module sdram_controller #(
   // Refresh timer and the loaded mode, kept through every reset
   //
   // Neither has a reset, because refresh must go on through a card reset once the device holds
-  // its mode. Both start at their configuration values.
+  // its mode. Both start at their configuration values. No grant comes while the controller is in
+  // reset, and ignoring one there keeps an unknown grant before the first clock from sticking in a
+  // four-state run.
   /* verilator lint_off PROCASSINIT */
   logic [10:0] refresh_count = '0;
   logic        configured = 1'b0;
@@ -114,11 +116,11 @@ module sdram_controller #(
   assign refresh_due = refresh_count >= 11'(REFRESH_INTERVAL);
 
   always_ff @(posedge clock)
-    if (other_grant && other_command == REFRESH) refresh_count <= '0;
+    if (!reset && other_grant && other_command == REFRESH) refresh_count <= '0;
     else if (refresh_count != '1) refresh_count <= refresh_count + 11'd1;
 
   always_ff @(posedge clock)
-    if (other_grant && other_command == MODE) configured <= 1'b1;
+    if (!reset && other_grant && other_command == MODE) configured <= 1'b1;
 
   // Line in flight: activated, then its burst of sixteen words
   logic        pending_valid;

@@ -84,13 +84,14 @@ module sdram_core #(
   logic [1:0]         underrun;
   logic               schedule_error;
 
-  // Remember that the power-up wait has passed, which only configuration clears
+  // Remember that the power-up wait has passed, which only configuration clears. The card reset
+  // term keeps an unknown phase before the first clock from sticking in a four-state run.
   /* verilator lint_off PROCASSINIT */
   logic powered = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   always_ff @(posedge sdram_clk)
-    if (phase == INITIALISE) powered <= 1'b1;
+    if (!sdram_card_reset && phase == INITIALISE) powered <= 1'b1;
 
   // Sequence power-up, card resets and SDRAM resets for both devices
   //
