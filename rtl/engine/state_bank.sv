@@ -1267,7 +1267,7 @@ module state_bank
                          line: m_pass.line};
     w_cache_valid   <= cache_form;
     w_cache         <= cache_form_action;
-    w_result_valid  <= result_form;
+    w_result_valid  <= !reset && m_valid && result_form;
     w_result        <= '{tag: m_pass.tag, outcome: result_outcome};
   end
 
@@ -1302,8 +1302,17 @@ module state_bank
 
   assign cache_valid   = w_valid && w_cache_valid;
   assign cache_action  = w_cache;
-  assign result_valid  = w_valid && w_result_valid;
+  // Send the result flag straight from its register, which already holds w_valid, because the
+  // threads take it across the die in the cycle it leaves
+  assign result_valid  = w_result_valid;
   assign thread_result = w_result;
+
+`ifndef SYNTHESIS
+  // Stop when a result leaves outside a valid stage W
+  always_ff @(posedge clock)
+    if (!reset && w_result_valid && !w_valid)
+      $fatal(1, "state_bank %0d: result flag without a valid stage W", BANK);
+`endif
 
   // Queue the answers. An answer leaves straight from stage W when the queue is empty and the
   // collector's slice has room, which saves the cycle of the queue on an idle bank.
