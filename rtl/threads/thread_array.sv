@@ -198,7 +198,10 @@ module thread_array
   logic [BANKS-1:0]              chosen_first;
   logic [BANKS-1:0]              chosen_cancel;
   logic [BANKS-1:0]              chosen_answered;
+  logic [BANKS-1:0]              chosen_answered_before;
   logic [BANKS-1:0]              chosen_live;
+  logic [BANKS-1:0]              done_before;
+  logic [BANKS-1:0][7:0]         done_tag_before;
 
   // Drop a held time-out whose GO passes first, and a held new operation once the threads stop.
   // Only the bank of the time-out can answer its request.
@@ -215,11 +218,23 @@ module thread_array
   assign thread_valid = arbiter_reset ? '0 : offered & ~dropped;
   assign take         = thread_valid & thread_ready;
 
+  // Keep each bank's DONE of the last cycle, which its tracker withdraws only now
+  always_ff @(posedge clock)
+    if (arbiter_reset)
+      done_before <= '0;
+    else
+      for (int b = 0; b < BANKS; b++)
+        done_before[b] <= result_valid[b] && thread_result[b].outcome == RESULT_DONE;
+
+  always_ff @(posedge clock)
+    for (int b = 0; b < BANKS; b++)
+      done_tag_before[b] <= thread_result[b].tag;
+
   // Select a thread a cycle before its operation enters the bank register. A selection whose
   // offer was withdrawn is dropped a cycle later, and the load checks the same conditions as the
   // withdrawal itself, so no withdrawn operation reaches the bank. The load compares the bank's
-  // own result with the chosen time-out instead of taking the tracker's cancel, which is slow.
-  // A DONE of the cycle before would already have withdrawn the offer, so the two agree.
+  // own results of this cycle and the last with the chosen time-out instead of taking the
+  // tracker's cancel, which follows the DONE by a cycle.
   always_comb
     for (int b = 0; b < BANKS; b++) begin
       for (int t = 0; t < THREADS; t++)
@@ -247,9 +262,12 @@ module thread_array
           chosen_first[b]  = chosen_first[b] | offer_first[t];
           chosen_cancel[b] = chosen_cancel[b] | cancel[t];
         end
-      chosen_answered[b] = chosen[b].kind == THREAD_TIMEOUT && result_valid[b] &&
-                           thread_result[b].outcome == RESULT_DONE &&
-                           thread_result[b].tag == {index_of(select_hot[b]), chosen[b].slot};
+      chosen_answered_before[b] = chosen[b].kind == THREAD_TIMEOUT && done_before[b] &&
+                                  done_tag_before[b] == {index_of(select_hot[b]), chosen[b].slot};
+      chosen_answered[b] = chosen_answered_before[b] ||
+                           (chosen[b].kind == THREAD_TIMEOUT && result_valid[b] &&
+                            thread_result[b].outcome == RESULT_DONE &&
+                            thread_result[b].tag == {index_of(select_hot[b]), chosen[b].slot});
     end
 
   // Load the bank register only when it was empty at the start of the cycle. A take or a drop
@@ -326,12 +344,21 @@ module thread_array
     for (int b = 0; b < BANKS; b++)
       if (bank_free[b] && advance[b]) held_grant[b] <= select_hot[b];
 
-  // Stop when a load disagrees with the tracker's own cancel
+  // Stop when a load disagrees with the tracker's own cancel, which reports the DONE of the cycle
+  // before
   always_ff @(posedge clock)
     if (!arbiter_reset)
       for (int b = 0; b < BANKS; b++)
-        if (bank_free[b] && advance[b] && chosen_live[b] && chosen_cancel[b] != chosen_answered[b])
+        if (bank_free[b] && advance[b] && chosen_live[b] && chosen_cancel[b] != chosen_answered_before[b])
           $fatal(1, "thread_array: bank %0d loads slot %0d against its tracker's cancel", b, chosen[b].slot);
+
+  // Stop when a tracker withdraws, a cycle after its DONE, an operation that a bank took in the
+  // cycle of that DONE
+  always_ff @(posedge clock)
+    if (!arbiter_reset)
+      for (int t = 0; t < THREADS; t++)
+        if (taken[t] && cancel[t])
+          $fatal(1, "thread_array: a bank took slot %0d, which tracker %0d withdraws a cycle later", offer[t].slot, t);
 
   always_ff @(posedge clock)
     if (!arbiter_reset)

@@ -396,11 +396,12 @@ module thread_tracker
                      next_free && !line_conflict;
   assign pick_new  = new_ready && |(thread_room & next_bank);
 
-  // A GO that passes before its time-out is taken withdraws the time-out, seen either as the
-  // result arrives or, when the time-out was picked in that same cycle, a cycle later. The later
-  // case is registered from the DONE flags and the slot that the offer will hold, to keep the own
-  // result decode off the offer. Only a time-out can be withdrawn this way, and a time-out enters
-  // the offer from the choice, so the choice stands for every slot that the offer can take.
+  // A GO that passes before its time-out is taken withdraws the time-out a cycle after its DONE
+  // arrives, from a register of the DONE flags and the slot that the offer holds next, so no
+  // result from the banks reaches the offer in the cycle it arrives. The array drops its own copy
+  // in the cycle of the DONE and loads none in the cycle after, so the bank never takes the
+  // time-out meanwhile. Only a time-out can be withdrawn this way, and a time-out enters the offer
+  // from the choice, so the choice stands for every slot that the offer can take.
   logic done_offered;
 
   always_ff @(posedge clock)
@@ -409,13 +410,7 @@ module thread_tracker
     else
       done_offered <= |(done_arriving & (offer_free ? choice_hot : offer_hot));
 
-  always_comb begin
-    timeout_answered = done_offered;
-    for (int p = 0; p < BANKS; p++)
-      if (result_valid[p] && thread_result[p].outcome == RESULT_DONE &&
-          thread_result[p].tag == {THREAD, offer.slot})
-        timeout_answered = 1'b1;
-  end
+  assign timeout_answered = done_offered;
 
   // The array reports a take a cycle after the bank took the operation, while the offer register
   // still holds it. A take and a withdrawal never meet on one operation, because the array stops
