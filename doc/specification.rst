@@ -984,13 +984,16 @@ one thread operation every second cycle. The tracker learns of the take one
 cycle later, and it may pick its next offer in that same cycle.
 
 A thread withdraws an offer that has not been taken in two cases: a time-out
-whose request receives ``DONE`` from its bank, and a new operation while the
-threads are stopped. The bank register drops the operation in the same cycle,
-and it never offers a dropped operation, so an operation is either taken once
-or withdrawn, never both. A time-out whose ``DONE`` arrives in the cycle in
-which it would enter the bank register is not loaded. The simulation stops if a
-bank takes an operation that its tracker no longer offers or is withdrawing, or
-one granted to other than exactly one tracker.
+whose request receives ``DONE`` from its bank, one cycle after the ``DONE``
+arrives, and a new operation while the threads are stopped. The tracker reads
+the ``DONE`` from a register because the results cross the die. The bank
+register drops a time-out in the cycle of its ``DONE`` and a new operation in
+the cycle of its withdrawal, and it never offers a dropped operation. A
+time-out whose ``DONE`` arrives in the cycle in which it would enter the bank
+register, or in the cycle before, is not loaded. An operation is therefore
+either taken once or withdrawn, never both. The simulation stops if a bank
+takes an operation that its tracker no longer offers or is withdrawing, or one
+granted to other than exactly one tracker.
 
 The slot of a taken time-out is held until its pass has ended, from the cycle
 in which the take reaches the tracker for five cycles. A ``DONE`` that arrives
