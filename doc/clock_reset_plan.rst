@@ -317,7 +317,8 @@ copies of the link clocks) have not been placed and routed.
      - usb
      - SDRAM training result for ``SDRAM_TRAINING``: the tap of each device
        and the two failure flags, 16 bits
-     - snapshot handshake, so the 16 bits always arrive together
+     - snapshot handshake, so the 16 bits always arrive together, and its
+       acknowledge returns to ``sdram_clk`` through two flip-flops
      - 8.33
      - 1.16 to 1.40 ns
    * - eng, sdram, osc

@@ -67,7 +67,8 @@ CROSSINGS = [
         ("sdram", "eng", DEVICE + r"close_to_engine\."),
         ("eng", "sdram", DEVICE + r"acknowledge_to_sdram\.")]),
     ("usb", "sdram", "SDRAM reset request", [("usb", "sdram", r"sdram_crossing\.sync\.")]),
-    ("sdram", "usb", "SDRAM training result", [("sdram", "usb", r"training_sync\.")]),
+    ("sdram", "usb", "SDRAM training result", [
+        ("sdram", "usb", r"training_sync\."), ("usb", "sdram", r"training_sync\.")]),
     ("eng, sdram, osc", "usb", "``STATUS`` bits", [
         ("eng", "usb", r"status_sync\."), ("sdram", "usb", r"status_sync\."), ("osc", "usb", r"status_sync\.")]),
     ("usb", "osc", "card reset request", [("usb", "osc", r"monitor\.((request|clear)_sync\.|(lock|reference)_sticky)")]),

@@ -35,6 +35,7 @@ CROSSINGS = [
     ("eng_clk", "sdram_clk", "memory.core.device[0].port.acknowledge_to_sdram.metastable_TRELLIS_FF_Q", "M"),
     ("usb_clk", "sdram_clk", "sdram_crossing.sync.metastable_TRELLIS_FF_Q", "M"),
     ("sdram_clk", "usb_clk", "training_sync.metastable_TRELLIS_FF_Q", "M"),
+    ("usb_clk", "sdram_clk", "training_sync.to_source.metastable_TRELLIS_FF_Q", "M"),
     ("eng_clk", "usb_clk", "status_sync.metastable_TRELLIS_FF_Q", "M"),
     ("sdram_clk", "usb_clk", "status_sync.metastable_TRELLIS_FF_Q_1", "M"),
     ("osc_clk", "usb_clk", "status_sync.metastable_TRELLIS_FF_Q_2", "M"),
