@@ -198,8 +198,12 @@ in the design review:
 If the host harness counts at the bridge's pins rather than at the card's,
 the board's flight time each way comes out of the margin as well.
 
-The routed figures of the full-size place and route still have to replace
-the two pad estimates (10 ns). Every other stage is a whole number of
+The sixth full-size run record (release run of commit ``26bce74``, seed 1)
+routes 0.050 ns from a receive pad to its IOLOGIC, 0.600 ns through the
+``DELAYF`` and 0.100 ns from the IOLOGIC to a transmit pad. The LVDS buffers
+and the IDDRX2F and ODDRX2F cells have no delay in nextpnr's timing model, so
+the two pad estimates (10 ns) stay in the total as their terms, and the routed
+0.75 ns lie inside them. Every other stage is a whole number of
 register cycles, so routing adds nothing to it while each clock meets its
 frequency. Each crossing's launch-to-capture route must stay shorter than
 the faster period, as the clock plan requires.
