@@ -160,16 +160,14 @@ capturing register, the period of the faster clock. nextpnr does not honour
 false paths, so these paths appear in its report as ordinary paths and each
 bound is checked against the routed delays.
 
-The routed delays are the smallest and largest worst path of each row over
-the six routed runs of the fifth full-size run (tree of commit 53dd547, seeds
-1 to 4 with the floorplan regions and seeds 1 and 2 without), read from their
-reports by ``scripts/check_crossings.py`` of this tree. ``make pnr-seed-N``
-writes the same table for its own run in ``summary.md``, one line for each
-direction of a row, and fails on a crossing over its bound or one that the
-plan does not list. That run's summaries still listed the SDRAM training
-result as an unlisted crossing, because its row was missing. The changes
-since that tree (the read data sample of the register access and the reset
-copies of the link clocks) have not been placed and routed.
+The routed delays are the smallest and largest worst path of each direction
+of a row over the four seeds of the sixth full-size run (release run of
+commit ``26bce74``), read from their routed designs by
+``scripts/check_crossings.py`` of this tree. ``make pnr-seed-N`` writes the
+same table for its own run in ``summary.md``, one line for each direction of
+a row, and fails on a crossing over its bound or one that the plan does not
+list. That run's summaries failed the acknowledge of the SDRAM training
+snapshot as unlisted, because the row named only the forward path.
 
 .. list-table::
    :header-rows: 1
@@ -186,94 +184,94 @@ copies of the link clocks) have not been placed and routed.
      - accepted flits, 130 bits
      - Gray-pointer FIFO in block RAM, 32 entries
      - 6.67
-     - 0.94 to 1.26 ns, pointers back 0.94 to 1.17 ns
+     - rx to eng 1.02 to 1.15 ns, eng to rx 0.94 to 1.36 ns
    * - rx
      - eng
      - inbound time base ``TIME``, 32 bits
      - Gray-coded counter
      - 6.67
-     - 1.12 to 1.33 ns
+     - 1.12 to 1.20 ns
    * - rx
      - eng
      - device-request credits received, 16 bits
      - Gray-coded counter
      - 6.67
-     - 1.12 to 1.32 ns
+     - 1.12 to 1.19 ns
    * - rx
      - eng
      - error rate exceeded, training seen from the bridge
      - pulse synchronizers
      - 6.67
-     - 0.94 to 1.13 ns
+     - 0.79 to 0.93 ns
    * - rx
      - eng
      - ``rx_clk`` alive, a toggle every four ``rx_clk`` cycles
      - two flip-flops
      - 6.67
-     - 0.76 to 1.38 ns
+     - 0.77 to 0.96 ns
    * - rx
      - eng
      - receive status and counters, 105 bits
      - snapshot
      - 6.67
-     - 1.31 to 1.78 ns, acknowledge back 0.76 to 0.94 ns
+     - rx to eng 1.24 to 1.34 ns, eng to rx 0.77 to 0.94 ns
    * - eng
      - rx
      - ``hold_off`` (refusal during an engine reset)
      - two flip-flops
      - 6.67
-     - 0.78 to 0.97 ns
+     - 0.91 to 1.02 ns
    * - eng
      - rx, tx
      - card reset and gearing reset
      - reset handshake that holds the request until the link clock answers
      - 6.67
-     - into rx 0.92 to 0.98 ns, into tx 0.92 to 1.38 ns, answers back 0.94 to
-       1.35 ns, divider reset and clock stop 1.42 to 2.05 ns
+     - eng to rx 0.91 to 1.36 ns, eng to tx 1.14 to 2.16 ns, rx to eng 0.91 to
+       1.16 ns, tx to eng 0.97 to 1.15 ns, eng to <async> 1.47 to 1.57 ns
    * - rx
      - tx
      - link events: ``ACK``, ``REPLAY`` and ``RESUME`` received, credits
        received, a ``REPLAY`` to send, the expected number
      - Gray-pointer FIFO, 16 entries
      - 6.67
-     - 1.13 to 3.73 ns, pointers back 0.95 to 3.77 ns
+     - rx to tx 3.50 to 3.80 ns, tx to rx 3.61 to 4.08 ns
    * - rx
      - tx
      - receiver trained, peer trained
      - two flip-flops
      - 6.67
-     - 1.26 to 3.65 ns
+     - 3.38 to 3.58 ns
    * - tx
      - rx
      - answers sent, for the snoop budget, 16 bits
      - Gray-coded counter
      - 6.67
-     - 0.94 to 3.82 ns
+     - 3.83 to 3.99 ns
    * - tx
      - rx
      - transmit time base for the acceptance stamp, 16 bits
      - Gray-coded counter
      - 6.67
-     - 0.97 to 3.76 ns
+     - 3.63 to 3.80 ns
    * - eng
      - tx
      - answers (64), completions (16), device requests (16), data chunks
        (16)
      - four Gray-pointer FIFOs in distributed RAM
      - 6.67
-     - 0.97 to 1.40 ns, pointers back 1.17 to 1.46 ns
+     - eng to tx 1.38 to 1.63 ns, tx to eng 1.41 to 1.45 ns
    * - eng
      - tx
      - response and host-request credits freed, 16 bits each
      - Gray-coded counters
      - 6.67
-     - 1.12 to 1.53 ns
+     - 1.20 to 1.40 ns
    * - tx
      - eng
      - ``TX_REPLAYS``, ``SNOOPS``, ``SNOOP_LATENCY_MAX``, 87 bits
      - snapshot
      - 6.67
-     - 1.40 to 1.83 ns, acknowledge back 0.77 to 0.98 ns
+     - tx to eng 1.40 to 1.66 ns, eng to tx 1.14 to 1.70 ns
    * - usb
      - eng
      - register access (address, write data, read data)
@@ -281,38 +279,37 @@ copies of the link clocks) have not been placed and routed.
        read data sampled by a ``usb_clk`` register of its own
        (``bus.read_sample``)
      - 11.11
-     - 8.90 ns from ``usb_clk``, 2.13 ns for the read data (floorplan run,
-       seed 3)
+     - usb to eng 8.38 to 9.18 ns, eng to usb 1.76 to 1.97 ns
    * - usb
      - eng
      - link reset and engine reset requests
      - pulse synchronizers
      - 11.11
-     - 1.12 to 1.42 ns
+     - 0.92 to 1.14 ns
    * - eng
      - sdram
      - line requests (8 entries) and write beats (16 entries), per device
      - Gray-pointer FIFOs in distributed RAM
      - 8.33
-     - 1.13 to 1.38 ns, pointers back 1.15 to 1.41 ns
+     - eng to sdram 0.94 to 1.15 ns, sdram to eng 1.11 to 1.19 ns
    * - sdram
      - eng
      - read beats with their line, 144 bits, per device
      - Gray-pointer FIFO in block RAM, 16 entries
      - 8.33
-     - 1.06 to 1.37 ns, pointers back 1.12 to 1.36 ns
+     - sdram to eng 1.11 to 1.24 ns, eng to sdram 0.94 to 1.20 ns
    * - sdram
      - eng
      - close request around an SDRAM reset, and its acknowledge back
      - two flip-flops each way, per device
      - 8.33
-     - 0.76 to 1.14 ns, acknowledge back 0.77 to 0.97 ns
+     - sdram to eng 0.76 to 1.13 ns, eng to sdram 0.78 to 0.94 ns
    * - usb
      - sdram
      - SDRAM reset request
      - pulse synchronizer
      - 8.33
-     - 0.77 to 1.29 ns
+     - 0.91 to 1.37 ns
    * - sdram
      - usb
      - SDRAM training result for ``SDRAM_TRAINING``: the tap of each device
@@ -320,68 +317,68 @@ copies of the link clocks) have not been placed and routed.
      - snapshot handshake, so the 16 bits always arrive together, and its
        acknowledge returns to ``sdram_clk`` through two flip-flops
      - 8.33
-     - 1.16 to 1.40 ns
+     - sdram to usb 1.12 to 1.32 ns, usb to sdram 0.91 to 1.11 ns
    * - eng, sdram, osc
      - usb
      - ``STATUS`` bits: link up, quiescing, sweeping, SDRAM initialising,
        reference lost, lock lost
      - two flip-flops each
      - 11.11, 8.33, 16.67
-     - from eng 2.99 to 5.18 ns, from sdram 1.89 to 2.32 ns, from osc 0.93 to
-       1.13 ns
+     - eng to usb 4.13 to 4.48 ns, sdram to usb 1.85 to 2.14 ns, osc to usb
+       0.91 to 1.17 ns
    * - usb
      - osc
      - card reset request, cause clear request (mask held stable while it
        is raised)
      - two flip-flops each
      - 16.67
-     - 2.74 to 4.92 ns
+     - 3.20 to 3.71 ns
    * - osc
      - usb
      - clear acknowledge
      - two flip-flops
      - 16.67
-     - 0.92 to 1.11 ns
+     - 0.91 to 1.11 ns
    * - CLKOUT
      - osc
      - reference present (CLKOUT divided by 16)
      - two flip-flops
      - 16.67
-     - 1.47 to 2.66 ns
+     - 2.00 to 2.65 ns
    * - PLL lock
      - osc
      - lock of PLL A and PLL B
      - two flip-flops
      - 20.0 (the 50 MHz constraint)
-     - 3.36 to 4.43 ns
+     - 4.12 to 4.57 ns
    * - osc
      - usb, eng, sdram
      - card reset
      - two flip-flops of each domain
      - period of the domain
-     - into usb 0.93 to 1.27 ns, into eng 0.77 to 1.40 ns, into sdram 0.85 to
-       1.38 ns
+     - osc to usb 0.93 to 1.25 ns, osc to eng 0.91 to 1.43 ns, osc to sdram
+       0.77 to 1.16 ns
 
    * - eng
      - rx, tx
      - trace freeze level, and each side's answer that it has stopped
      - two flip-flops each way
      - 6.67
-     - into rx 0.77 to 1.13 ns, into tx 0.92 to 2.51 ns, answers back 0.91 to
-       1.25 ns
+     - eng to rx 0.91 to 1.12 ns, eng to tx 2.30 to 3.16 ns, rx to eng 0.77 to
+       0.96 ns, tx to eng 0.79 to 1.11 ns
    * - eng
      - usb
      - trace frozen flag
      - two flip-flops, and four more ``usb_clk`` cycles before ``frozen``
        rises
      - 11.11
-     - 0.92 to 1.57 ns
+     - 0.94 to 1.14 ns
    * - rx, tx
      - usb
      - trace write positions, 10 bits each, and the filled flags
      - Gray-coded counters and two flip-flops
      - 16.67
-     - from rx 1.10 to 1.38 ns, from tx 0.96 to 1.15 ns
+     - rx to usb 0.94 to 1.12 ns, tx to usb 1.04 to 1.16 ns
    * - rx, tx
      - usb
      - trace entries, 144 bits, read through the block RAM's second port

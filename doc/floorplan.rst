@@ -32,8 +32,9 @@ reset was placed at x 107 in the same way. With regions the receive link's
 window test ran from y 66 to y 13 inside a strip the full height of the die.
 
 The floorplan run record placed that netlist again with regions only for
-the links and the two pin sides. The table gives the routed Fmax of each
-clock in MHz.
+the links and the two pin sides, and the release run of commit ``26bce74``
+(sixth full-size run record) placed the present tree with the links' strips
+alone. The table gives the routed Fmax of each clock in MHz.
 
 .. list-table::
    :header-rows: 1
@@ -44,37 +45,37 @@ clock in MHz.
      - Every unit in a region, seeds 1 to 4
      - No regions, seeds 1 and 2
      - Links, SDRAM and USB side, seeds 2 and 3
-     - Links and SDRAM side, seed 2
+     - Links only, present tree, seeds 1 to 4
    * - ``eng_clk``
      - 90
      - 73.24, 74.97, 77.86, 75.72
      - 81.70, 84.52
      - 78.85, 71.26
-     - still routing
+     - 83.87, 79.21, 84.76, 83.28
    * - ``rx_clk``
      - 150
      - 123.89, 125.98, 120.21, 126.37
      - 134.14, 156.57
      - 125.83, 139.55
-     - still routing
+     - 169.03, 186.88, 139.90, 172.89
    * - ``tx_clk``
      - 150
      - 144.49, 159.16, 157.46, 163.93
      - 141.64, 138.35
      - 166.83, 159.69
-     - still routing
+     - 184.37, 177.43, 180.67, 180.73
    * - ``sdram_clk``
      - 120
      - 144.59 to 146.20
      - 137.99, 138.03
      - 143.78, 132.78
-     - still routing
+     - 134.34 to 143.16
    * - ``usb_clk``
      - 60
      - 84.46 to 91.95
      - 89.64, 94.96
      - 92.40, 94.43
-     - still routing
+     - 83.50 to 92.40
 
 Seed 3 of the floorplan run used the netlist with the register bus's read
 sample, whose mapping differs by 0.3% of the LUTs, and seed 1 stalled in the
@@ -91,11 +92,17 @@ figures without regions. Its worst paths are loops between units (a bank's
 log room through its answer and request room into a thread pick, and the
 array's ``started`` flag through a tracker into the cache's thread room),
 and the placer spreads such a loop over the die with or without regions.
-The run of seed 2 with the ``control`` units left free as well tests whether
-the top-left region pulls the engine's log and register logic away from the
-banks. Its placement estimate for ``eng_clk`` was 63.40 MHz against 58.25 MHz
-with the ``control`` region and 63.15 MHz without any region, and its route
-had not finished when this document was written.
+A run of seed 2 with the ``control`` units left free as well placed with an
+``eng_clk`` estimate of 63.40 MHz against 58.25 MHz with the ``control``
+region and 63.15 MHz without any region, and it was stopped before its route
+finished. The ``memory`` and ``control`` regions were then dropped.
+
+On the present tree, with the links' strips alone, the transmit link passes
+on every seed and the receive link on three of four. ``eng_clk`` still
+misses by 0.7 to 1.5 ns. Its worst paths are the bank results decoded across
+the die into a tracker, and an engine reset copy that reaches the cache's
+data array through logic, both paths inside the engine clock that a region
+would not shorten.
 
 Sizing
 ------
