@@ -219,119 +219,131 @@ Each target writes into `build/`, and none of these files is committed.
 
 ## Status
 
-Every unit of the card is built and runs in the short top-level testbench. The
-figures below come from the runs recorded in `runs/`, each of which names the
-commit of its tree. The figures of the whole card (short and full suites,
-coverage, netlist and four-state runs, placement and routing, CI) come from the
-tree of commit 53dd547. Its later commits change only documents, run records,
-the release target and the list of known testbench misses. The unit records
-name their own commits.
+Release 1.0 is commit 26bce74. Every unit of the card is built, and every
+figure of the whole card below comes from the release run of that commit on a
+clean clone (`runs/release-1.0.md`, with the place and route in
+`runs/pnr-full-6.md`), unless the row names another run. The commits after it
+change only documents, run records and the routed crossing check, which now
+lists the acknowledge of the SDRAM training snapshot.
 
 | Target | Figure | Run | Met |
 |---|---|---|---|
-| Every clock meets timing, hold too, on the committed seed | seed 1 with the floorplan: `eng_clk` 73.24, `rx_clk` 123.89, `tx_clk` 144.49, `sdram_clk` 145.31, `usb_clk` 91.36 MHz; hold met, 0 violations | `runs/pnr-full-5.md` | no |
-| ... and on at least one of three other seeds | seeds 2 to 4: `eng_clk` 74.97 to 77.86, `rx_clk` 120.21 to 126.37, `tx_clk` 157.46 to 163.93 MHz, hold met; without regions `eng_clk` 81.70 and 84.52 MHz | `runs/pnr-full-5.md` | no |
-| Every crossing of the clock and reset plan bounded in the routed delays | every listed crossing found in the routed design and within its bound on seeds 1 to 3; on seed 4 the register access from `eng_clk` to `usb_clk` takes 11.84 ns against 11.11 | `runs/pnr-full-5.md` | on three of four seeds |
-| Bitstream packs | packed by `ecppack` from the routed committed seed (not committed) | `runs/pnr-full-5.md` | yes |
-| At most 80% of the LUT sites after packing | 59,648 `TRELLIS_COMB` of 83,640 (71%), 932 `TRELLIS_RAMW`; 92% before this work | `runs/cells-2.md` | yes |
-| About 52,000 LUTs and 150 block RAMs | 59,629 LUT sites with the hierarchy kept (LUT4, carry and distributed RAM counted as sites), 180 `DP16KD` | `runs/cells-2.md` | no, both over |
-| Snoop answered within 400 ns, pin to pin, clean traffic | worst 365.7 ns over the clean snoops of every short test with lane skew drawn up to 24 UI; 384.6 ns beside the threads, host traffic and a link reset | `tb/` short suite on 53dd547 | yes, as measured |
-| Answers never queue behind data or other messages (DR-1) | 1,445 snoops at one a flit beside host reads and writes, device requests and the eight threads: worst 364.2 ns, against 365.5 ns alone | short suite on 53dd547 | yes |
-| Snoops across a replay or retrain, replay time removed | worst 386.7 ns (`dr11_replay_window`), 365.5 ns with CRC errors both ways, 363.9 ns across a lost forwarded clock | short suite on 53dd547 | yes |
-| Snoop latency budget with every wait | 389.0 ns at the 8 UI of lane skew that the board assumption allows, 415.5 ns at 24 UI; the routed pad wires (0.05 and 0.10 ns) are inside the budget's pad terms | `doc/budgets.rst` | at 8 UI only |
-| Line rate with snoops | 726.6 to 756.7 MB/s at the SDRAM ports (efficiency 74.9% to 80.2%) beside 55 to 65 million snoops a second from the host model, worst clean snoop 386.0 ns, no model report; 74.6 million snoops a second answered alone | `runs/tb-full-3.md` | yes for 600 MB/s; the host model does not offer one snoop a flit beside it |
-| Model-level injections flagged, per class | 110 of 110 in every class 1 to 8, no report on five clean seeds | `runs/model-injection.md` | yes |
-| Injections through the pins flagged, per class, and the log read over USB equal to the model's | 110 of 110 in every class 1 to 8 on the whole card, 1,065 entries read, each equal to the model's; no report on five clean seeds of 2 ms | `runs/tb-injection.md` (c2f69c4) | yes |
-| RTL logs exactly what the model logs | 0 agent model reports on every short test, the `injection` test and the busy reset tests included; 120 of 120 directed cases pass on the engine | short suite, `make engine-cases` on 53dd547 | yes, on the short runs |
-| Resets of every domain, alone, in mid-traffic with every unit running, and the first access after | every reset passes alone and busy. In the busy card reset the SDRAM controllers are held: 12 refreshes a device across it, longest refresh gap 1,821 cycles, no device-model violation | short suite on 53dd547; the busy card reset on ec726f3 (`runs/sdram-card-reset.md`) | yes |
-| Testbench line coverage at least 90% | not run on this tree (92.7% before the threads and the cache) | | not measured |
-| Netlist smoke test | not run on this tree (2 passed, 0 failed on 7873eba) | `runs/netlist-xcheck.md` | not run |
-| Four-state run, no unknown control output after reset | not run on the whole card of this tree (clean on 42e3994) | `runs/netlist-xcheck.md` | not run |
-| Out of context, a third faster than the clock | transmit link 201.9 to 207.8 MHz and receive link 201.3 to 210.1 on three seeds, SDRAM 175.3 and 164.0 against 160, bank 119.5 to 123.6 on four seeds against 120; whole engine 109.1 and 109.8, threads 102.7 to 116.1, cache 109.5 and 110.9 against 120 | `runs/ooc-link-4.md`, `runs/sdram-card-reset.md`, `runs/engine-size.md`, `runs/threads-area-1.md`, `runs/cache-queues.md` | links and SDRAM yes; engine, threads and cache no |
+| Every clock meets timing, hold too, on the committed seed | seed 1: `eng_clk` 83.87 MHz against 90, `rx_clk` 169.03 and `tx_clk` 184.37 against 150, `sdram_clk` 136.74 against 120, `usb_clk` 92.40 against 60; hold met, 0 violations | `runs/pnr-full-6.md` | no, `eng_clk` |
+| ... and on at least one of three other seeds | seeds 2 to 4: `eng_clk` 79.21, 84.76 and 83.28 MHz, `rx_clk` 186.88, 139.90 and 172.89, `tx_clk` 177.43 to 180.73, hold met | `runs/pnr-full-6.md` | no, `eng_clk` on every seed |
+| Every crossing of the clock and reset plan bounded in the routed delays | all 53 listed paths found and within their bounds on every seed, checked again with the crossing check of a7cd71c; the register read data from `eng_clk` to `usb_clk` now 1.76 to 1.97 ns against 11.11 | `runs/pnr-full-6.md` | yes |
+| Bitstream packs | packed by `ecppack` from every routed seed (not committed) | `runs/release-1.0.md` | yes |
+| At most 80% of the LUT sites after packing | 60,605 `TRELLIS_COMB` and 932 `TRELLIS_RAMW`, 62,469 of 83,640 LUT sites with the write slices counted twice (75%) | `runs/pnr-full-6.md` | yes |
+| About 52,000 LUTs and 150 block RAMs | 48,681 LUT4, 2,255 `CCU2C` and 932 `DPR16X4`, 58,783 LUT sites in the count of the cells records, and 182 `DP16KD` | `runs/pnr-full-6.md` | no, both over |
+| Snoop answered within 400 ns, pin to pin, clean traffic | worst 381.5 ns over the clean snoops of the short suite and 389.4 ns over the full suite without the log burst, each with lane skew drawn up to 24 UI | `runs/release-1.0.md` | yes, as measured; not under a burst of host violations (known issue 5) |
+| Answers never queue behind data or other messages (DR-1) | worst 383.2 ns beside host reads and writes, device requests and the eight threads, against 369.9 ns alone | `runs/release-1.0.md` | yes |
+| Snoops across a replay or retrain, replay time removed | worst 386.7 ns (`dr11_replay_window`), 381.2 ns over 100 CRC errors each way and two clock losses (`latency_faults`) | `runs/release-1.0.md` | yes |
+| Snoop latency budget with every wait | 389.0 ns at the 8 UI of lane skew that the board assumption allows, 415.5 ns at 24 UI; the routed pad wires and input delay (0.75 ns) lie inside the budget's pad terms | `doc/budgets.rst` | at 8 UI only |
+| Flits at 75 million a second with a snoop each flit | 74.6 million snoops answered a second, worst 369.9 ns | `runs/release-1.0.md` | yes |
+| 600 MB/s of mixed line traffic with snoops running | 726.7 to 769.1 MB/s at the SDRAM ports (device efficiency 75.6% to 80.7%) beside 54.7 to 62.2 million snoops a second, worst 389.4 ns, host-request credits in use 87.3% to 97.8% | `runs/release-1.0.md` | yes for 600 MB/s; the host model does not offer one snoop a flit beside it |
+| Model-level injections flagged, per class | 110 of 110 in every class 1 to 8, no report on five clean seeds | `runs/model-injection.md`, `runs/release-1.0.md` | yes |
+| Injections through the pins flagged, per class, and the log read over USB equal to the model's | 110 of 110 in every class 1 to 8, 1,065 entries read, each equal to the model's; no entry on five clean seeds | `runs/release-1.0.md` | yes |
+| RTL logs exactly what the model logs | 0 agent model reports on every short and full test; 123 of 123 directed cases pass on the engine | `runs/release-1.0.md` | yes, on the runs made |
+| Resets of every domain, alone, in mid-traffic with every unit running, and the first access after | every reset passes alone and busy in the short and full suites | `runs/release-1.0.md` | yes |
+| Testbench line coverage at least 90% | 98.7% of RTL lines | `runs/release-1.0.md` | yes |
+| Netlist smoke test | 2 passed, 0 failed | `runs/release-1.0.md` | yes |
+| Four-state run, no unknown control output after reset | RTL as written and configured: 20,000 samples after reset each, 0 with an unknown signal | `runs/release-1.0.md` | yes |
+| Out of context, a third faster than the clock | receive link 217.30, state bank 126.28, cache 126.89, SDRAM 166.09 MHz; transmit link 192.64 against 200, whole engine 109.39 and threads 109.03 against 120 | `runs/release-1.0.md` | links' receive side, bank, cache, SDRAM, trace yes; transmit link, engine and threads no |
 | SDRAM read capture margin | at least 1.10 ns against 0.5 ns of assumed drift, with the pin clock 3.472 ns after `sdram_clk` and the routed 0.600 ns from input buffer to register | `doc/budgets.rst` | yes, on assumed device and board figures |
-| Protocol models | three models pass, every planted fault caught | `doc/protocol_models.rst` | yes |
-| CI in about twenty minutes | CI passed in 891 s on a clean checkout of f211fbd, with nothing else running, and in 1,069 s on 53dd547 while five full-size runs shared the machine | `.ci/run` | yes |
+| Protocol models | three models pass, every planted fault caught | `runs/release-1.0.md` | yes |
+| CI in about twenty minutes | `.ci/run` passed in 486 s on a clean checkout of a7cd71c, whose RTL is that of 26bce74, with unit tests of other branches running beside it | `.ci/run` | yes |
 
 ## Known issues
 
-1. The card does not meet `eng_clk` or the link clocks at full size. On the committed seed the routed
-   `eng_clk` is 73.24 MHz against 90, `rx_clk` 123.89 and `tx_clk` 144.49
-   against 150; the best seeds reach 84.52, 156.57 and 163.93 MHz. Three
-   different attempts have missed closure (the card at 92% with regions and
-   without, and the reduced card at 71%). What limits it now is recorded in
-   the fifth full-size run record: the thread results and the array's
-   `started` flag fanning out to the trackers and the cache across the die,
-   the snoop-room loop between a bank and the decoder, and the single reset
-   registers of the two link domains. The regions hold the transmit link
-   together but let the banks and threads spread, so they cost `eng_clk`
-   3 to 10 MHz against a run without them.
-2. The card is over the plan's size: 59,629 LUT sites against about 52,000
-   and 180 block RAMs against 150. The banks take 2,601 LUT sites each
-   against 1,700 (the response queue's join logic alone about 690), the two
-   links 7,254 against 6,000 (the deskew about 2,700) and the cache 5,846
-   against 4,000. Nothing was cut to fit, and the fill after packing is 71%.
-3. The whole engine (109.1 and 109.8 MHz), the threads (102.7 to 116.1 MHz on
-   four seeds) and the cache (109.5 and 110.9 MHz) meet 90 MHz out of
-   context but not the third above it. The threads' worst path is now their
-   grant loop, the cache's the issue chain behind stage B, the engine's the
-   banks' stage M and W logic.
-4. The host model offers 55 to 65 million snoops a second beside the line
+1. The card does not meet `eng_clk` at full size. In the release run the
+   routed `eng_clk` is 83.87 MHz on the committed seed and 79.21 to 84.76 MHz
+   on seeds 2 to 4 against 90, and `rx_clk` misses on seed 3 (139.90 against
+   150). Every other clock and hold pass on every seed. The attempts that
+   missed are the card at 92% of the logic cells with regions and without,
+   the card brought to 71% with a region for every unit and without regions,
+   and this tree with regions for the links only and the paths of the earlier
+   runs cut. What limits it now (sixth full-size run record) is the decode of
+   the bank results on their way across the die into a tracker's
+   `done_offered` register (seeds 1, 3 and 4, 11.80 to 12.01 ns), an engine
+   reset copy that reaches the cache's data array write enable through logic
+   (seed 2, 12.62 ns), and on seed 3 the receive flit FIFO's write decision
+   that reaches its block RAM near the read side.
+2. The card is over the plan's size: 58,783 LUT sites (48,681 LUT4, 2,255
+   `CCU2C`, 932 `DPR16X4`) against about 52,000 and 182 block RAMs against
+   150. The per-unit counts are in the second cells record, on an earlier
+   tree. Nothing was cut to fit, and the fill after packing is 75% with the
+   write slices counted.
+3. Out of context the whole engine (109.39 MHz), the threads (109.03 MHz) and
+   the transmit link (192.64 MHz against 200, seed 1; 192.6 to 214.2 MHz on
+   the seeds of the fifth link record) meet their clocks but not the third
+   above them. The threads' worst path runs from a tracker's offer through the
+   round robin of the array.
+4. The host model offers 55 to 62 million snoops a second beside the line
    traffic, not one a flit, so 600 MB/s and snoops at the full rate were not
    shown together. The routed lane figures of the snoop path leave out the
    LVDS buffers and the IDDRX2F and ODDRX2F cells, which nextpnr does not
    time, so the latency budget keeps its pad estimates.
-5. A thread read's log entry can still reach the log later than 512 flit
-   times after its pass (DR-61). The cache now queues at most eight host
-   requests and victim passes of a bank, which keeps a read that follows its
-   own victim within the bound (`make log-latency-test`, 141 at worst, 531
-   before). With every victim of sixteen reads passed ahead of them the last
-   entry takes 523 (`make log-latency-order`), sixteen reads in each of the
-   four banks of one device take 646 (`make log-latency-shared`), and host
-   writes at the same SDRAM can add up to 130 flit times to each fill.
-   Every wait counted allows three SDRAM actions of a bank, and the threads'
-   reservation pool cannot go below eight (Mantelet budgets, Log latency).
-6. The deadline of a device request starts at `TIME` as the engine sees it
+5. A burst of host violations that the decoder logs itself delays the clean
+   snoops behind it past 400 ns, because the violation log takes one entry
+   every fourth `eng_clk` cycle (DR-69). `latency_log_burst` in the full
+   suite is a listed miss: 12 reserved opcodes in six flits give 419.8 ns, 32
+   give 483.9 ns.
+6. A thread read's log entry can still reach the log later than 512 flit
+   times after its pass (DR-61). The cache queues at most eight host requests
+   and victim passes of a bank, which keeps a read that follows its own victim
+   within the bound (`make log-latency-test`, 141 at worst). With every victim
+   of sixteen reads passed ahead of them the last entry takes 523 (`make
+   log-latency-order`), sixteen reads in each of the four banks of one device
+   take 646 (`make log-latency-shared`), and host writes at the same SDRAM can
+   add up to 130 flit times to each fill. Both targets fail and stay outside
+   CI.
+7. The deadline of a device request starts at `TIME` as the engine sees it
    when the request takes its credit, and the request then crosses the
    composer and the transmit link before the host sees it, so a host must
-   keep that outbound delay as its margin (specification, Time-outs,
-   DR-60). No test sends a timed `GO` across a replay, and the event files
-   of `agent-check` carry no request departures, so that tool still counts
-   each request from its pass (`runs/dr60-deadline.md`).
-7. Eight host-request credits carry at most about 540 MB/s of host lines
-   (DR-62); each credit was out about 2.5 µs in the line-rate run.
-9. The snoop latency budget holds at the 8 UI of lane skew that the board
-   assumption allows, with 11 ns of margin, and fails at 24 UI.
-10. The SDRAM read capture margin is derived from assumed board and device
+   keep that outbound delay as its margin (specification, Time-outs, DR-60).
+   No test sends a timed `GO` across a replay, and the event files of
+   `agent-check` carry no request departures, so that tool still counts each
+   request from its pass (`runs/dr60-deadline.md`).
+8. Eight host-request credits carry at most about 540 MB/s of host lines
+   (DR-62). In the release run's line-rate test every credit was in use for
+   60% to 89% of the flit times.
+9. After a retrain the answer backlog drains at one answer a flit while data
+   or messages wait, so marked snoops carry the backlog (DR-70). The release
+   run's marked worst is 386.7 ns, and one earlier tree reached 400.2 ns.
+10. The snoop latency budget holds at the 8 UI of lane skew that the board
+    assumption allows, with 11 ns of margin, and fails at 24 UI (415.5 ns).
+    The testbench draws up to 24 UI and checks 400 ns against figures without
+    the 10 ns of pad terms.
+11. The SDRAM read capture margin is derived from assumed board and device
     figures and checked in the unit test, whose device model does not drift.
-11. The register access crossing from `eng_clk` to `usb_clk` exceeds its
-    bound of 11.11 ns by about 0.5 ns in the routed runs (the read data of the
-    engine's registers).
-12. The directed cases run on the engine in a unit testbench, 61 of 120 in
+12. The directed cases run on the engine in a unit testbench, 64 of 123 in
     full and 59 in part: the engine has no line data, so data, `CMP` and
     forwarded lines are checked as the cache actions that carry them, and the
-    preloads of line contents have nowhere to go.
+    preloads of line contents have nowhere to go. None runs through the pins.
 13. The rebuild of 12-bit flit indexes is exact while an entry is less than
     4,096 flits old. With every bank's log queue full, a time-out entry could
     wait about 1,900 `TIME` counts, past the 544 that the testbench checks.
-14. The one-outcome-per-cycle rule of the thread results and the 176-entry
-    bound of a cache bank queue are checked only by simulation assertions,
-    and the write buffer's eight lines suffice only because a `MEM_WR`'s
-    credit returns with its `CMP`.
+14. Several rules are checked only by simulation assertions: the
+    one-outcome-per-cycle rule of the thread results, the 176-entry bound of a
+    cache bank queue, the withdrawal of a time-out a cycle after its `DONE`
+    against a take in that cycle, and a bank's result flag only with a valid
+    stage W. The write buffer's eight lines suffice only because a
+    `MEM_WR`'s credit returns with its `CMP`.
 15. The netlist cell check runs in Icarus only, which orders a race between a
     block RAM's output and the flip-flops on its clock edge the other way from
     Verilator.
 16. The agent model has no cache queue, so the owed mark of a joined pass,
     the lazy fill and the victim pass's need for cache room are checked only
     by the cache and engine unit tests.
-17. Line coverage, the netlist smoke test and the four-state run were not
-    run on this tree.
-18. The run through the pins injects on one seed and without link faults.
+17. The run through the pins injects on one seed and without link faults.
     The host model never sends `SNP_CUR` or reserved opcodes 8 to 11, so
     those class 8 violations are injected only by the short suite's
     `protocol_classes` test, and it never damages a line that a thread
     reads. The agent model does not follow device memory after the host
     drops the only current copy of a line, so the host injects no grant
     without the write-back on such a line.
-19. `make model` needs Debian's `rumur`, which CI does not install, so the
+18. `make model` needs Debian's `rumur`, which CI does not install, so the
     Murphi models run outside CI only. The message model runs at one line,
     because a two-line run was stopped undecided after 600 s.
+19. With a block RAM region for each link, nextpnr's annealer looped for over
+    half an hour on some seeds (DR-71). The links' block RAMs are left free,
+    and each seed is stopped after 5,400 s and then fails its summary.
