@@ -144,15 +144,18 @@ module device_cache
   logic         array_write;
   logic [11:0]  array_write_address;
   logic [127:0] array_write_data;
+  logic         array_store;
+  logic [11:0]  array_store_address;
+  logic [127:0] array_store_data;
   logic         array_read;
   logic [11:0]  array_read_address;
   logic [127:0] array_q;
 
   cache_ram #(.WIDTH(128), .DEPTH(4096)) data_array (
     .clock,
-    .write_enable  (array_write),
-    .write_address (array_write_address),
-    .write_data    (array_write_data),
+    .write_enable  (array_store),
+    .write_address (array_store_address),
+    .write_data    (array_store_data),
     .read_enable   (array_read),
     .read_address  (array_read_address),
     .read_data     (array_q)
@@ -994,6 +997,30 @@ module device_cache
   assign array_write         = o_fill || b_array_write;
   assign array_write_address = b_array_write ? {b_tag.set, b_beat} : {o_tag.set, o_beat};
   assign array_write_data    = b_array_write ? b_data : o_data;
+
+  // Register the write port, because the array's block RAMs spread across the die far from stages
+  // B and O. The enable has no reset, because stages B and O are empty in reset and the array
+  // holds nothing that a cleared set copy still names.
+  always_ff @(posedge clock) begin
+    array_store         <= array_write;
+    array_store_address <= array_write_address;
+    array_store_data    <= array_write_data;
+  end
+
+`ifndef SYNTHESIS
+  // Stop on an array read that meets a registered write of its beat. The write lands an edge
+  // later than the beat left stage B or O, and a read of it on that edge returns the old word.
+  // The front end takes more cycles than that between the end of an action and the first read
+  // of the next action of its bank, and this check holds it to that.
+  logic array_read_used;
+
+  assign array_read_used = issue && advance_a && job_source == SOURCE_ARRAY;
+
+  always_ff @(posedge clock)
+    if (!reset && array_read_used && ((array_store && array_store_address == array_read_address) ||
+                                     (array_write && array_write_address == array_read_address)))
+      $fatal(1, "device_cache: array read of beat %03h meets its own write", array_read_address);
+`endif
 
   // ---------------------------------------------------------------------------------------------
   // Consumers
