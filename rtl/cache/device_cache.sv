@@ -472,6 +472,8 @@ module device_cache
   logic [31:0] job_header;
   logic [1:0]  issue_beat;
   logic        job_device;
+  logic [$clog2(WRITE_BUFFER_LINES)-1:0] ready_slot;
+  logic [$clog2(WRITE_BUFFER_LINES)-1:0] job_slot;
 
   // Only the tag, version and thread of the entry are read once the job has been decided.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -1175,6 +1177,11 @@ module device_cache
   logic        release_valid;
   logic [15:0] release_line;
 
+  // Carry the write buffer's slot of the decided line with the job
+  always_ff @(posedge clock)
+    if (front_take)
+      job_slot <= ready_slot;
+
   always_ff @(posedge clock)
     if (reset)
       release_valid <= 1'b0;
@@ -1188,9 +1195,13 @@ module device_cache
     .clock, .reset,
     .chunk_in_valid, .chunk_in_index, .chunk_in_line, .chunk_in,
     .check_valid, .check_ready, .check,
+    .find_valid    (decide_move),
+    .find_line     ({f_entry.high, f_set}),
+    .found_slot    (ready_slot),
     .take_valid,
-    .take_line     (job_line),
+    .take_slot     (job_slot),
     .take_beat     (issue_beat),
+    .take_line     (job_line),
     .take_data,
     .release_valid (release_valid),
     .release_line  (release_line)

@@ -22,9 +22,17 @@ module write_buffer
   input  logic [BANKS-1:0]         check_ready,
   output write_check_t [BANKS-1:0] check,
 
+  input  logic                     find_valid,
+  input  logic [15:0]              find_line,
+  output logic [SLOT_BITS-1:0]     found_slot,
+
   input  logic                     take_valid,
-  input  logic [15:0]              take_line,
+  input  logic [SLOT_BITS-1:0]     take_slot,
   input  logic [1:0]               take_beat,
+  // The line of a take is read only by the check of its slot.
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [15:0]              take_line,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic [127:0]             take_data,
 
   input  logic                     release_valid,
@@ -63,17 +71,16 @@ module write_buffer
   logic [LINES-1:0]     held;
   logic [LINES-1:0]     shadowed;
   logic [15:0]          slot_line [LINES];
-  logic [LINES-1:0]     take_match;
+  logic [LINES-1:0]     find_match;
   logic [LINES-1:0]     release_match;
   logic [LINES-1:0]     same_line;
   logic [LINES-1:0]     released_line;
   logic [SLOT_BITS-1:0] free_slot;
-  logic [SLOT_BITS-1:0] take_slot;
   logic                 have_free;
 
   always_comb
     for (int s = 0; s < LINES; s++) begin
-      take_match[s]    = held[s] && !shadowed[s] && slot_line[s] == take_line;
+      find_match[s]    = held[s] && !shadowed[s] && slot_line[s] == find_line;
       release_match[s] = release_valid && held[s] && !shadowed[s] && slot_line[s] == release_line;
       same_line[s]     = busy[s] && !release_match[s] && slot_line[s] == in_line;
       released_line[s] = release_valid && busy[s] && slot_line[s] == release_line;
@@ -93,13 +100,20 @@ module write_buffer
       have_free <= busy != '1;
     end
 
-  // Encode the take match
+  // Find the slot of a line when its job is decided, which keeps the slot match off the read
+  // address of the storage. The slot stays held and unshadowed until the job releases it.
+  logic [SLOT_BITS-1:0] find_slot;
+
   always_comb begin
-    take_slot = '0;
+    find_slot = '0;
     for (int s = 0; s < LINES; s++)
-      if (take_match[s])
-        take_slot = take_slot | SLOT_BITS'(s);
+      if (find_match[s])
+        find_slot = find_slot | SLOT_BITS'(s);
   end
+
+  always_ff @(posedge clock)
+    if (find_valid)
+      found_slot <= find_slot;
 
   // ---------------------------------------------------------------------------------------------
   // Assembly
@@ -317,6 +331,11 @@ module write_buffer
   always_ff @(posedge clock)
     if (!reset && in_valid && in_index == 3'd0 && !assembling && !have_free)
       $fatal(1, "write_buffer: no free slot for line %04h", in_line);
+
+  // Stop on a take from a slot that no longer holds its line, visible, since the job was decided
+  always_ff @(posedge clock)
+    if (!reset && take_valid && !(held[take_slot] && !shadowed[take_slot] && slot_line[take_slot] == take_line))
+      $fatal(1, "write_buffer: take of line %04h from slot %0d, which does not hold it", take_line, take_slot);
 `endif
 
 endmodule

@@ -53,6 +53,8 @@ module pattern_harness
   output logic [7:0]            wb_check_valid,
   input  logic [7:0]            wb_check_ready,
   output logic [8*33-1:0]       wb_check,
+  input  logic                  wb_find_valid,
+  input  logic [15:0]           wb_find_line,
   input  logic                  wb_take_valid,
   input  logic [15:0]           wb_take_line,
   input  logic [1:0]            wb_take_beat,
@@ -97,6 +99,7 @@ module pattern_harness
   );
 
   write_check_t [7:0] check;
+  logic [2:0]         found_slot;
 
   write_buffer buffer_unit (
     .clock          (clock),
@@ -108,7 +111,11 @@ module pattern_harness
     .check_valid    (wb_check_valid),
     .check_ready    (wb_check_ready),
     .check          (check),
+    .find_valid     (wb_find_valid),
+    .find_line      (wb_find_line),
+    .found_slot     (found_slot),
     .take_valid     (wb_take_valid),
+    .take_slot      (found_slot),
     .take_line      (wb_take_line),
     .take_beat      (wb_take_beat),
     .take_data      (wb_take_data),

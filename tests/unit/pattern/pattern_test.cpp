@@ -109,6 +109,7 @@ void idle_inputs()
     top->cs_chunk_ready = 0;
     top->wb_chunk_in_valid = 0;
     top->wb_check_ready = 0;
+    top->wb_find_valid = 0;
     top->wb_take_valid = 0;
     top->wb_release_valid = 0;
 }
@@ -401,6 +402,8 @@ void test_buffer()
     unsigned most_busy = 0;
     unsigned lines_sent = 0, abandoned = 0, junk = 0, duplicates = 0, corrupt = 0, takes = 0, releases = 0;
     bool planted = false;
+    bool next_take = false;
+    uint16_t next_line = 0;
 
     // Lines to send: most good, some corrupt, some abandoned part way, some a second copy
     auto queue_line = [&]() {
@@ -527,12 +530,13 @@ void test_buffer()
                     }
         }
 
-        // Take a beat of a line whose oldest copy is checked, and now and then release one
+        // Take a beat of the line found last cycle, and now and then release a line whose oldest
+        // copy is checked
         std::vector<uint16_t> ready_lines;
         for (auto& entry : held)
             if (entry.second.front().checked) ready_lines.push_back(entry.first);
-        bool take = !ready_lines.empty() && chance(0.6);
-        uint16_t take_line = take ? ready_lines[random_below((unsigned)ready_lines.size())] : 0;
+        bool take = next_take;
+        uint16_t take_line = next_line;
         unsigned take_beat = random_below(4);
         top->wb_take_valid = take;
         top->wb_take_line = take_line;
@@ -548,6 +552,16 @@ void test_buffer()
         }
         top->wb_release_valid = release;
         top->wb_release_line = release_line;
+
+        // Find the line of the next take, as the cache does when it decides a job, leaving out a
+        // line released in this cycle
+        std::vector<uint16_t> next_lines;
+        for (uint16_t line : ready_lines)
+            if (!release || line != release_line) next_lines.push_back(line);
+        next_take = !next_lines.empty() && chance(0.6);
+        next_line = next_take ? next_lines[random_below((unsigned)next_lines.size())] : 0;
+        top->wb_find_valid = next_take;
+        top->wb_find_line = next_line;
         tick();
 
         if (take_line == trace_line && take) std::printf("trace %llu: take beat %u copies %zu\n", (unsigned long long)cycle - 1, take_beat, held[take_line].size());
