@@ -512,6 +512,23 @@ never stalls. It measured 656.1 MB/s at the SDRAM ports, against 490.6 MB/s
 when the front end chose only while idle (run record "Device cache queues in
 block RAM").
 
+The data array's write enable, address and data are registered, so a beat is
+written one edge after it leaves stage B or stage O, and the take of stage O
+ends at a register beside its own logic. A read of that beat on the edge
+that writes it would return the old word. The next action of a bank is
+picked only after the last one finishes, and it then passes the front end's
+three cycles before its first read, so a read of the same beat comes
+several cycles after the write, where one is enough. The cache stops the simulation if a
+read meets a registered write, and in its unit test the closest read of a
+written beat came nine cycles after the write. The write buffer finds the
+slot of a host write's line when the front end decides the job, and the job
+carries it, so the buffer's read address comes from registers. The slot
+cannot change in between, because it stays held until the job itself
+releases it. The buffer stops the simulation on a take from a slot that
+does not hold the job's line. Neither change moves a beat of the stream
+pipe, and ``make cache-test`` measured 952 MB/s of mixed traffic before and
+after them (run record "Routed paths 6").
+
 Each SDRAM port gives the cache registered room flags for its command and
 data FIFOs, so that the cache's issue and request logic starts from
 registers. A flag is formed from its FIFO's free count, which lags by a

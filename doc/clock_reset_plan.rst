@@ -470,6 +470,14 @@ units of a domain leave reset in the same cycle as each other.
      - one, at the top level. Its output is the ``card_reset_eng`` that the
        testbench watches.
 
+A copy must end at registers near its own unit, not in a cone that crosses
+the die. The device cache's copy once reached the data array's block RAM
+write enables through the chunk sender's advance and the take of stage O
+(12.6 ns in all on seed 2 of a full-size run). The array's write port is
+now registered and its enable has no reset, because stages B and O are empty
+while the cache is in reset and a word written then belongs to no loaded
+set.
+
 The handshake of each link clock ends in one register. It drives fewer than
 five hundred loads, but they lie along the whole receive or transmit strip and
 include ready terms of the crossing FIFOs, so in the fifth full-size run
