@@ -83,7 +83,17 @@ return FIFO also uses with a block RAM, and that module is outside this change. 
 side was therefore left as it is. The fix remains to register the write address, data and enable
 inside the FIFO and to publish the write pointer's Gray code a cycle later, so that a word is
 still written before its pointer can reach the read side. That adds one `rx_clk` cycle (6.67 ns) to
-the crossing and to every snoop, which has not been measured. Out of context the receive side on
+the crossing and to every snoop.
+
+A trial of that change, on a copy of 505a7e9 with a parameter of the FIFO set for the flit FIFO
+alone, is not committed. `make latency-stages` gave 40.97 ns for the mean of `eng_fifo_read` at
+idle against 34.25 ns, and worst snoops of 328.9 ns idle and 336.5 ns at rate. `make link-ooc`
+(seed 1) gave 215.52 MHz in `rx_clk`. The loopback of `make link-test` failed its trace-tap check
+after the link reset by register, where side 0's receive tap index ran one ahead of the accepted
+count (`receive tap index 5706, expected 5705`), so the change also moves a flit across the reset
+race of the FIFO and needs that settled before it can land.
+
+Out of context the receive side on
 the unchanged tree (`make link-ooc`, seed 1) gave 217.30 MHz in `rx_clk` and 238.38 MHz in
 `eng_clk`, and its worst `rx_clk` path was the error window's write enable, not the FIFO.
 
