@@ -85,7 +85,7 @@ inside the FIFO and to publish the write pointer's Gray code a cycle later, so t
 still written before its pointer can reach the read side. That adds one `rx_clk` cycle (6.67 ns) to
 the crossing and to every snoop.
 
-A trial of that change, on a copy of 505a7e9 with a parameter of the FIFO set for the flit FIFO
+A trial of that change, on a copy of a4f29f9 with a parameter of the FIFO set for the flit FIFO
 alone, is not committed. `make latency-stages` gave 40.97 ns for the mean of `eng_fifo_read` at
 idle against 34.25 ns, and worst snoops of 328.9 ns idle and 336.5 ns at rate. `make link-ooc`
 (seed 1) gave 215.52 MHz in `rx_clk`. The loopback of `make link-test` failed its trace-tap check
