@@ -90,12 +90,12 @@ alone, is not committed. `make latency-stages` gave 40.97 ns for the mean of `en
 idle against 34.25 ns, and worst snoops of 328.9 ns idle and 336.5 ns at rate. `make link-ooc`
 (seed 1) gave 215.52 MHz in `rx_clk`. The loopback of `make link-test` failed its trace-tap check
 after the link reset by register, where side 0's receive tap index ran one ahead of the accepted
-count (`receive tap index 5706, expected 5705`), so the change also moves a flit across the reset
-race of the FIFO and needs that settled before it can land.
+count (`receive tap index 5706, expected 5705`). Its cause was not found, and the change cannot
+land until it is.
 
-Out of context the receive side on
-the unchanged tree (`make link-ooc`, seed 1) gave 217.30 MHz in `rx_clk` and 238.38 MHz in
-`eng_clk`, and its worst `rx_clk` path was the error window's write enable, not the FIFO.
+Out of context the receive side on the unchanged tree (`make link-ooc`, seed 1) gave 217.30 MHz in
+`rx_clk` and 238.38 MHz in `eng_clk`, and its worst `rx_clk` path was the error window's write
+enable, not the FIFO.
 
 ## Snoop latency
 
