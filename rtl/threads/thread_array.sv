@@ -199,9 +199,12 @@ module thread_array
   logic [BANKS-1:0]              chosen_cancel;
   logic [BANKS-1:0]              chosen_answered;
   logic [BANKS-1:0]              chosen_answered_before;
+  logic [BANKS-1:0]              chosen_answered_earlier;
   logic [BANKS-1:0]              chosen_live;
   logic [BANKS-1:0]              done_before;
   logic [BANKS-1:0][7:0]         done_tag_before;
+  logic [BANKS-1:0]              done_earlier;
+  logic [BANKS-1:0][7:0]         done_tag_earlier;
 
   // Drop a held time-out whose GO passes first, and a held new operation once the threads stop.
   // Only the bank of the time-out can answer its request.
@@ -218,23 +221,29 @@ module thread_array
   assign thread_valid = arbiter_reset ? '0 : offered & ~dropped;
   assign take         = thread_valid & thread_ready;
 
-  // Keep each bank's DONE of the last cycle, which its tracker withdraws only now
+  // Keep each bank's DONE of the last two cycles, which its tracker withdraws only two cycles
+  // after the DONE
   always_ff @(posedge clock)
-    if (arbiter_reset)
-      done_before <= '0;
-    else
-      for (int b = 0; b < BANKS; b++)
-        done_before[b] <= result_valid[b] && thread_result[b].outcome == RESULT_DONE;
+    if (arbiter_reset) begin
+      done_before  <= '0;
+      done_earlier <= '0;
+    end else
+      for (int b = 0; b < BANKS; b++) begin
+        done_before[b]  <= result_valid[b] && thread_result[b].outcome == RESULT_DONE;
+        done_earlier[b] <= done_before[b];
+      end
 
   always_ff @(posedge clock)
-    for (int b = 0; b < BANKS; b++)
-      done_tag_before[b] <= thread_result[b].tag;
+    for (int b = 0; b < BANKS; b++) begin
+      done_tag_before[b]  <= thread_result[b].tag;
+      done_tag_earlier[b] <= done_tag_before[b];
+    end
 
   // Select a thread a cycle before its operation enters the bank register. A selection whose
   // offer was withdrawn is dropped a cycle later, and the load checks the same conditions as the
   // withdrawal itself, so no withdrawn operation reaches the bank. The load compares the bank's
-  // own results of this cycle and the last with the chosen time-out instead of taking the
-  // tracker's cancel, which follows the DONE by a cycle.
+  // own results of this cycle and the two before with the chosen time-out instead of taking the
+  // tracker's cancel, which follows the DONE by two cycles.
   always_comb
     for (int b = 0; b < BANKS; b++) begin
       for (int t = 0; t < THREADS; t++)
@@ -262,9 +271,11 @@ module thread_array
           chosen_first[b]  = chosen_first[b] | offer_first[t];
           chosen_cancel[b] = chosen_cancel[b] | cancel[t];
         end
-      chosen_answered_before[b] = chosen[b].kind == THREAD_TIMEOUT && done_before[b] &&
-                                  done_tag_before[b] == {index_of(select_hot[b]), chosen[b].slot};
-      chosen_answered[b] = chosen_answered_before[b] ||
+      chosen_answered_earlier[b] = chosen[b].kind == THREAD_TIMEOUT && done_earlier[b] &&
+                                   done_tag_earlier[b] == {index_of(select_hot[b]), chosen[b].slot};
+      chosen_answered_before[b]  = chosen[b].kind == THREAD_TIMEOUT && done_before[b] &&
+                                   done_tag_before[b] == {index_of(select_hot[b]), chosen[b].slot};
+      chosen_answered[b] = chosen_answered_earlier[b] || chosen_answered_before[b] ||
                            (chosen[b].kind == THREAD_TIMEOUT && result_valid[b] &&
                             thread_result[b].outcome == RESULT_DONE &&
                             thread_result[b].tag == {index_of(select_hot[b]), chosen[b].slot});
@@ -344,16 +355,39 @@ module thread_array
     for (int b = 0; b < BANKS; b++)
       if (bank_free[b] && advance[b]) held_grant[b] <= select_hot[b];
 
-  // Stop when a load disagrees with the tracker's own cancel, which reports the DONE of the cycle
+  // Stop when a load disagrees with the tracker's own cancel, which reports the DONE of two cycles
   // before
   always_ff @(posedge clock)
     if (!arbiter_reset)
       for (int b = 0; b < BANKS; b++)
-        if (bank_free[b] && advance[b] && chosen_live[b] && chosen_cancel[b] != chosen_answered_before[b])
+        if (bank_free[b] && advance[b] && chosen_live[b] && chosen_cancel[b] != chosen_answered_earlier[b])
           $fatal(1, "thread_array: bank %0d loads slot %0d against its tracker's cancel", b, chosen[b].slot);
 
-  // Stop when a tracker withdraws, a cycle after its DONE, an operation that a bank took in the
-  // cycle of that DONE
+  // Stop when a bank takes a time-out whose DONE left any bank in this cycle or the one before,
+  // which its tracker withdraws only later
+  logic [THREADS-1:0][31:0] done_now;
+  logic [THREADS-1:0][31:0] done_last;
+
+  always_comb begin
+    done_now = '0;
+    for (int b = 0; b < BANKS; b++)
+      if (result_valid[b] && thread_result[b].outcome == RESULT_DONE)
+        done_now[thread_result[b].tag[7:5]][thread_result[b].tag[4:0]] = 1'b1;
+  end
+
+  always_ff @(posedge clock)
+    done_last <= done_now;
+
+  always_ff @(posedge clock)
+    if (!arbiter_reset)
+      for (int b = 0; b < BANKS; b++)
+        if (take[b] && held[b].kind == THREAD_TIMEOUT &&
+            (done_now[held_thread[b]][held[b].slot] || done_last[held_thread[b]][held[b].slot]))
+          $fatal(1, "thread_array: bank %0d took slot %0d after its DONE, which tracker %0d withdraws", b,
+                 held[b].slot, held_thread[b]);
+
+  // Stop when a tracker withdraws, two cycles after its DONE, an operation that a bank took in
+  // the cycle after that DONE
   always_ff @(posedge clock)
     if (!arbiter_reset)
       for (int t = 0; t < THREADS; t++)

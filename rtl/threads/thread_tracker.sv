@@ -150,7 +150,6 @@ module thread_tracker
   // Every other outcome answers a pass of the thread's own offers, which are taken one a cycle
   // and all take the same number of cycles, so at most one such result arrives a cycle and it is
   // carried as a slot number.
-  logic [BANKS-1:0]      mine;
   logic [BANKS-1:0]      done_here;
   logic [BANKS-1:0]      own_pass;
   slots_t                done_arriving;
@@ -173,19 +172,42 @@ module thread_tracker
   slots_t                hit_abandoned;
   slots_t                hit_end;
 
+  // Register every bank's result here, in a copy of this tracker's own, and decode it a cycle
+  // later. The results leave banks all over the die, so only the thread match and the array's
+  // shared slot decode may stand between a bank and this register. The keep goes on the process,
+  // because yosys would otherwise merge the eight trackers' copies into one.
+  logic [BANKS-1:0]       arrived_mine;
+  logic [BANKS-1:0][1:0]  arrived_outcome;
+  logic [BANKS-1:0][4:0]  arrived_slot;
+  logic [BANKS-1:0][31:0] arrived_hot;
+
+  always_ff @(posedge clock)
+    if (reset)
+      arrived_mine <= '0;
+    else
+      for (int p = 0; p < BANKS; p++)
+        arrived_mine[p] <= result_valid[p] && thread_result[p].tag[7:5] == THREAD;
+
+  (* keep *) always_ff @(posedge clock)
+    for (int p = 0; p < BANKS; p++) begin
+      arrived_outcome[p] <= thread_result[p].outcome;
+      arrived_slot[p]    <= thread_result[p].tag[4:0];
+      arrived_hot[p]     <= result_hot[p];
+    end
+
+  // Sort the registered results into DONE by slot and the own outcome
   always_comb begin
     done_total           = '0;
     own_arriving         = 1'b0;
     own_slot_arriving    = '0;
     own_outcome_arriving = '0;
     for (int p = 0; p < BANKS; p++) begin
-      mine[p]      = result_valid[p] && thread_result[p].tag[7:5] == THREAD;
-      done_here[p] = mine[p] && thread_result[p].outcome == RESULT_DONE;
-      own_pass[p]  = mine[p] && thread_result[p].outcome != RESULT_DONE;
+      done_here[p] = arrived_mine[p] && arrived_outcome[p] == RESULT_DONE;
+      own_pass[p]  = arrived_mine[p] && arrived_outcome[p] != RESULT_DONE;
       if (done_here[p]) done_total = done_total + 1'b1;
       own_arriving         = own_arriving | own_pass[p];
-      own_slot_arriving    = own_slot_arriving | (own_pass[p] ? thread_result[p].tag[4:0] : '0);
-      own_outcome_arriving = own_outcome_arriving | (own_pass[p] ? thread_result[p].outcome : '0);
+      own_slot_arriving    = own_slot_arriving | (own_pass[p] ? arrived_slot[p] : '0);
+      own_outcome_arriving = own_outcome_arriving | (own_pass[p] ? arrived_outcome[p] : '0);
     end
   end
 
@@ -193,7 +215,7 @@ module thread_tracker
     for (int s = 0; s < SLOTS; s++) begin
       done_arriving[s] = 1'b0;
       for (int p = 0; p < BANKS; p++)
-        done_arriving[s] = done_arriving[s] || (done_here[p] && result_hot[p][s]);
+        done_arriving[s] = done_arriving[s] || (done_here[p] && arrived_hot[p][s]);
     end
 
   always_ff @(posedge clock)
@@ -396,12 +418,12 @@ module thread_tracker
                      next_free && !line_conflict;
   assign pick_new  = new_ready && |(thread_room & next_bank);
 
-  // A GO that passes before its time-out is taken withdraws the time-out a cycle after its DONE
-  // arrives, from a register of the DONE flags and the slot that the offer holds next, so no
-  // result from the banks reaches the offer in the cycle it arrives. The array drops its own copy
-  // in the cycle of the DONE and loads none in the cycle after, so the bank never takes the
-  // time-out meanwhile. Only a time-out can be withdrawn this way, and a time-out enters the offer
-  // from the choice, so the choice stands for every slot that the offer can take.
+  // A GO that passes before its time-out is taken withdraws the time-out two cycles after its
+  // DONE leaves the bank, a cycle after the registered copy, from a register of the DONE flags and
+  // the slot that the offer holds next. The array drops its own copy in the cycle of the DONE and
+  // loads none in the two cycles after, so the bank never takes the time-out meanwhile. Only a
+  // time-out can be withdrawn this way, and a time-out enters the offer from the choice, so the
+  // choice stands for every slot that the offer can take.
   logic done_offered;
 
   always_ff @(posedge clock)
@@ -455,14 +477,15 @@ module thread_tracker
     end
 
   // Hold a slot whose time-out is taken until the time-out pass has ended. The window opens as
-  // the take is reported, a cycle after the bank took it, and lasts five cycles, so it still
-  // covers every DONE that a GO ahead of the time-out in the bank pipeline can send.
+  // the take is reported, a cycle after the bank took it, and lasts six cycles, so it still covers
+  // every DONE that a GO ahead of the time-out in the bank pipeline can send, which this tracker
+  // sees two cycles after the bank.
   always_ff @(posedge clock)
     if (reset) begin
       passing_count <= '0;
       passing_hot   <= '0;
     end else if (timeout_taken) begin
-      passing_count <= 3'd4;
+      passing_count <= 3'd5;
       passing_hot   <= offer_hot;
     end else if (passing_count != '0)
       passing_count <= passing_count - 1'b1;
@@ -597,7 +620,8 @@ module thread_tracker
       timing_out  <= timed_out | (timing_out & ~hit_end);
       draining    <= (timing_out & hit_done & passing) | (draining & passing);
 
-      // Clear a due flag as the request's DONE arrives, so it is never picked with it
+      // Clear a due flag as the request's DONE is decoded. A time-out picked before that is
+      // withdrawn through done_offered.
       due           <= waiting_next & ~timed_out & ~done_arriving & (due | (found_due ? check_hot : '0));
 
       // Give back the reservation of a flip, a time-out or a withdrawn operation
