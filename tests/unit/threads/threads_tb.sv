@@ -370,6 +370,27 @@ module threads_tb;
     endcase
   endfunction
 
+  // Planted: find a time-out selected for a bank register that holds another thread's operation,
+  // in a cycle without a take, so that the answer below can meet the load of that time-out
+  int         cancel_step = 0;
+  int         cancel_bank = 0;
+  logic [7:0] cancel_tag;
+
+  always @(negedge clock)
+    if (plant == "cancel" && cancel_step == 0 && event_count("planted") == 0 && event_count("timeout") > 5 && !bank_reset)
+      for (int b = 0; b < 8; b++) begin
+        automatic int t = 0;
+        for (int u = 0; u < 8; u++) if (dut.select_hot[b][u]) t = u;
+        if (dut.selected[b] && $onehot(dut.select_hot[b]) && thread_valid[b] && !thread_ready[b] &&
+            int'(dut.held_thread[b]) != t && dut.offer_held[t] && dut.offer[t].kind == THREAD_TIMEOUT &&
+            !dut.cancel[t]) begin
+          cancel_bank = b;
+          cancel_tag  = {3'(t), dut.offer[t].slot};
+          cancel_step = 1;
+          break;
+        end
+      end
+
   // Delay the reset of the bank stand-ins by the cycle that the array's own reset copies take,
   // as every unit on the engine clock is delayed alike
   always @(posedge clock)
@@ -512,6 +533,24 @@ module threads_tb;
             $display("[%0d] planted: DONE for tag %02h from bank %0d", edge_count, answer.tag, (b + 1) % 8);
             break;
           end
+
+      // Planted: answer the chosen time-out from the next bank, which no bank can do, keep its own
+      // bank busy for that cycle and free it in the next. The bank register loads the time-out in
+      // the cycle in which its tracker cancels it, two cycles after the answer.
+      if (plant == "cancel" && cancel_step == 2) begin
+        thread_ready[cancel_bank] <= go_pass[cancel_bank] < 0;
+        cancel_step = go_pass[cancel_bank] < 0 ? 3 : 0;
+        if (cancel_step == 3) seen("planted");
+      end else if (plant == "cancel" && cancel_step == 1) begin
+        automatic thread_result_t answer = '0;
+        answer.tag = cancel_tag;
+        answer.outcome = RESULT_DONE;
+        result_valid[(cancel_bank + 1) % 8] <= 1'b1;
+        thread_result[(cancel_bank + 1) % 8] <= answer;
+        thread_ready[cancel_bank] <= 1'b0;
+        cancel_step = 2;
+        $display("[%0d] planted: DONE for tag %02h from bank %0d", edge_count, answer.tag, (cancel_bank + 1) % 8);
+      end
 
       // Planted: copy a RETRY for thread 2 onto a second bank in the same cycle, which no bank
       // pipeline can produce
