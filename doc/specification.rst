@@ -983,21 +983,30 @@ loads again only in a cycle that began with it empty, so a bank takes at most
 one thread operation every second cycle. The tracker learns of the take one
 cycle later, and it may pick its next offer in that same cycle.
 
+Each tracker registers every bank's outcome as it arrives, in a copy of its
+own, and decodes it from that register in the next cycle. The outcomes leave
+banks all over the die, so nothing but the thread match, or the slot decode
+that the array shares among the trackers, lies between a bank and that
+register.
+
 A thread withdraws an offer that has not been taken in two cases: a time-out
-whose request receives ``DONE`` from its bank, one cycle after the ``DONE``
-arrives, and a new operation while the threads are stopped. The tracker reads
-the ``DONE`` from a register because the results cross the die. The bank
+whose request receives ``DONE`` from its bank, two cycles after the bank sends
+the ``DONE``, and a new operation while the threads are stopped. The bank
 register drops a time-out in the cycle of its ``DONE`` and a new operation in
 the cycle of its withdrawal, and it never offers a dropped operation. A
-time-out whose ``DONE`` arrives in the cycle in which it would enter the bank
-register, or in the cycle before, is not loaded. An operation is therefore
-either taken once or withdrawn, never both. The simulation stops if a bank
-takes an operation that its tracker no longer offers or is withdrawing, or one
-granted to other than exactly one tracker.
+time-out whose ``DONE`` leaves its bank in the cycle in which it would enter
+the bank register, or in either of the two cycles before, is not loaded. An
+operation is therefore either taken once or withdrawn, never both. The
+simulation stops if a bank takes an operation that its tracker no longer
+offers or is withdrawing, or one granted to other than exactly one tracker. It
+also stops if a bank takes a time-out whose ``DONE`` left any bank in that
+cycle or the one before, and if a bank register loads a time-out against its
+tracker's own withdrawal.
 
 The slot of a taken time-out is held until its pass has ended, from the cycle
-in which the take reaches the tracker for five cycles. A ``DONE`` that arrives
-in that window leaves the slot busy until the window closes.
+in which the take reaches the tracker for six cycles, because the slot flags
+take a ``DONE`` two cycles after its bank sends it. A ``DONE`` that arrives in
+that window leaves the slot busy until the window closes.
 
 The threads' own reset is their reset input delayed by one cycle, from a
 separate register for each tracker and one for the arbiters. The ports toward
