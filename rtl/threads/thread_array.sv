@@ -364,7 +364,8 @@ module thread_array
           $fatal(1, "thread_array: bank %0d loads slot %0d against its tracker's cancel", b, chosen[b].slot);
 
   // Stop when a bank takes a time-out whose DONE left any bank in this cycle or the one before,
-  // which its tracker withdraws only later
+  // which its tracker withdraws only later. This also covers a withdrawal that meets the report
+  // of a take, which can only follow such a take.
   logic [THREADS-1:0][31:0] done_now;
   logic [THREADS-1:0][31:0] done_last;
 
@@ -385,14 +386,6 @@ module thread_array
             (done_now[held_thread[b]][held[b].slot] || done_last[held_thread[b]][held[b].slot]))
           $fatal(1, "thread_array: bank %0d took slot %0d after its DONE, which tracker %0d withdraws", b,
                  held[b].slot, held_thread[b]);
-
-  // Stop when a tracker withdraws, two cycles after its DONE, an operation that a bank took in
-  // the cycle after that DONE
-  always_ff @(posedge clock)
-    if (!arbiter_reset)
-      for (int t = 0; t < THREADS; t++)
-        if (taken[t] && cancel[t])
-          $fatal(1, "thread_array: a bank took slot %0d, which tracker %0d withdraws a cycle later", offer[t].slot, t);
 
   always_ff @(posedge clock)
     if (!arbiter_reset)
