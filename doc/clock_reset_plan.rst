@@ -161,12 +161,11 @@ false paths, so these paths appear in its report as ordinary paths and each
 bound is checked against the routed delays.
 
 The routed delays are the smallest and largest worst path of each direction
-of a row over the four seeds of the sixth full-size run (release run of
-commit ``26bce74``), read from their routed designs by
-``scripts/check_crossings.py`` of this tree. ``make pnr-seed-N`` writes the
+of a row over the four seeds of the seventh full-size run (release 1.0,
+commit ``c6f62e6``), from their summaries. ``make pnr-seed-N`` writes the
 same table for its own run in ``summary.md``, one line for each direction of
 a row, and fails on a crossing over its bound or one that the plan does not
-list. That run's summaries failed the acknowledge of the SDRAM training
+list. The sixth run's summaries failed the acknowledge of the SDRAM training
 snapshot as unlisted, because the row named only the forward path.
 
 .. list-table::
@@ -184,25 +183,25 @@ snapshot as unlisted, because the row named only the forward path.
      - accepted flits, 130 bits
      - Gray-pointer FIFO in block RAM, 32 entries
      - 6.67
-     - rx to eng 1.02 to 1.15 ns, eng to rx 0.94 to 1.36 ns
+     - rx to eng 1.12 to 1.26 ns, eng to rx 0.96 to 1.14 ns
    * - rx
      - eng
      - inbound time base ``TIME``, 32 bits
      - Gray-coded counter
      - 6.67
-     - 1.12 to 1.20 ns
+     - 1.17 to 1.38 ns
    * - rx
      - eng
      - device-request credits received, 16 bits
      - Gray-coded counter
      - 6.67
-     - 1.12 to 1.19 ns
+     - 1.12 to 1.45 ns
    * - rx
      - eng
      - error rate exceeded, training seen from the bridge
      - pulse synchronizers
      - 6.67
-     - 0.79 to 0.93 ns
+     - 0.91 to 1.25 ns
    * - rx
      - eng
      - ``rx_clk`` alive, a toggle every four ``rx_clk`` cycles
@@ -214,64 +213,64 @@ snapshot as unlisted, because the row named only the forward path.
      - receive status and counters, 105 bits
      - snapshot
      - 6.67
-     - rx to eng 1.24 to 1.34 ns, eng to rx 0.77 to 0.94 ns
+     - rx to eng 1.17 to 1.61 ns, eng to rx 0.91 to 0.95 ns
    * - eng
      - rx
      - ``hold_off`` (refusal during an engine reset)
      - two flip-flops
      - 6.67
-     - 0.91 to 1.02 ns
+     - 0.91 to 1.01 ns
    * - eng
      - rx, tx
      - card reset and gearing reset
      - reset handshake that holds the request until the link clock answers
      - 6.67
-     - eng to rx 0.91 to 1.36 ns, eng to tx 1.14 to 2.16 ns, rx to eng 0.91 to
-       1.16 ns, tx to eng 0.97 to 1.15 ns, eng to <async> 1.47 to 1.57 ns
+     - eng to rx 0.92 to 1.12 ns, eng to tx 1.32 to 2.29 ns, rx to eng 0.92 to
+       1.14 ns, tx to eng 0.92 to 1.47 ns, eng to <async> 1.23 to 1.60 ns
    * - rx
      - tx
      - link events: ``ACK``, ``REPLAY`` and ``RESUME`` received, credits
        received, a ``REPLAY`` to send, the expected number
      - Gray-pointer FIFO, 16 entries
      - 6.67
-     - rx to tx 3.50 to 3.80 ns, tx to rx 3.61 to 4.08 ns
+     - rx to tx 3.53 to 3.97 ns, tx to rx 3.44 to 3.59 ns
    * - rx
      - tx
      - receiver trained, peer trained
      - two flip-flops
      - 6.67
-     - 3.38 to 3.58 ns
+     - 3.38 to 3.54 ns
    * - tx
      - rx
      - answers sent, for the snoop budget, 16 bits
      - Gray-coded counter
      - 6.67
-     - 3.83 to 3.99 ns
+     - 3.76 to 3.82 ns
    * - tx
      - rx
      - transmit time base for the acceptance stamp, 16 bits
      - Gray-coded counter
      - 6.67
-     - 3.63 to 3.80 ns
+     - 3.57 to 3.82 ns
    * - eng
      - tx
      - answers (64), completions (16), device requests (16), data chunks
        (16)
      - four Gray-pointer FIFOs in distributed RAM
      - 6.67
-     - eng to tx 1.38 to 1.63 ns, tx to eng 1.41 to 1.45 ns
+     - eng to tx 1.41 to 1.84 ns, tx to eng 1.31 to 2.15 ns
    * - eng
      - tx
      - response and host-request credits freed, 16 bits each
      - Gray-coded counters
      - 6.67
-     - 1.20 to 1.40 ns
+     - 1.32 to 1.41 ns
    * - tx
      - eng
      - ``TX_REPLAYS``, ``SNOOPS``, ``SNOOP_LATENCY_MAX``, 87 bits
      - snapshot
      - 6.67
-     - tx to eng 1.40 to 1.66 ns, eng to tx 1.14 to 1.70 ns
+     - tx to eng 1.25 to 1.80 ns, eng to tx 1.12 to 1.32 ns
    * - usb
      - eng
      - register access (address, write data, read data)
@@ -279,37 +278,37 @@ snapshot as unlisted, because the row named only the forward path.
        read data sampled by a ``usb_clk`` register of its own
        (``bus.read_sample``)
      - 11.11
-     - usb to eng 8.38 to 9.18 ns, eng to usb 1.76 to 1.97 ns
+     - usb to eng 8.82 to 9.59 ns, eng to usb 1.64 to 2.04 ns
    * - usb
      - eng
      - link reset and engine reset requests
      - pulse synchronizers
      - 11.11
-     - 0.92 to 1.14 ns
+     - 1.12 to 1.38 ns
    * - eng
      - sdram
      - line requests (8 entries) and write beats (16 entries), per device
      - Gray-pointer FIFOs in distributed RAM
      - 8.33
-     - eng to sdram 0.94 to 1.15 ns, sdram to eng 1.11 to 1.19 ns
+     - eng to sdram 1.12 to 1.23 ns, sdram to eng 1.20 to 1.32 ns
    * - sdram
      - eng
      - read beats with their line, 144 bits, per device
      - Gray-pointer FIFO in block RAM, 16 entries
      - 8.33
-     - sdram to eng 1.11 to 1.24 ns, eng to sdram 0.94 to 1.20 ns
+     - sdram to eng 0.96 to 1.15 ns, eng to sdram 1.10 to 1.18 ns
    * - sdram
      - eng
      - close request around an SDRAM reset, and its acknowledge back
      - two flip-flops each way, per device
      - 8.33
-     - sdram to eng 0.76 to 1.13 ns, eng to sdram 0.78 to 0.94 ns
+     - sdram to eng 0.91 to 1.41 ns, eng to sdram 0.92 ns
    * - usb
      - sdram
      - SDRAM reset request
      - pulse synchronizer
      - 8.33
-     - 0.91 to 1.37 ns
+     - 0.78 to 1.00 ns
    * - sdram
      - usb
      - SDRAM training result for ``SDRAM_TRAINING``: the tap of each device
@@ -317,68 +316,68 @@ snapshot as unlisted, because the row named only the forward path.
      - snapshot handshake, so the 16 bits always arrive together, and its
        acknowledge returns to ``sdram_clk`` through two flip-flops
      - 8.33
-     - sdram to usb 1.12 to 1.32 ns, usb to sdram 0.91 to 1.11 ns
+     - sdram to usb 1.02 to 1.29 ns, usb to sdram 0.91 to 1.00 ns
    * - eng, sdram, osc
      - usb
      - ``STATUS`` bits: link up, quiescing, sweeping, SDRAM initialising,
        reference lost, lock lost
      - two flip-flops each
      - 11.11, 8.33, 16.67
-     - eng to usb 4.13 to 4.48 ns, sdram to usb 1.85 to 2.14 ns, osc to usb
-       0.91 to 1.17 ns
+     - eng to usb 3.73 to 4.64 ns, sdram to usb 1.78 to 2.19 ns, osc to usb
+       0.97 to 1.12 ns
    * - usb
      - osc
      - card reset request, cause clear request (mask held stable while it
        is raised)
      - two flip-flops each
      - 16.67
-     - 3.20 to 3.71 ns
+     - 2.98 to 3.32 ns
    * - osc
      - usb
      - clear acknowledge
      - two flip-flops
      - 16.67
-     - 0.91 to 1.11 ns
+     - 0.77 to 0.98 ns
    * - CLKOUT
      - osc
      - reference present (CLKOUT divided by 16)
      - two flip-flops
      - 16.67
-     - 2.00 to 2.65 ns
+     - 2.29 to 2.76 ns
    * - PLL lock
      - osc
      - lock of PLL A and PLL B
      - two flip-flops
      - 20.0 (the 50 MHz constraint)
-     - 4.12 to 4.57 ns
+     - 4.43 to 5.19 ns
    * - osc
      - usb, eng, sdram
      - card reset
      - two flip-flops of each domain
      - period of the domain
-     - osc to usb 0.93 to 1.25 ns, osc to eng 0.91 to 1.43 ns, osc to sdram
-       0.77 to 1.16 ns
+     - osc to usb 0.93 to 1.38 ns, osc to eng 0.92 to 1.23 ns, osc to sdram
+       0.77 to 0.97 ns
 
    * - eng
      - rx, tx
      - trace freeze level, and each side's answer that it has stopped
      - two flip-flops each way
      - 6.67
-     - eng to rx 0.91 to 1.12 ns, eng to tx 2.30 to 3.16 ns, rx to eng 0.77 to
-       0.96 ns, tx to eng 0.79 to 1.11 ns
+     - eng to rx 0.91 to 1.15 ns, eng to tx 3.16 to 3.76 ns, rx to eng 0.91 to
+       0.97 ns, tx to eng 0.91 to 1.12 ns
    * - eng
      - usb
      - trace frozen flag
      - two flip-flops, and four more ``usb_clk`` cycles before ``frozen``
        rises
      - 11.11
-     - 0.94 to 1.14 ns
+     - 1.13 to 1.53 ns
    * - rx, tx
      - usb
      - trace write positions, 10 bits each, and the filled flags
      - Gray-coded counters and two flip-flops
      - 16.67
-     - rx to usb 0.94 to 1.12 ns, tx to usb 1.04 to 1.16 ns
+     - rx to usb 0.94 to 1.14 ns, tx to usb 0.97 to 1.34 ns
    * - rx, tx
      - usb
      - trace entries, 144 bits, read through the block RAM's second port

@@ -12,9 +12,9 @@ DR-52 by working cases through the design of the cache tags, the cache
 actions and the trackers, DR-53 by the netlist smoke test, DR-54 to
 DR-62 by a review of that design made from the requirements and the
 specification alone, DR-63 to DR-66 by the line-rate and directed-case
-runs and the first routed runs of the whole card, and DR-67 to DR-71 by the
+runs and the first routed runs of the whole card, DR-67 to DR-71 by the
 reset, injection and latency runs through the pins and the routed runs that
-followed.
+followed, and DR-72 to DR-74 by the routed runs of the first release.
 
 Severity is serious when clean traffic can produce a report, a lost or late
 answer, a hang or a wrong line, or when a sign-off target is missed,
@@ -871,6 +871,41 @@ Findings
        seed is stopped after 5,400 s and fails its summary.
      - Seed 3 of the same netlist: looped with the area, refined normally
        without it.
+   * - DR-72
+     - Each tracker decoded the results of all eight banks in the cycle in
+       which they arrived, and the decode into ``done_offered`` spread from
+       the banks across the die: 11.80 to 12.01 ns in ``eng_clk`` on three
+       of the four seeds of the release run of ``26bce74``.
+     - serious
+     - Each tracker registers every bank's result in a copy of its own and
+       decodes it a cycle later. A time-out is withdrawn two cycles after its
+       ``DONE``, the bank register loads no time-out answered in that cycle
+       or the two before, and a taken time-out holds its slot six cycles
+       (specification, Stimulus threads).
+     - ``make threads-plants`` (``handoff`` and ``cancel``), ``make
+       threads-test``, the short suite; the seventh full-size run.
+   * - DR-73
+     - The engine reset copy of the cache reached the data array's block RAM
+       write enables through the chunk sender and stage O, 12.62 ns on seed
+       2 of the same run.
+     - serious
+     - The data array's write port is registered and its enable has no
+       reset, and the write buffer's slot is found when the job is decided
+       (Mantelet budgets, device cache).
+     - The cache's simulation checks of a read meeting its write and of a
+       take from the wrong slot, each seen to fail on a planted fault;
+       ``make cache-test`` at 952 MB/s before and after.
+   * - DR-74
+     - The receive flit FIFO decides its write from the full flag and drives
+       the block RAM's write port in the same ``rx_clk`` cycle. With the
+       links' block RAMs free (DR-71) the placer may put that RAM near the
+       read side, 7.15 ns on seed 3 of the same run.
+     - serious
+     - Proposed: a registered write port in the crossing FIFO with the write
+       pointer published a cycle later, one ``rx_clk`` cycle on every snoop.
+       A trial failed the link loopback's trace check after a link reset, so
+       it was not taken. Listed in the known issues.
+     - None yet.
 
 Cases worked through the specification
 --------------------------------------

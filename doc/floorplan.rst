@@ -32,50 +32,56 @@ reset was placed at x 107 in the same way. With regions the receive link's
 window test ran from y 66 to y 13 inside a strip the full height of the die.
 
 The floorplan run record placed that netlist again with regions only for
-the links and the two pin sides, and the release run of commit ``26bce74``
-(sixth full-size run record) placed the present tree with the links' strips
-alone. The table gives the routed Fmax of each clock in MHz.
+the links and the two pin sides. The sixth and seventh full-size run records
+placed the trees of commit ``26bce74`` and of release 1.0 with the links'
+strips alone. The table gives the routed Fmax of each clock in MHz.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 10 22 16 20 18
+   :widths: 12 8 18 14 16 16 16
 
    * - Clock
      - Target
      - Every unit in a region, seeds 1 to 4
      - No regions, seeds 1 and 2
      - Links, SDRAM and USB side, seeds 2 and 3
-     - Links only, present tree, seeds 1 to 4
+     - Links only, ``26bce74``, seeds 1 to 4
+     - Links only, release 1.0, seeds 1 to 4
    * - ``eng_clk``
      - 90
      - 73.24, 74.97, 77.86, 75.72
      - 81.70, 84.52
      - 78.85, 71.26
      - 83.87, 79.21, 84.76, 83.28
+     - 90.29, 96.97, 82.37, 93.79
    * - ``rx_clk``
      - 150
      - 123.89, 125.98, 120.21, 126.37
      - 134.14, 156.57
      - 125.83, 139.55
      - 169.03, 186.88, 139.90, 172.89
+     - 189.29, 194.82, 187.69, 181.29
    * - ``tx_clk``
      - 150
      - 144.49, 159.16, 157.46, 163.93
      - 141.64, 138.35
      - 166.83, 159.69
      - 184.37, 177.43, 180.67, 180.73
+     - 160.85, 170.79, 164.12, 169.55
    * - ``sdram_clk``
      - 120
      - 144.59 to 146.20
      - 137.99, 138.03
      - 143.78, 132.78
      - 134.34 to 143.16
+     - 137.46 to 143.68
    * - ``usb_clk``
      - 60
      - 84.46 to 91.95
      - 89.64, 94.96
      - 92.40, 94.43
      - 83.50 to 92.40
+     - 86.72 to 94.99
 
 Seed 3 of the floorplan run used the netlist with the register bus's read
 sample, whose mapping differs by 0.3% of the LUTs, and seed 1 stalled in the
@@ -97,12 +103,13 @@ A run of seed 2 with the ``control`` units left free as well placed with an
 region and 63.15 MHz without any region, and it was stopped before its route
 finished. The ``memory`` and ``control`` regions were then dropped.
 
-On the present tree, with the links' strips alone, the transmit link passes
-on every seed and the receive link on three of four. ``eng_clk`` still
-misses by 0.7 to 1.5 ns. Its worst paths are the bank results decoded across
-the die into a tracker, and an engine reset copy that reaches the cache's
-data array through logic, both paths inside the engine clock that a region
-would not shorten.
+With the links' strips alone, the tree of ``26bce74`` missed ``eng_clk`` by
+0.7 to 1.5 ns on every seed. Its worst paths were the bank results decoded
+across the die into a tracker and an engine reset copy that reached the
+cache's data array through logic, paths inside the engine clock that a region
+would not shorten. Once both were cut, release 1.0 met every clock on seeds
+1, 2 and 4. Its worst ``eng_clk`` paths are now the thread arbiters' grant
+and the array's ``started`` flag, and on seed 3 the latter misses by 1.03 ns.
 
 Sizing
 ------

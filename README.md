@@ -106,8 +106,8 @@ check-constraints` fails when the committed file differs from a fresh one.
 `make pnr-full` places with the regions of `scripts/floorplan.py`, which the floorplan document
 describes, and writes its results into `build/flow/seed-1/` (see Run outputs). The target
 fails when a clock, a hold check or a crossing misses, but it still writes the summary and the
-bitstream. Load a bitstream only from a run whose summary passes. No full-size run has met every
-clock yet (see the known issues).
+bitstream. Load a bitstream only from a run whose summary passes. Release 1.0 meets every clock on
+seeds 1, 2 and 4 and misses `eng_clk` on seed 3 (see Status).
 
 ## Loading the card
 
@@ -219,27 +219,28 @@ Each target writes into `build/`, and none of these files is committed.
 
 ## Status
 
-Release 1.0 is commit 26bce74. Every unit of the card is built, and every
+Release 1.0 is commit c6f62e6. Every unit of the card is built, and every
 figure of the whole card below comes from the release run of that commit on a
 clean clone (`runs/release-1.0.md`, with the place and route in
-`runs/pnr-full-6.md`), unless the row names another run. The commits after it
-change only documents, run records and the routed crossing check, which now
-lists the acknowledge of the SDRAM training snapshot.
+`runs/pnr-full-7.md`), unless the row names another run. The commits after it
+change only documents and run records. The first release run, of 26bce74
+(`runs/release-run-1.md`, `runs/pnr-full-6.md`), missed `eng_clk` on every
+seed.
 
 | Target | Figure | Run | Met |
 |---|---|---|---|
-| Every clock meets timing, hold too, on the committed seed | seed 1: `eng_clk` 83.87 MHz against 90, `rx_clk` 169.03 and `tx_clk` 184.37 against 150, `sdram_clk` 136.74 against 120, `usb_clk` 92.40 against 60; hold met, 0 violations | `runs/pnr-full-6.md` | no, `eng_clk` |
-| ... and on at least one of three other seeds | seeds 2 to 4: `eng_clk` 79.21, 84.76 and 83.28 MHz, `rx_clk` 186.88, 139.90 and 172.89, `tx_clk` 177.43 to 180.73, hold met | `runs/pnr-full-6.md` | no, `eng_clk` on every seed |
-| Every crossing of the clock and reset plan bounded in the routed delays | all 53 listed paths found and within their bounds on every seed, checked again with the crossing check of a7cd71c; the register read data from `eng_clk` to `usb_clk` now 1.76 to 1.97 ns against 11.11 | `runs/pnr-full-6.md` | yes |
+| Every clock meets timing, hold too, on the committed seed | seed 1: `eng_clk` 90.29 MHz against 90, `rx_clk` 189.29 and `tx_clk` 160.85 against 150, `sdram_clk` 143.68 against 120, `usb_clk` 86.72 against 60; hold met, 0 violations | `runs/pnr-full-7.md` | yes, `eng_clk` by 0.04 ns |
+| ... and on at least one of three other seeds | seeds 2 and 4 meet every clock (`eng_clk` 96.97 and 93.79 MHz); seed 3 misses `eng_clk` (82.37 MHz); hold met on all | `runs/pnr-full-7.md` | yes, two of three |
+| Every crossing of the clock and reset plan bounded in the routed delays | all 53 listed paths found and within their bounds on every seed, no unlisted crossing; the register read data from `eng_clk` to `usb_clk` within its bound | `runs/pnr-full-7.md` | yes |
 | Bitstream packs | packed by `ecppack` from every routed seed (not committed) | `runs/release-1.0.md` | yes |
-| At most 80% of the LUT sites after packing | 60,605 `TRELLIS_COMB` and 932 `TRELLIS_RAMW`, 62,469 of 83,640 LUT sites with the write slices counted twice (75%) | `runs/pnr-full-6.md` | yes |
-| About 52,000 LUTs and 150 block RAMs | 48,681 LUT4, 2,255 `CCU2C` and 932 `DPR16X4`, 58,783 LUT sites in the count of the cells records, and 182 `DP16KD` | `runs/pnr-full-6.md` | no, both over |
-| Snoop answered within 400 ns, pin to pin, clean traffic | worst 381.5 ns over the clean snoops of the short suite and 389.4 ns over the full suite without the log burst, each with lane skew drawn up to 24 UI | `runs/release-1.0.md` | yes, as measured; not under a burst of host violations (known issue 5) |
-| Answers never queue behind data or other messages (DR-1) | worst 383.2 ns beside host reads and writes, device requests and the eight threads, against 369.9 ns alone | `runs/release-1.0.md` | yes |
-| Snoops across a replay or retrain, replay time removed | worst 386.7 ns (`dr11_replay_window`), 381.2 ns over 100 CRC errors each way and two clock losses (`latency_faults`) | `runs/release-1.0.md` | yes |
+| At most 80% of the LUT sites after packing | 60,608 `TRELLIS_COMB` and 932 `TRELLIS_RAMW`, 62,472 of 83,640 LUT sites with the write slices counted twice (75%) | `runs/pnr-full-7.md` | yes |
+| About 52,000 LUTs and 150 block RAMs | 48,682 LUT4, 2,251 `CCU2C` and 932 `DPR16X4`, 58,776 LUT sites in the count of the cells records, and 182 `DP16KD` | `runs/pnr-full-7.md` | no, both over |
+| Snoop answered within 400 ns, pin to pin, clean traffic | worst 381.3 ns over the clean snoops of the short suite and 387.3 ns over the full suite without the log burst, each with lane skew drawn up to 24 UI | `runs/release-1.0.md` | yes, as measured; not under a burst of host violations (known issue 4) |
+| Answers never queue behind data or other messages (DR-1) | short suite: worst 367.6 ns beside host, device and thread traffic against 369.0 ns alone; full suite: 383.22 ns against 369.88 ns alone, 0.01 ns over the one flit that the check allows | `runs/release-1.0.md` | short suite yes, full suite no (known issue 2) |
+| Snoops across a replay or retrain, replay time removed | worst 386.7 ns (`dr11_replay_window`), 383.3 ns over 100 CRC errors each way and two clock losses (`latency_faults`) | `runs/release-1.0.md` | yes |
 | Snoop latency budget with every wait | 389.0 ns at the 8 UI of lane skew that the board assumption allows, 415.5 ns at 24 UI; the routed pad wires and input delay (0.75 ns) lie inside the budget's pad terms | `doc/budgets.rst` | at 8 UI only |
 | Flits at 75 million a second with a snoop each flit | 74.6 million snoops answered a second, worst 369.9 ns | `runs/release-1.0.md` | yes |
-| 600 MB/s of mixed line traffic with snoops running | 726.7 to 769.1 MB/s at the SDRAM ports (device efficiency 75.6% to 80.7%) beside 54.7 to 62.2 million snoops a second, worst 389.4 ns, host-request credits in use 87.3% to 97.8% | `runs/release-1.0.md` | yes for 600 MB/s; the host model does not offer one snoop a flit beside it |
+| 600 MB/s of mixed line traffic with snoops running | 736.5 to 774.9 MB/s at the SDRAM ports (device efficiency 76.3% to 81.3%) beside 54.7 to 62.3 million snoops a second, worst 387.3 ns, host-request credits in use 86.2% to 97.5% | `runs/release-1.0.md` | yes for 600 MB/s; the host model does not offer one snoop a flit beside it |
 | Model-level injections flagged, per class | 110 of 110 in every class 1 to 8, no report on five clean seeds | `runs/model-injection.md`, `runs/release-1.0.md` | yes |
 | Injections through the pins flagged, per class, and the log read over USB equal to the model's | 110 of 110 in every class 1 to 8, 1,065 entries read, each equal to the model's; no entry on five clean seeds | `runs/release-1.0.md` | yes |
 | RTL logs exactly what the model logs | 0 agent model reports on every short and full test; 123 of 123 directed cases pass on the engine | `runs/release-1.0.md` | yes, on the runs made |
@@ -247,103 +248,115 @@ lists the acknowledge of the SDRAM training snapshot.
 | Testbench line coverage at least 90% | 98.7% of RTL lines | `runs/release-1.0.md` | yes |
 | Netlist smoke test | 2 passed, 0 failed | `runs/release-1.0.md` | yes |
 | Four-state run, no unknown control output after reset | RTL as written and configured: 20,000 samples after reset each, 0 with an unknown signal | `runs/release-1.0.md` | yes |
-| Out of context, a third faster than the clock | receive link 217.30, state bank 126.28, cache 126.89, SDRAM 166.09 MHz; transmit link 192.64 against 200, whole engine 109.39 and threads 109.03 against 120 | `runs/release-1.0.md` | links' receive side, bank, cache, SDRAM, trace yes; transmit link, engine and threads no |
+| Out of context, a third faster than the clock | receive link 217.30, state bank 126.28, SDRAM 166.09 MHz; transmit link 192.64 against 200, whole engine 109.39, threads 111.89 and cache 116.50 against 120 | `runs/release-1.0.md` | receive link, bank, SDRAM, trace yes; transmit link, engine, threads and cache no |
 | SDRAM read capture margin | at least 1.10 ns against 0.5 ns of assumed drift, with the pin clock 3.472 ns after `sdram_clk` and the routed 0.600 ns from input buffer to register | `doc/budgets.rst` | yes, on assumed device and board figures |
 | Protocol models | three models pass, every planted fault caught | `runs/release-1.0.md` | yes |
-| CI in about twenty minutes | `.ci/run` passed in 486 s on a clean checkout of a7cd71c, whose RTL is that of 26bce74, with unit tests of other branches running beside it | `.ci/run` | yes |
+| CI in about twenty minutes | CI_FIGURE | `.ci/run` | CI_MET |
 
 ## Known issues
 
-1. The card does not meet `eng_clk` at full size. In the release run the
-   routed `eng_clk` is 83.87 MHz on the committed seed and 79.21 to 84.76 MHz
-   on seeds 2 to 4 against 90, and `rx_clk` misses on seed 3 (139.90 against
-   150). Every other clock and hold pass on every seed. The attempts that
-   missed are the card at 92% of the logic cells with regions and without,
-   the card brought to 71% with a region for every unit and without regions,
-   and this tree with regions for the links only and the paths of the earlier
-   runs cut. What limits it now (sixth full-size run record) is the decode of
-   the bank results on their way across the die into a tracker's
-   `done_offered` register (seeds 1, 3 and 4, 11.80 to 12.01 ns), an engine
-   reset copy that reaches the cache's data array write enable through logic
-   (seed 2, 12.62 ns), and on seed 3 the receive flit FIFO's write decision
-   that reaches its block RAM near the read side.
-2. The card is over the plan's size: 58,783 LUT sites (48,681 LUT4, 2,255
+1. The card meets every clock on the committed seed and on seeds 2 and 4, but
+   `eng_clk` passes on seed 1 by only 0.04 ns (90.29 MHz) and misses on seed 3
+   (82.37 MHz). The worst paths are the thread arbiters' grant from a
+   tracker's offer through the round robin (seed 1, 11.08 ns) and the array's
+   `started` flag through a tracker's `done_offered` decode into
+   `offer_granted` (seed 3, 12.14 ns), both spread across the die (seventh
+   full-size run record).
+2. `dr1_answers_first` fails in the full suite of the release run: the worst
+   snoop beside host, device and thread traffic took 383.22 ns against 369.88
+   ns alone, 0.01 ns more than the one flit that the check allows. It passes
+   in the short suite (367.6 ns against 369.0 ns) and passed in the first
+   release run (383.17 ns). Whether that snoop waited more than one composer
+   turn was not traced. It cannot be listed in `tb/known-misses.txt`, because
+   that list covers both suites.
+3. The card is over the plan's size: 58,776 LUT sites (48,682 LUT4, 2,251
    `CCU2C`, 932 `DPR16X4`) against about 52,000 and 182 block RAMs against
    150. The per-unit counts are in the second cells record, on an earlier
    tree. Nothing was cut to fit, and the fill after packing is 75% with the
-   write slices counted.
-3. Out of context the whole engine (109.39 MHz), the threads (109.03 MHz) and
-   the transmit link (192.64 MHz against 200, seed 1; 192.6 to 214.2 MHz on
-   the seeds of the fifth link record) meet their clocks but not the third
-   above them. The threads' worst path runs from a tracker's offer through the
-   round robin of the array.
-4. The host model offers 55 to 62 million snoops a second beside the line
+   write slices counted. The thread result copies added 2,592 flip-flops.
+4. A burst of host violations that the decoder logs itself delays the clean
+   snoops behind it past 400 ns, because the violation log takes one entry
+   every fourth `eng_clk` cycle (DR-69). `latency_log_burst` in the full suite
+   is a listed miss: 12 reserved opcodes in six flits give 419.8 ns, 32 give
+   483.9 ns.
+5. Out of context the whole engine (109.39 MHz), the threads (111.89 MHz), the
+   cache (116.50 MHz on seed 1, 116.50 to 123.05 MHz on four seeds) and the
+   transmit link (192.64 MHz against 200, seed 1) meet their clocks but not
+   the third above them. The threads' and the cache's worst paths are the
+   arbiters' grant and the front end's pick.
+6. The host model offers 55 to 62 million snoops a second beside the line
    traffic, not one a flit, so 600 MB/s and snoops at the full rate were not
    shown together. The routed lane figures of the snoop path leave out the
    LVDS buffers and the IDDRX2F and ODDRX2F cells, which nextpnr does not
    time, so the latency budget keeps its pad estimates.
-5. A burst of host violations that the decoder logs itself delays the clean
-   snoops behind it past 400 ns, because the violation log takes one entry
-   every fourth `eng_clk` cycle (DR-69). `latency_log_burst` in the full
-   suite is a listed miss: 12 reserved opcodes in six flits give 419.8 ns, 32
-   give 483.9 ns.
-6. A thread read's log entry can still reach the log later than 512 flit
-   times after its pass (DR-61). The cache queues at most eight host requests
-   and victim passes of a bank, which keeps a read that follows its own victim
+7. A thread read's log entry can still reach the log later than 512 flit times
+   after its pass (DR-61). The cache queues at most eight host requests and
+   victim passes of a bank, which keeps a read that follows its own victim
    within the bound (`make log-latency-test`, 141 at worst). With every victim
    of sixteen reads passed ahead of them the last entry takes 523 (`make
    log-latency-order`), sixteen reads in each of the four banks of one device
    take 646 (`make log-latency-shared`), and host writes at the same SDRAM can
    add up to 130 flit times to each fill. Both targets fail and stay outside
    CI.
-7. The deadline of a device request starts at `TIME` as the engine sees it
+8. The deadline of a device request starts at `TIME` as the engine sees it
    when the request takes its credit, and the request then crosses the
-   composer and the transmit link before the host sees it, so a host must
-   keep that outbound delay as its margin (specification, Time-outs, DR-60).
-   No test sends a timed `GO` across a replay, and the event files of
+   composer and the transmit link before the host sees it, so a host must keep
+   that outbound delay as its margin (specification, Time-outs, DR-60). No
+   test sends a timed `GO` across a replay, and the event files of
    `agent-check` carry no request departures, so that tool still counts each
    request from its pass (`runs/dr60-deadline.md`).
-8. Eight host-request credits carry at most about 540 MB/s of host lines
+9. Eight host-request credits carry at most about 540 MB/s of host lines
    (DR-62). In the release run's line-rate test every credit was in use for
-   60% to 89% of the flit times.
-9. After a retrain the answer backlog drains at one answer a flit while data
-   or messages wait, so marked snoops carry the backlog (DR-70). The release
-   run's marked worst is 386.7 ns, and one earlier tree reached 400.2 ns.
-10. The snoop latency budget holds at the 8 UI of lane skew that the board
+   58% to 88% of the flit times.
+10. After a retrain the answer backlog drains at one answer a flit while data
+    or messages wait, so marked snoops carry the backlog (DR-70). The release
+    run's marked worst is 386.7 ns, and one earlier tree reached 400.2 ns.
+11. The snoop latency budget holds at the 8 UI of lane skew that the board
     assumption allows, with 11 ns of margin, and fails at 24 UI (415.5 ns).
     The testbench draws up to 24 UI and checks 400 ns against figures without
     the 10 ns of pad terms.
-11. The SDRAM read capture margin is derived from assumed board and device
+12. The SDRAM read capture margin is derived from assumed board and device
     figures and checked in the unit test, whose device model does not drift.
-12. The directed cases run on the engine in a unit testbench, 64 of 123 in
+13. The receive flit FIFO decides its write and drives its block RAM's write
+    port in the same `rx_clk` cycle, and the placer may put that RAM near the
+    read side (DR-74). It missed `rx_clk` on one seed of the first release run
+    and passed with 1.15 ns or more of slack on every seed of release 1.0. A
+    registered write port was tried and failed the link loopback's trace check
+    after a link reset, so it was not taken (run record "Routed paths 6").
+14. The directed cases run on the engine in a unit testbench, 64 of 123 in
     full and 59 in part: the engine has no line data, so data, `CMP` and
     forwarded lines are checked as the cache actions that carry them, and the
     preloads of line contents have nowhere to go. None runs through the pins.
-13. The rebuild of 12-bit flit indexes is exact while an entry is less than
+15. The rebuild of 12-bit flit indexes is exact while an entry is less than
     4,096 flits old. With every bank's log queue full, a time-out entry could
     wait about 1,900 `TIME` counts, past the 544 that the testbench checks.
-14. Several rules are checked only by simulation assertions: the
+16. Several rules are checked only by simulation assertions: the
     one-outcome-per-cycle rule of the thread results, the 176-entry bound of a
-    cache bank queue, the withdrawal of a time-out a cycle after its `DONE`
-    against a take in that cycle, and a bank's result flag only with a valid
-    stage W. The write buffer's eight lines suffice only because a
+    cache bank queue, a bank's take of a time-out whose `DONE` left in
+    that cycle or the one before, a bank's result flag only with a valid stage
+    W, a read of the cache's data array meeting its registered write, and a
+    write buffer take from the wrong slot. The six-cycle slot hold of a taken
+    time-out is derived and not told apart from five by any test, and the
+    thread unit test completes 2.6% fewer operations since the results were
+    registered at the trackers (run record "Thread results registered at the
+    trackers"). The write buffer's eight lines suffice only because a
     `MEM_WR`'s credit returns with its `CMP`.
-15. The netlist cell check runs in Icarus only, which orders a race between a
+17. The netlist cell check runs in Icarus only, which orders a race between a
     block RAM's output and the flip-flops on its clock edge the other way from
     Verilator.
-16. The agent model has no cache queue, so the owed mark of a joined pass,
-    the lazy fill and the victim pass's need for cache room are checked only
-    by the cache and engine unit tests.
-17. The run through the pins injects on one seed and without link faults.
-    The host model never sends `SNP_CUR` or reserved opcodes 8 to 11, so
-    those class 8 violations are injected only by the short suite's
-    `protocol_classes` test, and it never damages a line that a thread
-    reads. The agent model does not follow device memory after the host
-    drops the only current copy of a line, so the host injects no grant
-    without the write-back on such a line.
-18. `make model` needs Debian's `rumur`, which CI does not install, so the
+18. The agent model has no cache queue, so the owed mark of a joined pass, the
+    lazy fill and the victim pass's need for cache room are checked only by
+    the cache and engine unit tests.
+19. The run through the pins injects on one seed and without link faults. The
+    host model never sends `SNP_CUR` or reserved opcodes 8 to 11, so those
+    class 8 violations are injected only by the short suite's
+    `protocol_classes` test, and it never damages a line that a thread reads.
+    The agent model does not follow device memory after the host drops the
+    only current copy of a line, so the host injects no grant without the
+    write-back on such a line.
+20. `make model` needs Debian's `rumur`, which CI does not install, so the
     Murphi models run outside CI only. The message model runs at one line,
     because a two-line run was stopped undecided after 600 s.
-19. With a block RAM region for each link, nextpnr's annealer looped for over
+21. With a block RAM region for each link, nextpnr's annealer looped for over
     half an hour on some seeds (DR-71). The links' block RAMs are left free,
     and each seed is stopped after 5,400 s and then fails its summary.

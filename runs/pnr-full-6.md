@@ -88,4 +88,4 @@ budget keeps its pad estimates for them.
 
 `eng_clk` misses 90 MHz on every seed, by 0.69 to 1.51 ns, and `rx_clk` misses on seed 3. The card
 therefore does not close on the committed seed or on any other. The two changes named above were not
-in this tree, and no run was made of a tree that has them.
+in this tree. The seventh full-size run record places the tree that has them.
