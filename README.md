@@ -234,7 +234,7 @@ seed.
 | Every crossing of the clock and reset plan bounded in the routed delays | all 53 listed paths found and within their bounds on every seed, no unlisted crossing; the register read data from `eng_clk` to `usb_clk` within its bound | `runs/pnr-full-7.md` | yes |
 | Bitstream packs | packed by `ecppack` from every routed seed (not committed) | `runs/release-1.0.md` | yes |
 | At most 80% of the LUT sites after packing | 60,608 `TRELLIS_COMB` and 932 `TRELLIS_RAMW`, 62,472 of 83,640 LUT sites with the write slices counted twice (75%) | `runs/pnr-full-7.md` | yes |
-| About 52,000 LUTs and 150 block RAMs | 48,682 LUT4, 2,251 `CCU2C` and 932 `DPR16X4`, 58,776 LUT sites in the count of the cells records, and 182 `DP16KD` | `runs/pnr-full-7.md` | no, both over |
+| About 52,000 LUTs and 150 block RAMs | 48,682 LUT4, 2,251 `CCU2C` and 932 `DPR16X4`, 58,776 LUT sites in the count of the cells records (60,455 with the hierarchy kept), and 182 `DP16KD` | `runs/pnr-full-7.md`, `runs/cells-3.md` | no, both over |
 | Snoop answered within 400 ns, pin to pin, clean traffic | worst 381.3 ns over the clean snoops of the short suite and 387.3 ns over the full suite without the log burst, each with lane skew drawn up to 24 UI | `runs/release-1.0.md` | yes, as measured; not under a burst of host violations (known issue 4) |
 | Answers never queue behind data or other messages (DR-1) | short suite: worst 367.6 ns beside host, device and thread traffic against 369.0 ns alone; full suite: 383.22 ns against 369.88 ns alone, 0.01 ns over the one flit that the check allows | `runs/release-1.0.md` | short suite yes, full suite no (known issue 2) |
 | Snoops across a replay or retrain, replay time removed | worst 386.7 ns (`dr11_replay_window`), 383.3 ns over 100 CRC errors each way and two clock losses (`latency_faults`) | `runs/release-1.0.md` | yes |
@@ -251,7 +251,7 @@ seed.
 | Out of context, a third faster than the clock | receive link 217.30, state bank 126.28, SDRAM 166.09 MHz; transmit link 192.64 against 200, whole engine 109.39, threads 111.89 and cache 116.50 against 120 | `runs/release-1.0.md` | receive link, bank, SDRAM, trace yes; transmit link, engine, threads and cache no |
 | SDRAM read capture margin | at least 1.10 ns against 0.5 ns of assumed drift, with the pin clock 3.472 ns after `sdram_clk` and the routed 0.600 ns from input buffer to register | `doc/budgets.rst` | yes, on assumed device and board figures |
 | Protocol models | three models pass, every planted fault caught | `runs/release-1.0.md` | yes |
-| CI in about twenty minutes | CI_FIGURE | `.ci/run` | CI_MET |
+| CI in about twenty minutes | `.ci/run` passed in 553 s on a clean checkout of 17fc565, whose RTL is that of c6f62e6, with one synthesis running beside it | `.ci/run` | yes |
 
 ## Known issues
 
@@ -271,8 +271,8 @@ seed.
    that list covers both suites.
 3. The card is over the plan's size: 58,776 LUT sites (48,682 LUT4, 2,251
    `CCU2C`, 932 `DPR16X4`) against about 52,000 and 182 block RAMs against
-   150. The per-unit counts are in the second cells record, on an earlier
-   tree. Nothing was cut to fit, and the fill after packing is 75% with the
+   150. The per-unit counts are in the third cells record (60,455 LUT
+   sites with the hierarchy kept). Nothing was cut to fit, and the fill after packing is 75% with the
    write slices counted. The thread result copies added 2,592 flip-flops.
 4. A burst of host violations that the decoder logs itself delays the clean
    snoops behind it past 400 ns, because the violation log takes one entry
