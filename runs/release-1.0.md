@@ -71,8 +71,9 @@ that aim on the seed of this run.
 ns alone). Here the worst snoop beside the traffic took 383.22 ns, and the check allows the worst
 alone plus one flit, 383.21 ns. The snoops' own latencies differ by tens of picoseconds with the
 phase of their lanes (368.94 to 369.88 ns over the tests of this run without traffic), and the check
-compares the worst of two different runs. Whether this snoop waited more than one composer turn was
-not traced. The test stays in the full suite as a failure, and it cannot go into the list of known
+compares the worst of two different runs. The worst snoop less one flit is 369.89 ns, within 0.01 ns
+of the worst alone, which fits a wait of exactly one composer turn at a slightly later lane phase,
+but the snoop itself was not traced. The test stays in the full suite as a failure, and it cannot go into the list of known
 misses, because it passes in the short suite.
 
 ## Not met and not run
