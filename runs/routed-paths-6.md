@@ -131,3 +131,7 @@ No full-size place and route was run on the new tree, so the routed `eng_clk` an
 are still those above. `make link-ooc-seeds` was not run, because the link did not change. On
 03fb3e0 only `make cache-lint`, `make cache-test` and the out-of-context runs were made, and on
 26bce74 only `make cache-test`, `make latency-stages` and the out-of-context runs.
+
+The seventh full-size run record, release 1.0 with these changes and the thread result registers,
+no longer shows the cache path as the worst on any seed. The receive flit FIFO's write path was
+within the period on every seed of that run (5.28 and 5.33 ns on seeds 1 and 3).
