@@ -2,6 +2,7 @@
 
 #include "host_model.hpp"
 
+#include <algorithm>
 #include <cstdio>
 
 namespace mantelet {
@@ -52,7 +53,7 @@ Score score(const std::vector<Injection>& injections, const std::vector<LogEntry
 }
 
 HostModel::HostModel(const HostSettings& settings)
-    : settings_(settings), link_(false), random_(settings.seed), lines_(65536)
+    : settings_(settings), link_(false), random_(settings.seed), lines_(65536), writes_(settings.writes)
 {
     tag_line_.fill(-1);
     link_.set_credits(RSP_CREDITS, REQ_CREDITS);
@@ -83,6 +84,31 @@ void HostModel::inject(unsigned class_code, unsigned count)
         return;
     }
     for (unsigned i = 0; i < count; i++) armed8_[method8_++ % 3]++;
+}
+
+// Stop or restart host writes. Lines held in A are written back at once, and the
+// transactions already open end as they began.
+void HostModel::set_writes(bool on)
+{
+    writes_ = on;
+    if (on) return;
+    for (unsigned address = 0; address < lines_.size(); address++) {
+        HostLine& line = lines_[address];
+        if (line.state != HOST_A || line.step != Step::idle || line.goal != Goal::none) continue;
+        if (line.holding) holds_.erase({line.hold_until, (uint16_t)address});
+        hold((uint16_t)address);
+    }
+}
+
+// A write open or still to come from a line held in A
+bool HostModel::writing() const
+{
+    if (!chunks_.empty()) return true;
+    for (const Outgoing& out : requests_)
+        if (out.message.opcode == OP_MEM_WR) return true;
+    for (const HostLine& line : lines_)
+        if (line.state == HOST_A || line.step == Step::write) return true;
+    return false;
 }
 
 unsigned HostModel::armed(unsigned class_code) const
@@ -180,6 +206,8 @@ void HostModel::outbound_message(const Message& message)
             return;
         }
         bool forward = message.opcode == OP_RSP_I_FWD_M || message.opcode == OP_RSP_S_FWD_M;
+        line.device_may_own = false;
+        if (!forward) forward_done(message.line);
         if (line.goal == Goal::probe) {
             if (forward || message.opcode != OP_RSP_I) error("probe of a line held in A was not answered RSP_I");
             line.step = Step::idle;
@@ -226,6 +254,7 @@ void HostModel::outbound_message(const Message& message)
     case OP_BIAS_HOST:
         link_.owe(LinkEndpoint::credit_rsp);
         line.device_bias = false;
+        line.device_may_own = true;
         line.state = HOST_I;
         return;
     case OP_MEM_DATA:
@@ -288,6 +317,7 @@ void HostModel::data_arrived(uint16_t address)
     HostLine& line = lines_[address];
     line.early_data = false;
     if (line.step == Step::forward) {
+        forward_done(address);
         after_data(address);
         return;
     }
@@ -308,6 +338,7 @@ void HostModel::withdraw(uint16_t address)
             if (it->message.line != address) continue;
             if (it->inject_class) armed_[it->inject_class]++;
             snoops_.erase(it);
+            forward_done(address);
             stats_.snoops--;
             line.step = Step::idle;
             if (line.goal == Goal::probe) hold(address);
@@ -354,7 +385,7 @@ void HostModel::hold(uint16_t address)
 {
     HostLine& line = lines_[address];
     line.holding = true;
-    line.hold_until = flit_time_ + 1 + random(settings_.hold_flits);
+    line.hold_until = flit_time_ + 1 + (!writes_ && line.state == HOST_A ? 0 : random(settings_.hold_flits));
     holds_.insert({line.hold_until, address});
 }
 
@@ -379,6 +410,10 @@ void HostModel::snoop(uint16_t address, unsigned opcode, Goal goal, unsigned inj
     line.step = Step::snoop;
     line.goal = goal;
     line.early_data = false;
+    if (line.device_may_own) {
+        line.forward_counted = true;
+        forwards_open_++;
+    }
     Outgoing out;
     out.message.opcode = opcode;
     out.message.line = address;
@@ -445,6 +480,7 @@ void HostModel::respond(uint16_t address, unsigned opcode, unsigned state, unsig
     out.method = method;
     responses_.push_back(out);
     lines_[address].responses_queued++;
+    if ((opcode == OP_GO && state == ST_E) || opcode == OP_GO_FLIP) lines_[address].device_may_own = true;
     if (opcode == OP_GO) stats_.grants++;
     else stats_.flips++;
 }
@@ -577,19 +613,45 @@ void HostModel::tick()
         else lines_[address].holding = false;
     }
 
-    // Snoop a line without reading it, up to one snoop a flit
-    if (traffic_ && snoops_.size() < 2 && random(100) < settings_.snoop_percent) {
-        uint16_t address = (uint16_t)(settings_.line_base + random(settings_.line_count));
-        HostLine& line = lines_[address];
-        if (line.step == Step::idle && line.goal == Goal::none && line.requests.empty() && !line.holding &&
-            !line.responses_queued && !line.device_bias && line.state != HOST_A)
+    // Snoop a line without reading it, up to one snoop a flit. To snoop in every flit the host keeps
+    // a third snoop waiting, because a device request can take back a waiting snoop of its line.
+    bool every = settings_.snoop_every_flit;
+    if (traffic_ && snoops_.size() < (every ? 3u : 2u) && random(100) < settings_.snoop_percent) {
+        for (unsigned attempt = 0; attempt < (every ? 64u : 1u); attempt++) {
+            uint16_t address = (uint16_t)(settings_.line_base + random(settings_.line_count));
+            if (!snoopable(address)) continue;
             snoop(address, OP_SNP_DATA, Goal::peek);
+            break;
+        }
     }
 
     // Start new work only while the queues are short
-    if (traffic_ && requests_.size() + snoops_.size() < 6 && reads_open_ < 8 &&
-        random(100) < settings_.start_percent)
+    size_t queued = every ? std::max(requests_.size(), snoops_.size()) : requests_.size() + snoops_.size();
+    if (traffic_ && queued < 6 && reads_open_ < 8 && random(100) < settings_.start_percent)
         start_transaction();
+}
+
+bool HostModel::snoopable(uint16_t address) const
+{
+    const HostLine& line = lines_[address];
+    return line.step == Step::idle && line.goal == Goal::none && line.requests.empty() && !line.holding &&
+           !line.responses_queued && !line.device_bias && line.state != HOST_A && forward_room(address);
+}
+
+// A snoop of a line that the device may hold modified can bring six chunks. The host keeps few
+// of them open, so that forwarded lines never queue behind one another for longer than a device
+// request can wait for its grant.
+bool HostModel::forward_room(uint16_t address) const
+{
+    return !settings_.forward_limit || !lines_[address].device_may_own || forwards_open_ < settings_.forward_limit;
+}
+
+void HostModel::forward_done(uint16_t address)
+{
+    HostLine& line = lines_[address];
+    if (!line.forward_counted) return;
+    line.forward_counted = false;
+    forwards_open_--;
 }
 
 void HostModel::start_transaction()
@@ -613,7 +675,7 @@ void HostModel::start_transaction()
         return;
 
     // Stray data on a tracked line
-    if (armed8_[1] && line.tracked) {
+    if (armed8_[1] && line.tracked && writes_) {
         armed8_[1]--;
         line.step = Step::stray;
         Line data = pattern_line(line.version, WRITER_HOST, address);
@@ -635,6 +697,14 @@ void HostModel::start_transaction()
     }
     if (line.state == HOST_A) {
         release(address);
+        return;
+    }
+    if (!forward_room(address)) return;
+
+    // Without writes the host only shares lines and reads them uncached
+    if (!writes_) {
+        if (line.state == HOST_S || random(2)) read(address, ST_I, Goal::uncached);
+        else snoop(address, OP_SNP_DATA, Goal::share);
         return;
     }
     if (!line.tracked) {
@@ -684,6 +754,7 @@ bool HostModel::compose(Flit& flit)
         }
         if (out.last && out.stray) lines_[out.line].step = Step::idle;
         previous_msg_ = false;
+        stats_.data_flits++;
         return true;
     }
     if (!messages) return false;
@@ -719,6 +790,8 @@ bool HostModel::compose(Flit& flit)
         if (out.inject_class) record(out.inject_class, out.method, out.message.line, out.message.tag);
     }
     previous_msg_ = true;
+    stats_.message_flits++;
+    if (snooped) stats_.snoop_flits++;
     return true;
 }
 

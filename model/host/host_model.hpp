@@ -41,6 +41,9 @@ struct HostSettings {
     unsigned start_percent = 40;   // chance per flit time of starting a host transaction
     unsigned hold_flits = 600;     // longest time a line stays in S or A
     unsigned snoop_percent = 0;    // chance per flit time of an extra SNP_DATA that reads nothing
+    bool snoop_every_flit = false; // search the window for that SNP_DATA until one waits for each message flit
+    bool writes = true;            // MEM_WR and lines taken in A, whose chunks leave flits without a snoop
+    unsigned forward_limit = 0;    // most snoops open on lines that the device may hold modified, 0 for any
 };
 
 struct HostStats {
@@ -52,6 +55,9 @@ struct HostStats {
     uint64_t device_requests = 0;
     uint64_t lines_received = 0;
     uint64_t established = 0;
+    uint64_t message_flits = 0;
+    uint64_t data_flits = 0;
+    uint64_t snoop_flits = 0;
 };
 
 // Score of injections against a log
@@ -78,6 +84,8 @@ public:
     unsigned armed(unsigned class_code) const;
     void inject_link(LinkFault fault, unsigned flits = 1, unsigned lane = 0);
     void set_traffic(bool on) { traffic_ = on; }
+    void set_writes(bool on);
+    bool writing() const;
     bool idle() const;
 
     const std::vector<Injection>& injections() const { return injections_; }
@@ -109,6 +117,8 @@ private:
         uint64_t hold_until = 0;
         bool holding = false;
         bool only_copy = false;   // held in A with data forwarded by the device, which kept none
+        bool device_may_own = false;   // granted E or returned from device bias, and not snooped since
+        bool forward_counted = false;  // its open snoop counts against the forward limit
         unsigned responses_queued = 0;
         std::deque<Message> requests;
         Message serving;
@@ -147,6 +157,9 @@ private:
     void after_data(uint16_t line);
     void finish_serve(uint16_t line);
     void hold(uint16_t line);
+    bool snoopable(uint16_t line) const;
+    bool forward_room(uint16_t line) const;
+    void forward_done(uint16_t line);
     unsigned next_tag(uint16_t line);
     unsigned random(unsigned range) { return (unsigned)(random_() % range); }
     void error(const std::string& text);
@@ -177,7 +190,9 @@ private:
     std::vector<std::string> errors_;
     HostStats stats_;
     bool traffic_ = true;
+    bool writes_ = true;
     unsigned reads_open_ = 0;
+    unsigned forwards_open_ = 0;
     uint64_t flit_time_ = 0;
 
     // Link faults in progress

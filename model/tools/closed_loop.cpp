@@ -22,6 +22,10 @@ struct Options {
     unsigned wire_delay = 4;
     unsigned start_percent = 40;
     unsigned snoop_percent = 0;
+    bool every_flit = false;
+    bool host_writes = true;
+    double snoop_share = 0;
+    unsigned forward_limit = 0;
     uint64_t thread_ops = ~0ull;
     uint16_t line_count = 2048;
     bool check = true;
@@ -45,7 +49,8 @@ void usage()
 {
     std::fprintf(stderr,
                  "usage: model-loop [--seed N] [--flits N] [--inject CLASS:COUNT]... [--link-faults N]\n"
-                 "                  [--lines N] [--start PERCENT] [--snoop PERCENT] [--thread-ops N] [--no-check] [--mutate answer|order|log|miss]\n"
+                 "                  [--lines N] [--start PERCENT] [--snoop PERCENT] [--every-flit] [--no-host-writes]\n"
+                 "                  [--snoop-share PERCENT] [--forward-limit N] [--thread-ops N] [--no-check] [--mutate answer|order|log|miss]\n"
                  "                  [--events FILE] [--no-kept-bit] [--waiting-rule every|requests|other-lines]\n"
                  "                  [--grant-limit TIME]\n");
     std::exit(2);
@@ -67,6 +72,10 @@ Options parse(int argc, char** argv)
         else if (arg == "--start") options.start_percent = (unsigned)std::strtoul(value().c_str(), nullptr, 0);
         else if (arg == "--thread-ops") options.thread_ops = std::strtoull(value().c_str(), nullptr, 0);
         else if (arg == "--snoop") options.snoop_percent = (unsigned)std::strtoul(value().c_str(), nullptr, 0);
+        else if (arg == "--every-flit") options.every_flit = true;
+        else if (arg == "--no-host-writes") options.host_writes = false;
+        else if (arg == "--snoop-share") options.snoop_share = std::strtod(value().c_str(), nullptr);
+        else if (arg == "--forward-limit") options.forward_limit = (unsigned)std::strtoul(value().c_str(), nullptr, 0);
         else if (arg == "--no-check") options.check = false;
         else if (arg == "--no-kept-bit") options.keep = false;
         else if (arg == "--grant-limit") options.grant_limit = std::strtoull(value().c_str(), nullptr, 0);
@@ -117,10 +126,14 @@ int main(int argc, char** argv)
     host_settings.line_count = options.line_count;
     host_settings.start_percent = options.start_percent;
     host_settings.snoop_percent = options.snoop_percent;
+    host_settings.snoop_every_flit = options.every_flit;
+    host_settings.writes = options.host_writes;
+    host_settings.forward_limit = options.forward_limit;
 
-    std::printf("model-loop: seed %llu, %llu flits, %u lines, %u link faults, snoop %u%%\n",
+    std::printf("model-loop: seed %llu, %llu flits, %u lines, %u link faults, snoop %u%%%s%s\n",
                 (unsigned long long)options.seed, (unsigned long long)options.flits, options.line_count,
-                options.link_faults, options.snoop_percent);
+                options.link_faults, options.snoop_percent, options.every_flit ? ", a snoop every flit" : "",
+                options.host_writes ? "" : ", no host writes");
     for (unsigned t = 0; t < THREADS; t++)
         std::printf("model-loop: thread %u seed 0x%08x mix 0x%02x 0x%02x lines 0x%04x 0x%04x\n", t, settings[t].seed,
                     settings[t].read_limit, settings[t].write_limit, settings[t].line_base, settings[t].line_mask);
@@ -246,6 +259,10 @@ int main(int argc, char** argv)
     uint64_t drain_start = 0;
     bool drained = false;
 
+    // Snoops in the flit times of the last nine tenths of the traffic
+    uint64_t share_from = options.flits / 10;
+    HostStats share_start, share_end;
+
     while (true) {
         // Arm injections evenly over the first nine tenths
         if (!draining && requested) {
@@ -278,9 +295,11 @@ int main(int argc, char** argv)
         inbound.pop_front();
         outbound.pop_front();
         flit_time++;
+        if (flit_time == share_from) share_start = host.stats();
 
         // Drain once the traffic time is over
         if (!draining && flit_time >= options.flits) {
+            share_end = host.stats();
             draining = true;
             drain_start = flit_time;
             host.set_traffic(false);
@@ -328,11 +347,23 @@ int main(int argc, char** argv)
                 (unsigned long long)hl.crc_errors, (unsigned long long)hl.link_resets);
     std::printf("model-loop: %.1f snoops per 100 flit times, worst turnaround %llu flit times inside the model\n",
                 100.0 * mc.snoops / flit_time, (unsigned long long)device.snoop_latency_max());
+    uint64_t span = options.flits - share_from;
+    uint64_t snooped = share_end.snoop_flits - share_start.snoop_flits;
+    double share = span ? 100.0 * snooped / span : 0.0;
+    std::printf("model-loop: %llu of the last %llu traffic flit times carried a snoop (%.2f%%), %llu data flits, "
+                "%llu message flits without one\n",
+                (unsigned long long)snooped, (unsigned long long)span, share,
+                (unsigned long long)(share_end.data_flits - share_start.data_flits),
+                (unsigned long long)(share_end.message_flits - share_start.message_flits - snooped));
     for (const LinkFaultRecord& fault : host.link_faults())
         std::printf("link fault: %s at flit time %llu for %u flits, lane %u\n", fault_name(fault.fault),
                     (unsigned long long)fault.flit_time, fault.flits, fault.lane);
 
     bool pass = true;
+    if (share < options.snoop_share) {
+        std::printf("model-loop: FAIL snoops in %.2f%% of the flit times, %.2f%% needed\n", share, options.snoop_share);
+        pass = false;
+    }
     if (mc.grant_time_max >= options.grant_limit) {
         std::printf("model-loop: FAIL a grant took %llu TIME, the limit is %llu (time-out at %u)\n",
                     (unsigned long long)mc.grant_time_max, (unsigned long long)options.grant_limit, TIMEOUT_FLITS);

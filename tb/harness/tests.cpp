@@ -1,6 +1,7 @@
 // Top-level tests
 #include <algorithm>
 #include <cmath>
+#include <cstdlib>
 #include <cstring>
 #include <memory>
 
@@ -43,7 +44,7 @@ struct Activity {
   std::array<uint64_t, 16> passes = {};
   std::array<SdramCounts, 2> sdram;
   mantelet::HostStats host;
-  uint64_t inbound = 0, outbound = 0, answers = 0;
+  uint64_t inbound = 0, outbound = 0, answers = 0, host_flit_time = 0;
 
   uint64_t thread_operations() const { return passes[kPassRead] + passes[kPassWrite] + passes[kPassFlip]; }
   uint64_t bursts() const { return sdram[0].columns() + sdram[1].columns(); }
@@ -423,6 +424,7 @@ class Card {
     now.inbound = host().accepted_by_card();
     now.outbound = host().stats.received_accepted;
     now.answers = host().done.size();
+    now.host_flit_time = host().host().flit_time();
     return now;
   }
 
@@ -1456,21 +1458,42 @@ Register injection("injection", {"short", "full"}, "top link engine cache thread
 // Line traffic at the SDRAM ports while snoops run at one a flit
 //
 // The threads work over eight times the lines that the cache holds, so most operations fill a line
-// and many write a dirty victim back. The host model reads and writes beside its snoops, in three
-// phases: over the threads' lower 2,048 lines as in the other thread tests, and over 4,096 and
-// 16,384 lines of its own above them. The host model snoops only lines in host bias that it holds
-// no transaction on, so the threads' flips and its own transactions decide how close it comes to
-// one snoop a flit. The rate counts every burst at the SDRAM pins over the measured span.
+// and many write a dirty victim back. The host model searches its window for a snoop for every
+// message flit, over the threads' lower 2,048 lines as in the other thread tests, and over 4,096 and
+// 16,384 lines of its own above them. In the first three phases it also writes lines, and each
+// MEM_WR takes six data flits that carry no snoop. In the last three it stops writing after the
+// warm-up, so that every inbound flit carries a snoop beside its reads and grants, and the snoops
+// answered must reach the specification's 75.0 million a second. The rate counts every burst at
+// the SDRAM pins over the measured span.
 constexpr uint16_t kRateLineMask = 0x1FFF;
-constexpr double kRateTarget = 600;   // MB/s
+constexpr double kRateTarget = 600;           // MB/s
+constexpr double kSnoopRateTarget = 74.95;    // million/s, the specification's 75.0 to its last digit
+constexpr unsigned kRateForwardLimit = 8;
 
-void line_rate_phase(TestContext& context, uint16_t host_base, unsigned host_lines) {
+void line_rate_phase(TestContext& context, uint16_t host_base, unsigned host_lines, bool every_flit) {
   BenchOptions options = thread_options(context, 40);
   options.host.line_base = host_base;
   options.host.line_count = host_lines;
+  options.host.snoop_every_flit = true;
+  options.host.forward_limit = kRateForwardLimit;
   Card card(context, options);
   if (!card.bring_up()) return;
-  std::string label = std::to_string(host_lines) + " host lines from " + std::to_string(host_base);
+  std::string label = std::to_string(host_lines) + " host lines from " + std::to_string(host_base) +
+                      (every_flit ? ", a snoop every flit" : "");
+  mantelet::HostModel& host = card.host().host();
+
+  // Plant a shortfall when asked: one new inbound flit in every TB_SNOOP_GAP goes out without a snoop
+  const char* gap_text = std::getenv("TB_SNOOP_GAP");
+  unsigned gap = gap_text ? unsigned(std::strtoul(gap_text, nullptr, 0)) : 0;
+  if (gap) {
+    context.progress("planted: one inbound flit in %u without a snoop", gap);
+    auto compose = host.link().compose;
+    auto count = std::make_shared<uint64_t>(0);
+    host.link().compose = [compose, count, gap](mantelet::Flit& flit) {
+      if (++*count % gap == 0) return false;
+      return compose(flit);
+    };
+  }
 
   // Time each flit from the pins to the engine's flit port, and each answer from its port to the
   // pins. Both pairs are matched in order from the first flit, while nothing is in flight.
@@ -1486,6 +1509,15 @@ void line_rate_phase(TestContext& context, uint16_t host_base, unsigned host_lin
   double warm_ns = 50000, span_ns = 1000000, step_ns = 100000;
   card.bench->run_for_ns(warm_ns);
   context.progress("cache warmed for %.0f us, measuring for %.0f us", warm_ns / 1000, span_ns / 1000);
+
+  // stop host writes and let the last ones leave
+  if (every_flit) {
+    host.set_writes(false);
+    double stopped = card.bench->now_ns();
+    bool quiet = card.bench->run_until_true([&] { return !host.writing(); }, 200000, 500);
+    context.progress("host writes stopped, the last left after %.1f us", (card.bench->now_ns() - stopped) / 1000);
+    context.check(quiet, "%s: host writes still open 200 us after they were stopped", label.c_str());
+  }
 
   // measure in steps
   Activity from = card.activity();
@@ -1536,7 +1568,26 @@ void line_rate_phase(TestContext& context, uint16_t host_base, unsigned host_lin
   // report the link rates each way
   context.figure("inbound flits accepted, " + label, per_second(to.inbound - from.inbound), "million/s");
   context.figure("outbound flits accepted, " + label, per_second(to.outbound - from.outbound), "million/s");
-  context.figure("snoops answered, " + label, per_second(to.answers - from.answers), "million/s");
+  double snoop_rate = per_second(to.answers - from.answers);
+  context.figure("snoops answered, " + label, snoop_rate, "million/s");
+
+  // report the inbound flit times that carried no snoop
+  uint64_t flit_times = to.host_flit_time - from.host_flit_time;
+  uint64_t snooped = host_to.snoop_flits - host_from.snoop_flits;
+  uint64_t data_flits = host_to.data_flits - host_from.data_flits;
+  uint64_t bare = host_to.message_flits - host_from.message_flits - snooped;
+  context.progress("inbound: %llu flit times, %llu with a snoop, %llu data flits, %llu message flits without a "
+                   "snoop, %llu others (idle, replayed or control)",
+                   (unsigned long long)flit_times, (unsigned long long)snooped, (unsigned long long)data_flits,
+                   (unsigned long long)bare, (unsigned long long)(flit_times - snooped - data_flits - bare));
+  context.figure("inbound flit times without a snoop, " + label, double(flit_times - snooped), "");
+  context.check(bare == 0, "%s: %llu inbound message flits without a snoop", label.c_str(), (unsigned long long)bare);
+  if (every_flit) {
+    context.check(data_flits == 0, "%s: %llu inbound data flits after host writes stopped", label.c_str(),
+                  (unsigned long long)data_flits);
+    context.check(snoop_rate >= kSnoopRateTarget, "%s: %.3f million snoops answered a second, 75.0 million needed",
+                  label.c_str(), snoop_rate);
+  }
 
   // report each SDRAM's data cycles and the line rate at the pins
   double total = 0;
@@ -1618,12 +1669,18 @@ void line_rate_phase(TestContext& context, uint16_t host_base, unsigned host_lin
 }
 
 Register line_rate("line_rate", {"full"}, kEveryUnit, [](TestContext& context) {
-  context.progress("phase 1: host over the threads' lower 2,048 lines");
-  line_rate_phase(context, 0, 2048);
-  context.progress("phase 2: host over 4,096 lines of its own");
-  line_rate_phase(context, 0x4000, 4096);
-  context.progress("phase 3: host over 16,384 lines of its own");
-  line_rate_phase(context, 0x4000, 16384);
+  context.progress("phase 1: host over the threads' lower 2,048 lines, with host writes");
+  line_rate_phase(context, 0, 2048, false);
+  context.progress("phase 2: host over 4,096 lines of its own, with host writes");
+  line_rate_phase(context, 0x4000, 4096, false);
+  context.progress("phase 3: host over 16,384 lines of its own, with host writes");
+  line_rate_phase(context, 0x4000, 16384, false);
+  context.progress("phase 4: host over the threads' lower 2,048 lines, a snoop every flit");
+  line_rate_phase(context, 0, 2048, true);
+  context.progress("phase 5: host over 4,096 lines of its own, a snoop every flit");
+  line_rate_phase(context, 0x4000, 4096, true);
+  context.progress("phase 6: host over 16,384 lines of its own, a snoop every flit");
+  line_rate_phase(context, 0x4000, 16384, true);
 });
 
 // Five MEM_WR messages to one bank ahead of their chunks

@@ -67,6 +67,7 @@ class Observer {
 public:
     std::vector<Breach> breaches;
     uint64_t inbound_new = 0, outbound_new = 0, snoops = 0, grants = 0, reads = 0, writes = 0, requests = 0;
+    uint64_t snoop_flits = 0, data_flits = 0;
 
     void inbound(u128 bits);
     void outbound(u128 bits);
@@ -135,9 +136,11 @@ void Observer::inbound(u128 bits)
             if (opcode >= 1 && opcode <= 3) snoop_count++;
         }
         if (snoop_count > 1) breach("one snoop per flit", 0, (unsigned)((slots[0] >> 20) & 0xFFFF), index_, 0, "");
+        if (snoop_count) snoop_flits++;
         for (uint64_t one : slots)
             if (one >> 44) host_message(one, index_);
     } else {
+        data_flits++;
         host_chunk(body, index_);
     }
     index_++;
@@ -391,6 +394,7 @@ struct Run {
     unsigned inject_class = 0;
     unsigned inject_count = 0;
     unsigned lines = 1024;
+    bool every_flit = false;   // a snoop in every flit, no host writes after the first tenth
 
     Observer observer;
     std::vector<m::Injection> injections;
@@ -398,6 +402,7 @@ struct Run {
     std::vector<std::string> host_errors;
     bool drained = false;
     uint64_t flit_times = 0;
+    uint64_t window_flits = 0, window_snooped = 0, window_data = 0;   // last nine tenths of the traffic
 };
 
 void play(Run& run)
@@ -422,6 +427,11 @@ void play(Run& run)
     m::HostSettings host_settings;
     host_settings.seed = draw();
     host_settings.line_count = run.lines;
+    if (run.every_flit) {
+        host_settings.snoop_percent = 100;
+        host_settings.snoop_every_flit = true;
+        host_settings.forward_limit = 8;
+    }
     m::HostModel host(host_settings);
     m::AgentDevice device;
     device.start(settings, ~0ull);
@@ -450,6 +460,19 @@ void play(Run& run)
         host.receive(outbound.front());
         inbound.pop_front();
         outbound.pop_front();
+
+        // Stop host writes after the first tenth, and count the snoops from the first write-free flit
+        if (run.every_flit && time == run.flits / 10) host.set_writes(false);
+        if (run.every_flit && !run.window_flits && time > run.flits / 10 && !host.writing()) {
+            run.window_flits = time;
+            run.window_snooped = run.observer.snoop_flits;
+            run.window_data = run.observer.data_flits;
+        }
+        if (run.every_flit && time == run.flits && run.window_flits) {
+            run.window_flits = time - run.window_flits;
+            run.window_snooped = run.observer.snoop_flits - run.window_snooped;
+            run.window_data = run.observer.data_flits - run.window_data;
+        }
 
         // Drain after the traffic time. An injection that needs a line held in A without forwarded
         // data can wait long for its chance, so traffic runs on while one is armed, up to four times
@@ -526,6 +549,42 @@ void clean_run(uint64_t seed)
     tally.check(other.empty(), name + "every host obligation kept (" + std::to_string(other.size()) + " breaches)",
                 list(other));
     tally.check(run.injections.empty(), name + "no injection listed");
+    tally.check(run.host_errors.empty(), name + "host model reports no error", list(run.host_errors));
+    std::vector<std::string> entries;
+    for (const m::LogEntry& entry : run.log) entries.push_back(entry.text());
+    tally.check(run.log.empty(), name + "agent logs nothing on clean traffic (" + std::to_string(run.log.size()) + ")",
+                list(entries));
+}
+
+// One snoop in every flit beside reads and grants, after host writes have stopped
+void full_rate_run(uint64_t seed)
+{
+    Run run;
+    run.seed = seed;
+    run.every_flit = true;
+
+    // Over 1,024 lines the threads' flips keep most lines in device bias, where no snoop may go
+    run.lines = 2048;
+    play(run);
+    const Observer& seen = run.observer;
+    std::printf("snoop every flit, seed %llu: %llu flit times, %llu snoops, %llu reads, %llu writes, %llu grants; "
+                "%llu of the last %llu traffic flit times carried a snoop, %llu data flits\n",
+                (unsigned long long)seed, (unsigned long long)run.flit_times, (unsigned long long)seen.snoops,
+                (unsigned long long)seen.reads, (unsigned long long)seen.writes, (unsigned long long)seen.grants,
+                (unsigned long long)run.window_snooped, (unsigned long long)run.window_flits,
+                (unsigned long long)run.window_data);
+    std::fflush(stdout);
+    std::string name = "snoop every flit, seed " + std::to_string(seed) + ": ";
+
+    tally.check(run.drained, name + "run drains");
+    tally.check(run.window_flits > run.flits / 2, name + "host writes end within four tenths of the traffic");
+    tally.check(run.window_snooped == run.window_flits && run.window_data == 0,
+                name + "every flit time after the writes carries a snoop");
+    tally.check(seen.grants > 100 && seen.reads > 100, name + "traffic exercises grants and reads beside the snoops");
+    std::vector<std::string> breaches;
+    for (const Breach& breach : seen.breaches) breaches.push_back(breach_text(breach));
+    tally.check(breaches.empty(), name + "every host obligation kept (" + std::to_string(breaches.size()) + " breaches)",
+                list(breaches));
     tally.check(run.host_errors.empty(), name + "host model reports no error", list(run.host_errors));
     std::vector<std::string> entries;
     for (const m::LogEntry& entry : run.log) entries.push_back(entry.text());
@@ -760,6 +819,7 @@ int main(int argc, char** argv)
     if (only <= 0) {
         std::printf("host model on clean traffic\n");
         for (uint64_t seed : {1, 2, 3, 4}) clean_run(seed);
+        for (uint64_t seed : {5, 6}) full_rate_run(seed);
     }
     if (only != 0) {
         std::printf("host model injections\n");
