@@ -444,6 +444,103 @@ snoops at one a flit beside the cache's completions and chunks and the
 threads' requests, and none of the other patterns has been measured on the
 card.
 
+Line traffic beside one snoop a flit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``DATA`` flit has no message slot, so a snoop in every inbound flit leaves
+no inbound flit for data. The table gives what each direction carries a
+second and what one snoop a flit takes from it.
+
+.. list-table:: Link capacity at one snoop a flit
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - Direction
+     - Capacity
+     - One snoop a flit takes
+     - Left for other traffic
+   * - Inbound
+     - 75.0 million flits, which are 150 million message slots while every
+       flit is a ``MSG`` flit
+     - one slot in every flit (75.0 million slots and every flit)
+     - 75.0 million slots for grants and ``MEM_RD``, and no data flit
+   * - Outbound
+     - 75.0 million flits, each with two message slots or one chunk
+     - one answer a flit, and six chunks for each answer that forwards
+     - 37.5 million chunks (6.25 million lines, 400 MB/s) while no message
+       waits, or 25.0 million chunks (4.17 million lines, 266.7 MB/s) and
+       25.0 million messages while both wait
+
+A host write cannot run beside one snoop a flit. Its ``MEM_WR`` rides in a
+slot beside a snoop, but its six chunks take six flits that carry none, so
+each million host writes a second costs six million snoops a second. A
+host read fits. Its ``MEM_RD`` takes an inbound slot, and its ``MEM_DATA``
+takes an outbound message and six chunks. Host reads and forwarded lines
+share the outbound chunks, at most 6.25 million lines a second together. The
+eight host-request credits allow about 8.4 million reads a second (design
+review DR-62), so the chunks set the limit. A thread request in host bias
+takes one outbound message and one inbound slot for its grant.
+
+The 600 MB/s at the SDRAM ports are 9.375 million lines a second. At most
+4.17 to 6.25 million of them can cross the link as host reads and forwarded
+lines, and the rest must be thread fills and write-backs, which never cross
+it. At full snoop rate the link therefore carries the threads' requests and
+grants, host reads and forwarded lines, and no host write.
+
+Forwarded lines need a limit of their own. A snoop of a line that the device
+holds modified brings six chunks, and a host that snoops the threads' lines at
+one a flit can ask for more lines than the outbound chunks carry. The chunks
+then queue, and a device request on a forwarded line waits until the line has
+reached the host. In the closed-loop model run over 2,048 lines shared with
+the threads, a grant took up to 2,287 flit times, more than half of the
+4,096-flit time-out. The host model therefore keeps at most eight snoops open
+on lines that the device may hold modified (granted E, or returned from device
+bias, since their last snoop), and the worst grant of the same runs fell to
+796 to 829 flit times. Note that a host without such a limit can make a
+device request time out on clean traffic.
+
+The testbench's bridge clock runs 150 ppm slow, with 60 ppm of wander, so its
+link carries 74.989 million flits a second. The line-rate test therefore takes
+the specification's 75.0 million to its last digit and needs at least 74.95
+million answered snoops a second. It also counts every inbound flit time that
+carried no snoop. The run record "Line rate 2" measured the last three phases
+of the test, in which the host stops writing after the warm-up:
+
+.. list-table:: Line rate at one snoop in every inbound flit, seed 1
+   :header-rows: 1
+
+   * - Host lines
+     - Snoops answered
+     - Flit times without a snoop
+     - SDRAM ports
+     - Efficiency, device 0 and 1
+     - Host reads
+     - Worst snoop
+   * - threads' lower 2,048
+     - 74.99 million/s
+     - 0
+     - 696.1 MB/s
+     - 72.9%, 72.1%
+     - 2.80 million/s
+     - 383.2 ns
+   * - 4,096 of its own
+     - 74.99 million/s
+     - 0
+     - 732.9 MB/s
+     - 77.1%, 75.6%
+     - 2.95 million/s
+     - 383.2 ns
+   * - 16,384 of its own
+     - 74.99 million/s
+     - 0
+     - 736.3 MB/s
+     - 77.8%, 75.6%
+     - 2.92 million/s
+     - 383.2 ns
+
+With host writes the same test answered 61.9 to 64.8 million snoops a second,
+exactly the flit times left by the data flits of 1.7 to 2.2 million writes.
+
 Banks and cache
 ~~~~~~~~~~~~~~~
 
@@ -623,8 +720,8 @@ needs. The SDRAM unit test measured the mix:
 The lowest figure, 84.6% (406 MB/s), is 22.1 points above the 62.5% needed,
 and the longest refresh gap of 1,825 cycles (15.2 µs) is within the 15.6 µs
 interval. The traffic came from the unit testbench at the engine-side ports.
-The full-length run at 600 MB/s of thread and host traffic needs the device
-cache and the threads and has not been made.
+On the whole card the line-rate test measured 72.1% to 82.1% on each device
+(run record "Line rate 2").
 
 The shared command bus carries an activate and two column commands per
 line. At 9.375 million lines a second this is 28.1 million commands, and
@@ -638,7 +735,8 @@ full rate. At full snoop rate the link can carry no inbound line data and
 at most 400 MB/s outbound, so the 600 MB/s cannot be link traffic. The link
 rate is fixed by the bridge and the board and stands. The 600 MB/s is held
 at the SDRAM ports, as fills and write-backs of thread and host traffic, and
-link line traffic is budgeted separately above.
+link line traffic is budgeted separately above (Line traffic beside one snoop
+a flit).
 
 Snoop budget and answer queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -765,7 +765,10 @@ Findings
        write-backs as well as host lines. The share of host lines is
        limited by the credits.
      - ``line_rate`` in the full suite prints the share of the credits in
-       use: 81% to 95%, each credit out about 2.5 µs.
+       use: 81% to 95%, each credit out about 2.5 µs. Ran (run record "Line
+       rate 2"): 87.0% to 98.5% with host writes, and 33.5% to 33.9% at one
+       snoop in every inbound flit, where host writes cannot run and the
+       outbound chunks, not the credits, limit host reads.
    * - DR-63
      - The decoder closed the flit port while any bank's host queue held
        more than four entries. A host request waits in that queue for cache
@@ -906,6 +909,28 @@ Findings
        A trial failed the link loopback's trace check after a link reset, so
        it was not taken. Listed in the known issues.
      - None yet.
+   * - DR-NEW-hostrate-1
+     - At one snoop a flit on lines that the threads write, every snoop of a
+       modified line forwards six chunks, and the host can ask for more
+       forwarded lines than the 25.0 to 37.5 million outbound chunks a second
+       carry. A device request on a forwarded line is granted only after the
+       line reaches the host, so in the closed-loop model run over 2,048
+       shared lines a grant took up to 2,287 flit times, more than half of
+       the 4,096-flit time-out. A host that snoops faster would make a
+       clean request time out.
+     - moderate
+     - The budgets derive the outbound chunks at full snoop rate (Line
+       traffic beside one snoop a flit). The host model keeps at most eight
+       snoops open on lines that the device may hold modified. The device
+       cannot hold the forwarded lines back, and the specification sets no
+       such bound on the host, so the row stays open.
+     - ``make model-test``: the closed-loop run with a snoop in every flit,
+       worst grant 829 flit times; without the bound (``--forward-limit 0``)
+       2,137 to 2,287 on seeds 1 to 3. ``line_rate`` phases 4 to 6 in the
+       full suite, run record "Line rate 2". On the card the threads spread
+       over 8,192 lines, about 0.7 million lines a second were forwarded, and
+       phase 4 gave the same figures without the bound, so no card run has
+       reached the backlog.
 
 Cases worked through the specification
 --------------------------------------

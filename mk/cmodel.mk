@@ -27,7 +27,8 @@ $(CMODEL)/model-loop: model/tools/closed_loop.cpp $(CMODEL_SOURCES) $(CMODEL_HEA
 
 cmodel: $(CMODEL_TOOLS)
 
-# Short form for CI: every directed case, one injection run and one clean run with link faults
+# Short form for CI: every directed case, one injection run, one clean run with link faults and one
+# with a snoop in every flit
 model-test: CMODEL_PER_CLASS := 5
 model-test: $(CMODEL_TOOLS)
 	@test -n "$(CMODEL_CASES)" || (echo "model-test: no directed cases in tests/cases"; exit 1)
@@ -35,6 +36,8 @@ model-test: $(CMODEL_TOOLS)
 	@$(CMODEL)/run-cases $(CMODEL_CASES)
 	$(CMODEL)/model-loop --seed 1 --flits 60000 $(CMODEL_ALL_CLASSES)
 	$(CMODEL)/model-loop --seed 2 --flits 40000 --link-faults 8
+	$(CMODEL)/model-loop --seed 3 --flits 40000 --snoop 100 --every-flit --no-host-writes --forward-limit 8 \
+	  --snoop-share 100
 	@echo "model-test: passed"
 
 # Full runs, outside CI: 110 injections per class, five clean seeds and one snoop-heavy run

@@ -257,12 +257,14 @@ applied to the bits.
 
 | Call | Meaning |
 |---|---|
-| `HostModel(settings)` | seeds the host's own choices and sets the lines that it works on (`HostSettings`: `seed`, `line_base`, `line_count`, `start_percent`, `hold_flits`, `snoop_percent`) |
+| `HostModel(settings)` | seeds the host's own choices and sets the lines that it works on (`HostSettings`: `seed`, `line_base`, `line_count`, `start_percent`, `hold_flits`, `snoop_percent`, `snoop_every_flit`, `writes`, `forward_limit`) |
 | `transmit()` | the inbound flit for this flit time |
 | `receive(flit)` | the outbound flit seen in this flit time |
 | `inject(class_code)` | arms one violation of the class at the next opportunity |
 | `inject_link(fault, flits, lane)` | starts a link fault |
 | `set_traffic(on)` | stops or restarts new host transactions |
+| `set_writes(on)` | stops or restarts host writes: lines held in A are written back at once, and no line is taken in A again |
+| `writing()` | a host write is open or still owed by a line held in A |
 | `idle()` | no host transaction or device request is open |
 | `injections()` | the list of what was injected: class, method, line, flit index, tag, thread |
 | `on_message`, `on_chunk` | hooks called once for each outbound slot and chunk accepted |
@@ -279,6 +281,21 @@ of flits and the device's requests would time out. After a card reset every
 line is untracked, so the host first establishes each line of its window with
 `SNP_INV`, `MEM_RD` S and `MEM_WR`, and injects only on lines that it has
 established itself.
+
+With `snoop_percent` at 100 the host adds a `SNP_DATA` that reads nothing in
+flit times in which it can, on a random host-bias line of its window that is
+idle. With `snoop_every_flit` it tries up to 64 lines a flit time and keeps
+up to three such snoops waiting, so that every message flit carries a snoop
+even when a device request takes one back. Its data flits still carry none.
+With `writes` false (or after `set_writes(false)`) it never sends `MEM_WR`:
+it shares lines with `SNP_DATA` and `MEM_RD` S and reads them uncached, so
+every inbound flit is a message flit with a snoop. `forward_limit` bounds the
+snoops open on lines that the device may hold modified, which the host knows
+as the lines that it granted E or saw return from device bias since their last
+snoop. Each such snoop can bring a forwarded line, and without the bound the
+forwarded lines queue on the outbound link for longer than a device request can
+wait for its grant (budgets, Line traffic beside one snoop a flit). `stats()`
+counts the message flits, the data flits and the flits that carried a snoop.
 
 The flit index that the host records for an injection is the index that the
 accepted flit stream will carry, because every new sequenced flit is accepted
@@ -368,6 +385,8 @@ makes, so every closed-loop run also exercises the observed-order checks.
 | `--inject C:N` | arms N injections of class C, spread over the first nine tenths |
 | `--link-faults N` | injects N link faults in turn: CRC inbound, CRC outbound, lost lane (64 flits), lost clock (40 flits) |
 | `--snoop P` | chance per flit time of an extra `SNP_DATA` |
+| `--every-flit`, `--no-host-writes`, `--forward-limit N` | the host settings `snoop_every_flit`, `writes` false and `forward_limit` |
+| `--snoop-share P` | fails the run when fewer than `P` percent of the flit times of the last nine tenths of the traffic carried a snoop |
 | `--thread-ops N` | operations per thread |
 | `--lines N` | window of the threads and the host (a power of two, 2,048 by default) |
 | `--events FILE` | writes the checker's inputs as an event file |

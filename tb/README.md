@@ -194,26 +194,36 @@ through every line that the cache reads back afterwards.
 
 `line_rate` runs in the full suite only. The threads work over 8,192 lines
 (`LINES` mask 0x1FFF), eight times the lines of the cache, with the mix of
-the other thread tests, and the host model starts a transaction in 40% of
-flit times while it offers a snoop in every flit. The test runs three
-phases with the host model over the threads' lower 2,048 lines, over 4,096
-lines of its own from line 0x4000, and over 16,384 lines from 0x4000. After
-50 us of warm-up it measures for 1 ms and prints:
+the other thread tests. The host model starts a transaction in 40% of flit
+times, and it searches its window for a line to snoop for every message flit
+(`snoop_every_flit`), keeping at most eight snoops open on lines that the device
+may hold modified (`forward_limit`). The test runs six phases with the host
+model over the threads' lower 2,048 lines, over 4,096 lines of its own from line
+0x4000, and over 16,384 lines from 0x4000, first with host writes and then
+again at one snoop in every inbound flit. In those last three phases the host
+stops writing after the warm-up (`set_writes`), and the measurement starts once
+its last write has left, because the six data flits of a `MEM_WR` carry no
+snoop. After 50 us of warm-up each phase measures for 1 ms and prints:
 
 | Figure | How it is measured |
 |---|---|
 | traffic mix | thread reads, writes, flips and time-outs and victim passes from the pass records, host snoops, reads, writes and device requests served from the host model |
 | flit rates | inbound flits that the card acknowledged and outbound flits that the host accepted, a second |
+| snoops answered | answers that the host took over the measured span, a second |
+| inbound flit times without a snoop | the host model's flit times less its new flits that carried a snoop, split into data flits, message flits without a snoop and the rest (idle, replayed or control) |
 | line rate at the SDRAM ports | every read and write burst that a device takes at its pins, 32 bytes each, two to a line |
 | efficiency of each SDRAM | burst beats over clock cycles of that device |
 | host-request credits | the credits that the host model holds, sampled every flit time, as the mean share in use and the share of flit times with all eight in use |
 | worst snoop latency | as above, with the split at the engine's ports when no refused flit put the sequences out of step |
 | longest wait at the flit port | the most `eng_clk` cycles in a row in which the engine's flit port held a flit without taking it, outside engine resets |
 
-Each phase fails below 600 MB/s at the SDRAM ports or with a snoop over
-400 ns. The host model snoops only host-bias lines on which it holds no
-transaction, so it offers fewer than one snoop a flit: the figure of
-answered snoops a second is printed for each phase and is not checked.
+Every phase fails below 600 MB/s at the SDRAM ports, with a snoop over
+400 ns, or with a message flit that carried no snoop. The last three phases
+also fail on any inbound data flit and below 74.95 million snoops answered a
+second, which is the specification's 75.0 million to its last digit. The
+bridge clock runs 150 ppm slow, so the link carries 74.989 million flits a
+second. Set `TB_SNOOP_GAP=N` to send one new inbound flit in every `N` without
+a snoop, and the snoop rate check must then fail.
 
 ## Running
 
