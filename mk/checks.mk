@@ -115,6 +115,7 @@ LOG_LATENCY_SOURCES = rtl/pkg/mantelet_pkg.sv rtl/engine/engine_pkg.sv $(filter 
   $(filter-out %_pkg.sv,$(wildcard rtl/cache/*.sv)) rtl/engine/engine_fifo.sv rtl/engine/stream_slice.sv \
   rtl/common/cdc_bit_sync.sv rtl/common/cdc_async_fifo.sv rtl/sdram/sdram_pads.sv rtl/sdram/sdram_arbiter.sv \
   rtl/sdram/sdram_controller.sv rtl/sdram/sdram_port.sv rtl/sdram/sdram_core.sv rtl/sdram/sdram_memory.sv \
+  rtl/common/cdc_gray_count.sv rtl/common/cdc_reset.sv rtl/trace/trace_direction.sv rtl/trace/flit_trace.sv \
   sim/sdram/sdram_model.sv
 
 .PHONY: log-latency-test
@@ -167,6 +168,6 @@ log-latency-old-depth:
 	@timeout 60 $(LOG_LATENCY_OLD)/obj/Vlog_latency_tb > $(LOG_LATENCY_OLD)/run.log 2>&1; \
 	  grep -E 'worst|passed' $(LOG_LATENCY_OLD)/run.log | grep -v '^\[.*pass:'
 	@if $(call CHECKS_VERDICT,$(LOG_LATENCY_OLD)/run.log); then echo "log-latency-old-depth: MISSED, the test passes with the old limit"; exit 1; fi
-	@grep -q 'FAIL: .*within 512 flit times' $(LOG_LATENCY_OLD)/run.log || \
+	@grep -q 'FAIL: .*host and victim limit' $(LOG_LATENCY_OLD)/run.log || \
 	  { echo "log-latency-old-depth: FAILED, the run ended without a latency verdict"; exit 1; }
-	@echo "log-latency-old-depth: caught, $$(grep -c 'FAIL: .*within 512 flit times' $(LOG_LATENCY_OLD)/run.log) bursts over 512 flit times with the old limit"
+	@echo "log-latency-old-depth: caught, $$(grep -c 'FAIL: .*host and victim limit' $(LOG_LATENCY_OLD)/run.log) bursts over the host and victim limit's 392 flit times with the old limit"

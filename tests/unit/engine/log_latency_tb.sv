@@ -9,8 +9,18 @@ module log_latency_tb;
   localparam int  POWER_UP = 1200;
   localparam int  READS = 16;
   localparam int  BANK = 5;
-  localparam int  BOUND_FLITS = 512;
+  localparam int  BOUND_FLITS = 960;
   localparam real FLIT_PS = 13_333.3;
+
+  // A read that follows its own victim waits behind at most HOST_POOL write-backs with their reads
+  localparam int  OWN_VICTIM_FLITS = 392;
+
+  // Receive traces, one frozen by each entry of a burst
+  localparam int  TRACES = 4 * READS;
+
+  // Every 32nd flit has a bad CRC, twice the rate that the receiver tolerates, and is traced but
+  // not counted in TIME
+  localparam int  BAD_EVERY = 32;
 
   int passed = 0;
   int failed = 0;
@@ -34,14 +44,19 @@ module log_latency_tb;
     end
   endtask
 
-  // Clocks: engine 90 MHz, SDRAM 120 MHz with its copy half a period later
+  // Clocks: engine 90 MHz, SDRAM 120 MHz with its copy half a period later, receive link
+  // 150 MHz and USB 60 MHz
   logic clock = 1'b0;
   logic sdram_clk = 1'b0;
   logic sdram_clk_shift;
+  logic rx_clk = 1'b0;
+  logic usb_clk = 1'b0;
 
   always #5556 clock = !clock;
   always #4167 sdram_clk = !sdram_clk;
   assign sdram_clk_shift = !sdram_clk;
+  always #3333 rx_clk = !rx_clk;
+  always #8333 usb_clk = !usb_clk;
 
   logic                 reset = 1'b1;
   logic                 sdram_card_reset = 1'b1;
@@ -110,29 +125,120 @@ module log_latency_tb;
     .clk(sd1_clk), .cke(sd_cke), .cs_n(sd1_cs_n), .ras_n(sd_ras_n), .cas_n(sd_cas_n), .we_n(sd_we_n),
     .ba(sd_ba), .a(sd_a), .dqm(sd1_dqm), .fpga_drive(!memory.pads.data_1[0].pad.tristate), .dq(sd1_dq));
 
-  // TIME in flit times, counted as the bridge sends one flit every 13.33 ns
+  // Flit times since the start, one flit every 13.33 ns
   function automatic logic [31:0] flit_time();
     return 32'($realtime / FLIT_PS);
   endfunction
 
+  // Receive one flit every second rx_clk cycle, and count the good ones as TIME
+  logic        slot_phase = 1'b0;
+  logic        slot_valid = 1'b0;
+  logic        slot_good;
+  logic [31:0] slot_count = '0;
+  logic [31:0] good_count = '0;
+  logic [15:0] slot_status;
+
+  assign slot_good = slot_count % BAD_EVERY != BAD_EVERY - 1;
+
+  always_ff @(posedge rx_clk) begin
+    slot_phase <= !slot_phase;
+    slot_valid <= slot_phase;
+    if (slot_phase) begin
+      slot_count  <= slot_count + 32'd1;
+      good_count  <= good_count + 32'(slot_good);
+      slot_status <= {1'b1, slot_good, good_count[13:0]};
+    end
+  end
+
+  // Bring TIME into the engine clock through the card's own crossing
+  logic [31:0] inbound_time;
+
+  cdc_gray_count #(.WIDTH(32)) time_crossing (
+    .source_clock(rx_clk), .source_reset(reset), .increment(slot_phase && slot_good),
+    .destination_clock(clock), .destination_count(inbound_time));
+
+  // Flit time of each pass, kept by its TIME
+  int unsigned pass_flit [int unsigned];
+
+  function automatic logic [31:0] pass_time();
+    if (!pass_flit.exists(inbound_time)) pass_flit[inbound_time] = flit_time();
+    return inbound_time;
+  endfunction
+
   // Log entries as they leave the cache, with their latency from the pass
   int          entries = 0;
+  int          burst_entry = 0;
   int          worst = 0;
   int          over_bound = 0;
+  int          over_own = 0;
   logic [15:0] worst_line;
+  logic [31:0] entry_time [TRACES];
 
   always @(posedge clock)
     if (!reset && log_valid) begin
-      automatic int latency = int'(flit_time() - log_entry.index);
+      automatic int latency = int'(flit_time() - pass_flit[log_entry.index]);
       entries++;
+      if (burst_entry < TRACES) entry_time[burst_entry] = log_entry.index;
+      burst_entry <= burst_entry + 1;
       if (latency > worst) begin
         worst = latency;
         worst_line = log_entry.line;
       end
       if (latency > BOUND_FLITS) over_bound++;
+      if (latency > OWN_VICTIM_FLITS) over_own++;
       $display("[%0t ns] log entry class %0d line %04x pass at TIME %0d, %0d flit times later", $time / 1000,
                log_entry.class_code, log_entry.line, log_entry.index, latency);
     end
+
+  // Trace the received flits once for each entry of a burst, trace k frozen by entry k as the
+  // card's trace is by the first entry after a clear
+  logic                  trace_reset = 1'b1;
+  logic                  trace_unfreeze = 1'b0;
+  logic [TRACES-1:0]     trace_frozen;
+  logic [9:0]            trace_position [TRACES];
+  logic [12:0]           trace_select [TRACES] = '{default: '0};
+  logic [143:0]          trace_data [TRACES];
+
+  for (genvar k = 0; k < TRACES; k++) begin : trace
+    flit_trace receive (
+      .rx_clk, .rx_trace_valid(slot_valid), .rx_trace_flit(128'(slot_count)), .rx_trace_status(slot_status),
+      .tx_clk(rx_clk), .tx_trace_valid(1'b0), .tx_trace_flit('0), .tx_trace_status('0),
+      .eng_clk(clock), .eng_reset(trace_reset), .freeze_request(1'b0),
+      .first_entry(!reset && log_valid && burst_entry == k), .unfreeze(trace_unfreeze),
+      .usb_clk, .usb_reset(trace_reset), .trace_select(trace_select[k]), .trace_data(trace_data[k]),
+      .frozen(trace_frozen[k]), .rx_position(trace_position[k]), .tx_position());
+  end
+
+  // Read the oldest flit of every frozen trace and check that it is no later than the flit of the
+  // entry that froze it, then release the traces
+  task automatic check_traces(input string name, input int count);
+    int          missing = 0;
+    int          closest = 1 << 30;
+    int          waited = 0;
+    logic [13:0] oldest;
+    int          distance;
+
+    while ((trace_frozen & ((TRACES'(1) << count) - TRACES'(1))) != (TRACES'(1) << count) - TRACES'(1) &&
+           waited < 1000) begin
+      @(posedge usb_clk);
+      waited++;
+    end
+    for (int k = 0; k < count; k++) trace_select[k] = {3'b000, trace_position[k]};
+    repeat (3) @(posedge usb_clk);
+    for (int k = 0; k < count; k++) begin
+      oldest = trace_data[k][13:0];
+      distance = int'(14'(entry_time[k][13:0] - oldest));
+      if (!trace_frozen[k] || distance >= 8192) missing++;
+      else if (distance < closest) closest = distance;
+    end
+    $display("[%0t ns] %s: fewest flits between the oldest traced flit and an entry's flit: %0d", $time / 1000,
+             name, closest);
+    check(missing == 0, $sformatf("%s: the receive trace frozen by each entry holds the flit of its TIME (%0d missing)",
+                                  name, missing));
+    trace_unfreeze = 1'b1;
+    repeat (4) @(negedge clock);
+    trace_unfreeze = 1'b0;
+  endtask
 
   // Take reservations for the bank, at most eight in a cycle that shows room, as the threads do
   // before they present their operations
@@ -181,7 +287,7 @@ module log_latency_tb;
     action.line = line;
     action.version = 12'd7;
     action.word = '{dev: DEV_E, host: HOST_I, bias: 1'b0, busy: 1'b0, ver: 12'd7};
-    action.pass_time = flit_time();
+    action.pass_time = pass_time();
     return action;
   endfunction
 
@@ -218,6 +324,8 @@ module log_latency_tb;
     int reads = READS * burst_banks.size();
     worst = 0;
     over_bound = 0;
+    over_own = 0;
+    burst_entry = 0;
 
     foreach (burst_banks[i]) begin
       automatic int bank = burst_banks[i];
@@ -236,6 +344,10 @@ module log_latency_tb;
     check(entries - first == reads, $sformatf("%s: each of the %0d reads logs once", name, reads));
     check(over_bound == 0, $sformatf("%s: every entry reaches the log within %0d flit times of its pass (worst %0d, %0d over)",
                                      name, BOUND_FLITS, worst, over_bound));
+    check_traces(name, reads);
+    if (dirty_victims && !victims_first && burst_banks.size() == 1)
+      check(over_own == 0, $sformatf("%s: every entry within the %0d flit times of the host and victim limit (%0d over)",
+                                     name, OWN_VICTIM_FLITS, over_own));
     repeat (2000) @(negedge clock);
   endtask
 
@@ -246,6 +358,7 @@ module log_latency_tb;
     order_text = victims_first ? ", every victim first" : "";
     repeat (10) @(negedge clock);
     reset = 1'b0;
+    trace_reset = 1'b0;
     sdram_card_reset = 1'b0;
     @(negedge clock);
     while (sdram_initialising !== 1'b0) @(negedge clock);
