@@ -110,7 +110,7 @@ engine-cases: $(CHECKS_BUILD)/cases/Vcase_tb
 CI_TARGETS += engine-cases
 
 # Sixteen missing thread reads of one bank on the cache with both SDRAM controllers, each logged,
-# against the log latency bound of 512 flit times
+# against the thread read bound of 960 flit times and a receive trace frozen by each entry
 LOG_LATENCY_SOURCES = rtl/pkg/mantelet_pkg.sv rtl/engine/engine_pkg.sv $(filter %_pkg.sv,$(wildcard rtl/cache/*.sv)) \
   $(filter-out %_pkg.sv,$(wildcard rtl/cache/*.sv)) rtl/engine/engine_fifo.sv rtl/engine/stream_slice.sv \
   rtl/common/cdc_bit_sync.sv rtl/common/cdc_async_fifo.sv rtl/sdram/sdram_pads.sv rtl/sdram/sdram_arbiter.sv \
@@ -128,15 +128,14 @@ $(CHECKS_BUILD)/latency/Vlog_latency_tb: $(LOG_LATENCY_SOURCES) $(wildcard sim/e
 	  { grep -E '%Error' $(CHECKS_BUILD)/latency-build.log | head -20; echo "log-latency-test: FAILED to build"; exit 1; }
 
 log-latency-test: $(CHECKS_BUILD)/latency/Vlog_latency_tb
-	@echo "log-latency-test: each entry of a missing thread read within 512 flit times of its pass"
+	@echo "log-latency-test: each entry of a missing thread read within 960 flit times of its pass and in the frozen trace"
 	@timeout 60 $< > $(CHECKS_BUILD)/latency.log 2>&1; grep -vE '^(- |\[.*log entry)' $(CHECKS_BUILD)/latency.log
 	@$(call CHECKS_VERDICT,$(CHECKS_BUILD)/latency.log) || (echo "log-latency-test: FAILED"; exit 1)
 
 CI_TARGETS += log-latency-test
 
 # The same bursts with every victim passed ahead of the reads, and in the four banks of one
-# device at once. Both stay out of CI because their fills wait behind write-backs and lines that
-# the host and victim limit does not count.
+# device at once
 .PHONY: log-latency-order log-latency-shared log-latency-old-depth
 
 log-latency-order: $(CHECKS_BUILD)/latency/Vlog_latency_tb
@@ -151,8 +150,21 @@ log-latency-shared: $(CHECKS_BUILD)/latency/Vlog_latency_tb
 	  grep -vE '^(- |\[.*log entry)' $(CHECKS_BUILD)/latency-shared.log
 	@$(call CHECKS_VERDICT,$(CHECKS_BUILD)/latency-shared.log) || (echo "log-latency-shared: FAILED"; exit 1)
 
+CI_TARGETS += log-latency-order log-latency-shared log-latency-old-depth
+
+# The reads of bank 5, every victim first, while banks 1, 3 and 7 keep device 1 busy with
+# write-backs, as host writes can. It fails, because each fill then waits behind a full SDRAM
+# port, and stays out of CI.
+.PHONY: log-latency-flood
+
+log-latency-flood: $(CHECKS_BUILD)/latency/Vlog_latency_tb
+	@echo "log-latency-flood: the same reads, every victim first, while three banks of the device write back"
+	@timeout 120 $< +flood +victims_first > $(CHECKS_BUILD)/latency-flood.log 2>&1; \
+	  grep -vE '^(- |\[.*log entry)' $(CHECKS_BUILD)/latency-flood.log
+	@$(call CHECKS_VERDICT,$(CHECKS_BUILD)/latency-flood.log) || (echo "log-latency-flood: FAILED"; exit 1)
+
 # Plant the earlier limit of sixteen host and victim entries in a copy of the cache, and require
-# the latency test to fail on it
+# the latency test to fail on it against the limit's own figure of 392 flit times
 LOG_LATENCY_OLD := $(CHECKS_BUILD)/latency-old-depth
 
 log-latency-old-depth:

@@ -31,6 +31,12 @@ module log_latency_tb;
 
   // Banks that run each burst at once. The four odd banks share device 1.
   int burst_banks[$] = '{BANK};
+
+  // Banks that write lines back to device 1 without pause while a burst runs, as host writes to
+  // uncached lines would
+  int flood_banks[$] = '{};
+  bit flooding = 1'b0;
+  int floods_running = 0;
   string banks_text;
   string order_text;
 
@@ -316,6 +322,34 @@ module log_latency_tb;
     end
   endtask
 
+  // Write a line into each of sixteen sets of a bank and write it back at the next round, over and
+  // over, so that the bank keeps one write-back after another at its SDRAM
+  task automatic flood_bank(input int bank);
+    int round = 0;
+    floods_running++;
+    while (flooding) begin
+      for (int k = 0; k < READS && flooding; k++) begin
+        reserve(1, bank);
+        victim_pass(line_of(k, 40 + (round + 1) % 20, bank), 6'(40 + round % 20), bank);
+        pass(thread_action(CACHE_THREAD_WRITE, k, line_of(k, 40 + (round + 1) % 20, bank)), bank);
+      end
+      round++;
+    end
+    floods_running--;
+  endtask
+
+  initial forever begin
+    wait (flooding);
+    foreach (flood_banks[i]) begin
+      automatic int bank = flood_banks[i];
+      fork
+        flood_bank(bank);
+      join_none
+    end
+    wait fork;
+    wait (!flooding);
+  end
+
   // Run the burst in every bank of the list at once and check every entry
   task automatic burst(input string name, input bit dirty_victims, input int held_high, input int write_high,
                        input int read_high);
@@ -326,6 +360,7 @@ module log_latency_tb;
     over_bound = 0;
     over_own = 0;
     burst_entry = 0;
+    flooding = flood_banks.size() > 0;
 
     foreach (burst_banks[i]) begin
       automatic int bank = burst_banks[i];
@@ -339,6 +374,8 @@ module log_latency_tb;
       @(negedge clock);
       waited++;
     end
+    flooding = 1'b0;
+    while (floods_running > 0) @(negedge clock);
     $display("[%0t ns] %s: %0d entries, worst %0d flit times after the pass (line %04x)", $time / 1000, name,
              entries - first, worst, worst_line);
     check(entries - first == reads, $sformatf("%s: each of the %0d reads logs once", name, reads));
@@ -354,7 +391,9 @@ module log_latency_tb;
   initial begin
     victims_first = $test$plusargs("victims_first");
     if ($test$plusargs("shared_device")) burst_banks = '{1, 3, 5, 7};
-    banks_text = burst_banks.size() > 1 ? "banks 1, 3, 5 and 7 at once" : $sformatf("bank %0d", BANK);
+    if ($test$plusargs("flood")) flood_banks = '{1, 3, 7};
+    banks_text = {burst_banks.size() > 1 ? "banks 1, 3, 5 and 7 at once" : $sformatf("bank %0d", BANK),
+                  flood_banks.size() > 0 ? ", banks 1, 3 and 7 writing back" : ""};
     order_text = victims_first ? ", every victim first" : "";
     repeat (10) @(negedge clock);
     reset = 1'b0;
@@ -371,8 +410,8 @@ module log_latency_tb;
 
     // Repeat at other phases of the SDRAM clock and refresh
     for (int round = 0; round < 4; round++) begin
-      $display("[%0t ns] case: sixteen reads miss on sets that hold dirty lines, round %0d%s", $time / 1000, round + 1,
-               order_text);
+      $display("[%0t ns] case: sixteen reads miss on sets of %s that hold dirty lines, round %0d%s", $time / 1000,
+               banks_text, round + 1, order_text);
       #($urandom % 100_000);
       burst($sformatf("dirty sets, round %0d", round + 1), 1'b1, 2 * round + 2, 2 * round + 3, 2 * round + 4);
     end
