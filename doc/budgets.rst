@@ -708,13 +708,54 @@ than the window allows, so they say nothing yet about the round trip.
 Log latency
 -----------
 
-The specification allows 512 flit times (6.83 µs) from a flit or a pass to
-its log entry, so that the frozen trace of 1,024 flits still holds the flit.
-An entry of a bank pass leaves the bank within the pass. A thread read is
-logged by the pattern checker once its line is back, and the cache carries
-out each bank's actions one at a time, so the entry waits for every action
-queued ahead of the read in its bank and for every line ahead of its fill at
-its SDRAM.
+The receive trace writes one entry a flit time, so the frozen window covers
+the last 1,024 flit times before the freeze takes effect. An entry of a bank
+pass or of the decoder leaves within 512 flit times (6.83 µs) of its flit. A
+thread read is logged by the pattern checker once its line is back, and the
+specification gives it 960 flit times (12.8 µs) from its pass. The rest of the
+window goes to these delays:
+
+.. list-table:: Window of a thread read's entry, flit times of 13.33 ns
+   :header-rows: 1
+   :widths: 60 12 28
+
+   * - Term
+     - Flit times
+     - Basis
+   * - The entry's bound, pass to the log's write port
+     - 960
+     - specification
+   * - ``TIME`` into ``eng_clk``: the Gray register in ``rx_clk``, two
+       synchronizer stages, two stages of decoding and a missed edge
+     - 5
+     - derived, 62 ns
+   * - The log's write port: an entry of the engine's stream in the merge
+       and another being written, four ``eng_clk`` cycles each
+     - 7
+     - derived, 89 ns
+   * - The freeze: two ``eng_clk`` registers, two synchronizer stages and a
+       missed edge in the link clock
+     - 4
+     - derived, 42 ns
+   * - The named flit's own entry
+     - 1
+     -
+   * - Total, against 1,024
+     - 977
+     -
+
+That leaves 47 flit times. The log latency bench (``make log-latency-test``
+and the runs below) drives the real crossing of ``TIME``, with every 32nd flit
+bad, and freezes one copy of the real trace at each entry. With every pass
+planted 600 counts of ``TIME`` early, a copy still held the named flit of an
+entry 1,006 flit times after its pass and lost it from 1,016, which matches
+the 1,014 that the terms above give without the log port.
+
+A thread read's entry waits for every action queued ahead of the read in its
+bank, because the cache carries out a bank's actions one at a time, and for
+every line ahead of its fill at its SDRAM. Line bits 2:1 select the SDRAM bank
+and bit 0 the device, so each cache bank has an SDRAM bank of its own, and
+the lines of the other banks of a device interleave with its lines.
 
 .. list-table:: Service times of one bank's work
    :header-rows: 1
@@ -728,6 +769,9 @@ its SDRAM.
        spacing)
      - 14.4
      - derived
+   * - One line of another bank of the device (16 to 20 cycles)
+     - 10.0 to 12.5
+     - derived
    * - A thread read that fills, with nothing else at its SDRAM
      - 27.8
      - measured, entries 27 to 28 flit times apart
@@ -738,6 +782,10 @@ its SDRAM.
        and one that the controller is serving
      - up to 9 x 14.4 = 130
      - derived
+   * - Six chunks of a host read or an owed read on the link, data alone
+       and at full snoop rate with messages waiting
+     - 6 to 18
+     - derived from the composer's patterns
 
 The measured rows come from ``make log-latency-test`` (sixteen missing reads
 in bank 5, both SDRAM controllers and device models, no other traffic). A
@@ -755,72 +803,93 @@ already under way:
 
    8 x 45.5 + 27.8 = 392 flit times
 
-This leaves 120 flit times for refresh and the log port. The limit may be
-at most (512 - 27.8) / 45.5 = 10 and must exceed the six passes in flight,
-or the room flag's threshold (``HOST_POOL`` less 7) would be negative. At 8
-the flag shows room while at most one such action is queued.
+The latency bench checks that figure in its own-victim rounds, and ``make
+log-latency-old-depth`` plants the earlier limit of sixteen and fails it. The
+limit must exceed the six passes in flight, or the room flag's threshold
+(``HOST_POOL`` less 7) would be negative. At 8 the flag shows room while at
+most one such action is queued.
 
-.. list-table:: Worst log latency of sixteen missing reads in one bank, flit times
+A read R of bank b waits for the sum, over R and every action ahead of it in
+b's queue, of that action's own time and its wait at the SDRAM:
+
+* Thread actions. The pool of 16 leaves at most 15 ahead of R, and sixteen
+  fills alone take 16 x 27.8 = 445.
+* Victims and host requests. At most eight are queued ahead of R. A dirty
+  victim adds its write-back, 14.4 ahead of the next fill. A host read adds a
+  fill and its six chunks, at most 27.8 + 18 = 46. A host write costs the
+  bank only its beats, but its line waits at the SDRAM like a write-back. The
+  eight cost at most 8 x 46 = 368.
+* Lines of the other banks of the device and host writes. Each fill can find
+  nine lines ahead at the port, 130 flit times, because a write-back or a host
+  write ends for its bank once the port has taken it, so the other banks can
+  keep the port full while b waits for its fill.
+* Owed reads. Each takes the chunk path for 6 to 18 flit times, behind the
+  owed and host reads of the other banks. They are never refused, and a bank
+  can owe one line for each of its 128 sets and one behind each queued
+  write, so no queue rule bounds them.
+
+With eight host reads ahead and nothing else at its SDRAM, R is within
+445 + 368 = 813 flit times, which leaves 147 for waits at the port over the
+whole burst, less than one line of other work ahead of each fill. With no
+host request ahead, 515 remain, about two lines of another bank ahead of each
+fill. With every term at its
+worst, 16 x (27.8 + 130) + 368 = 2,893 flit times. The 960 therefore holds
+for a bank's reads beside the other banks' reads, as the runs below show,
+but not for every mix, and the known issues list the miss.
+
+Sixteen reads in each of the four banks of one device need 64 lines of that
+SDRAM, at least 64 x 16 cycles = 8.53 µs or 640 flit times, so no order of
+the work brings the last of them within 512 flit times of passes made back to
+back while each bank's threads may reserve 16 entries. A bound for every mix
+needs the cache to overlap the fills of one bank, to serve the work of a
+device in pass order, and to keep write requests from filling the port ahead
+of fills. None of these is built.
+
+.. list-table:: Worst log latency of sixteen missing reads a bank, flit times
    :header-rows: 1
+   :widths: 46 18 18 18
 
    * - Case
-     - 16 host and victim entries (tree of 7402c57)
-     - 8 entries (tree of 65de6b2)
-   * - Empty sets, no victims
+     - Target
+     - Worst
+     - Against 960
+   * - Bank 5, empty sets
+     - ``log-latency-test``
      - 445
-     - 445
-   * - Dirty sets, each victim just ahead of its read, four rounds
-     - 527, 526, 530, 531
-     - 137, 136, 137, 141
-   * - Dirty sets, every victim ahead of the reads (``make
-       log-latency-order``), four rounds
-     - 620 to 621 (old limit planted by hand)
-     - 522 to 523
-   * - Banks 1, 3, 5 and 7 at once, all on device 1 (``make
-       log-latency-shared``), empty sets
-     - not run
+     - passes
+   * - Bank 5, dirty sets, each victim just ahead of its read, four rounds
+     - ``log-latency-test``
+     - 136 to 137
+     - passes, and within 392
+   * - Bank 5, dirty sets, every victim first, four rounds
+     - ``log-latency-order``
+     - 517 to 518
+     - passes
+   * - Banks 1, 3, 5 and 7 at once, all on device 1, empty sets
+     - ``log-latency-shared``
      - 646
+     - passes
    * - The same four banks, dirty sets, each victim just ahead of its read
-     - not run
+     - ``log-latency-shared``
      - 318 to 319
-   * - The same four banks, every victim first (both switches, run by hand)
-     - not run
-     - 744 to 754
+     - passes
+   * - The same four banks, every victim first
+     - ``log-latency-shared``
+     - 740 to 749
+     - passes
+   * - Bank 5, empty sets, banks 1, 3 and 7 writing back without pause
+     - ``log-latency-flood``
+     - 821
+     - passes
+   * - Bank 5, dirty sets, every victim first, banks 1, 3 and 7 writing back
+     - ``log-latency-flood``
+     - 1,176 to 1,213
+     - fails, the named flit outside the window
 
-The limit does not cut the line rate. The cache's smoke test measured 673.0
-MB/s at the SDRAM ports with it, against 656.1 MB/s before, and the cache's
-unit test 956 MB/s of mixed traffic, against 937 MB/s in the run record of
-the cache queues.
-
-The limit bounds only the case in which each read follows its own victim,
-and with the SDRAMs serving that bank alone. These waits are not bounded by
-it:
-
-* Fills whose victims ran well ahead of them. The arbiter picks victim
-  passes before thread operations, so under snoop load a bank can pass
-  several victims before any of their reads. Sixteen fills alone take 445
-  flit times, so four write-backs still at the SDRAM ahead of them take the
-  last read past 512, as the last row shows.
-* Lines of the other three banks of the device and host writes. Each fill
-  can find nine lines ahead at its SDRAM, and sixteen reads in each of the
-  four banks of one device already take 646 flit times with no victim at
-  all. The four banks' lines lie in four SDRAM banks there, so they take 16
-  cycles each rather than 23. The host's eight credits carry
-  about 8.4 million lines a second (design review DR-62), more than the 5.2
-  million that one device serves in the pattern above, so host writes aimed
-  at one device can keep it that full. A fill then takes 27.8 + 130 = 158
-  flit times.
-* Host reads, whose six chunks leave at the link's rate, and owed reads,
-  which are never refused.
-
-With every wait counted, only three SDRAM actions of a bank, the read's own
-included, fit in 512 flit times (3 x 158 = 474). Sixteen thread entries
-cannot be cut to three, because the threads' room flag must leave room for
-the eight reservations of the three cycles of picks that it has not yet
-seen, so the pool is at least eight. A
-bound for every case therefore needs the threads to take their reservations
-fewer at a time, with a pool of three, and that is not built. The known
-issues list the miss.
+The figures are from the runs of the log latency record. The limit does not
+cut the line rate. The cache's smoke test measured 673.0 MB/s at the SDRAM
+ports with it, against 656.1 MB/s before, and the cache's unit test 956 MB/s
+of mixed traffic, against 937 MB/s in the run record of the cache queues.
 
 External interfaces
 -------------------

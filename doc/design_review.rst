@@ -742,20 +742,31 @@ Findings
        can reach the log about 1,280 flit times after its ``GO``, outside
        the frozen window.
      - moderate
-     - In part. The cache queues at most eight host requests and victim
-       passes of a bank, those in flight included, so a read that follows
-       its own victim waits behind at most eight write-backs and their reads
-       (392 flit times derived). Fills whose victims ran ahead, lines of
-       other banks or host writes at the same SDRAM, host reads and owed
-       reads are not bounded by it. Every wait counted allows three SDRAM
-       actions of a bank, below the threads' pool of sixteen. The budgets
-       derive both. In the specification, and the row stays open.
+     - In part. A thread read's entry now has its own bound of 960 flit
+       times from its pass, derived from the trace window less the
+       crossings of ``TIME`` and of the freeze and the log's write port
+       (977 of 1,024). Sixteen reads in each bank of one device need at
+       least 640 flit times of that SDRAM, so 512 cannot hold for them by
+       any order of the work. The cache still queues at most eight host
+       requests and victim passes of a bank, which keeps a read that follows
+       its own victim within 392 flit times. A bank whose every victim
+       passed first, beside other banks or host writes that keep its SDRAM
+       port full, and a read behind many owed reads are not bounded. A
+       bound for every mix needs overlapped fills of a bank and pass order
+       per device, not built. In the specification and the budgets, and the
+       row stays open.
      - ``make log-latency-test`` (in CI): 445 flit times on empty sets and
-       136 to 141 behind dirty victims, passes. ``make
-       log-latency-old-depth``: the old limit of sixteen gives 526 to 531
-       and is caught. Outside CI and failing: ``make log-latency-order``,
-       every victim ahead of the reads, 522 to 523, and ``make
-       log-latency-shared``, sixteen reads in each bank of one device, 646.
+       136 to 137 behind each own victim, within 392, and every entry's flit
+       in a copy of the receive trace frozen by that entry. ``make
+       log-latency-order`` (in CI): every victim first, 517 to 518.
+       ``make log-latency-shared`` (in CI): banks 1, 3, 5 and 7 at once, 646
+       on empty sets, 318 to 319 behind own victims and 740 to 749 with
+       every victim first. ``make log-latency-old-depth`` (in CI): the old
+       limit of sixteen gives 526 to 531 and is caught against 392. ``make
+       log-latency-flood`` (outside CI, fails): bank 5 with every victim
+       first while banks 1, 3 and 7 write back, 1,176 to 1,213, the flit
+       missing from the frozen trace. With the pass times planted 600
+       counts early the trace check fails on 26 of 64 entries. All ran.
    * - DR-62
      - Eight host-request credits over a loop of about 0.95 µs (the
        acknowledge round trip and the pass) carry at most about 8.4 million

@@ -1209,12 +1209,27 @@ set, and the index counts the flits sent since the card reset. Both traces
 freeze when the first entry after a log clear is written, or on command. An
 entry that a bank pass or the decoder logs reaches the log at most 512 flit
 times after its flit, so the frozen window of 1,024 flits holds the flit that
-caused it. A thread read's entry waits for its line behind every earlier
-action of its bank's cache queue. The limit of eight host requests and
-victim passes keeps it within 512 flit times of the pass while each read
-follows its own victim pass. Fills whose victims ran ahead of them, and
-lines of other banks or of host writes at the same SDRAM, can make it later
-(design review DR-61, 754 flit times in the worst case tested).
+caused it.
+
+A thread read's entry is logged by the pattern checker once the line is back,
+and it must reach the log at most 960 flit times after the read's pass. The
+flit that such an entry names is the good flit whose arrival time equals the
+entry's ``TIME``. The 64 flit times between the bound and the
+window cover the crossing of ``TIME`` into ``eng_clk``, the crossing of the
+freeze into the link clock and the log's write port, which the budgets derive
+(Mantelet budgets, Log latency), so the frozen window holds that flit. A flit
+with a bad CRC takes a trace entry but no count of ``TIME``, and the bound
+counts flit times, so such a flit costs the window and the bound alike.
+
+The entry waits for its line behind every earlier action of its bank's cache
+queue and behind every line ahead of its fill at its SDRAM. The limit of eight
+host requests and victim passes keeps it within 392 flit times of the pass
+while each read follows its own victim pass. Victims passed ahead of their
+reads and the lines of the other banks of the device stay within 960 flit
+times as far as tested. A bank whose every victim passed first, beside other
+banks or host writes that keep its SDRAM's port full, can take longer, and so
+can a read queued behind many owed reads (design review DR-61, 1,213 flit
+times measured).
 
 Inside the engine, the queues, the bank passes and the log collector carry
 only bits 11:0 of a flit index or of ``TIME``. The engine rebuilds word 2 of

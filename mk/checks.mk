@@ -149,6 +149,10 @@ log-latency-shared: $(CHECKS_BUILD)/latency/Vlog_latency_tb
 	@timeout 60 $< +shared_device > $(CHECKS_BUILD)/latency-shared.log 2>&1; \
 	  grep -vE '^(- |\[.*log entry)' $(CHECKS_BUILD)/latency-shared.log
 	@$(call CHECKS_VERDICT,$(CHECKS_BUILD)/latency-shared.log) || (echo "log-latency-shared: FAILED"; exit 1)
+	@echo "log-latency-shared: the same with every victim first"
+	@timeout 60 $< +shared_device +victims_first > $(CHECKS_BUILD)/latency-shared-order.log 2>&1; \
+	  grep -vE '^(- |\[.*log entry)' $(CHECKS_BUILD)/latency-shared-order.log
+	@$(call CHECKS_VERDICT,$(CHECKS_BUILD)/latency-shared-order.log) || (echo "log-latency-shared: FAILED"; exit 1)
 
 CI_TARGETS += log-latency-order log-latency-shared log-latency-old-depth
 

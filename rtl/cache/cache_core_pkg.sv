@@ -9,7 +9,7 @@ package cache_core_pkg;
 
   // Host requests and victim passes of one bank, those in flight included. A thread read that
   // follows its own victim then waits behind at most this many write-backs and their reads, which
-  // keeps its log entry within 512 flit times of its pass. It must exceed HOST_MARGIN, because the
+  // keeps its log entry within 392 flit times of its pass. It must exceed HOST_MARGIN, because the
   // room flag rises at HOST_POOL - HOST_MARGIN - 1 entries or fewer.
   localparam int HOST_POOL = 8;
 
