@@ -762,7 +762,7 @@ Findings
        ``make log-latency-shared`` (in CI): banks 1, 3, 5 and 7 at once, 646
        on empty sets, 318 to 319 behind own victims and 740 to 749 with
        every victim first. ``make log-latency-old-depth`` (in CI): the old
-       limit of sixteen gives 526 to 531 and is caught against 392. ``make
+       limit of sixteen gives 526 to 527 and is caught against 392. ``make
        log-latency-flood`` (outside CI, fails): bank 5 with every victim
        first while banks 1, 3 and 7 write back, 1,176 to 1,213, the flit
        missing from the frozen trace. With the pass times planted 600
