@@ -58,6 +58,21 @@ tb-injection: $(TB_BUILD)/rtl/mantelet_tb
 	  --report $(TB_BUILD)/tb-injection.md; echo $$? > $(TB_BUILD)/tb-injection.status) 2>&1 | tee $(TB_BUILD)/tb-injection.log
 	exit $$(cat $(TB_BUILD)/tb-injection.status)
 
+# The link reset with every unit running, and its answer drain, on six seeds. A seed fails when
+# either test fails and is not a listed miss, or when a listed miss passes.
+TB_RETRAIN_SEEDS ?= 1 2 3 4 5 6
+.PHONY: tb-retrain-seeds
+tb-retrain-seeds: $(TB_BUILD)/rtl/mantelet_tb
+	rm -f $(TB_BUILD)/tb-retrain.failed
+	for seed in $(TB_RETRAIN_SEEDS); do \
+	  echo "tb-retrain-seeds: seed $$seed"; \
+	  $< --suite short --only "reset_link_busy retrain_drain" --seed $$seed --units "$(TB_UNITS)" --known $(TB_KNOWN) \
+	    --report $(TB_BUILD)/tb-retrain-$$seed.md > $(TB_BUILD)/tb-retrain-$$seed.log 2>&1 \
+	    || echo $$seed >> $(TB_BUILD)/tb-retrain.failed; \
+	  grep -E '^\[.*\] (PASS|FAIL)|(clean|marked) snoop:|after the retrain|    FAIL' $(TB_BUILD)/tb-retrain-$$seed.log; \
+	done
+	if [ -s $(TB_BUILD)/tb-retrain.failed ]; then echo "tb-retrain-seeds: failed on seeds" $$(cat $(TB_BUILD)/tb-retrain.failed); exit 1; fi
+
 # Line coverage of the RTL over the short suite
 TB_COVERAGE_TARGET ?= 90
 $(TB_BUILD)/coverage/mantelet_tb: $(TB_RTL) $(TB_PRIMITIVES) $(TB_BOARD) $(TB_SOURCES) $(TB_HEADERS) tb/harness/public.vlt

@@ -148,6 +148,26 @@ class VerilatedCard : public Device {
     probes.tx_next_sequence = CARD(link__DOT__transmit__DOT__next_sequence);
     probes.tx_acknowledged = CARD(link__DOT__transmit__DOT__acknowledged);
 
+    // composer choices and the answers that its head queue takes from the crossing
+    probes.composer = true;
+    Probes::Composer& composer = probes.composer_state;
+    composer.reset = CARD(link__DOT__transmit__DOT__answer_reset);
+    composer.arrival_valid = CARD(link__DOT__transmit__DOT__answer_fifo_valid);
+    composer.arrival_ready = CARD(link__DOT__transmit__DOT__answer_fifo_ready);
+    composer.arrival_line = uint16_t(uint64_t(CARD(link__DOT__transmit__DOT__answer_fifo_data)) >> 16);
+    composer.pop = CARD(link__DOT__transmit__DOT__answer_pop);
+    composer.answer_one = CARD(link__DOT__transmit__DOT__answer_one);
+    composer.answer_two = CARD(link__DOT__transmit__DOT__answer_two);
+    composer.chunk_one = CARD(link__DOT__transmit__DOT__chunk_one);
+    composer.ready_one = CARD(link__DOT__transmit__DOT__ready_one);
+    composer.last_answer = CARD(link__DOT__transmit__DOT__last_new_answer);
+    composer.turn_data_last = CARD(link__DOT__transmit__DOT__turn_data_last);
+    composer.messages_data_last = CARD(link__DOT__transmit__DOT__messages_data_last);
+    composer.rule = CARD(link__DOT__transmit__DOT__decided_rule);
+    composer.data = CARD(link__DOT__transmit__DOT__decided_data);
+    composer.slot0 = CARD(link__DOT__transmit__DOT__decided_slot0);
+    composer.slot1 = CARD(link__DOT__transmit__DOT__decided_slot1);
+
     // queues behind the flit port
     probes.queues = true;
     probes.queues_have_room = CARD(engine__DOT__core__DOT__decoder__DOT__queues_have_room);

@@ -58,6 +58,9 @@ class HostBridge {
   std::function<void(const mantelet::Message&)> on_message;   // outbound slots the host took
   std::function<void(mantelet::u128)> on_chunk;               // outbound chunk bodies the host took
   std::function<void(bool)> set_clock;                        // forwarded clock of the next flit time
+  // may fill the free slots of each new flit that the host model composes, or make a message
+  // flit where it has none, and returns true when the flit is to be sent
+  std::function<bool(mantelet::Flit&, bool)> fill_slots;
 
   explicit HostBridge(const mantelet::HostSettings& settings) : settings_(settings) {
     card_reset();
@@ -81,7 +84,9 @@ class HostBridge {
         scripted_.pop_front();
         return true;
       }
-      return original(flit);
+      bool filled = original(flit);
+      if (fill_slots && fill_slots(flit, filled)) return true;
+      return filled;
     };
     host_errors_seen_ = 0;
     sent_new_.clear();

@@ -58,6 +58,14 @@ struct Probes {
   bool transmit = false;                      // the transmit link's sequence state can be read
   uint8_t tx_clk = 0, tx_boundary = 0, tx_new_sent = 0, tx_window_full = 0, tx_decided = 0;
   uint8_t tx_next_sequence = 0, tx_acknowledged = 0;
+  bool composer = false;                      // the composer's choices and answer arrivals can be read
+  struct Composer {
+    uint8_t reset = 0, arrival_valid = 0, arrival_ready = 0, pop = 0;
+    uint16_t arrival_line = 0;
+    uint8_t answer_one = 0, answer_two = 0, chunk_one = 0, ready_one = 0;
+    uint8_t last_answer = 0, turn_data_last = 0, messages_data_last = 0;
+    uint8_t rule = 0, data = 0, slot0 = 0, slot1 = 0;
+  } composer_state;
   bool queues = false;                        // the queues behind the flit port can be read
   uint8_t queues_have_room = 0, decode = 0, conflict = 0, sweep_phase = 0, log_held = 0;
   uint8_t snoop_room[8] = {}, response_room[8] = {};   // as the decoder counts them

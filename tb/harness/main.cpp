@@ -126,7 +126,8 @@ int main(int argc, char** argv) {
       continue;
     }
     bool ok = context.failures.empty();
-    bool listed = known.count(test.name) > 0;
+    // An entry named test@suite lists the test in that suite alone
+    bool listed = known.count(test.name) > 0 || known.count(test.name + "@" + suite) > 0;
     if (ok) {
       ++passed;
       std::printf("[%s] PASS in %.1f s\n", test.name.c_str(), seconds);

@@ -43,6 +43,7 @@ class Monitor {
   std::function<void(const uint32_t*)> on_accepted;             // each accepted-flit word
   std::function<void(unsigned, const uint32_t*)> on_pass;        // each bank pass in stage M
   std::function<void(unsigned, unsigned)> on_request_sent;       // tag and TIME of a request leaving
+  std::function<void(const Probes&, Time)> on_tx_edge;           // each rising tx_clk, values before it
   uint64_t log_arrivals = 0;
 
   void observe(Device& device, const Pins& pins, Time time, uint8_t usb_rd_n, uint8_t usb_oe_n) {
@@ -85,6 +86,8 @@ class Monitor {
       }
       if (on_new_flit) on_new_flit(time, sequence, acknowledged);
     }
+
+    if (now.transmit && now.tx_clk && !before.tx_clk && on_tx_edge && !before.card_reset) on_tx_edge(before, time);
 
     // The choice is made in the cycle before the boundary from the window flag of that cycle
     if (now.transmit && now.tx_clk && !before.tx_clk) {

@@ -55,3 +55,20 @@ public_flat_rd -module "state_bank" -var "log_credit"
 public_flat_rd -module "cache_bank_queue" -var "others"
 public_flat_rd -module "cache_bank_queue" -var "reserved"
 public_flat_rd -module "cache_fifo" -var "count"
+// Composer choices and the answers that reach it, for the answer turn count
+public_flat_rd -module "link_transmit" -var "answer_reset"
+public_flat_rd -module "link_transmit" -var "answer_fifo_valid"
+public_flat_rd -module "link_transmit" -var "answer_fifo_ready"
+public_flat_rd -module "link_transmit" -var "answer_fifo_data"
+public_flat_rd -module "link_transmit" -var "answer_pop"
+public_flat_rd -module "link_transmit" -var "answer_one"
+public_flat_rd -module "link_transmit" -var "answer_two"
+public_flat_rd -module "link_transmit" -var "chunk_one"
+public_flat_rd -module "link_transmit" -var "ready_one"
+public_flat_rd -module "link_transmit" -var "last_new_answer"
+public_flat_rd -module "link_transmit" -var "turn_data_last"
+public_flat_rd -module "link_transmit" -var "messages_data_last"
+public_flat_rd -module "link_transmit" -var "decided_rule"
+public_flat_rd -module "link_transmit" -var "decided_data"
+public_flat_rd -module "link_transmit" -var "decided_slot0"
+public_flat_rd -module "link_transmit" -var "decided_slot1"

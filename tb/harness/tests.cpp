@@ -4,6 +4,7 @@
 #include <cstring>
 #include <memory>
 
+#include "composer_watch.h"
 #include "oracle.h"
 #include "port_watch.h"
 #include "runner.h"
@@ -150,6 +151,13 @@ class Card {
   }
 
   HostBridge& host() { return bench->host; }
+
+  // follow every answer through the composer from now on
+  ComposerWatch composer;
+  void watch_composer() {
+    bench->monitor.on_tx_edge = [this](const Probes& before, Time when) { composer.observe(before, when); };
+    bench->monitor.on_answer = [this](Time) { composer.engine_answer(); };
+  }
 
   // wait for lock, reset release and training, then for STATUS to show the engine ready
   double settle_ns = 0;
@@ -650,8 +658,10 @@ Register snoop_stream("snoop_stream", {"short", "full"}, "top link engine", [](T
 // answers never wait behind data or other messages
 //
 // Snoops run at one a flit twice: alone, and beside host reads and writes and the eight threads,
-// so that the composer's completion, chunk and device-request queues are never empty. A turn
-// lets an answer wait one flit at most, so the worst clean latency may grow by one flit time.
+// so that the composer's completion, chunk and device-request queues are never empty. The second
+// run counts for every answer the composer turns that it waited, and a turn lets an answer wait
+// one flit at most. The worst latency of each run is printed beside it for the run records, but
+// not judged, because the two runs differ in lane phase by more than the check could allow.
 Register answers_first("dr1_answers_first", {"short", "full"}, "top link engine cache threads", [](TestContext& context) {
   double length = context.full() ? 200000 : 20000;
   double alone = 0;
@@ -667,6 +677,11 @@ Register answers_first("dr1_answers_first", {"short", "full"}, "top link engine 
 
   Card card(context, thread_options(context, 40));
   if (!card.bring_up()) return;
+  if (!card.bench->monitor.now.composer) {
+    context.fail("the composer's choices cannot be read on this card, so no turn was counted");
+    return;
+  }
+  card.watch_composer();
   context.progress("phase 2: snoops beside host memory traffic and the threads for %.0f us", length / 1000);
   card.start_threads(thread_plan(context.seed, 2047));
   card.snoop_for(length);
@@ -675,15 +690,24 @@ Register answers_first("dr1_answers_first", {"short", "full"}, "top link engine 
   card.drain(200000);
   LatencySummary summary = card.latency("with the other queues busy");
   card.summary_figures(summary);
+  answer_turns(context, card.composer, card.host().done, "beside the other queues");
+
+  // the comparison of the two runs, for the record only
   context.figure("latency worst, snoops alone", alone, "ns");
-  context.check(summary.clean_worst <= alone + kFlitTime / 1000,
-                "answers waited behind other traffic: worst %.1f ns against %.1f ns alone", summary.clean_worst, alone);
+  context.progress("worst %.2f ns beside the traffic against %.2f ns alone: %.2f ns apart, one flit is %.2f ns "
+                   "(printed, not judged)",
+                   summary.clean_worst, alone, summary.clean_worst - alone, kFlitTime / 1000);
   const mantelet::HostStats& host = card.host().host().stats();
   context.progress("host: %llu reads, %llu writes, %llu device requests served, %llu lines received",
                    (unsigned long long)host.reads, (unsigned long long)host.writes,
                    (unsigned long long)host.device_requests, (unsigned long long)host.lines_received);
+  context.progress("composer: %llu new flits, %llu with a chunk, %llu with messages", 
+                   (unsigned long long)card.composer.new_flits, (unsigned long long)card.composer.chunk_flits,
+                   (unsigned long long)card.composer.message_flits);
   context.check(host.lines_received > 0, "no line left the card");
   context.check(host.device_requests > 0, "no device request left the card");
+  context.check(card.composer.chunk_flits > 0 && card.composer.message_flits > 0,
+                "the composer sent no chunk or no message, so no turn was tested");
   card.check_log_and_counters(true);
   card.finish();
 });
@@ -1198,9 +1222,16 @@ Register log_overflow("log_overflow_clear", {"short", "full"}, "top link engine"
 //
 // With busy set, the eight threads, host reads and writes over the threads' lines, the device cache
 // and both SDRAMs carry traffic beside the snoops up to the reset and again after it.
-void reset_case(TestContext& context, int bit, const char* name, bool busy = false) {
+void reset_case(TestContext& context, int bit, const char* name, bool busy = false, DrainChecks drain = {}) {
   Card card(context, busy ? thread_options(context, 40) : default_options(context));
   if (!card.bring_up()) return;
+
+  // follow the answers through the composer across a link reset
+  bool retrain = busy && bit == 1;
+  if (retrain) {
+    card.watch_composer();
+    card.composer.keep_times = true;
+  }
   HostBridge& host = card.host();
   Card::ThreadPlan plan = thread_plan(context.seed, 2047);
   double busy_ns = context.full() ? 100000 : 40000;
@@ -1419,6 +1450,10 @@ void reset_case(TestContext& context, int bit, const char* name, bool busy = fal
   }
   LatencySummary summary = card.latency(name);
   card.summary_figures(summary);
+  if (retrain) {
+    answer_turns(context, card.composer, host.done, "across the link reset", -1);
+    check_drains(context, card.composer, requested, "link reset", drain);
+  }
   card.check_log_and_counters(true);
   card.finish();
 }
@@ -1432,7 +1467,12 @@ Register reset_usb("reset_usb", {"short", "full"}, "top link engine", [](TestCon
 // each reset again with every unit running
 const char* kEveryUnit = "top link engine sdram cache threads";
 Register reset_card_busy("reset_card_busy", {"short", "full"}, kEveryUnit, [](TestContext& c) { reset_case(c, 0, "card", true); });
-Register reset_link_busy("reset_link_busy", {"short", "full"}, kEveryUnit, [](TestContext& c) { reset_case(c, 1, "link", true); });
+Register reset_link_busy("reset_link_busy", {"short", "full"}, kEveryUnit,
+                         [](TestContext& c) { reset_case(c, 1, "link", true, DrainChecks{false, true}); });
+
+// the link reset again, with the answer backlog drained at two answers a flit
+Register retrain_drain("retrain_drain", {"short", "full"}, kEveryUnit,
+                       [](TestContext& c) { reset_case(c, 1, "link", true, DrainChecks{true, true}); });
 Register reset_engine_busy("reset_engine_busy", {"short", "full"}, kEveryUnit,
                            [](TestContext& c) { reset_case(c, 2, "engine", true); });
 Register reset_sdram_busy("reset_sdram_busy", {"short", "full"}, kEveryUnit,

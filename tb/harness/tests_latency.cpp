@@ -8,6 +8,7 @@
 #include <string>
 #include <vector>
 
+#include "composer_watch.h"
 #include "oracle.h"
 #include "port_watch.h"
 #include "runner.h"
@@ -18,7 +19,7 @@ namespace {
 
 constexpr int kControl = 0x0002, kStatus = 0x0004, kSeed = 0x0008, kMix = 0x0010, kLines = 0x0018;
 constexpr int kRxCrcErrors = 0x0022, kLinkResets = 0x0025, kSnoops = 0x0026, kSnoopLatencyMax = 0x0027;
-constexpr int kViolations = 0x0030, kLogCount = 0x0040, kLogLost = 0x0041;
+constexpr int kViolations = 0x0030, kLogCount = 0x0040, kLogLost = 0x0041, kLogPop = 0x0042;
 constexpr unsigned kPassVictim = 6, kPassRead = 7, kPassWrite = 8, kPassFlip = 9;
 
 // one CRC error each way every 50 us, and two forwarded-clock losses of 1.5 us between them
@@ -51,6 +52,7 @@ class LatencyCard {
   std::array<uint64_t, 16> passes = {};
   std::vector<Split> splits;   // one for each answered snoop, in the bridge's order
   PortWatch port_watch;        // why the decoder held its flit port, cycle by cycle
+  ComposerWatch composer;      // every answer's turns at the composer, where it can be read
 
   LatencyCard(TestContext& owner, uint32_t seed, bool busy = true) : context(owner) {
     BenchOptions options;
@@ -92,6 +94,11 @@ class LatencyCard {
         if (kind <= 2) at_pass_[uint16_t((field(words, 112, 100) << 3) | bank)].push_back(bench->kernel.now);
         agent.bank_pass(bank, words);
       };
+    }
+    if (probes.composer) {
+      composer.keep_times = true;
+      bench->monitor.on_tx_edge = [this](const Probes& before, Time when) { composer.observe(before, when); };
+      bench->monitor.on_answer = [this](Time) { composer.engine_answer(); };
     }
     bench->on_pins = [this](const Pins&, Time when) {
       const Probes& now = bench->monitor.now;
@@ -353,6 +360,8 @@ Register latency_faults("latency_faults", {"full"}, "top link engine sdram cache
   context.check((resets & 0x0FFFFFFF) >= (resets_before & 0x0FFFFFFF) + 2, "LINK_RESETS rose by %u, 2 clock losses",
                 (resets - resets_before) & 0x0FFFFFFF);
   latency_figures(context, card);
+  answer_turns(context, card.composer, bridge.done, "across the link faults", -1);
+  check_drains(context, card.composer, 0, "link faults", DrainChecks{false, true});
   card.port_watch.report(context);
   card.check_clean(bridge.stats.inbound_corrupted);
   card.finish();
@@ -405,6 +414,130 @@ Register latency_log_burst("latency_log_burst", {"full"}, "top link engine", [](
   uint32_t logged = card.read(kViolations + 8, "VIOLATIONS");
   card.agent.check_register(unsigned(kViolations + 8), logged);
   context.check(logged == sent, "VIOLATIONS[8] = %u, %u reserved opcodes sent", logged, sent);
+  card.finish();
+});
+
+// The entries that the log keeps and those that it counts as lost, as the agent model keeps
+// them. The keep rule lives in the model alone, so the test follows any change to it.
+struct LogExpectation {
+  uint64_t waiting = 0, lost = 0;
+};
+LogExpectation expected_log(AgentCheck& agent) {
+  LogExpectation expected;
+  expected.waiting = agent.model().log_waiting();
+  expected.lost = agent.model().log_lost();
+  return expected;
+}
+
+// A sustained burst of host violations beside snoops at one a flit: for 1,200 inbound flits every
+// free message slot carries a reserved opcode, which the decoder logs itself. No clean snoop may
+// wait for the log, every violation is counted in its class, and the log keeps and loses exactly
+// the entries that the model keeps and loses.
+constexpr unsigned kSustainedFlits = 1200;
+
+Register log_burst_sustained("log_burst_sustained", {"full"}, "top link engine", [](TestContext& context) {
+  LatencyCard card(context, context.seed, false);
+  if (!card.bring_up()) return;
+  HostBridge& bridge = card.bridge();
+  bridge.set_traffic(true);
+  card.bench->run_for_ns(10000);
+
+  // fill the free slots of every flit that the host model composes
+  unsigned flits = 0, with_snoop = 0;
+  uint64_t injected = 0;
+  bridge.fill_slots = [&](mantelet::Flit& flit, bool filled) {
+    if (flits >= kSustainedFlits || (filled && flit.type != mantelet::FLIT_MSG)) return false;
+    if (!filled) {
+      flit = mantelet::Flit();
+      flit.type = mantelet::FLIT_MSG;
+    }
+    bool snoop = false;
+    for (unsigned slot = 0; slot < 2; ++slot) {
+      mantelet::Message message = flit.slot(slot);
+      if (message.opcode) {
+        snoop = snoop || (message.opcode >= mantelet::OP_SNP_DATA && message.opcode <= mantelet::OP_SNP_CUR);
+        continue;
+      }
+      message.opcode = 8 + unsigned(injected % 8);
+      message.line = uint16_t(0x8000 | (injected & 0x3FFF));
+      flit.set_slot(slot, message);
+      ++injected;
+    }
+    ++flits;
+    with_snoop += snoop;
+    return true;
+  };
+  size_t from = bridge.done.size();
+  Time started = card.bench->kernel.now;
+  context.progress("burst of %u flits with a reserved opcode in every free slot from %.1f us", kSustainedFlits,
+                   card.bench->now_ns() / 1000);
+  bool sent = card.bench->run_until_true([&] { return flits >= kSustainedFlits; }, 100000, 1000);
+  bridge.fill_slots = nullptr;
+  context.check(sent, "only %u burst flits composed in 100 us", flits);
+  Time ended = card.bench->kernel.now;
+  context.progress("burst ended at %.1f us: %u flits, %u with a snoop, %llu reserved opcodes", ended / 1e6, flits,
+                   with_snoop, (unsigned long long)injected);
+  context.figure("burst flits", flits, "");
+  context.figure("burst flits with a snoop", with_snoop, "");
+  context.figure("reserved opcodes injected", double(injected), "");
+  context.check(with_snoop >= kSustainedFlits * 95 / 100, "only %u of %u burst flits carried a snoop", with_snoop,
+                flits);
+  card.bench->run_for_ns(10000);
+  card.drain();
+  card.bench->run_for_ns(20000);
+
+  // every clean snoop sent during the burst or in the 10 us after it
+  double worst = 0;
+  unsigned over = 0, clean = 0;
+  for (size_t i = from; i < bridge.done.size(); ++i) {
+    const SnoopRecord& record = bridge.done[i];
+    if (record.marked || record.first_start < started || record.first_start > ended + 10000000) continue;
+    ++clean;
+    worst = std::max(worst, record.raw);
+    over += record.raw > kLatencyBound;
+  }
+  context.progress("%u clean snoops during the burst and 10 us after it: worst %.1f ns, %u over the bound", clean,
+                   worst, over);
+  context.figure("clean worst during the burst", worst, "ns");
+  latency_figures(context, card);
+  card.port_watch.report(context);
+
+  // class counters, and the entries kept and lost, against the model
+  uint64_t counted = 0;
+  for (int code = 1; code <= 8; ++code) {
+    uint32_t value = card.read(kViolations + code, "VIOLATIONS");
+    card.agent.check_register(unsigned(kViolations + code), value);
+    counted += value;
+    if (code == 8) context.check(value == injected, "VIOLATIONS[8] = %u, %llu reserved opcodes sent", value,
+                                 (unsigned long long)injected);
+    else context.check(value == 0, "VIOLATIONS[%d] = %u, none injected", code, value);
+  }
+  uint32_t waiting = card.read(kLogCount, "LOG_COUNT");
+  uint32_t lost = card.read(kLogLost, "LOG_LOST");
+  LogExpectation expected = expected_log(card.agent);
+  context.progress("LOG_COUNT %u and LOG_LOST %u, the model keeps %llu and loses %llu, %llu violations counted", waiting,
+                   lost, (unsigned long long)expected.waiting, (unsigned long long)expected.lost,
+                   (unsigned long long)counted);
+  context.figure("LOG_COUNT", waiting, "");
+  context.figure("LOG_LOST", lost, "");
+  context.check(waiting == expected.waiting && lost == expected.lost,
+                "LOG_COUNT %u and LOG_LOST %u, the model keeps %llu and loses %llu", waiting, lost,
+                (unsigned long long)expected.waiting, (unsigned long long)expected.lost);
+  context.check(uint64_t(waiting) + lost == injected, "LOG_COUNT %u plus LOG_LOST %u, %llu violations sent", waiting,
+                lost, (unsigned long long)injected);
+
+  // pop every kept entry, each compared with the model's
+  context.progress("popping %u entries", waiting);
+  for (uint32_t entry = 0; entry < waiting; ++entry) {
+    uint32_t words[3];
+    for (int word = 0; word < 3; ++word) words[word] = card.read(kLogPop, "LOG_POP");
+    card.agent.popped(words[0], words[1], words[2]);
+    if (entry == 0 || entry + 1 == waiting)
+      context.progress("  entry %u: class %u opcode %u line %04x index %u", entry, words[0] >> 28,
+                       (words[0] >> 20) & 15, words[1] >> 16, words[2]);
+  }
+  uint32_t left = card.read(kLogCount, "LOG_COUNT");
+  context.check(left == 0, "LOG_COUNT %u after every entry was popped", left);
   card.finish();
 });
 
