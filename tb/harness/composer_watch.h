@@ -29,6 +29,7 @@ struct ComposerFlit {
   unsigned waiting = 0;          // answers at the composer when the flit was chosen
   bool chunk_waiting = false, message_waiting = false, after_answer = false;
   bool turn_data_last = false, messages_data_last = false;
+  bool before_arrival = false;   // chosen before the answer that lists it arrived
 
   std::string text() const {
     static const char* sends[] = {"IDLE", "training", "RESUME", "REPLAY request", "replayed", "new", "?", "?"};
@@ -40,9 +41,10 @@ struct ComposerFlit {
       return buffer;
     }
     std::snprintf(buffer, sizeof buffer,
-                  "%.2f ns: new flit by rule %s carrying %u answers, %u messages%s; chosen with %u answers waiting, "
+                  "%.2f ns: new flit by rule %s carrying %u answers, %u messages%s; chosen %swith %u answers waiting, "
                   "chunk %s, message %s, previous new flit %s an answer, last turn %s, last data-or-message choice %s",
-                  when / 1000.0, rules[rule & 7], answers, messages, data ? ", one chunk" : "", waiting,
+                  when / 1000.0, rules[rule & 7], answers, messages, data ? ", one chunk" : "",
+                  before_arrival ? "before the answer arrived " : "", waiting,
                   chunk_waiting ? "waiting" : "not waiting", message_waiting ? "ready" : "not ready",
                   after_answer ? "carried" : "did not carry", turn_data_last ? "data" : "messages",
                   messages_data_last ? "data" : "messages");
@@ -85,6 +87,7 @@ class ComposerWatch {
     Time resumed = 0, drained = 0;
     uint64_t backlog = 0, flits = 0, carried = 0;
     bool done = false;
+    std::vector<ComposerFlit> sent;   // the new flits of the drain, up to 32
   };
   std::vector<Drain> drains;
   uint64_t engine_answers = 0;
@@ -165,6 +168,13 @@ class ComposerWatch {
     flit.send = before.tx_decided;
     bool fresh = before.tx_new_sent && flit.send == kSendNew;
     unsigned taken = fresh ? composer.pop : 0;
+    if (fresh) {
+      flit.rule = composer.rule;
+      flit.answers = taken;
+      flit.data = composer.data;
+      flit.messages = unsigned((composer.slot0 >> 1) & 1) + unsigned((composer.slot0 >> 2) & 1);
+      for (unsigned bit = 1; bit <= 4; ++bit) flit.messages += (composer.slot1 >> bit) & 1;
+    }
     if (flit.send == kSendTraining) retraining_ = true;
     if (fresh && retraining_) {
       retraining_ = false;
@@ -178,6 +188,7 @@ class ComposerWatch {
     if (fresh && !drains.empty() && !drains.back().done) {
       Drain& drain = drains.back();
       ++drain.flits;
+      if (drain.sent.size() < 32) drain.sent.push_back(flit);
       drain.carried += std::min<uint64_t>(taken, drain.backlog - drain.carried);
       if (drain.carried == drain.backlog) {
         drain.done = true;
@@ -186,11 +197,6 @@ class ComposerWatch {
     }
     popped_ += taken;
     if (fresh) {
-      flit.rule = composer.rule;
-      flit.answers = taken;
-      flit.data = composer.data;
-      flit.messages = unsigned((composer.slot0 >> 1) & 1) + unsigned((composer.slot0 >> 2) & 1);
-      for (unsigned bit = 1; bit <= 4; ++bit) flit.messages += (composer.slot1 >> bit) & 1;
       ++new_flits;
       if (flit.data) ++chunk_flits;
       if (flit.messages) ++message_flits;
@@ -219,6 +225,12 @@ class ComposerWatch {
       else ++answer.turns;
       if (answer.flits.size() < kFlitsKept) answer.flits.push_back(flit);
     }
+
+    // answers that arrived in the choice's own cycle or after it, for their record only
+    ComposerFlit unseen = flit;
+    unseen.before_arrival = true;
+    for (size_t position = flit.waiting; position < queue_.size(); ++position)
+      if (queue_[position].flits.size() < kFlitsKept) queue_[position].flits.push_back(unseen);
     for (unsigned i = 0; i < taken; ++i) {
       ComposedAnswer answer = queue_.front();
       queue_.pop_front();
@@ -327,7 +339,8 @@ inline TurnFigures answer_turns(TestContext& context, const ComposerWatch& watch
 // it at two answers a flit (Mantelet budgets, snoop latency), so while more answers wait than one
 // flit can take every new flit must carry two, and the backlog must leave within half as many new
 // flits plus one. Chunks and messages must still leave, in the drain and the 64 flit times after
-// it, and in the 20 us after that. Each part is checked only when asked, and printed always.
+// it, and in the 20 us after that, after every retrain. Each part is checked only when asked, and
+// printed always.
 struct DrainChecks {
   bool rate = false, movement = false;
 };
@@ -335,7 +348,7 @@ struct DrainChecks {
 inline void check_drains(TestContext& context, const ComposerWatch& watch, Time after, const char* label,
                          DrainChecks checks) {
   const Time tail = Time(64 * kFlitTime), later = Time(20000000);
-  unsigned backlogs = 0;
+  unsigned retrains = 0, backlogs = 0;
   for (const ComposerWatch::Drain& drain : watch.drains) {
     if (drain.resumed < after) continue;
     uint64_t during_chunks = watch.count_between(watch.chunk_times, drain.resumed, drain.drained + tail);
@@ -350,8 +363,16 @@ inline void check_drains(TestContext& context, const ComposerWatch& watch, Time 
                      (unsigned long long)drain.flits, (drain.drained - drain.resumed) / 1000.0,
                      (unsigned long long)during_chunks, (unsigned long long)during_messages,
                      (unsigned long long)after_chunks, (unsigned long long)after_messages);
+    ++retrains;
+    if (checks.movement)
+      context.check(during_chunks && during_messages && after_chunks && after_messages,
+                    "%s: chunks or messages stood still around the drain (%llu and %llu in it, %llu and %llu after)",
+                    label, (unsigned long long)during_chunks, (unsigned long long)during_messages,
+                    (unsigned long long)after_chunks, (unsigned long long)after_messages);
     if (drain.backlog <= 2) continue;
     ++backlogs;
+    if (checks.rate)
+      for (const ComposerFlit& flit : drain.sent) context.progress("    %s", flit.text().c_str());
     context.figure(std::string("answers waiting after the retrain, ") + label, double(drain.backlog), "");
     context.figure(std::string("new flits to carry them, ") + label, double(drain.flits), "");
     if (checks.rate)
@@ -359,11 +380,6 @@ inline void check_drains(TestContext& context, const ComposerWatch& watch, Time 
                     "%s: %llu answers waiting after the retrain took %llu new flits, %llu allowed", label,
                     (unsigned long long)drain.backlog, (unsigned long long)drain.flits,
                     (unsigned long long)((drain.backlog + 1) / 2 + 1));
-    if (checks.movement)
-      context.check(during_chunks && during_messages && after_chunks && after_messages,
-                    "%s: chunks or messages stood still around the drain (%llu and %llu in it, %llu and %llu after)",
-                    label, (unsigned long long)during_chunks, (unsigned long long)during_messages,
-                    (unsigned long long)after_chunks, (unsigned long long)after_messages);
   }
   context.progress("%s: %llu new flits chosen with more than two answers waiting, %llu of them with fewer than two",
                    label, (unsigned long long)watch.backlog_flits, (unsigned long long)watch.backlog_short);
@@ -373,7 +389,8 @@ inline void check_drains(TestContext& context, const ComposerWatch& watch, Time 
     context.check(watch.backlog_short == 0,
                   "%s: %llu new flits carried fewer than two answers while more than two waited, the first at %.2f us",
                   label, (unsigned long long)watch.backlog_short, watch.first_backlog_short / 1e6);
-  if (checks.rate || checks.movement)
+  if (checks.movement) context.check(retrains > 0, "%s: no retrain seen, so no drain was tested", label);
+  if (checks.rate)
     context.check(backlogs > 0, "%s: no retrain left more than two answers waiting, so no drain was tested", label);
 }
 

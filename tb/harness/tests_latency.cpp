@@ -323,6 +323,7 @@ Register latency_faults("latency_faults", {"full"}, "top link engine sdram cache
   std::vector<int> clock_rounds = {rounds / 3, 2 * rounds / 3};
   HostBridge& bridge = card.bridge();
   bridge.set_traffic(true);
+  Time traffic_started = card.bench->kernel.now;
   for (int round = 0; round < rounds; ++round) {
     bridge.corrupt_inbound(1);
     bridge.corrupt_outbound(1);
@@ -361,7 +362,7 @@ Register latency_faults("latency_faults", {"full"}, "top link engine sdram cache
                 (resets - resets_before) & 0x0FFFFFFF);
   latency_figures(context, card);
   answer_turns(context, card.composer, bridge.done, "across the link faults", -1);
-  check_drains(context, card.composer, 0, "link faults", DrainChecks{false, true});
+  check_drains(context, card.composer, traffic_started, "link faults", DrainChecks{false, true});
   card.port_watch.report(context);
   card.check_clean(bridge.stats.inbound_corrupted);
   card.finish();

@@ -80,14 +80,55 @@ The full-window IDLE flits are read from the transmit link's choices, so the
 netlist runs, which cannot see them, remove none. `snoop_stream` also splits
 the mean latency at the engine's ports.
 
-Two full-suite tests look at the tail. `latency_faults` runs the threads and
+Three full-suite tests look at the tail. `latency_faults` runs the threads and
 host traffic for 5 ms beside a CRC error each way every 50 us and two
 forwarded-clock losses of 1.5 us. `latency_log_burst` sends runs of 4 to 32
-reserved opcodes beside snoops at one a flit. Both print the snoops in 10 ns
+reserved opcodes beside snoops at one a flit. `log_burst_sustained` puts a
+reserved opcode in every free message slot of 1,200 inbound flits in a row,
+each of which also carries a snoop. All three print the snoops in 10 ns
 bins above 360 ns, and for each snoop over the bound its copies, the time
 removed, its distance from the last link event and its split at the engine's
 flit port and stage M of its bank. They also print why the decoder held its
-flit port (`port_watch.h`).
+flit port (`port_watch.h`). `latency_faults` also prints the worst clean and
+the worst marked snoop with their composer flits (see Composer turns).
+
+`log_burst_sustained` fails on a clean snoop over 400 ns during the burst or
+in the 10 us after it, when `VIOLATIONS[8]` differs from the number of
+reserved opcodes sent or another class counts anything, and when `LOG_COUNT`
+plus `LOG_LOST` differs from that number. The entries that the log keeps and
+those that it loses are taken from the agent model (`expected_log` in
+`tests_latency.cpp`), which holds the keep rule of the specification, so
+`LOG_COUNT` and `LOG_LOST` must each equal the model's. The test then pops
+every kept entry, and the model compares each one with its own.
+
+## Composer turns
+
+The bench reads the composer's choices and its answer queue through public
+signals of the transmit link (`public.vlt`, `composer_watch.h`). An answer
+arrives at the composer when the composer's head queue takes it from the
+crossing. From the next choice on, every new flit that leaves it behind is
+one of these:
+
+| Flit | Counted as |
+|---|---|
+| a new flit with two earlier answers | a flit behind other answers |
+| any other new flit: a data turn, a message turn, a credit flit | a composer turn |
+| a replayed, control, training or IDLE flit | another flit, not a turn |
+
+The count stops at the flit that carries the answer. A flit chosen in the
+cycle in which the answer arrived is listed in the answer's record but not
+counted, because the choice is made before the answer reaches the flags.
+Each record joins the bridge's snoop record by line and time, so the test
+can print the worst clean and marked snoops with every flit that they
+waited for and the composer's reason for it: the rule, the answers waiting,
+whether a chunk or a message waited, whether the previous new flit carried
+an answer, and the state of both alternations. The head queue shows the
+composer at most four answers, so the count of answers waiting in these
+records stops at four.
+
+After each retrain the bench also counts the answers that the engine had
+handed over and the composer had not yet sent when the first new flit left,
+and the new flits that it took to send them.
 
 ## Threads and host memory traffic
 
@@ -101,10 +142,16 @@ threads, and then sets `CONTROL` bit 0. Each thread reads below `MIX` 0x60,
 writes below 0xB0 and flips otherwise, over the same 2,048 lines. The agent
 model takes every thread operation, time-out and victim pass from the pass
 record in stage M of its bank (kinds 6 to 10 of the pass record), in the
-bank's own order. `dr1_answers_first` runs snoops at one a flit twice, alone
-and beside the host memory traffic and the threads, and the worst clean latency
-of the second run may exceed the first by one flit time at most, the wait
-that a turn allows.
+bank's own order.
+
+`dr1_answers_first` runs snoops at one a flit twice, alone and beside the host
+memory traffic and the threads, and counts in the second run the composer
+turns that each answer waited. It fails when any answer waited more than one
+turn, and when no chunk or no message left the card, because then no turn was
+tested. It prints the worst clean snoop of each run and their difference
+against one flit time for the run records, without judging them: the two
+runs differ in lane phase, which moves the worst snoop by tens of
+picoseconds.
 
 ## Injection through the pins
 
@@ -190,6 +237,19 @@ sweep pass through stage M, because a bank finishes its queued passes before
 it sweeps. Memory contents across the SDRAM reset are checked by the model
 through every line that the cache reads back afterwards.
 
+`reset_link_busy` also follows every answer through the composer across the
+link reset. It prints the worst clean and marked snoops with their composer
+flits, and for the retrain the answers waiting at the first new flit and the
+new flits that carried them. It fails unless chunks and messages leave the
+card in the drain and the 64 flit times after it, and again in the 20 us after
+that. `latency_faults` makes the same check after each of its retrains.
+
+`retrain_drain` runs the same link reset and adds the drain rate of the
+budget (Mantelet budgets, snoop latency). Every new flit chosen while more
+than two answers wait must carry two answers, and the answers waiting after
+the retrain must leave within half as many new flits, rounded up, plus one.
+It prints the new flits of the drain with the composer's reasons.
+
 ## Line rate
 
 `line_rate` runs in the full suite only. The threads work over 8,192 lines
@@ -220,8 +280,9 @@ answered snoops a second is printed for each phase and is not checked.
 | Target | What runs |
 |---|---|
 | `make tb-short` | the harness self-test on a loopback, then every short test (CI), about 6 minutes |
-| `make tb-full` | the same tests at full length: a 1 ms snoop stream, 60 error rounds, 2 ms of injection, and `line_rate`, `injection_pins` and `clean_pins` |
+| `make tb-full` | the same tests at full length: a 1 ms snoop stream, 60 error rounds, 2 ms of injection, and `line_rate`, `injection_pins`, `clean_pins`, `latency_faults`, `latency_log_burst` and `log_burst_sustained` |
 | `make tb-injection` | `injection_pins` and `clean_pins` alone, about 12 minutes |
+| `make tb-retrain-seeds` | `reset_link_busy` and `retrain_drain` of the short suite on seeds 1 to 6 (`TB_RETRAIN_SEEDS`), each seed's log in `build/tb/tb-retrain-N.log`, about 90 seconds |
 | `make tb-coverage` | the short tests with line coverage, against a target of 90% of the RTL's lines |
 | `make tb-netlist` | the smoke test on the netlist from `synth_ecp5`, with the fabric cell models in `tb/netlist` |
 | `make tb-xcheck` | Icarus four-state runs after reset, on the RTL as written and with the configuration values |
@@ -229,7 +290,8 @@ answered snoops a second is printed for each phase and is not checked.
 Each test prints its progress and a verdict, and the run ends with
 `N passed, M failed, K skipped`. A test that needs a unit that is not built
 is listed as not run with the unit's name. The run fails when a test fails that
-is not in `tb/known-misses.txt`, or when a listed test passes. `TB_UNITS` names the
+is not in `tb/known-misses.txt`, or when a listed test passes. An entry of the
+form `name@full` lists the test in that suite alone. `TB_UNITS` names the
 units to test (by default all of them: `top link engine sdram cache threads
 trace`), and `TB_SEED` changes the draw.
 `--only NAME` runs one test and `--verbose` prints the link events.
