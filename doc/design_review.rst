@@ -53,8 +53,11 @@ Findings
        completions, device requests and data chunks cross in four queues of
        their own. In the specification. The latency that remains is DR-41.
      - ``make tb-short`` and ``make tb-full``, ``snoop_stream``: ran, listed
-       miss for DR-41. ``dr1_answers_first`` (answers beside owed lines) not
-       run, needs the cache and threads.
+       miss for DR-41. ``dr1_answers_first`` counts the composer turns that
+       each answer waits beside host, device and thread traffic: ran on seed 1,
+       at most one turn in the short suite and 107 of 11,770 answers with two
+       in the full suite (DR-NEW-tbcheck-1), a listed miss there. The worst
+       snoop of the full suite (383.22 ns) waited one data turn.
    * - DR-2
      - Line 0x0013 is modified in set 0x013 of bank 3, and a thread read of
        0x0413 evicts it. Only word 0x0413 is written, so word 0x0013 still
@@ -849,6 +852,10 @@ Findings
        known issues.
      - ``latency_log_burst`` in the full suite, a listed miss: 12 reserved
        opcodes in six flits give 419.8 ns, 32 give 483.9 ns.
+       ``log_burst_sustained`` in the full suite, a listed miss: a reserved
+       opcode beside the snoop of each of 1,200 flits gives 511.1 ns on seed
+       1, with ``VIOLATIONS[8]`` at 1,200 and ``LOG_COUNT`` 256 and
+       ``LOG_LOST`` 944 equal to the model's.
    * - DR-70
      - After a retrain the bridge replays the waiting snoops at one a flit.
        While a chunk or message waits, the composer's turns hold answers at
@@ -861,7 +868,13 @@ Findings
        answers in 28 flits holds only while nothing else waits (Mantelet
        budgets, snoop latency).
      - ``reset_link_busy`` on seeds 1 to 6 of this tree: marked worst 369.4
-       to 390.6 ns; ``latency_faults`` in the full suite.
+       to 390.6 ns; ``latency_faults`` in the full suite. ``make
+       tb-retrain-seeds`` (``retrain_drain``) on seeds 1 to 6 of release 1.0:
+       9 to 17 answers waiting after the retrain took 9 to 17 new flits
+       against 6 to 10 allowed, because message and data turns go on in the
+       backlog, a listed miss. ``reset_link_busy`` passes on the same seeds
+       (marked worst 372.96 to 377.28 ns), with chunks and messages moving
+       around each drain.
    * - DR-71
      - With a block RAM area of its own for each link's ``DP16KD``, the
        annealer of nextpnr looped after its tenth iteration for over half an
@@ -906,6 +919,19 @@ Findings
        A trial failed the link loopback's trace check after a link reset, so
        it was not taken. Listed in the known issues.
      - None yet.
+   * - DR-NEW-tbcheck-1
+     - Two answers wait when a chunk and a message also wait. The message
+       turn takes the older answer in slot 0 and a message in slot 1, so the
+       previous new flit carried an answer and rule 1 makes the next flit a
+       turn again, which goes to the chunk. The younger answer waits two
+       turns, against the one flit that the specification allows (Outbound
+       flit composer): 107 of 11,770 answers on seed 1 of
+       ``dr1_answers_first`` in the full suite and 528 of 171,934 in
+       ``latency_faults``.
+     - moderate
+     - Proposed: a flit that was itself a turn does not make the next flit a
+       turn. Listed as a miss.
+     - ``dr1_answers_first`` in the full suite, a listed miss.
 
 Cases worked through the specification
 --------------------------------------

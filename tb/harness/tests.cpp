@@ -701,7 +701,7 @@ Register answers_first("dr1_answers_first", {"short", "full"}, "top link engine 
   context.progress("host: %llu reads, %llu writes, %llu device requests served, %llu lines received",
                    (unsigned long long)host.reads, (unsigned long long)host.writes,
                    (unsigned long long)host.device_requests, (unsigned long long)host.lines_received);
-  context.progress("composer: %llu new flits, %llu with a chunk, %llu with messages", 
+  context.progress("composer: %llu new flits, %llu with a chunk, %llu with messages",
                    (unsigned long long)card.composer.new_flits, (unsigned long long)card.composer.chunk_flits,
                    (unsigned long long)card.composer.message_flits);
   context.check(host.lines_received > 0, "no line left the card");

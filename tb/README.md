@@ -122,9 +122,11 @@ Each record joins the bridge's snoop record by line and time, so the test
 can print the worst clean and marked snoops with every flit that they
 waited for and the composer's reason for it: the rule, the answers waiting,
 whether a chunk or a message waited, whether the previous new flit carried
-an answer, and the state of both alternations. The head queue shows the
-composer at most four answers, so the count of answers waiting in these
-records stops at four.
+an answer, and the state of both alternations. The head queue holds at most
+four answers, so the count of answers waiting in these records stops at four,
+and right after a flit that took two answers it shows the next choice at most
+two. The drain of a backlog is therefore judged from the engine's count of
+answers handed over, not from the head queue.
 
 After each retrain the bench also counts the answers that the engine had
 handed over and the composer had not yet sent when the first new flit left,
