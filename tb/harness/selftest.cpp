@@ -2,6 +2,7 @@
 #include <cstring>
 #include <memory>
 
+#include "composer_watch.h"
 #include "runner.h"
 
 namespace tb {
@@ -211,6 +212,99 @@ Register bridge_checks("selftest_bridge_checks", {"selftest"}, "", [](TestContex
   context.progress("changed repeat: %zu bridge errors, %llu mismatches", bridge.errors.size(),
                    (unsigned long long)bridge.stats.replay_mismatches);
   context.check(bridge.stats.replay_mismatches == 1, "a changed repeat went unreported");
+});
+
+}  // namespace
+}  // namespace tb
+
+namespace tb {
+namespace {
+
+// The composer turn count on two scripted composers that keep rule 1. With only chunks waiting a
+// turn carries no answer, so no answer waits two turns. With messages waiting as well, a message
+// turn carries one answer and makes the next flit a turn again, and the second answer of a pair
+// waits two.
+int most_turns_scripted(bool messages, size_t& answers, size_t& errors) {
+  ComposerWatch watch;
+  Probes probes;
+  probes.valid = probes.transmit = probes.composer = true;
+  Probes::Composer& state = probes.composer_state;
+  unsigned waiting = 0;
+  bool last_answer = false, turn_data_last = false;
+  uint16_t line = 0;
+  Time now = 0;
+  auto edge = [&](bool boundary, bool arrival) {
+    probes.tx_boundary = boundary;
+    state.arrival_valid = state.arrival_ready = arrival;
+    state.arrival_line = line;
+    now += 6667;
+    watch.observe(probes, now);
+    if (arrival) {
+      ++waiting;
+      ++line;
+    }
+  };
+  for (unsigned flit = 0; flit < 240; ++flit) {
+    unsigned arriving = flit % 5 == 4 ? 0 : flit % 7 == 3 ? 2 : 1;
+
+    // the choice, with the flags as they stand
+    state.answer_one = waiting >= 1;
+    state.answer_two = waiting >= 2;
+    state.chunk_one = true;
+    state.ready_one = messages;
+    state.last_answer = last_answer;
+    state.turn_data_last = turn_data_last;
+    unsigned taken = 0;
+    bool data = false;
+    unsigned sent_messages = 0;
+    unsigned rule = kRuleAnswers;
+    if (last_answer) {
+      rule = kRuleTurn;
+      data = !messages || !turn_data_last;
+      if (messages) turn_data_last = data;
+      if (!data) {
+        taken = std::min(waiting, 1u);
+        sent_messages = 2 - taken;
+      }
+    } else if (waiting) {
+      taken = std::min(waiting, 2u);
+      sent_messages = taken == 1 && messages ? 1 : 0;
+    } else {
+      rule = kRuleMessages;
+      data = !messages;
+      sent_messages = messages ? 2 : 0;
+    }
+    edge(false, arriving == 2);
+
+    // the flit at the boundary
+    probes.tx_new_sent = 1;
+    probes.tx_decided = uint8_t(kSendNew);
+    state.pop = uint8_t(taken);
+    state.rule = uint8_t(rule);
+    state.data = data;
+    state.slot0 = uint8_t(data ? 8 : taken ? 1 : sent_messages ? 2 : 0);
+    state.slot1 = uint8_t(data ? 32 : taken == 2 ? 1 : sent_messages == 2 || (taken == 1 && sent_messages) ? 2 : 0);
+    edge(true, arriving >= 1);
+    waiting -= taken;
+    last_answer = taken > 0;
+    probes.tx_new_sent = 0;
+  }
+  answers = watch.done.size();
+  errors = watch.errors.size();
+  return watch.most_turns();
+}
+
+Register composer_turns("selftest_composer_turns", {"selftest"}, "", [](TestContext& context) {
+  size_t answers = 0, errors = 0;
+  int chunks_only = most_turns_scripted(false, answers, errors);
+  context.progress("chunks waiting: %zu answers, at most %d turns, %zu watch errors", answers, chunks_only, errors);
+  context.check(errors == 0 && answers > 200 && chunks_only == 1, "chunks alone: %d turns at most, one expected",
+                chunks_only);
+  int both = most_turns_scripted(true, answers, errors);
+  context.progress("chunks and messages waiting: %zu answers, at most %d turns, %zu watch errors", answers, both,
+                   errors);
+  context.check(errors == 0 && answers > 200 && both == 2, "a message turn followed by a data turn counted %d turns, "
+                "two expected", both);
 });
 
 }  // namespace
