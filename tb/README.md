@@ -301,7 +301,11 @@ trace`), and `TB_SEED` changes the draw.
 The self-test runs the harness against a loopback, where the legacy bridge of
 `link.h` and `traffic.h` talks to itself, because the host model cannot answer
 its own snoops. It shows that the PHY, the latency figure and the checks of a
-changed replay and a late answer fire on a bad input.
+changed replay and a late answer fire on a bad input. `selftest_composer_turns`
+feeds the composer turn count two scripted composers that keep rule 1: with
+only chunks waiting no answer waits more than one turn, and with messages
+waiting as well a message turn followed by a data turn makes one answer of
+a pair wait two, which the count must show.
 
 ## Netlist cells
 
