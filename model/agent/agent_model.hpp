@@ -139,7 +139,6 @@ public:
     const ModelCounters& counters() const { return counters_; }
     size_t log_waiting() const { return log_kept_.size(); }
     uint64_t log_lost() const { return log_lost_; }
-    uint64_t class_count(unsigned class_code) const { return class_code < 9 ? class_count_[class_code] : 0; }
     uint64_t events() const { return event_; }
 
     // Generate mode
