@@ -137,6 +137,8 @@ public:
     StateWord word(uint16_t line) const { return words_[line]; }
     uint32_t flits_fed() const { return fed_; }
     const ModelCounters& counters() const { return counters_; }
+    size_t log_waiting() const { return log_kept_.size(); }
+    uint64_t log_lost() const { return log_lost_; }
     uint64_t events() const { return event_; }
 
     // Generate mode
