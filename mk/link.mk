@@ -38,6 +38,16 @@ $(LINK_BUILD)/loopback/Vlink_loopback_tb: $(LINK_PACKAGES) $(LINK_COMMON) $(LINK
 	  $(LINK_PACKAGES) $(LINK_COMMON) $(LINK_SOURCES) tests/unit/link/link_loopback_tb.sv \
 	  > $(LINK_BUILD)/loopback-build.log 2>&1 || (tail -20 $(LINK_BUILD)/loopback-build.log; exit 1)
 
+# Transmit link alone, for the composer's answer drain
+$(LINK_BUILD)/composer/Vlink_composer_tb: $(LINK_PACKAGES) $(LINK_COMMON) $(LINK_SOURCES) \
+    tests/unit/link/link_composer_tb.sv
+	@echo "link-test: building the composer testbench"
+	@mkdir -p $(LINK_BUILD)
+	@verilator --binary --timing -O2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
+	  --Mdir $(LINK_BUILD)/composer -y sim/ecp5 --top-module link_composer_tb \
+	  $(LINK_PACKAGES) $(LINK_COMMON) $(LINK_SOURCES) tests/unit/link/link_composer_tb.sv \
+	  > $(LINK_BUILD)/composer-build.log 2>&1 || (tail -20 $(LINK_BUILD)/composer-build.log; exit 1)
+
 # Crossing primitives alone, the FIFO once with each distributed read
 $(LINK_BUILD)/fifo/Vcdc_fifo_tb: $(LINK_COMMON) tests/unit/link/cdc_fifo_tb.sv
 	@echo "link-test: building the FIFO testbench, read ahead"
@@ -84,13 +94,16 @@ link-models: $(LINK_BUILD)/models/Vecp5_models_tb
 # A run passes only when its last line reports no failure and at least one pass.
 .PHONY: link-test
 link-test: link-lint link-models $(LINK_BUILD)/loopback/Vlink_loopback_tb $(LINK_BUILD)/fifo/Vcdc_fifo_tb \
-    $(LINK_BUILD)/fifo-direct/Vcdc_fifo_tb
+    $(LINK_BUILD)/fifo-direct/Vcdc_fifo_tb $(LINK_BUILD)/composer/Vlink_composer_tb
 	@echo "link-test: FIFO resets and flow, read ahead"
 	@timeout 300 $(LINK_BUILD)/fifo/Vcdc_fifo_tb | tee $(LINK_BUILD)/fifo.log | grep -v '^- '
 	@tail -n 5 $(LINK_BUILD)/fifo.log | grep -Eq '^[1-9][0-9]* passed, 0 failed$$' || (echo "link-test: FIFO test FAILED"; exit 1)
 	@echo "link-test: FIFO resets and flow, read address chosen by the take"
 	@timeout 300 $(LINK_BUILD)/fifo-direct/Vcdc_fifo_tb | tee $(LINK_BUILD)/fifo-direct.log | grep -v '^- '
 	@tail -n 5 $(LINK_BUILD)/fifo-direct.log | grep -Eq '^[1-9][0-9]* passed, 0 failed$$' || (echo "link-test: FIFO test FAILED"; exit 1)
+	@echo "link-test: composer answer drain"
+	@timeout 300 $(LINK_BUILD)/composer/Vlink_composer_tb | tee $(LINK_BUILD)/composer.log | grep -v '^- '
+	@tail -n 5 $(LINK_BUILD)/composer.log | grep -Eq '^[1-9][0-9]* passed, 0 failed$$' || (echo "link-test: composer test FAILED"; exit 1)
 	@echo "link-test: loopback"
 	@timeout 600 $(LINK_BUILD)/loopback/Vlink_loopback_tb | tee $(LINK_BUILD)/loopback.log | grep -v '^- '
 	@tail -n 5 $(LINK_BUILD)/loopback.log | grep -Eq '^[1-9][0-9]* passed, 0 failed$$' || (echo "link-test: loopback FAILED"; exit 1)

@@ -14,6 +14,8 @@ module link_head_queue #(
   output logic             will_have_one,
   output logic             will_have_two,
   output logic             has_one_next,
+  output logic             has_two_next,
+  output logic             has_three_next,
   output logic [WIDTH-1:0] head [2],
   input  logic [1:0]       pop
 );
@@ -57,8 +59,10 @@ module link_head_queue #(
   // boundary. A full queue never takes the word in early, but it already shows two entries.
   logic incoming;
 
-  assign incoming     = EARLY_FLAGS && in_valid && in_ready;
-  assign has_one_next = !reset && (will_have_one || incoming);
+  assign incoming       = EARLY_FLAGS && in_valid && in_ready;
+  assign has_one_next   = !reset && (will_have_one || incoming);
+  assign has_two_next   = !reset && (will_have_two || (count_next == 2'd1 && incoming));
+  assign has_three_next = !reset && (count_next == 2'd3 || (count_next == 2'd2 && incoming));
 
   // Drop the popped entries and append the staged one, and keep the fill flags registered
   always_ff @(posedge clock)
@@ -71,7 +75,7 @@ module link_head_queue #(
       count   <= count_next;
       full    <= count_next == 2'd3;
       has_one <= has_one_next;
-      has_two <= will_have_two || (count_next == 2'd1 && incoming);
+      has_two <= has_two_next;
     end
 
   // Load every entry at or above the count after the pops with the staged word, and move the

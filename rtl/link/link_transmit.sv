@@ -134,7 +134,9 @@ module link_transmit
   logic        request_one, request_two;
   logic        answer_next_one, answer_next_two;
   logic        completion_one_next, request_one_next;
+  logic        completion_two_next, completion_three_next, request_two_next, request_three_next;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic        answer_two_next, answer_three_next;
   logic        completion_next_one, completion_next_two, request_next_one, request_next_two;
   answer_t     answer_head [2];
   logic [29:0] completion_head [2];
@@ -156,19 +158,21 @@ module link_transmit
     .clock(tx_clk), .reset(answer_reset), .in_valid(answer_fifo_valid), .in_ready(answer_fifo_ready),
     .in_data(answer_fifo_data), .has_one(answer_one), .has_two(answer_two),
     .will_have_one(answer_next_one), .will_have_two(answer_next_two), .has_one_next(answer_one_next),
-    .head(answer_head), .pop(answer_pop));
+    .has_two_next(answer_two_next), .has_three_next(answer_three_next), .head(answer_head), .pop(answer_pop));
 
   link_head_queue #(.WIDTH(30)) completion_heads (
     .clock(tx_clk), .reset(queue_reset), .in_valid(completion_fifo_valid), .in_ready(completion_fifo_ready),
     .in_data(completion_fifo_data), .has_one(completion_one), .has_two(completion_two),
     .will_have_one(completion_next_one), .will_have_two(completion_next_two), .has_one_next(completion_one_next),
-    .head(completion_head), .pop(completion_pop));
+    .has_two_next(completion_two_next), .has_three_next(completion_three_next), .head(completion_head),
+    .pop(completion_pop));
 
   link_head_queue #(.WIDTH(30)) request_heads (
     .clock(tx_clk), .reset(queue_reset), .in_valid(request_fifo_valid), .in_ready(request_fifo_ready),
     .in_data(request_fifo_data), .has_one(request_one), .has_two(request_two),
     .will_have_one(request_next_one), .will_have_two(request_next_two), .has_one_next(request_one_next),
-    .head(request_head), .pop(request_pop));
+    .has_two_next(request_two_next), .has_three_next(request_three_next), .head(request_head),
+    .pop(request_pop));
 
 
   // Credits freed for the host
@@ -301,7 +305,9 @@ module link_transmit
   // ready message 1 is the next one in that order. The choice names its sources, one-hot per
   // slot, and the body is gathered from the queue heads at the boundary. Slot 0 takes answer
   // 0, completion 0 or request 0. Slot 1 takes answer 1, completion 0 or 1, or request 0 or 1.
-  typedef enum logic [2:0] {RULE_NONE, RULE_TURN, RULE_ANSWERS, RULE_MESSAGES, RULE_CREDITS} rule_t;
+  // The rule of each flit stays in decided_rule, and its answers in decided_answers, up to the
+  // boundary at which it is sent.
+  typedef enum logic [2:0] {RULE_NONE, RULE_TURN, RULE_ANSWERS, RULE_MESSAGES, RULE_CREDITS, RULE_DRAIN} rule_t;
 
   logic        ready_one, ready_two;
   logic        credit_one_next, credit_two_next;
@@ -314,6 +320,7 @@ module link_transmit
   logic [5:0]  slot1_source;
   logic        turn_data_last, messages_data_last, last_new_answer;
   logic        turn_due, data_due;
+  logic        drain_due;
 
   // Register the ready flags from the next fill and credit counts, so that they are exact in the
   // cycle of the choice. The request terms and the completion fills are kept as signals of their
@@ -345,7 +352,7 @@ module link_transmit
 
     // Pick the rule
     if (turn_due) new_rule = RULE_TURN;
-    else if (answer_one) new_rule = RULE_ANSWERS;
+    else if (answer_one) new_rule = drain_due ? RULE_DRAIN : RULE_ANSWERS;
     else if (chunk_one || ready_one) new_rule = RULE_MESSAGES;
     else if (response_owed || request_owed) new_rule = RULE_CREDITS;
     else new_rule = RULE_NONE;
@@ -355,8 +362,8 @@ module link_transmit
     // Fill answers first, then ready messages in the free slots
     //
     // The terms are written flat. A flit without data puts a waiting answer in slot 0 under
-    // every rule, because only the turn and the answer rule can find one waiting, and data is
-    // never chosen outside a turn while an answer waits. Slot 1 takes the second answer
+    // every rule, because only the turn, answer and drain rules can find one waiting, and data
+    // is never chosen outside a turn while an answer waits. Slot 1 takes the second answer
     // unless the flit is a turn.
     answer_slot0     = !new_data && answer_one;
     answer_slot1     = !turn_due && answer_two;
@@ -401,6 +408,7 @@ module link_transmit
   send_t       decided;
   logic        decided_data;
   rule_t       decided_rule;
+  logic        decided_drain;
   logic        decided_both;
   logic [3:0]  decided_slot0;
   logic [5:0]  decided_slot1;
@@ -413,6 +421,7 @@ module link_transmit
       decided                 <= send;
       decided_data            <= new_data;
       decided_rule            <= new_rule;
+      decided_drain           <= drain_due;
       decided_both            <= chunk_one && ready_one;
       decided_slot0           <= slot0_source;
       decided_slot1           <= slot1_source;
@@ -440,23 +449,54 @@ module link_transmit
   assign messages_data_next = !composer_reset &&
                               (new_sent && decided_rule == RULE_MESSAGES && decided_both ? decided_data : messages_data_last);
 
+  // Drain an answer backlog
+  //
+  // A drain starts when three answers wait and lasts while two wait, because in a steady drain
+  // the heads show only two answers at each choice while the rest are still in the crossing. It
+  // sends two answers a flit and skips the turns, but never more than DRAIN_RUN flits in a row,
+  // so a waiting chunk or message gets a turn at least every DRAIN_RUN + 1 flits.
+  localparam int DRAIN_RUN = 32;
+
+  logic       answer_backlog, answer_backlog_next;
+  logic [4:0] drain_flits, drain_flits_next;
+  logic       drain_run_ends;
+  logic       drain_spent, drain_spent_next;
+  logic       drain_next;
+
+  assign answer_backlog_next = !composer_reset && (answer_three_next || (answer_backlog && answer_two_next));
+  assign drain_flits_next    = composer_reset ? 5'd0 :
+                               new_sent ? (decided_drain ? drain_flits + 5'd1 : 5'd0) : drain_flits;
+  assign drain_spent_next    = !composer_reset && (new_sent ? decided_drain && drain_run_ends : drain_spent);
+  assign drain_next          = answer_backlog_next && !drain_spent_next;
+
+  always_ff @(posedge tx_clk) begin
+    answer_backlog <= answer_backlog_next;
+    drain_flits    <= drain_flits_next;
+    drain_run_ends <= drain_flits_next == 5'(DRAIN_RUN - 1);
+    drain_spent    <= drain_spent_next;
+    drain_due      <= drain_next;
+  end
+
+  // A drain implies a waiting answer, so it leaves the data choice only through the turn
   always_ff @(posedge tx_clk) begin
     last_new_answer    <= last_answer_next;
     turn_data_last     <= turn_data_next;
     messages_data_last <= messages_data_next;
-    data_if_ready      <= last_answer_next ? chunk_one_next && !turn_data_next :
-                                             !answer_one_next && chunk_one_next && !messages_data_next;
-    data_if_waiting    <= chunk_one_next && (last_answer_next || !answer_one_next);
+    data_if_ready      <= last_answer_next && !drain_next ? chunk_one_next && !turn_data_next :
+                                                            !answer_one_next && chunk_one_next && !messages_data_next;
+    data_if_waiting    <= chunk_one_next && ((last_answer_next && !drain_next) || !answer_one_next);
   end
 
-  assign turn_due = last_new_answer && (chunk_one || ready_one);
+  assign turn_due = last_new_answer && (chunk_one || ready_one) && !drain_due;
   assign data_due = ready_one ? data_if_ready : data_if_waiting;
 
 `ifndef SYNTHESIS
   // Stop if the precomputed data choice differs from the registered flags that it stands for
   always_ff @(posedge tx_clk)
     if (!composer_reset && !boundary) begin
-      if (data_due != (last_new_answer && (chunk_one || ready_one) ?
+      if (drain_due && !answer_two)
+        $fatal(1, "link_transmit: drain chosen with fewer than two answers at the heads");
+      if (data_due != (last_new_answer && (chunk_one || ready_one) && !drain_due ?
                        chunk_one && (!ready_one || !turn_data_last) :
                        !answer_one && chunk_one && (!ready_one || !messages_data_last)))
         $fatal(1, "link_transmit: precomputed data choice %b differs from the flags", data_due);

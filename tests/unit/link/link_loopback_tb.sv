@@ -152,6 +152,13 @@ module link_loopback_tb;
   int          turns_taken [2];
   int          chunks_delivered [2];
 
+  // Answer backlog: new flits chosen while the rules see a backlog, and what they carried
+  bit          backlog_watch [2];
+  int          backlog_flits [2], backlog_answers [2], backlog_turns [2];
+  int          backlog_chunks [2], backlog_messages [2], backlog_short [2], backlog_others_waiting [2];
+  int          drain_run_longest [2];
+  longint      backlog_first_ns [2], backlog_last_ns [2];
+
   // Trace taps: the last flits each side sent, and what the other side's tap showed
   localparam int TAP_HISTORY = 256;
   logic [127:0] tap_sent [2][TAP_HISTORY];
@@ -359,16 +366,30 @@ module link_loopback_tb;
     //
     // The rules are applied here to the queue counts and credits seen in the cycle of the choice,
     // and the choice made at the next boundary must match.
-    bit         expect_data;
+    bit         expect_data, expect_drain;
     int         expect_answers, expect_completions, expect_requests;
+    int         heads_seen;
+    bit         backlog_at_choice, others_at_choice;
+
+    // Follow the drain as the rules define it: a backlog starts when three answers wait at the
+    // heads and lasts while two wait, and a drain is at most 32 new flits in a row
+    bit         backlog_seen, composer_reset_before;
+    int         drain_run;
 
     always @(posedge tx_clk) begin
       int answers, completions, requests, chunks, credits, ready_completions, ready_requests, ready;
       int limit, free;
       bit turn_rule, answer_rule, message_rule, data_wins;
+
+      // The answer queue counts a word from the cycle that it is staged
+      answers = int'(link.transmit.answer_heads.count) + int'(link.transmit.answer_heads.staged);
+      backlog_seen = !composer_reset_before && (answers >= 3 || (backlog_seen && answers >= 2));
+      composer_reset_before = link.transmit.composer_reset;
+      if (link.transmit.composer_reset) drain_run = 0;
+
       if (!link.transmit.boundary) begin
-        // The answer queue counts a word from the cycle that it is staged
-        answers     = int'(link.transmit.answer_heads.count) + int'(link.transmit.answer_heads.staged);
+        heads_seen        = answers;
+        backlog_at_choice = backlog_seen;
         completions = int'(link.transmit.completion_heads.count);
         requests    = int'(link.transmit.request_heads.count);
         chunks      = int'(link.transmit.chunk_one);
@@ -376,7 +397,9 @@ module link_loopback_tb;
         ready_completions = completions > 2 ? 2 : completions;
         ready_requests    = requests > credits ? credits : requests;
         ready = ready_completions + ready_requests > 2 ? 2 : ready_completions + ready_requests;
-        turn_rule    = link.transmit.last_new_answer && (chunks > 0 || ready > 0);
+        others_at_choice = chunks > 0 || ready > 0;
+        expect_drain = backlog_seen && drain_run < 32;
+        turn_rule    = link.transmit.last_new_answer && (chunks > 0 || ready > 0) && !expect_drain;
         answer_rule  = !turn_rule && answers > 0;
         message_rule = !turn_rule && !answer_rule && (chunks > 0 || ready > 0);
         data_wins    = chunks > 0 && (ready == 0 ||
@@ -391,15 +414,37 @@ module link_loopback_tb;
       end else if (link.transmit.decided == link.transmit.SEND_NEW) begin
         if (link.transmit.decided_data != expect_data || int'(link.transmit.decided_answers) != expect_answers ||
             int'(link.transmit.completion_pop) != expect_completions ||
-            int'(link.transmit.request_pop) != expect_requests) begin
+            int'(link.transmit.request_pop) != expect_requests ||
+            (link.transmit.decided_rule == link.transmit.RULE_DRAIN) != expect_drain) begin
           composer_errors[side]++;
           if (composer_errors[side] <= 5)
-            $display("[%0t ns] side %0d: new flit took data %0d, %0d answers, %0d completions, %0d requests; rules give %0d, %0d, %0d, %0d",
+            $display("[%0t ns] side %0d: new flit took data %0d, %0d answers, %0d completions, %0d requests, rule %0d; rules give %0d, %0d, %0d, %0d, drain %0d",
                      $time / 1000, side, link.transmit.decided_data, link.transmit.decided_answers,
-                     link.transmit.completion_pop, link.transmit.request_pop,
-                     expect_data, expect_answers, expect_completions, expect_requests);
+                     link.transmit.completion_pop, link.transmit.request_pop, link.transmit.decided_rule,
+                     expect_data, expect_answers, expect_completions, expect_requests, expect_drain);
         end
         if (link.transmit.decided_rule == link.transmit.RULE_TURN) turns_taken[side]++;
+
+        // Count what each new flit carried while the rules saw a backlog at its choice, and every
+        // such flit short of two answers that did not follow 32 two-answer flits
+        if (backlog_watch[side] && backlog_at_choice) begin
+          if (backlog_flits[side] == 0) backlog_first_ns[side] = $time / 1000;
+          backlog_last_ns[side] = $time / 1000;
+          backlog_flits[side]++;
+          backlog_answers[side] += int'(link.transmit.decided_answers);
+          backlog_chunks[side] += int'(link.transmit.decided_data);
+          backlog_messages[side] += int'(link.transmit.completion_pop) + int'(link.transmit.request_pop);
+          backlog_others_waiting[side] += int'(others_at_choice);
+          if (link.transmit.decided_rule == link.transmit.RULE_TURN) begin
+            backlog_turns[side]++;
+            $display("[%0t ns] side %0d: turn after %0d drain flits with %0d answers waiting: %0d chunk, %0d messages",
+                     $time / 1000, side, drain_run, heads_seen, link.transmit.decided_data,
+                     int'(link.transmit.completion_pop) + int'(link.transmit.request_pop));
+          end
+          if (link.transmit.decided_answers != 2'd2 && drain_run < 32) backlog_short[side]++;
+        end
+        drain_run = expect_drain ? drain_run + 1 : 0;
+        if (drain_run > drain_run_longest[side]) drain_run_longest[side] = drain_run;
       end
     end
 
@@ -739,6 +784,15 @@ module link_loopback_tb;
       window_overruns[side] = 0;
       turns_taken[side] = 0;
       chunks_delivered[side] = 0;
+      backlog_watch[side] = 1'b0;
+      backlog_flits[side] = 0;
+      backlog_answers[side] = 0;
+      backlog_turns[side] = 0;
+      backlog_chunks[side] = 0;
+      backlog_messages[side] = 0;
+      backlog_short[side] = 0;
+      backlog_others_waiting[side] = 0;
+      drain_run_longest[side] = 0;
       hold_credits[side] = 1'b0;
       eng_reset[side] = 1'b1;
     end
@@ -822,6 +876,44 @@ module link_loopback_tb;
           "composer: chunks and completions take turns with a stream of answers");
     snoop_percent[0] = 20;
     drain("answers beside chunks");
+
+    // Answer backlog beside chunks and messages
+    //
+    // Side 0 refuses side 1's flits while its snoops keep coming, so side 1's answers fill the
+    // answer queue behind a full window up to the snoop budget, and its chunks and messages wait
+    // as well. Once side 0 takes flits again the backlog must leave at two answers a flit.
+    $display("[%0t ns] answer backlog behind a full window", $time / 1000);
+    snoop_percent[0] = 100;
+    traffic[0] = 1'b1;
+    traffic[1] = 1'b1;
+    #2000000;
+    snoops_open_max[1] = 0;
+    hold_off[0] = 1'b1;
+    #3000000;
+    backlog_watch[1] = 1'b1;
+    hold_off[0] = 1'b0;
+    #3000000;
+    backlog_watch[1] = 1'b0;
+    $display("[%0t ns] side 1 backlog from %0d to %0d ns: %0d flits (%0d with a chunk or message waiting), %0d answers, %0d turns, %0d chunks, %0d messages, %0d flits short of two answers",
+             $time / 1000, backlog_first_ns[1], backlog_last_ns[1], backlog_flits[1], backlog_others_waiting[1],
+             backlog_answers[1], backlog_turns[1], backlog_chunks[1], backlog_messages[1], backlog_short[1]);
+    check(snoops_open_max[1] >= SNOOP_BUDGET,
+          $sformatf("answer backlog: %0d snoops open at side 1 behind the full window", snoops_open_max[1]));
+    check(backlog_flits[1] >= 28 && backlog_answers[1] >= 56 && backlog_short[1] == 0 &&
+          backlog_others_waiting[1] == backlog_flits[1],
+          $sformatf("answer backlog: %0d answers in %0d flits, two in every flit, chunks and messages waiting",
+                    backlog_answers[1], backlog_flits[1]));
+    delivered_before = completions_delivered[0];
+    chunks_before = chunks_delivered[0];
+    answers_before = int'(snoops_answered[1]);
+    #2000000;
+    $display("[%0t ns] side 1 sent %0d answers, %0d chunks and %0d completions in 2 us after the drain", $time / 1000,
+             int'(snoops_answered[1]) - answers_before, chunks_delivered[0] - chunks_before,
+             completions_delivered[0] - delivered_before);
+    check(chunks_delivered[0] - chunks_before > 10 && completions_delivered[0] - delivered_before > 10,
+          "answer backlog: chunks and completions keep moving after the drain");
+    snoop_percent[0] = 20;
+    drain("answer backlog");
 
     // CRC errors both ways
     $display("[%0t ns] CRC errors both ways", $time / 1000);
