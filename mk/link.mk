@@ -184,3 +184,35 @@ link-ooc-seeds: $(LINK_SEED_LOGS)
 	  if [ -z "$$line" ]; then echo "link-ooc-seeds: no $$clock result in $$log"; status=1; \
 	  else echo "$$(basename $$log -pnr.log): $$(echo "$$line" | sed 's/.*: //')"; fi; \
 	done; exit $$status
+
+# The top-level testbench with the composer backlog watch bound into the transmit link, on the
+# busy link reset over several seeds and on the full suite's latency faults. Each run prints
+# its snoop latency and every answer backlog with what the composer sent during and after it.
+LINK_DRAIN_BUILD := $(LINK_BUILD)/drain
+LINK_DRAIN_SEEDS ?= 1 2 3 4 5 6
+LINK_DRAIN_FULL_SEEDS ?= 1
+
+$(LINK_DRAIN_BUILD)/mantelet_tb: $(wildcard rtl/*/*.sv) $(wildcard sim/*/*.v sim/*/*.sv tb/models/*.v) \
+    $(wildcard tb/harness/*) $(wildcard model/*/*.cpp model/*/*.h) tests/unit/link/composer_watch.sv
+	@echo "link-drain-runs: building the top-level testbench with the composer watch"
+	@mkdir -p $(@D)
+	@$(TB_VERILATOR) --top-module mantelet_board --Mdir $(@D) -o mantelet_tb tb/harness/public.vlt $(TB_PRIMITIVES) \
+	  $(TB_RTL) tests/unit/link/composer_watch.sv $(TB_BOARD) \
+	  $(addprefix $(CURDIR)/,$(TB_SOURCES)) > $(@D)/verilator.log 2>&1 || (tail -40 $(@D)/verilator.log; exit 1)
+
+.PHONY: link-drain-runs
+link-drain-runs: $(LINK_DRAIN_BUILD)/mantelet_tb
+	@status=0; \
+	for seed in $(LINK_DRAIN_SEEDS); do \
+	  echo "link-drain-runs: reset_link_busy, seed $$seed"; \
+	  $< --suite short --only reset_link_busy --seed $$seed --units "$(TB_UNITS)" --known $(TB_KNOWN) \
+	    > $(LINK_DRAIN_BUILD)/reset_link_busy-$$seed.log 2>&1 || status=1; \
+	  grep -E '^ +link: |composer: |PASS|FAIL' $(LINK_DRAIN_BUILD)/reset_link_busy-$$seed.log; \
+	done; \
+	for seed in $(LINK_DRAIN_FULL_SEEDS); do \
+	  echo "link-drain-runs: latency_faults, seed $$seed"; \
+	  $< --suite full --only latency_faults --seed $$seed --units "$(TB_UNITS)" --known $(TB_KNOWN) \
+	    > $(LINK_DRAIN_BUILD)/latency_faults-$$seed.log 2>&1 || status=1; \
+	  grep -E 'clean snoops, worst|composer: [0-9]|PASS|FAIL' $(LINK_DRAIN_BUILD)/latency_faults-$$seed.log; \
+	done; \
+	exit $$status
