@@ -238,29 +238,136 @@ Answers behind a backlog
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A replay or a retrain leaves answers waiting in the answer queue. Once new
-flits go out again, composer rule 1 still makes every flit after an answer a
-turn while a data chunk or a ready message waits. The composer then sends one
-answer a flit on average, whichever of them waits (the patterns of Link and
-composer below), and that is exactly the rate at which snoops arrive at full
-rate. The backlog stays as long as the run of snoops and the other queues
-last, and every answer of the run waits behind it. The drain of 56 answers in
-28 flits that Snoop budget and answer queue derives holds only while nothing
-else waits.
+flits go out again, the composer drains them (specification, Outbound flit
+composer): every flit carries two answers, whatever data or messages wait,
+so the backlog shrinks by one answer a flit while snoops arrive at one a
+flit, and by two when none arrive. The largest backlog, the 64 answers that
+Snoop budget and answer queue allows, leaves in 32 flits (427 ns) when no
+snoop arrives. With one snoop arriving each flit it shrinks by one a flit
+and lasts about 65 flits, with one turn after the 32nd.
 
-The inbound replay after a retrain is such a run. In ``reset_link_busy``
-(seed 1, tree of commit ``e6a088e``) the bridge replays one snoop a flit
-from 261.96 µs. From 262.38 µs the answers leave two, one and none in every
-three flits, and from 262.82 µs two in every two, while only chunks wait.
-The 37 marked snoops from which nothing was removed measure 361.5 to
-377.1 ns. With the threads' own start and run registers that commit
-``b9b39e9`` removed, the same run measures 377.1 and 390.4 ns alternately for
-34 snoops, and on the earlier tree it measured 400.0 to 400.2 ns for 23. The card acts as the composer rules say in each
-case, and the backlog was one or two flits longer. The specification removes
-from a marked snoop only the flit times inside its own span, and these
-snoops were accepted after the outbound replay had ended, so the wait behind
-the backlog is counted in full. A rule that lets the composer skip turns
-while more than two answers wait would drain the backlog at one answer a
-flit. Neither that rule nor a wider removal is in the specification.
+A drain withholds the turns of composer rule 1 for at most 32 flits in a
+row. A waiting chunk or ready message is therefore sent within 66 new flits
+(880 ns) while answers drain, against three flits otherwise, and a replay or
+retrain adds its own length. Both bounds lie far inside the 4,096 flit times
+of a device request's time-out.
+
+Before the drain rule, rule 1 made every flit after an answer a turn while a
+chunk or a ready message waited, so the composer sent one answer a flit on
+average, exactly the rate at which snoops arrive at full rate, and a backlog
+stayed as long as the run of snoops lasted. The table compares the two
+composers, before on the tree of commit ``dda825d`` and after with the drain
+of commit ``6cccd7a`` added (``make link-drain-runs``, which binds a watch of
+the composer into the top-level testbench). A backlog counts
+every new flit chosen while three or more answers waited, or two during a
+drain. Clean and marked worst are the testbench's figures, marked ones with
+the replay time removed.
+
+.. list-table:: Busy link reset (short suite) and latency faults (full suite)
+   :header-rows: 1
+
+   * - Test and seed
+     - Clean worst, before (ns)
+     - Marked worst, before (ns)
+     - Longest backlog, before (flits)
+     - Clean worst, after (ns)
+     - Marked worst, after (ns)
+     - Longest backlog, after (flits)
+   * - ``reset_link_busy``, seed 1
+     - 379.0
+     - 377.1
+     - 13
+     - 379.0
+     - 377.1
+     - 7
+   * - ``reset_link_busy``, seed 2
+     - 384.5
+     - 373.0
+     - 15
+     - 386.2
+     - 373.0
+     - 8
+   * - ``reset_link_busy``, seed 3
+     - 383.2
+     - 373.4
+     - 15
+     - 383.2
+     - 373.4
+     - 6
+   * - ``reset_link_busy``, seed 4
+     - 379.1
+     - 377.3
+     - 14
+     - 379.1
+     - 377.3
+     - 5
+   * - ``reset_link_busy``, seed 5
+     - 377.9
+     - 376.6
+     - 22
+     - 377.9
+     - 376.6
+     - 9
+   * - ``reset_link_busy``, seed 6
+     - 380.8
+     - 373.0
+     - 12
+     - 380.8
+     - 369.4
+     - 7
+   * - ``reset_link_busy``, seed 7
+     - 385.8
+     - 385.8
+     - 85
+     - 383.4
+     - 372.5
+     - 8
+   * - ``reset_link_busy``, seed 8
+     - 387.5
+     - 387.5
+     - 99
+     - 386.2
+     - 374.2
+     - 8
+   * - ``latency_faults``, seed 1
+     - 385.7
+     - 383.3
+     - 10
+     - 391.8
+     - 381.2
+     - 6
+   * - ``latency_faults``, seed 2
+     - 386.4
+     - 383.1
+     - 11
+     - 388.8
+     - 383.1
+     - 5
+   * - ``latency_faults``, seed 3
+     - 387.4
+     - 380.5
+     - 10
+     - 387.5
+     - 380.5
+     - 5
+
+On seeds 7 and 8 the old composer drained the retrain's backlog over 85 and
+99 flits at one answer a flit (seed 8: 99 answers, 39 chunks and 21 messages
+from 264.48 to 265.96 µs), and the worst snoop of the run, marked and clean,
+waited behind it. With the drain the same backlog left in 8 flits at two
+answers a flit (seed 8: 16 answers from 264.48 to 264.57 µs), and the 64
+flits after it carried 30 chunks and 11 messages. Every backlog of these
+runs was shorter than 32 flits, so none of them gave a turn in its middle.
+The composer unit bench shows that case: 60 answers with one more arriving
+each flit drained in 63 flits, with a chunk sent after the 32nd.
+
+The clean worst of ``latency_faults`` on seed 1 rose from 385.7 to 391.8 ns,
+one snoop in the 390 to 400 ns bin. The composer did not add to it: the most
+that any clean snoop of the three seeds spent from stage M to the end of its
+answer fell from 155.6 to 153.3 ns, while the most from the pins to the
+engine's flit port rose from 156.7 to 158.9 ns to 159.6 to 161.7 ns, because
+the changed outbound timing changes the host's traffic. That snoop's own
+split was not traced.
 
 Log entries ahead of a snoop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -655,8 +762,9 @@ another, because refused flits bring no snoops.
 After an outbound replay of 62 flits with snoops arriving at one a flit, the
 count reaches 56 about 30 flits in, and the receiver refuses until the
 backlog drains. Once the transmitter sends new flits again, the composer
-sends two answers a flit, so 56 answers drain in 28 flits (373 ns). The
-answers delayed by the replay are exempt from the 400 ns bound.
+drains the backlog at two answers a flit whatever else waits, so 56 answers
+leave in 28 flits (373 ns). The answers delayed by the replay are exempt
+from the 400 ns bound.
 
 Replay window and round trip
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

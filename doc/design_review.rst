@@ -273,8 +273,9 @@ Findings
        1), which leaves 25 million chunks and 25 million messages a second
        at full snoop rate. In the specification.
      - ``make link-test``, loopback bench (composer turns): no run record.
-       The completion and chunk queues are held idle at the top level until
-       the cache exists.
+       ``make link-test``, composer bench: ran, 225 answers, 68 chunks and 89
+       messages in 225 flits at one answer a flit (run record "Answer
+       drain").
    * - DR-21
      - Completions wait behind a device request that has no credit. The
        host holds all 16 credits for requests on lines that it owns and
@@ -856,12 +857,20 @@ Findings
        marked snoops carry it (400.0 to 400.2 ns on one seed of an earlier
        tree with the threads started a cycle later).
      - moderate
-     - None yet. The card follows its rules. The specification removes only
-       the time inside a snoop's own replay, and the budget's drain of 56
-       answers in 28 flits holds only while nothing else waits (Mantelet
-       budgets, snoop latency).
-     - ``reset_link_busy`` on seeds 1 to 6 of this tree: marked worst 369.4
-       to 390.6 ns; ``latency_faults`` in the full suite.
+     - The composer drains a backlog: from three waiting answers, and while
+       two wait, every flit carries two answers whatever else waits, so 56
+       answers leave in 28 flits. After 32 drain flits in a row a waiting
+       chunk or message takes its turn, so it is sent within 66 flits. In
+       the specification (Outbound flit composer) and the budgets (Answers
+       behind a backlog).
+     - ``make link-test``, composer bench: ran, 56 answers in 28 flits beside
+       waiting chunks and messages (55 flits on the old composer), and 60
+       answers with one arriving each flit in 63 flits with a chunk after
+       the 32nd. ``make link-drain-runs``: ran, ``reset_link_busy`` on seeds
+       1 to 8 and ``latency_faults`` on seeds 1 to 3 of ``dda825d``, longest
+       backlog 5 to 9 flits against 10 to 99 before, marked worst of seeds 7
+       and 8 372.5 and 374.2 ns against 385.8 and 387.5 ns. Run record
+       "Answer drain".
    * - DR-71
      - With a block RAM area of its own for each link's ``DP16KD``, the
        annealer of nextpnr looped after its tenth iteration for over half an
@@ -972,7 +981,8 @@ DR-20, other messages starved at full snoop rate
    flits (164 µs) at one chunk every two flits. A ``RD_OWN`` formed at the
    start waited that long and its tracker timed out after 4,096 flits. With
    turns alternating, the flits repeat as two answers, a message turn and a
-   data turn, so a ready message waits at most three flits.
+   data turn, so a ready message waits at most three flits. While a backlog
+   of answers drains (DR-70) it waits at most 66 flits.
 
 DR-21, completions blocked behind uncredited requests
    The host holds lines L1 to L16 in A and has granted 16 device-request

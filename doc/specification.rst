@@ -475,13 +475,14 @@ request for which a device-request credit is available. Completions go ahead
 of device requests, and each queue keeps its own order. The composer chooses
 in this order:
 
-#. The previous new flit carried an answer, and a data chunk or a ready
-   message waits: this flit is a turn. Turns go to data and to messages
-   alternately when both wait, and otherwise to the one that waits. A data
-   turn sends one chunk. A message turn sends a ``MSG`` flit with a waiting
-   answer, if there is one, in slot 0 and ready messages in the free slots.
+#. The previous new flit carried an answer, a data chunk or a ready message
+   waits, and the answers are not draining: this flit is a turn. Turns go to
+   data and to messages alternately when both wait, and otherwise to the one
+   that waits. A data turn sends one chunk. A message turn sends a ``MSG``
+   flit with a waiting answer, if there is one, in slot 0 and ready messages
+   in the free slots.
 #. Answers wait: a ``MSG`` flit with up to two answers, and a ready message
-   in a free slot.
+   in a free slot. A drain flit carries two answers.
 #. Ready messages or data chunks wait: a ``MSG`` flit with up to two ready
    messages, or one chunk. When both wait, they take turns.
 #. Credits are owed to the host: a ``MSG`` flit with two empty slots.
@@ -496,6 +497,21 @@ Answers then leave in pairs, every second flit is a turn, and an answer waits
 at most one flit longer than it would without turns. Completions never wait
 behind a device request that has no credit, because the host may hold its
 credits until it sees a completion.
+
+The answers drain when more of them wait than one flit can carry, as after a
+replay or a retrain. An answer waits once it has crossed into ``tx_clk``. A
+drain starts at a choice at which three or more answers wait, and it lasts
+while two or more wait, because in a steady drain the composer sees only two
+at each choice while the rest are still crossing. Each drain flit carries two
+answers and skips the turn of rule 1, so a backlog leaves at two answers a
+flit whatever else waits, and 56 answers leave in 28 flits. After 32 drain
+flits in a row the next flit is not a drain flit, so a waiting chunk or ready
+message takes its turn there, and the drain goes on with the flit after it.
+While answers drain, a waiting chunk or ready message is therefore sent
+within 66 new flits (880 ns): at most 32 drain flits, a turn of the other
+kind, 32 drain flits more and its own turn. Without a drain it is sent within
+three. A replay, a full window or a retrain adds its own length, because
+no new flit leaves then.
 
 Training and retraining
 ~~~~~~~~~~~~~~~~~~~~~~~
