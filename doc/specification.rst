@@ -475,8 +475,8 @@ request for which a device-request credit is available. Completions go ahead
 of device requests, and each queue keeps its own order. The composer chooses
 in this order:
 
-#. The previous new flit carried an answer, a data chunk or a ready message
-   waits, and the answers are not draining: this flit is a turn. Turns go to
+#. The previous new flit carried an answer, no drain is under way (below),
+   and a data chunk or a ready message waits: this flit is a turn. Turns go to
    data and to messages alternately when both wait, and otherwise to the one
    that waits. A data turn sends one chunk. A message turn sends a ``MSG``
    flit with a waiting answer, if there is one, in slot 0 and ready messages
