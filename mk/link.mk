@@ -38,6 +38,16 @@ $(LINK_BUILD)/loopback/Vlink_loopback_tb: $(LINK_PACKAGES) $(LINK_COMMON) $(LINK
 	  $(LINK_PACKAGES) $(LINK_COMMON) $(LINK_SOURCES) tests/unit/link/link_loopback_tb.sv \
 	  > $(LINK_BUILD)/loopback-build.log 2>&1 || (tail -20 $(LINK_BUILD)/loopback-build.log; exit 1)
 
+# Transmit link alone, for the composer's answer drain
+$(LINK_BUILD)/composer/Vlink_composer_tb: $(LINK_PACKAGES) $(LINK_COMMON) $(LINK_SOURCES) \
+    tests/unit/link/link_composer_tb.sv
+	@echo "link-test: building the composer testbench"
+	@mkdir -p $(LINK_BUILD)
+	@verilator --binary --timing -O2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 \
+	  --Mdir $(LINK_BUILD)/composer -y sim/ecp5 --top-module link_composer_tb \
+	  $(LINK_PACKAGES) $(LINK_COMMON) $(LINK_SOURCES) tests/unit/link/link_composer_tb.sv \
+	  > $(LINK_BUILD)/composer-build.log 2>&1 || (tail -20 $(LINK_BUILD)/composer-build.log; exit 1)
+
 # Crossing primitives alone, the FIFO once with each distributed read
 $(LINK_BUILD)/fifo/Vcdc_fifo_tb: $(LINK_COMMON) tests/unit/link/cdc_fifo_tb.sv
 	@echo "link-test: building the FIFO testbench, read ahead"
@@ -84,13 +94,16 @@ link-models: $(LINK_BUILD)/models/Vecp5_models_tb
 # A run passes only when its last line reports no failure and at least one pass.
 .PHONY: link-test
 link-test: link-lint link-models $(LINK_BUILD)/loopback/Vlink_loopback_tb $(LINK_BUILD)/fifo/Vcdc_fifo_tb \
-    $(LINK_BUILD)/fifo-direct/Vcdc_fifo_tb
+    $(LINK_BUILD)/fifo-direct/Vcdc_fifo_tb $(LINK_BUILD)/composer/Vlink_composer_tb
 	@echo "link-test: FIFO resets and flow, read ahead"
 	@timeout 300 $(LINK_BUILD)/fifo/Vcdc_fifo_tb | tee $(LINK_BUILD)/fifo.log | grep -v '^- '
 	@tail -n 5 $(LINK_BUILD)/fifo.log | grep -Eq '^[1-9][0-9]* passed, 0 failed$$' || (echo "link-test: FIFO test FAILED"; exit 1)
 	@echo "link-test: FIFO resets and flow, read address chosen by the take"
 	@timeout 300 $(LINK_BUILD)/fifo-direct/Vcdc_fifo_tb | tee $(LINK_BUILD)/fifo-direct.log | grep -v '^- '
 	@tail -n 5 $(LINK_BUILD)/fifo-direct.log | grep -Eq '^[1-9][0-9]* passed, 0 failed$$' || (echo "link-test: FIFO test FAILED"; exit 1)
+	@echo "link-test: composer answer drain"
+	@timeout 300 $(LINK_BUILD)/composer/Vlink_composer_tb | tee $(LINK_BUILD)/composer.log | grep -v '^- '
+	@tail -n 5 $(LINK_BUILD)/composer.log | grep -Eq '^[1-9][0-9]* passed, 0 failed$$' || (echo "link-test: composer test FAILED"; exit 1)
 	@echo "link-test: loopback"
 	@timeout 600 $(LINK_BUILD)/loopback/Vlink_loopback_tb | tee $(LINK_BUILD)/loopback.log | grep -v '^- '
 	@tail -n 5 $(LINK_BUILD)/loopback.log | grep -Eq '^[1-9][0-9]* passed, 0 failed$$' || (echo "link-test: loopback FAILED"; exit 1)
@@ -171,3 +184,35 @@ link-ooc-seeds: $(LINK_SEED_LOGS)
 	  if [ -z "$$line" ]; then echo "link-ooc-seeds: no $$clock result in $$log"; status=1; \
 	  else echo "$$(basename $$log -pnr.log): $$(echo "$$line" | sed 's/.*: //')"; fi; \
 	done; exit $$status
+
+# The top-level testbench with the composer backlog watch bound into the transmit link, on the
+# busy link reset over several seeds and on the full suite's latency faults. Each run prints
+# its snoop latency and every answer backlog with what the composer sent during and after it.
+LINK_DRAIN_BUILD := $(LINK_BUILD)/drain
+LINK_DRAIN_SEEDS ?= 1 2 3 4 5 6
+LINK_DRAIN_FULL_SEEDS ?= 1
+
+$(LINK_DRAIN_BUILD)/mantelet_tb: $(wildcard rtl/*/*.sv) $(wildcard sim/*/*.v sim/*/*.sv tb/models/*.v) \
+    $(wildcard tb/harness/*) $(wildcard model/*/*.cpp model/*/*.h) tests/unit/link/composer_watch.sv
+	@echo "link-drain-runs: building the top-level testbench with the composer watch"
+	@mkdir -p $(@D)
+	@$(TB_VERILATOR) --top-module mantelet_board --Mdir $(@D) -o mantelet_tb tb/harness/public.vlt $(TB_PRIMITIVES) \
+	  $(TB_RTL) tests/unit/link/composer_watch.sv $(TB_BOARD) \
+	  $(addprefix $(CURDIR)/,$(TB_SOURCES)) > $(@D)/verilator.log 2>&1 || (tail -40 $(@D)/verilator.log; exit 1)
+
+.PHONY: link-drain-runs
+link-drain-runs: $(LINK_DRAIN_BUILD)/mantelet_tb
+	@status=0; \
+	for seed in $(LINK_DRAIN_SEEDS); do \
+	  echo "link-drain-runs: reset_link_busy, seed $$seed"; \
+	  $< --suite short --only reset_link_busy --seed $$seed --units "$(TB_UNITS)" --known $(TB_KNOWN) \
+	    > $(LINK_DRAIN_BUILD)/reset_link_busy-$$seed.log 2>&1 || status=1; \
+	  grep -E '^ +link: |composer: |PASS|FAIL' $(LINK_DRAIN_BUILD)/reset_link_busy-$$seed.log; \
+	done; \
+	for seed in $(LINK_DRAIN_FULL_SEEDS); do \
+	  echo "link-drain-runs: latency_faults, seed $$seed"; \
+	  $< --suite full --only latency_faults --seed $$seed --units "$(TB_UNITS)" --known $(TB_KNOWN) \
+	    > $(LINK_DRAIN_BUILD)/latency_faults-$$seed.log 2>&1 || status=1; \
+	  grep -E 'clean snoops, worst|composer: [0-9]|PASS|FAIL' $(LINK_DRAIN_BUILD)/latency_faults-$$seed.log; \
+	done; \
+	exit $$status
