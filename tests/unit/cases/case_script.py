@@ -1,0 +1,266 @@
+#!/usr/bin/env python3
+# Directed cases as scripts for the engine and cache testbench
+
+import argparse
+import sys
+from pathlib import Path
+
+INBOUND = {"SNP_DATA": 1, "SNP_INV": 2, "SNP_CUR": 3, "GO": 4, "GO_FLIP": 5, "MEM_RD": 6, "MEM_WR": 7}
+OUTBOUND = {"RSP_I": 1, "RSP_S": 2, "RSP_I_FWD_M": 3, "RSP_S_FWD_M": 4, "RSP_CUR": 5, "RD_SHARED": 6,
+            "RD_OWN": 7, "FLIP_REQ": 8, "BIAS_HOST": 9, "MEM_DATA": 10, "CMP": 11}
+DEVICE_MESSAGES = {6, 7, 8, 9, 10, 11}
+FORWARDING = {3, 4}
+KINDS = {"read": 0, "write": 1, "flip": 2}
+NONE = 0xFFFF
+
+# Each case that names its victim passes gets them where it names them: the testbench holds the
+# bank's cache_free low from each thread operation of the bank until the case's victim line, so
+# that the victim pass that the operation schedules waits. Host requests wait for cache_free too,
+# so the hold is lifted for each MEM_RD and MEM_WR. The two cases without a victim line take their
+# victim pass where the models' case runner runs it, before the next thread operation of the bank.
+PLACED_UNNAMED = {"spec_tag_snoop_before_victim"}
+
+
+class CaseError(Exception):
+    pass
+
+
+def number(text):
+    try:
+        return int(text, 0)
+    except ValueError:
+        raise CaseError(f"bad number '{text}'")
+
+
+def keys(words):
+    given = {}
+    for word in words:
+        if "=" not in word:
+            raise CaseError(f"expected key=value, found '{word}'")
+        key, value = word.split("=", 1)
+        given[key] = value
+    return given
+
+
+def need(given, key):
+    if key not in given:
+        raise CaseError(f"missing {key}=")
+    return given[key]
+
+
+def state_code(text):
+    if text in ("I", "S", "E", "A"):
+        return {"I": 0, "S": 1, "E": 2, "A": 2}[text]
+    return number(text)
+
+
+def word_of(dev, host, bias, busy, version):
+    if bias not in ("host", "device"):
+        raise CaseError("bias is host or device")
+    return ("ISEM".index(dev) << 16) | ("ISAU".index(host) << 14) | ((bias == "device") << 13) | \
+        ((number(busy) != 0) << 12) | (number(version) & 0xFFF)
+
+
+def word_from_keys(given):
+    return word_of(need(given, "dev"), need(given, "host"), need(given, "bias"), need(given, "busy"),
+                   need(given, "ver"))
+
+
+def word_from_text(text):
+    if "/" not in text:
+        return number(text)
+    parts = text.split("/")
+    if len(parts) != 5:
+        raise CaseError("state is DEV/HOST/BIAS/BUSY/VER")
+    return word_of(*parts)
+
+
+def opcode(text, table):
+    return table[text] if text in table else number(text)
+
+
+def slot(code, tag, line, state):
+    return (code << 44) | (tag << 36) | (line << 20) | (state << 18)
+
+
+def corrupt_word(given):
+    if "corrupt" not in given:
+        return NONE
+    word = number(given["corrupt"])
+    if not 0 <= word <= 15:
+        raise CaseError("corrupt names a word 0 to 15")
+    return word
+
+
+def translate(path):
+    """Return the script lines of one case and its title."""
+    script = []
+    title = None
+    named = any(line.split("#", 1)[0].split()[:1] == ["victim"] for line in path.read_text().splitlines())
+    placed = named or path.stem in PLACED_UNNAMED
+    free = 0xFF
+
+    def set_free(bank, value):
+        nonlocal free
+        new = (free | (1 << bank)) if value else (free & ~(1 << bank))
+        if new != free:
+            free = new
+            script.append(f"V {free:02x}")
+
+    for number_of_line, text in enumerate(path.read_text().splitlines(), 1):
+        words = text.split("#", 1)[0].split()
+        if not words:
+            continue
+        try:
+            verb = words[0]
+            if title is None:
+                if verb != "name":
+                    raise CaseError("the first line must be 'name <text>'")
+                title = text.split("name", 1)[1].strip()
+                continue
+
+            if verb == "word":
+                script.append(f"W {number(words[1]):04x} {word_from_keys(keys(words[2:])):05x}")
+            elif verb == "contents":
+                given = keys(words[2:])
+                script.append(f"P {number(words[1]):04x} {number(need(given, 'version')):03x} "
+                              f"{number(need(given, 'writer')):x} {corrupt_word(given):04x}")
+            elif verb == "flit" and len(words) >= 3 and words[1] == "msg":
+                slots = [[]]
+                for word in words[2:]:
+                    if word == "|":
+                        slots.append([])
+                    else:
+                        slots[-1].append(word)
+                if len(slots) > 2:
+                    raise CaseError("a flit has two slots")
+                packed = [0, 0]
+                for index, content in enumerate(slots):
+                    code = opcode(content[0], INBOUND)
+                    given = keys(content[1:])
+                    line = number(given.get("line", "0"))
+                    packed[index] = slot(code, number(given.get("tag", "0")), line,
+                                         state_code(given["state"]) if "state" in given else 0)
+                    if placed and code in (6, 7):
+                        set_free(line & 7, True)
+                body = (packed[0] << 48) | packed[1]
+                script.append(f"F {body >> 64:08x} {(body >> 32) & 0xFFFFFFFF:08x} {body & 0xFFFFFFFF:08x}")
+            elif verb == "flit" and len(words) >= 3 and words[1] == "data":
+                given = keys(words[2:])
+                line = number(need(given, "line"))
+                address = number(given.get("address", str(line)))
+                script.append(f"D {line:04x} {number(need(given, 'version')):03x} {number(need(given, 'writer')):x} "
+                              f"{corrupt_word(given):04x} {address:04x}")
+            elif verb == "flit" and len(words) == 3 and words[1] == "idle":
+                script.append(f"I {number(words[2])}")
+            elif verb == "credit" and len(words) == 1:
+                script.append("R")
+            elif verb == "snp_cur" and len(words) == 2 and words[1] in ("enable", "disable"):
+                script.append(f"S {int(words[1] == 'enable')}")
+            elif verb == "op":
+                if len(words) != 4 or words[2] not in KINDS:
+                    raise CaseError("op <t> <read|write|flip> line=<n>")
+                line = number(need(keys(words[3:]), "line"))
+                if placed and not named:
+                    set_free(line & 7, True)
+                if placed:
+                    set_free(line & 7, False)
+                script.append(f"O {number(words[1])} {KINDS[words[2]]} {line:04x}")
+            elif verb == "timeout":
+                script.append(f"T {number(words[1])} {number(need(keys(words[2:]), 'slot'))}")
+            elif verb == "victim":
+                line = number(need(keys(words[1:]), "line"))
+                set_free(line & 7, True)
+                set_free(line & 7, False)
+            elif verb == "expect" and len(words) >= 2:
+                kind = words[1]
+                if kind == "answer":
+                    code = opcode(words[2], OUTBOUND)
+                    given = keys(words[3:])
+                    version = number(given.get("version", str(NONE)))
+                    writer = number(given.get("writer", "0"))
+                    if "version" in given and code not in FORWARDING:
+                        raise CaseError("version= only on a forwarding answer")
+                    script.append(f"XA {code:x} {number(need(given, 'line')):04x} {int(code in FORWARDING)} "
+                                  f"{version:04x} {writer:x}")
+                elif kind == "message":
+                    code = opcode(words[2], OUTBOUND)
+                    if code not in DEVICE_MESSAGES:
+                        raise CaseError(f"message {words[2]} is not sent by the device")
+                    given = keys(words[3:])
+                    version = number(given.get("version", str(NONE)))
+                    writer = number(given.get("writer", "0"))
+                    if "version" in given and code != 10:
+                        raise CaseError("version= only on MEM_DATA")
+                    script.append(f"XM {code:x} {number(need(given, 'tag')):02x} {number(need(given, 'line')):04x} "
+                                  f"{version:04x} {writer:x}")
+                elif kind == "log":
+                    given = keys(words[2:])
+                    class_code = number(need(given, "class"))
+                    thread = number(need(given, "thread"))
+                    code = opcode(need(given, "opcode"), INBOUND)
+                    state = word_from_text(need(given, "state"))
+                    line = number(need(given, "line"))
+                    detail = number(need(given, "detail"))
+                    index = number(need(given, "index"))
+                    first = (class_code << 28) | (thread << 24) | (code << 20) | state
+                    script.append(f"XL {first:08x} {(line << 16) | detail:08x} {index:08x}")
+                elif kind == "nolog":
+                    script.append("XN")
+                elif kind == "word":
+                    script.append(f"XW {number(words[2]):04x} {word_from_keys(keys(words[3:])):05x}")
+                else:
+                    raise CaseError(f"unknown expectation '{kind}'")
+            else:
+                raise CaseError(f"unknown event '{verb}'")
+        except (CaseError, IndexError, ValueError) as problem:
+            raise CaseError(f"{path}:{number_of_line}: {problem}")
+    if title is None or not any(line.startswith("X") for line in script):
+        raise CaseError(f"{path}: no name or no expectation")
+    if free != 0xFF:
+        script.append("V ff")
+    script.append("END")
+    return title, script
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write each directed case as a script of the cache case testbench")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--misses", help="cases that cannot run in full, each with its reason")
+    parser.add_argument("cases", nargs="+")
+    arguments = parser.parse_args()
+    out = Path(arguments.out)
+    out.mkdir(parents=True, exist_ok=True)
+
+    # Read the cases that run only in part
+    partial = {}
+    if arguments.misses:
+        for row in Path(arguments.misses).read_text().splitlines():
+            if row.strip() and not row.startswith("#"):
+                name, _, reason = row.partition("\t")
+                if name.startswith("partial:"):
+                    partial[name[len("partial:"):]] = reason
+
+    listing = []
+    failed = 0
+    for name in arguments.cases:
+        path = Path(name)
+        try:
+            title, script = translate(path)
+        except CaseError as problem:
+            print(f"case-script: FAIL {problem}")
+            failed += 1
+            continue
+        (out / f"{path.stem}.cmd").write_text("\n".join(script) + "\n")
+        listing.append((path.stem, "partial" if path.stem in partial else "full"))
+    (out / "cases.list").write_text("".join(f"{out / stem}.cmd {mode}\n" for stem, mode in listing))
+    unknown = sorted(set(partial) - {stem for stem, _ in listing})
+    for stem in unknown:
+        print(f"case-script: FAIL {stem} is listed as partial but is no case")
+    in_part = sum(mode == "partial" for _, mode in listing)
+    print(f"case-script: {len(listing)} cases written, {in_part} of them run in part, {failed} unreadable")
+    return 1 if failed or unknown or not listing else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
