@@ -5,7 +5,7 @@
 # length of the whole release. Every run is tried even when another fails, and the release fails
 # if any of them did.
 RELEASE_JOBS ?= 12
-RELEASE_RUNS := ci model model-runs link-ooc engine-ooc sdram-ooc threads-ooc cache-ooc pattern-ooc trace-ooc \
+RELEASE_RUNS := ci model model-runs engine-cache-cases-mutants link-ooc engine-ooc sdram-ooc threads-ooc cache-ooc pattern-ooc trace-ooc \
   $(addprefix pnr-seed-,$(PNR_SEED) $(PNR_SEEDS)) tb-full tb-coverage tb-netlist tb-xcheck
 
 .PHONY: release

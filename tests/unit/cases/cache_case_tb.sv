@@ -81,8 +81,10 @@ module cache_case_tb;
   logic [7:0][3:0]    reserve_count = '0;
   logic [7:0][3:0]    unreserve_count = '0;
   logic               completion_valid;
+  logic               completion_ready = 1'b1;
   message_t           completion;
   logic               chunk_valid;
+  logic               chunk_ready = 1'b1;
   logic [95:0]        chunk;
   logic               cache_log_valid;
   log_entry_t         cache_log_entry;
@@ -99,7 +101,7 @@ module cache_case_tb;
   logic [1:0][127:0]  memory_read_data = '0;
 
   // Return a MEM_WR's host-request credit with its CMP, as the top level does
-  assign write_credit_free = completion_valid && completion.opcode == OP_CMP;
+  assign write_credit_free = completion_valid && completion_ready && completion.opcode == OP_CMP;
 
   mantelet_engine dut (
     .eng_clk             (clock),
@@ -166,10 +168,10 @@ module cache_case_tb;
     .check_ready      (check_ready),
     .check            (check),
     .completion_valid (completion_valid),
-    .completion_ready (1'b1),
+    .completion_ready (completion_ready),
     .completion       (completion),
     .chunk_valid      (chunk_valid),
-    .chunk_ready      (1'b1),
+    .chunk_ready      (chunk_ready),
     .chunk            (chunk),
     .log_valid        (cache_log_valid),
     .log_ready        (1'b1),
@@ -247,6 +249,9 @@ module cache_case_tb;
   } read_job_t;
 
   int           memory_latency = 24;
+
+  // The composer takes completions and chunks in every cycle, or in about half of them with +stall
+  bit           stall = 1'b0;
   read_job_t    read_jobs [2][$];
   logic [127:0] write_beats [2][$];
   int           read_beat [2];
@@ -272,6 +277,8 @@ module cache_case_tb;
 
   always @(negedge clock) begin
     inbound_time <= accepted;
+    completion_ready <= !stall || $urandom_range(1) == 1;
+    chunk_ready <= !stall || $urandom_range(1) == 1;
     flit_valid <= flits.size() != 0;
     if (flits.size() != 0) begin
       automatic rx_flit_t next = flits[0];
@@ -318,8 +325,8 @@ module cache_case_tb;
         case_message(message, 0);
         requests.push_back(message);
       end
-      if (completion_valid) case_message(completion, 1);
-      if (chunk_valid) case_chunk(chunk);
+      if (completion_valid && completion_ready) case_message(completion, 1);
+      if (chunk_valid && chunk_ready) case_chunk(chunk);
       if (engine_log_valid) case_log(engine_log_entry);
       if (cache_log_valid) case_log(cache_log_entry);
 
@@ -391,7 +398,6 @@ module cache_case_tb;
 
   int          passed = 0;
   int          failed = 0;
-  int          partial_passed = 0;
   int          bench_errors;
   string       case_name;
   logic [15:0] preloaded [$];
@@ -493,7 +499,7 @@ module cache_case_tb;
   endtask
 
   // Run the script of one case
-  task automatic run_case(input string path, input string name, input bit partial);
+  task automatic run_case(input string path, input string name);
     int    file;
     string text;
     string command;
@@ -626,27 +632,24 @@ module cache_case_tb;
     model_errors = case_finish();
     if (bench_errors == 0 && model_errors == 0) begin
       passed++;
-      if (partial) partial_passed++;
-      if (partial) $display("PASS %s (in part)", name);
-      else $display("PASS %s", name);
+      $display("PASS %s", name);
     end else begin
       failed++;
-      if (partial) $display("FAIL %s (in part, %0d errors)", name, bench_errors + model_errors);
-      else $display("FAIL %s (%0d errors)", name, bench_errors + model_errors);
+      $display("FAIL %s (%0d errors)", name, bench_errors + model_errors);
     end
     $fflush();
   endtask
 
   // ---------------------------------------------------------------------------------------------
-  // Every case of the list: script, whether it runs in part, and its name
+  // Every case of the list, named by its script
 
   initial begin
     string list_path;
     int    list;
     string path;
-    string mode;
     string name;
     void'($value$plusargs("memory_latency=%d", memory_latency));
+    stall = $test$plusargs("stall");
     if (!$value$plusargs("list=%s", list_path)) begin
       $display("cache_case_tb: FAIL no +list= given");
       $display("0 passed, 1 failed");
@@ -658,17 +661,16 @@ module cache_case_tb;
       $display("0 passed, 1 failed");
       $finish;
     end
-    while ($fscanf(list, "%s %s", path, mode) == 2) begin
+    while ($fscanf(list, "%s", path) == 1) begin
       name = path.substr(0, path.len() - 5);
       for (int i = name.len() - 1; i >= 0; i--)
         if (name[i] == "/") begin
           name = name.substr(i + 1, name.len() - 1);
           break;
         end
-      run_case(path, name, mode == "partial");
+      run_case(path, name);
     end
     $fclose(list);
-    $display("%0d cases checked in full and %0d in part passed", passed - partial_passed, partial_passed);
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
   end

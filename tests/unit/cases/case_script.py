@@ -16,7 +16,7 @@ NONE = 0xFFFF
 # Each case that names its victim passes gets them where it names them: the testbench holds the
 # bank's cache_free low from each thread operation of the bank until the case's victim line, so
 # that the victim pass that the operation schedules waits. Host requests wait for cache_free too,
-# so the hold is lifted for each MEM_RD and MEM_WR. The two cases without a victim line take their
+# so the hold is lifted for each MEM_RD and MEM_WR. The case below has no victim line but needs its
 # victim pass where the models' case runner runs it, before the next thread operation of the bank.
 PLACED_UNNAMED = {"spec_tag_snoop_before_victim"}
 
@@ -226,40 +226,26 @@ def translate(path):
 def main():
     parser = argparse.ArgumentParser(description="Write each directed case as a script of the cache case testbench")
     parser.add_argument("--out", required=True)
-    parser.add_argument("--misses", help="cases that cannot run in full, each with its reason")
     parser.add_argument("cases", nargs="+")
     arguments = parser.parse_args()
     out = Path(arguments.out)
     out.mkdir(parents=True, exist_ok=True)
-
-    # Read the cases that run only in part
-    partial = {}
-    if arguments.misses:
-        for row in Path(arguments.misses).read_text().splitlines():
-            if row.strip() and not row.startswith("#"):
-                name, _, reason = row.partition("\t")
-                if name.startswith("partial:"):
-                    partial[name[len("partial:"):]] = reason
 
     listing = []
     failed = 0
     for name in arguments.cases:
         path = Path(name)
         try:
-            title, script = translate(path)
+            _, script = translate(path)
         except CaseError as problem:
             print(f"case-script: FAIL {problem}")
             failed += 1
             continue
         (out / f"{path.stem}.cmd").write_text("\n".join(script) + "\n")
-        listing.append((path.stem, "partial" if path.stem in partial else "full"))
-    (out / "cases.list").write_text("".join(f"{out / stem}.cmd {mode}\n" for stem, mode in listing))
-    unknown = sorted(set(partial) - {stem for stem, _ in listing})
-    for stem in unknown:
-        print(f"case-script: FAIL {stem} is listed as partial but is no case")
-    in_part = sum(mode == "partial" for _, mode in listing)
-    print(f"case-script: {len(listing)} cases written, {in_part} of them run in part, {failed} unreadable")
-    return 1 if failed or unknown or not listing else 0
+        listing.append(path.stem)
+    (out / "cases.list").write_text("".join(f"{out / stem}.cmd\n" for stem in listing))
+    print(f"case-script: {len(listing)} cases written, {failed} unreadable")
+    return 1 if failed or not listing else 0
 
 
 if __name__ == "__main__":
