@@ -14,7 +14,9 @@ DR-62 by a review of that design made from the requirements and the
 specification alone, DR-63 to DR-66 by the line-rate and directed-case
 runs and the first routed runs of the whole card, DR-67 to DR-71 by the
 reset, injection and latency runs through the pins and the routed runs that
-followed, and DR-72 to DR-74 by the routed runs of the first release.
+followed, DR-72 to DR-74 by the routed runs of the first release, and
+DR-NEW-cases-1 and DR-NEW-cases-2 by the directed cases run on the engine
+with the device cache.
 
 Severity is serious when clean traffic can produce a report, a lost or late
 answer, a hang or a wrong line, or when a sign-off target is missed,
@@ -29,8 +31,14 @@ result. *No run record* means that the test exists but no record of a run
 was kept, so nothing is claimed for it. Rows written before the threads,
 the device cache and the traces were built name only the tests of that time.
 The directed cases in the test cases folder run on the agent model under
-``make model-test``. On the RTL they belong to the ``scenarios`` test, which
-does not run, because every case preloads a state word or places a pass.
+``make model-test``. On the RTL, ``make engine-cache-cases`` runs every case in
+full on the engine with the device cache and a memory behind it, with the state
+RAM and the memory preloaded. The agent model is fed every flit, every pass at
+stage M and every answer, message, line and log entry, and each case's own
+expectations are checked as well. Two cases fail there as listed misses
+(DR-NEW-cases-1 and DR-NEW-cases-2). The ``scenarios`` test of the top-level
+suite still does not run, because every case preloads a state word or places a
+pass.
 
 Findings
 --------
@@ -68,9 +76,9 @@ Findings
      - ``make model``, ``bank_pipeline``: ran, no error, and its planted
        faults ``bank_pipeline_miss_takes_effect``, ``_tag_at_miss`` and
        ``_fill_at_miss`` caught. Cases ``murphi_write_miss_then_host_read``
-       and ``spec_dr_snoop_after_eviction``. On the RTL: not run, the cache
-       and threads are not built. The plan's case ``evict_modified`` was not
-       written, the Murphi case takes its place.
+       and ``spec_dr_snoop_after_eviction``, and on the engine with the
+       cache (``make engine-cache-cases``): ran, pass. The plan's case ``evict_modified``
+       was not written, the Murphi case takes its place.
    * - DR-3
      - 200 snoops of modified lines in 200 flits. Data leaves at 37.5
        million flits a second, so about 180 lines are still owed at the end,
@@ -306,8 +314,9 @@ Findings
        specification, and built in the bank (engine run 10).
      - ``make engine-test``, ``test_grant_order``: no run record. Cases
        ``murphi_grant_before_snoop``, ``murphi_grant_before_snoop_next_flit``
-       and the ``spec_order_`` cases. A top-level run of grant-then-snoop
-       pairs is not written.
+       and the ``spec_order_`` cases, on the engine with the cache in
+       ``make engine-cache-cases``: ran, pass. A top-level run of grant-then-snoop pairs
+       is not written.
    * - DR-24
      - The interface allows 24 UI (40 ns) of lane skew at the receive
        pins. The budget then reaches 398.9 ns, which leaves 1.1 ns for every
@@ -390,8 +399,8 @@ Findings
      - ``MEM_RD`` S leaves ``HOST`` A unchanged. In the specification.
      - ``make model``, planted fault ``messages_read_lowers_ownership``:
        ran, caught. Cases ``murphi_read_after_snoop_inv`` and
-       ``spec_req_mem_rd_s_keeps_a``. The top-level runs sent no host
-       memory traffic.
+       ``spec_req_mem_rd_s_keeps_a``, on the engine with the cache in
+       ``make engine-cache-cases``: ran, pass.
    * - DR-32
      - Thread write, ``RD_OWN``, ``GO`` E, ``SNP_DATA`` answered
        ``RSP_S_FWD_M``, then a victim pass that writes back only ``DEV`` M
@@ -401,8 +410,9 @@ Findings
        and cleared by the write-back, and the victim pass writes back when
        it is set. In the specification.
      - ``make model``, planted fault ``messages_no_dirty_bit``: ran, caught.
-       Case ``murphi_dirty_shared_victim``. Not on the RTL, the cache is not
-       built.
+       Case ``murphi_dirty_shared_victim`` on the engine with the cache,
+       the written-back line read from memory and compared word for word
+       (``make engine-cache-cases``): ran, pass.
    * - DR-33
      - Thread 0 sends ``RD_SHARED``, the host grants ``GO`` E and at once
        sends ``SNP_INV``. The snoop passes first and sets ``HOST`` A, then
@@ -413,8 +423,9 @@ Findings
      - ``make model``, planted faults ``messages_no_ordering_rule`` and
        ``bank_pipeline_no_ordering_rule``: ran, caught. Cases
        ``murphi_grant_before_snoop``, ``_next_flit`` and
-       ``murphi_shared_grant_before_snoop``. ``make engine-test``,
-       ``test_grant_order``: no run record.
+       ``murphi_shared_grant_before_snoop``, on the engine with the cache in
+       ``make engine-cache-cases``: ran, pass. ``make engine-test``, ``test_grant_order``:
+       no run record.
    * - DR-34
      - Two link endpoints with a 4-flit wire delay exchange 300 flits each
        way. A late ``REPLAY`` or ``RESUME`` resends accepted flits, each
@@ -603,8 +614,9 @@ Findings
        pinned set queues no victim. In the specification.
      - ``make engine-test``, cache tags (GO after a pinned request, miss on a
        pinned set): ran, pass. ``make model-test``, ``spec_tag_miss_pinned``
-       and ``spec_tag_go_after_pinned_request``: ran, pass. ``make model``,
-       planted fault ``victim_on_pinned``: ran, caught.
+       and ``spec_tag_go_after_pinned_request``, and both on the engine with
+       the cache in ``make engine-cache-cases``: ran, pass. ``make model``, planted fault
+       ``victim_on_pinned``: ran, caught.
    * - DR-50
      - A thread read finds stale data, but its line reaches the checker 40
        cycles after the pass. If class 4 changed ``VER`` there, a thread
@@ -616,8 +628,10 @@ Findings
        and changes no word. ``MEM_WR`` keeps its rule, because its check
        arrives before its pass. In the specification.
      - ``make model-test``, ``spec_read_data_stale`` and
-       ``spec_read_data_corrupt_at_go``: ran, pass. ``make cache-test``,
-       thread-read log entries: ran, pass.
+       ``spec_read_data_corrupt_at_go``: ran, pass. ``make engine-cache-cases``, both
+       cases with the memory preloaded and the entries logged by the cache's
+       own checker: ran, pass. ``make cache-test``, thread-read log entries:
+       ran, pass.
    * - DR-51
      - With one data-owed bit per set, a thread write queued in the cache
        before a ``SNP_DATA`` of the same line, but not yet carried out,
@@ -659,8 +673,10 @@ Findings
        it holds. In the specification.
      - ``make engine-test``, a waiting set turns back a read and a write of
        the held line: ran, pass. ``make model-test``,
-       ``spec_tag_waiting_held_line``: ran, pass. ``make model``, planted
-       fault ``held_write_on_waiting_set``: ran, caught.
+       ``spec_tag_waiting_held_line``: ran, pass, and on the engine with the
+       cache, its victim passes placed where the case names them (``make engine-cache-cases``):
+       ran, pass. ``make model``, planted fault ``held_write_on_waiting_set``:
+       ran, caught.
    * - DR-55
      - A ``GO`` E with a waiting write and an ``SNP_INV`` of the same line
        in the next slot take one pass (arbiter rule 1). The pass forms the
@@ -672,7 +688,9 @@ Findings
      - ``make engine-test``, joined owed write: ran, pass. ``make
        cache-test``, a write joined by a snoop: ran, pass. ``make
        model-test``, ``spec_combined_go_e_write_snp_inv`` and
-       ``spec_combined_go_e_write_snp_data``: ran, pass.
+       ``spec_combined_go_e_write_snp_data``, and both on the engine with the
+       cache, the forwarded line compared word for word (``make engine-cache-cases``):
+       ran, pass.
    * - DR-56
      - Victim passes and owed reads took cache-queue entries that no one had
        reserved, so a burst of snoops to M lines after their ``GO`` passes
@@ -726,7 +744,7 @@ Findings
        only once the engine reports that every flit before the deadline has
        reached its bank, so a response in time always passes first. In the
        specification (Time-outs).
-     - ``make model-test`` and ``make engine-cases``,
+     - ``make model-test``, ``make engine-cases`` and ``make engine-cache-cases``,
        ``spec_dr60_go_last_legal_flit``, ``spec_dr60_go_first_late_flit`` and
        ``spec_dr60_credit_held_request``: ran, pass. On the engine without the
        late mark the first-late case fails. ``make timeout-test``, a request
@@ -816,6 +834,8 @@ Findings
      - The model follows the specification, and the directed case expects
        class 5.
      - ``make engine-cases``: 120 of 120 cases pass on the engine.
+       ``make engine-cache-cases``, ``spec_class5_writer9``: ran, pass, the cache's
+       check and the model agree.
    * - DR-67
      - A card reset reset the SDRAM controllers at once. A line caught
        between its two bursts left its row open past the 120 µs that the
@@ -906,6 +926,30 @@ Findings
        A trial failed the link loopback's trace check after a link reset, so
        it was not taken. Listed in the known issues.
      - None yet.
+   * - DR-NEW-cases-1
+     - A ``MEM_RD`` with intent A on a tracked line in ``HOST`` I. The RTL
+       logs class 8 and leaves the word unchanged, as for intent I. The agent
+       model logs class 8 and takes intent A as S, so ``HOST`` becomes S. The
+       specification's class 8 row says only "as normal", and its host
+       request table gives no effect for intent A. The RTL and the model then
+       disagree on every later check of the line.
+     - moderate
+     - Proposed: the specification chooses the effect of intent A, and the
+       RTL or the model follows it. Listed as a miss of the case run.
+     - ``make engine-cache-cases``, ``spec_class8_mem_rd_intent_a``: ran, fails on the
+       model's check of the final word (``HOST`` I against S), as listed.
+       ``make model-test`` passes, because the case states no final word.
+   * - DR-NEW-cases-2
+     - A ``MEM_WR`` with a corrupt payload while ``DEV`` is M. Classes 2 and
+       5 apply and class 2 is logged by both sides. The RTL then sets
+       ``HOST`` U, the effect of class 5, and the agent model sets the stated
+       state after (I), the effect of class 2. The case says that the table
+       leaves the word open.
+     - moderate
+     - Proposed: the specification gives the word after two classes, and
+       the RTL or the model follows it. Listed as a miss of the case run.
+     - ``make engine-cache-cases``, ``spec_first_class_2_over_5``: ran, fails on the
+       model's check of the final word (``HOST`` U against I), as listed.
 
 Cases worked through the specification
 --------------------------------------
