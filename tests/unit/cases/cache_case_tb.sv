@@ -267,6 +267,8 @@ module cache_case_tb;
   thread_op_t     pending_op [BANKS][$];
   thread_result_t results [$];
   message_t       requests [$];
+  logic [15:0]    victims [$];
+  int             victims_before_release;
 
   // Reservations of the cache pool, given and taken back as the trackers do
   int          reserve_pending [BANKS];
@@ -318,7 +320,10 @@ module cache_case_tb;
         accepted <= accepted + 1;
       end
       for (int b = 0; b < BANKS; b++)
-        if (pass_valid[b]) case_pass(b, pass_record[b]);
+        if (pass_valid[b]) begin
+          case_pass(b, pass_record[b]);
+          if (pass_record[b][117:114] == 4'(PASS_VICTIM)) victims.push_back({pass_record[b][112:100], 3'(b)});
+        end
       if (request_sent_valid) case_request_sent(int'(request_sent_tag), int'(request_sent_time));
       if (answer_valid) case_answer(int'(answer.opcode), int'(answer.line));
       if (message_valid) begin
@@ -382,14 +387,17 @@ module cache_case_tb;
     end
   end
 
-  // Wait until every driver and the memory are empty and the ports have been quiet for a while
+  // Wait until every driver and the memory are empty and the ports have been quiet for a while.
+  // The wait lasts at least that long after the call too, because a released cache_free or a
+  // returned credit shows at the ports only some cycles later.
   task automatic settle();
+    int unsigned begun = cycle;
     forever begin
       bit empty = flits.size() == 0;
       @(posedge clock);
       for (int b = 0; b < BANKS; b++) empty = empty && pending_op[b].size() == 0;
       for (int d = 0; d < 2; d++) empty = empty && read_jobs[d].size() == 0 && write_beats[d].size() == 0;
-      if (empty && cycle - last_activity > QUIET_CYCLES) break;
+      if (empty && cycle - last_activity > QUIET_CYCLES && cycle - begun > QUIET_CYCLES) break;
     end
   endtask
 
@@ -422,6 +430,7 @@ module cache_case_tb;
     flits.delete();
     results.delete();
     requests.delete();
+    victims.delete();
     preloaded.delete();
     named_lines.delete();
     named_words.delete();
@@ -565,9 +574,19 @@ module cache_case_tb;
           end
           "V": begin
             void'($sscanf(text, "%s %h", command, a));
+            victims_before_release = victims.size();
             @(negedge clock);
             cache_room = a[7:0];
             settle();
+          end
+
+          // Check that the victim pass that the case names ran while its bank was released
+          "VL": begin
+            bit found = 1'b0;
+            void'($sscanf(text, "%s %h", command, a));
+            for (int i = victims_before_release; i < victims.size(); i++)
+              if (victims[i] == a[15:0]) found = 1'b1;
+            if (!found) bench_fail($sformatf("no victim pass of %04x where the case names it", a[15:0]));
           end
           "S": begin
             void'($sscanf(text, "%s %d", command, a));

@@ -171,6 +171,7 @@ def translate(path):
             elif verb == "victim":
                 line = number(need(keys(words[1:]), "line"))
                 set_free(line & 7, True)
+                script.append(f"VL {line:04x}")
                 set_free(line & 7, False)
             elif verb == "expect" and len(words) >= 2:
                 kind = words[1]

@@ -183,13 +183,16 @@ module case_tb;
     end
   end
 
-  // Wait until every driver is empty and the outputs have been quiet for a while
+  // Wait until every driver is empty and the outputs have been quiet for a while. The wait lasts
+  // at least that long after the call too, because a released cache_free or a returned credit
+  // shows at the outputs only some cycles later.
   task automatic settle();
+    int unsigned begun = cycle;
     forever begin
       bit empty = flits.size() == 0;
       @(posedge clock);
       for (int b = 0; b < BANKS; b++) empty = empty && pending_op[b].size() == 0 && checks[b].size() == 0;
-      if (empty && cycle - last_activity > QUIET_CYCLES) break;
+      if (empty && cycle - last_activity > QUIET_CYCLES && cycle - begun > QUIET_CYCLES) break;
     end
   endtask
 

@@ -23,7 +23,8 @@ entry of the engine and the cache, and at the end the state word of every line t
 preloads or names. Each case's own expectations are checked beside it: answers, device requests
 and completions per bank in order, every outbound line word for word against the version and
 writer named, log entries per source in order, and the final words. Cases that name victim passes
-hold the bank's `cache_free` low until the named point. Every case runs twice, with a 24-cycle
+hold the bank's `cache_free` low until the named point, and the testbench checks that the named
+victim pass runs while the bank is released. Every case runs twice, with a 24-cycle
 memory and with a 3-cycle memory and a composer that takes about half of the completions and
 chunks.
 
@@ -46,6 +47,14 @@ engine-cache-cases: 123 cases run in full with a 3-cycle memory and stalls, ever
 
 The same 121 cases pass with a memory of 2, 60 and 200 cycles and with the stalls on their own.
 The run is in CI.
+
+The placement check failed at first on all six cases that name victim passes. The testbench's
+wait after a command ended once the ports had been quiet for 80 cycles, counted from the last
+activity before the command, so it returned at once after `cache_free` was released, and the
+victim pass ran during the next command. The cases still passed that way. Every wait now also
+lasts 80 cycles from its start, and the named victim passes run where the cases place them. The
+testbench of `make engine-cases` had the same wait, which placed its two held cases late as well.
+It got the same fix and still passes 123 of 123.
 
 ## What failed
 
