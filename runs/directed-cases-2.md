@@ -43,7 +43,7 @@ engine-cache-cases: 123 cases run in full with a 3-cycle memory and stalls, ever
 | Compared with the agent model | no case | every case |
 | Pass | 123 | 121, both memory settings |
 | Fail, listed | 0 | 2 |
-| Time at `-j3`, clean build | 50 s | 60 s, 25 s of it the two runs |
+| Time at `-j3`, clean build | 50 s | 58 s, 28 s of it the two runs |
 
 The same 121 cases pass with a memory of 2, 60 and 200 cycles and with the stalls on their own.
 The run is in CI.
@@ -77,7 +77,7 @@ came first. Neither is fixed here, because the rule must first be chosen in the 
 
 ## Seen to fail
 
-`make engine-cache-cases-mutants` (release runs, 2 min 45 s) changes one case to expect version 5
+`make engine-cache-cases-mutants` (release runs, 2 min 50 s) changes one case to expect version 5
 where the line carries version 4, and plants three mutants in copies of the RTL. Each is caught.
 
 | Bad input | Cases failing beyond the listed misses | First report |
