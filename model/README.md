@@ -247,6 +247,12 @@ pass itself, and any left over run at the end. `TIME` at a pass is the number
 of flits fed before it, so a `GO` in flit k arrives at `TIME` k and passes at
 `TIME` k + 1.
 
+On the RTL, `make engine-cache-cases` runs every case on the engine with the
+device cache and a memory behind it. That testbench links this model and feeds
+it through the calls above, with the passes read at stage M, so the RTL is
+compared with the model on every case as well as with the case's own
+expectations.
+
 ## Host model
 
 `mantelet::HostModel` acts as the host and the bridge. Each flit time you call
