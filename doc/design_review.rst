@@ -1002,11 +1002,12 @@ Findings
        request table gives no effect for intent A. The RTL and the model then
        disagree on every later check of the line.
      - moderate
-     - Proposed: the specification chooses the effect of intent A, and the
-       RTL or the model follows it. Listed as a miss of the case run.
-     - ``make engine-cache-cases``, ``spec_class8_mem_rd_intent_a``: ran, fails on the
-       model's check of the final word (``HOST`` I against S), as listed.
-       ``make model-test`` passes, because the case states no final word.
+     - ``MEM_RD`` with intent A, or the unused state code 3, logs class 8
+       and is served as ``MEM_RD`` I, so the word is unchanged. The agent
+       model follows the RTL. In the specification (Host requests).
+     - ``make engine-cache-cases``, ``spec_class8_mem_rd_intent_a``: ran,
+       passes with both memories. ``make model-test`` and ``make
+       modeltest`` pass.
    * - DR-NEW-cases-2
      - A ``MEM_WR`` with a corrupt payload while ``DEV`` is M. Classes 2 and
        5 apply and class 2 is logged by both sides. The RTL then sets
@@ -1014,10 +1015,11 @@ Findings
        state after (I), the effect of class 2. The case says that the table
        leaves the word open.
      - moderate
-     - Proposed: the specification gives the word after two classes, and
-       the RTL or the model follows it. Listed as a miss of the case run.
-     - ``make engine-cache-cases``, ``spec_first_class_2_over_5``: ran, fails on the
-       model's check of the final word (``HOST`` U against I), as listed.
+     - A corrupt ``MEM_WR`` leaves ``HOST`` U whichever class is logged.
+       The agent model follows the RTL. In the specification (Host
+       requests).
+     - ``make engine-cache-cases``, ``spec_first_class_2_over_5``: ran,
+       passes with both memories.
 
 Cases worked through the specification
 --------------------------------------

@@ -724,12 +724,16 @@ forwarding answer sets the data-owed bit of the cache set.
    * - ``MEM_RD`` S
      - As above, and ``HOST`` becomes S unless it is A. A host that has just
        taken the line with ``SNP_INV`` reads it this way and still holds A.
+   * - ``MEM_RD`` A or state code 3
+     - Class 8, then served as ``MEM_RD`` I, so the word is unchanged.
    * - ``MEM_WR``
      - The data is checked against the pattern, written to the cache when
        the set holds the line (which marks the set dirty) and to the SDRAM
        otherwise, ``VER`` takes the version in the data, ``HOST`` takes the stated
        state after, ``DEV`` becomes I, and ``CMP`` is sent once the write is
-       ordered ahead of every later read of the line.
+       ordered ahead of every later read of the line. A corrupt line leaves
+       ``HOST`` U instead, whichever class is logged, so a corrupt ``MEM_WR``
+       while ``DEV`` is M logs class 2 and still leaves the line untracked.
 
 .. list-table:: Thread operations
    :header-rows: 1

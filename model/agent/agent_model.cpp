@@ -611,7 +611,7 @@ void AgentModel::pass_request(Inbound& inbound)
 
     if (generate_) output_.request_credits++;
     if (message.opcode == OP_MEM_RD) {
-        bool shared = message.state == ST_S || message.state == ST_A;
+        bool shared = message.state == ST_S;
         unsigned class_code = 0;
         if (tracked && message.state == ST_S && word.bias) class_code = V_BIAS_CACHED;
         else if (tracked && message.state == ST_S && (word.dev == DEV_E || word.dev == DEV_M))
@@ -648,8 +648,8 @@ void AgentModel::pass_request(Inbound& inbound)
     word.ver = header_version(inbound.data.words[0]);
     word.dev = DEV_I;
     unsigned after = message.state == 3 ? HOST_I : message.state;
-    if (tracked) word.host = class_code == V_CORRUPT_DATA ? HOST_U : after;
-    else if (!check.corrupt) word.host = after;
+    if (!check.corrupt) word.host = after;
+    else if (tracked) word.host = HOST_U;
     Message reply;
     reply.opcode = OP_CMP;
     reply.tag = message.tag;
