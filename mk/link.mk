@@ -53,6 +53,14 @@ $(LINK_BUILD)/fifo-direct/Vcdc_fifo_tb: $(LINK_COMMON) tests/unit/link/cdc_fifo_
 	  --Mdir $(LINK_BUILD)/fifo-direct --top-module cdc_fifo_tb $(LINK_COMMON) tests/unit/link/cdc_fifo_tb.sv \
 	  > $(LINK_BUILD)/fifo-direct-build.log 2>&1 || (tail -20 $(LINK_BUILD)/fifo-direct-build.log; exit 1)
 
+$(LINK_BUILD)/fifo-registered/Vcdc_fifo_tb: $(LINK_COMMON) tests/unit/link/cdc_fifo_tb.sv
+	@echo "link-test: building the FIFO testbench, block RAM with a registered write port"
+	@mkdir -p $(LINK_BUILD)
+	@verilator --binary --timing -O2 --timescale 1ps/1ps -Wno-fatal -Wno-lint -Wno-style -j 2 -GBLOCK_RAM=1 \
+	  -GWRITE_REGISTERED=1 --Mdir $(LINK_BUILD)/fifo-registered --top-module cdc_fifo_tb $(LINK_COMMON) \
+	  tests/unit/link/cdc_fifo_tb.sv > $(LINK_BUILD)/fifo-registered-build.log 2>&1 || \
+	  (tail -20 $(LINK_BUILD)/fifo-registered-build.log; exit 1)
+
 # Primitive models alone, in Verilator and in Icarus
 LINK_MODEL_TEST := tests/unit/link/ecp5_models_tb.sv
 
@@ -84,13 +92,17 @@ link-models: $(LINK_BUILD)/models/Vecp5_models_tb
 # A run passes only when its last line reports no failure and at least one pass.
 .PHONY: link-test
 link-test: link-lint link-models $(LINK_BUILD)/loopback/Vlink_loopback_tb $(LINK_BUILD)/fifo/Vcdc_fifo_tb \
-    $(LINK_BUILD)/fifo-direct/Vcdc_fifo_tb
+    $(LINK_BUILD)/fifo-direct/Vcdc_fifo_tb $(LINK_BUILD)/fifo-registered/Vcdc_fifo_tb
 	@echo "link-test: FIFO resets and flow, read ahead"
 	@timeout 300 $(LINK_BUILD)/fifo/Vcdc_fifo_tb | tee $(LINK_BUILD)/fifo.log | grep -v '^- '
 	@tail -n 5 $(LINK_BUILD)/fifo.log | grep -Eq '^[1-9][0-9]* passed, 0 failed$$' || (echo "link-test: FIFO test FAILED"; exit 1)
 	@echo "link-test: FIFO resets and flow, read address chosen by the take"
 	@timeout 300 $(LINK_BUILD)/fifo-direct/Vcdc_fifo_tb | tee $(LINK_BUILD)/fifo-direct.log | grep -v '^- '
 	@tail -n 5 $(LINK_BUILD)/fifo-direct.log | grep -Eq '^[1-9][0-9]* passed, 0 failed$$' || (echo "link-test: FIFO test FAILED"; exit 1)
+	@echo "link-test: FIFO resets and flow, block RAM with a registered write port"
+	@timeout 300 $(LINK_BUILD)/fifo-registered/Vcdc_fifo_tb | tee $(LINK_BUILD)/fifo-registered.log | grep -v '^- '
+	@tail -n 5 $(LINK_BUILD)/fifo-registered.log | grep -Eq '^[1-9][0-9]* passed, 0 failed$$' || \
+	  (echo "link-test: FIFO test FAILED"; exit 1)
 	@echo "link-test: loopback"
 	@timeout 600 $(LINK_BUILD)/loopback/Vlink_loopback_tb | tee $(LINK_BUILD)/loopback.log | grep -v '^- '
 	@tail -n 5 $(LINK_BUILD)/loopback.log | grep -Eq '^[1-9][0-9]* passed, 0 failed$$' || (echo "link-test: loopback FAILED"; exit 1)

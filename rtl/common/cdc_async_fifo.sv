@@ -5,6 +5,7 @@ module cdc_async_fifo #(
   parameter int DEPTH = 16,
   parameter bit BLOCK_RAM = 1'b0,
   parameter bit FETCH_AHEAD = 1'b1,
+  parameter bit WRITE_REGISTERED = 1'b0,
   localparam int ADDRESS_BITS = $clog2(DEPTH)
 ) (
   input  logic                  write_clock,
@@ -126,9 +127,35 @@ module cdc_async_fifo #(
     write_free        <= write_hold ? '0 : pointer_t'(DEPTH) - (write_pointer - read_pointer_seen);
   end
 
+  // Storage write port
+  //
+  // A registered port writes the word a cycle after its take, so the pointer that the read side
+  // sees is published from a register a cycle after the take as well, and a word is always in the
+  // RAM before its pointer leaves. The published pointer clears with the hold, in the same cycle
+  // as the pointer itself, so a reset never shows the read side an entry that was not written.
+  logic                    store;
+  logic [ADDRESS_BITS-1:0] store_address;
+  logic [WIDTH-1:0]        store_data;
+  pointer_t                write_gray_published;
+
+  if (WRITE_REGISTERED) begin : registered_write
+    always_ff @(posedge write_clock) begin
+      store         <= write_take;
+      store_address <= write_pointer[ADDRESS_BITS-1:0];
+      store_data    <= write_data;
+      if (write_hold) write_gray_published <= '0;
+      else write_gray_published <= write_gray;
+    end
+  end else begin : direct_write
+    assign store                = write_take;
+    assign store_address        = write_pointer[ADDRESS_BITS-1:0];
+    assign store_data           = write_data;
+    assign write_gray_published = write_gray;
+  end
+
   // Read pointer
   cdc_bit_sync #(.WIDTH(ADDRESS_BITS + 1)) write_to_read (
-    .clock(read_clock), .in(write_gray), .out(write_gray_seen));
+    .clock(read_clock), .in(write_gray_published), .out(write_gray_seen));
 
   // Write the take as one function of four registers, so that it is one LUT
   (* keep *) logic empty_if_take, empty_if_stay;
@@ -178,7 +205,7 @@ module cdc_async_fifo #(
       if (BLOCK_RAM) begin : block
         (* ram_style = "block" *) logic [WIDTH-1:0] storage [DEPTH];
         always_ff @(posedge write_clock)
-          if (write_take) storage[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
+          if (store) storage[store_address] <= store_data;
         always_ff @(posedge read_clock)
           read_word <= storage[read_address];
       end else begin : single
@@ -186,7 +213,7 @@ module cdc_async_fifo #(
         // Only a user with time to spare in its read clock can take this.
         (* ram_style = "distributed" *) logic [WIDTH-1:0] storage [DEPTH];
         always_ff @(posedge write_clock)
-          if (write_take) storage[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
+          if (store) storage[store_address] <= store_data;
         always_ff @(posedge read_clock)
           read_word <= storage[read_address];
       end
@@ -205,7 +232,7 @@ module cdc_async_fifo #(
       logic                    fetch;
 
       always_ff @(posedge write_clock)
-        if (write_take) storage[write_pointer[ADDRESS_BITS-1:0]] <= write_data;
+        if (store) storage[store_address] <= store_data;
 
       assign fetched = storage[fetch_position];
 

@@ -407,26 +407,38 @@ module link_receive
   assign push_word = {time_local, kind, decide_frame[111:16], stamp_spread};
 
   // Push link events
+  //
+  // A lane reset that begins in the act cycle still passes the acknowledge and the credit of a
+  // good flit, because the flit is already accepted and pushed. Only the replay request waits for
+  // the RESUME that the retrain sends.
+  logic episode_request;
+
+  assign episode_request = (episode_start || episode_timeout) && !lane_reset;
+
   always_ff @(posedge rx_clk) begin
-    event_valid <= !lane_reset && (good || episode_start || episode_timeout) && event_free != '0;
+    event_valid <= (good || episode_request) && event_free != '0;
     event_word.acknowledge_valid <= good;
     event_word.acknowledge       <= decide_frame[119:114];
     event_word.replay_received   <= good && kind == FLIT_CTRL && decide_frame[111:108] == CTRL_REPLAY;
     event_word.resume_received   <= good && kind == FLIT_CTRL && decide_frame[111:108] == CTRL_RESUME;
     event_word.control_sequence  <= decide_frame[125:120];
     event_word.device_credit     <= accept && decide_frame[113];
-    event_word.replay_send       <= episode_start || episode_timeout;
+    event_word.replay_send       <= episode_request;
     event_word.expected          <= accept ? expected + 6'd1 : expected;
   end
 
   // Trace every flit decided once the lanes are trained, from the act cycle, while the decided
   // frame still holds. The index is the count of flits accepted before this one.
+  //
+  // The tap follows the decision, not the lane reset of the act cycle. A flit accepted in the
+  // cycle that a link reset begins is still counted and pushed, so the tap must show it, or
+  // every later index runs one ahead of the flits that the tap shows as accepted.
   logic act_decided;
 
   always_ff @(posedge rx_clk) act_decided <= decide_valid && !lane_reset;
 
   always_ff @(posedge rx_clk) begin
-    trace_valid <= act_decided && !lane_reset;
+    trace_valid <= act_decided;
     if (act_decided) begin
       trace_flit   <= {decide_frame, decide_crc};
       trace_status <= {accept, crc_good, accepted_local[13:0]};
@@ -437,7 +449,7 @@ module link_receive
   logic [129:0] read_word;
   logic [31:0]  index;
 
-  cdc_async_fifo #(.WIDTH(130), .DEPTH(32), .BLOCK_RAM(1'b1)) flit_fifo (
+  cdc_async_fifo #(.WIDTH(130), .DEPTH(32), .BLOCK_RAM(1'b1), .WRITE_REGISTERED(1'b1)) flit_fifo (
     .write_clock(rx_clk), .write_reset(fifo_reset_write), .write_valid(push), .write_ready(fifo_ready),
     .write_data(push_word), .write_free(flit_free),
     .read_clock(eng_clk), .read_reset(eng_reset), .read_valid(flit_valid), .read_ready(flit_ready),

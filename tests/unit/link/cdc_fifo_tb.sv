@@ -2,7 +2,9 @@
 `timescale 1ps / 1ps
 
 module cdc_fifo_tb #(
-  parameter bit FETCH_AHEAD = 1'b1
+  parameter bit FETCH_AHEAD = 1'b1,
+  parameter bit BLOCK_RAM = 1'b0,
+  parameter bit WRITE_REGISTERED = 1'b0
 );
 
   int passed = 0;
@@ -36,7 +38,8 @@ module cdc_fifo_tb #(
   logic [31:0] write_data, read_data;
   logic [4:0]  write_free;
 
-  cdc_async_fifo #(.WIDTH(32), .DEPTH(16), .FETCH_AHEAD(FETCH_AHEAD)) dut (
+  cdc_async_fifo #(.WIDTH(32), .DEPTH(16), .FETCH_AHEAD(FETCH_AHEAD), .BLOCK_RAM(BLOCK_RAM),
+                   .WRITE_REGISTERED(WRITE_REGISTERED)) dut (
     .write_clock, .write_reset, .write_valid, .write_ready, .write_data, .write_free,
     .read_clock, .read_reset, .read_valid, .read_ready, .read_data);
 
@@ -161,6 +164,17 @@ module cdc_fifo_tb #(
     #20000000;
     settle("slower read clock");
     check(taken - count_before > 500, "slower read clock: words moved");
+
+    // Flow into a read clock more than twice as fast, whose synchronizer no longer covers a
+    // write that lands a cycle after its pointer moved
+    $display("[%0t ns] traffic, read side three times faster", $time / 1000);
+    read_half = 1852;
+    count_before = taken;
+    writing = 1'b1;
+    #20000000;
+    settle("read clock three times faster");
+    check(taken - count_before > 500, "read clock three times faster: words moved");
+    read_half = 3333;
 
     // Reset each side alone in mid-traffic
     for (int round = 0; round < 4; round++) begin
