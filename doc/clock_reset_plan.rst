@@ -210,7 +210,7 @@ snapshot as unlisted, because the row named only the forward path.
      - 0.77 to 0.96 ns
    * - rx
      - eng
-     - receive status and counters, 105 bits
+     - receive status and counters, 110 bits
      - snapshot
      - 6.67
      - rx to eng 1.17 to 1.61 ns, eng to rx 0.91 to 0.95 ns

@@ -33,7 +33,7 @@ CROSSINGS = [
         ("rx", "eng", r"link\.receive\.(error|training)_crossing\.sync\.")]),
     ("rx", "eng", "``rx_clk`` alive", [("rx", "eng", r"link\.receive\.tick_sync\.")]),
     ("rx", "eng", "receive status", [
-        ("rx", "eng", r"link\.(receive\.status_crossing\.(to_destination\.|destination_value)|(trained|up|refusing)_eng)"),
+        ("rx", "eng", r"link\.(receive\.status_crossing\.(to_destination\.|destination_value)|(trained|up|refusing|skew_refused|lane_skew)_eng)"),
         ("eng", "rx", r"link\.receive\.status_crossing\.to_source\.")]),
     ("eng", "rx", "``hold_off``", [("eng", "rx", r"link\.receive\.hold_sync\.")]),
     ("eng", "rx, tx", "card reset and gearing reset", [

@@ -14,10 +14,16 @@ module link_align
   output logic [15:0]  flit_untrained,
   output logic [15:0]  flit_trained,
   output logic         trained,
-  output logic [3:0]   lane_spread
+  output logic [3:0]   lane_spread,
+  output logic [3:0]   lane_skew,
+  output logic         skew_refused
 );
 
   localparam int LANES = 16;
+
+  // The specification's lane skew, in bits. A delay line of one flit holds any skew up to 8
+  // bits in every sampling phase, and 9 bits can span two flits.
+  localparam int SKEW_LIMIT = 8;
 
   typedef enum logic [1:0] {SEARCH, DESKEW, VERIFY, TRAINED} align_state_t;
   align_state_t state;
@@ -32,6 +38,7 @@ module link_align
   logic       fit_waiting;
   logic       phase_checked;
   logic       verify_failed;
+  logic       skew_failed;
 
   // Sample every second cycle
   //
@@ -104,7 +111,7 @@ module link_align
   logic all_locked;
 
   assign block_end_next = sample && slot == 3'd7 && !reset;
-  assign clear_next     = (state == DESKEW && !fit_waiting && !deskew_ok) || (state == VERIFY && verify_failed);
+  assign clear_next     = (state == DESKEW && !fit_waiting && !deskew_ok) || (state == VERIFY && (verify_failed || skew_failed));
 
   always_ff @(posedge rx_clk) begin
     zero_streaks <= clear_next || (block_end_next && state == SEARCH && search_blocks == '1);
@@ -182,8 +189,8 @@ module link_align
 
   // Find the latest marker slot
   //
-  // Lanes may differ by up to three flits, so every marker slot must lie in the three slots
-  // before the latest one. Each lane is then delayed by its distance from the latest.
+  // Lanes may differ by up to one flit, so every marker slot must be the latest one or the slot
+  // before it. Each lane is then delayed by its distance from the latest.
 
   // The slots in use are registered first, and the search enters DESKEW a cycle after the last
   // lane locked, so the fit is ready when it is read.
@@ -212,7 +219,7 @@ module link_align
       window = '0;
       // Wrap the index as unsigned, because a size cast of an int stays signed and yosys then drops
       // the writes to bits 4 to 7 as out of range
-      for (int back = 0; back < 4; back++) window[3'(unsigned'(candidate - back))] = 1'b1;
+      for (int back = 0; back < 2; back++) window[3'(unsigned'(candidate - back))] = 1'b1;
       fitting[candidate] = occupancy[candidate] && ((occupancy & ~window) == '0);
     end
     fits     <= fitting;
@@ -225,17 +232,13 @@ module link_align
   // two cycles, not one, so that the phase check still holds the sample while it is low.
   always_ff @(posedge rx_clk) deskew_ok <= fits != '0;
 
-  // Delay each lane by whole flits
+  // Delay a lane by one flit
   //
-  // Each lane's byte enters its delay line at the depth of its skew, so the byte out of the line
-  // is already deskewed and the hand-on registers only choose it or the undelayed byte. The line
-  // holds stale bytes for up to three flits after the skew moves, which is harmless, because the
-  // bytes are handed on only once trained, four blocks later. The marker flags keep every depth
-  // for the check.
-  logic [1:0] skew [LANES];
-  logic       skew_zero [LANES];
-  logic [7:0] delayed [LANES][3];
-  logic [2:0] delayed_marker [LANES];
+  // A lane in the slot before the latest takes its byte from the delay register, and a lane in
+  // the latest slot hands on its byte undelayed.
+  logic       skew [LANES];
+  logic [7:0] delayed [LANES];
+  logic       delayed_marker [LANES];
   logic [7:0] aligned [LANES];
   logic [LANES-1:0] aligned_marker;
   logic [LANES-1:0] marker_chosen;
@@ -248,29 +251,21 @@ module link_align
     if (byte_valid) begin
       aligned_slot <= slot;
       for (int lane = 0; lane < LANES; lane++) begin
-        delayed[lane][2] <= lane_byte[lane];
-        delayed[lane][1] <= skew[lane] == 2'd2 ? lane_byte[lane] : delayed[lane][2];
-        delayed[lane][0] <= skew[lane] == 2'd1 ? lane_byte[lane] : delayed[lane][1];
-        delayed_marker[lane] <= {delayed_marker[lane][1:0], lane_marker[lane]};
+        delayed[lane]        <= lane_byte[lane];
+        delayed_marker[lane] <= lane_marker[lane];
         aligned_marker[lane] <= marker_chosen[lane];
       end
       all_marker <= &marker_chosen;
     end
   end
 
-  // Choose each lane's marker flag at the depth of its skew
+  // Choose each lane's marker flag and byte by its skew, which the hand-on registers take
+  // straight away
   always_comb
-    for (int lane = 0; lane < LANES; lane++)
-      case (skew[lane])
-        2'd0: marker_chosen[lane] = lane_marker[lane];
-        2'd1: marker_chosen[lane] = delayed_marker[lane][0];
-        2'd2: marker_chosen[lane] = delayed_marker[lane][1];
-        default: marker_chosen[lane] = delayed_marker[lane][2];
-      endcase
-
-  // Select each lane's deskewed byte, which the hand-on registers take straight away
-  always_comb
-    for (int lane = 0; lane < LANES; lane++) aligned[lane] = skew_zero[lane] ? lane_byte[lane] : delayed[lane][0];
+    for (int lane = 0; lane < LANES; lane++) begin
+      marker_chosen[lane] = skew[lane] ? delayed_marker[lane] : lane_marker[lane];
+      aligned[lane]       = skew[lane] ? delayed[lane] : lane_byte[lane];
+    end
 
   // Check the deskewed marker in four blocks
   //
@@ -330,10 +325,10 @@ module link_align
         end
         VERIFY: begin
           if (aligned_valid && aligned_slot == 3'd7) settled <= 1'b1;
-          if (verify_failed) state <= SEARCH;
+          if (verify_failed || skew_failed) state <= SEARCH;
           else if (aligned_valid && settled && aligned_slot == marker_position) begin
-            verified <= verified + 3'd1;
-            if (verified == 3'd3) state <= TRAINED;
+            if (verified != 3'd3) verified <= verified + 3'd1;
+            else if (spread_ready) state <= TRAINED;
           end
         end
         default: ;
@@ -350,13 +345,8 @@ module link_align
 
   always_ff @(posedge rx_clk)
     for (int lane = 0; lane < LANES; lane++)
-      if (reset) begin
-        skew[lane]      <= '0;
-        skew_zero[lane] <= 1'b1;
-      end else if (skew_load) begin
-        skew[lane]      <= 2'(latest - marker_slot[lane]);
-        skew_zero[lane] <= 2'(latest - marker_slot[lane]) == 2'd0;
-      end
+      if (reset) skew[lane] <= 1'b0;
+      else if (skew_load) skew[lane] <= latest != marker_slot[lane];
 
   // Hand on every deskewed flit once trained
   //
@@ -385,13 +375,17 @@ module link_align
   // A lane's byte left the pins 8 bits for each flit of its deskew delay and its offset in bits
   // before the latest lane's, so the spread between the earliest and the latest lane is the
   // range of {skew, offset} over the lanes. The lanes are scanned one a cycle, because the
-  // values only change in training, and the spread is given in cycles of four bits, rounded up.
+  // values only change in training. The scan starts again at lane 0 when the skew is loaded, so
+  // the first round that ends after the load saw only new values.
   logic [3:0] scan_lane;
-  logic [4:0] scan_value, scan_high, scan_low;
+  logic [3:0] scan_value, scan_high, scan_low;
   logic       scan_first, scan_last, scan_done;
+  logic       round_clean;
+  logic       spread_ready;
+  logic       spread_over;
 
   always_ff @(posedge rx_clk) begin
-    scan_lane  <= reset ? 4'd0 : scan_lane + 4'd1;
+    scan_lane  <= reset || skew_load ? 4'd0 : scan_lane + 4'd1;
     scan_value <= {skew[scan_lane], offset[scan_lane]};
     scan_first <= scan_lane == 4'd0;
     scan_last  <= scan_lane == 4'd15;
@@ -407,7 +401,38 @@ module link_align
     end
 
     if (reset) lane_spread <= '0;
-    else if (scan_done) lane_spread <= 4'((6'(scan_high - scan_low) + 6'd3) >> 2);
+    else if (scan_done) lane_spread <= 4'((5'(scan_high - scan_low) + 5'd3) >> 2);
   end
+
+  // Judge the spread of the first clean round after each skew load
+  always_ff @(posedge rx_clk)
+    if (reset || skew_load) begin
+      round_clean  <= 1'b0;
+      spread_ready <= 1'b0;
+    end else begin
+      if (scan_first) round_clean <= 1'b1;
+      if (scan_done && round_clean) begin
+        spread_ready <= 1'b1;
+        spread_over  <= scan_high - scan_low > 4'(SKEW_LIMIT);
+      end
+    end
+
+  assign skew_failed = state == VERIFY && spread_ready && spread_over;
+
+  // Report the skew of the last training and whether it was refused
+  //
+  // A fit that fails leaves the lanes more than a flit apart, past what the scan can measure,
+  // so it reports 15 bits.
+  always_ff @(posedge rx_clk)
+    if (reset) begin
+      lane_skew    <= '0;
+      skew_refused <= 1'b0;
+    end else begin
+      if (state == DESKEW && !fit_waiting && !deskew_ok) lane_skew <= 4'd15;
+      else if (scan_done && round_clean && !spread_ready) lane_skew <= scan_high - scan_low;
+
+      if ((state == DESKEW && !fit_waiting && !deskew_ok) || skew_failed) skew_refused <= 1'b1;
+      else if (state == TRAINED) skew_refused <= 1'b0;
+    end
 
 endmodule

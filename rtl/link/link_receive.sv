@@ -44,7 +44,7 @@ module link_receive
   output logic [31:0]  crc_error_count,
   output logic [31:0]  refused_count,
   output logic [31:0]  inbound_time,
-  output logic [8:0]   receive_status
+  output logic [13:0]  receive_status
 );
 
   localparam int ERROR_LIMIT = 16;
@@ -76,12 +76,14 @@ module link_receive
   logic [15:0]  lane_crc [2:15];
   logic [15:0]  lane_marker, lane_untrained, lane_trained;
   logic [3:0]   lane_spread;
+  logic [3:0]   lane_skew;
+  logic         skew_refused;
 
   link_align align (
     .rx_clk, .reset(lane_reset), .lane_nibbles,
     .flit_valid(aligned_valid), .flit(aligned_flit), .flit_crc_part(lane_crc),
     .flit_marker(lane_marker), .flit_untrained(lane_untrained), .flit_trained(lane_trained), .trained,
-    .lane_spread);
+    .lane_spread, .lane_skew, .skew_refused);
 
   // Check stage 1: CRC value, training patterns and snoop count
   //
@@ -472,7 +474,7 @@ module link_receive
   logic [15:0]  credits_seen, credits_taken;
   logic [1:0]   clock_divider;
   logic         clock_tick;
-  logic [104:0] status_rx, status_eng;
+  logic [109:0] status_rx, status_eng;
 
   cdc_gray_count #(.WIDTH(16)) credit_crossing (
     .source_clock(rx_clk), .source_reset(crossing_reset), .increment(accept && decide_frame[113]),
@@ -507,13 +509,13 @@ module link_receive
 
   cdc_bit_sync tick_sync (.clock(eng_clk), .in(clock_tick), .out(clock_tick_seen));
 
-  assign status_rx = {trained, up, refusing, expected, accepted_local, crc_errors, refused};
+  assign status_rx = {skew_refused, lane_skew, trained, up, refusing, expected, accepted_local, crc_errors, refused};
 
-  cdc_snapshot #(.WIDTH(105)) status_crossing (
+  cdc_snapshot #(.WIDTH(110)) status_crossing (
     .source_clock(rx_clk), .source_reset(crossing_reset), .source_value(status_rx),
     .destination_clock(eng_clk), .destination_reset(eng_reset), .destination_value(status_eng));
 
-  assign receive_status  = status_eng[104:96];
+  assign receive_status  = status_eng[109:96];
   assign accepted_count  = status_eng[95:64];
   assign crc_error_count = status_eng[63:32];
   assign refused_count   = status_eng[31:0];

@@ -87,7 +87,7 @@ module mantelet_link
   logic [15:0] time_base_rx, answers_sent_rx;
   logic        rx_trained, rx_peer_trained;
   logic        error_rate_exceeded, bridge_training, clock_tick_seen;
-  logic [8:0]  receive_status;
+  logic [13:0] receive_status;
 
   link_receive receive (
     .rx_clk, .rx_reset, .rx_gear_reset, .lane_nibbles(rx_nibbles),
@@ -128,12 +128,13 @@ module mantelet_link
     .rx_restart, .tx_restart, .clock_present, .link_resets);
 
   // Status in the register layout
-  logic trained_eng, up_eng, refusing_eng;
+  logic trained_eng, up_eng, refusing_eng, skew_refused_eng;
+  logic [3:0] lane_skew_eng;
   logic [5:0] expected_eng;
 
-  assign {trained_eng, up_eng, refusing_eng, expected_eng} = receive_status;
+  assign {skew_refused_eng, lane_skew_eng, trained_eng, up_eng, refusing_eng, expected_eng} = receive_status;
 
-  assign link_status = {10'h0, next_sequence, 2'b00, expected_eng, 5'h0, refusing_eng,
+  assign link_status = {10'h0, next_sequence, 2'b00, expected_eng, lane_skew_eng, skew_refused_eng, refusing_eng,
                         up_eng && tx_up && clock_present, trained_eng && clock_present};
 
 endmodule

@@ -6,6 +6,7 @@ module link_loopback_tb;
   import mantelet_pkg::*;
 
   localparam int UNIT_INTERVAL = 1667;
+  localparam int SKEW_LIMIT = 8;
   localparam int ERROR_LIMIT = 16;
   localparam int LANES = 16;
 
@@ -456,7 +457,7 @@ module link_loopback_tb;
     // A block end picks outcomes registered a cycle before, so the search state must not change
     // in between. The phase check must hold the sample while it is low. The error window loads
     // a word read ahead from an address that must have held for two cycles. A deskewed byte is
-    // handed on only when its delay line has refilled, three bytes after the skew last moved.
+    // handed on only when its delay line has refilled, a byte after the skew last moved.
     task automatic rule_error(input string text);
       timing_rule_errors[side]++;
       if (timing_rule_errors[side] <= 5) $display("[%0t ns] side %0d: %s", $time / 1000, side, text);
@@ -491,7 +492,7 @@ module link_loopback_tb;
     logic [1:0] streak_before [LANES];
     logic [2:0] offset_before [LANES], marker_slot_before [LANES], seen_slot_before [LANES];
     logic       seen_before [LANES], seen_same_before [LANES];
-    logic [1:0] skew_before [LANES];
+    logic       skew_before [LANES];
     logic [7:0] ahead_before;
     int         ahead_held;
     int         bytes_since_skew;
@@ -535,7 +536,7 @@ module link_loopback_tb;
       if (link.receive.align.byte_valid) begin
         if (link.receive.align.state == 2'd3) begin
           handed_on_seen[side]++;
-          if (bytes_since_skew < 3) rule_error($sformatf("byte handed on %0d bytes after the skew moved", bytes_since_skew));
+          if (bytes_since_skew < 1) rule_error($sformatf("byte handed on %0d bytes after the skew moved", bytes_since_skew));
         end
         bytes_since_skew++;
       end
@@ -743,15 +744,18 @@ module link_loopback_tb;
       eng_reset[side] = 1'b1;
     end
 
-    // Skew the lanes of both directions by up to three flits
+    // Skew the lanes of both directions by up to the specification's 8 bits, fractions kept inside
     for (int d = 0; d < 2; d++)
-      for (int lane = 0; lane < LANES; lane++)
-        lane_delay[d][lane] = 2000 + ($urandom % 25) * UNIT_INTERVAL + ($urandom % 5) * 40 - 80;
+      for (int lane = 0; lane < LANES; lane++) begin
+        lane_delay[d][lane] = 2000 + ($urandom % (SKEW_LIMIT + 1)) * UNIT_INTERVAL + ($urandom % 5) * 40 - 80;
+        if (lane_delay[d][lane] < 2000) lane_delay[d][lane] = 2000;
+        if (lane_delay[d][lane] > 2000 + SKEW_LIMIT * UNIT_INTERVAL) lane_delay[d][lane] = 2000 + SKEW_LIMIT * UNIT_INTERVAL;
+      end
     lane_delay[0][3] = 2000;
-    lane_delay[0][9] = 2000 + 24 * UNIT_INTERVAL;
-    lane_delay[1][0] = 2000 + 24 * UNIT_INTERVAL;
+    lane_delay[0][9] = 2000 + SKEW_LIMIT * UNIT_INTERVAL;
+    lane_delay[1][0] = 2000 + SKEW_LIMIT * UNIT_INTERVAL;
     lane_delay[1][15] = 2000;
-    $display("[%0t ns] lane delays set, up to 24 bits apart", $time / 1000);
+    $display("[%0t ns] lane delays set, up to %0d bits apart", $time / 1000, SKEW_LIMIT);
     check_crc();
 
     #2000000;
@@ -761,7 +765,11 @@ module link_loopback_tb;
 
     // Training
     wait_up(40000, ok);
-    check(ok, "training: both sides up with lanes skewed by up to three flits");
+    check(ok, "training: both sides up with lanes skewed by up to 8 bits");
+    check(link_status[0][7:4] == 4'(SKEW_LIMIT) && link_status[1][7:4] == 4'(SKEW_LIMIT) && !link_status[0][3] &&
+          !link_status[1][3],
+          $sformatf("training: LINK_STATUS reports lane skews of %0d and %0d bits, none refused",
+                    link_status[0][7:4], link_status[1][7:4]));
     check(resets(0) == 0 && resets(1) == 0, "training: no link reset during first training");
 
     // Clean traffic
@@ -973,6 +981,31 @@ module link_loopback_tb;
     wait_up(40000, ok);
     check(ok, "register: link up again");
     drain("register reset");
+
+    // Lane skew past the specification's figure into side 1, then back at the figure
+    for (int trial = 0; trial < 3; trial++) begin
+      int apart;
+      apart = trial == 0 ? SKEW_LIMIT + 1 : trial == 1 ? 2 * SKEW_LIMIT : SKEW_LIMIT;
+      $display("[%0t ns] lanes into side 1 set %0d bits apart, link reset by register", $time / 1000, apart);
+      for (int lane = 0; lane < LANES; lane++) lane_delay[0][lane] = 2000 + (lane * apart / (LANES - 1)) * UNIT_INTERVAL;
+      traffic[0] = 1'b1;
+      traffic[1] = 1'b1;
+      #1000000;
+      @(posedge eng_clk[1]) link_reset_request[1] <= 1'b1;
+      @(posedge eng_clk[1]) link_reset_request[1] <= 1'b0;
+      if (apart > SKEW_LIMIT) begin
+        #40000000;
+        check(!link_status[1][0] && link_status[1][3] && link_status[1][7:4] >= 4'(apart > 15 ? 15 : apart),
+              $sformatf("skew %0d bits: receiver of side 1 refuses to train, LINK_STATUS %08h reports %0d bits",
+                        apart, link_status[1], link_status[1][7:4]));
+      end else begin
+        wait_up(40000, ok);
+        check(ok && !link_status[1][3] && link_status[1][7:4] == 4'(apart),
+              $sformatf("skew %0d bits: link up again, LINK_STATUS %08h reports %0d bits", apart, link_status[1],
+                        link_status[1][7:4]));
+        drain("skew at the figure");
+      end
+    end
 
     // Replays and replay requests over the whole run
     $display("[%0t ns] replayed flits compared %0d and %0d, duplicates received %0d and %0d", $time / 1000,
