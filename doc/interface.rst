@@ -20,10 +20,10 @@ uses it.
 * The bridge's share of the acknowledge round trip is at most 650 ns, so
   that the 63-flit window covers the round trip at full rate (see the budgets
   document, Replay window).
-* Lane-to-lane skew at the receive pins is at most 8 unit intervals in
-  operation, which the snoop latency budget assumes. The deskew logic accepts
-  up to three flits (24 unit intervals) so that training succeeds on a worse
-  board, but the 400 ns bound is budgeted only for 8.
+* Lane-to-lane skew at the receive pins is at most 8 unit intervals, which
+  is the figure that the specification's deskew accepts and that the snoop
+  latency budget assumes. A receiver that measures more refuses to train and
+  reports it in ``LINK_STATUS``.
 
 Ports
 -----
@@ -221,8 +221,12 @@ one that acts once and reads as zero, RP a read that pops.
      - ``LINK_STATUS``
      - RO
      - eng
-     - bit 0 receive trained, bit 1 link up, bit 2 refusing, bits 13:8
-       expected sequence number, bits 21:16 next transmit sequence number
+     - bit 0 receive trained, bit 1 link up, bit 2 refusing, bit 3 lane skew
+       refused, bits 7:4 lane skew of the last training in bits (15 when the
+       lanes lay more than a flit apart), bits 13:8 expected sequence number,
+       bits 21:16 next transmit sequence number. Bit 3 is set when a training
+       attempt found more than 8 bits of skew and clears when the receiver
+       trains. Bits 7:3 read zero after a link reset until the next attempt.
    * - 0x0021
      - ``RX_FLITS``
      - RO

@@ -510,13 +510,24 @@ flits: 0x1E in the first flit of a block, then seven fillers. The filler is
 0x5A while the sender's own receiver is not trained and 0x66 once it is. No
 rotation of 0x5A or 0x66 equals a rotation of 0x1E, and the eight rotations of
 0x1E are distinct, so the marker gives the bit and byte alignment of each lane.
-The marker's flit position on each lane gives the lane-to-lane deskew, up to
-three flits (24 unit intervals) either way.
+The marker's flit position and bit offset on each lane give the lane-to-lane
+deskew.
+
+The card accepts at most 8 unit intervals of lane-to-lane skew at the receive
+pins, and the snoop latency budget holds at that figure. A delay of one flit
+on each lane covers it in every sampling phase, while 9 unit intervals can
+put two lanes two flits apart. The receiver measures the skew in whole bits as
+sampled, from the earliest to the latest lane, and refuses to train when it
+is more than 8 bits or when the lanes lie more than one flit apart. A refused
+receiver starts its search again, keeps sending 0x5A fillers, and shows the
+refusal and the measured skew in ``LINK_STATUS`` (interface document,
+Register map) until it trains.
 
 A receiver is trained once every lane has seen the marker at the same place in
-four blocks in a row after deskew. A lane locks when it sees the marker in the
-same slot of two blocks, the lanes must lie within three flits of the latest
-one, and the search starts again after 63 blocks without a lock. Its side
+four blocks in a row after deskew and the measured skew is within 8 bits. A
+lane locks when it sees the marker in the same slot of two blocks, the lanes
+must lie within one flit of the latest one, and the search starts again after
+63 blocks without a lock. Its side
 then sends 0x66 fillers. When a side is trained, has sent at least one full
 block with 0x66 fillers, and receives 0x66 fillers on every lane, it sends one
 ``RESUME`` flit with the next sequence number that it expects and then normal
@@ -1203,7 +1214,9 @@ bit-exact model accepts any order that keeps each source's own order.
 Each link direction has a trace of its last 1,024 flits. An entry is the
 128-bit flit and 16 bits of status (bit 15 accepted, bit 14 CRC good, bits
 13:0 the low bits of the flit index). The receive trace records every flit
-that arrives after training, the transmit trace every flit sent. In the
+that arrives after training, the transmit trace every flit sent. A flit that
+the receiver accepts in the cycle in which a link reset begins is still
+handed to the engine, traced, acknowledged and credited. In the
 transmit trace, bit 15 marks a sequenced flit (new or replayed), bit 14 is
 set, and the index counts the flits sent since the card reset. Both traces
 freeze when the first entry after a log clear is written, or on command. An

@@ -3,6 +3,7 @@
 LATENCY_BUILD := $(BUILD)/latency
 LATENCY_JOBS ?= 3
 LATENCY_SKEW ?= 0
+LATENCY_SKEW_LIMIT := 8
 LATENCY_SEED ?= 1
 LATENCY_PROBE := tests/unit/latency/latency_probe.sv
 
@@ -30,7 +31,10 @@ $(LATENCY_BUILD)/obj/latency_tb: $(LATENCY_RTL) $(LATENCY_PRIMITIVES) $(LATENCY_
 latency-build: $(LATENCY_BUILD)/obj/latency_tb
 
 # Idle snoops and snoops at one a flit, then the table of stages
+# The card refuses a lane skew past the specification's 8 bits, so no stage run is made there.
 latency-stages: $(LATENCY_BUILD)/obj/latency_tb
+	@if [ "$(LATENCY_SKEW)" -gt $(LATENCY_SKEW_LIMIT) ]; then \
+	  echo "latency: lane skew $(LATENCY_SKEW) is past the specification's $(LATENCY_SKEW_LIMIT) bits"; exit 1; fi
 	@mkdir -p $(LATENCY_BUILD)/skew$(LATENCY_SKEW)
 	@echo "latency: running with lane skew up to $(LATENCY_SKEW) bits"
 	cd $(LATENCY_BUILD)/skew$(LATENCY_SKEW) && LATENCY_SKEW=$(LATENCY_SKEW) $(CURDIR)/$< --suite latency \

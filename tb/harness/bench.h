@@ -1,6 +1,7 @@
 // Board around the card
 #pragma once
 #include <algorithm>
+#include <cmath>
 #include <cstdio>
 #include <functional>
 #include <memory>
@@ -18,6 +19,9 @@
 
 namespace tb {
 
+// the specification's lane skew at the receive pins, unit intervals
+constexpr int kLaneSkewLimit = 8;
+
 struct BenchOptions {
   uint32_t seed = 1;
   double bridge_ppm = 150, bridge_wander = 60;      // inbound lanes against nominal
@@ -26,8 +30,9 @@ struct BenchOptions {
   // walks usb_clk across CLKOUT. The bridge clock carries the drift and the wander instead.
   double usb_ppm = 80, usb_wander = 0;
   double wander_period = 20e6;                      // ps
-  int max_skew = 24;                                // unit intervals
+  int max_skew = kLaneSkewLimit;                    // unit intervals
   bool fractional_skew = true;
+  bool past_skew_limit = false;                     // true only where the card must refuse the skew
   double usb_stall = 0.1;
   bool verbose = false;
   bool host_model = true;                           // false: the loopback bridge of the self-test
@@ -74,12 +79,26 @@ class Bench {
         usb(kernel, pins, usb_clock) {
     std::mt19937 random(chosen.seed);
 
+    // refuse a skew past the specification's figure unless the test asks for one
+    if (options.max_skew > kLaneSkewLimit && !options.past_skew_limit) {
+      fail("lane skew of up to %d bits asked for, past the specification's %d", options.max_skew, kLaneSkewLimit);
+      options.max_skew = kLaneSkewLimit;
+    }
+
     // draw the lane skew
     for (int lane = 0; lane < 16; ++lane) {
       skew[lane] = options.max_skew > 0 ? int(random() % uint32_t(options.max_skew + 1)) : 0;
       fractions[lane] = options.fractional_skew ? 0.1 * double(random() % 4) : 0.0;
     }
     if (options.max_skew > 0) { skew[random() % 16] = 0; skew[random() % 16] = options.max_skew; }
+
+    // Trim the fractions of the latest lanes, so that the fractions never carry the skew past the
+    // whole bits drawn
+    double earliest = 1e9;
+    for (int lane = 0; lane < 16; ++lane) earliest = std::min(earliest, skew[lane] + fractions[lane]);
+    for (int lane = 0; lane < 16; ++lane)
+      if (skew[lane] + fractions[lane] > earliest + options.max_skew)
+        fractions[lane] = std::max(0.0, std::round(10 * (earliest + options.max_skew - skew[lane])) / 10);
     driver.set_skew(skew, fractions);
     double spread = 0;
     for (int lane = 0; lane < 16; ++lane) spread = std::max(spread, (driver.delay(lane) + fractions[lane]) * kUnitInterval);

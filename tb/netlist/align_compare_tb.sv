@@ -22,6 +22,8 @@ module align_compare_tb;
     logic [15:0]  flit_trained;
     logic         trained;
     logic [3:0]   lane_spread;
+    logic [3:0]   lane_skew;
+    logic         skew_refused;
   } outputs_t;
 
   outputs_t rtl, netlist;
@@ -29,13 +31,14 @@ module align_compare_tb;
   align_ports reference (
     .rx_clk, .reset, .lane_nibbles, .flit_valid(rtl.flit_valid), .flit(rtl.flit),
     .flit_crc_parts(rtl.flit_crc_parts), .flit_marker(rtl.flit_marker), .flit_untrained(rtl.flit_untrained),
-    .flit_trained(rtl.flit_trained), .trained(rtl.trained), .lane_spread(rtl.lane_spread));
+    .flit_trained(rtl.flit_trained), .trained(rtl.trained), .lane_spread(rtl.lane_spread),
+    .lane_skew(rtl.lane_skew), .skew_refused(rtl.skew_refused));
 
   align_ports_netlist gates (
     .rx_clk, .reset, .lane_nibbles, .flit_valid(netlist.flit_valid), .flit(netlist.flit),
     .flit_crc_parts(netlist.flit_crc_parts), .flit_marker(netlist.flit_marker),
     .flit_untrained(netlist.flit_untrained), .flit_trained(netlist.flit_trained), .trained(netlist.trained),
-    .lane_spread(netlist.lane_spread));
+    .lane_spread(netlist.lane_spread), .lane_skew(netlist.lane_skew), .skew_refused(netlist.skew_refused));
 
   // Training flits on every lane, each lane late by its own number of bits
   int skew [16];
@@ -75,8 +78,10 @@ module align_compare_tb;
 
   initial begin
     for (int draw = 0; draw < DRAWS; draw++) begin
-      // Draw the skew, up to three flits
-      for (int lane = 0; lane < 16; lane++) skew[lane] = $urandom_range(0, 24);
+      // Draw the skew up to the specification's 8 bits, and in the last draw up to 24, which both
+      // must refuse
+      for (int lane = 0; lane < 16; lane++) skew[lane] = $urandom_range(0, draw == DRAWS - 1 ? 24 : 8);
+      if (draw == DRAWS - 1) skew[5] = 24;
       mismatches = 0;
       rtl_trained_at = -1;
       netlist_trained_at = -1;
@@ -94,9 +99,13 @@ module align_compare_tb;
         bit_count += 4;
       end
 
-      if (mismatches == 0 && rtl_trained_at >= 0 && netlist_trained_at == rtl_trained_at) begin
+      if (draw == DRAWS - 1 && mismatches == 0 && rtl_trained_at < 0 && netlist_trained_at < 0 &&
+          rtl.skew_refused) begin
         passed++;
-        $display("[draw %0d] PASS: both trained at cycle %0d", draw, rtl_trained_at);
+        $display("[draw %0d] PASS: both refused the skew, %0d bits reported", draw, rtl.lane_skew);
+      end else if (draw < DRAWS - 1 && mismatches == 0 && rtl_trained_at >= 0 && netlist_trained_at == rtl_trained_at) begin
+        passed++;
+        $display("[draw %0d] PASS: both trained at cycle %0d, %0d bits reported", draw, rtl_trained_at, rtl.lane_skew);
       end else begin
         failed++;
         $display("[draw %0d] FAIL: %0d cycles differ, RTL trained at %0d, netlist at %0d", draw, mismatches,
