@@ -23,8 +23,8 @@ in ``eng_clk``, and a flit lasts 13.333 ns.
 The table gives each stage as measured on the whole top level in Verilator
 by the stage run (``make latency-stages``, seed 1, no lane skew, 200 idle
 snoops and 2,000 snoops at one a flit), last run on the tree of commit
-``42e3994``, where the decoder registers its input and an answer bypasses an
-empty bank queue. The run stamps every snoop at each
+``97af69a``, where the flit FIFO writes its block RAM from registers. The run
+stamps every snoop at each
 stage and gives the most that any snoop spent there. The simulation has no
 pad or routing delay, so those rows stay estimates. Stages that a clean
 snoop never meets in that run, the arbiter wait and the composer's turn, are
@@ -58,12 +58,12 @@ derived and added on top.
      - 3
      - 20.00
      - stage run
-   * - Receive-to-engine FIFO: write, pointer synchronizer, empty flag and
-       read
+   * - Receive-to-engine FIFO: registered write and pointer, pointer
+       synchronizer, empty flag and read
      - rx, eng
-     - 1 + 4
-     - 0 + 3.6
-     - 40.00
+     - 2 + 4
+     - 1 + 3.6
+     - 46.67
      - stage run, worst phase
    * - Decoder input register, decode, crossbar from left to middle, stage
        held in the bank
@@ -126,17 +126,18 @@ derived and added on top.
      -
      -
      -
-     - 375.34
+     - 382.01
      -
 
-The measured rows add up to 329.8 ns, which is exactly the worst clean snoop
-of the stage run, so one snoop met the worst phase of both crossings and of
-the flit boundary at once. The run's mean is 318 ns. The derived and
-estimated rows add 45.55 ns. The same run on the tree of commit
-``b91a42a``, with the registered snoop pick and the precomputed composer
-choice, gave every stage the same number of cycles, a worst clean snoop of
-328.8 ns (mean 318.9 ns) and ``SNOOP_LATENCY_MAX`` 333.3 ns, so the table
-stands. That run was made without lane skew only.
+The measured rows add up to 336.5 ns, which is exactly the worst clean snoop
+of the stage run at one snoop a flit, so one snoop met the worst phase of
+both crossings and of the flit boundary at once. The run's mean is 324.3 ns.
+The derived and estimated rows add 45.55 ns. The flit FIFO's registered
+write port writes the block RAM a cycle after the take and publishes the
+write pointer a cycle later, so that a word is in the RAM before its pointer
+can reach the engine. That costs one ``rx_clk`` cycle, 6.67 ns, on every
+snoop. On the tree before it (commit ``dda825d``) the same run measured
+329.8 ns and a mean of 318.9 ns, and every other stage is unchanged.
 
 The arbiter wait covers two passes, the pass that the arbiter chose in the
 cycle in which the snoop reached the head of its queue and a queued ``GO``
@@ -149,10 +150,17 @@ data chunk, so an answer waits at most two flit boundaries. Neither wait
 occurs in the stage run, which runs snoops alone. The testbench's DR-1 test
 measures the answers beside host memory traffic and the threads.
 
-The deskew holds the early lanes until the latest lane has delivered its
-byte, so every unit interval of lane skew adds 1.667 ns. The stage run
-measured 13.6 ns more at 8 UI and 40.1 ns more at 24 UI, which the interface
-allows at the receive pins.
+The card accepts at most 8 UI of lane skew (specification, Training and
+retraining), and the budget is taken at that figure. The deskew holds the
+early lanes until the latest lane has delivered its byte, so the skew term
+is derived as 8 UI of 1.667 ns, 13.33 ns. The stage run at 8 UI
+(``make latency-stages LATENCY_SKEW=8``, commit ``97af69a``) measured the
+alignment stage at 51.14 ns against 37.56 ns without skew, 13.58 ns more,
+and a worst clean snoop of 350.0 ns against 336.5 ns. The budget takes the
+measured 13.6 ns, which lies 0.25 ns above the derived term, because the
+stage counts from the first bit of the earliest lane and the testbench puts
+fractions of a bit on the early lanes. The deskew's wait is the skew itself,
+so one flit of delay line per lane sheds depth but no latency.
 
 .. list-table:: Total and margin against 400 ns
    :header-rows: 1
@@ -162,20 +170,19 @@ allows at the receive pins.
      - Total (ns)
      - Margin (ns)
    * - 0
-     - 329.8
-     - 375.3
-     - 24.7
-   * - 8 UI (13.3 ns), proposed as the latency assumption
-     - 343.4
-     - 389.0
-     - 11.0
-   * - 24 UI (40.0 ns), the deskew range
-     - 369.9
-     - 415.5
-     - -15.5
+     - 336.5
+     - 382.0
+     - 18.0
+   * - 8 UI (13.3 ns), the specification's figure
+     - 350.0
+     - 395.6
+     - 4.4
 
-The bound is therefore met up to about 14 UI of lane skew and missed at the
-full deskew range. Two registers of the engine's answer path lie beyond the
+A receiver refuses a larger skew, so nothing beyond 8 UI is budgeted. Before
+the registered write port the budget gave 389.0 ns at 8 UI and 415.5 ns at
+the deskew's former range of 24 UI.
+
+Two registers of the engine's answer path lie beyond the
 plan's two cycles from the bank to the answer queue, the bank's answer FIFO
 and the output slice after the answer collector. Each costs 11.1 ns. The
 crossing FIFOs register their empty flag behind the two-flop pointer
@@ -215,24 +222,21 @@ worst value: 11 ``tx_clk`` cycles for the wire, pads and receive pipeline
 before the stamp and the transmit pipeline, pads and wire after the
 boundary. The receive link dates the stamp back by the lane skew that the
 deskew measured, in cycles of four bits rounded up. In the stage run the
-register read 333.3, 346.7 and 373.3 ns at 0, 8 and 24 UI of skew, against
-measured worst values of 329.8, 343.4 and 369.9 ns, so it never reads low.
+register read 340.0 and 353.3 ns at 0 and 8 UI of skew, against measured
+worst values of 336.5 and 350.0 ns, so it never reads low.
 
 Testbench figures
 ~~~~~~~~~~~~~~~~~
 
-The top-level testbench draws a delay of up to 24 UI for every inbound lane
-and always sets one lane to 0 and one to 24, so each of its figures is a
-24 UI figure. Its pins have no pad or buffer delay. Compare a testbench
-worst case with the 24 UI total less the two pad estimates, 405.5 ns, and
-not with the 389.0 ns at 8 UI. The worst clean snoop of ``latency_faults``
-(full suite, 5 ms of the threads and host traffic beside 100 CRC errors each
-way and two forwarded-clock losses, tree of commit ``e6a088e``) was 393.1 ns
-on seed 3 and 383.4 ns on seed 2, and the injection runs through the pins
-reached 392.0 ns. These lie inside the 24 UI budget, so no term is missing
-for them. Note that the testbench then checks 400 ns against figures that
-leave out the 10 ns of pads, so at 24 UI it passes snoops that the pins would
-count as late.
+The top-level testbench draws a delay of up to 8 UI for every inbound lane,
+with fractions of a bit that never carry the skew past 8 UI, and always sets
+one lane to 0 and one to 8, so each of its figures is an 8 UI figure. It
+refuses a larger draw except in the test of the refusal. Its pins have no pad
+or buffer delay, so compare a testbench worst case with the 8 UI total less
+the two pad estimates, 385.6 ns. The short suite on commit ``97af69a``
+reached 363.4 ns (``reset_engine_busy``). Runs of earlier trees drew up to
+24 UI, so their figures hold up to 26.7 ns of skew more than this budget
+allows.
 
 Answers behind a backlog
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -699,8 +703,8 @@ earlier (compose, transmit pipeline and pads, an estimate), at 808.3 ns. The
 
 The card's own share is 118.3 ns plus the lane skew, so the window fits when
 the bridge's share is at most 690.0 ns less the skew. The assumed 650 ns
-leaves 40.0 ns less the skew: 26.7 ns at the 8 UI of the latency
-assumption and nothing at the 24 UI that the deskew accepts. None of these
+leaves 40.0 ns less the skew, 26.7 ns at the 8 UI that the deskew accepts.
+None of these
 terms has been measured. The top-level runs with the bridge's share at
 693 ns and 907 ns found the card keeping 64 flits unacknowledged, one more
 than the window allows, so they say nothing yet about the round trip.
@@ -833,7 +837,7 @@ forwarded clock arrives centred on the data eye and drives the receive edge
 clock through ``ECLKBRIDGECS`` and ``ECLKSYNCB``. Each lane has a
 ``DELAYF`` in ``ECLK_CENTERED`` mode whose taps are moved during training
 to centre the sampling point. Whole-bit offsets are taken out by the bit
-alignment, and lane skew up to 24 UI by the deskew.
+alignment, and lane skew up to the specification's 8 UI by the deskew.
 
 .. list-table:: Receive eye at the IDDRX2F
    :header-rows: 1

@@ -181,9 +181,11 @@ snapshot as unlisted, because the row named only the forward path.
    * - rx
      - eng
      - accepted flits, 130 bits
-     - Gray-pointer FIFO in block RAM, 32 entries
+     - Gray-pointer FIFO in block RAM, 32 entries, with a registered write
+       port and the write pointer published a cycle after the take
      - 6.67
-     - rx to eng 1.12 to 1.26 ns, eng to rx 0.96 to 1.14 ns
+     - rx to eng 1.12 to 1.26 ns, eng to rx 0.96 to 1.14 ns (before the
+       registered port)
    * - rx
      - eng
      - inbound time base ``TIME``, 32 bits
@@ -386,6 +388,16 @@ snapshot as unlisted, because the row named only the forward path.
      - none
      - not a timed path while frozen. A read of a live trace can return a
        half-written entry.
+
+The flit FIFO writes its block RAM from registers, so the take that the full
+flag decides ends at fabric registers wherever the placer puts the RAM. The
+word reaches the RAM a cycle after its take, and the write pointer's Gray
+code crosses from a register loaded a cycle after the pointer moved, so the
+engine side can never see a pointer before its word is written, whatever
+the ratio of the two clocks. The published pointer clears in the same cycle
+as the write pointer when the write side is held, so the FIFO is still reset
+as a unit. The SDRAM return FIFO and the other crossing FIFOs keep the
+direct write port.
 
 Resets
 ------

@@ -313,13 +313,12 @@ Findings
        pins. The budget then reaches 398.9 ns, which leaves 1.1 ns for every
        estimate in it.
      - serious
-     - The board assumption bounds the skew to 8 UI for the latency and
-       keeps the 24-UI deskew range for training. In the interface
-       document, not in the specification.
-     - The top-level runs draw up to 24 bits of skew per lane, so their
-       latency includes up to 40 ns of it (DR-41). No run at 8 UI has a
-       record. ``make latency-stages`` takes the skew as a setting: no run
-       record.
+     - The specification gives 8 UI as the one figure that the card
+       accepts, and the deskew refuses more (DR-NEW-rxlink-1). In the
+       specification and built in the receive link.
+     - ``make latency-stages`` at 0 and 8 UI, ``lane_skew_limit`` in the
+       short suite and the loopback's skew trials: ran (run record
+       "Receive link 7").
    * - DR-25
      - Time-outs count accepted flits, and ``IDLE`` flits are not accepted.
        With a response lost and the host then idle, no time-out fires, and
@@ -901,11 +900,50 @@ Findings
        links' block RAMs free (DR-71) the placer may put that RAM near the
        read side, 7.15 ns on seed 3 of the same run.
      - serious
-     - Proposed: a registered write port in the crossing FIFO with the write
-       pointer published a cycle later, one ``rx_clk`` cycle on every snoop.
-       A trial failed the link loopback's trace check after a link reset, so
-       it was not taken. Listed in the known issues.
-     - None yet.
+     - The flit FIFO registers the block RAM's write address, data and
+       enable and publishes the write pointer a cycle after the take, one
+       ``rx_clk`` cycle (6.67 ns) on every snoop in the latency budget. The
+       earlier trial failed the loopback's trace check because the link
+       reset by register then began in the act cycle of an accepted flit,
+       which was pushed but not traced (DR-NEW-rxlink-2). Built in the
+       crossing FIFO as a parameter that only the flit FIFO sets.
+     - ``make link-test``: the FIFO bench with the registered port, whose
+       read clock three times faster catches a pointer published with the
+       take (planted), and the loopback, 60 passed; ``make latency-stages``
+       6.67 ns more on the FIFO stage; ``make link-ooc`` (run record
+       "Receive link 7"). No full-size place and route on the new tree.
+   * - DR-NEW-rxlink-1
+     - The budget held at 8 UI of lane skew (389.0 ns) and failed at the
+       24 UI that the deskew accepted (415.5 ns), while the testbench drew
+       up to 24 UI, so no one figure was both accepted and budgeted. With
+       the registered flit FIFO port the 8 UI total is 395.6 ns.
+     - serious
+     - The card accepts 8 UI, the board assumption. A delay of one flit on
+       each lane holds 8 bits in every sampling phase, so the deskew's delay
+       lines shrink from three flits to one. The receiver measures the skew
+       in bits and refuses to train above 8 bits or with lanes two flits
+       apart, with ``LINK_STATUS`` bit 3 and bits 7:4. The testbench draws up
+       to 8 UI and refuses more unless the test asks for it. In the
+       specification and built.
+     - ``lane_skew_limit`` (short and full suites): up at 8 bits, refused
+       at 9 and 24. The loopback's trials at 9, 16 and 8 bits, which fail
+       with the limit planted at 9. ``make latency-stages`` at 0 and 8 UI
+       (run record "Receive link 7").
+   * - DR-NEW-rxlink-2
+     - A flit accepted in the act cycle in which a link reset begins was
+       counted and pushed to the engine, but the receive trace tap and the
+       link event were gated by the lane reset of that cycle. The trace then
+       lacked that flit and every later index ran one ahead (``receive tap
+       index 5706, expected 5705``), and a device credit carried by that flit
+       would never reach the transmitter.
+     - serious
+     - The tap and the acknowledge and credit of the event follow the act
+       cycle's decision. Only a replay request of that cycle is dropped,
+       because the retrain's ``RESUME`` asks for the replay. In the
+       specification, Log and trace, and built.
+     - ``make link-test``, loopback trace check after the link reset by
+       register: failed with the registered port before the fix, passed
+       after. No test makes a flit that carries a credit meet a link reset.
 
 Cases worked through the specification
 --------------------------------------

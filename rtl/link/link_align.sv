@@ -39,6 +39,9 @@ module link_align
   logic       phase_checked;
   logic       verify_failed;
   logic       skew_failed;
+  logic       spread_ready;
+  logic       spread_over;
+  logic       spread_fine;
 
   // Sample every second cycle
   //
@@ -328,7 +331,7 @@ module link_align
           if (verify_failed || skew_failed) state <= SEARCH;
           else if (aligned_valid && settled && aligned_slot == marker_position) begin
             if (verified != 3'd3) verified <= verified + 3'd1;
-            else if (spread_ready) state <= TRAINED;
+            else if (spread_fine) state <= TRAINED;
           end
         end
         default: ;
@@ -375,18 +378,19 @@ module link_align
   // A lane's byte left the pins 8 bits for each flit of its deskew delay and its offset in bits
   // before the latest lane's, so the spread between the earliest and the latest lane is the
   // range of {skew, offset} over the lanes. The lanes are scanned one a cycle, because the
-  // values only change in training. The scan starts again at lane 0 when the skew is loaded, so
-  // the first round that ends after the load saw only new values.
+  // values only change in training. The scan starts again at lane 0 in the cycle after the skew
+  // load, from a registered copy of the load, so the first round that ends after the load saw
+  // only new values.
+  logic       skew_loaded;
   logic [3:0] scan_lane;
   logic [3:0] scan_value, scan_high, scan_low;
   logic       scan_first, scan_last, scan_done;
   logic       round_clean;
-  logic       spread_ready;
-  logic       spread_over;
 
   always_ff @(posedge rx_clk) begin
-    scan_lane  <= reset || skew_load ? 4'd0 : scan_lane + 4'd1;
-    scan_value <= {skew[scan_lane], offset[scan_lane]};
+    skew_loaded <= skew_load;
+    scan_lane   <= reset || skew_loaded ? 4'd0 : scan_lane + 4'd1;
+    scan_value  <= {skew[scan_lane], offset[scan_lane]};
     scan_first <= scan_lane == 4'd0;
     scan_last  <= scan_lane == 4'd15;
     scan_done  <= scan_last;
@@ -405,19 +409,30 @@ module link_align
   end
 
   // Judge the spread of the first clean round after each skew load
+  //
+  // The judgement is registered in two flags beside the state machine, so that the state takes
+  // one more input for each outcome. The flags of the last attempt still stand in the cycle
+  // after the load, which is harmless, because the four blocks of the check have not begun and
+  // the refusal is masked in that cycle.
   always_ff @(posedge rx_clk)
-    if (reset || skew_load) begin
+    if (reset || skew_loaded) begin
       round_clean  <= 1'b0;
       spread_ready <= 1'b0;
+      spread_fine  <= 1'b0;
     end else begin
       if (scan_first) round_clean <= 1'b1;
-      if (scan_done && round_clean) begin
+      if (scan_done && round_clean && !spread_ready) begin
         spread_ready <= 1'b1;
-        spread_over  <= scan_high - scan_low > 4'(SKEW_LIMIT);
+        spread_fine  <= scan_high - scan_low <= 4'(SKEW_LIMIT);
       end
     end
 
-  assign skew_failed = state == VERIFY && spread_ready && spread_over;
+  always_ff @(posedge rx_clk)
+    if (scan_done && round_clean && !spread_ready) spread_over <= scan_high - scan_low > 4'(SKEW_LIMIT);
+
+  // Register the refusal, so that the state machine reads one flag
+  always_ff @(posedge rx_clk)
+    skew_failed <= !reset && !skew_loaded && state == VERIFY && spread_ready && spread_over;
 
   // Report the skew of the last training and whether it was refused
   //
