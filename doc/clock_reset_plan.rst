@@ -180,9 +180,9 @@ snapshot as unlisted, because the row named only the forward path.
      - Routed delay
    * - rx
      - eng
-     - accepted flits, 130 bits
-     - Gray-pointer FIFO in block RAM, 32 entries, with a registered write
-       port and the write pointer published a cycle after the take
+     - accepted flits, 130 bits, written through a registered port and
+       published a cycle after the take
+     - Gray-pointer FIFO in block RAM, 32 entries
      - 6.67
      - rx to eng 1.12 to 1.26 ns, eng to rx 0.96 to 1.14 ns (before the
        registered port)
