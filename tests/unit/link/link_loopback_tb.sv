@@ -1007,6 +1007,15 @@ module link_loopback_tb;
       end
     end
 
+    // Every device-request credit must be back at its transmitter once the traffic has drained,
+    // link resets included
+    #5000000;
+    $display("[%0t ns] device-request credits held by the transmitters: %0d and %0d of %0d", $time / 1000,
+             $countones(sides[0].link.transmit.device_credits), $countones(sides[1].link.transmit.device_credits),
+             DEV_REQ_CREDITS);
+    check(sides[0].link.transmit.device_credits == '1 && sides[1].link.transmit.device_credits == '1,
+          "credits: every device-request credit returned to its transmitter");
+
     // Replays and replay requests over the whole run
     $display("[%0t ns] replayed flits compared %0d and %0d, duplicates received %0d and %0d", $time / 1000,
              replays_compared[0], replays_compared[1], duplicates_seen[0], duplicates_seen[1]);
