@@ -943,7 +943,9 @@ Findings
        specification, Log and trace, and built.
      - ``make link-test``, loopback trace check after the link reset by
        register: failed with the registered port before the fix, passed
-       after. No test makes a flit that carries a credit meet a link reset.
+       after. The loopback's check that every device-request credit is back
+       at its transmitter, which catches a transmitter planted one credit
+       short. No test makes a flit that carries a credit meet a link reset.
 
 Cases worked through the specification
 --------------------------------------
