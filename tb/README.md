@@ -14,7 +14,7 @@ log entry through its own calls.
 |---|---|
 | Host model | the host and the bridge from `model/host`, seeded per test. It keeps every host obligation, numbers, acknowledges and replays flits, asks for replay, trains and resumes. It snoops, reads and writes host memory, serves device requests and injects violations. |
 | Bridge wire | an optional delay of its own share of the round trip each way, damage to chosen sequenced flits after their CRC, and messages that the host model does not make itself (scripted flits) on lines outside the host's window |
-| Lane driver | drives the 16 inbound lanes at 600 Mb/s with the 300 MHz forwarded clock in the centre of the eye. Each lane has its own delay of up to 24 bits and a fraction of a bit. The bridge clock is offset from nominal and wanders. A flit time in which the host model stops the forwarded clock stops it on the pin. |
+| Lane driver | drives the 16 inbound lanes at 600 Mb/s with the 300 MHz forwarded clock in the centre of the eye. Each lane has its own delay of up to the specification's 8 bits with a fraction of a bit that never carries it past 8, and a larger draw fails unless the test asks for one. The bridge clock is offset from nominal and wanders. A flit time in which the host model stops the forwarded clock stops it on the pin. |
 | Lane sampler | samples the outbound lanes on both edges of `tx_fclk`, finds the training marker on each lane and removes the lane skew |
 | Scoreboard | the latency of every snoop, the window that the card keeps open, and the contents of every outbound number seen twice |
 | USB bridge | FT232H-class synchronous FIFO at 60 MHz with `RXF#`, `TXE#`, `RD#`, `WR#` and `OE#`, random stalls, 7 ns clock to output and 3 ns from the card's output register to the bridge |
