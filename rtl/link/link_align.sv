@@ -380,7 +380,7 @@ module link_align
   // range of {skew, offset} over the lanes. The lanes are scanned one a cycle, because the
   // values only change in training. The scan starts again at lane 0 in the cycle after the skew
   // load, from a registered copy of the load, so the first round that ends after the load saw
-  // only new values.
+  // only new values. The spread for the stamp is given in cycles of four bits, rounded up.
   logic       skew_loaded;
   logic [3:0] scan_lane;
   logic [3:0] scan_value, scan_high, scan_low;
