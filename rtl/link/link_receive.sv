@@ -44,7 +44,7 @@ module link_receive
   output logic [31:0]  crc_error_count,
   output logic [31:0]  refused_count,
   output logic [31:0]  inbound_time,
-  output logic [8:0]   receive_status
+  output logic [13:0]  receive_status
 );
 
   localparam int ERROR_LIMIT = 16;
@@ -76,12 +76,14 @@ module link_receive
   logic [15:0]  lane_crc [2:15];
   logic [15:0]  lane_marker, lane_untrained, lane_trained;
   logic [3:0]   lane_spread;
+  logic [3:0]   lane_skew;
+  logic         skew_refused;
 
   link_align align (
     .rx_clk, .reset(lane_reset), .lane_nibbles,
     .flit_valid(aligned_valid), .flit(aligned_flit), .flit_crc_part(lane_crc),
     .flit_marker(lane_marker), .flit_untrained(lane_untrained), .flit_trained(lane_trained), .trained,
-    .lane_spread);
+    .lane_spread, .lane_skew, .skew_refused);
 
   // Check stage 1: CRC value, training patterns and snoop count
   //
@@ -407,26 +409,38 @@ module link_receive
   assign push_word = {time_local, kind, decide_frame[111:16], stamp_spread};
 
   // Push link events
+  //
+  // A lane reset that begins in the act cycle still passes the acknowledge and the credit of a
+  // good flit, because the flit is already accepted and pushed. Only the replay request waits for
+  // the RESUME that the retrain sends.
+  logic episode_request;
+
+  assign episode_request = (episode_start || episode_timeout) && !lane_reset;
+
   always_ff @(posedge rx_clk) begin
-    event_valid <= !lane_reset && (good || episode_start || episode_timeout) && event_free != '0;
+    event_valid <= (good || episode_request) && event_free != '0;
     event_word.acknowledge_valid <= good;
     event_word.acknowledge       <= decide_frame[119:114];
     event_word.replay_received   <= good && kind == FLIT_CTRL && decide_frame[111:108] == CTRL_REPLAY;
     event_word.resume_received   <= good && kind == FLIT_CTRL && decide_frame[111:108] == CTRL_RESUME;
     event_word.control_sequence  <= decide_frame[125:120];
     event_word.device_credit     <= accept && decide_frame[113];
-    event_word.replay_send       <= episode_start || episode_timeout;
+    event_word.replay_send       <= episode_request;
     event_word.expected          <= accept ? expected + 6'd1 : expected;
   end
 
   // Trace every flit decided once the lanes are trained, from the act cycle, while the decided
   // frame still holds. The index is the count of flits accepted before this one.
+  //
+  // The tap follows the decision, not the lane reset of the act cycle. A flit accepted in the
+  // cycle that a link reset begins is still counted and pushed, so the tap must show it, or
+  // every later index runs one ahead of the flits that the tap shows as accepted.
   logic act_decided;
 
   always_ff @(posedge rx_clk) act_decided <= decide_valid && !lane_reset;
 
   always_ff @(posedge rx_clk) begin
-    trace_valid <= act_decided && !lane_reset;
+    trace_valid <= act_decided;
     if (act_decided) begin
       trace_flit   <= {decide_frame, decide_crc};
       trace_status <= {accept, crc_good, accepted_local[13:0]};
@@ -437,7 +451,7 @@ module link_receive
   logic [129:0] read_word;
   logic [31:0]  index;
 
-  cdc_async_fifo #(.WIDTH(130), .DEPTH(32), .BLOCK_RAM(1'b1)) flit_fifo (
+  cdc_async_fifo #(.WIDTH(130), .DEPTH(32), .BLOCK_RAM(1'b1), .WRITE_REGISTERED(1'b1)) flit_fifo (
     .write_clock(rx_clk), .write_reset(fifo_reset_write), .write_valid(push), .write_ready(fifo_ready),
     .write_data(push_word), .write_free(flit_free),
     .read_clock(eng_clk), .read_reset(eng_reset), .read_valid(flit_valid), .read_ready(flit_ready),
@@ -460,7 +474,7 @@ module link_receive
   logic [15:0]  credits_seen, credits_taken;
   logic [1:0]   clock_divider;
   logic         clock_tick;
-  logic [104:0] status_rx, status_eng;
+  logic [109:0] status_rx, status_eng;
 
   cdc_gray_count #(.WIDTH(16)) credit_crossing (
     .source_clock(rx_clk), .source_reset(crossing_reset), .increment(accept && decide_frame[113]),
@@ -495,13 +509,13 @@ module link_receive
 
   cdc_bit_sync tick_sync (.clock(eng_clk), .in(clock_tick), .out(clock_tick_seen));
 
-  assign status_rx = {trained, up, refusing, expected, accepted_local, crc_errors, refused};
+  assign status_rx = {skew_refused, lane_skew, trained, up, refusing, expected, accepted_local, crc_errors, refused};
 
-  cdc_snapshot #(.WIDTH(105)) status_crossing (
+  cdc_snapshot #(.WIDTH(110)) status_crossing (
     .source_clock(rx_clk), .source_reset(crossing_reset), .source_value(status_rx),
     .destination_clock(eng_clk), .destination_reset(eng_reset), .destination_value(status_eng));
 
-  assign receive_status  = status_eng[104:96];
+  assign receive_status  = status_eng[109:96];
   assign accepted_count  = status_eng[95:64];
   assign crc_error_count = status_eng[63:32];
   assign refused_count   = status_eng[31:0];
