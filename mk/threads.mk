@@ -41,7 +41,7 @@ THREADS_PNR_LOG = $(THREADS_BUILD)/thread_array-pnr-$(THREADS_SEED).log
 threads-ooc: threads-synth
 	@echo "threads-ooc: nextpnr aiming at $(THREADS_FREQUENCY) MHz, seed $(THREADS_SEED)"
 	@rm -f $(THREADS_PNR_LOG)
-	@nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --threads 1 --seed $(THREADS_SEED) \
+	@nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --threads 1 --seed $(THREADS_SEED) --detailed-timing-report \
 	  --placer static --freq $(THREADS_FREQUENCY) --json $(THREADS_BUILD)/thread_array.json \
 	  --report $(THREADS_BUILD)/thread_array-report-$(THREADS_SEED).json --log $(THREADS_PNR_LOG) \
 	  > /dev/null 2>&1 || true

@@ -709,7 +709,9 @@ module state_bank
   open_entry_t f_entry;
   logic        f_entry_from_w;
   logic        f_entry_from_h1;
-  open_entry_t m_entry;
+  logic        m_entry_valid;
+  logic [1:0]  m_entry_kind;
+  logic        m_entry_line;
 
   // Results of stage M, held in stage W
   logic           w_table_write;
@@ -802,12 +804,17 @@ module state_bank
   assign f_entry_from_h1 = h1_valid && h1_table_write && h1_tag == f_pass.tag;
   assign f_entry         = f_entry_from_w ? w_table_entry : f_entry_from_h1 ? h1_table_entry : table_read;
 
+  // Compare the entry's line with the pass here, a stage early, so the grant match in stage M
+  // starts from a register. The pass one ahead still writes after this compare, and stage M
+  // takes its entry and line match instead.
   always_ff @(posedge clock) begin
-    m_pass       <= f_pass;
-    m_word       <= f_word;
-    m_from_w     <= f_valid && m_valid && f_pass.line == m_pass.line;
-    m_tag_from_w <= f_valid && m_valid && f_pass.tag == m_pass.tag;
-    m_entry      <= f_entry;
+    m_pass        <= f_pass;
+    m_word        <= f_word;
+    m_from_w      <= f_valid && m_valid && f_pass.line == m_pass.line;
+    m_tag_from_w  <= f_valid && m_valid && f_pass.tag == m_pass.tag;
+    m_entry_valid <= f_entry.valid;
+    m_entry_kind  <= f_entry.kind;
+    m_entry_line  <= f_entry.line == f_pass.line;
   end
 
   // Read the set's tag from block RAM with the address of stage R, so it is out in stage F. Each
@@ -971,9 +978,9 @@ module state_bank
       entry_kind  = w_table_entry.kind;
       entry_line  = m_from_w;
     end else begin
-      entry_valid = m_entry.valid;
-      entry_kind  = m_entry.kind;
-      entry_line  = m_entry.line == m_pass.line;
+      entry_valid = m_entry_valid;
+      entry_kind  = m_entry_kind;
+      entry_line  = m_entry_line;
     end
 
   // Match the grant with its open request

@@ -81,6 +81,43 @@ module thread_array
       started       <= run && (started || start);
     end
 
+  // Give each tracker a start and run flag of its own, from copies of the same registers that
+  // leave reset with its own reset copy. The copies equal the arbiters' flags in every cycle, so
+  // the threads start as before, but no run flag reaches across the die into a tracker's pick.
+  logic [THREADS-1:0] tracker_start;
+  logic [THREADS-1:0] tracker_running;
+
+  for (genvar t = 0; t < THREADS; t++) begin : start_copy
+    logic run_seen_copy;
+    logic start_waiting_copy;
+    logic started_copy;
+    logic start_here;
+
+    assign start_here = run && !started_copy && (start_waiting_copy || !run_seen_copy) && threads_idle;
+
+    (* keep *) always_ff @(posedge clock)
+      if (tracker_reset[t]) begin
+        run_seen_copy      <= 1'b0;
+        start_waiting_copy <= 1'b0;
+        started_copy       <= 1'b0;
+      end else begin
+        run_seen_copy      <= run;
+        start_waiting_copy <= run && !started_copy && !start_here && (start_waiting_copy || !run_seen_copy);
+        started_copy       <= run && (started_copy || start_here);
+      end
+
+    assign tracker_start[t]   = start_here;
+    assign tracker_running[t] = started_copy;
+  end
+
+`ifndef SYNTHESIS
+  // Stop when a tracker's start or run flag leaves the arbiters' own
+  always_ff @(posedge clock)
+    if (!arbiter_reset && (tracker_start != {THREADS{start}} || tracker_running != {THREADS{started}}))
+      $fatal(1, "thread_array: tracker start %b and run %b against the arbiters' %b and %b", tracker_start,
+             tracker_running, start, started);
+`endif
+
   // ---------------------------------------------------------------------------------------------
   // Threads
 
@@ -108,8 +145,8 @@ module thread_array
     thread_tracker #(.THREAD(3'(t))) tracker (
       .clock,
       .reset           (tracker_reset[t]),
-      .start,
-      .running         (started),
+      .start           (tracker_start[t]),
+      .running         (tracker_running[t]),
       .seed            (seed[t]),
       .mix             (mix[t]),
       .lines           (lines[t]),
@@ -239,6 +276,27 @@ module thread_array
       done_tag_earlier[b] <= done_tag_before[b];
     end
 
+  // Register each thread's offer beside the arbiters, so the round robin starts from registers
+  // of its own and not from the trackers across the die. An offer is kept when the tracker will
+  // still hold it in the next cycle, neither taken nor withdrawn, so a kept offer always names the
+  // operation that the tracker holds. A new offer therefore reaches the arbiters a cycle after the
+  // tracker picks it.
+  logic [THREADS-1:0]            offer_kept;
+  logic [THREADS-1:0]            kept_first;
+  logic [THREADS-1:0][BANKS-1:0] kept_bank;
+
+  always_ff @(posedge clock)
+    if (arbiter_reset)
+      offer_kept <= '0;
+    else
+      offer_kept <= offer_held & ~taken & ~cancel & ~(offer_first & {THREADS{!started}});
+
+  always_ff @(posedge clock)
+    for (int t = 0; t < THREADS; t++) begin
+      kept_first[t] <= offer_first[t];
+      kept_bank[t]  <= BANKS'(1) << offer[t].line[2:0];
+    end
+
   // Select a thread a cycle before its operation enters the bank register. A selection whose
   // offer was withdrawn is dropped a cycle later, and the load checks the same conditions as the
   // withdrawal itself, so no withdrawn operation reaches the bank. The load compares the bank's
@@ -247,9 +305,9 @@ module thread_array
   always_comb
     for (int b = 0; b < BANKS; b++) begin
       for (int t = 0; t < THREADS; t++)
-        request[b][t] = offer_valid[t] && !offer_granted[t] && offer[t].line[2:0] == 3'(b);
+        request[b][t] = offer_kept[t] && !(kept_first[t] && !started) && !offer_granted[t] && kept_bank[t][b];
       advance[b]     = selected[b] && bank_free[b];
-      select_free[b] = !selected[b] || advance[b] || !(|(select_hot[b] & offer_held));
+      select_free[b] = !selected[b] || advance[b] || !(|(select_hot[b] & offer_kept));
       if (!select_free[b])
         grant[b] = '0;
       else if (|(request[b] & after[b]))
@@ -266,7 +324,7 @@ module thread_array
       chosen_live[b]   = 1'b0;
       for (int t = 0; t < THREADS; t++)
         if (select_hot[b][t]) begin
-          chosen_live[b]   = chosen_live[b] | offer_held[t];
+          chosen_live[b]   = chosen_live[b] | offer_kept[t];
           chosen[b]        = chosen[b] | held_t'({offer[t].kind, offer[t].slot, offer[t].line[15:3]});
           chosen_first[b]  = chosen_first[b] | offer_first[t];
           chosen_cancel[b] = chosen_cancel[b] | cancel[t];
@@ -340,12 +398,32 @@ module thread_array
       taken <= taken_now;
 
   // Keep each thread's grant flag beside the arbiters, so the grant loop stays out of the
-  // trackers. The flag clears as the offer register frees, exactly as the tracker frees it.
+  // trackers. The flag clears as the offer register frees, exactly as the tracker frees it. Only
+  // a kept offer can be granted, and it stays kept until it is taken or withdrawn.
   always_ff @(posedge clock)
     if (arbiter_reset)
       offer_granted <= '0;
     else
-      offer_granted <= offer_held & ~taken & (offer_granted | granted);
+      offer_granted <= offer_kept & ~taken & (offer_granted | granted);
+
+`ifndef SYNTHESIS
+  // Stop when a kept offer is not the operation that its tracker offers
+  thread_op_t [THREADS-1:0] offer_before;
+  logic [THREADS-1:0]       first_before;
+
+  always_ff @(posedge clock) begin
+    offer_before <= offer;
+    first_before <= offer_first;
+  end
+
+  always_ff @(posedge clock)
+    if (!arbiter_reset)
+      for (int t = 0; t < THREADS; t++)
+        if (offer_kept[t] && (!offer_held[t] || offer[t] != offer_before[t] || offer_first[t] != first_before[t] ||
+                              kept_bank[t] != BANKS'(1) << offer[t].line[2:0] || kept_first[t] != offer_first[t] ||
+                              (offer_valid[t] != !(kept_first[t] && !started))))
+          $fatal(1, "thread_array: kept offer of tracker %0d is not the one that it offers", t);
+`endif
 
 `ifndef SYNTHESIS
   // Stop when a bank takes an operation that its tracker no longer offers, or that is dropped
@@ -412,9 +490,10 @@ module thread_array
 
   // Count each bank's new operations from the trackers' issue registers into a register here,
   // so no path runs from the cache's room flag through a pick back into the cache. The cache
-  // counts a pick two cycles after it, and the flag that a pick sees leaves out the picks of the
-  // last three cycles. A thread picks a new operation at most once in four cycles, so those are
-  // at most eight, which the flag's margin of eight free entries already covers.
+  // counts a pick two cycles after it, and the tracker registers the flag once more, so the flag
+  // that a pick sees leaves out the picks of the last four cycles. A thread picks a new operation
+  // at most once in five cycles, so those are at most eight, which the flag's margin of eight
+  // free entries already covers.
   logic [BANKS-1:0][3:0] reserve_sum;
   logic [BANKS-1:0][3:0] reserve_held;
 
@@ -437,16 +516,20 @@ module thread_array
 `ifndef SYNTHESIS
   // Stop when the picks that a room flag has not seen exceed its margin
   logic [BANKS-1:0][3:0] reserve_before;
+  logic [BANKS-1:0][3:0] reserve_earlier;
 
-  always_ff @(posedge clock)
-    reserve_before <= reserve_held;
+  always_ff @(posedge clock) begin
+    reserve_before  <= reserve_held;
+    reserve_earlier <= reserve_before;
+  end
 
   always_ff @(posedge clock)
     if (!arbiter_reset)
       for (int b = 0; b < BANKS; b++)
-        if (reserve_sum[b] != '0 && 5'(reserve_sum[b]) + 5'(reserve_held[b]) + 5'(reserve_before[b]) > 5'd8)
-          $fatal(1, "thread_array: bank %0d reserves %0d, %0d and %0d entries in three cycles", b,
-                 reserve_before[b], reserve_held[b], reserve_sum[b]);
+        if (reserve_sum[b] != '0 &&
+            5'(reserve_sum[b]) + 5'(reserve_held[b]) + 5'(reserve_before[b]) + 5'(reserve_earlier[b]) > 5'd8)
+          $fatal(1, "thread_array: bank %0d reserves %0d, %0d, %0d and %0d entries in four cycles", b,
+                 reserve_earlier[b], reserve_before[b], reserve_held[b], reserve_sum[b]);
 `endif
 
   logic [BANKS-1:0][3:0] unreserve_sum;

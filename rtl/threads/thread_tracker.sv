@@ -382,9 +382,20 @@ module thread_tracker
     else
       due_seen <= |due;
 
+  // Find the lowest due and retry slots side by side, so the time-out choice only selects
+  slots_t     due_lowest;
+  slots_t     retry_lowest;
+  logic [4:0] due_slot;
+  logic [4:0] retry_slot;
+
+  assign due_lowest   = lowest(due);
+  assign retry_lowest = lowest(retry_ready);
+  assign due_slot     = encode(due_lowest);
+  assign retry_slot   = encode(retry_lowest);
+
   assign timeout_due = passing_count == '0 && due_seen;
-  assign pick_hot    = lowest(timeout_due ? due : retry_ready);
-  assign pick_slot   = encode(pick_hot);
+  assign pick_hot    = timeout_due ? due_lowest : retry_lowest;
+  assign pick_slot   = timeout_due ? due_slot : retry_slot;
 
   always_ff @(posedge clock)
     if (reset) begin
@@ -412,11 +423,21 @@ module thread_tracker
                         |(choice_hot & due);
   assign pick_retry   = offer_free && !entry_lost && choice_retry && |(choice_hot & retry_ready);
 
+  // Register the cache's room flags beside the pick. The flag that a pick sees is then a cycle
+  // older, which the room margin covers because a thread picks at most once in five cycles.
+  logic [BANKS-1:0] room_seen;
+
+  always_ff @(posedge clock)
+    if (reset)
+      room_seen <= '0;
+    else
+      room_seen <= thread_room;
+
   // Pick the next new operation when neither was chosen
   assign new_ready = running && primed && offer_free && !cand_timeout && !cand_retry &&
                      !choice_timeout && !choice_retry &&
                      next_free && !line_conflict;
-  assign pick_new  = new_ready && |(thread_room & next_bank);
+  assign pick_new  = new_ready && |(room_seen & next_bank);
 
   // A GO that passes before its time-out is taken withdraws the time-out two cycles after its
   // DONE leaves the bank, a cycle after the registered copy, from a register of the DONE flags and

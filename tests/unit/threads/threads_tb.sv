@@ -127,6 +127,7 @@ module threads_tb;
   int             return_edge [8][$];
   logic [7:0]     room_one_back = '1;
   logic [7:0]     room_two_back = '1;
+  logic [7:0]     room_three_back = '1;
 
   // Stimulus controls
   int  ready_percent = 75;
@@ -411,6 +412,7 @@ module threads_tb;
       thread_room <= '1;
       room_one_back = '1;
       room_two_back = '1;
+      room_three_back = '1;
       reset_tail = 8;
     end else begin
       if (reset_tail > 0) reset_tail--;
@@ -421,11 +423,12 @@ module threads_tb;
       if (threads_idle && open_count + phantom != 0)
         error("idle", $sformatf("threads_idle with %0d operations open", open_count + phantom));
 
-      // Reservations taken and given back. A count arrives two cycles after its picks.
+      // Reservations taken and given back. A count arrives two cycles after its picks, which see
+      // the room flag of the cycle before them.
       for (int b = 0; b < 8; b++) begin
         automatic int taken = reserve_count[b];
         automatic int given = unreserve_count[b];
-        if (taken != 0 && !room_two_back[b]) error("reservation", $sformatf("bank %0d: %0d entries taken without room", b, taken));
+        if (taken != 0 && !room_three_back[b]) error("reservation", $sformatf("bank %0d: %0d entries taken without room", b, taken));
         if (taken > 8) error("reservation", $sformatf("bank %0d: %0d entries taken in one cycle", b, taken));
         if (plant == "reservation" && taken != 0 && event_count("planted") == 0) begin
           taken--;
@@ -515,6 +518,7 @@ module threads_tb;
         thread_ready[b] <= go_pass[b] < 0 && ($urandom % 100) < ready_percent;
         thread_room[b] <= pool_free[b] >= 8;
       end
+      room_three_back = room_two_back;
       room_two_back = room_one_back;
       room_one_back = thread_room;
 
@@ -722,7 +726,7 @@ module threads_tb;
     check(error_count("stop") == 0, "no operation is issued after the stop");
     check(error_count("idle") == 0, "threads_idle never rises with an operation open");
     check(error_count("reset") == 0 && event_count("reset cycle") > 10, "no port moves in reset");
-    check(thread_gap == 4, $sformatf("a thread has an operation taken every 4 cycles at best (shortest gap %0d, %0d for a bank)",
+    check(thread_gap == 5, $sformatf("a thread has an operation taken every 5 cycles at best (shortest gap %0d, %0d for a bank)",
                                      thread_gap, bank_gap));
 
     $display("port signature %016h", port_signature);
