@@ -706,12 +706,16 @@ module state_bank
   grant_t      grant;
   logic [7:0]  r_tag;
   open_entry_t table_read;
-  open_entry_t f_entry;
+  logic        f_entry_valid;
+  logic [1:0]  f_entry_kind;
+  logic [LINE_INDEX-1:0] f_line_differs;
   logic        f_entry_from_w;
   logic        f_entry_from_h1;
   logic        m_entry_valid;
   logic [1:0]  m_entry_kind;
-  logic        m_entry_line;
+  logic        m_line_forward;
+  logic        m_line_forward_match;
+  logic [(LINE_INDEX+1)/2-1:0] m_line_parts;
 
   // Results of stage M, held in stage W
   logic           w_table_write;
@@ -802,19 +806,28 @@ module state_bank
   // Forward the table writes of stages W and H1 in the same way
   assign f_entry_from_w  = w_valid && w_table_write && w_tag == f_pass.tag;
   assign f_entry_from_h1 = h1_valid && h1_table_write && h1_tag == f_pass.tag;
-  assign f_entry         = f_entry_from_w ? w_table_entry : f_entry_from_h1 ? h1_table_entry : table_read;
+  assign f_entry_valid   = f_entry_from_w ? w_table_entry.valid : f_entry_from_h1 ? h1_table_entry.valid : table_read.valid;
+  assign f_entry_kind    = f_entry_from_w ? w_table_entry.kind : f_entry_from_h1 ? h1_table_entry.kind : table_read.kind;
+  assign f_line_differs  = table_read.line ^ f_pass.line;
 
   // Compare the entry's line with the pass here, a stage early, so the grant match in stage M
-  // starts from a register. The pass one ahead still writes after this compare, and stage M
-  // takes its entry and line match instead.
+  // starts from registers. The table's block RAM answers late in the cycle, so only pairs of its
+  // line bits are compared here and stage M joins them. The pass one ahead still writes after
+  // this compare, and stage M takes its entry and line match instead.
+  always_ff @(posedge clock) begin
+    m_line_forward       <= f_entry_from_w || f_entry_from_h1;
+    m_line_forward_match <= f_entry_from_w ? w_table_entry.line == f_pass.line : h1_table_entry.line == f_pass.line;
+    for (int pair = 0; pair < (LINE_INDEX + 1) / 2; pair++)
+      m_line_parts[pair] <= 2'(f_line_differs >> 2 * pair) == 2'b00;
+  end
+
   always_ff @(posedge clock) begin
     m_pass        <= f_pass;
     m_word        <= f_word;
     m_from_w      <= f_valid && m_valid && f_pass.line == m_pass.line;
     m_tag_from_w  <= f_valid && m_valid && f_pass.tag == m_pass.tag;
-    m_entry_valid <= f_entry.valid;
-    m_entry_kind  <= f_entry.kind;
-    m_entry_line  <= f_entry.line == f_pass.line;
+    m_entry_valid <= f_entry_valid;
+    m_entry_kind  <= f_entry_kind;
   end
 
   // Read the set's tag from block RAM with the address of stage R, so it is out in stage F. Each
@@ -980,7 +993,7 @@ module state_bank
     end else begin
       entry_valid = m_entry_valid;
       entry_kind  = m_entry_kind;
-      entry_line  = m_entry_line;
+      entry_line  = m_line_forward ? m_line_forward_match : &m_line_parts;
     end
 
   // Match the grant with its open request

@@ -125,8 +125,6 @@ module thread_array
   thread_op_t [THREADS-1:0]      offer;
   logic [THREADS-1:0]            offer_first;
   logic [THREADS-1:0]            offer_held;
-  logic [THREADS-1:0]            granted;
-  logic [THREADS-1:0]            offer_granted;
   logic [THREADS-1:0]            taken;
   logic [THREADS-1:0]            cancel;
   logic [THREADS-1:0][BANKS-1:0] reserve_banks;
@@ -276,26 +274,25 @@ module thread_array
       done_tag_earlier[b] <= done_tag_before[b];
     end
 
-  // Register each thread's offer beside the arbiters, so the round robin starts from registers
-  // of its own and not from the trackers across the die. An offer is kept when the tracker will
-  // still hold it in the next cycle, neither taken nor withdrawn, so a kept offer always names the
-  // operation that the tracker holds. A new offer therefore reaches the arbiters a cycle after the
-  // tracker picks it.
-  logic [THREADS-1:0]            offer_kept;
-  logic [THREADS-1:0]            kept_first;
-  logic [THREADS-1:0][BANKS-1:0] kept_bank;
+  // Register each thread's offer beside the arbiter of its bank, so the round robin starts from
+  // registers of its own and not from the trackers across the die. An offer is kept when the
+  // tracker will still offer it in the next cycle, neither taken nor withdrawn and the threads
+  // still running, so a kept offer always names the operation that the tracker offers. A new
+  // offer therefore reaches the arbiters a cycle after the tracker picks it.
+  logic [BANKS-1:0][THREADS-1:0] offer_kept;
+  logic [BANKS-1:0][THREADS-1:0] offer_granted;
+  logic                          started_next;
+
+  assign started_next = run && (started || start);
 
   always_ff @(posedge clock)
     if (arbiter_reset)
       offer_kept <= '0;
     else
-      offer_kept <= offer_held & ~taken & ~cancel & ~(offer_first & {THREADS{!started}});
-
-  always_ff @(posedge clock)
-    for (int t = 0; t < THREADS; t++) begin
-      kept_first[t] <= offer_first[t];
-      kept_bank[t]  <= BANKS'(1) << offer[t].line[2:0];
-    end
+      for (int b = 0; b < BANKS; b++)
+        for (int t = 0; t < THREADS; t++)
+          offer_kept[b][t] <= offer_held[t] && !taken[t] && !cancel[t] && offer[t].line[2:0] == 3'(b) &&
+                              !(offer_first[t] && !(started && started_next));
 
   // Select a thread a cycle before its operation enters the bank register. A selection whose
   // offer was withdrawn is dropped a cycle later, and the load checks the same conditions as the
@@ -305,9 +302,9 @@ module thread_array
   always_comb
     for (int b = 0; b < BANKS; b++) begin
       for (int t = 0; t < THREADS; t++)
-        request[b][t] = offer_kept[t] && !(kept_first[t] && !started) && !offer_granted[t] && kept_bank[t][b];
+        request[b][t] = offer_kept[b][t] && !offer_granted[b][t];
       advance[b]     = selected[b] && bank_free[b];
-      select_free[b] = !selected[b] || advance[b] || !(|(select_hot[b] & offer_kept));
+      select_free[b] = !selected[b] || advance[b] || !(|(select_hot[b] & offer_kept[b]));
       if (!select_free[b])
         grant[b] = '0;
       else if (|(request[b] & after[b]))
@@ -324,7 +321,7 @@ module thread_array
       chosen_live[b]   = 1'b0;
       for (int t = 0; t < THREADS; t++)
         if (select_hot[b][t]) begin
-          chosen_live[b]   = chosen_live[b] | offer_kept[t];
+          chosen_live[b]   = chosen_live[b] | offer_kept[b][t];
           chosen[b]        = chosen[b] | held_t'({offer[t].kind, offer[t].slot, offer[t].line[15:3]});
           chosen_first[b]  = chosen_first[b] | offer_first[t];
           chosen_cancel[b] = chosen_cancel[b] | cancel[t];
@@ -381,12 +378,9 @@ module thread_array
   logic [THREADS-1:0] taken_now;
 
   always_comb begin
-    granted   = '0;
     taken_now = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      granted = granted | grant[b];
+    for (int b = 0; b < BANKS; b++)
       if (take[b]) taken_now[held_thread[b]] = 1'b1;
-    end
   end
 
   // Tell each tracker of its take a cycle later, from a register. The tracker still holds the
@@ -397,14 +391,15 @@ module thread_array
     else
       taken <= taken_now;
 
-  // Keep each thread's grant flag beside the arbiters, so the grant loop stays out of the
-  // trackers. The flag clears as the offer register frees, exactly as the tracker frees it. Only
-  // a kept offer can be granted, and it stays kept until it is taken or withdrawn.
+  // Keep each thread's grant flag beside the arbiter of its bank, so the grant loop stays out of
+  // the trackers. The flag clears as the offer register frees, exactly as the tracker frees it.
+  // Only a kept offer can be granted, and it stays kept until it is taken or withdrawn.
   always_ff @(posedge clock)
     if (arbiter_reset)
       offer_granted <= '0;
     else
-      offer_granted <= offer_kept & ~taken & (offer_granted | granted);
+      for (int b = 0; b < BANKS; b++)
+        offer_granted[b] <= offer_kept[b] & ~taken & (offer_granted[b] | grant[b]);
 
 `ifndef SYNTHESIS
   // Stop when a kept offer is not the operation that its tracker offers
@@ -419,10 +414,10 @@ module thread_array
   always_ff @(posedge clock)
     if (!arbiter_reset)
       for (int t = 0; t < THREADS; t++)
-        if (offer_kept[t] && (!offer_held[t] || offer[t] != offer_before[t] || offer_first[t] != first_before[t] ||
-                              kept_bank[t] != BANKS'(1) << offer[t].line[2:0] || kept_first[t] != offer_first[t] ||
-                              (offer_valid[t] != !(kept_first[t] && !started))))
-          $fatal(1, "thread_array: kept offer of tracker %0d is not the one that it offers", t);
+        for (int b = 0; b < BANKS; b++)
+          if (offer_kept[b][t] && (!offer_valid[t] || offer[t] != offer_before[t] || offer_first[t] != first_before[t] ||
+                                   offer[t].line[2:0] != 3'(b)))
+            $fatal(1, "thread_array: bank %0d keeps an offer of tracker %0d that it no longer offers", b, t);
 `endif
 
 `ifndef SYNTHESIS

@@ -355,7 +355,6 @@ module thread_tracker
   slots_t      choice_hot;
   logic [4:0]  choice_slot;
   slots_t      pick_hot;
-  logic [4:0]  pick_slot;
   logic        timeout_due;
   logic        pick_timeout;
   logic        pick_retry;
@@ -382,27 +381,23 @@ module thread_tracker
     else
       due_seen <= |due;
 
-  // Find the lowest due and retry slots side by side, so the time-out choice only selects
-  slots_t     due_lowest;
-  slots_t     retry_lowest;
-  logic [4:0] due_slot;
-  logic [4:0] retry_slot;
+  // Find the lowest due and retry slots side by side, so the time-out choice only selects. The
+  // slot number is encoded from the candidate register, a cycle later.
+  slots_t due_lowest;
+  slots_t retry_lowest;
 
   assign due_lowest   = lowest(due);
   assign retry_lowest = lowest(retry_ready);
-  assign due_slot     = encode(due_lowest);
-  assign retry_slot   = encode(retry_lowest);
 
   assign timeout_due = passing_count == '0 && due_seen;
   assign pick_hot    = timeout_due ? due_lowest : retry_lowest;
-  assign pick_slot   = timeout_due ? due_slot : retry_slot;
+  assign cand_slot   = encode(cand_hot);
 
   always_ff @(posedge clock)
     if (reset) begin
       cand_timeout <= 1'b0;
       cand_retry   <= 1'b0;
       cand_hot     <= '0;
-      cand_slot    <= '0;
       choice_timeout <= 1'b0;
       choice_retry   <= 1'b0;
       choice_hot     <= '0;
@@ -411,7 +406,6 @@ module thread_tracker
       cand_timeout   <= timeout_due;
       cand_retry     <= !timeout_due && |retry_ready;
       cand_hot       <= pick_hot;
-      cand_slot      <= pick_slot;
       choice_timeout <= cand_timeout;
       choice_retry   <= cand_retry;
       choice_hot     <= cand_hot;
