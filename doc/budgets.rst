@@ -354,10 +354,10 @@ Rates
        snoop to bank 3 for 250 µs at 74.6 million a second and refused no
        flit, without line traffic.
    * - New thread operations, all threads
-     - 180 million/s, one in 4 cycles a thread
+     - 144 million/s, one in 5 cycles a thread
      - at most 9.4 million for 600 MB/s of lines
-     - 5%
-     - derived from the offer path, and the 4-cycle spacing measured in the
+     - 6.5%
+     - derived from the offer path, and the 5-cycle spacing measured in the
        threads' unit testbench
    * - Device cache port, 128 bits a cycle
      - 1.44 GB/s
@@ -463,18 +463,19 @@ Threads
 ~~~~~~~
 
 A new operation goes from the tracker's offer register through the
-selection register of its bank's arbiter to the bank register. The bank
-takes it there, the take reaches the tracker from a register one cycle
-later, and the thread picks again in that cycle. A thread therefore issues
-at most one new operation in 4 cycles, 22.5 million a second, and the eight
-threads 180 million. The threads' unit testbench measured 4 cycles as the
-shortest spacing of two takes of one thread (``make threads-test``). The
+arbiter's copy of the offer and the selection register of its bank's arbiter
+to the bank register. The bank takes it there, the take reaches the tracker
+from a register one cycle later, and the thread picks again in that cycle. A
+thread therefore issues at most one new operation in 5 cycles, 18 million a
+second, and the eight threads 144 million. The threads' unit testbench
+measured 5 cycles as the shortest spacing of two takes of one thread (``make
+threads-test``). The
 bank register loads only when it was empty at the start of a cycle, so a
 bank takes at most one thread operation in 2 cycles, 45 million a second. A
 dropped operation also leaves the register empty for a cycle, but only a
 time-out answered before its take and a new operation at a stop are dropped.
 At 64 bytes a line, 600 MB/s needs at most 9.4 million operations a second,
-5% of the issue rate, and 21% of one bank's rate even if every line falls in
+6.5% of the issue rate, and 21% of one bank's rate even if every line falls in
 one bank. A bank that takes every snoop has 15 million passes a second left
 for everything else, below its 45 million, so the bank register never sets
 its rate. A thread whose next line is still open, or whose retries and
@@ -492,9 +493,10 @@ operation ends. A late return only keeps the entry counted as taken, so it
 can slow the threads but never overdraws the bank's pool.
 
 The count of new picks passes the trackers' issue registers and a register
-in the array, so the cache counts a pick two cycles after it is made, and the
-room flag that a pick sees misses the picks of three cycles. Because a thread
-picks at most once in 4 cycles, those are at most one a thread, eight in all,
+in the array, so the cache counts a pick two cycles after it is made. The
+tracker registers the room flag before its pick, so the flag that a pick sees
+misses the picks of four cycles. Because a thread picks at most once in 5
+cycles, those are at most one a thread, eight in all,
 which is the margin of 8 free entries that the flag keeps in a pool of 16. The
 late count only lets the flag stay set longer, and a returned entry reaches
 the threads as soon as before.
@@ -816,7 +818,7 @@ it:
 With every wait counted, only three SDRAM actions of a bank, the read's own
 included, fit in 512 flit times (3 x 158 = 474). Sixteen thread entries
 cannot be cut to three, because the threads' room flag must leave room for
-the eight reservations of the three cycles of picks that it has not yet
+the eight reservations of the four cycles of picks that it has not yet
 seen, so the pool is at least eight. A
 bound for every case therefore needs the threads to take their reservations
 fewer at a time, with a pool of three, and that is not built. The known

@@ -830,11 +830,12 @@ A thread reserves the entry as it picks a new operation, and only while the
 room flag of the operation's bank is set. The cache sets the flag while at
 most 8 of the bank's 16 reservable entries are taken. The count of a cycle's
 picks passes the trackers' issue registers and a register in the array, and
-the cache adds it two cycles after the picks, so the flag that a pick sees
-leaves out the picks of the last three cycles. A thread picks a new operation
-at most once in four cycles, so those picks number at most eight and the pool
-is never overdrawn. The simulation stops if the picks of one bank in three
-cycles exceed eight, or if a bank holds more than 16 reservations.
+the cache adds it two cycles after the picks. Each tracker registers the
+flag before its pick, so the flag that a pick sees leaves out the picks of the
+last four cycles. A thread picks a new operation at most once in five cycles,
+so those picks number at most eight and the pool is never overdrawn. The
+simulation stops if the picks of one bank in four cycles exceed eight, or if a
+bank holds more than 16 reservations.
 
 Device cache work
 ~~~~~~~~~~~~~~~~~
@@ -982,6 +983,16 @@ operation is offered. A take or a drop empties the register, and the register
 loads again only in a cycle that began with it empty, so a bank takes at most
 one thread operation every second cycle. The tracker learns of the take one
 cycle later, and it may pick its next offer in that same cycle.
+
+Each arbiter sees the offers from registers of its own, one for each thread,
+loaded while the tracker will still offer the same operation in the next
+cycle: the operation is not taken or withdrawn in this cycle and is for that
+arbiter's bank. A new offer therefore reaches the arbiter a cycle after the
+tracker picks it, and a thread has at most one operation taken in five
+cycles. The simulation stops if an arbiter's register holds an offer that its
+tracker no longer makes. Each tracker also has its own copy of the start and
+run flags, from registers that follow the arbiters' own in every cycle, and
+the simulation stops if a copy differs.
 
 Each tracker registers every bank's outcome as it arrives, in a copy of its
 own, and decodes it from that register in the next cycle. The outcomes leave

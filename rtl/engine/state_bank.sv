@@ -596,7 +596,11 @@ module state_bank
   assign host_eligible     = host_head_ready && log_room && cache_free;
   assign victim_eligible   = victim_fifo_valid && victim_head_ready && cache_free;
   assign thread_timeout    = thread_op.kind == THREAD_TIMEOUT;
-  assign want_thread       = thread_valid && victim_room &&
+
+  // Refuse a time-out that this bank's own DONE answers in this cycle (below, with the results)
+  logic thread_answered;
+
+  assign want_thread       = thread_valid && !thread_answered && victim_room &&
                              (thread_timeout ? log_room : thread_op.reserved && request_room);
 
   // Pick in the order of the pass arbiter
@@ -713,6 +717,7 @@ module state_bank
   logic        f_entry_from_h1;
   logic        m_entry_valid;
   logic [1:0]  m_entry_kind;
+  logic        m_entry_fits;
   logic        m_line_forward;
   logic        m_line_forward_match;
   logic [(LINE_INDEX+1)/2-1:0] m_line_parts;
@@ -738,6 +743,11 @@ module state_bank
   thread_result_t w_result;
 
   assign pipeline_empty = !r_valid && !f_valid && !m_valid && !w_valid;
+
+  // Refuse the offered time-out that the DONE leaving in this cycle answers, which the threads drop
+  // in the same cycle. Deciding it here keeps the result off a round trip through the arbiters.
+  assign thread_answered = thread_timeout && w_result_valid && w_result.outcome == RESULT_DONE &&
+                           w_result.tag == {thread_op.thread, thread_op.slot};
 
   always_ff @(posedge clock)
     if (reset) begin
@@ -810,6 +820,19 @@ module state_bank
   assign f_entry_kind    = f_entry_from_w ? w_table_entry.kind : f_entry_from_h1 ? h1_table_entry.kind : table_read.kind;
   assign f_line_differs  = table_read.line ^ f_pass.line;
 
+  // Match a grant's state and kind with an open request
+  function automatic logic kind_fits(logic flip, logic [1:0] state, logic late, logic [1:0] kind);
+    logic fits;
+    fits = 1'b0;
+    if (flip)
+      fits = kind == OPEN_FLIP;
+    else if (state == ST_S)
+      fits = kind == OPEN_SHARED;
+    else if (state == ST_E)
+      fits = kind == OPEN_SHARED || kind == OPEN_OWN;
+    return fits && !late;
+  endfunction
+
   // Compare the entry's line with the pass here, a stage early, so the grant match in stage M
   // starts from registers. The table's block RAM answers late in the cycle, so only pairs of its
   // line bits are compared here and stage M joins them. The pass one ahead still writes after
@@ -828,6 +851,7 @@ module state_bank
     m_tag_from_w  <= f_valid && m_valid && f_pass.tag == m_pass.tag;
     m_entry_valid <= f_entry_valid;
     m_entry_kind  <= f_entry_kind;
+    m_entry_fits  <= f_entry_valid && kind_fits(f_pass.flip, f_pass.state, f_pass.late, f_entry_kind);
   end
 
   // Read the set's tag from block RAM with the address of stage R, so it is out in stage F. Each
@@ -996,18 +1020,11 @@ module state_bank
       entry_line  = m_line_forward ? m_line_forward_match : &m_line_parts;
     end
 
-  // Match the grant with its open request
-  always_comb begin
-    logic kind_match;
-    kind_match = 1'b0;
-    if (m_pass.flip)
-      kind_match = entry_kind == OPEN_FLIP;
-    else if (m_pass.state == ST_S)
-      kind_match = entry_kind == OPEN_SHARED;
-    else if (m_pass.state == ST_E)
-      kind_match = entry_kind == OPEN_SHARED || entry_kind == OPEN_OWN;
-    granted = entry_valid && entry_line && kind_match && !m_pass.late;
-  end
+  // Match the grant with its open request, the entry from the table having been matched in
+  // stage F
+  assign granted = m_tag_from_w && w_table_write ?
+                   w_table_entry.valid && m_from_w && kind_fits(m_pass.flip, m_pass.state, m_pass.late, w_table_entry.kind) :
+                   m_entry_fits && entry_line;
 
   assign untracked      = word.host == HOST_U;
   assign host_exclusive = word.host == HOST_A;

@@ -251,9 +251,11 @@ module thread_array
       bank_free[b] = !offered[b];
     end
 
-  // Offer nothing that is dropped in this cycle, so a bank never takes a withdrawn operation. Keep
-  // every port quiet in the first cycle of a reset as well.
-  assign thread_valid = arbiter_reset ? '0 : offered & ~dropped;
+  // Offer no new operation that is dropped at a stop, and keep every port quiet in the first
+  // cycle of a reset. A time-out answered in this cycle is still offered, because its bank sent
+  // the DONE and refuses it itself, so no bank takes a withdrawn operation and the bank's result
+  // does not return to the bank through this offer.
+  assign thread_valid = arbiter_reset ? '0 : offered & ~(held_first & {BANKS{!started}});
   assign take         = thread_valid & thread_ready;
 
   // Keep each bank's DONE of the last two cycles, which its tracker withdraws only two cycles
@@ -313,6 +315,17 @@ module thread_array
         grant[b] = first_of(request[b]);
     end
 
+  // Copy every offer beside the arbiters. A load takes only a kept offer, which equals its copy,
+  // so the bank register loads from the copies and not from the trackers across the die.
+  held_t [THREADS-1:0] offer_copy;
+  logic [THREADS-1:0]  first_copy;
+
+  always_ff @(posedge clock)
+    for (int t = 0; t < THREADS; t++) begin
+      offer_copy[t] <= held_t'({offer[t].kind, offer[t].slot, offer[t].line[15:3]});
+      first_copy[t] <= offer_first[t];
+    end
+
   always_comb
     for (int b = 0; b < BANKS; b++) begin
       chosen[b]        = '0;
@@ -322,8 +335,8 @@ module thread_array
       for (int t = 0; t < THREADS; t++)
         if (select_hot[b][t]) begin
           chosen_live[b]   = chosen_live[b] | offer_kept[b][t];
-          chosen[b]        = chosen[b] | held_t'({offer[t].kind, offer[t].slot, offer[t].line[15:3]});
-          chosen_first[b]  = chosen_first[b] | offer_first[t];
+          chosen[b]        = chosen[b] | offer_copy[t];
+          chosen_first[b]  = chosen_first[b] | first_copy[t];
           chosen_cancel[b] = chosen_cancel[b] | cancel[t];
         end
       chosen_answered_earlier[b] = chosen[b].kind == THREAD_TIMEOUT && done_earlier[b] &&
@@ -492,12 +505,23 @@ module thread_array
   logic [BANKS-1:0][3:0] reserve_sum;
   logic [BANKS-1:0][3:0] reserve_held;
 
+  // Add the eight flags in a tree, not a chain
+  function automatic logic [3:0] count_of(input logic [THREADS-1:0] flags);
+    logic [1:0] pair  [4];
+    logic [2:0] quad  [2];
+    for (int p = 0; p < 4; p++)
+      pair[p] = 2'(flags[2 * p]) + 2'(flags[2 * p + 1]);
+    for (int q = 0; q < 2; q++)
+      quad[q] = 3'(pair[2 * q]) + 3'(pair[2 * q + 1]);
+    return 4'(quad[0]) + 4'(quad[1]);
+  endfunction
+
   always_comb
     for (int b = 0; b < BANKS; b++) begin
-      reserve_sum[b] = '0;
+      logic [THREADS-1:0] flags;
       for (int t = 0; t < THREADS; t++)
-        if (reserve_banks[t][b])
-          reserve_sum[b] = reserve_sum[b] + 1'b1;
+        flags[t] = reserve_banks[t][b];
+      reserve_sum[b] = count_of(flags);
     end
 
   always_ff @(posedge clock)
@@ -531,10 +555,10 @@ module thread_array
 
   always_comb
     for (int b = 0; b < BANKS; b++) begin
-      unreserve_sum[b] = '0;
+      logic [THREADS-1:0] flags;
       for (int t = 0; t < THREADS; t++)
-        if (unreserve_valid[t] && unreserve_bank[t] == 3'(b))
-          unreserve_sum[b] = unreserve_sum[b] + 1'b1;
+        flags[t] = unreserve_valid[t] && unreserve_bank[t] == 3'(b);
+      unreserve_sum[b] = count_of(flags);
     end
 
   logic [BANKS-1:0][3:0] unreserve_held;

@@ -84,10 +84,19 @@ module threads_tb;
   logic [7:0][3:0]       unreserve_count;
   logic [7:0][31:0]      operations_done;
 
+  // Refuse a time-out that the bank's own DONE answers in the same cycle, as a state bank does
+  logic [7:0] bank_ready;
+
+  always_comb
+    for (int b = 0; b < 8; b++)
+      bank_ready[b] = thread_ready[b] && !(thread_op[b].kind == THREAD_TIMEOUT && result_valid[b] &&
+                                           thread_result[b].outcome == RESULT_DONE &&
+                                           thread_result[b].tag == {thread_op[b].thread, thread_op[b].slot});
+
   thread_array dut (
     .clock, .reset, .run, .seed, .mix, .lines, .deadline_time(inbound_time[15:0]), .request_sent_valid,
     .request_sent_tag, .request_sent_time, .threads_idle,
-    .thread_valid, .thread_ready, .thread_op, .result_valid, .thread_result,
+    .thread_valid, .thread_ready(bank_ready), .thread_op, .result_valid, .thread_result,
     .thread_room, .reserve_count, .unreserve_count, .operations_done);
 
   // Reference tracker
@@ -453,7 +462,7 @@ module threads_tb;
             schedule_result(b, tag, RESULT_DONE);
             seen("GO");
           end
-        end else if (thread_valid[b] && thread_ready[b]) begin
+        end else if (thread_valid[b] && bank_ready[b]) begin
           take(b, thread_op[b]);
         end
       end
