@@ -14,7 +14,8 @@ DR-62 by a review of that design made from the requirements and the
 specification alone, DR-63 to DR-66 by the line-rate and directed-case
 runs and the first routed runs of the whole card, DR-67 to DR-71 by the
 reset, injection and latency runs through the pins and the routed runs that
-followed, and DR-72 to DR-74 by the routed runs of the first release.
+followed, and DR-72 to DR-74 and DR-NEW-engmargin-1 to DR-NEW-engmargin-4 by
+the routed runs of the first release.
 
 Severity is serious when clean traffic can produce a report, a lost or late
 answer, a hang or a wrong line, or when a sign-off target is missed,
@@ -906,6 +907,67 @@ Findings
        A trial failed the link loopback's trace check after a link reset, so
        it was not taken. Listed in the known issues.
      - None yet.
+   * - DR-NEW-engmargin-1
+     - The bank arbiters took each thread's request straight from the
+       tracker's offer register and passed it through the round robin into
+       ``after``, ``selected`` and ``offer_granted`` in one cycle, so every
+       grant crossed the die from the tracker: 11.08 ns on seed 1 of the
+       release run of ``c6f62e6``, 0.04 ns inside the period.
+     - serious
+     - Each arbiter keeps its own register of each thread's offer for its
+       bank, loaded while the tracker will still offer the same operation,
+       and loads the bank register from copies of the offers. A new offer
+       reaches the arbiter a cycle later, so a thread has at most one
+       operation taken in five cycles instead of four (specification,
+       Stimulus threads, and Mantelet budgets, threads).
+     - The array's check of a kept offer against its tracker, seen to fail on
+       a planted register that ignores the take; ``make threads-test``
+       (shortest gap 5), ``make threads-plants``, the short suite; the
+       eighth full-size run.
+   * - DR-NEW-engmargin-2
+     - The array's ``started`` flag and the cache's room flags reached every
+       tracker's pick across the die, and the flag went on through the
+       tracker's ``offer_valid`` into the arbiters' grant and
+       ``offer_granted``: 12.14 ns on seed 3 of the same run, which missed
+       ``eng_clk`` by 1.03 ns.
+     - serious
+     - Each tracker has its own copies of the start and run registers, which
+       follow the arbiters' own in every cycle, and registers the room flags
+       before its pick. The flag that a pick sees leaves out the picks of four
+       cycles, at most eight because a thread picks at most once in five
+       (specification, Device cache work).
+     - The array's check of every copy against the arbiters' flags, seen to
+       fail on a planted copy that follows the run flag a cycle late; the
+       check of the picks of four cycles against the margin; ``make
+       threads-test``; the eighth full-size run.
+   * - DR-NEW-engmargin-3
+     - A bank's own ``DONE`` went to the array, was compared there with the
+       held time-out to drop it from ``thread_valid``, and came back to the
+       bank's pick and ``thread_ready``, then went to the array's take and
+       the tracker's ``taken`` register: three crossings of the die, 11.03
+       ns into ``taken`` on seed 2 of the first full-size run with the
+       DR-NEW-engmargin-1 fix.
+     - serious
+     - The bank refuses a time-out that its own ``DONE`` of that cycle
+       answers, and the array offers it in that cycle and drops it as
+       before. No bank takes a withdrawn operation (specification, Stimulus
+       threads).
+     - The array's check of a take after its ``DONE``, seen to fail when the
+       thread testbench's bank stand-ins do not refuse; ``make
+       threads-test``, ``make engine-test``, ``make engine-cases``, the short
+       suite; the eighth full-size run.
+   * - DR-NEW-engmargin-4
+     - Stage M of a bank compared the open-request entry's line with the pass
+       and matched its kind before the grant was applied, 11 LUT levels to
+       ``w_word`` (9.14 ns out of context). Comparing the whole line in stage
+       F instead put it behind the table's block RAM output, 11.10 ns on
+       seed 2 of the first full-size run.
+     - moderate
+     - Stage F compares the line in pairs of bits from the block RAM, and the
+       line and kind of a forwarded entry in full, and stage M joins them.
+       The entry that stage W writes is still matched in stage M.
+     - ``make engine-test``, ``make engine-cases``, the short suite; ``make
+       engine-ooc``; the eighth full-size run.
 
 Cases worked through the specification
 --------------------------------------

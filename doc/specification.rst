@@ -977,9 +977,11 @@ wait behind an older open operation of another line.
 
 Each bank's arbiter hands the chosen operation to its bank through a bank
 register, and the bank sees nothing else. The register offers its operation
-(``thread_valid``) in every cycle in which it is not being dropped, and the
-bank takes it in a cycle in which it asserts ``thread_ready`` while the
-operation is offered. A take or a drop empties the register, and the register
+(``thread_valid``) in every cycle except one in which a new operation is
+withdrawn at a stop, and the bank takes it in a cycle in which it asserts
+``thread_ready`` while the operation is offered. A bank never asserts
+``thread_ready`` for an offered time-out that its own ``DONE`` of the same
+cycle answers. A take or a drop empties the register, and the register
 loads again only in a cycle that began with it empty, so a bank takes at most
 one thread operation every second cycle. The tracker learns of the take one
 cycle later, and it may pick its next offer in that same cycle.
@@ -1003,8 +1005,9 @@ register.
 A thread withdraws an offer that has not been taken in two cases: a time-out
 whose request receives ``DONE`` from its bank, two cycles after the bank sends
 the ``DONE``, and a new operation while the threads are stopped. The bank
-register drops a time-out in the cycle of its ``DONE`` and a new operation in
-the cycle of its withdrawal, and it never offers a dropped operation. A
+register drops a time-out in the cycle of its ``DONE``, which its bank
+refuses in that cycle, and a new operation in the cycle of its withdrawal,
+which it does not offer. A
 time-out whose ``DONE`` leaves its bank in the cycle in which it would enter
 the bank register, or in either of the two cycles before, is not loaded. An
 operation is therefore either taken once or withdrawn, never both. The
