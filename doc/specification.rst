@@ -861,11 +861,12 @@ A thread reserves the entry as it picks a new operation, and only while the
 room flag of the operation's bank is set. The cache sets the flag while at
 most 8 of the bank's 16 reservable entries are taken. The count of a cycle's
 picks passes the trackers' issue registers and a register in the array, and
-the cache adds it two cycles after the picks, so the flag that a pick sees
-leaves out the picks of the last three cycles. A thread picks a new operation
-at most once in four cycles, so those picks number at most eight and the pool
-is never overdrawn. The simulation stops if the picks of one bank in three
-cycles exceed eight, or if a bank holds more than 16 reservations.
+the cache adds it two cycles after the picks. Each tracker registers the
+flag before its pick, so the flag that a pick sees leaves out the picks of the
+last four cycles. A thread picks a new operation at most once in five cycles,
+so those picks number at most eight and the pool is never overdrawn. The
+simulation stops if the picks of one bank in four cycles exceed eight, or if a
+bank holds more than 16 reservations.
 
 Device cache work
 ~~~~~~~~~~~~~~~~~
@@ -1007,12 +1008,24 @@ wait behind an older open operation of another line.
 
 Each bank's arbiter hands the chosen operation to its bank through a bank
 register, and the bank sees nothing else. The register offers its operation
-(``thread_valid``) in every cycle in which it is not being dropped, and the
-bank takes it in a cycle in which it asserts ``thread_ready`` while the
-operation is offered. A take or a drop empties the register, and the register
+(``thread_valid``) in every cycle except one in which a new operation is
+withdrawn at a stop, and the bank takes it in a cycle in which it asserts
+``thread_ready`` while the operation is offered. A bank never asserts
+``thread_ready`` for an offered time-out that its own ``DONE`` of the same
+cycle answers. A take or a drop empties the register, and the register
 loads again only in a cycle that began with it empty, so a bank takes at most
 one thread operation every second cycle. The tracker learns of the take one
 cycle later, and it may pick its next offer in that same cycle.
+
+Each arbiter sees the offers from registers of its own, one for each thread,
+loaded while the tracker will still offer the same operation in the next
+cycle: the operation is not taken or withdrawn in this cycle and is for that
+arbiter's bank. A new offer therefore reaches the arbiter a cycle after the
+tracker picks it, and a thread has at most one operation taken in five
+cycles. The simulation stops if an arbiter's register holds an offer that its
+tracker no longer makes. Each tracker also has its own copy of the start and
+run flags, from registers that follow the arbiters' own in every cycle, and
+the simulation stops if a copy differs.
 
 Each tracker registers every bank's outcome as it arrives, in a copy of its
 own, and decodes it from that register in the next cycle. The outcomes leave
@@ -1023,8 +1036,9 @@ register.
 A thread withdraws an offer that has not been taken in two cases: a time-out
 whose request receives ``DONE`` from its bank, two cycles after the bank sends
 the ``DONE``, and a new operation while the threads are stopped. The bank
-register drops a time-out in the cycle of its ``DONE`` and a new operation in
-the cycle of its withdrawal, and it never offers a dropped operation. A
+register drops a time-out in the cycle of its ``DONE``, which its bank
+refuses in that cycle, and a new operation in the cycle of its withdrawal,
+which it does not offer. A
 time-out whose ``DONE`` leaves its bank in the cycle in which it would enter
 the bank register, or in either of the two cycles before, is not loaded. An
 operation is therefore either taken once or withdrawn, never both. The

@@ -596,7 +596,11 @@ module state_bank
   assign host_eligible     = host_head_ready && log_room && cache_free;
   assign victim_eligible   = victim_fifo_valid && victim_head_ready && cache_free;
   assign thread_timeout    = thread_op.kind == THREAD_TIMEOUT;
-  assign want_thread       = thread_valid && victim_room &&
+
+  // Refuse a time-out that this bank's own DONE answers in this cycle (below, with the results)
+  logic thread_answered;
+
+  assign want_thread       = thread_valid && !thread_answered && victim_room &&
                              (thread_timeout ? log_room : thread_op.reserved && request_room);
 
   // Pick in the order of the pass arbiter
@@ -706,10 +710,17 @@ module state_bank
   grant_t      grant;
   logic [7:0]  r_tag;
   open_entry_t table_read;
-  open_entry_t f_entry;
+  logic        f_entry_valid;
+  logic [1:0]  f_entry_kind;
+  logic [LINE_INDEX-1:0] f_line_differs;
   logic        f_entry_from_w;
   logic        f_entry_from_h1;
-  open_entry_t m_entry;
+  logic        m_entry_valid;
+  logic [1:0]  m_entry_kind;
+  logic        m_entry_fits;
+  logic        m_line_forward;
+  logic        m_line_forward_match;
+  logic [(LINE_INDEX+1)/2-1:0] m_line_parts;
 
   // Results of stage M, held in stage W
   logic           w_table_write;
@@ -732,6 +743,11 @@ module state_bank
   thread_result_t w_result;
 
   assign pipeline_empty = !r_valid && !f_valid && !m_valid && !w_valid;
+
+  // Refuse the offered time-out that the DONE leaving in this cycle answers, which the threads drop
+  // in the same cycle. Deciding it here keeps the result off a round trip through the arbiters.
+  assign thread_answered = thread_timeout && w_result_valid && w_result.outcome == RESULT_DONE &&
+                           w_result.tag == {thread_op.thread, thread_op.slot};
 
   always_ff @(posedge clock)
     if (reset) begin
@@ -800,14 +816,42 @@ module state_bank
   // Forward the table writes of stages W and H1 in the same way
   assign f_entry_from_w  = w_valid && w_table_write && w_tag == f_pass.tag;
   assign f_entry_from_h1 = h1_valid && h1_table_write && h1_tag == f_pass.tag;
-  assign f_entry         = f_entry_from_w ? w_table_entry : f_entry_from_h1 ? h1_table_entry : table_read;
+  assign f_entry_valid   = f_entry_from_w ? w_table_entry.valid : f_entry_from_h1 ? h1_table_entry.valid : table_read.valid;
+  assign f_entry_kind    = f_entry_from_w ? w_table_entry.kind : f_entry_from_h1 ? h1_table_entry.kind : table_read.kind;
+  assign f_line_differs  = table_read.line ^ f_pass.line;
+
+  // Match a grant's state and kind with an open request
+  function automatic logic kind_fits(logic flip, logic [1:0] state, logic late, logic [1:0] kind);
+    logic fits;
+    fits = 1'b0;
+    if (flip)
+      fits = kind == OPEN_FLIP;
+    else if (state == ST_S)
+      fits = kind == OPEN_SHARED;
+    else if (state == ST_E)
+      fits = kind == OPEN_SHARED || kind == OPEN_OWN;
+    return fits && !late;
+  endfunction
+
+  // Compare the entry's line with the pass here, a stage early, so the grant match in stage M
+  // starts from registers. The table's block RAM answers late in the cycle, so only pairs of its
+  // line bits are compared here and stage M joins them. The pass one ahead still writes after
+  // this compare, and stage M takes its entry and line match instead.
+  always_ff @(posedge clock) begin
+    m_line_forward       <= f_entry_from_w || f_entry_from_h1;
+    m_line_forward_match <= f_entry_from_w ? w_table_entry.line == f_pass.line : h1_table_entry.line == f_pass.line;
+    for (int pair = 0; pair < (LINE_INDEX + 1) / 2; pair++)
+      m_line_parts[pair] <= 2'(f_line_differs >> 2 * pair) == 2'b00;
+  end
 
   always_ff @(posedge clock) begin
-    m_pass       <= f_pass;
-    m_word       <= f_word;
-    m_from_w     <= f_valid && m_valid && f_pass.line == m_pass.line;
-    m_tag_from_w <= f_valid && m_valid && f_pass.tag == m_pass.tag;
-    m_entry      <= f_entry;
+    m_pass        <= f_pass;
+    m_word        <= f_word;
+    m_from_w      <= f_valid && m_valid && f_pass.line == m_pass.line;
+    m_tag_from_w  <= f_valid && m_valid && f_pass.tag == m_pass.tag;
+    m_entry_valid <= f_entry_valid;
+    m_entry_kind  <= f_entry_kind;
+    m_entry_fits  <= f_entry_valid && kind_fits(f_pass.flip, f_pass.state, f_pass.late, f_entry_kind);
   end
 
   // Read the set's tag from block RAM with the address of stage R, so it is out in stage F. Each
@@ -971,23 +1015,16 @@ module state_bank
       entry_kind  = w_table_entry.kind;
       entry_line  = m_from_w;
     end else begin
-      entry_valid = m_entry.valid;
-      entry_kind  = m_entry.kind;
-      entry_line  = m_entry.line == m_pass.line;
+      entry_valid = m_entry_valid;
+      entry_kind  = m_entry_kind;
+      entry_line  = m_line_forward ? m_line_forward_match : &m_line_parts;
     end
 
-  // Match the grant with its open request
-  always_comb begin
-    logic kind_match;
-    kind_match = 1'b0;
-    if (m_pass.flip)
-      kind_match = entry_kind == OPEN_FLIP;
-    else if (m_pass.state == ST_S)
-      kind_match = entry_kind == OPEN_SHARED;
-    else if (m_pass.state == ST_E)
-      kind_match = entry_kind == OPEN_SHARED || entry_kind == OPEN_OWN;
-    granted = entry_valid && entry_line && kind_match && !m_pass.late;
-  end
+  // Match the grant with its open request, the entry from the table having been matched in
+  // stage F
+  assign granted = m_tag_from_w && w_table_write ?
+                   w_table_entry.valid && m_from_w && kind_fits(m_pass.flip, m_pass.state, m_pass.late, w_table_entry.kind) :
+                   m_entry_fits && entry_line;
 
   assign untracked      = word.host == HOST_U;
   assign host_exclusive = word.host == HOST_A;

@@ -81,6 +81,43 @@ module thread_array
       started       <= run && (started || start);
     end
 
+  // Give each tracker a start and run flag of its own, from copies of the same registers that
+  // leave reset with its own reset copy. The copies equal the arbiters' flags in every cycle, so
+  // the threads start as before, but no run flag reaches across the die into a tracker's pick.
+  logic [THREADS-1:0] tracker_start;
+  logic [THREADS-1:0] tracker_running;
+
+  for (genvar t = 0; t < THREADS; t++) begin : start_copy
+    logic run_seen_copy;
+    logic start_waiting_copy;
+    logic started_copy;
+    logic start_here;
+
+    assign start_here = run && !started_copy && (start_waiting_copy || !run_seen_copy) && threads_idle;
+
+    (* keep *) always_ff @(posedge clock)
+      if (tracker_reset[t]) begin
+        run_seen_copy      <= 1'b0;
+        start_waiting_copy <= 1'b0;
+        started_copy       <= 1'b0;
+      end else begin
+        run_seen_copy      <= run;
+        start_waiting_copy <= run && !started_copy && !start_here && (start_waiting_copy || !run_seen_copy);
+        started_copy       <= run && (started_copy || start_here);
+      end
+
+    assign tracker_start[t]   = start_here;
+    assign tracker_running[t] = started_copy;
+  end
+
+`ifndef SYNTHESIS
+  // Stop when a tracker's start or run flag leaves the arbiters' own
+  always_ff @(posedge clock)
+    if (!arbiter_reset && (tracker_start != {THREADS{start}} || tracker_running != {THREADS{started}}))
+      $fatal(1, "thread_array: tracker start %b and run %b against the arbiters' %b and %b", tracker_start,
+             tracker_running, start, started);
+`endif
+
   // ---------------------------------------------------------------------------------------------
   // Threads
 
@@ -88,8 +125,6 @@ module thread_array
   thread_op_t [THREADS-1:0]      offer;
   logic [THREADS-1:0]            offer_first;
   logic [THREADS-1:0]            offer_held;
-  logic [THREADS-1:0]            granted;
-  logic [THREADS-1:0]            offer_granted;
   logic [THREADS-1:0]            taken;
   logic [THREADS-1:0]            cancel;
   logic [THREADS-1:0][BANKS-1:0] reserve_banks;
@@ -108,8 +143,8 @@ module thread_array
     thread_tracker #(.THREAD(3'(t))) tracker (
       .clock,
       .reset           (tracker_reset[t]),
-      .start,
-      .running         (started),
+      .start           (tracker_start[t]),
+      .running         (tracker_running[t]),
       .seed            (seed[t]),
       .mix             (mix[t]),
       .lines           (lines[t]),
@@ -216,9 +251,11 @@ module thread_array
       bank_free[b] = !offered[b];
     end
 
-  // Offer nothing that is dropped in this cycle, so a bank never takes a withdrawn operation. Keep
-  // every port quiet in the first cycle of a reset as well.
-  assign thread_valid = arbiter_reset ? '0 : offered & ~dropped;
+  // Offer no new operation that is dropped at a stop, and keep every port quiet in the first
+  // cycle of a reset. A time-out answered in this cycle is still offered, because its bank sent
+  // the DONE and refuses it itself, so no bank takes a withdrawn operation and the bank's result
+  // does not return to the bank through this offer.
+  assign thread_valid = arbiter_reset ? '0 : offered & ~(held_first & {BANKS{!started}});
   assign take         = thread_valid & thread_ready;
 
   // Keep each bank's DONE of the last two cycles, which its tracker withdraws only two cycles
@@ -239,6 +276,26 @@ module thread_array
       done_tag_earlier[b] <= done_tag_before[b];
     end
 
+  // Register each thread's offer beside the arbiter of its bank, so the round robin starts from
+  // registers of its own and not from the trackers across the die. An offer is kept when the
+  // tracker will still offer it in the next cycle, neither taken nor withdrawn and the threads
+  // still running, so a kept offer always names the operation that the tracker offers. A new
+  // offer therefore reaches the arbiters a cycle after the tracker picks it.
+  logic [BANKS-1:0][THREADS-1:0] offer_kept;
+  logic [BANKS-1:0][THREADS-1:0] offer_granted;
+  logic                          started_next;
+
+  assign started_next = run && (started || start);
+
+  always_ff @(posedge clock)
+    if (arbiter_reset)
+      offer_kept <= '0;
+    else
+      for (int b = 0; b < BANKS; b++)
+        for (int t = 0; t < THREADS; t++)
+          offer_kept[b][t] <= offer_held[t] && !taken[t] && !cancel[t] && offer[t].line[2:0] == 3'(b) &&
+                              !(offer_first[t] && !(started && started_next));
+
   // Select a thread a cycle before its operation enters the bank register. A selection whose
   // offer was withdrawn is dropped a cycle later, and the load checks the same conditions as the
   // withdrawal itself, so no withdrawn operation reaches the bank. The load compares the bank's
@@ -247,15 +304,26 @@ module thread_array
   always_comb
     for (int b = 0; b < BANKS; b++) begin
       for (int t = 0; t < THREADS; t++)
-        request[b][t] = offer_valid[t] && !offer_granted[t] && offer[t].line[2:0] == 3'(b);
+        request[b][t] = offer_kept[b][t] && !offer_granted[b][t];
       advance[b]     = selected[b] && bank_free[b];
-      select_free[b] = !selected[b] || advance[b] || !(|(select_hot[b] & offer_held));
+      select_free[b] = !selected[b] || advance[b] || !(|(select_hot[b] & offer_kept[b]));
       if (!select_free[b])
         grant[b] = '0;
       else if (|(request[b] & after[b]))
         grant[b] = first_of(request[b] & after[b]);
       else
         grant[b] = first_of(request[b]);
+    end
+
+  // Copy every offer beside the arbiters. A load takes only a kept offer, which equals its copy,
+  // so the bank register loads from the copies and not from the trackers across the die.
+  held_t [THREADS-1:0] offer_copy;
+  logic [THREADS-1:0]  first_copy;
+
+  always_ff @(posedge clock)
+    for (int t = 0; t < THREADS; t++) begin
+      offer_copy[t] <= held_t'({offer[t].kind, offer[t].slot, offer[t].line[15:3]});
+      first_copy[t] <= offer_first[t];
     end
 
   always_comb
@@ -266,9 +334,9 @@ module thread_array
       chosen_live[b]   = 1'b0;
       for (int t = 0; t < THREADS; t++)
         if (select_hot[b][t]) begin
-          chosen_live[b]   = chosen_live[b] | offer_held[t];
-          chosen[b]        = chosen[b] | held_t'({offer[t].kind, offer[t].slot, offer[t].line[15:3]});
-          chosen_first[b]  = chosen_first[b] | offer_first[t];
+          chosen_live[b]   = chosen_live[b] | offer_kept[b][t];
+          chosen[b]        = chosen[b] | offer_copy[t];
+          chosen_first[b]  = chosen_first[b] | first_copy[t];
           chosen_cancel[b] = chosen_cancel[b] | cancel[t];
         end
       chosen_answered_earlier[b] = chosen[b].kind == THREAD_TIMEOUT && done_earlier[b] &&
@@ -323,12 +391,9 @@ module thread_array
   logic [THREADS-1:0] taken_now;
 
   always_comb begin
-    granted   = '0;
     taken_now = '0;
-    for (int b = 0; b < BANKS; b++) begin
-      granted = granted | grant[b];
+    for (int b = 0; b < BANKS; b++)
       if (take[b]) taken_now[held_thread[b]] = 1'b1;
-    end
   end
 
   // Tell each tracker of its take a cycle later, from a register. The tracker still holds the
@@ -339,13 +404,34 @@ module thread_array
     else
       taken <= taken_now;
 
-  // Keep each thread's grant flag beside the arbiters, so the grant loop stays out of the
-  // trackers. The flag clears as the offer register frees, exactly as the tracker frees it.
+  // Keep each thread's grant flag beside the arbiter of its bank, so the grant loop stays out of
+  // the trackers. The flag clears as the offer register frees, exactly as the tracker frees it.
+  // Only a kept offer can be granted, and it stays kept until it is taken or withdrawn.
   always_ff @(posedge clock)
     if (arbiter_reset)
       offer_granted <= '0;
     else
-      offer_granted <= offer_held & ~taken & (offer_granted | granted);
+      for (int b = 0; b < BANKS; b++)
+        offer_granted[b] <= offer_kept[b] & ~taken & (offer_granted[b] | grant[b]);
+
+`ifndef SYNTHESIS
+  // Stop when a kept offer is not the operation that its tracker offers
+  thread_op_t [THREADS-1:0] offer_before;
+  logic [THREADS-1:0]       first_before;
+
+  always_ff @(posedge clock) begin
+    offer_before <= offer;
+    first_before <= offer_first;
+  end
+
+  always_ff @(posedge clock)
+    if (!arbiter_reset)
+      for (int t = 0; t < THREADS; t++)
+        for (int b = 0; b < BANKS; b++)
+          if (offer_kept[b][t] && (!offer_valid[t] || offer[t] != offer_before[t] || offer_first[t] != first_before[t] ||
+                                   offer[t].line[2:0] != 3'(b)))
+            $fatal(1, "thread_array: bank %0d keeps an offer of tracker %0d that it no longer offers", b, t);
+`endif
 
 `ifndef SYNTHESIS
   // Stop when a bank takes an operation that its tracker no longer offers, or that is dropped
@@ -412,18 +498,30 @@ module thread_array
 
   // Count each bank's new operations from the trackers' issue registers into a register here,
   // so no path runs from the cache's room flag through a pick back into the cache. The cache
-  // counts a pick two cycles after it, and the flag that a pick sees leaves out the picks of the
-  // last three cycles. A thread picks a new operation at most once in four cycles, so those are
-  // at most eight, which the flag's margin of eight free entries already covers.
+  // counts a pick two cycles after it, and the tracker registers the flag once more, so the flag
+  // that a pick sees leaves out the picks of the last four cycles. A thread picks a new operation
+  // at most once in five cycles, so those are at most eight, which the flag's margin of eight
+  // free entries already covers.
   logic [BANKS-1:0][3:0] reserve_sum;
   logic [BANKS-1:0][3:0] reserve_held;
 
+  // Add the eight flags in a tree, not a chain
+  function automatic logic [3:0] count_of(input logic [THREADS-1:0] flags);
+    logic [1:0] pair  [4];
+    logic [2:0] quad  [2];
+    for (int p = 0; p < 4; p++)
+      pair[p] = 2'(flags[2 * p]) + 2'(flags[2 * p + 1]);
+    for (int q = 0; q < 2; q++)
+      quad[q] = 3'(pair[2 * q]) + 3'(pair[2 * q + 1]);
+    return 4'(quad[0]) + 4'(quad[1]);
+  endfunction
+
   always_comb
     for (int b = 0; b < BANKS; b++) begin
-      reserve_sum[b] = '0;
+      logic [THREADS-1:0] flags;
       for (int t = 0; t < THREADS; t++)
-        if (reserve_banks[t][b])
-          reserve_sum[b] = reserve_sum[b] + 1'b1;
+        flags[t] = reserve_banks[t][b];
+      reserve_sum[b] = count_of(flags);
     end
 
   always_ff @(posedge clock)
@@ -437,26 +535,30 @@ module thread_array
 `ifndef SYNTHESIS
   // Stop when the picks that a room flag has not seen exceed its margin
   logic [BANKS-1:0][3:0] reserve_before;
+  logic [BANKS-1:0][3:0] reserve_earlier;
 
-  always_ff @(posedge clock)
-    reserve_before <= reserve_held;
+  always_ff @(posedge clock) begin
+    reserve_before  <= reserve_held;
+    reserve_earlier <= reserve_before;
+  end
 
   always_ff @(posedge clock)
     if (!arbiter_reset)
       for (int b = 0; b < BANKS; b++)
-        if (reserve_sum[b] != '0 && 5'(reserve_sum[b]) + 5'(reserve_held[b]) + 5'(reserve_before[b]) > 5'd8)
-          $fatal(1, "thread_array: bank %0d reserves %0d, %0d and %0d entries in three cycles", b,
-                 reserve_before[b], reserve_held[b], reserve_sum[b]);
+        if (reserve_sum[b] != '0 &&
+            5'(reserve_sum[b]) + 5'(reserve_held[b]) + 5'(reserve_before[b]) + 5'(reserve_earlier[b]) > 5'd8)
+          $fatal(1, "thread_array: bank %0d reserves %0d, %0d, %0d and %0d entries in four cycles", b,
+                 reserve_earlier[b], reserve_before[b], reserve_held[b], reserve_sum[b]);
 `endif
 
   logic [BANKS-1:0][3:0] unreserve_sum;
 
   always_comb
     for (int b = 0; b < BANKS; b++) begin
-      unreserve_sum[b] = '0;
+      logic [THREADS-1:0] flags;
       for (int t = 0; t < THREADS; t++)
-        if (unreserve_valid[t] && unreserve_bank[t] == 3'(b))
-          unreserve_sum[b] = unreserve_sum[b] + 1'b1;
+        flags[t] = unreserve_valid[t] && unreserve_bank[t] == 3'(b);
+      unreserve_sum[b] = count_of(flags);
     end
 
   logic [BANKS-1:0][3:0] unreserve_held;
