@@ -16,6 +16,7 @@ module link_head_queue #(
   output logic             has_one_next,
   output logic             has_two_next,
   output logic             has_three_next,
+  output logic [2:0]       held,
   output logic [WIDTH-1:0] head [2],
   input  logic [1:0]       pop
 );
@@ -47,6 +48,7 @@ module link_head_queue #(
   always_ff @(posedge clock)
     if (in_ready) staged_data <= in_data;
 
+  assign held          = 3'(count) + 3'(staged);
   assign head[0]       = entry[0];
   assign head[1]       = entry[1];
   assign count_next    = count - pop + 2'(append);

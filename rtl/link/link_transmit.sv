@@ -138,6 +138,7 @@ module link_transmit
   /* verilator lint_on UNUSEDSIGNAL */
   logic        answer_two_next, answer_three_next;
   logic        completion_next_one, completion_next_two, request_next_one, request_next_two;
+  logic [2:0]  answer_held;
   answer_t     answer_head [2];
   logic [29:0] completion_head [2];
   logic [29:0] request_head [2];
@@ -158,21 +159,26 @@ module link_transmit
     .clock(tx_clk), .reset(answer_reset), .in_valid(answer_fifo_valid), .in_ready(answer_fifo_ready),
     .in_data(answer_fifo_data), .has_one(answer_one), .has_two(answer_two),
     .will_have_one(answer_next_one), .will_have_two(answer_next_two), .has_one_next(answer_one_next),
-    .has_two_next(answer_two_next), .has_three_next(answer_three_next), .head(answer_head), .pop(answer_pop));
+    .has_two_next(answer_two_next), .has_three_next(answer_three_next), .held(answer_held), .head(answer_head),
+    .pop(answer_pop));
+
+  // The composer reads the fill of the answer heads alone
+  /* verilator lint_off PINCONNECTEMPTY */
 
   link_head_queue #(.WIDTH(30)) completion_heads (
     .clock(tx_clk), .reset(queue_reset), .in_valid(completion_fifo_valid), .in_ready(completion_fifo_ready),
     .in_data(completion_fifo_data), .has_one(completion_one), .has_two(completion_two),
     .will_have_one(completion_next_one), .will_have_two(completion_next_two), .has_one_next(completion_one_next),
-    .has_two_next(completion_two_next), .has_three_next(completion_three_next), .head(completion_head),
+    .has_two_next(completion_two_next), .has_three_next(completion_three_next), .held(), .head(completion_head),
     .pop(completion_pop));
 
   link_head_queue #(.WIDTH(30)) request_heads (
     .clock(tx_clk), .reset(queue_reset), .in_valid(request_fifo_valid), .in_ready(request_fifo_ready),
     .in_data(request_fifo_data), .has_one(request_one), .has_two(request_two),
     .will_have_one(request_next_one), .will_have_two(request_next_two), .has_one_next(request_one_next),
-    .has_two_next(request_two_next), .has_three_next(request_three_next), .head(request_head),
+    .has_two_next(request_two_next), .has_three_next(request_three_next), .held(), .head(request_head),
     .pop(request_pop));
+  /* verilator lint_on PINCONNECTEMPTY */
 
 
   // Credits freed for the host
@@ -318,9 +324,10 @@ module link_transmit
   logic [1:0]  take_answers, take_completions, take_requests;
   logic [3:0]  slot0_source;
   logic [5:0]  slot1_source;
-  logic        turn_data_last, messages_data_last, last_new_answer;
+  logic        turn_data_last, messages_data_last, turn_armed;
   logic        turn_due, data_due;
   logic        drain_due;
+  logic        turned_high;
 
   // Register the ready flags from the next fill and credit counts, so that they are exact in the
   // cycle of the choice. The request terms and the completion fills are kept as signals of their
@@ -409,6 +416,7 @@ module link_transmit
   logic        decided_data;
   rule_t       decided_rule;
   logic        decided_drain;
+  logic        decided_clear, decided_high;
   logic        decided_both;
   logic [3:0]  decided_slot0;
   logic [5:0]  decided_slot1;
@@ -422,6 +430,8 @@ module link_transmit
       decided_data            <= new_data;
       decided_rule            <= new_rule;
       decided_drain           <= drain_due;
+      decided_clear           <= turn_due ? (new_data ? !answer_one : !answer_two) : !turned_high;
+      decided_high            <= turn_due && (new_data ? answer_held >= 3'd3 : answer_held == 3'd4);
       decided_both            <= chunk_one && ready_one;
       decided_slot0           <= slot0_source;
       decided_slot1           <= slot1_source;
@@ -440,10 +450,20 @@ module link_transmit
   // for each value of the ready flag, whose next value is the deepest, so the two registers
   // hold exactly what the choice would compute from the registered flags in the cycle after.
   // The ready flag then selects between them. The simulation stops if the selected value differs.
-  logic last_answer_next, turn_data_next, messages_data_next;
+  logic armed_next, turn_data_next, messages_data_next;
   logic data_if_ready, data_if_waiting;
 
-  assign last_answer_next   = !composer_reset && (new_sent ? decided_answers != 2'd0 : last_new_answer);
+  // Arm a turn only when no waiting answer has waited one
+  //
+  // Answers leave in order, so the answers that a turn leaves waiting are the oldest, and the
+  // next new flit, which is not a turn, takes two of them. A turn that leaves three or four,
+  // which only the turn after a long drain can, keeps the flit after that one from arming a turn
+  // as well. No answer then waits a second turn.
+  always_ff @(posedge tx_clk)
+    if (composer_reset) turned_high <= 1'b0;
+    else if (new_sent) turned_high <= decided_high;
+
+  assign armed_next         = !composer_reset && (new_sent ? decided_answers != 2'd0 && decided_clear : turn_armed);
   assign turn_data_next     = !composer_reset &&
                               (new_sent && decided_rule == RULE_TURN && decided_both ? decided_data : turn_data_last);
   assign messages_data_next = !composer_reset &&
@@ -479,15 +499,15 @@ module link_transmit
 
   // A drain implies a waiting answer, so it leaves the data choice only through the turn
   always_ff @(posedge tx_clk) begin
-    last_new_answer    <= last_answer_next;
+    turn_armed         <= armed_next;
     turn_data_last     <= turn_data_next;
     messages_data_last <= messages_data_next;
-    data_if_ready      <= last_answer_next && !drain_next ? chunk_one_next && !turn_data_next :
-                                                            !answer_one_next && chunk_one_next && !messages_data_next;
-    data_if_waiting    <= chunk_one_next && ((last_answer_next && !drain_next) || !answer_one_next);
+    data_if_ready      <= armed_next && !drain_next ? chunk_one_next && !turn_data_next :
+                                                      !answer_one_next && chunk_one_next && !messages_data_next;
+    data_if_waiting    <= chunk_one_next && ((armed_next && !drain_next) || !answer_one_next);
   end
 
-  assign turn_due = last_new_answer && (chunk_one || ready_one) && !drain_due;
+  assign turn_due = turn_armed && (chunk_one || ready_one) && !drain_due;
   assign data_due = ready_one ? data_if_ready : data_if_waiting;
 
 `ifndef SYNTHESIS
@@ -496,7 +516,7 @@ module link_transmit
     if (!composer_reset && !boundary) begin
       if (drain_due && !answer_two)
         $fatal(1, "link_transmit: drain chosen with fewer than two answers at the heads");
-      if (data_due != (last_new_answer && (chunk_one || ready_one) && !drain_due ?
+      if (data_due != (turn_armed && (chunk_one || ready_one) && !drain_due ?
                        chunk_one && (!ready_one || !turn_data_last) :
                        !answer_one && chunk_one && (!ready_one || !messages_data_last)))
         $fatal(1, "link_transmit: precomputed data choice %b differs from the flags", data_due);

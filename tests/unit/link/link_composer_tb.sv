@@ -68,14 +68,20 @@ module link_composer_tb;
     end
   end
 
-  // Engine: answers arrive one a flit time when asked, or in a batch, and chunks, completions
-  // and device requests are always offered while traffic runs
+  // Engine: answers arrive one a flit time when asked, two every second flit time, or in a
+  // batch, and chunks, completions and device requests are always offered while traffic runs
   bit          arrivals = 1'b0;
+  bit          pairs = 1'b0;
+  bit          pair_flit = 1'b0;
   bit          traffic = 1'b0;
   int          answers_pending = 0;
   logic [15:0] serial = '0;
 
-  always @(posedge tx_clk) if (dut.boundary && arrivals) answers_pending++;
+  always @(posedge tx_clk)
+    if (dut.boundary && arrivals) begin
+      pair_flit <= !pair_flit;
+      answers_pending += pairs ? (pair_flit ? 2 : 0) : 1;
+    end
 
   always @(posedge eng_clk) begin
     if (answer_valid && answer_ready) begin
@@ -164,9 +170,48 @@ module link_composer_tb;
     end
   end
 
+  // Count the turns that each answer waits
+  //
+  // An answer waits from the edge at which the head queue takes it from the crossing, as the
+  // top-level testbench counts it. Every new flit chosen after that which leaves it behind and
+  // carries fewer than two answers is a turn for it.
+  int answer_turns [$];
+  int waiting_at_choice, turns_most, answers_over, message_turns_leaving;
+
+  always @(posedge tx_clk) begin
+    if (dut.answer_reset) begin
+      answer_turns.delete();
+    end else begin
+      if (!dut.boundary) begin
+        waiting_at_choice = answer_turns.size();
+      end else if (dut.decided == dut.SEND_NEW) begin
+        int taken;
+        taken = int'(dut.decided_answers);
+        if (taken < 2)
+          for (int i = taken; i < waiting_at_choice; i++) answer_turns[i]++;
+        if (dut.decided_rule == dut.RULE_TURN && !dut.decided_data && waiting_at_choice > taken)
+          message_turns_leaving++;
+        repeat (taken) begin
+          if (answer_turns[0] > turns_most) turns_most = answer_turns[0];
+          if (answer_turns[0] > 1) answers_over++;
+          void'(answer_turns.pop_front());
+        end
+      end
+      if (dut.answer_fifo_valid && dut.answer_fifo_ready) answer_turns.push_back(0);
+    end
+  end
+
+  task automatic clear_turns();
+    turns_most = 0;
+    answers_over = 0;
+    message_turns_leaving = 0;
+  endtask
+
   task automatic report(input string phase);
     $display("[%0t ns] %s: %0d new flits, %0d answers, %0d chunks, %0d messages, %0d turns", $time / 1000, phase,
              flits, answers_sent, chunks_sent, messages_sent, turns);
+    $display("[%0t ns] %s: answers waited %0d turns at most, %0d waited more than one, %0d message turns left an answer waiting",
+             $time / 1000, phase, turns_most, answers_over, message_turns_leaving);
     $display("[%0t ns] %s: backlog from %0d to %0d ns, %0d flits (%0d with a chunk or message waiting), %0d answers, %0d turns, %0d chunks, %0d messages, %0d flits short of two answers, %0d two-answer flits in a row at most",
              $time / 1000, phase, backlog_first_ns, backlog_last_ns, backlog_flits, backlog_others_waiting,
              backlog_answers, backlog_turns, backlog_chunks, backlog_messages, backlog_short, two_answer_run_longest);
@@ -203,19 +248,40 @@ module link_composer_tb;
     arrivals = 1'b1;
     #1000000;
     clear_counts();
+    clear_turns();
     #3000000;
     report("one answer a flit");
     check(backlog_flits == 0 && turns > 0 && chunks_sent > 0 && messages_sent > 0,
           "steady: answers, chunks and messages share the flits without a backlog");
+    check(answers_over == 0, "steady: no answer waits more than one turn");
+
+    // Two answers every second flit time, so that a message turn often finds two answers
+    // waiting. It carries the older, and the younger must leave in the next flit, not wait a
+    // data turn as well.
+    pairs = 1'b1;
+    #1000000;
+    clear_counts();
+    clear_turns();
+    #4000000;
+    report("two answers every second flit");
+    check(message_turns_leaving > 10 && answers_over == 0,
+          "pairs: the answer that a message turn leaves waits no second turn");
+    check(chunks_sent > 10 && messages_sent > 10, "pairs: chunks and messages move");
+    pairs = 1'b0;
+    arrivals = 1'b0;
+    wait (answers_pending == 0);
+    #500000;
 
     // A full snoop budget of answers, nothing arriving while it drains
     fill_behind_window(56);
     clear_counts();
+    clear_turns();
     acknowledging = 1'b1;
     #2000000;
     report("56 answers behind the window");
     check(backlog_answers == 56 && backlog_flits == 28 && backlog_short == 0 && backlog_others_waiting == 28,
           "drain: 56 answers leave in 28 flits while chunks and messages wait");
+    check(answers_over == 0, "drain: no answer waits more than one turn");
     check(chunks_sent - backlog_chunks > 10 && messages_sent - backlog_messages > 10,
           "drain: chunks and messages move after the drain");
 
@@ -223,6 +289,7 @@ module link_composer_tb;
     // and the run of two-answer flits is cut after 32 to give a chunk or message its turn
     fill_behind_window(60);
     clear_counts();
+    clear_turns();
     acknowledging = 1'b1;
     arrivals = 1'b1;
     #3000000;
@@ -231,6 +298,7 @@ module link_composer_tb;
           "drain: two answers in every flit, 32 in a row at most");
     check(backlog_turns > 0 && backlog_chunks + backlog_messages > 0,
           "drain: a chunk or message leaves in the middle of the drain");
+    check(answers_over == 0, "drain: no answer waits more than one turn across the turn inside the drain");
     check(chunks_sent - backlog_chunks > 10 && messages_sent - backlog_messages > 10,
           "drain: chunks and messages move after the drain");
 

@@ -376,6 +376,11 @@ module link_loopback_tb;
     bit         backlog_seen, composer_reset_before;
     int         drain_run;
 
+    // Follow the answers that have waited a turn: a turn leaves them at the front of the queue and
+    // every other new flit takes up to two, and no turn is due while any of them waits
+    bit         carried_answer, expect_turn;
+    int         turned;
+
     always @(posedge tx_clk) begin
       int answers, completions, requests, chunks, credits, ready_completions, ready_requests, ready;
       int limit, free;
@@ -385,7 +390,11 @@ module link_loopback_tb;
       answers = int'(link.transmit.answer_heads.count) + int'(link.transmit.answer_heads.staged);
       backlog_seen = !composer_reset_before && (answers >= 3 || (backlog_seen && answers >= 2));
       composer_reset_before = link.transmit.composer_reset;
-      if (link.transmit.composer_reset) drain_run = 0;
+      if (link.transmit.composer_reset) begin
+        drain_run = 0;
+        carried_answer = 1'b0;
+        turned = 0;
+      end
 
       if (!link.transmit.boundary) begin
         heads_seen        = answers;
@@ -399,12 +408,13 @@ module link_loopback_tb;
         ready = ready_completions + ready_requests > 2 ? 2 : ready_completions + ready_requests;
         others_at_choice = chunks > 0 || ready > 0;
         expect_drain = backlog_seen && drain_run < 32;
-        turn_rule    = link.transmit.last_new_answer && (chunks > 0 || ready > 0) && !expect_drain;
+        turn_rule    = carried_answer && turned == 0 && (chunks > 0 || ready > 0) && !expect_drain;
         answer_rule  = !turn_rule && answers > 0;
         message_rule = !turn_rule && !answer_rule && (chunks > 0 || ready > 0);
         data_wins    = chunks > 0 && (ready == 0 ||
                        !(turn_rule ? link.transmit.turn_data_last : link.transmit.messages_data_last));
         expect_data  = (turn_rule || message_rule) && data_wins;
+        expect_turn  = turn_rule;
         limit = turn_rule ? 1 : answer_rule ? 2 : 0;
         expect_answers = expect_data ? 0 : (answers > limit ? limit : answers);
         free = 2 - expect_answers;
@@ -423,7 +433,16 @@ module link_loopback_tb;
                      link.transmit.completion_pop, link.transmit.request_pop, link.transmit.decided_rule,
                      expect_data, expect_answers, expect_completions, expect_requests, expect_drain);
         end
+        if ((link.transmit.decided_rule == link.transmit.RULE_TURN) != expect_turn) begin
+          composer_errors[side]++;
+          if (composer_errors[side] <= 5)
+            $display("[%0t ns] side %0d: new flit by rule %0d, rules give a turn %0d", $time / 1000, side,
+                     link.transmit.decided_rule, expect_turn);
+        end
         if (link.transmit.decided_rule == link.transmit.RULE_TURN) turns_taken[side]++;
+        if (expect_turn) turned = heads_seen - int'(link.transmit.decided_answers);
+        else turned = turned > int'(link.transmit.decided_answers) ? turned - int'(link.transmit.decided_answers) : 0;
+        carried_answer = link.transmit.decided_answers != 2'd0;
 
         // Count what each new flit carried while the rules saw a backlog at its choice, and every
         // such flit short of two answers that did not follow 32 two-answer flits
