@@ -18,7 +18,8 @@ namespace tb {
 
 // the transmit link's send choices and the composer rules, as the RTL numbers them
 constexpr unsigned kSendTraining = 1, kSendNew = 5;
-constexpr unsigned kRuleTurn = 1, kRuleAnswers = 2, kRuleMessages = 3, kRuleCredits = 4;
+constexpr unsigned kRuleTurn = 1, kRuleAnswers = 2, kRuleMessages = 3, kRuleCredits = 4, kRuleDrain = 5;
+constexpr unsigned kDrainRun = 32;   // drain flits in a row before a turn is due again
 
 // one flit that the transmit link sent while an answer waited at the composer
 struct ComposerFlit {
@@ -27,13 +28,13 @@ struct ComposerFlit {
   unsigned answers = 0, messages = 0;
   bool data = false;
   unsigned waiting = 0;          // answers at the composer when the flit was chosen
-  bool chunk_waiting = false, message_waiting = false, after_answer = false;
+  bool chunk_waiting = false, message_waiting = false, after_answer = false, armed = false;
   bool turn_data_last = false, messages_data_last = false;
   bool before_arrival = false;   // chosen before the answer that lists it arrived
 
   std::string text() const {
     static const char* sends[] = {"IDLE", "training", "RESUME", "REPLAY request", "replayed", "new", "?", "?"};
-    static const char* rules[] = {"none", "turn", "answers", "messages", "credits", "?", "?", "?"};
+    static const char* rules[] = {"none", "turn", "answers", "messages", "credits", "drain", "?", "?"};
     char buffer[300];
     if (send != kSendNew) {
       std::snprintf(buffer, sizeof buffer, "%.2f ns: %s flit, %u answers waiting", when / 1000.0, sends[send & 7],
@@ -42,11 +43,12 @@ struct ComposerFlit {
     }
     std::snprintf(buffer, sizeof buffer,
                   "%.2f ns: new flit by rule %s carrying %u answers, %u messages%s; chosen %swith %u answers waiting, "
-                  "chunk %s, message %s, previous new flit %s an answer, last turn %s, last data-or-message choice %s",
+                  "chunk %s, message %s, previous new flit %s an answer, turn %sarmed, last turn %s, "
+                  "last data-or-message choice %s",
                   when / 1000.0, rules[rule & 7], answers, messages, data ? ", one chunk" : "",
                   before_arrival ? "before the answer arrived " : "", waiting,
                   chunk_waiting ? "waiting" : "not waiting", message_waiting ? "ready" : "not ready",
-                  after_answer ? "carried" : "did not carry", turn_data_last ? "data" : "messages",
+                  after_answer ? "carried" : "did not carry", armed ? "" : "not ", turn_data_last ? "data" : "messages",
                   messages_data_last ? "data" : "messages");
     return buffer;
   }
@@ -76,7 +78,8 @@ class ComposerWatch {
   std::array<uint64_t, 8> turn_counts = {};   // answers by turns waited, the last bin for 7 or more
   uint64_t new_flits = 0, chunk_flits = 0, message_flits = 0;
   uint64_t backlog_flits = 0;     // new flits chosen with more than two answers waiting
-  uint64_t backlog_short = 0;     // ... that carried fewer than two answers
+  uint64_t backlog_short = 0;     // ... that carried fewer than two answers, a turn after a full drain run aside
+  uint64_t backlog_cut = 0;       // ... turns after a full drain run, which the drain rule allows
   Time first_backlog_short = 0;
   std::vector<Time> chunk_times, message_times;   // boundaries of new flits with a chunk or messages
   bool keep_times = false;
@@ -98,6 +101,8 @@ class ComposerWatch {
     const Probes::Composer& composer = before.composer_state;
     if (composer.reset) {
       queue_.clear();
+      drain_run_ = 0;
+      last_carried_ = false;
       return;
     }
 
@@ -107,7 +112,8 @@ class ComposerWatch {
       choice_.waiting = unsigned(queue_.size());
       choice_.chunk_waiting = composer.chunk_one;
       choice_.message_waiting = composer.ready_one;
-      choice_.after_answer = composer.last_answer;
+      choice_.after_answer = last_carried_;
+      choice_.armed = composer.turn_armed;
       choice_.turn_data_last = composer.turn_data_last;
       choice_.messages_data_last = composer.messages_data_last;
       if ((choice_.waiting > 0 && !composer.answer_one) || (choice_.waiting > 1 && !composer.answer_two))
@@ -158,7 +164,8 @@ class ComposerWatch {
   std::deque<ComposerFlit> recent_;
   std::map<uint16_t, std::vector<size_t>> by_line_;
   uint64_t arrived_ = 0, popped_ = 0;
-  bool chosen_ = false, retraining_ = false;
+  bool chosen_ = false, retraining_ = false, last_carried_ = false;
+  unsigned drain_run_ = 0;        // new flits in a row by the drain rule
   ComposerFlit choice_;
 
   void sent(const Probes& before, Time when) {
@@ -204,11 +211,15 @@ class ComposerWatch {
       if (keep_times && flit.messages) message_times.push_back(when);
       if (flit.waiting > 2) {
         ++backlog_flits;
-        if (taken < 2) {
+        if (taken < 2 && drain_run_ >= kDrainRun) {
+          ++backlog_cut;
+        } else if (taken < 2) {
           if (!backlog_short) first_backlog_short = when;
           ++backlog_short;
         }
       }
+      drain_run_ = flit.rule == kRuleDrain ? drain_run_ + 1 : 0;
+      last_carried_ = taken > 0;
     }
     recent_.push_back(flit);
     if (recent_.size() > 2) recent_.pop_front();
@@ -335,10 +346,10 @@ inline TurnFigures answer_turns(TestContext& context, const ComposerWatch& watch
   return figures;
 }
 
-// The answer backlog that each retrain after a given time left at the composer. The budget drains
-// it at two answers a flit (Mantelet budgets, snoop latency), so while more answers wait than one
-// flit can take every new flit must carry two, and the backlog must leave within half as many new
-// flits plus one. Chunks and messages must still leave, in the drain and the 64 flit times after
+// The answer backlog that each retrain after a given time left at the composer. The composer drains
+// it at two answers a flit (Mantelet specification, Outbound flit composer), so while more answers
+// wait than one flit can take every new flit must carry two, except the turn after 32 drain flits
+// in a row, and the backlog must leave within half as many new flits plus one. Chunks and messages must still leave, in the drain and the 64 flit times after
 // it, and in the 20 us after that, after every retrain. Each part is checked only when asked, and
 // printed always.
 struct DrainChecks {
@@ -381,8 +392,10 @@ inline void check_drains(TestContext& context, const ComposerWatch& watch, Time 
                     (unsigned long long)drain.backlog, (unsigned long long)drain.flits,
                     (unsigned long long)((drain.backlog + 1) / 2 + 1));
   }
-  context.progress("%s: %llu new flits chosen with more than two answers waiting, %llu of them with fewer than two",
-                   label, (unsigned long long)watch.backlog_flits, (unsigned long long)watch.backlog_short);
+  context.progress("%s: %llu new flits chosen with more than two answers waiting, %llu of them with fewer than two "
+                   "and %llu turns after a full drain run",
+                   label, (unsigned long long)watch.backlog_flits, (unsigned long long)watch.backlog_short,
+                   (unsigned long long)watch.backlog_cut);
   context.figure(std::string("new flits with fewer than two answers in a backlog, ") + label,
                  double(watch.backlog_short), "");
   if (checks.rate)

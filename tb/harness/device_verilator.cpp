@@ -160,7 +160,7 @@ class VerilatedCard : public Device {
     composer.answer_two = CARD(link__DOT__transmit__DOT__answer_two);
     composer.chunk_one = CARD(link__DOT__transmit__DOT__chunk_one);
     composer.ready_one = CARD(link__DOT__transmit__DOT__ready_one);
-    composer.last_answer = CARD(link__DOT__transmit__DOT__last_new_answer);
+    composer.turn_armed = CARD(link__DOT__transmit__DOT__turn_armed);
     composer.turn_data_last = CARD(link__DOT__transmit__DOT__turn_data_last);
     composer.messages_data_last = CARD(link__DOT__transmit__DOT__messages_data_last);
     composer.rule = CARD(link__DOT__transmit__DOT__decided_rule);

@@ -63,7 +63,7 @@ struct Probes {
     uint8_t reset = 0, arrival_valid = 0, arrival_ready = 0, pop = 0;
     uint16_t arrival_line = 0;
     uint8_t answer_one = 0, answer_two = 0, chunk_one = 0, ready_one = 0;
-    uint8_t last_answer = 0, turn_data_last = 0, messages_data_last = 0;
+    uint8_t turn_armed = 0, turn_data_last = 0, messages_data_last = 0;
     uint8_t rule = 0, data = 0, slot0 = 0, slot1 = 0;
   } composer_state;
   bool queues = false;                        // the queues behind the flit port can be read

@@ -65,7 +65,7 @@ public_flat_rd -module "link_transmit" -var "answer_one"
 public_flat_rd -module "link_transmit" -var "answer_two"
 public_flat_rd -module "link_transmit" -var "chunk_one"
 public_flat_rd -module "link_transmit" -var "ready_one"
-public_flat_rd -module "link_transmit" -var "last_new_answer"
+public_flat_rd -module "link_transmit" -var "turn_armed"
 public_flat_rd -module "link_transmit" -var "turn_data_last"
 public_flat_rd -module "link_transmit" -var "messages_data_last"
 public_flat_rd -module "link_transmit" -var "decided_rule"

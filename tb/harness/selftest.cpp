@@ -220,16 +220,17 @@ Register bridge_checks("selftest_bridge_checks", {"selftest"}, "", [](TestContex
 namespace tb {
 namespace {
 
-// The composer turn count on two scripted composers that keep rule 1. With only chunks waiting a
-// turn carries no answer, so no answer waits two turns. With messages waiting as well, a message
-// turn carries one answer and makes the next flit a turn again, and the second answer of a pair
-// waits two.
-int most_turns_scripted(bool messages, size_t& answers, size_t& errors) {
+// The composer turn count on scripted composers. With only chunks waiting a turn carries no
+// answer, so no answer waits two turns. With messages waiting as well, a message turn carries one
+// answer, and under the old rule 1 it makes the next flit a turn again, so the second answer of a
+// pair waits two. Under the current rule no turn is made while an answer that waited one still
+// waits, and the count must show one turn at most.
+int most_turns_scripted(bool messages, bool held_turns, size_t& answers, size_t& errors) {
   ComposerWatch watch;
   Probes probes;
   probes.valid = probes.transmit = probes.composer = true;
   Probes::Composer& state = probes.composer_state;
-  unsigned waiting = 0;
+  unsigned waiting = 0, turned = 0;
   bool last_answer = false, turn_data_last = false;
   uint16_t line = 0;
   Time now = 0;
@@ -252,13 +253,14 @@ int most_turns_scripted(bool messages, size_t& answers, size_t& errors) {
     state.answer_two = waiting >= 2;
     state.chunk_one = true;
     state.ready_one = messages;
-    state.last_answer = last_answer;
+    bool armed = last_answer && (!held_turns || turned == 0);
+    state.turn_armed = armed;
     state.turn_data_last = turn_data_last;
     unsigned taken = 0;
     bool data = false;
     unsigned sent_messages = 0;
     unsigned rule = kRuleAnswers;
-    if (last_answer) {
+    if (armed) {
       rule = kRuleTurn;
       data = !messages || !turn_data_last;
       if (messages) turn_data_last = data;
@@ -285,6 +287,7 @@ int most_turns_scripted(bool messages, size_t& answers, size_t& errors) {
     state.slot0 = uint8_t(data ? 8 : taken ? 1 : sent_messages ? 2 : 0);
     state.slot1 = uint8_t(data ? 32 : taken == 2 ? 1 : sent_messages == 2 || (taken == 1 && sent_messages) ? 2 : 0);
     edge(true, arriving >= 1);
+    turned = rule == kRuleTurn ? waiting - taken : turned > taken ? turned - taken : 0;
     waiting -= taken;
     last_answer = taken > 0;
     probes.tx_new_sent = 0;
@@ -296,15 +299,19 @@ int most_turns_scripted(bool messages, size_t& answers, size_t& errors) {
 
 Register composer_turns("selftest_composer_turns", {"selftest"}, "", [](TestContext& context) {
   size_t answers = 0, errors = 0;
-  int chunks_only = most_turns_scripted(false, answers, errors);
+  int chunks_only = most_turns_scripted(false, false, answers, errors);
   context.progress("chunks waiting: %zu answers, at most %d turns, %zu watch errors", answers, chunks_only, errors);
   context.check(errors == 0 && answers > 200 && chunks_only == 1, "chunks alone: %d turns at most, one expected",
                 chunks_only);
-  int both = most_turns_scripted(true, answers, errors);
-  context.progress("chunks and messages waiting: %zu answers, at most %d turns, %zu watch errors", answers, both,
-                   errors);
+  int both = most_turns_scripted(true, false, answers, errors);
+  context.progress("chunks and messages waiting, old rule 1: %zu answers, at most %d turns, %zu watch errors", answers,
+                   both, errors);
   context.check(errors == 0 && answers > 200 && both == 2, "a message turn followed by a data turn counted %d turns, "
                 "two expected", both);
+  int held = most_turns_scripted(true, true, answers, errors);
+  context.progress("chunks and messages waiting, no turn while a turned answer waits: %zu answers, at most %d turns, "
+                   "%zu watch errors", answers, held, errors);
+  context.check(errors == 0 && answers > 200 && held == 1, "the current rule 1 counted %d turns, one expected", held);
 });
 
 }  // namespace

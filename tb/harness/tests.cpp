@@ -1453,7 +1453,7 @@ void reset_case(TestContext& context, int bit, const char* name, bool busy = fal
   LatencySummary summary = card.latency(name);
   card.summary_figures(summary);
   if (retrain) {
-    answer_turns(context, card.composer, host.done, "across the link reset", -1);
+    answer_turns(context, card.composer, host.done, "across the link reset", drain.rate ? 1 : -1);
     check_drains(context, card.composer, requested, "link reset", drain);
   }
   card.check_log_and_counters(true);

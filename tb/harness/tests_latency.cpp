@@ -361,7 +361,7 @@ Register latency_faults("latency_faults", {"full"}, "top link engine sdram cache
   context.check((resets & 0x0FFFFFFF) >= (resets_before & 0x0FFFFFFF) + 2, "LINK_RESETS rose by %u, 2 clock losses",
                 (resets - resets_before) & 0x0FFFFFFF);
   latency_figures(context, card);
-  answer_turns(context, card.composer, bridge.done, "across the link faults", -1);
+  answer_turns(context, card.composer, bridge.done, "across the link faults");
   check_drains(context, card.composer, traffic_started, "link faults", DrainChecks{false, true});
   card.port_watch.report(context);
   card.check_clean(bridge.stats.inbound_corrupted);

@@ -120,9 +120,11 @@ cycle in which the answer arrived is listed in the answer's record but not
 counted, because the choice is made before the answer reaches the flags.
 Each record joins the bridge's snoop record by line and time, so the test
 can print the worst clean and marked snoops with every flit that they
-waited for and the composer's reason for it: the rule, the answers waiting,
-whether a chunk or a message waited, whether the previous new flit carried
-an answer, and the state of both alternations. The head queue holds at most
+waited for and the composer's reason for it: the rule (a drain flit
+included), the answers waiting, whether a chunk or a message waited, whether
+the previous new flit carried an answer, whether the composer had a turn
+armed (no answer that waited a turn still waiting), and the state of both
+alternations. The head queue holds at most
 four answers, so the count of answers waiting in these records stops at four,
 and right after a flit that took two answers it shows the next choice at most
 two. The drain of a backlog is therefore judged from the engine's count of
@@ -247,10 +249,13 @@ card in the drain and the 64 flit times after it, and again in the 20 us after
 that. `latency_faults` makes the same check after each of its retrains.
 
 `retrain_drain` runs the same link reset and adds the drain rate of the
-budget (Mantelet budgets, snoop latency). Every new flit chosen while more
-than two answers wait must carry two answers, and the answers waiting after
-the retrain must leave within half as many new flits, rounded up, plus one.
-It prints the new flits of the drain with the composer's reasons.
+specification (Outbound flit composer). Every new flit chosen while more
+than two answers wait must carry two answers, except the turn that follows
+32 drain flits in a row, and the answers waiting after the retrain must leave
+within half as many new flits, rounded up, plus one. It also fails when any
+answer waited more than one composer turn. It prints the new flits of the
+drain with the composer's reasons. `latency_faults` fails as well when any
+answer waited more than one turn across its replays and retrains.
 
 ## Line rate
 
@@ -312,10 +317,11 @@ The self-test runs the harness against a loopback, where the legacy bridge of
 `link.h` and `traffic.h` talks to itself, because the host model cannot answer
 its own snoops. It shows that the PHY, the latency figure and the checks of a
 changed replay and a late answer fire on a bad input. `selftest_composer_turns`
-feeds the composer turn count two scripted composers that keep rule 1: with
-only chunks waiting no answer waits more than one turn, and with messages
-waiting as well a message turn followed by a data turn makes one answer of
-a pair wait two, which the count must show.
+feeds the composer turn count scripted composers: with only chunks waiting
+no answer waits more than one turn, with messages waiting as well the old
+rule 1 (a message turn followed by a data turn) makes one answer of a pair
+wait two, which the count must show, and the current rule 1, which makes no
+turn while an answer that waited one still waits, gives one at most.
 
 ## Netlist cells
 
