@@ -416,7 +416,7 @@ module link_transmit
   logic        decided_data;
   rule_t       decided_rule;
   logic        decided_drain;
-  logic        decided_clear, decided_high;
+  logic        decided_arms, decided_high;
   logic        decided_both;
   logic [3:0]  decided_slot0;
   logic [5:0]  decided_slot1;
@@ -430,7 +430,7 @@ module link_transmit
       decided_data            <= new_data;
       decided_rule            <= new_rule;
       decided_drain           <= drain_due;
-      decided_clear           <= turn_due ? (new_data ? !answer_one : !answer_two) : !turned_high;
+      decided_arms            <= (answer_slot0 || answer_slot1) && (turn_due ? !answer_two : !turned_high);
       decided_high            <= turn_due && (new_data ? answer_held >= 3'd3 : answer_held == 3'd4);
       decided_both            <= chunk_one && ready_one;
       decided_slot0           <= slot0_source;
@@ -463,7 +463,7 @@ module link_transmit
     if (composer_reset) turned_high <= 1'b0;
     else if (new_sent) turned_high <= decided_high;
 
-  assign armed_next         = !composer_reset && (new_sent ? decided_answers != 2'd0 && decided_clear : turn_armed);
+  assign armed_next         = !composer_reset && (new_sent ? decided_arms : turn_armed);
   assign turn_data_next     = !composer_reset &&
                               (new_sent && decided_rule == RULE_TURN && decided_both ? decided_data : turn_data_last);
   assign messages_data_next = !composer_reset &&
