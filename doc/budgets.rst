@@ -144,8 +144,9 @@ or ``GO_FLIP`` for the same line, which arbiter rule 1 puts first. No other
 pass comes before a snoop. The answer collector adds no wait of its own,
 because an answer can wait only behind an earlier answer that was delayed
 more in its bank, and the decoder delivers at most one snoop a cycle.
-Composer rule 2 can give the boundary at which an answer would leave to a
-data chunk, so an answer waits at most two flit boundaries. Neither wait
+Composer rule 1 can give the boundary at which an answer would leave to a
+turn, and it makes no second turn while that answer waits, so an answer waits
+at most two flit boundaries. Neither wait
 occurs in the stage run, which runs snoops alone. The testbench's DR-1 test
 measures the answers beside host memory traffic and the threads.
 
@@ -248,7 +249,7 @@ and lasts about 65 flits, with one turn after the 32nd.
 
 A drain withholds the turns of composer rule 1 for at most 32 flits in a
 row. A waiting chunk or ready message is therefore sent within 66 new flits
-(880 ns) while answers drain, against three flits otherwise, and a replay or
+(880 ns) while answers drain, against four flits otherwise, and a replay or
 retrain adds its own length. Both bounds lie far inside the 4,096 flit times
 of a device request's time-out.
 
@@ -506,9 +507,10 @@ snoops run at one a flit.
 Outbound, one answer reaches the composer each flit time. Composer rule 2
 sends a waiting answer at once, so with nothing else waiting every flit
 carries one answer. When a data chunk or a ready message waits, rule 1 makes
-every flit after an answer a turn, and turns alternate between data and
-messages when both wait. The flit patterns that follow are derived from the
-rules, one answer arriving in every flit time:
+the flit after an answer a turn, unless an answer that has already waited a
+turn still waits, and turns alternate between data and messages when both
+wait. The flit patterns that follow are derived from the rules, one answer
+arriving in every flit time:
 
 .. list-table:: Outbound flits at one snoop a flit
    :header-rows: 1
@@ -542,8 +544,21 @@ rules, one answer arriving in every flit time:
      - 25.0 million
 
 In every pattern an answer waits at most one flit longer than it would
-without turns, because a turn follows only a flit that carried an answer,
-and the flit after a data turn takes the two answers that wait. With no snoops,
+without turns. A message turn in these patterns finds one answer waiting and
+carries it, and the flit after a data turn takes the two answers that wait.
+The engine can hand over two answers within one flit time, because a flit
+lasts 1.2 ``eng_clk`` cycles. A message turn then finds two answers and
+carries the older one, and the next flit takes the younger one under rule 2
+instead of giving the chunk its turn, which delays that chunk by one flit. A
+waiting chunk or ready message is therefore sent within four new flits,
+against three in the patterns of the table. The patterns of the table have
+no such pair, so their rates stand. With two answers every second flit time,
+the composer bench of ``make link-test`` sent 90 chunks and 120 messages in
+300 new flits, the same as the composer before this rule. In
+``dr1_answers_first`` (full suite, seeds 1 to 3, run record "Answer turns")
+the composer sent 4,692 to 4,830 chunks and 2,324 to 2,454 message flits in
+about 14,250 new flits, against 4,620 to 4,812 and 2,345 to 2,425 before, and
+no answer waited two turns. With no snoops,
 rule 3 alternates ``MSG`` flits of two messages with chunks when both wait
 (37.5 million chunks, 400 MB/s, and 75 million messages a second), and data
 alone fills the link at 12.5 million lines (800 MB/s). The testbench's DR-1 test runs

@@ -56,8 +56,10 @@ Findings
        miss for DR-41. ``dr1_answers_first`` counts the composer turns that
        each answer waits beside host, device and thread traffic: ran on seed 1,
        at most one turn in the short suite and 107 of 11,770 answers with two
-       in the full suite (DR-NEW-tbcheck-1), a listed miss there. The worst
-       snoop of the full suite (383.22 ns) waited one data turn.
+       in the full suite (DR-NEW-tbcheck-1). With the composer's held turns
+       the full suite passes on seeds 1 to 3, every answer at most one turn,
+       worst snoops 383.18 to 383.36 ns, each of which waited one turn. Run
+       record "Answer turns".
    * - DR-2
      - Line 0x0013 is modified in set 0x013 of bank 3, and a thread read of
        0x0413 evicts it. Only word 0x0413 is written, so word 0x0013 still
@@ -894,7 +896,9 @@ Findings
        "Answer drain".
        ``make tb-retrain-seeds`` (``retrain_drain``) on seeds 1 to 6 of
        release 1.0: 9 to 17 answers waiting after the retrain took 9 to 17
-       new flits against 6 to 10 allowed.
+       new flits against 6 to 10 allowed. On the drain and the held turns
+       (run record "Answer turns"): passed on seeds 1 to 6, 8 to 16 answers
+       in 4 to 9 new flits, no answer over one turn.
    * - DR-71
      - With a block RAM area of its own for each link's ``DP16KD``, the
        annealer of nextpnr looped after its tenth iteration for over half an
@@ -971,9 +975,36 @@ Findings
        ``dr1_answers_first`` in the full suite and 528 of 171,934 in
        ``latency_faults``.
      - moderate
-     - Proposed: a flit that was itself a turn does not make the next flit a
-       turn. Listed as a miss.
-     - ``dr1_answers_first`` in the full suite, a listed miss.
+     - Rule 1 makes no turn while an answer that has waited a turn still
+       waits, so the next flit takes it under rule 2 or as a drain flit. A
+       waiting chunk or ready message is then sent within four new flits
+       instead of three, and the rates at one snoop a flit are unchanged. In
+       the specification (Outbound flit composer) and the budgets (Link and
+       composer).
+     - ``make link-test``, composer bench, two answers every second flit
+       time: the old composer left 30 of 300 answers waiting two turns, the
+       fixed one none, with the same 90 chunks and 120 messages; the
+       loopback's rule check fails the old composer. ``dr1_answers_first``
+       in the full suite on seeds 1 to 3: 18, 21 and 28 answers with two
+       turns before, none after. ``latency_faults`` (full, seeds 1 to 3):
+       184 to 193 before, none after, and the test now fails on any.
+       ``reset_link_busy`` (full, seed 1): 26 before, none after.
+       ``make tb-retrain-seeds``: 4 to 39 before, none after. Run record
+       "Answer turns".
+   * - DR-NEW-turns-1
+     - The receive link counts a flit as accepted when its accept was decided
+       in the cycle before a lane reset, but traces it only when the lane
+       reset is still low a cycle later. A flit accepted in the cycle in
+       which a register link reset begins reaches the engine and the count
+       without reaching the trace, so the trace skips one index. The link
+       loopback caught it once the composer's changed timing put an accept
+       there (side 0, accepted flit 6049, 193.4 us).
+     - moderate
+     - Proposed: trace every flit whose act cycle follows a decision made
+       out of lane reset, as the accept is, in the receive link. Not built.
+     - ``make link-test``, loopback, trace taps check: fails on this tree;
+       a probe of accept during lane reset showed the one flit. Run record
+       "Answer turns".
 
 Cases worked through the specification
 --------------------------------------
@@ -1040,8 +1071,9 @@ DR-20, other messages starved at full snoop rate
    flits (164 µs) at one chunk every two flits. A ``RD_OWN`` formed at the
    start waited that long and its tracker timed out after 4,096 flits. With
    turns alternating, the flits repeat as two answers, a message turn and a
-   data turn, so a ready message waits at most three flits. While a backlog
-   of answers drains (DR-70) it waits at most 66 flits.
+   data turn, so a ready message waits at most three flits, or four when
+   two answers arrive together (DR-NEW-tbcheck-1). While a backlog of
+   answers drains (DR-70) it waits at most 66 flits.
 
 DR-21, completions blocked behind uncredited requests
    The host holds lines L1 to L16 in A and has granted 16 device-request

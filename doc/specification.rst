@@ -475,12 +475,12 @@ request for which a device-request credit is available. Completions go ahead
 of device requests, and each queue keeps its own order. The composer chooses
 in this order:
 
-#. The previous new flit carried an answer, no drain is under way (below),
-   and a data chunk or a ready message waits: this flit is a turn. Turns go to
-   data and to messages alternately when both wait, and otherwise to the one
-   that waits. A data turn sends one chunk. A message turn sends a ``MSG``
-   flit with a waiting answer, if there is one, in slot 0 and ready messages
-   in the free slots.
+#. The previous new flit carried an answer, no waiting answer has already
+   waited a turn, no drain is under way (below), and a data chunk or a ready
+   message waits: this flit is a turn. Turns go to data and to messages
+   alternately when both wait, and otherwise to the one that waits. A data
+   turn sends one chunk. A message turn sends a ``MSG`` flit with a waiting
+   answer, if there is one, in slot 0 and ready messages in the free slots.
 #. Answers wait: a ``MSG`` flit with up to two answers, and a ready message
    in a free slot. A drain flit carries two answers.
 #. Ready messages or data chunks wait: a ``MSG`` flit with up to two ready
@@ -490,18 +490,32 @@ in this order:
 
 The two alternations (in rule 1 and in rule 3) are kept apart, and each
 changes sides only when both kinds were waiting. "Previous new flit" ignores
-replayed, control and idle flits.
+replayed, control and idle flits. An answer waits once it has crossed into
+``tx_clk``, and it has waited a turn when a turn was chosen while it waited
+and did not carry it.
 
 Rule 1 keeps lines and messages moving while snoops arrive at one a flit.
-Answers then leave in pairs, every second flit is a turn, and an answer waits
-at most one flit longer than it would without turns. Completions never wait
+Every answer waits at most one turn, so at most one flit longer than it would
+without turns. Answers leave in order, so the answers that a turn leaves
+waiting are the oldest, and the next new flit, which cannot be a turn, takes
+two of them under rule 2 or as a drain flit. This matters when two answers
+reach the composer within one flit time, which 1.2 ``eng_clk`` cycles a flit
+allow.
+A message turn then carries the older answer, and the younger one leaves in
+the next flit although a chunk waits. A turn that leaves three or four
+answers, which only the turn after 32 drain flits can, keeps the next two
+flits from being turns.
+
+Without a drain, a waiting chunk or ready message is sent within four new
+flits. The longest case is a flit of two answers, a message turn that leaves
+an answer waiting, a flit that takes it, and the turn of the chunk (or a data
+turn, a flit of two answers and the message turn). Completions never wait
 behind a device request that has no credit, because the host may hold its
 credits until it sees a completion.
 
 The answers drain when more of them wait than one flit can carry, as after a
-replay or a retrain. An answer waits once it has crossed into ``tx_clk``. A
-drain starts at a choice at which three or more answers wait, and it lasts
-while two or more wait, because in a steady drain the composer sees only two
+replay or a retrain. A drain starts at a choice at which three or more
+answers wait, and it lasts while two or more wait, because in a steady drain the composer sees only two
 at each choice while the rest are still crossing. Each drain flit carries two
 answers and skips the turn of rule 1, so a backlog leaves at two answers a
 flit whatever else waits, and 56 answers leave in 28 flits. After 32 drain
@@ -509,9 +523,8 @@ flits in a row the next flit is not a drain flit, so a waiting chunk or ready
 message takes its turn there, and the drain goes on with the flit after it.
 While answers drain, a waiting chunk or ready message is therefore sent
 within 66 new flits (880 ns): at most 32 drain flits, a turn of the other
-kind, 32 drain flits more and its own turn. Without a drain it is sent within
-three. A replay, a full window or a retrain adds its own length, because
-no new flit leaves then.
+kind, 32 drain flits more and its own turn. A replay, a full window or a
+retrain adds its own length, because no new flit leaves then.
 
 Training and retraining
 ~~~~~~~~~~~~~~~~~~~~~~~
