@@ -76,7 +76,7 @@ that passed. It now also fails on an answer over one turn, and the watch allows 
 drain flits in a row. `latency_faults` also fails on an answer over one turn. `retrain_drain` and
 `dr1_answers_first@full` leave the known misses. To see the new judgement fail, the testbench of this
 branch was built on the composer of 99edfcd: `retrain_drain` failed on seed 4 with 39 answers over
-one turn.
+one turn, and `latency_faults` (full, seed 1) with 187.
 
 ## Other checks
 
@@ -85,6 +85,8 @@ one turn.
 | `make link-ooc`, transmit, seed 1 | `tx_clk` 203.00 MHz (205.13 on 99edfcd) |
 | `make link-ooc-seeds`, transmit, seeds 2 to 4 | 204.88, 209.38 and 208.42 MHz (206.87 and 208.03 on seeds 2 and 3 of 99edfcd) |
 | `make tb-retrain-seeds` | seeds 1 to 6 pass |
+| `make tb-short` | 30 passed, 0 failed, 1 skipped; self-test 8 passed |
+| `make lint` | passed |
 | `tb/harness` self-test | the scripted composer under the current rule 1 counts one turn at most, the old rule two |
 
 ## What failed or went unchecked
