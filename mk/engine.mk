@@ -9,6 +9,7 @@ ENGINE_SOURCES := \
 	rtl/engine/stream_merge.sv \
 	rtl/engine/grant_merge.sv \
 	rtl/engine/stream_slice.sv \
+	rtl/engine/log_allowance.sv \
 	rtl/engine/pulse_merge.sv \
 	rtl/engine/state_ram_block.sv \
 	rtl/engine/state_ram.sv \

@@ -95,6 +95,10 @@ void AgentModel::card_reset()
     log_kept_.clear();
     log_lost_ = 0;
     class_count_.fill(0);
+    message_allowance_.fill(Allowance());
+    timeout_allowance_.fill(Allowance());
+    checker_allowance_ = Allowance();
+    decoder_flit_seen_ = false;
 }
 
 void AgentModel::set_threads(const std::array<ThreadSettings, THREADS>& settings, uint8_t scripted_mask)
@@ -309,6 +313,33 @@ unsigned AgentModel::source_of(const LogEntry& entry)
     return bank_of(entry.line);
 }
 
+// Keep rules of the log sources (specification, Log and trace)
+bool AgentModel::Allowance::keep(uint32_t index, unsigned limit)
+{
+    // Indexes wrap at 32 bits, so a later index is one up to 2^31 ahead
+    if ((int32_t)(index - highest) > 0) {
+        if (index / LOG_BLOCK != highest / LOG_BLOCK) count = 0;
+        highest = index;
+    }
+    if (count >= limit) return false;
+    count++;
+    return true;
+}
+
+bool AgentModel::keep_entry(unsigned source, const LogEntry& entry)
+{
+    if (source == DECODER_SOURCE) {
+        // The first entry of each flit
+        bool first = !decoder_flit_seen_ || entry.index != decoder_flit_;
+        decoder_flit_seen_ = true;
+        decoder_flit_ = entry.index;
+        return first;
+    }
+    if (source == CHECKER_SOURCE) return checker_allowance_.keep(entry.index, CHECKER_LIMIT);
+    if (entry.thread == WRITER_HOST) return message_allowance_[source].keep(entry.index, MESSAGE_LIMIT);
+    return timeout_allowance_[source].keep(entry.index, TIMEOUT_LIMIT);
+}
+
 // Predictions
 void AgentModel::log(unsigned source, unsigned class_code, unsigned thread, unsigned opcode, const StateWord& before,
                      uint16_t line, uint16_t detail, uint32_t index)
@@ -321,8 +352,16 @@ void AgentModel::log(unsigned source, unsigned class_code, unsigned thread, unsi
     entry.line = line;
     entry.detail = detail;
     entry.index = index;
-    counters_.log_entries++;
     counters_.violations[class_code]++;
+
+    // Count an entry that its source does not keep, which never reaches the log
+    if (!keep_entry(source, entry)) {
+        counters_.log_dropped++;
+        class_count_[class_code]++;
+        log_lost_++;
+        return;
+    }
+    counters_.log_entries++;
     if (on_log) on_log(entry);
     if (generate_) {
         if (source == DECODER_SOURCE) output_.decoder_log.push_back(entry);

@@ -75,7 +75,8 @@ struct ModelCounters {
     uint64_t grant_time_max = 0;        // TIME from a request pass to its GO or GO_FLIP pass
     uint64_t late_responses = 0;        // responses that arrived at or past their deadline
     uint64_t decoder_passes = 0;
-    uint64_t log_entries = 0;
+    uint64_t log_entries = 0;   // entries kept by their sources' rules
+    uint64_t log_dropped = 0;   // entries not kept
     std::array<uint64_t, 9> violations{};
 };
 
@@ -124,7 +125,7 @@ public:
     void check_word(uint16_t line, uint32_t word);
     void check_register(unsigned address, uint32_t value);
 
-    // Every entry that the model logs, as it logs it
+    // Every entry that the model logs and its source keeps, as it logs it
     std::function<void(const LogEntry&)> on_log;
 
     // Verdict
@@ -201,6 +202,13 @@ private:
         bool valid = false;
         unsigned kind = 0;
         uint16_t line = 0;
+    };
+
+    // Keep rule of a log source: at most `limit` entries while its highest index stays in one block
+    struct Allowance {
+        uint32_t highest = 0;
+        unsigned count = 0;
+        bool keep(uint32_t index, unsigned limit);
     };
 
     struct Tag {
@@ -298,6 +306,12 @@ private:
     uint16_t outbound_line_ = 0;
 
     // Log
+    bool keep_entry(unsigned source, const LogEntry& entry);
+    std::array<Allowance, BANKS> message_allowance_;
+    std::array<Allowance, BANKS> timeout_allowance_;
+    Allowance checker_allowance_;
+    bool decoder_flit_seen_ = false;
+    uint32_t decoder_flit_ = 0;
     std::deque<LogEntry> log_kept_;
     uint64_t log_lost_ = 0;
     std::array<uint64_t, 9> class_count_{};

@@ -74,6 +74,11 @@ constexpr unsigned REQ_CREDITS = 8;
 constexpr unsigned DEV_REQ_CREDITS = 16;
 constexpr unsigned TIMEOUT_FLITS = 4096;
 constexpr unsigned LOG_DEPTH = 256;
+// Log allowances: entries kept in each block of LOG_BLOCK flit indexes or TIME counts
+constexpr unsigned LOG_BLOCK = 1024;
+constexpr unsigned MESSAGE_LIMIT = 4;
+constexpr unsigned TIMEOUT_LIMIT = 2;
+constexpr unsigned CHECKER_LIMIT = 4;
 constexpr unsigned TRACKER_SLOTS = 32;
 constexpr unsigned THREADS = 8;
 constexpr unsigned BANKS = 8;

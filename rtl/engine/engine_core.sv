@@ -33,6 +33,8 @@ module engine_core
   output logic                        log_valid,
   input  logic                        log_ready,
   output log_entry_t                  log_entry,
+  output logic [8:1][4:0]             log_dropped,
+  output logic [4:0]                  log_dropped_total,
 
   input  logic                        snp_cur_enable,
 
@@ -89,6 +91,7 @@ module engine_core
   logic              decoder_log_valid;
   logic              decoder_log_ready;
   engine_log_t       decoder_log;
+  logic              decoder_dropped;
   logic [31:0]       flit_index;
   logic              sent_near, sent_back;
   logic [7:0]        sent_tag_near, sent_tag_back;
@@ -118,6 +121,7 @@ module engine_core
     .log_valid      (decoder_log_valid),
     .log_ready      (decoder_log_ready),
     .log_entry      (decoder_log),
+    .log_dropped    (decoder_dropped),
     .chunk_valid    (chunk_in_valid),
     .chunk_index    (chunk_in_index),
     .chunk_line     (chunk_in_line),
@@ -219,8 +223,10 @@ module engine_core
 
   logic [BANKS-1:0]       answer_waiting, answer_taken;
   answer_t [BANKS-1:0]    bank_answer;
-  logic [BANKS:0]         log_waiting, log_taken;
-  engine_log_t [BANKS:0]  bank_log;
+  logic [BANKS-1:0]       log_waiting, log_taken;
+  engine_log_t [BANKS-1:0] bank_log;
+  dropped_t [BANKS-1:0][1:0] bank_dropped;
+  short_index_t           flit_reference_low;
   logic [BANKS-1:0]       request_waiting, request_taken;
   message_t [BANKS-1:0]   bank_request;
   logic [BANKS-1:0]       response_taken, host_taken;
@@ -320,6 +326,7 @@ module engine_core
       .sweeping       (bank_sweeping[b]),
       .snp_cur_enable (snp_cur_enable),
       .inbound_time   (inbound_time),
+      .flit_reference (flit_reference_low),
       .snoop_valid    (snoop_valid),
       .snoop          (snoop),
       .response_valid (response_valid),
@@ -348,6 +355,7 @@ module engine_core
       .log_valid      (log_offered[b]),
       .log_ready      (log_accepted[b]),
       .log_entry      (log_offer[b]),
+      .log_dropped    (bank_dropped[b]),
       .request_valid  (request_offered[b]),
       .request_ready  (request_accepted[b]),
       .request        (request_offer[b])
@@ -402,6 +410,10 @@ module engine_core
 
   logic       answer_merged_valid, answer_merged_ready;
   answer_t    answer_merged;
+  logic        bank_merged_valid, bank_merged_ready;
+  engine_log_t bank_merged;
+  logic        decoder_waiting, decoder_taken;
+  engine_log_t decoder_head;
   logic        log_merged_valid, log_merged_ready;
   engine_log_t log_merged;
   log_entry_t  log_rebuilt;
@@ -428,27 +440,43 @@ module engine_core
     .out_data  (answer)
   );
 
-  stream_slice #(.WIDTH($bits(engine_log_t)), .FULL_RATE(1'b0)) decoder_log_slice (
-    .clock     (clock),
-    .reset     (collector_reset),
-    .in_valid  (decoder_log_valid),
-    .in_ready  (decoder_log_ready),
-    .in_data   (decoder_log),
-    .out_valid (log_waiting[BANKS]),
-    .out_ready (log_taken[BANKS]),
-    .out_data  (bank_log[BANKS])
-  );
-
-  grant_merge #(.WIDTH($bits(engine_log_t)), .SOURCES(BANKS + 1)) log_collector (
+  grant_merge #(.WIDTH($bits(engine_log_t)), .SOURCES(BANKS)) log_collector (
     .clock        (clock),
     .reset        (collector_reset),
     .source_valid (log_waiting),
     .source_ready (log_taken),
     .source_data  (bank_log),
-    .merged_valid (log_merged_valid),
-    .merged_ready (log_merged_ready),
-    .merged_data  (log_merged)
+    .merged_valid (bank_merged_valid),
+    .merged_ready (bank_merged_ready),
+    .merged_data  (bank_merged)
   );
+
+  stream_slice #(.WIDTH($bits(engine_log_t))) decoder_log_slice (
+    .clock     (clock),
+    .reset     (collector_reset),
+    .in_valid  (decoder_log_valid),
+    .in_ready  (decoder_log_ready),
+    .in_data   (decoder_log),
+    .out_valid (decoder_waiting),
+    .out_ready (decoder_taken),
+    .out_data  (decoder_head)
+  );
+
+  // Take the banks' entries ahead of the decoder's. The banks keep few entries and wait little,
+  // and the decoder's deep queue takes up the difference (Mantelet budgets, log rate).
+  logic log_load;
+
+  assign log_load          = !log_merged_valid || log_merged_ready;
+  assign bank_merged_ready = log_load;
+  assign decoder_taken     = log_load && !bank_merged_valid;
+
+  always_ff @(posedge clock)
+    if (collector_reset)
+      log_merged_valid <= 1'b0;
+    else if (log_load) begin
+      log_merged_valid <= bank_merged_valid || decoder_waiting;
+      log_merged       <= bank_merged_valid ? bank_merged : decoder_head;
+    end
 
   // Rebuild the full index of each entry from the newest flit index or from TIME. Both references
   // only grow, and an entry is formed several cycles after its flit or pass, so references that
@@ -463,7 +491,8 @@ module engine_core
     time_reference      <= inbound_time;
   end
 
-  assign reference   = log_merged.thread == 4'd8 ? flit_reference : time_reference;
+  assign reference          = log_merged.thread == 4'd8 ? flit_reference : time_reference;
+  assign flit_reference_low = flit_reference[INDEX_BITS-1:0];
   assign log_rebuilt = '{class_code: log_merged.class_code, thread: log_merged.thread, opcode: log_merged.opcode,
                          zero: 2'd0, state_before: log_merged.state_before, line: log_merged.line,
                          detail: log_merged.detail, index: rebuild_index(reference, log_merged.index)};
@@ -500,7 +529,7 @@ module engine_core
              worst_time_age);
 `endif
 
-  stream_slice #(.WIDTH($bits(log_entry_t)), .FULL_RATE(1'b0)) log_out (
+  stream_slice #(.WIDTH($bits(log_entry_t))) log_out (
     .clock     (clock),
     .reset     (collector_reset),
     .in_valid  (log_merged_valid),
@@ -510,6 +539,38 @@ module engine_core
     .out_ready (log_ready),
     .out_data  (log_entry)
   );
+
+  // Count the entries that their sources did not keep, by class, for the class counters and
+  // LOG_LOST. The classes cross to the middle of the die in a register of their own.
+  dropped_t [BANKS-1:0][1:0] dropped_near;
+  logic                      decoder_dropped_near;
+
+  always_ff @(posedge clock)
+    if (collector_reset) begin
+      dropped_near         <= '0;
+      decoder_dropped_near <= 1'b0;
+      log_dropped          <= '0;
+      log_dropped_total    <= '0;
+    end else begin
+      dropped_near         <= bank_dropped;
+      decoder_dropped_near <= decoder_dropped;
+      for (int c = 1; c <= 8; c++) begin
+        logic [4:0] sum;
+        sum = c == 8 ? 5'(decoder_dropped_near) : 5'd0;
+        for (int b = 0; b < BANKS; b++)
+          for (int e = 0; e < 2; e++)
+            sum = sum + 5'(dropped_near[b][e].valid && dropped_near[b][e].class_code == 4'(c));
+        log_dropped[c] <= sum;
+      end
+      begin
+        logic [4:0] total;
+        total = 5'(decoder_dropped_near);
+        for (int b = 0; b < BANKS; b++)
+          for (int e = 0; e < 2; e++)
+            total = total + 5'(dropped_near[b][e].valid);
+        log_dropped_total <= total;
+      end
+    end
 
   request_encoder encoder (
     .clock          (clock),

@@ -31,6 +31,7 @@ module engine_decoder
   output logic        log_valid,
   input  logic        log_ready,
   output engine_log_t log_entry,
+  output logic        log_dropped,
 
   output logic        chunk_valid,
   output logic [2:0]  chunk_index,
@@ -43,10 +44,6 @@ module engine_decoder
   // Room that the next flit must find in every queue: a flit can need two entries in one queue,
   // and the count read here misses the two flits still in the decoder.
   localparam int ROOM = 4;
-
-  // Most entries that the log FIFO may hold when a flit is taken. The flit can log two, and four
-  // more can be on their way from the flits and slots ahead of it.
-  localparam int LOG_ROOM = 16 - 6;
 
   // ---------------------------------------------------------------------------------------------
   // Input register
@@ -119,11 +116,11 @@ module engine_decoder
       slot_announce[s] = slot_route[s].valid && slot_message[s].opcode == OP_MEM_WR;
     end
 
-  // Split a flit whose slots need the same queue, the same log entry or the same announcement
+  // Split a flit whose slots need the same queue or the same announcement. Two reserved opcodes
+  // need no split, because the log keeps only the first entry of a flit.
   assign conflict = (slot_route[0].valid && slot_route[1].valid &&
                      slot_route[0].channel == slot_route[1].channel &&
                      slot_route[0].line[2:0] == slot_route[1].line[2:0]) ||
-                    (slot_reserved[0] && slot_reserved[1]) ||
                     (slot_announce[0] && slot_announce[1]);
 
   // ---------------------------------------------------------------------------------------------
@@ -165,7 +162,6 @@ module engine_decoder
   // Message issue
 
   route_t      pending_route;
-  logic        pending_reserved;
   logic        pending_announce;
   short_index_t held_index;
   logic [15:0] held_stamp;
@@ -177,7 +173,8 @@ module engine_decoder
   short_index_t issue_index;
   logic [15:0] issue_stamp;
 
-  // Take the held second slot, or the slots of the new flit
+  // Take the held second slot, or the slots of the new flit. A held slot is never reserved,
+  // because only two routed messages split a flit.
   always_comb begin
     for (int s = 0; s < 2; s++) begin
       issue_route[s]    = '0;
@@ -188,7 +185,6 @@ module engine_decoder
     issue_stamp = input_flit.stamp;
     if (pending_valid) begin
       issue_route[0]    = pending_route;
-      issue_reserved[0] = pending_reserved;
       issue_announce[0] = pending_announce;
       issue_index       = held_index;
       issue_stamp       = held_stamp;
@@ -210,7 +206,6 @@ module engine_decoder
     else begin
       pending_valid    <= decode && conflict;
       pending_route    <= slot_route[1];
-      pending_reserved <= slot_reserved[1];
       pending_announce <= slot_announce[1];
       held_index       <= input_flit.index[INDEX_BITS-1:0];
       held_stamp       <= input_flit.stamp;
@@ -409,6 +404,7 @@ module engine_decoder
   // Protocol log: reserved opcodes and stray chunks
 
   logic       reserved_valid;
+  logic       reserved_second;
   logic [3:0] reserved_opcode;
   logic [15:0] reserved_line;
   short_index_t reserved_index;
@@ -421,15 +417,18 @@ module engine_decoder
   logic            log_write;
   protocol_entry_t log_form;
   protocol_entry_t log_head;
-  logic [4:0] log_held;
+  logic [7:0] log_held;
   logic       log_pop;
 
-  // Hold a reserved opcode for as long as a data flit takes to its lookup
+  // Hold a reserved opcode for as long as a data flit takes to its lookup. Of two in one flit only
+  // the first is logged, and the second is counted as not kept.
   always_ff @(posedge clock)
-    if (reset)
-      reserved_valid <= 1'b0;
-    else begin
+    if (reset) begin
+      reserved_valid  <= 1'b0;
+      reserved_second <= 1'b0;
+    end else begin
       reserved_valid  <= issue_reserved[0] || issue_reserved[1];
+      reserved_second <= issue_reserved[0] && issue_reserved[1];
       reserved_opcode <= issue_reserved[0] ? issue_route[0].opcode : issue_route[1].opcode;
       reserved_line   <= issue_reserved[0] ? issue_route[0].line : issue_route[1].line;
       reserved_index  <= issue_index;
@@ -437,17 +436,21 @@ module engine_decoder
 
   // Form the entry and hold it for the FIFO
   always_ff @(posedge clock)
-    if (reset)
-      log_write <= 1'b0;
-    else begin
-      log_write <= reserved_valid || (data_valid && !data_taken);
+    if (reset) begin
+      log_write   <= 1'b0;
+      log_dropped <= 1'b0;
+    end else begin
+      log_write   <= reserved_valid || (data_valid && !data_taken);
+      log_dropped <= reserved_second;
       log_form  <= '{opcode: reserved_valid ? reserved_opcode : 4'd0,
                      line: reserved_valid ? reserved_line : data_index == 3'd0 ? data_line : 16'd0,
                      index: reserved_valid ? reserved_index : data_flit_index};
     end
 
-  // Queue only the fields that vary, the class and the zero state word being the same for all
-  engine_fifo #(.WIDTH($bits(protocol_entry_t)), .DEPTH(16)) log_fifo (
+  // Queue only the fields that vary, the class and the zero state word being the same for all. The
+  // queue is deep because the banks' and the checker's entries go first (Mantelet budgets, log
+  // rate), and the FIFO stops the simulation if it ever overflows.
+  engine_fifo #(.WIDTH($bits(protocol_entry_t)), .DEPTH(DECODER_LOG_DEPTH)) log_fifo (
     .clock       (clock),
     .reset       (reset),
     .write_valid (log_write),
@@ -462,11 +465,12 @@ module engine_decoder
 
   assign log_pop = log_valid && log_ready;
 
+  // Count the entries waiting, for the testbench's port watch
   always_ff @(posedge clock)
     if (reset)
       log_held <= '0;
     else
-      log_held <= log_held + 5'(log_write) - 5'(log_pop);
+      log_held <= log_held + 8'(log_write) - 8'(log_pop);
 
   // ---------------------------------------------------------------------------------------------
   // Flow control
@@ -475,7 +479,6 @@ module engine_decoder
     if (reset)
       flit_ready <= 1'b0;
     else
-      flit_ready <= sweep_phase_next == SWEEP_NONE && queues_have_room && log_held <= 5'(LOG_ROOM) &&
-                    !(decode && conflict);
+      flit_ready <= sweep_phase_next == SWEEP_NONE && queues_have_room && !(decode && conflict);
 
 endmodule

@@ -9,10 +9,16 @@ package engine_pkg;
   localparam int WORD_COUNT = 8192;
 
   // queue depths
-  localparam int SNOOP_DEPTH    = 16;
-  localparam int RESPONSE_DEPTH = 16;
-  localparam int HOST_DEPTH     = 8;
-  localparam int OUTPUT_DEPTH   = 16;
+  localparam int SNOOP_DEPTH       = 16;
+  localparam int RESPONSE_DEPTH    = 16;
+  localparam int HOST_DEPTH        = 8;
+  localparam int OUTPUT_DEPTH      = 16;
+  localparam int DECODER_LOG_DEPTH = 128;
+
+  // Log allowances: the entries that a source keeps in each block of 1,024 flit indexes or TIME
+  // counts (Mantelet budgets, log rate)
+  localparam int MESSAGE_LIMIT = 4;
+  localparam int TIMEOUT_LIMIT = 2;
 
   // The engine carries the low bits of each flit index and pass time, and rebuilds the full value
   // before the log. An entry reaches the log at most 512 flit times after its flit, well inside the
@@ -87,6 +93,12 @@ package engine_pkg;
     logic [15:0]  detail;
     short_index_t index;
   } engine_log_t;
+
+  // The class of a log entry that its source did not keep
+  typedef struct packed {
+    logic       valid;
+    logic [3:0] class_code;
+  } dropped_t;
 
   // A device request in its bank queue, the fields that the host reads
   typedef struct packed {

@@ -31,6 +31,8 @@ module mantelet_engine
   output logic                        log_valid,
   input  logic                        log_ready,
   output log_entry_t                  log_entry,
+  output logic [8:1][4:0]             log_dropped,
+  output logic [4:0]                  log_dropped_total,
 
   input  logic                        snp_cur_enable,
   input  logic [31:0]                 inbound_time,
@@ -82,6 +84,8 @@ module mantelet_engine
     .log_valid           (log_valid),
     .log_ready           (log_ready),
     .log_entry           (log_entry),
+    .log_dropped         (log_dropped),
+    .log_dropped_total   (log_dropped_total),
     .snp_cur_enable      (snp_cur_enable),
     .inbound_time        (inbound_time),
     .thread_valid        (thread_valid),

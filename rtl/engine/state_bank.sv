@@ -14,6 +14,7 @@ module state_bank
   output logic            sweeping,
   input  logic            snp_cur_enable,
   input  logic [31:0]     inbound_time,
+  input  short_index_t    flit_reference,
 
   // messages from the crossbar
   input  logic            snoop_valid,
@@ -48,6 +49,7 @@ module state_bank
   output logic            log_valid,
   input  logic            log_ready,
   output engine_log_t     log_entry,
+  output dropped_t [1:0]  log_dropped,
   output logic            request_valid,
   input  logic            request_ready,
   output message_t        request
@@ -498,25 +500,21 @@ module state_bank
   // ---------------------------------------------------------------------------------------------
   // Output credits
   //
-  // Every pass that can leave a result holds room for it from the arbiter until the result
-  // leaves its FIFO, so the pass never stalls after the arbiter.
+  // Every pass that can leave an answer or a device request holds room for it from the arbiter
+  // until the result leaves its FIFO, so the pass never stalls after the arbiter. Log entries
+  // hold no room, because the allowances after stage W bound them (Mantelet budgets, log rate).
 
   logic [4:0] answer_credit;
   logic [4:0] log_credit;
   logic [4:0] request_credit;
   logic       answer_pop;
-  logic       log_pop;
   logic       request_pop;
-  logic       log_return;
   logic       request_return;
   logic       take_answer;
-  logic       take_log;
   logic       take_request;
   logic [2:0] answer_change;
-  logic [2:0] log_change;
   logic [2:0] request_change;
   logic       answer_room;
-  logic       log_room;
   logic       request_room;
   logic [4:0] victim_credit;
   logic       victim_return;
@@ -529,26 +527,20 @@ module state_bank
   always_ff @(posedge clock)
     if (reset) begin
       answer_change  <= '0;
-      log_change     <= '0;
       request_change <= '0;
       answer_credit  <= 5'(OUTPUT_DEPTH);
-      log_credit     <= 5'(OUTPUT_DEPTH);
       request_credit <= 5'(OUTPUT_DEPTH);
       answer_room    <= 1'b1;
-      log_room       <= 1'b1;
       request_room   <= 1'b1;
       victim_change  <= '0;
       victim_credit  <= 5'(VICTIM_DEPTH);
       victim_room    <= 1'b1;
     end else begin
       answer_change  <= {take_answer, 1'b0, answer_pop};
-      log_change     <= {take_log, log_return, log_pop};
       request_change <= {take_request, request_return, request_pop};
       answer_credit  <= answer_credit - 5'(answer_change[2]) + 5'(answer_change[1]) + 5'(answer_change[0]);
-      log_credit     <= log_credit - 5'(log_change[2]) + 5'(log_change[1]) + 5'(log_change[0]);
       request_credit <= request_credit - 5'(request_change[2]) + 5'(request_change[1]) + 5'(request_change[0]);
       answer_room    <= answer_credit >= 5'd3;
-      log_room       <= log_credit >= 5'd3;
       request_room   <= request_credit >= 5'd3;
       victim_change  <= {take_victim, victim_return, pick_victim};
       victim_credit  <= victim_credit - 5'(victim_change[2]) + 5'(victim_change[1]) + 5'(victim_change[0]);
@@ -561,8 +553,7 @@ module state_bank
   logic snoop_pick_next;
 
   assign snoop_head_next = snoop_head_load ? snoop_second_valid || snoop_valid : snoop_head_valid;
-  assign snoop_pick_next = snoop_head_next && answer_credit >= 5'd3 && log_credit >= 5'd3 &&
-                           !passes_held_next;
+  assign snoop_pick_next = snoop_head_next && answer_credit >= 5'd3 && !passes_held_next;
 
   always_ff @(posedge clock)
     if (reset)
@@ -572,8 +563,8 @@ module state_bank
 
 `ifndef SYNTHESIS
   always_ff @(posedge clock)
-    if (!reset && pick_snoop != (!passes_held && snoop_head_valid && answer_room && log_room))
-      $fatal(1, "%m: registered snoop pick %0d differs from the head, rooms and hold", pick_snoop);
+    if (!reset && pick_snoop != (!passes_held && snoop_head_valid && answer_room))
+      $fatal(1, "%m: registered snoop pick %0d differs from the head, room and hold", pick_snoop);
 `endif
 
   // ---------------------------------------------------------------------------------------------
@@ -591,13 +582,13 @@ module state_bank
   pass_t a_pass;
   line_t a_line;
 
-  assign snoop_eligible    = snoop_head_valid && answer_room && log_room;
-  assign response_eligible = response_head_valid && log_room;
-  assign host_eligible     = host_head_ready && log_room && cache_free;
+  assign snoop_eligible    = snoop_head_valid && answer_room;
+  assign response_eligible = response_head_valid;
+  assign host_eligible     = host_head_ready && cache_free;
   assign victim_eligible   = victim_fifo_valid && victim_head_ready && cache_free;
   assign thread_timeout    = thread_op.kind == THREAD_TIMEOUT;
   assign want_thread       = thread_valid && victim_room &&
-                             (thread_timeout ? log_room : thread_op.reserved && request_room);
+                             (thread_timeout || (thread_op.reserved && request_room));
 
   // Pick in the order of the pass arbiter
   always_comb begin
@@ -625,7 +616,6 @@ module state_bank
   assign thread_ready = pick_thread;
   assign take_victim  = pick_thread;
   assign take_answer  = pick_snoop;
-  assign take_log     = pick_snoop || pick_response || pick_host || (pick_thread && thread_timeout);
   assign take_request = pick_thread && !thread_timeout;
 
   // Present the line to the RAM, which needs no qualifying when nothing is picked. The sweep comes
@@ -718,7 +708,6 @@ module state_bank
   logic           h1_table_write;
   logic [7:0]     h1_tag;
   open_entry_t    h1_table_entry;
-  logic           w_may_log;
   logic           w_may_request;
   logic           w_answer_valid;
   answer_t        w_answer;
@@ -1244,7 +1233,6 @@ module state_bank
     w_tag           <= m_pass.tag;
     w_table_write   <= table_write;
     w_table_entry   <= table_entry;
-    w_may_log       <= !(thread_pass || m_pass.kind == PASS_SWEEP) || m_pass.kind == PASS_TIMEOUT;
     w_may_request   <= m_pass.kind == PASS_READ || m_pass.kind == PASS_WRITE || m_pass.kind == PASS_FLIP;
     w_answer_valid  <= answer_form;
     w_answer        <= '{opcode: snooping.answer, line: {m_pass.line, BANK}, stamp: m_pass.stamp};
@@ -1297,7 +1285,6 @@ module state_bank
 `endif
   end
 
-  assign log_return     = w_valid && w_may_log && !w_log_valid;
   assign request_return = w_valid && w_may_request && !w_request_valid;
 
   assign cache_valid   = w_valid && w_cache_valid;
@@ -1339,17 +1326,107 @@ module state_bank
 
   assign answer_pop = answer_valid && answer_ready;
 
-  // Queue the log entries of each pass together, and hand them out one at a time
-  logic      pair_valid;
-  logic      pair_pop;
-  log_pair_t pair;
-  logic      second_turn;
+  // Decide which log entries to keep. Message entries and time-outs have an allowance each,
+  // which keeps at most LIMIT entries in each block of 1,024 flit indexes or TIME counts. The
+  // decision is registered, so the pair waits a cycle in stage L.
+  logic [1:0] message_request;
+  logic       timeout_request;
+  logic [1:0] message_keep;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0] timeout_keep;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic       w_timeout;
+  short_index_t flit_near;
+
+  assign w_timeout       = w_log.first.thread != 4'd8;
+  assign message_request = {w_valid && w_log_valid && w_log.second_valid, w_valid && w_log_valid && !w_timeout};
+  assign timeout_request = w_valid && w_log_valid && w_timeout;
+
+  // Copy the flit reference beside the bank
+  always_ff @(posedge clock)
+    flit_near <= flit_reference;
+
+  log_allowance #(.WIDTH(INDEX_BITS), .LIMIT(MESSAGE_LIMIT)) message_allowance (
+    .clock     (clock),
+    .reset     (reset),
+    .reference (flit_near),
+    .request   (message_request),
+    .index     ({w_log.second_index, w_log.first.index}),
+    .keep      (message_keep)
+  );
+
+  log_allowance #(.WIDTH(INDEX_BITS), .LIMIT(TIMEOUT_LIMIT)) timeout_allowance (
+    .clock     (clock),
+    .reset     (reset),
+    .reference (inbound_time[INDEX_BITS-1:0]),
+    .request   ({1'b0, timeout_request}),
+    .index     ({w_log.first.index, w_log.first.index}),
+    .keep      (timeout_keep)
+  );
+
+  // Hold the pair for its decision
+  logic      l_first;
+  logic      l_second;
+  log_pair_t l_log;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      l_first  <= 1'b0;
+      l_second <= 1'b0;
+    end else begin
+      l_first  <= w_valid && w_log_valid;
+      l_second <= w_valid && w_log_valid && w_log.second_valid;
+    end
+    l_log <= w_log;
+  end
+
+  logic      first_kept;
+  logic      second_kept;
+  log_pair_t kept_pair;
+
+  assign first_kept  = l_first && (message_keep[0] || timeout_keep[0]);
+  assign second_kept = l_second && message_keep[1];
+
+  // Move a kept second entry into the first place when the first was not kept
+  always_comb begin
+    kept_pair              = l_log;
+    kept_pair.second_valid = second_kept;
+    if (!first_kept) begin
+      kept_pair.first.class_code   = l_log.second_class;
+      kept_pair.first.thread       = 4'd8;
+      kept_pair.first.opcode       = {2'd0, l_log.second_opcode};
+      kept_pair.first.state_before = l_log.second_before;
+      kept_pair.first.detail       = 16'd0;
+      kept_pair.first.index        = l_log.second_index;
+      kept_pair.second_valid       = 1'b0;
+    end
+  end
+
+  // Report the classes of the entries not kept, for the class counters and LOG_LOST
+  always_ff @(posedge clock)
+    if (reset)
+      log_dropped <= '0;
+    else begin
+      log_dropped[0] <= '{valid: l_first && !first_kept, class_code: l_log.first.class_code};
+      log_dropped[1] <= '{valid: l_second && !second_kept, class_code: l_log.second_class};
+    end
+
+  // Queue the kept entries of each pass together, and hand them out one at a time. The queue
+  // needs no room check, because the allowances bound what enters it and the collector empties
+  // it (Mantelet budgets, log rate). The FIFO stops the simulation if it ever overflows.
+  logic       pair_valid;
+  logic       pair_pop;
+  logic       pair_push;
+  log_pair_t  pair;
+  logic       second_turn;
+
+  assign pair_push = first_kept || second_kept;
 
   engine_fifo #(.WIDTH($bits(log_pair_t)), .DEPTH(OUTPUT_DEPTH)) log_fifo (
     .clock       (clock),
     .reset       (reset),
-    .write_valid (w_valid && w_log_valid),
-    .write_data  (w_log),
+    .write_valid (pair_push),
+    .write_data  (kept_pair),
     .read_valid  (pair_valid),
     .read_ready  (pair_pop),
     .read_data   (pair)
@@ -1364,13 +1441,19 @@ module state_bank
                                      line: {pair.first.line, BANK}, detail: pair.first.detail,
                                      index: pair.first.index};
   assign pair_pop  = log_valid && log_ready && (!pair.second_valid || second_turn);
-  assign log_pop   = pair_pop;
 
   always_ff @(posedge clock)
     if (reset)
       second_turn <= 1'b0;
     else if (log_valid && log_ready)
       second_turn <= pair.second_valid && !second_turn;
+
+  // Count the free places for the testbench's port watch
+  always_ff @(posedge clock)
+    if (reset)
+      log_credit <= 5'(OUTPUT_DEPTH);
+    else
+      log_credit <= log_credit - 5'(pair_push) + 5'(pair_pop);
 
   // Queue the device requests without the fields that are the same for every request
   request_entry_t request_head;

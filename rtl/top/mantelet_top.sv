@@ -463,6 +463,8 @@ module mantelet_top
   logic engine_log_valid;
   logic engine_log_ready;
   log_entry_t engine_log_entry;
+  logic [8:1][4:0] engine_log_dropped;
+  logic [4:0] engine_log_dropped_total;
   logic cache_log_valid;
   logic cache_log_ready;
   log_entry_t cache_log_entry;
@@ -534,6 +536,8 @@ module mantelet_top
     .log_valid(engine_log_valid),
     .log_ready(engine_log_ready),
     .log_entry(engine_log_entry),
+    .log_dropped(engine_log_dropped),
+    .log_dropped_total(engine_log_dropped_total),
     .snp_cur_enable(control[2]),
     .inbound_time(inbound_time),
     .thread_valid(thread_valid),
@@ -643,7 +647,26 @@ module mantelet_top
     .read_data(memory_read_data)
   );
 
-  // Merge the bank and checker log sources into the log's write port
+  // Keep the checker's entries by its allowance
+  logic                   checker_log_valid;
+  logic                   checker_log_ready;
+  log_entry_t             checker_log_entry;
+  engine_pkg::dropped_t   checker_dropped;
+
+  checker_allowance checker_log (
+    .clock(eng_clk),
+    .reset(eng_near_reset[ENG_LOG]),
+    .inbound_time(inbound_time[15:0]),
+    .entry_valid(cache_log_valid),
+    .entry_ready(cache_log_ready),
+    .entry(cache_log_entry),
+    .kept_valid(checker_log_valid),
+    .kept_ready(checker_log_ready),
+    .kept(checker_log_entry),
+    .dropped(checker_dropped)
+  );
+
+  // Merge the engine and checker log sources into the log's write port
   logic       log_valid;
   logic       log_ready;
   log_entry_t log_entry;
@@ -651,13 +674,23 @@ module mantelet_top
   stream_merge #(.WIDTH($bits(log_entry_t)), .SOURCES(2)) log_sources (
     .clock(eng_clk),
     .reset(eng_near_reset[ENG_LOG]),
-    .source_valid({cache_log_valid, engine_log_valid}),
-    .source_ready({cache_log_ready, engine_log_ready}),
-    .source_data({cache_log_entry, engine_log_entry}),
+    .source_valid({checker_log_valid, engine_log_valid}),
+    .source_ready({checker_log_ready, engine_log_ready}),
+    .source_data({checker_log_entry, engine_log_entry}),
     .merged_valid(log_valid),
     .merged_ready(log_ready),
     .merged_data(log_entry)
   );
+
+  // Add the checker's entry not kept to the engine's
+  logic [8:1][4:0] log_dropped;
+  logic [4:0]      log_dropped_total;
+
+  always_comb begin
+    for (int c = 1; c <= 8; c++)
+      log_dropped[c] = engine_log_dropped[c] + 5'(checker_dropped.valid && checker_dropped.class_code == 4'(c));
+    log_dropped_total = engine_log_dropped_total + 5'(checker_dropped.valid);
+  end
 
   // The trace arms itself at each clear and freezes at the next entry written
   logic log_clear;
@@ -678,6 +711,8 @@ module mantelet_top
     .log_valid(log_valid),
     .log_ready(log_ready),
     .log_entry(log_entry),
+    .dropped(log_dropped),
+    .dropped_total(log_dropped_total),
     .pop(log_pop),
     .pop_word(log_pop_word),
     .clear(log_clear),

@@ -32,6 +32,8 @@ module engine_tb;
   logic       log_valid;
   logic       log_ready = 1'b1;
   log_entry_t log_entry;
+  logic [8:1][4:0] log_dropped;
+  logic [4:0]      log_dropped_total;
   logic       snp_cur_enable = 1'b0;
   logic       engine_sweep = 1'b0;
   logic       sweeping;
@@ -88,6 +90,8 @@ module engine_tb;
     .log_valid           (log_valid),
     .log_ready           (log_ready),
     .log_entry           (log_entry),
+    .log_dropped         (log_dropped),
+    .log_dropped_total   (log_dropped_total),
     .snp_cur_enable      (snp_cur_enable),
     .inbound_time        (inbound_time),
     .thread_valid        (thread_valid),
@@ -191,6 +195,8 @@ module engine_tb;
   int unsigned    answer_cycles [$];
   int unsigned    accept_cycles [$];
   log_entry_t     logs [$];
+  int unsigned    dropped [1:8];
+  int unsigned    dropped_total;
   message_t       messages [$];
   int unsigned    response_credits;
   int unsigned    host_credits;
@@ -289,6 +295,9 @@ module engine_tb;
       end
       if (log_valid && log_ready)
         logs.push_back(log_entry);
+      for (int c = 1; c <= 8; c++)
+        dropped[c] <= dropped[c] + 32'(log_dropped[c]);
+      dropped_total <= dropped_total + 32'(log_dropped_total);
       if (message_valid && message_ready)
         messages.push_back(message);
       if (rsp_credit_free)
@@ -330,6 +339,7 @@ module engine_tb;
 
   answer_t     expected_answers [$];
   log_entry_t  expected_logs [$];
+  int unsigned expected_dropped [1:8];
   message_t    expected_messages [$];
   int unsigned test_errors;
   int unsigned passed;
@@ -378,21 +388,85 @@ module engine_tb;
     expected_answers.push_back('{opcode: opcode, line: line, stamp: 16'h8000 | 16'(index)});
   endfunction
 
+  // Keep rules of the log sources: the decoder keeps the first entry of each flit, and a bank at
+  // most a limit of entries while its highest index stays in one block of 1,024
+  typedef struct {
+    logic [31:0] highest;
+    int unsigned count;
+  } allowance_t;
+
+  allowance_t  message_allowance [BANKS];
+  allowance_t  timeout_allowance [BANKS];
+  logic [31:0] decoder_flit;
+  bit          decoder_flit_seen;
+
+  // Start the rules and the counts again, as a reset does
+  task automatic clear_allowances();
+    for (int b = 0; b < BANKS; b++) begin
+      message_allowance[b] = '{highest: '0, count: 0};
+      timeout_allowance[b] = '{highest: '0, count: 0};
+    end
+    decoder_flit_seen = 1'b0;
+    for (int c = 1; c <= 8; c++) begin
+      expected_dropped[c] = 0;
+      dropped[c] <= 0;
+    end
+    dropped_total <= 0;
+  endtask
+
+  function automatic bit allowance_keeps(ref allowance_t allowance, input logic [31:0] index, input int limit,
+                                         input bit update = 1'b1);
+    allowance_t next;
+    next = allowance;
+    if ($signed(index - next.highest) > 0) begin
+      if (index[31:10] != next.highest[31:10])
+        next.count = 0;
+      next.highest = index;
+    end
+    if (next.count >= limit)
+      return 1'b0;
+    next.count++;
+    if (update)
+      allowance = next;
+    return 1'b1;
+  endfunction
+
+  function automatic bit keeps(log_entry_t entry);
+    if (entry.thread == 4'd8 && (entry.opcode >= 4'd8 || entry.opcode == 4'd0)) begin
+      bit first;
+      first = !decoder_flit_seen || entry.index != decoder_flit;
+      decoder_flit_seen = 1'b1;
+      decoder_flit = entry.index;
+      return first;
+    end
+    if (entry.thread == 4'd8)
+      return allowance_keeps(message_allowance[entry.line[2:0]], entry.index, MESSAGE_LIMIT);
+    return allowance_keeps(timeout_allowance[entry.line[2:0]], entry.index, TIMEOUT_LIMIT);
+  endfunction
+
   function automatic void expect_log(logic [3:0] class_code, logic [3:0] thread, logic [3:0] opcode,
                                      state_word_t word_before, logic [15:0] line, logic [15:0] detail,
                                      int unsigned index);
-    expected_logs.push_back('{class_code: class_code, thread: thread, opcode: opcode, zero: 2'd0,
-                              state_before: word_before, line: line, detail: detail,
-                              index: thread == 4'd8 ? INDEX_BASE + index : index});
+    log_entry_t entry;
+    entry = '{class_code: class_code, thread: thread, opcode: opcode, zero: 2'd0, state_before: word_before,
+              line: line, detail: detail, index: thread == 4'd8 ? INDEX_BASE + index : index};
+    if (keeps(entry))
+      expected_logs.push_back(entry);
+    else
+      expected_dropped[class_code]++;
   endfunction
 
   function automatic void expect_message(logic [3:0] opcode, logic [7:0] tag, logic [15:0] line);
     expected_messages.push_back(slot(opcode, tag, line));
   endfunction
 
-  // Send a grant that opens no request, which logs the word without changing it
+  // Send a grant that opens no request, which logs the word without changing it. When the bank's
+  // allowance would not keep the entry, empty flits first carry the index into the next block.
   function automatic void probe(logic [15:0] line, state_word_t expected);
     int unsigned index;
+    if (!allowance_keeps(message_allowance[line[2:0]], INDEX_BASE + pushed, MESSAGE_LIMIT, 1'b0))
+      while (((INDEX_BASE + pushed) & 32'h3FF) != 0)
+        void'(send('0));
     index = send(slot(OP_GO, PROBE_TAG, line, ST_S));
     expect_log(V_STRAY_RESPONSE, 4'd8, OP_GO, expected, line, {8'd0, PROBE_TAG}, index);
   endfunction
@@ -465,6 +539,19 @@ module engine_tb;
     end
   endfunction
 
+  // Every entry not kept must be counted by its class
+  function automatic void compare_dropped();
+    int unsigned total;
+    total = 0;
+    for (int c = 1; c <= 8; c++) begin
+      total += expected_dropped[c];
+      if (dropped[c] != expected_dropped[c])
+        fail($sformatf("%0d entries of class %0d not kept, expected %0d", dropped[c], c, expected_dropped[c]));
+    end
+    if (dropped_total != total)
+      fail($sformatf("%0d entries not kept in all, expected %0d", dropped_total, total));
+  endfunction
+
   function automatic void compare_messages();
     if (messages.size() != expected_messages.size())
       fail($sformatf("%0d messages sent, expected %0d", messages.size(), expected_messages.size()));
@@ -512,6 +599,7 @@ module engine_tb;
     expected_answers.delete();
     expected_logs.delete();
     expected_messages.delete();
+    clear_allowances();
     accepted         = 0;
     pushed           = 0;
     flit_stalls      = 0;
@@ -554,6 +642,7 @@ module engine_tb;
     settle();
     compare_answers();
     compare_logs();
+    compare_dropped();
     compare_messages();
     if (sweep_accepts != 0)
       fail($sformatf("%0d flits taken while the engine was sweeping", sweep_accepts));
@@ -674,6 +763,7 @@ module engine_tb;
     expected_answers.delete();
     expected_logs.delete();
     expected_messages.delete();
+    clear_allowances();
     accepted = 0;
     pushed   = left;
     settle();
@@ -1092,8 +1182,8 @@ module engine_tb;
     end_test();
   endtask
 
-  // Hold the log stream while snoops of one line log class 1, so that the bank runs out of log
-  // room and its snoops wait for it
+  // Hold the log stream while snoops of one line log class 1. The bank keeps only its allowance
+  // of entries and counts the rest, so every snoop is answered while the log waits.
   task automatic test_log_stall();
     int unsigned index;
     begin_test("snoops that log while the log stream is held");
@@ -1109,8 +1199,9 @@ module engine_tb;
                  index);
     end
     repeat (200) @(posedge clock);
-    if (answers.size() > 24)
-      fail($sformatf("%0d answers left while the log stream was held", answers.size()));
+    if (answers.size() != expected_answers.size())
+      fail($sformatf("%0d of %0d answers left while the log stream was held", answers.size(),
+                     expected_answers.size()));
     log_ready <= 1'b1;
     settle();
     probe(16'h0C05, word(DEV_I, HOST_A, 1'b0, 1'b0, 1));

@@ -113,7 +113,7 @@ module register_system
 
   violation_log log (
     .eng_clk(eng_clk), .card_reset(card_reset_eng),
-    .log_valid(log_valid), .log_ready(log_ready), .log_entry(log_entry),
+    .log_valid(log_valid), .log_ready(log_ready), .log_entry(log_entry), .dropped('0), .dropped_total('0),
     .pop(log_pop), .pop_word(log_pop_word), .clear(log_clear),
     .entry_count(log_entry_count), .lost_count(log_lost_count), .class_count(class_count));
 
