@@ -265,20 +265,20 @@ flit. Neither that rule nor a wider removal is in the specification.
 Log entries ahead of a snoop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The violation log takes an entry every fourth ``eng_clk`` cycle (22.5
-million a second). The decoder logs reserved opcodes and stray chunks
-itself, and it closes its flit port while more than ten of its own entries
-wait. A bank likewise picks no snoop while its log output has fewer than
-three free entries. Every snoop behind a closed port waits in the
-receive-to-engine FIFO, which the table above does not allow for. The
-bound therefore holds only while violations arrive more slowly than the
-log takes them.
+No log source waits for the log, so a log entry never delays a snoop. The
+decoder's flit port and a bank's pass depend on no log room, and every source
+drops the entries that its keep rule refuses (specification, Log and trace).
+The sections Log rate and Log latency below show that the kept entries never
+fill a queue.
 
 ``latency_log_burst`` (full suite, seed 1, snoops at one a flit) sends runs
 of reserved opcodes, two a flit, and gives the worst clean snoop after each
-run:
+run. Before, the log took an entry every fourth ``eng_clk`` cycle and the
+decoder closed its flit port while more than ten of its entries waited. After,
+the log takes an entry every cycle and the decoder keeps the first entry of
+each flit (log-rate run record).
 
-.. list-table:: Clean snoops after a run of reserved opcodes, tree of commit ``e6a088e``
+.. list-table:: Clean snoops after a run of reserved opcodes, worst (ns)
    :header-rows: 1
 
    * - Reserved opcodes
@@ -288,25 +288,86 @@ run:
      - 16
      - 24
      - 32
-   * - Worst clean snoop (ns)
+   * - Before (tree of commit ``dda825d``)
      - 381.4
      - 394.1
      - 419.8
      - 432.4
      - 391.2
      - 483.9
+   * - After
+     - 368.1
+     - 367.4
+     - 366.5
+     - 365.7
+     - 364.7
+     - 364.0
 
-From 24 on the receive FIFO also filled and the receiver refused flits, so
-the snoops around the refusal were marked, and they measured up to 964.0 ns
-with the replay time removed. The whole excess lies between the pins and the flit port (up to
-262.8 ns there, against 159 ns in the clean runs). A ``latency_faults`` run
-with 110 injections of every class armed at once gave 52 clean snoops over
-the bound, up to 511.9 ns, with the port held 14 cycles for the decoder's log
-FIFO. With the injections armed evenly over 5 ms, as the injection run
-through the pins arms them, the worst clean snoop was 389.3 ns on seed 3 and
-387.4 ns on seed 2. A log that takes an entry every cycle would cover a
-stray line and short runs, but two reserved opcodes a flit still exceed one
-entry a cycle.
+Before, from 24 on the receive FIFO also filled and the receiver refused
+flits, so the snoops around the refusal were marked, and they measured up to
+964.0 ns with the replay time removed. After, no snoop of the run was marked.
+
+Log rate
+~~~~~~~~
+
+The log takes one entry every ``eng_clk`` cycle, 90 million a second or 1.2
+entries a flit time. A flit carries two message slots, so violations can
+arrive at 150 million a second, and the sources must keep fewer than the log
+takes. The keep rules of the specification bound each source by the index
+that its entries carry, and both the flit index and ``TIME`` advance by at most
+one a flit time in the long run. The receive FIFO can hand over up to 32
+flits faster than they arrive, so the flit index can run up to 32 ahead of
+real time for a while.
+
+.. list-table:: Kept entries, worst case
+   :header-rows: 1
+   :widths: 30 22 24 24
+
+   * - Source
+     - Burst
+     - Rate, entries a flit
+     - Basis
+   * - decoder
+     - 1 a flit
+     - 1
+     - derived
+   * - 8 banks, messages
+     - 8 each, 4 on each side of a block edge
+     - 8 x 4 / 1,024 = 0.031
+     - derived
+   * - 8 banks, time-outs
+     - 4 each
+     - 8 x 2 / 1,024 = 0.016
+     - derived
+   * - pattern checker
+     - 8, one each four cycles at most
+     - 4 / 1,024 = 0.004
+     - derived
+   * - Total
+     - 104 besides the decoder
+     - 1.051, 0.876 an engine cycle
+     - against 1 an engine cycle
+
+The kept entries therefore take 87.6% of the log's rate in the worst
+sustained case, and the bursts drain in the rest.
+
+The paths to the log are sized from these figures. Each bank keeps a pass's
+entries in a queue of 16 pairs, and the banks' entries go through a round
+robin ahead of the decoder's, so a bank is served at least once every ten
+cycles while it has entries waiting (eight banks, and one cycle in four for
+the checker at the log's write port). A bank's queue then holds at most its
+burst of 12 and the one or two entries that arrive while it waits, 14 of 16.
+The decoder's queue takes what waits while the banks and the checker go first.
+In t cycles it gains at most the smaller of t and 32 + t / 1.2 entries and
+loses all cycles but those of the other sources, at most 104 + 0.042 t. The
+difference is largest at t = 192, where the receive FIFO's early flits are
+used up, and there it is 112 entries. The queue holds 128 in distributed RAM,
+and it stops the simulation if it ever overflows. The bound of 112 needs every
+bank to meet a block edge at once beside time-outs of every bank. A decoder
+entry then waits about 112 cycles (84 flit times) and a bank entry at most
+the 104 ahead of it, well inside the log latency below. The checker's entries are taken at
+once by its rule, and a kept one waits at most a cycle for the log's merge,
+while its next result comes four cycles later at the earliest.
 
 Rates
 -----

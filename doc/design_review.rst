@@ -844,11 +844,20 @@ Findings
        flit port closes and the clean snoops behind the burst wait in the
        receive FIFO, a wait that the snoop latency budget has no term for.
      - serious
-     - Proposed: a log that takes an entry every cycle, or a violation rate
-       in the specification under which the 400 ns holds. Listed in the
-       known issues.
-     - ``latency_log_burst`` in the full suite, a listed miss: 12 reserved
-       opcodes in six flits give 419.8 ns, 32 give 483.9 ns.
+     - The log takes a whole entry every cycle, and no source waits for it.
+       Each source keeps its entries by a rule on the indexes that they
+       carry: the decoder the first of each flit, each bank four message
+       entries and two time-outs in each block of 1,024, the checker four,
+       and every entry not kept counts in its class counter and in
+       ``LOG_LOST``. The kept entries take at most 87.6% of the log's rate
+       (Mantelet budgets, log rate). In the specification, and followed by
+       the bit-exact model.
+     - ``latency_log_burst`` (full suite) passes: 364.0 to 368.1 ns after 4
+       to 32 reserved opcodes, against 419.8 and 483.9 ns after 12 and 32
+       before. Two probes of 2,000 flits with a violation in every slot and
+       a snoop in every flit: worst clean snoop 368.1 ns, ``VIOLATIONS[8]``
+       4,000 of 4,000; ``make engine-test`` (held log stream, entries not
+       kept by class); ``make tb-short``; ran (log-rate run record).
    * - DR-70
      - After a retrain the bridge replays the waiting snoops at one a flit.
        While a chunk or message waits, the composer's turns hold answers at

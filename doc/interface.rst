@@ -265,7 +265,8 @@ one that acts once and reads as zero, RP a read that pops.
      - ``VIOLATIONS[c]``
      - RO
      - eng
-     - count of class ``c`` (1 to 8)
+     - count of class ``c`` (1 to 8), every violation whether its entry was
+       kept or not
    * - 0x0040
      - ``LOG_COUNT``
      - RO
@@ -276,7 +277,8 @@ one that acts once and reads as zero, RP a read that pops.
      - ``LOG_LOST``
      - RO
      - eng
-     - entries discarded because the log was full
+     - entries that their sources did not keep (specification, Log and
+       trace) and entries discarded because the log was full
    * - 0x0042
      - ``LOG_POP``
      - RP
@@ -453,8 +455,9 @@ outcomes below follow from the specification.
        the snoop and precedes every access whose pass came after it. Owed
        reads go ahead of accesses to other sets.
    * - Two log sources in one cycle
-     - The order is free, and each source keeps its own order. An entry
-       that arrives while the log is full is counted in ``LOG_LOST`` and
+     - The order is free, and each source keeps its own order. Which
+       entries a source keeps does not depend on the order. An entry that
+       arrives while the log is full is counted in ``LOG_LOST`` and
        discarded, and its class counter still increments.
    * - Both SDRAM controllers on the shared command bus in one cycle
      - The order is free. One activate waits a cycle, and column commands

@@ -1149,14 +1149,17 @@ any snoop, so classes 1 and 3 are checked for it first.
 
 Returned lines are those of ``MEM_WR`` and those that a thread reads. The
 classes are counted separately, and every violation also increments its
-class counter, even when the log is full.
+class counter, even when its source does not keep the entry or the log is
+full.
 
 Log and trace
 ~~~~~~~~~~~~~
 
-The log holds 256 entries of three 32-bit words. It is read by popping from
-the register bus, and an entry that arrives while the log is full is counted
-in ``LOG_LOST`` and discarded.
+The log holds 256 entries of three 32-bit words and takes one whole entry in
+every ``eng_clk`` cycle. It is read by popping from the register bus, and an
+entry that arrives while the log is full is counted in ``LOG_LOST`` and
+discarded. A clear empties the log of every entry that has arrived, including
+one that arrives in the cycle of the clear.
 
 .. list-table:: Log entry
    :header-rows: 1
@@ -1200,6 +1203,54 @@ port. Where
 two sources log in the same cycle, the order between them is free, and the
 bit-exact model accepts any order that keeps each source's own order.
 
+Each source decides by the rules below which of its entries it keeps, in its
+own order: the decoder in flit order and slot 0 before slot 1, a bank in the
+order of its passes with a grant's entry before that of the snoop it travels
+with, and the checker in the order of its results. An entry that its source
+does not keep never reaches the log. It still counts in its class counter,
+and it counts in ``LOG_LOST``. No source ever waits for the log, so no rate of
+violations delays a pass, a snoop or the flit port.
+
+.. list-table:: Keep rules
+   :header-rows: 1
+
+   * - Source
+     - Entries
+     - Index
+     - Kept
+   * - decoder
+     - reserved opcodes and stray chunks
+     - flit index
+     - the first entry of each flit, so of two reserved opcodes in one flit
+       only that of slot 0
+   * - each bank
+     - entries of host messages (thread 8)
+     - flit index
+     - at most 4 for each block of the bank's highest index
+   * - each bank
+     - time-outs (threads 0 to 7)
+     - ``TIME`` at the pass
+     - at most 2 for each block of the bank's highest ``TIME``
+   * - pattern checker
+     - thread reads
+     - ``TIME`` at the read's pass
+     - at most 4 for each block of the checker's highest ``TIME``
+
+A limited source holds a highest index H and a count K, both zero after a
+card reset. For each of its entries, with index t, it does the following. When
+t is later than H, which means that t − H modulo 2^32 lies between 1 and
+2^31 − 1, K is set to zero if t and H lie in different blocks (a block is the
+index divided by 1,024, rounded down), and H becomes t. The entry is then kept
+if K is below the limit, and a kept entry adds one to K. An entry older than H
+is decided by the K of H's block. The rules use only the indexes that the
+entries carry, so the bit-exact model applies them itself. An engine reset
+changes neither H nor K. Inside the engine, H is held in the low 12 bits of
+the index (16 bits in the checker's rule), and a source that has had no entry
+while its reference moved 1,792 past H (16,384 for the checker) moves H up to
+that distance and clears K. This gives the same result as the full count
+while every entry reaches its rule less than 768 indexes after its reference
+(15,360 for the checker), which the simulation checks.
+
 Each link direction has a trace of its last 1,024 flits. An entry is the
 128-bit flit and 16 bits of status (bit 15 accepted, bit 14 CRC good, bits
 13:0 the low bits of the flit index). The receive trace records every flit
@@ -1218,7 +1269,7 @@ lines of other banks or of host writes at the same SDRAM, can make it later
 
 Inside the engine, the queues, the bank passes and the log collector carry
 only bits 11:0 of a flit index or of ``TIME``. The engine rebuilds word 2 of
-each entry once, after the log collector. It takes the high bits from the
+each kept entry once, after the log collector. It takes the high bits from the
 index of the newest flit that the decoder has taken (thread 8) or from
 ``TIME`` (threads 0 to 7), and subtracts one from them when the entry's low
 bits are above the reference's. The rebuild is exact while an entry is less

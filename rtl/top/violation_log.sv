@@ -55,9 +55,8 @@ module violation_log
       read_entry  <= '0;
       read_index  <= '0;
     end else begin
-      stored <= write_enable && !clear;
-      if (write_enable)
-        write_entry <= write_entry + 8'd1;
+      stored      <= write_enable && !clear;
+      write_entry <= write_entry + {7'd0, write_enable};
 
       // Count the entries that their sources did not keep, and those that found the log full
       lost_count <= lost_count + {27'd0, dropped_total} + {31'd0, accept && full};

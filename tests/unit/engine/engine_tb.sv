@@ -692,6 +692,7 @@ module engine_tb;
     reset <= 1'b1;
     repeat (4) @(posedge clock);
     clear_sweep_counts();
+    clear_allowances();
     reset <= 1'b0;
     start = cycle;
     // Offer an operation on the last line swept, to be taken in the first cycle after the sweep
@@ -1206,6 +1207,34 @@ module engine_tb;
     settle();
     probe(16'h0C05, word(DEV_I, HOST_A, 1'b0, 1'b0, 1));
     settle();
+    end_test();
+  endtask
+
+  // Bring a bank's allowance to one entry short of its limit in a new block, then send a stray
+  // grant with a snoop of the same line in one flit. The pass joins them, keeps the grant's entry
+  // and counts the snoop's as not kept.
+  task automatic test_joined_allowance();
+    int unsigned index;
+    begin_test("allowance across a pass that logs its grant and its snoop");
+    make_modified(16'h0C05, 8'h44);
+    index = send(slot(OP_SNP_INV, 8'd0, 16'h0C05));
+    expect_answer(OP_RSP_I_FWD_M, 16'h0C05, index);
+    settle(20);
+    while (((INDEX_BASE + pushed) & 32'h3FF) != 0)
+      void'(send('0));
+    for (int i = 0; i < MESSAGE_LIMIT - 1; i++) begin
+      index = send(slot(OP_GO, PROBE_TAG, 16'h0D05 + 16'(8 * i), ST_S));
+      expect_log(V_STRAY_RESPONSE, 4'd8, OP_GO, RESET_WORD, 16'h0D05 + 16'(8 * i), {8'd0, PROBE_TAG}, index);
+    end
+    settle(20);
+    index = send(slot(OP_GO, PROBE_TAG, 16'h0C05, ST_S), slot(OP_SNP_INV, 8'd0, 16'h0C05));
+    expect_log(V_STRAY_RESPONSE, 4'd8, OP_GO, word(DEV_I, HOST_A, 1'b0, 1'b0, 1), 16'h0C05, {8'd0, PROBE_TAG},
+               index);
+    expect_answer(OP_RSP_I, 16'h0C05, index);
+    expect_log(V_SNOOP_STATE, 4'd8, OP_SNP_INV, word(DEV_I, HOST_A, 1'b0, 1'b0, 1), 16'h0C05, 16'd0, index);
+    settle(20);
+    if (expected_dropped[V_SNOOP_STATE] != 1)
+      fail("the rule model did not leave the snoop's entry out");
     end_test();
   endtask
 
@@ -1856,6 +1885,7 @@ module engine_tb;
     test_snoop_rate(1'b0);
     test_snoop_rate(1'b1);
     test_log_stall();
+    test_joined_allowance();
     test_grant_order();
     test_stray_responses();
     test_class_two_three();
