@@ -27,7 +27,7 @@ UNITS = [
     ("Device cache, front end and arrays", ["mantelet_top.cache"], 4000, 34, 1),
     ("SDRAM controllers", ["mantelet_top.memory"], 3200, 8, 1),
     ("Traces", ["mantelet_top.traces"], None, None, 1),
-    ("Violation log", ["mantelet_top.log"], None, None, 1),
+    ("Violation log", ["mantelet_top.log", "mantelet_top.checker_log"], None, None, 1),
     ("Register bus, USB, clocks, resets", ["mantelet_top"], 1600, 2, 1),
 ]
 

@@ -95,9 +95,9 @@ void AgentModel::card_reset()
     log_kept_.clear();
     log_lost_ = 0;
     class_count_.fill(0);
-    message_allowance_.fill(Allowance());
-    timeout_allowance_.fill(Allowance());
-    checker_allowance_ = Allowance();
+    message_allowance_.fill(Allowance(MESSAGE_BURST, MESSAGE_RATE));
+    timeout_allowance_.fill(Allowance(TIMEOUT_BURST, TIMEOUT_RATE));
+    checker_allowance_ = Allowance(CHECKER_BURST, CHECKER_RATE);
     decoder_flit_seen_ = false;
 }
 
@@ -314,15 +314,17 @@ unsigned AgentModel::source_of(const LogEntry& entry)
 }
 
 // Keep rules of the log sources (specification, Log and trace)
-bool AgentModel::Allowance::keep(uint32_t index, unsigned limit)
+bool AgentModel::Allowance::keep(uint32_t index)
 {
     // Indexes wrap at 32 bits, so a later index is one up to 2^31 ahead
-    if ((int32_t)(index - highest) > 0) {
-        if (index / LOG_BLOCK != highest / LOG_BLOCK) count = 0;
+    int64_t full = int64_t(burst - 1) * rate;
+    int32_t ahead = (int32_t)(index - highest);
+    if (ahead > 0) {
+        allowance = std::min(allowance + ahead, full);
         highest = index;
     }
-    if (count >= limit) return false;
-    count++;
+    if (allowance < 0) return false;
+    allowance -= rate;
     return true;
 }
 
@@ -335,9 +337,9 @@ bool AgentModel::keep_entry(unsigned source, const LogEntry& entry)
         decoder_flit_ = entry.index;
         return first;
     }
-    if (source == CHECKER_SOURCE) return checker_allowance_.keep(entry.index, CHECKER_LIMIT);
-    if (entry.thread == WRITER_HOST) return message_allowance_[source].keep(entry.index, MESSAGE_LIMIT);
-    return timeout_allowance_[source].keep(entry.index, TIMEOUT_LIMIT);
+    if (source == CHECKER_SOURCE) return checker_allowance_.keep(entry.index);
+    if (entry.thread == WRITER_HOST) return message_allowance_[source].keep(entry.index);
+    return timeout_allowance_[source].keep(entry.index);
 }
 
 // Predictions

@@ -204,11 +204,15 @@ private:
         uint16_t line = 0;
     };
 
-    // Keep rule of a log source: at most `limit` entries while its highest index stays in one block
+    // Keep rule of a log source: a burst of entries, then one for every `rate` indexes
     struct Allowance {
+        unsigned burst = 1, rate = 1;
         uint32_t highest = 0;
-        unsigned count = 0;
-        bool keep(uint32_t index, unsigned limit);
+        int64_t allowance = 0;
+        Allowance() = default;
+        Allowance(unsigned burst_, unsigned rate_)
+            : burst(burst_), rate(rate_), allowance(int64_t(burst_ - 1) * rate_) {}
+        bool keep(uint32_t index);
     };
 
     struct Tag {

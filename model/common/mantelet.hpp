@@ -74,11 +74,10 @@ constexpr unsigned REQ_CREDITS = 8;
 constexpr unsigned DEV_REQ_CREDITS = 16;
 constexpr unsigned TIMEOUT_FLITS = 4096;
 constexpr unsigned LOG_DEPTH = 256;
-// Log allowances: entries kept in each block of LOG_BLOCK flit indexes or TIME counts
-constexpr unsigned LOG_BLOCK = 1024;
-constexpr unsigned MESSAGE_LIMIT = 4;
-constexpr unsigned TIMEOUT_LIMIT = 2;
-constexpr unsigned CHECKER_LIMIT = 4;
+// Log allowances: entries that a source can keep in a row, and the indexes that give back one
+constexpr unsigned MESSAGE_BURST = 8, MESSAGE_RATE = 128;
+constexpr unsigned TIMEOUT_BURST = 2, TIMEOUT_RATE = 512;
+constexpr unsigned CHECKER_BURST = 4, CHECKER_RATE = 256;
 constexpr unsigned TRACKER_SLOTS = 32;
 constexpr unsigned THREADS = 8;
 constexpr unsigned BANKS = 8;

@@ -15,10 +15,12 @@ package engine_pkg;
   localparam int OUTPUT_DEPTH      = 16;
   localparam int DECODER_LOG_DEPTH = 128;
 
-  // Log allowances: the entries that a source keeps in each block of 1,024 flit indexes or TIME
-  // counts (Mantelet budgets, log rate)
-  localparam int MESSAGE_LIMIT = 4;
-  localparam int TIMEOUT_LIMIT = 2;
+  // Log allowances: the entries that a source can keep in a row, and the flit indexes or TIME
+  // counts that give back one (Mantelet budgets, log rate)
+  localparam int MESSAGE_BURST = 8;
+  localparam int MESSAGE_RATE  = 128;
+  localparam int TIMEOUT_BURST = 2;
+  localparam int TIMEOUT_RATE  = 512;
 
   // The engine carries the low bits of each flit index and pass time, and rebuilds the full value
   // before the log. An entry reaches the log at most 512 flit times after its flit, well inside the

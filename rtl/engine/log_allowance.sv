@@ -1,10 +1,10 @@
 // Log entry allowance
 
 module log_allowance #(
-  parameter int WIDTH      = 12,
-  parameter int BLOCK_BITS = 10,
-  parameter int LIMIT      = 4,
-  parameter int CLAMP      = 1792
+  parameter int WIDTH = 12,
+  parameter int BURST = 8,
+  parameter int RATE  = 128,
+  parameter int CLAMP = 1792
 ) (
   input  logic                  clock,
   input  logic                  reset,
@@ -15,50 +15,62 @@ module log_allowance #(
   output logic [1:0]            keep
 );
 
-  // The rule counts kept entries in the block of the highest index seen. The indexes are the low
-  // bits of a count, so an idle source lets its highest index follow the reference once it is
-  // CLAMP behind. Every later entry then lies at least a block above the true highest index, as
-  // the age check below requires, so the result is the same as with the full count.
-  localparam int COUNT_BITS = $clog2(LIMIT + 1);
+  // The allowance grows with the highest index seen, up to FULL, and each kept entry takes RATE.
+  // The indexes are the low bits of a count, so an idle source lets its highest index follow the
+  // reference once it is CLAMP behind and fills its allowance. Every later entry then lies at
+  // least FULL + RATE above the true highest index, as the age check below requires, so the result
+  // is the same as with the full count.
+  localparam int FULL = (BURST - 1) * RATE;
+  localparam int STEP = FULL + RATE;
+  localparam int ALLOWANCE_BITS = $clog2(STEP) + 2;
 
-  logic [WIDTH-1:0]      highest;
-  logic [COUNT_BITS-1:0] count;
+  typedef logic signed [ALLOWANCE_BITS-1:0] allowance_t;
+
+  logic [WIDTH-1:0] highest;
+  allowance_t       allowance;
 
   // Compare both entries with the highest index, the second also with the first
   logic [WIDTH-1:0] first_ahead;
   logic [WIDTH-1:0] second_ahead_of_highest;
   logic [WIDTH-1:0] second_ahead_of_first;
+  logic [WIDTH-1:0] second_ahead;
   logic             first_advances;
   logic             second_advances;
-  logic             first_new_block;
-  logic             second_new_block;
 
   assign first_ahead             = index[0] - highest;
   assign second_ahead_of_highest = index[1] - highest;
   assign second_ahead_of_first   = index[1] - index[0];
 
   assign first_advances  = request[0] && first_ahead != '0 && !first_ahead[WIDTH-1];
-  assign first_new_block = first_advances && index[0][WIDTH-1:BLOCK_BITS] != highest[WIDTH-1:BLOCK_BITS];
+  assign second_ahead    = first_advances ? second_ahead_of_first : second_ahead_of_highest;
+  assign second_advances = request[1] && second_ahead != '0 && !second_ahead[WIDTH-1];
 
-  always_comb
-    if (first_advances) begin
-      second_advances  = request[1] && second_ahead_of_first != '0 && !second_ahead_of_first[WIDTH-1];
-      second_new_block = second_advances && index[1][WIDTH-1:BLOCK_BITS] != index[0][WIDTH-1:BLOCK_BITS];
-    end else begin
-      second_advances  = request[1] && second_ahead_of_highest != '0 && !second_ahead_of_highest[WIDTH-1];
-      second_new_block = second_advances && index[1][WIDTH-1:BLOCK_BITS] != highest[WIDTH-1:BLOCK_BITS];
-    end
+  // Limit each advance to what fills the allowance from empty
+  function automatic allowance_t growth(logic advances, logic [WIDTH-1:0] ahead);
+    if (!advances)
+      return '0;
+    if (ahead >= WIDTH'(STEP))
+      return allowance_t'(STEP);
+    return allowance_t'(ahead);
+  endfunction
 
-  // Decide the first entry, then the second with the count that the first left
-  logic [COUNT_BITS-1:0] first_count;
-  logic [COUNT_BITS-1:0] second_count;
-  logic                  first_keep;
-  logic                  second_keep;
+  function automatic allowance_t filled(allowance_t value);
+    return value > allowance_t'(FULL) ? allowance_t'(FULL) : value;
+  endfunction
 
-  assign first_count  = first_new_block ? '0 : count;
-  assign first_keep   = request[0] && first_count < COUNT_BITS'(LIMIT);
-  assign second_count = second_new_block ? '0 : first_count + COUNT_BITS'(first_keep);
-  assign second_keep  = request[1] && second_count < COUNT_BITS'(LIMIT);
+  // Decide the first entry, then the second with the allowance that the first left
+  allowance_t first_allowance;
+  allowance_t second_allowance;
+  allowance_t left_allowance;
+  logic       first_keep;
+  logic       second_keep;
+
+  assign first_allowance  = filled(allowance + growth(first_advances, first_ahead));
+  assign first_keep       = request[0] && !first_allowance[ALLOWANCE_BITS-1];
+  assign second_allowance = filled(first_allowance - (first_keep ? allowance_t'(RATE) : '0) +
+                                   growth(second_advances, second_ahead));
+  assign second_keep      = request[1] && !second_allowance[ALLOWANCE_BITS-1];
+  assign left_allowance   = second_allowance - (second_keep ? allowance_t'(RATE) : '0);
 
   // Follow the reference while idle
   logic [WIDTH-1:0] behind;
@@ -69,26 +81,26 @@ module log_allowance #(
 
   always_ff @(posedge clock)
     if (reset) begin
-      highest <= '0;
-      count   <= '0;
-      keep    <= '0;
+      highest   <= '0;
+      allowance <= allowance_t'(FULL);
+      keep      <= '0;
     end else begin
       keep <= {second_keep, first_keep};
       if (stale) begin
-        highest <= reference - WIDTH'(CLAMP);
-        count   <= '0;
+        highest   <= reference - WIDTH'(CLAMP);
+        allowance <= allowance_t'(FULL);
       end else begin
         if (second_advances)
           highest <= index[1];
         else if (first_advances)
           highest <= index[0];
-        count <= second_count + COUNT_BITS'(second_keep);
+        allowance <= left_allowance;
       end
     end
 
 `ifndef SYNTHESIS
   // Stop on an entry older than the clamp allows, which would break the match with the full count
-  localparam int AGE_LIMIT = CLAMP - (1 << BLOCK_BITS);
+  localparam int AGE_LIMIT = CLAMP - STEP;
 
   always_ff @(posedge clock)
     if (!reset)

@@ -1326,9 +1326,9 @@ module state_bank
 
   assign answer_pop = answer_valid && answer_ready;
 
-  // Decide which log entries to keep. Message entries and time-outs have an allowance each,
-  // which keeps at most LIMIT entries in each block of 1,024 flit indexes or TIME counts. The
-  // decision is registered, so the pair waits a cycle in stage L.
+  // Decide which log entries to keep. Message entries and time-outs have an allowance each, which
+  // keeps a burst of entries and then one for every RATE flit indexes or TIME counts. The decision
+  // is registered, so the pair waits a cycle in stage L.
   logic [1:0] message_request;
   logic       timeout_request;
   logic [1:0] message_keep;
@@ -1346,7 +1346,7 @@ module state_bank
   always_ff @(posedge clock)
     flit_near <= flit_reference;
 
-  log_allowance #(.WIDTH(INDEX_BITS), .LIMIT(MESSAGE_LIMIT)) message_allowance (
+  log_allowance #(.WIDTH(INDEX_BITS), .BURST(MESSAGE_BURST), .RATE(MESSAGE_RATE)) message_allowance (
     .clock     (clock),
     .reset     (reset),
     .reference (flit_near),
@@ -1355,7 +1355,7 @@ module state_bank
     .keep      (message_keep)
   );
 
-  log_allowance #(.WIDTH(INDEX_BITS), .LIMIT(TIMEOUT_LIMIT)) timeout_allowance (
+  log_allowance #(.WIDTH(INDEX_BITS), .BURST(TIMEOUT_BURST), .RATE(TIMEOUT_RATE)) timeout_allowance (
     .clock     (clock),
     .reset     (reset),
     .reference (inbound_time[INDEX_BITS-1:0]),

@@ -18,8 +18,6 @@ module checker_allowance
   output dropped_t    dropped
 );
 
-  localparam int LIMIT = 4;
-
   // Take every entry at once, so that the checker never waits for the log
   logic       take;
   logic       held_valid;
@@ -41,7 +39,7 @@ module checker_allowance
   end
 
   // Thread read entries can wait long for their lines, so the allowance counts in 16 bits of TIME
-  log_allowance #(.WIDTH(16), .LIMIT(LIMIT), .CLAMP(16384)) allowance (
+  log_allowance #(.WIDTH(16), .BURST(4), .RATE(256), .CLAMP(16384)) allowance (
     .clock     (clock),
     .reset     (reset),
     .reference (inbound_time),

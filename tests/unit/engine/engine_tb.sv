@@ -388,11 +388,11 @@ module engine_tb;
     expected_answers.push_back('{opcode: opcode, line: line, stamp: 16'h8000 | 16'(index)});
   endfunction
 
-  // Keep rules of the log sources: the decoder keeps the first entry of each flit, and a bank at
-  // most a limit of entries while its highest index stays in one block of 1,024
+  // Keep rules of the log sources: the decoder keeps the first entry of each flit, and a bank a
+  // burst of entries and then one for every RATE flit indexes or TIME counts
   typedef struct {
     logic [31:0] highest;
-    int unsigned count;
+    int          allowance;
   } allowance_t;
 
   allowance_t  message_allowance [BANKS];
@@ -403,8 +403,8 @@ module engine_tb;
   // Start the rules and the counts again, as a reset does
   task automatic clear_allowances();
     for (int b = 0; b < BANKS; b++) begin
-      message_allowance[b] = '{highest: '0, count: 0};
-      timeout_allowance[b] = '{highest: '0, count: 0};
+      message_allowance[b] = '{highest: '0, allowance: (MESSAGE_BURST - 1) * MESSAGE_RATE};
+      timeout_allowance[b] = '{highest: '0, allowance: (TIMEOUT_BURST - 1) * TIMEOUT_RATE};
     end
     decoder_flit_seen = 1'b0;
     for (int c = 1; c <= 8; c++) begin
@@ -414,18 +414,28 @@ module engine_tb;
     dropped_total <= 0;
   endtask
 
-  function automatic bit allowance_keeps(ref allowance_t allowance, input logic [31:0] index, input int limit,
-                                         input bit update = 1'b1);
+  // Grow an allowance by the advance of the highest index
+  function automatic allowance_t grown(allowance_t allowance, logic [31:0] index, int burst, int rate);
     allowance_t next;
+    int         full;
     next = allowance;
+    full = (burst - 1) * rate;
     if ($signed(index - next.highest) > 0) begin
-      if (index[31:10] != next.highest[31:10])
-        next.count = 0;
+      next.allowance = index - next.highest >= 32'(full + rate) ? full
+                     : next.allowance + int'(index - next.highest) > full ? full
+                     : next.allowance + int'(index - next.highest);
       next.highest = index;
     end
-    if (next.count >= limit)
+    return next;
+  endfunction
+
+  function automatic bit allowance_keeps(ref allowance_t allowance, input logic [31:0] index, input int burst,
+                                         input int rate, input bit update = 1'b1);
+    allowance_t next;
+    next = grown(allowance, index, burst, rate);
+    if (next.allowance < 0)
       return 1'b0;
-    next.count++;
+    next.allowance -= rate;
     if (update)
       allowance = next;
     return 1'b1;
@@ -440,8 +450,8 @@ module engine_tb;
       return first;
     end
     if (entry.thread == 4'd8)
-      return allowance_keeps(message_allowance[entry.line[2:0]], entry.index, MESSAGE_LIMIT);
-    return allowance_keeps(timeout_allowance[entry.line[2:0]], entry.index, TIMEOUT_LIMIT);
+      return allowance_keeps(message_allowance[entry.line[2:0]], entry.index, MESSAGE_BURST, MESSAGE_RATE);
+    return allowance_keeps(timeout_allowance[entry.line[2:0]], entry.index, TIMEOUT_BURST, TIMEOUT_RATE);
   endfunction
 
   function automatic void expect_log(logic [3:0] class_code, logic [3:0] thread, logic [3:0] opcode,
@@ -461,12 +471,11 @@ module engine_tb;
   endfunction
 
   // Send a grant that opens no request, which logs the word without changing it. When the bank's
-  // allowance would not keep the entry, empty flits first carry the index into the next block.
+  // allowance would not keep the entry, empty flits first carry the index on until it would.
   function automatic void probe(logic [15:0] line, state_word_t expected);
     int unsigned index;
-    if (!allowance_keeps(message_allowance[line[2:0]], INDEX_BASE + pushed, MESSAGE_LIMIT, 1'b0))
-      while (((INDEX_BASE + pushed) & 32'h3FF) != 0)
-        void'(send('0));
+    while (!allowance_keeps(message_allowance[line[2:0]], INDEX_BASE + pushed, MESSAGE_BURST, MESSAGE_RATE, 1'b0))
+      void'(send('0));
     index = send(slot(OP_GO, PROBE_TAG, line, ST_S));
     expect_log(V_STRAY_RESPONSE, 4'd8, OP_GO, expected, line, {8'd0, PROBE_TAG}, index);
   endfunction
@@ -1210,9 +1219,9 @@ module engine_tb;
     end_test();
   endtask
 
-  // Bring a bank's allowance to one entry short of its limit in a new block, then send a stray
-  // grant with a snoop of the same line in one flit. The pass joins them, keeps the grant's entry
-  // and counts the snoop's as not kept.
+  // Bring a bank's allowance below one entry, then send a stray grant with a snoop of the same
+  // line in one flit. The pass joins them, keeps the grant's entry and counts the snoop's as not
+  // kept.
   task automatic test_joined_allowance();
     int unsigned index;
     begin_test("allowance across a pass that logs its grant and its snoop");
@@ -1220,9 +1229,8 @@ module engine_tb;
     index = send(slot(OP_SNP_INV, 8'd0, 16'h0C05));
     expect_answer(OP_RSP_I_FWD_M, 16'h0C05, index);
     settle(20);
-    while (((INDEX_BASE + pushed) & 32'h3FF) != 0)
-      void'(send('0));
-    for (int i = 0; i < MESSAGE_LIMIT - 1; i++) begin
+    for (int i = 0; grown(message_allowance[5], INDEX_BASE + pushed, MESSAGE_BURST, MESSAGE_RATE).allowance >=
+                    MESSAGE_RATE; i++) begin
       index = send(slot(OP_GO, PROBE_TAG, 16'h0D05 + 16'(8 * i), ST_S));
       expect_log(V_STRAY_RESPONSE, 4'd8, OP_GO, RESET_WORD, 16'h0D05 + 16'(8 * i), {8'd0, PROBE_TAG}, index);
     end

@@ -74,7 +74,7 @@ for (auto& r : model.reports()) printf("%llu: %s\n", (unsigned long long)r.event
 | `answer(opcode, line)` | an answer taken from the answer stream, if you watch that stream instead of the slots |
 | `message(Message)` | each non-empty outbound slot of each new sequenced flit. Answers (opcodes 1 to 5) are split off by opcode. |
 | `chunk(body)` | each outbound data chunk of each new sequenced flit |
-| `log_arrival(LogEntry)` | each entry offered to the log, kept or discarded |
+| `log_arrival(LogEntry)` | each entry that reaches the log's write port, stored or discarded because the log is full |
 | `log_pop()` or `log_popped(LogEntry)` | each entry popped, without or with its content |
 | `log_clear()` | a write of LOG_CLEAR bit 0 |
 | `check_word(line, word)` | compares an 18-bit state word with the model's, at a quiet point |
@@ -160,6 +160,14 @@ accepted flit stream when `flit()` is called. An entry of thread 8 with opcode
 checker, and every other entry to the bank of its line. Every arrival must be
 the oldest waiting entry of its source.
 
+Each source keeps its entries by the keep rules of the specification (Log and
+trace), which the model applies itself as it predicts them: the decoder keeps
+the first entry of each flit, each bank at most four message entries and two
+time-outs, and the checker at most four, in each block of 1,024 indexes. An
+entry that its source does not keep is never expected at the log. It counts
+in `VIOLATIONS[c]` and in `LOG_LOST` at once. `on_log` is called only for
+kept entries, and `counters().log_dropped` counts the others.
+
 ### Event files
 
 The tool `build/cmodel/agent-check FILE` runs the same model on a text file, so
@@ -212,7 +220,7 @@ changed and the specification is given the rule.
 | `MEM_WR` pass | The pass waits for the sixth chunk, so the bank decides classes 2, 3, 4, 5 and 8 together and logs the one entry. |
 | `GO` state | A `GO` whose state is I or 3 is of another kind (class 6). `GO` E may grant `RD_SHARED`. |
 | Non-matching response | A `GO` or `GO_FLIP` that matches no open request changes nothing, whichever class it logs (class 2 or 3 can come first). |
-| Reserved opcodes | The decoder logs inbound opcodes 8 to 15 as class 8 on every line (thread 8, the opcode, the line, detail 0, the flit index, zero word). They take no bank pass and no credit, and the word is unchanged. |
+| Reserved opcodes | The decoder logs inbound opcodes 8 to 15 as class 8 on every line (thread 8, the opcode, the line, detail 0, the flit index, zero word). They take no bank pass and no credit, and the word is unchanged. Of two in one flit only the entry of slot 0 is kept. |
 | `SNP_CUR` | Classes 1 and 3 are checked first on a tracked line. Otherwise class 8 is logged while CONTROL bit 2 is clear, on an untracked line too, and nothing while it is set. The answer is `RSP_CUR` and the word is unchanged. |
 | Stray data | The decoder logs every chunk that it does not take (class 8, thread 8, opcode 0, detail 0, the chunk's flit index, zero word). Chunk 0 names the line in its header, and any other chunk names line 0. A line that no `MEM_WR` announced therefore gives six entries. A stray chunk leaves a line in progress going, and chunk 0 of an announced line starts that line even over one in progress. |
 | Thread read data | Class 4 or 5 on a thread read is logged by the pattern checker with the thread, opcode 0, the word before the pass at which the read took effect (an operation pass or the `GO` pass), the header bits 31:16 and `TIME` at that pass. The entry changes no word, because the data arrives after the pass. |
