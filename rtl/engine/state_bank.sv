@@ -88,6 +88,7 @@ module state_bank
   } first_entry_t;
 
   typedef struct packed {
+    logic         first_valid;
     first_entry_t first;
     logic         second_valid;
     logic [3:0]   second_class;
@@ -1237,6 +1238,7 @@ module state_bank
     w_answer_valid  <= answer_form;
     w_answer        <= '{opcode: snooping.answer, line: {m_pass.line, BANK}, stamp: m_pass.stamp};
     w_log_valid     <= violation != '0;
+    w_log.first_valid <= violation != '0;
     w_log.first     <= '{class_code: violation,
                          thread: thread_pass ? {1'b0, m_pass.tag[7:5]} : 4'd8,
                          opcode: opcode,
@@ -1387,19 +1389,11 @@ module state_bank
   assign first_kept  = l_first && (message_keep[0] || timeout_keep[0]);
   assign second_kept = l_second && message_keep[1];
 
-  // Move a kept second entry into the first place when the first was not kept
+  // Queue the pair with a flag for each entry kept
   always_comb begin
     kept_pair              = l_log;
+    kept_pair.first_valid  = first_kept;
     kept_pair.second_valid = second_kept;
-    if (!first_kept) begin
-      kept_pair.first.class_code   = l_log.second_class;
-      kept_pair.first.thread       = 4'd8;
-      kept_pair.first.opcode       = {2'd0, l_log.second_opcode};
-      kept_pair.first.state_before = l_log.second_before;
-      kept_pair.first.detail       = 16'd0;
-      kept_pair.first.index        = l_log.second_index;
-      kept_pair.second_valid       = 1'b0;
-    end
   end
 
   // Report the classes of the entries not kept, for the class counters and LOG_LOST
@@ -1432,21 +1426,25 @@ module state_bank
     .read_data   (pair)
   );
 
-  assign log_valid = pair_valid;
-  assign log_entry = second_turn ? '{class_code: pair.second_class, thread: 4'd8, opcode: {2'd0, pair.second_opcode},
+  // Hand out the second entry alone when the first was not kept
+  logic show_second;
+
+  assign show_second = second_turn || !pair.first_valid;
+  assign log_valid   = pair_valid;
+  assign log_entry   = show_second ? '{class_code: pair.second_class, thread: 4'd8, opcode: {2'd0, pair.second_opcode},
                                      state_before: pair.second_before, line: {pair.first.line, BANK},
                                      detail: 16'd0, index: pair.second_index}
                                  : '{class_code: pair.first.class_code, thread: pair.first.thread,
                                      opcode: pair.first.opcode, state_before: pair.first.state_before,
                                      line: {pair.first.line, BANK}, detail: pair.first.detail,
                                      index: pair.first.index};
-  assign pair_pop  = log_valid && log_ready && (!pair.second_valid || second_turn);
+  assign pair_pop    = log_valid && log_ready && (!pair.second_valid || show_second);
 
   always_ff @(posedge clock)
     if (reset)
       second_turn <= 1'b0;
     else if (log_valid && log_ready)
-      second_turn <= pair.second_valid && !second_turn;
+      second_turn <= pair.second_valid && !show_second;
 
   // Count the free places for the testbench's port watch
   always_ff @(posedge clock)
