@@ -332,42 +332,47 @@ real time for a while.
      - 1
      - derived
    * - 8 banks, messages
-     - 8 each, 4 on each side of a block edge
-     - 8 x 4 / 1,024 = 0.031
+     - 8 each
+     - 8 / 128 = 0.063
      - derived
    * - 8 banks, time-outs
-     - 4 each
-     - 8 x 2 / 1,024 = 0.016
+     - 2 each
+     - 8 / 512 = 0.016
      - derived
    * - pattern checker
-     - 8, one each four cycles at most
-     - 4 / 1,024 = 0.004
+     - 4, one each four cycles at most
+     - 1 / 256 = 0.004
      - derived
    * - Total
-     - 104 besides the decoder
-     - 1.051, 0.876 an engine cycle
+     - 84 besides the decoder
+     - 1.082, 0.902 an engine cycle
      - against 1 an engine cycle
 
-The kept entries therefore take 87.6% of the log's rate in the worst
+The kept entries therefore take 90.2% of the log's rate in the worst
 sustained case, and the bursts drain in the rest.
 
 The paths to the log are sized from these figures. Each bank keeps a pass's
 entries in a queue of 16 pairs, and the banks' entries go through a round
-robin ahead of the decoder's, so a bank is served at least once every ten
+robin ahead of the decoder's, so a bank is served at least once every eleven
 cycles while it has entries waiting (eight banks, and one cycle in four for
 the checker at the log's write port). A bank's queue then holds at most its
-burst of 12 and the one or two entries that arrive while it waits, 14 of 16.
-The decoder's queue takes what waits while the banks and the checker go first.
-In t cycles it gains at most the smaller of t and 32 + t / 1.2 entries and
-loses all cycles but those of the other sources, at most 104 + 0.042 t. The
-difference is largest at t = 192, where the receive FIFO's early flits are
-used up, and there it is 112 entries. The queue holds 128 in distributed RAM,
-and it stops the simulation if it ever overflows. The bound of 112 needs every
-bank to meet a block edge at once beside time-outs of every bank. A decoder
-entry then waits about 112 cycles (84 flit times) and a bank entry at most
-the 104 ahead of it, well inside the log latency below. The checker's entries are taken at
+bursts of 10 and the entry that its allowances give back while it waits, 11
+of 16. The decoder's queue takes what waits while the banks and the checker
+go first. In t cycles it gains at most the smaller of t and 32 + t / 1.2
+entries and loses all cycles but those of the other sources, at most
+84 + 0.069 t. The difference is largest at t = 192, where the receive FIFO's
+early flits are used up, and there it is 97 entries. The queue holds 128, and
+it stops the simulation if it ever overflows. The bound of 97 needs every bank
+to spend both bursts at once beside the checker. A decoder entry then waits
+at most about 100 cycles (83 flit times) and a bank entry at most the 84 ahead
+of it, well inside the log latency below. The checker's entries are taken at
 once by its rule, and a kept one waits at most a cycle for the log's merge,
 while its next result comes four cycles later at the earliest.
+
+The bursts cover the clusters of the injection run through the pins, which
+arms every class at the same time. In ``injection_pins`` (seed 1) one bank
+logged five host-message entries within 500 flits, and an earlier rule that
+kept four in each block of 1,024 flits lost one of them.
 
 Rates
 -----

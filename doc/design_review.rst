@@ -846,10 +846,10 @@ Findings
      - serious
      - The log takes a whole entry every cycle, and no source waits for it.
        Each source keeps its entries by a rule on the indexes that they
-       carry: the decoder the first of each flit, each bank four message
-       entries and two time-outs in each block of 1,024, the checker four,
-       and every entry not kept counts in its class counter and in
-       ``LOG_LOST``. The kept entries take at most 87.6% of the log's rate
+       carry: the decoder the first of each flit, and each bank and the
+       checker a burst and then one entry for every 128 to 512 indexes.
+       Every entry not kept counts in its class counter and in
+       ``LOG_LOST``. The kept entries take at most 90.2% of the log's rate
        (Mantelet budgets, log rate). In the specification, and followed by
        the bit-exact model.
      - ``latency_log_burst`` (full suite) passes: 364.0 to 368.1 ns after 4

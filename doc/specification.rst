@@ -1226,30 +1226,33 @@ violations delays a pass, a snoop or the flit port.
    * - each bank
      - entries of host messages (thread 8)
      - flit index
-     - at most 4 for each block of the bank's highest index
+     - allowance with a burst of 8 and a rate of 128
    * - each bank
      - time-outs (threads 0 to 7)
      - ``TIME`` at the pass
-     - at most 2 for each block of the bank's highest ``TIME``
+     - allowance with a burst of 2 and a rate of 512
    * - pattern checker
      - thread reads
      - ``TIME`` at the read's pass
-     - at most 4 for each block of the checker's highest ``TIME``
+     - allowance with a burst of 4 and a rate of 256
 
-A limited source holds a highest index H and a count K, both zero after a
-card reset. For each of its entries, with index t, it does the following. When
-t is later than H, which means that t − H modulo 2^32 lies between 1 and
-2^31 − 1, K is set to zero if t and H lie in different blocks (a block is the
-index divided by 1,024, rounded down), and H becomes t. The entry is then kept
-if K is below the limit, and a kept entry adds one to K. An entry older than H
-is decided by the K of H's block. The rules use only the indexes that the
-entries carry, so the bit-exact model applies them itself. An engine reset
-changes neither H nor K. Inside the engine, H is held in the low 12 bits of
-the index (16 bits in the checker's rule), and a source that has had no entry
-while its reference moved 1,792 past H (16,384 for the checker) moves H up to
-that distance and clears K. This gives the same result as the full count
-while every entry reaches its rule less than 768 indexes after its reference
-(15,360 for the checker), which the simulation checks.
+An allowance with burst B and rate R keeps up to B entries in a row and then
+one entry for every R indexes by which its highest index advances. It holds
+the highest index H and an amount A. After a card reset H is zero and A is
+(B − 1) × R. For each entry, with index t, it does the following. When t is
+later than H, which means that t − H modulo 2^32 lies between 1 and
+2^31 − 1, A grows by t − H to at most (B − 1) × R, and H becomes t. The entry
+is kept when A is zero or more, and a kept entry takes R from A. An engine
+reset changes neither H nor A. The rules use only the indexes that the
+entries carry, so the bit-exact model applies them itself.
+
+Inside the engine an allowance holds the low 12 bits of H (16 bits in the
+checker's rule). A source that has had no entry while its reference (the
+newest flit index that the decoder has taken, or ``TIME``) moved 1,792 past H
+(16,384 for the checker) moves H up to that distance and fills A. This gives
+the same result as the full count while every entry reaches its rule less
+than 768 indexes after its reference (15,360 for the checker), which the
+simulation checks.
 
 Each link direction has a trace of its last 1,024 flits. An entry is the
 128-bit flit and 16 bits of status (bit 15 accepted, bit 14 CRC good, bits

@@ -162,8 +162,9 @@ the oldest waiting entry of its source.
 
 Each source keeps its entries by the keep rules of the specification (Log and
 trace), which the model applies itself as it predicts them: the decoder keeps
-the first entry of each flit, each bank at most four message entries and two
-time-outs, and the checker at most four, in each block of 1,024 indexes. An
+the first entry of each flit, and each bank (message entries and time-outs
+apart) and the checker keep a burst of entries and then one for every so many
+indexes (`Allowance`, with the constants of `mantelet.hpp`). An
 entry that its source does not keep is never expected at the log. It counts
 in `VIOLATIONS[c]` and in `LOG_LOST` at once. `on_log` is called only for
 kept entries, and `counters().log_dropped` counts the others.
