@@ -35,6 +35,7 @@ agent model: 4237 inbound flits, 4237 outbound slots, 2184 log arrivals, 0 repor
 | probe, violation in every slot of 2,000 flits, snoop every flit, worst clean snoop | not run | 368.1 ns (slot 0 and slot 1) |
 | probe, `VIOLATIONS[8]`, `LOG_COUNT`, `LOG_LOST` | not run | 4,000, 256, 3,744 |
 | `tb-short` | 29 passed | 29 passed |
+| `tb-full` | release 1.0: `dr1_answers_first` and the listed `latency_log_burst` failed | 33 passed; `dr1_answers_first` failed as before (383.2 ns against 369.9 ns alone, known issue 2) |
 | `make cells`, LUT sites of the whole card | 60,455 (third cells record) | 64,432 |
 | `make cells`, LUT sites of the eight banks | 21,056 | 24,186 |
 | `make cells`, LUT sites of the log with the checker's rule | 487 | 759 |
