@@ -883,15 +883,20 @@ Findings
        flit port closes and the clean snoops behind the burst wait in the
        receive FIFO, a wait that the snoop latency budget has no term for.
      - serious
-     - Proposed: a log that takes an entry every cycle, or a violation rate
-       in the specification under which the 400 ns holds. Listed in the
-       known issues.
-     - ``latency_log_burst`` in the full suite, a listed miss: 12 reserved
-       opcodes in six flits give 419.8 ns, 32 give 483.9 ns.
-       ``log_burst_sustained`` in the full suite, a listed miss: a reserved
-       opcode beside the snoop of each of 1,200 flits gives 511.1 ns on seed
-       1, with ``VIOLATIONS[8]`` at 1,200 and ``LOG_COUNT`` 256 and
-       ``LOG_LOST`` 944 equal to the model's.
+     - The log takes a whole entry every cycle, and no source waits for it.
+       Each source keeps its entries by a rule on the indexes that they
+       carry: the decoder the first of each flit, and each bank and the
+       checker a burst and then one entry for every 128 to 512 indexes.
+       Every entry not kept counts in its class counter and in
+       ``LOG_LOST``. The kept entries take at most 90.2% of the log's rate
+       (Mantelet budgets, log rate). In the specification, and followed by
+       the bit-exact model.
+     - ``latency_log_burst`` (full suite) passes: 364.0 to 368.1 ns after 4
+       to 32 reserved opcodes, against 419.8 and 483.9 ns after 12 and 32
+       before. Two probes of 2,000 flits with a violation in every slot and
+       a snoop in every flit: worst clean snoop 368.1 ns, ``VIOLATIONS[8]``
+       4,000 of 4,000; ``make engine-test`` (held log stream, entries not
+       kept by class); ``make tb-short``; ran (log-rate run record).
    * - DR-70
      - After a retrain the bridge replays the waiting snoops at one a flit.
        While a chunk or message waits, the composer's turns hold answers at

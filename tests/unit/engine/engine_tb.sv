@@ -32,6 +32,8 @@ module engine_tb;
   logic       log_valid;
   logic       log_ready = 1'b1;
   log_entry_t log_entry;
+  logic [8:1][4:0] log_dropped;
+  logic [4:0]      log_dropped_total;
   logic       snp_cur_enable = 1'b0;
   logic       engine_sweep = 1'b0;
   logic       sweeping;
@@ -88,6 +90,8 @@ module engine_tb;
     .log_valid           (log_valid),
     .log_ready           (log_ready),
     .log_entry           (log_entry),
+    .log_dropped         (log_dropped),
+    .log_dropped_total   (log_dropped_total),
     .snp_cur_enable      (snp_cur_enable),
     .inbound_time        (inbound_time),
     .thread_valid        (thread_valid),
@@ -191,6 +195,8 @@ module engine_tb;
   int unsigned    answer_cycles [$];
   int unsigned    accept_cycles [$];
   log_entry_t     logs [$];
+  int unsigned    dropped [1:8];
+  int unsigned    dropped_total;
   message_t       messages [$];
   int unsigned    response_credits;
   int unsigned    host_credits;
@@ -289,6 +295,9 @@ module engine_tb;
       end
       if (log_valid && log_ready)
         logs.push_back(log_entry);
+      for (int c = 1; c <= 8; c++)
+        dropped[c] <= dropped[c] + 32'(log_dropped[c]);
+      dropped_total <= dropped_total + 32'(log_dropped_total);
       if (message_valid && message_ready)
         messages.push_back(message);
       if (rsp_credit_free)
@@ -330,6 +339,7 @@ module engine_tb;
 
   answer_t     expected_answers [$];
   log_entry_t  expected_logs [$];
+  int unsigned expected_dropped [1:8];
   message_t    expected_messages [$];
   int unsigned test_errors;
   int unsigned passed;
@@ -378,21 +388,94 @@ module engine_tb;
     expected_answers.push_back('{opcode: opcode, line: line, stamp: 16'h8000 | 16'(index)});
   endfunction
 
+  // Keep rules of the log sources: the decoder keeps the first entry of each flit, and a bank a
+  // burst of entries and then one for every RATE flit indexes or TIME counts
+  typedef struct {
+    logic [31:0] highest;
+    int          allowance;
+  } allowance_t;
+
+  allowance_t  message_allowance [BANKS];
+  allowance_t  timeout_allowance [BANKS];
+  logic [31:0] decoder_flit;
+  bit          decoder_flit_seen;
+
+  // Start the rules and the counts again, as a reset does
+  task automatic clear_allowances();
+    for (int b = 0; b < BANKS; b++) begin
+      message_allowance[b] = '{highest: '0, allowance: (MESSAGE_BURST - 1) * MESSAGE_RATE};
+      timeout_allowance[b] = '{highest: '0, allowance: (TIMEOUT_BURST - 1) * TIMEOUT_RATE};
+    end
+    decoder_flit_seen = 1'b0;
+    for (int c = 1; c <= 8; c++) begin
+      expected_dropped[c] = 0;
+      dropped[c] <= 0;
+    end
+    dropped_total <= 0;
+  endtask
+
+  // Grow an allowance by the advance of the highest index
+  function automatic allowance_t grown(allowance_t allowance, logic [31:0] index, int burst, int rate);
+    allowance_t next;
+    int         full;
+    next = allowance;
+    full = (burst - 1) * rate;
+    if ($signed(index - next.highest) > 0) begin
+      next.allowance = index - next.highest >= 32'(full + rate) ? full
+                     : next.allowance + int'(index - next.highest) > full ? full
+                     : next.allowance + int'(index - next.highest);
+      next.highest = index;
+    end
+    return next;
+  endfunction
+
+  function automatic bit allowance_keeps(ref allowance_t allowance, input logic [31:0] index, input int burst,
+                                         input int rate, input bit update = 1'b1);
+    allowance_t next;
+    next = grown(allowance, index, burst, rate);
+    if (next.allowance < 0)
+      return 1'b0;
+    next.allowance -= rate;
+    if (update)
+      allowance = next;
+    return 1'b1;
+  endfunction
+
+  function automatic bit keeps(log_entry_t entry);
+    if (entry.thread == 4'd8 && (entry.opcode >= 4'd8 || entry.opcode == 4'd0)) begin
+      bit first;
+      first = !decoder_flit_seen || entry.index != decoder_flit;
+      decoder_flit_seen = 1'b1;
+      decoder_flit = entry.index;
+      return first;
+    end
+    if (entry.thread == 4'd8)
+      return allowance_keeps(message_allowance[entry.line[2:0]], entry.index, MESSAGE_BURST, MESSAGE_RATE);
+    return allowance_keeps(timeout_allowance[entry.line[2:0]], entry.index, TIMEOUT_BURST, TIMEOUT_RATE);
+  endfunction
+
   function automatic void expect_log(logic [3:0] class_code, logic [3:0] thread, logic [3:0] opcode,
                                      state_word_t word_before, logic [15:0] line, logic [15:0] detail,
                                      int unsigned index);
-    expected_logs.push_back('{class_code: class_code, thread: thread, opcode: opcode, zero: 2'd0,
-                              state_before: word_before, line: line, detail: detail,
-                              index: thread == 4'd8 ? INDEX_BASE + index : index});
+    log_entry_t entry;
+    entry = '{class_code: class_code, thread: thread, opcode: opcode, zero: 2'd0, state_before: word_before,
+              line: line, detail: detail, index: thread == 4'd8 ? INDEX_BASE + index : index};
+    if (keeps(entry))
+      expected_logs.push_back(entry);
+    else
+      expected_dropped[class_code]++;
   endfunction
 
   function automatic void expect_message(logic [3:0] opcode, logic [7:0] tag, logic [15:0] line);
     expected_messages.push_back(slot(opcode, tag, line));
   endfunction
 
-  // Send a grant that opens no request, which logs the word without changing it
+  // Send a grant that opens no request, which logs the word without changing it. When the bank's
+  // allowance would not keep the entry, empty flits first carry the index on until it would.
   function automatic void probe(logic [15:0] line, state_word_t expected);
     int unsigned index;
+    while (!allowance_keeps(message_allowance[line[2:0]], INDEX_BASE + pushed, MESSAGE_BURST, MESSAGE_RATE, 1'b0))
+      void'(send('0));
     index = send(slot(OP_GO, PROBE_TAG, line, ST_S));
     expect_log(V_STRAY_RESPONSE, 4'd8, OP_GO, expected, line, {8'd0, PROBE_TAG}, index);
   endfunction
@@ -465,6 +548,19 @@ module engine_tb;
     end
   endfunction
 
+  // Every entry not kept must be counted by its class
+  function automatic void compare_dropped();
+    int unsigned total;
+    total = 0;
+    for (int c = 1; c <= 8; c++) begin
+      total += expected_dropped[c];
+      if (dropped[c] != expected_dropped[c])
+        fail($sformatf("%0d entries of class %0d not kept, expected %0d", dropped[c], c, expected_dropped[c]));
+    end
+    if (dropped_total != total)
+      fail($sformatf("%0d entries not kept in all, expected %0d", dropped_total, total));
+  endfunction
+
   function automatic void compare_messages();
     if (messages.size() != expected_messages.size())
       fail($sformatf("%0d messages sent, expected %0d", messages.size(), expected_messages.size()));
@@ -512,6 +608,7 @@ module engine_tb;
     expected_answers.delete();
     expected_logs.delete();
     expected_messages.delete();
+    clear_allowances();
     accepted         = 0;
     pushed           = 0;
     flit_stalls      = 0;
@@ -554,6 +651,7 @@ module engine_tb;
     settle();
     compare_answers();
     compare_logs();
+    compare_dropped();
     compare_messages();
     if (sweep_accepts != 0)
       fail($sformatf("%0d flits taken while the engine was sweeping", sweep_accepts));
@@ -603,6 +701,7 @@ module engine_tb;
     reset <= 1'b1;
     repeat (4) @(posedge clock);
     clear_sweep_counts();
+    clear_allowances();
     reset <= 1'b0;
     start = cycle;
     // Offer an operation on the last line swept, to be taken in the first cycle after the sweep
@@ -674,6 +773,7 @@ module engine_tb;
     expected_answers.delete();
     expected_logs.delete();
     expected_messages.delete();
+    clear_allowances();
     accepted = 0;
     pushed   = left;
     settle();
@@ -1092,8 +1192,8 @@ module engine_tb;
     end_test();
   endtask
 
-  // Hold the log stream while snoops of one line log class 1, so that the bank runs out of log
-  // room and its snoops wait for it
+  // Hold the log stream while snoops of one line log class 1. The bank keeps only its allowance
+  // of entries and counts the rest, so every snoop is answered while the log waits.
   task automatic test_log_stall();
     int unsigned index;
     begin_test("snoops that log while the log stream is held");
@@ -1109,12 +1209,40 @@ module engine_tb;
                  index);
     end
     repeat (200) @(posedge clock);
-    if (answers.size() > 24)
-      fail($sformatf("%0d answers left while the log stream was held", answers.size()));
+    if (answers.size() != expected_answers.size())
+      fail($sformatf("%0d of %0d answers left while the log stream was held", answers.size(),
+                     expected_answers.size()));
     log_ready <= 1'b1;
     settle();
     probe(16'h0C05, word(DEV_I, HOST_A, 1'b0, 1'b0, 1));
     settle();
+    end_test();
+  endtask
+
+  // Bring a bank's allowance below one entry, then send a stray grant with a snoop of the same
+  // line in one flit. The pass joins them, keeps the grant's entry and counts the snoop's as not
+  // kept.
+  task automatic test_joined_allowance();
+    int unsigned index;
+    begin_test("allowance across a pass that logs its grant and its snoop");
+    make_modified(16'h0C05, 8'h44);
+    index = send(slot(OP_SNP_INV, 8'd0, 16'h0C05));
+    expect_answer(OP_RSP_I_FWD_M, 16'h0C05, index);
+    settle(20);
+    for (int i = 0; grown(message_allowance[5], INDEX_BASE + pushed, MESSAGE_BURST, MESSAGE_RATE).allowance >=
+                    MESSAGE_RATE; i++) begin
+      index = send(slot(OP_GO, PROBE_TAG, 16'h0D05 + 16'(8 * i), ST_S));
+      expect_log(V_STRAY_RESPONSE, 4'd8, OP_GO, RESET_WORD, 16'h0D05 + 16'(8 * i), {8'd0, PROBE_TAG}, index);
+    end
+    settle(20);
+    index = send(slot(OP_GO, PROBE_TAG, 16'h0C05, ST_S), slot(OP_SNP_INV, 8'd0, 16'h0C05));
+    expect_log(V_STRAY_RESPONSE, 4'd8, OP_GO, word(DEV_I, HOST_A, 1'b0, 1'b0, 1), 16'h0C05, {8'd0, PROBE_TAG},
+               index);
+    expect_answer(OP_RSP_I, 16'h0C05, index);
+    expect_log(V_SNOOP_STATE, 4'd8, OP_SNP_INV, word(DEV_I, HOST_A, 1'b0, 1'b0, 1), 16'h0C05, 16'd0, index);
+    settle(20);
+    if (expected_dropped[V_SNOOP_STATE] != 1)
+      fail("the rule model did not leave the snoop's entry out");
     end_test();
   endtask
 
@@ -1765,6 +1893,7 @@ module engine_tb;
     test_snoop_rate(1'b0);
     test_snoop_rate(1'b1);
     test_log_stall();
+    test_joined_allowance();
     test_grant_order();
     test_stray_responses();
     test_class_two_three();
