@@ -36,8 +36,8 @@ ERROR: Max frequency for clock           '$glbnet$tx_clk': 149.12 MHz (FAIL at 1
 
 ## Worst paths
 
-The thread arbiters' grant no longer appears among the paths above 10 ns on any seed, and `after` and
-`offer_granted` were at 9.94 and 9.91 ns on seed 2 of a first run of commit b642c2b. The worst
+No register of the thread arbiters ends a path above 9.5 ns on any seed, where `after` took 11.08 ns
+on seed 1 of release 1.0 and `offer_granted` 12.14 ns on its seed 3. The worst
 `eng_clk` paths are now the two crossings that remain between a bank and the threads, and a bank's
 own arbiter. On seed 3 the array's held operation reaches bank 5's pick and comes back as
 `thread_ready` into the take and a tracker's `taken` register:
