@@ -735,10 +735,22 @@ module link_transmit
     else pointer_in_window <= pointer_distance < window_size;
   end
 
-  // Keep every new sequenced flit for replay
+  // Keep every new sequenced flit for replay. The write is registered, because the block RAMs may
+  // sit across the die from the composer. It lands at the end of the boundary cycle, before the
+  // next edge at which the RAM reads, so a replay never finds the entry unwritten.
+  logic        keep_enable;
+  logic [5:0]  keep_sequence;
+  logic [99:0] keep_word;
+
+  always_ff @(posedge tx_clk) begin
+    keep_enable   <= !boundary && chosen == SEND_NEW;
+    keep_sequence <= chosen_sequence;
+    keep_word     <= {chosen_kind, chosen_response_credit, chosen_request_credit, chosen_body};
+  end
+
   link_replay_ram replay_ram (
-    .clock(tx_clk), .write_enable(!boundary && chosen == SEND_NEW), .write_address(chosen_sequence),
-    .write_data({chosen_kind, chosen_response_credit, chosen_request_credit, chosen_body}),
+    .clock(tx_clk), .write_enable(keep_enable), .write_address(keep_sequence),
+    .write_data(keep_word),
     .read_enable(!boundary), .read_address(replay_next), .read_data(replayed));
 
   // Build the header half a flit later
