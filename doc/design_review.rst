@@ -14,9 +14,12 @@ DR-62 by a review of that design made from the requirements and the
 specification alone, DR-63 to DR-66 by the line-rate and directed-case
 runs and the first routed runs of the whole card, DR-67 to DR-71 by the
 reset, injection and latency runs through the pins and the routed runs that
-followed, DR-72 to DR-74 and DR-NEW-engmargin-1 to DR-NEW-engmargin-4 by
-the routed runs of the first release, and DR-NEW-cases-1 and DR-NEW-cases-2
-by the directed cases run on the engine with the device cache.
+followed, and DR-72 to DR-74 by the routed runs of the first release. The
+work on release 1.1 found DR-75 by the line-rate run at one snoop a flit,
+DR-76 by the per-answer turn count, DR-77 and DR-78 by the directed cases
+run on the engine with the device cache, DR-79 and DR-80 by the lane skew
+and receive FIFO work, and DR-81 to DR-84 by the routed runs of the thread
+paths.
 
 Severity is serious when clean traffic can produce a report, a lost or late
 answer, a hang or a wrong line, or when a sign-off target is missed,
@@ -36,7 +39,7 @@ full on the engine with the device cache and a memory behind it, with the state
 RAM and the memory preloaded. The agent model is fed every flit, every pass at
 stage M and every answer, message, line and log entry, and each case's own
 expectations are checked as well. Two cases fail there as listed misses
-(DR-NEW-cases-1 and DR-NEW-cases-2). The ``scenarios`` test of the top-level
+(DR-77 and DR-78). The ``scenarios`` test of the top-level
 suite still does not run, because every case preloads a state word or places a
 pass.
 
@@ -64,7 +67,7 @@ Findings
        miss for DR-41. ``dr1_answers_first`` counts the composer turns that
        each answer waits beside host, device and thread traffic: ran on seed 1,
        at most one turn in the short suite and 107 of 11,770 answers with two
-       in the full suite (DR-NEW-tbcheck-1). With the composer's held turns
+       in the full suite (DR-76). With the composer's held turns
        the full suite passes on seeds 1 to 3, every answer at most one turn,
        worst snoops 383.18 to 383.36 ns, each of which waited one turn. Run
        record "Answer turns".
@@ -329,7 +332,7 @@ Findings
        estimate in it.
      - serious
      - The specification gives 8 UI as the one figure that the card
-       accepts, and the deskew refuses more (DR-NEW-rxlink-1). In the
+       accepts, and the deskew refuses more (DR-79). In the
        specification and built in the receive link.
      - ``make latency-stages`` at 0 and 8 UI, ``lane_skew_limit`` in the
        short suite and the loopback's skew trials: ran (run record
@@ -967,14 +970,14 @@ Findings
        ``rx_clk`` cycle (6.67 ns) on every snoop in the latency budget. The
        earlier trial failed the loopback's trace check because the link
        reset by register then began in the act cycle of an accepted flit,
-       which was pushed but not traced (DR-NEW-rxlink-2). Built in the
+       which was pushed but not traced (DR-80). Built in the
        crossing FIFO as a parameter that only the flit FIFO sets.
      - ``make link-test``: the FIFO bench with the registered port, whose
        read clock three times faster catches a pointer published with the
        take (planted), and the loopback, 60 passed; ``make latency-stages``
        6.67 ns more on the FIFO stage; ``make link-ooc`` (run record
        "Receive link 7"). No full-size place and route on the new tree.
-   * - DR-NEW-hostrate-1
+   * - DR-75
      - At one snoop a flit on lines that the threads write, every snoop of a
        modified line forwards six chunks, and the host can ask for more
        forwarded lines than the 25.0 to 37.5 million outbound chunks a second
@@ -996,7 +999,7 @@ Findings
        over 8,192 lines, about 0.7 million lines a second were forwarded, and
        phase 4 gave the same figures without the bound, so no card run has
        reached the backlog.
-   * - DR-NEW-tbcheck-1
+   * - DR-76
      - Two answers wait when a chunk and a message also wait. The message
        turn takes the older answer in slot 0 and a message in slot 1, so the
        previous new flit carried an answer and rule 1 makes the next flit a
@@ -1022,7 +1025,7 @@ Findings
        ``reset_link_busy`` (full, seed 1): 26 before, none after.
        ``make tb-retrain-seeds``: 4 to 39 before, none after. Run record
        "Answer turns".
-   * - DR-NEW-cases-1
+   * - DR-77
      - A ``MEM_RD`` with intent A on a tracked line in ``HOST`` I. The RTL
        logs class 8 and leaves the word unchanged, as for intent I. The agent
        model logs class 8 and takes intent A as S, so ``HOST`` becomes S. The
@@ -1036,7 +1039,7 @@ Findings
      - ``make engine-cache-cases``, ``spec_class8_mem_rd_intent_a``: ran,
        passes with both memories. ``make model-test`` and ``make
        modeltest`` pass.
-   * - DR-NEW-cases-2
+   * - DR-78
      - A ``MEM_WR`` with a corrupt payload while ``DEV`` is M. Classes 2 and
        5 apply and class 2 is logged by both sides. The RTL then sets
        ``HOST`` U, the effect of class 5, and the agent model sets the stated
@@ -1048,7 +1051,7 @@ Findings
        requests).
      - ``make engine-cache-cases``, ``spec_first_class_2_over_5``: ran,
        passes with both memories.
-   * - DR-NEW-rxlink-1
+   * - DR-79
      - The budget held at 8 UI of lane skew (389.0 ns) and failed at the
        24 UI that the deskew accepted (415.5 ns), while the testbench drew
        up to 24 UI, so no one figure was both accepted and budgeted. With
@@ -1065,7 +1068,7 @@ Findings
        at 9 and 24. The loopback's trials at 9, 16 and 8 bits, which fail
        with the limit planted at 9. ``make latency-stages`` at 0 and 8 UI
        (run record "Receive link 7").
-   * - DR-NEW-rxlink-2
+   * - DR-80
      - A flit accepted in the act cycle in which a link reset begins was
        counted and pushed to the engine, but the receive trace tap and the
        link event were gated by the lane reset of that cycle. The trace then
@@ -1082,7 +1085,7 @@ Findings
        after. The loopback's check that every device-request credit is back
        at its transmitter, which catches a transmitter planted one credit
        short. No test makes a flit that carries a credit meet a link reset.
-   * - DR-NEW-engmargin-1
+   * - DR-81
      - The bank arbiters took each thread's request straight from the
        tracker's offer register and passed it through the round robin into
        ``after``, ``selected`` and ``offer_granted`` in one cycle, so every
@@ -1099,7 +1102,7 @@ Findings
        a planted register that ignores the take; ``make threads-test``
        (shortest gap 5), ``make threads-plants``, the short suite; the
        eighth full-size run.
-   * - DR-NEW-engmargin-2
+   * - DR-82
      - The array's ``started`` flag and the cache's room flags reached every
        tracker's pick across the die, and the flag went on through the
        tracker's ``offer_valid`` into the arbiters' grant and
@@ -1115,13 +1118,13 @@ Findings
        fail on a planted copy that follows the run flag a cycle late; the
        check of the picks of four cycles against the margin; ``make
        threads-test``; the eighth full-size run.
-   * - DR-NEW-engmargin-3
+   * - DR-83
      - A bank's own ``DONE`` went to the array, was compared there with the
        held time-out to drop it from ``thread_valid``, and came back to the
        bank's pick and ``thread_ready``, then went to the array's take and
        the tracker's ``taken`` register: three crossings of the die, 11.03
        ns into ``taken`` on seed 2 of the first full-size run with the
-       DR-NEW-engmargin-1 fix.
+       DR-81 fix.
      - serious
      - The bank refuses a time-out that its own ``DONE`` of that cycle
        answers, and the array offers it in that cycle and drops it as
@@ -1131,7 +1134,7 @@ Findings
        thread testbench's bank stand-ins do not refuse; ``make
        threads-test``, ``make engine-test``, ``make engine-cases``, the short
        suite; the eighth full-size run.
-   * - DR-NEW-engmargin-4
+   * - DR-84
      - Stage M of a bank compared the open-request entry's line with the pass
        and matched its kind before the grant was applied, 11 LUT levels to
        ``w_word`` (9.14 ns out of context). Comparing the whole line in stage
@@ -1210,7 +1213,7 @@ DR-20, other messages starved at full snoop rate
    start waited that long and its tracker timed out after 4,096 flits. With
    turns alternating, the flits repeat as two answers, a message turn and a
    data turn, so a ready message waits at most three flits, or four when
-   two answers arrive together (DR-NEW-tbcheck-1). While a backlog of
+   two answers arrive together (DR-76). While a backlog of
    answers drains (DR-70) it waits at most 66 flits.
 
 DR-21, completions blocked behind uncredited requests

@@ -4,7 +4,7 @@ Composer rule 1 made every flit after one that carried an answer a turn while a 
 message waited. The engine can hand over two answers within one flit time, and when a message turn
 then found two answers it carried the older one in slot 0 and a message in slot 1. That flit had
 carried an answer, so the next flit was a turn again and went to the chunk, and the younger answer
-waited two turns against the one that the specification allows (DR-NEW-tbcheck-1). The answer
+waited two turns against the one that the specification allows (DR-76). The answer
 drain did not change this, because a drain needs three waiting answers.
 
 ## Fix
@@ -91,11 +91,11 @@ one turn, and `latency_faults` (full, seed 1) with 187.
 
 ## What failed or went unchecked
 
-`make link-test` fails one loopback check on this tree: the receive trace skipped one accepted flit
-(`receive tap index 6050, expected 6049`) after the register link reset. A probe showed the accept
-of flit 6049 in the cycle in which the lane reset began, and the receive link traces only when the
-lane reset is still low a cycle later. The tree of 99edfcd passes the same loopback. The cause is in
-the receive link, which this change does not touch, and is recorded as DR-NEW-turns-1.
+`make link-test` failed one loopback check on the tree of this change alone: the receive trace
+skipped one accepted flit (`receive tap index 6050, expected 6049`) after the register link reset. A
+probe showed the accept of flit 6049 in the cycle in which the lane reset began. This is the fault
+of design review DR-80, which the receive link change fixes, and the loopback passes (65
+checks) once both changes are merged.
 
 The turn after 32 drain flits, which the watch now allows, occurred in no top-level run, so that
 exemption was not seen on the card. The agent model's composer (`model/agent/agent_device.cpp`)

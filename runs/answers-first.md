@@ -38,7 +38,7 @@ answers that waited while a chunk and a message waited too. The message turn too
 in slot 0 and a message in slot 1. That flit carried an answer, so rule 1 made the next flit a turn
 again, and the alternation gave it to the chunk. The RTL follows rule 1 as written, but the
 specification states that an answer waits at most one flit longer than it would without turns
-(Outbound flit composer), and these answers wait two. The finding is DR-NEW-tbcheck-1 in the design
+(Outbound flit composer), and these answers wait two. The finding is DR-76 in the design
 review, and the full suite's `dr1_answers_first` is a listed miss until the composer changes.
 
 ```

@@ -61,7 +61,7 @@ It got the same fix and still passes 123 of 123.
 Two cases fail, each on the model's check of a final word that the case itself does not state.
 Both are points where the RTL and the agent model take different readings of the specification.
 They stay in as listed misses (`tests/unit/cases/case_misses.txt`) and as review rows
-DR-NEW-cases-1 and DR-NEW-cases-2.
+DR-77 and DR-78.
 
 ```
   spec_class8_mem_rd_intent_a: model: state word of line 0x0234 is [dev=I host=I bias=host busy=0 ver=55], model has [dev=I host=S bias=host busy=0 ver=55]

@@ -73,6 +73,6 @@ most lines in device bias and only about half of the flit times could carry a sn
 The bound of eight snoops open on lines that the device may hold modified never engaged on the card.
 Phase 4 gave the same figures without it, because the threads spread over 8,192 lines and only about 0.7
 million lines a second were forwarded. The backlog that it prevents was seen in the closed-loop model
-alone (design review DR-NEW-hostrate-1). The worst snoop is measured without the 10 ns of pad terms of the
+alone (design review DR-75). The worst snoop is measured without the 10 ns of pad terms of the
 latency budget. The host reads stay below what the outbound chunks allow, so the 600 MB/s rests on
 thread fills and write-backs, and the test does not push host reads to the link's limit.

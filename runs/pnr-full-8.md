@@ -8,7 +8,7 @@ strips, every clock constrained by the LPF, no allow-fail or allow-unconstrained
 `TRELLIS_COMB`, 62,912 of the 83,640 LUT sites asked for by the floorplan. The seeds ran 2,882 to 3,992 s.
 
 The tree differs from release 1.0 in the `eng_clk` paths of the thread arbiters and the state banks
-(record "Thread paths of eng_clk, second record", design review DR-NEW-engmargin-1 to -4). The
+(record "Thread paths of eng_clk, second record", design review DR-81 to -4). The
 arbiters keep a register of each thread's offer for their bank, each tracker has its own start and run
 flags and registers the room flags, a bank refuses a time-out that its own `DONE` answers, and a bank
 matches its open-request entry partly in stage F.
