@@ -70,9 +70,12 @@ clean checks that caught them.
 | `synth`, `pack` | `synth_ecp5` of the whole design and packing for the device with the real constraint file | yes |
 | `timeout-test`, `freeze-test`, `timeout-mutants`, `freeze-mutants` | the thread time-out at 4,095 and 4,096 flits after its request left, a request held for its credit, and the trace freeze, and the operator mutants that they kill | yes |
 | `engine-cases` | every directed case of `tests/cases/` on the engine, the state RAM preloaded | yes |
+| `engine-cache-cases` | every directed case on the engine with the device cache and a memory, compared with the agent model and with each case's own expectations, once with a slow memory and once with a fast one and stalls | yes |
+| `engine-cache-cases-mutants` | a wrong expectation and three RTL mutants, each of which the case run must catch | no |
 | `faults` | the planted faults, each of which a check must catch | yes |
-| `log-latency-test` | sixteen missing thread reads in one bank and the age of their log entries | yes |
-| `log-latency-order`, `log-latency-shared`, `log-latency-old-depth` | the same reads with every victim ahead of them, and in the four banks of one device at once (both fail, see the known issues), and the latency test against the earlier host and victim limit, which it must fail | no |
+| `log-latency-test` | sixteen missing thread reads in one bank and the age of their log entries against the trace window | yes |
+| `log-latency-order`, `log-latency-shared`, `log-latency-old-depth` | the same reads with every victim ahead of them, and in the four banks of one device at once, and the latency test against the earlier host and victim limit, which it must fail | yes |
+| `log-latency-flood` | the reads of one bank while three banks of the same device write back without pause (fails, see the known issues) | no |
 | `cells` | LUT sites, distributed and block RAM of every unit, from a synthesis that keeps the hierarchy | no |
 | `model` | Murphi models (needs Debian's `rumur`) | no |
 | `model-runs` | full injection and clean-traffic runs of the C++ models | no |
@@ -81,8 +84,10 @@ clean checks that caught them.
 | `link-ooc`, `link-ooc-seeds`, `engine-ooc`, `sdram-ooc`, `threads-ooc`, `cache-ooc`, `pattern-ooc`, `trace-ooc` | out-of-context timing of each unit | no |
 | `tb-full`, `tb-coverage`, `tb-netlist`, `tb-xcheck` | release runs of the testbench | no |
 | `tb-injection` | the injection and clean runs through the pins of the full suite, alone | no |
-| `latency-stages` | the snoop latency of each stage on the whole top level (not part of the release) | no |
-| `release` | every run above that is not in CI, side by side, after CI | no |
+| `tb-retrain-seeds` | `retrain_drain` on seeds 1 to 6: the answer backlog after a retrain and the data and messages around it | no |
+| `link-drain-runs` | `reset_link_busy` on eight seeds and `latency_faults` on three, with the backlog watch | no |
+| `latency-stages` | the snoop latency of each stage on the whole top level. `LATENCY_SKEW=N` skews the lanes by up to N bits, at most the 8 that the card accepts | no |
+| `release` | CI, the Murphi and C++ model runs, the case mutants, every out-of-context run, the four full-size seeds and the release runs of the testbench, side by side | no |
 
 ## Building the image
 
@@ -124,7 +129,9 @@ reset until both PLLs have locked and 106 µs more. It then sweeps the state ban
 initialises and trains both SDRAMs, and trains the link with the bridge. The short top-level
 testbench measured the link and the engine ready about 200 µs after the start. Read `STATUS`
 (0x0004) until bit 0 (link up) is set and bits 2 (sweeping) and 3 (SDRAM initialising) are clear.
-Engine registers answer status 0x01 until the sweep has ended. `SDRAM_TRAINING` (0x0068) then gives
+The receiver trains only while its lanes lie within 8 bits of each other, the board's figure, and
+otherwise keeps trying with `LINK_STATUS` (0x0020) bit 3 set and the skew that it measured in
+bits 7:4. Engine registers answer status 0x01 until the sweep has ended. `SDRAM_TRAINING` (0x0068) then gives
 the trained input delay tap of each device, and bits 17:16 flag a device whose training failed.
 
 ## Reading and writing registers
@@ -176,8 +183,12 @@ before a card or USB reset takes effect.
 ## Reading the violation log
 
 `VIOLATIONS[c]` (0x0030 plus the class, 1 to 8) counts every violation of its class, even one that
-the log had no room for. `LOG_COUNT` (0x0040) gives the whole entries waiting, up to 256, and
-`LOG_LOST` (0x0041) those discarded while the log was full. Read `LOG_POP` (0x0042) three times for
+the log did not keep. `LOG_COUNT` (0x0040) gives the whole entries waiting, up to 256, and
+`LOG_LOST` (0x0041) those not kept. A burst of violations never slows the card, so each source
+keeps its entries by a rule on the indexes that they carry: the decoder keeps the first entry of
+each flit, each bank keeps a burst of eight host-message entries and then one for every 128 flit
+indexes, and the time-outs and the pattern checker keep fewer still (specification, Log and trace).
+Entries that arrive while the log holds 256 are lost too. Read `LOG_POP` (0x0042) three times for
 each entry, word 0 first. The words give the class, the thread, the opcode, the state word before
 the pass, the line, the data header or tag, and the flit index or `TIME` (specification, Log and
 trace). An entry counts in `LOG_COUNT` until its third word has been read, and a read of an empty
