@@ -444,6 +444,21 @@ snoops at one a flit beside the cache's completions and chunks and the
 threads' requests, and none of the other patterns has been measured on the
 card.
 
+An enabled ``SNP_CUR`` of a modified line forwards the line and keeps it
+modified, so unlike ``SNP_INV`` and ``SNP_DATA`` it can forward the same line
+again and again. With only data waiting beside one answer a flit, the link
+carries 37.5 million chunks a second, which is 6.25 million lines, one line
+every 12 flits. That is the ceiling for forwarding ``SNP_CUR`` answers at
+full snoop rate, and the host model keeps to it. Host obligation 1 lets a
+host snoop a line again only after the last chunk of its last forwarded
+copy has arrived, so a line never has two owed reads. A host that snoops 32
+modified lines of one bank round robin must hold each line's next
+``SNP_CUR`` until the line's chunks have arrived. The forwards then run at
+the link's one line per 12 flits, the host fills the flits between with
+other snoops, and at most 32 owed reads wait in the bank's cache queue. The
+owed reads take 400 MB/s of the cache port at that ceiling, inside the 1.44
+GB/s of the table above.
+
 Banks and cache
 ~~~~~~~~~~~~~~~
 
@@ -549,9 +564,11 @@ Each bank's actions wait in one queue of 256 entries in block RAM, in pass
 order and with the owed reads among them. A bank has at most 24 other
 actions queued (16 entries that the threads reserve and 8 for host
 requests and victim passes, a limit that Log latency derives). An owed read
-needs its line in ``DEV`` M, so a set has at most one owed read queued, plus
-one behind each queued write of its line, which gives at most 128 + 24 owed
-reads. The queue therefore never holds more than 176 entries, and the
+needs its line in ``DEV`` M. ``SNP_INV`` and ``SNP_DATA`` leave the line
+below M, and after a forwarding ``SNP_CUR`` host obligation 1 holds the
+next snoop of the line until the owed read has sent its last chunk. A set
+therefore has at most one owed read queued, plus one behind each queued
+write of its line, which gives at most 128 + 24 owed reads. The queue therefore never holds more than 176 entries, and the
 testbenches stop on a write that would fill a queue. The write buffer needs eight lines, because a ``MEM_WR`` returns
 its host-request credit with its ``CMP``, which leaves after the buffer has
 released the line.

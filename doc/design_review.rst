@@ -15,6 +15,8 @@ specification alone, DR-63 to DR-66 by the line-rate and directed-case
 runs and the first routed runs of the whole card, DR-67 to DR-71 by the
 reset, injection and latency runs through the pins and the routed runs that
 followed, and DR-72 to DR-74 by the routed runs of the first release.
+DR-NEW-snpcur-1 to DR-NEW-snpcur-4 come from the review of the
+snoop-current request before its design.
 
 Severity is serious when clean traffic can produce a report, a lost or late
 answer, a hang or a wrong line, or when a sign-off target is missed,
@@ -905,6 +907,59 @@ Findings
        pointer published a cycle later, one ``rx_clk`` cycle on every snoop.
        A trial failed the link loopback's trace check after a link reset, so
        it was not taken. Listed in the known issues.
+     - None yet.
+   * - DR-NEW-snpcur-1
+     - A thread writes device-bias line X, and a miss on line Y of the
+       same set runs the victim pass on X, which leaves ``DEV`` I and the
+       tag on Y. A current read that called every device-bias read a hit
+       read the set, now holding Y, and logged class 5 on clean traffic. In
+       host bias, a forwarding ``SNP_INV`` leaves ``DEV`` I with the tag on
+       X, the host's write-back goes into the cache, and a current read
+       after ``GO`` I that went to the SDRAM found the older version (class
+       4 on clean traffic).
+     - serious
+     - Only ``DEV`` S, E or M is a hit. Otherwise the read allocates nothing
+       and is decided at the pass that takes effect, the thread pass or the
+       ``GO`` I pass, from the tag that it sees, like ``MEM_RD`` I. In the
+       specification (Current read).
+     - None yet. The message and bank pipeline models and the directed
+       cases of both sequences are not written.
+   * - DR-NEW-snpcur-2
+     - 32 host-bias lines of bank 0 are M, and the host sends ``SNP_CUR``
+       to them round robin at one a flit, each line again 32 flits later.
+       Every pass forwards and keeps M, so one owed read a flit enters the
+       bank's cache queue while the composer drains one line per 12 flits.
+       The queue passes its 176 entries near flit 192, and owed data is
+       lost or the pass stalls.
+     - serious
+     - Host obligation 1 ends a forwarding snoop's transaction only with the
+       last chunk of its line, so a line has at most one owed read and the
+       176-entry bound holds. The budgets derive the ceiling of 6.25 million
+       forwarded lines a second, and the host model keeps to it. In the
+       specification (Host obligations, Snoop-current request).
+     - None yet. The top-level test of 32 modified lines of one bank is not
+       written.
+   * - DR-NEW-snpcur-3
+     - ``CONTROL`` bit 2 is cleared while ``SNP_CUR``\ s arrive one a
+       flit. The snoop of flit n waits one pass in its bank, and that of
+       flit n+1 passes at once in another bank. The register write lands
+       between the two passes, so the later flit forwards and logs nothing
+       while the earlier one logs class 8, and no single switch flit lets a
+       model reproduce both.
+     - moderate
+     - The decoder samples bit 2 once a flit and carries it with each
+       ``SNP_CUR``, and ``SNOOP_CURRENT_SWITCH`` records the accepted flit
+       index of each change for the models. In the specification
+       (Snoop-current request) and the register map.
+     - None yet.
+   * - DR-NEW-snpcur-4
+     - The host holds X in A after ``SNP_INV`` and answers the device's
+       ``RD_CUR`` with ``GO`` I without writing X back. No class applied,
+       so an injected grant of this kind went unlogged, and the current
+       read passed against a version that the host never advanced.
+     - moderate
+     - ``GO`` I while ``HOST`` is A is class 8, applied as normal. The host
+       model injects it. In the specification (Violation classes).
      - None yet.
 
 Cases worked through the specification

@@ -183,7 +183,7 @@ one that acts once and reads as zero, RP a read that pops.
      - ``BUILD``
      - RO
      - usb
-     - format version of this map, 2
+     - format version of this map, 3
    * - 0x0002
      - ``CONTROL``
      - RW
@@ -211,7 +211,8 @@ one that acts once and reads as zero, RP a read that pops.
      - ``MIX[t]``
      - RW
      - eng
-     - bits 7:0 ``READ_LIMIT``, bits 15:8 ``WRITE_LIMIT``
+     - bits 7:0 ``READ_LIMIT``, bits 15:8 ``WRITE_LIMIT``, bits 23:16
+       ``CURRENT_LIMIT``
    * - 0x0018 + t
      - ``LINES[t]``
      - RW
@@ -261,6 +262,25 @@ one that acts once and reads as zero, RP a read that pops.
      - eng
      - worst snoop latency seen, in ``tx_clk`` cycles (6.67 ns), pin to pin
        with the fixed terms added
+   * - 0x0028
+     - ``SNOOP_CURRENT_SWITCH``
+     - RO
+     - eng
+     - bits 30:0 the accepted flit index at which the last change of
+       ``CONTROL`` bit 2 took effect, bit 31 the value taken. Zero after a
+       card reset.
+   * - 0x0029
+     - ``CURRENT_FORWARDS``
+     - RO
+     - eng
+     - ``SNP_CUR`` answered with ``RSP_CUR_FWD_M``
+   * - 0x002A
+     - ``CURRENT_READS``
+     - RO
+     - eng
+     - current reads of every thread that took effect since the threads
+       last started, at a hit, a device-bias pass or the ``GO`` I of an
+       ``RD_CUR``
    * - 0x0030 + c
      - ``VIOLATIONS[c]``
      - RO
@@ -448,6 +468,44 @@ outcomes below follow from the specification.
        ``HOST`` A unchanged. ``MEM_RD`` S while ``DEV`` is E or M is class
        8, and ``MEM_RD`` S of a device-bias line is class 3. ``MEM_RD`` I is
        allowed in either bias.
+   * - A forwarding ``SNP_CUR`` and a thread write of the same line
+     - The order of the passes is free. The device keeps ``DEV`` M, so the
+       write hits. If the snoop passes first, its owed read precedes the
+       write in the bank's cache queue and the chunks carry the version
+       before the write. If the write passes first, they carry the new
+       version. ``VER`` counts the write either way.
+   * - Repeated ``SNP_CUR`` of one modified line
+     - Each pass forwards the version that it saw and keeps ``DEV`` M. The
+       host sends the next snoop of the line only after the last chunk of
+       the last forwarded copy has arrived (host obligation 1), so one line
+       never has two owed reads.
+   * - ``SNP_CUR`` joined with a response of its line
+     - The response is applied first and the snoop answers from its result.
+       After ``GO`` E with a waiting write, ``DEV`` is M and the snoop
+       forwards the new version. After ``GO`` S, ``DEV`` S gives ``RSP_CUR``.
+       After ``GO`` I, ``DEV`` is kept, the current read proceeds and the
+       snoop answers from ``DEV``.
+   * - ``RD_CUR`` and the host's write-back
+     - The host that holds the line in A writes it back and waits for
+       ``CMP`` before ``GO`` I (host obligation 4). The ``MEM_WR`` goes into
+       the cache when the set holds the line and into the SDRAM otherwise,
+       and the ``GO`` I pass reads from the same place, so the current read
+       returns the version of the ``MEM_WR``. ``GO`` I while ``HOST`` is A
+       is class 8 and the read still proceeds.
+   * - A current read of a line that another pass has just left
+     - The read is decided from the tag that its deciding pass sees. After
+       a forwarding ``SNP_INV`` and the host's ``MEM_WR``, the tag still
+       holds the line and the cache has the host's version. After a victim
+       pass the tag holds another line, the old data has been written back
+       in pass order, and the read goes to the SDRAM. A current read never
+       fills, evicts or waits for a set.
+   * - A change of ``CONTROL`` bit 2 and ``SNP_CUR`` in flight
+     - The decoder samples the bit once a flit, and every ``SNP_CUR`` acts
+       on the value of its own flit, whichever bank it goes to and whenever
+       its pass runs. ``SNOOP_CURRENT_SWITCH`` gives the first flit of the
+       new value. A second change is recorded only after the first has taken
+       effect, so a tool that follows the changes reads the register until
+       it shows the value written.
    * - An owed read and another access to the same set
      - The owed read follows every access to the set whose pass came before
        the snoop and precedes every access whose pass came after it. Owed

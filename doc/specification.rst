@@ -230,15 +230,14 @@ zero.
      - ``SNP_CUR``
      - snoop
      - line
-     - Reserved for the snoop-current request. While ``CONTROL`` bit 2 is
-       clear, it is logged as class 8 and answered with ``RSP_CUR``. While
-       the bit is set, it is answered with ``RSP_CUR`` and logs nothing. The
-       word is unchanged either way.
+     - The host wants the line's current data and leaves every copy in its
+       state. Enabled by ``CONTROL`` bit 2 (see Snoop-current request).
    * - 4
      - ``GO``
      - response
-     - tag, line, state (S or E)
-     - Grant to a device ``RD_SHARED`` or ``RD_OWN``.
+     - tag, line, state (I, S or E)
+     - Grant to a device ``RD_SHARED`` or ``RD_OWN`` (S or E), or the end of
+       an ``RD_CUR`` (I).
    * - 5
      - ``GO_FLIP``
      - response
@@ -288,7 +287,7 @@ zero.
      - ``RSP_CUR``
      - answer
      - line
-     - Reserved for the snoop-current answer.
+     - Answer to ``SNP_CUR`` without data. Every state is unchanged.
    * - 6
      - ``RD_SHARED``
      - device request
@@ -319,13 +318,25 @@ zero.
      - completion
      - host tag, line
      - A ``MEM_WR`` has taken effect in device memory.
+   * - 12
+     - ``RSP_CUR_FWD_M``
+     - answer
+     - line
+     - Answer to an enabled ``SNP_CUR`` of a modified line. The device keeps
+       the line modified and sends the data.
+   * - 13
+     - ``RD_CUR``
+     - device request
+     - tag, line
+     - The device wants the current data of a host-bias line and caches
+       nothing.
 
-Inbound opcodes 8 to 15 and outbound opcodes 12 to 15 are reserved. An
+Inbound opcodes 8 to 15 and outbound opcodes 14 and 15 are reserved. An
 inbound message with a reserved opcode, or a data chunk that no ``MEM_WR`` announced, is a protocol
 violation.
 
-The answers to ``SNP_DATA`` and ``SNP_INV`` that forward data (``RSP_I_FWD_M``
-and ``RSP_S_FWD_M``) send the six chunks of the line on the outbound data
+The answers that forward data (``RSP_I_FWD_M``, ``RSP_S_FWD_M`` and
+``RSP_CUR_FWD_M``) send the six chunks of the line on the outbound data
 queue. The chunks and the answer travel in different queues, so the chunks
 may leave before the answer, and the host matches them by line address. A
 slot never holds a data chunk. Once the owed data of a line forwarded on
@@ -376,7 +387,9 @@ breaks a rule only when it injects a violation.
 
 #. The host has at most one transaction open per line: a snoop awaiting its
    answer, a ``MEM_RD`` or ``MEM_WR`` awaiting completion, or a device
-   request that it is serving.
+   request that it is serving. The transaction of a snoop whose answer
+   forwards data ends only when the last chunk of the line has arrived, so
+   the host snoops that line again only after it.
 #. Before it caches a host-bias line, the host snoops it (``SNP_DATA`` for a
    shared copy, ``SNP_INV`` to own it) and waits for the answer. It then reads
    it with ``MEM_RD`` (intent S) unless the answer forwarded the data. After
@@ -388,7 +401,8 @@ breaks a rule only when it injects a violation.
    ``MEM_WR`` with the new data, version one above the version that it
    received, and writer 8.
 #. Before it sends ``GO`` or ``GO_FLIP`` for a line that it holds in A, the
-   host writes the line back and waits for the ``CMP``.
+   host writes the line back and waits for the ``CMP``. This holds for the
+   ``GO`` I that ends an ``RD_CUR`` too.
 #. The host never caches a device-bias line and never snoops one. It learns
    that a line has moved to host bias from ``BIAS_HOST`` and to device bias
    from its own ``GO_FLIP``. Uncached reads (``MEM_RD`` with intent I) are
@@ -678,10 +692,55 @@ applies the message with the state that the message implies.
      - ``RSP_I_FWD_M``
      - I (the data is owed to the host)
      - A
+   * - ``SNP_CUR``, enabled
+     - I, S or E
+     - ``RSP_CUR``
+     - unchanged
+     - unchanged
+   * - ``SNP_CUR``, enabled
+     - M
+     - ``RSP_CUR_FWD_M``
+     - M (the cache line stays dirty, and the data is owed to the host)
+     - unchanged
+   * - ``SNP_CUR``, disabled
+     - any
+     - ``RSP_CUR``, class 8
+     - unchanged
+     - unchanged
 
 A snoop never changes ``BUSY``, ``BIAS`` or ``VER`` and is answered from the
 word alone, whether or not a device request on the line is outstanding. A
 forwarding answer sets the data-owed bit of the cache set.
+
+Snoop-current request
+~~~~~~~~~~~~~~~~~~~~~
+
+``CONTROL`` bit 2 enables ``SNP_CUR``. The decoder samples the bit once for
+each accepted flit and carries the sampled value with every ``SNP_CUR`` of
+that flit to its bank, so a change takes effect at one flit for every bank.
+The decoder records the accepted flit index of the first flit that carries
+the new value and the value itself in ``SNOOP_CURRENT_SWITCH``, which the
+models read to switch at the same flit. A flit that carries no ``SNP_CUR``
+still counts as the switch point.
+
+An enabled ``SNP_CUR`` takes one bank pass on the snoop channel like any
+snoop, with the same priority, the same join with an earlier response of its
+line and the same checks, so classes 1 and 3 are tested first. A forwarding
+answer keeps ``DEV`` M and the set dirty and hands the cache an owed read of
+the line, which the cache carries out in pass order like any owed read. The
+six chunks therefore carry the version that the pass saw. A thread write
+that hits the line after the pass, a fill of the set and a victim pass all
+follow the owed read in the bank's cache queue. A ``GO`` E joined with the
+snoop completes its waiting write first, and the owed read then forwards the
+new version (owed mark, as for ``SNP_DATA``).
+
+Because the device keeps M, the next ``SNP_CUR`` of the line forwards again.
+Host obligation 1 keeps owed reads at one per line, and so at one per set,
+because the host sends the next snoop of a line only after the last chunk of
+the last forwarded copy has arrived. At one snoop a flit the outbound link
+carries at most one forwarded line every 12 flits (6.25 million lines a
+second), because a line takes six data flits and the composer alternates
+data and messages (Mantelet budgets, rates).
 
 .. list-table:: Responses
    :header-rows: 1
@@ -694,6 +753,9 @@ forwarding answer sets the data-owed bit of the cache set.
    * - ``GO`` E
      - ``DEV`` E, ``HOST`` I, ``BUSY`` 0. A waiting write sets ``DEV`` M and
        increments ``VER`` in the same pass.
+   * - ``GO`` I
+     - ``BUSY`` 0, and ``DEV`` and ``HOST`` are kept. The waiting current
+       read proceeds (see Current read). Only ``RD_CUR`` may be granted I.
    * - ``GO_FLIP``
      - ``BIAS`` device, ``HOST`` I, ``BUSY`` 0. ``DEV`` is kept.
 
@@ -732,17 +794,58 @@ forwarding answer sets the data-owed bit of the cache set.
    * - bias flip
      - send ``FLIP_REQ``, set ``BUSY``. ``GO_FLIP`` completes it.
      - ``BIAS`` host, send ``BIAS_HOST``. ``DEV`` is kept.
+   * - current read
+     - ``DEV`` S, E or M: read the line. ``DEV`` I: send ``RD_CUR``, set
+       ``BUSY``, and read once ``GO`` I arrives, allocating nothing.
+     - ``DEV`` S, E or M: read the line. ``DEV`` I: read the line,
+       allocating nothing.
 
 A thread operation that finds ``BUSY`` set takes no effect and is presented
 again later. Operations of one thread on one line take effect in the order in
 which the thread issued them.
 
+Current read
+~~~~~~~~~~~~
+
+A current read returns the line's current data, caches nothing and changes
+no word except ``BUSY``. With ``DEV`` S, E or M it is a read hit: the set
+holds the line, and the cache reads it in pass order after every earlier
+action of the bank, a fill of the line included. With ``DEV`` I the read
+allocates nothing. It is decided at the pass that takes effect, which is the
+thread pass in device bias and the ``GO`` I pass in host bias, from the tag
+that this pass sees, like a ``MEM_RD`` I. When the set's tag holds the line
+and the cache has its data loaded, the line is read from the cache,
+otherwise from the SDRAM. The tag, the set's waiting, kept and pinned bits
+and the cache's data-valid and dirty bits never change, and no fill or
+victim pass is queued.
+
+``DEV`` I does not mean that the set is empty. A forwarding ``SNP_INV`` leaves
+``DEV`` I with the tag on the line, and a ``MEM_WR`` of the host then writes
+the new version into the cache, where a current read finds it. A victim pass
+also leaves ``DEV`` I, with the tag on another line and the old data written
+back, and a current read then finds it in the SDRAM.
+
+A current read tests ``BUSY`` and never looks at the set's waiting, kept or
+pinned bits, because it takes no place in the set. ``RD_CUR`` does not pin
+the set, so the set can change between the request and its ``GO`` I, and the
+``GO`` I pass decides from the tag that it sees. The line is checked against
+``VER`` of the word that the deciding pass saw, like any thread read, and a
+stale or corrupt line is logged as class 4 or 5.
+
+The host serves ``RD_CUR`` under host obligation 4: a line that it holds in
+A is written back and its ``CMP`` awaited before the ``GO`` I. ``RD_CUR``
+takes a device-request credit and has the time-out of every device request.
+Its open-request entry has its own kind, so ``GO`` S or E for ``RD_CUR`` and
+``GO`` I for any other request are stray (class 6). ``GO`` I while ``HOST``
+is A breaks host obligation 4 and is class 8, applied as normal: ``BUSY``
+clears and the read proceeds against the word that the pass saw.
+
 Open requests
 ~~~~~~~~~~~~~
 
 Each bank keeps an open-request table of 256 entries indexed by the device
-tag. An entry holds a valid bit, the request kind (``RD_SHARED``, ``RD_OWN``
-or ``FLIP_REQ``) and line address bits 15:3. The pass that sends a request
+tag. An entry holds a valid bit, the request kind (``RD_SHARED``, ``RD_OWN``,
+``FLIP_REQ`` or ``RD_CUR``) and line address bits 15:3. The pass that sends a request
 fills the entry of its tag, and the pass of its response or time-out clears
 it. A response goes to the bank named by its own line address, so a response
 whose line belongs to another bank than its request finds no valid entry and
@@ -784,7 +887,8 @@ A thread read or write pass first tests ``BUSY``, and then its set.
    * - holds another line, pinned
      - No word changes, and the operation is presented again later.
 
-A flip pass never looks at the tags. A set is pinned by the pass that sends
+A flip pass never looks at the tags, and a current read only reads them
+(Current read). A set is pinned by the pass that sends
 ``RD_SHARED`` or ``RD_OWN`` for its line, and released by the ``GO`` or
 time-out pass of that line. No victim is queued on a pinned set, so a ``GO``
 always finds its line in the cache. The victim pass reads the held line's
@@ -875,7 +979,13 @@ bank's actions in pass order.
    * - owed read
      - a snoop answered with forwarded data
      - Read the line and send its six chunks. After ``SNP_INV`` the set is no
-       longer dirty.
+       longer dirty. After ``SNP_DATA`` and ``SNP_CUR`` it stays dirty.
+   * - current read
+     - a current read that takes effect, or its ``GO`` I
+     - Read the line from the cache when the bank's tag holds it and its
+       data is loaded, from the SDRAM otherwise, as for a host read, and
+       check it against the pattern. Nothing is filled, written back or
+       marked.
 
 A grant joined to its snoop can form two pieces of work in one pass: the
 write that the ``GO`` E completes, and the owed read of the line that the
@@ -955,10 +1065,13 @@ Each thread draws its operations from a 32-bit xorshift generator (the same
 step as the pattern) seeded by its ``SEED`` register, with seed 0 replaced by
 0x2545F491. For each operation the generator steps once, and the operation is
 drawn from the new state. The operation kind comes from bits
-7:0 compared with the thread's ``MIX`` register (read below ``READ_LIMIT``,
-write below ``WRITE_LIMIT``, flip otherwise), and the line from bits 31:16
-masked by ``LINE_MASK`` and added to ``LINE_BASE``. The sequence depends only
-on the seed and never on stalls.
+7:0 compared with the thread's ``MIX`` register: a read below ``READ_LIMIT``,
+a write below ``WRITE_LIMIT``, a current read below ``CURRENT_LIMIT``, and a
+flip otherwise. The line comes from bits 31:16 masked by ``LINE_MASK`` and
+added to ``LINE_BASE``. The sequence depends only on the seed and never on
+stalls. A ``CURRENT_LIMIT`` at or below ``WRITE_LIMIT`` gives no current
+reads, so a ``MIX`` written for release 1.0, with bits 23:16 zero, keeps its
+meaning.
 
 A thread issues operation ``i`` in tracker slot ``i mod 32`` once that slot is
 free, so at most 32 of its operations are open. A device request carries the
@@ -1130,8 +1243,9 @@ any snoop, so classes 1 and 3 are checked for it first.
    * - 6
      - ``STRAY_RESPONSE``
      - ``GO`` or ``GO_FLIP`` whose tag names no open request, or a request on
-       another line, or a request of another kind (``GO`` S for ``RD_OWN``
-       is of another kind), or whose flit arrived at or past its request's
+       another line, or a request of another kind (``GO`` S for ``RD_OWN``,
+       ``GO`` S or E for ``RD_CUR`` and ``GO`` I for any request but
+       ``RD_CUR`` are of another kind), or whose flit arrived at or past its request's
        deadline (Time-outs).
      - no change, and the request stays open
    * - 7
@@ -1142,12 +1256,14 @@ any snoop, so classes 1 and 3 are checked for it first.
    * - 8
      - ``HOST_PROTOCOL``
      - ``MEM_WR`` while ``HOST`` is not A and ``DEV`` is not M. ``MEM_RD``
-       S while ``DEV`` is E or M. ``MEM_RD`` with intent A. ``GO`` S while
-       ``HOST`` is A. A reserved opcode, or a data chunk that no ``MEM_WR``
-       announced.
+       S while ``DEV`` is E or M. ``MEM_RD`` with intent A. ``GO`` S or
+       ``GO`` I while ``HOST`` is A. ``SNP_CUR`` while ``CONTROL`` bit 2 was
+       clear at its flit. A reserved opcode, or a data chunk that no
+       ``MEM_WR`` announced.
      - as normal
 
-Returned lines are those of ``MEM_WR`` and those that a thread reads. The
+Returned lines are those of ``MEM_WR`` and those that a thread reads,
+current reads included. The
 classes are counted separately, and every violation also increments its
 class counter, even when the log is full.
 
