@@ -100,15 +100,24 @@ clean traffic fails the run.
      - invariant
    * - A modified line is in the cache, dirty, and the newest copy
      - invariant
-   * - Every read (thread, host copy, ``MEM_RD``) returns the last written version
+   * - Every read (thread, current, host copy, ``MEM_RD``) returns the last
+       written version
+     - assertion
+   * - A forwarding ``SNP_CUR`` sends the newest copy as its pass sees it
      - assertion
    * - Each snoop gets exactly one answer
      - host assertion and liveness
    * - Every transaction can complete, so nothing deadlocks
      - liveness
 
-The model leaves out the untracked state U, corrupt data, time-outs and the
-``SNP_CUR`` request, because clean host traffic never reaches them. Data
+The model holds ``SNP_CUR`` enabled and the current read with ``RD_CUR`` and
+``GO`` I. The host snoops for current data whenever it does not hold the
+line in A, serves ``RD_CUR`` with a write-back first when it holds A, and
+checks nothing in the current answer, because the forwarded data is checked
+where the agent takes it from the cache. The model leaves out the untracked
+state U, corrupt data, time-outs and ``SNP_CUR`` while ``CONTROL`` bit 2 is
+clear, because clean host traffic never reaches them, and the switch flit of
+bit 2, which is a matter of the decoder and not of the messages. Data
 chunks travel inside their message, so a line is never split. A second line
 adds nothing to the checks because the banks order each line on its own
 (decision M3). A run with two lines and one thread was stopped undecided at
@@ -137,6 +146,14 @@ device request and is not a second open transaction.
 
 M5. Between a snoop's answer and its ``MEM_RD`` the host serves no device
 request on that line, because after ``RSP_I`` it holds A without data.
+
+M6. A current read with ``DEV`` S, E or M reads the cache. With ``DEV`` I it
+reads the cache when the set holds the line and the SDRAM otherwise, at the
+thread pass in device bias and at the ``GO`` I pass in host bias. Reading
+the SDRAM whenever ``DEV`` is I returns an old version (finding 10).
+
+M7. The host keeps its state through ``RD_CUR``. When it holds A it writes
+the line back, keeping S or dropping it, before ``GO`` I, as for any grant.
 
 
 Link replay model
@@ -309,6 +326,9 @@ set holding a shared line so that both sets can miss at once.
      - assertion in the cache
    * - Owed data is the version that the word showed at the snoop
      - assertion in the cache
+   * - A set never has a second owed read queued with no write of the set
+       between them
+     - assertion in the cache
    * - Every read returns the version that its pass saw
      - assertion in the cache
    * - A modified line is held by its set
@@ -317,6 +337,21 @@ set holding a shared line so that both sets can miss at once.
      - invariant
    * - Every operation completes
      - liveness
+
+A second run (``bank_pipeline_current``) adds the snoop-current request.
+A snoop may arrive as an enabled ``SNP_CUR``, which on ``DEV`` M queues an
+owed read and keeps ``DEV`` M and the set dirty. A thread operation may be a
+current read, drawn with a bias of its own because the model keeps no
+``BIAS``. With ``DEV`` S or M it reads the held line. With ``DEV`` I in
+device bias it reads where the tag finds the line at its pass, and in host
+bias it sets ``BUSY`` without pinning the set and reads where the tag finds
+the line at its ``GO`` I pass. The host snoops a line only once the snoop
+before it has passed and its owed read has left the cache queue (host
+obligation 1), it may write line 1 back while an ``RD_CUR`` of that line is
+open, and its ``GO`` I then waits until that write has passed (host
+obligation 4). The cache checks that an owed read is never queued for a set
+whose last queued owed read has no write of the set behind it, which is
+the bound that the cache queue's 176 entries rest on.
 
 The model leaves out bias, the open-request table, time-outs, answers and
 log entries. The protocol meaning of each operation is checked in the message
@@ -379,15 +414,21 @@ host read between a request and its ``GO`` finds the SDRAM's data in the set.
 P12. A victim entry leaves the queue when the arbiter picks its pass. The set
 stays waiting until that pass reaches M.
 
+P13. A current read that finds ``DEV`` I uses ``cache_read``, the same
+choice between set and SDRAM as ``MEM_RD``, and takes no tag, pin, kept or
+waiting bit. A ``GO`` I needs no tag, so the open-request invariant leaves
+current reads out.
+
+P14. A forwarding ``SNP_CUR`` queues its owed read in pass order like any
+owed read. The rule that a set has one owed read with no write behind it
+comes from host obligation 1 alone, because ``DEV`` stays M.
+
 Pipeline model results
 ~~~~~~~~~~~~~~~~~~~~~~
 
 These figures are the bank pipeline entries of the ``make model`` run given
-under Results. The states of a caught fault came from two verifier threads
-there, whose order of search changes from run to run. Planted faults now
-run with one thread, and the row of ``bank_pipeline_fill_at_miss`` gives its
-one-thread figures: with two threads it was caught by either of two
-properties, depending on the order.
+under Results. Planted faults run with one verifier thread, so the property
+that fails first and the states before it are the same on every run.
 
 .. list-table:: Pipeline model runs
    :header-rows: 1
@@ -401,7 +442,7 @@ properties, depending on the order.
      - none
      - no error
      - 1,968,088
-     - 47 s
+     - 50 s
    * - ``bank_pipeline_warm_one_victim_entry``
      - 4 lines, sets start held, 2 arrivals, victim queue of 1
      - no error
@@ -412,57 +453,86 @@ properties, depending on the order.
        request
      - no error
      - 1,967,760
-     - 50 s
+     - 52 s
    * - ``bank_pipeline_no_far_forward``
      - no forwarding of the pass four ahead
      - pass saw a word other than the one earlier passes left
-     - 915
-     - under 1 s
+     - 188,312
+     - 1 s
    * - ``bank_pipeline_no_ordering_rule``
      - snoop picked ahead of a same-line ``GO``
      - snoop overtook a grant of the same line
-     - 6,417
-     - under 1 s
+     - 117,826
+     - 1 s
    * - ``bank_pipeline_thread_before_snoop``
      - every other operation ahead of snoops
      - snoop waited behind another operation
-     - 74
+     - 191
      - under 1 s
    * - ``bank_pipeline_miss_takes_effect``
      - a miss takes effect at once and sends its request
      - open request is held by its pinned set
-     - 193,238
-     - 1 s
+     - 787,611
+     - 9 s
    * - ``bank_pipeline_tag_at_miss``
      - the tag switches at the miss pass
      - modified line is held by its set
-     - 9,249
-     - under 1 s
+     - 718,379
+     - 8 s
    * - ``bank_pipeline_fill_at_miss``
      - the fill is queued at the miss pass
      - owed data is not the version of the snoop
      - 1,601,148
-     - 21 s
+     - 20 s
    * - ``bank_pipeline_victim_on_pinned``
      - a miss schedules the victim pass on a pinned set
      - victim pass on a pinned set
-     - 129,260
-     - under 1 s
+     - 485,949
+     - 4 s
    * - ``bank_pipeline_held_write_on_waiting_set``
      - a write of the held line passes the waiting set and may pin it
      - victim pass on a pinned set
-     - 255,576
-     - 1 s
+     - 1,786,953
+     - 24 s
    * - ``bank_pipeline_request_on_waiting_set``
      - every pass of the held line passes the waiting set
      - victim pass on a pinned set
-     - 359,615
-     - 2 s
+     - 1,786,871
+     - 23 s
    * - ``bank_pipeline_no_victim_reservation``
      - as the warm run, with no victim queue reservation
      - victim queue overflow
-     - 10,569
+     - 7,206
      - under 1 s
+   * - ``bank_pipeline_current``
+     - ``SNP_CUR`` and current reads added
+     - no error
+     - 4,659,506
+     - 122 s
+   * - ``bank_pipeline_current_from_dev``
+     - as ``bank_pipeline_current``, a current read of ``DEV`` I always goes
+       to the SDRAM
+     - memory read returned another version
+     - 4,043,471
+     - 50 s
+   * - ``bank_pipeline_current_device_hit``
+     - as ``bank_pipeline_current``, a device-bias current read of ``DEV`` I
+       reads the set whatever it holds
+     - read returned another version than its pass saw
+     - 420,035
+     - 3 s
+   * - ``bank_pipeline_current_owed_early``
+     - as ``bank_pipeline_current``, a ``SNP_CUR`` owed read goes ahead of
+       the set's queued accesses
+     - owed data is not the version of the snoop
+     - 2,328,696
+     - 28 s
+   * - ``bank_pipeline_current_no_host_wait``
+     - as ``bank_pipeline_current``, the host snoops a line again before its
+       forwarded data has left
+     - two owed reads of one set with no write between
+     - 2,713,164
+     - 33 s
 
 The requests-only rule gives exactly the states of the model before the
 waiting set turned back every pass, and the wider rule adds 328 states. Both
@@ -521,16 +591,27 @@ did not drain within 400,000 flit times. The directed cases
 ``spec_tag_kept_set.scn`` and ``spec_tag_kept_through_busy.scn`` hold the
 decision in place.
 
+The current-read faults come out as the review of the change predicted.
+``bank_pipeline_current_device_hit`` needs only a host write of line 1 and a
+device-bias current read of it on an empty set, which returns the set's old
+data instead of the SDRAM's. ``bank_pipeline_current_from_dev`` needs a
+thread write granted E, a ``SNP_INV`` that leaves ``DEV`` I with the newer
+line still in the set, and a current read that goes to the SDRAM. The owed
+read that jumps its set's queue forwards the version before a write granted
+in the same cycles, and the host that snoops again before its forwarded
+data has left queues a second owed read with no write between. The directed
+cases of these sequences wait for the agent model's current read.
+
 
 Results
 -------
 
-These figures are from one run of ``make model`` with rumur v2025.02.02 and
-two verifier threads on the project build machine. The whole target took
-6 min 38 s, generation and compilation included, and the longest runs were
-the planted fault ``replay_request_ignored_while_dropping`` at 50 s and
-``bank_pipeline_requests_only_waiting_rule`` at 50 s. Every model passed and
-every planted fault was caught. The bank pipeline runs are listed under
+These figures are from one run of ``make model`` with rumur v2025.02.02 on
+the project build machine, two verifier threads for a model and one for a
+planted fault, while other runs shared the machine. The whole target took
+11 min 20 s, generation and compilation included, and the longest run was
+``bank_pipeline_current`` at 122 s. Every model passed and every planted
+fault was caught. The bank pipeline runs are listed under
 Pipeline model results.
 
 .. list-table:: Model runs
@@ -541,16 +622,16 @@ Pipeline model results.
      - Time
      - Verdict
    * - ``messages``
-     - 33,892
-     - under 1 s
+     - 49,544
+     - 1 s
      - no error
    * - ``replay``
      - 265,115
-     - 38 s
+     - 30 s
      - no error
    * - ``bank_pipeline``
      - 1,968,088
-     - 47 s
+     - 50 s
      - no error
 
 .. list-table:: Planted faults of the message and link models
@@ -563,27 +644,35 @@ Pipeline model results.
    * - ``messages_no_ordering_rule``
      - snoop may pass an earlier same-line ``GO``
      - no violation logged on clean host traffic
-     - 260
+     - 307
    * - ``messages_read_lowers_ownership``
      - ``MEM_RD`` S lowers A to S, as the specification's table reads
      - tracked host state covers what the host holds
-     - 45
+     - 264
    * - ``messages_no_dirty_bit``
      - victim written back only when ``DEV`` is M
      - uncached host read returned an old version
-     - 1,978
+     - 3,960
+   * - ``messages_current_from_dev``
+     - a current read of ``DEV`` I always goes to the SDRAM
+     - current read returned an old version
+     - 8,988
+   * - ``messages_current_no_write_back``
+     - the host answers ``RD_CUR`` with ``GO`` I while it holds A
+     - no violation logged on clean host traffic
+     - 2,976
    * - ``replay_duplicate_starts_episode``
      - a duplicate starts an episode, as the specification reads
      - each loss or refusal causes at most one needless replay
-     - 28,840
+     - 74,998
    * - ``replay_idle_keeps_episode``
      - an ``IDLE`` flit does not end an episode
      - a resent request never restarts a replay under way
-     - 94,130
+     - 263,936
    * - ``replay_short_resend``
      - resend interval 3, below the round trip of 4
      - a resent request never restarts a replay under way
-     - 7,369
+     - 47,148
    * - ``replay_request_ignored_while_dropping``
      - ``ACK`` and ``REPLAY`` ignored in dropped flits
      - every flit is delivered and acknowledged
@@ -591,7 +680,7 @@ Pipeline model results.
    * - ``replay_no_refusal``
      - no refusal on the snoop budget
      - answer queue overflow
-     - 115,758
+     - 89,059
    * - ``replay_full_window``
      - window of 4 on 2-bit numbers, three losses, no agent traffic
      - every flit is delivered and acknowledged
@@ -684,6 +773,20 @@ Findings
    is presented again. The pipeline model's liveness property cannot show
    it, and the closed-loop run without the kept bit does. Decision P10, cases
    ``spec_tag_kept_set.scn`` and ``spec_tag_kept_through_busy.scn``.
+
+10. A current read that goes to the SDRAM whenever ``DEV`` is I returns an
+    old version. Counterexample (11 steps): thread write, ``RD_OWN``, ``GO``
+    E, the host's ``SNP_INV`` is answered ``RSP_I_FWD_M`` with the tag
+    still on the line, a current read sends ``RD_CUR``, the host writes its
+    copy back into the cache and sends ``GO`` I, and the read from the SDRAM
+    finds the version before the thread's write. Decision M6
+    (``messages_current_from_dev``). The directed case waits for the agent
+    model's current read.
+
+11. A host that answers ``RD_CUR`` with ``GO`` I while it still holds A is
+    seen only by the class 8 check of ``GO`` I against ``HOST`` A
+    (``messages_current_no_write_back``, 8 steps). Without the write-back
+    the host's newer copy would never reach device memory.
 
 The link window of 63 on 6-bit numbers is confirmed: with the window equal
 to the number range the link stops (``replay_full_window``), which is the

@@ -9,10 +9,13 @@ MODEL_CASES := \
   "messages|messages.m|pass" \
   "replay|replay.m|pass" \
   "bank_pipeline|bank_pipeline.m|pass" \
+  "bank_pipeline_current|bank_pipeline.m|pass|s/CURRENT_OPS: false/CURRENT_OPS: true/" \
   "bank_pipeline_warm_one_victim_entry|bank_pipeline.m|pass|s/LINE_COUNT: 3;/LINE_COUNT: 4;/|s/START_HELD: false/START_HELD: true/|s/ARRIVAL_LIMIT: 3;/ARRIVAL_LIMIT: 2;/|s/VICTIM_DEPTH: 2;/VICTIM_DEPTH: 1;/" \
   "messages_no_ordering_rule|messages.m|no violation logged on clean host traffic|s/ORDERING_RULE: true/ORDERING_RULE: false/" \
   "messages_read_lowers_ownership|messages.m|tracked host state covers what the host holds|s/READ_KEEPS_OWNERSHIP: true/READ_KEEPS_OWNERSHIP: false/" \
   "messages_no_dirty_bit|messages.m|uncached host read returned an old version|s/DIRTY_BIT: true/DIRTY_BIT: false/" \
+  "messages_current_from_dev|messages.m|current read returned an old version|s/CURRENT_READ_FROM_TAG: true/CURRENT_READ_FROM_TAG: false/" \
+  "messages_current_no_write_back|messages.m|no violation logged on clean host traffic|s/CURRENT_WRITE_BACK: true/CURRENT_WRITE_BACK: false/" \
   "replay_duplicate_starts_episode|replay.m|each loss or refusal causes at most one needless replay|s/DUPLICATE_STARTS_EPISODE: false/DUPLICATE_STARTS_EPISODE: true/" \
   "replay_idle_keeps_episode|replay.m|a resent request never restarts a replay under way|s/IDLE_ENDS_EPISODE: true/IDLE_ENDS_EPISODE: false/" \
   "replay_short_resend|replay.m|a resent request never restarts a replay under way|s/RESEND_INTERVAL: 8;/RESEND_INTERVAL: 3;/" \
@@ -29,7 +32,11 @@ MODEL_CASES := \
   "bank_pipeline_requests_only_waiting_rule|bank_pipeline.m|pass|s/WAITING_TURNS_BACK_ALL: true/WAITING_TURNS_BACK_ALL: false/" \
   "bank_pipeline_held_write_on_waiting_set|bank_pipeline.m|victim pass on a pinned set|s/HELD_WRITE_PASSES_WAITING: false/HELD_WRITE_PASSES_WAITING: true/" \
   "bank_pipeline_request_on_waiting_set|bank_pipeline.m|victim pass on a pinned set|s/WAITING_TURNS_BACK_ALL: true/WAITING_TURNS_BACK_ALL: false/|s/WAITING_BLOCKS_REQUEST: true/WAITING_BLOCKS_REQUEST: false/" \
-  "bank_pipeline_no_victim_reservation|bank_pipeline.m|victim queue overflow|s/LINE_COUNT: 3;/LINE_COUNT: 4;/|s/START_HELD: false/START_HELD: true/|s/ARRIVAL_LIMIT: 3;/ARRIVAL_LIMIT: 2;/|s/VICTIM_DEPTH: 2;/VICTIM_DEPTH: 1;/|s/RESERVE_VICTIMS: true/RESERVE_VICTIMS: false/"
+  "bank_pipeline_no_victim_reservation|bank_pipeline.m|victim queue overflow|s/LINE_COUNT: 3;/LINE_COUNT: 4;/|s/START_HELD: false/START_HELD: true/|s/ARRIVAL_LIMIT: 3;/ARRIVAL_LIMIT: 2;/|s/VICTIM_DEPTH: 2;/VICTIM_DEPTH: 1;/|s/RESERVE_VICTIMS: true/RESERVE_VICTIMS: false/" \
+  "bank_pipeline_current_from_dev|bank_pipeline.m|memory read returned another version|s/CURRENT_OPS: false/CURRENT_OPS: true/|s/CURRENT_FROM_TAG: true/CURRENT_FROM_TAG: false/" \
+  "bank_pipeline_current_device_hit|bank_pipeline.m|read returned another version than its pass saw|s/CURRENT_OPS: false/CURRENT_OPS: true/|s/DEVICE_BIAS_HIT: false/DEVICE_BIAS_HIT: true/" \
+  "bank_pipeline_current_owed_early|bank_pipeline.m|owed data is not the version of the snoop|s/CURRENT_OPS: false/CURRENT_OPS: true/|s/CURRENT_OWED_IN_ORDER: true/CURRENT_OWED_IN_ORDER: false/" \
+  "bank_pipeline_current_no_host_wait|bank_pipeline.m|two owed reads of one set with no write between|s/CURRENT_OPS: false/CURRENT_OPS: true/|s/HOST_WAITS_FOR_DATA: true/HOST_WAITS_FOR_DATA: false/"
 
 .PHONY: model
 model:

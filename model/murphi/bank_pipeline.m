@@ -21,6 +21,11 @@ const
   VICTIM_KEEPS_SET: true;
   RESERVE_VICTIMS: true;
   START_HELD: false;
+  CURRENT_OPS: false;
+  CURRENT_FROM_TAG: true;
+  CURRENT_OWED_IN_ORDER: true;
+  DEVICE_BIAS_HIT: false;
+  HOST_WAITS_FOR_DATA: true;
 
 type
   Line: 0..LINE_COUNT-1;
@@ -37,7 +42,8 @@ type
     version: Version;
   end;
 
-  Operation: enum { OP_SNOOP, OP_GO, OP_MEM_RD, OP_MEM_WR, OP_READ, OP_WRITE, OP_VICTIM };
+  Operation: enum { OP_SNOOP, OP_SNOOP_CURRENT, OP_GO, OP_MEM_RD, OP_MEM_WR, OP_READ, OP_WRITE,
+                    OP_CURRENT, OP_VICTIM };
 
   Pass: record
     valid: boolean;
@@ -78,6 +84,7 @@ type
   Entry: record
     valid: boolean;
     line: Line;
+    current: boolean;
   end;
 
   RequestEntry: record
@@ -99,6 +106,7 @@ type
     step: ThreadStep;
     op: Operation;
     line: Line;
+    device_bias: boolean;
   end;
 
 var
@@ -137,7 +145,7 @@ end;
 function needs_entries(op: Operation): 0..2;
 begin
   switch op
-    case OP_SNOOP: return 0;
+    case OP_SNOOP, OP_SNOOP_CURRENT: return 0;
     case OP_GO, OP_MEM_RD, OP_MEM_WR: return 1;
   else
     return 2;
@@ -147,8 +155,26 @@ end;
 -- Queue a data access in pass order. Owed reads use the spare room that the
 -- data-owed bits stand for, so a snoop never waits for the cache.
 procedure push_access(kind: AccessKind; line: Line; version: Version);
+var owed_open: boolean;
 begin
   assert access_count < QUEUE_DEPTH + SET_COUNT "cache queue overflow";
+
+  -- an owed read needs a write of its set after the last owed read queued
+  if kind = ACCESS_OWED then
+    owed_open := false;
+    for i: QueueIndex do
+      if i < access_count then
+        if set_of(access[i].line) = set_of(line) then
+          if access[i].kind = ACCESS_OWED then
+            owed_open := true;
+          elsif access[i].kind = ACCESS_WRITE then
+            owed_open := false;
+          endif;
+        endif;
+      endif;
+    endfor;
+    assert !owed_open "two owed reads of one set with no write between";
+  endif;
   access[access_count].kind := kind;
   access[access_count].line := line;
   access[access_count].version := version;
@@ -181,6 +207,16 @@ begin
   set := set_of(line);
   if tag[set].valid & tag[set].line = line then
     push_access(ACCESS_READ, line, version);
+  else
+    push_access(ACCESS_MEMORY_READ, line, version);
+  endif;
+end;
+
+-- A current read that misses in DEV goes where the tag finds the line
+procedure current_read(line: Line; version: Version);
+begin
+  if CURRENT_FROM_TAG then
+    cache_read(line, version);
   else
     push_access(ACCESS_MEMORY_READ, line, version);
   endif;
@@ -251,18 +287,41 @@ begin
       endif;
       word.dev := DEV_I;
 
-    -- The grant completes the operation that sent the request, in its pinned set
+    -- A forwarding current answer keeps the line modified and dirty
+    case OP_SNOOP_CURRENT:
+      if word.dev = DEV_M then
+        assert tag[set].valid & tag[set].line = pass.line "modified line not in the cache";
+        push_access(ACCESS_OWED, pass.line, word.version);
+        if !CURRENT_OWED_IN_ORDER then
+          -- the owed read jumps every queued access
+          for i: QueueIndex do
+            if i + 1 < access_count then
+              access[access_count - 1 - i] := access[access_count - 2 - i];
+            endif;
+          endfor;
+          access[0].kind := ACCESS_OWED;
+          access[0].line := pass.line;
+          access[0].version := word.version;
+        endif;
+      endif;
+
+    -- The grant completes the operation that sent the request, in its pinned set. GO I ends a
+    -- current read, which pinned nothing and reads where the tag finds the line.
     case OP_GO:
-      assert tag[set].valid & tag[set].line = pass.line "GO finds its line out of the cache";
-      tag[set].pinned := false;
       word.busy := false;
-      if thread[pass.thread].op = OP_WRITE then
-        word.dev := DEV_M;
-        word.version := (word.version + 1) % VERSION_COUNT;
-        cache_write(pass.line, word.version);
+      if thread[pass.thread].op = OP_CURRENT then
+        current_read(pass.line, word.version);
       else
-        word.dev := DEV_S;
-        cache_read(pass.line, word.version);
+        assert tag[set].valid & tag[set].line = pass.line "GO finds its line out of the cache";
+        tag[set].pinned := false;
+        if thread[pass.thread].op = OP_WRITE then
+          word.dev := DEV_M;
+          word.version := (word.version + 1) % VERSION_COUNT;
+          cache_write(pass.line, word.version);
+        else
+          word.dev := DEV_S;
+          cache_read(pass.line, word.version);
+        endif;
       endif;
 
     case OP_MEM_WR:
@@ -272,6 +331,22 @@ begin
 
     case OP_MEM_RD:
       cache_read(pass.line, word.version);
+
+    -- A current read takes no place in its set
+    case OP_CURRENT:
+      if word.busy then
+        retry := true;
+      elsif word.dev != DEV_I then
+        assert tag[set].valid & tag[set].line = pass.line "device copy not in the cache";
+        cache_read(pass.line, word.version);
+      elsif thread[pass.thread].device_bias & DEVICE_BIAS_HIT then
+        push_access(ACCESS_READ, pass.line, word.version);
+      elsif thread[pass.thread].device_bias then
+        current_read(pass.line, word.version);
+      else
+        word.busy := true;
+        request := true;
+      endif;
 
     case OP_READ, OP_WRITE:
       sends := word.dev = DEV_I | pass.op = OP_WRITE & word.dev = DEV_S;
@@ -483,6 +558,9 @@ begin
     switch op
       case OP_SNOOP:
         next_r.line := snoop_queue.line;
+        if snoop_queue.current then
+          next_r.op := OP_SNOOP_CURRENT;
+        endif;
         undefine snoop_queue;
         snoop_queue.valid := false;
       case OP_GO:
@@ -527,7 +605,7 @@ begin
     ram[stage_w.line] := stage_w.word;
     reserved := reserved - needs_entries(stage_w.op);
     switch stage_w.op
-      case OP_READ, OP_WRITE:
+      case OP_READ, OP_WRITE, OP_CURRENT:
         if stage_w.retry then
           thread[stage_w.thread].step := T_RETRY;
         elsif stage_w.request then
@@ -536,11 +614,13 @@ begin
           thread[stage_w.thread].step := T_IDLE;
           undefine thread[stage_w.thread].op;
           undefine thread[stage_w.thread].line;
+          undefine thread[stage_w.thread].device_bias;
         endif;
       case OP_GO:
         thread[stage_w.thread].step := T_IDLE;
         undefine thread[stage_w.thread].op;
         undefine thread[stage_w.thread].line;
+        undefine thread[stage_w.thread].device_bias;
     else
     endswitch;
     history_2 := history_1;
@@ -561,11 +641,12 @@ begin
   if !stage_w.valid then undefine stage_w; stage_w.valid := false; endif;
   if !stage_m.valid then undefine stage_m; stage_m.valid := false; endif;
   if !stage_f.valid then undefine stage_f; stage_f.valid := false; endif;
-  if stage_w.valid & stage_w.op != OP_READ & stage_w.op != OP_WRITE then
+  if stage_w.valid & stage_w.op != OP_READ & stage_w.op != OP_WRITE & stage_w.op != OP_CURRENT then
     undefine stage_w.retry;
     undefine stage_w.request;
   endif;
-  if stage_w.valid & stage_w.op != OP_READ & stage_w.op != OP_WRITE & stage_w.op != OP_GO then
+  if stage_w.valid & stage_w.op != OP_READ & stage_w.op != OP_WRITE & stage_w.op != OP_CURRENT
+     & stage_w.op != OP_GO then
     undefine stage_w.thread;
   endif;
 end;
@@ -573,23 +654,60 @@ end;
 
 -- Arrivals
 
+function stage_holds(stage: Pass; l: Line; a: Operation; b: Operation): boolean;
+begin
+  return stage.valid & stage.line = l & (stage.op = a | stage.op = b);
+end;
+
+-- The host's snoop of a line is open until its answer has left and, when it forwards, until the
+-- owed read has sent the line
+function snoop_open(l: Line): boolean;
+begin
+  if stage_holds(stage_r, l, OP_SNOOP, OP_SNOOP_CURRENT) | stage_holds(stage_f, l, OP_SNOOP, OP_SNOOP_CURRENT)
+     | stage_holds(stage_m, l, OP_SNOOP, OP_SNOOP_CURRENT) | stage_holds(stage_w, l, OP_SNOOP, OP_SNOOP_CURRENT) then
+    return true;
+  endif;
+  for i: QueueIndex do
+    if i < access_count then
+      if access[i].kind = ACCESS_OWED & access[i].line = l then
+        return true;
+      endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- A host write-back has its CMP once its pass has ended
+function write_pending(l: Line): boolean;
+begin
+  return request_queue.valid & request_queue.op = OP_MEM_WR & request_queue.line = l
+       | stage_holds(stage_r, l, OP_MEM_WR, OP_MEM_WR) | stage_holds(stage_f, l, OP_MEM_WR, OP_MEM_WR)
+       | stage_holds(stage_m, l, OP_MEM_WR, OP_MEM_WR) | stage_holds(stage_w, l, OP_MEM_WR, OP_MEM_WR);
+end;
+
 ruleset l: Line do
-  rule "snoop arrives"
-    !snoop_queue.valid & arrivals < ARRIVAL_LIMIT
-  ==>
-  begin
-    snoop_queue.valid := true;
-    snoop_queue.line := l;
-    arrivals := arrivals + 1;
+  ruleset current: boolean do
+    rule "snoop arrives"
+      !snoop_queue.valid & arrivals < ARRIVAL_LIMIT & (current -> CURRENT_OPS)
+      & !(CURRENT_OPS & HOST_WAITS_FOR_DATA & snoop_open(l))
+    ==>
+    begin
+      snoop_queue.valid := true;
+      snoop_queue.line := l;
+      snoop_queue.current := current;
+      arrivals := arrivals + 1;
+    end;
   end;
 
-  -- Host writes go to the line that is alone in its set, and only while no
-  -- device request on it is open (host obligation 1).
+  -- Host writes go to the line that is alone in its set, and only while no device request on it
+  -- is open (host obligation 1), except the write-back that an open RD_CUR waits for before
+  -- its GO I (host obligation 4).
   ruleset write: boolean do
     rule "host request arrives"
       !request_queue.valid & arrivals < ARRIVAL_LIMIT
       & (write -> l = 1 & forall t: Thread do
-                            (thread[t].step = T_REQUEST | thread[t].step = T_GRANTED) -> thread[t].line != l
+                            (thread[t].step = T_REQUEST & thread[t].op != OP_CURRENT
+                             | thread[t].step = T_GRANTED) -> thread[t].line != l
                           end)
     ==>
     begin
@@ -603,13 +721,19 @@ end;
 
 ruleset t: Thread do
   ruleset l: Line do
-    ruleset write: boolean do
+    ruleset kind: 0..3 do
       rule "thread operation arrives"
-        thread[t].step = T_IDLE & arrivals < ARRIVAL_LIMIT
+        thread[t].step = T_IDLE & arrivals < ARRIVAL_LIMIT & (kind >= 2 -> CURRENT_OPS)
       ==>
       begin
         thread[t].step := T_READY;
-        thread[t].op := write ? OP_WRITE : OP_READ;
+        switch kind
+          case 0: thread[t].op := OP_READ;
+          case 1: thread[t].op := OP_WRITE;
+        else
+          thread[t].op := OP_CURRENT;
+          thread[t].device_bias := kind = 3;
+        endswitch;
         thread[t].line := l;
         arrivals := arrivals + 1;
       end;
@@ -628,6 +752,7 @@ ruleset t: Thread do
   rule "grant arrives"
     thread[t].step = T_REQUEST & !response_queue.valid
     & !(snoop_queue.valid & snoop_queue.line = thread[t].line)
+    & !(thread[t].op = OP_CURRENT & write_pending(thread[t].line))
     & access_count + reserved + 1 <= QUEUE_DEPTH
   ==>
   begin
@@ -737,7 +862,8 @@ invariant "open request is held by its pinned set"
   forall t: Thread do
     (thread[t].step = T_REQUEST
      | thread[t].step = T_GRANTED & !(stage_w.valid & stage_w.op = OP_GO & stage_w.thread = t))
-    -> tag[set_of(thread[t].line)].valid & tag[set_of(thread[t].line)].line = thread[t].line
+    -> thread[t].op = OP_CURRENT
+       | tag[set_of(thread[t].line)].valid & tag[set_of(thread[t].line)].line = thread[t].line
        & tag[set_of(thread[t].line)].pinned
   end;
 

@@ -10,6 +10,8 @@ const
   ORDERING_RULE: true;
   READ_KEEPS_OWNERSHIP: true;
   DIRTY_BIT: true;
+  CURRENT_READ_FROM_TAG: true;
+  CURRENT_WRITE_BACK: true;
 
 type
   Line: 0..LINE_COUNT-1;
@@ -22,11 +24,12 @@ type
   HostTrack: enum { TRACK_I, TRACK_S, TRACK_A };
   Bias: enum { BIAS_HOST_SIDE, BIAS_DEVICE_SIDE };
 
-  InboundOp: enum { SNP_DATA, SNP_INV, GO_S, GO_E, GO_FLIP,
+  InboundOp: enum { SNP_DATA, SNP_INV, SNP_CUR, GO_S, GO_E, GO_I, GO_FLIP,
                     MEM_RD_I, MEM_RD_S, MEM_WR_I, MEM_WR_S };
   InboundChannel: enum { CHANNEL_SNOOP, CHANNEL_RESPONSE, CHANNEL_REQUEST };
   OutboundOp: enum { RSP_I, RSP_S, RSP_I_FWD_M, RSP_S_FWD_M,
-                     RD_SHARED, RD_OWN, FLIP_REQ, BIAS_HOST,
+                     RSP_CUR, RSP_CUR_FWD_M,
+                     RD_SHARED, RD_OWN, FLIP_REQ, RD_CUR, BIAS_HOST,
                      MEM_DATA, CMP };
   OutboundChannel: enum { CHANNEL_ANSWER, CHANNEL_DEVICE, CHANNEL_COMPLETION };
 
@@ -66,21 +69,21 @@ type
     fresh: boolean;
   end;
 
-  RequestKind: enum { KIND_SHARED, KIND_OWN, KIND_FLIP };
+  RequestKind: enum { KIND_SHARED, KIND_OWN, KIND_FLIP, KIND_CURRENT };
   OpenRequest: record
     valid: boolean;
     kind: RequestKind;
     line: Line;
   end;
 
-  ThreadOp: enum { OP_READ, OP_WRITE, OP_FLIP };
+  ThreadOp: enum { OP_READ, OP_WRITE, OP_FLIP, OP_CURRENT };
   ThreadState: record
     waiting: boolean;
     op: ThreadOp;
     line: Line;
   end;
 
-  Transaction: enum { TXN_NONE, TXN_SNOOP_SHARED, TXN_SNOOP_OWN, TXN_READ,
+  Transaction: enum { TXN_NONE, TXN_SNOOP_SHARED, TXN_SNOOP_OWN, TXN_SNOOP_CURRENT, TXN_READ,
                       TXN_READ_UNCACHED, TXN_WRITE, TXN_SERVE_WRITE };
   HostLine: record
     hold: HostTrack;
@@ -116,8 +119,8 @@ var
 function inbound_channel(op: InboundOp): InboundChannel;
 begin
   switch op
-    case SNP_DATA, SNP_INV: return CHANNEL_SNOOP;
-    case GO_S, GO_E, GO_FLIP: return CHANNEL_RESPONSE;
+    case SNP_DATA, SNP_INV, SNP_CUR: return CHANNEL_SNOOP;
+    case GO_S, GO_E, GO_I, GO_FLIP: return CHANNEL_RESPONSE;
   else
     return CHANNEL_REQUEST;
   endswitch;
@@ -126,8 +129,8 @@ end;
 function outbound_channel(op: OutboundOp): OutboundChannel;
 begin
   switch op
-    case RSP_I, RSP_S, RSP_I_FWD_M, RSP_S_FWD_M: return CHANNEL_ANSWER;
-    case RD_SHARED, RD_OWN, FLIP_REQ, BIAS_HOST: return CHANNEL_DEVICE;
+    case RSP_I, RSP_S, RSP_I_FWD_M, RSP_S_FWD_M, RSP_CUR, RSP_CUR_FWD_M: return CHANNEL_ANSWER;
+    case RD_SHARED, RD_OWN, FLIP_REQ, RD_CUR, BIAS_HOST: return CHANNEL_DEVICE;
   else
     return CHANNEL_COMPLETION;
   endswitch;
@@ -301,6 +304,24 @@ begin
   assert cache[line].fresh "thread read returned an old version";
 end;
 
+-- Read the line where the tag finds it, without a fill
+procedure current_read(line: Line);
+var version: Version;
+    fresh: boolean;
+begin
+  if word[line].dev != DEV_I | CURRENT_READ_FROM_TAG & cache[line].valid then
+    version := cache[line].version;
+    fresh := cache[line].fresh;
+  else
+    version := memory[line].version;
+    fresh := memory[line].fresh;
+  endif;
+  if version != word[line].version then
+    logged := true;
+  endif;
+  assert fresh "current read returned an old version";
+end;
+
 
 -- Agent passes
 
@@ -320,7 +341,14 @@ begin
   if forward then
     assert cache[line].valid & cache[line].dirty "modified line not in the cache";
   endif;
-  if op = SNP_DATA then
+  if op = SNP_CUR then
+    if forward then
+      answer := RSP_CUR_FWD_M;
+      assert cache[line].fresh "forwarded current data is old";
+    else
+      answer := RSP_CUR;
+    endif;
+  elsif op = SNP_DATA then
     switch word[line].dev
       case DEV_I: answer := RSP_I;
       case DEV_S, DEV_E: answer := RSP_S; word[line].dev := DEV_S;
@@ -351,7 +379,8 @@ begin
   if !stray then
     switch op
       case GO_S: stray := open[tag].kind != KIND_SHARED;
-      case GO_E: stray := open[tag].kind = KIND_FLIP;
+      case GO_E: stray := open[tag].kind != KIND_SHARED & open[tag].kind != KIND_OWN;
+      case GO_I: stray := open[tag].kind != KIND_CURRENT;
       case GO_FLIP: stray := open[tag].kind != KIND_FLIP;
     endswitch;
   endif;
@@ -364,6 +393,7 @@ begin
   if op = GO_E & word[line].host = TRACK_A then logged := true; endif;
   if op = GO_FLIP & word[line].host = TRACK_A then logged := true; endif;
   if op = GO_S & word[line].host = TRACK_A then logged := true; endif;
+  if op = GO_I & word[line].host = TRACK_A then logged := true; endif;
 
   -- apply grant
   switch op
@@ -376,6 +406,7 @@ begin
     case GO_FLIP:
       word[line].bias := BIAS_DEVICE_SIDE;
       word[line].host := TRACK_I;
+    case GO_I:
   endswitch;
   word[line].busy := false;
   undefine open[tag];
@@ -388,6 +419,7 @@ begin
       assert word[line].dev = DEV_E "write granted without ownership";
       device_write(line);
     case OP_FLIP:
+    case OP_CURRENT: current_read(line);
   endswitch;
   undefine thread[tag];
   thread[tag].waiting := false;
@@ -464,8 +496,8 @@ ruleset i: InboundIndex do
     message := inbound[i];
     drop_inbound(i);
     switch message.op
-      case SNP_DATA, SNP_INV: agent_snoop(message.op, message.line);
-      case GO_S, GO_E, GO_FLIP: agent_response(message.op, message.line, message.tag);
+      case SNP_DATA, SNP_INV, SNP_CUR: agent_snoop(message.op, message.line);
+      case GO_S, GO_E, GO_I, GO_FLIP: agent_response(message.op, message.line, message.tag);
       case MEM_RD_I, MEM_RD_S: agent_memory_read(message.op, message.line);
       case MEM_WR_I, MEM_WR_S: agent_memory_write(message.op, message.line, message.version, message.fresh);
     endswitch;
@@ -516,6 +548,26 @@ ruleset t: Thread; l: Line do
       thread[t].op := OP_WRITE;
       thread[t].line := l;
       send_request(RD_OWN, l, t);
+    endif;
+  end;
+
+  rule "thread reads current data"
+    !thread[t].waiting & !word[l].busy
+    & (word[l].bias = BIAS_DEVICE_SIDE | word[l].dev != DEV_I
+       | device_requests_queued() < DEVICE_CREDITS & outbound_count < OUTBOUND_DEPTH)
+  ==>
+  begin
+    if word[l].bias = BIAS_DEVICE_SIDE | word[l].dev != DEV_I then
+      current_read(l);
+    else
+      word[l].busy := true;
+      open[t].valid := true;
+      open[t].kind := KIND_CURRENT;
+      open[t].line := l;
+      thread[t].waiting := true;
+      thread[t].op := OP_CURRENT;
+      thread[t].line := l;
+      send_request(RD_CUR, l, t);
     endif;
   end;
 
@@ -595,6 +647,8 @@ begin
       host_drops(line);
       host[line].bias := BIAS_DEVICE_SIDE;
       send_grant(GO_FLIP, line, host[line].serving_tag);
+    case KIND_CURRENT:
+      send_grant(GO_I, line, host[line].serving_tag);
   endswitch;
   host[line].txn := TXN_NONE;
   undefine host[line].serving;
@@ -619,6 +673,15 @@ ruleset l: Line do
   begin
     host[l].txn := TXN_SNOOP_OWN;
     send_inbound(SNP_INV, l);
+  end;
+
+  rule "host snoops for current data"
+    host[l].txn = TXN_NONE & host[l].bias = BIAS_HOST_SIDE & host[l].hold != TRACK_A
+    & inbound_count < INBOUND_DEPTH
+  ==>
+  begin
+    host[l].txn := TXN_SNOOP_CURRENT;
+    send_inbound(SNP_CUR, l);
   end;
 
   rule "host reads uncached"
@@ -712,6 +775,9 @@ ruleset i: OutboundIndex do
       case RSP_I_FWD_M:
         if host[line].txn != TXN_SNOOP_OWN then error "RSP_I_FWD_M without SNP_INV"; endif;
         host_gets_data(line, TRACK_A, message.version, message.fresh);
+      case RSP_CUR, RSP_CUR_FWD_M:
+        if host[line].txn != TXN_SNOOP_CURRENT then error "current answer without SNP_CUR"; endif;
+        host[line].txn := TXN_NONE;
       case MEM_DATA:
         if host[line].txn = TXN_READ then
           host_gets_data(line, host[line].target, message.version, message.fresh);
@@ -737,7 +803,7 @@ ruleset i: OutboundIndex do
       & outbound_channel(outbound[i].op) = CHANNEL_DEVICE
       & (outbound[i].op = BIAS_HOST | host[outbound[i].line].txn = TXN_NONE)
       & inbound_count < INBOUND_DEPTH
-      & (keep -> outbound[i].op = RD_SHARED)
+      & (keep -> outbound[i].op = RD_SHARED | outbound[i].op = RD_CUR)
     ==>
     var message: Outbound;
         line: Line;
@@ -754,10 +820,11 @@ ruleset i: OutboundIndex do
           case RD_SHARED: host[line].serving := KIND_SHARED;
           case RD_OWN: host[line].serving := KIND_OWN;
           case FLIP_REQ: host[line].serving := KIND_FLIP;
+          case RD_CUR: host[line].serving := KIND_CURRENT;
         endswitch;
         host[line].serving_tag := message.tag;
         host[line].keep_shared := keep;
-        if host[line].hold = TRACK_A then
+        if host[line].hold = TRACK_A & (CURRENT_WRITE_BACK | message.op != RD_CUR) then
           -- write back before the grant
           if !host[line].written then
             supersede(line);
