@@ -222,7 +222,7 @@ bool AgentDevice::compose(Flit& flit)
     if (flit.type == FLIT_MSG)
         for (unsigned slot = 0; slot < 2; slot++) {
             unsigned opcode = flit.slot(slot).opcode;
-            if (opcode >= OP_RSP_I && opcode <= OP_RSP_CUR) previous_answer_ = true;
+            if (is_answer(opcode)) previous_answer_ = true;
         }
     return true;
 }

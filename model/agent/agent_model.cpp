@@ -95,6 +95,11 @@ void AgentModel::card_reset()
     log_kept_.clear();
     log_lost_ = 0;
     class_count_.fill(0);
+    snp_cur_switches_.clear();
+    snp_cur_sampled_ = snp_cur_enable_;
+    snp_cur_register_ = 0;
+    current_forward_count_ = 0;
+    current_read_count_ = 0;
 }
 
 void AgentModel::set_threads(const std::array<ThreadSettings, THREADS>& settings, uint8_t scripted_mask)
@@ -126,6 +131,7 @@ void AgentModel::start_threads()
         thread.offer_cycle = ~0ull;
         thread.running = true;
     }
+    current_read_count_ = 0;
 }
 
 void AgentModel::stop_threads()
@@ -167,10 +173,20 @@ void AgentModel::engine_sweep()
     stop_threads();
 }
 
+// CONTROL bit 2 for the flits fed after this call
 void AgentModel::set_snp_cur_enable(bool enable)
 {
     event_++;
     snp_cur_enable_ = enable;
+}
+
+// The value that the decoder samples from flit index on, as SNOOP_CURRENT_SWITCH records it
+void AgentModel::snoop_current_switch(uint32_t index, bool enable)
+{
+    event_++;
+    if (!first_flit_ && index < fed_)
+        report(format("SNP_CUR switch at flit %u given after flit %u was fed", index, fed_ - 1));
+    snp_cur_switches_[index] = enable;
 }
 
 void AgentModel::report(const std::string& text)
@@ -222,6 +238,16 @@ void AgentModel::flit(const RxFlit& rx)
     flit.type = rx.type;
     flit.body = rx.body;
 
+    // Sample CONTROL bit 2 for this flit
+    while (!snp_cur_switches_.empty() && snp_cur_switches_.begin()->first <= rx.index) {
+        snp_cur_enable_ = snp_cur_switches_.begin()->second;
+        snp_cur_switches_.erase(snp_cur_switches_.begin());
+    }
+    if (snp_cur_enable_ != snp_cur_sampled_) {
+        snp_cur_sampled_ = snp_cur_enable_;
+        snp_cur_register_ = (rx.index & 0x7FFFFFFFu) | ((uint32_t)snp_cur_enable_ << 31);
+    }
+
     if (rx.type == FLIT_DATA) {
         decode_chunk(rx);
         return;
@@ -240,6 +266,7 @@ void AgentModel::flit(const RxFlit& rx)
         inbound.index = rx.index;
         inbound.time = rx.time;
         inbound.slot = slot;
+        inbound.current_enabled = snp_cur_enable_;
         switch (message.opcode) {
         case OP_SNP_DATA:
         case OP_SNP_INV:
@@ -485,12 +512,20 @@ void AgentModel::pass_snoop(Inbound& inbound)
         log(bank_of(message.line), V_SNOOP_STATE, WRITER_HOST, message.opcode, before, message.line, 0, inbound.index);
     else if (tracked && word.bias)
         log(bank_of(message.line), V_BIAS_CACHED, WRITER_HOST, message.opcode, before, message.line, 0, inbound.index);
-    else if (message.opcode == OP_SNP_CUR && !snp_cur_enable_)
+    else if (message.opcode == OP_SNP_CUR && !inbound.current_enabled)
         log(bank_of(message.line), V_HOST_PROTOCOL, WRITER_HOST, message.opcode, before, message.line, 0, inbound.index);
 
-    // Answer SNP_CUR, word unchanged
+    // Answer SNP_CUR, word unchanged. An enabled one forwards a modified line and keeps it M and
+    // dirty; its owed read takes the version of this pass.
     if (message.opcode == OP_SNP_CUR) {
-        predict_answer(message.line, OP_RSP_CUR);
+        if (inbound.current_enabled && word.dev == DEV_M) {
+            predict_answer(message.line, OP_RSP_CUR_FWD_M);
+            predict_line(message.line, OP_RSP_CUR_FWD_M);
+            counters_.current_forwards++;
+            current_forward_count_++;
+        } else {
+            predict_answer(message.line, OP_RSP_CUR);
+        }
         return;
     }
 
@@ -529,6 +564,7 @@ void AgentModel::pass_response(Inbound& inbound)
         if (message.opcode == OP_GO_FLIP) match = entry.kind == OP_FLIP_REQ;
         else if (message.state == ST_S) match = entry.kind == OP_RD_SHARED;
         else if (message.state == ST_E) match = entry.kind == OP_RD_SHARED || entry.kind == OP_RD_OWN;
+        else if (message.state == ST_I) match = entry.kind == OP_RD_CUR;
         else match = false;
     }
     bool late = request_times_ && (uint16_t)(inbound.time - start_[message.tag]) >= TIMEOUT_FLITS;
@@ -550,7 +586,8 @@ void AgentModel::pass_response(Inbound& inbound)
     if (tracked && message.opcode == OP_GO && message.state == ST_E && word.host == HOST_A) class_code = V_BOTH_MODIFIED;
     else if (tracked && message.opcode == OP_GO_FLIP && word.host == HOST_A) class_code = V_BIAS_CACHED;
     else if (!match) class_code = V_STRAY_RESPONSE;
-    else if (tracked && message.opcode == OP_GO && message.state == ST_S && word.host == HOST_A)
+    else if (tracked && message.opcode == OP_GO && (message.state == ST_S || message.state == ST_I) &&
+             word.host == HOST_A)
         class_code = V_HOST_PROTOCOL;
     if (class_code)
         log(bank, class_code, WRITER_HOST, message.opcode, before, message.line,
@@ -580,6 +617,14 @@ void AgentModel::pass_response(Inbound& inbound)
         if (has_op) complete_op(thread, number);
         return;
     }
+
+    // GO I ends an RD_CUR: DEV and HOST are kept, and the current read takes effect here
+    if (entry.kind == OP_RD_CUR) {
+        if (!has_op) return;
+        current_read(thread, message.line, before, time_);
+        complete_op(thread, number);
+        return;
+    }
     if (message.state == ST_S) {
         word.dev = DEV_S;
         if (tracked && word.host != HOST_S) word.host = HOST_I;
@@ -589,6 +634,7 @@ void AgentModel::pass_response(Inbound& inbound)
     }
     if (!has_op) return;
     const Operation& op = state.ops[number].op;
+    tags_[set_of(message.line)].loaded = true;
     if (op.kind == OpKind::write) {
         word.dev = DEV_M;
         word.ver = (word.ver + 1) & 0xFFF;
@@ -642,7 +688,9 @@ void AgentModel::pass_request(Inbound& inbound)
     uint16_t detail = (class_code == V_STALE_DATA || class_code == V_CORRUPT_DATA) ? inbound.data.words[0] >> 16 : 0;
     if (class_code) log(bank, class_code, WRITER_HOST, message.opcode, before, message.line, detail, inbound.index);
 
-    // Apply the write
+    // Apply the write. A set that holds the line takes the whole line.
+    Tag& tag = tags_[set_of(message.line)];
+    if (tag.valid && tag.line == message.line) tag.loaded = true;
     content_[message.line] = inbound.data;
     known_[message.line] = 1;
     word.ver = header_version(inbound.data.words[0]);
@@ -698,6 +746,7 @@ void AgentModel::send_request(unsigned thread, uint32_t number, unsigned kind, u
     threads_[thread].last_request[slot] = number;
     words_[op.op.line].busy = true;
     if (kind == OP_RD_SHARED || kind == OP_RD_OWN) tags_[set_of(op.op.line)].pinned = true;
+    if (kind == OP_RD_CUR) counters_.current_requests++;
     counters_.requests++;
     Message message;
     message.opcode = kind;
@@ -805,6 +854,25 @@ void AgentModel::finish_read(unsigned thread, uint16_t line, const StateWord& be
         data.words[0] >> 16, index);
 }
 
+// A current read caches nothing. DEV S, E or M is a hit on the held line. Otherwise the pass that
+// takes effect reads the cache only when the set's tag holds the line with its data loaded.
+void AgentModel::current_read(unsigned thread, uint16_t line, const StateWord& before, uint32_t index)
+{
+    const Tag& tag = tags_[set_of(line)];
+    CurrentRead read;
+    read.thread = thread;
+    read.line = line;
+    read.hit = words_[line].dev != DEV_I;
+    read.from_cache = read.hit || (current_source_ == CurrentSource::tag && tag.valid && tag.line == line && tag.loaded);
+    read.version = words_[line].ver;
+    counters_.current_reads++;
+    if (read.from_cache) counters_.current_from_cache++;
+    else counters_.current_from_memory++;
+    current_read_count_++;
+    if (generate_) output_.current_reads.push_back(read);
+    finish_read(thread, line, before, index, 0);
+}
+
 void AgentModel::op_effect(unsigned thread, uint32_t number, uint32_t index)
 {
     ThreadState& state = threads_[thread];
@@ -818,7 +886,7 @@ void AgentModel::op_effect(unsigned thread, uint32_t number, uint32_t index)
         stall(thread, number);
         return;
     }
-    if (op.op.kind != OpKind::flip) {
+    if (op.op.kind == OpKind::read || op.op.kind == OpKind::write) {
         bool sends_request =
             !word.bias && (word.dev == DEV_I || (op.op.kind == OpKind::write && word.dev == DEV_S));
         if (!tag_allows(line, sends_request)) {
@@ -846,6 +914,7 @@ void AgentModel::op_effect(unsigned thread, uint32_t number, uint32_t index)
             return;
         }
         if (word.bias && word.dev == DEV_I) word.dev = DEV_E;
+        tags_[set_of(line)].loaded = true;
         finish_read(thread, line, before, index, 0);
         break;
     case OpKind::write:
@@ -856,7 +925,15 @@ void AgentModel::op_effect(unsigned thread, uint32_t number, uint32_t index)
         word.dev = DEV_M;
         word.ver = (word.ver + 1) & 0xFFF;
         if (word.host == HOST_U) word.host = HOST_I;
+        tags_[set_of(line)].loaded = true;
         write_line(thread, line);
+        break;
+    case OpKind::current:
+        if (!word.bias && word.dev == DEV_I) {
+            send_request(thread, number, OP_RD_CUR, index);
+            return;
+        }
+        current_read(thread, line, before, index);
         break;
     case OpKind::flip:
         if (!word.bias) {
@@ -1038,7 +1115,7 @@ void AgentModel::answer(unsigned opcode, uint16_t line)
 
 void AgentModel::message(const Message& message)
 {
-    if (message.opcode >= OP_RSP_I && message.opcode <= OP_RSP_CUR) {
+    if (is_answer(message.opcode)) {
         if (message.tag || message.state) {
             event_++;
             report(format("answer slot %s has a nonzero tag or state", message.text(false).c_str()));
@@ -1122,6 +1199,9 @@ void AgentModel::check_register(unsigned address, uint32_t value)
     if (address >= 0x31 && address <= 0x38) expected = class_count_[address - 0x30];
     else if (address == 0x40) expected = log_kept_.size();
     else if (address == 0x41) expected = log_lost_;
+    else if (address == 0x28) expected = snp_cur_register_;
+    else if (address == 0x29) expected = current_forward_count_;
+    else if (address == 0x2A) expected = current_read_count_;
     else {
         report(format("register 0x%04x is not modelled", address));
         return;
@@ -1156,7 +1236,7 @@ void AgentModel::match_messages()
                 expected_completions_.erase(found);
                 matched = true;
             }
-        } else if (seen->opcode >= OP_RD_SHARED && seen->opcode <= OP_BIAS_HOST) {
+        } else if (is_device_request(seen->opcode)) {
             std::deque<Message>& queue = expected_requests_[bank_of(seen->line)];
             if (!queue.empty()) {
                 if (!(queue.front() == *seen))
@@ -1180,7 +1260,7 @@ void AgentModel::match_messages()
             ++seen;
             continue;
         }
-        bool forwarded = found->opcode == OP_RSP_I_FWD_M || found->opcode == OP_RSP_S_FWD_M;
+        bool forwarded = is_forwarding(found->opcode);
         unsigned version = header_version(seen->data.words[0]);
         if (forwarded && version != found->version)
             report(format("forwarded line 0x%04x carries version %u, the line had version %u at its snoop pass",

@@ -19,6 +19,9 @@ enum class PassKind { message, data, operation, timeout, victim };
 // Passes that a waiting set turns back: every read and write, or only other lines and held-line
 // passes that would send a request, or only other lines (a planted fault)
 enum class WaitingRule { every_pass, requests, other_lines };
+
+// Where a current read of DEV I looks: the set's tag (the rule), or the SDRAM always (a planted fault)
+enum class CurrentSource { tag, memory };
 const char* pass_name(PassKind kind);
 
 // One bank pass, in the order of the bank's M stage
@@ -48,6 +51,15 @@ struct OutLine {
     Line data;
 };
 
+// A current read as it takes effect, and where the cache takes the line from
+struct CurrentRead {
+    unsigned thread = 0;
+    uint16_t line = 0;
+    bool hit = false;          // DEV S, E or M
+    bool from_cache = false;   // else from the SDRAM
+    unsigned version = 0;      // VER that the deciding pass saw
+};
+
 // Output of one pass, in generate mode
 struct PassOutput {
     std::vector<Message> answers;    // answers as message slots (tag and state zero)
@@ -56,6 +68,7 @@ struct PassOutput {
     std::vector<LogEntry> log;       // bank entries
     std::vector<LogEntry> checker_log;
     std::vector<LogEntry> decoder_log;
+    std::vector<CurrentRead> current_reads;
     unsigned response_credits = 0;
     unsigned request_credits = 0;
 };
@@ -76,6 +89,11 @@ struct ModelCounters {
     uint64_t late_responses = 0;        // responses that arrived at or past their deadline
     uint64_t decoder_passes = 0;
     uint64_t log_entries = 0;
+    uint64_t current_forwards = 0;      // SNP_CUR answered RSP_CUR_FWD_M
+    uint64_t current_reads = 0;         // current reads that took effect
+    uint64_t current_from_cache = 0;
+    uint64_t current_from_memory = 0;
+    uint64_t current_requests = 0;      // RD_CUR sent
     std::array<uint64_t, 9> violations{};
 };
 
@@ -97,6 +115,8 @@ public:
     void preload_line(uint16_t line, const Line& data);
     void engine_sweep();
     void set_snp_cur_enable(bool enable);
+    void snoop_current_switch(uint32_t index, bool enable);
+    void set_current_source(CurrentSource source) { current_source_ = source; }
     void set_generate(bool generate) { generate_ = generate; }
     void set_report_limit(size_t limit) { report_limit_ = limit; }
     void set_waiting_rule(WaitingRule rule) { waiting_rule_ = rule; }
@@ -161,6 +181,7 @@ private:
         unsigned slot = 0;
         bool passed = false;
         bool data_ready = false;
+        bool current_enabled = false;   // CONTROL bit 2 as sampled for the flit
         Line data;
     };
     using Key = uint64_t;
@@ -210,6 +231,7 @@ private:
         bool waiting = false;
         uint16_t waiting_line = 0;
         bool kept = false;
+        bool loaded = false;   // the cache holds the data of the line
     };
 
     // Pass handlers
@@ -224,6 +246,7 @@ private:
     ThreadOp& op_at(unsigned thread, uint32_t number);
     void op_effect(unsigned thread, uint32_t number, uint32_t index);
     void finish_read(unsigned thread, uint16_t line, const StateWord& before, uint32_t index, unsigned opcode);
+    void current_read(unsigned thread, uint16_t line, const StateWord& before, uint32_t index);
     void write_line(unsigned thread, uint16_t line);
     void stall(unsigned thread, uint32_t number);
     bool tag_allows(uint16_t line, bool sends_request);
@@ -310,6 +333,12 @@ private:
     uint64_t event_ = 0;
     bool generate_ = false;
     bool snp_cur_enable_ = false;
+    bool snp_cur_sampled_ = false;
+    std::map<uint32_t, bool> snp_cur_switches_;
+    uint32_t snp_cur_register_ = 0;   // SNOOP_CURRENT_SWITCH
+    uint64_t current_forward_count_ = 0;   // CURRENT_FORWARDS
+    uint64_t current_read_count_ = 0;      // CURRENT_READS
+    CurrentSource current_source_ = CurrentSource::tag;
     uint64_t thread_limit_ = ~0ull;
     std::array<uint64_t, BANKS> thread_rotation_{};
     uint64_t cycle_ = 0;

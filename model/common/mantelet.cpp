@@ -12,7 +12,7 @@ static const char* const inbound_names[16] = {
     "IN_8", "IN_9", "IN_10", "IN_11", "IN_12", "IN_13", "IN_14", "IN_15"};
 static const char* const outbound_names[16] = {
     "EMPTY", "RSP_I", "RSP_S", "RSP_I_FWD_M", "RSP_S_FWD_M", "RSP_CUR", "RD_SHARED", "RD_OWN",
-    "FLIP_REQ", "BIAS_HOST", "MEM_DATA", "CMP", "OUT_12", "OUT_13", "OUT_14", "OUT_15"};
+    "FLIP_REQ", "BIAS_HOST", "MEM_DATA", "CMP", "RSP_CUR_FWD_M", "RD_CUR", "OUT_14", "OUT_15"};
 static const char* const class_names[9] = {
     "NONE", "SNOOP_STATE", "BOTH_MODIFIED", "BIAS_CACHED", "STALE_DATA",
     "CORRUPT_DATA", "STRAY_RESPONSE", "TIMEOUT", "HOST_PROTOCOL"};
@@ -40,6 +40,7 @@ const char* op_name(OpKind kind)
     switch (kind) {
     case OpKind::read: return "read";
     case OpKind::write: return "write";
+    case OpKind::current: return "current";
     default: return "flip";
     }
 }
@@ -268,7 +269,10 @@ Operation ThreadGenerator::next()
     state_ = xorshift32(state_);
     Operation op;
     unsigned draw = state_ & 0xFF;
-    op.kind = draw < settings_.read_limit ? OpKind::read : draw < settings_.write_limit ? OpKind::write : OpKind::flip;
+    if (draw < settings_.read_limit) op.kind = OpKind::read;
+    else if (draw < settings_.write_limit) op.kind = OpKind::write;
+    else if (draw < settings_.current_limit) op.kind = OpKind::current;
+    else op.kind = OpKind::flip;
     op.line = (uint16_t)(((state_ >> 16) & settings_.line_mask) + settings_.line_base);
     return op;
 }

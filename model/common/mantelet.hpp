@@ -41,6 +41,8 @@ constexpr unsigned OP_FLIP_REQ = 8;
 constexpr unsigned OP_BIAS_HOST = 9;
 constexpr unsigned OP_MEM_DATA = 10;
 constexpr unsigned OP_CMP = 11;
+constexpr unsigned OP_RSP_CUR_FWD_M = 12;
+constexpr unsigned OP_RD_CUR = 13;
 
 // state codes of message bits 19:18
 constexpr unsigned ST_I = 0;
@@ -97,6 +99,9 @@ int outbound_opcode(const std::string& name);
 
 inline unsigned bank_of(uint16_t line) { return line & 7u; }
 inline unsigned set_of(uint16_t line) { return line & (CACHE_SETS - 1); }
+inline bool is_answer(unsigned opcode) { return (opcode >= 1 && opcode <= 5) || opcode == 12; }
+inline bool is_device_request(unsigned opcode) { return (opcode >= 6 && opcode <= 9) || opcode == 13; }
+inline bool is_forwarding(unsigned opcode) { return opcode == 3 || opcode == 4 || opcode == 12; }
 
 // CRC-16/CCITT over flit bits 127:16
 uint16_t crc16(const uint8_t* bytes, size_t count);
@@ -191,9 +196,10 @@ struct ThreadSettings {
     unsigned write_limit = 0;
     uint16_t line_base = 0;
     uint16_t line_mask = 0;
+    unsigned current_limit = 0;   // MIX bits 23:16, current reads from WRITE_LIMIT up to it
 };
 
-enum class OpKind { read, write, flip };
+enum class OpKind { read, write, flip, current };
 const char* op_name(OpKind kind);
 
 struct Operation {

@@ -88,7 +88,14 @@ int main(int argc, char** argv)
                 if (t >= THREADS) throw std::runtime_error("no thread " + w[1]);
                 if (w[2].compare(0, 5, "seed=") != 0) throw std::runtime_error("expected seed=");
                 settings[t].seed = number(w[2].substr(5));
-                auto mix = pair_field(w[3], "mix");
+                // A third MIX value is CURRENT_LIMIT
+                std::string mix_text = w[3];
+                size_t third = mix_text.find(',', mix_text.find(',') + 1);
+                if (third != std::string::npos && mix_text.find(',') != std::string::npos) {
+                    settings[t].current_limit = number(mix_text.substr(third + 1));
+                    mix_text.resize(third);
+                }
+                auto mix = pair_field(mix_text, "mix");
                 auto lines = pair_field(w[4], "lines");
                 settings[t].read_limit = mix.first;
                 settings[t].write_limit = mix.second;
@@ -111,6 +118,10 @@ int main(int argc, char** argv)
                 need(2);
                 if (w[1] != "0" && w[1] != "1") throw std::runtime_error("snp_cur takes 0 or 1");
                 model.set_snp_cur_enable(w[1] == "1");
+            } else if (verb == "snp_cur_switch") {
+                need(3);
+                if (w[2] != "0" && w[2] != "1") throw std::runtime_error("snp_cur_switch takes an index and 0 or 1");
+                model.snoop_current_switch(number(w[1]), w[2] == "1");
             } else if (verb == "preload") {
                 need(3);
                 model.preload_word((uint16_t)number(w[1]), StateWord::decode(number(w[2])));

@@ -70,6 +70,7 @@ OpKind kind_of(const std::string& text)
     if (text == "read") return OpKind::read;
     if (text == "write") return OpKind::write;
     if (text == "flip") return OpKind::flip;
+    if (text == "current") return OpKind::current;
     throw CaseError("bad operation '" + text + "'");
 }
 
@@ -89,7 +90,7 @@ struct Pending {
 
 class CaseRun {
 public:
-    explicit CaseRun(const std::string& path) : path_(path) {}
+    CaseRun(const std::string& path, CurrentSource source) : path_(path) { model_.set_current_source(source); }
     bool run();
 
 private:
@@ -116,6 +117,8 @@ private:
     std::vector<Message> messages_;
     std::vector<OutLine> lines_;
     std::vector<LogEntry> log_;
+    std::vector<CurrentRead> current_reads_;
+    std::array<bool, BANKS> stalled_{};
     std::vector<Expectation> expectations_;
     std::map<uint64_t, int> event_lines_;
     bool victims_named_ = false;
@@ -134,6 +137,7 @@ void CaseRun::collect()
     messages_.insert(messages_.end(), out.messages.begin(), out.messages.end());
     send_requests();
     lines_.insert(lines_.end(), out.lines.begin(), out.lines.end());
+    current_reads_.insert(current_reads_.end(), out.current_reads.begin(), out.current_reads.end());
     log_.insert(log_.end(), out.log.begin(), out.log.end());
     log_.insert(log_.end(), out.checker_log.begin(), out.checker_log.end());
     log_.insert(log_.end(), out.decoder_log.begin(), out.decoder_log.end());
@@ -143,7 +147,7 @@ void CaseRun::send_requests()
 {
     for (; requests_seen_ < messages_.size(); requests_seen_++) {
         const Message& message = messages_[requests_seen_];
-        if (message.opcode >= OP_RD_SHARED && message.opcode <= OP_BIAS_HOST) unsent_.push_back(message);
+        if (is_device_request(message.opcode)) unsent_.push_back(message);
     }
     while (credits_ > 0 && !unsent_.empty()) {
         credits_--;
@@ -190,6 +194,10 @@ void CaseRun::drain_pending()
     std::array<bool, BANKS> request_blocked{};
     for (auto item = pending_.begin(); item != pending_.end();) {
         unsigned bank = bank_of(item->line);
+        if (stalled_[bank]) {
+            ++item;
+            continue;
+        }
         if (item->request) {
             if (request_blocked[bank] || (item->write && announced_[item->line] > 0)) {
                 request_blocked[bank] = true;
@@ -309,12 +317,23 @@ void CaseRun::event(const std::vector<std::string>& words)
         return;
     }
 
-    // CONTROL bit 2
+    // CONTROL bit 2, switched at the next flit or at the flit index given
     if (verb == "snp_cur") {
-        if (words.size() != 2 || (words[1] != "enable" && words[1] != "disable"))
-            throw CaseError("snp_cur needs: snp_cur <enable|disable>");
+        if ((words.size() != 2 && words.size() != 3) || (words[1] != "enable" && words[1] != "disable"))
+            throw CaseError("snp_cur needs: snp_cur <enable|disable> [at=<flit index>]");
+        uint32_t index = words.size() == 3 ? number(fields(words, 2).at("at")) : model_.flits_fed();
         event_lines_[model_.events() + 1] = line_;
-        model_.set_snp_cur_enable(words[1] == "enable");
+        model_.snoop_current_switch(index, words[1] == "enable");
+        return;
+    }
+
+    // Hold the message passes of a bank, as behind passes already in its pipeline
+    if (verb == "stall" || verb == "resume") {
+        if (words.size() != 2) throw CaseError(verb + " needs: " + verb + " bank=<b>");
+        unsigned bank = number(fields(words, 1).at("bank"));
+        if (bank >= BANKS) throw CaseError("no bank " + std::to_string(bank));
+        stalled_[bank] = verb == "stall";
+        if (verb == "resume") drain_pending();
         return;
     }
 
@@ -340,7 +359,7 @@ void CaseRun::event(const std::vector<std::string>& words)
 
     // Thread operations and time-outs
     if (verb == "op") {
-        if (words.size() != 4) throw CaseError("op needs: op <t> <read|write|flip> line=<n>");
+        if (words.size() != 4) throw CaseError("op needs: op <t> <read|write|flip|current> line=<n>");
         unsigned t = number(words[1]);
         if (t >= THREADS) throw CaseError("no thread " + words[1]);
         OpKind kind = kind_of(words[2]);
@@ -374,7 +393,8 @@ void CaseRun::event(const std::vector<std::string>& words)
         pass.bank = 8;
         for (const Message& message : messages_)
             if (message.tag == ((t << 5) | slot) &&
-                (message.opcode == OP_RD_SHARED || message.opcode == OP_RD_OWN || message.opcode == OP_FLIP_REQ))
+                (message.opcode == OP_RD_SHARED || message.opcode == OP_RD_OWN || message.opcode == OP_FLIP_REQ ||
+                 message.opcode == OP_RD_CUR))
                 pass.bank = bank_of(message.line);
         if (pass.bank == 8) throw CaseError("timeout names a slot that sent no request");
         run_victims(pass.bank);
@@ -387,7 +407,7 @@ void CaseRun::event(const std::vector<std::string>& words)
 // Compare expectations, first failure wins
 bool CaseRun::check(std::string& failure)
 {
-    size_t answer = 0, message = 0, log = 0;
+    size_t answer = 0, message = 0, log = 0, current = 0;
     int last_answer = 0, last_message = 0, last_log = 0;
     std::vector<bool> line_used(lines_.size(), false);
     for (const Expectation& expect : expectations_) {
@@ -412,8 +432,7 @@ bool CaseRun::check(std::string& failure)
 
             // Compare the forwarded line with the pattern named
             if (given.count("version")) {
-                if (opcode != OP_RSP_I_FWD_M && opcode != OP_RSP_S_FWD_M)
-                    throw CaseError(at + "version= only on a forwarding answer");
+                if (!is_forwarding(opcode)) throw CaseError(at + "version= only on a forwarding answer");
                 Line expected = pattern_line(number(given.at("version")), number(given.at("writer")), line);
                 size_t i = 0;
                 while (i < lines_.size() && (line_used[i] || lines_[i].opcode != opcode || lines_[i].line != line)) i++;
@@ -461,6 +480,36 @@ bool CaseRun::check(std::string& failure)
                 failure = at + "log entry is " + got.text();
                 return false;
             }
+        } else if (expect.kind == "current") {
+            // Current reads in the order in which they took effect
+            auto given = fields(words, 2);
+            if (current >= current_reads_.size()) {
+                failure = at + "no current read left";
+                return false;
+            }
+            const CurrentRead& got = current_reads_[current++];
+            const std::string& source = given.at("source");
+            if (source != "cache" && source != "memory") throw CaseError(at + "source is cache or memory");
+            bool ok = got.line == number(given.at("line")) && got.from_cache == (source == "cache");
+            if (given.count("thread")) ok = ok && got.thread == number(given["thread"]);
+            if (given.count("hit")) ok = ok && got.hit == (bool)number(given["hit"]);
+            if (given.count("version")) ok = ok && got.version == number(given["version"]);
+            if (!ok) {
+                char text[128];
+                std::snprintf(text, sizeof text, "current read of thread %u line 0x%04x %s from the %s at version %u",
+                              got.thread, got.line, got.hit ? "hits" : "allocates nothing",
+                              got.from_cache ? "cache" : "memory", got.version);
+                failure = at + text;
+                return false;
+            }
+        } else if (expect.kind == "register") {
+            if (words.size() != 4) throw CaseError(at + "expect register <address> value=<n>");
+            size_t before = model_.report_count();
+            model_.check_register(number(words[2]), number(fields(words, 3).at("value")));
+            if (model_.report_count() != before) {
+                failure = at + model_.reports().back().text;
+                return false;
+            }
         } else if (expect.kind == "nolog") {
             if (!log_.empty()) {
                 failure = at + "log holds " + log_[0].text();
@@ -492,6 +541,11 @@ bool CaseRun::check(std::string& failure)
     }
     if (last_message && message < messages_.size()) {
         failure = where(last_message) + ": extra message " + messages_[message].text(false);
+        return false;
+    }
+    if (current < current_reads_.size() && std::any_of(expectations_.begin(), expectations_.end(),
+                                                      [](const Expectation& e) { return e.kind == "current"; })) {
+        failure = path_ + ": extra current read of line " + std::to_string(current_reads_[current].line);
         return false;
     }
     if (last_log && log < log_.size()) {
@@ -575,13 +629,20 @@ bool CaseRun::run()
 
 int main(int argc, char** argv)
 {
-    if (argc < 2) {
-        std::fprintf(stderr, "usage: run-cases CASE.scn...\n");
+    // A planted fault: every current read of DEV I goes to the SDRAM
+    int first = 1;
+    CurrentSource source = CurrentSource::tag;
+    if (argc > 1 && std::string(argv[1]) == "--current-from-memory") {
+        source = CurrentSource::memory;
+        first = 2;
+    }
+    if (argc <= first) {
+        std::fprintf(stderr, "usage: run-cases [--current-from-memory] CASE.scn...\n");
         return 2;
     }
     int passed = 0, failed = 0;
-    for (int i = 1; i < argc; i++) {
-        CaseRun run(argv[i]);
+    for (int i = first; i < argc; i++) {
+        CaseRun run(argv[i], source);
         if (run.run()) passed++;
         else failed++;
     }

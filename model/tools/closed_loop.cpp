@@ -218,7 +218,7 @@ int main(int argc, char** argv)
         };
         host.on_message = [&](const Message& message) {
             Message fed = message;
-            if (message.opcode >= OP_RSP_I && message.opcode <= OP_RSP_CUR && ++answers_seen == 500)
+            if (is_answer(message.opcode) && ++answers_seen == 500)
                 fed.opcode = fed.opcode == OP_RSP_I ? OP_RSP_S : OP_RSP_I;
             if (options.mutate != "answer") fed = message;
             checker.message(fed);
