@@ -105,7 +105,8 @@ engine-cases: $(CHECKS_BUILD)/cases/Vcase_tb
 	  forwards=$$(grep '^state_bank' $(CHECKS_BUILD)/cases.log | grep -vc 'earlier passes left 0c000$$'); \
 	  if [ $$forwards -ne 0 ]; then echo "engine-cases: FAILED, $$forwards forwarding reports beyond the preloaded words"; \
 	    grep '^state_bank' $(CHECKS_BUILD)/cases.log | grep -v 'earlier passes left 0c000$$' | head -5; exit 1; fi; \
-	  echo "engine-cases: $$cases cases run, every failure listed, no forwarding report beyond the preloaded words"
+	  skipped=$$(grep -c '	not run	' $(CHECKS_BUILD)/cases/commands/cases.tsv); \
+	  echo "engine-cases: $$cases cases run, $$skipped not run (listed above), every failure listed, no forwarding report beyond the preloaded words"
 
 CI_TARGETS += engine-cases
 

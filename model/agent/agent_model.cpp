@@ -863,7 +863,8 @@ void AgentModel::current_read(unsigned thread, uint16_t line, const StateWord& b
     read.thread = thread;
     read.line = line;
     read.hit = words_[line].dev != DEV_I;
-    read.from_cache = read.hit || (current_source_ == CurrentSource::tag && tag.valid && tag.line == line && tag.loaded);
+    read.from_cache = read.hit || (current_source_ != CurrentSource::memory && tag.valid && tag.line == line && tag.loaded);
+    if (current_source_ == CurrentSource::device_hit && words_[line].bias) read.from_cache = true;
     read.version = words_[line].ver;
     counters_.current_reads++;
     if (read.from_cache) counters_.current_from_cache++;

@@ -20,8 +20,9 @@ enum class PassKind { message, data, operation, timeout, victim };
 // passes that would send a request, or only other lines (a planted fault)
 enum class WaitingRule { every_pass, requests, other_lines };
 
-// Where a current read of DEV I looks: the set's tag (the rule), or the SDRAM always (a planted fault)
-enum class CurrentSource { tag, memory };
+// Where a current read of DEV I looks: the set's tag (the rule), or two planted faults, the SDRAM
+// always, or the set in device bias as if the read were a hit
+enum class CurrentSource { tag, memory, device_hit };
 const char* pass_name(PassKind kind);
 
 // One bank pass, in the order of the bank's M stage

@@ -65,6 +65,24 @@ unsigned opcode_of(const std::string& text, bool inbound)
     return (unsigned)code;
 }
 
+// State word as DEV/HOST/BIAS/BUSY/VER, or a number
+uint32_t state_word(const std::string& text)
+{
+    if (text.find('/') == std::string::npos) return number(text);
+    std::vector<std::string> parts;
+    std::istringstream split(text);
+    for (std::string part; std::getline(split, part, '/');) parts.push_back(part);
+    if (parts.size() != 5) throw CaseError("state is DEV/HOST/BIAS/BUSY/VER");
+    StateWord word;
+    word.dev = letter(parts[0], "ISEM");
+    word.host = letter(parts[1], "ISAU");
+    if (parts[2] != "host" && parts[2] != "device") throw CaseError("bias is host or device");
+    word.bias = parts[2] == "device";
+    word.busy = number(parts[3]) != 0;
+    word.ver = number(parts[4]);
+    return word.encode();
+}
+
 OpKind kind_of(const std::string& text)
 {
     if (text == "read") return OpKind::read;
@@ -476,6 +494,9 @@ bool CaseRun::check(std::string& failure)
                 int code = inbound_opcode(given["opcode"]);
                 ok = ok && got.opcode == (code >= 0 ? (unsigned)code : number(given["opcode"]));
             }
+            if (given.count("state")) ok = ok && got.state_before == state_word(given["state"]);
+            if (given.count("detail")) ok = ok && got.detail == number(given["detail"]);
+            if (given.count("index")) ok = ok && got.index == number(given["index"]);
             if (!ok) {
                 failure = at + "log entry is " + got.text();
                 return false;
@@ -629,15 +650,14 @@ bool CaseRun::run()
 
 int main(int argc, char** argv)
 {
-    // A planted fault: every current read of DEV I goes to the SDRAM
+    // Planted faults: every current read of DEV I goes to the SDRAM, or reads the set in device bias
     int first = 1;
     CurrentSource source = CurrentSource::tag;
-    if (argc > 1 && std::string(argv[1]) == "--current-from-memory") {
-        source = CurrentSource::memory;
-        first = 2;
-    }
+    if (argc > 1 && std::string(argv[1]) == "--current-from-memory") source = CurrentSource::memory;
+    if (argc > 1 && std::string(argv[1]) == "--current-device-hit") source = CurrentSource::device_hit;
+    if (source != CurrentSource::tag) first = 2;
     if (argc <= first) {
-        std::fprintf(stderr, "usage: run-cases [--current-from-memory] CASE.scn...\n");
+        std::fprintf(stderr, "usage: run-cases [--current-from-memory|--current-device-hit] CASE.scn...\n");
         return 2;
     }
     int passed = 0, failed = 0;

@@ -7,7 +7,8 @@ from pathlib import Path
 
 INBOUND = {"SNP_DATA": 1, "SNP_INV": 2, "SNP_CUR": 3, "GO": 4, "GO_FLIP": 5, "MEM_RD": 6, "MEM_WR": 7}
 OUTBOUND = {"RSP_I": 1, "RSP_S": 2, "RSP_I_FWD_M": 3, "RSP_S_FWD_M": 4, "RSP_CUR": 5, "RD_SHARED": 6,
-            "RD_OWN": 7, "FLIP_REQ": 8, "BIAS_HOST": 9, "MEM_DATA": 10, "CMP": 11}
+            "RD_OWN": 7, "FLIP_REQ": 8, "BIAS_HOST": 9, "MEM_DATA": 10, "CMP": 11, "RSP_CUR_FWD_M": 12,
+            "RD_CUR": 13}
 DEVICE_REQUESTS = {6, 7, 8, 9}
 FORWARDING = {3, 4}
 KINDS = {"read": 0, "write": 1, "flip": 2}
@@ -30,6 +31,36 @@ PARTIAL_PLACED = "the victim passes are placed by holding cache_free low"
 # bank's cache_free low from each thread operation until the model would run the victim pass, which
 # only host requests and victim passes wait for.
 PLACED = {"spec_tag_snoop_before_victim", "spec_tag_waiting_held_line"}
+
+# The engine of release 1.0 has no snoop-current request. A case that needs any part of it is not
+# run on the engine, and the listing names the first line that needs it.
+NOT_RUN = "the engine has no snoop-current request yet"
+
+
+def current_feature(words):
+    """Name the part of the snoop-current request that a case line needs, or None."""
+    verb = words[0]
+    if verb == "op" and len(words) > 2 and words[2] == "current":
+        return "a current read"
+    if verb in ("stall", "resume"):
+        return "a held bank"
+    if verb == "snp_cur" and any(word.startswith("at=") for word in words[2:]):
+        return "a switch of CONTROL bit 2 at a named flit"
+    if verb == "flit" and len(words) > 2 and words[1] == "msg":
+        slot = []
+        for word in words[2:] + ["|"]:
+            if word != "|":
+                slot.append(word)
+                continue
+            if slot and slot[0] == "GO" and "state=I" in slot[1:]:
+                return "GO I"
+            slot = []
+    if verb == "expect" and len(words) > 2:
+        if words[1] in ("current", "register"):
+            return f"expect {words[1]}"
+        if words[1] in ("answer", "message") and words[2] in ("RSP_CUR_FWD_M", "RD_CUR"):
+            return words[2]
+    return None
 
 
 class CaseError(Exception):
@@ -121,6 +152,9 @@ def translate(path):
         words = text.split("#", 1)[0].split()
         if not words:
             continue
+        feature = current_feature(words)
+        if feature:
+            return title or path.stem, None, f"{NOT_RUN}: line {number_of_line} needs {feature}"
         try:
             verb = words[0]
             if title is None:
@@ -267,6 +301,10 @@ def main():
         except CaseError as problem:
             print(f"case-commands: FAIL {problem}")
             failed += 1
+            continue
+        if commands is None:
+            print(f"case-commands: not run {path.stem}: {partial}")
+            listing.append(f"{path.stem}\tnot run\t{title}\t{partial}")
             continue
         (out / f"{path.stem}.cmd").write_text("\n".join(commands) + "\n")
         listing.append(f"{path.stem}\t{'partial' if partial else 'full'}\t{title}\t{' / '.join(partial)}")
