@@ -8,6 +8,7 @@ CMODEL_HEADERS := $(wildcard model/*/*.hpp)
 CMODEL_TOOLS := $(addprefix $(CMODEL)/,run-cases agent-check model-loop)
 CMODEL_CASES := $(sort $(wildcard tests/cases/*.scn))
 CMODEL_ALL_CLASSES = $(foreach c,1 2 3 4 5 6 7 8,--inject $(c):$(CMODEL_PER_CLASS))
+CMODEL_CURRENT := --current 30 --current-limit 0xD8
 
 .PHONY: cmodel model-test model-runs
 CI_TARGETS += model-test
@@ -35,6 +36,7 @@ model-test: $(CMODEL_TOOLS)
 	@$(CMODEL)/run-cases $(CMODEL_CASES)
 	$(CMODEL)/model-loop --seed 1 --flits 60000 $(CMODEL_ALL_CLASSES)
 	$(CMODEL)/model-loop --seed 2 --flits 40000 --link-faults 8
+	$(CMODEL)/model-loop --seed 3 --flits 150000 $(CMODEL_CURRENT) --inject-current $(CMODEL_PER_CLASS)
 	@echo "model-test: passed"
 
 # Full runs, outside CI: 110 injections per class, five clean seeds and one snoop-heavy run
@@ -50,4 +52,13 @@ model-runs: $(CMODEL_TOOLS)
 	  || exit 1; done
 	set -o pipefail; $(CMODEL)/model-loop --seed 6 --flits 400000 --snoop 100 --thread-ops 5000 --link-faults 20 \
 	  | tee $(CMODEL)/runs/snoop-6.log
+	set -o pipefail; $(CMODEL)/model-loop --seed 21 --flits 1200000 $(CMODEL_CURRENT) --inject-current $(CMODEL_PER_CLASS) \
+	  | tee $(CMODEL)/runs/current-inject.log
+	set -o pipefail; $(CMODEL)/model-loop --seed 22 --flits 1200000 --link-faults 40 $(CMODEL_ALL_CLASSES) $(CMODEL_CURRENT) \
+	  --inject-current $(CMODEL_PER_CLASS) | tee $(CMODEL)/runs/current-inject-faults.log
+	set -o pipefail; for seed in 1 2 3 4 5; do \
+	  $(CMODEL)/model-loop --seed $$seed --flits 400000 --link-faults 20 $(CMODEL_CURRENT) \
+	  | tee $(CMODEL)/runs/current-clean-$$seed.log || exit 1; done
+	set -o pipefail; $(CMODEL)/model-loop --seed 6 --flits 400000 --current 100 --current-limit 0xD8 --thread-ops 5000 \
+	  --link-faults 20 | tee $(CMODEL)/runs/current-snoop-6.log
 	@echo "model-runs: passed"

@@ -2,6 +2,7 @@
 
 #include "host_model.hpp"
 
+#include <algorithm>
 #include <cstdio>
 
 namespace mantelet {
@@ -16,14 +17,42 @@ const char* fault_name(LinkFault fault)
     }
 }
 
+const char* current_method_name(CurrentMethod method)
+{
+    switch (method) {
+    case CurrentMethod::wrong_grant: return "GO S or E to RD_CUR";
+    case CurrentMethod::go_i_other: return "GO I to RD_SHARED or RD_OWN";
+    case CurrentMethod::go_i_held: return "GO I to RD_CUR on a line held in A";
+    case CurrentMethod::device_bias_snoop: return "SNP_CUR of a device-bias line";
+    case CurrentMethod::disabled_snoop: return "SNP_CUR with CONTROL bit 2 clear";
+    case CurrentMethod::stale_write_back: return "write-back before GO I two versions ahead";
+    default: return "write-back before GO I with a flipped payload bit";
+    }
+}
+
+unsigned current_method_class(CurrentMethod method)
+{
+    switch (method) {
+    case CurrentMethod::wrong_grant:
+    case CurrentMethod::go_i_other: return V_STRAY_RESPONSE;
+    case CurrentMethod::device_bias_snoop: return V_BIAS_CACHED;
+    case CurrentMethod::stale_write_back: return V_STALE_DATA;
+    case CurrentMethod::corrupt_write_back: return V_CORRUPT_DATA;
+    default: return V_HOST_PROTOCOL;
+    }
+}
+
 Score score(const std::vector<Injection>& injections, const std::vector<LogEntry>& log,
             const std::vector<Injection>& consequences)
 {
     Score result;
     std::vector<bool> used(log.size(), false);
 
-    // Take out the entries that an injection causes besides its own
-    for (const Injection& consequence : consequences)
+    // Take out the entries that an injection causes besides its own, and those of voided injections
+    std::vector<Injection> besides = consequences;
+    for (const Injection& injection : injections)
+        if (injection.voided) besides.push_back(injection);
+    for (const Injection& consequence : besides)
         for (size_t i = 0; i < log.size(); i++)
             if (!used[i] && log[i].class_code == consequence.class_code && log[i].line == consequence.line &&
                 log[i].index == consequence.index) {
@@ -32,6 +61,7 @@ Score score(const std::vector<Injection>& injections, const std::vector<LogEntry
             }
 
     for (const Injection& injection : injections) {
+        if (injection.voided) continue;
         ClassScore& entry = result.classes[injection.class_code];
         entry.injected++;
         bool found = false;
@@ -83,6 +113,16 @@ void HostModel::inject(unsigned class_code, unsigned count)
         return;
     }
     for (unsigned i = 0; i < count; i++) armed8_[method8_++ % 3]++;
+}
+
+void HostModel::inject_current(CurrentMethod method, unsigned count) { armed_current_[(unsigned)method] += count; }
+
+bool HostModel::take_current(CurrentMethod method)
+{
+    unsigned& armed = armed_current_[(unsigned)method];
+    if (!armed) return false;
+    armed--;
+    return true;
 }
 
 unsigned HostModel::armed(unsigned class_code) const
@@ -173,7 +213,7 @@ void HostModel::outbound_message(const Message& message)
     case OP_RSP_S:
     case OP_RSP_I_FWD_M:
     case OP_RSP_S_FWD_M: {
-        if (line.step != Step::snoop) {
+        if (line.step != Step::snoop || line.goal == Goal::current) {
             std::snprintf(text, sizeof text, "answer %s for line 0x%04x with no snoop open",
                           outbound_name(message.opcode), message.line);
             error(text);
@@ -202,11 +242,40 @@ void HostModel::outbound_message(const Message& message)
         read(message.line, ST_S, line.goal);
         return;
     }
+    case OP_RSP_CUR:
+    case OP_RSP_CUR_FWD_M:
+        if (line.step != Step::snoop || line.goal != Goal::current) {
+            std::snprintf(text, sizeof text, "answer %s for line 0x%04x with no SNP_CUR open",
+                          outbound_name(message.opcode), message.line);
+            error(text);
+            return;
+        }
+
+        // A forwarded copy ends the snoop only with its last chunk (host obligation 1)
+        if (line.current_counted) {
+            line.current_counted = false;
+            current_open_--;
+            if (message.opcode == OP_RSP_CUR_FWD_M) current_tokens_ -= 12;
+        }
+        if (message.opcode == OP_RSP_CUR_FWD_M) {
+            stats_.current_forwards++;
+            if (line.bias_snoop >= 0) line.bias_snoop_until = flit_time_ + 512;
+            line.step = Step::forward;
+            if (line.early_data) data_arrived(message.line);
+            return;
+        }
+        if (line.bias_snoop >= 0) line.bias_snoop_until = flit_time_ + 512;
+        if (line.early_data) error("data of a SNP_CUR answered without data");
+        line.step = Step::idle;
+        line.goal = Goal::none;
+        return;
     case OP_RD_SHARED:
     case OP_RD_OWN:
     case OP_FLIP_REQ:
+    case OP_RD_CUR:
         link_.owe(LinkEndpoint::credit_rsp);
         stats_.device_requests++;
+        if (message.opcode == OP_RD_CUR) stats_.current_requests++;
         if (armed_[V_TIMEOUT]) {
             armed_[V_TIMEOUT]--;
             Injection injection;
@@ -225,6 +294,14 @@ void HostModel::outbound_message(const Message& message)
         return;
     case OP_BIAS_HOST:
         link_.owe(LinkEndpoint::credit_rsp);
+
+        // A flip that crossed a SNP_CUR injected as a device-bias snoop may have passed first, so the
+        // injection is not definite and another is armed in its place
+        if (line.bias_snoop >= 0 && flit_time_ <= line.bias_snoop_until) {
+            injections_[line.bias_snoop].voided = true;
+            armed_current_[(unsigned)CurrentMethod::device_bias_snoop]++;
+        }
+        line.bias_snoop = -1;
         line.device_bias = false;
         line.state = HOST_I;
         return;
@@ -306,7 +383,12 @@ void HostModel::withdraw(uint16_t address)
     if (line.step == Step::snoop) {
         for (auto it = snoops_.begin(); it != snoops_.end(); ++it) {
             if (it->message.line != address) continue;
-            if (it->inject_class) armed_[it->inject_class]++;
+            if (it->current_method >= 0) armed_current_[it->current_method]++;
+            else if (it->inject_class) armed_[it->inject_class]++;
+            if (line.current_counted) {
+                line.current_counted = false;
+                current_open_--;
+            }
             snoops_.erase(it);
             stats_.snoops--;
             line.step = Step::idle;
@@ -342,10 +424,11 @@ void HostModel::after_data(uint16_t address)
             error(text);
         }
     }
-    line.version = header_version(line.data.words[0]);
     line.step = Step::idle;
     Goal goal = line.goal;
     line.goal = Goal::none;
+    if (goal == Goal::current) return;
+    line.version = header_version(line.data.words[0]);
     if (goal == Goal::establish) write(address, Goal::establish);
     else if (goal == Goal::share || goal == Goal::own || goal == Goal::peek) hold(address);
 }
@@ -405,7 +488,7 @@ void HostModel::read(uint16_t address, unsigned intent, Goal goal)
     reads_open_++;
 }
 
-void HostModel::write(uint16_t address, Goal goal, unsigned inject_class)
+void HostModel::write(uint16_t address, Goal goal, unsigned inject_class, const std::string& method)
 {
     HostLine& line = lines_[address];
     line.step = Step::write;
@@ -424,6 +507,7 @@ void HostModel::write(uint16_t address, Goal goal, unsigned inject_class)
     } else if (inject_class == V_STALE_DATA) {
         out.method = "MEM_WR two versions ahead";
     }
+    if (!method.empty()) out.method = method;
     out.inject_class = inject_class;
     line.version = version & 0xFFF;
     line.state = HOST_I;
@@ -483,7 +567,7 @@ void HostModel::serve(uint16_t address)
     }
 
     // Grants without the write-back
-    if (droppable && kind != OP_FLIP_REQ && armed_[V_BOTH_MODIFIED]) {
+    if (droppable && (kind == OP_RD_SHARED || kind == OP_RD_OWN) && armed_[V_BOTH_MODIFIED]) {
         armed_[V_BOTH_MODIFIED]--;
         line.state = HOST_I;
         respond(address, OP_GO, ST_E, V_BOTH_MODIFIED, "GO E on a line held in A");
@@ -506,6 +590,29 @@ void HostModel::serve(uint16_t address)
         return;
     }
 
+    // An RD_CUR of a line held in A takes the three violations in turn: GO I without the write-back
+    // (the host keeps A and writes the line back later), or a damaged write-back ahead of GO I
+    for (unsigned i = 0; held && kind == OP_RD_CUR && i < 3; i++) {
+        unsigned turn = (held_rotation_ + i) % 3;
+        if (turn == 0 && take_current(CurrentMethod::go_i_held)) {
+            held_rotation_ = turn + 1;
+            respond(address, OP_GO, ST_I, V_HOST_PROTOCOL, current_method_name(CurrentMethod::go_i_held));
+            line.goal = Goal::none;
+            hold(address);
+            return;
+        }
+        if (turn == 1 && take_current(CurrentMethod::stale_write_back)) {
+            held_rotation_ = turn + 1;
+            write(address, Goal::serve, V_STALE_DATA, current_method_name(CurrentMethod::stale_write_back));
+            return;
+        }
+        if (turn == 2 && take_current(CurrentMethod::corrupt_write_back)) {
+            held_rotation_ = turn + 1;
+            write(address, Goal::serve, V_CORRUPT_DATA, current_method_name(CurrentMethod::corrupt_write_back));
+            return;
+        }
+    }
+
     // Write back first
     if (line.state == HOST_A) {
         write(address, Goal::serve);
@@ -524,6 +631,19 @@ void HostModel::finish_serve(uint16_t address)
         line.state = HOST_I;
         line.device_bias = true;
         respond(address, OP_GO_FLIP, 0);
+        return;
+    }
+    // Grants of another kind ahead of the real one
+    if (kind == OP_RD_CUR && take_current(CurrentMethod::wrong_grant)) {
+        respond(address, OP_GO, wrong_grant_state_, V_STRAY_RESPONSE, current_method_name(CurrentMethod::wrong_grant));
+        wrong_grant_state_ = wrong_grant_state_ == ST_S ? ST_E : ST_S;
+    }
+    if ((kind == OP_RD_SHARED || kind == OP_RD_OWN) && take_current(CurrentMethod::go_i_other))
+        respond(address, OP_GO, ST_I, V_STRAY_RESPONSE, current_method_name(CurrentMethod::go_i_other));
+
+    // GO I ends an RD_CUR and leaves the host's state as it is
+    if (kind == OP_RD_CUR) {
+        respond(address, OP_GO, ST_I);
         return;
     }
     if (kind == OP_RD_OWN) {
@@ -586,10 +706,35 @@ void HostModel::tick()
             snoop(address, OP_SNP_DATA, Goal::peek);
     }
 
+    // SNP_CUR at up to one snoop a flit, within the forwarded-line ceiling. Each open SNP_CUR holds
+    // the allowance of one line until its answer shows whether it forwards, so that at most 8 + T / 12
+    // lines are forwarded in any T flit times.
+    if (settings_.current_percent) {
+        current_tokens_ = std::min(current_tokens_ + 1, 96u);
+        if (traffic_ && snoops_.size() < 2 && current_tokens_ >= 12 * (current_open_ + 1) &&
+            random(100) < settings_.current_percent)
+            current_snoop();
+    }
+
     // Start new work only while the queues are short
     if (traffic_ && requests_.size() + snoops_.size() < 6 && reads_open_ < 8 &&
         random(100) < settings_.start_percent)
         start_transaction();
+}
+
+// A SNP_CUR of an idle host-bias line that the host does not hold in A. It costs one line of the
+// allowance, which an answer without data gives back.
+void HostModel::current_snoop()
+{
+    uint16_t address = (uint16_t)(settings_.line_base + random(settings_.line_count));
+    HostLine& line = lines_[address];
+    if (line.step != Step::idle || line.goal != Goal::none || !line.requests.empty() || line.holding ||
+        line.responses_queued || line.device_bias || line.state == HOST_A)
+        return;
+    current_open_++;
+    line.current_counted = true;
+    stats_.current_snoops++;
+    snoop(address, OP_SNP_CUR, Goal::current);
 }
 
 void HostModel::start_transaction()
@@ -611,6 +756,22 @@ void HostModel::start_transaction()
     if (line.step != Step::idle || line.goal != Goal::none || !line.requests.empty() || line.holding ||
         line.responses_queued)
         return;
+
+    // SNP_CUR of a device-bias line, or in a flit with CONTROL bit 2 clear
+    if (line.device_bias && line.tracked && take_current(CurrentMethod::device_bias_snoop)) {
+        stats_.current_snoops++;
+        snoop(address, OP_SNP_CUR, Goal::current, V_BIAS_CACHED,
+              current_method_name(CurrentMethod::device_bias_snoop));
+        snoops_.back().current_method = (int)CurrentMethod::device_bias_snoop;
+        return;
+    }
+    if (!line.device_bias && line.state != HOST_A && take_current(CurrentMethod::disabled_snoop)) {
+        stats_.current_snoops++;
+        snoop(address, OP_SNP_CUR, Goal::current, V_HOST_PROTOCOL, current_method_name(CurrentMethod::disabled_snoop));
+        snoops_.back().disabled = true;
+        snoops_.back().current_method = (int)CurrentMethod::disabled_snoop;
+        return;
+    }
 
     // Stray data on a tracked line
     if (armed8_[1] && line.tracked) {
@@ -717,6 +878,14 @@ bool HostModel::compose(Flit& flit)
         }
         flit.set_slot(slot, out.message);
         if (out.inject_class) record(out.inject_class, out.method, out.message.line, out.message.tag);
+        if (out.current_method == (int)CurrentMethod::device_bias_snoop) {
+            lines_[out.message.line].bias_snoop = (int64_t)injections_.size() - 1;
+            lines_[out.message.line].bias_snoop_until = ~0ull;
+        }
+        if (out.disabled && current_enabled() && on_switch) {
+            on_switch(index, false);
+            on_switch(index + 1, true);
+        }
     }
     previous_msg_ = true;
     return true;

@@ -15,6 +15,20 @@
 namespace mantelet {
 
 enum class LinkFault { crc_inbound, crc_outbound, lost_lane, lost_clock };
+
+// Violations of the snoop-current request, each with the class that the agent must log
+enum class CurrentMethod {
+    wrong_grant,          // class 6: GO S or E to an RD_CUR
+    go_i_other,           // class 6: GO I to an RD_SHARED or RD_OWN
+    go_i_held,            // class 8: GO I to an RD_CUR on a line held in A, without the write-back
+    device_bias_snoop,    // class 3: SNP_CUR of a device-bias line
+    disabled_snoop,       // class 8: SNP_CUR in a flit that carries CONTROL bit 2 clear
+    stale_write_back,     // class 4: the write-back ahead of GO I two versions ahead
+    corrupt_write_back,   // class 5: the write-back ahead of GO I with a flipped payload bit
+};
+constexpr unsigned CURRENT_METHODS = 7;
+const char* current_method_name(CurrentMethod method);
+unsigned current_method_class(CurrentMethod method);
 const char* fault_name(LinkFault fault);
 
 struct Injection {
@@ -25,6 +39,7 @@ struct Injection {
     unsigned tag = 0;
     unsigned thread = 0;    // class 7
     uint64_t flit_time = 0;
+    bool voided = false;    // not definite after all: scored like a consequence
 };
 
 struct LinkFaultRecord {
@@ -41,6 +56,7 @@ struct HostSettings {
     unsigned start_percent = 40;   // chance per flit time of starting a host transaction
     unsigned hold_flits = 600;     // longest time a line stays in S or A
     unsigned snoop_percent = 0;    // chance per flit time of an extra SNP_DATA that reads nothing
+    unsigned current_percent = 0;  // chance per flit time of a SNP_CUR, with CONTROL bit 2 set from the start
 };
 
 struct HostStats {
@@ -52,6 +68,9 @@ struct HostStats {
     uint64_t device_requests = 0;
     uint64_t lines_received = 0;
     uint64_t established = 0;
+    uint64_t current_snoops = 0;
+    uint64_t current_forwards = 0;    // RSP_CUR_FWD_M answers received
+    uint64_t current_requests = 0;    // RD_CUR received
 };
 
 // Score of injections against a log
@@ -76,6 +95,9 @@ public:
 
     void inject(unsigned class_code, unsigned count = 1);
     unsigned armed(unsigned class_code) const;
+    void inject_current(CurrentMethod method, unsigned count = 1);
+    unsigned armed_current(CurrentMethod method) const { return armed_current_[(unsigned)method]; }
+    bool current_enabled() const { return settings_.current_percent > 0; }
     void inject_link(LinkFault fault, unsigned flits = 1, unsigned lane = 0);
     void set_traffic(bool on) { traffic_ = on; }
     bool idle() const;
@@ -91,9 +113,12 @@ public:
     std::function<void(const Message&)> on_message;
     std::function<void(u128)> on_chunk;
 
+    // CONTROL bit 2 takes this value from the accepted flit index given, as SNOOP_CURRENT_SWITCH shows
+    std::function<void(uint32_t, bool)> on_switch;
+
 private:
     enum class Step { idle, snoop, forward, read, write, stray };
-    enum class Goal { none, establish, share, own, uncached, writeback, serve, probe, peek };
+    enum class Goal { none, establish, share, own, uncached, writeback, serve, probe, peek, current };
 
     struct HostLine {
         unsigned state = HOST_I;
@@ -110,6 +135,9 @@ private:
         bool holding = false;
         bool only_copy = false;   // held in A with data forwarded by the device, which kept none
         unsigned responses_queued = 0;
+        bool current_counted = false;     // a SNP_CUR of the traffic is open and holds its allowance
+        int64_t bias_snoop = -1;          // injection of a SNP_CUR of a device-bias line, still in doubt
+        uint64_t bias_snoop_until = 0;
         std::deque<Message> requests;
         Message serving;
     };
@@ -119,6 +147,8 @@ private:
         Line data;
         unsigned inject_class = 0;
         std::string method;
+        bool disabled = false;   // send with CONTROL bit 2 clear for this flit
+        int current_method = -1;
     };
 
     struct ChunkOut {
@@ -140,7 +170,9 @@ private:
     void release(uint16_t line);
     void snoop(uint16_t line, unsigned opcode, Goal goal, unsigned inject_class = 0, const std::string& method = "");
     void read(uint16_t line, unsigned intent, Goal goal);
-    void write(uint16_t line, Goal goal, unsigned inject_class = 0);
+    void write(uint16_t line, Goal goal, unsigned inject_class = 0, const std::string& method = "");
+    bool take_current(CurrentMethod method);
+    void current_snoop();
     void respond(uint16_t line, unsigned opcode, unsigned state, unsigned inject_class = 0,
                  const std::string& method = "");
     void data_arrived(uint16_t line);
@@ -171,6 +203,11 @@ private:
     std::array<unsigned, 9> armed_{};
     std::array<unsigned, 3> armed8_{};   // reserved opcode, stray data, GO S on a held line
     unsigned method8_ = 0;
+    std::array<unsigned, CURRENT_METHODS> armed_current_{};
+    unsigned current_tokens_ = 0;   // forwarded-line allowance, 12 a line, one a flit time
+    unsigned current_open_ = 0;     // SNP_CURs of the traffic that may still forward, 12 reserved each
+    unsigned wrong_grant_state_ = ST_S;
+    unsigned held_rotation_ = 0;
     std::vector<Injection> injections_;
     std::vector<Injection> consequences_;
     std::vector<LinkFaultRecord> link_faults_;
