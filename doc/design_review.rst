@@ -922,8 +922,16 @@ Findings
        and is decided at the pass that takes effect, the thread pass or the
        ``GO`` I pass, from the tag that it sees, like ``MEM_RD`` I. In the
        specification (Current read).
-     - None yet. The message and bank pipeline models and the directed
-       cases of both sequences are not written.
+     - The agent model decides a current read of ``DEV`` I from the tag
+       at its deciding pass. Directed cases
+       ``review_snpcur_1_victim_then_current``,
+       ``review_snpcur_1_set_changes_under_rd_cur``,
+       ``murphi_current_from_dev`` and ``murphi_current_device_hit`` pass
+       in ``make model-test``, and the two planted current-read faults of
+       the case runner fail three of them. 462,568 current reads, half
+       from each source, ran with no report in the model-level runs
+       (model injection runs of the snoop-current request). Not run on the
+       engine, which has no current read yet.
    * - DR-NEW-snpcur-2
      - 32 host-bias lines of bank 0 are M, and the host sends ``SNP_CUR``
        to them round robin at one a flit, each line again 32 flits later.
@@ -937,8 +945,12 @@ Findings
        176-entry bound holds. The budgets derive the ceiling of 6.25 million
        forwarded lines a second, and the host model keeps to it. In the
        specification (Host obligations, Snoop-current request).
-     - None yet. The top-level test of 32 modified lines of one bank is not
-       written.
+     - The host model keeps the extended host obligation 1 and the
+       ceiling, and its runs show at most 104 forwarded lines in any 1,200
+       flit times at a ``SNP_CUR`` chance of one a flit (model injection
+       runs of the snoop-current request). Directed case
+       ``review_snpcur_2_round_robin`` passes in ``make model-test``. The
+       top-level test of 32 modified lines of one bank is not written.
    * - DR-NEW-snpcur-3
      - ``CONTROL`` bit 2 is cleared while ``SNP_CUR``\ s arrive one a
        flit. The snoop of flit n waits one pass in its bank, and that of
@@ -951,7 +963,11 @@ Findings
        ``SNP_CUR``, and ``SNOOP_CURRENT_SWITCH`` records the accepted flit
        index of each change for the models. In the specification
        (Snoop-current request) and the register map.
-     - None yet.
+     - The agent model samples the bit per flit and takes the switch flit
+       as an input. Directed case ``review_snpcur_3_switch_between_passes``
+       passes in ``make model-test``, and the host model's 110 ``SNP_CUR``
+       injections in a flit with the bit clear were all flagged. Not run
+       on the engine, whose decoder has no switch register yet.
    * - DR-NEW-snpcur-4
      - The host holds X in A after ``SNP_INV`` and answers the device's
        ``RD_CUR`` with ``GO`` I without writing X back. No class applied,
@@ -960,7 +976,11 @@ Findings
      - moderate
      - ``GO`` I while ``HOST`` is A is class 8, applied as normal. The host
        model injects it. In the specification (Violation classes).
-     - None yet.
+     - Directed cases ``murphi_current_no_write_back`` and
+       ``review_snpcur_4_grants_of_rd_cur`` pass in ``make model-test``.
+       The host model's 110 injections of ``GO`` I to an ``RD_CUR`` on a
+       line held in A were all flagged as class 8 (model injection runs of
+       the snoop-current request). Not run on the engine.
 
 Cases worked through the specification
 --------------------------------------

@@ -600,7 +600,11 @@ line still in the set, and a current read that goes to the SDRAM. The owed
 read that jumps its set's queue forwards the version before a write granted
 in the same cycles, and the host that snoops again before its forwarded
 data has left queues a second owed read with no write between. The directed
-cases of these sequences wait for the agent model's current read.
+cases ``murphi_current_device_hit``, ``murphi_current_from_dev``,
+``murphi_current_owed_early`` and ``murphi_current_repeated_snoops`` hold
+these sequences on the agent model. The last fault is a matter of host
+timing, which a case cannot show, so the host model's runs keep the
+obligation instead.
 
 
 Results
@@ -780,13 +784,14 @@ Findings
     still on the line, a current read sends ``RD_CUR``, the host writes its
     copy back into the cache and sends ``GO`` I, and the read from the SDRAM
     finds the version before the thread's write. Decision M6
-    (``messages_current_from_dev``). The directed case waits for the agent
-    model's current read.
+    (``messages_current_from_dev``). Directed case
+    ``murphi_current_from_dev``.
 
 11. A host that answers ``RD_CUR`` with ``GO`` I while it still holds A is
     seen only by the class 8 check of ``GO`` I against ``HOST`` A
     (``messages_current_no_write_back``, 8 steps). Without the write-back
-    the host's newer copy would never reach device memory.
+    the host's newer copy would never reach device memory. Directed case
+    ``murphi_current_no_write_back``.
 
 The link window of 63 on 6-bit numbers is confirmed: with the window equal
 to the number range the link stops (``replay_full_window``), which is the

@@ -26,7 +26,7 @@ flit body is bits 111:16 of the flit, held in the low 96 bits of a `u128`.
 | Target | What it does |
 |---|---|
 | `make cmodel` | builds the tools in `build/cmodel/` |
-| `make model-test` | runs every directed case in `tests/cases/` and two short closed-loop runs (CI), about 1.3 s after the build |
+| `make model-test` | runs every directed case in `tests/cases/` and three short closed-loop runs, the third with the snoop-current request (CI), about 1.8 s after the build |
 | `make model-runs` | runs the full injection and clean-traffic runs (outside CI), logs in `build/cmodel/runs/` |
 
 ## Using the agent model from a testbench
@@ -60,25 +60,27 @@ for (auto& r : model.reports()) printf("%llu: %s\n", (unsigned long long)r.event
 | Call | When you make it |
 |---|---|
 | `card_reset()` | at a card reset. The constructor does the same. |
-| `set_threads(settings, scripted_mask)` | before `start_threads`. A thread in `scripted_mask` has no generator and takes its operations from the passes (directed cases only). |
+| `set_threads(settings, scripted_mask)` | before `start_threads`. A thread in `scripted_mask` has no generator and takes its operations from the passes (directed cases only). `ThreadSettings::current_limit` is `MIX` bits 23:16, and zero gives the operations of release 1.0. |
 | `start_threads()` / `stop_threads()` | when CONTROL bit 0 rises or falls. Starting reloads the generators and numbers operations from 0 again. |
 | `preload_word(line, word)` | model only. Sets a state word and makes the line hold its pattern with writer 8. |
 | `preload_line(line, data)` | model only. Sets the contents that the next read of the line returns, without changing its word. |
 | `engine_sweep()` | when the engine reset sweeps the banks |
-| `set_snp_cur_enable(enable)` | when CONTROL bit 2 changes. It is clear after a card reset. |
+| `set_snp_cur_enable(enable)` | when CONTROL bit 2 changes and the flit at which the decoder takes the change is not known. It applies to the flits fed after the call. The bit is clear after a card reset. |
+| `snoop_current_switch(index, enable)` | each change of CONTROL bit 2 as `SNOOP_CURRENT_SWITCH` records it: the value applies from the accepted flit `index` on. Call it before that flit is fed. |
 | `flit(RxFlit)` | each word moving on the accepted flit stream (`type`, `body`, `index`, and `time`, the flit's arrival: the good flits received before it) |
 | `set_request_times(known)` | once, when you can also call `request_sent`. With it, a request counts from the time it leaves and a late response is stray (specification, Time-outs). Without it, a request counts from its pass and no response is late. |
-| `request_sent(tag, time)` | each `RD_SHARED`, `RD_OWN` and `FLIP_REQ` as it takes its device-request credit, with `TIME` in that cycle |
+| `request_sent(tag, time)` | each `RD_SHARED`, `RD_OWN`, `FLIP_REQ` and `RD_CUR` as it takes its device-request credit, with `TIME` in that cycle |
 | `inbound_time(time)` | the inbound time base `TIME` whenever it changes, or at least before each pass that carries it. Without it the model cannot check that a pass's `TIME` is not ahead, nor report a time-out that never came, and it predicts `TIME` 0 for a checker entry of a read that a `GO` completes. |
 | `pass(Pass)` | each bank pass, when it reaches stage M |
 | `answer(opcode, line)` | an answer taken from the answer stream, if you watch that stream instead of the slots |
-| `message(Message)` | each non-empty outbound slot of each new sequenced flit. Answers (opcodes 1 to 5) are split off by opcode. |
+| `message(Message)` | each non-empty outbound slot of each new sequenced flit. Answers (opcodes 1 to 5 and 12) are split off by opcode. |
 | `chunk(body)` | each outbound data chunk of each new sequenced flit |
 | `log_arrival(LogEntry)` | each entry offered to the log, kept or discarded |
 | `log_pop()` or `log_popped(LogEntry)` | each entry popped, without or with its content |
 | `log_clear()` | a write of LOG_CLEAR bit 0 |
 | `check_word(line, word)` | compares an 18-bit state word with the model's, at a quiet point |
-| `check_register(address, value)` | compares `VIOLATIONS[c]`, `LOG_COUNT` or `LOG_LOST` |
+| `check_register(address, value)` | compares `VIOLATIONS[c]`, `LOG_COUNT`, `LOG_LOST`, `SNOOP_CURRENT_SWITCH`, `CURRENT_FORWARDS` or `CURRENT_READS` |
+| `set_current_source(source)` | model only, planted faults for the case runner: `CurrentSource::memory` sends every current read of `DEV` I to the SDRAM, `CurrentSource::device_hit` reads the set for every device-bias current read |
 | `finish()` | at the end of a run, after the design has drained |
 
 Feed replayed outbound flits only once. The host model's bridge receiver does
@@ -147,7 +149,7 @@ then applies it as observed so that one fault gives one report.
   time-out that never came.
 
 Answers are compared in pass order per bank, device requests (`RD_SHARED`,
-`RD_OWN`, `FLIP_REQ`, `BIAS_HOST`) likewise, and completions (`MEM_DATA`, `CMP`)
+`RD_OWN`, `FLIP_REQ`, `BIAS_HOST`, `RD_CUR`) likewise, and completions (`MEM_DATA`, `CMP`)
 in any order. Outbound data lines are matched to their `MEM_DATA` or forwarding
 answer by address, in order per address. A forwarded line must carry the
 version that the line's word held at the snoop's pass, which is what a cache
@@ -168,9 +170,10 @@ line, `#` starts a comment, and numbers are decimal unless written with `0x`.
 Bodies and slots are hexadecimal without a prefix.
 
 ```
-thread <t> seed=<n> mix=<read_limit>,<write_limit> lines=<base>,<mask>
+thread <t> seed=<n> mix=<read_limit>,<write_limit>[,<current_limit>] lines=<base>,<mask>
 start | stop | sweep | reset
 snp_cur 0|1
+snp_cur_switch <index> 0|1
 preload <line> <word>
 flit <index> MSG|DATA <body, 24 hex digits>
 time <TIME>
@@ -210,10 +213,13 @@ changed and the specification is given the rule.
 | `MEM_RD` intent | Intent S never lowers `HOST` A, because the host reads with intent S after `SNP_INV`. Intent A is class 8 and otherwise acts as S. Code 3 is logged as class 8 and read as I. |
 | `MEM_WR` state after | Codes I, S and A are accepted. Code 3 is logged as class 8 and taken as I. |
 | `MEM_WR` pass | The pass waits for the sixth chunk, so the bank decides classes 2, 3, 4, 5 and 8 together and logs the one entry. |
-| `GO` state | A `GO` whose state is I or 3 is of another kind (class 6). `GO` E may grant `RD_SHARED`. |
+| `GO` state | `GO` I grants only `RD_CUR`, and `GO` S or E never does. A `GO` of another kind, or of state 3, is class 6. `GO` S or I while `HOST` is A is class 8 when it matches its request. `GO` E may grant `RD_SHARED`. |
 | Non-matching response | A `GO` or `GO_FLIP` that matches no open request changes nothing, whichever class it logs (class 2 or 3 can come first). |
 | Reserved opcodes | The decoder logs inbound opcodes 8 to 15 as class 8 on every line (thread 8, the opcode, the line, detail 0, the flit index, zero word). They take no bank pass and no credit, and the word is unchanged. |
-| `SNP_CUR` | Classes 1 and 3 are checked first on a tracked line. Otherwise class 8 is logged while CONTROL bit 2 is clear, on an untracked line too, and nothing while it is set. The answer is `RSP_CUR` and the word is unchanged. |
+| `SNP_CUR` | Classes 1 and 3 are checked first on a tracked line. Otherwise class 8 is logged while CONTROL bit 2 was clear at the snoop's flit, on an untracked line too, and nothing while it was set. An enabled `SNP_CUR` of `DEV` M answers `RSP_CUR_FWD_M` and forwards the line as its pass saw it, whichever class it logged, and every other `SNP_CUR` answers `RSP_CUR`. The word is unchanged. |
+| CONTROL bit 2 | The decoder samples the bit for each accepted flit, data flits included, and each `SNP_CUR` carries the value of its own flit to its pass. `SNOOP_CURRENT_SWITCH` holds the index of the first flit that carried the last new value. |
+| Current read | `DEV` S, E or M is a hit that reads the cache. With `DEV` I the deciding pass (the thread pass in device bias, the `GO` I pass in host bias) reads the cache when the set's tag holds the line with its data loaded and the SDRAM otherwise. Data is loaded by a thread read or write that takes effect or its `GO`, and by a `MEM_WR` of the line that the tag holds, and a victim pass unloads it. A current read tests `BUSY` only, changes no tag bit, and completes its operation with a pattern check against `VER` of the deciding pass. `CURRENT_READS` counts the reads that took effect since the threads last started. |
+| Line source | The model keeps one copy of each line, the last write in pass order, which is what every read returns when the cache and the SDRAM are used as the specification says. It reports where a current read was taken from (`PassOutput::current_reads`), so a wrong source in a design shows as that choice and not as stale data in the model. |
 | Stray data | The decoder logs every chunk that it does not take (class 8, thread 8, opcode 0, detail 0, the chunk's flit index, zero word). Chunk 0 names the line in its header, and any other chunk names line 0. A line that no `MEM_WR` announced therefore gives six entries. A stray chunk leaves a line in progress going, and chunk 0 of an announced line starts that line even over one in progress. |
 | Thread read data | Class 4 or 5 on a thread read is logged by the pattern checker with the thread, opcode 0, the word before the pass at which the read took effect (an operation pass or the `GO` pass), the header bits 31:16 and `TIME` at that pass. The entry changes no word, because the data arrives after the pass. |
 | Cache tags | Each set's tag holds valid, the held line, pinned, kept, waiting and the waiting line. A thread read or write, after the `BUSY` test, is presented again on a waiting set and on a set kept for another line, takes an invalid set and takes effect, takes effect on the held line, and otherwise changes no word and is presented again. A miss on a set that is neither pinned nor kept marks it waiting and schedules a victim pass on the held line. A pass that sends `RD_SHARED` or `RD_OWN` pins the set until the `GO` or time-out pass of that request. A flip never looks at the tags. The victim pass sets `DEV` I and gives the set to the waiting line. A card reset or the sweep clears every tag and every pending victim pass. |
@@ -234,11 +240,29 @@ lines.
 
 | Line | Meaning |
 |---|---|
-| `snp_cur enable`, `snp_cur disable` | sets or clears CONTROL bit 2 for the messages that follow. A case starts with the bit clear. |
+| `snp_cur enable`, `snp_cur disable` `[at=<index>]` | sets or clears CONTROL bit 2 from the next flit, or from flit `index`, through `snoop_current_switch`. A case starts with the bit clear. |
+| `op <t> current line=<n>` | a current read of thread t |
+| `stall bank=<b>`, `resume bank=<b>` | holds the message passes of bank b, as behind passes already in its pipeline, and lets them pass at `resume` |
+| `expect current line=<n> source=cache\|memory [hit=0\|1] [version=<v>] [thread=<t>]` | the next current read that took effect, where it read the line and the `VER` that its deciding pass saw |
+| `expect register <address> value=<n>` | the model's value of a register that `check_register` knows |
 | `victim line=<n>` | the victim pass on line n, which a miss must have scheduled, takes its pass now |
 | `credit` | the host returns one device-request credit. The card starts with sixteen, and device requests leave in pass order while it holds one, each with its start at the current `TIME`. |
 | `expect answer <RSP_*_FWD_M> line=<n> version=<v> writer=<w>` | as the answer without the two keys, and the forwarded line must be the pattern of that version and writer |
 | `contents <line> version=<n> writer=<n> [corrupt=<word>]` | model only. The next read of the line returns this pattern, and the word is unchanged. |
+
+An `expect log` line compares the class, line, thread and opcode, and the
+state word (`DEV/HOST/BIAS/BUSY/VER`), detail and index when they are given.
+`run-cases --current-from-memory` and `run-cases --current-device-hit` run the
+cases against the two planted current-read faults. The first fails
+`murphi_current_from_dev.scn`, the second `murphi_current_device_hit.scn` and
+`review_snpcur_1_victim_then_current.scn`.
+
+`make engine-cases` writes every case as engine commands. A case that needs a
+part of the snoop-current request (a current read, `GO` I, a held bank, a
+switch at a named flit, `RSP_CUR_FWD_M`, `RD_CUR`, or a current or register
+expectation) is not run on the engine, because the engine of release 1.0 has
+none. The target prints each such case with the first line that needs it and
+counts them in its summary.
 
 A case that has no `victim` line runs each victim pass ahead of the next `op`
 or `timeout` of its bank, after every message that reaches the bank before it,
@@ -257,11 +281,13 @@ applied to the bits.
 
 | Call | Meaning |
 |---|---|
-| `HostModel(settings)` | seeds the host's own choices and sets the lines that it works on (`HostSettings`: `seed`, `line_base`, `line_count`, `start_percent`, `hold_flits`, `snoop_percent`) |
+| `HostModel(settings)` | seeds the host's own choices and sets the lines that it works on (`HostSettings`: `seed`, `line_base`, `line_count`, `start_percent`, `hold_flits`, `snoop_percent`, `current_percent`) |
 | `transmit()` | the inbound flit for this flit time |
 | `receive(flit)` | the outbound flit seen in this flit time |
 | `inject(class_code)` | arms one violation of the class at the next opportunity |
+| `inject_current(method, count)` | arms violations of the snoop-current request (`CurrentMethod`, table below) |
 | `inject_link(fault, flits, lane)` | starts a link fault |
+| `on_switch` | hook called with each change of CONTROL bit 2 that the host makes, as the flit index from which it applies and the value. Feed it to `snoop_current_switch` of every agent model. |
 | `set_traffic(on)` | stops or restarts new host transactions |
 | `idle()` | no host transaction or device request is open |
 | `injections()` | the list of what was injected: class, method, line, flit index, tag, thread |
@@ -279,6 +305,20 @@ of flits and the device's requests would time out. After a card reset every
 line is untracked, so the host first establishes each line of its window with
 `SNP_INV`, `MEM_RD` S and `MEM_WR`, and injects only on lines that it has
 established itself.
+
+With `current_percent` above zero, CONTROL bit 2 is set from flit 0 and the
+host sends `SNP_CUR` to idle host-bias lines that it does not hold in A, with
+that chance in each flit time, beside its other snoops and at most one snoop
+in a flit. An answer `RSP_CUR` ends the snoop. After `RSP_CUR_FWD_M` the line
+stays closed until its sixth chunk has arrived (host obligation 1), and the
+host's own state is unchanged. The host keeps the forwarded lines within the
+ceiling of one line every 12 flits: it earns one twelfth of a line each flit
+time, up to eight lines, and each open `SNP_CUR` holds one line of that until
+its answer shows whether it forwards. At most 8 + T / 12 lines are then
+forwarded in any T flit times. The host serves `RD_CUR` like any device
+request: a line that it holds in A is written back and its `CMP` awaited, and
+`GO` I follows, leaving its state as it was. With `current_percent` zero the
+host draws exactly the random numbers of release 1.0.
 
 The flit index that the host records for an injection is the index that the
 accepted flit stream will carry, because every new sequenced flit is accepted
@@ -332,6 +372,27 @@ definite: it can name the class that the agent must log.
 | 7 `TIMEOUT` | a device request that the host never answers |
 | 8 `HOST_PROTOCOL` | a reserved opcode (12 to 15) on any line, a line of data chunks that no `MEM_WR` announced on a tracked line, or `GO` S to an `RD_SHARED` on a line held in A |
 
+The snoop-current violations are armed with `inject_current` and each has
+its own method name in the injection list.
+
+| `CurrentMethod` | Class | Method |
+|---|---|---|
+| `wrong_grant` | 6 | `GO` S or E, in turn, with the tag and line of a served `RD_CUR`, ahead of its `GO` I |
+| `go_i_other` | 6 | `GO` I with the tag and line of a served `RD_SHARED` or `RD_OWN`, ahead of its grant |
+| `go_i_held` | 8 | `GO` I to an `RD_CUR` on a line held in A, without the write-back. The host keeps A and writes the line back later. |
+| `device_bias_snoop` | 3 | `SNP_CUR` of a tracked device-bias line |
+| `disabled_snoop` | 8 | `SNP_CUR` of a host-bias line not held in A, in a flit for which the host clears CONTROL bit 2 (`on_switch` at the flit and again at the next) |
+| `stale_write_back` | 4 | the write-back ahead of the `GO` I of an `RD_CUR`, two versions ahead |
+| `corrupt_write_back` | 5 | the same write-back with one payload bit flipped |
+
+An `RD_CUR` of a line held in A offers its opportunity to `go_i_held`,
+`stale_write_back` and `corrupt_write_back` in turn. The device can move a
+device-bias line to host bias at any time with a thread flip, so a
+`device_bias_snoop` whose line's `BIAS_HOST` arrives between the snoop's
+departure and 512 flit times after its answer is voided: it is scored like a
+consequence (its entry, if any, is no false report), another is armed, and
+the run prints how many were voided.
+
 Classes 2 and 3 and the `GO` S of class 8 drop the host's copy without a
 write-back. The host never chooses a line for them that it took with data
 forwarded on `SNP_INV`, because the device keeps no copy of such a line and its
@@ -368,6 +429,9 @@ makes, so every closed-loop run also exercises the observed-order checks.
 | `--inject C:N` | arms N injections of class C, spread over the first nine tenths |
 | `--link-faults N` | injects N link faults in turn: CRC inbound, CRC outbound, lost lane (64 flits), lost clock (40 flits) |
 | `--snoop P` | chance per flit time of an extra `SNP_DATA` |
+| `--current P` | chance per flit time of a `SNP_CUR`, with CONTROL bit 2 set from flit 0 |
+| `--current-limit N` | `CURRENT_LIMIT` of every thread (`MIX` is 0x60 and 0xB0 below it) |
+| `--inject-current N` | arms N violations of each snoop-current method, spread over the first nine tenths |
 | `--thread-ops N` | operations per thread |
 | `--lines N` | window of the threads and the host (a power of two, 2,048 by default) |
 | `--events FILE` | writes the checker's inputs as an event file |
@@ -376,8 +440,10 @@ makes, so every closed-loop run also exercises the observed-order checks.
 | `--waiting-rule every\|requests\|other-lines` | which held-line passes a waiting set turns back: all (the default), those that would send a request, or none |
 | `--grant-limit T` | the worst `TIME` from a request pass to its `GO` or `GO_FLIP` pass that the run accepts (2,048 by default, half the time-out) |
 
-A run fails when a class flags fewer than 99% of its injections or finds fewer
-opportunities than were requested, on any log entry that matches no injection,
+A run fails when a class, or a snoop-current method, flags fewer than 99% of
+its injections or finds fewer opportunities than were requested, when the
+host receives another number of `RSP_CUR_FWD_M` answers than the agent sent,
+when more than 108 forwarded lines arrive in any 1,200 flit times, on any log entry that matches no injection,
 on any host error or model report, when a grant reaches the grant limit, and
 when the run does not drain. Every miss
 is printed with its class, line, flit index, tag and method.
