@@ -45,6 +45,8 @@ struct LineView {
     int reads = 0;
     int writes = 0;
     int served = 0;
+    bool forwarding = false;   // RSP_CUR_FWD_M seen, its last chunk not yet
+    bool current_line = false;   // a line arrived while a SNP_CUR was open
 };
 
 struct Assembly {
@@ -67,6 +69,8 @@ class Observer {
 public:
     std::vector<Breach> breaches;
     uint64_t inbound_new = 0, outbound_new = 0, snoops = 0, grants = 0, reads = 0, writes = 0, requests = 0;
+    uint64_t current_snoops = 0, current_forwards = 0, current_grants = 0;
+    bool current_enabled = false;   // CONTROL bit 2 set for the whole run
 
     void inbound(u128 bits);
     void outbound(u128 bits);
@@ -150,10 +154,10 @@ void Observer::host_message(uint64_t slot_bits, uint32_t index)
     unsigned line = (unsigned)(slot_bits >> 20) & 0xFFFF;
     unsigned state = (unsigned)(slot_bits >> 18) & 3;
     LineView& view = lines_[line];
-    bool other_open = view.snoop || view.reads || view.writes || view.served;
+    bool other_open = view.snoop || view.reads || view.writes || view.served || view.forwarding;
     std::string open = "open: snoop " + std::to_string(view.snoop) + " reads " + std::to_string(view.reads) +
                        " writes " + std::to_string(view.writes) + " served " + std::to_string(view.served) + " held " +
-                       std::to_string(view.held);
+                       std::to_string(view.held) + " forwarding " + std::to_string(view.forwarding);
 
     // Snoops
     if (opcode == 1 || opcode == 2) {
@@ -164,9 +168,21 @@ void Observer::host_message(uint64_t slot_bits, uint32_t index)
         view.snoop = (int)opcode;
         return;
     }
-    if (opcode == 3) {
+    if (opcode == 3 && !current_enabled) {
         breach("SNP_CUR while disabled", 8, line, index, 0, "");
         view.snoop = 3;
+        return;
+    }
+
+    // An enabled SNP_CUR is checked like any snoop, and a forwarded copy keeps its line open
+    if (opcode == 3) {
+        snoops++;
+        current_snoops++;
+        if (view.device_bias) breach("5: snoop of a device-bias line", 3, line, index, 0, "");
+        else if (view.held == 2) breach("3: snoop while holding A", 1, line, index, 0, "");
+        if (other_open) breach("1: snoop with a transaction open on the line", 0, line, index, 0, open);
+        view.snoop = 3;
+        view.current_line = false;
         return;
     }
 
@@ -181,6 +197,7 @@ void Observer::host_message(uint64_t slot_bits, uint32_t index)
             if (opcode == 5) matches = kind == 8;
             else if (state == 1) matches = kind == 6;
             else if (state == 2) matches = kind == 6 || kind == 7;
+            else if (state == 0) matches = kind == 13;
             else matches = false;
         }
 
@@ -189,7 +206,7 @@ void Observer::host_message(uint64_t slot_bits, uint32_t index)
         if (opcode == 4 && state == 2 && view.held == 2) class_code = 2;
         else if (opcode == 5 && view.held == 2) class_code = 3;
         else if (!matches) class_code = 6;
-        else if (opcode == 4 && state == 1 && view.held == 2) class_code = 8;
+        else if (opcode == 4 && (state == 1 || state == 0) && view.held == 2) class_code = 8;
         if (!matches) {
             breach(class_code == 6 ? "response names no request being served" : "4: grant while holding A",
                    class_code, line, index, tag, "");
@@ -199,7 +216,9 @@ void Observer::host_message(uint64_t slot_bits, uint32_t index)
         // Close the request
         served_.erase(found);
         view.served--;
-        if (opcode == 5) {
+        if (opcode == 4 && state == 0) {
+            current_grants++;
+        } else if (opcode == 5) {
             view.device_bias = true;
             view.held = 0;
         } else if (state == 2 || view.held != 1) {
@@ -314,7 +333,14 @@ void Observer::device_message(uint64_t slot_bits)
     unsigned line = (unsigned)(slot_bits >> 20) & 0xFFFF;
     LineView& view = lines_[line];
 
-    // Answers close the snoop
+    // Answers close the snoop, except that a forwarded current copy keeps the line open
+    if (opcode == 12) {
+        current_forwards++;
+        view.forwarding = !view.current_line;
+        view.current_line = false;
+        view.snoop = 0;
+        return;
+    }
     if (opcode >= 1 && opcode <= 5) {
         if (view.snoop == 1) view.held = 1;
         if (view.snoop == 2) view.held = 2;
@@ -324,7 +350,7 @@ void Observer::device_message(uint64_t slot_bits)
     }
 
     // A reused tag means the device timed the old request out
-    if (opcode >= 6 && opcode <= 8) {
+    if ((opcode >= 6 && opcode <= 8) || opcode == 13) {
         requests++;
         if (served_.count(tag)) expire(tag);
         served_[tag] = {line, opcode, time_};
@@ -356,8 +382,16 @@ void Observer::device_chunk(u128 body)
     if (out_.next < 6) return;
     out_.active = false;
 
-    // Record the version the host received
+    // Record the version the host received. A current copy changes nothing the host holds.
     LineView& view = lines_[out_.address];
+    if (view.snoop == 3) {
+        view.current_line = true;
+        return;
+    }
+    if (view.forwarding) {
+        view.forwarding = false;
+        return;
+    }
     view.version_known = !judge(out_.words, out_.address, 0).corrupt;
     view.version = out_.words[0] >> 20;
 }
@@ -391,6 +425,7 @@ struct Run {
     unsigned inject_class = 0;
     unsigned inject_count = 0;
     unsigned lines = 1024;
+    bool current = false;
 
     Observer observer;
     std::vector<m::Injection> injections;
@@ -422,8 +457,14 @@ void play(Run& run)
     m::HostSettings host_settings;
     host_settings.seed = draw();
     host_settings.line_count = run.lines;
+    if (run.current) {
+        host_settings.current_percent = 30;
+        for (auto& thread : settings) thread.current_limit = 0xD8;
+        run.observer.current_enabled = true;
+    }
     m::HostModel host(host_settings);
     m::AgentDevice device;
+    if (run.current) device.model().snoop_current_switch(0, true);
     device.start(settings, ~0ull);
 
     // Spread the injections over the first half
@@ -497,10 +538,11 @@ std::string list(const std::vector<std::string>& items)
     return text;
 }
 
-void clean_run(uint64_t seed)
+void clean_run(uint64_t seed, bool current = false)
 {
     Run run;
     run.seed = seed;
+    run.current = current;
     play(run);
     const Observer& seen = run.observer;
     std::printf("clean traffic, seed %llu: %llu flit times, %llu new flits in, %llu out, %llu snoops, %llu reads, "
@@ -508,10 +550,16 @@ void clean_run(uint64_t seed)
                 (unsigned long long)seed, (unsigned long long)run.flit_times, (unsigned long long)seen.inbound_new,
                 (unsigned long long)seen.outbound_new, (unsigned long long)seen.snoops, (unsigned long long)seen.reads,
                 (unsigned long long)seen.writes, (unsigned long long)seen.grants, (unsigned long long)seen.requests);
+    if (current)
+        std::printf("  SNP_CUR %llu, forwarded %llu, GO I %llu\n", (unsigned long long)seen.current_snoops,
+                    (unsigned long long)seen.current_forwards, (unsigned long long)seen.current_grants);
     std::fflush(stdout);
-    std::string name = "seed " + std::to_string(seed) + ": ";
+    std::string name = std::string(current ? "snoop-current seed " : "seed ") + std::to_string(seed) + ": ";
 
     tally.check(run.drained, name + "run drains");
+    if (current)
+        tally.check(seen.current_snoops > 100 && seen.current_forwards > 10 && seen.current_grants > 10,
+                    name + "traffic exercises SNP_CUR, its forwards and GO I");
     tally.check(seen.snoops > 100 && seen.grants > 100 && seen.writes > 10, name + "traffic exercises snoops, grants and writes");
 
     // Sort breaches by rule
@@ -742,6 +790,21 @@ void checker_self_test()
         w.device(slot(6, 9, X, 0));
         w.host(slot(2, 0, X, 0));
     });
+    expect("SNP_CUR before the last chunk of its line's forwarded copy", 0, "1: snoop", [](Wire& w) {
+        w.observer.current_enabled = true;
+        w.host(slot(3, 0, X, 0));
+        w.device(slot(12, 0, X, 0));
+        w.host(slot(3, 0, X, 0));
+    });
+    expect("GO I while holding A", 8, "4:", [](Wire& w) {
+        w.own(X, 3);
+        w.device(slot(13, 5, X, 0));
+        w.host(slot(4, 5, X, 0));
+    });
+    expect("GO S for RD_CUR", 6, "no request", [](Wire& w) {
+        w.device(slot(13, 9, X, 0));
+        w.host(slot(4, 9, X, 1));
+    });
     expect("17 grants on 16 response credits", 0, "credit", [](Wire& w) {
         for (unsigned i = 0; i < 17; i++) {
             w.device(slot(6, i, X + i, 0));
@@ -760,6 +823,7 @@ int main(int argc, char** argv)
     if (only <= 0) {
         std::printf("host model on clean traffic\n");
         for (uint64_t seed : {1, 2, 3, 4}) clean_run(seed);
+        for (uint64_t seed : {5, 6}) clean_run(seed, true);
     }
     if (only != 0) {
         std::printf("host model injections\n");

@@ -6,7 +6,7 @@ switch flit of CONTROL bit 2 as an input, runs the current read with `RD_CUR`
 and `GO` I, and keeps the new counters. The host model sends `SNP_CUR`,
 serves `RD_CUR` and injects the seven new violations. The figures come from
 `make model-runs`, `make model-test` and `make modeltest` on branch commit
-b0da03c, with the model sources and `mk/cmodel.mk` at SHA-256 prefix
+b0da03c (`make model-runs` took 66 s), with the model sources and `mk/cmodel.mk` at SHA-256 prefix
 `f38d584e72e76946` (the digest of `cat model/common/*.?pp model/agent/*.?pp
 model/host/*.?pp model/tools/*.cpp mk/cmodel.mk`, as in the earlier model
 injection record).
@@ -26,7 +26,7 @@ new agent-check read the old seed 1 event file with no report.
 | Check | Result |
 |---|---|
 | `make model-test` | 134 cases passed, three closed-loop runs passed, 1.8 s |
-| `make modeltest` | 324 passed, 0 failed |
+| `make modeltest` | 345 passed, 0 failed, with two snoop-current runs of the host obligation checker and three new checker self-tests |
 | `make engine-cases` | 123 cases run and passed, 11 not run (listed), no forwarding report |
 | `make tb-short` | 29 passed, 0 failed, 1 not run (the scenarios, as before) |
 
@@ -81,6 +81,13 @@ flit times), and the run is 1,200,000 flit times long. The three misses were
 `SNP_CUR`s that crossed a thread flip back to host bias, which the host
 cannot see. They are now voided and replaced, and every voided one is
 printed.
+
+The wire-level obligation checker of `make modeltest` now closes the
+transaction of a `SNP_CUR` answered `RSP_CUR_FWD_M` only at the last chunk of
+its line. With the host planted to snoop a line again while its forwarded
+copy was still arriving, both snoop-current runs failed with 181 and 182
+breaches of host obligation 1, and the host itself reported data of a line
+with nothing waiting for it.
 
 The planted faults of the case runner were seen to fail:
 `--current-from-memory` fails `murphi_current_from_dev`, and
