@@ -25,9 +25,9 @@ new agent-check read the old seed 1 event file with no report.
 
 | Check | Result |
 |---|---|
-| `make model-test` | 134 cases passed, three closed-loop runs passed, 1.8 s |
+| `make model-test` | 135 cases passed, three closed-loop runs passed, 1.8 s |
 | `make modeltest` | 345 passed, 0 failed, with two snoop-current runs of the host obligation checker and three new checker self-tests |
-| `make engine-cases` | 123 cases run and passed, 11 not run (listed), no forwarding report |
+| `make engine-cases` | 123 cases run and passed, 12 not run (listed), no forwarding report |
 | `make tb-short` | 29 passed, 0 failed, 1 not run (the scenarios, as before) |
 
 ## Snoop-current runs
@@ -101,7 +101,7 @@ values planted in copies of two cases were each caught.
 closed loop's grant limit of 2,048 (worst grants 2,480 and 2,659, no
 time-out). The host then serves device requests behind its own snoop queue
 and the slow forwarded data, and the cause is not yet pinned down, so that
-mix is not in `make model-runs`. The engine-cases runner cannot run the 11
+mix is not in `make model-runs`. The engine-cases runner cannot run the 12
 new cases until the engine has the request. The model keeps one copy of
 each line, so it shows a wrong line source only as the reported source of a
 current read, not as stale data.
