@@ -99,9 +99,10 @@ values planted in copies of two cases were each caught.
 
 `SNP_CUR` at one a flit beside `--snoop 50` or `--snoop 100` fails the
 closed loop's grant limit of 2,048 (worst grants 2,480 and 2,659, no
-time-out). The host then serves device requests behind its own snoop queue
-and the slow forwarded data, and the cause is not yet pinned down, so that
-mix is not in `make model-runs`. The engine-cases runner cannot run the 12
+time-out). A probe of the `--snoop 50` run printed every grant above 2,000:
+the first ten came between flit times 7,542 and 13,113, while the host was
+still establishing its lines, on `RD_OWN`, `FLIP_REQ` and `RD_SHARED` alike.
+The cause was not found, so that mix is not in `make model-runs`. The engine-cases runner cannot run the 12
 new cases until the engine has the request. The model keeps one copy of
 each line, so it shows a wrong line source only as the reported source of a
 current read, not as stale data.
