@@ -19,7 +19,8 @@ work on release 1.1 found DR-75 by the line-rate run at one snoop a flit,
 DR-76 by the per-answer turn count, DR-77 and DR-78 by the directed cases
 run on the engine with the device cache, DR-79 and DR-80 by the lane skew
 and receive FIFO work, and DR-81 to DR-84 by the routed runs of the thread
-paths.
+paths. DR-85 to DR-88 come from the review of the snoop-current request
+before its design.
 
 Severity is serious when clean traffic can produce a report, a lost or late
 answer, a hang or a wrong line, or when a sign-off target is missed,
@@ -1146,6 +1147,79 @@ Findings
        The entry that stage W writes is still matched in stage M.
      - ``make engine-test``, ``make engine-cases``, the short suite; ``make
        engine-ooc``; the eighth full-size run.
+   * - DR-85
+     - A thread writes device-bias line X, and a miss on line Y of the
+       same set runs the victim pass on X, which leaves ``DEV`` I and the
+       tag on Y. A current read that called every device-bias read a hit
+       read the set, now holding Y, and logged class 5 on clean traffic. In
+       host bias, a forwarding ``SNP_INV`` leaves ``DEV`` I with the tag on
+       X, the host's write-back goes into the cache, and a current read
+       after ``GO`` I that went to the SDRAM found the older version (class
+       4 on clean traffic).
+     - serious
+     - Only ``DEV`` S, E or M is a hit. Otherwise the read allocates nothing
+       and is decided at the pass that takes effect, the thread pass or the
+       ``GO`` I pass, from the tag that it sees, like ``MEM_RD`` I. In the
+       specification (Current read).
+     - The agent model decides a current read of ``DEV`` I from the tag
+       at its deciding pass. Directed cases
+       ``review_snpcur_1_victim_then_current``,
+       ``review_snpcur_1_set_changes_under_rd_cur``,
+       ``murphi_current_from_dev`` and ``murphi_current_device_hit`` pass
+       in ``make model-test``, and the two planted current-read faults of
+       the case runner fail three of them. 462,568 current reads, half
+       from each source, ran with no report in the model-level runs
+       (model injection runs of the snoop-current request). Not run on the
+       engine, which has no current read yet.
+   * - DR-86
+     - 32 host-bias lines of bank 0 are M, and the host sends ``SNP_CUR``
+       to them round robin at one a flit, each line again 32 flits later.
+       Every pass forwards and keeps M, so one owed read a flit enters the
+       bank's cache queue while the composer drains one line per 12 flits.
+       The queue passes its 176 entries near flit 192, and owed data is
+       lost or the pass stalls.
+     - serious
+     - Host obligation 1 ends a forwarding snoop's transaction only with the
+       last chunk of its line, so a line has at most one owed read and the
+       176-entry bound holds. The budgets derive the ceiling of 6.25 million
+       forwarded lines a second, and the host model keeps to it. In the
+       specification (Host obligations, Snoop-current request).
+     - The host model keeps the extended host obligation 1 and the
+       ceiling, and its runs show at most 104 forwarded lines in any 1,200
+       flit times at a ``SNP_CUR`` chance of one a flit (model injection
+       runs of the snoop-current request). Directed case
+       ``review_snpcur_2_round_robin`` passes in ``make model-test``. The
+       top-level test of 32 modified lines of one bank is not written.
+   * - DR-87
+     - ``CONTROL`` bit 2 is cleared while ``SNP_CUR``\ s arrive one a
+       flit. The snoop of flit n waits one pass in its bank, and that of
+       flit n+1 passes at once in another bank. The register write lands
+       between the two passes, so the later flit forwards and logs nothing
+       while the earlier one logs class 8, and no single switch flit lets a
+       model reproduce both.
+     - moderate
+     - The decoder samples bit 2 once a flit and carries it with each
+       ``SNP_CUR``, and ``SNOOP_CURRENT_SWITCH`` records the accepted flit
+       index of each change for the models. In the specification
+       (Snoop-current request) and the register map.
+     - The agent model samples the bit per flit and takes the switch flit
+       as an input. Directed case ``review_snpcur_3_switch_between_passes``
+       passes in ``make model-test``, and the host model's 110 ``SNP_CUR``
+       injections in a flit with the bit clear were all flagged. Not run
+       on the engine, whose decoder has no switch register yet.
+   * - DR-88
+     - The host holds X in A after ``SNP_INV`` and answers the device's
+       ``RD_CUR`` with ``GO`` I without writing X back. No class applied,
+       so an injected grant of this kind went unlogged, and the current
+       read passed against a version that the host never advanced.
+     - moderate
+     - ``GO`` I while ``HOST`` is A is class 8, applied as normal. The host
+       model injects it. In the specification (Violation classes).
+     - Directed cases ``murphi_current_no_write_back`` and
+       ``review_snpcur_4_grants_of_rd_cur`` pass in ``make model-test``.
+       The host model's 110 injections of ``GO`` I to an ``RD_CUR`` on a
+       line held in A were all flagged as class 8 (model injection runs of
+       the snoop-current request). Not run on the engine.
 
 Cases worked through the specification
 --------------------------------------

@@ -45,6 +45,8 @@ struct LineView {
     int reads = 0;
     int writes = 0;
     int served = 0;
+    bool forwarding = false;   // RSP_CUR_FWD_M seen, its last chunk not yet
+    bool current_line = false;   // a line arrived while a SNP_CUR was open
 };
 
 struct Assembly {
@@ -68,6 +70,8 @@ public:
     std::vector<Breach> breaches;
     uint64_t inbound_new = 0, outbound_new = 0, snoops = 0, grants = 0, reads = 0, writes = 0, requests = 0;
     uint64_t snoop_flits = 0, data_flits = 0;
+    uint64_t current_snoops = 0, current_forwards = 0, current_grants = 0;
+    bool current_enabled = false;   // CONTROL bit 2 set for the whole run
 
     void inbound(u128 bits);
     void outbound(u128 bits);
@@ -153,10 +157,10 @@ void Observer::host_message(uint64_t slot_bits, uint32_t index)
     unsigned line = (unsigned)(slot_bits >> 20) & 0xFFFF;
     unsigned state = (unsigned)(slot_bits >> 18) & 3;
     LineView& view = lines_[line];
-    bool other_open = view.snoop || view.reads || view.writes || view.served;
+    bool other_open = view.snoop || view.reads || view.writes || view.served || view.forwarding;
     std::string open = "open: snoop " + std::to_string(view.snoop) + " reads " + std::to_string(view.reads) +
                        " writes " + std::to_string(view.writes) + " served " + std::to_string(view.served) + " held " +
-                       std::to_string(view.held);
+                       std::to_string(view.held) + " forwarding " + std::to_string(view.forwarding);
 
     // Snoops
     if (opcode == 1 || opcode == 2) {
@@ -167,9 +171,21 @@ void Observer::host_message(uint64_t slot_bits, uint32_t index)
         view.snoop = (int)opcode;
         return;
     }
-    if (opcode == 3) {
+    if (opcode == 3 && !current_enabled) {
         breach("SNP_CUR while disabled", 8, line, index, 0, "");
         view.snoop = 3;
+        return;
+    }
+
+    // An enabled SNP_CUR is checked like any snoop, and a forwarded copy keeps its line open
+    if (opcode == 3) {
+        snoops++;
+        current_snoops++;
+        if (view.device_bias) breach("5: snoop of a device-bias line", 3, line, index, 0, "");
+        else if (view.held == 2) breach("3: snoop while holding A", 1, line, index, 0, "");
+        if (other_open) breach("1: snoop with a transaction open on the line", 0, line, index, 0, open);
+        view.snoop = 3;
+        view.current_line = false;
         return;
     }
 
@@ -184,6 +200,7 @@ void Observer::host_message(uint64_t slot_bits, uint32_t index)
             if (opcode == 5) matches = kind == 8;
             else if (state == 1) matches = kind == 6;
             else if (state == 2) matches = kind == 6 || kind == 7;
+            else if (state == 0) matches = kind == 13;
             else matches = false;
         }
 
@@ -192,7 +209,7 @@ void Observer::host_message(uint64_t slot_bits, uint32_t index)
         if (opcode == 4 && state == 2 && view.held == 2) class_code = 2;
         else if (opcode == 5 && view.held == 2) class_code = 3;
         else if (!matches) class_code = 6;
-        else if (opcode == 4 && state == 1 && view.held == 2) class_code = 8;
+        else if (opcode == 4 && (state == 1 || state == 0) && view.held == 2) class_code = 8;
         if (!matches) {
             breach(class_code == 6 ? "response names no request being served" : "4: grant while holding A",
                    class_code, line, index, tag, "");
@@ -202,7 +219,9 @@ void Observer::host_message(uint64_t slot_bits, uint32_t index)
         // Close the request
         served_.erase(found);
         view.served--;
-        if (opcode == 5) {
+        if (opcode == 4 && state == 0) {
+            current_grants++;
+        } else if (opcode == 5) {
             view.device_bias = true;
             view.held = 0;
         } else if (state == 2 || view.held != 1) {
@@ -317,7 +336,14 @@ void Observer::device_message(uint64_t slot_bits)
     unsigned line = (unsigned)(slot_bits >> 20) & 0xFFFF;
     LineView& view = lines_[line];
 
-    // Answers close the snoop
+    // Answers close the snoop, except that a forwarded current copy keeps the line open
+    if (opcode == 12) {
+        current_forwards++;
+        view.forwarding = !view.current_line;
+        view.current_line = false;
+        view.snoop = 0;
+        return;
+    }
     if (opcode >= 1 && opcode <= 5) {
         if (view.snoop == 1) view.held = 1;
         if (view.snoop == 2) view.held = 2;
@@ -327,7 +353,7 @@ void Observer::device_message(uint64_t slot_bits)
     }
 
     // A reused tag means the device timed the old request out
-    if (opcode >= 6 && opcode <= 8) {
+    if ((opcode >= 6 && opcode <= 8) || opcode == 13) {
         requests++;
         if (served_.count(tag)) expire(tag);
         served_[tag] = {line, opcode, time_};
@@ -359,8 +385,16 @@ void Observer::device_chunk(u128 body)
     if (out_.next < 6) return;
     out_.active = false;
 
-    // Record the version the host received
+    // Record the version the host received. A current copy changes nothing the host holds.
     LineView& view = lines_[out_.address];
+    if (view.snoop == 3) {
+        view.current_line = true;
+        return;
+    }
+    if (view.forwarding) {
+        view.forwarding = false;
+        return;
+    }
     view.version_known = !judge(out_.words, out_.address, 0).corrupt;
     view.version = out_.words[0] >> 20;
 }
@@ -395,6 +429,7 @@ struct Run {
     unsigned inject_count = 0;
     unsigned lines = 1024;
     bool every_flit = false;   // a snoop in every flit, no host writes after the first tenth
+    bool current = false;
 
     Observer observer;
     std::vector<m::Injection> injections;
@@ -432,8 +467,14 @@ void play(Run& run)
         host_settings.snoop_every_flit = true;
         host_settings.forward_limit = 8;
     }
+    if (run.current) {
+        host_settings.current_percent = 30;
+        for (auto& thread : settings) thread.current_limit = 0xD8;
+        run.observer.current_enabled = true;
+    }
     m::HostModel host(host_settings);
     m::AgentDevice device;
+    if (run.current) device.model().snoop_current_switch(0, true);
     device.start(settings, ~0ull);
 
     // Spread the injections over the first half
@@ -520,10 +561,11 @@ std::string list(const std::vector<std::string>& items)
     return text;
 }
 
-void clean_run(uint64_t seed)
+void clean_run(uint64_t seed, bool current = false)
 {
     Run run;
     run.seed = seed;
+    run.current = current;
     play(run);
     const Observer& seen = run.observer;
     std::printf("clean traffic, seed %llu: %llu flit times, %llu new flits in, %llu out, %llu snoops, %llu reads, "
@@ -531,10 +573,16 @@ void clean_run(uint64_t seed)
                 (unsigned long long)seed, (unsigned long long)run.flit_times, (unsigned long long)seen.inbound_new,
                 (unsigned long long)seen.outbound_new, (unsigned long long)seen.snoops, (unsigned long long)seen.reads,
                 (unsigned long long)seen.writes, (unsigned long long)seen.grants, (unsigned long long)seen.requests);
+    if (current)
+        std::printf("  SNP_CUR %llu, forwarded %llu, GO I %llu\n", (unsigned long long)seen.current_snoops,
+                    (unsigned long long)seen.current_forwards, (unsigned long long)seen.current_grants);
     std::fflush(stdout);
-    std::string name = "seed " + std::to_string(seed) + ": ";
+    std::string name = std::string(current ? "snoop-current seed " : "seed ") + std::to_string(seed) + ": ";
 
     tally.check(run.drained, name + "run drains");
+    if (current)
+        tally.check(seen.current_snoops > 100 && seen.current_forwards > 10 && seen.current_grants > 10,
+                    name + "traffic exercises SNP_CUR, its forwards and GO I");
     tally.check(seen.snoops > 100 && seen.grants > 100 && seen.writes > 10, name + "traffic exercises snoops, grants and writes");
 
     // Sort breaches by rule
@@ -801,6 +849,21 @@ void checker_self_test()
         w.device(slot(6, 9, X, 0));
         w.host(slot(2, 0, X, 0));
     });
+    expect("SNP_CUR before the last chunk of its line's forwarded copy", 0, "1: snoop", [](Wire& w) {
+        w.observer.current_enabled = true;
+        w.host(slot(3, 0, X, 0));
+        w.device(slot(12, 0, X, 0));
+        w.host(slot(3, 0, X, 0));
+    });
+    expect("GO I while holding A", 8, "4:", [](Wire& w) {
+        w.own(X, 3);
+        w.device(slot(13, 5, X, 0));
+        w.host(slot(4, 5, X, 0));
+    });
+    expect("GO S for RD_CUR", 6, "no request", [](Wire& w) {
+        w.device(slot(13, 9, X, 0));
+        w.host(slot(4, 9, X, 1));
+    });
     expect("17 grants on 16 response credits", 0, "credit", [](Wire& w) {
         for (unsigned i = 0; i < 17; i++) {
             w.device(slot(6, i, X + i, 0));
@@ -820,6 +883,7 @@ int main(int argc, char** argv)
         std::printf("host model on clean traffic\n");
         for (uint64_t seed : {1, 2, 3, 4}) clean_run(seed);
         for (uint64_t seed : {5, 6}) full_rate_run(seed);
+        for (uint64_t seed : {5, 6}) clean_run(seed, true);
     }
     if (only != 0) {
         std::printf("host model injections\n");
