@@ -269,7 +269,7 @@ module engine_core
       response_first = 1'b0;
 
       // Leave the fields of a channel without a message as they fall, because its valid is low
-      snoop_next     = '{opcode: word.slot[0].opcode[1:0], line: word.slot[0].line[15:3],
+      snoop_next     = '{opcode: word.slot[0].opcode[1:0], current_enabled: snp_cur_enable, line: word.slot[0].line[15:3],
                          index: word.index, stamp: word.stamp};
       response_next  = '{late: word.slot[0].late, flip: word.slot[0].opcode == OP_GO_FLIP,
                          state: word.slot[0].state, tag: word.slot[0].tag, line: word.slot[0].line[15:3],
@@ -281,7 +281,7 @@ module engine_core
           case (word.slot[s].channel)
             CHANNEL_SNOOP: begin
               snoop_found = 1'b1;
-              snoop_next  = '{opcode: word.slot[s].opcode[1:0], line: word.slot[s].line[15:3],
+              snoop_next  = '{opcode: word.slot[s].opcode[1:0], current_enabled: snp_cur_enable, line: word.slot[s].line[15:3],
                               index: word.index, stamp: word.stamp};
             end
             CHANNEL_RESPONSE: begin

@@ -60,8 +60,10 @@ package engine_pkg;
   } crossbar_t;
 
   // queue entries
+  // An SNP_CUR carries CONTROL bit 2 as sampled for its flit
   typedef struct packed {
     logic [1:0]            opcode;   // low bits of SNP_DATA, SNP_INV, SNP_CUR
+    logic                  current_enabled;
     logic [LINE_INDEX-1:0] line;
     short_index_t          index;
     logic [15:0]           stamp;
@@ -117,6 +119,7 @@ package engine_pkg;
 
   typedef struct packed {
     logic [1:0]  kind;
+    logic        current;    // a read that allocates nothing
     logic [2:0]  thread;
     logic [4:0]  slot;
     logic [15:0] line;
@@ -142,6 +145,7 @@ package engine_pkg;
   } write_check_t;
 
   // cache work formed by a pass, one action a pass at most
+  localparam logic [2:0] CACHE_CURRENT_READ = 3'd1;
   localparam logic [2:0] CACHE_HOST_READ    = 3'd2;
   localparam logic [2:0] CACHE_HOST_WRITE   = 3'd3;
   localparam logic [2:0] CACHE_THREAD_READ  = 3'd4;
@@ -157,12 +161,12 @@ package engine_pkg;
     logic [7:0]  tag;           // host tag, or thread and slot
     logic [15:0] line;          // victim: the line that takes the set
     logic [5:0]  old_line;      // victim: bits 15:10 of the line that leaves
-    logic        cached;        // host kinds: the set holds the line
+    logic        cached;        // host kinds and current read: the set holds the line
     logic        invalidate;    // owed data of SNP_INV
     logic        owed;          // thread write: the line is owed once written
     logic [11:0] version;
-    state_word_t word;          // thread read: the word before the pass
-    logic [31:0] pass_time;     // thread read: TIME at the pass
+    state_word_t word;          // thread and current read: the word before the pass
+    logic [31:0] pass_time;     // thread and current read: TIME at the pass
   } cache_action_t;
 
   // cache tag of one set
@@ -183,6 +187,7 @@ package engine_pkg;
   localparam logic [1:0] OPEN_SHARED = 2'd0;
   localparam logic [1:0] OPEN_OWN    = 2'd1;
   localparam logic [1:0] OPEN_FLIP   = 2'd2;
+  localparam logic [1:0] OPEN_CURRENT = 2'd3;
 
   typedef struct packed {
     logic                  valid;

@@ -33,6 +33,8 @@ package mantelet_pkg;
   localparam logic [3:0] OP_BIAS_HOST   = 4'd9;
   localparam logic [3:0] OP_MEM_DATA    = 4'd10;
   localparam logic [3:0] OP_CMP         = 4'd11;
+  localparam logic [3:0] OP_RSP_CUR_FWD_M = 4'd12;
+  localparam logic [3:0] OP_RD_CUR      = 4'd13;
 
   // state codes of message bits 19:18
   localparam logic [1:0] ST_I = 2'd0;

@@ -382,6 +382,7 @@ module thread_array
   always_comb
     for (int b = 0; b < BANKS; b++) begin
       thread_op[b].kind     = held[b].kind;
+      thread_op[b].current  = 1'b0;
       thread_op[b].thread   = held_thread[b];
       thread_op[b].slot     = held[b].slot;
       thread_op[b].line     = {held[b].line, 3'(b)};
