@@ -33,7 +33,8 @@ module cache_bank_queue
   logic thread_kind;
   logic counted_kind;
 
-  assign thread_kind  = action.kind == CACHE_THREAD_READ || action.kind == CACHE_THREAD_WRITE;
+  assign thread_kind  = action.kind == CACHE_THREAD_READ || action.kind == CACHE_THREAD_WRITE ||
+                        action.kind == CACHE_CURRENT_READ;
   assign counted_kind = action.kind != CACHE_OWED && !thread_kind;
 
   // Form the queue word
@@ -49,9 +50,10 @@ module cache_bank_queue
     word_in.word_state       = action.word[17:12];
     word_in.pass_time        = action.pass_time;
     unique case (action.kind)
-      CACHE_HOST_READ, CACHE_HOST_WRITE: word_in.entry.payload = {6'd0, action.cached, action.tag};
-      CACHE_THREAD_READ, CACHE_THREAD_WRITE: word_in.entry.payload = {action.tag[7:5], action.version};
-      CACHE_VICTIM: word_in.entry.payload = {9'd0, action.old_line};
+      CACHE_HOST_READ, CACHE_HOST_WRITE: word_in.entry.payload = {7'd0, action.cached, action.tag};
+      CACHE_THREAD_READ, CACHE_THREAD_WRITE: word_in.entry.payload = {1'b0, action.tag[7:5], action.version};
+      CACHE_CURRENT_READ: word_in.entry.payload = {action.cached, action.tag[7:5], action.version};
+      CACHE_VICTIM: word_in.entry.payload = {10'd0, action.old_line};
       default: ;
     endcase
   end
@@ -75,7 +77,8 @@ module cache_bank_queue
 
   assign head        = word_out.entry;
   assign extra_head  = '{word: {word_out.word_state, word_out.entry.payload[11:0]}, pass_time: word_out.pass_time};
-  assign head_thread = head.kind == CACHE_THREAD_READ || head.kind == CACHE_THREAD_WRITE;
+  assign head_thread = head.kind == CACHE_THREAD_READ || head.kind == CACHE_THREAD_WRITE ||
+                       head.kind == CACHE_CURRENT_READ;
 
   // A thread write that carries owed data stays at the head once written, as the owed read of
   // its line. Owed reads leave when they start, other actions when they finish. The dispatcher

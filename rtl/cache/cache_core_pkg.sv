@@ -23,7 +23,8 @@ package cache_core_pkg;
     logic [2:0]  kind;
     logic [5:0]  high;       // line bits 15:10
     logic [6:0]  set;        // line bits 9:3
-    logic [14:0] payload;    // host: cached and tag, thread: thread and version, victim: old line
+    logic [15:0] payload;    // host: cached and tag, thread: thread and version, current read:
+                             // cached, thread and version, victim: old line
     logic        owed;       // thread write: the owed read of its line follows
     logic        invalidate; // owed read of SNP_INV
   } queue_entry_t;

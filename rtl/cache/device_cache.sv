@@ -389,6 +389,19 @@ module device_cache
             d_state       = '{loaded: 1'b1, dirty: 1'b0, held: f_entry.high};
           end
         end
+        // Read the line where the bank's tag and the set copy find it, and check it. A current
+        // read fills, writes back and marks nothing.
+        CACHE_CURRENT_READ: begin
+          d_finish = 1'b0;
+          d_clear  = 1'b0;
+          if (f_entry.payload[15] && hit) begin
+            d_stream = 1'b1;
+            d_dest   = DEST_CHECK;
+          end else begin
+            d_request = 1'b1;
+            d_return  = DEST_CHECK;
+          end
+        end
         CACHE_HOST_READ: begin
           if (f_entry.payload[8] && hit) begin
             d_stream  = 1'b1;

@@ -37,6 +37,8 @@ module engine_core
   output logic [4:0]                  log_dropped_total,
 
   input  logic                        snp_cur_enable,
+  output logic [31:0]                 current_switch,
+  output logic [31:0]                 current_forwards,
 
   // threads and cache, one port of each per bank
   input  logic [31:0]                 inbound_time,
@@ -108,6 +110,8 @@ module engine_core
     .flit_valid     (flit_valid),
     .flit_ready     (flit_ready),
     .flit           (flit),
+    .snp_cur_enable (snp_cur_enable),
+    .current_switch (current_switch),
     .route          (decoded),
     .flit_index     (flit_index),
     .sent_valid     (sent_back),
@@ -269,7 +273,8 @@ module engine_core
       response_first = 1'b0;
 
       // Leave the fields of a channel without a message as they fall, because its valid is low
-      snoop_next     = '{opcode: word.slot[0].opcode[1:0], current_enabled: snp_cur_enable, line: word.slot[0].line[15:3],
+      snoop_next     = '{opcode: word.slot[0].opcode[1:0], current_enabled: word.current_enabled,
+                         line: word.slot[0].line[15:3],
                          index: word.index, stamp: word.stamp};
       response_next  = '{late: word.slot[0].late, flip: word.slot[0].opcode == OP_GO_FLIP,
                          state: word.slot[0].state, tag: word.slot[0].tag, line: word.slot[0].line[15:3],
@@ -281,7 +286,8 @@ module engine_core
           case (word.slot[s].channel)
             CHANNEL_SNOOP: begin
               snoop_found = 1'b1;
-              snoop_next  = '{opcode: word.slot[s].opcode[1:0], current_enabled: snp_cur_enable, line: word.slot[s].line[15:3],
+              snoop_next  = '{opcode: word.slot[s].opcode[1:0], current_enabled: word.current_enabled,
+                              line: word.slot[s].line[15:3],
                               index: word.index, stamp: word.stamp};
             end
             CHANNEL_RESPONSE: begin
@@ -324,7 +330,6 @@ module engine_core
       .sweep_drained  (bank_drained[b]),
       .sweep_start    (sweep_start),
       .sweeping       (bank_sweeping[b]),
-      .snp_cur_enable (snp_cur_enable),
       .inbound_time   (inbound_time),
       .flit_reference (flit_reference_low),
       .snoop_valid    (snoop_valid),
@@ -439,6 +444,13 @@ module engine_core
     .out_ready (answer_ready),
     .out_data  (answer)
   );
+
+  // Count the forwarding answers to SNP_CUR as they leave, one at most a cycle
+  always_ff @(posedge clock)
+    if (collector_reset)
+      current_forwards <= '0;
+    else if (answer_merged_valid && answer_merged_ready && answer_merged.opcode == OP_RSP_CUR_FWD_M)
+      current_forwards <= current_forwards + 1'b1;
 
   grant_merge #(.WIDTH($bits(engine_log_t)), .SOURCES(BANKS)) log_collector (
     .clock        (clock),

@@ -14,6 +14,10 @@ module engine_decoder
   output logic        flit_ready,
   input  rx_flit_t    flit,
 
+  // CONTROL bit 2, and the flit at which its last change took effect
+  input  logic        snp_cur_enable,
+  output logic [31:0] current_switch,
+
   output crossbar_t   route,
   output logic [31:0] flit_index,
 
@@ -74,6 +78,29 @@ module engine_decoder
 
   // Give the newest flit index to the log, which rebuilds every entry's index from it
   assign flit_index = input_flit.index;
+
+  // ---------------------------------------------------------------------------------------------
+  // Snoop-current enable
+  //
+  // Sample CONTROL bit 2 as each flit is accepted, so that every SNP_CUR of the flit acts on the
+  // same value in whichever bank it passes. A change is recorded a cycle later from the input
+  // register, because the flit's index leaves the receive FIFO's block RAM late.
+
+  logic input_current;
+  logic switch_seen;
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      input_current  <= 1'b0;
+      switch_seen    <= 1'b0;
+      current_switch <= '0;
+    end else begin
+      switch_seen <= accept && snp_cur_enable != input_current;
+      if (accept)
+        input_current <= snp_cur_enable;
+      if (switch_seen)
+        current_switch <= {input_current, input_flit.index[30:0]};
+    end
 
   // ---------------------------------------------------------------------------------------------
   // Slot decode
@@ -163,6 +190,7 @@ module engine_decoder
 
   route_t      pending_route;
   logic        pending_announce;
+  logic        held_current;
   short_index_t held_index;
   logic [15:0] held_stamp;
   logic [15:0] held_time;
@@ -172,6 +200,7 @@ module engine_decoder
   logic        issue_announce [2];
   short_index_t issue_index;
   logic [15:0] issue_stamp;
+  logic        issue_current;
 
   // Take the held second slot, or the slots of the new flit. A held slot is never reserved,
   // because only two routed messages split a flit.
@@ -181,13 +210,15 @@ module engine_decoder
       issue_reserved[s] = 1'b0;
       issue_announce[s] = 1'b0;
     end
-    issue_index = input_flit.index[INDEX_BITS-1:0];
-    issue_stamp = input_flit.stamp;
+    issue_index   = input_flit.index[INDEX_BITS-1:0];
+    issue_stamp   = input_flit.stamp;
+    issue_current = input_current;
     if (pending_valid) begin
       issue_route[0]    = pending_route;
       issue_announce[0] = pending_announce;
       issue_index       = held_index;
       issue_stamp       = held_stamp;
+      issue_current     = held_current;
     end else if (decode) begin
       issue_route[0]    = slot_route[0];
       issue_reserved[0] = slot_reserved[0];
@@ -210,6 +241,7 @@ module engine_decoder
       held_index       <= input_flit.index[INDEX_BITS-1:0];
       held_stamp       <= input_flit.stamp;
       held_time        <= input_flit.arrival;
+      held_current     <= input_current;
     end
 
   // Report the TIME of the oldest accepted flit that has not left the decoder. With none inside,
@@ -239,6 +271,7 @@ module engine_decoder
       route.sweep   <= sweep_mark;
       route.index   <= issue_index;
       route.stamp   <= issue_stamp;
+      route.current_enabled <= issue_current;
     end
 
   // ---------------------------------------------------------------------------------------------

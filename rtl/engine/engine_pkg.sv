@@ -51,9 +51,11 @@ package engine_pkg;
     logic [1:0] state;
   } route_t;
 
-  // The sweep mark follows the last message accepted before an engine sweep.
+  // The sweep mark follows the last message accepted before an engine sweep. CONTROL bit 2 is
+  // sampled once for each flit and goes with both of its slots.
   typedef struct packed {
     route_t [1:0] slot;
+    logic         current_enabled;
     logic         sweep;
     short_index_t index;
     logic [15:0]  stamp;
@@ -208,7 +210,8 @@ package engine_pkg;
     PASS_WRITE,
     PASS_FLIP,
     PASS_TIMEOUT,
-    PASS_SWEEP
+    PASS_SWEEP,
+    PASS_CURRENT
   } pass_kind_t;
 
 endpackage

@@ -35,6 +35,8 @@ module mantelet_engine
   output logic [4:0]                  log_dropped_total,
 
   input  logic                        snp_cur_enable,
+  output logic [31:0]                 current_switch,
+  output logic [31:0]                 current_forwards,
   input  logic [31:0]                 inbound_time,
 
   // threads
@@ -87,6 +89,8 @@ module mantelet_engine
     .log_dropped         (log_dropped),
     .log_dropped_total   (log_dropped_total),
     .snp_cur_enable      (snp_cur_enable),
+    .current_switch      (current_switch),
+    .current_forwards    (current_forwards),
     .inbound_time        (inbound_time),
     .thread_valid        (thread_valid),
     .thread_ready        (thread_ready),

@@ -12,7 +12,6 @@ module state_bank
   output logic            sweep_drained,
   input  logic            sweep_start,
   output logic            sweeping,
-  input  logic            snp_cur_enable,
   input  logic [31:0]     inbound_time,
   input  short_index_t    flit_reference,
 
@@ -57,8 +56,10 @@ module state_bank
 
   typedef logic [LINE_INDEX-1:0] line_t;
 
-  // The late flag goes first so that the pass record keeps its field positions for the testbench
+  // The late flag and the enable go first so that the pass record keeps its field positions for
+  // the testbenches
   typedef struct packed {
+    logic        current_enabled;  // SNP_CUR: CONTROL bit 2 as sampled for its flit
     logic        late;             // the grant's flit arrived at or past its request's deadline
     pass_kind_t  kind;
     logic        attached;         // a snoop that carries an earlier grant of its line
@@ -105,7 +106,11 @@ module state_bank
     short_index_t index;
   } grant_t;
 
-  // A queued snoop: what the arbiter reads at the head, and what only its pass record needs
+  // A queued snoop: what the arbiter reads at the head, and what only its pass record needs. The
+  // opcode keeps the low bits of SNP_DATA, SNP_INV and an enabled SNP_CUR, and 0 marks an SNP_CUR
+  // whose flit found CONTROL bit 2 clear.
+  localparam logic [1:0] SNOOP_CUR_DISABLED = 2'd0;
+
   typedef struct packed {
     logic [1:0] opcode;
     line_t      line;
@@ -226,7 +231,9 @@ module state_bank
 
   // Take the next head's line from a register, never from the FIFO's LUT RAM
   assign snoop_next_line    = snoop_second_valid ? snoop_second.line : snoop.line;
-  assign snoop_arriving     = '{opcode: snoop.opcode, line: snoop.line};
+  assign snoop_arriving     = '{opcode: snoop.opcode == OP_SNP_CUR[1:0] && !snoop.current_enabled ?
+                                        SNOOP_CUR_DISABLED : snoop.opcode,
+                                line: snoop.line};
 
   engine_fifo #(.WIDTH($bits(snoop_order_t)), .DEPTH(SNOOP_DEPTH)) snoop_fifo (
     .clock       (clock),
@@ -651,6 +658,7 @@ module state_bank
     if (pick_snoop) begin
       a_pass.kind     = snoop_head.opcode == OP_SNP_DATA[1:0] ? PASS_SNP_DATA :
                         snoop_head.opcode == OP_SNP_INV[1:0]  ? PASS_SNP_INV  : PASS_SNP_CUR;
+      a_pass.current_enabled = snoop_head.opcode == OP_SNP_CUR[1:0];
       a_pass.attached = any_joinable;
       a_pass.index    = snoop_tail.index;
       a_pass.stamp    = snoop_tail.stamp;
@@ -668,7 +676,7 @@ module state_bank
       a_pass.tag  = sweep_line[7:0];
     end else begin
       case (thread_op.kind)
-        THREAD_READ:  a_pass.kind = PASS_READ;
+        THREAD_READ:  a_pass.kind = thread_op.current ? PASS_CURRENT : PASS_READ;
         THREAD_WRITE: a_pass.kind = PASS_WRITE;
         THREAD_FLIP:  a_pass.kind = PASS_FLIP;
         default:      a_pass.kind = PASS_TIMEOUT;
@@ -820,6 +828,8 @@ module state_bank
       fits = kind == OPEN_SHARED;
     else if (state == ST_E)
       fits = kind == OPEN_SHARED || kind == OPEN_OWN;
+    else if (state == ST_I)
+      fits = kind == OPEN_CURRENT;
     return fits && !late;
   endfunction
 
@@ -914,7 +924,7 @@ module state_bank
         result.violation = V_BOTH_MODIFIED;
       else if (!granted)
         result.violation = V_STRAY_RESPONSE;
-      else if (state == ST_S && exclusive)
+      else if ((state == ST_S || state == ST_I) && exclusive)
         result.violation = V_HOST_PROTOCOL;
       if (granted) begin
         result.word.busy = 1'b0;
@@ -926,7 +936,7 @@ module state_bank
           result.word.ver  = word.ver + 1'b1;
           result.word.host = HOST_I;
           result.write     = 1'b1;
-        end else begin
+        end else if (state == ST_E) begin
           result.word.dev  = DEV_E;
           result.word.host = untracked ? HOST_U : HOST_I;
         end
@@ -957,6 +967,9 @@ module state_bank
       result.word.dev  = DEV_I;
       result.word.host = untracked ? HOST_U : HOST_A;
       result.owed      = word.dev == DEV_M;
+    end else if (enabled && word.dev == DEV_M) begin
+      result.answer = OP_RSP_CUR_FWD_M;
+      result.owed   = 1'b1;
     end
     return result;
   endfunction
@@ -1033,7 +1046,7 @@ module state_bank
 
   // Apply a grant, then the snoop that it travels with to its result
   assign granting = apply_grant(word, m_pass.flip, m_pass.state, granted, entry_kind == OPEN_OWN);
-  assign snooping = apply_snoop(grant_part ? granting.word : word, m_pass.kind, snp_cur_enable);
+  assign snooping = apply_snoop(grant_part ? granting.word : word, m_pass.kind, m_pass.current_enabled);
 
   // Apply the operation
   always_comb begin
@@ -1072,7 +1085,11 @@ module state_bank
         cache_form_action.kind    = CACHE_THREAD_WRITE;
         cache_form_action.version = version_next;
       end
-      if (granted && !m_pass.flip && set_holds) begin
+      if (entry_kind == OPEN_CURRENT)
+        cache_form_action.kind = CACHE_CURRENT_READ;
+
+      // Release the set that RD_SHARED or RD_OWN pinned. RD_CUR pins nothing.
+      if (granted && !m_pass.flip && !entry_kind[1] && set_holds) begin
         tag_next.pinned = 1'b0;
       end
       if (granting.violation == V_STRAY_RESPONSE)
@@ -1214,6 +1231,25 @@ module state_bank
         end
       end
 
+      // Read without allocating. Only DEV I in host bias asks the host, and the GO I pass then reads
+      // from wherever the set's tag finds the line at that time.
+      PASS_CURRENT: begin
+        result_form = 1'b1;
+        if (word.busy)
+          result_outcome = RESULT_RETRY;
+        else if (!device_bias && word.dev == DEV_I) begin
+          request_form   = 1'b1;
+          request_opcode = OP_RD_CUR;
+          next.busy      = 1'b1;
+          table_write    = 1'b1;
+          table_entry    = '{valid: 1'b1, kind: OPEN_CURRENT, line: m_pass.line};
+          result_outcome = RESULT_WAITING;
+        end else begin
+          cache_form = 1'b1;
+          cache_form_action.kind = CACHE_CURRENT_READ;
+        end
+      end
+
       // Keep bias and version, and close the tag and the set that the pass names
       PASS_SWEEP: begin
         next        = '{dev: DEV_I, host: HOST_U, bias: word.bias, busy: 1'b0, ver: word.ver};
@@ -1228,7 +1264,7 @@ module state_bank
           table_write    = 1'b1;
           result_form    = 1'b1;
           result_outcome = RESULT_ABANDONED;
-          if (entry_kind != OPEN_FLIP && set_holds) begin
+          if (!entry_kind[1] && set_holds) begin
             tag_next.pinned = 1'b0;
           end
         end
@@ -1257,7 +1293,7 @@ module state_bank
   end
 
   assign thread_pass = m_pass.kind == PASS_VICTIM || m_pass.kind == PASS_READ || m_pass.kind == PASS_WRITE ||
-                       m_pass.kind == PASS_FLIP || m_pass.kind == PASS_TIMEOUT;
+                       m_pass.kind == PASS_FLIP || m_pass.kind == PASS_TIMEOUT || m_pass.kind == PASS_CURRENT;
 
   assign victim_write = m_valid && victim_push;
 
@@ -1271,7 +1307,8 @@ module state_bank
     w_tag           <= m_pass.tag;
     w_table_write   <= table_write;
     w_table_entry   <= table_entry;
-    w_may_request   <= m_pass.kind == PASS_READ || m_pass.kind == PASS_WRITE || m_pass.kind == PASS_FLIP;
+    w_may_request   <= m_pass.kind == PASS_READ || m_pass.kind == PASS_WRITE || m_pass.kind == PASS_FLIP ||
+                       m_pass.kind == PASS_CURRENT;
     w_answer_valid  <= answer_form;
     w_answer        <= '{opcode: snooping.answer, line: {m_pass.line, BANK}, stamp: m_pass.stamp};
     w_log_valid     <= violation != '0;

@@ -16,10 +16,10 @@ module cache_case_tb;
                                                input int address, input int chunk, output bit [95:0] body);
   import "DPI-C" function void case_memory_read(input int line, input int beat, output bit [127:0] data);
   import "DPI-C" function void case_memory_write(input int line, input int beat, input bit [127:0] data);
-  import "DPI-C" function void case_snp_cur(input int enable);
+  import "DPI-C" function void case_switch(input int index, input int enable);
   import "DPI-C" function void case_time(input int time_value);
   import "DPI-C" function void case_flit(input int kind, input bit [95:0] body, input int index);
-  import "DPI-C" function void case_pass(input int bank, input bit [118:0] record);
+  import "DPI-C" function void case_pass(input int bank, input bit [119:0] record);
   import "DPI-C" function void case_request_sent(input int tag, input int time_value);
   import "DPI-C" function void case_answer(input int opcode, input int line);
   import "DPI-C" function void case_message(input bit [47:0] slot, input int completion);
@@ -28,6 +28,9 @@ module cache_case_tb;
   import "DPI-C" function void case_expect(input int kind, input int a, input int b, input int c, input int d,
                                            input int e);
   import "DPI-C" function void case_word(input int line, input int word, input int expected, input int named);
+  import "DPI-C" function void case_current(input int line, input int thread, input int hit, input int version,
+                                            input int from_cache);
+  import "DPI-C" function void case_register(input int address, input int value, input int expected);
   import "DPI-C" function int case_finish();
 
   logic clock = 1'b0;
@@ -50,6 +53,8 @@ module cache_case_tb;
   logic       engine_log_valid;
   log_entry_t engine_log_entry;
   logic       snp_cur_enable = 1'b0;
+  logic [31:0] current_switch;
+  logic [31:0] current_forwards;
   logic       credit_return = 1'b0;
   logic [7:0] cache_room = '1;
   logic       sweeping;
@@ -127,6 +132,8 @@ module cache_case_tb;
     .log_ready           (1'b1),
     .log_entry           (engine_log_entry),
     .snp_cur_enable      (snp_cur_enable),
+    .current_switch      (current_switch),
+    .current_forwards    (current_forwards),
     .inbound_time        (inbound_time),
     .thread_valid        (thread_valid),
     .thread_ready        (thread_ready),
@@ -214,6 +221,44 @@ module cache_case_tb;
     end
   end
 
+  // Place a preloaded line in its set as a pass that leaves DEV S, E or M would: the bank's tag
+  // holds the line, and the cache's copy of the set holds its data, loaded and clean. The script
+  // asks for it only where no other line of the set appears in the case.
+  bit   set_placed [1024];
+  int   place_bank;
+  int   place_set;
+  logic [5:0] place_high;
+  int   place_count = 0;
+  event place_event;
+
+  for (genvar b = 0; b < BANKS; b++) begin : tag_port
+    always @(place_event)
+      if (place_bank == b) begin
+        automatic cache_tag_t tag = '{valid: 1'b1, line: place_high, pinned: 1'b0, waiting: 1'b0, waiting_line: '0,
+                                      claimed: 1'b0};
+        dut.core.bank[b].bank.tags[place_set] = tag;
+        dut.core.bank[b].bank.shadow_tags[place_set] = tag;
+        place_count++;
+      end
+  end
+
+  task automatic place_line(input logic [15:0] line);
+    int count = place_count;
+    if (set_placed[line[9:0]]) return;
+    set_placed[line[9:0]] = 1'b1;
+    place_bank = int'(line[2:0]);
+    place_set = int'(line[9:3]);
+    place_high = line[15:10];
+    ->place_event;
+    wait (place_count == count + 1);
+    cache.set_states.memory[line[9:0]] = cache_core_pkg::set_state_t'({1'b1, 1'b0, line[15:10]});
+    for (int beat = 0; beat < 4; beat++) begin
+      bit [127:0] data;
+      case_memory_read(int'(line), beat, data);
+      cache.data_array.memory[{line[9:0], 2'(beat)}] = data;
+    end
+  endtask
+
   task automatic ram_access(input logic [15:0] line, input bit write, inout logic [17:0] word);
     int count = access_count;
     access_bank = int'(line[2:0]);
@@ -228,12 +273,44 @@ module cache_case_tb;
 
   // Stage M of every bank, read as the top-level testbench reads it
   logic [BANKS-1:0] pass_valid;
-  logic [118:0]     pass_record [BANKS];
+  logic [119:0]     pass_record [BANKS];
 
   for (genvar b = 0; b < BANKS; b++) begin : stage_m
     assign pass_valid[b]  = dut.core.bank[b].bank.m_valid;
     assign pass_record[b] = dut.core.bank[b].bank.m_pass;
   end
+
+  // Hold the passes of a bank as behind passes already in its pipeline, by forcing its hold flag. The
+  // flag is released low, a whole cycle after the edge that takes the low value, because the bank
+  // otherwise keeps it.
+  int   hold_bank;
+  bit   hold_on;
+  int   hold_count = 0;
+  event hold_event;
+
+  for (genvar b = 0; b < BANKS; b++) begin : hold_port
+    always @(hold_event)
+      if (hold_bank == b) begin
+        if (hold_on)
+          force dut.core.bank[b].bank.passes_held_next = 1'b1;
+        else begin
+          force dut.core.bank[b].bank.passes_held_next = 1'b0;
+          @(posedge clock);
+          @(negedge clock);
+          release dut.core.bank[b].bank.passes_held_next;
+        end
+        hold_count++;
+      end
+  end
+
+  task automatic hold(input int bank, input bit on);
+    int count = hold_count;
+    @(negedge clock);
+    hold_bank = bank;
+    hold_on = on;
+    ->hold_event;
+    wait (hold_count == count + 1);
+  endtask
 
   // ---------------------------------------------------------------------------------------------
   // Memory behind the cache
@@ -270,6 +347,35 @@ module cache_case_tb;
   logic [15:0]    victims [$];
   int             victims_before_release;
 
+  // Accepted flits reach the model three cycles late, once the decoder's record of a switch of
+  // CONTROL bit 2 at that flit has shown at its port
+  localparam int MODEL_DELAY = 3;
+
+  typedef struct {
+    rx_flit_t    flit;
+    int unsigned due;
+  } held_flit_t;
+
+  held_flit_t  model_flits [$];
+  logic [31:0] switch_seen;
+  logic [31:0] switch_expected;
+  logic        enable_taken;
+  logic        switch_pending;
+  logic        switch_value;
+  logic [31:0] switch_at;
+
+  // Current reads as the banks hand them to the cache, and where the cache takes each from
+  typedef struct {
+    logic [15:0] line;
+    logic [2:0]  thread;
+    logic        hit;
+    logic [11:0] version;
+  } current_read_t;
+
+  current_read_t current_actions [BANKS][$];
+  bit            current_sources [BANKS][$];
+  int            current_count;
+
   // Reservations of the cache pool, given and taken back as the trackers do
   int          reserve_pending [BANKS];
   int          unreserve_pending [BANKS];
@@ -279,6 +385,10 @@ module cache_case_tb;
 
   always @(negedge clock) begin
     inbound_time <= accepted;
+    if (switch_pending && flits.size() != 0 && accepted == switch_at) begin
+      snp_cur_enable = switch_value;
+      switch_pending = 1'b0;
+    end
     completion_ready <= !stall || $urandom_range(1) == 1;
     chunk_ready <= !stall || $urandom_range(1) == 1;
     flit_valid <= flits.size() != 0;
@@ -314,8 +424,22 @@ module cache_case_tb;
         case_time(int'(inbound_time));
         fed_time = inbound_time;
       end
+      // Give the model each switch of CONTROL bit 2 that the decoder records, ahead of the flit
+      if (current_switch != switch_seen) begin
+        if (current_switch != switch_expected)
+          bench_fail($sformatf("SNOOP_CURRENT_SWITCH reads %08x where the flits accepted give %08x", current_switch,
+                               switch_expected));
+        case_switch(int'(current_switch[30:0]), int'(current_switch[31]));
+        switch_seen = current_switch;
+      end
+      while (model_flits.size() != 0 && model_flits[0].due <= cycle) begin
+        case_flit(int'(model_flits[0].flit.kind), model_flits[0].flit.body, int'(model_flits[0].flit.index));
+        void'(model_flits.pop_front());
+      end
       if (flit_valid && flit_ready) begin
-        case_flit(int'(flit.kind), flit.body, int'(flit.index));
+        model_flits.push_back('{flit: flit, due: cycle + MODEL_DELAY});
+        if (snp_cur_enable != enable_taken) switch_expected = {snp_cur_enable, flit.index[30:0]};
+        enable_taken = snp_cur_enable;
         void'(flits.pop_front());
         accepted <= accepted + 1;
       end
@@ -338,8 +462,12 @@ module cache_case_tb;
       // Thread operations, their results and the reservations that they give back
       for (int b = 0; b < BANKS; b++) begin
         if (thread_valid[b] && thread_ready[b]) void'(pending_op[b].pop_front());
-        if (cache_valid[b] && cache_action[b].kind inside {CACHE_THREAD_READ, CACHE_THREAD_WRITE})
+        if (cache_valid[b] && cache_action[b].kind inside {CACHE_THREAD_READ, CACHE_THREAD_WRITE, CACHE_CURRENT_READ})
           tag_reserved[cache_action[b].tag] = 1'b0;
+        if (cache_valid[b] && cache_action[b].kind == CACHE_CURRENT_READ)
+          current_actions[b].push_back('{line: cache_action[b].line, thread: cache_action[b].tag[7:5],
+                                         hit: cache_action[b].word.dev != DEV_I,
+                                         version: cache_action[b].version});
         if (result_valid[b]) begin
           automatic logic [7:0] tag = thread_result[b].tag;
           results.push_back(thread_result[b]);
@@ -379,6 +507,17 @@ module cache_case_tb;
         end
       end
 
+      // Where the cache's front end sends each current read, in the bank's order
+      if (cache.decide_move && !cache.f_owed && !cache.f_sweep && cache.f_entry.kind == CACHE_CURRENT_READ)
+        current_sources[cache.f_bank].push_back(cache.f_entry.payload[15] && cache.hit);
+      for (int b = 0; b < BANKS; b++)
+        while (current_actions[b].size() != 0 && current_sources[b].size() != 0) begin
+          automatic current_read_t read = current_actions[b].pop_front();
+          case_current(int'(read.line), int'(read.thread), int'(read.hit), int'(read.version),
+                       int'(current_sources[b].pop_front()));
+          current_count++;
+        end
+
       if (flit_valid || answer_valid || message_valid || engine_log_valid || completion_valid || chunk_valid ||
           cache_log_valid || |pass_valid || |memory_request_valid || |memory_write_valid || |memory_read_valid)
         last_activity <= cycle;
@@ -393,7 +532,7 @@ module cache_case_tb;
   task automatic settle();
     int unsigned begun = cycle;
     forever begin
-      bit empty = flits.size() == 0;
+      bit empty = flits.size() == 0 && model_flits.size() == 0;
       @(posedge clock);
       for (int b = 0; b < BANKS; b++) empty = empty && pending_op[b].size() == 0;
       for (int d = 0; d < 2; d++) empty = empty && read_jobs[d].size() == 0 && write_beats[d].size() == 0;
@@ -447,6 +586,17 @@ module cache_case_tb;
     end
     for (int t = 0; t < 8; t++) issued[t] = 0;
     for (int g = 0; g < 256; g++) tag_reserved[g] = 1'b0;
+    for (int s = 0; s < 1024; s++) set_placed[s] = 1'b0;
+    for (int b = 0; b < BANKS; b++) begin
+      current_actions[b].delete();
+      current_sources[b].delete();
+    end
+    model_flits.delete();
+    current_count = 0;
+    switch_seen = '0;
+    switch_expected = '0;
+    enable_taken = 1'b0;
+    switch_pending = 1'b0;
     bench_errors = 0;
     accepted = 0;
     fed_time = 0;
@@ -465,7 +615,7 @@ module cache_case_tb;
 
   // Present one thread operation, reserving its cache entry first, and note its outcome for the
   // next presentation
-  task automatic thread_pass(input int thread, input logic [1:0] kind, input logic [15:0] line);
+  task automatic thread_pass(input int thread, input logic [2:0] kind, input logic [15:0] line);
     string      key = $sformatf("%0d/%0d/%04x", thread, kind, line);
     logic [7:0] tag;
     int         first_result = results.size();
@@ -483,7 +633,8 @@ module cache_case_tb;
       tag_bank[tag] = line[2:0];
       repeat (2) @(posedge clock);
     end
-    pending_op[line[2:0]].push_back('{kind: kind, thread: tag[7:5], slot: tag[4:0], line: line, reserved: 1'b1});
+    pending_op[line[2:0]].push_back('{kind: kind[2] ? THREAD_READ : kind[1:0], current: kind[2], thread: tag[7:5],
+                                      slot: tag[4:0], line: line, reserved: 1'b1});
     settle();
     for (int i = first_result; i < results.size(); i++)
       if (results[i].tag == tag && results[i].outcome == RESULT_RETRY) retry_tag[key] = tag;
@@ -494,7 +645,7 @@ module cache_case_tb;
     logic [15:0] line;
     bit          seen = 1'b0;
     foreach (requests[i])
-      if (requests[i].tag == tag && requests[i].opcode inside {OP_RD_SHARED, OP_RD_OWN, OP_FLIP_REQ}) begin
+      if (requests[i].tag == tag && requests[i].opcode inside {OP_RD_SHARED, OP_RD_OWN, OP_FLIP_REQ, OP_RD_CUR}) begin
         line = requests[i].line;
         seen = 1'b1;
       end
@@ -502,8 +653,8 @@ module cache_case_tb;
       bench_fail($sformatf("time-out of tag %02x, which sent no request", tag));
       return;
     end
-    pending_op[line[2:0]].push_back('{kind: THREAD_TIMEOUT, thread: tag[7:5], slot: tag[4:0], line: line,
-                                      reserved: 1'b0});
+    pending_op[line[2:0]].push_back('{kind: THREAD_TIMEOUT, current: 1'b0, thread: tag[7:5], slot: tag[4:0],
+                                      line: line, reserved: 1'b0});
     settle();
   endtask
 
@@ -542,6 +693,10 @@ module cache_case_tb;
             ram_access(a[15:0], 1'b1, word);
             case_preload_word(int'(a), int'(b));
             preloaded.push_back(a[15:0]);
+          end
+          "PL": begin
+            void'($sscanf(text, "%s %h", command, a));
+            place_line(a[15:0]);
           end
           "P": begin
             void'($sscanf(text, "%s %h %h %h %h", command, a, b, c, d));
@@ -588,10 +743,21 @@ module cache_case_tb;
               if (victims[i] == a[15:0]) found = 1'b1;
             if (!found) bench_fail($sformatf("no victim pass of %04x where the case names it", a[15:0]));
           end
+          // Set CONTROL bit 2 now, or as the flit of the index given is presented
           "S": begin
-            void'($sscanf(text, "%s %d", command, a));
-            snp_cur_enable = a[0];
-            case_snp_cur(int'(a[0]));
+            void'($sscanf(text, "%s %d %h", command, a, b));
+            if (b == '1)
+              snp_cur_enable = a[0];
+            else begin
+              switch_pending = 1'b1;
+              switch_value = a[0];
+              switch_at = b;
+            end
+          end
+          "H": begin
+            void'($sscanf(text, "%s %d %d", command, a, b));
+            hold(int'(a), b[0]);
+            settle();
           end
           "R": begin
             @(negedge clock);
@@ -602,7 +768,7 @@ module cache_case_tb;
           end
           "O": begin
             void'($sscanf(text, "%s %d %d %h", command, a, b, c));
-            thread_pass(int'(a), b[1:0], c[15:0]);
+            thread_pass(int'(a), b[2:0], c[15:0]);
           end
           "T": begin
             void'($sscanf(text, "%s %d %d", command, a, b));
@@ -621,6 +787,26 @@ module cache_case_tb;
             case_expect(int'("L"), int'(a), int'(b), int'(c), 0, 0);
           end
           "XN": case_expect(int'("N"), 0, 0, 0, 0, 0);
+          "XC": begin
+            void'($sscanf(text, "%s %h %h %h %h %h", command, a, b, c, d, e));
+            case_expect(int'("C"), int'(a), int'(b), int'(c), int'(d), int'(e));
+          end
+
+          // Registers that the engine's ports give, and CURRENT_READS as the current reads that
+          // the banks handed to the cache
+          "XR": begin
+            logic [31:0] value;
+            void'($sscanf(text, "%s %h %h", command, a, b));
+            settle();
+            case (a)
+              32'h28:  value = current_switch;
+              32'h29:  value = current_forwards;
+              32'h2A:  value = 32'(current_count);
+              default: value = 'x;
+            endcase
+            if ($isunknown(value)) bench_fail($sformatf("register %04x is not at the ports", a));
+            else case_register(int'(a), int'(value), int'(b));
+          end
           "XW": begin
             void'($sscanf(text, "%s %h %h", command, a, b));
             named_lines.push_back(a[15:0]);

@@ -19,9 +19,11 @@ namespace {
 constexpr unsigned NONE = 0xFFFF;
 
 struct Expected {
-    char kind;   // A answer, M message, L log entry
+    char kind;   // A answer, M message, L log entry, C current read
     unsigned opcode = 0, tag = 0, line = 0, version = NONE, writer = 0;
+    unsigned thread = NONE, hit = NONE;
     bool forwards = false;
+    bool from_cache = false;
     std::array<uint32_t, 3> words{};
 };
 
@@ -48,6 +50,7 @@ struct CaseState {
     std::vector<Message> completions;
     std::vector<Sent> lines;
     std::vector<LogEntry> logs;
+    std::vector<CurrentRead> current_reads;
     std::map<uint32_t, std::array<Slot, 2>> slots;
     std::vector<std::string> errors;
     uint32_t time = 0;
@@ -132,7 +135,7 @@ void compare_stream(const char* what, const std::vector<Message>& seen, char kin
             if (bank_of(message.line) == bank) got.push_back(message);
         for (const Expected& expect : state.expected)
             if (expect.kind == kind && bank_of(expect.line) == bank &&
-                (kind == 'A' || (expect.opcode >= OP_MEM_DATA) == completions))
+                (kind == 'A' || (expect.opcode == OP_MEM_DATA || expect.opcode == OP_CMP) == completions))
                 want.push_back(&expect);
         for (size_t i = 0; i < got.size() || i < want.size(); i++) {
             if (i >= got.size()) {
@@ -200,7 +203,8 @@ void case_memory_write(int line, int beat, const svBitVecVal* data)
     for (unsigned w = 0; w < 4; w++) stored.words[4 * beat + w] = data[w];
 }
 
-void case_snp_cur(int enable) { state.model->set_snp_cur_enable(enable != 0); }
+// A switch of CONTROL bit 2 as the decoder records it, given before the model sees its flit
+void case_switch(int index, int enable) { state.model->snoop_current_switch((uint32_t)index, enable != 0); }
 
 void case_time(int time)
 {
@@ -255,13 +259,13 @@ void case_pass(int bank, const svBitVecVal* record)
         pass.line = line;
         state.model->pass(pass);
         break;
-    case 7: case 8: case 9: case 10:
+    case 7: case 8: case 9: case 10: case 12:
         pass.kind = kind == 10 ? PassKind::timeout : PassKind::operation;
         pass.thread = tag >> 5;
         pass.slot = tag & 31;
         pass.index = pass_time;
         if (kind != 10) {
-            pass.op = kind == 7 ? OpKind::read : kind == 8 ? OpKind::write : OpKind::flip;
+            pass.op = kind == 7 ? OpKind::read : kind == 8 ? OpKind::write : kind == 9 ? OpKind::flip : OpKind::current;
             pass.line = line;
             pass.check_operation = true;
         }
@@ -341,11 +345,36 @@ void case_expect(int kind, int a, int b, int c, int d, int e)
     } else if (kind == 'L') {
         expect.words = {(uint32_t)a, (uint32_t)b, (uint32_t)c};
         expect.line = expect.words[1] >> 16;
+    } else if (kind == 'C') {
+        expect.line = (unsigned)a;
+        expect.from_cache = b != 0;
+        expect.hit = (unsigned)c;
+        expect.version = (unsigned)d;
+        expect.thread = (unsigned)e;
     } else if (kind == 'N') {
         state.expect_no_log = true;
         return;
     }
     state.expected.push_back(expect);
+}
+
+// A current read as the bank hands it to the cache, with the source that the cache chose
+void case_current(int line, int thread, int hit, int version, int from_cache)
+{
+    CurrentRead read;
+    read.line = (uint16_t)line;
+    read.thread = (unsigned)thread;
+    read.hit = hit != 0;
+    read.version = (unsigned)version;
+    read.from_cache = from_cache != 0;
+    state.current_reads.push_back(read);
+}
+
+// A register value at the engine's ports: the model's check, and the case's own
+void case_register(int address, int value, int expected)
+{
+    state.model->check_register((unsigned)address, (uint32_t)value);
+    if (value != expected) fail("register %04x reads %08x, expected %08x", address, value, expected);
 }
 
 // A final state word: the model's check, and the case's own when it names one
@@ -390,6 +419,39 @@ int case_finish()
     for (const Sent& sent : state.lines)
         if (!sent.used) fail("unlisted outbound line %04x with header %s", sent.line, line_text(sent.data).c_str());
     if (state.next_chunk != 0) fail("an outbound line ends after chunk %u", state.next_chunk - 1);
+
+    // Current reads per bank in order, when the case names any
+    bool names_current = false;
+    for (const Expected& expect : state.expected) names_current = names_current || expect.kind == 'C';
+    for (unsigned bank = 0; names_current && bank < BANKS; bank++) {
+        std::vector<const CurrentRead*> got;
+        std::vector<const Expected*> want;
+        for (const CurrentRead& read : state.current_reads)
+            if (bank_of(read.line) == bank) got.push_back(&read);
+        for (const Expected& expect : state.expected)
+            if (expect.kind == 'C' && bank_of(expect.line) == bank) want.push_back(&expect);
+        for (size_t i = 0; i < got.size() || i < want.size(); i++) {
+            if (i >= got.size()) {
+                fail("missing current read of %04x", want[i]->line);
+                continue;
+            }
+            const CurrentRead& read = *got[i];
+            if (i >= want.size()) {
+                fail("unlisted current read of %04x", read.line);
+                continue;
+            }
+            const Expected& expect = *want[i];
+            bool ok = read.line == expect.line && read.from_cache == expect.from_cache &&
+                      (expect.hit == NONE || read.hit == (expect.hit != 0)) &&
+                      (expect.version == NONE || read.version == expect.version) &&
+                      (expect.thread == NONE || read.thread == expect.thread);
+            if (!ok)
+                fail("current read of thread %u line %04x %s from the %s at version %u, expected line %04x from the %s",
+                     read.thread, read.line, read.hit ? "hits" : "allocates nothing",
+                     read.from_cache ? "cache" : "memory", read.version, expect.line,
+                     expect.from_cache ? "cache" : "memory");
+        }
+    }
 
     // Log entries per source in order
     for (unsigned source = 0; source <= AgentModel::DECODER_SOURCE; source++) {

@@ -7,10 +7,12 @@ from pathlib import Path
 
 INBOUND = {"SNP_DATA": 1, "SNP_INV": 2, "SNP_CUR": 3, "GO": 4, "GO_FLIP": 5, "MEM_RD": 6, "MEM_WR": 7}
 OUTBOUND = {"RSP_I": 1, "RSP_S": 2, "RSP_I_FWD_M": 3, "RSP_S_FWD_M": 4, "RSP_CUR": 5, "RD_SHARED": 6,
-            "RD_OWN": 7, "FLIP_REQ": 8, "BIAS_HOST": 9, "MEM_DATA": 10, "CMP": 11}
-DEVICE_MESSAGES = {6, 7, 8, 9, 10, 11}
-FORWARDING = {3, 4}
-KINDS = {"read": 0, "write": 1, "flip": 2}
+            "RD_OWN": 7, "FLIP_REQ": 8, "BIAS_HOST": 9, "MEM_DATA": 10, "CMP": 11, "RSP_CUR_FWD_M": 12,
+            "RD_CUR": 13}
+DEVICE_MESSAGES = {6, 7, 8, 9, 10, 11, 13}
+FORWARDING = {3, 4, 12}
+# A current read is a thread read with its current flag set, which the testbench sends as kind 4
+KINDS = {"read": 0, "write": 1, "flip": 2, "current": 4}
 NONE = 0xFFFF
 
 # Each case that names its victim passes gets them where it names them: the testbench holds the
@@ -92,11 +94,32 @@ def corrupt_word(given):
     return word
 
 
+def lines_named(text):
+    """Every line address that a case names."""
+    found = set()
+    for row in text.splitlines():
+        words = row.split("#", 1)[0].split()
+        if words[:1] in (["word"], ["contents"]) and len(words) > 1:
+            found.add(number(words[1]))
+        for word in words:
+            if word.startswith("line="):
+                found.add(number(word[5:]))
+    return found
+
+
 def translate(path):
     """Return the script lines of one case and its title."""
     script = []
     title = None
     named = any(line.split("#", 1)[0].split()[:1] == ["victim"] for line in path.read_text().splitlines())
+
+    # A preloaded word with DEV S, E or M is placed in its set, as a pass that leaves it so would
+    # leave it, when no other line of that set appears in the case. The models keep no set for a
+    # preloaded word, so a set placed under another line's operation would part from them.
+    try:
+        mentioned = lines_named(path.read_text())
+    except CaseError as problem:
+        raise CaseError(f"{path}: {problem}")
     placed = named or path.stem in PLACED_UNNAMED
     free = 0xFF
 
@@ -107,10 +130,16 @@ def translate(path):
             free = new
             script.append(f"V {free:02x}")
 
+    # Place the sets once every preload is in, since the contents of a line may come after its word
+    placed_lines = []
+
     for number_of_line, text in enumerate(path.read_text().splitlines(), 1):
         words = text.split("#", 1)[0].split()
         if not words:
             continue
+        if placed_lines and words[0] not in ("word", "contents"):
+            script.extend(f"PL {line:04x}" for line in placed_lines)
+            placed_lines = []
         try:
             verb = words[0]
             if title is None:
@@ -120,7 +149,12 @@ def translate(path):
                 continue
 
             if verb == "word":
-                script.append(f"W {number(words[1]):04x} {word_from_keys(keys(words[2:])):05x}")
+                line = number(words[1])
+                word = word_from_keys(keys(words[2:]))
+                alone = all(other == line or (other & 0x3FF) != (line & 0x3FF) for other in mentioned)
+                script.append(f"W {line:04x} {word:05x}")
+                if alone and (word >> 16) != 0:
+                    placed_lines.append(line)
             elif verb == "contents":
                 given = keys(words[2:])
                 script.append(f"P {number(words[1]):04x} {number(need(given, 'version')):03x} "
@@ -155,11 +189,17 @@ def translate(path):
                 script.append(f"I {number(words[2])}")
             elif verb == "credit" and len(words) == 1:
                 script.append("R")
-            elif verb == "snp_cur" and len(words) == 2 and words[1] in ("enable", "disable"):
-                script.append(f"S {int(words[1] == 'enable')}")
+            elif verb == "snp_cur" and len(words) in (2, 3) and words[1] in ("enable", "disable"):
+                at = number(need(keys(words[2:]), "at")) if len(words) == 3 else 0xFFFFFFFF
+                script.append(f"S {int(words[1] == 'enable')} {at:08x}")
+            elif verb in ("stall", "resume") and len(words) == 2:
+                bank = number(need(keys(words[1:]), "bank"))
+                if not 0 <= bank < 8:
+                    raise CaseError("bank is 0 to 7")
+                script.append(f"H {bank} {int(verb == 'stall')}")
             elif verb == "op":
                 if len(words) != 4 or words[2] not in KINDS:
-                    raise CaseError("op <t> <read|write|flip> line=<n>")
+                    raise CaseError("op <t> <read|write|flip|current> line=<n>")
                 line = number(need(keys(words[3:]), "line"))
                 if placed and not named:
                     set_free(line & 7, True)
@@ -208,6 +248,19 @@ def translate(path):
                     script.append(f"XL {first:08x} {(line << 16) | detail:08x} {index:08x}")
                 elif kind == "nolog":
                     script.append("XN")
+                elif kind == "current":
+                    given = keys(words[2:])
+                    source = need(given, "source")
+                    if source not in ("cache", "memory"):
+                        raise CaseError("source is cache or memory")
+                    script.append(f"XC {number(need(given, 'line')):04x} {int(source == 'cache')} "
+                                  f"{number(given.get('hit', str(NONE))):04x} "
+                                  f"{number(given.get('version', str(NONE))):04x} "
+                                  f"{number(given.get('thread', str(NONE))):04x}")
+                elif kind == "register":
+                    if len(words) != 4:
+                        raise CaseError("expect register <address> value=<n>")
+                    script.append(f"XR {number(words[2]):04x} {number(need(keys(words[3:]), 'value')):08x}")
                 elif kind == "word":
                     script.append(f"XW {number(words[2]):04x} {word_from_keys(keys(words[3:])):05x}")
                 else:

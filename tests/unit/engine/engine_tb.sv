@@ -60,6 +60,8 @@ module engine_tb;
   logic [7:0]                 request_sent_tag;
   logic [15:0]                request_sent_time;
   logic [15:0]                deadline_time;
+  logic [31:0]                current_switch;
+  logic [31:0]                current_forwards;
 
 `ifdef ENGINE_CORE
   engine_core dut (
@@ -93,6 +95,8 @@ module engine_tb;
     .log_dropped         (log_dropped),
     .log_dropped_total   (log_dropped_total),
     .snp_cur_enable      (snp_cur_enable),
+    .current_switch      (current_switch),
+    .current_forwards    (current_forwards),
     .inbound_time        (inbound_time),
     .thread_valid        (thread_valid),
     .thread_ready        (thread_ready),
@@ -674,7 +678,7 @@ module engine_tb;
                                            int gap = 0);
     thread_item_t item;
     item.gap = gap;
-    item.op  = '{kind: kind, thread: tag[7:5], slot: tag[4:0], line: line, reserved: 1'b1};
+    item.op  = '{kind: kind, current: 1'b0, thread: tag[7:5], slot: tag[4:0], line: line, reserved: 1'b1};
     thread_items[line[2:0]].push_back(item);
   endfunction
 
@@ -1403,6 +1407,8 @@ module engine_tb;
     index = send(slot(OP_SNP_CUR, 8'd0, 16'h0E03));
     expect_answer(OP_RSP_CUR, 16'h0E03, index);
     settle(20);
+    if (current_switch != {1'b1, 31'(INDEX_BASE + index)})
+      fail($sformatf("SNOOP_CURRENT_SWITCH is %08x after the switch at flit %0d", current_switch, index));
     snp_cur_enable = 1'b0;
     // A first chunk that nothing announced, and a later chunk out of any line
     index = send_chunk(3'd0, 16'h0E05);
