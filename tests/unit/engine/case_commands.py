@@ -9,9 +9,10 @@ INBOUND = {"SNP_DATA": 1, "SNP_INV": 2, "SNP_CUR": 3, "GO": 4, "GO_FLIP": 5, "ME
 OUTBOUND = {"RSP_I": 1, "RSP_S": 2, "RSP_I_FWD_M": 3, "RSP_S_FWD_M": 4, "RSP_CUR": 5, "RD_SHARED": 6,
             "RD_OWN": 7, "FLIP_REQ": 8, "BIAS_HOST": 9, "MEM_DATA": 10, "CMP": 11, "RSP_CUR_FWD_M": 12,
             "RD_CUR": 13}
-DEVICE_REQUESTS = {6, 7, 8, 9}
-FORWARDING = {3, 4}
-KINDS = {"read": 0, "write": 1, "flip": 2}
+DEVICE_REQUESTS = {6, 7, 8, 9, 13}
+FORWARDING = {3, 4, 12}
+# A current read is a thread read with its current flag set, which the testbench sends as kind 4
+KINDS = {"read": 0, "write": 1, "flip": 2, "current": 4}
 CACHE_HOST_READ = 2
 CACHE_HOST_WRITE = 3
 
@@ -23,6 +24,9 @@ PARTIAL_CHECKER = "entries of the pattern checker are checked as the thread read
 PARTIAL_CONTENTS = "the device memory contents that the case preloads have no place on the engine"
 PARTIAL_VICTIM = "the bank's arbiter places the victim passes, not the case"
 PARTIAL_PLACED = "the victim passes are placed by holding cache_free low"
+PARTIAL_SOURCE = "the cache chooses where a current read takes its line, so a current read is checked as the " \
+                 "bank's action with its line, thread, DEV and version"
+PARTIAL_CURRENT_COUNT = "CURRENT_READS is counted from the current-read actions that leave the banks"
 
 
 # Cases whose outcome rests on where a victim pass is placed. The bank's arbiter picks a victim pass
@@ -31,37 +35,6 @@ PARTIAL_PLACED = "the victim passes are placed by holding cache_free low"
 # bank's cache_free low from each thread operation until the model would run the victim pass, which
 # only host requests and victim passes wait for.
 PLACED = {"spec_tag_snoop_before_victim", "spec_tag_waiting_held_line"}
-
-# The engine of release 1.0 has no snoop-current request. A case that needs any part of it is not
-# run on the engine, and the listing names the first line that needs it.
-NOT_RUN = "the engine has no snoop-current request yet"
-
-
-def current_feature(words):
-    """Name the part of the snoop-current request that a case line needs, or None."""
-    verb = words[0]
-    if verb == "op" and len(words) > 2 and words[2] == "current":
-        return "a current read"
-    if verb in ("stall", "resume"):
-        return "a held bank"
-    if verb == "snp_cur" and any(word.startswith("at=") for word in words[2:]):
-        return "a switch of CONTROL bit 2 at a named flit"
-    if verb == "flit" and len(words) > 2 and words[1] == "msg":
-        slot = []
-        for word in words[2:] + ["|"]:
-            if word != "|":
-                slot.append(word)
-                continue
-            if slot and slot[0] == "GO" and "state=I" in slot[1:]:
-                return "GO I"
-            slot = []
-    if verb == "expect" and len(words) > 2:
-        if words[1] in ("current", "register"):
-            return f"expect {words[1]}"
-        if words[1] in ("answer", "message") and words[2] in ("RSP_CUR_FWD_M", "RD_CUR"):
-            return words[2]
-    return None
-
 
 class CaseError(Exception):
     pass
@@ -152,9 +125,6 @@ def translate(path):
         words = text.split("#", 1)[0].split()
         if not words:
             continue
-        feature = current_feature(words)
-        if feature:
-            return title or path.stem, None, f"{NOT_RUN}: line {number_of_line} needs {feature}"
         try:
             verb = words[0]
             if title is None:
@@ -205,11 +175,17 @@ def translate(path):
                 commands.append(f"I {number(words[2])}")
             elif verb == "credit" and len(words) == 1:
                 commands.append("R")
-            elif verb == "snp_cur" and len(words) == 2 and words[1] in ("enable", "disable"):
-                commands.append(f"S {int(words[1] == 'enable')}")
+            elif verb == "snp_cur" and len(words) in (2, 3) and words[1] in ("enable", "disable"):
+                at = number(need(keys(words[2:]), "at")) if len(words) == 3 else 0xFFFFFFFF
+                commands.append(f"S {int(words[1] == 'enable')} {at:08x}")
+            elif verb in ("stall", "resume") and len(words) == 2:
+                bank = number(need(keys(words[1:]), "bank"))
+                if not 0 <= bank < 8:
+                    raise CaseError("bank is 0 to 7")
+                commands.append(f"H {bank} {int(verb == 'stall')}")
             elif verb == "op":
                 if len(words) != 4 or words[2] not in KINDS:
-                    raise CaseError("op <t> <read|write|flip> line=<n>")
+                    raise CaseError("op <t> <read|write|flip|current> line=<n>")
                 line = number(need(keys(words[3:]), "line"))
                 if placed and not named:
                     set_free(line & 7, True)
@@ -269,6 +245,24 @@ def translate(path):
                         commands.append(f"EL {first:08x} {(line << 16) | detail:08x} {index:08x}")
                 elif kind == "nolog":
                     commands.append("EN")
+                elif kind == "current":
+                    given = keys(words[2:])
+                    if need(given, "source") not in ("cache", "memory"):
+                        raise CaseError("source is cache or memory")
+                    if PARTIAL_SOURCE not in partial:
+                        partial.append(PARTIAL_SOURCE)
+                    none = str(0xFFFF)
+                    commands.append(f"EC {number(need(given, 'line')):04x} {number(given.get('thread', none)):04x} "
+                                    f"{number(given.get('hit', none)):04x} {number(given.get('version', none)):04x}")
+                elif kind == "register":
+                    if len(words) != 4:
+                        raise CaseError("expect register <address> value=<n>")
+                    address = number(words[2])
+                    if address not in (0x28, 0x29, 0x2A):
+                        raise CaseError(f"register {words[2]} is not at the engine's ports")
+                    if address == 0x2A and PARTIAL_CURRENT_COUNT not in partial:
+                        partial.append(PARTIAL_CURRENT_COUNT)
+                    commands.append(f"EG {address:04x} {number(need(keys(words[3:]), 'value')):08x}")
                 elif kind == "word":
                     commands.append(f"EW {number(words[2]):04x} {word_from_keys(keys(words[3:])):05x}")
                 else:

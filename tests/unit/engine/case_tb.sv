@@ -28,6 +28,8 @@ module case_tb;
   logic       log_valid;
   log_entry_t log_entry;
   logic       snp_cur_enable = 1'b0;
+  logic [31:0] current_switch;
+  logic [31:0] current_forwards;
   logic       credit_return = 1'b0;
   logic [7:0] cache_room = '1;
   logic       sweeping;
@@ -73,6 +75,8 @@ module case_tb;
     .log_ready           (1'b1),
     .log_entry           (log_entry),
     .snp_cur_enable      (snp_cur_enable),
+    .current_switch      (current_switch),
+    .current_forwards    (current_forwards),
     .inbound_time        (inbound_time),
     .thread_valid        (thread_valid),
     .thread_ready        (thread_ready),
@@ -128,6 +132,38 @@ module case_tb;
     word = access_word;
   endtask
 
+  // Hold the passes of a bank as behind passes already in its pipeline, by forcing its hold flag. The
+  // flag is released low, a whole cycle after the edge that takes the low value, because the bank
+  // otherwise keeps it.
+  int   hold_bank;
+  bit   hold_on;
+  int   hold_count = 0;
+  event hold_event;
+
+  for (genvar b = 0; b < BANKS; b++) begin : hold_port
+    always @(hold_event)
+      if (hold_bank == b) begin
+        if (hold_on)
+          force dut.core.bank[b].bank.passes_held_next = 1'b1;
+        else begin
+          force dut.core.bank[b].bank.passes_held_next = 1'b0;
+          @(posedge clock);
+          @(negedge clock);
+          release dut.core.bank[b].bank.passes_held_next;
+        end
+        hold_count++;
+      end
+  end
+
+  task automatic hold(input int bank, input bit on);
+    int count = hold_count;
+    @(negedge clock);
+    hold_bank = bank;
+    hold_on = on;
+    ->hold_event;
+    wait (hold_count == count + 1);
+  endtask
+
   // ---------------------------------------------------------------------------------------------
   // Drivers and recorders
 
@@ -143,9 +179,18 @@ module case_tb;
   log_entry_t     logs [$];
   cache_action_t  actions [$];
   thread_result_t results [$];
+  logic           switch_pending;
+  logic           switch_value;
+  logic [31:0]    switch_at;
+  logic [31:0]    switch_expected;
+  logic           enable_taken;
 
   always @(negedge clock) begin
     inbound_time <= accepted;
+    if (switch_pending && flits.size() != 0 && accepted == switch_at) begin
+      snp_cur_enable = switch_value;
+      switch_pending = 1'b0;
+    end
     flit_valid <= flits.size() != 0;
     if (flits.size() != 0) begin
       automatic rx_flit_t next = flits[0];
@@ -166,6 +211,8 @@ module case_tb;
     cycle <= cycle + 1;
     if (!reset) begin
       if (flit_valid && flit_ready) begin
+        if (snp_cur_enable != enable_taken) switch_expected = {snp_cur_enable, flit.index[30:0]};
+        enable_taken = snp_cur_enable;
         void'(flits.pop_front());
         accepted <= accepted + 1;
       end
@@ -211,11 +258,26 @@ module case_tb;
     logic [31:0] pass_time;
   } expected_read_t;
 
+  // A current read as the bank hands it to the cache, each field 'hFFFF when the case leaves it open
+  typedef struct packed {
+    logic [15:0] line;
+    logic [15:0] thread;
+    logic [15:0] hit;
+    logic [15:0] version;
+  } expected_current_t;
+
+  typedef struct packed {
+    logic [15:0] address;
+    logic [31:0] value;
+  } expected_register_t;
+
   expected_answer_t expected_answers [$];
   message_t         expected_messages [$];
   log_entry_t       expected_logs [$];
   cache_action_t    expected_host [$];
   expected_read_t   expected_reads [$];
+  expected_current_t expected_currents [$];
+  expected_register_t expected_registers [$];
   logic [15:0]      expected_lines [$];
   state_word_t      expected_words [$];
   bit               expect_no_log;
@@ -260,6 +322,8 @@ module case_tb;
     expected_logs.delete();
     expected_host.delete();
     expected_reads.delete();
+    expected_currents.delete();
+    expected_registers.delete();
     expected_lines.delete();
     expected_words.delete();
     retry_tag.delete();
@@ -273,6 +337,9 @@ module case_tb;
     case_errors = 0;
     accepted = 0;
     snp_cur_enable = 1'b0;
+    switch_pending = 1'b0;
+    switch_expected = '0;
+    enable_taken = 1'b0;
     cache_room = '1;
     reset <= 1'b0;
     @(posedge clock);
@@ -281,7 +348,7 @@ module case_tb;
   endtask
 
   // Present one thread operation and note its outcome for the next presentation
-  task automatic thread_pass(input int thread, input logic [1:0] kind, input logic [15:0] line);
+  task automatic thread_pass(input int thread, input logic [2:0] kind, input logic [15:0] line);
     string      key = $sformatf("%0d/%0d/%04x", thread, kind, line);
     logic [7:0] tag;
     int         first_result = results.size();
@@ -292,7 +359,8 @@ module case_tb;
       tag = {3'(thread), 5'(issued[thread] % 32)};
       issued[thread]++;
     end
-    pending_op[line[2:0]].push_back('{kind: kind, thread: tag[7:5], slot: tag[4:0], line: line, reserved: 1'b1});
+    pending_op[line[2:0]].push_back('{kind: kind[2] ? THREAD_READ : kind[1:0], current: kind[2], thread: tag[7:5],
+                                      slot: tag[4:0], line: line, reserved: 1'b1});
     settle();
     for (int i = first_result; i < results.size(); i++)
       if (results[i].tag == tag && results[i].outcome == RESULT_RETRY) retry_tag[key] = tag;
@@ -301,7 +369,7 @@ module case_tb;
   task automatic timeout_pass(input int thread, input int slot_number);
     logic [7:0] tag = {3'(thread), 5'(slot_number)};
     foreach (messages[i])
-      if (messages[i].tag == tag && messages[i].opcode inside {OP_RD_SHARED, OP_RD_OWN, OP_FLIP_REQ}) begin
+      if (messages[i].tag == tag && messages[i].opcode inside {OP_RD_SHARED, OP_RD_OWN, OP_FLIP_REQ, OP_RD_CUR}) begin
         request_line[tag] = messages[i].line;
         request_seen[tag] = 1'b1;
       end
@@ -309,8 +377,8 @@ module case_tb;
       fail($sformatf("time-out of tag %02x, which sent no request", tag));
       return;
     end
-    pending_op[request_line[tag][2:0]].push_back('{kind: THREAD_TIMEOUT, thread: tag[7:5], slot: tag[4:0],
-                                                   line: request_line[tag], reserved: 1'b0});
+    pending_op[request_line[tag][2:0]].push_back('{kind: THREAD_TIMEOUT, current: 1'b0, thread: tag[7:5],
+                                                   slot: tag[4:0], line: request_line[tag], reserved: 1'b0});
     settle();
   endtask
 
@@ -387,6 +455,46 @@ module case_tb;
                        expected_reads[i].word, expected_reads[i].pass_time));
     end
 
+    // Current reads per bank in order, when the case names any
+    if (expected_currents.size() != 0)
+      for (int b = 0; b < BANKS; b++) begin
+        cache_action_t     got [$];
+        expected_current_t want [$];
+        foreach (actions[i])
+          if (actions[i].kind == CACHE_CURRENT_READ && actions[i].line[2:0] == 3'(b)) got.push_back(actions[i]);
+        foreach (expected_currents[i]) if (expected_currents[i].line[2:0] == 3'(b)) want.push_back(expected_currents[i]);
+        for (int i = 0; i < got.size() || i < want.size(); i++)
+          if (i >= got.size())
+            fail($sformatf("missing current read of %04x", want[i].line));
+          else if (i >= want.size())
+            fail($sformatf("unlisted current read of %04x", got[i].line));
+          else if (got[i].line != want[i].line ||
+                   (want[i].thread != 16'hFFFF && 16'(got[i].tag[7:5]) != want[i].thread) ||
+                   (want[i].hit != 16'hFFFF && 16'(got[i].word.dev != DEV_I) != want[i].hit) ||
+                   (want[i].version != 16'hFFFF && 16'(got[i].version) != want[i].version))
+            fail($sformatf("current read of %04x by thread %0d with word %05x and version %0d, expected %04x",
+                           got[i].line, got[i].tag[7:5], got[i].word, got[i].version, want[i].line));
+      end
+
+    // Registers at the ports, CURRENT_READS as the current-read actions that left the banks
+    foreach (expected_registers[i]) begin
+      logic [31:0] value = 'x;
+      int          reads = 0;
+      foreach (actions[j]) if (actions[j].kind == CACHE_CURRENT_READ) reads++;
+      case (expected_registers[i].address)
+        16'h28:  value = current_switch;
+        16'h29:  value = current_forwards;
+        16'h2A:  value = 32'(reads);
+        default: ;
+      endcase
+      if (value !== expected_registers[i].value)
+        fail($sformatf("register %04x reads %08x, expected %08x", expected_registers[i].address, value,
+                       expected_registers[i].value));
+    end
+    if (current_switch != switch_expected)
+      fail($sformatf("SNOOP_CURRENT_SWITCH reads %08x where the flits accepted give %08x", current_switch,
+                     switch_expected));
+
     // Log entries per source in order
     for (int source = 0; source <= BANKS; source++) begin
       log_entry_t got [$];
@@ -462,9 +570,21 @@ module case_tb;
             cache_room = a[7:0];
             settle();
           end
+          // Set CONTROL bit 2 now, or as the flit of the index given is presented
           "S": begin
-            void'($fscanf(file, "%d", a));
-            snp_cur_enable = a[0];
+            void'($fscanf(file, "%d %h", a, b));
+            if (b == '1)
+              snp_cur_enable = a[0];
+            else begin
+              switch_pending = 1'b1;
+              switch_value = a[0];
+              switch_at = b;
+            end
+          end
+          "H": begin
+            void'($fscanf(file, "%d %d", a, b));
+            hold(int'(a), b[0]);
+            settle();
           end
           "R": begin
             @(negedge clock);
@@ -475,7 +595,7 @@ module case_tb;
           end
           "O": begin
             void'($fscanf(file, "%d %d %h", a, b, c));
-            thread_pass(int'(a), b[1:0], c[15:0]);
+            thread_pass(int'(a), b[2:0], c[15:0]);
           end
           "T": begin
             void'($fscanf(file, "%d %d", a, b));
@@ -506,6 +626,14 @@ module case_tb;
             expected_reads.push_back('{line: a[15:0], word: b[17:0], pass_time: c});
           end
           "EN": expect_no_log = 1'b1;
+          "EC": begin
+            void'($fscanf(file, "%h %h %h %h", a, b, c, d));
+            expected_currents.push_back('{line: a[15:0], thread: b[15:0], hit: c[15:0], version: d[15:0]});
+          end
+          "EG": begin
+            void'($fscanf(file, "%h %h", a, b));
+            expected_registers.push_back('{address: a[15:0], value: b});
+          end
           "EW": begin
             void'($fscanf(file, "%h %h", a, b));
             expected_lines.push_back(a[15:0]);

@@ -266,12 +266,18 @@ cases against the two planted current-read faults. The first fails
 `murphi_current_from_dev.scn`, the second `murphi_current_device_hit.scn` and
 `review_snpcur_1_victim_then_current.scn`.
 
-`make engine-cases` writes every case as engine commands. A case that needs a
-part of the snoop-current request (a current read, `GO` I, a held bank, a
-switch at a named flit, `RSP_CUR_FWD_M`, `RD_CUR`, or a current or register
-expectation) is not run on the engine, because the engine of release 1.0 has
-none. The target prints each such case with the first line that needs it and
-counts them in its summary.
+`make engine-cases` writes every case as engine commands and runs it on the
+engine alone. The engine has no line data, so a forwarded line is checked as
+its owed read, a current read as the bank's current-read action (line, thread,
+`DEV` and version, without the source that the cache chooses), and
+`CURRENT_READS` as the number of those actions. A held bank is held by forcing
+its pass hold in the testbench.
+
+On the RTL testbenches, a preloaded word with `DEV` S, E or M is also placed in
+its set (the bank's tag and the cache's copy of the set, loaded and clean)
+where no other line of that set appears in the case. The models keep no set
+for a preloaded word, so a hit there would otherwise read a set that the
+preload left empty.
 
 A case that has no `victim` line runs each victim pass ahead of the next `op`
 or `timeout` of its bank, after every message that reaches the bank before it,
