@@ -106,9 +106,11 @@ package engine_pkg;
     logic [3:0] class_code;
   } dropped_t;
 
-  // A device request in its bank queue, the fields that the host reads
+  // A device request in its bank queue, the fields that the host reads. RD_SHARED, RD_OWN,
+  // FLIP_REQ, BIAS_HOST and RD_CUR differ in the low three bits of their opcodes, so only those are
+  // queued.
   typedef struct packed {
-    logic [3:0]            opcode;
+    logic [2:0]            opcode;
     logic [7:0]            tag;
     logic [LINE_INDEX-1:0] line;
   } request_entry_t;

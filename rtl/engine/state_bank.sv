@@ -204,6 +204,11 @@ module state_bank
   // ---------------------------------------------------------------------------------------------
   // Snoop queue
 
+  // Snoops are numbered as they arrive and as they reach the head. A grant's number is compared
+  // with the head's only until the snoop of that number reaches the head, and at most SNOOP_DEPTH
+  // snoops and the one arriving beside the grant lie between, so five bits tell them apart.
+  localparam int ROUND_BITS = 5;
+
   logic         snoop_head_valid;
   snoop_order_t snoop_arriving;
   snoop_order_t snoop_head;
@@ -217,8 +222,8 @@ module state_bank
   logic         snoop_to_second;
   logic         snoop_head_changes;
   line_t        snoop_next_line;
-  logic [5:0]   snoop_arrivals;
-  logic [5:0]   snoop_loads;
+  logic [ROUND_BITS-1:0] snoop_arrivals;
+  logic [ROUND_BITS-1:0] snoop_loads;
   logic         pick_snoop;
 
   // The queue stays packed toward the head: the second entry is filled before the FIFO, and the
@@ -270,29 +275,31 @@ module state_bank
       snoop_arrivals <= '0;
       snoop_loads    <= '0;
     end else begin
-      snoop_arrivals <= snoop_arrivals + 6'(snoop_valid);
-      snoop_loads    <= snoop_loads + 6'(snoop_head_changes);
+      snoop_arrivals <= snoop_arrivals + ROUND_BITS'(snoop_valid);
+      snoop_loads    <= snoop_loads + ROUND_BITS'(snoop_head_changes);
     end
 
   assign snoop_freed = pick_snoop;
 
   // Keep the index and stamp of each snoop in arrival order beside the queue, since only the pass
-  // record reads them. Snoops pass in arrival order, and at most SNOOP_DEPTH are in the bank.
-  snoop_tail_t snoop_tails [SNOOP_DEPTH];
+  // record reads them. Snoops pass in arrival order, and at most SNOOP_DEPTH are in the bank. The
+  // block RAM is read with the pick count at the end of stage A, so the head's fields are out in
+  // stage R. A snoop is written at least one edge before the edge that reads it.
+  (* ram_style = "block", no_rw_check *) snoop_tail_t snoop_tails [SNOOP_DEPTH];
   snoop_tail_t snoop_tail;
   logic [3:0]  snoop_picks;
 
-  always_ff @(posedge clock)
+  always_ff @(posedge clock) begin
     if (snoop_valid)
       snoop_tails[snoop_arrivals[3:0]] <= '{index: snoop.index, stamp: snoop.stamp};
+    snoop_tail <= snoop_tails[snoop_picks];
+  end
 
   always_ff @(posedge clock)
     if (reset)
       snoop_picks <= '0;
     else
       snoop_picks <= snoop_picks + 4'(pick_snoop);
-
-  assign snoop_tail = snoop_tails[snoop_picks];
 
   // ---------------------------------------------------------------------------------------------
   // Response queue
@@ -305,7 +312,7 @@ module state_bank
   line_t       response_lines [RESPONSE_DEPTH];
   logic [15:0] slot_valid;
   line_t       slot_line [RESPONSE_DEPTH];
-  logic [5:0]  slot_round [RESPONSE_DEPTH];
+  logic [ROUND_BITS-1:0] slot_round [RESPONSE_DEPTH];
   logic [15:0] slot_match;
   logic [15:0] slot_before;
   logic [15:0] slot_valid_next;
@@ -322,7 +329,7 @@ module state_bank
   logic [15:0] oldest_join;
   logic [3:0]  oldest_join_slot;
   logic [3:0]  picked_slot;
-  logic [5:0]  arrival_round;
+  logic [ROUND_BITS-1:0] arrival_round;
   logic        response_step;
   logic        pick_join;
   logic        pick_response;
@@ -332,7 +339,7 @@ module state_bank
       slot_written[i] = response_valid && response_write[3:0] == 4'(i);
 
   // Count the snoops that arrived ahead of an arriving grant, slot 0 before slot 1
-  assign arrival_round = snoop_arrivals + 6'(snoop_valid && !response_ahead);
+  assign arrival_round = snoop_arrivals + ROUND_BITS'(snoop_valid && !response_ahead);
 
   assign joinable = slot_match & slot_before;
   assign any_joinable = joinable != '0;
@@ -660,8 +667,6 @@ module state_bank
                         snoop_head.opcode == OP_SNP_INV[1:0]  ? PASS_SNP_INV  : PASS_SNP_CUR;
       a_pass.current_enabled = snoop_head.opcode == OP_SNP_CUR[1:0];
       a_pass.attached = any_joinable;
-      a_pass.index    = snoop_tail.index;
-      a_pass.stamp    = snoop_tail.stamp;
     end else if (pick_response)
       a_pass.kind = PASS_RESPONSE;
     else if (pick_host) begin
@@ -727,7 +732,8 @@ module state_bank
   open_entry_t    w_table_entry;
   logic           h1_table_write;
   logic [7:0]     h1_tag;
-  open_entry_t    h1_table_entry;
+  logic           h1_entry_valid;
+  logic [1:0]     h1_entry_kind;
   logic           w_may_request;
   logic           w_answer_valid;
   answer_t        w_answer;
@@ -774,8 +780,11 @@ module state_bank
     .read_word    (ram_word)
   );
 
+  logic r_snoop;
+
   always_ff @(posedge clock) begin
     r_pass     <= a_pass;
+    r_snoop    <= pick_snoop;
     r_response <= pick_join || pick_response;
     r_slot     <= picked_slot;
   end
@@ -783,9 +792,13 @@ module state_bank
   assign grant = response_memory[r_slot];
   assign r_tag = r_response ? grant.tag : r_pass.tag;
 
-  // Fill in the grant and find the forwards that stage F needs
+  // Fill in the snoop's index and stamp and the grant, and find the forwards that stage F needs. Only
+  // an answer reads the stamp, so every pass takes it.
   always_ff @(posedge clock) begin
     f_pass <= r_pass;
+    f_pass.stamp <= snoop_tail.stamp;
+    if (r_snoop)
+      f_pass.index <= snoop_tail.index;
     f_pass.response_index <= grant.index;
     if (r_response) begin
       f_pass.tag   <= grant.tag;
@@ -814,8 +827,8 @@ module state_bank
   // Forward the table writes of stages W and H1 in the same way
   assign f_entry_from_w  = w_valid && w_table_write && w_tag == f_pass.tag;
   assign f_entry_from_h1 = h1_valid && h1_table_write && h1_tag == f_pass.tag;
-  assign f_entry_valid   = f_entry_from_w ? w_table_entry.valid : f_entry_from_h1 ? h1_table_entry.valid : table_read.valid;
-  assign f_entry_kind    = f_entry_from_w ? w_table_entry.kind : f_entry_from_h1 ? h1_table_entry.kind : table_read.kind;
+  assign f_entry_valid   = f_entry_from_w ? w_table_entry.valid : f_entry_from_h1 ? h1_entry_valid : table_read.valid;
+  assign f_entry_kind    = f_entry_from_w ? w_table_entry.kind : f_entry_from_h1 ? h1_entry_kind : table_read.kind;
   assign f_line_differs  = table_read.line ^ f_pass.line;
 
   // Match a grant's state and kind with an open request
@@ -836,10 +849,11 @@ module state_bank
   // Compare the entry's line with the pass here, a stage early, so the grant match in stage M
   // starts from registers. The table's block RAM answers late in the cycle, so only pairs of its
   // line bits are compared here and stage M joins them. The pass one ahead still writes after
-  // this compare, and stage M takes its entry and line match instead.
+  // this compare, and stage M takes its entry and line match instead. A forwarded entry holds the
+  // line of the pass that wrote it, so its match is the word's own forward select.
   always_ff @(posedge clock) begin
     m_line_forward       <= f_entry_from_w || f_entry_from_h1;
-    m_line_forward_match <= f_entry_from_w ? w_table_entry.line == f_pass.line : h1_table_entry.line == f_pass.line;
+    m_line_forward_match <= f_entry_from_w ? f_from_w : f_from_h1;
     for (int pair = 0; pair < (LINE_INDEX + 1) / 2; pair++)
       m_line_parts[pair] <= 2'(f_line_differs >> 2 * pair) == 2'b00;
   end
@@ -1326,7 +1340,7 @@ module state_bank
     w_log.second_before <= granting.word;
     w_log.second_index  <= m_pass.index;
     w_request_valid <= request_form;
-    w_request       <= '{opcode: request_opcode,
+    w_request       <= '{opcode: request_opcode[2:0],
                          tag: request_opcode == OP_BIAS_HOST ? 8'd0 : m_pass.tag,
                          line: m_pass.line};
     w_cache_valid   <= cache_form;
@@ -1344,7 +1358,8 @@ module state_bank
     h2_word        <= h1_word;
     h1_table_write <= w_table_write;
     h1_tag         <= w_tag;
-    h1_table_entry <= w_table_entry;
+    h1_entry_valid <= w_table_entry.valid;
+    h1_entry_kind  <= w_table_entry.kind;
   end
 
   // Write the table, clearing it during the sweep, and read it for stage F
@@ -1443,7 +1458,10 @@ module state_bank
   // Hold the pair for its decision
   logic      l_first;
   logic      l_second;
+  // The pair's own valid bits are carried by the flags instead.
+  /* verilator lint_off UNUSEDSIGNAL */
   log_pair_t l_log;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -1456,19 +1474,45 @@ module state_bank
     l_log <= w_log;
   end
 
-  logic      first_kept;
-  logic      second_kept;
-  log_pair_t kept_pair;
+  // The queued pair leaves out what the bank's entries never need: class 8 is stored as 0, the
+  // opcode of a bank entry is at most 7, the thread is 8 exactly when the opcode is not 0 (only a
+  // time-out logs for a thread), and a snoop behind a grant logs only class 1, 3 or 8.
+  typedef struct packed {
+    logic [2:0]   class_code;
+    logic [2:0]   thread;
+    logic [2:0]   opcode;
+    state_word_t  state_before;
+    line_t        line;
+    logic [15:0]  detail;
+    short_index_t index;
+  } queued_first_t;
+
+  typedef struct packed {
+    logic          first_valid;
+    queued_first_t first;
+    logic          second_valid;
+    logic [1:0]    second_class;
+    logic [1:0]    second_opcode;
+    state_word_t   second_before;
+    short_index_t  second_index;
+  } queued_pair_t;
+
+  logic         first_kept;
+  logic         second_kept;
+  queued_pair_t kept_pair;
 
   assign first_kept  = l_first && (message_keep[0] || timeout_keep[0]);
   assign second_kept = l_second && message_keep[1];
 
   // Queue the pair with a flag for each entry kept
-  always_comb begin
-    kept_pair              = l_log;
-    kept_pair.first_valid  = first_kept;
-    kept_pair.second_valid = second_kept;
-  end
+  assign kept_pair = '{first_valid: first_kept,
+                       first: '{class_code: l_log.first.class_code[2:0], thread: l_log.first.thread[2:0],
+                                opcode: l_log.first.opcode[2:0], state_before: l_log.first.state_before,
+                                line: l_log.first.line, detail: l_log.first.detail, index: l_log.first.index},
+                       second_valid: second_kept,
+                       second_class: {l_log.second_class[3], l_log.second_class[1]},
+                       second_opcode: l_log.second_opcode, second_before: l_log.second_before,
+                       second_index: l_log.second_index};
 
   // Report the classes of the entries not kept, for the class counters and LOG_LOST
   always_ff @(posedge clock)
@@ -1482,15 +1526,15 @@ module state_bank
   // Queue the kept entries of each pass together, and hand them out one at a time. The queue
   // needs no room check, because the allowances bound what enters it and the collector empties
   // it (Mantelet budgets, log rate). The FIFO stops the simulation if it ever overflows.
-  logic       pair_valid;
-  logic       pair_pop;
-  logic       pair_push;
-  log_pair_t  pair;
-  logic       second_turn;
+  logic         pair_valid;
+  logic         pair_pop;
+  logic         pair_push;
+  queued_pair_t pair;
+  logic         second_turn;
 
   assign pair_push = first_kept || second_kept;
 
-  engine_fifo #(.WIDTH($bits(log_pair_t)), .DEPTH(OUTPUT_DEPTH)) log_fifo (
+  engine_fifo #(.WIDTH($bits(queued_pair_t)), .DEPTH(OUTPUT_DEPTH)) log_fifo (
     .clock       (clock),
     .reset       (reset),
     .write_valid (pair_push),
@@ -1505,11 +1549,13 @@ module state_bank
 
   assign show_second = second_turn || !pair.first_valid;
   assign log_valid   = pair_valid;
-  assign log_entry   = show_second ? '{class_code: pair.second_class, thread: 4'd8, opcode: {2'd0, pair.second_opcode},
+  assign log_entry   = show_second ? '{class_code: pair.second_class[1] ? V_HOST_PROTOCOL : {2'd0, pair.second_class[0], 1'b1},
+                                     thread: 4'd8, opcode: {2'd0, pair.second_opcode},
                                      state_before: pair.second_before, line: {pair.first.line, BANK},
                                      detail: 16'd0, index: pair.second_index}
-                                 : '{class_code: pair.first.class_code, thread: pair.first.thread,
-                                     opcode: pair.first.opcode, state_before: pair.first.state_before,
+                                 : '{class_code: {pair.first.class_code == 3'd0, pair.first.class_code},
+                                     thread: {pair.first.opcode != 3'd0, pair.first.thread},
+                                     opcode: {1'b0, pair.first.opcode}, state_before: pair.first.state_before,
                                      line: {pair.first.line, BANK}, detail: pair.first.detail,
                                      index: pair.first.index};
   assign pair_pop    = log_valid && log_ready && (!pair.second_valid || show_second);
@@ -1540,8 +1586,8 @@ module state_bank
     .read_data   (request_head)
   );
 
-  assign request = '{opcode: request_head.opcode, tag: request_head.tag, line: {request_head.line, BANK},
-                     state: ST_I, zero: '0};
+  assign request = '{opcode: {!(request_head.opcode[2] && request_head.opcode[1]), request_head.opcode},
+                     tag: request_head.tag, line: {request_head.line, BANK}, state: ST_I, zero: '0};
 
   assign request_pop = request_valid && request_ready;
 

@@ -16,7 +16,6 @@ module state_ram
   logic [17:0] block_data [8];
   logic [17:0] block_held [8];
   logic [2:0]  select_read;
-  logic [2:0]  select_held;
 
   // Split the words over eight 1K x 18 blocks so each maps to one DP16KD with its parity bits.
   for (genvar b = 0; b < 8; b++) begin : block
@@ -30,13 +29,23 @@ module state_ram
     );
   end
 
-  // Hold every block output, then pick the block
-  always_ff @(posedge clock) begin
+  // Hold the output of the block read and clear the others, so that the pick is an OR of the held
+  // words. The clear is the flip-flops' own synchronous reset, and the OR takes fewer LUTs and
+  // levels than a multiplexer of eight.
+  always_ff @(posedge clock)
     select_read <= read_line[12:10];
-    select_held <= select_read;
-    block_held  <= block_data;
-  end
 
-  assign read_word = block_held[select_held];
+  always_ff @(posedge clock)
+    for (int b = 0; b < 8; b++)
+      if (select_read != 3'(b))
+        block_held[b] <= '0;
+      else
+        block_held[b] <= block_data[b];
+
+  always_comb begin
+    read_word = '0;
+    for (int b = 0; b < 8; b++)
+      read_word = read_word | block_held[b];
+  end
 
 endmodule
