@@ -39,8 +39,8 @@ The directed cases in the test cases folder run on the agent model under
 full on the engine with the device cache and a memory behind it, with the state
 RAM and the memory preloaded. The agent model is fed every flit, every pass at
 stage M and every answer, message, line and log entry, and each case's own
-expectations are checked as well. Two cases fail there as listed misses
-(DR-77 and DR-78). The ``scenarios`` test of the top-level
+expectations are checked as well. Every case passes there since DR-77 and
+DR-78 were fixed, the snoop-current cases included. The ``scenarios`` test of the top-level
 suite still does not run, because every case preloads a state word or places a
 pass.
 
@@ -1169,8 +1169,9 @@ Findings
        in ``make model-test``, and the two planted current-read faults of
        the case runner fail three of them. 462,568 current reads, half
        from each source, ran with no report in the model-level runs
-       (model injection runs of the snoop-current request). Not run on the
-       engine, which has no current read yet.
+       (model injection runs of the snoop-current request). The four cases
+       pass in full in ``make engine-cache-cases`` (run record Snoop-current
+       request in the engine).
    * - DR-86
      - 32 host-bias lines of bank 0 are M, and the host sends ``SNP_CUR``
        to them round robin at one a flit, each line again 32 flits later.
@@ -1188,7 +1189,8 @@ Findings
        ceiling, and its runs show at most 104 forwarded lines in any 1,200
        flit times at a ``SNP_CUR`` chance of one a flit (model injection
        runs of the snoop-current request). Directed case
-       ``review_snpcur_2_round_robin`` passes in ``make model-test``. The
+       ``review_snpcur_2_round_robin`` passes in ``make model-test`` and in
+       full in ``make engine-cache-cases``. The
        top-level test of 32 modified lines of one bank is not written.
    * - DR-87
      - ``CONTROL`` bit 2 is cleared while ``SNP_CUR``\ s arrive one a
@@ -1205,8 +1207,9 @@ Findings
      - The agent model samples the bit per flit and takes the switch flit
        as an input. Directed case ``review_snpcur_3_switch_between_passes``
        passes in ``make model-test``, and the host model's 110 ``SNP_CUR``
-       injections in a flit with the bit clear were all flagged. Not run
-       on the engine, whose decoder has no switch register yet.
+       injections in a flit with the bit clear were all flagged. The case
+       passes in full in ``make engine-cache-cases`` with bank 0 held
+       (run record Snoop-current request in the engine).
    * - DR-88
      - The host holds X in A after ``SNP_INV`` and answers the device's
        ``RD_CUR`` with ``GO`` I without writing X back. No class applied,
@@ -1219,7 +1222,9 @@ Findings
        ``review_snpcur_4_grants_of_rd_cur`` pass in ``make model-test``.
        The host model's 110 injections of ``GO`` I to an ``RD_CUR`` on a
        line held in A were all flagged as class 8 (model injection runs of
-       the snoop-current request). Not run on the engine.
+       the snoop-current request). Both cases pass in full in ``make
+       engine-cache-cases`` (run record Snoop-current request in the
+       engine).
 
 Cases worked through the specification
 --------------------------------------

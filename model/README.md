@@ -273,7 +273,7 @@ its owed read, a current read as the bank's current-read action (line, thread,
 `CURRENT_READS` as the number of those actions. A held bank is held by forcing
 its pass hold in the testbench.
 
-On the RTL testbenches, a preloaded word with `DEV` S, E or M is also placed in
+In `make engine-cache-cases`, a preloaded word with `DEV` S, E or M is also placed in
 its set (the bank's tag and the cache's copy of the set, loaded and clean)
 where no other line of that set appears in the case. The models keep no set
 for a preloaded word, so a hit there would otherwise read a set that the
