@@ -91,14 +91,40 @@ incrementer.
 |---|---|---|---|
 | `state_bank`, 80b0c34 | 1 | 66.37 | message allowance |
 | `state_bank`, final | 1 | 71.25 | message allowance: `highest` through `left_allowance` |
-WHOLE
+| `mantelet_engine`, final | 1 | none | stopped after 35 min in the static placer's strict legalisation of 28,823 cells, on a machine running four other place-and-route jobs |
 
 The log allowance is the worst path of a bank before and after this change, far below the 124.52 MHz
 of the thread paths record, which was made before the allowance went in. Another change is making
-that unit smaller with the same decisions, and this one leaves it untouched. OUTSIDE
+that unit smaller with the same decisions, and this one leaves it untouched. `slow_endpoints.py` on a
+second run of each bank with `--detailed-timing-report` lists 132 endpoints over 8.33 ns before and 96
+after. Outside the allowance the slowest are the stage W registers:
 
-## Not run
+| Endpoint | 80b0c34 (ns) | Final (ns) |
+|---|---|---|
+| `w_log_valid` | 10.74 | 10.51 |
+| `w_log` | 10.27 | 10.01 |
+| `w_word` | 9.82 | 8.97 |
+| `w_cache` | 9.69 | 8.54 |
+| `w_cache_valid` | 8.66 | 9.14 |
+| `slot_match` | 9.13 | 8.48 |
+| `slot_before` | 8.55 | 8.43 |
 
-`make tb-full`, the full-size run, and `engine-ooc` on seeds 3 and 4 were not run. The top-level
-testbench has no test of the request yet, and the thread array still draws no current read, so the
-current read runs only in the case benches.
+`w_cache_valid` is 0.48 ns slower, because a current read forms a cache action in two more ways, and
+the rest are faster. The snoop path keeps its cycles: the sampled enable rides with the flit, the
+snoop's index and stamp are read in the block RAM while stage A runs, and the state RAM's OR stands
+where its multiplexer stood.
+
+## Failed and not run
+
+`make lint` on the whole card fails with `PINMISSING` on `current_switch` and `current_forwards`,
+because `mantelet_top` does not connect them yet. The top still elaborates, and `make tb-short` passed
+on it.
+
+The whole engine out of context (`make engine-ooc-whole`, seed 1) gave no figure: it was stopped
+after 35 minutes while the static placer was still legalising, so the whole-engine figures of 106.46
+and 114.31 MHz (threads paths record) were not repeated. `make tb-full`, the full-size run, the whole
+engine on seed 2 and the bank on seeds 2 to 4 were not run. The top-level testbench has no test of the request yet, and the thread array still
+draws no current read, so the current read runs only in the case benches. The bank regions of the
+out-of-context floorplan hold 9 or 10 block RAM sites in the upper banks (18 to 20 with the row above
+them that they may use) and 18 to 20 in the lower banks, so the eleventh block RAM of each bank fits
+there. The full-size floorplan was not checked for it.
