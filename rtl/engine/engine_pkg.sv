@@ -51,9 +51,11 @@ package engine_pkg;
     logic [1:0] state;
   } route_t;
 
-  // The sweep mark follows the last message accepted before an engine sweep.
+  // The sweep mark follows the last message accepted before an engine sweep. CONTROL bit 2 is
+  // sampled once for each flit and goes with both of its slots.
   typedef struct packed {
     route_t [1:0] slot;
+    logic         current_enabled;
     logic         sweep;
     short_index_t index;
     logic [15:0]  stamp;
@@ -104,9 +106,11 @@ package engine_pkg;
     logic [3:0] class_code;
   } dropped_t;
 
-  // A device request in its bank queue, the fields that the host reads
+  // A device request in its bank queue, the fields that the host reads. RD_SHARED, RD_OWN,
+  // FLIP_REQ, BIAS_HOST and RD_CUR differ in the low three bits of their opcodes, so only those are
+  // queued.
   typedef struct packed {
-    logic [3:0]            opcode;
+    logic [2:0]            opcode;
     logic [7:0]            tag;
     logic [LINE_INDEX-1:0] line;
   } request_entry_t;
@@ -208,7 +212,8 @@ package engine_pkg;
     PASS_WRITE,
     PASS_FLIP,
     PASS_TIMEOUT,
-    PASS_SWEEP
+    PASS_SWEEP,
+    PASS_CURRENT
   } pass_kind_t;
 
 endpackage
