@@ -8,7 +8,7 @@ module thread_array
   input  logic                        reset,
   input  logic                        run,
   input  logic [7:0][31:0]            seed,
-  input  logic [7:0][15:0]            mix,
+  input  logic [7:0][23:0]            mix,
   input  logic [7:0][31:0]            lines,
   input  logic [15:0]                 deadline_time,
   input  logic                        request_sent_valid,
@@ -28,7 +28,8 @@ module thread_array
   output logic [7:0][3:0]             reserve_count,
   output logic [7:0][3:0]             unreserve_count,
 
-  output logic [7:0][31:0]            operations_done
+  output logic [7:0][31:0]            operations_done,
+  output logic [31:0]                 current_reads
 );
 
   localparam int THREADS = 8;
@@ -131,6 +132,7 @@ module thread_array
   logic [THREADS-1:0]            unreserve_valid;
   logic [THREADS-1:0][2:0]       unreserve_bank;
   logic [THREADS-1:0]            idle;
+  logic [THREADS-1:0]            current_counted;
   logic [BANKS-1:0][31:0]        result_hot;
 
   // Decode the slot of every bank's result once for all eight threads
@@ -166,7 +168,8 @@ module thread_array
       .unreserve_valid (unreserve_valid[t]),
       .unreserve_bank  (unreserve_bank[t]),
       .idle            (idle[t]),
-      .operations_done (operations_done[t])
+      .operations_done (operations_done[t]),
+      .current_counted (current_counted[t])
     );
   end
 
@@ -210,6 +213,7 @@ module thread_array
   // own number, and only a time-out goes without a reservation.
   typedef struct packed {
     logic [1:0]  kind;
+    logic        current;
     logic [4:0]  slot;
     logic [12:0] line;
   } held_t;
@@ -322,7 +326,7 @@ module thread_array
 
   always_ff @(posedge clock)
     for (int t = 0; t < THREADS; t++) begin
-      offer_copy[t] <= held_t'({offer[t].kind, offer[t].slot, offer[t].line[15:3]});
+      offer_copy[t] <= held_t'({offer[t].kind, offer[t].current, offer[t].slot, offer[t].line[15:3]});
       first_copy[t] <= offer_first[t];
     end
 
@@ -382,7 +386,7 @@ module thread_array
   always_comb
     for (int b = 0; b < BANKS; b++) begin
       thread_op[b].kind     = held[b].kind;
-      thread_op[b].current  = 1'b0;
+      thread_op[b].current  = held[b].current;
       thread_op[b].thread   = held_thread[b];
       thread_op[b].slot     = held[b].slot;
       thread_op[b].line     = {held[b].line, 3'(b)};
@@ -484,7 +488,7 @@ module thread_array
           if (held_grant[b] != THREADS'(1) << t)
             $fatal(1, "thread_array: bank %0d took an operation granted to trackers %b", b, held_grant[b]);
           if (!offer_held[t] || offer[t].slot != held[b].slot || offer[t].kind != held[b].kind ||
-              offer[t].line != {held[b].line, 3'(b)})
+              offer[t].current != held[b].current || offer[t].line != {held[b].line, 3'(b)})
             $fatal(1, "thread_array: bank %0d took slot %0d, which tracker %0d no longer offers", b, held[b].slot, t);
           if (cancel[t] || (offer_first[t] && !started))
             $fatal(1, "thread_array: bank %0d took slot %0d, which tracker %0d withdraws", b, held[b].slot, t);
@@ -571,5 +575,20 @@ module thread_array
       unreserve_held <= unreserve_sum;
 
   assign unreserve_count = arbiter_reset ? '0 : unreserve_held;
+
+  // ---------------------------------------------------------------------------------------------
+  // Current reads
+
+  // Add the trackers' counted flags since the threads last started
+  logic [3:0] current_sum;
+
+  always_ff @(posedge clock)
+    if (arbiter_reset) begin
+      current_sum   <= '0;
+      current_reads <= '0;
+    end else begin
+      current_sum   <= count_of(current_counted);
+      current_reads <= start ? '0 : current_reads + 32'(current_sum);
+    end
 
 endmodule

@@ -12,7 +12,7 @@ module thread_tracker
   input  logic                       start,
   input  logic                       running,
   input  logic [31:0]                seed,
-  input  logic [15:0]                mix,
+  input  logic [23:0]                mix,
   input  logic [31:0]                lines,
   input  logic [15:0]                deadline_time,
   input  logic                       request_sent_valid,
@@ -39,7 +39,8 @@ module thread_tracker
   output logic [2:0]                 unreserve_bank,
 
   output logic                       idle,
-  output logic [31:0]                operations_done
+  output logic [31:0]                operations_done,
+  output logic                       current_counted
 );
 
   localparam int SLOTS = 32;
@@ -51,11 +52,12 @@ module thread_tracker
     logic [15:0] line;
   } operation_t;
 
-  // The kind comes from state bits 7:0 and the line from bits 31:16
+  // The kind comes from state bits 7:0 and the line from bits 31:16. A current read is a read
+  // with its own flag beside the kind.
   function automatic operation_t draw(input logic [15:0] high, input logic [7:0] low,
-                                      input logic [15:0] limits, input logic [31:0] window);
+                                      input logic [23:0] limits, input logic [31:0] window);
     operation_t op;
-    if (low < limits[7:0])
+    if (low < limits[7:0] || (low >= limits[15:8] && low < limits[23:16]))
       op.kind = THREAD_READ;
     else if (low < limits[15:8])
       op.kind = THREAD_WRITE;
@@ -63,6 +65,10 @@ module thread_tracker
       op.kind = THREAD_FLIP;
     op.line = (high & window[31:16]) + window[15:0];
     return op;
+  endfunction
+
+  function automatic logic draw_current(input logic [7:0] low, input logic [23:0] limits);
+    return low >= limits[7:0] && low >= limits[15:8] && low < limits[23:16];
   endfunction
 
   function automatic slots_t lowest(input slots_t vector);
@@ -89,10 +95,11 @@ module thread_tracker
   logic [31:0] generator;
   logic [31:0] generator_step;
   logic        primed;
-  logic [15:0] mix_setting;
+  logic [23:0] mix_setting;
   logic [31:0] lines_setting;
   operation_t  drawn;
   operation_t  next_op;
+  logic        next_current;
   logic [7:0]  next_bank;
   logic [8:0]  next_fold;
   logic [4:0]  next_slot;
@@ -113,6 +120,7 @@ module thread_tracker
       mix_setting   <= '0;
       lines_setting <= '0;
       next_op       <= '0;
+      next_current  <= 1'b0;
       next_bank     <= '0;
       next_slot     <= '0;
       next_lap      <= 8'd1;
@@ -131,6 +139,7 @@ module thread_tracker
       generator     <= generator_step;
       primed        <= 1'b1;
       next_op       <= drawn;
+      next_current  <= draw_current(generator_step[7:0], mix_setting);
       next_bank     <= 8'(1) << drawn.line[2:0];
       if (primed) begin
         next_slot <= next_slot + 1'b1;
@@ -270,6 +279,8 @@ module thread_tracker
   slots_t      draining;       // DONE seen while the time-out is still in its pass
   slots_t      busy;
   slots_t      flip;
+  slots_t      current_open;   // current read issued, counted once its slot is free
+  slots_t      current_end;
   slots_t      due;
   slots_t      unreserve_pending;
   slots_t      retry_ready;
@@ -319,7 +330,7 @@ module thread_tracker
       next_free     <= 1'b1;
     end else begin
       line_conflict <= busy[fold_entry[4:0]] && holder_current;
-      next_free     <= !(|(next_hot & (busy | unreserve_pending)));
+      next_free     <= !(|(next_hot & (busy | unreserve_pending | current_open)));
     end
 
   // Delay every RETRY by sixteen cycles in a ring of result vectors
@@ -352,6 +363,7 @@ module thread_tracker
   logic [4:0]  cand_slot;
   logic        choice_timeout;
   logic        choice_retry;
+  logic        choice_current;
   slots_t      choice_hot;
   logic [4:0]  choice_slot;
   slots_t      pick_hot;
@@ -400,6 +412,7 @@ module thread_tracker
       cand_hot     <= '0;
       choice_timeout <= 1'b0;
       choice_retry   <= 1'b0;
+      choice_current <= 1'b0;
       choice_hot     <= '0;
       choice_slot    <= '0;
     end else begin
@@ -408,6 +421,7 @@ module thread_tracker
       cand_hot       <= pick_hot;
       choice_timeout <= cand_timeout;
       choice_retry   <= cand_retry;
+      choice_current <= |(cand_hot & current_open);
       choice_hot     <= cand_hot;
       choice_slot    <= cand_slot;
     end
@@ -486,6 +500,7 @@ module thread_tracker
       offer_hot      <= pick_new ? next_hot : choice_hot;
       offer.thread   <= THREAD;
       offer.kind     <= pick_timeout ? THREAD_TIMEOUT : pick_retry ? pick_entry.kind : next_op.kind;
+      offer.current  <= !pick_timeout && (pick_retry ? choice_current : next_current);
       offer.line     <= pick_new ? next_op.line : pick_entry.line;
       offer.slot     <= pick_new ? next_slot : choice_slot;
       offer.reserved <= !pick_timeout;
@@ -644,6 +659,21 @@ module thread_tracker
                            (busy & ((hit_done & flip) | hit_abandoned)) | withdrawn;
     end
 
+  // Count a current read as the scan passes its slot after a DONE, and keep the slot from a new
+  // issue until then. Several DONE can reach a thread in one cycle, and the scan counts them one
+  // at a time without an adder over the slots.
+  assign current_end = scan_hot & current_open & ~busy;
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      current_open    <= '0;
+      current_counted <= 1'b0;
+    end else begin
+      current_open    <= (current_open | (issued && offer.current ? offer_hot : '0)) &
+                         ~withdrawn & ~hit_abandoned & ~current_end;
+      current_counted <= |current_end;
+    end
+
   // ---------------------------------------------------------------------------------------------
   // Reservations given back as the scan passes their slots, at most 32 cycles late. The slot is
   // picked a cycle before its bank is read, and it cannot be issued again before that read.
@@ -668,6 +698,7 @@ module thread_tracker
     if (reset)
       idle <= 1'b1;
     else
-      idle <= !(|busy) && !(|unreserve_pending) && !unreserve_picked && !unreserve_valid;
+      idle <= !(|busy) && !(|unreserve_pending) && !unreserve_picked && !unreserve_valid &&
+              !(|current_open) && !current_counted;
 
 endmodule

@@ -67,7 +67,7 @@ module threads_tb;
   logic                  bank_reset = 1'b1;
   logic                  run = 1'b0;
   logic [7:0][31:0]      seed;
-  logic [7:0][15:0]      mix;
+  logic [7:0][23:0]      mix;
   logic [7:0][31:0]      lines;
   logic [31:0]           inbound_time = 32'hFFFF_F000;
   logic                  request_sent_valid = 1'b0;
@@ -83,6 +83,7 @@ module threads_tb;
   logic [7:0][3:0]       reserve_count;
   logic [7:0][3:0]       unreserve_count;
   logic [7:0][31:0]      operations_done;
+  logic [31:0]           current_reads;
 
   // Refuse a time-out that the bank's own DONE answers in the same cycle, as a state bank does
   logic [7:0] bank_ready;
@@ -97,11 +98,12 @@ module threads_tb;
     .clock, .reset, .run, .seed, .mix, .lines, .deadline_time(inbound_time[15:0]), .request_sent_valid,
     .request_sent_tag, .request_sent_time, .threads_idle,
     .thread_valid, .thread_ready(bank_ready), .thread_op, .result_valid, .thread_result,
-    .thread_room, .reserve_count, .unreserve_count, .operations_done);
+    .thread_room, .reserve_count, .unreserve_count, .operations_done, .current_reads);
 
   // Reference tracker
   int          slot_state [8][32];
   logic [1:0]  slot_kind [8][32];
+  bit          slot_current [8][32];
   logic [15:0] slot_line [8][32];
   int          slot_index [8][32];
   int          slot_retry_edge [8][32];
@@ -112,6 +114,7 @@ module threads_tb;
   int          slot_done_edge [8][32];
   int          next_index [8];
   int          done_count [8];
+  int          current_count = 0;
   int          took_edge [8];
   int          bank_took_edge [8];
   int          thread_gap = 1000000;
@@ -150,6 +153,7 @@ module threads_tb;
   int  reset_tail = 0;
   int  latest = -1000000;
   int  go_percent [3] = '{55, 20, 25};
+  bit  reuse_laps = 1'b0;
 
   function automatic void clear_model();
     for (int t = 0; t < 8; t++) begin
@@ -182,26 +186,33 @@ module threads_tb;
     end
     open_count = 0;
     timeouts_in_flight = 0;
+    current_count = 0;
   endfunction
 
   // Load the reference generators at a start, as the unit samples its settings
   function automatic void load_generators();
     for (int t = 0; t < 8; t++) begin
       int unsigned reference_seed = seed[t];
+      int unsigned reference_mix = mix[t];
       if (plant == "sequence" && t == 5) reference_seed = reference_seed ^ 32'h1;
-      generator_load(t, reference_seed, mix[t], lines[t]);
+      if (plant == "draw" && t == 4) reference_mix = reference_mix & 32'h0000_FFFF;
+      generator_load(t, reference_seed, reference_mix, lines[t]);
       next_index[t] = 0;
       done_count[t] = 0;
     end
+    current_count = 0;
   endfunction
 
-  function automatic string kind_name(input logic [1:0] kind);
+  function automatic string kind_name(input logic [1:0] kind, input bit current = 1'b0);
+    if (current) return kind == THREAD_READ ? "current read" : "current non-read";
     return kind == THREAD_READ ? "read" : kind == THREAD_WRITE ? "write" : kind == THREAD_FLIP ? "flip" : "time-out";
   endfunction
 
   // Answer one thread pass the way a bank could
   function automatic logic [1:0] bank_outcome(input logic [7:0] tag, input int b);
     int draw = $urandom % 100;
+    if (reuse_laps && (tag[7:5] != 0 || slot_index[0][tag[4:0]] / 32 % 2 == 1)) return RESULT_DONE;
+    if (reuse_laps) draw = 99;
     if (draw < 35) return RESULT_DONE;
     if (draw < 68) return RESULT_RETRY;
     request_open[tag] = 1'b1;
@@ -209,6 +220,10 @@ module threads_tb;
     draw = $urandom % 100;
     go_mode[tag] = draw < go_percent[0] ? GO_SOON : draw < go_percent[0] + go_percent[1] ? GO_NEVER : GO_AT_TIMEOUT;
     go_edge[tag] = edge_count + 8 + $urandom % 300;
+    if (reuse_laps) begin
+      go_mode[tag] = GO_SOON;
+      go_edge[tag] = edge_count + 400 + $urandom % 100;
+    end
     go_time[tag] = inbound_time + 32'(4096 + PASS_CYCLES - 12 + $urandom % 80);
     if (go_mode[tag] != GO_NEVER) go_list[b].push_back(tag);
     return RESULT_WAITING;
@@ -247,6 +262,7 @@ module threads_tb;
     // Time-out of a waiting request
     if (op.kind == THREAD_TIMEOUT) begin
       if (op.reserved) error("timeout", $sformatf("time-out of tag %02h carries a reservation", tag));
+      if (op.current) error("timeout", $sformatf("time-out of tag %02h carries the current flag", tag));
       if (slot_state[t][s] != WAITING)
         error("timeout", $sformatf("time-out of tag %02h whose operation is not waiting (state %0d)", tag, slot_state[t][s]));
       else if (slot_timeout_taken[t][s])
@@ -288,9 +304,10 @@ module threads_tb;
         error("reuse", $sformatf("thread %0d slot %0d reused %0d cycles after its time-out was taken", t, s,
                                  edge_count - slot_free_after[t][s] + PASS_CYCLES));
       expected = generator_next(t);
-      if (op.kind != expected[17:16] || op.line != expected[15:0])
+      if (op.kind != expected[17:16] || op.current != expected[18] || op.line != expected[15:0])
         error("sequence", $sformatf("thread %0d operation %0d is %s %04h, the generator gives %s %04h", t, next_index[t],
-                                    kind_name(op.kind), op.line, kind_name(expected[17:16]), expected[15:0]));
+                                    kind_name(op.kind, op.current), op.line, kind_name(expected[17:16], expected[18]),
+                                    expected[15:0]));
       for (int k = 0; k < 32; k++)
         if (k != s && slot_state[t][k] != FREE && slot_line[t][k] == op.line)
           error("same line", $sformatf("thread %0d operation %0d on line %04h issued while operation %0d of that line is open",
@@ -302,6 +319,7 @@ module threads_tb;
       if (start_edge >= 0 && first_after_start < 0) first_after_start = edge_count - start_edge;
       slot_state[t][s] = AT_BANK;
       slot_kind[t][s] = op.kind;
+      slot_current[t][s] = op.current;
       slot_line[t][s] = op.line;
       slot_index[t][s] = next_index[t];
       slot_timeout_taken[t][s] = 1'b0;
@@ -310,11 +328,12 @@ module threads_tb;
       live[b]++;
       open_count++;
       seen("first presentation");
+      if (op.current) seen("current read drawn");
     end else if (slot_state[t][s] == RETRYING) begin
       // Retry of the same operation, not too soon and behind older operations of its line
-      if (op.kind != slot_kind[t][s] || op.line != slot_line[t][s])
-        error("retry", $sformatf("retry of tag %02h is %s %04h for %s %04h", tag, kind_name(op.kind), op.line,
-                                 kind_name(slot_kind[t][s]), slot_line[t][s]));
+      if (op.kind != slot_kind[t][s] || op.current != slot_current[t][s] || op.line != slot_line[t][s])
+        error("retry", $sformatf("retry of tag %02h is %s %04h for %s %04h", tag, kind_name(op.kind, op.current), op.line,
+                                 kind_name(slot_kind[t][s], slot_current[t][s]), slot_line[t][s]));
       if (edge_count < slot_retry_edge[t][s] + RETRY_GAP)
         error("retry", $sformatf("tag %02h presented again %0d cycles after its RETRY", tag, edge_count - slot_retry_edge[t][s]));
       for (int k = 0; k < 32; k++)
@@ -323,6 +342,7 @@ module threads_tb;
                                        t, slot_index[t][s], op.line, slot_index[t][k]));
       slot_state[t][s] = AT_BANK;
       seen("retry");
+      if (op.current) seen("current read retried");
     end else begin
       error("tag", $sformatf("tag %02h offered while its operation is %s", tag, slot_state[t][s] == AT_BANK ? "at the bank" : "waiting"));
       return;
@@ -369,8 +389,10 @@ module threads_tb;
         if (result.outcome == RESULT_DONE) begin
           done_count[t]++;
           seen("done");
+          if (slot_current[t][s]) current_count++;
         end else begin
           seen("abandoned");
+          if (slot_current[t][s]) seen("current read abandoned");
         end
         if (plant == "reuse") slot_free_after[t][s] = edge_count + 2000;
         slot_done_edge[t][s] = edge_count;
@@ -586,25 +608,27 @@ module threads_tb;
 
   always @(posedge clock)
     if (!reset) begin
-      automatic logic [575:0] outputs = '0;
-      for (int b = 0; b < 8; b++) if (thread_valid[b]) outputs[27 * b +: 27] = thread_op[b];
+      automatic logic [639:0] outputs = '0;
+      for (int b = 0; b < 8; b++) if (thread_valid[b]) outputs[28 * b +: 28] = thread_op[b];
       outputs[216 +: 8] = thread_valid;
       outputs[224 +: 32] = reserve_count;
       outputs[256 +: 32] = unreserve_count;
       outputs[288] = threads_idle;
       outputs[320 +: 256] = operations_done;
-      for (int k = 0; k < 9; k++) port_signature = (port_signature ^ outputs[64 * k +: 64]) * 64'h0000_0100_0000_01B3;
+      outputs[576 +: 32] = current_reads;
+      for (int k = 0; k < 10; k++) port_signature = (port_signature ^ outputs[64 * k +: 64]) * 64'h0000_0100_0000_01B3;
     end
 
   // Settings of the eight threads: narrow line sets for same-line order, wide ones for spread
   function automatic void settings(input int variant);
     for (int t = 0; t < 8; t++) begin
       seed[t] = variant == 0 ? 32'h1234_0001 * (t + 1) : 32'hC0DE_0000 ^ (32'h0101_3377 * (t + 3));
-      mix[t] = variant == 0 ? {8'(160 + 8 * t), 8'(96 + 4 * t)} : {8'(200), 8'(64)};
+      mix[t] = variant == 0 ? {8'(t == 3 ? 184 : t == 5 ? 150 : 200 + 6 * t), 8'(160 + 8 * t), 8'(96 + 4 * t)}
+                            : {8'(t == 2 ? 0 : 232), 8'(200), 8'(64)};
       lines[t] = {16'(t < 3 ? 16'h000F : t < 6 ? 16'h00FF : 16'hFFFF), 16'(16'h0400 * t)};
     end
     seed[1] = 32'h0;
-    mix[6] = {8'hFF, 8'hFF};
+    mix[6] = {8'h00, 8'hFF, 8'hFF};
     if (variant == 1) lines[2] = {16'h0007, 16'h8000};
   endfunction
 
@@ -638,6 +662,7 @@ module threads_tb;
       bit counted = 1'b1;
       for (int b = 0; b < 8; b++) if (held[b] != 0 || pool_free[b] != POOL) balanced = 1'b0;
       if (plant == "count") done_count[0]++;
+      if (plant == "current") current_count++;
       for (int t = 0; t < 8; t++)
         if (operations_done[t] != 32'(done_count[t])) begin
           counted = 1'b0;
@@ -646,6 +671,9 @@ module threads_tb;
       check(balanced, $sformatf("%s: every reservation was given back (%0d taken, %0d unreserved)", name,
                                 event_count("reserved"), event_count("unreserved")));
       check(counted, $sformatf("%s: operations_done counts every completed operation", name));
+      check(current_reads == 32'(current_count),
+            $sformatf("%s: the count of current reads equals those that took effect (%0d, %0d)", name,
+                      current_reads, current_count));
     end
   endtask
 
@@ -719,9 +747,30 @@ module threads_tb;
           $sformatf("after the reset the first operation is taken %0d cycles later", first_after_start));
     stop_and_drain("after the reset");
 
+    // Thread 0 draws only current reads, which wait for a late GO in every second lap of its slots
+    // and are done at once in the others, so each slot is issued again just after a current read
+    // took effect in it
+    $display("[%0d] case: slots reused just after a current read", edge_count);
+    settings(1);
+    mix[0] = {8'hFF, 8'h00, 8'h00};
+    lines[0] = {16'hFFFF, 16'h0000};
+    reuse_laps = 1'b1;
+    @(negedge clock);
+    load_generators();
+    run = 1'b1;
+    stopped = 1'b0;
+    cycles(8000);
+    stop_and_drain("slot reuse");
+    reuse_laps = 1'b0;
+
     // One verdict for each rule over the whole run
     check(error_count("sequence") == 0 && event_count("first presentation") > 1000,
           $sformatf("%0d operations follow the generator bit for bit", event_count("first presentation")));
+    check(event_count("current read drawn") > 100 && event_count("current read retried") > 20 &&
+          event_count("current read abandoned") > 0,
+          $sformatf("%0d current reads drawn, %0d presented again and %0d abandoned at their time-out",
+                    event_count("current read drawn"), event_count("current read retried"),
+                    event_count("current read abandoned")));
     check(error_count("tag") == 0, "every operation carries tag {thread, slot}, slot = operation mod 32, to the bank of its line");
     check(error_count("reuse") == 0, "no slot is reused while its time-out is in the bank");
     check(error_count("same line") == 0, "no operation passes an older open operation of its line");

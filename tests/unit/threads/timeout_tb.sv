@@ -33,7 +33,7 @@ module timeout_tb;
   logic                  reset = 1'b1;
   logic                  run = 1'b0;
   logic [7:0][31:0]      seed;
-  logic [7:0][15:0]      mix;
+  logic [7:0][23:0]      mix;
   logic [7:0][31:0]      lines;
   logic [31:0]           inbound_time = '0;
   logic [15:0]           reference_lag = '0;
@@ -51,6 +51,7 @@ module timeout_tb;
   logic [7:0][3:0]       reserve_count;
   logic [7:0][3:0]       unreserve_count;
   logic [7:0][31:0]      operations_done;
+  logic [31:0]           current_reads;
 
   // The decoder's reference trails TIME by the flits still inside the engine
   assign deadline_time = inbound_time[15:0] - reference_lag;
@@ -59,11 +60,13 @@ module timeout_tb;
     .clock, .reset, .run, .seed, .mix, .lines, .deadline_time, .request_sent_valid, .request_sent_tag,
     .request_sent_time, .threads_idle,
     .thread_valid, .thread_ready, .thread_op, .result_valid, .thread_result,
-    .thread_room, .reserve_count, .unreserve_count, .operations_done);
+    .thread_room, .reserve_count, .unreserve_count, .operations_done, .current_reads);
 
   // Bank stand-ins: the target thread's operation that the test asks for waits for a response,
   // every other operation is done at its pass
   bit             want_waiting = 1'b0;
+  bit             want_current = 1'b0;
+  bit             target_current = 1'b0;
   bit             hold_credit = 1'b0;
   bit             target_open = 1'b0;
   bit             target_sent = 1'b0;
@@ -108,9 +111,10 @@ module timeout_tb;
               stray_timeouts++;
               $display("[%0d] error: time-out of tag %02h, which has no open request", cycle, tag);
             end
-          end else if (want_waiting && op.thread == 3'(TARGET_THREAD)) begin
+          end else if (want_waiting && op.thread == 3'(TARGET_THREAD) && (op.current || !want_current)) begin
             want_waiting = 1'b0;
             target_open = 1'b1;
+            target_current = op.current;
             target_tag = tag;
             target_line = op.line;
             target_pass_time = inbound_time;
@@ -264,7 +268,7 @@ module timeout_tb;
   initial begin
     for (int t = 0; t < 8; t++) begin
       seed[t]  = 32'h1000 + 32'(t);
-      mix[t]   = {8'hC0, 8'h80};
+      mix[t]   = {8'hE0, 8'hC0, 8'h80};
       lines[t] = t == TARGET_THREAD ? {16'h0000, TARGET_LINE} : {16'h0FF0, 16'(t)};
     end
     repeat (5) @(negedge clock);
@@ -280,6 +284,12 @@ module timeout_tb;
 
     $display("[%0d] case: time-out boundary across the wrap of TIME", cycle);
     boundary(32'hFFFF_F800, "wrap of 32 bits");
+
+    $display("[%0d] case: time-out boundary of a current read's RD_CUR", cycle);
+    want_current = 1'b1;
+    boundary(32'h0010_0000, "current read");
+    want_current = 1'b0;
+    check(target_current, "current read: the request that timed out is a current read");
 
     $display("[%0d] case: a request held for its credit", cycle);
     held_for_credit(32'h0008_0000, "credit held");
