@@ -17,7 +17,7 @@ module engine_registers (
   input  logic        threads_stop,
   output logic [2:0]  control,
   output logic [31:0] seed [8],
-  output logic [15:0] mix [8],
+  output logic [23:0] mix [8],
   output logic [31:0] lines [8],
 
   // link figures
@@ -30,6 +30,11 @@ module engine_registers (
   input  logic [31:0] snoops_answered,
   input  logic [15:0] snoop_latency_max,
   input  logic [7:0][31:0] operations_done,
+
+  // snoop-current request
+  input  logic [31:0] current_switch,
+  input  logic [31:0] current_forwards,
+  input  logic [31:0] current_reads,
 
   // log
   output logic        log_pop,
@@ -75,7 +80,7 @@ module engine_registers (
         read_value = seed[access_address[2:0]];
       16'h0010, 16'h0011, 16'h0012, 16'h0013,
       16'h0014, 16'h0015, 16'h0016, 16'h0017:
-        read_value = {16'd0, mix[access_address[2:0]]};
+        read_value = {8'd0, mix[access_address[2:0]]};
       16'h0018, 16'h0019, 16'h001A, 16'h001B,
       16'h001C, 16'h001D, 16'h001E, 16'h001F:
         read_value = lines[access_address[2:0]];
@@ -87,6 +92,9 @@ module engine_registers (
       16'h0025: read_value = link_resets;
       16'h0026: read_value = snoops_answered;
       16'h0027: read_value = {16'd0, snoop_latency_max};
+      16'h0028: read_value = current_switch;
+      16'h0029: read_value = current_forwards;
+      16'h002A: read_value = current_reads;
       16'h0031, 16'h0032, 16'h0033, 16'h0034,
       16'h0035, 16'h0036, 16'h0037, 16'h0038:
         read_value = class_count[access_address[3:0]];
@@ -126,7 +134,7 @@ module engine_registers (
         casez (access_address)
           16'h0002: control <= access_data[2:0];
           16'b0000_0000_0000_1???: seed[access_address[2:0]] <= access_data;
-          16'b0000_0000_0001_0???: mix[access_address[2:0]] <= access_data[15:0];
+          16'b0000_0000_0001_0???: mix[access_address[2:0]] <= access_data[23:0];
           16'b0000_0000_0001_1???: lines[access_address[2:0]] <= access_data;
           default: ;
         endcase

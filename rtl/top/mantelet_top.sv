@@ -505,6 +505,8 @@ module mantelet_top
   logic                        cache_sweep_request;
   logic                        cache_flushing;
   logic                        write_credit_free;
+  logic [31:0]                 current_switch;
+  logic [31:0]                 current_forwards;
 
   // Return a MEM_WR's host-request credit with its CMP, which leaves only after the cache has
   // written the line and released its buffer
@@ -566,15 +568,16 @@ module mantelet_top
 
   // Stimulus threads
   logic [31:0]       seed [8];
-  logic [15:0]       mix [8];
+  logic [23:0]       mix [8];
   logic [31:0]       lines [8];
   logic [7:0][31:0]  seed_word;
-  logic [7:0][15:0]  mix_word;
+  logic [7:0][23:0]  mix_word;
   logic [7:0][31:0]  lines_word;
   logic [7:0]        thread_room;
   logic [7:0][3:0]   reserve_count;
   logic [7:0][3:0]   unreserve_count;
   logic [7:0][31:0]  operations_done;
+  logic [31:0]       current_reads;
 
   always_comb
     for (int t = 0; t < 8; t++) begin
@@ -603,7 +606,8 @@ module mantelet_top
     .thread_room(thread_room),
     .reserve_count(reserve_count),
     .unreserve_count(unreserve_count),
-    .operations_done(operations_done)
+    .operations_done(operations_done),
+    .current_reads(current_reads)
   );
 
   // Device cache
@@ -753,6 +757,9 @@ module mantelet_top
     .snoops_answered(snoops_answered),
     .snoop_latency_max(snoop_latency_max),
     .operations_done(operations_done),
+    .current_switch(current_switch),
+    .current_forwards(current_forwards),
+    .current_reads(current_reads),
     .log_pop(log_pop),
     .log_pop_word(log_pop_word),
     .log_clear(log_clear),

@@ -60,7 +60,7 @@ module register_bus #(
   localparam logic [7:0] STATUS_UNKNOWN  = 8'h03;
 
   localparam logic [31:0] IDENTITY      = 32'h4D4E544C;
-  localparam logic [31:0] MAP_VERSION   = 32'd2;
+  localparam logic [31:0] MAP_VERSION   = 32'd3;
 
   typedef enum logic [2:0] {COMMAND, COLLECT, EXECUTE, CROSS, ANSWER, AFTER} phase_t;
 
@@ -77,7 +77,7 @@ module register_bus #(
     if (address == 16'h0000 || address == 16'h0001 || address == 16'h0003 || address == 16'h0004
         || (address >= 16'h0050 && address <= 16'h0056) || address == 16'h0068)
       return LOCAL;
-    if (address == 16'h0002 || (address >= 16'h0008 && address <= 16'h0027)
+    if (address == 16'h0002 || (address >= 16'h0008 && address <= 16'h002A)
         || (address >= 16'h0031 && address <= 16'h0038)
         || (address >= 16'h0040 && address <= 16'h0043)
         || (address >= 16'h0060 && address <= 16'h0067))

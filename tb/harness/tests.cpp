@@ -914,7 +914,7 @@ Register registers("registers", {"short", "full", "netlist"}, "top", [](TestCont
   context.progress("ID status %d value %08x", status, value);
   context.check(status == 0 && value == 0x4D4E544C, "ID read gave status %d value %08x", status, value);
   status = card.bench->read_register(kBuild, value);
-  context.check(status == 0 && value == 2, "BUILD read gave status %d value %08x", status, value);
+  context.check(status == 0 && value == 3, "BUILD read gave status %d value %08x", status, value);
   uint32_t card_status = card.read(kStatus, "STATUS");
   context.progress("STATUS %08x", card_status);
   context.check(!up || (card_status & 1), "STATUS %08x without link up", card_status);
@@ -957,7 +957,7 @@ Register registers("registers", {"short", "full", "netlist"}, "top", [](TestCont
   }
 
   // an address with no register, then an unknown command
-  for (int address : {0x0ABC, 0x0005, 0x0028, 0x0044, 0x0069, 0xFFFF}) {
+  for (int address : {0x0ABC, 0x0005, 0x002B, 0x0044, 0x0069, 0xFFFF}) {
     status = card.bench->read_register(address, value);
     context.check(status == 2, "read of %04x gave status %d, 2 expected", address, status);
   }

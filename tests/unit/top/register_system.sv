@@ -124,7 +124,7 @@ module register_system
   logic        access_acknowledge;
   logic [31:0] access_read_data;
   logic [31:0] seed [8];
-  logic [15:0] mix [8];
+  logic [23:0] mix [8];
   logic [31:0] lines [8];
 
   engine_registers registers (
@@ -134,6 +134,7 @@ module register_system
     .threads_stop(threads_stop), .control(control), .seed(seed), .mix(mix), .lines(lines),
     .link_status(32'h0000_0003), .rx_flits(32'd1000), .rx_crc_errors(32'd2), .rx_refused(32'd3),
     .tx_replays(32'd4), .link_resets(32'h4000_0005), .snoops_answered(32'd6), .snoop_latency_max(16'd52),
+    .operations_done('0), .current_switch(32'h8000_0123), .current_forwards(32'd9), .current_reads(32'd11),
     .log_pop(log_pop), .log_pop_word(log_pop_word), .log_clear(log_clear),
     .log_entry_count(log_entry_count), .log_lost_count(log_lost_count), .class_count(class_count));
 
