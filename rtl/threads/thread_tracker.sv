@@ -45,6 +45,10 @@ module thread_tracker
 
   localparam int SLOTS = 32;
 
+  // The tracker keeps a current read as kind 3, the code of a time-out, because no drawn or
+  // stored operation is a time-out. The 18-bit slot entry has no room for another flag.
+  localparam logic [1:0] KIND_CURRENT = 2'd3;
+
   typedef logic [SLOTS-1:0] slots_t;
 
   typedef struct packed {
@@ -52,23 +56,20 @@ module thread_tracker
     logic [15:0] line;
   } operation_t;
 
-  // The kind comes from state bits 7:0 and the line from bits 31:16. A current read is a read
-  // with its own flag beside the kind.
+  // The kind comes from state bits 7:0 and the line from bits 31:16
   function automatic operation_t draw(input logic [15:0] high, input logic [7:0] low,
                                       input logic [23:0] limits, input logic [31:0] window);
     operation_t op;
-    if (low < limits[7:0] || (low >= limits[15:8] && low < limits[23:16]))
+    if (low < limits[7:0])
       op.kind = THREAD_READ;
     else if (low < limits[15:8])
       op.kind = THREAD_WRITE;
+    else if (low < limits[23:16])
+      op.kind = KIND_CURRENT;
     else
       op.kind = THREAD_FLIP;
     op.line = (high & window[31:16]) + window[15:0];
     return op;
-  endfunction
-
-  function automatic logic draw_current(input logic [7:0] low, input logic [23:0] limits);
-    return low >= limits[7:0] && low >= limits[15:8] && low < limits[23:16];
   endfunction
 
   function automatic slots_t lowest(input slots_t vector);
@@ -99,7 +100,6 @@ module thread_tracker
   logic [31:0] lines_setting;
   operation_t  drawn;
   operation_t  next_op;
-  logic        next_current;
   logic [7:0]  next_bank;
   logic [8:0]  next_fold;
   logic [4:0]  next_slot;
@@ -120,7 +120,6 @@ module thread_tracker
       mix_setting   <= '0;
       lines_setting <= '0;
       next_op       <= '0;
-      next_current  <= 1'b0;
       next_bank     <= '0;
       next_slot     <= '0;
       next_lap      <= 8'd1;
@@ -139,7 +138,6 @@ module thread_tracker
       generator     <= generator_step;
       primed        <= 1'b1;
       next_op       <= drawn;
-      next_current  <= draw_current(generator_step[7:0], mix_setting);
       next_bank     <= 8'(1) << drawn.line[2:0];
       if (primed) begin
         next_slot <= next_slot + 1'b1;
@@ -279,8 +277,8 @@ module thread_tracker
   slots_t      draining;       // DONE seen while the time-out is still in its pass
   slots_t      busy;
   slots_t      flip;
-  slots_t      current_open;   // current read issued, counted once its slot is free
-  slots_t      current_end;
+  slots_t      current;
+  slots_t      current_done;   // current read took effect, counted as the scan passes
   slots_t      due;
   slots_t      unreserve_pending;
   slots_t      retry_ready;
@@ -330,7 +328,7 @@ module thread_tracker
       next_free     <= 1'b1;
     end else begin
       line_conflict <= busy[fold_entry[4:0]] && holder_current;
-      next_free     <= !(|(next_hot & (busy | unreserve_pending | current_open)));
+      next_free     <= !(|(next_hot & (busy | unreserve_pending | current_done)));
     end
 
   // Delay every RETRY by sixteen cycles in a ring of result vectors
@@ -363,7 +361,6 @@ module thread_tracker
   logic [4:0]  cand_slot;
   logic        choice_timeout;
   logic        choice_retry;
-  logic        choice_current;
   slots_t      choice_hot;
   logic [4:0]  choice_slot;
   slots_t      pick_hot;
@@ -381,6 +378,9 @@ module thread_tracker
   logic        withdraw_first;
   logic        withdraw;
   logic        timeout_taken;
+  logic        offer_timeout;
+  operation_t  offer_stored;
+  logic [4:0]  offer_slot;
 
   // Choose a due time-out, then a retry, two cycles before the pick, so that the slot entry is
   // read from the block RAM in between. The pick checks that the choice still holds, because a
@@ -412,7 +412,6 @@ module thread_tracker
       cand_hot     <= '0;
       choice_timeout <= 1'b0;
       choice_retry   <= 1'b0;
-      choice_current <= 1'b0;
       choice_hot     <= '0;
       choice_slot    <= '0;
     end else begin
@@ -421,7 +420,6 @@ module thread_tracker
       cand_hot       <= pick_hot;
       choice_timeout <= cand_timeout;
       choice_retry   <= cand_retry;
-      choice_current <= |(cand_hot & current_open);
       choice_hot     <= cand_hot;
       choice_slot    <= cand_slot;
     end
@@ -469,7 +467,7 @@ module thread_tracker
   // still held in the cycle of its take. The cycle in which the take arrives counts as free, so a
   // thread picks as often as when the take was seen at once.
   assign offer_free      = !offer_held || taken;
-  assign timeout_offered = offer_held && offer.kind == THREAD_TIMEOUT;
+  assign timeout_offered = offer_held && offer_timeout;
   assign cancel          = timeout_offered && timeout_answered;
   assign withdraw_first  = offer_held && offer_first && !running && !taken;
   assign withdraw        = withdraw_first || (cancel && !taken);
@@ -481,7 +479,7 @@ module thread_tracker
   always_ff @(posedge clock)
     if (!reset && timeout_offered && done_offered != |(hit_done & offer_hot))
       $fatal(1, "thread_tracker %0d: registered DONE %b for slot %0d against the decoded results",
-             THREAD, done_offered, offer.slot);
+             THREAD, done_offered, offer_slot);
 `endif
 
   always_ff @(posedge clock)
@@ -494,17 +492,29 @@ module thread_tracker
     if (reset) begin
       offer_first   <= 1'b0;
       offer_hot     <= '0;
-      offer         <= '0;
+      offer_timeout <= 1'b0;
+      offer_stored  <= '0;
+      offer_slot    <= '0;
     end else if (offer_free && (pick_timeout || pick_retry || pick_new)) begin
-      offer_first    <= pick_new;
-      offer_hot      <= pick_new ? next_hot : choice_hot;
-      offer.thread   <= THREAD;
-      offer.kind     <= pick_timeout ? THREAD_TIMEOUT : pick_retry ? pick_entry.kind : next_op.kind;
-      offer.current  <= !pick_timeout && (pick_retry ? choice_current : next_current);
-      offer.line     <= pick_new ? next_op.line : pick_entry.line;
-      offer.slot     <= pick_new ? next_slot : choice_slot;
-      offer.reserved <= !pick_timeout;
+      offer_first       <= pick_new;
+      offer_hot         <= pick_new ? next_hot : choice_hot;
+      offer_timeout     <= pick_timeout;
+      offer_stored.kind <= pick_timeout ? THREAD_TIMEOUT : pick_retry ? pick_entry.kind : next_op.kind;
+      offer_stored.line <= pick_new ? next_op.line : pick_entry.line;
+      offer_slot        <= pick_new ? next_slot : choice_slot;
     end
+
+  // Give a current read the kind of a read and its flag on the way to the arbiters, whose copies
+  // register it, to keep the decode off the block RAM's path into the offer
+  always_comb begin
+    offer          = '0;
+    offer.thread   = THREAD;
+    offer.kind     = offer_stored.kind == KIND_CURRENT && !offer_timeout ? THREAD_READ : offer_stored.kind;
+    offer.current  = offer_stored.kind == KIND_CURRENT && !offer_timeout;
+    offer.line     = offer_stored.line;
+    offer.slot     = offer_slot;
+    offer.reserved = !offer_timeout;
+  end
 
   // Hold a slot whose time-out is taken until the time-out pass has ended. The window opens as
   // the take is reported, a cycle after the bank took it, and lasts six cycles, so it still covers
@@ -538,18 +548,18 @@ module thread_tracker
 
   always_ff @(posedge clock)
     if (issued)
-      slot_bank[offer.slot] <= offer.line[2:0];
+      slot_bank[offer_slot] <= offer_stored.line[2:0];
 
   // Report the issue's reservation from the same registers, which keeps the array's count off the
   // pick
-  assign reserve_banks = issued ? 8'(1) << offer.line[2:0] : '0;
+  assign reserve_banks = issued ? 8'(1) << offer_stored.line[2:0] : '0;
 
   // Read the entry of the slot chosen to present again, a cycle ahead of its pick. The write of
   // an issue takes the port instead, so no pick uses the read of that cycle.
-  assign entry_address = issued ? offer.slot : cand_slot;
+  assign entry_address = issued ? offer_slot : cand_slot;
 
   always_ff @(posedge clock) begin
-    if (issued) slot_store[{5'b10000, entry_address}] <= {offer.kind, offer.line};
+    if (issued) slot_store[{5'b10000, entry_address}] <= offer_stored;
     entry_read <= slot_store[{5'b10000, entry_address}];
   end
 
@@ -557,8 +567,10 @@ module thread_tracker
 
   always_ff @(posedge clock)
     for (int s = 0; s < SLOTS; s++)
-      if (issued && offer_hot[s])
-        flip[s] <= offer.kind == THREAD_FLIP;
+      if (issued && offer_hot[s]) begin
+        flip[s]    <= offer_stored.kind == THREAD_FLIP;
+        current[s] <= offer_stored.kind == KIND_CURRENT;
+      end
 
   // ---------------------------------------------------------------------------------------------
   // Time stamps of waiting requests
@@ -659,19 +671,16 @@ module thread_tracker
                            (busy & ((hit_done & flip) | hit_abandoned)) | withdrawn;
     end
 
-  // Count a current read as the scan passes its slot after a DONE, and keep the slot from a new
-  // issue until then. Several DONE can reach a thread in one cycle, and the scan counts them one
-  // at a time without an adder over the slots.
-  assign current_end = scan_hot & current_open & ~busy;
-
+  // Count a current read that took effect as the scan passes its slot, and issue nothing in the
+  // slot until then. Several DONE can reach a thread in one cycle, and the scan counts them one at
+  // a time without an adder over the slots.
   always_ff @(posedge clock)
     if (reset) begin
-      current_open    <= '0;
+      current_done    <= '0;
       current_counted <= 1'b0;
     end else begin
-      current_open    <= (current_open | (issued && offer.current ? offer_hot : '0)) &
-                         ~withdrawn & ~hit_abandoned & ~current_end;
-      current_counted <= |current_end;
+      current_done    <= (current_done & ~scan_hot) | (done_seen & current);
+      current_counted <= |(scan_hot & current_done);
     end
 
   // ---------------------------------------------------------------------------------------------
@@ -699,6 +708,6 @@ module thread_tracker
       idle <= 1'b1;
     else
       idle <= !(|busy) && !(|unreserve_pending) && !unreserve_picked && !unreserve_valid &&
-              !(|current_open) && !current_counted;
+              !(|current_done) && !current_counted;
 
 endmodule
