@@ -393,16 +393,10 @@ module thread_tracker
     else
       due_seen <= |due;
 
-  // Find the lowest due and retry slots side by side, so the time-out choice only selects. The
-  // slot number is encoded from the candidate register, a cycle later.
-  slots_t due_lowest;
-  slots_t retry_lowest;
-
-  assign due_lowest   = lowest(due);
-  assign retry_lowest = lowest(retry_ready);
-
+  // Find the lowest due or retry slot in one chain. The slot number is encoded from the
+  // candidate register, a cycle later.
   assign timeout_due = passing_count == '0 && due_seen;
-  assign pick_hot    = timeout_due ? due_lowest : retry_lowest;
+  assign pick_hot    = lowest(timeout_due ? due : retry_ready);
   assign cand_slot   = encode(cand_hot);
 
   always_ff @(posedge clock)
