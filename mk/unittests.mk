@@ -13,7 +13,8 @@ THREADS_TB := tests/unit/threads/threads_tb.sv tests/unit/threads/reference_dpi.
 THREADS_PLANTS := sequence:follow_the_generator tag:carries_tag reuse:reused same-line:older_open_operation \
   retry:retries_repeat timeout:time-outs,_each_once reservation:reservation stop:after_the_stop idle:never_rises_with \
   start:follow_the_generator reset:no_port_moves count:counts_every_completed double:answer_in_one_cycle \
-  handoff:tracker_[0-9]_withdraws cancel:loads_slot current:count_of_current_reads draw:follow_the_generator
+  handoff:tracker_[0-9]_withdraws cancel:loads_slot current:count_of_current_reads draw:follow_the_generator \
+  lag:follows_each_within
 
 CACHE_RTL := rtl/pkg/mantelet_pkg.sv rtl/engine/engine_pkg.sv $(filter %_pkg.sv,$(wildcard rtl/cache/*.sv)) \
   $(filter-out %_pkg.sv,$(wildcard rtl/cache/*.sv)) rtl/engine/engine_fifo.sv rtl/engine/stream_slice.sv

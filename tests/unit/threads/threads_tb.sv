@@ -16,6 +16,7 @@ module threads_tb;
   localparam int STOP_LATENCY = 2;
   localparam int TIMEOUT_LATE = 256;
   localparam int IDLE_LATENCY = 8;
+  localparam int COUNT_LATENCY = 40;
 
   // Slot states of the reference tracker
   localparam int FREE = 0, AT_BANK = 1, RETRYING = 2, WAITING = 3;
@@ -115,6 +116,9 @@ module threads_tb;
   int          next_index [8];
   int          done_count [8];
   int          current_count = 0;
+  int          current_edges [$];
+  int          current_settled = 0;
+  int          current_lag = 0;
   int          took_edge [8];
   int          bank_took_edge [8];
   int          thread_gap = 1000000;
@@ -187,6 +191,8 @@ module threads_tb;
     open_count = 0;
     timeouts_in_flight = 0;
     current_count = 0;
+    current_edges.delete();
+    current_settled = 0;
   endfunction
 
   // Load the reference generators at a start, as the unit samples its settings
@@ -201,6 +207,8 @@ module threads_tb;
       done_count[t] = 0;
     end
     current_count = 0;
+    current_edges.delete();
+    current_settled = 0;
   endfunction
 
   function automatic string kind_name(input logic [1:0] kind, input bit current = 1'b0);
@@ -389,7 +397,10 @@ module threads_tb;
         if (result.outcome == RESULT_DONE) begin
           done_count[t]++;
           seen("done");
-          if (slot_current[t][s]) current_count++;
+          if (slot_current[t][s]) begin
+            current_count++;
+            current_edges.push_back(edge_count);
+          end
         end else begin
           seen("abandoned");
           if (slot_current[t][s]) seen("current read abandoned");
@@ -451,6 +462,19 @@ module threads_tb;
         error("reset", $sformatf("valid %02h in the planted reset window", thread_valid));
 
       // Idle only when nothing is open
+      // Every current read that took effect is counted within COUNT_LATENCY cycles, and none early
+      while (current_edges.size() != 0 && current_edges[0] + (plant == "lag" ? 20 : COUNT_LATENCY) <= edge_count) begin
+        void'(current_edges.pop_front());
+        current_settled++;
+      end
+      if (current_edges.size() != 0 && int'(current_reads) < current_settled + 1 &&
+          edge_count - current_edges[0] > current_lag)
+        current_lag = edge_count - current_edges[0];
+      if (start_edge >= 0 && edge_count > start_edge + 4 &&
+          (int'(current_reads) > current_count || int'(current_reads) < current_settled))
+        error("current count", $sformatf("current_reads %0d with %0d current reads done, %0d of them %0d cycles ago",
+                                         current_reads, current_count, current_settled, COUNT_LATENCY));
+
       if (threads_idle && open_count + phantom != 0)
         error("idle", $sformatf("threads_idle with %0d operations open", open_count + phantom));
 
@@ -759,11 +783,14 @@ module threads_tb;
     load_generators();
     run = 1'b1;
     stopped = 1'b0;
+    start_edge = edge_count;
     cycles(8000);
     stop_and_drain("slot reuse");
     reuse_laps = 1'b0;
 
     // One verdict for each rule over the whole run
+    check(error_count("current count") == 0 && current_lag > 20,
+          $sformatf("the count of current reads follows each within %0d cycles (longest %0d)", COUNT_LATENCY, current_lag));
     check(error_count("sequence") == 0 && event_count("first presentation") > 1000,
           $sformatf("%0d operations follow the generator bit for bit", event_count("first presentation")));
     check(event_count("current read drawn") > 100 && event_count("current read retried") > 20 &&
