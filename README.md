@@ -162,21 +162,30 @@ before a card or USB reset takes effect.
 
 ## Running the threads
 
-1. Read `ID` (0x0000), which gives 0x4D4E544C, and `BUILD` (0x0001), which gives 2.
+1. Read `ID` (0x0000), which gives 0x4D4E544C, and `BUILD` (0x0001), which gives 3.
 2. Write `SEED[t]`, `MIX[t]` and `LINES[t]` of each thread `t` (0x0008, 0x0010 and 0x0018 plus
    `t`). A thread draws its operations from its seed alone (seed 0 stands for 0x2545F491), so the
-   same seeds give the same operations whatever the host does. `MIX` bits 7:0 (`READ_LIMIT`) and
-   15:8 (`WRITE_LIMIT`) divide the 256 values of a byte: below `READ_LIMIT` a read, below
-   `WRITE_LIMIT` a write, and otherwise a bias flip, so 0xC080 gives half reads, a quarter writes
-   and a quarter flips. `LINES` bits 15:0 (`LINE_BASE`) and 31:16 (`LINE_MASK`) place the thread:
-   its line is a random 16-bit value masked by `LINE_MASK` and added to `LINE_BASE`, so 0x00FF1000
-   keeps it on lines 0x1000 to 0x10FF. The settings take effect at the next start.
+   same seeds give the same operations whatever the host does. `MIX` bits 7:0 (`READ_LIMIT`), 15:8
+   (`WRITE_LIMIT`) and 23:16 (`CURRENT_LIMIT`) divide the 256 values of a byte: below `READ_LIMIT` a
+   read, below `WRITE_LIMIT` a write, below `CURRENT_LIMIT` a current read, and otherwise a bias
+   flip, so 0xE0C080 gives half reads, a quarter writes, an eighth current reads and an eighth
+   flips. A `CURRENT_LIMIT` at or below `WRITE_LIMIT` gives no current reads, so a `MIX` written
+   for release 1.0, with bits 23:16 zero, keeps its meaning. `LINES` bits 15:0 (`LINE_BASE`) and
+   31:16 (`LINE_MASK`) place the thread: its line is a random 16-bit value masked by `LINE_MASK`
+   and added to `LINE_BASE`, so 0x00FF1000 keeps it on lines 0x1000 to 0x10FF. The settings take
+   effect at the next start.
 3. Write `CONTROL` (0x0002) to 1 to start. `CONTROL` is written whole (bit 0 runs the threads, bit 1
    freezes the traces, bit 2 enables `SNP_CUR`), so you write 5 to run with `SNP_CUR` enabled. A
-   start waits until every operation of the last run has ended.
-4. Read `OPERATIONS[t]` (0x0060 plus `t`, operations completed since the start) to follow the
-   threads, `SNOOPS` (0x0026) and `SNOOP_LATENCY_MAX` (0x0027, in `tx_clk` cycles of 6.67 ns, pin to
-   pin) for the host's snoops, and the link counters at 0x0020 to 0x0025.
+   start waits until every operation of the last run has ended. A change of bit 2 takes effect at
+   one accepted flit for every bank, and `SNOOP_CURRENT_SWITCH` (0x0028) gives that flit's index
+   in bits 30:0 and the value taken in bit 31.
+4. Read `OPERATIONS[t]` (0x0060 plus `t`, operations completed since the start) and
+   `CURRENT_READS` (0x002A, current reads of every thread that took effect since the start) to
+   follow the threads, `SNOOPS` (0x0026), `SNOOP_LATENCY_MAX` (0x0027, in `tx_clk` cycles of
+   6.67 ns, pin to pin) and `CURRENT_FORWARDS` (0x0029, `SNP_CUR` answered with forwarded data)
+   for the host's snoops, and the link counters at 0x0020 to 0x0025. `CURRENT_READS` takes in a
+   current read up to 40 `eng_clk` cycles after the pass in which it took effect, so read it after
+   the threads have stopped and their operations have ended when you compare it with a model.
 5. Write `CONTROL` with bit 0 clear to stop. The threads issue nothing new, and their open
    operations still complete or time out.
 
