@@ -541,6 +541,8 @@ module mantelet_top
     .log_dropped(engine_log_dropped),
     .log_dropped_total(engine_log_dropped_total),
     .snp_cur_enable(control[2]),
+    .current_switch(current_switch),
+    .current_forwards(current_forwards),
     .inbound_time(inbound_time),
     .thread_valid(thread_valid),
     .thread_ready(thread_ready),
