@@ -12,7 +12,7 @@ module thread_tracker
   input  logic                       start,
   input  logic                       running,
   input  logic [31:0]                seed,
-  input  logic [15:0]                mix,
+  input  logic [23:0]                mix,
   input  logic [31:0]                lines,
   input  logic [15:0]                deadline_time,
   input  logic                       request_sent_valid,
@@ -39,10 +39,15 @@ module thread_tracker
   output logic [2:0]                 unreserve_bank,
 
   output logic                       idle,
-  output logic [31:0]                operations_done
+  output logic [31:0]                operations_done,
+  output logic                       current_counted
 );
 
   localparam int SLOTS = 32;
+
+  // The tracker keeps a current read as kind 3, the code of a time-out, because no drawn or
+  // stored operation is a time-out. The 18-bit slot entry has no room for another flag.
+  localparam logic [1:0] KIND_CURRENT = 2'd3;
 
   typedef logic [SLOTS-1:0] slots_t;
 
@@ -53,12 +58,14 @@ module thread_tracker
 
   // The kind comes from state bits 7:0 and the line from bits 31:16
   function automatic operation_t draw(input logic [15:0] high, input logic [7:0] low,
-                                      input logic [15:0] limits, input logic [31:0] window);
+                                      input logic [23:0] limits, input logic [31:0] window);
     operation_t op;
     if (low < limits[7:0])
       op.kind = THREAD_READ;
     else if (low < limits[15:8])
       op.kind = THREAD_WRITE;
+    else if (low < limits[23:16])
+      op.kind = KIND_CURRENT;
     else
       op.kind = THREAD_FLIP;
     op.line = (high & window[31:16]) + window[15:0];
@@ -89,7 +96,7 @@ module thread_tracker
   logic [31:0] generator;
   logic [31:0] generator_step;
   logic        primed;
-  logic [15:0] mix_setting;
+  logic [23:0] mix_setting;
   logic [31:0] lines_setting;
   operation_t  drawn;
   operation_t  next_op;
@@ -270,6 +277,8 @@ module thread_tracker
   slots_t      draining;       // DONE seen while the time-out is still in its pass
   slots_t      busy;
   slots_t      flip;
+  slots_t      current;
+  slots_t      current_done;   // current read took effect, counted as the scan passes
   slots_t      due;
   slots_t      unreserve_pending;
   slots_t      retry_ready;
@@ -319,7 +328,7 @@ module thread_tracker
       next_free     <= 1'b1;
     end else begin
       line_conflict <= busy[fold_entry[4:0]] && holder_current;
-      next_free     <= !(|(next_hot & (busy | unreserve_pending)));
+      next_free     <= !(|(next_hot & (busy | unreserve_pending | current_done)));
     end
 
   // Delay every RETRY by sixteen cycles in a ring of result vectors
@@ -369,6 +378,9 @@ module thread_tracker
   logic        withdraw_first;
   logic        withdraw;
   logic        timeout_taken;
+  logic        offer_timeout;
+  operation_t  offer_stored;
+  logic [4:0]  offer_slot;
 
   // Choose a due time-out, then a retry, two cycles before the pick, so that the slot entry is
   // read from the block RAM in between. The pick checks that the choice still holds, because a
@@ -381,16 +393,10 @@ module thread_tracker
     else
       due_seen <= |due;
 
-  // Find the lowest due and retry slots side by side, so the time-out choice only selects. The
-  // slot number is encoded from the candidate register, a cycle later.
-  slots_t due_lowest;
-  slots_t retry_lowest;
-
-  assign due_lowest   = lowest(due);
-  assign retry_lowest = lowest(retry_ready);
-
+  // Find the lowest due or retry slot in one chain. The slot number is encoded from the
+  // candidate register, a cycle later.
   assign timeout_due = passing_count == '0 && due_seen;
-  assign pick_hot    = timeout_due ? due_lowest : retry_lowest;
+  assign pick_hot    = lowest(timeout_due ? due : retry_ready);
   assign cand_slot   = encode(cand_hot);
 
   always_ff @(posedge clock)
@@ -455,7 +461,7 @@ module thread_tracker
   // still held in the cycle of its take. The cycle in which the take arrives counts as free, so a
   // thread picks as often as when the take was seen at once.
   assign offer_free      = !offer_held || taken;
-  assign timeout_offered = offer_held && offer.kind == THREAD_TIMEOUT;
+  assign timeout_offered = offer_held && offer_timeout;
   assign cancel          = timeout_offered && timeout_answered;
   assign withdraw_first  = offer_held && offer_first && !running && !taken;
   assign withdraw        = withdraw_first || (cancel && !taken);
@@ -467,7 +473,7 @@ module thread_tracker
   always_ff @(posedge clock)
     if (!reset && timeout_offered && done_offered != |(hit_done & offer_hot))
       $fatal(1, "thread_tracker %0d: registered DONE %b for slot %0d against the decoded results",
-             THREAD, done_offered, offer.slot);
+             THREAD, done_offered, offer_slot);
 `endif
 
   always_ff @(posedge clock)
@@ -480,16 +486,29 @@ module thread_tracker
     if (reset) begin
       offer_first   <= 1'b0;
       offer_hot     <= '0;
-      offer         <= '0;
+      offer_timeout <= 1'b0;
+      offer_stored  <= '0;
+      offer_slot    <= '0;
     end else if (offer_free && (pick_timeout || pick_retry || pick_new)) begin
-      offer_first    <= pick_new;
-      offer_hot      <= pick_new ? next_hot : choice_hot;
-      offer.thread   <= THREAD;
-      offer.kind     <= pick_timeout ? THREAD_TIMEOUT : pick_retry ? pick_entry.kind : next_op.kind;
-      offer.line     <= pick_new ? next_op.line : pick_entry.line;
-      offer.slot     <= pick_new ? next_slot : choice_slot;
-      offer.reserved <= !pick_timeout;
+      offer_first       <= pick_new;
+      offer_hot         <= pick_new ? next_hot : choice_hot;
+      offer_timeout     <= pick_timeout;
+      offer_stored.kind <= pick_timeout ? THREAD_TIMEOUT : pick_retry ? pick_entry.kind : next_op.kind;
+      offer_stored.line <= pick_new ? next_op.line : pick_entry.line;
+      offer_slot        <= pick_new ? next_slot : choice_slot;
     end
+
+  // Give a current read the kind of a read and its flag on the way to the arbiters, whose copies
+  // register it, to keep the decode off the block RAM's path into the offer
+  always_comb begin
+    offer          = '0;
+    offer.thread   = THREAD;
+    offer.kind     = offer_stored.kind == KIND_CURRENT && !offer_timeout ? THREAD_READ : offer_stored.kind;
+    offer.current  = offer_stored.kind == KIND_CURRENT && !offer_timeout;
+    offer.line     = offer_stored.line;
+    offer.slot     = offer_slot;
+    offer.reserved = !offer_timeout;
+  end
 
   // Hold a slot whose time-out is taken until the time-out pass has ended. The window opens as
   // the take is reported, a cycle after the bank took it, and lasts six cycles, so it still covers
@@ -523,18 +542,18 @@ module thread_tracker
 
   always_ff @(posedge clock)
     if (issued)
-      slot_bank[offer.slot] <= offer.line[2:0];
+      slot_bank[offer_slot] <= offer_stored.line[2:0];
 
   // Report the issue's reservation from the same registers, which keeps the array's count off the
   // pick
-  assign reserve_banks = issued ? 8'(1) << offer.line[2:0] : '0;
+  assign reserve_banks = issued ? 8'(1) << offer_stored.line[2:0] : '0;
 
   // Read the entry of the slot chosen to present again, a cycle ahead of its pick. The write of
   // an issue takes the port instead, so no pick uses the read of that cycle.
-  assign entry_address = issued ? offer.slot : cand_slot;
+  assign entry_address = issued ? offer_slot : cand_slot;
 
   always_ff @(posedge clock) begin
-    if (issued) slot_store[{5'b10000, entry_address}] <= {offer.kind, offer.line};
+    if (issued) slot_store[{5'b10000, entry_address}] <= offer_stored;
     entry_read <= slot_store[{5'b10000, entry_address}];
   end
 
@@ -542,8 +561,10 @@ module thread_tracker
 
   always_ff @(posedge clock)
     for (int s = 0; s < SLOTS; s++)
-      if (issued && offer_hot[s])
-        flip[s] <= offer.kind == THREAD_FLIP;
+      if (issued && offer_hot[s]) begin
+        flip[s]    <= offer_stored.kind == THREAD_FLIP;
+        current[s] <= offer_stored.kind == KIND_CURRENT;
+      end
 
   // ---------------------------------------------------------------------------------------------
   // Time stamps of waiting requests
@@ -644,6 +665,18 @@ module thread_tracker
                            (busy & ((hit_done & flip) | hit_abandoned)) | withdrawn;
     end
 
+  // Count a current read that took effect as the scan passes its slot, and issue nothing in the
+  // slot until then. Several DONE can reach a thread in one cycle, and the scan counts them one at
+  // a time without an adder over the slots.
+  always_ff @(posedge clock)
+    if (reset) begin
+      current_done    <= '0;
+      current_counted <= 1'b0;
+    end else begin
+      current_done    <= (current_done & ~scan_hot) | (done_seen & current);
+      current_counted <= |(scan_hot & current_done);
+    end
+
   // ---------------------------------------------------------------------------------------------
   // Reservations given back as the scan passes their slots, at most 32 cycles late. The slot is
   // picked a cycle before its bank is read, and it cannot be issued again before that read.
@@ -668,6 +701,7 @@ module thread_tracker
     if (reset)
       idle <= 1'b1;
     else
-      idle <= !(|busy) && !(|unreserve_pending) && !unreserve_picked && !unreserve_valid;
+      idle <= !(|busy) && !(|unreserve_pending) && !unreserve_picked && !unreserve_valid &&
+              !(|current_done) && !current_counted;
 
 endmodule
