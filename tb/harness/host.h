@@ -152,6 +152,9 @@ class HostBridge {
   }
   bool script_done() const { return scripted_.empty() && timed_.empty(); }
 
+  // a line that messages made outside the host model use, as script() marks them
+  void mark_scripted(uint16_t line) { scripted_lines_.insert(line); }
+
   // a scripted flit that must reach the pins in the flit time numbered pin_clock, counted as
   // flit_clock() counts them
   void script_at(uint64_t pin_clock, const mantelet::Flit& flit) {
