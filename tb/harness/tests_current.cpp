@@ -118,6 +118,7 @@ class CurrentCard {
   std::vector<mantelet::LogEntry> read_log;
   uint64_t log_misses = 0;
   std::array<unsigned, 8> queue_most = {};
+  Time sdram_reopened_at = kNever, sdram_first_activate = kNever;
   bool watching_queues = false;
   bool card_was_reset = false;
 
@@ -177,9 +178,19 @@ class CurrentCard {
     bench->on_pins = [this](const Pins& pins, Time when) {
       sdram.observe(pins, when);
       const Probes& now = bench->monitor.now;
+      bool initialising = now.valid && now.sdram_reset;
+      if (sdram_initialising_ && !initialising) {
+        sdram_reopened_at = when;
+        sdram_first_activate = kNever;
+      }
+      sdram_initialising_ = initialising;
       if (watching_queues && now.queues)
         for (unsigned bank = 0; bank < 8; ++bank)
           queue_most[bank] = std::max<unsigned>(queue_most[bank], now.bank[bank].cache_queue);
+    };
+    sdram.on_command = [this](unsigned, unsigned command, Time when) {
+      if (command == kSdramActivate && sdram_reopened_at != kNever && sdram_first_activate == kNever)
+        sdram_first_activate = when;
     };
   }
 
@@ -494,6 +505,7 @@ class CurrentCard {
 
  private:
   bool passes_seen_ = false;
+  bool sdram_initialising_ = false;
   bool holding_ = false;
   struct Held {
     int64_t flit;   // the accepted flit that the call feeds, or -1
@@ -693,7 +705,8 @@ class SnoopEveryFlit {
 
     // a filler of the same bank, untracked and never modified
     while (true) {
-      uint16_t line = uint16_t(kScriptBase + ((filler_++ * 8) & 0x3FF8) + (across_banks ? bank : 1 + filler_ % 7));
+      unsigned number = filler_++;
+      uint16_t line = uint16_t(kScriptBase + ((number * 8) & 0x3FF8) + (across_banks ? bank : 1 + number % 7));
       if (card_->forward.ready(line)) {
         ++fillers;
         return line;
@@ -849,23 +862,21 @@ Register read_write_back("current_read_write_back", {"short", "full"}, kEveryUni
 
 // 4. CONTROL bit 2 changed in mid-traffic
 Register switch_traffic("current_switch_traffic", {"short", "full"}, kEveryUnit, [](TestContext& context) {
-  CurrentCard card(context, current_options(context.seed, 0, 2048, 30, 30));
+  CurrentCard card(context, current_options(context.seed, 0, 2048, 30, 10));
   if (!card.bring_up()) return;
   card.set_current(true);
   card.start_threads(thread_plan(context.seed, 0, 2047, {0x50, 0xA0, 0xC0}));
   card.bridge().set_traffic(true);
-  int changes = context.full() ? 40 : 6;
-  bool enabled = true;
-  for (int change = 0; change < changes; ++change) {
-    card.run(10000, 10000);
-    enabled = !enabled;
-    card.set_current(enabled);
-  }
-  if (!enabled) {
-    card.run(10000, 10000);
+
+  // Keep each clear span short, because every SNP_CUR in it is logged and the log is read over USB
+  int cycles = context.full() ? 20 : 3;
+  for (int cycle = 0; cycle < cycles; ++cycle) {
+    card.run(8000, 8000);
+    card.set_current(false);
+    card.run(2000, 2000);
     card.set_current(true);
   }
-  card.run(10000, 10000);
+  card.run(8000, 8000);
   card.stop_threads();
   card.drain();
   card.read_log_empty();
@@ -912,6 +923,7 @@ void reset_current(TestContext& context, int bit, const char* name) {
   if (bit == 2) card.arm_engine_sweep();
 
   // the access waits at the port behind the reset
+  Time requested = card.bench->kernel.now;
   context.progress("%s reset requested at %.1f us", name, card.bench->now_ns() / 1000);
   UsbBridge& usb = card.bench->usb;
   usb.from_card.clear();
@@ -969,14 +981,24 @@ void reset_current(TestContext& context, int bit, const char* name) {
   context.progress("  CONTROL %08x after the reset", control);
   context.check(control & 4, "CONTROL %08x: bit 2 clear after the %s reset", control, name);
 
+  // the first SDRAM activate after the ports reopen
+  if (bit == 3) {
+    bool reopened = card.sdram_reopened_at != kNever && card.sdram_reopened_at > requested;
+    bool accessed = reopened && card.bench->run_until_true([&] { return card.sdram_first_activate != kNever; }, 20000, 20);
+    context.check(reopened && accessed, "no SDRAM activate seen after the ports reopened");
+    if (accessed)
+      context.figure("first activate after the SDRAM ports reopen",
+                     double(card.sdram_first_activate - card.sdram_reopened_at) / (1e6 / 120.0), "cycles");
+  }
+
   // traffic again, with the threads started again where the reset stopped them
   if (bit == 0 || bit == 2) card.start_threads(plan);
-  uint64_t sent = card.forward.sent, requested = card.reads.requests;
+  uint64_t sent = card.forward.sent, asked = card.reads.requests;
   card.bridge().set_traffic(true);
   card.run(20000);
   context.progress("after the reset: %llu SNP_CUR, %llu RD_CUR", (unsigned long long)(card.forward.sent - sent),
-                   (unsigned long long)(card.reads.requests - requested));
-  context.check(card.forward.sent > sent && card.reads.requests > requested, "no SNP_CUR or no RD_CUR after the reset");
+                   (unsigned long long)(card.reads.requests - asked));
+  context.check(card.forward.sent > sent && card.reads.requests > asked, "no SNP_CUR or no RD_CUR after the reset");
   card.stop_threads();
   card.drain();
 
