@@ -3,6 +3,7 @@
 #include <memory>
 
 #include "composer_watch.h"
+#include "current_watch.h"
 #include "runner.h"
 
 namespace tb {
@@ -312,6 +313,122 @@ Register composer_turns("selftest_composer_turns", {"selftest"}, "", [](TestCont
   context.progress("chunks and messages waiting, no turn while a turned answer waits: %zu answers, at most %d turns, "
                    "%zu watch errors", answers, held, errors);
   context.check(errors == 0 && answers > 200 && held == 1, "the current rule 1 counted %d turns, one expected", held);
+});
+
+
+// the SNP_CUR and current-read bookkeeping on scripted good and bad sequences
+void forward_line(ForwardWatch& watch, uint16_t line, unsigned version) {
+  mantelet::Line data = mantelet::pattern_line(version, 2, line);
+  for (unsigned chunk = 0; chunk < 6; ++chunk) watch.chunk(mantelet::chunk_body(data, line, chunk));
+}
+
+Register current_watch("selftest_current_watch", {"selftest"}, "", [](TestContext& context) {
+  SwitchRecord switches;
+  switches.add(4, true);
+  switches.add(40, false);
+  context.check(!switches.enabled_at(3) && switches.enabled_at(4) && switches.enabled_at(39) && !switches.enabled_at(40),
+                "switch record gives the wrong bit 2 around flits 4 and 40");
+
+  // good: a forward with a write after its pass, one without data, and a disabled snoop of M
+  ForwardWatch good;
+  good.switches = &switches;
+  good.snoop_sent(0x0010, 5);
+  good.snoop_pass(0x0010, mantelet::DEV_M, 7);
+  good.version_changed(0x0010);
+  forward_line(good, 0x0010, 7);
+  good.answer(0x0010, mantelet::OP_RSP_CUR_FWD_M);
+  good.snoop_sent(0x0011, 6);
+  good.snoop_pass(0x0011, mantelet::DEV_E, 2);
+  good.answer(0x0011, mantelet::OP_RSP_CUR);
+  good.snoop_sent(0x0012, 41);
+  good.snoop_pass(0x0012, mantelet::DEV_M, 3);
+  good.answer(0x0012, mantelet::OP_RSP_CUR);
+  good.finish();
+  for (auto& text : good.problems) context.progress("  good sequence: %s", text.c_str());
+  context.progress("good: %llu sent, %llu forwards, %llu versions checked, %llu after a write, %zu problems",
+                   (unsigned long long)good.sent, (unsigned long long)good.forwards,
+                   (unsigned long long)good.versions_checked, (unsigned long long)good.raced, good.problems.size());
+  context.check(good.problems.empty() && good.forwards == 1 && good.raced == 1 && good.sent_disabled == 1,
+                "the good SNP_CUR sequence gave %zu problems", good.problems.size());
+
+  // each bad input alone must give exactly one problem
+  struct Bad {
+    const char* name;
+    std::function<void(ForwardWatch&)> run;
+  };
+  std::vector<Bad> bad = {
+      {"DEV M answered without data",
+       [](ForwardWatch& watch) {
+         watch.snoop_sent(0x0020, 6);
+         watch.snoop_pass(0x0020, mantelet::DEV_M, 3);
+         watch.answer(0x0020, mantelet::OP_RSP_CUR);
+       }},
+      {"forward of the version after the write",
+       [](ForwardWatch& watch) {
+         watch.snoop_sent(0x0030, 7);
+         watch.snoop_pass(0x0030, mantelet::DEV_M, 4);
+         watch.version_changed(0x0030);
+         watch.answer(0x0030, mantelet::OP_RSP_CUR_FWD_M);
+         forward_line(watch, 0x0030, 5);
+       }},
+      {"forward with bit 2 clear",
+       [](ForwardWatch& watch) {
+         watch.snoop_sent(0x0040, 45);
+         watch.snoop_pass(0x0040, mantelet::DEV_M, 1);
+         watch.answer(0x0040, mantelet::OP_RSP_CUR_FWD_M);
+         forward_line(watch, 0x0040, 1);
+       }},
+      {"snoop never answered",
+       [](ForwardWatch& watch) { watch.snoop_sent(0x0050, 8); }},
+      {"forwarded copy never sent",
+       [](ForwardWatch& watch) {
+         watch.snoop_sent(0x0058, 8);
+         watch.snoop_pass(0x0058, mantelet::DEV_M, 1);
+         watch.answer(0x0058, mantelet::OP_RSP_CUR_FWD_M);
+       }},
+      {"second SNP_CUR while one is open",
+       [](ForwardWatch& watch) {
+         watch.snoop_sent(0x0060, 9);
+         watch.snoop_sent(0x0060, 10);
+         watch.forget();
+       }},
+      {"answer with no SNP_CUR", [](ForwardWatch& watch) { watch.answer(0x0070, mantelet::OP_RSP_CUR); }},
+  };
+  for (auto& fault : bad) {
+    ForwardWatch watch;
+    watch.switches = &switches;
+    fault.run(watch);
+    watch.finish();
+    context.progress("%s: %s", fault.name, watch.problems.empty() ? "no problem" : watch.problems[0].c_str());
+    context.check(watch.problems.size() == 1, "%s: %zu problems, one expected", fault.name, watch.problems.size());
+  }
+
+  // RD_CUR served after a write-back, and a grant of another state
+  ReadCurrentWatch reads;
+  reads.request(0x25, 0x0100);
+  reads.host_write(0x0100);
+  reads.grant(0x25, 0x0100, mantelet::ST_I);
+  reads.request(0x26, 0x0108);
+  reads.grant(0x26, 0x0108, mantelet::ST_S);
+  reads.grant(0x26, 0x0108, mantelet::ST_I);
+  context.check(reads.granted == 2 && reads.after_write_back == 1 && reads.wrong_grants == 1 && reads.open() == 0,
+                "RD_CUR bookkeeping: %llu granted, %llu after a write-back, %llu wrong grants",
+                (unsigned long long)reads.granted, (unsigned long long)reads.after_write_back,
+                (unsigned long long)reads.wrong_grants);
+
+  // the sources of the two review cases, right and wrong
+  CurrentSourceWatch sources;
+  sources.victim(0x0200, true);
+  sources.current_read(0x0200, true, mantelet::DEV_I, false);
+  sources.forwarded_on_invalidate(0x0300);
+  sources.host_write(0x0300);
+  sources.current_read(0x0300, false, mantelet::DEV_I, true);
+  context.check(sources.problems.empty() && sources.after_victim == 1 && sources.after_write_back == 1,
+                "right sources gave %zu problems", sources.problems.size());
+  sources.current_read(0x0200, true, mantelet::DEV_I, true);
+  sources.current_read(0x0300, false, mantelet::DEV_I, false);
+  for (auto& text : sources.problems) context.progress("wrong source: %s", text.c_str());
+  context.check(sources.problems.size() == 2, "wrong sources gave %zu problems, two expected", sources.problems.size());
 });
 
 }  // namespace

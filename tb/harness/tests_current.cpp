@@ -186,7 +186,7 @@ class CurrentCard {
       sdram_initialising_ = initialising;
       if (watching_queues && now.queues)
         for (unsigned bank = 0; bank < 8; ++bank)
-          queue_most[bank] = std::max<unsigned>(queue_most[bank], now.bank[bank].cache_queue);
+          queue_most[bank] = std::max<unsigned>(queue_most[bank], now.bank[bank].cache_queue + queue_plant_);
     };
     sdram.on_command = [this](unsigned, unsigned command, Time when) {
       if (command == kSdramActivate && sdram_reopened_at != kNever && sdram_first_activate == kNever)
@@ -505,6 +505,7 @@ class CurrentCard {
 
  private:
   bool passes_seen_ = false;
+  unsigned queue_plant_ = planted("queue") ? kOwedLines + kOtherActions + 1 : 0;
   bool sdram_initialising_ = false;
   bool holding_ = false;
   struct Held {
@@ -752,7 +753,10 @@ Register states("current_states", {"short", "full"}, kEveryUnit, [](TestContext&
     for (unsigned dev = 0; dev < 4; ++dev)
       if (i < chosen[dev].size()) order.push_back(chosen[dev][i]);
   size_t done_before = card.bridge().done.size();
-  for (uint16_t line : order) card.bridge().script(snoop_flit(line));
+  for (uint16_t line : order) {
+    card.bridge().script(snoop_flit(line));
+    if (planted("spacing")) card.bridge().script(mantelet::Flit{mantelet::FLIT_MSG});
+  }
   context.progress("%zu SNP_CUR scripted, one a flit", order.size());
   bool sent = card.bench->run_until_true([&] { return card.bridge().script_done(); }, 40000, 100);
   context.check(sent, "scripted SNP_CUR not all sent");
@@ -1229,7 +1233,7 @@ Register sr2("current_sr2_round_robin", {"short", "full"}, kEveryUnit, [](TestCo
   card.drain();
   card.watching_queues = false;
 
-  unsigned queue_bound = planted("queue") ? 1 : kOwedLines + kOtherActions;
+  unsigned queue_bound = kOwedLines + kOtherActions;
   context.progress("%llu SNP_CUR to the 32 lines and %llu fillers in %.0f us; %llu forwards (%.2f million lines a "
                    "second); at most %zu copies owed at the pins; bank 0 cache queue at most %u entries",
                    (unsigned long long)snoops.chosen, (unsigned long long)snoops.fillers, span / 1000,
