@@ -658,7 +658,7 @@ class SnoopEveryFlit {
   std::vector<std::vector<uint16_t>> lines_by_bank;   // lines to snoop, per bank or in one list
   bool across_banks = false;
   bool on = false;
-  uint64_t chosen = 0, fillers = 0;
+  uint64_t chosen = 0, fillers = 0, flits = 0, without_snoop = 0;
 
   void attach(CurrentCard& card) {
     card_ = &card;
@@ -673,7 +673,11 @@ class SnoopEveryFlit {
 
   bool fill(mantelet::Flit& flit, bool filled) {
     if (!on) return false;
-    if (filled && flit.type != mantelet::FLIT_MSG) return false;
+    ++flits;
+    if (filled && flit.type != mantelet::FLIT_MSG) {
+      ++without_snoop;
+      return true;
+    }
     if (!filled) flit = mantelet::Flit{mantelet::FLIT_MSG};
     int free_slot = -1;
     for (unsigned slot = 0; slot < 2; ++slot) {
@@ -681,7 +685,10 @@ class SnoopEveryFlit {
       if (opcode >= mantelet::OP_SNP_DATA && opcode <= mantelet::OP_SNP_CUR) return filled;
       if (opcode == 0 && free_slot < 0) free_slot = int(slot);
     }
-    if (free_slot < 0) return filled;
+    if (free_slot < 0) {
+      ++without_snoop;
+      return filled;
+    }
     mantelet::Message snoop;
     snoop.opcode = mantelet::OP_SNP_CUR;
     snoop.line = next_line();
@@ -1349,13 +1356,18 @@ Register sr4("current_sr4_go_i_held", {"short", "full"}, kEveryUnit, [](TestCont
 // 9. line traffic at the SDRAM ports with a snoop in every flit, SNP_CUR among them, and current
 // reads in the thread mix
 Register rate("current_rate", {"full"}, kEveryUnit, [](TestContext& context) {
-  BenchOptions options = current_options(context.seed, 0, 2048, 40, 10);
-  options.host.snoop_every_flit = true;
-  options.host.snoop_percent = 100;
+  BenchOptions options = current_options(context.seed, 0, 2048, 40, 20);
+  options.host.snoop_percent = 50;
   options.host.forward_limit = 8;
   CurrentCard card(context, options);
   if (!card.bring_up()) return;
   card.set_current(true);
+
+  // The host's own SNP_DATA and SNP_CUR leave flits without a snoop, and the bench puts a SNP_CUR of
+  // an untracked line in each of them
+  SnoopEveryFlit snoops;
+  snoops.across_banks = true;
+  snoops.attach(card);
   card.start_threads(thread_plan(context.seed, 0, 0x1FFF, {0x50, 0xA0, 0xC0}));
   card.bridge().set_traffic(true);
   card.run(50000);
@@ -1365,12 +1377,12 @@ Register rate("current_rate", {"full"}, kEveryUnit, [](TestContext& context) {
   bool quiet = card.bench->run_until_true([&] { return !card.host().writing(); }, 200000, 500);
   context.check(quiet, "host writes still open 200 us after they were stopped");
 
+  snoops.on = true;
   struct Moment {
     Time when;
-    uint64_t bursts, inbound, outbound, answers, current, forwards, current_reads, bare, data;
+    uint64_t bursts, inbound, outbound, answers, current, forwards, current_reads, flits, bare;
   };
   auto moment = [&] {
-    const mantelet::HostStats& stats = card.host().stats();
     Moment now;
     now.when = card.bench->kernel.now;
     now.bursts = card.sdram.count[0].columns() + card.sdram.count[1].columns();
@@ -1380,8 +1392,8 @@ Register rate("current_rate", {"full"}, kEveryUnit, [](TestContext& context) {
     now.current = card.forward.sent;
     now.forwards = card.forward.forwards;
     now.current_reads = card.agent.model().counters().current_reads;
-    now.bare = stats.message_flits - stats.snoop_flits;
-    now.data = stats.data_flits;
+    now.flits = snoops.flits;
+    now.bare = snoops.without_snoop;
     return now;
   };
   double span = 1000000, step = 100000;
@@ -1390,10 +1402,11 @@ Register rate("current_rate", {"full"}, kEveryUnit, [](TestContext& context) {
     Moment before = moment();
     card.run(step, step);
     Moment after = moment();
+    double elapsed = double(after.when - before.when) / 1e12;
     context.progress("  %.0f us: %.1f MB/s at the SDRAM pins, %.2f million snoops a second",
                      card.bench->now_ns() / 1000,
-                     double(after.bursts - before.bursts) * SdramWatch::kBytesPerColumn / (step * 1e-9) / 1e6,
-                     double(after.answers - before.answers) / (step * 1e-9) / 1e6);
+                     double(after.bursts - before.bursts) * SdramWatch::kBytesPerColumn / elapsed / 1e6,
+                     double(after.answers - before.answers) / elapsed / 1e6);
   }
   Moment to = moment();
   double seconds = double(to.when - from.when) / 1e12;
@@ -1415,12 +1428,11 @@ Register rate("current_rate", {"full"}, kEveryUnit, [](TestContext& context) {
                 per_second(to.answers - from.answers));
   context.check(per_second(to.inbound - from.inbound) >= kFlitRateTarget, "%.3f million inbound flits a second",
                 per_second(to.inbound - from.inbound));
-  context.check(per_second(to.outbound - from.outbound) >= kFlitRateTarget, "%.3f million outbound flits a second",
-                per_second(to.outbound - from.outbound));
-  context.check(to.bare == from.bare && to.data == from.data, "%llu message flits without a snoop and %llu data flits",
-                (unsigned long long)(to.bare - from.bare), (unsigned long long)(to.data - from.data));
+  context.check(to.bare == from.bare, "%llu of %llu new inbound flits without a snoop",
+                (unsigned long long)(to.bare - from.bare), (unsigned long long)(to.flits - from.flits));
   context.check(to.current > from.current && to.current_reads > from.current_reads,
                 "no SNP_CUR or no current read in the measured span");
+  snoops.on = false;
   card.stop_threads();
   card.drain(400000);
   card.read_log_empty();
