@@ -42,6 +42,7 @@ constexpr double kTimeoutWait = 80000;       // ns, past the 4,096 flit times of
 
 // Each bank's cache queue holds the owed reads of the 32 lines and at most 24 other actions
 constexpr unsigned kOwedLines = 32, kOtherActions = 24, kQueueBound = 176;
+static_assert(kOwedLines + kOtherActions <= kQueueBound, "the owed reads and other actions fit the queue");
 
 // TB_CURRENT_PLANT names one bad input, so that the check that should see it can be shown to fail
 bool planted(const char* name) {
@@ -1240,7 +1241,8 @@ Register sr2("current_sr2_round_robin", {"short", "full"}, kEveryUnit, [](TestCo
   card.drain();
   card.watching_queues = false;
 
-  unsigned queue_bound = kOwedLines + kOtherActions;
+  // The threads are stopped and the fillers are untracked lines, so every entry is an owed read
+  unsigned queue_bound = kOwedLines;
   context.progress("%llu SNP_CUR to the 32 lines and %llu fillers in %.0f us; %llu forwards (%.2f million lines a "
                    "second); at most %zu copies owed at the pins; bank 0 cache queue at most %u entries",
                    (unsigned long long)snoops.chosen, (unsigned long long)snoops.fillers, span / 1000,
@@ -1250,7 +1252,7 @@ Register sr2("current_sr2_round_robin", {"short", "full"}, kEveryUnit, [](TestCo
   context.figure("bank 0 cache queue, most", card.queue_most[0], "entries");
   context.figure("copies owed at the pins, most", double(owed_most), "");
   context.check(card.queue_most[0] <= queue_bound && card.queue_most[0] <= kQueueBound,
-                "bank 0 cache queue held %u entries, the 32 owed reads and 24 other actions allow %u",
+                "bank 0 cache queue held %u entries, the 32 owed reads allow %u",
                 card.queue_most[0], queue_bound);
   context.check(card.forward.forwards >= kOwedLines, "only %llu forwards", (unsigned long long)card.forward.forwards);
 
@@ -1356,15 +1358,16 @@ Register sr4("current_sr4_go_i_held", {"short", "full"}, kEveryUnit, [](TestCont
 // 9. line traffic at the SDRAM ports with a snoop in every flit, SNP_CUR among them, and current
 // reads in the thread mix
 Register rate("current_rate", {"full"}, kEveryUnit, [](TestContext& context) {
-  BenchOptions options = current_options(context.seed, 0, 2048, 40, 20);
-  options.host.snoop_percent = 50;
+  // The host keeps snoops waiting for every message flit, a SNP_DATA in nine flit times of ten and a
+  // SNP_CUR whenever its forwarded-line allowance and the queue allow. A message flit that still goes
+  // without a snoop gets a SNP_CUR of an untracked line from the bench, where a slot is free.
+  BenchOptions options = current_options(context.seed, 0, 2048, 40, 100);
+  options.host.snoop_every_flit = true;
+  options.host.snoop_percent = 90;
   options.host.forward_limit = 8;
   CurrentCard card(context, options);
   if (!card.bring_up()) return;
   card.set_current(true);
-
-  // The host's own SNP_DATA and SNP_CUR leave flits without a snoop, and the bench puts a SNP_CUR of
-  // an untracked line in each of them
   SnoopEveryFlit snoops;
   snoops.across_banks = true;
   snoops.attach(card);
