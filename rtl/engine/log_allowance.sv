@@ -4,7 +4,8 @@ module log_allowance #(
   parameter int WIDTH = 12,
   parameter int BURST = 8,
   parameter int RATE  = 128,
-  parameter int CLAMP = 1792
+  parameter int CLAMP = 1792,
+  parameter bit PAIRED = 1'b1
 ) (
   input  logic                  clock,
   input  logic                  reset,
@@ -40,6 +41,12 @@ module log_allowance #(
   logic [WIDTH-1:0] highest;
   credit_t          credit;
 
+  // Drop the second entry's logic where the user never sends one, so that a count of the cells
+  // with the hierarchy kept matches the device
+  logic second_request;
+
+  assign second_request = PAIRED && request[1];
+
   // Grow the first entry's credit by how far it lies past the highest index, up to STEP. An entry
   // equal to the highest index advances it by zero, which changes nothing.
   logic [WIDTH-1:0] first_ahead;
@@ -73,7 +80,7 @@ module log_allowance #(
   assign second_after_first = index[1] - index[0];
   assign second_ahead       = index[1] - highest;
   assign second_sum         = WIDTH'(credit) + second_ahead;
-  assign second_advances    = request[1] &&
+  assign second_advances    = second_request &&
                               !(first_advances ? second_after_first[WIDTH-1] : second_ahead[WIDTH-1]);
 
   // Find whether the sum, less RATE for a kept first entry, reaches STEP. The sum holds both
@@ -91,7 +98,7 @@ module log_allowance #(
     else
       second_rate = first_keep ? |second_sum[WIDTH-1:RATE_BITS+1] : |second_sum[WIDTH-1:RATE_BITS];
 
-  assign second_keep = request[1] && second_rate;
+  assign second_keep = second_request && second_rate;
 
   // Take RATE for each kept entry from the credit that the pair leaves
   credit_t base;

@@ -1446,7 +1446,7 @@ module state_bank
     .keep      (message_keep)
   );
 
-  log_allowance #(.WIDTH(INDEX_BITS), .BURST(TIMEOUT_BURST), .RATE(TIMEOUT_RATE)) timeout_allowance (
+  log_allowance #(.WIDTH(INDEX_BITS), .BURST(TIMEOUT_BURST), .RATE(TIMEOUT_RATE), .PAIRED(1'b0)) timeout_allowance (
     .clock     (clock),
     .reset     (reset),
     .reference (inbound_time[INDEX_BITS-1:0]),

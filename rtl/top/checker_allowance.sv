@@ -39,7 +39,7 @@ module checker_allowance
   end
 
   // Thread read entries can wait long for their lines, so the allowance counts in 16 bits of TIME
-  log_allowance #(.WIDTH(16), .BURST(4), .RATE(256), .CLAMP(16384)) checker_rule (
+  log_allowance #(.WIDTH(16), .BURST(4), .RATE(256), .CLAMP(16384), .PAIRED(1'b0)) checker_rule (
     .clock     (clock),
     .reset     (reset),
     .reference (inbound_time),
