@@ -567,7 +567,9 @@ class HostBridge {
 
   void outbound_message(const mantelet::Message& message) {
     if (on_message) on_message(message);
-    if (message.opcode < mantelet::OP_RSP_I || message.opcode > mantelet::OP_RSP_CUR) return;
+    bool answer = (message.opcode >= mantelet::OP_RSP_I && message.opcode <= mantelet::OP_RSP_CUR) ||
+                  message.opcode == mantelet::OP_RSP_CUR_FWD_M;
+    if (!answer) return;
     Time end = current_.last_bit_end, original_end = current_.original_end;
     answer_times.push_back(end);
     if (original_end == 0 || original_end > end) original_end = end;

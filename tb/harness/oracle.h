@@ -79,7 +79,7 @@ class AgentCheck {
     uint16_t line = uint16_t((field(words, 112, 100) << 3) | bank);
     unsigned tag = unsigned(field(words, 99, 92));
     uint32_t pass_time = uint32_t(field(words, 31, 0));
-    if (kind >= 7 && kind <= 10) latest_time_ = pass_time;
+    if ((kind >= 7 && kind <= 10) || kind == 12) latest_time_ = pass_time;
 
     // The pass carries the low 12 bits of its flit indexes, and its flit is the newest one taken
     // with those bits
@@ -114,7 +114,7 @@ class AgentCheck {
       pass.line = line;
       model_->pass(pass);
       break;
-    case 7: case 8: case 9: case 10:
+    case 7: case 8: case 9: case 10: case 12:
       pass.kind = kind == 10 ? mantelet::PassKind::timeout : mantelet::PassKind::operation;
       pass.thread = tag >> 5;
       pass.slot = tag & 31;

@@ -88,7 +88,7 @@ class PortWatch {
   void pass(unsigned bank, unsigned kind) {
     if (kind == 4 || kind == 5) ++banks[bank].host_passes;
     else if (kind == 6) ++banks[bank].victim_passes;
-    else if (kind >= 7 && kind <= 10) ++banks[bank].thread_passes;
+    else if ((kind >= 7 && kind <= 10) || kind == 12) ++banks[bank].thread_passes;
   }
 
   // Print the stall counts, the longest runs and the rates of each bank
