@@ -139,8 +139,6 @@ class ForwardWatch : public WatchProblems {
     if (snoop.chunks == 6 && snoop.answer) open_.erase(found);
   }
 
-  // no SNP_CUR open on the line and no forwarded copy of it in flight (host obligation 1)
-  bool ready(uint16_t line) const { return !open_.count(line); }
   size_t open() const { return open_.size(); }
   size_t owed() const {
     size_t count = 0;
@@ -165,6 +163,56 @@ class ForwardWatch : public WatchProblems {
   std::map<uint16_t, Snoop> open_;
   uint16_t chunk_line_ = 0;
   unsigned chunk_next_ = 6;
+};
+
+// The bench's own snoops from the flit that it composed to their end at the host, for host
+// obligation 1. The pass records and the card's port lag the bridge by the wire and the receive
+// pipeline, and the card's calls to the model are held across a change of CONTROL bit 2, so a
+// line snooped again on their word can still have its snoop in flight.
+class SnoopLedger {
+ public:
+  bool answer_ends = false;   // a planted host that snoops again once the answer is in
+
+  void sent(uint16_t line) { open_[line] = Open(); }
+
+  // A forwarding answer ends the snoop with the last chunk of its line, and the chunks may
+  // arrive before the answer because they leave on a queue of their own.
+  void answer(uint16_t line, unsigned opcode) {
+    bool snoop_answer = (opcode >= mantelet::OP_RSP_I && opcode <= mantelet::OP_RSP_CUR) ||
+                        opcode == mantelet::OP_RSP_CUR_FWD_M;
+    auto found = open_.find(line);
+    if (!snoop_answer || found == open_.end()) return;
+    if (!forwards(opcode) || found->second.chunks == 6 || answer_ends) open_.erase(found);
+    else found->second.forwarded = true;
+  }
+  void chunk(mantelet::u128 body) {
+    unsigned index = mantelet::chunk_index(body);
+    if (index == 0) {
+      line_ = mantelet::chunk_address(body);
+      next_ = 0;
+    }
+    if (index != next_++) return;
+    auto found = open_.find(line_);
+    if (found == open_.end()) return;
+    found->second.chunks = index + 1;
+    if (found->second.chunks == 6 && found->second.forwarded) open_.erase(found);
+  }
+
+  bool ready(uint16_t line) const { return !open_.count(line); }
+  size_t open() const { return open_.size(); }
+
+ private:
+  static bool forwards(unsigned opcode) {
+    return opcode == mantelet::OP_RSP_CUR_FWD_M || opcode == mantelet::OP_RSP_I_FWD_M ||
+           opcode == mantelet::OP_RSP_S_FWD_M;
+  }
+  struct Open {
+    bool forwarded = false;
+    unsigned chunks = 0;
+  };
+  std::map<uint16_t, Open> open_;
+  uint16_t line_ = 0;
+  unsigned next_ = 6;
 };
 
 // Each RD_CUR from its departure to its GO I, and the host's write-back between them

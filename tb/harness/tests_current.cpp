@@ -661,13 +661,27 @@ class SnoopEveryFlit {
   bool on = false;
   uint64_t chosen = 0, fillers = 0, flits = 0, without_snoop = 0;
 
+  // The ledger follows the host as it takes each slot and chunk, ahead of the model's held calls
   void attach(CurrentCard& card) {
     card_ = &card;
-    card.bridge().fill_slots = [this](mantelet::Flit& flit, bool filled) { return fill(flit, filled); };
+    HostBridge& bridge = card.bridge();
+    ledger_.answer_ends = planted("answer_ends");
+    bridge.fill_slots = [this](mantelet::Flit& flit, bool filled) { return fill(flit, filled); };
+    auto message = bridge.on_message;
+    bridge.on_message = [this, message](const mantelet::Message& taken) {
+      ledger_.answer(taken.line, taken.opcode);
+      if (message) message(taken);
+    };
+    auto chunk = bridge.on_chunk;
+    bridge.on_chunk = [this, chunk](mantelet::u128 body) {
+      ledger_.chunk(body);
+      if (chunk) chunk(body);
+    };
   }
 
  private:
   CurrentCard* card_ = nullptr;
+  SnoopLedger ledger_;
   std::vector<size_t> next_;
   unsigned bank_turn_ = 0;
   unsigned filler_ = 0;
@@ -693,6 +707,7 @@ class SnoopEveryFlit {
     mantelet::Message snoop;
     snoop.opcode = mantelet::OP_SNP_CUR;
     snoop.line = next_line();
+    ledger_.sent(snoop.line);
     card_->bridge().mark_scripted(snoop.line);
     flit.set_slot(unsigned(free_slot), snoop);
     return true;
@@ -705,7 +720,7 @@ class SnoopEveryFlit {
       auto& lines = lines_by_bank[bank];
       for (size_t tried = 0; tried < lines.size(); ++tried) {
         uint16_t line = lines[next_[bank]++ % lines.size()];
-        if (card_->forward.ready(line)) {
+        if (ledger_.ready(line)) {
           ++chosen;
           return line;
         }
@@ -716,7 +731,7 @@ class SnoopEveryFlit {
     while (true) {
       unsigned number = filler_++;
       uint16_t line = uint16_t(kScriptBase + ((number * 8) & 0x3FF8) + (across_banks ? bank : 1 + number % 7));
-      if (card_->forward.ready(line)) {
+      if (ledger_.ready(line)) {
         ++fillers;
         return line;
       }
