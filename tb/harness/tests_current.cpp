@@ -1100,6 +1100,22 @@ Register injection("current_injection", {"short", "full"}, kEveryUnit, [](TestCo
     }
     card.run(20000, 20000);
   }
+
+  // The three methods on a line held in A share the rare RD_CUR of such a line and take it in
+  // turn, so the traffic goes on, for at most two spans more, until every method has found enough
+  auto found_fewest = [&] {
+    std::map<std::string, unsigned> found;
+    for (auto& injection : card.bridge().injections())
+      if (!injection.voided) ++found[injection.method];
+    unsigned fewest = ~0u;
+    for (CurrentMethod method : methods) fewest = std::min(fewest, found[mantelet::current_method_name(method)]);
+    return fewest;
+  };
+  Time extended = card.bench->kernel.now;
+  while (found_fewest() < needed && card.bench->kernel.now - start < Time(3 * span * 1000)) card.run(20000, 20000);
+  if (card.bench->kernel.now != extended)
+    context.progress("traffic extended by %.0f us until each method found %u opportunities",
+                     (card.bench->kernel.now - extended) / 1e6, needed);
   card.stop_threads();
   card.drain(300000, true);
   card.read_log_empty();
