@@ -967,6 +967,10 @@ void reset_current(TestContext& context, int bit, const char* name) {
         [&] { return bit == 0 ? card.bench->monitor.now.card_reset : card.bench->monitor.now.usb_reset; }, 20000, 5);
     context.check(held, "%s reset never seen", name);
   }
+
+  // RXF# never stalls until the read is taken, so that the first cycle after the release can take it
+  double stall = usb.receive_stall;
+  usb.receive_stall = 0;
   usb.send({0x52, 0x00, uint8_t(kId)});
   if (bit == 0) {
     card.bench->run_until_true([&] { return card.bench->monitor.now.card_reset_eng; }, 20000, 20);
@@ -974,6 +978,7 @@ void reset_current(TestContext& context, int bit, const char* name) {
     context.progress("  card reset seen at %.1f us, bridge session restarted", card.bench->now_ns() / 1000);
   }
   bool read_back = card.bench->run_until_true([&] { return usb.from_card.size() >= 5; }, bit == 0 ? 400000 : 60000, 20);
+  usb.receive_stall = stall;
   context.check(read_back, "ID read queued behind the reset not answered");
   if (read_back) {
     uint32_t id = uint32_t(usb.from_card[1]) << 24 | uint32_t(usb.from_card[2]) << 16 | uint32_t(usb.from_card[3]) << 8 |
