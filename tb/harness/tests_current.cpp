@@ -661,13 +661,27 @@ class SnoopEveryFlit {
   bool on = false;
   uint64_t chosen = 0, fillers = 0, flits = 0, without_snoop = 0;
 
+  // The ledger follows the host as it takes each slot and chunk, ahead of the model's held calls
   void attach(CurrentCard& card) {
     card_ = &card;
-    card.bridge().fill_slots = [this](mantelet::Flit& flit, bool filled) { return fill(flit, filled); };
+    HostBridge& bridge = card.bridge();
+    ledger_.answer_ends = planted("answer_ends");
+    bridge.fill_slots = [this](mantelet::Flit& flit, bool filled) { return fill(flit, filled); };
+    auto message = bridge.on_message;
+    bridge.on_message = [this, message](const mantelet::Message& taken) {
+      ledger_.answer(taken.line, taken.opcode);
+      if (message) message(taken);
+    };
+    auto chunk = bridge.on_chunk;
+    bridge.on_chunk = [this, chunk](mantelet::u128 body) {
+      ledger_.chunk(body);
+      if (chunk) chunk(body);
+    };
   }
 
  private:
   CurrentCard* card_ = nullptr;
+  SnoopLedger ledger_;
   std::vector<size_t> next_;
   unsigned bank_turn_ = 0;
   unsigned filler_ = 0;
@@ -693,6 +707,7 @@ class SnoopEveryFlit {
     mantelet::Message snoop;
     snoop.opcode = mantelet::OP_SNP_CUR;
     snoop.line = next_line();
+    ledger_.sent(snoop.line);
     card_->bridge().mark_scripted(snoop.line);
     flit.set_slot(unsigned(free_slot), snoop);
     return true;
@@ -705,7 +720,7 @@ class SnoopEveryFlit {
       auto& lines = lines_by_bank[bank];
       for (size_t tried = 0; tried < lines.size(); ++tried) {
         uint16_t line = lines[next_[bank]++ % lines.size()];
-        if (card_->forward.ready(line)) {
+        if (ledger_.ready(line)) {
           ++chosen;
           return line;
         }
@@ -716,7 +731,7 @@ class SnoopEveryFlit {
     while (true) {
       unsigned number = filler_++;
       uint16_t line = uint16_t(kScriptBase + ((number * 8) & 0x3FF8) + (across_banks ? bank : 1 + number % 7));
-      if (card_->forward.ready(line)) {
+      if (ledger_.ready(line)) {
         ++fillers;
         return line;
       }
@@ -952,6 +967,10 @@ void reset_current(TestContext& context, int bit, const char* name) {
         [&] { return bit == 0 ? card.bench->monitor.now.card_reset : card.bench->monitor.now.usb_reset; }, 20000, 5);
     context.check(held, "%s reset never seen", name);
   }
+
+  // RXF# never stalls until the read is taken, so that the first cycle after the release can take it
+  double stall = usb.receive_stall;
+  usb.receive_stall = 0;
   usb.send({0x52, 0x00, uint8_t(kId)});
   if (bit == 0) {
     card.bench->run_until_true([&] { return card.bench->monitor.now.card_reset_eng; }, 20000, 20);
@@ -959,6 +978,7 @@ void reset_current(TestContext& context, int bit, const char* name) {
     context.progress("  card reset seen at %.1f us, bridge session restarted", card.bench->now_ns() / 1000);
   }
   bool read_back = card.bench->run_until_true([&] { return usb.from_card.size() >= 5; }, bit == 0 ? 400000 : 60000, 20);
+  usb.receive_stall = stall;
   context.check(read_back, "ID read queued behind the reset not answered");
   if (read_back) {
     uint32_t id = uint32_t(usb.from_card[1]) << 24 | uint32_t(usb.from_card[2]) << 16 | uint32_t(usb.from_card[3]) << 8 |
@@ -1085,6 +1105,22 @@ Register injection("current_injection", {"short", "full"}, kEveryUnit, [](TestCo
     }
     card.run(20000, 20000);
   }
+
+  // The three methods on a line held in A share the rare RD_CUR of such a line and take it in
+  // turn, so the traffic goes on, for at most two spans more, until every method has found enough
+  auto found_fewest = [&] {
+    std::map<std::string, unsigned> found;
+    for (auto& injection : card.bridge().injections())
+      if (!injection.voided) ++found[injection.method];
+    unsigned fewest = ~0u;
+    for (CurrentMethod method : methods) fewest = std::min(fewest, found[mantelet::current_method_name(method)]);
+    return fewest;
+  };
+  Time extended = card.bench->kernel.now;
+  while (found_fewest() < needed && card.bench->kernel.now - start < Time(3 * span * 1000)) card.run(20000, 20000);
+  if (card.bench->kernel.now != extended)
+    context.progress("traffic extended by %.0f us until each method found %u opportunities",
+                     (card.bench->kernel.now - extended) / 1e6, needed);
   card.stop_threads();
   card.drain(300000, true);
   card.read_log_empty();
