@@ -100,7 +100,8 @@ void AgentModel::card_reset()
     checker_allowance_ = Allowance(CHECKER_BURST, CHECKER_RATE);
     decoder_flit_seen_ = false;
     snp_cur_switches_.clear();
-    snp_cur_sampled_ = snp_cur_enable_;
+    snp_cur_enable_ = false;
+    snp_cur_sampled_ = false;
     snp_cur_register_ = 0;
     current_forward_count_ = 0;
     current_read_count_ = 0;
