@@ -155,6 +155,14 @@ def write_table(path, rows):
         writer.writerows(rows)
 
 
+# Draw only from the lines that a change added, to plant faults in new logic
+def lines_added(since, name):
+    difference = subprocess.run(["git", "diff", "-U0", since, "--", name], cwd=ROOT, capture_output=True,
+                                text=True, check=True).stdout
+    return {line[1:].strip() for line in difference.splitlines()
+            if line.startswith("+") and not line.startswith("+++")}
+
+
 def draw(arguments):
     """Add rows to the table, never changing the rows already there."""
     table = Path(arguments.table)
@@ -162,6 +170,7 @@ def draw(arguments):
     taken = {(row["file"], row["original"]) for row in rows}
     chooser = random.Random(arguments.seed)
     kinds = [arguments.kind] if arguments.kind else list(SOURCES)
+    added_since = {}
 
     added = 0
     attempts = 0
@@ -172,6 +181,12 @@ def draw(arguments):
         lines = [line.strip() for line in (ROOT / name).read_text().splitlines()]
         candidates = [line for line in lines
                       if line and not line.startswith(("//", "#")) and lines.count(line) == 1]
+        if arguments.since:
+            if name not in added_since:
+                added_since[name] = lines_added(arguments.since, name)
+            candidates = [line for line in candidates if line in added_since[name]]
+            if not candidates:
+                continue
         line = chooser.choice(candidates)
         operator = chooser.choice(OPERATORS[kind])
         faulted = operator(line)
@@ -328,6 +343,7 @@ def main():
     drawing.add_argument("--count", type=int, default=1)
     drawing.add_argument("--seed", type=int, default=1)
     drawing.add_argument("--kind", choices=sorted(SOURCES))
+    drawing.add_argument("--since", help="draw only from lines added since this commit")
     for name in ("run", "plant", "confirm"):
         running = commands.add_parser(name)
         running.add_argument("--table", required=True)
