@@ -5,9 +5,6 @@ import argparse
 import sys
 from pathlib import Path
 
-sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "engine"))
-from case_commands import NOT_RUN, current_feature  # noqa: E402
-
 INBOUND = {"SNP_DATA": 1, "SNP_INV": 2, "SNP_CUR": 3, "GO": 4, "GO_FLIP": 5, "MEM_RD": 6, "MEM_WR": 7}
 OUTBOUND = {"RSP_I": 1, "RSP_S": 2, "RSP_I_FWD_M": 3, "RSP_S_FWD_M": 4, "RSP_CUR": 5, "RD_SHARED": 6,
             "RD_OWN": 7, "FLIP_REQ": 8, "BIAS_HOST": 9, "MEM_DATA": 10, "CMP": 11, "RSP_CUR_FWD_M": 12,
@@ -280,17 +277,6 @@ def translate(path):
     return title, script
 
 
-# The engine of release 1.0 has no snoop-current request, so a case that needs it is listed as not
-# run with the first line that needs it
-def needed_feature(path):
-    for number_of_line, text in enumerate(path.read_text().splitlines(), 1):
-        words = text.split("#", 1)[0].split()
-        feature = current_feature(words) if words else None
-        if feature:
-            return f"{NOT_RUN}: line {number_of_line} needs {feature}"
-    return None
-
-
 def main():
     parser = argparse.ArgumentParser(description="Write each directed case as a script of the cache case testbench")
     parser.add_argument("--out", required=True)
@@ -300,15 +286,9 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
 
     listing = []
-    not_run = []
     failed = 0
     for name in arguments.cases:
         path = Path(name)
-        feature = needed_feature(path)
-        if feature:
-            print(f"case-script: not run {path.stem}: {feature}")
-            not_run.append(f"{path.stem}\t{feature}")
-            continue
         try:
             _, script = translate(path)
         except CaseError as problem:
@@ -318,8 +298,7 @@ def main():
         (out / f"{path.stem}.cmd").write_text("\n".join(script) + "\n")
         listing.append(path.stem)
     (out / "cases.list").write_text("".join(f"{out / stem}.cmd\n" for stem in listing))
-    (out / "not_run.tsv").write_text("".join(f"{row}\n" for row in not_run))
-    print(f"case-script: {len(listing)} cases written, {len(not_run)} not run, {failed} unreadable")
+    print(f"case-script: {len(listing)} cases written, {failed} unreadable")
     return 1 if failed or not listing else 0
 
 
