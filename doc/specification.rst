@@ -665,8 +665,7 @@ register and two history registers. Distances count cycles: a cycle in which
 the arbiter picks nothing is an empty pass that still moves through the stage
 registers. The cache tags are written at the end of M and read from a block
 RAM with the address registered at the end of R, so the tags of the passes one
-and two ahead are forwarded from stages M and W. The data-owed bits are read
-and written in M. The open-request table is a block RAM, read and forwarded
+and two ahead are forwarded from stages M and W. The open-request table is a block RAM, read and forwarded
 exactly like the state word. Both forwards give every pass the same view as a
 tag or table read in M. No other stall or bypass exists in the pass. Every operation takes exactly one pass, and the word that it sees is the
 word that every earlier pass in that bank left.
@@ -750,7 +749,9 @@ applies the message with the state that the message implies.
 
 A snoop never changes ``BUSY``, ``BIAS`` or ``VER`` and is answered from the
 word alone, whether or not a device request on the line is outstanding. A
-forwarding answer sets the data-owed bit of the cache set.
+forwarding answer hands the cache an owed read of the line, which is an
+entry of the bank's cache queue and no bit of the set (Victim pass and owed
+data).
 
 Snoop-current request
 ~~~~~~~~~~~~~~~~~~~~~
