@@ -112,7 +112,7 @@ allowance-ooc: $(ALLOWANCE_RTL) $(ALLOWANCE_REFERENCE) $(ALLOWANCE_DIR)/allowanc
 	    reference=$${run%-*}; seed=$${run#*-}; log=$(ALLOWANCE_BUILD)/ooc/$$name-$$reference-$$seed.log; \
 	    line=$$(grep 'Max frequency for clock' $$log 2>/dev/null | tail -n 1); \
 	    if [ -z "$$line" ]; then echo "allowance-ooc: $$name seed $$seed gave no timing result"; status=1; continue; fi; \
-	    echo "allowance-ooc: $$name, $$( [ $$reference = 1 ] && echo reference || echo rewritten ), seed $$seed: \
-	      $$(echo "$$line" | grep -o '[0-9.]* MHz' | head -n 1)"; \
+	    kind=$$( [ $$reference = 1 ] && echo reference || echo rewritten ); \
+	    echo "allowance-ooc: $$name, $$kind, seed $$seed: $$(echo "$$line" | grep -o '[0-9.]* MHz' | head -n 1)"; \
 	  done; \
 	done; exit $$status

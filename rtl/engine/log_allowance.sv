@@ -32,7 +32,7 @@ module log_allowance #(
   typedef logic [STEP_BITS:0] credit_t;
 
   // Check the limits, which the bit tests below take to be powers of two
-  if (RATE != 2 ** RATE_BITS || STEP != 2 ** STEP_BITS || CLAMP < STEP ||
+  if (RATE != 2 ** RATE_BITS || STEP != 2 ** STEP_BITS || CLAMP < STEP || CLAMP_ZEROS == 0 ||
       2 ** (WIDTH - 1) - CLAMP != 2 ** SPAN_BITS) begin : limits
     $error("log_allowance: RATE, BURST * RATE and 2^(WIDTH-1) - CLAMP must be powers of two");
   end
@@ -57,10 +57,11 @@ module log_allowance #(
   assign first_credit   = first_full ? credit_t'(STEP) : first_advances ? first_sum : credit;
   assign first_keep     = request[0] && |first_credit[STEP_BITS:RATE_BITS];
 
-  // Grow the second entry's credit from the stored credit, beside the first, so that its decision
-  // does not wait for the first. Growing the first's remainder gives the same, because only STEP
-  // clamps the sum, except after a first entry that filled the credit. The second then starts from
-  // STEP - RATE and grows by its distance from the first.
+  // Grow the second entry's credit from the stored credit by its distance from the highest index,
+  // beside the first, so that its decision does not wait for the first's sum. This equals growing
+  // what the first left, because a first entry that did not fill the credit was clamped by nothing.
+  // After a first entry that filled it, the second starts from STEP - RATE instead and grows by its
+  // distance from the first.
   logic [WIDTH-1:0] second_after_first;
   logic [WIDTH-1:0] second_ahead;
   logic [WIDTH-1:0] second_sum;
@@ -75,7 +76,8 @@ module log_allowance #(
   assign second_advances    = request[1] &&
                               !(first_advances ? second_after_first[WIDTH-1] : second_ahead[WIDTH-1]);
 
-  // Find whether the sum, less RATE for a kept first entry, reaches STEP
+  // Find whether the sum, less RATE for a kept first entry, reaches STEP. The sum holds both
+  // distances in WIDTH bits, because the first's is below STEP here.
   assign second_full = first_keep ? |second_sum[WIDTH-1:STEP_BITS+1] ||
                                     second_sum[STEP_BITS] && |second_sum[STEP_BITS-1:RATE_BITS]
                                   : |second_sum[WIDTH-1:STEP_BITS];
@@ -116,7 +118,6 @@ module log_allowance #(
 
   // Follow the reference while idle, once it is between CLAMP and 2^(WIDTH-1) ahead. The floor is
   // the reference less CLAMP, taken only over the bits above the zeros that end CLAMP.
-
   logic [WIDTH-1:0] floor;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [WIDTH-1:0] floor_ahead;
