@@ -65,7 +65,7 @@ module allowance_tb #(
   int unsigned density;  // entries in 4,096 cycles
   int unsigned stride;
   int unsigned kept [2];
-  int unsigned dropped [2];
+  int unsigned requested [2];
   int unsigned stale_count;
   int unsigned full_pairs;
   logic [WIDTH-1:0] last;
@@ -137,16 +137,16 @@ module allowance_tb #(
       if (request[1] && unit.first_full && unit.second_advances)
         full_pairs++;
       for (int r = 0; r < 2; r++)
-        if (request[r]) dropped[r]++;
+        if (request[r]) requested[r]++;
 
       if (cycle % 1_000_000 == 999_999)
         $display("allowance-test: %0d cycles, %0d mismatches", cycle + 1, mismatches);
     end
 
     $display("allowance-test: kept %0d and %0d of %0d and %0d entries, %0d idle moves, %0d pairs after a full first",
-             kept[0], kept[1], dropped[0], dropped[1], stale_count, full_pairs);
-    if (mismatches == 0 && kept[0] > 0 && kept[0] < dropped[0] && stale_count > 0 &&
-        (SINGLE || kept[1] > 0 && kept[1] < dropped[1] && full_pairs > 0))
+             kept[0], kept[1], requested[0], requested[1], stale_count, full_pairs);
+    if (mismatches == 0 && kept[0] > 0 && kept[0] < requested[0] && stale_count > 0 &&
+        (SINGLE || kept[1] > 0 && kept[1] < requested[1] && full_pairs > 0))
       $display("1 passed, 0 failed");
     else
       $display("0 passed, 1 failed");
