@@ -230,144 +230,115 @@ Each target writes into `build/`, and none of these files is committed.
 
 ## Status
 
-Release 1.0 is commit c6f62e6. Every unit of the card is built, and every
-figure of the whole card below comes from the release run of that commit on a
-clean clone (`runs/release-1.0.md`, with the place and route in
-`runs/pnr-full-7.md`), unless the row names another run. The commits after it
-change only documents and run records. The first release run, of 26bce74
-(`runs/release-run-1.md`, `runs/pnr-full-6.md`), missed `eng_clk` on every
-seed.
+Release 1.1 is commit 44a4210. Every figure of the whole card below comes from
+the release run of that commit on a clean clone (`runs/release-1.1.md`, with
+the place and route in `runs/pnr-full-9.md`), unless the row names another run.
+The commits after it change only documents and run records. The first release
+1.1 run, of b7603fb (`runs/release-1.1-run-1.md`), missed `eng_clk` on every
+seed on the log allowance. Release 1.0 is commit c6f62e6 (`runs/release-1.0.md`).
 
 | Target | Figure | Run | Met |
 |---|---|---|---|
-| Every clock meets timing, hold too, on the committed seed | seed 1: `eng_clk` 90.29 MHz against 90, `rx_clk` 189.29 and `tx_clk` 160.85 against 150, `sdram_clk` 143.68 against 120, `usb_clk` 86.72 against 60; hold met, 0 violations | `runs/pnr-full-7.md` | yes, `eng_clk` by 0.04 ns |
-| ... and on at least one of three other seeds | seeds 2 and 4 meet every clock (`eng_clk` 96.97 and 93.79 MHz); seed 3 misses `eng_clk` (82.37 MHz); hold met on all | `runs/pnr-full-7.md` | yes, two of three |
-| Every crossing of the clock and reset plan bounded in the routed delays | all 53 listed paths found and within their bounds on every seed, no unlisted crossing; the register read data from `eng_clk` to `usb_clk` within its bound | `runs/pnr-full-7.md` | yes |
-| Bitstream packs | packed by `ecppack` from every routed seed (not committed) | `runs/release-1.0.md` | yes |
-| At most 80% of the LUT sites after packing | 60,608 `TRELLIS_COMB` and 932 `TRELLIS_RAMW`, 62,472 of 83,640 LUT sites with the write slices counted twice (75%) | `runs/pnr-full-7.md` | yes |
-| About 52,000 LUTs and 150 block RAMs | 48,682 LUT4, 2,251 `CCU2C` and 932 `DPR16X4`, 58,776 LUT sites in the count of the cells records (60,455 with the hierarchy kept), and 182 `DP16KD` | `runs/pnr-full-7.md`, `runs/cells-3.md` | no, both over |
-| Snoop answered within 400 ns, pin to pin, clean traffic | worst 381.3 ns over the clean snoops of the short suite and 387.3 ns over the full suite without the log burst, each with lane skew drawn up to 24 UI | `runs/release-1.0.md` | yes, as measured; not under a burst of host violations (known issue 4) |
-| Answers never queue behind data or other messages (DR-1) | short suite: worst 367.6 ns beside host, device and thread traffic against 369.0 ns alone; full suite: 383.22 ns against 369.88 ns alone, 0.01 ns over the one flit that the check allows | `runs/release-1.0.md` | short suite yes, full suite no (known issue 2) |
-| Snoops across a replay or retrain, replay time removed | worst 386.7 ns (`dr11_replay_window`), 383.3 ns over 100 CRC errors each way and two clock losses (`latency_faults`) | `runs/release-1.0.md` | yes |
-| Snoop latency budget with every wait | 389.0 ns at the 8 UI of lane skew that the board assumption allows, 415.5 ns at 24 UI; the routed pad wires and input delay (0.75 ns) lie inside the budget's pad terms | `doc/budgets.rst` | at 8 UI only |
-| Flits at 75 million a second with a snoop each flit | 74.6 million snoops answered a second, worst 369.9 ns | `runs/release-1.0.md` | yes |
-| 600 MB/s of mixed line traffic with snoops running | 736.5 to 774.9 MB/s at the SDRAM ports (device efficiency 76.3% to 81.3%) beside 54.7 to 62.3 million snoops a second, worst 387.3 ns, host-request credits in use 86.2% to 97.5% | `runs/release-1.0.md` | yes for 600 MB/s; the host model does not offer one snoop a flit beside it |
-| Model-level injections flagged, per class | 110 of 110 in every class 1 to 8, no report on five clean seeds | `runs/model-injection.md`, `runs/release-1.0.md` | yes |
-| Injections through the pins flagged, per class, and the log read over USB equal to the model's | 110 of 110 in every class 1 to 8, 1,065 entries read, each equal to the model's; no entry on five clean seeds | `runs/release-1.0.md` | yes |
-| RTL logs exactly what the model logs | 0 agent model reports on every short and full test; 123 of 123 directed cases pass on the engine | `runs/release-1.0.md` | yes, on the runs made |
-| Resets of every domain, alone, in mid-traffic with every unit running, and the first access after | every reset passes alone and busy in the short and full suites | `runs/release-1.0.md` | yes |
-| Testbench line coverage at least 90% | 98.7% of RTL lines | `runs/release-1.0.md` | yes |
-| Netlist smoke test | 2 passed, 0 failed | `runs/release-1.0.md` | yes |
-| Four-state run, no unknown control output after reset | RTL as written and configured: 20,000 samples after reset each, 0 with an unknown signal | `runs/release-1.0.md` | yes |
-| Out of context, a third faster than the clock | receive link 217.30, state bank 126.28, SDRAM 166.09 MHz; transmit link 192.64 against 200, whole engine 109.39, threads 111.89 and cache 116.50 against 120 | `runs/release-1.0.md` | receive link, bank, SDRAM, trace yes; transmit link, engine, threads and cache no |
-| SDRAM read capture margin | at least 1.10 ns against 0.5 ns of assumed drift, with the pin clock 3.472 ns after `sdram_clk` and the routed 0.600 ns from input buffer to register | `doc/budgets.rst` | yes, on assumed device and board figures |
-| Protocol models | three models pass, every planted fault caught | `runs/release-1.0.md` | yes |
-| CI in about twenty minutes | `.ci/run` passed in 553 s on a clean checkout of 17fc565, whose RTL is that of c6f62e6, with one synthesis running beside it | `.ci/run` | yes |
+| Every clock meets timing, hold too, on the committed seed | seed 1: `eng_clk` 95.88 MHz against 90, `rx_clk` 183.32 and `tx_clk` 157.28 against 150, `sdram_clk` 130.94 against 120, `usb_clk` 88.11 against 60; hold met, 0 violations | `runs/pnr-full-9.md` | yes |
+| ... and on at least one of three other seeds | seeds 2 and 3 meet every clock (`eng_clk` 92.41 and 92.88, `tx_clk` 171.56 and 150.44 MHz); seed 4 was stopped by the 5,400 s limit while routing | `runs/pnr-full-9.md` | yes, two of three; seed 4 unrouted |
+| Every crossing of the clock and reset plan bounded in the routed delays | all 53 listed paths found and within their bounds on seeds 1 to 3, no unlisted crossing | `runs/pnr-full-9.md` | yes |
+| Bitstream packs | packed by `ecppack` from seeds 1 to 3 (not committed) | `runs/release-1.1.md` | yes |
+| At most 80% of the LUT sites after packing | 63,409 `TRELLIS_COMB` and 932 `TRELLIS_RAMW`, 65,273 of 83,640 LUT sites with the write slices counted twice (78%) | `runs/pnr-full-9.md` | yes |
+| About 52,000 LUTs and 150 block RAMs | 50,023 LUT4, 2,830 `CCU2C` and 932 `DPR16X4` after synthesis, 65,307 LUT sites with the hierarchy kept before the allowance rewrite, and 184 `DP16KD` | `runs/pnr-full-9.md`, `runs/cells-4.md` | no, both over |
+| Snoop answered within 400 ns, pin to pin, clean traffic | worst 363.4 ns over the clean snoops of the short suite and 369.0 ns over the full suite, under bursts of host violations included, with the lanes skewed by up to 8 UI | `runs/release-1.1.md` | yes, as measured |
+| No violation rate delays a clean snoop (DR-69) | 340.0 ns after 12 reserved opcodes in six flits, 350.0 ns after 32, and 341.6 ns during 1,200 flits with a reserved opcode beside every snoop (256 entries kept, 950 counted lost) | `runs/release-1.1.md` | yes |
+| Answers never wait more than one composer turn (DR-1, DR-76) | at most one turn for every snoop beside host, device and thread traffic, across the link reset and across the link faults; worst 363.4 ns against 350.0 ns alone | `runs/release-1.1.md` | yes |
+| The answer backlog after a retrain drains at two answers a flit (DR-70) | 13 answers after the retrain carried in 8 new flits, none with fewer than two; on eight seeds of `reset_link_busy` the longest backlog is 5 to 9 flits against 12 to 99 before | `runs/release-1.1.md`, `runs/answer-drain.md` | yes |
+| Snoops across a replay or retrain, replay time removed | worst 386.7 ns (`dr11_replay_window`), 360.1 ns over the link faults of `latency_faults` | `runs/release-1.1.md` | yes |
+| Snoop latency budget with every wait | 395.6 ns at the 8 UI of lane skew that the card accepts, with the registered write port of the receive flit FIFO; the card refuses more skew | `doc/budgets.rst` | yes |
+| Flits at 75 million a second with a snoop each flit | 74.7 million snoops answered a second, worst 350.0 ns | `runs/release-1.1.md` | yes |
+| 600 MB/s of mixed line traffic with snoops running | 733.3 to 773.6 MB/s at the SDRAM ports beside 61.6 to 64.8 million snoops a second and host writes; 683.8 to 735.8 MB/s beside 75.0 million snoops a second with host reads and no host writes (efficiency 70.8% to 77.5%, host-request credits in use 32.5% to 33.1%), worst 363.4 ns | `runs/release-1.1.md` | yes; host writes do not fit beside one snoop a flit (known issue 4) |
+| Thread-read log entries within their bound (DR-61) | 960 flit times in the specification; 517 to 518 with every victim first and 646 with four banks on one device, in CI | `runs/log-latency-2.md` | yes for those runs; a flood of owed reads reaches 1,213 (known issue 5) |
+| Model-level injections flagged, per class | 110 of 110 in every class 1 to 8, no report on five clean seeds | `runs/release-1.1.md` | yes |
+| Injections through the pins flagged, per class, and the log read over USB equal to the model's | 110 of 110 in every class 1 to 8, 1,065 entries read, each equal to the model's; no entry on five clean seeds | `runs/release-1.1.md` | yes |
+| RTL logs exactly what the model logs | 0 agent model reports on every short and full test; 123 of 123 directed cases in full on the engine and the cache | `runs/release-1.1.md` | yes, on the runs made |
+| Resets of every domain, alone, in mid-traffic with every unit running, and the first access after | every reset passes alone and busy in the short and full suites | `runs/release-1.1.md` | yes |
+| Testbench line coverage at least 90% | 98.5% of RTL lines | `runs/release-1.1.md` | yes |
+| Netlist smoke test | 2 passed, 0 failed | `runs/release-1.1.md` | yes |
+| Four-state run, no unknown control output after reset | RTL as written and configured: 20,000 samples after reset each, 0 with an unknown signal | `runs/release-1.1.md` | yes |
+| Out of context, a third faster than the clock | receive link 210.84, state bank 123.85, SDRAM 162.23 MHz; transmit link 194.70 against 200, whole engine 107.33, threads 117.04 and cache 116.50 against 120 | `runs/release-1.1.md` | receive link, bank, SDRAM, trace yes; transmit link, engine, threads and cache no |
+| SDRAM read capture margin | at least 1.10 ns against 0.5 ns of assumed drift | `doc/budgets.rst` | yes, on assumed device and board figures |
+| Protocol models | every model passes, every planted fault caught | `runs/release-1.1.md` | yes |
+| CI in about twenty minutes | every stage passed inside the release run; `.ci/run` on a clean checkout of this commit was not timed alone | `runs/release-1.1.md` | not measured alone |
 
 ## Known issues
 
-1. The card meets every clock on the committed seed and on seeds 2 and 4, but
-   `eng_clk` passes on seed 1 by only 0.04 ns (90.29 MHz) and misses on seed 3
-   (82.37 MHz). The worst paths are the thread arbiters' grant from a
-   tracker's offer through the round robin (seed 1, 11.08 ns) and the array's
-   `started` flag through a tracker's `done_offered` decode into
-   `offer_granted` (seed 3, 12.14 ns), both spread across the die (seventh
-   full-size run record).
-2. `dr1_answers_first` fails in the full suite of the release run: the worst
-   snoop beside host, device and thread traffic took 383.22 ns against 369.88
-   ns alone, 0.01 ns more than the one flit that the check allows. It passes
-   in the short suite (367.6 ns against 369.0 ns) and passed in the first
-   release run (383.17 ns). Whether that snoop waited more than one composer
-   turn was not traced. It cannot be listed in `tb/known-misses.txt`, because
-   that list covers both suites.
-3. The card is over the plan's size: 58,776 LUT sites (48,682 LUT4, 2,251
-   `CCU2C`, 932 `DPR16X4`) against about 52,000 and 182 block RAMs against
-   150. The per-unit counts are in the third cells record (60,455 LUT
-   sites with the hierarchy kept). Nothing was cut to fit, and the fill after packing is 75% with the
-   write slices counted. The thread result copies added 2,592 flip-flops.
-4. A burst of host violations that the decoder logs itself delays the clean
-   snoops behind it past 400 ns, because the violation log takes one entry
-   every fourth `eng_clk` cycle (DR-69). `latency_log_burst` in the full suite
-   is a listed miss: 12 reserved opcodes in six flits give 419.8 ns, 32 give
-   483.9 ns.
-5. Out of context the whole engine (109.39 MHz), the threads (111.89 MHz), the
-   cache (116.50 MHz on seed 1, 116.50 to 123.05 MHz on four seeds) and the
-   transmit link (192.64 MHz against 200, seed 1) meet their clocks but not
-   the third above them. The threads' and the cache's worst paths are the
-   arbiters' grant and the front end's pick.
-6. The host model offers 55 to 62 million snoops a second beside the line
-   traffic, not one a flit, so 600 MB/s and snoops at the full rate were not
-   shown together. The routed lane figures of the snoop path leave out the
-   LVDS buffers and the IDDRX2F and ODDRX2F cells, which nextpnr does not
-   time, so the latency budget keeps its pad estimates.
-7. A thread read's log entry can still reach the log later than 512 flit times
-   after its pass (DR-61). The cache queues at most eight host requests and
-   victim passes of a bank, which keeps a read that follows its own victim
-   within the bound (`make log-latency-test`, 141 at worst). With every victim
-   of sixteen reads passed ahead of them the last entry takes 523 (`make
-   log-latency-order`), sixteen reads in each of the four banks of one device
-   take 646 (`make log-latency-shared`), and host writes at the same SDRAM can
-   add up to 130 flit times to each fill. Both targets fail and stay outside
-   CI.
-8. The deadline of a device request starts at `TIME` as the engine sees it
+1. Seed 4 of the release run did not finish routing within its 5,400 s
+   limit (29,449 wires still overused), and the slack on the other seeds is
+   thin: `eng_clk` 0.29 ns on seed 2, `tx_clk` 0.02 ns on seed 3 on the
+   composer's drain decision. The router met more congestion than in earlier
+   runs, with 63,409 `TRELLIS_COMB` against 61,048.
+2. Out of context the whole engine (107.33 MHz), the threads (117.04 MHz) and
+   the cache (116.50 MHz) miss the 120 MHz aim, and the transmit link (194.70
+   MHz) misses 200.
+3. The card is over the plan's size: 50,023 LUT4, 2,830 `CCU2C` and 932
+   `DPR16X4` after synthesis against about 52,000 LUTs, and 184 block RAMs
+   against 150. The per-unit counts are in the fourth cells record. Nothing was
+   cut to fit.
+4. Host writes cannot share the inbound link with one snoop in every flit,
+   because a `MEM_WR` takes six data flits, which carry no message slots
+   (budgets, rates). The full-rate run therefore stops host writes. A grant to
+   a device request can wait up to 2,287 flit times behind forwarded lines when
+   the host sends no forward limit (DR-75).
+5. A thread read's log entry reaches the log within the 960 flit times of the
+   specification in every run of the order and shared cases, but a flood of
+   owed reads ahead of it reaches 1,176 to 1,213 flit times
+   (`make log-latency-flood`, outside CI), and the owed reads ahead of a fill
+   are not bounded by any rule (DR-61).
+6. The deadline of a device request starts at `TIME` as the engine sees it
    when the request takes its credit, and the request then crosses the
    composer and the transmit link before the host sees it, so a host must keep
    that outbound delay as its margin (specification, Time-outs, DR-60). No
-   test sends a timed `GO` across a replay, and the event files of
-   `agent-check` carry no request departures, so that tool still counts each
-   request from its pass (`runs/dr60-deadline.md`).
-9. Eight host-request credits carry at most about 540 MB/s of host lines
-   (DR-62). In the release run's line-rate test every credit was in use for
-   58% to 88% of the flit times.
-10. After a retrain the answer backlog drains at one answer a flit while data
-    or messages wait, so marked snoops carry the backlog (DR-70). The release
-    run's marked worst is 386.7 ns, and one earlier tree reached 400.2 ns.
-11. The snoop latency budget holds at the 8 UI of lane skew that the board
-    assumption allows, with 11 ns of margin, and fails at 24 UI (415.5 ns).
-    The testbench draws up to 24 UI and checks 400 ns against figures without
-    the 10 ns of pad terms.
-12. The SDRAM read capture margin is derived from assumed board and device
-    figures and checked in the unit test, whose device model does not drift.
-13. The receive flit FIFO decides its write and drives its block RAM's write
-    port in the same `rx_clk` cycle, and the placer may put that RAM near the
-    read side (DR-74). It missed `rx_clk` on one seed of the first release run
-    and passed with 1.15 ns or more of slack on every seed of release 1.0. A
-    registered write port was tried and failed the link loopback's trace check
-    after a link reset, so it was not taken (run record "Routed paths 6").
-14. The directed cases run on the engine in a unit testbench, 64 of 123 in
-    full and 59 in part: the engine has no line data, so data, `CMP` and
-    forwarded lines are checked as the cache actions that carry them, and the
-    preloads of line contents have nowhere to go. None runs through the pins.
-15. The rebuild of 12-bit flit indexes is exact while an entry is less than
-    4,096 flits old. With every bank's log queue full, a time-out entry could
-    wait about 1,900 `TIME` counts, past the 544 that the testbench checks.
-16. Several rules are checked only by simulation assertions: the
+   test sends a timed `GO` across a replay.
+7. Eight host-request credits carry at most about 540 MB/s of host lines
+   (DR-62).
+8. An SDRAM reset holds the host's `CMP` for about 70 us, and a device request
+   waiting behind it can see its `GO` 4,652 flit times after the request, past
+   its time-out, so clean traffic can log classes 6 and 7. `reset_sdram_busy`
+   failed so on seed 1 of one development tree and passes on this release by
+   timing. Pausing the time-outs while the SDRAM is unavailable was not tried.
+9. The SDRAM read capture margin is derived from assumed board and device
+   figures and checked in the unit test, whose device model does not drift.
+   The routed lane figures of the snoop path leave out the LVDS buffers and the
+   IDDRX2F and ODDRX2F cells, which nextpnr does not time, so the latency
+   budget keeps its pad estimates.
+10. The directed cases run in full on the engine and the cache, 123 of 123,
+    but none runs through the pins, so `scenarios` is not run.
+11. The rebuild of 12-bit flit indexes is exact while an entry is less than
+    4,096 flits old. The log queue bounds that keep entries younger are derived
+    and not tested at their limits, and no test shows a kept snoop entry after
+    the entry of its joined grant was dropped in the same pass.
+12. Several rules are checked only by simulation assertions: the
     one-outcome-per-cycle rule of the thread results, the 176-entry bound of a
-    cache bank queue, a bank's take of a time-out whose `DONE` left in
-    that cycle or the one before, a bank's result flag only with a valid stage
-    W, a read of the cache's data array meeting its registered write, and a
-    write buffer take from the wrong slot. The six-cycle slot hold of a taken
-    time-out is derived and not told apart from five by any test, and the
-    thread unit test completes 2.6% fewer operations since the results were
-    registered at the trackers (run record "Thread results registered at the
-    trackers"). The write buffer's eight lines suffice only because a
-    `MEM_WR`'s credit returns with its `CMP`.
-17. The netlist cell check runs in Icarus only, which orders a race between a
+    cache bank queue, a bank's take of a time-out whose `DONE` left in that
+    cycle or the one before, a bank's result flag only with a valid stage W, a
+    read of the cache's data array meeting its registered write, and a write
+    buffer take from the wrong slot. The six-cycle slot hold of a taken
+    time-out is derived and not told apart from five by any test. The write
+    buffer's eight lines suffice only because a `MEM_WR`'s credit returns with
+    its `CMP`.
+13. The netlist cell check runs in Icarus only, which orders a race between a
     block RAM's output and the flip-flops on its clock edge the other way from
     Verilator.
-18. The agent model has no cache queue, so the owed mark of a joined pass, the
-    lazy fill and the victim pass's need for cache room are checked only by
-    the cache and engine unit tests.
-19. The run through the pins injects on one seed and without link faults. The
-    host model never sends `SNP_CUR` or reserved opcodes 8 to 11, so those
-    class 8 violations are injected only by the short suite's
-    `protocol_classes` test, and it never damages a line that a thread reads.
-    The agent model does not follow device memory after the host drops the
-    only current copy of a line, so the host injects no grant without the
-    write-back on such a line.
-20. `make model` needs Debian's `rumur`, which CI does not install, so the
+14. The agent model has no cache queue, so the owed mark of a joined pass, the
+    lazy fill and the victim pass's need for cache room are checked only by the
+    cache and engine testbenches, and its composer follows neither the drain
+    rule nor the turn rule, so answer order in the outbound flits is checked
+    only by the link testbenches.
+15. The run through the pins injects on one seed and without link faults. The
+    host model never sends `SNP_CUR` or reserved opcodes 8 to 11 in its
+    injection runs, so those class 8 violations come from `protocol_classes`
+    and the log burst tests, and it never damages a line that a thread reads.
+16. `make model` needs Debian's `rumur`, which CI does not install, so the
     Murphi models run outside CI only. The message model runs at one line,
     because a two-line run was stopped undecided after 600 s.
-21. With a block RAM region for each link, nextpnr's annealer looped for over
+17. With a block RAM region for each link, nextpnr's annealer looped for over
     half an hour on some seeds (DR-71). The links' block RAMs are left free,
-    and each seed is stopped after 5,400 s and then fails its summary.
+    and the placer put the transmit link's replay RAM far from the link on
+    some seeds (5.41 ns of routing to its read address on seed 4 of the first
+    release 1.1 run).
