@@ -1171,7 +1171,8 @@ Findings
        from each source, ran with no report in the model-level runs
        (model injection runs of the snoop-current request). The four cases
        pass in full in ``make engine-cache-cases`` (run record Snoop-current
-       request in the engine).
+       request in the engine). Through the pins, ``current_sr1_sources`` in
+       the short suite checks both sources against the model.
    * - DR-86
      - 32 host-bias lines of bank 0 are M, and the host sends ``SNP_CUR``
        to them round robin at one a flit, each line again 32 flits later.
@@ -1190,8 +1191,14 @@ Findings
        flit times at a ``SNP_CUR`` chance of one a flit (model injection
        runs of the snoop-current request). Directed case
        ``review_snpcur_2_round_robin`` passes in ``make model-test`` and in
-       full in ``make engine-cache-cases``. The
-       top-level test of 32 modified lines of one bank is not written.
+       full in ``make engine-cache-cases``. Through the pins,
+       ``current_sr2_round_robin`` in the short suite snoops 32 modified
+       lines of bank 0 round robin at one a flit, each again only after its
+       last chunk: bank 0's cache queue held at most 28 entries at 6.00
+       million forwarded lines a second, every answer under 400 ns. The
+       card does not detect a host that breaks the obligation: each early
+       forwarding snoop queues another owed read, and at one a flit the
+       queue fills (known issue).
    * - DR-87
      - ``CONTROL`` bit 2 is cleared while ``SNP_CUR``\ s arrive one a
        flit. The snoop of flit n waits one pass in its bank, and that of
@@ -1209,7 +1216,9 @@ Findings
        passes in ``make model-test``, and the host model's 110 ``SNP_CUR``
        injections in a flit with the bit clear were all flagged. The case
        passes in full in ``make engine-cache-cases`` with bank 0 held
-       (run record Snoop-current request in the engine).
+       (run record Snoop-current request in the engine). Through the pins,
+       ``current_sr3_switch_across_banks`` toggles the bit while ``SNP_CUR``\ s
+       arrive one a flit across banks, with the RTL log equal to the model's.
    * - DR-88
      - The host holds X in A after ``SNP_INV`` and answers the device's
        ``RD_CUR`` with ``GO`` I without writing X back. No class applied,
@@ -1224,7 +1233,8 @@ Findings
        line held in A were all flagged as class 8 (model injection runs of
        the snoop-current request). Both cases pass in full in ``make
        engine-cache-cases`` (run record Snoop-current request in the
-       engine).
+       engine). Through the pins, ``current_sr4_go_i_held`` injects ``GO`` I
+       on lines held in A and checks class 8 for each.
 
 Cases worked through the specification
 --------------------------------------
