@@ -284,7 +284,7 @@ one that acts once and reads as zero, RP a read that pops.
      - eng
      - current reads of every thread that took effect since the threads
        last started, at a hit, a device-bias pass or the ``GO`` I of an
-       ``RD_CUR``
+       ``RD_CUR``, each counted up to 40 ``eng_clk`` cycles after its pass
    * - 0x0030 + c
      - ``VIOLATIONS[c]``
      - RO
