@@ -292,6 +292,40 @@ bridge clock runs 150 ppm slow, so the link carries 74.989 million flits a
 second. Set `TB_SNOOP_GAP=N` to send one new inbound flit in every `N` without
 a snoop, and the snoop rate check must then fail.
 
+## Snoop-current request
+
+The tests named `current_*` drive the snoop-current request through the pins.
+Each feeds the agent model from the engine's flit port and each bank's stage M,
+pops the whole log and compares it with the model's entry by entry, and
+compares `VIOLATIONS`, `LOG_COUNT`, `SNOOP_CURRENT_SWITCH`, `CURRENT_FORWARDS`
+and `CURRENT_READS` with the model. A change of `CONTROL` bit 2 holds the
+model's input until `SNOOP_CURRENT_SWITCH` shows the new value, and the model
+switches at that flit. Every `SNP_CUR` answer is checked against the bit of its
+flit and `DEV` at its pass, and chunk 0 of every forwarded copy against the
+version that its pass saw. A bench that snoops one a flit keeps its own record
+of each snoop, to the answer and to the sixth chunk of a forwarded copy in
+whichever order they arrive, and snoops a line again only after both, as host
+obligation 1 requires.
+
+| Test | What it checks |
+|---|---|
+| `current_states` | `SNP_CUR` at one a flit on host-bias lines in each `DEV` state, 24 a state (256 in the full suite), the answer of each and its latency |
+| `current_forward_write` | forwarding answers with thread writes of the same line after the pass: each copy carries the version that its pass saw |
+| `current_read_write_back` | current reads of lines that the host holds in A, served with the write-back before `GO` I, and `RD_CUR`s withheld to their time-out (class 7) |
+| `current_switch_traffic` | bit 2 cleared and set again in mid-traffic; `VIOLATIONS[8]` equals the `SNP_CUR`s sent while it was clear |
+| `current_reset_link`, `_engine`, `_sdram`, `_card`, `_usb` | a reset with a `SNP_CUR` and an `RD_CUR` open and a register read queued behind it, the first access after it, and traffic of both kinds afterwards |
+| `current_injection` | the host model's snoop-current injections through the pins, each flagged in its class; the run goes on until every held-line injection has fired its count |
+| `current_clean_seeds` | five seeds of clean traffic with `SNP_CUR` and current reads and no entry |
+| `current_sr1_sources` | DR-85: a current read of a device-bias line after its victim pass reads the SDRAM, and of a host-bias line after a forwarding `SNP_INV` and the host's write-back reads the cache |
+| `current_sr2_round_robin` | DR-86: 32 modified lines of bank 0 snooped round robin at one a flit, bank 0's cache queue at most 32 entries, every answer under 400 ns |
+| `current_sr3_switch_across_banks` | DR-87: bit 2 toggled while `SNP_CUR`s arrive one a flit across banks |
+| `current_sr4_go_i_held` | DR-88: `GO` I on lines held in A, each class 8 |
+| `current_rate` (full suite only) | a snoop in every inbound flit with `SNP_CUR` among them and current reads in the mix: at least 600 MB/s at the SDRAM ports and 74.95 million snoops a second |
+
+`TB_CURRENT_PLANT` plants a bad input in these checks (`latency`, `spacing`,
+`queue`, `log`, `switch`, `rate`, `answer_ends`), and `selftest_current_watch`
+feeds the watches bad sequences.
+
 ## Running
 
 | Target | What runs |
