@@ -257,7 +257,10 @@ class CurrentSourceWatch : public WatchProblems {
  public:
   uint64_t reads = 0, from_cache = 0, from_memory = 0, after_victim = 0, after_write_back = 0;
 
+  // A victim pass between the forwarding SNP_INV and the write-back moves the tag to another
+  // line, so the write-back goes to the SDRAM
   void victim(uint16_t line, bool dirty) {
+    forwarded_.erase(line);
     written_back_.erase(line);
     if (dirty) evicted_.insert(line);
   }

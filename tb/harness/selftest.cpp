@@ -423,6 +423,12 @@ Register current_watch("selftest_current_watch", {"selftest"}, "", [](TestContex
   sources.forwarded_on_invalidate(0x0300);
   sources.host_write(0x0300);
   sources.current_read(0x0300, false, mantelet::DEV_I, true);
+
+  // a victim pass between the forwarding SNP_INV and the write-back sends it to the SDRAM
+  sources.forwarded_on_invalidate(0x0500);
+  sources.victim(0x0500, false);
+  sources.host_write(0x0500);
+  sources.current_read(0x0500, false, mantelet::DEV_I, false);
   context.check(sources.problems.empty() && sources.after_victim == 1 && sources.after_write_back == 1,
                 "right sources gave %zu problems", sources.problems.size());
   sources.current_read(0x0200, true, mantelet::DEV_I, true);

@@ -545,7 +545,6 @@ class CurrentCard {
     case mantelet::OP_RSP_CUR:
     case mantelet::OP_RSP_CUR_FWD_M: forward.answer(message.line, message.opcode); break;
     case mantelet::OP_RD_CUR: reads.request(message.tag, message.line); break;
-    case mantelet::OP_RSP_I_FWD_M: sources.forwarded_on_invalidate(message.line); break;
     default: break;
     }
   }
@@ -592,6 +591,7 @@ class CurrentCard {
     }
     if (kind <= 2) forward.snoop_pass(line, after.dev, after.ver);
     else if (after.ver != before.ver) forward.version_changed(line);
+    if (kind <= 2 && before.dev == mantelet::DEV_M && after.dev == mantelet::DEV_I) sources.forwarded_on_invalidate(line);
     if (now.current_reads > counted.current_reads)
       sources.current_read(line, after.bias, before.dev, now.current_from_cache > counted.current_from_cache);
     if (kind == kPassVictim) sources.victim(line, before.dev == mantelet::DEV_M);
