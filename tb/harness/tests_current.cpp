@@ -1325,6 +1325,10 @@ Register sr3("current_sr3_switch_across_banks", {"short", "full"}, kEveryUnit, [
   bool enabled = true;
   for (int change = 0; change < changes; ++change) {
     card.bench->run_for_ns(4000);
+
+    // Read the log empty while bit 2 is set, because the entries of one cleared stretch fit the
+    // log's 256 entries and those of the whole run do not
+    if (enabled) card.pop_log();
     enabled = !enabled;
     card.set_current(enabled);
   }
