@@ -61,6 +61,7 @@ void AgentModel::card_reset()
 {
     words_.assign(65536, StateWord());
     content_.assign(65536, Line());
+    memory_.assign(65536, Line());
     known_.assign(65536, 0);
     tags_.assign(CACHE_SETS, Tag());
     for (auto& queue : victims_) queue.clear();
@@ -148,12 +149,14 @@ void AgentModel::preload_word(uint16_t line, const StateWord& word)
 {
     words_[line] = word;
     content_[line] = pattern_line(word.ver, WRITER_HOST, line);
+    memory_[line] = content_[line];
     known_[line] = 1;
 }
 
 void AgentModel::preload_line(uint16_t line, const Line& data)
 {
     content_[line] = data;
+    memory_[line] = data;
     known_[line] = 1;
 }
 
@@ -165,6 +168,8 @@ void AgentModel::engine_sweep()
         word.dev = DEV_I;
         word.busy = false;
     }
+    for (const Tag& tag : tags_)
+        if (tag.valid && tag.dirty) memory_[tag.line] = content_[tag.line];
     tags_.assign(CACHE_SETS, Tag());
     for (auto& queue : victims_) queue.clear();
     for (auto& queue : victim_ready_) queue.clear();
@@ -586,6 +591,7 @@ void AgentModel::pass_snoop(Inbound& inbound)
     }
     predict_answer(message.line, answer);
     if (answer == OP_RSP_I_FWD_M || answer == OP_RSP_S_FWD_M) predict_line(message.line, answer);
+    if (answer == OP_RSP_I_FWD_M) tags_[set_of(message.line)].dirty = false;
 }
 
 // Responses
@@ -732,7 +738,8 @@ void AgentModel::pass_request(Inbound& inbound)
 
     // Apply the write. A set that holds the line takes the whole line.
     Tag& tag = tags_[set_of(message.line)];
-    if (tag.valid && tag.line == message.line) tag.loaded = true;
+    if (tag.valid && tag.line == message.line) tag.loaded = tag.dirty = true;
+    else memory_[message.line] = inbound.data;
     content_[message.line] = inbound.data;
     known_[message.line] = 1;
     word.ver = header_version(inbound.data.words[0]);
@@ -801,6 +808,7 @@ void AgentModel::write_line(unsigned thread, uint16_t line)
 {
     content_[line] = pattern_line(words_[line].ver, thread, line);
     known_[line] = 1;
+    tags_[set_of(line)].dirty = true;
 }
 
 // Present an operation again later
@@ -881,7 +889,8 @@ void AgentModel::unpin(uint16_t line, const char* pass_kind)
     tag.pinned = false;
 }
 
-void AgentModel::finish_read(unsigned thread, uint16_t line, const StateWord& before, uint32_t index, unsigned opcode)
+void AgentModel::finish_read(unsigned thread, uint16_t line, const StateWord& before, uint32_t index, unsigned opcode,
+                             bool memory)
 {
     StateWord& word = words_[line];
     if (word.host == HOST_U) return;
@@ -889,7 +898,7 @@ void AgentModel::finish_read(unsigned thread, uint16_t line, const StateWord& be
         report(format("tracked line 0x%04x read with unknown contents", line));
         return;
     }
-    const Line& data = content_[line];
+    const Line& data = memory ? memory_[line] : content_[line];
     LineCheck check = check_line(data, line, word.ver);
     if (!check.corrupt && !check.stale) return;
     log(CHECKER_SOURCE, check.corrupt ? V_CORRUPT_DATA : V_STALE_DATA, thread, opcode, before, line,
@@ -913,7 +922,7 @@ void AgentModel::current_read(unsigned thread, uint16_t line, const StateWord& b
     else counters_.current_from_memory++;
     current_read_count_++;
     if (generate_) output_.current_reads.push_back(read);
-    finish_read(thread, line, before, index, 0);
+    finish_read(thread, line, before, index, 0, !read.from_cache);
 }
 
 void AgentModel::op_effect(unsigned thread, uint32_t number, uint32_t index)
@@ -1136,6 +1145,7 @@ void AgentModel::pass_victim(const Pass& pass)
             report(format("%s while a request of line 0x%04x is open and pins its set", pass.text().c_str(),
                           pass.line));
         uint16_t next = tag.waiting_line;
+        if (tag.dirty) memory_[pass.line] = content_[pass.line];
         tag = Tag();
         tag.valid = true;
         tag.line = next;

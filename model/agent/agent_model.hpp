@@ -247,6 +247,7 @@ private:
         uint16_t waiting_line = 0;
         bool kept = false;
         bool loaded = false;   // the cache holds the data of the line
+        bool dirty = false;
     };
 
     // Pass handlers
@@ -260,7 +261,8 @@ private:
     void pass_victim(const Pass& pass);
     ThreadOp& op_at(unsigned thread, uint32_t number);
     void op_effect(unsigned thread, uint32_t number, uint32_t index);
-    void finish_read(unsigned thread, uint16_t line, const StateWord& before, uint32_t index, unsigned opcode);
+    void finish_read(unsigned thread, uint16_t line, const StateWord& before, uint32_t index, unsigned opcode,
+                     bool memory = false);
     void current_read(unsigned thread, uint16_t line, const StateWord& before, uint32_t index);
     void write_line(unsigned thread, uint16_t line);
     void stall(unsigned thread, uint32_t number);
@@ -287,6 +289,7 @@ private:
     // State
     std::vector<StateWord> words_;
     std::vector<Line> content_;
+    std::vector<Line> memory_;
     std::vector<uint8_t> known_;
     std::vector<Tag> tags_;
     std::array<std::deque<uint16_t>, BANKS> victims_;
