@@ -60,6 +60,19 @@ Score score(const std::vector<Injection>& injections, const std::vector<LogEntry
                 break;
             }
 
+    // A GO I to a held line lets the current read proceed, and it reads the write-behind memory
+    // when a victim pass has taken the set, so its stale or corrupt entry comes from the injection
+    for (const Injection& injection : injections) {
+        if (injection.voided || injection.method != current_method_name(CurrentMethod::go_i_held)) continue;
+        for (size_t i = 0; i < log.size(); i++)
+            if (!used[i] && (log[i].class_code == V_STALE_DATA || log[i].class_code == V_CORRUPT_DATA) &&
+                log[i].line == injection.line && log[i].thread != WRITER_HOST &&
+                StateWord::decode(log[i].state_before).host == HOST_A) {
+                used[i] = true;
+                break;
+            }
+    }
+
     for (const Injection& injection : injections) {
         if (injection.voided) continue;
         ClassScore& entry = result.classes[injection.class_code];

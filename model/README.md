@@ -228,7 +228,7 @@ changed and the specification is given the rule.
 | `SNP_CUR` | Classes 1 and 3 are checked first on a tracked line. Otherwise class 8 is logged while CONTROL bit 2 was clear at the snoop's flit, on an untracked line too, and nothing while it was set. An enabled `SNP_CUR` of `DEV` M answers `RSP_CUR_FWD_M` and forwards the line as its pass saw it, whichever class it logged, and every other `SNP_CUR` answers `RSP_CUR`. The word is unchanged. |
 | CONTROL bit 2 | The decoder samples the bit for each accepted flit, data flits included, and each `SNP_CUR` carries the value of its own flit to its pass. `SNOOP_CURRENT_SWITCH` holds the index of the first flit that carried the last new value. |
 | Current read | `DEV` S, E or M is a hit that reads the cache. With `DEV` I the deciding pass (the thread pass in device bias, the `GO` I pass in host bias) reads the cache when the set's tag holds the line with its data loaded and the SDRAM otherwise. Data is loaded by a thread read or write that takes effect or its `GO`, and by a `MEM_WR` of the line that the tag holds, and a victim pass unloads it. A current read tests `BUSY` only, changes no tag bit, and completes its operation with a pattern check against `VER` of the deciding pass. `CURRENT_READS` counts the reads that took effect since the threads last started. |
-| Line source | The model keeps one copy of each line, the last write in pass order, which is what every read returns when the cache and the SDRAM are used as the specification says. It reports where a current read was taken from (`PassOutput::current_reads`), so a wrong source in a design shows as that choice and not as stale data in the model. |
+| Line source | The model keeps the last write of each line in pass order, which is what a read returns when the cache and the SDRAM are used as the specification says, and beside it the SDRAM's copy, which a `MEM_WR` outside the set, a victim pass of a dirty set and the engine sweep write. A set is dirty from a thread write or a `MEM_WR` into it until its victim pass or a forwarding `SNP_INV`, whose owed read cleans it without a write-back. A current read that takes the SDRAM reads its copy, so after a forwarding `SNP_INV` and a victim pass, with the host's write-back still to come, it finds the older version. It reports where a current read was taken from (`PassOutput::current_reads`), so a wrong source in a design shows as that choice and not as stale data in the model. |
 | Stray data | The decoder logs every chunk that it does not take (class 8, thread 8, opcode 0, detail 0, the chunk's flit index, zero word). Chunk 0 names the line in its header, and any other chunk names line 0. A line that no `MEM_WR` announced therefore gives six entries. A stray chunk leaves a line in progress going, and chunk 0 of an announced line starts that line even over one in progress. |
 | Thread read data | Class 4 or 5 on a thread read is logged by the pattern checker with the thread, opcode 0, the word before the pass at which the read took effect (an operation pass or the `GO` pass), the header bits 31:16 and `TIME` at that pass. The entry changes no word, because the data arrives after the pass. |
 | Cache tags | Each set's tag holds valid, the held line, pinned, kept, waiting and the waiting line. A thread read or write, after the `BUSY` test, is presented again on a waiting set and on a set kept for another line, takes an invalid set and takes effect, takes effect on the held line, and otherwise changes no word and is presented again. A miss on a set that is neither pinned nor kept marks it waiting and schedules a victim pass on the held line. A pass that sends `RD_SHARED` or `RD_OWN` pins the set until the `GO` or time-out pass of that request. A flip never looks at the tags. The victim pass sets `DEV` I and gives the set to the waiting line. A card reset or the sweep clears every tag and every pending victim pass. |
@@ -441,7 +441,11 @@ An injection is flagged when the log holds an entry of the same class on the
 same line, at the injected flit's index (class 7: for the same thread, at a
 later index). The host lists chunks 1 to 5 of each stray line in
 `consequences()`, and `score` takes their line-0 entries before it matches
-injections. An entry that matches neither is a false report.
+injections. A `go_i_held` injection also owns one class 4 or 5 entry of a
+thread on its line whose word shows `HOST` A, because the current read that
+its `GO` I lets through reads the SDRAM once a victim pass has taken the set,
+and the SDRAM is a write behind the copy forwarded on `SNP_INV`. An entry that
+matches none of these is a false report.
 
 ## Model-level runs
 
