@@ -318,7 +318,7 @@ obligation 1 requires.
 | `current_clean_seeds` | five seeds of clean traffic with `SNP_CUR` and current reads and no entry |
 | `current_sr1_sources` | DR-85: a current read of a device-bias line after its victim pass reads the SDRAM, and of a host-bias line after a forwarding `SNP_INV` and the host's write-back reads the cache |
 | `current_sr2_round_robin` | DR-86: 32 modified lines of bank 0 snooped round robin at one a flit, bank 0's cache queue at most 32 entries, every answer under 400 ns |
-| `current_sr3_switch_across_banks` | DR-87: bit 2 toggled while `SNP_CUR`s arrive one a flit across banks |
+| `current_sr3_switch_across_banks` | DR-87: bit 2 toggled while `SNP_CUR`s arrive one a flit across banks, with the log read empty while bit 2 is set so that no entry is lost |
 | `current_sr4_go_i_held` | DR-88: `GO` I on lines held in A, each class 8 |
 | `current_rate` (full suite only) | a snoop in every inbound flit with `SNP_CUR` among them and current reads in the mix: at least 600 MB/s at the SDRAM ports and 74.95 million snoops a second |
 
