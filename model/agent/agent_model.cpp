@@ -96,6 +96,8 @@ void AgentModel::card_reset()
     log_kept_.clear();
     log_lost_ = 0;
     class_count_.fill(0);
+    time_ = 0;
+    time_known_ = false;
     message_allowance_.fill(Allowance(MESSAGE_BURST, MESSAGE_RATE));
     timeout_allowance_.fill(Allowance(TIMEOUT_BURST, TIMEOUT_RATE));
     checker_allowance_ = Allowance(CHECKER_BURST, CHECKER_RATE);
