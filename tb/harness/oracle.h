@@ -81,6 +81,10 @@ class AgentCheck {
     uint32_t pass_time = uint32_t(field(words, 31, 0));
     if ((kind >= 7 && kind <= 10) || kind == 12) latest_time_ = pass_time;
 
+    // Give the model TIME at every pass, because a read that a GO completes is checked, and its
+    // entry stamped, with the TIME of the GO pass
+    model_->inbound_time(pass_time);
+
     // The pass carries the low 12 bits of its flit indexes, and its flit is the newest one taken
     // with those bits
     uint32_t newest = index_ - 1;
