@@ -30,7 +30,7 @@ slide against each other.
 
 The agent model receives every flit that the engine takes at its flit port,
 with the index that the card counts, and every pass that reaches stage M of a
-bank, read from the bank's pass record. A pass that joins a grant to its snoop
+bank, read from the bank's pass record together with `TIME` at its pass. A pass that joins a grant to its snoop
 is fed as the grant and then the snoop. Reserved opcodes and stray chunks are
 logged by the decoder rather than by a bank, so each takes its pass when its
 flit is taken. A flit index that starts again at 0 marks a card reset, and the
