@@ -351,3 +351,25 @@ seed on the log allowance. Release 1.0 is commit c6f62e6 (`runs/release-1.0.md`)
     and the placer put the transmit link's replay RAM far from the link on
     some seeds (5.41 ns of routing to its read address on seed 4 of the first
     release 1.1 run).
+18. A host that breaks host obligation 1 by snooping a modified line again
+    before the last chunk of its forwarded copy is not detected. Each early
+    forwarding `SNP_CUR` queues another owed read in the bank's cache queue,
+    and at one a flit the queue fills within about 12 us; its pointers then
+    wrap, and every queued action of that bank is lost without an entry
+    (DR-86). A class 8 entry for a forwarding snoop of a line whose owed read
+    is still queued, answered without a second owed read, was not built.
+19. The agent model keeps the SDRAM's copy of each line for current reads
+    only. Thread fills and `MEM_RD` data still come from the last write, so a
+    `MEM_RD` or a `GO` S or E without the host's write-back after a forwarding
+    `SNP_INV` and an eviction would disagree with the card. No test reaches
+    that order.
+20. In the closed loop of the models, `SNP_CUR` at one a flit beside the
+    snoop mixes of `--snoop 50` and `--snoop 100` takes grants up to 2,480 and
+    2,659 flit times, over the loop's limit of 2,048, with no time-out. The
+    cause was not found, so that mix is not in `make model-runs`.
+21. `current_injection` in the full suite flags 661 of the 667 `SNP_CUR`s sent
+    with bit 2 clear (99.1%), and on seed 3 of the short suite 69 of 72. The
+    misses are entries that the bank's log allowance drops, on which the card
+    and the model agree, but the test counts every such `SNP_CUR` as an
+    injection. `CURRENT_READS` counts a read up to 40 `eng_clk` cycles after
+    its pass.
