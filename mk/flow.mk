@@ -65,7 +65,8 @@ pnr-seeds:
 # The floorplan sizes its regions from the packed netlist, and the routed checks read the report,
 # the routed net delays and the clock plan. A run is stopped after PNR_TIME_LIMIT seconds, because
 # some placements of the annealer have stalled for over half an hour, and the summary then fails.
-PNR_TIME_LIMIT ?= 5400
+# At the fill of the snoop-current tree the router alone needs up to about 6,500 s.
+PNR_TIME_LIMIT ?= 9000
 
 pnr-seed-%: $(FLOW)/mantelet.json scripts/floorplan.py
 	rm -rf $(FLOW)/seed-$* && mkdir -p $(FLOW)/seed-$*
