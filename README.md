@@ -275,6 +275,31 @@ seed on the log allowance. Release 1.0 is commit c6f62e6 (`runs/release-1.0.md`)
 | Protocol models | every model passes, every planted fault caught | `runs/release-1.1.md` | yes |
 | CI in about twenty minutes | every stage passed inside the release run; `.ci/run` on a clean checkout of this commit was not timed alone | `runs/release-1.1.md` | not measured alone |
 
+### Snoop-current request
+
+The tree after release 1.1 carries the snoop-current request of the second
+release: `SNP_CUR` forwarding with `RSP_CUR_FWD_M`, the current read with
+`RD_CUR` and `GO` I, `CONTROL` bit 2, `MIX` bits 23:16 and the three new
+registers. Release 2.0 is not made yet. The figures below come from the first
+release run of this tree, of ad1bb21 (`runs/release-2.0-run-1.md`, with the
+place and route in `runs/pnr-full-10.md`), and from the full suite of 6b4cbb2,
+whose RTL is the same.
+
+| Target | Figure | Run | Met |
+|---|---|---|---|
+| Banks within a tenth of release 1.0 (23,162 LUT sites, 88 block RAMs) | 21,659 LUT sites and 88 block RAMs | `runs/cells-5.md` | yes |
+| Threads and arbiters within a tenth (19,412 LUT sites, 17 block RAMs) | 18,839 LUT sites and 16 block RAMs | `runs/cells-5.md` | yes |
+| Every clock, hold too, on the committed seed, on the pins of release 1.0 | seed 1 misses `eng_clk` at 87.13 MHz on the bank's log allowance; every other clock, hold and all 53 crossings met; `constraints/` unchanged since c6f62e6 | `runs/pnr-full-10.md` | no |
+| ... and on at least one of three other seeds | seeds 2 and 3 meet every clock (`eng_clk` 93.76 and 94.24 MHz); seed 4 misses `sdram_clk` by 0.05 ns | `runs/pnr-full-10.md` | yes |
+| At most 80% of the LUT sites | 62,659 `TRELLIS_COMB` and 860 `TRELLIS_RAMW`, 64,379 LUT sites (77%) | `runs/pnr-full-10.md` | yes |
+| Snoops at one a flit with `SNP_CUR` among them, 600 MB/s with current reads in the mix | 75.0 million snoops a second, 7.5 million of them `SNP_CUR`, 1.6 million current reads a second, 693.1 MB/s, worst 363.4 ns | `runs/release-2.0-run-1.md` | yes |
+| Every `SNP_CUR` answer under 400 ns, forwarding ones included | worst 357.1 ns at one a flit in every `DEV` state, 369.0 ns over the whole full suite | `runs/release-2.0-run-1.md` | yes, as measured |
+| Snoop-current injections through the pins, 99% of each class | every injection method 100% except `SNP_CUR` with bit 2 clear, 661 of 667 (99.1%) | `runs/release-2.0-run-1.md` | yes |
+| RTL log equals the model log | every short and full test, 0 misses; 135 of 135 directed cases in full on the engine and the cache | `runs/release-2.0-run-1.md` | yes, on the runs made |
+| Line coverage at least 90%, netlist smoke test, four-state runs | 98.6%; 2 passed; 0 samples with an unknown signal | `runs/release-2.0-run-1.md` | yes |
+| Out of context, a third faster | threads 127.34, cache 120.00 MHz; state bank 111.92 against 120; whole engine stopped in legalisation after 6,435 s | `runs/release-2.0-run-1.md` | threads and cache yes; bank and engine no |
+| Planted faults in the new logic | four rows drawn in lines that the request added, each caught in CI | `tests/faults/table.csv` | yes |
+
 ## Known issues
 
 1. Seed 4 of the release run did not finish routing within its 5,400 s
@@ -373,3 +398,9 @@ seed on the log allowance. Release 1.0 is commit c6f62e6 (`runs/release-1.0.md`)
     and the model agree, but the test counts every such `SNP_CUR` as an
     injection. `CURRENT_READS` counts a read up to 40 `eng_clk` cycles after
     its pass.
+22. The committed seed of the snoop-current tree misses `eng_clk` by 0.37 ns
+    (87.13 MHz) on a bank's message log allowance, from the entry index in
+    stage W to the allowance's credit, which also limits the state bank out of
+    context (111.92 MHz). The router of that tree needed 5,490 to 7,168 s a
+    seed, and the whole engine's out-of-context run did not leave the placer's
+    strict legalisation in 6,435 s.
