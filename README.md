@@ -242,7 +242,8 @@ Each target writes into `build/`, and none of these files is committed.
 Release 1.1 is commit 44a4210. Every figure of the whole card below comes from
 the release run of that commit on a clean clone (`runs/release-1.1.md`, with
 the place and route in `runs/pnr-full-9.md`), unless the row names another run.
-The commits after it change only documents and run records. The first release
+The commits after it add the snoop-current request, whose figures follow the
+table. The first release
 1.1 run, of b7603fb (`runs/release-1.1-run-1.md`), missed `eng_clk` on every
 seed on the log allowance. Release 1.0 is commit c6f62e6 (`runs/release-1.0.md`).
 
