@@ -1418,40 +1418,69 @@ module state_bank
   assign answer_pop = answer_valid && answer_ready;
 
   // Decide which log entries to keep. Message entries and time-outs have an allowance each, which
-  // keeps a burst of entries and then one for every RATE flit indexes or TIME counts. The decision
-  // is registered, so the pair waits a cycle in stage L.
-  logic [1:0] message_request;
-  logic       timeout_request;
-  logic [1:0] message_keep;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [1:0] timeout_keep;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic       w_timeout;
+  // keeps a burst of entries and then one for every RATE flit indexes or TIME counts.
+  logic         w_timeout;
   short_index_t flit_near;
 
-  assign w_timeout       = w_log.first.thread != 4'd8;
-  assign message_request = {w_valid && w_log_valid && w_log.second_valid, w_valid && w_log_valid && !w_timeout};
-  assign timeout_request = w_valid && w_log_valid && w_timeout;
+  assign w_timeout = w_log.first.thread != 4'd8;
 
   // Copy the flit reference beside the bank
   always_ff @(posedge clock)
     flit_near <= flit_reference;
 
+  // Hold the pair in stage K for the allowances' inputs. The allowances see their whole input
+  // sequence one cycle late, their reset included, so they start from flip-flops and keep exactly
+  // the entries that they would keep from stage W.
+  logic         k_first;
+  logic         k_second;
+  logic         k_message;
+  logic         k_timeout;
+  log_pair_t    k_log;
+  /* verilator lint_off PROCASSINIT */
+  logic         k_reset = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+  short_index_t k_flit_reference;
+  short_index_t k_time_reference;
+
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      k_first   <= 1'b0;
+      k_second  <= 1'b0;
+      k_message <= 1'b0;
+      k_timeout <= 1'b0;
+    end else begin
+      k_first   <= w_valid && w_log_valid;
+      k_second  <= w_valid && w_log_valid && w_log.second_valid;
+      k_message <= w_valid && w_log_valid && !w_timeout;
+      k_timeout <= w_valid && w_log_valid && w_timeout;
+    end
+    k_log            <= w_log;
+    k_reset          <= reset;
+    k_flit_reference <= flit_near;
+    k_time_reference <= inbound_time[INDEX_BITS-1:0];
+  end
+
+  // Register each decision, so the pair waits another cycle in stage L
+  logic [1:0] message_keep;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [1:0] timeout_keep;
+  /* verilator lint_on UNUSEDSIGNAL */
+
   log_allowance #(.WIDTH(INDEX_BITS), .BURST(MESSAGE_BURST), .RATE(MESSAGE_RATE)) message_allowance (
     .clock     (clock),
-    .reset     (reset),
-    .reference (flit_near),
-    .request   (message_request),
-    .index     ({w_log.second_index, w_log.first.index}),
+    .reset     (k_reset),
+    .reference (k_flit_reference),
+    .request   ({k_second, k_message}),
+    .index     ({k_log.second_index, k_log.first.index}),
     .keep      (message_keep)
   );
 
   log_allowance #(.WIDTH(INDEX_BITS), .BURST(TIMEOUT_BURST), .RATE(TIMEOUT_RATE), .PAIRED(1'b0)) timeout_allowance (
     .clock     (clock),
-    .reset     (reset),
-    .reference (inbound_time[INDEX_BITS-1:0]),
-    .request   ({1'b0, timeout_request}),
-    .index     ({w_log.first.index, w_log.first.index}),
+    .reset     (k_reset),
+    .reference (k_time_reference),
+    .request   ({1'b0, k_timeout}),
+    .index     ({k_log.first.index, k_log.first.index}),
     .keep      (timeout_keep)
   );
 
@@ -1468,10 +1497,10 @@ module state_bank
       l_first  <= 1'b0;
       l_second <= 1'b0;
     end else begin
-      l_first  <= w_valid && w_log_valid;
-      l_second <= w_valid && w_log_valid && w_log.second_valid;
+      l_first  <= k_first;
+      l_second <= k_second;
     end
-    l_log <= w_log;
+    l_log <= k_log;
   end
 
   // The queued pair leaves out what the bank's entries never need: class 8 is stored as 0, the
