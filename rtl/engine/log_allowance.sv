@@ -58,7 +58,27 @@ module log_allowance #(
 
   assign first_ahead    = index[0] - highest;
   assign first_advances = request[0] && !first_ahead[WIDTH-1];
-  assign first_sum      = {1'b0, credit[STEP_BITS-1:0]} + {1'b0, first_ahead[STEP_BITS-1:0]};
+
+  // Add the credit, the index and the inverted highest index in carry-save form, so that one carry
+  // chain follows the state instead of two. Where the index's low bits are at or above the
+  // highest's, the distance's low bits wrap and the total is STEP too large.
+  logic [WIDTH-1:0]     highest_inverse;
+  logic [WIDTH-1:0]     credit_wide;
+  logic [STEP_BITS-1:0] first_half_sum;
+  logic [STEP_BITS-1:0] first_half_carry;
+  logic [STEP_BITS+1:0] first_total;
+  logic [STEP_BITS:0]   first_low_ahead;
+
+  assign highest_inverse  = ~highest;
+  assign credit_wide      = WIDTH'(credit);
+  assign first_half_sum   = credit[STEP_BITS-1:0] ^ index[0][STEP_BITS-1:0] ^ highest_inverse[STEP_BITS-1:0];
+  assign first_half_carry = credit[STEP_BITS-1:0] & index[0][STEP_BITS-1:0] |
+                            credit[STEP_BITS-1:0] & highest_inverse[STEP_BITS-1:0] |
+                            index[0][STEP_BITS-1:0] & highest_inverse[STEP_BITS-1:0];
+  assign first_total      = {2'b0, first_half_sum} + {1'b0, first_half_carry, 1'b1};
+  assign first_low_ahead  = {1'b0, index[0][STEP_BITS-1:0]} - {1'b0, highest[STEP_BITS-1:0]};
+  assign first_sum        = {first_low_ahead[STEP_BITS] ? first_total[STEP_BITS] : first_total[STEP_BITS+1],
+                             first_total[STEP_BITS-1:0]};
   assign first_full     = first_advances &&
                           (credit[STEP_BITS] || first_sum[STEP_BITS] || |first_ahead[WIDTH-2:STEP_BITS]);
   assign first_credit   = first_full ? credit_t'(STEP) : first_advances ? first_sum : credit;
@@ -73,55 +93,79 @@ module log_allowance #(
   logic [WIDTH-1:0] second_ahead;
   logic [WIDTH-1:0] second_sum;
   logic             second_advances;
-  logic             second_full;
-  logic             second_rate;
   logic             second_keep;
+
+  // Add the second's credit, index and inverted highest index in carry-save form as well
+  logic [WIDTH-1:0] second_half_sum;
+  logic [WIDTH-2:0] second_half_carry;
+
+  assign second_half_sum   = credit_wide ^ index[1] ^ highest_inverse;
+  assign second_half_carry = credit_wide[WIDTH-2:0] & index[1][WIDTH-2:0] |
+                             credit_wide[WIDTH-2:0] & highest_inverse[WIDTH-2:0] |
+                             index[1][WIDTH-2:0] & highest_inverse[WIDTH-2:0];
 
   assign second_after_first = index[1] - index[0];
   assign second_ahead       = index[1] - highest;
-  assign second_sum         = WIDTH'(credit) + second_ahead;
+  assign second_sum         = second_half_sum + {second_half_carry, 1'b1};
   assign second_advances    = second_request &&
                               !(first_advances ? second_after_first[WIDTH-1] : second_ahead[WIDTH-1]);
 
-  // Find whether the sum, less RATE for a kept first entry, reaches STEP. The sum holds both
-  // distances in WIDTH bits, because the first's is below STEP here.
-  assign second_full = first_keep ? |second_sum[WIDTH-1:STEP_BITS+1] ||
-                                    second_sum[STEP_BITS] && |second_sum[STEP_BITS-1:RATE_BITS]
-                                  : |second_sum[WIDTH-1:STEP_BITS];
+  // Work out the second entry and the credit left for both decisions on the first, and pick one
+  // once the first is decided. This keeps the first's decision off the second's logic.
+  logic [1:0] second_keep_for;
+  credit_t    left_for [2];
 
-  // Keep the second entry when RATE is left after the first, so 2 * RATE before a kept first
-  always_comb
-    if (!second_advances)
-      second_rate = first_keep ? |first_credit[STEP_BITS:RATE_BITS+1] : |first_credit[STEP_BITS:RATE_BITS];
-    else if (first_full)
-      second_rate = BURST > 1 || |second_after_first[WIDTH-2:RATE_BITS];
-    else
-      second_rate = first_keep ? |second_sum[WIDTH-1:RATE_BITS+1] : |second_sum[WIDTH-1:RATE_BITS];
+  for (genvar first = 0; first < 2; first++) begin : for_first
+    logic       second_full;
+    logic       second_rate;
+    credit_t    base;
+    logic [1:0] taken;
 
-  assign second_keep = second_request && second_rate;
-
-  // Take RATE for each kept entry from the credit that the pair leaves
-  credit_t base;
-  logic    [1:0] taken;
-  credit_t left;
-
-  always_comb
-    if (!second_advances) begin
-      base  = first_credit;
-      taken = 2'(first_keep) + 2'(second_keep);
-    end else if (first_full) begin
-      base  = |second_after_first[WIDTH-2:RATE_BITS] ? credit_t'(STEP) :
-              credit_t'(STEP - RATE) | credit_t'(second_after_first[RATE_BITS-1:0]);
-      taken = 2'(second_keep);
-    end else if (second_full) begin
-      base  = credit_t'(STEP);
-      taken = 2'(second_keep);
-    end else begin
-      base  = second_sum[STEP_BITS:0];
-      taken = 2'(first_keep) + 2'(second_keep);
+    // Find whether the sum, less RATE for a kept first entry, reaches STEP. The sum holds both
+    // distances in WIDTH bits, because the first's is below STEP here.
+    if (first == 1) begin : kept
+      assign second_full = |second_sum[WIDTH-1:STEP_BITS+1] ||
+                           second_sum[STEP_BITS] && |second_sum[STEP_BITS-1:RATE_BITS];
+    end else begin : dropped
+      assign second_full = |second_sum[WIDTH-1:STEP_BITS];
     end
 
-  assign left = {base[STEP_BITS:RATE_BITS] - (STEP_BITS - RATE_BITS + 1)'(taken), base[RATE_BITS-1:0]};
+    // Keep the second entry when RATE is left after the first, so 2 * RATE before a kept first
+    always_comb
+      if (!second_advances)
+        second_rate = first == 1 ? |first_credit[STEP_BITS:RATE_BITS+1] : |first_credit[STEP_BITS:RATE_BITS];
+      else if (first_full)
+        second_rate = BURST > 1 || |second_after_first[WIDTH-2:RATE_BITS];
+      else
+        second_rate = first == 1 ? |second_sum[WIDTH-1:RATE_BITS+1] : |second_sum[WIDTH-1:RATE_BITS];
+
+    assign second_keep_for[first] = second_request && second_rate;
+
+    // Take RATE for each kept entry from the credit that the pair leaves
+    always_comb
+      if (!second_advances) begin
+        base  = first_credit;
+        taken = 2'(first) + 2'(second_keep_for[first]);
+      end else if (first_full) begin
+        base  = |second_after_first[WIDTH-2:RATE_BITS] ? credit_t'(STEP) :
+                credit_t'(STEP - RATE) | credit_t'(second_after_first[RATE_BITS-1:0]);
+        taken = 2'(second_keep_for[first]);
+      end else if (second_full) begin
+        base  = credit_t'(STEP);
+        taken = 2'(second_keep_for[first]);
+      end else begin
+        base  = second_sum[STEP_BITS:0];
+        taken = 2'(first) + 2'(second_keep_for[first]);
+      end
+
+    assign left_for[first] = {base[STEP_BITS:RATE_BITS] - (STEP_BITS - RATE_BITS + 1)'(taken),
+                              base[RATE_BITS-1:0]};
+  end
+
+  credit_t left;
+
+  assign second_keep = second_keep_for[first_keep];
+  assign left        = left_for[first_keep];
 
   // Follow the reference while idle, once it is between CLAMP and 2^(WIDTH-1) ahead. The floor is
   // the reference less CLAMP, taken only over the bits above the zeros that end CLAMP.
