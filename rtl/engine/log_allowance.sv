@@ -61,7 +61,7 @@ module log_allowance #(
 
   // Add the credit, the index and the inverted highest index in carry-save form, so that one carry
   // chain follows the state instead of two. Where the index's low bits are at or above the
-  // highest's, the distance's low bits wrap and the total is STEP too large.
+  // highest's, the total is STEP too large, so the sum's top bit is taken one place higher.
   logic [WIDTH-1:0]     highest_inverse;
   logic [WIDTH-1:0]     credit_wide;
   logic [STEP_BITS-1:0] first_half_sum;
