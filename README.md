@@ -284,11 +284,15 @@ release: `SNP_CUR` forwarding with `RSP_CUR_FWD_M`, the current read with
 registers. Release 2.0 is not made yet. The figures below come from the first
 release run of this tree, of ad1bb21 (`runs/release-2.0-run-1.md`, with the
 place and route in `runs/pnr-full-10.md`), and from the full suite of 6b4cbb2,
-whose RTL is the same.
+whose RTL is the same. After that run the bank registers its log allowances'
+inputs in a stage of its own and the allowance adds in carry-save form, which
+takes the allowance off the bank's worst path out of context (119.25 MHz
+against 111.92) and grows the banks to 22,652 LUT sites (`runs/bank-log-path.md`).
+That tree has not been placed and routed at full size.
 
 | Target | Figure | Run | Met |
 |---|---|---|---|
-| Banks within a tenth of release 1.0 (23,162 LUT sites, 88 block RAMs) | 21,659 LUT sites and 88 block RAMs | `runs/cells-5.md` | yes |
+| Banks within a tenth of release 1.0 (23,162 LUT sites, 88 block RAMs) | 21,659 LUT sites and 88 block RAMs; 22,652 and 88 with the registered allowance inputs | `runs/cells-5.md`, `runs/bank-log-path.md` | yes |
 | Threads and arbiters within a tenth (19,412 LUT sites, 17 block RAMs) | 18,839 LUT sites and 16 block RAMs | `runs/cells-5.md` | yes |
 | Every clock, hold too, on the committed seed, on the pins of release 1.0 | seed 1 misses `eng_clk` at 87.13 MHz on the bank's log allowance; every other clock, hold and all 53 crossings met; `constraints/` unchanged since c6f62e6 | `runs/pnr-full-10.md` | no |
 | ... and on at least one of three other seeds | seeds 2 and 3 meet every clock (`eng_clk` 93.76 and 94.24 MHz); seed 4 misses `sdram_clk` by 0.05 ns | `runs/pnr-full-10.md` | yes |
@@ -402,6 +406,11 @@ whose RTL is the same.
 22. The committed seed of the snoop-current tree misses `eng_clk` by 0.37 ns
     (87.13 MHz) on a bank's message log allowance, from the entry index in
     stage W to the allowance's credit, which also limits the state bank out of
-    context (111.92 MHz). The router of that tree needed 5,490 to 7,168 s a
+    context (111.92 MHz). The registered allowance inputs that followed reach
+    119.25 MHz out of context, 0.06 ns short of the aim, with stage M's tag
+    forward now the worst path, and were not tried at full size. The log
+    entries of a bank now reach the log two cycles after stage W, where the
+    specification's pass table still says stage W, and the measured figures
+    of the log latency record were not made again. The router of that tree needed 5,490 to 7,168 s a
     seed, and the whole engine's out-of-context run did not leave the placer's
     strict legalisation in 6,435 s.
