@@ -655,8 +655,9 @@ stages.
        word is used instead. The operation is applied, checked, and its
        answer, log entry and side effects are formed.
    * - W
-     - The new word is written to the state RAM. The answer, log entry and
-       side effects leave the bank.
+     - The new word is written to the state RAM. The answer and side effects
+       leave the bank. The log entry waits two cycles more, while the log
+       allowance decides whether it is kept, and then leaves.
 
 The state RAM is written at the end of W and read with the address registered
 at the end of A, so a write in the same edge as the address is not seen. The

@@ -408,9 +408,8 @@ That tree has not been placed and routed at full size.
     stage W to the allowance's credit, which also limits the state bank out of
     context (111.92 MHz). The registered allowance inputs that followed reach
     119.25 MHz out of context, 0.06 ns short of the aim, with stage M's tag
-    forward now the worst path, and were not tried at full size. The log
-    entries of a bank now reach the log two cycles after stage W, where the
-    specification's pass table still says stage W, and the measured figures
+    forward now the worst path, and were not tried at full size. A bank's
+    log entries now leave two cycles after stage W, and the measured figures
     of the log latency record were not made again. The router of that tree needed 5,490 to 7,168 s a
     seed, and the whole engine's out-of-context run did not leave the placer's
     strict legalisation in 6,435 s.
