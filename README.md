@@ -304,6 +304,7 @@ That tree has not been placed and routed at full size.
 | Line coverage at least 90%, netlist smoke test, four-state runs | 98.6%; 2 passed; 0 samples with an unknown signal | `runs/release-2.0-run-1.md` | yes |
 | Out of context, a third faster | threads 127.34, cache 120.00 MHz; state bank 111.92 against 120; whole engine stopped in legalisation after 6,435 s | `runs/release-2.0-run-1.md` | threads and cache yes; bank and engine no |
 | Planted faults in the new logic | four rows drawn in lines that the request added, each caught in CI | `tests/faults/table.csv` | yes |
+| CI under twenty minutes with every check and planted fault | `.ci/run` passed on clean checkouts of 05a3468 in 1,320 s and of 7503e36 in 1,386 s, the two runs side by side for about ten minutes | `.ci/run` | no, as measured |
 
 ## Known issues
 
