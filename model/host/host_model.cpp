@@ -271,6 +271,7 @@ void HostModel::outbound_message(const Message& message)
         line.only_copy = forward && line.state == HOST_A;
         if (forward) {
             line.step = Step::forward;
+            line.forward_answer = flit_time_;
             if (line.early_data) data_arrived(message.line);
             return;
         }
@@ -301,6 +302,7 @@ void HostModel::outbound_message(const Message& message)
             stats_.current_forwards++;
             if (line.bias_snoop >= 0) line.bias_snoop_until = flit_time_ + 512;
             line.step = Step::forward;
+            line.forward_answer = flit_time_;
             if (line.early_data) data_arrived(message.line);
             return;
         }
@@ -407,6 +409,7 @@ void HostModel::data_arrived(uint16_t address)
     HostLine& line = lines_[address];
     line.early_data = false;
     if (line.step == Step::forward) {
+        stats_.forward_wait_max = std::max(stats_.forward_wait_max, flit_time_ - line.forward_answer);
         forward_done(address);
         after_data(address);
         return;

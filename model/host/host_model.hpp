@@ -77,6 +77,7 @@ struct HostStats {
     uint64_t current_snoops = 0;
     uint64_t current_forwards = 0;    // RSP_CUR_FWD_M answers received
     uint64_t current_requests = 0;    // RD_CUR received
+    uint64_t forward_wait_max = 0;    // flit times from a forwarding answer to the last chunk of its line
 };
 
 // Score of injections against a log
@@ -145,6 +146,7 @@ private:
         bool device_may_own = false;   // granted E or returned from device bias, and not snooped since
         bool forward_counted = false;  // its open snoop counts against the forward limit
         unsigned responses_queued = 0;
+        uint64_t forward_answer = 0;      // flit time of the forwarding answer
         bool current_counted = false;     // a SNP_CUR of the traffic is open and holds its allowance
         int64_t bias_snoop = -1;          // injection of a SNP_CUR of a device-bias line, still in doubt
         uint64_t bias_snoop_until = 0;

@@ -383,6 +383,8 @@ int main(int argc, char** argv)
                 (unsigned long long)mc.current_forwards, forward_window_max,
                 (unsigned long long)mc.current_requests, (unsigned long long)mc.current_reads,
                 (unsigned long long)mc.current_from_cache, (unsigned long long)mc.current_from_memory);
+    std::printf("model-loop: worst forwarded line %llu flit times from its answer to its last chunk\n",
+                (unsigned long long)hs.forward_wait_max);
     const LinkStats& hl = host.link().stats();
     const LinkStats& dl = device.link().stats();
     std::printf("model-loop: inbound link sent %llu new %llu resent %llu, device crc errors %llu refused %llu "
