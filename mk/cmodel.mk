@@ -42,7 +42,9 @@ model-test: $(CMODEL_TOOLS)
 	$(CMODEL)/model-loop --seed 3 --flits 150000 $(CMODEL_CURRENT) --inject-current $(CMODEL_PER_CLASS)
 	@echo "model-test: passed"
 
-# Full runs, outside CI: 110 injections per class, five clean seeds and one snoop-heavy run
+# Full runs, outside CI: 110 injections per class, five clean seeds and the snoop-heavy runs, without and with
+# the snoop-current request. SNP_CUR beside SNP_DATA runs with the host's forward limit, because without it
+# a grant can wait behind more forwarded lines than the outbound link carries in 2,048 flit times.
 model-runs: CMODEL_PER_CLASS := 110
 model-runs: SHELL := /bin/bash
 model-runs: $(CMODEL_TOOLS)
@@ -64,4 +66,7 @@ model-runs: $(CMODEL_TOOLS)
 	  | tee $(CMODEL)/runs/current-clean-$$seed.log || exit 1; done
 	set -o pipefail; $(CMODEL)/model-loop --seed 6 --flits 400000 --current 100 --current-limit 0xD8 --thread-ops 5000 \
 	  --link-faults 20 | tee $(CMODEL)/runs/current-snoop-6.log
+	set -o pipefail; for snoop in 50 100; do \
+	  $(CMODEL)/model-loop --seed 6 --flits 400000 --snoop $$snoop --current 100 --current-limit 0xD8 --thread-ops 5000 \
+	  --link-faults 20 --forward-limit 8 | tee $(CMODEL)/runs/current-snoop$$snoop-6.log || exit 1; done
 	@echo "model-runs: passed"
