@@ -706,6 +706,59 @@ bias, since their last snoop), and the worst grant of the same runs fell to
 796 to 829 flit times. Note that a host without such a limit can make a
 device request time out on clean traffic.
 
+``SNP_CUR`` at full rate leaves no room for other forwarded lines. The host
+model's ceiling of one forwarded ``SNP_CUR`` line every 12 flits (Link and
+composer) is the whole of the 37.5 million chunks a second that the outbound
+link carries beside one answer a flit. It keeps ``SNP_CUR`` within the link
+only while nothing else forwards, but the lines that ``SNP_DATA`` forwards and
+``MEM_RD`` returns share the same chunks. The host model spends its allowance
+at the answer, not at the last chunk, and snoops whenever it finds an idle
+line, so the chunks queue until few of its lines are left to snoop. The
+closed-loop runs below take ``SNP_CUR`` at one chance a flit beside
+``SNP_DATA`` at one chance in two and in every flit (``model-loop --seed 6
+--flits 400000 --current 100 --current-limit 0xD8 --thread-ops 5000
+--link-faults 20`` with ``--snoop 50`` or ``--snoop 100``, and
+``--forward-limit 8`` for the limit of eight).
+
+.. list-table:: ``SNP_CUR`` beside ``SNP_DATA``, seed 6
+   :header-rows: 1
+
+   * - Forward limit
+     - ``SNP_DATA`` chance
+     - Forwarding ``SNP_CUR``
+     - Worst forwarded line
+     - Worst grant
+   * - none
+     - 50%
+     - 4,554
+     - 2,604 flit times
+     - 2,480 flit times
+   * - none
+     - 100%
+     - 2,886
+     - 2,896 flit times
+     - 2,659 flit times
+   * - eight
+     - 50%
+     - 768
+     - 476 flit times
+     - 674 flit times
+   * - eight
+     - 100%
+     - 398
+     - 461 flit times
+     - 774 flit times
+
+The worst forwarded line is the time from its answer to its last chunk. At
+one chunk every two flit times at most, 2,604 and 2,896 flit times are queues
+of up to about 1,300 and 1,450 chunks (217 and 241 lines). A device request
+on such a line is served only after that last chunk (host obligation 1), so
+the grant waits as long. Seeds 7 to 10 gave worst grants of 2,481 to 3,064
+flit times without the limit and 530 to 706 with it. No request timed out,
+but the specification bounds neither the forwarded lines nor their queue, so
+a host that asks for more can make a request time out (design review DR-75).
+``make model-runs`` therefore runs both mixes with the forward limit of eight.
+
 The testbench's bridge clock runs 150 ppm slow, with 60 ppm of wander, so its
 link carries 74.989 million flits a second. The line-rate test therefore takes
 the specification's 75.0 million to its last digit and needs at least 74.95
