@@ -395,9 +395,15 @@ That tree has not been placed and routed at full size.
     `SNP_INV` and an eviction would disagree with the card. No test reaches
     that order.
 20. In the closed loop of the models, `SNP_CUR` at one a flit beside the
-    snoop mixes of `--snoop 50` and `--snoop 100` takes grants up to 2,480 and
-    2,659 flit times, over the loop's limit of 2,048, with no time-out. The
-    cause was not found, so that mix is not in `make model-runs`.
+    snoop mixes of `--snoop 50` and `--snoop 100` without a forward limit takes
+    grants up to 2,480 and 2,659 flit times on seed 6 (2,481 to 3,064 on seeds
+    7 to 10), over the loop's limit of 2,048, with no time-out. The host's
+    `SNP_CUR` ceiling fills the outbound chunks by itself, the lines that
+    `SNP_DATA` forwards queue behind, and a request on a forwarded line is
+    granted only after its last chunk (budgets, Line traffic beside one snoop a
+    flit, DR-75). `make model-runs` runs both mixes with the host's forward
+    limit of eight (worst grants 674 and 774), which the specification does not
+    require of a host.
 21. `current_injection` in the full suite flags 661 of the 667 `SNP_CUR`s sent
     with bit 2 clear (99.1%), and on seed 3 of the short suite 69 of 72. The
     misses are entries that the bank's log allowance drops, on which the card

@@ -354,7 +354,10 @@ any other snoop. The host keeps the forwarded lines within the
 ceiling of one line every 12 flits: it earns one twelfth of a line each flit
 time, up to eight lines, and each open `SNP_CUR` holds one line of that until
 its answer shows whether it forwards. At most 8 + T / 12 lines are then
-forwarded in any T flit times. The host serves `RD_CUR` like any device
+forwarded in any T flit times. That ceiling is all that the outbound link
+carries beside one answer a flit, so a run that adds `SNP_DATA` on the
+threads' lines needs `forward_limit` as well (budgets, Line traffic beside one
+snoop a flit). The host serves `RD_CUR` like any device
 request: a line that it holds in A is written back and its `CMP` awaited, and
 `GO` I follows, leaving its state as it was. With `current_percent` zero the
 host draws exactly the random numbers of release 1.0.
@@ -490,7 +493,9 @@ its injections or finds fewer opportunities than were requested, when the
 host receives another number of `RSP_CUR_FWD_M` answers than the agent sent,
 when more than 108 forwarded lines arrive in any 1,200 flit times, on any log entry that matches no injection,
 on any host error or model report, when a grant reaches the grant limit, and
-when the run does not drain. Every miss
+when the run does not drain. Beside the worst grant, a run prints the worst
+time from a forwarding answer to the last chunk of its line, which is how long
+the host may have to hold a device request on that line. Every miss
 is printed with its class, line, flit index, tag and method.
 
 The device composer differs from the specification in one point. When data
