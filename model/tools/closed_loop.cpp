@@ -142,6 +142,9 @@ int main(int argc, char** argv)
                 (unsigned long long)options.seed, (unsigned long long)options.flits, options.line_count,
                 options.link_faults, options.snoop_percent, options.every_flit ? ", a snoop every flit" : "",
                 options.host_writes ? "" : ", no host writes");
+    if (options.forward_limit)
+        std::printf("model-loop: at most %u snoops open on lines that the device may hold modified\n",
+                    options.forward_limit);
     if (options.current_percent || options.current_limit || options.inject_current)
         std::printf("model-loop: SNP_CUR %u%%, CURRENT_LIMIT 0x%02x, %u injections of each snoop-current violation\n",
                     options.current_percent, options.current_limit, options.inject_current);
