@@ -142,6 +142,9 @@ int main(int argc, char** argv)
                 (unsigned long long)options.seed, (unsigned long long)options.flits, options.line_count,
                 options.link_faults, options.snoop_percent, options.every_flit ? ", a snoop every flit" : "",
                 options.host_writes ? "" : ", no host writes");
+    if (options.forward_limit)
+        std::printf("model-loop: at most %u snoops open on lines that the device may hold modified\n",
+                    options.forward_limit);
     if (options.current_percent || options.current_limit || options.inject_current)
         std::printf("model-loop: SNP_CUR %u%%, CURRENT_LIMIT 0x%02x, %u injections of each snoop-current violation\n",
                     options.current_percent, options.current_limit, options.inject_current);
@@ -383,6 +386,8 @@ int main(int argc, char** argv)
                 (unsigned long long)mc.current_forwards, forward_window_max,
                 (unsigned long long)mc.current_requests, (unsigned long long)mc.current_reads,
                 (unsigned long long)mc.current_from_cache, (unsigned long long)mc.current_from_memory);
+    std::printf("model-loop: worst forwarded line %llu flit times from its answer to its last chunk\n",
+                (unsigned long long)hs.forward_wait_max);
     const LinkStats& hl = host.link().stats();
     const LinkStats& dl = device.link().stats();
     std::printf("model-loop: inbound link sent %llu new %llu resent %llu, device crc errors %llu refused %llu "
