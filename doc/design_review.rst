@@ -999,7 +999,10 @@ Findings
        full suite, run record "Line rate 2". On the card the threads spread
        over 8,192 lines, about 0.7 million lines a second were forwarded, and
        phase 4 gave the same figures without the bound, so no card run has
-       reached the backlog.
+       reached the backlog. ``make model-runs``: ``SNP_CUR`` at one a flit
+       beside ``--snoop 50`` and ``--snoop 100`` on seed 6, worst grants 674
+       and 774 flit times with the bound, 2,480 and 2,659 without it (budgets,
+       Line traffic beside one snoop a flit).
    * - DR-76
      - Two answers wait when a chunk and a message also wait. The message
        turn takes the older answer in slot 0 and a message in slot 1, so the
