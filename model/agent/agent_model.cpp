@@ -60,10 +60,10 @@ AgentModel::AgentModel() { card_reset(); }
 void AgentModel::card_reset()
 {
     words_.assign(65536, StateWord());
-    content_.assign(65536, Line());
     memory_.assign(65536, Line());
-    known_.assign(65536, 0);
+    memory_known_.assign(65536, 0);
     tags_.assign(CACHE_SETS, Tag());
+    clear_sets();
     for (auto& queue : victims_) queue.clear();
     for (auto& queue : victim_ready_) queue.clear();
     for (auto& table : open_) table.fill(OpenRequest());
@@ -150,16 +150,14 @@ void AgentModel::stop_threads()
 void AgentModel::preload_word(uint16_t line, const StateWord& word)
 {
     words_[line] = word;
-    content_[line] = pattern_line(word.ver, WRITER_HOST, line);
-    memory_[line] = content_[line];
-    known_[line] = 1;
+    memory_[line] = pattern_line(word.ver, WRITER_HOST, line);
+    memory_known_[line] = 1;
 }
 
 void AgentModel::preload_line(uint16_t line, const Line& data)
 {
-    content_[line] = data;
     memory_[line] = data;
-    known_[line] = 1;
+    memory_known_[line] = 1;
 }
 
 void AgentModel::engine_sweep()
@@ -170,9 +168,9 @@ void AgentModel::engine_sweep()
         word.dev = DEV_I;
         word.busy = false;
     }
-    for (const Tag& tag : tags_)
-        if (tag.valid && tag.dirty) memory_[tag.line] = content_[tag.line];
+    for (unsigned set = 0; set < CACHE_SETS; set++) write_back(set);
     tags_.assign(CACHE_SETS, Tag());
+    clear_sets();
     for (auto& queue : victims_) queue.clear();
     for (auto& queue : victim_ready_) queue.clear();
     for (unsigned b = 0; b < BANKS; b++)
@@ -431,14 +429,14 @@ void AgentModel::predict_message(unsigned bank, const Message& message)
     else expected_requests_[bank].push_back(message);
 }
 
-void AgentModel::predict_line(uint16_t line, unsigned opcode)
+void AgentModel::predict_line(uint16_t line, unsigned opcode, const Copy& copy)
 {
     OutLine out;
     out.line = line;
     out.opcode = opcode;
-    out.known = known_[line];
+    out.known = copy.known;
     out.version = words_[line].ver;
-    out.data = known_[line] ? content_[line] : Line();
+    out.data = copy.known ? *copy.data : Line();
     if (generate_) output_.lines.push_back(out);
     else expected_lines_.push_back(out);
 }
@@ -569,7 +567,7 @@ void AgentModel::pass_snoop(Inbound& inbound)
     if (message.opcode == OP_SNP_CUR) {
         if (inbound.current_enabled && word.dev == DEV_M) {
             predict_answer(message.line, OP_RSP_CUR_FWD_M);
-            predict_line(message.line, OP_RSP_CUR_FWD_M);
+            predict_line(message.line, OP_RSP_CUR_FWD_M, owed_read(message.line, false));
             counters_.current_forwards++;
             current_forward_count_++;
         } else {
@@ -592,8 +590,8 @@ void AgentModel::pass_snoop(Inbound& inbound)
         if (tracked) word.host = HOST_A;
     }
     predict_answer(message.line, answer);
-    if (answer == OP_RSP_I_FWD_M || answer == OP_RSP_S_FWD_M) predict_line(message.line, answer);
-    if (answer == OP_RSP_I_FWD_M) tags_[set_of(message.line)].dirty = false;
+    if (answer == OP_RSP_I_FWD_M || answer == OP_RSP_S_FWD_M)
+        predict_line(message.line, answer, owed_read(message.line, answer == OP_RSP_I_FWD_M));
 }
 
 // Responses
@@ -684,14 +682,13 @@ void AgentModel::pass_response(Inbound& inbound)
     }
     if (!has_op) return;
     const Operation& op = state.ops[number].op;
-    tags_[set_of(message.line)].loaded = true;
     if (op.kind == OpKind::write) {
         word.dev = DEV_M;
         word.ver = (word.ver + 1) & 0xFFF;
         if (word.host == HOST_U) word.host = HOST_I;
         write_line(thread, message.line);
     } else {
-        finish_read(thread, message.line, before, time_, 0);
+        thread_read(thread, message.line, before, time_);
     }
     complete_op(thread, number);
 }
@@ -719,7 +716,14 @@ void AgentModel::pass_request(Inbound& inbound)
         reply.tag = message.tag;
         reply.line = message.line;
         predict_message(bank, reply);
-        predict_line(message.line, OP_MEM_DATA);
+
+        // Read the set when its tag holds the line and its copy has the data, else the SDRAM,
+        // and fill a set whose tag holds the line without its data
+        const Tag& tag = tags_[set_of(message.line)];
+        bool cached = tag.valid && tag.line == message.line;
+        Copy copy = !cached ? memory_copy(message.line)
+                  : set_holds(message.line) ? cache_copy(message.line) : fill(message.line);
+        predict_line(message.line, OP_MEM_DATA, copy);
         if (shared && tracked && word.host != HOST_A) word.host = HOST_S;
         return;
     }
@@ -738,12 +742,18 @@ void AgentModel::pass_request(Inbound& inbound)
     uint16_t detail = (class_code == V_STALE_DATA || class_code == V_CORRUPT_DATA) ? inbound.data.words[0] >> 16 : 0;
     if (class_code) log(bank, class_code, WRITER_HOST, message.opcode, before, message.line, detail, inbound.index);
 
-    // Apply the write. A set that holds the line takes the whole line.
-    Tag& tag = tags_[set_of(message.line)];
-    if (tag.valid && tag.line == message.line) tag.loaded = tag.dirty = true;
-    else memory_[message.line] = inbound.data;
-    content_[message.line] = inbound.data;
-    known_[message.line] = 1;
+    // Apply the write. A set whose tag holds the line takes the whole line, and the SDRAM takes
+    // it otherwise.
+    const Tag& tag = tags_[set_of(message.line)];
+    if (tag.valid && tag.line == message.line) {
+        CacheSet& set = sets_[set_of(message.line)];
+        set.loaded = set.dirty = set.known = true;
+        set.line = message.line;
+        set.data = inbound.data;
+    } else {
+        memory_[message.line] = inbound.data;
+        memory_known_[message.line] = 1;
+    }
     word.ver = header_version(inbound.data.words[0]);
     word.dev = DEV_I;
     unsigned after = message.state == 3 ? HOST_I : message.state;
@@ -806,11 +816,69 @@ void AgentModel::send_request(unsigned thread, uint32_t number, unsigned kind, u
     predict_message(bank, message);
 }
 
+// A thread write replaces the whole line in its set, so it needs no fill
 void AgentModel::write_line(unsigned thread, uint16_t line)
 {
-    content_[line] = pattern_line(words_[line].ver, thread, line);
-    known_[line] = 1;
-    tags_[set_of(line)].dirty = true;
+    CacheSet& set = sets_[set_of(line)];
+    set.loaded = set.dirty = set.known = true;
+    set.line = line;
+    set.data = pattern_line(words_[line].ver, thread, line);
+}
+
+// Cache and SDRAM copies
+void AgentModel::clear_sets()
+{
+    sets_.assign(CACHE_SETS, CacheSet());
+    for (unsigned set = 0; set < CACHE_SETS; set++) sets_[set].line = (uint16_t)set;
+}
+
+bool AgentModel::set_holds(uint16_t line) const
+{
+    const CacheSet& set = sets_[set_of(line)];
+    return set.loaded && set.line == line;
+}
+
+AgentModel::Copy AgentModel::cache_copy(uint16_t line) const
+{
+    const CacheSet& set = sets_[set_of(line)];
+    return {&set.data, set.known};
+}
+
+AgentModel::Copy AgentModel::memory_copy(uint16_t line) const
+{
+    return {&memory_[line], memory_known_[line] != 0};
+}
+
+// Load the set from the SDRAM, clean
+AgentModel::Copy AgentModel::fill(uint16_t line)
+{
+    CacheSet& set = sets_[set_of(line)];
+    set.loaded = true;
+    set.dirty = false;
+    set.known = memory_known_[line];
+    set.line = line;
+    set.data = memory_[line];
+    return cache_copy(line);
+}
+
+// The owed read of a forwarding snoop reads the set, filling it first if it was never loaded. A
+// line forwarded on SNP_INV leaves the set clean, so no victim pass writes it back.
+AgentModel::Copy AgentModel::owed_read(uint16_t line, bool invalidate)
+{
+    CacheSet& set = sets_[set_of(line)];
+    if (set.loaded && set.line != line)
+        report(format("owed read of line 0x%04x finds its set holding line 0x%04x", line, set.line));
+    if (!set_holds(line)) fill(line);
+    if (invalidate) set.dirty = false;
+    return cache_copy(line);
+}
+
+void AgentModel::write_back(unsigned set_index)
+{
+    const CacheSet& set = sets_[set_index];
+    if (!set.loaded || !set.dirty) return;
+    memory_[set.line] = set.data;
+    memory_known_[set.line] = set.known;
 }
 
 // Present an operation again later
@@ -892,19 +960,26 @@ void AgentModel::unpin(uint16_t line, const char* pass_kind)
 }
 
 void AgentModel::finish_read(unsigned thread, uint16_t line, const StateWord& before, uint32_t index, unsigned opcode,
-                             bool memory)
+                             const Copy& copy)
 {
     StateWord& word = words_[line];
     if (word.host == HOST_U) return;
-    if (!known_[line]) {
+    if (!copy.known) {
         report(format("tracked line 0x%04x read with unknown contents", line));
         return;
     }
-    const Line& data = memory ? memory_[line] : content_[line];
+    const Line& data = *copy.data;
     LineCheck check = check_line(data, line, word.ver);
     if (!check.corrupt && !check.stale) return;
     log(CHECKER_SOURCE, check.corrupt ? V_CORRUPT_DATA : V_STALE_DATA, thread, opcode, before, line,
         data.words[0] >> 16, index);
+}
+
+// A thread read takes the line from its set, which a miss fills from the SDRAM first
+void AgentModel::thread_read(unsigned thread, uint16_t line, const StateWord& before, uint32_t index)
+{
+    Copy copy = set_holds(line) ? cache_copy(line) : fill(line);
+    finish_read(thread, line, before, index, 0, copy);
 }
 
 // A current read caches nothing. DEV S, E or M is a hit on the held line. Otherwise the pass that
@@ -916,7 +991,8 @@ void AgentModel::current_read(unsigned thread, uint16_t line, const StateWord& b
     read.thread = thread;
     read.line = line;
     read.hit = words_[line].dev != DEV_I;
-    read.from_cache = read.hit || (current_source_ != CurrentSource::memory && tag.valid && tag.line == line && tag.loaded);
+    read.from_cache = read.hit || (current_source_ != CurrentSource::memory && tag.valid && tag.line == line &&
+                                   set_holds(line));
     if (current_source_ == CurrentSource::device_hit && words_[line].bias) read.from_cache = true;
     read.version = words_[line].ver;
     counters_.current_reads++;
@@ -924,7 +1000,11 @@ void AgentModel::current_read(unsigned thread, uint16_t line, const StateWord& b
     else counters_.current_from_memory++;
     current_read_count_++;
     if (generate_) output_.current_reads.push_back(read);
-    finish_read(thread, line, before, index, 0, !read.from_cache);
+
+    // A preloaded word has no set in the model, so a hit on it reads the SDRAM's copy, which is
+    // what the card's set then holds
+    bool cache = read.from_cache && set_holds(line);
+    finish_read(thread, line, before, index, 0, cache ? cache_copy(line) : memory_copy(line));
 }
 
 void AgentModel::op_effect(unsigned thread, uint32_t number, uint32_t index)
@@ -968,8 +1048,7 @@ void AgentModel::op_effect(unsigned thread, uint32_t number, uint32_t index)
             return;
         }
         if (word.bias && word.dev == DEV_I) word.dev = DEV_E;
-        tags_[set_of(line)].loaded = true;
-        finish_read(thread, line, before, index, 0);
+        thread_read(thread, line, before, index);
         break;
     case OpKind::write:
         if (!word.bias && (word.dev == DEV_I || word.dev == DEV_S)) {
@@ -979,7 +1058,6 @@ void AgentModel::op_effect(unsigned thread, uint32_t number, uint32_t index)
         word.dev = DEV_M;
         word.ver = (word.ver + 1) & 0xFFF;
         if (word.host == HOST_U) word.host = HOST_I;
-        tags_[set_of(line)].loaded = true;
         write_line(thread, line);
         break;
     case OpKind::current:
@@ -1147,11 +1225,17 @@ void AgentModel::pass_victim(const Pass& pass)
             report(format("%s while a request of line 0x%04x is open and pins its set", pass.text().c_str(),
                           pass.line));
         uint16_t next = tag.waiting_line;
-        if (tag.dirty) memory_[pass.line] = content_[pass.line];
         tag = Tag();
         tag.valid = true;
         tag.line = next;
         tag.kept = victim_keeps_set_;
+
+        // Write the leaving line back when its set is dirty, and hand the set to the next line
+        // without its data
+        CacheSet& set = sets_[set_of(pass.line)];
+        if (set.line == pass.line) write_back(set_of(pass.line));
+        set = CacheSet();
+        set.line = next;
     }
     words_[pass.line].dev = DEV_I;
     counters_.victims++;

@@ -246,8 +246,22 @@ private:
         bool waiting = false;
         uint16_t waiting_line = 0;
         bool kept = false;
-        bool loaded = false;   // the cache holds the data of the line
+    };
+
+    // The cache's own copy of a set, apart from the bank's tag. After a reset or a sweep it names
+    // the line of its set with high bits zero, as the cleared set copy of the card does.
+    struct CacheSet {
+        bool loaded = false;
         bool dirty = false;
+        bool known = false;   // the data is known to the model
+        uint16_t line = 0;
+        Line data;
+    };
+
+    // One copy of a line, as a read takes it
+    struct Copy {
+        const Line* data = nullptr;
+        bool known = false;
     };
 
     // Pass handlers
@@ -262,9 +276,20 @@ private:
     ThreadOp& op_at(unsigned thread, uint32_t number);
     void op_effect(unsigned thread, uint32_t number, uint32_t index);
     void finish_read(unsigned thread, uint16_t line, const StateWord& before, uint32_t index, unsigned opcode,
-                     bool memory = false);
+                     const Copy& copy);
+    void thread_read(unsigned thread, uint16_t line, const StateWord& before, uint32_t index);
     void current_read(unsigned thread, uint16_t line, const StateWord& before, uint32_t index);
     void write_line(unsigned thread, uint16_t line);
+
+    // Line copies of the cache and the SDRAM
+    void clear_sets();
+    bool set_holds(uint16_t line) const;
+    Copy cache_copy(uint16_t line) const;
+    Copy memory_copy(uint16_t line) const;
+    Copy fill(uint16_t line);
+    Copy owed_read(uint16_t line, bool invalidate);
+    void write_back(unsigned set);
+
     void stall(unsigned thread, uint32_t number);
     bool tag_allows(uint16_t line, bool sends_request);
     void unpin(uint16_t line, const char* pass_kind);
@@ -275,7 +300,7 @@ private:
              uint16_t line, uint16_t detail, uint32_t index);
     void predict_answer(uint16_t line, unsigned opcode);
     void predict_message(unsigned bank, const Message& message);
-    void predict_line(uint16_t line, unsigned opcode);
+    void predict_line(uint16_t line, unsigned opcode, const Copy& copy);
     void decode_chunk(const RxFlit& flit);
     void decoder_log(unsigned opcode, uint16_t line, uint32_t index);
     void decoder_pass(const Pass& pass);
@@ -288,10 +313,10 @@ private:
 
     // State
     std::vector<StateWord> words_;
-    std::vector<Line> content_;
     std::vector<Line> memory_;
-    std::vector<uint8_t> known_;
+    std::vector<uint8_t> memory_known_;
     std::vector<Tag> tags_;
+    std::vector<CacheSet> sets_;
     std::array<std::deque<uint16_t>, BANKS> victims_;
     std::array<std::deque<uint64_t>, BANKS> victim_ready_;   // generate mode
     std::array<std::array<OpenRequest, 256>, BANKS> open_;
