@@ -62,8 +62,8 @@ for (auto& r : model.reports()) printf("%llu: %s\n", (unsigned long long)r.event
 | `card_reset()` | at a card reset. The constructor does the same. |
 | `set_threads(settings, scripted_mask)` | before `start_threads`. A thread in `scripted_mask` has no generator and takes its operations from the passes (directed cases only). `ThreadSettings::current_limit` is `MIX` bits 23:16, and zero gives the operations of release 1.0. |
 | `start_threads()` / `stop_threads()` | when CONTROL bit 0 rises or falls. Starting reloads the generators and numbers operations from 0 again. |
-| `preload_word(line, word)` | model only. Sets a state word and makes the line hold its pattern with writer 8. |
-| `preload_line(line, data)` | model only. Sets the contents that the next read of the line returns, without changing its word. |
+| `preload_word(line, word)` | model only. Sets a state word and writes the line's pattern with writer 8 into the model's copy of the SDRAM. No set holds the line afterwards. |
+| `preload_line(line, data)` | model only. Writes the line into the model's copy of the SDRAM, without changing its word. |
 | `engine_sweep()` | when the engine reset sweeps the banks |
 | `set_snp_cur_enable(enable)` | when CONTROL bit 2 changes and the flit at which the decoder takes the change is not known. It applies to the flits fed after the call. The bit is clear after a card reset. |
 | `snoop_current_switch(index, enable)` | each change of CONTROL bit 2 as `SNOOP_CURRENT_SWITCH` records it: the value applies from the accepted flit `index` on. Call it before that flit is fed. |
@@ -227,14 +227,14 @@ changed and the specification is given the rule.
 | Reserved opcodes | The decoder logs inbound opcodes 8 to 15 as class 8 on every line (thread 8, the opcode, the line, detail 0, the flit index, zero word). They take no bank pass and no credit, and the word is unchanged. Of two in one flit only the entry of slot 0 is kept. |
 | `SNP_CUR` | Classes 1 and 3 are checked first on a tracked line. Otherwise class 8 is logged while CONTROL bit 2 was clear at the snoop's flit, on an untracked line too, and nothing while it was set. An enabled `SNP_CUR` of `DEV` M answers `RSP_CUR_FWD_M` and forwards the line as its pass saw it, whichever class it logged, and every other `SNP_CUR` answers `RSP_CUR`. The word is unchanged. |
 | CONTROL bit 2 | The decoder samples the bit for each accepted flit, data flits included, and each `SNP_CUR` carries the value of its own flit to its pass. `SNOOP_CURRENT_SWITCH` holds the index of the first flit that carried the last new value. |
-| Current read | `DEV` S, E or M is a hit that reads the cache. With `DEV` I the deciding pass (the thread pass in device bias, the `GO` I pass in host bias) reads the cache when the set's tag holds the line with its data loaded and the SDRAM otherwise. Data is loaded by a thread read or write that takes effect or its `GO`, and by a `MEM_WR` of the line that the tag holds, and a victim pass unloads it. A current read tests `BUSY` only, changes no tag bit, and completes its operation with a pattern check against `VER` of the deciding pass. `CURRENT_READS` counts the reads that took effect since the threads last started. |
-| Line source | The model keeps the last write of each line in pass order, which is what a read returns when the cache and the SDRAM are used as the specification says, and beside it the SDRAM's copy, which a `MEM_WR` outside the set, a victim pass of a dirty set and the engine sweep write. A set is dirty from a thread write or a `MEM_WR` into it until its victim pass or a forwarding `SNP_INV`, whose owed read cleans it without a write-back. A current read that takes the SDRAM reads its copy, so after a forwarding `SNP_INV` and a victim pass, with the host's write-back still to come, it finds the older version. It reports where a current read was taken from (`PassOutput::current_reads`), so a wrong source in a design shows as that choice and not as stale data in the model. |
+| Current read | `DEV` S, E or M is a hit that reads the cache. With `DEV` I the deciding pass (the thread pass in device bias, the `GO` I pass in host bias) reads the cache when the set's tag holds the line with its data loaded and the SDRAM otherwise. Data is loaded by a thread read or write that takes effect or its `GO`, by a `MEM_WR` of the line that the tag holds, and by a `MEM_RD` or an owed read that finds the tag on the line without its data, and a victim pass unloads it. A current read tests `BUSY` only, changes no tag bit, and completes its operation with a pattern check against `VER` of the deciding pass. `CURRENT_READS` counts the reads that took effect since the threads last started. |
+| Line source | The model keeps the cache's copy of each set (loaded, dirty, the line held and its data) apart from the bank's tag, and the SDRAM's copy of each line, and each read takes the copy that the card reads at its place in the bank's pass order. A thread read or its `GO` reads the set, which it first fills from the SDRAM when the set lacks the line's data. A `MEM_RD` reads the set when the tag holds the line and the set has its data, fills the set when the tag holds the line without its data, and reads the SDRAM otherwise. An owed read reads the set and fills it first when it was never loaded, which only a preloaded word can give. A thread write and a `MEM_WR` into the set make it dirty, and a `MEM_WR` outside the set, a victim pass of a dirty set and the engine sweep write the SDRAM. A forwarding `SNP_INV` cleans the set without a write-back. After its victim pass and before the host's write-back the SDRAM therefore holds the older version, and a `MEM_RD`, a thread read granted without the write-back and a current read all return it, the two reads with class 4. Each copy has its own known bit, and a tracked read of a copy that the model never saw written is reported, because the card then returns whatever the SDRAM held. The model keeps no set for a preloaded word, so a current read that hits one takes the SDRAM's copy, which is what the set that `make engine-cache-cases` places there holds. It reports where a current read was taken from (`PassOutput::current_reads`), so a wrong source in a design shows as that choice and not as stale data in the model. |
 | Stray data | The decoder logs every chunk that it does not take (class 8, thread 8, opcode 0, detail 0, the chunk's flit index, zero word). Chunk 0 names the line in its header, and any other chunk names line 0. A line that no `MEM_WR` announced therefore gives six entries. A stray chunk leaves a line in progress going, and chunk 0 of an announced line starts that line even over one in progress. |
 | Thread read data | Class 4 or 5 on a thread read is logged by the pattern checker with the thread, opcode 0, the word before the pass at which the read took effect (an operation pass or the `GO` pass), the header bits 31:16 and `TIME` at that pass. The entry changes no word, because the data arrives after the pass. |
 | Cache tags | Each set's tag holds valid, the held line, pinned, kept, waiting and the waiting line. A thread read or write, after the `BUSY` test, is presented again on a waiting set and on a set kept for another line, takes an invalid set and takes effect, takes effect on the held line, and otherwise changes no word and is presented again. A miss on a set that is neither pinned nor kept marks it waiting and schedules a victim pass on the held line. A pass that sends `RD_SHARED` or `RD_OWN` pins the set until the `GO` or time-out pass of that request. A flip never looks at the tags. The victim pass sets `DEV` I and gives the set to the waiting line. A card reset or the sweep clears every tag and every pending victim pass. |
 | Waiting set | A waiting set turns back every read and write, the held line's too, because a held-line pass that sent `RD_SHARED` or `RD_OWN` would pin the set under its queued victim pass, and the `GO` would then find another line there. `set_waiting_rule()` can narrow the rule to held-line passes that would send a request (`WaitingRule::requests`), or lift it for the held line (`WaitingRule::other_lines`, a planted fault). |
 | Set kept after a victim pass | The victim pass marks the set kept for the waiting line. A read or write of that line that takes effect clears the mark, and one turned back by `BUSY` leaves it. A read or write of another line on a kept set is presented again and schedules nothing. Without the mark two lines of one set evicted each other before either operation took effect, and the closed-loop runs stopped draining. |
-| Line contents | A read returns the last write to the line in bank pass order, and a forwarded line is the line as it was at the snoop's pass. |
+| Line contents | A forwarded line is the line as it was at the snoop's pass, read from its set. |
 | Tracker slots | A slot is freed at the pass of the response or of the time-out, whichever comes first. An operation is presented only after the slot's previous operation completed. |
 | `BIAS_HOST` and answers | Tag and state are zero in answers and `BIAS_HOST`. |
 | Data chunks | Chunk k (1 to 5) carries line bits 88k+71 down to 88k-16. The bit formulas in the chunk table of the specification are one chunk off and would leave bits 511:424 uncarried. |
@@ -257,7 +257,7 @@ lines.
 | `victim line=<n>` | the victim pass on line n, which a miss must have scheduled, takes its pass now |
 | `credit` | the host returns one device-request credit. The card starts with sixteen, and device requests leave in pass order while it holds one, each with its start at the current `TIME`. |
 | `expect answer <RSP_*_FWD_M> line=<n> version=<v> writer=<w>` | as the answer without the two keys, and the forwarded line must be the pattern of that version and writer |
-| `contents <line> version=<n> writer=<n> [corrupt=<word>]` | model only. The next read of the line returns this pattern, and the word is unchanged. |
+| `contents <line> version=<n> writer=<n> [corrupt=<word>]` | model only. The SDRAM holds this pattern, so the next read that takes the line from the SDRAM returns it, and the word is unchanged. |
 
 An `expect log` line compares the class, line, thread and opcode, and the
 state word (`DEV/HOST/BIAS/BUSY/VER`), detail and index when they are given.
