@@ -389,11 +389,18 @@ That tree has not been placed and routed at full size.
     wrap, and every queued action of that bank is lost without an entry
     (DR-86). A class 8 entry for a forwarding snoop of a line whose owed read
     is still queued, answered without a second owed read, was not built.
-19. The agent model keeps the SDRAM's copy of each line for current reads
-    only. Thread fills and `MEM_RD` data still come from the last write, so a
-    `MEM_RD` or a `GO` S or E without the host's write-back after a forwarding
-    `SNP_INV` and an eviction would disagree with the card. No test reaches
-    that order.
+19. After a forwarding `SNP_INV` and a clean victim pass, the SDRAM holds an
+    older version of the line until the host writes it back, and the agent
+    model reads that version there as the card does. The host model grants such a line
+    only after its write-back and never reads a line that it holds in A, so
+    in the closed-loop runs and the testbench only the `GO` I of a current
+    read on a held line can reach that order. A `MEM_RD` and a thread fill in
+    that order are held by the directed case
+    `spec_obligation4_grant_after_forward_and_victim` alone. The card checks
+    no `MEM_DATA` line, so the older version that such a `MEM_RD` returns is
+    logged nowhere. If the line was never written to the SDRAM since the card
+    reset, that `GO` I reads whatever the SDRAM held, and the model reports
+    the read as one of unknown contents, which fails the run.
 20. In the closed loop of the models, `SNP_CUR` at one a flit beside the
     snoop mixes of `--snoop 50` and `--snoop 100` takes grants up to 2,480 and
     2,659 flit times, over the loop's limit of 2,048, with no time-out. The
