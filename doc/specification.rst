@@ -808,7 +808,10 @@ data and messages (Mantelet budgets, rates).
      - Effect
    * - ``MEM_RD`` I
      - The line is read from the cache or the SDRAM and returned with
-       ``MEM_DATA``. The word is unchanged.
+       ``MEM_DATA``. The word is unchanged. While the host holds the line in
+       A after a forwarding snoop, the copy returned can be older than the
+       host's, and nothing is logged, because the card checks no
+       ``MEM_DATA`` line.
    * - ``MEM_RD`` S
      - As above, and ``HOST`` becomes S unless it is A. A host that has just
        taken the line with ``SNP_INV`` reads it this way and still holds A.
