@@ -40,11 +40,39 @@ $(TB_BUILD)/rtl/mantelet_tb: $(TB_RTL) $(TB_PRIMITIVES) $(TB_BOARD) $(TB_SOURCES
 tb-build: $(TB_BUILD)/rtl/mantelet_tb
 
 # Short frames with stalls, errors, resets and drifting clocks
-tb-short: $(TB_BUILD)/rtl/mantelet_tb $(TB_BUILD)/selftest
+#
+# The suite runs as four processes side by side over disjoint lists, each about a quarter of its
+# time. A test added to the short suite must be placed in one list, or the merge fails.
+TB_SHORT_SHARDS := 1 2 3 4
+TB_SHORT_1 := crc_errors refusal protocol_classes reset_engine retrain_drain host_writes_one_bank \
+  current_forward_write current_switch_traffic current_reset_engine current_sr2_round_robin current_sr4_go_i_held
+TB_SHORT_2 := training_fillers dr12_sequence_wrap reset_card reset_card_busy reset_sdram_busy scenarios current_states \
+  current_read_write_back current_reset_usb current_clean_seeds current_sr1_sources deadline
+TB_SHORT_3 := training_skew snoop_stream dr11_replay_window lane_loss_retrain usb_reference_wander log_overflow_clear \
+  reset_sdram reset_usb reset_link_busy reset_engine_busy reset_usb_busy current_sr3_switch_across_banks
+TB_SHORT_4 := dr1_answers_first clock_loss_retrain registers trace reference_loss reset_link injection current_reset_link \
+  current_reset_sdram current_reset_card current_injection lane_skew_limit
+
+# Build and run from a make of its own, so that the shards start as soon as the testbench is
+# built. The top-level make would start them only on its next walk over every CI goal.
+tb-short:
+	+$(MAKE) --no-print-directory tb-short-merge
+
+.PHONY: tb-short-merge $(addprefix tb-short-shard-,$(TB_SHORT_SHARDS))
+
+# Record each shard's status and leave the verdict to the merge, so that every report is written
+$(addprefix tb-short-shard-,$(TB_SHORT_SHARDS)): tb-short-shard-%: $(TB_BUILD)/rtl/mantelet_tb
+	rm -f $(TB_BUILD)/tb-short-$*.status
+	echo $(TB_SHORT_$*) > $(TB_BUILD)/tb-short-$*.tests
+	($< --suite short --only "$(TB_SHORT_$*)" --seed $(TB_SEED) --units "$(TB_UNITS)" --known $(TB_KNOWN) \
+	  --report $(TB_BUILD)/tb-short-$*.md; echo $$? > $(TB_BUILD)/tb-short-$*.status) 2>&1 | tee $(TB_BUILD)/tb-short-$*.log
+
+# Check that the shards ran the suite's list exactly once and merge their reports and logs
+tb-short-merge: $(TB_BUILD)/rtl/mantelet_tb $(TB_BUILD)/selftest $(addprefix tb-short-shard-,$(TB_SHORT_SHARDS))
 	$(TB_BUILD)/selftest --suite selftest
-	($(TB_BUILD)/rtl/mantelet_tb --suite short --seed $(TB_SEED) --units "$(TB_UNITS)" --known $(TB_KNOWN) \
-	  --report $(TB_BUILD)/tb-short.md; echo $$? > $(TB_BUILD)/tb-short.status) 2>&1 | tee $(TB_BUILD)/tb-short.log
-	exit $$(cat $(TB_BUILD)/tb-short.status)
+	$(TB_BUILD)/rtl/mantelet_tb --list > $(TB_BUILD)/tests.list
+	python3 scripts/tb_shards.py --suite short --list $(TB_BUILD)/tests.list --prefix $(TB_BUILD)/tb-short \
+	  --shards $(words $(TB_SHORT_SHARDS))
 
 # Full-length runs that show the rates
 tb-full: $(TB_BUILD)/rtl/mantelet_tb
