@@ -10,7 +10,9 @@ TB_MODEL := model/agent/agent_model.cpp model/common/mantelet.cpp model/host/hos
 TB_BOARD := tb/harness/board.sv sim/sdram/sdram_model.sv
 TB_SOURCES := tb/harness/main.cpp $(sort $(wildcard tb/harness/tests*.cpp)) tb/harness/device_verilator.cpp $(TB_MODEL)
 TB_UNITS ?= top link engine sdram cache threads trace
-TB_JOBS ?= 2
+# Compile with four jobs, because the testbench build lies on CI's longest path, in the clean tree
+# and in the copies of the planted faults
+TB_JOBS ?= 4
 TB_SEED ?= 1
 TB_KNOWN := tb/known-misses.txt
 TB_CFLAGS := -O2 -std=c++17 -I$(CURDIR)/tb/harness -I$(CURDIR)
