@@ -60,6 +60,21 @@ REACH = {
 }
 
 
+# Rough seconds of each check in a copy of the tree while the rest of CI runs, from CI's own logs
+SECONDS = {
+    "constraint check": 1,
+    "lint": 10,
+    "unit tests": 20,
+    "link unit tests": 130,
+    "engine unit tests": 250,
+    "threads unit tests": 70,
+    "cache unit tests": 60,
+    "trace unit tests": 30,
+    "top-level testbench": 300,
+    "synthesis and packing": 480,
+}
+
+
 def kind_of(name):
     for kind, files in SOURCES.items():
         if name in files:
@@ -278,9 +293,11 @@ def plant_all(active, work, jobs):
             print(f"plant_faults: fault {row['id']} passes {name} ({seconds:.0f} s)", flush=True)
         return None
 
-    # Plant the faults side by side
+    # Plant the faults side by side, those whose checks could take longest first, so that the last
+    # fault to finish is not one that started late
+    order = sorted(active, key=lambda row: -sum(SECONDS.get(name, 0) for name in row["checks"].split(";")))
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        return dict(zip([row["id"] for row in active], pool.map(plant, active)))
+        return dict(zip([row["id"] for row in order], pool.map(plant, order)))
 
 
 def confirm(active, caught_by, clean_build):
