@@ -51,7 +51,8 @@ faults-plant:
 
 faults: faults-plant check-constraints lint top-test link-test engine-lint engine-test threads-lint threads-test \
   cache-lint cache-test trace-lint trace-test tb-short synth pack
-	python3 scripts/plant_faults.py confirm --table tests/faults/table.csv --work $(TOP_BUILD)/faults --build $(BUILD)
+	python3 scripts/plant_faults.py confirm --table tests/faults/table.csv --work $(TOP_BUILD)/faults --build $(BUILD) \
+	  --jobs $(FAULT_JOBS)
 
 faults-draw:
 	python3 scripts/plant_faults.py draw --table tests/faults/table.csv --count $(or $(COUNT),1) --seed $(or $(SEED),1) $(if $(KIND),--kind $(KIND))

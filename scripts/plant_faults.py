@@ -300,17 +300,20 @@ def plant_all(active, work, jobs):
         return dict(zip([row["id"] for row in order], pool.map(plant, order)))
 
 
-def confirm(active, caught_by, clean_build):
-    # A check counts only where it passes on the clean tree, run here with the build folder of CI
-    baseline = {}
+def confirm(active, caught_by, clean_build, jobs):
+    # A check counts only where it passes on the clean tree, run here with the build folder of CI.
+    # The catching checks run side by side, since each writes to its own part of the build folder.
+    def run_clean(name):
+        started = time.time()
+        result = subprocess.run(COMMANDS[name] + [f"BUILD={clean_build}"], cwd=ROOT,
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        return result.returncode == 0, time.time() - started
 
-    def passes_clean(name):
-        if name not in baseline:
-            result = subprocess.run(COMMANDS[name] + [f"BUILD={clean_build}"], cwd=ROOT,
-                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-            baseline[name] = result.returncode == 0
-            print(f"plant_faults: clean tree {'passes' if baseline[name] else 'FAILS'} {name}", flush=True)
-        return baseline[name]
+    names = sorted({name for name in caught_by.values() if name in COMMANDS}, key=lambda name: -SECONDS.get(name, 0))
+    with ThreadPoolExecutor(max_workers=jobs) as pool:
+        results = dict(zip(names, pool.map(run_clean, names)))
+    for name, (passed, seconds) in results.items():
+        print(f"plant_faults: clean tree {'passes' if passed else 'FAILS'} {name} ({seconds:.0f} s)", flush=True)
 
     escaped = []
     for row in active:
@@ -322,7 +325,7 @@ def confirm(active, caught_by, clean_build):
         if name is None:
             print(f"plant_faults: FAIL fault {row['id']} escaped every check that reaches it")
             escaped.append(row["id"])
-        elif not passes_clean(name):
+        elif not results.get(name, (False, 0))[0]:
             print(f"plant_faults: FAIL {name} fails on the clean tree, so it cannot catch fault {row['id']}")
             escaped.append(row["id"])
         else:
@@ -349,7 +352,7 @@ def run(arguments):
             print(f"plant_faults: FAIL {results} is missing, so no planted result can be confirmed")
             return 1
         caught_by = json.loads(results.read_text())
-    return confirm(active, caught_by, Path(arguments.build).resolve())
+    return confirm(active, caught_by, Path(arguments.build).resolve(), arguments.jobs)
 
 
 def main():
