@@ -10,13 +10,14 @@ TB_MODEL := model/agent/agent_model.cpp model/common/mantelet.cpp model/host/hos
 TB_BOARD := tb/harness/board.sv sim/sdram/sdram_model.sv
 TB_SOURCES := tb/harness/main.cpp $(sort $(wildcard tb/harness/tests*.cpp)) tb/harness/device_verilator.cpp $(TB_MODEL)
 TB_UNITS ?= top link engine sdram cache threads trace
-# Compile with four jobs, because the testbench build lies on CI's longest path, in the clean tree
-# and in the copies of the planted faults
 TB_JOBS ?= 4
 TB_SEED ?= 1
 TB_KNOWN := tb/known-misses.txt
 TB_CFLAGS := -O2 -std=c++17 -I$(CURDIR)/tb/harness -I$(CURDIR)
-TB_VERILATOR := verilator --cc --exe --build --timing -j $(TB_JOBS) \
+# Compile with jobs of its own. Under make's jobserver Verilator leaves out -j, and the build then
+# compiles one file at a time while CI's other stages hold the slots, although it lies on CI's
+# longest path in the copy of a planted fault that only the testbench catches.
+TB_VERILATOR := env -u MAKEFLAGS -u MFLAGS verilator --cc --exe --build --timing -j $(TB_JOBS) \
   --pins-inout-enables --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
   -Wno-MULTIDRIVEN -Wno-UNOPTFLAT -O2 -CFLAGS "$(TB_CFLAGS)"
 
