@@ -330,7 +330,7 @@ feeds the watches bad sequences.
 
 | Target | What runs |
 |---|---|
-| `make tb-short` | the harness self-test on a loopback, then every short test (CI), about 6 minutes |
+| `make tb-short` | every short test in four processes side by side, then the harness self-test on a loopback (CI), about 90 seconds after the build |
 | `make tb-full` | the same tests at full length: a 1 ms snoop stream, 60 error rounds, 2 ms of injection, and `line_rate`, `injection_pins`, `clean_pins`, `latency_faults`, `latency_log_burst` and `log_burst_sustained` |
 | `make tb-injection` | `injection_pins` and `clean_pins` alone, about 12 minutes |
 | `make tb-retrain-seeds` | `reset_link_busy` and `retrain_drain` of the short suite on seeds 1 to 6 (`TB_RETRAIN_SEEDS`), each seed's log in `build/tb/tb-retrain-N.log`, about 90 seconds |
@@ -346,6 +346,17 @@ form `name@full` lists the test in that suite alone. `TB_UNITS` names the
 units to test (by default all of them: `top link engine sdram cache threads
 trace`), and `TB_SEED` changes the draw.
 `--only NAME` runs one test and `--verbose` prints the link events.
+
+`make tb-short` splits the short suite into four lists (`TB_SHORT_1` to
+`TB_SHORT_4` in `mk/tb.mk`), each taking about a quarter of the suite's time,
+and runs each list in its own process with `--only`. Each shard writes
+`build/tb/tb-short-N.md`, `.log` and `.status`. `scripts/tb_shards.py` then
+checks that the lists together hold every test of the short suite exactly
+once, as `--list` gives it, and that each shard reported exactly its list. It
+writes `build/tb/tb-short.md` in the suite's order and the shards' logs into
+`build/tb/tb-short.log`, and fails when a check fails or when any shard failed
+a test that is not a known miss or passed one that is. When you add a test to
+the short suite, you must place it in one of the lists, or the merge fails.
 
 The self-test runs the harness against a loopback, where the legacy bridge of
 `link.h` and `traffic.h` talks to itself, because the host model cannot answer
