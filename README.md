@@ -53,8 +53,25 @@ make -j6 --output-sync=target ci
 
 `.ci/run` installs what the stages use and runs this command on a clean
 checkout. The stages run side by side. The planted faults are planted and tried
-in copies of the tree from the start, and only their confirmation waits for the
-clean checks that caught them.
+in copies of the tree from the start, those whose checks can take longest
+first, and only their confirmation waits for the clean checks that caught
+them. The confirmation then runs those checks again on the clean tree, side by
+side. The short testbench suite runs as four processes over disjoint lists
+(testbench guide, Running).
+
+The copies of the planted faults run their checks through sub-makes that share
+the six job slots of this command, and each sub-make runs one job of its own
+besides. Verilator's builds also take their compile jobs from those slots,
+except the testbench build, which compiles with four jobs of its own
+(`TB_JOBS`) because it lies on the longest path.
+
+`.ci/run` on a fresh clone of 21602c0 finished in 863 s and used 6,432 s of
+processor time, so it kept 7.5 cores busy on average. Other work kept about
+seven of the machine's 15 cores busy at the same time (load average 8.3 to
+18.6 over the run, median 15.1). In that run the planted fault that only the
+testbench catches took 521 s in its copy (lint 10 s, engine unit tests 300 s,
+testbench build and short suite 211 s), and the confirmation ran the short
+suite again on the clean tree in 99 s.
 
 ## Make targets
 
