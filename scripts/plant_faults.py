@@ -60,6 +60,21 @@ REACH = {
 }
 
 
+# Rough seconds of each check in a copy of the tree while the rest of CI runs, from CI's own logs
+SECONDS = {
+    "constraint check": 1,
+    "lint": 10,
+    "unit tests": 20,
+    "link unit tests": 130,
+    "engine unit tests": 250,
+    "threads unit tests": 70,
+    "cache unit tests": 60,
+    "trace unit tests": 30,
+    "top-level testbench": 300,
+    "synthesis and packing": 480,
+}
+
+
 def kind_of(name):
     for kind, files in SOURCES.items():
         if name in files:
@@ -278,22 +293,27 @@ def plant_all(active, work, jobs):
             print(f"plant_faults: fault {row['id']} passes {name} ({seconds:.0f} s)", flush=True)
         return None
 
-    # Plant the faults side by side
+    # Plant the faults side by side, those whose checks could take longest first, so that the last
+    # fault to finish is not one that started late
+    order = sorted(active, key=lambda row: -sum(SECONDS.get(name, 0) for name in row["checks"].split(";")))
     with ThreadPoolExecutor(max_workers=jobs) as pool:
-        return dict(zip([row["id"] for row in active], pool.map(plant, active)))
+        return dict(zip([row["id"] for row in order], pool.map(plant, order)))
 
 
-def confirm(active, caught_by, clean_build):
-    # A check counts only where it passes on the clean tree, run here with the build folder of CI
-    baseline = {}
+def confirm(active, caught_by, clean_build, jobs):
+    # A check counts only where it passes on the clean tree, run here with the build folder of CI.
+    # The catching checks run side by side, since each writes to its own part of the build folder.
+    def run_clean(name):
+        started = time.time()
+        result = subprocess.run(COMMANDS[name] + [f"BUILD={clean_build}"], cwd=ROOT,
+                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        return result.returncode == 0, time.time() - started
 
-    def passes_clean(name):
-        if name not in baseline:
-            result = subprocess.run(COMMANDS[name] + [f"BUILD={clean_build}"], cwd=ROOT,
-                                    stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-            baseline[name] = result.returncode == 0
-            print(f"plant_faults: clean tree {'passes' if baseline[name] else 'FAILS'} {name}", flush=True)
-        return baseline[name]
+    names = sorted({name for name in caught_by.values() if name in COMMANDS}, key=lambda name: -SECONDS.get(name, 0))
+    with ThreadPoolExecutor(max_workers=jobs) as pool:
+        results = dict(zip(names, pool.map(run_clean, names)))
+    for name, (passed, seconds) in results.items():
+        print(f"plant_faults: clean tree {'passes' if passed else 'FAILS'} {name} ({seconds:.0f} s)", flush=True)
 
     escaped = []
     for row in active:
@@ -305,7 +325,7 @@ def confirm(active, caught_by, clean_build):
         if name is None:
             print(f"plant_faults: FAIL fault {row['id']} escaped every check that reaches it")
             escaped.append(row["id"])
-        elif not passes_clean(name):
+        elif not results.get(name, (False, 0))[0]:
             print(f"plant_faults: FAIL {name} fails on the clean tree, so it cannot catch fault {row['id']}")
             escaped.append(row["id"])
         else:
@@ -332,7 +352,7 @@ def run(arguments):
             print(f"plant_faults: FAIL {results} is missing, so no planted result can be confirmed")
             return 1
         caught_by = json.loads(results.read_text())
-    return confirm(active, caught_by, Path(arguments.build).resolve())
+    return confirm(active, caught_by, Path(arguments.build).resolve(), arguments.jobs)
 
 
 def main():
