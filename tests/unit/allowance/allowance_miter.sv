@@ -10,25 +10,47 @@ module allowance_miter #(
 ) (
   input  logic                  clock,
   input  logic                  reset,
-  input  logic [WIDTH-1:0]      reference,
   input  logic [1:0]            request,
-  input  logic [1:0][WIDTH-1:0] index
+  input  logic [WIDTH-1:0]      next_reference,
+  input  logic [1:0][WIDTH-1:0] next_index
 );
+
+  // Hold the reference and indexes a cycle, as the bank's stage K does, so that the lookahead form
+  // sees them a cycle early
+  logic [WIDTH-1:0]      reference;
+  logic [1:0][WIDTH-1:0] index;
+
+  always_ff @(posedge clock) begin
+    reference <= next_reference;
+    index     <= next_index;
+  end
 
   // Tie the second request low where the source has one entry a cycle
   logic [1:0] used;
-  logic [1:0] keep;
+  logic [1:0] direct_keep;
+  logic [1:0] lookahead_keep;
   logic [1:0] expected;
 
   assign used = SINGLE ? {1'b0, request[0]} : request;
 
-  log_allowance #(.WIDTH(WIDTH), .BURST(BURST), .RATE(RATE), .CLAMP(CLAMP)) unit (
+  log_allowance #(.WIDTH(WIDTH), .BURST(BURST), .RATE(RATE), .CLAMP(CLAMP)) direct (
     .clock     (clock),
     .reset     (reset),
     .reference (reference),
     .request   (used),
     .index     (index),
-    .keep      (keep)
+    .keep      (direct_keep)
+  );
+
+  log_allowance #(.WIDTH(WIDTH), .BURST(BURST), .RATE(RATE), .CLAMP(CLAMP), .LOOKAHEAD(1'b1)) lookahead (
+    .clock          (clock),
+    .reset          (reset),
+    .reference      (reference),
+    .request        (used),
+    .index          (index),
+    .keep           (lookahead_keep),
+    .next_reference (next_reference),
+    .next_index     (next_index)
   );
 
   log_allowance_reference #(.WIDTH(WIDTH), .BURST(BURST), .RATE(RATE), .CLAMP(CLAMP)) golden (
@@ -50,19 +72,32 @@ module allowance_miter #(
     if (!started)
       assume (reset);
 
-  // Compare the decisions
+  // Compare the decisions of both forms
   always_comb
-    if (started)
-      assert (keep == expected);
+    if (started) begin
+      assert (direct_keep == expected);
+      assert (lookahead_keep == expected);
+    end
 
-  // Tie the state of both together, so that induction needs no long run. The credit is the
+  // Tie the state of all three together, so that induction needs no long run. The credit is the
   // reference's allowance plus RATE, and the allowance never leaves -RATE to (BURST - 1) * RATE.
+  // The lookahead form's registered distances are those of the held indexes from its highest index.
+  logic [WIDTH-1:0] behind;
+
+  assign behind = reference - golden.highest;
+
   if (INVARIANTS) begin : invariants
     always_comb
       if (started) begin
-        assert (unit.highest == golden.highest);
-        assert ($signed({1'b0, unit.credit}) == $signed(golden.allowance) + RATE);
+        assert (direct.highest == golden.highest);
+        assert ($signed({1'b0, direct.credit}) == $signed(golden.allowance) + RATE);
+        assert (lookahead.highest == golden.highest);
+        assert (lookahead.credit == direct.credit);
         assert ($signed(golden.allowance) >= -RATE && $signed(golden.allowance) <= (BURST - 1) * RATE);
+        assert (lookahead.first_ahead == WIDTH'(index[0] - golden.highest));
+        assert (lookahead.second_ahead == WIDTH'(index[1] - golden.highest));
+        assert (lookahead.second_after_first == WIDTH'(index[1] - index[0]));
+        assert (lookahead.lagging == (!behind[WIDTH-1] && behind >= WIDTH'(CLAMP)));
       end
   end
 
