@@ -1466,13 +1466,18 @@ module state_bank
   logic [1:0] timeout_keep;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  log_allowance #(.WIDTH(INDEX_BITS), .BURST(MESSAGE_BURST), .RATE(MESSAGE_RATE)) message_allowance (
-    .clock     (clock),
-    .reset     (k_reset),
-    .reference (k_flit_reference),
-    .request   ({k_second, k_message}),
-    .index     ({k_log.second_index, k_log.first.index}),
-    .keep      (message_keep)
+  // Give the message allowance stage W's pair and reference as well, which stage K holds next, so
+  // that it can register the pair's distances from its next highest index
+  log_allowance #(.WIDTH(INDEX_BITS), .BURST(MESSAGE_BURST), .RATE(MESSAGE_RATE), .LOOKAHEAD(1'b1))
+  message_allowance (
+    .clock          (clock),
+    .reset          (k_reset),
+    .reference      (k_flit_reference),
+    .request        ({k_second, k_message}),
+    .index          ({k_log.second_index, k_log.first.index}),
+    .keep           (message_keep),
+    .next_reference (flit_near),
+    .next_index     ({w_log.second_index, w_log.first.index})
   );
 
   log_allowance #(.WIDTH(INDEX_BITS), .BURST(TIMEOUT_BURST), .RATE(TIMEOUT_RATE), .PAIRED(1'b0)) timeout_allowance (
