@@ -138,15 +138,19 @@ module log_allowance #(
   // Grow the first entry's credit by how far it lies past the highest index, up to STEP. An entry
   // equal to the highest index advances it by zero, which changes nothing.
   logic    first_advances;
+  logic    first_far;
   logic    first_full;
   credit_t first_credit;
   logic    first_keep;
 
   assign first_advances = request[0] && !first_ahead[WIDTH-1];
-  assign first_full     = first_advances &&
-                          (credit[STEP_BITS] || first_sum[STEP_BITS] || |first_ahead[WIDTH-2:STEP_BITS]);
+  assign first_far      = credit[STEP_BITS] || |first_ahead[WIDTH-2:STEP_BITS];
+  assign first_full     = first_advances && (first_far || first_sum[STEP_BITS]);
   assign first_credit   = first_full ? credit_t'(STEP) : first_advances ? first_sum : credit;
-  assign first_keep     = request[0] && |first_credit[STEP_BITS:RATE_BITS];
+
+  // Decide the first entry straight from the sum's top bits, which come last
+  assign first_keep = request[0] && (first_advances ? first_far || |first_sum[STEP_BITS:RATE_BITS] :
+                                                      |credit[STEP_BITS:RATE_BITS]);
 
   // Grow the second entry's credit from the stored credit by its distance from the highest index,
   // beside the first, so that its decision does not wait for the first's sum. This equals growing
