@@ -16,10 +16,12 @@ module log_allowance #(
   input  logic [1:0][WIDTH-1:0] index,
   output logic [1:0]            keep,
 
-  // The next cycle's reference and indexes, read only with LOOKAHEAD. They default to zero, so
-  // that a user without them can leave them open.
+  // What reference, request and index will hold in the next cycle, read only with LOOKAHEAD. The
+  // requests need to match only outside reset. The inputs default to zero, so that a user without
+  // them can leave them open.
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [WIDTH-1:0]      next_reference = '0,
+  input  logic [1:0]            next_request = '0,
   input  logic [1:0][WIDTH-1:0] next_index = '0
   /* verilator lint_on UNUSEDSIGNAL */
 );
@@ -56,39 +58,58 @@ module log_allowance #(
 
   assign second_request = PAIRED && request[1];
 
-  // Take the floor of an idle source from the reference less CLAMP, over the bits above the zeros
-  // that end CLAMP
-  logic [WIDTH-1:0] floor;
+  // The floor of an idle source is the reference less CLAMP. Only the bits above the zeros that end
+  // CLAMP are subtracted.
+  logic [WIDTH-1:0]             floor;
+  logic [WIDTH-CLAMP_ZEROS-1:0] floor_high;
 
-  assign floor[CLAMP_ZEROS-1:0]     = reference[CLAMP_ZEROS-1:0];
-  assign floor[WIDTH-1:CLAMP_ZEROS] = reference[WIDTH-1:CLAMP_ZEROS] - (WIDTH - CLAMP_ZEROS)'(CLAMP >> CLAMP_ZEROS);
+  assign floor = {floor_high, reference[CLAMP_ZEROS-1:0]};
 
-  // Distances from the highest index, the idle test and the credit sums. The first sum holds the
-  // credit grown by the first entry's distance below STEP, the second the credit grown by the
-  // second entry's whole distance.
+  // Distances from the highest index, the decisions to advance it, the idle test and the credit
+  // sums. The first sum holds the credit grown by the first entry's distance below STEP, the second
+  // the credit grown by the second entry's whole distance.
+  // The lookahead form takes the signs before its registers.
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [WIDTH-1:0] first_ahead;
   logic [WIDTH-1:0] second_ahead;
   logic [WIDTH-1:0] second_after_first;
-  logic             lagging;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic             first_advances;
+  logic             second_advances;
+  logic             stale;
   credit_t          first_sum;
   logic [WIDTH-1:0] second_sum;
 
   if (LOOKAHEAD) begin : lookahead
-    // Subtract the next highest index from the next entry a cycle early and register the
-    // distances, so that only the credit sums and the choices follow the state. The next highest
-    // index does not depend on the credit. The reference lies CLAMP to 2^(WIDTH-1) ahead exactly
-    // when its distance reads 0 and then all ones from SPAN_BITS up.
+    // Subtract the next highest index from the next entry a cycle early, and register the
+    // distances, the floor and the decisions to advance, so that only the credit sums and the
+    // choices follow the state. The next highest index does not depend on the credit. The
+    // reference lies CLAMP to 2^(WIDTH-1) ahead exactly when its distance reads 0 and then all
+    // ones from SPAN_BITS up.
+    logic [WIDTH-1:0] next_first_ahead;
+    logic [WIDTH-1:0] next_second_ahead;
+    logic [WIDTH-1:0] next_second_after_first;
     /* verilator lint_off UNUSEDSIGNAL */
     logic [WIDTH-1:0] next_behind;
     /* verilator lint_on UNUSEDSIGNAL */
+    logic             next_first_advances;
 
-    assign next_behind = next_reference - highest_next;
+    assign next_first_ahead        = next_index[0] - highest_next;
+    assign next_second_ahead       = next_index[1] - highest_next;
+    assign next_second_after_first = next_index[1] - next_index[0];
+    assign next_behind             = next_reference - highest_next;
+    assign next_first_advances     = next_request[0] && !next_first_ahead[WIDTH-1];
 
     always_ff @(posedge clock) begin
-      first_ahead        <= next_index[0] - highest_next;
-      second_ahead       <= next_index[1] - highest_next;
-      second_after_first <= next_index[1] - next_index[0];
-      lagging            <= next_behind[WIDTH-1:SPAN_BITS] == (WIDTH - SPAN_BITS)'(2 ** (WIDTH - 1 - SPAN_BITS) - 1);
+      first_ahead        <= next_first_ahead;
+      second_ahead       <= next_second_ahead;
+      second_after_first <= next_second_after_first;
+      floor_high         <= next_reference[WIDTH-1:CLAMP_ZEROS] - (WIDTH - CLAMP_ZEROS)'(CLAMP >> CLAMP_ZEROS);
+      first_advances     <= next_first_advances;
+      second_advances    <= PAIRED && next_request[1] &&
+                            !(next_first_advances ? next_second_after_first[WIDTH-1] : next_second_ahead[WIDTH-1]);
+      stale              <= next_request == '0 &&
+                            next_behind[WIDTH-1:SPAN_BITS] == (WIDTH - SPAN_BITS)'(2 ** (WIDTH - 1 - SPAN_BITS) - 1);
     end
 
     assign first_sum  = credit + credit_t'(first_ahead[STEP_BITS-1:0]);
@@ -108,6 +129,8 @@ module log_allowance #(
     /* verilator lint_off UNUSEDSIGNAL */
     logic [WIDTH-1:0]     floor_ahead;
     /* verilator lint_on UNUSEDSIGNAL */
+
+    assign floor_high = reference[WIDTH-1:CLAMP_ZEROS] - (WIDTH - CLAMP_ZEROS)'(CLAMP >> CLAMP_ZEROS);
 
     assign first_ahead        = index[0] - highest;
     assign second_ahead       = index[1] - highest;
@@ -130,20 +153,23 @@ module log_allowance #(
                                index[1][WIDTH-2:0] & highest_inverse[WIDTH-2:0];
     assign second_sum        = second_half_sum + {second_half_carry, 1'b1};
 
-    // Find the floor at most 2^SPAN_BITS past the highest index
+    // Follow the reference while idle, once the floor is at most 2^SPAN_BITS past the highest
+    // index
     assign floor_ahead = floor - highest;
-    assign lagging     = floor_ahead[WIDTH-1:SPAN_BITS] == '0;
+    assign stale       = request == '0 && floor_ahead[WIDTH-1:SPAN_BITS] == '0;
+
+    assign first_advances  = request[0] && !first_ahead[WIDTH-1];
+    assign second_advances = second_request &&
+                             !(first_advances ? second_after_first[WIDTH-1] : second_ahead[WIDTH-1]);
   end
 
   // Grow the first entry's credit by how far it lies past the highest index, up to STEP. An entry
   // equal to the highest index advances it by zero, which changes nothing.
-  logic    first_advances;
   logic    first_far;
   logic    first_full;
   credit_t first_credit;
   logic    first_keep;
 
-  assign first_advances = request[0] && !first_ahead[WIDTH-1];
   assign first_far      = credit[STEP_BITS] || |first_ahead[WIDTH-2:STEP_BITS];
   assign first_full     = first_advances && (first_far || first_sum[STEP_BITS]);
   assign first_credit   = first_full ? credit_t'(STEP) : first_advances ? first_sum : credit;
@@ -157,11 +183,7 @@ module log_allowance #(
   // what the first left, because a first entry that did not fill the credit was clamped by nothing.
   // After a first entry that filled it, the second starts from STEP - RATE instead and grows by its
   // distance from the first.
-  logic second_advances;
   logic second_keep;
-
-  assign second_advances = second_request &&
-                           !(first_advances ? second_after_first[WIDTH-1] : second_ahead[WIDTH-1]);
 
   // Work out the second entry and the credit left for both decisions on the first, and pick one
   // once the first is decided. This keeps the first's decision off the second's logic.
@@ -220,12 +242,8 @@ module log_allowance #(
   assign second_keep = second_keep_for[first_keep];
   assign left        = left_for[first_keep];
 
-  // Follow the reference while idle, once it is between CLAMP and 2^(WIDTH-1) ahead
-  logic stale;
-
-  assign stale = request == '0 && lagging;
-
-  // Clear the next highest index in reset only where the distances are registered from it
+  // Follow the reference while idle, once it is between CLAMP and 2^(WIDTH-1) ahead. Clear the
+  // next highest index in reset only where the distances are registered from it.
   always_comb
     if (LOOKAHEAD && reset)
       highest_next = '0;

@@ -57,6 +57,7 @@ module allowance_harness #(
       .index          (index_held),
       .keep           (keep),
       .next_reference (reference),
+      .next_request   (SINGLE ? {1'b0, request[0]} : request),
       .next_index     (index)
     );
   end

@@ -18,6 +18,7 @@ module allowance_tb #(
   logic [1:0]            request = '0;
   logic [1:0][WIDTH-1:0] index = '0;
   logic [WIDTH-1:0]      next_reference = '0;
+  logic [1:0]            next_request = '0;
   logic [1:0][WIDTH-1:0] next_index = '0;
   logic [1:0]            direct_keep;
   logic [1:0]            lookahead_keep;
@@ -40,6 +41,7 @@ module allowance_tb #(
     .index          (index),
     .keep           (lookahead_keep),
     .next_reference (next_reference),
+    .next_request   (next_request),
     .next_index     (next_index)
   );
 
@@ -127,19 +129,20 @@ module allowance_tb #(
       end
       phase_left--;
 
-      // Apply the reference and indexes drawn a cycle ago, then move the next reference by up to
-      // two indexes a cycle, as the flit index and TIME do
+      // Apply the inputs drawn a cycle ago, then move the next reference by up to two indexes a
+      // cycle, as the flit index and TIME do
       reference = next_reference;
+      request   = next_request;
       index     = next_index;
       next_reference = next_reference + WIDTH'($urandom_range(stride));
 
-      // Reset both now and then, so that a reset in mid-traffic is seen
+      // Reset the units now and then, so that a reset in mid-traffic is seen
       reset = $urandom_range(199_999) == 0;
 
-      request = '0;
+      next_request = '0;
       if ($urandom_range(4095) < density) begin
-        request[0] = $urandom_range(3) != 0;
-        request[1] = !SINGLE && $urandom_range(1) == 1;
+        next_request[0] = $urandom_range(3) != 0;
+        next_request[1] = !SINGLE && $urandom_range(1) == 1;
       end
       if (request[1])
         last = index[1];
