@@ -67,8 +67,8 @@ module log_allowance #(
 
   // Distances from the highest index, the decisions to advance it, the idle test and the credit
   // sums. The first sum holds the credit grown by the first entry's distance below STEP, the second
-  // the credit grown by the second entry's whole distance.
-  // The lookahead form takes the signs before its registers.
+  // the credit grown by the second entry's whole distance. The lookahead form takes the distances'
+  // signs before its registers.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [WIDTH-1:0] first_ahead;
   logic [WIDTH-1:0] second_ahead;
