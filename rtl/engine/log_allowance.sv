@@ -277,6 +277,29 @@ module log_allowance #(
         if (request[r] && WIDTH'(reference - index[r]) >= WIDTH'(AGE_LIMIT))
           $error("%m: entry index %0d is %0d behind the reference, over %0d", index[r],
                  WIDTH'(reference - index[r]), AGE_LIMIT);
+
+  // Stop when the lookahead form's next inputs differ from what arrives a cycle later, which would
+  // leave its registered distances and decisions wrong
+  if (LOOKAHEAD) begin : next_check
+    /* verilator lint_off PROCASSINIT */
+    logic                  held_valid = 1'b0;
+    /* verilator lint_on PROCASSINIT */
+    logic [WIDTH-1:0]      held_reference;
+    logic [1:0]            held_request;
+    logic [1:0][WIDTH-1:0] held_index;
+
+    always_ff @(posedge clock) begin
+      held_valid     <= 1'b1;
+      held_reference <= next_reference;
+      held_request   <= next_request;
+      held_index     <= next_index;
+    end
+
+    always_ff @(posedge clock)
+      if (held_valid && (held_reference != reference || held_index != index ||
+                         !reset && held_request != request))
+        $error("%m: next inputs of the last cycle differ from the inputs");
+  end
 `endif
 
 endmodule
