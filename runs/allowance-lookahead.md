@@ -131,10 +131,18 @@ with two requests a cycle. By hand, on a copy of commit 8e38e11 with the second 
 current highest index, the proof failed in its base case at step 1 and the testbench ended `0 passed, 1
 failed` (3,959 mismatches of the lookahead form in 1,000,000 cycles).
 
+The proof takes the bank to give the lookahead form exactly what stage K holds a cycle later. Commit
+db2397e adds a simulation check for this, which stops the run when the held next inputs differ from the
+inputs (the requests only outside reset). `make engine-lint lint engine-test engine-cases
+engine-cache-cases allowance-test allowance-proof log-latency-test` passed on it without a report, and a
+copy of the testbench that added 1 to the next reference once every 1,000 cycles stopped at 5,035 ns with
+that error.
+
 ## Not run
 
 The full-size place and route was not run, so the failing path of seed 1 (87.13 MHz on an earlier form)
 has no figure on the card. `make tb-short`, `make tb-full`, the netlist testbench, the four-state run,
 `make engine-cells` and the other log latency runs were not run. The whole engine was run out of context
 on seeds 1 and 2 and the bank on seed 1 only, so the allowance's place among the engine's paths on other
-seeds is not known.
+seeds is not known. The check of commit db2397e is left out of synthesis, so the place and route runs
+were not made again on it.
