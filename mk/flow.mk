@@ -65,8 +65,8 @@ pnr-seeds:
 # The floorplan sizes its regions from the packed netlist, and the routed checks read the report,
 # the routed net delays and the clock plan. A run is stopped after PNR_TIME_LIMIT seconds, because
 # some placements of the annealer have stalled for over half an hour, and the summary then fails.
-# At the fill of release 2.0 the router alone needed up to 8,517 s on the seeds that finished.
-PNR_TIME_LIMIT ?= 12000
+# At the fill of release 2.0 the router alone needed up to 11,768 s.
+PNR_TIME_LIMIT ?= 14400
 
 pnr-seed-%: $(FLOW)/mantelet.json scripts/floorplan.py
 	rm -rf $(FLOW)/seed-$* && mkdir -p $(FLOW)/seed-$*
