@@ -114,7 +114,7 @@ can make a link to a scratch folder. Then run:
 
 ```
 make synth pack     # synthesis and packing with the real constraint file, about 10 minutes
-make pnr-full       # place and route on the committed seed, then the bitstream, about an hour
+make pnr-full       # place and route on the committed seed, then the bitstream, about two hours
 make pnr-seeds      # the same on seeds 2 to 4, three nextpnr runs side by side
 ```
 
@@ -128,8 +128,9 @@ check-constraints` fails when the committed file differs from a fresh one.
 `make pnr-full` places with the regions of `scripts/floorplan.py`, which the floorplan document
 describes, and writes its results into `build/flow/seed-1/` (see Run outputs). The target
 fails when a clock, a hold check or a crossing misses, but it still writes the summary and the
-bitstream. Load a bitstream only from a run whose summary passes. Release 1.0 meets every clock on
-seeds 1, 2 and 4 and misses `eng_clk` on seed 3 (see Status).
+bitstream. Load a bitstream only from a run whose summary passes. Release 2.0 meets every clock on
+seeds 1 to 3 and misses `tx_clk` on seed 4 (see Status). A seed is stopped after 14,400 s
+(`PNR_TIME_LIMIT`), because at this fill the router alone needed up to 11,768 s.
 
 ## Loading the card
 
@@ -256,87 +257,84 @@ Each target writes into `build/`, and none of these files is committed.
 
 ## Status
 
-Release 1.1 is commit 44a4210. Every figure of the whole card below comes from
-the release run of that commit on a clean clone (`runs/release-1.1.md`, with
-the place and route in `runs/pnr-full-9.md`), unless the row names another run.
-The commits after it add the snoop-current request, whose figures follow the
-table. The first release
-1.1 run, of b7603fb (`runs/release-1.1-run-1.md`), missed `eng_clk` on every
-seed on the log allowance. Release 1.0 is commit c6f62e6 (`runs/release-1.0.md`).
+Release 2.0 is commit b93c608, the card with the snoop-current request. Every
+figure of the whole card below comes from the release run of that commit on a
+clean clone (`runs/release-2.0.md`, with the place and route in
+`runs/pnr-full-11.md`), unless the row names another run. Release 1.1 is
+commit 44a4210 (`runs/release-1.1.md`) and release 1.0 is commit c6f62e6
+(`runs/release-1.0.md`). The commits after release 2.0 are listed below the
+table.
 
 | Target | Figure | Run | Met |
 |---|---|---|---|
-| Every clock meets timing, hold too, on the committed seed | seed 1: `eng_clk` 95.88 MHz against 90, `rx_clk` 183.32 and `tx_clk` 157.28 against 150, `sdram_clk` 130.94 against 120, `usb_clk` 88.11 against 60; hold met, 0 violations | `runs/pnr-full-9.md` | yes |
-| ... and on at least one of three other seeds | seeds 2 and 3 meet every clock (`eng_clk` 92.41 and 92.88, `tx_clk` 171.56 and 150.44 MHz); seed 4 was stopped by the 5,400 s limit while routing | `runs/pnr-full-9.md` | yes, two of three; seed 4 unrouted |
-| Every crossing of the clock and reset plan bounded in the routed delays | all 53 listed paths found and within their bounds on seeds 1 to 3, no unlisted crossing | `runs/pnr-full-9.md` | yes |
-| Bitstream packs | packed by `ecppack` from seeds 1 to 3 (not committed) | `runs/release-1.1.md` | yes |
-| At most 80% of the LUT sites after packing | 63,409 `TRELLIS_COMB` and 932 `TRELLIS_RAMW`, 65,273 of 83,640 LUT sites with the write slices counted twice (78%) | `runs/pnr-full-9.md` | yes |
-| About 52,000 LUTs and 150 block RAMs | 50,023 LUT4, 2,830 `CCU2C` and 932 `DPR16X4` after synthesis, 65,307 LUT sites with the hierarchy kept before the allowance rewrite, and 184 `DP16KD` | `runs/pnr-full-9.md`, `runs/cells-4.md` | no, both over |
-| Snoop answered within 400 ns, pin to pin, clean traffic | worst 363.4 ns over the clean snoops of the short suite and 369.0 ns over the full suite, under bursts of host violations included, with the lanes skewed by up to 8 UI | `runs/release-1.1.md` | yes, as measured |
-| No violation rate delays a clean snoop (DR-69) | 340.0 ns after 12 reserved opcodes in six flits, 350.0 ns after 32, and 341.6 ns during 1,200 flits with a reserved opcode beside every snoop (256 entries kept, 950 counted lost) | `runs/release-1.1.md` | yes |
-| Answers never wait more than one composer turn (DR-1, DR-76) | at most one turn for every snoop beside host, device and thread traffic, across the link reset and across the link faults; worst 363.4 ns against 350.0 ns alone | `runs/release-1.1.md` | yes |
-| The answer backlog after a retrain drains at two answers a flit (DR-70) | 13 answers after the retrain carried in 8 new flits, none with fewer than two; on eight seeds of `reset_link_busy` the longest backlog is 5 to 9 flits against 12 to 99 before | `runs/release-1.1.md`, `runs/answer-drain.md` | yes |
-| Snoops across a replay or retrain, replay time removed | worst 386.7 ns (`dr11_replay_window`), 360.1 ns over the link faults of `latency_faults` | `runs/release-1.1.md` | yes |
-| Snoop latency budget with every wait | 395.6 ns at the 8 UI of lane skew that the card accepts, with the registered write port of the receive flit FIFO; the card refuses more skew | `doc/budgets.rst` | yes |
-| Flits at 75 million a second with a snoop each flit | 74.7 million snoops answered a second, worst 350.0 ns | `runs/release-1.1.md` | yes |
-| 600 MB/s of mixed line traffic with snoops running | 733.3 to 773.6 MB/s at the SDRAM ports beside 61.6 to 64.8 million snoops a second and host writes; 683.8 to 735.8 MB/s beside 75.0 million snoops a second with host reads and no host writes (efficiency 70.8% to 77.5%, host-request credits in use 32.5% to 33.1%), worst 363.4 ns | `runs/release-1.1.md` | yes; host writes do not fit beside one snoop a flit (known issue 4) |
-| Thread-read log entries within their bound (DR-61) | 960 flit times in the specification; 517 to 518 with every victim first and 646 with four banks on one device, in CI | `runs/log-latency-2.md` | yes for those runs; a flood of owed reads reaches 1,213 (known issue 5) |
-| Model-level injections flagged, per class | 110 of 110 in every class 1 to 8, no report on five clean seeds | `runs/release-1.1.md` | yes |
-| Injections through the pins flagged, per class, and the log read over USB equal to the model's | 110 of 110 in every class 1 to 8, 1,065 entries read, each equal to the model's; no entry on five clean seeds | `runs/release-1.1.md` | yes |
-| RTL logs exactly what the model logs | 0 agent model reports on every short and full test; 123 of 123 directed cases in full on the engine and the cache | `runs/release-1.1.md` | yes, on the runs made |
-| Resets of every domain, alone, in mid-traffic with every unit running, and the first access after | every reset passes alone and busy in the short and full suites | `runs/release-1.1.md` | yes |
-| Testbench line coverage at least 90% | 98.5% of RTL lines | `runs/release-1.1.md` | yes |
-| Netlist smoke test | 2 passed, 0 failed | `runs/release-1.1.md` | yes |
-| Four-state run, no unknown control output after reset | RTL as written and configured: 20,000 samples after reset each, 0 with an unknown signal | `runs/release-1.1.md` | yes |
-| Out of context, a third faster than the clock | receive link 210.84, state bank 123.85, SDRAM 162.23 MHz; transmit link 194.70 against 200, whole engine 107.33, threads 117.04 and cache 116.50 against 120 | `runs/release-1.1.md` | receive link, bank, SDRAM, trace yes; transmit link, engine, threads and cache no |
-| SDRAM read capture margin | at least 1.10 ns against 0.5 ns of assumed drift | `doc/budgets.rst` | yes, on assumed device and board figures |
-| Protocol models | every model passes, every planted fault caught | `runs/release-1.1.md` | yes |
-| CI in about twenty minutes | every stage passed inside the release run; `.ci/run` on a clean checkout of this commit was not timed alone | `runs/release-1.1.md` | not measured alone |
-
-### Snoop-current request
-
-The tree after release 1.1 carries the snoop-current request of the second
-release: `SNP_CUR` forwarding with `RSP_CUR_FWD_M`, the current read with
-`RD_CUR` and `GO` I, `CONTROL` bit 2, `MIX` bits 23:16 and the three new
-registers. Release 2.0 is not made yet. The figures below come from the first
-release run of this tree, of ad1bb21 (`runs/release-2.0-run-1.md`, with the
-place and route in `runs/pnr-full-10.md`), and from the full suite of 6b4cbb2,
-whose RTL is the same. After that run the bank registers its log allowances'
-inputs in a stage of its own and the allowance adds in carry-save form, which
-takes the allowance off the bank's worst path out of context (119.25 MHz
-against 111.92) and grows the banks to 22,652 LUT sites (`runs/bank-log-path.md`).
-That tree has not been placed and routed at full size.
-
-| Target | Figure | Run | Met |
-|---|---|---|---|
-| Banks within a tenth of release 1.0 (23,162 LUT sites, 88 block RAMs) | 21,659 LUT sites and 88 block RAMs; 22,652 and 88 with the registered allowance inputs | `runs/cells-5.md`, `runs/bank-log-path.md` | yes |
+| Every clock meets timing, hold too, on the committed seed, on the pins of release 1.0 | seed 1: `eng_clk` 98.75 MHz against 90, `rx_clk` 183.62 and `tx_clk` 157.13 against 150, `sdram_clk` 135.01 against 120, `usb_clk` 83.92 against 60; hold met, 0 violations; `constraints/` unchanged since c6f62e6 | `runs/pnr-full-11.md` | yes |
+| ... and on at least one of three other seeds | seeds 2 and 3 meet every clock (`eng_clk` 93.37 and 94.70, `tx_clk` 173.73 and 162.21 MHz) after 12,491 and 9,331 s, past the 9,000 s limit of that commit; seed 4 misses `tx_clk` by 0.05 ns | `runs/pnr-full-11.md` | yes, two of three |
+| Every crossing of the clock and reset plan bounded in the routed delays | all 53 listed paths found and within their bounds on every routed seed, no unlisted crossing | `runs/pnr-full-11.md` | yes |
+| Bitstream packs | packed by `ecppack` from every routed seed (not committed) | `runs/pnr-full-11.md` | yes |
+| At most 80% of the LUT sites after packing | 63,731 `TRELLIS_COMB` and 860 `TRELLIS_RAMW`, 65,451 of 83,640 LUT sites with the write slices counted twice (78%) | `runs/pnr-full-11.md` | yes |
+| About 52,000 LUTs and 150 block RAMs | 50,671 LUT4, 2,873 `CCU2C` and 860 `DPR16X4` after synthesis, and 192 `DP16KD` | `runs/pnr-full-11.md` | no, both over |
+| Banks within a tenth of release 1.0 (23,162 LUT sites, 88 block RAMs) | 22,652 LUT sites and 88 block RAMs | `runs/bank-log-path.md` | yes |
 | Threads and arbiters within a tenth (19,412 LUT sites, 17 block RAMs) | 18,839 LUT sites and 16 block RAMs | `runs/cells-5.md` | yes |
-| Every clock, hold too, on the committed seed, on the pins of release 1.0 | seed 1 misses `eng_clk` at 87.13 MHz on the bank's log allowance; every other clock, hold and all 53 crossings met; `constraints/` unchanged since c6f62e6 | `runs/pnr-full-10.md` | no |
-| ... and on at least one of three other seeds | seeds 2 and 3 meet every clock (`eng_clk` 93.76 and 94.24 MHz); seed 4 misses `sdram_clk` by 0.05 ns | `runs/pnr-full-10.md` | yes |
-| At most 80% of the LUT sites | 62,659 `TRELLIS_COMB` and 860 `TRELLIS_RAMW`, 64,379 LUT sites (77%) | `runs/pnr-full-10.md` | yes |
-| Snoops at one a flit with `SNP_CUR` among them, 600 MB/s with current reads in the mix | 75.0 million snoops a second, 7.5 million of them `SNP_CUR`, 1.6 million current reads a second, 693.1 MB/s, worst 363.4 ns | `runs/release-2.0-run-1.md` | yes |
-| Every `SNP_CUR` answer under 400 ns, forwarding ones included | worst 357.1 ns at one a flit in every `DEV` state, 369.0 ns over the whole full suite | `runs/release-2.0-run-1.md` | yes, as measured |
-| Snoop-current injections through the pins, 99% of each class | every injection method 100% except `SNP_CUR` with bit 2 clear, 661 of 667 (99.1%) | `runs/release-2.0-run-1.md` | yes |
-| RTL log equals the model log | every short and full test, 0 misses; 135 of 135 directed cases in full on the engine and the cache | `runs/release-2.0-run-1.md` | yes, on the runs made |
-| Line coverage at least 90%, netlist smoke test, four-state runs | 98.6%; 2 passed; 0 samples with an unknown signal | `runs/release-2.0-run-1.md` | yes |
-| Out of context, a third faster | threads 127.34, cache 120.00 MHz; state bank 111.92 against 120; whole engine stopped in legalisation after 6,435 s | `runs/release-2.0-run-1.md` | threads and cache yes; bank and engine no |
+| Snoop answered within 400 ns, pin to pin, clean traffic, forwarding current answers included | worst 363.4 ns over the short suite and 369.0 ns over the full suite (`latency_faults`), `SNP_CUR` at one a flit in every `DEV` state 357.1 ns, with the lanes skewed by up to 8 UI | `runs/release-2.0.md` | yes, as measured |
+| Snoop latency budget with every wait | 395.6 ns at the 8 UI of lane skew that the card accepts | `doc/budgets.rst` | yes |
+| No violation rate delays a clean snoop (DR-69) | 350.0 ns after 32 reserved opcodes in six flits | `runs/release-2.0.md` | yes |
+| Answers never wait more than one composer turn (DR-1, DR-76) | at most one turn for every snoop beside the other queues, across the link reset and across the link faults | `runs/release-2.0.md` | yes |
+| The answer backlog after a retrain drains at two answers a flit (DR-70) | 13 answers after the retrain carried in 8 new flits, none with fewer than two | `runs/release-2.0.md` | yes |
+| Snoops across a replay or retrain, replay time removed | worst 386.7 ns (`dr11_replay_window`), 360.1 ns over the link faults of `latency_faults` | `runs/release-2.0.md` | yes |
+| Flits at 75 million a second each way with a snoop each flit, `SNP_CUR` among them | 75.0 million snoops answered a second, 7.5 million of them `SNP_CUR`, 75.0 million inbound and 73.2 million outbound flits accepted a second (`current_rate`) | `runs/release-2.0.md` | yes |
+| 600 MB/s at the SDRAM ports with snoops running and current reads in the mix | 693.1 MB/s with 1.6 million current reads a second beside 75.0 million snoops a second; 733.3 to 773.6 MB/s beside 61.6 to 64.8 million snoops a second and host writes (efficiency 76.4% to 80.7%) | `runs/release-2.0.md` | yes; host writes do not fit beside one snoop a flit (known issue 4) |
+| Thread-read log entries within their bound (DR-61) | 960 flit times in the specification; 517 to 518 with every victim first and 646 with four banks on one device, in CI | `runs/log-latency-2.md` | yes for those runs; a flood of owed reads reaches 1,213 (known issue 5) |
+| Injections through the pins flagged, per class, and the log read over USB equal to the model's | 110 of 110 in every class 1 to 8, 1,065 entries equal to the model's; no entry on five clean seeds | `runs/release-2.0.md` | yes |
+| Snoop-current injections through the pins, 99% of each class | every method 100 to 110 of 110, except `SNP_CUR` with bit 2 clear, 661 of 667 (99.1%) | `runs/release-2.0.md` | yes |
+| Clean traffic with the snoop-current request on five seeds | 17,197 or more `SNP_CUR`s and 4,718 or more current reads a seed, no entry | `runs/release-2.0.md` | yes |
+| RTL logs exactly what the model logs | 0 agent model reports on every short and full test; 135 of 135 directed cases in full on the engine and the cache | `runs/release-2.0.md` | yes, on the runs made |
+| Resets of every domain, alone, in mid-traffic and with `SNP_CUR` and current reads in flight, and the first access after | every reset test passes in the short and full suites | `runs/release-2.0.md` | yes |
+| Testbench line coverage at least 90% | 98.6% of RTL lines | `runs/release-2.0.md` | yes |
+| Netlist smoke test | 2 passed, 0 failed | `runs/release-2.0.md` | yes |
+| Four-state run, no unknown control output after reset | RTL as written and configured: 20,000 samples after reset each, 0 with an unknown signal | `runs/release-2.0.md` | yes |
+| Out of context, a third faster than the clock | receive link 210.84, SDRAM 162.23, threads 127.34, cache 120.00 MHz; transmit link 194.70 against 200, state bank 119.25 and whole engine 110.85 against 120 | `runs/release-2.0.md` | receive link, SDRAM, threads, cache, trace yes; transmit link, bank and engine no |
+| Protocol models, each within five minutes | every model passes and every planted fault is caught, the longest run 215 s against 300 | `runs/release-2.0.md` | yes |
+| Model-level injections flagged, per class | 110 of 110 in every class 1 to 8 and every snoop-current method, no report on five clean seeds | `runs/release-2.0.md` | yes |
 | Planted faults in the new logic | four rows drawn in lines that the request added, each caught in CI | `tests/faults/table.csv` | yes |
-| CI under twenty minutes with every check and planted fault | `.ci/run` passed on clean checkouts of 05a3468 in 1,320 s and of 7503e36 in 1,386 s, the two runs side by side for about ten minutes | `.ci/run` | no, as measured |
+| CI under twenty minutes with every check and planted fault | `.ci/run` passed on a clean clone of 89fa357 in 1,024 s, with all 19 planted faults caught, while four place-and-route seeds and a full suite ran beside it (load average 4.8 to 17.5, median 14.6); before the short suite ran in four shards it took 1,262 to 1,386 s | `.ci/run` | yes, on the tree after release 2.0 |
+
+### After release 2.0
+
+The commits after b93c608 change the following. None of them changes a pin,
+a constraint or a message format.
+
+| Change | Checked by | Record |
+|---|---|---|
+| The message log allowance of each bank looks a cycle ahead, so its next highest index and its distances come from flip-flops | the allowance proof and plants for every parameter set; state bank 129.77 MHz out of context (119.25 before), whole engine 116.96 and 114.43 MHz on seeds 1 and 2 (110.85 and 110.07 before); eight banks 22,164 LUT sites and 88 block RAMs | `runs/allowance-lookahead.md` |
+| The violation log registers its popped word, so a register read starts at a flip-flop and not at the log RAM's output, and an entry counts in `LOG_COUNT` two cycles after its write | the register bus testbench with pops three cycles apart; the log and registers out of context 139.12 MHz against 109.11 on seed 1 | `runs/register-read-path.md` |
+| The agent model reads every line from the cache's or the SDRAM's copy as the card does, with two new directed cases | 137 of 137 directed cases in `make model-test` and in full on the engine and the cache | known issue 19 |
+| The closed-loop model runs add `SNP_CUR` beside the `--snoop 50` and `--snoop 100` mixes, with the host's forward limit | `make model-runs`, 18 of 18 runs | known issue 20 |
+| CI runs the short suite in four checked shards and confirms the planted faults side by side | `.ci/run`, row above | |
+| A seed may run 14,400 s | | `runs/pnr-full-11.md` |
+
+On the tree of 89fa357, with both RTL changes, the short suite (46 pass, 1
+not run), the full suite (53 pass, 1 not run, no listed miss, the same
+figures as release 2.0), the netlist smoke test (2 pass), the four-state runs
+(0 samples with an unknown signal), line coverage (98.6%) and CI passed.
+A full-size place and route of 89fa357 on four seeds was still routing when
+this status was written, so the RTL after release 2.0 has no full-size result
+yet, and every figure of the place and route above is that of release 2.0.
 
 ## Known issues
 
-1. Seed 4 of the release run did not finish routing within its 5,400 s
-   limit (29,449 wires still overused), and the slack on the other seeds is
-   thin: `eng_clk` 0.29 ns on seed 2, `tx_clk` 0.02 ns on seed 3 on the
-   composer's drain decision. The router met more congestion than in earlier
-   runs, with 63,409 `TRELLIS_COMB` against 61,048.
-2. Out of context the whole engine (107.33 MHz), the threads (117.04 MHz) and
-   the cache (116.50 MHz) miss the 120 MHz aim, and the transmit link (194.70
-   MHz) misses 200.
-3. The card is over the plan's size: 50,023 LUT4, 2,830 `CCU2C` and 932
-   `DPR16X4` after synthesis against about 52,000 LUTs, and 184 block RAMs
-   against 150. The per-unit counts are in the fourth cells record. Nothing was
-   cut to fit.
+1. Seed 4 of the release 2.0 run misses `tx_clk` by 0.05 ns on the
+   composer's drain decision, the path that left 0.02 ns on seed 3 of release
+   1.1, and meets `eng_clk` by 0.01 ns on the path from the violation log's
+   block RAM output into the register read data. At 78% of the LUT sites the
+   router needed 5,575 to 11,768 s a seed, and seeds 2 and 3 ran past the
+   9,000 s limit of the release commit.
+2. Out of context the state bank (119.25 MHz) and the whole engine (110.85
+   MHz) miss the 120 MHz aim on the message log allowance, and the transmit
+   link (194.70 MHz) misses 200.
+3. The card is over the plan's size: 50,671 LUT4, 2,873 `CCU2C` and 860
+   `DPR16X4` after synthesis against about 52,000 LUTs, and 192 block RAMs
+   against 150. The per-unit counts are in the fifth cells record and the
+   bank log path record. Nothing was cut to fit.
 4. Host writes cannot share the inbound link with one snoop in every flit,
    because a `MEM_WR` takes six data flits, which carry no message slots
    (budgets, rates). The full-rate run therefore stops host writes. A grant to
@@ -364,8 +362,9 @@ That tree has not been placed and routed at full size.
    The routed lane figures of the snoop path leave out the LVDS buffers and the
    IDDRX2F and ODDRX2F cells, which nextpnr does not time, so the latency
    budget keeps its pad estimates.
-10. The directed cases run in full on the engine and the cache, 123 of 123,
-    but none runs through the pins, so `scenarios` is not run.
+10. The directed cases run in full on the engine and the cache (135 of 135
+    in the release 2.0 run), but none runs through the pins, so `scenarios`
+    is not run.
 11. The rebuild of 12-bit flit indexes is exact while an entry is less than
     4,096 flits old. The log queue bounds that keep entries younger are derived
     and not tested at their limits, and no test shows a kept snoop entry after
@@ -387,13 +386,16 @@ That tree has not been placed and routed at full size.
     cache and engine testbenches, and its composer follows neither the drain
     rule nor the turn rule, so answer order in the outbound flits is checked
     only by the link testbenches.
-15. The run through the pins injects on one seed and without link faults. The
-    host model never sends `SNP_CUR` or reserved opcodes 8 to 11 in its
-    injection runs, so those class 8 violations come from `protocol_classes`
-    and the log burst tests, and it never damages a line that a thread reads.
-16. `make model` needs Debian's `rumur`, which CI does not install, so the
-    Murphi models run outside CI only. The message model runs at one line,
-    because a two-line run was stopped undecided after 600 s.
+15. The runs through the pins inject on one seed and without link faults. The
+    host model's injection runs never send reserved opcodes 8 to 11, so those
+    class 8 violations come from `protocol_classes` and the log burst tests,
+    and they never damage a line that a thread reads. `SNP_CUR` with bit 2
+    clear is injected by `current_injection` only.
+16. The Murphi models run outside CI only: `make model` needs Debian's
+    `rumur`, and its 30 runs one after another took 12 min 39 s on a loaded
+    machine, which CI cannot take beside its other stages. The message model
+    runs at one line, because a two-line run was stopped undecided after
+    600 s.
 17. With a block RAM region for each link, nextpnr's annealer looped for over
     half an hour on some seeds (DR-71). The links' block RAMs are left free,
     and the placer put the transmit link's replay RAM far from the link on
@@ -434,13 +436,14 @@ That tree has not been placed and routed at full size.
     and the model agree, but the test counts every such `SNP_CUR` as an
     injection. `CURRENT_READS` counts a read up to 40 `eng_clk` cycles after
     its pass.
-22. The committed seed of the snoop-current tree misses `eng_clk` by 0.37 ns
-    (87.13 MHz) on a bank's message log allowance, from the entry index in
-    stage W to the allowance's credit, which also limits the state bank out of
-    context (111.92 MHz). The registered allowance inputs that followed reach
-    119.25 MHz out of context, 0.06 ns short of the aim, with stage M's tag
-    forward now the worst path, and were not tried at full size. A bank's
-    log entries now leave two cycles after stage W, and the measured figures
-    of the log latency record were not made again. The router of that tree needed 5,490 to 7,168 s a
-    seed, and the whole engine's out-of-context run did not leave the placer's
-    strict legalisation in 6,435 s.
+22. The two RTL changes after release 2.0, the allowance's lookahead and the
+    log's registered word, have no full-size place and route result yet. The whole engine still misses its
+    out-of-context aim with them, on the answer collector on seed 1 and on the
+    allowance's credit loop on seed 2 (8.74 ns). A lookahead of the answer
+    queue's fill flags shortened the composer's drain decision without changing
+    a flit, but the transmit link then ran slower out of context on three of
+    four seeds, so it was not taken (run record "Composer drain path"). The
+    log latency bench runs the cache without a bank, so its figures, made
+    again on b93c608, equal those of the second log latency record, and the
+    two cycles that a bank's entry waits for its allowance are in none of
+    them.

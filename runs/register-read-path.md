@@ -1,6 +1,6 @@
 # Register read path
 
-In the release run of the card (full-size place and route, seed 4) the worst `eng_clk` path (90 MHz,
+In the release 2.0 run (full-size place and route, seed 4) the worst `eng_clk` path (90 MHz,
 11.11 ns) passed by 0.01 ns. It started at the violation log's block RAM (`log.memory`, 4.1 ns from clock
 to output, because the RAM's output register is not used) and ran through the log's word select
 (`pop_word`) and the register read decode (`read_value`) into `access_read_data`, 11.1 ns with 4.9 ns of
