@@ -437,13 +437,13 @@ yet, and every figure of the place and route above is that of release 2.0.
     injection. `CURRENT_READS` counts a read up to 40 `eng_clk` cycles after
     its pass.
 22. The two RTL changes after release 2.0, the allowance's lookahead and the
-    log's registered word, have no full-size place and route result yet. The whole engine still misses its
-    out-of-context aim with them, on the answer collector on seed 1 and on the
-    allowance's credit loop on seed 2 (8.74 ns). A lookahead of the answer
-    queue's fill flags shortened the composer's drain decision without changing
-    a flit, but the transmit link then ran slower out of context on three of
-    four seeds, so it was not taken (run record "Composer drain path"). The
-    log latency bench runs the cache without a bank, so its figures, made
-    again on b93c608, equal those of the second log latency record, and the
-    two cycles that a bank's entry waits for its allowance are in none of
-    them.
+    log's registered word, have no full-size place and route result yet. The
+    whole engine still misses its out-of-context aim with them, on the answer
+    collector on seed 1 and on the allowance's credit loop on seed 2 (8.74
+    ns). A lookahead of the answer queue's fill flags shortened the composer's
+    drain decision without changing a flit, but the transmit link then ran
+    slower out of context on three of four seeds, so it was not taken (run
+    record "Composer drain path"). The log latency bench runs the cache
+    without a bank, so its figures, made again on b93c608, equal those of the
+    second log latency record, and the two cycles that a bank's entry waits
+    for its allowance are in none of them.
