@@ -206,7 +206,7 @@ in the design review:
 If the host harness counts at the bridge's pins rather than at the card's,
 the board's flight time each way comes out of the margin as well.
 
-The seventh full-size run record (release 1.0, commit ``c6f62e6``, seed 1)
+The eleventh full-size run record (release 2.0, commit ``b93c608``, seed 1)
 routes 0.050 ns from a receive pad to its IOLOGIC, 0.600 ns through the
 ``DELAYF`` and 0.100 ns from the IOLOGIC to a transmit pad. The LVDS buffers
 and the IDDRX2F and ODDRX2F cells have no delay in nextpnr's timing model, so

@@ -161,12 +161,17 @@ false paths, so these paths appear in its report as ordinary paths and each
 bound is checked against the routed delays.
 
 The routed delays are the smallest and largest worst path of each direction
-of a row over the four seeds of the seventh full-size run (release 1.0,
-commit ``c6f62e6``), from their summaries. ``make pnr-seed-N`` writes the
+of a row over the four seeds of the eleventh full-size run (release 2.0,
+commit ``b93c608``), from their summaries. ``make pnr-seed-N`` writes the
 same table for its own run in ``summary.md``, one line for each direction of
 a row, and fails on a crossing over its bound or one that the plan does not
-list. The sixth run's summaries failed the acknowledge of the SDRAM training
-snapshot as unlisted, because the row named only the forward path.
+list. Where paths of two clocks reach one register input, each is given the
+larger delay, so the usb to eng figure of the register access is an upper
+bound set by the ``eng_clk`` paths into the read data registers. The worst
+``usb_clk`` to ``eng_clk`` path in the nextpnr reports of the same seeds is
+8.96 to 9.46 ns. The sixth run's summaries failed the acknowledge of the
+SDRAM training snapshot as unlisted, because the row named only the forward
+path.
 
 .. list-table::
    :header-rows: 1
@@ -184,95 +189,94 @@ snapshot as unlisted, because the row named only the forward path.
        published a cycle after the take
      - Gray-pointer FIFO in block RAM, 32 entries
      - 6.67
-     - rx to eng 1.12 to 1.26 ns, eng to rx 0.96 to 1.14 ns (before the
-       registered port)
+     - rx to eng 1.12 to 1.70 ns, eng to rx 1.12 to 1.40 ns
    * - rx
      - eng
      - inbound time base ``TIME``, 32 bits
      - Gray-coded counter
      - 6.67
-     - 1.17 to 1.38 ns
+     - 1.29 to 1.52 ns
    * - rx
      - eng
      - device-request credits received, 16 bits
      - Gray-coded counter
      - 6.67
-     - 1.12 to 1.45 ns
+     - 1.20 to 1.36 ns
    * - rx
      - eng
      - error rate exceeded, training seen from the bridge
      - pulse synchronizers
      - 6.67
-     - 0.91 to 1.25 ns
+     - 0.92 to 1.36 ns
    * - rx
      - eng
      - ``rx_clk`` alive, a toggle every four ``rx_clk`` cycles
      - two flip-flops
      - 6.67
-     - 0.77 to 0.96 ns
+     - 0.91 to 1.19 ns
    * - rx
      - eng
      - receive status and counters, 110 bits
      - snapshot
      - 6.67
-     - rx to eng 1.17 to 1.61 ns, eng to rx 0.91 to 0.95 ns
+     - rx to eng 1.55 to 1.88 ns, eng to rx 0.77 to 1.13 ns
    * - eng
      - rx
      - ``hold_off`` (refusal during an engine reset)
      - two flip-flops
      - 6.67
-     - 0.91 to 1.01 ns
+     - 0.92 to 1.14 ns
    * - eng
      - rx, tx
      - card reset and gearing reset
      - reset handshake that holds the request until the link clock answers
      - 6.67
-     - eng to rx 0.92 to 1.12 ns, eng to tx 1.32 to 2.29 ns, rx to eng 0.92 to
-       1.14 ns, tx to eng 0.92 to 1.47 ns, eng to <async> 1.23 to 1.60 ns
+     - eng to rx 0.92 to 1.45 ns, eng to tx 0.91 to 1.45 ns, rx to eng 1.13 to
+       1.17 ns, tx to eng 0.97 to 1.42 ns, eng to <async> 1.68 to 2.39 ns
    * - rx
      - tx
      - link events: ``ACK``, ``REPLAY`` and ``RESUME`` received, credits
        received, a ``REPLAY`` to send, the expected number
      - Gray-pointer FIFO, 16 entries
      - 6.67
-     - rx to tx 3.53 to 3.97 ns, tx to rx 3.44 to 3.59 ns
+     - rx to tx 3.38 to 3.60 ns, tx to rx 3.44 to 4.44 ns
    * - rx
      - tx
      - receiver trained, peer trained
      - two flip-flops
      - 6.67
-     - 3.38 to 3.54 ns
+     - 3.38 to 3.60 ns
    * - tx
      - rx
      - answers sent, for the snoop budget, 16 bits
      - Gray-coded counter
      - 6.67
-     - 3.76 to 3.82 ns
+     - 3.78 to 4.27 ns
    * - tx
      - rx
      - transmit time base for the acceptance stamp, 16 bits
      - Gray-coded counter
      - 6.67
-     - 3.57 to 3.82 ns
+     - 3.64 to 3.97 ns
    * - eng
      - tx
      - answers (64), completions (16), device requests (16), data chunks
        (16)
      - four Gray-pointer FIFOs in distributed RAM
      - 6.67
-     - eng to tx 1.41 to 1.84 ns, tx to eng 1.31 to 2.15 ns
+     - eng to tx 1.14 to 1.37 ns, tx to eng 1.37 to 1.84 ns
    * - eng
      - tx
      - response and host-request credits freed, 16 bits each
      - Gray-coded counters
      - 6.67
-     - 1.32 to 1.41 ns
+     - 1.15 to 1.35 ns
    * - tx
      - eng
      - ``TX_REPLAYS``, ``SNOOPS``, ``SNOOP_LATENCY_MAX``, 87 bits
      - snapshot
      - 6.67
-     - tx to eng 1.25 to 1.80 ns, eng to tx 1.12 to 1.32 ns
+     - tx to eng 1.72 to 2.13 ns, eng to tx 0.77 to 0.97 ns
    * - usb
      - eng
      - register access (address, write data, read data)
@@ -280,37 +284,37 @@ snapshot as unlisted, because the row named only the forward path.
        read data sampled by a ``usb_clk`` register of its own
        (``bus.read_sample``)
      - 11.11
-     - usb to eng 8.82 to 9.59 ns, eng to usb 1.64 to 2.04 ns
+     - usb to eng 10.13 to 11.10 ns, eng to usb 2.17 to 2.46 ns
    * - usb
      - eng
      - link reset and engine reset requests
      - pulse synchronizers
      - 11.11
-     - 1.12 to 1.38 ns
+     - 0.98 to 1.73 ns
    * - eng
      - sdram
      - line requests (8 entries) and write beats (16 entries), per device
      - Gray-pointer FIFOs in distributed RAM
      - 8.33
-     - eng to sdram 1.12 to 1.23 ns, sdram to eng 1.20 to 1.32 ns
+     - eng to sdram 1.11 to 1.25 ns, sdram to eng 1.14 to 1.31 ns
    * - sdram
      - eng
      - read beats with their line, 144 bits, per device
      - Gray-pointer FIFO in block RAM, 16 entries
      - 8.33
-     - sdram to eng 0.96 to 1.15 ns, eng to sdram 1.10 to 1.18 ns
+     - sdram to eng 1.02 to 1.21 ns, eng to sdram 1.12 to 1.44 ns
    * - sdram
      - eng
      - close request around an SDRAM reset, and its acknowledge back
      - two flip-flops each way, per device
      - 8.33
-     - sdram to eng 0.91 to 1.41 ns, eng to sdram 0.92 ns
+     - sdram to eng 0.76 to 0.97 ns, eng to sdram 0.79 to 0.94 ns
    * - usb
      - sdram
      - SDRAM reset request
      - pulse synchronizer
      - 8.33
-     - 0.78 to 1.00 ns
+     - 0.77 to 1.25 ns
    * - sdram
      - usb
      - SDRAM training result for ``SDRAM_TRAINING``: the tap of each device
@@ -318,68 +322,68 @@ snapshot as unlisted, because the row named only the forward path.
      - snapshot handshake, so the 16 bits always arrive together, and its
        acknowledge returns to ``sdram_clk`` through two flip-flops
      - 8.33
-     - sdram to usb 1.02 to 1.29 ns, usb to sdram 0.91 to 1.00 ns
+     - sdram to usb 1.13 to 1.30 ns, usb to sdram 0.77 to 1.19 ns
    * - eng, sdram, osc
      - usb
      - ``STATUS`` bits: link up, quiescing, sweeping, SDRAM initialising,
        reference lost, lock lost
      - two flip-flops each
      - 11.11, 8.33, 16.67
-     - eng to usb 3.73 to 4.64 ns, sdram to usb 1.78 to 2.19 ns, osc to usb
-       0.97 to 1.12 ns
+     - eng to usb 3.96 to 4.84 ns, sdram to usb 1.95 to 2.05 ns, osc to usb
+       0.97 to 1.17 ns
    * - usb
      - osc
      - card reset request, cause clear request (mask held stable while it
        is raised)
      - two flip-flops each
      - 16.67
-     - 2.98 to 3.32 ns
+     - 2.98 to 4.00 ns
    * - osc
      - usb
      - clear acknowledge
      - two flip-flops
      - 16.67
-     - 0.77 to 0.98 ns
+     - 1.12 to 1.14 ns
    * - CLKOUT
      - osc
      - reference present (CLKOUT divided by 16)
      - two flip-flops
      - 16.67
-     - 2.29 to 2.76 ns
+     - 2.00 to 3.13 ns
    * - PLL lock
      - osc
      - lock of PLL A and PLL B
      - two flip-flops
      - 20.0 (the 50 MHz constraint)
-     - 4.43 to 5.19 ns
+     - 4.47 to 5.02 ns
    * - osc
      - usb, eng, sdram
      - card reset
      - two flip-flops of each domain
      - period of the domain
-     - osc to usb 0.93 to 1.38 ns, osc to eng 0.92 to 1.23 ns, osc to sdram
-       0.77 to 0.97 ns
+     - osc to usb 0.92 to 1.20 ns, osc to eng 0.76 to 1.19 ns, osc to sdram
+       0.94 to 1.18 ns
 
    * - eng
      - rx, tx
      - trace freeze level, and each side's answer that it has stopped
      - two flip-flops each way
      - 6.67
-     - eng to rx 0.91 to 1.15 ns, eng to tx 3.16 to 3.76 ns, rx to eng 0.91 to
-       0.97 ns, tx to eng 0.91 to 1.12 ns
+     - eng to rx 0.79 to 1.20 ns, eng to tx 0.91 to 1.41 ns, rx to eng 0.77 to
+       1.38 ns, tx to eng 0.79 to 0.94 ns
    * - eng
      - usb
      - trace frozen flag
      - two flip-flops, and four more ``usb_clk`` cycles before ``frozen``
        rises
      - 11.11
-     - 1.13 to 1.53 ns
+     - 0.97 to 1.34 ns
    * - rx, tx
      - usb
      - trace write positions, 10 bits each, and the filled flags
      - Gray-coded counters and two flip-flops
      - 16.67
-     - rx to usb 0.94 to 1.14 ns, tx to usb 0.97 to 1.34 ns
+     - rx to usb 1.13 ns, tx to usb 1.13 to 1.47 ns
    * - rx, tx
      - usb
      - trace entries, 144 bits, read through the block RAM's second port
