@@ -355,8 +355,9 @@ yet, and every figure of the place and route above is that of release 2.0.
 8. An SDRAM reset holds the host's `CMP` for about 70 us, and a device request
    waiting behind it can see its `GO` 4,652 flit times after the request, past
    its time-out, so clean traffic can log classes 6 and 7. `reset_sdram_busy`
-   failed so on seed 1 of one development tree and passes on this release by
-   timing. Pausing the time-outs while the SDRAM is unavailable was not tried.
+   passes on seed 1 by timing and fails so on seeds 2 and 5, and
+   `current_reset_sdram` on seeds 2 and 4 (known issue 23). Pausing the
+   time-outs while the SDRAM is unavailable was not tried.
 9. The SDRAM read capture margin is derived from assumed board and device
    figures and checked in the unit test, whose device model does not drift.
    The routed lane figures of the snoop path leave out the LVDS buffers and the
@@ -447,3 +448,10 @@ yet, and every figure of the place and route above is that of release 2.0.
     without a bank, so its figures, made again on b93c608, equal those of the
     second log latency record, and the two cycles that a bank's entry waits
     for its allowance are in none of them.
+23. CI runs the short suite on seed 1, where it passes. On seeds 2 to 5 it
+    fails one or two tests a seed, each in the same way on b93c608
+    (`runs/tb-short-seeds.md`): the two SDRAM reset tests log time-outs on
+    clean traffic on seeds 2, 4 and 5 (known issue 8), `current_injection`
+    flags 69 of 72 on seed 3 (known issue 21), and `current_sr2_round_robin`
+    finds only 29 or 30 of its 32 lines modified on seeds 4 and 5, so its
+    round robin is not run there.
