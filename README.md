@@ -285,10 +285,10 @@ table.
 | 600 MB/s at the SDRAM ports with snoops running and current reads in the mix | 693.1 MB/s with 1.6 million current reads a second beside 75.0 million snoops a second; 733.3 to 773.6 MB/s beside 61.6 to 64.8 million snoops a second and host writes (efficiency 76.4% to 80.7%) | `runs/release-2.0.md` | yes; host writes do not fit beside one snoop a flit (known issue 4) |
 | Thread-read log entries within their bound (DR-61) | 960 flit times in the specification; 517 to 518 with every victim first and 646 with four banks on one device, in CI | `runs/log-latency-2.md` | yes for those runs; a flood of owed reads reaches 1,213 (known issue 5) |
 | Injections through the pins flagged, per class, and the log read over USB equal to the model's | 110 of 110 in every class 1 to 8, 1,065 entries equal to the model's; no entry on five clean seeds | `runs/release-2.0.md` | yes |
-| Snoop-current injections through the pins, 99% of each class | every method 100 to 110 of 110, except `SNP_CUR` with bit 2 clear, 661 of 667 (99.1%) | `runs/release-2.0.md` | yes |
+| Snoop-current injections through the pins, 99% of each class | every one of the 100 to 110 injections of each method flagged, except `SNP_CUR` with bit 2 clear, 661 of 667 (99.1%) | `runs/release-2.0.md` | yes |
 | Clean traffic with the snoop-current request on five seeds | 17,197 or more `SNP_CUR`s and 4,718 or more current reads a seed, no entry | `runs/release-2.0.md` | yes |
 | RTL logs exactly what the model logs | 0 agent model reports on every short and full test; 135 of 135 directed cases in full on the engine and the cache | `runs/release-2.0.md` | yes, on the runs made |
-| Resets of every domain, alone, in mid-traffic and with `SNP_CUR` and current reads in flight, and the first access after | every reset test passes in the short and full suites | `runs/release-2.0.md` | yes |
+| Resets of every domain, alone, in mid-traffic and with `SNP_CUR` and current reads in flight, and the first access after | every reset test passes in the short and full suites on seed 1; on other seeds of the short suite the SDRAM reset tests can log time-outs (known issue 23) | `runs/release-2.0.md`, `runs/tb-short-seeds.md` | yes on seed 1 |
 | Testbench line coverage at least 90% | 98.6% of RTL lines | `runs/release-2.0.md` | yes |
 | Netlist smoke test | 2 passed, 0 failed | `runs/release-2.0.md` | yes |
 | Four-state run, no unknown control output after reset | RTL as written and configured: 20,000 samples after reset each, 0 with an unknown signal | `runs/release-2.0.md` | yes |
