@@ -316,9 +316,12 @@ On the tree of 89fa357, with both RTL changes, the short suite (46 pass, 1
 not run), the full suite (53 pass, 1 not run, no listed miss, the same
 figures as release 2.0), the netlist smoke test (2 pass), the four-state runs
 (0 samples with an unknown signal), line coverage (98.6%) and CI passed.
-A full-size place and route of 89fa357 on four seeds was still routing when
-this status was written, so the RTL after release 2.0 has no full-size result
-yet, and every figure of the place and route above is that of release 2.0.
+A full-size place and route of 89fa357 on four seeds (`runs/pnr-full-12.md`)
+finished only seed 4 before it had to be stopped: `eng_clk` 94.86 and
+`tx_clk` 159.41 MHz, where release 2.0 gave 90.07 and 148.88 on that seed,
+but `sdram_clk` misses by 0.06 ns on device 1's capture word. Seeds 1 to 3 were
+still routing, so the RTL after release 2.0 has no result on the committed
+seed, and every figure of the place and route above is that of release 2.0.
 
 ## Known issues
 
@@ -438,7 +441,8 @@ yet, and every figure of the place and route above is that of release 2.0.
     injection. `CURRENT_READS` counts a read up to 40 `eng_clk` cycles after
     its pass.
 22. The two RTL changes after release 2.0, the allowance's lookahead and the
-    log's registered word, have no full-size place and route result yet. The
+    log's registered word, have a full-size result on seed 4 only, which
+    misses `sdram_clk` by 0.06 ns (`runs/pnr-full-12.md`). The
     whole engine still misses its out-of-context aim with them, on the answer
     collector on seed 1 and on the allowance's credit loop on seed 2 (8.74
     ns). A lookahead of the answer queue's fill flags shortened the composer's
