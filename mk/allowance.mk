@@ -8,8 +8,8 @@ ALLOWANCE_VERILATOR := verilator --binary --timing -j 3 -O2 -Wno-fatal -Wno-lint
 ALLOWANCE_CYCLES ?= 10000000
 
 # Parameter sets of the bank's two instances and the checker's, with the second request tied low
-# where the user ties it and the lookahead form where the user takes it
-ALLOWANCE_SETS := message:12:8:128:1792:0:1 timeout:12:2:512:1792:1:0 checker:16:4:256:16384:1:0
+# where the user ties it
+ALLOWANCE_SETS := message:12:8:128:1792:0 timeout:12:2:512:1792:1 checker:16:4:256:16384:1
 ALLOWANCE_SEEDS ?= 1 2 3 4
 ALLOWANCE_FREQUENCY ?= 133
 
@@ -49,19 +49,17 @@ allowance-proof: $(ALLOWANCE_RTL) $(ALLOWANCE_REFERENCE) $(ALLOWANCE_DIR)/allowa
 	  else echo "allowance-proof: $$task FAILED ($$(cat $$status_file 2>/dev/null || echo no result))"; status=1; fi; \
 	done; exit $$status
 
-# Plant each difference in a copy and require a bounded check of the decisions alone to fail. A
-# fault of the idle clamp shows only once the credit is spent, so its check takes the time-out
-# allowance's short burst with two requests a cycle.
+# Plant each difference in a copy and require a bounded check of the decisions alone to fail
 allowance-plants: $(ALLOWANCE_RTL) $(ALLOWANCE_REFERENCE) $(ALLOWANCE_DIR)/allowance_miter.sv \
   $(ALLOWANCE_DIR)/plant.sby $(ALLOWANCE_DIR)/plants.txt
-	@while read -r name set expression; do \
+	@while read -r name expression; do \
 	  work=$(ALLOWANCE_BUILD)/plant-$$name; rm -rf $$work; mkdir -p $$work; \
 	  cp $(ALLOWANCE_DIR)/plant.sby $(ALLOWANCE_DIR)/allowance_miter.sv $(ALLOWANCE_REFERENCE) $$work/; \
 	  sed "$$expression" $(ALLOWANCE_RTL) > $$work/log_allowance.sv; \
 	  if cmp -s $$work/log_allowance.sv $(ALLOWANCE_RTL); then echo "allowance-plants: $$name did not apply"; exit 1; fi; \
-	  (cd $$work && timeout 300 sby -f plant.sby $$set > sby.log 2>&1); \
+	  (cd $$work && timeout 300 sby -f plant.sby > sby.log 2>&1); \
 	  if grep -q 'DONE (FAIL' $$work/sby.log && grep -q 'failed assertion.*allowance_miter.sv' $$work/sby.log; then \
-	    echo "allowance-plants: $$name caught on the $$set set at $$(grep -m1 'failed assertion' $$work/sby.log | grep -o 'step [0-9]*')"; \
+	    echo "allowance-plants: $$name caught at $$(grep -m1 'failed assertion' $$work/sby.log | grep -o 'step [0-9]*')"; \
 	  else echo "allowance-plants: $$name MISSED"; exit 1; fi; \
 	done < $(ALLOWANCE_DIR)/plants.txt
 
@@ -71,14 +69,14 @@ allowance-cells: $(ALLOWANCE_RTL) $(ALLOWANCE_REFERENCE) $(ALLOWANCE_DIR)/allowa
 	@echo "| Instance | Second request | Reference LUT4 | CCU2C | LUT sites | Rewritten LUT4 | CCU2C | LUT sites |"
 	@echo "|---|---|---|---|---|---|---|---|"
 	@for entry in $(ALLOWANCE_SETS); do \
-	  set -- $$(echo $$entry | tr : ' '); name=$$1; width=$$2; burst=$$3; rate=$$4; clamp=$$5; single=$$6; lookahead=$$7; \
+	  set -- $$(echo $$entry | tr : ' '); name=$$1; width=$$2; burst=$$3; rate=$$4; clamp=$$5; single=$$6; \
 	  for tied in $$(echo 0 $$single | tr ' ' '\n' | sort -u); do \
 	    line="| $$name | $$( [ $$tied = 1 ] && echo tied low || echo free ) |"; \
 	    for reference in 1 0; do \
 	      stat=$(ALLOWANCE_BUILD)/cells/$$name-$$tied-$$reference.txt; \
 	      TMPDIR=/tmp yosys -q -p "read_slang -D SYNTHESIS $(ALLOWANCE_RTL) $(ALLOWANCE_REFERENCE) \
 	        $(ALLOWANCE_DIR)/allowance_harness.sv --top allowance_harness -G WIDTH=$$width -G BURST=$$burst \
-	        -G RATE=$$rate -G CLAMP=$$clamp -G SINGLE=$$tied -G REFERENCE=$$reference -G LOOKAHEAD=$$lookahead -G HELD=0; \
+	        -G RATE=$$rate -G CLAMP=$$clamp -G SINGLE=$$tied -G REFERENCE=$$reference -G HELD=0; \
 	        synth_ecp5 -nowidelut -top allowance_harness; tee -q -o $$stat stat" || exit 1; \
 	      lut=$$(awk '$$2 == "LUT4" { print $$1 }' $$stat); carry=$$(awk '$$2 == "CCU2C" { print $$1 }' $$stat); \
 	      test -n "$$lut" || { echo "allowance-cells: no LUT4 count in $$stat"; exit 1; }; \
@@ -91,11 +89,11 @@ allowance-cells: $(ALLOWANCE_RTL) $(ALLOWANCE_REFERENCE) $(ALLOWANCE_DIR)/allowa
 allowance-ooc: $(ALLOWANCE_RTL) $(ALLOWANCE_REFERENCE) $(ALLOWANCE_DIR)/allowance_harness.sv
 	@mkdir -p $(ALLOWANCE_BUILD)/ooc
 	@for entry in $(ALLOWANCE_SETS); do \
-	  set -- $$(echo $$entry | tr : ' '); name=$$1; width=$$2; burst=$$3; rate=$$4; clamp=$$5; single=$$6; lookahead=$$7; \
+	  set -- $$(echo $$entry | tr : ' '); name=$$1; width=$$2; burst=$$3; rate=$$4; clamp=$$5; single=$$6; \
 	  for reference in 0 1; do \
 	    TMPDIR=/tmp yosys -q -p "read_slang -D SYNTHESIS $(ALLOWANCE_RTL) $(ALLOWANCE_REFERENCE) \
 	      $(ALLOWANCE_DIR)/allowance_harness.sv --top allowance_harness -G WIDTH=$$width -G BURST=$$burst \
-	      -G RATE=$$rate -G CLAMP=$$clamp -G SINGLE=$$single -G REFERENCE=$$reference -G LOOKAHEAD=$$lookahead; \
+	      -G RATE=$$rate -G CLAMP=$$clamp -G SINGLE=$$single -G REFERENCE=$$reference; \
 	      synth_ecp5 -nowidelut -top allowance_harness -json $(ALLOWANCE_BUILD)/ooc/$$name-$$reference.json" || exit 1; \
 	  done; \
 	done

@@ -5,8 +5,7 @@ module log_allowance #(
   parameter int BURST = 8,
   parameter int RATE  = 128,
   parameter int CLAMP = 1792,
-  parameter bit PAIRED = 1'b1,
-  parameter bit LOOKAHEAD = 1'b0
+  parameter bit PAIRED = 1'b1
 ) (
   input  logic                  clock,
   input  logic                  reset,
@@ -14,16 +13,7 @@ module log_allowance #(
 
   input  logic [1:0]            request,
   input  logic [1:0][WIDTH-1:0] index,
-  output logic [1:0]            keep,
-
-  // What reference, request and index will hold in the next cycle, read only with LOOKAHEAD. The
-  // requests need to match only outside reset. The inputs default to zero, so that a user without
-  // them can leave them open.
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [WIDTH-1:0]      next_reference = '0,
-  input  logic [1:0]            next_request = '0,
-  input  logic [1:0][WIDTH-1:0] next_index = '0
-  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [1:0]            keep
 );
 
   // The allowance grows with the highest index seen, up to FULL, and each kept entry takes RATE.
@@ -49,7 +39,6 @@ module log_allowance #(
   end
 
   logic [WIDTH-1:0] highest;
-  logic [WIDTH-1:0] highest_next;
   credit_t          credit;
 
   // Drop the second entry's logic where the user never sends one, so that a count of the cells
@@ -58,132 +47,68 @@ module log_allowance #(
 
   assign second_request = PAIRED && request[1];
 
-  // The floor of an idle source is the reference less CLAMP. Only the bits above the zeros that end
-  // CLAMP are subtracted.
-  logic [WIDTH-1:0]             floor;
-  logic [WIDTH-CLAMP_ZEROS-1:0] floor_high;
-
-  assign floor = {floor_high, reference[CLAMP_ZEROS-1:0]};
-
-  // Distances from the highest index, the decisions to advance it, the idle test and the credit
-  // sums. The first sum holds the credit grown by the first entry's distance below STEP, the second
-  // the credit grown by the second entry's whole distance. The lookahead form takes the distances'
-  // signs before its registers.
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [WIDTH-1:0] first_ahead;
-  logic [WIDTH-1:0] second_ahead;
-  logic [WIDTH-1:0] second_after_first;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic             first_advances;
-  logic             second_advances;
-  logic             stale;
-  credit_t          first_sum;
-  logic [WIDTH-1:0] second_sum;
-
-  if (LOOKAHEAD) begin : lookahead
-    // Subtract the next highest index from the next entry a cycle early, and register the
-    // distances, the floor and the decisions to advance, so that only the credit sums and the
-    // choices follow the state. The next highest index does not depend on the credit. The
-    // reference lies CLAMP to 2^(WIDTH-1) ahead exactly when its distance reads 0 and then all
-    // ones from SPAN_BITS up.
-    logic [WIDTH-1:0] next_first_ahead;
-    logic [WIDTH-1:0] next_second_ahead;
-    logic [WIDTH-1:0] next_second_after_first;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [WIDTH-1:0] next_behind;
-    /* verilator lint_on UNUSEDSIGNAL */
-    logic             next_first_advances;
-
-    assign next_first_ahead        = next_index[0] - highest_next;
-    assign next_second_ahead       = next_index[1] - highest_next;
-    assign next_second_after_first = next_index[1] - next_index[0];
-    assign next_behind             = next_reference - highest_next;
-    assign next_first_advances     = next_request[0] && !next_first_ahead[WIDTH-1];
-
-    always_ff @(posedge clock) begin
-      first_ahead        <= next_first_ahead;
-      second_ahead       <= next_second_ahead;
-      second_after_first <= next_second_after_first;
-      floor_high         <= next_reference[WIDTH-1:CLAMP_ZEROS] - (WIDTH - CLAMP_ZEROS)'(CLAMP >> CLAMP_ZEROS);
-      first_advances     <= next_first_advances;
-      second_advances    <= PAIRED && next_request[1] &&
-                            !(next_first_advances ? next_second_after_first[WIDTH-1] : next_second_ahead[WIDTH-1]);
-      stale              <= next_request == '0 &&
-                            next_behind[WIDTH-1:SPAN_BITS] == (WIDTH - SPAN_BITS)'(2 ** (WIDTH - 1 - SPAN_BITS) - 1);
-    end
-
-    assign first_sum  = credit + credit_t'(first_ahead[STEP_BITS-1:0]);
-    assign second_sum = WIDTH'(credit) + second_ahead;
-  end else begin : direct
-    // Add the credit, the index and the inverted highest index in carry-save form, so that one
-    // carry chain follows the state instead of two. Where the index's low bits are at or above the
-    // highest's, the total is STEP too large, so the sum's top bit is taken one place higher.
-    logic [WIDTH-1:0]     highest_inverse;
-    logic [WIDTH-1:0]     credit_wide;
-    logic [STEP_BITS-1:0] first_half_sum;
-    logic [STEP_BITS-1:0] first_half_carry;
-    logic [STEP_BITS+1:0] first_total;
-    logic [STEP_BITS:0]   first_low_ahead;
-    logic [WIDTH-1:0]     second_half_sum;
-    logic [WIDTH-2:0]     second_half_carry;
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [WIDTH-1:0]     floor_ahead;
-    /* verilator lint_on UNUSEDSIGNAL */
-
-    assign floor_high = reference[WIDTH-1:CLAMP_ZEROS] - (WIDTH - CLAMP_ZEROS)'(CLAMP >> CLAMP_ZEROS);
-
-    assign first_ahead        = index[0] - highest;
-    assign second_ahead       = index[1] - highest;
-    assign second_after_first = index[1] - index[0];
-
-    assign highest_inverse  = ~highest;
-    assign credit_wide      = WIDTH'(credit);
-    assign first_half_sum   = credit[STEP_BITS-1:0] ^ index[0][STEP_BITS-1:0] ^ highest_inverse[STEP_BITS-1:0];
-    assign first_half_carry = credit[STEP_BITS-1:0] & index[0][STEP_BITS-1:0] |
-                              credit[STEP_BITS-1:0] & highest_inverse[STEP_BITS-1:0] |
-                              index[0][STEP_BITS-1:0] & highest_inverse[STEP_BITS-1:0];
-    assign first_total      = {2'b0, first_half_sum} + {1'b0, first_half_carry, 1'b1};
-    assign first_low_ahead  = {1'b0, index[0][STEP_BITS-1:0]} - {1'b0, highest[STEP_BITS-1:0]};
-    assign first_sum        = {first_low_ahead[STEP_BITS] ? first_total[STEP_BITS] : first_total[STEP_BITS+1],
-                               first_total[STEP_BITS-1:0]};
-
-    assign second_half_sum   = credit_wide ^ index[1] ^ highest_inverse;
-    assign second_half_carry = credit_wide[WIDTH-2:0] & index[1][WIDTH-2:0] |
-                               credit_wide[WIDTH-2:0] & highest_inverse[WIDTH-2:0] |
-                               index[1][WIDTH-2:0] & highest_inverse[WIDTH-2:0];
-    assign second_sum        = second_half_sum + {second_half_carry, 1'b1};
-
-    // Follow the reference while idle, once the floor is at most 2^SPAN_BITS past the highest
-    // index
-    assign floor_ahead = floor - highest;
-    assign stale       = request == '0 && floor_ahead[WIDTH-1:SPAN_BITS] == '0;
-
-    assign first_advances  = request[0] && !first_ahead[WIDTH-1];
-    assign second_advances = second_request &&
-                             !(first_advances ? second_after_first[WIDTH-1] : second_ahead[WIDTH-1]);
-  end
-
   // Grow the first entry's credit by how far it lies past the highest index, up to STEP. An entry
   // equal to the highest index advances it by zero, which changes nothing.
-  logic    first_far;
-  logic    first_full;
-  credit_t first_credit;
-  logic    first_keep;
+  logic [WIDTH-1:0] first_ahead;
+  logic             first_advances;
+  credit_t          first_sum;
+  logic             first_full;
+  credit_t          first_credit;
+  logic             first_keep;
 
-  assign first_far      = credit[STEP_BITS] || |first_ahead[WIDTH-2:STEP_BITS];
-  assign first_full     = first_advances && (first_far || first_sum[STEP_BITS]);
+  assign first_ahead    = index[0] - highest;
+  assign first_advances = request[0] && !first_ahead[WIDTH-1];
+
+  // Add the credit, the index and the inverted highest index in carry-save form, so that one carry
+  // chain follows the state instead of two. Where the index's low bits are at or above the
+  // highest's, the total is STEP too large, so the sum's top bit is taken one place higher.
+  logic [WIDTH-1:0]     highest_inverse;
+  logic [WIDTH-1:0]     credit_wide;
+  logic [STEP_BITS-1:0] first_half_sum;
+  logic [STEP_BITS-1:0] first_half_carry;
+  logic [STEP_BITS+1:0] first_total;
+  logic [STEP_BITS:0]   first_low_ahead;
+
+  assign highest_inverse  = ~highest;
+  assign credit_wide      = WIDTH'(credit);
+  assign first_half_sum   = credit[STEP_BITS-1:0] ^ index[0][STEP_BITS-1:0] ^ highest_inverse[STEP_BITS-1:0];
+  assign first_half_carry = credit[STEP_BITS-1:0] & index[0][STEP_BITS-1:0] |
+                            credit[STEP_BITS-1:0] & highest_inverse[STEP_BITS-1:0] |
+                            index[0][STEP_BITS-1:0] & highest_inverse[STEP_BITS-1:0];
+  assign first_total      = {2'b0, first_half_sum} + {1'b0, first_half_carry, 1'b1};
+  assign first_low_ahead  = {1'b0, index[0][STEP_BITS-1:0]} - {1'b0, highest[STEP_BITS-1:0]};
+  assign first_sum        = {first_low_ahead[STEP_BITS] ? first_total[STEP_BITS] : first_total[STEP_BITS+1],
+                             first_total[STEP_BITS-1:0]};
+  assign first_full     = first_advances &&
+                          (credit[STEP_BITS] || first_sum[STEP_BITS] || |first_ahead[WIDTH-2:STEP_BITS]);
   assign first_credit   = first_full ? credit_t'(STEP) : first_advances ? first_sum : credit;
-
-  // Decide the first entry straight from the sum's top bits, which come last
-  assign first_keep = request[0] && (first_advances ? first_far || |first_sum[STEP_BITS:RATE_BITS] :
-                                                      |credit[STEP_BITS:RATE_BITS]);
+  assign first_keep     = request[0] && |first_credit[STEP_BITS:RATE_BITS];
 
   // Grow the second entry's credit from the stored credit by its distance from the highest index,
   // beside the first, so that its decision does not wait for the first's sum. This equals growing
   // what the first left, because a first entry that did not fill the credit was clamped by nothing.
   // After a first entry that filled it, the second starts from STEP - RATE instead and grows by its
   // distance from the first.
-  logic second_keep;
+  logic [WIDTH-1:0] second_after_first;
+  logic [WIDTH-1:0] second_ahead;
+  logic [WIDTH-1:0] second_sum;
+  logic             second_advances;
+  logic             second_keep;
+
+  // Add the second's credit, index and inverted highest index in carry-save form as well
+  logic [WIDTH-1:0] second_half_sum;
+  logic [WIDTH-2:0] second_half_carry;
+
+  assign second_half_sum   = credit_wide ^ index[1] ^ highest_inverse;
+  assign second_half_carry = credit_wide[WIDTH-2:0] & index[1][WIDTH-2:0] |
+                             credit_wide[WIDTH-2:0] & highest_inverse[WIDTH-2:0] |
+                             index[1][WIDTH-2:0] & highest_inverse[WIDTH-2:0];
+
+  assign second_after_first = index[1] - index[0];
+  assign second_ahead       = index[1] - highest;
+  assign second_sum         = second_half_sum + {second_half_carry, 1'b1};
+  assign second_advances    = second_request &&
+                              !(first_advances ? second_after_first[WIDTH-1] : second_ahead[WIDTH-1]);
 
   // Work out the second entry and the credit left for both decisions on the first, and pick one
   // once the first is decided. This keeps the first's decision off the second's logic.
@@ -242,19 +167,18 @@ module log_allowance #(
   assign second_keep = second_keep_for[first_keep];
   assign left        = left_for[first_keep];
 
-  // Follow the reference while idle, once it is between CLAMP and 2^(WIDTH-1) ahead. Clear the
-  // next highest index in reset only where the distances are registered from it.
-  always_comb
-    if (LOOKAHEAD && reset)
-      highest_next = '0;
-    else if (stale)
-      highest_next = floor;
-    else if (second_advances)
-      highest_next = index[1];
-    else if (first_advances)
-      highest_next = index[0];
-    else
-      highest_next = highest;
+  // Follow the reference while idle, once it is between CLAMP and 2^(WIDTH-1) ahead. The floor is
+  // the reference less CLAMP, taken only over the bits above the zeros that end CLAMP.
+  logic [WIDTH-1:0] floor;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [WIDTH-1:0] floor_ahead;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic             stale;
+
+  assign floor[CLAMP_ZEROS-1:0]     = reference[CLAMP_ZEROS-1:0];
+  assign floor[WIDTH-1:CLAMP_ZEROS] = reference[WIDTH-1:CLAMP_ZEROS] - (WIDTH - CLAMP_ZEROS)'(CLAMP >> CLAMP_ZEROS);
+  assign floor_ahead = floor - highest;
+  assign stale       = request == '0 && floor_ahead[WIDTH-1:SPAN_BITS] == '0;
 
   always_ff @(posedge clock)
     if (reset) begin
@@ -262,9 +186,17 @@ module log_allowance #(
       credit  <= credit_t'(STEP);
       keep    <= '0;
     end else begin
-      highest <= highest_next;
-      keep    <= {second_keep, first_keep};
-      credit  <= stale ? credit_t'(STEP) : left;
+      keep <= {second_keep, first_keep};
+      if (stale) begin
+        highest <= floor;
+        credit  <= credit_t'(STEP);
+      end else begin
+        if (second_advances)
+          highest <= index[1];
+        else if (first_advances)
+          highest <= index[0];
+        credit <= left;
+      end
     end
 
 `ifndef SYNTHESIS
@@ -277,29 +209,6 @@ module log_allowance #(
         if (request[r] && WIDTH'(reference - index[r]) >= WIDTH'(AGE_LIMIT))
           $error("%m: entry index %0d is %0d behind the reference, over %0d", index[r],
                  WIDTH'(reference - index[r]), AGE_LIMIT);
-
-  // Stop when the lookahead form's next inputs differ from what arrives a cycle later, which would
-  // leave its registered distances and decisions wrong
-  if (LOOKAHEAD) begin : next_check
-    /* verilator lint_off PROCASSINIT */
-    logic                  held_valid = 1'b0;
-    /* verilator lint_on PROCASSINIT */
-    logic [WIDTH-1:0]      held_reference;
-    logic [1:0]            held_request;
-    logic [1:0][WIDTH-1:0] held_index;
-
-    always_ff @(posedge clock) begin
-      held_valid     <= 1'b1;
-      held_reference <= next_reference;
-      held_request   <= next_request;
-      held_index     <= next_index;
-    end
-
-    always_ff @(posedge clock)
-      if (held_valid && (held_reference != reference || held_index != index ||
-                         !reset && held_request != request))
-        $error("%m: next inputs of the last cycle differ from the inputs");
-  end
 `endif
 
 endmodule

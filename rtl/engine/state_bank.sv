@@ -1441,9 +1441,6 @@ module state_bank
   /* verilator lint_on PROCASSINIT */
   short_index_t k_flit_reference;
   short_index_t k_time_reference;
-  logic [1:0]   w_message_request;
-
-  assign w_message_request = {w_valid && w_log_valid && w_log.second_valid, w_valid && w_log_valid && !w_timeout};
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -1453,8 +1450,8 @@ module state_bank
       k_timeout <= 1'b0;
     end else begin
       k_first   <= w_valid && w_log_valid;
-      k_second  <= w_message_request[1];
-      k_message <= w_message_request[0];
+      k_second  <= w_valid && w_log_valid && w_log.second_valid;
+      k_message <= w_valid && w_log_valid && !w_timeout;
       k_timeout <= w_valid && w_log_valid && w_timeout;
     end
     k_log            <= w_log;
@@ -1469,19 +1466,13 @@ module state_bank
   logic [1:0] timeout_keep;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  // Give the message allowance stage W's requests, pair and reference as well, which stage K holds
-  // next, so that it can register the pair's distances from its next highest index
-  log_allowance #(.WIDTH(INDEX_BITS), .BURST(MESSAGE_BURST), .RATE(MESSAGE_RATE), .LOOKAHEAD(1'b1))
-  message_allowance (
-    .clock          (clock),
-    .reset          (k_reset),
-    .reference      (k_flit_reference),
-    .request        ({k_second, k_message}),
-    .index          ({k_log.second_index, k_log.first.index}),
-    .keep           (message_keep),
-    .next_reference (flit_near),
-    .next_request   (w_message_request),
-    .next_index     ({w_log.second_index, w_log.first.index})
+  log_allowance #(.WIDTH(INDEX_BITS), .BURST(MESSAGE_BURST), .RATE(MESSAGE_RATE)) message_allowance (
+    .clock     (clock),
+    .reset     (k_reset),
+    .reference (k_flit_reference),
+    .request   ({k_second, k_message}),
+    .index     ({k_log.second_index, k_log.first.index}),
+    .keep      (message_keep)
   );
 
   log_allowance #(.WIDTH(INDEX_BITS), .BURST(TIMEOUT_BURST), .RATE(TIMEOUT_RATE), .PAIRED(1'b0)) timeout_allowance (

@@ -7,7 +7,6 @@ module allowance_harness #(
   parameter int CLAMP     = 1792,
   parameter bit SINGLE    = 1'b0,
   parameter bit REFERENCE = 1'b0,
-  parameter bit LOOKAHEAD = 1'b0,
   parameter bit HELD      = 1'b1
 ) (
   input  logic                  clock,
@@ -18,14 +17,13 @@ module allowance_harness #(
   output logic [1:0]            keep
 );
 
-  // Register the inputs for timing, as the bank and the checker do, or pass them on for counting.
-  // The lookahead form reads the inputs before the registers as well, so it always has them.
+  // Register the inputs for timing, as the bank and the checker do, or pass them on for counting
   logic                  reset_held;
   logic [WIDTH-1:0]      reference_held;
   logic [1:0]            request_held;
   logic [1:0][WIDTH-1:0] index_held;
 
-  if (HELD || LOOKAHEAD) begin : held
+  if (HELD) begin : held
     always_ff @(posedge clock) begin
       reset_held     <= reset;
       reference_held <= reference;
@@ -49,16 +47,13 @@ module allowance_harness #(
       .keep      (keep)
     );
   end else begin : rewritten
-    log_allowance #(.WIDTH(WIDTH), .BURST(BURST), .RATE(RATE), .CLAMP(CLAMP), .LOOKAHEAD(LOOKAHEAD)) unit (
-      .clock          (clock),
-      .reset          (reset_held),
-      .reference      (reference_held),
-      .request        (request_held),
-      .index          (index_held),
-      .keep           (keep),
-      .next_reference (reference),
-      .next_request   (SINGLE ? {1'b0, request[0]} : request),
-      .next_index     (index)
+    log_allowance #(.WIDTH(WIDTH), .BURST(BURST), .RATE(RATE), .CLAMP(CLAMP)) unit (
+      .clock     (clock),
+      .reset     (reset_held),
+      .reference (reference_held),
+      .request   (request_held),
+      .index     (index_held),
+      .keep      (keep)
     );
   end
 

@@ -17,32 +17,16 @@ module allowance_tb #(
   logic [WIDTH-1:0]      reference = '0;
   logic [1:0]            request = '0;
   logic [1:0][WIDTH-1:0] index = '0;
-  logic [WIDTH-1:0]      next_reference = '0;
-  logic [1:0]            next_request = '0;
-  logic [1:0][WIDTH-1:0] next_index = '0;
-  logic [1:0]            direct_keep;
-  logic [1:0]            lookahead_keep;
+  logic [1:0]            keep;
   logic [1:0]            expected;
 
-  log_allowance #(.WIDTH(WIDTH), .BURST(BURST), .RATE(RATE), .CLAMP(CLAMP)) direct (
+  log_allowance #(.WIDTH(WIDTH), .BURST(BURST), .RATE(RATE), .CLAMP(CLAMP)) unit (
     .clock     (clock),
     .reset     (reset),
     .reference (reference),
     .request   (request),
     .index     (index),
-    .keep      (direct_keep)
-  );
-
-  log_allowance #(.WIDTH(WIDTH), .BURST(BURST), .RATE(RATE), .CLAMP(CLAMP), .LOOKAHEAD(1'b1)) lookahead (
-    .clock          (clock),
-    .reset          (reset),
-    .reference      (reference),
-    .request        (request),
-    .index          (index),
-    .keep           (lookahead_keep),
-    .next_reference (next_reference),
-    .next_request   (next_request),
-    .next_index     (next_index)
+    .keep      (keep)
   );
 
   log_allowance_reference #(.WIDTH(WIDTH), .BURST(BURST), .RATE(RATE), .CLAMP(CLAMP)) golden (
@@ -57,7 +41,7 @@ module allowance_tb #(
   always #5 clock = !clock;
 
   // Draw an entry no older than the age limit, mostly near the reference or the last entry
-  function automatic logic [WIDTH-1:0] drawn(logic [WIDTH-1:0] origin, logic [WIDTH-1:0] last);
+  function automatic logic [WIDTH-1:0] drawn(logic [WIDTH-1:0] last);
     int unsigned choice;
     int unsigned age;
     logic [WIDTH-1:0] candidate;
@@ -69,14 +53,14 @@ module allowance_tb #(
       age = $urandom_range(RATE * 2 < AGE_LIMIT ? RATE * 2 : AGE_LIMIT - 1);
     else
       age = $urandom_range(AGE_LIMIT - 1);
-    candidate = origin - WIDTH'(age);
-    if (choice >= 90 && WIDTH'(origin - last) < WIDTH'(AGE_LIMIT))
+    candidate = reference - WIDTH'(age);
+    if (choice >= 90 && WIDTH'(reference - last) < WIDTH'(AGE_LIMIT))
       candidate = last;
     return candidate;
   endfunction
 
   int unsigned cycle;
-  int unsigned mismatches [2];
+  int unsigned mismatches;
   int unsigned phase_left;
   int unsigned density;  // entries in 4,096 cycles
   int unsigned stride;
@@ -97,16 +81,11 @@ module allowance_tb #(
     for (cycle = 0; cycle < CYCLES; cycle++) begin
       @(negedge clock);
 
-      // Compare the decisions of both forms at the last edge
-      if (!reset && direct_keep != expected) begin
-        mismatches[0]++;
-        if (mismatches[0] <= 10)
-          $display("allowance-test: cycle %0d direct keep %b, reference %b", cycle, direct_keep, expected);
-      end
-      if (!reset && lookahead_keep != expected) begin
-        mismatches[1]++;
-        if (mismatches[1] <= 10)
-          $display("allowance-test: cycle %0d lookahead keep %b, reference %b", cycle, lookahead_keep, expected);
+      // Compare the decisions of the last edge
+      if (!reset && keep != expected) begin
+        mismatches++;
+        if (mismatches <= 10)
+          $display("allowance-test: cycle %0d keep %b, reference %b", cycle, keep, expected);
       end
       if (!reset)
         for (int r = 0; r < 2; r++) begin
@@ -129,50 +108,44 @@ module allowance_tb #(
       end
       phase_left--;
 
-      // Apply the inputs drawn a cycle ago, then move the next reference by up to two indexes a
-      // cycle, as the flit index and TIME do
-      reference = next_reference;
-      request   = next_request;
-      index     = next_index;
-      next_reference = next_reference + WIDTH'($urandom_range(stride));
+      // Move the reference by up to two indexes a cycle, as the flit index and TIME do
+      reference = reference + WIDTH'($urandom_range(stride));
 
-      // Reset the units now and then, so that a reset in mid-traffic is seen
+      // Reset both now and then, so that a reset in mid-traffic is seen
       reset = $urandom_range(199_999) == 0;
 
-      next_request = '0;
+      request = '0;
       if ($urandom_range(4095) < density) begin
-        next_request[0] = $urandom_range(3) != 0;
-        next_request[1] = !SINGLE && $urandom_range(1) == 1;
+        request[0] = $urandom_range(3) != 0;
+        request[1] = !SINGLE && $urandom_range(1) == 1;
       end
+      index[0] = drawn(last);
+      case ($urandom_range(2))
+        0: index[1] = index[0];
+        1: index[1] = index[0] + WIDTH'($urandom_range(WIDTH'(reference - index[0])));
+        default: index[1] = drawn(index[0]);
+      endcase
       if (request[1])
         last = index[1];
       else if (request[0])
         last = index[0];
 
-      // Draw the next cycle's indexes against the next reference
-      next_index[0] = drawn(next_reference, last);
-      case ($urandom_range(2))
-        0: next_index[1] = next_index[0];
-        1: next_index[1] = next_index[0] + WIDTH'($urandom_range(WIDTH'(next_reference - next_index[0])));
-        default: next_index[1] = drawn(next_reference, next_index[0]);
-      endcase
-
       // Count the cases that the run reaches
       #1;
       if (golden.stale)
         stale_count++;
-      if (request[1] && lookahead.first_full && lookahead.second_advances)
+      if (request[1] && unit.first_full && unit.second_advances)
         full_pairs++;
       for (int r = 0; r < 2; r++)
         if (request[r]) requested[r]++;
 
       if (cycle % 1_000_000 == 999_999)
-        $display("allowance-test: %0d cycles, %0d and %0d mismatches", cycle + 1, mismatches[0], mismatches[1]);
+        $display("allowance-test: %0d cycles, %0d mismatches", cycle + 1, mismatches);
     end
 
     $display("allowance-test: kept %0d and %0d of %0d and %0d entries, %0d idle moves, %0d pairs after a full first",
              kept[0], kept[1], requested[0], requested[1], stale_count, full_pairs);
-    if (mismatches[0] == 0 && mismatches[1] == 0 && kept[0] > 0 && kept[0] < requested[0] && stale_count > 0 &&
+    if (mismatches == 0 && kept[0] > 0 && kept[0] < requested[0] && stale_count > 0 &&
         (SINGLE || kept[1] > 0 && kept[1] < requested[1] && full_pairs > 0))
       $display("1 passed, 0 failed");
     else
