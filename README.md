@@ -296,7 +296,7 @@ table.
 | Protocol models, each within five minutes | every model passes and every planted fault is caught, the longest run 215 s against 300 | `runs/release-2.0.md` | yes |
 | Model-level injections flagged, per class | 110 of 110 in every class 1 to 8 and every snoop-current method, no report on five clean seeds | `runs/release-2.0.md` | yes |
 | Planted faults in the new logic | four rows drawn in lines that the request added, each caught in CI | `tests/faults/table.csv` | yes |
-| CI under twenty minutes with every check and planted fault | `.ci/run` passed on a clean clone of 89fa357 in 1,024 s, with all 19 planted faults caught, while four place-and-route seeds and a full suite ran beside it (load average 4.8 to 17.5, median 14.6); before the short suite ran in four shards it took 1,262 to 1,386 s | `.ci/run` | yes, on the tree after release 2.0 |
+| CI under twenty minutes with every check and planted fault | `.ci/run` passed on a clean clone of 89fa357 in 1,024 s, with all 19 planted faults caught, while four place-and-route seeds and a full suite ran beside it (load average 4.8 to 17.5, median 14.6), with the CI stages of this tree and the two RTL changes that were later taken back; before the short suite ran in four shards it took 1,262 to 1,386 s | `.ci/run` | yes, on the tree after release 2.0 |
 
 ### After release 2.0
 
@@ -305,8 +305,8 @@ a constraint or a message format.
 
 | Change | Checked by | Record |
 |---|---|---|
-| The message log allowance of each bank looks a cycle ahead, so its next highest index and its distances come from flip-flops | the allowance proof and plants for every parameter set; state bank 129.77 MHz out of context (119.25 before), whole engine 116.96 and 114.43 MHz on seeds 1 and 2 (110.85 and 110.07 before); eight banks 22,164 LUT sites and 88 block RAMs | `runs/allowance-lookahead.md` |
-| The violation log registers its popped word, so a register read starts at a flip-flop and not at the log RAM's output, and an entry counts in `LOG_COUNT` two cycles after its write | the register bus testbench with pops three cycles apart; the log and registers out of context 139.12 MHz against 109.11 on seed 1 | `runs/register-read-path.md` |
+| Taken back after the twelfth full-size run: the message log allowance of each bank looked a cycle ahead, so its next highest index and its distances came from flip-flops | the allowance proof and plants for every parameter set; state bank 129.77 MHz out of context (119.25 before), whole engine 116.96 and 114.43 MHz on seeds 1 and 2 (110.85 and 110.07 before); eight banks 22,164 LUT sites and 88 block RAMs | `runs/allowance-lookahead.md` |
+| Taken back with it: the violation log registered its popped word, so a register read started at a flip-flop and not at the log RAM's output | the register bus testbench with pops three cycles apart; the log and registers out of context 139.12 MHz against 109.11 on seed 1 | `runs/register-read-path.md` |
 | The agent model reads every line from the cache's or the SDRAM's copy as the card does, with two new directed cases | 137 of 137 directed cases in `make model-test` and in full on the engine and the cache | known issue 19 |
 | The closed-loop model runs add `SNP_CUR` beside the `--snoop 50` and `--snoop 100` mixes, with the host's forward limit | `make model-runs`, 18 of 18 runs | known issue 20 |
 | CI runs the short suite in four checked shards and confirms the planted faults side by side | `.ci/run`, row above | |
@@ -315,13 +315,13 @@ a constraint or a message format.
 On the tree of 89fa357, with both RTL changes, the short suite (46 pass, 1
 not run), the full suite (53 pass, 1 not run, no listed miss, the same
 figures as release 2.0), the netlist smoke test (2 pass), the four-state runs
-(0 samples with an unknown signal), line coverage (98.6%) and CI passed.
-A full-size place and route of 89fa357 on four seeds (`runs/pnr-full-12.md`)
-finished only seed 4 before it had to be stopped: `eng_clk` 94.86 and
-`tx_clk` 159.41 MHz, where release 2.0 gave 90.07 and 148.88 on that seed,
-but `sdram_clk` misses by 0.06 ns on device 1's capture word. Seeds 1 to 3 were
-still routing, so the RTL after release 2.0 has no result on the committed
-seed, and every figure of the place and route above is that of release 2.0.
+(0 samples with an unknown signal), line coverage (98.6%) and CI passed. Its
+full-size place and route (`runs/pnr-full-12.md`) gave `eng_clk` 99.41 and
+94.86 MHz on seeds 1 and 4, but both seeds miss `sdram_clk` (119.36 and
+119.18 MHz) on an SDRAM capture word into its assembly register, a path that
+neither change touches, and seeds 2 and 3 did not finish. The two RTL changes
+were therefore taken back (9420818), and the RTL of the tree is that of
+release 2.0 again.
 
 ## Known issues
 
@@ -440,12 +440,12 @@ seed, and every figure of the place and route above is that of release 2.0.
     and the model agree, but the test counts every such `SNP_CUR` as an
     injection. `CURRENT_READS` counts a read up to 40 `eng_clk` cycles after
     its pass.
-22. The two RTL changes after release 2.0, the allowance's lookahead and the
-    log's registered word, have a full-size result on seed 4 only, which
-    misses `sdram_clk` by 0.06 ns (`runs/pnr-full-12.md`). The
-    whole engine still misses its out-of-context aim with them, on the answer
-    collector on seed 1 and on the allowance's credit loop on seed 2 (8.74
-    ns). A lookahead of the answer queue's fill flags shortened the composer's
+22. The allowance's lookahead and the log's registered word, made after
+    release 2.0, took the worst `eng_clk` paths of the release off the card,
+    but with them the committed seed missed `sdram_clk` by 0.04 ns on an SDRAM
+    capture word, so both were taken back (`runs/pnr-full-12.md`). The SDRAM
+    capture word's route into its assembly register (up to 7.15 ns of
+    routing) needs a placement rule or a register before both can return. A lookahead of the answer queue's fill flags shortened the composer's
     drain decision without changing a flit, but the transmit link then ran
     slower out of context on three of four seeds, so it was not taken (run
     record "Composer drain path"). The log latency bench runs the cache

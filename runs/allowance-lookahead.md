@@ -1,5 +1,8 @@
 # Message allowance lookahead
 
+This change was taken back after the twelfth full-size run, in which the committed seed missed
+`sdram_clk` on another path, and the RTL of the tree is that of release 2.0 again.
+
 On commit b93c608 the whole engine out of context reached 110.85 MHz against its aim of 120 MHz, and its
 worst path ran inside a bank's message allowance. It started at the `highest` register and went through
 the 12-bit subtraction whose sign gives `first_advances`, then `first_full`, `first_credit`, `first_keep`

@@ -1,5 +1,8 @@
 # Register read path
 
+This change was taken back after the twelfth full-size run, in which the committed seed missed
+`sdram_clk` on another path, and the RTL of the tree is that of release 2.0 again.
+
 In the release 2.0 run (full-size place and route, seed 4) the worst `eng_clk` path (90 MHz,
 11.11 ns) passed by 0.01 ns. It started at the violation log's block RAM (`log.memory`, 4.1 ns from clock
 to output, because the RAM's output register is not used) and ran through the log's word select
