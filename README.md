@@ -296,7 +296,7 @@ table.
 | Protocol models, each within five minutes | every model passes and every planted fault is caught, the longest run 215 s against 300 | `runs/release-2.0.md` | yes |
 | Model-level injections flagged, per class | 110 of 110 in every class 1 to 8 and every snoop-current method, no report on five clean seeds | `runs/release-2.0.md` | yes |
 | Planted faults in the new logic | four rows drawn in lines that the request added, each caught in CI | `tests/faults/table.csv` | yes |
-| CI under twenty minutes with every check and planted fault | `.ci/run` passed on a clean clone of 89fa357 in 1,024 s, with all 19 planted faults caught, while four place-and-route seeds and a full suite ran beside it (load average 4.8 to 17.5, median 14.6), with the CI stages of this tree and the two RTL changes that were later taken back; before the short suite ran in four shards it took 1,262 to 1,386 s | `.ci/run` | yes, on the tree after release 2.0 |
+| CI under twenty minutes with every check and planted fault | `.ci/run` passed on a clean clone of edf31b8 in 659 s on a quiet machine, and of 89fa357 in 1,024 s, with all 19 planted faults caught, while four place-and-route seeds and a full suite ran beside it (load average 4.8 to 17.5, median 14.6), with the CI stages of this tree and the two RTL changes that were later taken back; before the short suite ran in four shards it took 1,262 to 1,386 s | `.ci/run` | yes, on the tree after release 2.0 |
 
 ### After release 2.0
 
