@@ -590,8 +590,10 @@ The reference monitor holds the card reset from configuration until 4,096
 ``osc_clk`` cycles (about 106 µs) after both PLLs have locked. It asserts it
 again when the divided CLKOUT shows no edge for 32 cycles (about 0.8 µs),
 when either PLL loses lock, or on ``RESET`` bit 0, and releases it 2,048
-cycles (about 53 µs) after the last cause has gone. A missing reference also holds both PLLs in reset until 64
-cycles after it returns. The reference loss and the lock loss are kept as
+cycles (about 53 µs) after the last cause has gone. A cause during the
+power-up hold pauses its count of 4,096 cycles, and the hold then ends no
+sooner than 2,048 cycles after the last cause has gone. A missing reference
+also holds both PLLs in reset until 64 cycles after it returns. The reference loss and the lock loss are kept as
 sticky bits for ``STATUS``. Tracked state, the log and the traces are lost.
 
 After the release:
@@ -601,7 +603,8 @@ After the release:
    cycles, 91 µs), and clears its open-request table. This is the only sweep
    of a card reset. The receiver refuses flits and engine register accesses
    answer 0x01 until it ends.
-#. After configuration the SDRAM sequencer waits 12,000 cycles (100 µs).
+#. After configuration the SDRAM sequencer waits 12,000 cycles (100 µs)
+   with the clock enable high.
    After a later card reset it waits instead until both controllers are idle
    (below). Each controller then precharges, refreshes twice, loads its mode
    register (burst of eight, CAS latency 3), trains its data-input taps, and
@@ -659,8 +662,9 @@ A card reset caused by a lost reference or a lost lock stops or disturbs
 refreshes, and their contents may be lost, which the specification allows.
 The two refreshes of the initialisation that follows are the recovery that
 the data sheet gives for a refresh period that was exceeded. A card reset
-during the power-up wait resets the controllers and starts the wait again
-with the clock enable low, as at configuration.
+during the power-up wait resets the controllers and starts the wait again.
+The clock enable is low while the card reset is held and high, with NOP
+commands, through the wait.
 
 Link reset
 ~~~~~~~~~~

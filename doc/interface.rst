@@ -124,7 +124,9 @@ for a write, a 32-bit value (high byte first). The card takes one request at
 a time, and its answer leaves before the next command byte is read. A read is
 always answered with the status byte and four value bytes, and the value is
 zero unless the status is 0x00. A write is answered with the status byte
-alone.
+alone. A card reset takes effect within 1 µs of its answer and loses a
+request that the card has read by then, so wait 1 µs before you send the next
+request.
 
 .. list-table::
    :header-rows: 1
@@ -148,7 +150,9 @@ alone.
      - done
    * - 0x01
      - the domain behind the register is in reset or has no clock. The access
-       timed out after 256 ``usb_clk`` cycles and had no effect.
+       timed out 256 ``usb_clk`` cycles after the last byte of the request
+       was read, and the status byte leaves a few cycles later. The access
+       had no effect.
    * - 0x02
      - no register at this address
    * - 0x03
@@ -193,7 +197,8 @@ one that acts once and reads as zero, RP a read that pops.
      - ``RESET``
      - W1P
      - usb
-     - bit 0 card, bit 1 link, bit 2 engine, bit 3 SDRAM, bit 4 USB
+     - bit 0 card, bit 1 link, bit 2 engine, bit 3 SDRAM, bit 4 USB. Each
+       bit that is set starts its reset, as if written alone.
    * - 0x0004
      - ``STATUS``
      - RO
@@ -212,7 +217,7 @@ one that acts once and reads as zero, RP a read that pops.
      - RW
      - eng
      - bits 7:0 ``READ_LIMIT``, bits 15:8 ``WRITE_LIMIT``, bits 23:16
-       ``CURRENT_LIMIT``
+       ``CURRENT_LIMIT``. Bits 31:24 read as zero.
    * - 0x0018 + t
      - ``LINES[t]``
      - RW
@@ -337,7 +342,8 @@ one that acts once and reads as zero, RP a read that pops.
      - ``OPERATIONS[t]``
      - RO
      - eng
-     - operations of thread ``t`` completed since the threads last started
+     - operations of thread ``t`` that took effect since the threads last
+       started. An operation abandoned by a time-out is not counted.
    * - 0x0068
      - ``SDRAM_TRAINING``
      - RO
@@ -531,6 +537,9 @@ outcomes below follow from the specification.
      - The access has no effect and answers status 0x01 after 256
        ``usb_clk`` cycles. An access to an engine register while the banks
        sweep, after a card reset or an engine reset, answers the same way.
+       During an engine reset, engine registers answer as usual while the
+       engine quiesces (``STATUS`` bit 1 set, bit 2 clear) and answer 0x01
+       while ``STATUS`` bit 2 is set.
        ``SEED``, ``MIX`` and ``LINES`` written
        while the threads run take effect when the threads are next started.
 

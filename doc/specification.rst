@@ -582,7 +582,9 @@ the ``RESUME`` is lost. No message is lost or duplicated across a retrain.
 A link reset is started by a lost forwarded clock (no ``rx_clk`` edge seen in
 16 ``eng_clk`` cycles), by more than 16 CRC errors in 1,024 received flits, by
 training flits arriving on a trained receiver (the bridge has retrained), or by
-the register. The 400 ns bound does not hold for snoops that are in flight
+the register. A gap shorter than 16 ``eng_clk`` cycles that is not a whole
+number of flits can shift the bit alignment. Every flit then fails its CRC
+until the error rate starts a link reset (cause 2). The 400 ns bound does not hold for snoops that are in flight
 across a replay or a retrain. The testbench marks every snoop whose flit was
 dropped, whose answer was delayed by a replay, a full window or a retrain, or
 which was accepted within one round trip before a replay request or a link
@@ -1354,7 +1356,7 @@ one that arrives in the cycle of the clear.
      - thread (0 to 7), or 8 for a host message
    * - 0
      - 23:20
-     - inbound opcode, or 0 for a thread operation
+     - inbound opcode, or 0 for a thread operation or a stray chunk
    * - 0
      - 19:18
      - zero
@@ -1364,7 +1366,8 @@ one that arrives in the cycle of the clear.
        logs (a reserved opcode or a stray chunk)
    * - 1
      - 31:16
-     - line address
+     - line address, for a stray chunk that of chunk 0 and zero for chunks 1
+       to 5
    * - 1
      - 15:0
      - data header bits 31:16 (version and writer) for classes 4 and 5,

@@ -168,7 +168,9 @@ and the card takes each one after it has answered the one before. The interface 
 register map (Register map) and the byte format (Register access).
 
 The `RESET` register (0x0003) starts a reset of one domain. The write is answered in every case,
-before a card or USB reset takes effect.
+before a card or USB reset takes effect. A card reset takes effect within 1 µs of its answer and
+loses a request that the card has read by then, so wait 1 µs before you send the next request. Each
+bit that is set starts its reset, as if written alone.
 
 | Bit | Reset | When it has ended |
 |---|---|---|
