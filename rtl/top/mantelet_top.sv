@@ -244,7 +244,8 @@ module mantelet_top
 
   assign card_reset_eng = eng_near_reset[ENG_REGISTERS];
 
-  // USB reset, held for a few cycles after its answer has left
+  // USB reset, held for 15 cycles from the edge after its answer has left. The request is the
+  // first of them, and it resets the FIFO interface at once, so no strobe can fall before the hold.
   logic       usb_request;
   logic [3:0] usb_hold = '0;
   logic       usb_reset;
@@ -253,12 +254,12 @@ module mantelet_top
     if (card_reset_usb)
       usb_hold <= '0;
     else if (usb_request)
-      usb_hold <= 4'd15;
+      usb_hold <= 4'd14;
     else if (usb_hold != 0)
       usb_hold <= usb_hold - 4'd1;
   end
 
-  assign usb_reset = card_reset_usb || usb_hold != 0;
+  assign usb_reset = card_reset_usb || usb_request || usb_hold != 0;
 
   // Carry the register reset requests to their domains
   logic link_request;
@@ -822,6 +823,7 @@ module mantelet_top
   );
 
   // USB FIFO and register bus
+  logic [2:0] receive_wanted;
   logic       receive_valid;
   logic       receive_ready;
   logic [7:0] receive_byte;
@@ -838,6 +840,7 @@ module mantelet_top
     .usb_rd_n(usb_rd_n),
     .usb_wr_n(usb_wr_n),
     .usb_oe_n(usb_oe_n),
+    .receive_wanted(receive_wanted),
     .receive_valid(receive_valid),
     .receive_ready(receive_ready),
     .receive_byte(receive_byte),
@@ -849,6 +852,8 @@ module mantelet_top
   register_bus bus (
     .usb_clk(usb_clk),
     .usb_reset(usb_reset),
+    .card_reset(card_reset_usb),
+    .receive_wanted(receive_wanted),
     .receive_valid(receive_valid),
     .receive_ready(receive_ready),
     .receive_byte(receive_byte),

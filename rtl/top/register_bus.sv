@@ -5,8 +5,10 @@ module register_bus #(
 ) (
   input  logic        usb_clk,
   input  logic        usb_reset,
+  input  logic        card_reset,
 
   // byte streams from and to the USB FIFO
+  output logic [2:0]  receive_wanted,
   input  logic        receive_valid,
   output logic        receive_ready,
   input  logic [7:0]  receive_byte,
@@ -62,7 +64,7 @@ module register_bus #(
   localparam logic [31:0] IDENTITY      = 32'h4D4E544C;
   localparam logic [31:0] MAP_VERSION   = 32'd3;
 
-  typedef enum logic [2:0] {COMMAND, COLLECT, EXECUTE, CROSS, ANSWER, AFTER} phase_t;
+  typedef enum logic [2:0] {COMMAND, COLLECT, EXECUTE, CROSS, ANSWER} phase_t;
 
   phase_t      phase;
   logic        write;
@@ -116,6 +118,15 @@ module register_bus #(
 
   assign receive_ready = phase == COMMAND || phase == COLLECT;
 
+  // Ask for the bytes of the request being collected, and none beyond them
+  always_comb begin
+    case (phase)
+      COMMAND: receive_wanted = 3'd1;
+      COLLECT: receive_wanted = bytes_left;
+      default: receive_wanted = 3'd0;
+    endcase
+  end
+
   always_comb begin
     case (answer_index)
       3'd0:    send_byte = answer_status;
@@ -128,6 +139,19 @@ module register_bus #(
 
   assign send_valid = phase == ANSWER;
 
+  logic answer_sent;
+
+  assign answer_sent = phase == ANSWER && send_ready && answer_index == answer_length - 3'd1;
+
+  // Hold the card request until the card reset arrives. A USB reset in the same write must not
+  // clear it, because the reference monitor samples it on a slower clock.
+  always_ff @(posedge usb_clk) begin
+    if (card_reset)
+      card_request <= 1'b0;
+    else if (answer_sent && reset_bits[0])
+      card_request <= 1'b1;
+  end
+
   always_ff @(posedge usb_clk) begin
     if (usb_reset) begin
       phase          <= COMMAND;
@@ -135,7 +159,6 @@ module register_bus #(
       access_request <= 1'b0;
       clear_request  <= 1'b0;
       clear_mask     <= '0;
-      card_request   <= 1'b0;
       link_request   <= 1'b0;
       engine_request <= 1'b0;
       sdram_request  <= 1'b0;
@@ -254,23 +277,14 @@ module register_bus #(
           end
         end
 
-        // Send the status byte and, for a read, the value
+        // Send the status byte and, for a read, the value, then start the resets that would
+        // have cut off their own answer
         ANSWER:
-          if (send_ready) begin
-            if (answer_index == answer_length - 3'd1)
-              phase <= AFTER;
-            else
-              answer_index <= answer_index + 3'd1;
-          end
-
-        // Apply the resets that would cut off their own answer
-        AFTER: begin
-          if (reset_bits[0])
-            card_request <= 1'b1;
-          usb_request <= reset_bits[4];
-          reset_bits   <= '0;
-          phase        <= COMMAND;
-        end
+          if (answer_sent) begin
+            usb_request <= reset_bits[4];
+            phase       <= COMMAND;
+          end else if (send_ready)
+            answer_index <= answer_index + 3'd1;
 
         default:
           phase <= COMMAND;

@@ -13,6 +13,7 @@ module usb_fifo (
   output logic       usb_oe_n,
 
   // byte streams
+  input  logic [2:0] receive_wanted,
   output logic       receive_valid,
   input  logic       receive_ready,
   output logic [7:0] receive_byte,
@@ -57,18 +58,16 @@ module usb_fifo (
   assign byte_read    = !rd_n_at_pin && !rxf_n;
   assign byte_written = !wr_n_at_pin && !txe_n;
 
-  // Buffer received bytes, with room for those still in flight
+  // Buffer received bytes
   logic [7:0] buffer [8];
   logic [2:0] buffer_head;
   logic [2:0] buffer_tail;
   logic [3:0] buffer_count;
   logic       buffer_pop;
-  logic       room;
 
   assign receive_valid = buffer_count != 0;
   assign receive_byte  = buffer[buffer_head];
   assign buffer_pop    = receive_valid && receive_ready;
-  assign room          = buffer_count <= 4'd4;
 
   always_ff @(posedge usb_clk) begin
     if (usb_reset) begin
@@ -86,7 +85,20 @@ module usb_fifo (
     end
   end
 
-  // Run the bus: answers first, then reads
+  // Strobe only for bytes that the register bus still wants. RXF# is seen a cycle after the
+  // edge at which a strobe lands, so the strobe in flight counts as a byte taken. This keeps
+  // the bytes of a later request in the bridge.
+  logic [3:0] wanted;
+  logic [3:0] bytes_seen;
+  logic       start_read;
+  logic       keep_reading;
+
+  assign wanted       = {1'b0, receive_wanted};
+  assign bytes_seen   = buffer_count + {3'd0, byte_read};
+  assign start_read   = wanted > bytes_seen;
+  assign keep_reading = wanted > bytes_seen + 4'd1;
+
+  // Run the bus: answers first, then the bytes that the register bus wants
   typedef enum logic [2:0] {IDLE, ENABLE, READ, RELEASE, WRITE, CHECK} bus_state_t;
 
   bus_state_t state;
@@ -113,7 +125,7 @@ module usb_fifo (
             drive    <= 1'b1;
             data_out <= send_byte;
             wr_n     <= 1'b0;
-          end else if (!send_valid && !rxf_n && room) begin
+          end else if (!rxf_n && start_read) begin
             state <= ENABLE;
             oe_n  <= 1'b0;
           end
@@ -124,8 +136,9 @@ module usb_fifo (
           rd_n  <= 1'b0;
         end
 
+        // Stop with the strobe that may take the last wanted byte, and release the bus with it
         READ:
-          if (rxf_n || !room || send_valid) begin
+          if (!keep_reading) begin
             state         <= RELEASE;
             rd_n          <= 1'b1;
             oe_n          <= 1'b1;

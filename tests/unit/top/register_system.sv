@@ -35,7 +35,7 @@ module register_system
   reset_synchronizer card_to_usb (.clock(usb_clk), .in(card_reset), .out(card_reset_usb));
   reset_synchronizer card_to_eng (.clock(eng_clk), .in(card_reset), .out(card_reset_eng));
 
-  // Hold the USB reset after its answer
+  // Hold the USB reset for 15 cycles from the edge after its answer
   logic       usb_request;
   logic [3:0] usb_hold = '0;
   logic       usb_reset;
@@ -44,12 +44,12 @@ module register_system
     if (card_reset_usb)
       usb_hold <= '0;
     else if (usb_request)
-      usb_hold <= 4'd15;
+      usb_hold <= 4'd14;
     else if (usb_hold != 0)
       usb_hold <= usb_hold - 4'd1;
   end
 
-  assign usb_reset = card_reset_usb || usb_hold != 0;
+  assign usb_reset = card_reset_usb || usb_request || usb_hold != 0;
 
   // Cross the reset requests
   logic link_request;
@@ -145,6 +145,7 @@ module register_system
     .in({2'b00, 1'b0, sweeping, quiescing, 1'b1}),
     .out(status_seen));
 
+  logic [2:0] receive_wanted;
   logic       receive_valid;
   logic       receive_ready;
   logic [7:0] receive_byte;
@@ -156,12 +157,14 @@ module register_system
     .usb_clk(usb_clk), .usb_reset(usb_reset),
     .usb_d(usb_d), .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n),
     .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n),
-    .receive_valid(receive_valid), .receive_ready(receive_ready), .receive_byte(receive_byte),
+    .receive_wanted(receive_wanted), .receive_valid(receive_valid), .receive_ready(receive_ready),
+    .receive_byte(receive_byte),
     .send_valid(send_valid), .send_ready(send_ready), .send_byte(send_byte));
 
   register_bus bus (
-    .usb_clk(usb_clk), .usb_reset(usb_reset),
-    .receive_valid(receive_valid), .receive_ready(receive_ready), .receive_byte(receive_byte),
+    .usb_clk(usb_clk), .usb_reset(usb_reset), .card_reset(card_reset_usb),
+    .receive_wanted(receive_wanted), .receive_valid(receive_valid), .receive_ready(receive_ready),
+    .receive_byte(receive_byte),
     .send_valid(send_valid), .send_ready(send_ready), .send_byte(send_byte),
     .access_request(access_request), .access_write(access_write), .access_address(access_address),
     .access_data(access_data), .access_acknowledge(access_acknowledge), .access_read_data(access_read_data),
