@@ -736,7 +736,9 @@ USB reset
 for 15 ``usb_clk`` cycles after the answer has left. The byte parser starts
 again at a command byte, and ``RD#``, ``WR#`` and ``OE#`` stay high. A register
 access in flight is abandoned, and the far side completes an access that it
-has already begun and then returns to idle, so no access is repeated.
+has already begun and then returns to idle, so no access is repeated. Requests
+that you queue behind the ``RESET`` write stay in the bridge and are taken
+after the hold.
 
 Reset tests
 -----------

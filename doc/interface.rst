@@ -128,6 +128,10 @@ alone. A card reset takes effect within 1 µs of its answer and loses a
 request that the card has read by then, so wait 1 µs before you send the next
 request.
 
+The card reads only the bytes of the request that it is collecting, so you can
+queue several requests in the bridge. ``RD#`` and ``OE#`` stay high from the
+last byte of a request until the last byte of its answer has been written.
+
 .. list-table::
    :header-rows: 1
 
