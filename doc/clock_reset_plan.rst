@@ -548,7 +548,7 @@ after the handshake.
      - 79
    * - ``tx_clk``
      - ``composer_reset``
-     - flit boundary, ready flags, pops, sequence and acknowledge state
+     - flit boundary and choice, ready flags, pops, sequence and acknowledge state
      - 26
    * - ``tx_clk``
      - ``status_reset``

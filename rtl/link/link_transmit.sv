@@ -424,9 +424,20 @@ module link_transmit
   logic        decided_replay_active, decided_replay_request;
   logic [5:0]  decided_replay_next;
 
+  // Clear the choice in the card reset, which holds the boundary high and so stops the load.
+  // A choice kept through the reset would be sent, and its answers measured, at the first
+  // boundary after it.
+  always_ff @(posedge tx_clk)
+    if (composer_reset) begin
+      decided         <= SEND_TRAINING;
+      decided_answers <= 2'd0;
+    end else if (!boundary) begin
+      decided         <= send;
+      decided_answers <= take_answers;
+    end
+
   always_ff @(posedge tx_clk)
     if (!boundary) begin
-      decided                 <= send;
       decided_data            <= new_data;
       decided_rule            <= new_rule;
       decided_drain           <= drain_due;
@@ -435,7 +446,6 @@ module link_transmit
       decided_both            <= chunk_one && ready_one;
       decided_slot0           <= slot0_source;
       decided_slot1           <= slot1_source;
-      decided_answers         <= take_answers;
       decided_response_credit <= response_owed;
       decided_request_credit  <= request_owed;
       decided_replay_active   <= replay_active;
@@ -610,7 +620,11 @@ module link_transmit
       if (!rx_trained_seen) fresh <= 1'b1;
       if (boundary) begin
         block_flit <= block_flit + 3'd1;
-        if (block_flit == 3'd7) filler <= rx_trained_seen ? TRAIN_FILL_TRAINED : TRAIN_FILL_UNTRAINED;
+
+        // Send 0x66 only once the receiver has trained again since the lane reset, as for
+        // RESUME. A lost forwarded clock restarts only this side, and the stopped receiver still
+        // reads trained until its clock returns.
+        if (block_flit == 3'd7) filler <= fresh && rx_trained_seen ? TRAIN_FILL_TRAINED : TRAIN_FILL_UNTRAINED;
 
         // Allow RESUME only after a whole block of trained fillers has gone out
         if (block_flit == 3'd7) trained_block_sent <= filler == TRAIN_FILL_TRAINED && rx_trained_seen;
@@ -868,15 +882,21 @@ module link_transmit
   always_ff @(posedge tx_clk) answer_counted <= answer_sent && !status_reset;
 
   // Read the pops from the choice registers, so that the pop registers drive only the heads
+  //
+  // The flags and the compare are cleared in the card reset, so that no value measured before
+  // it reaches the worst after it. The larger value is then zero from the second cycle of the
+  // reset, which always lasts longer, and the stamps and the held value are read only under
+  // the flags.
   always_ff @(posedge tx_clk) begin
-    latency_valid <= '0;
+    if (status_reset) latency_valid <= '0;
+    else if (boundary) latency_valid <= decided == SEND_NEW ? {decided_answers == 2'd2, decided_answers != 2'd0} : 2'b00;
+    else latency_valid <= '0;
     if (boundary) begin
-      latency_valid    <= decided == SEND_NEW ? {decided_answers == 2'd2, decided_answers != 2'd0} : 2'b00;
       latency_stamp[0] <= answer_head[0].stamp;
       latency_stamp[1] <= answer_head[1].stamp;
       latency_now      <= time_base;
     end
-    latency_ready <= latency_valid;
+    latency_ready <= status_reset ? 2'b00 : latency_valid;
     for (int i = 0; i < 2; i++) latency[i] <= latency_now - latency_stamp[i];
   end
 
@@ -895,8 +915,9 @@ module link_transmit
   logic [15:0] latency_held;
   logic        latency_exceeds;
   always_ff @(posedge tx_clk) begin
-    latency_held    <= latency_larger;
-    latency_exceeds <= latency_larger > worst;
+    latency_held <= latency_larger;
+    if (status_reset) latency_exceeds <= 1'b0;
+    else latency_exceeds <= latency_larger > worst;
   end
 
   always_ff @(posedge tx_clk)
