@@ -13,7 +13,7 @@ module link_align
   output logic [15:0]  flit_marker,
   output logic [15:0]  flit_untrained,
   output logic [15:0]  flit_trained,
-  output logic         trained,
+  output logic         trained = 1'b0,
   output logic [3:0]   lane_spread,
   output logic [3:0]   lane_skew,
   output logic         skew_refused
@@ -368,7 +368,10 @@ module link_align
     end
   end
 
-  assign trained = state == TRAINED;
+  // Register the trained level, because it crosses into tx_clk and a decode of the two state
+  // bits can pass TRAINED for a moment on the step from DESKEW to VERIFY. It starts low from
+  // configuration, because rx_clk may not run before the reset must reach it.
+  always_ff @(posedge rx_clk) trained <= state == TRAINED;
 
   // The marker flag of the deskewed byte is already registered for the check above
   assign flit_marker = aligned_marker;
