@@ -134,7 +134,16 @@ module mantelet_link
 
   assign {skew_refused_eng, lane_skew_eng, trained_eng, up_eng, refusing_eng, expected_eng} = receive_status;
 
+  // Register the up and trained levels, because the up level crosses into usb_clk for STATUS and
+  // an AND of three registers can pulse while its inputs change.
+  logic link_up, link_trained;
+
+  always_ff @(posedge eng_clk) begin
+    link_up      <= up_eng && tx_up && clock_present;
+    link_trained <= trained_eng && clock_present;
+  end
+
   assign link_status = {10'h0, next_sequence, 2'b00, expected_eng, lane_skew_eng, skew_refused_eng, refusing_eng,
-                        up_eng && tx_up && clock_present, trained_eng && clock_present};
+                        link_up, link_trained};
 
 endmodule
