@@ -48,9 +48,11 @@ tb-build: $(TB_BUILD)/rtl/mantelet_tb
 # time. A test added to the short suite must be placed in one list, or the merge fails.
 TB_SHORT_SHARDS := 1 2 3 4
 TB_SHORT_1 := crc_errors refusal protocol_classes reset_engine retrain_drain host_writes_one_bank \
-  current_forward_write current_switch_traffic current_reset_engine current_sr2_round_robin current_sr4_go_i_held
+  current_forward_write current_switch_traffic current_reset_engine current_sr2_round_robin current_sr4_go_i_held \
+  usb_queued_requests reset_card_latency_data
 TB_SHORT_2 := training_fillers dr12_sequence_wrap reset_card reset_card_busy reset_sdram_busy scenarios current_states \
-  current_read_write_back current_reset_usb current_clean_seeds current_sr1_sources deadline
+  current_read_write_back current_reset_usb current_clean_seeds current_sr1_sources deadline clock_loss_fillers \
+  reset_card_latency_invalidate
 TB_SHORT_3 := training_skew snoop_stream dr11_replay_window lane_loss_retrain usb_reference_wander log_overflow_clear \
   reset_sdram reset_usb reset_link_busy reset_engine_busy reset_usb_busy current_sr3_switch_across_banks
 TB_SHORT_4 := dr1_answers_first clock_loss_retrain registers trace reference_loss reset_link injection current_reset_link \
