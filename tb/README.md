@@ -326,6 +326,44 @@ obligation 1 requires.
 `queue`, `log`, `switch`, `rate`, `answer_ends`), and `selftest_current_watch`
 feeds the watches bad sequences.
 
+## Register access, card reset and retraining at the pins
+
+`usb_queued_requests` puts several requests into the bridge's receive FIFO at
+once and keeps every edge that the bridge saw. The bridge frames the bytes
+that the card read into requests as the interface document frames them
+(`usb_requests` in `usb.h`) and gives each request its answer bytes in order.
+The test runs twice, without random stalls and with 30% stalls on `RXF#` and
+`TXE#`, and each time holds `TXE#` high for 3, 5 and 4 cycles inside the
+first, second and fourth answers.
+
+| Requests held at once | Answers expected |
+|---|---|
+| `52 00 00`, `52 00 01`, `57 00 09 11 22 33 44`, `52 00 09` | `00 4D 4E 54 4C`, `00 00 00 00 03`, `00`, `00 11 22 33 44` |
+| `57 00 03 00 00 00 10` (USB reset), `57 00 0D 0B AD F0 0D`, `52 00 0D` | `00`, `00`, `00 0B AD F0 0D`, and `SEED[5]` reads 0x0BADF00D afterwards |
+
+For every request, `RD#` must be high at every edge after the one that took
+its last byte, up to the one that took the last byte of its answer. After the
+edge that took the answer to the USB reset, `RD#`, `WR#` and `OE#` must be
+high at the next 15 edges.
+
+`reset_card_latency_data` and `reset_card_latency_invalidate` each reset the
+card six times (twelve in the full suite) with `RESET` bit 0 while snoop
+answers leave the card. The first runs the host model's `SNP_DATA` over 96
+lines, the second `SNP_INV` at one a flit on lines outside the host's window.
+Each stream runs for 4 to 8 us and stops when the reset write is answered.
+Once the link is up and the engine ready, `SNOOPS` and `SNOOP_LATENCY_MAX` must
+both read 0, as after configuration, where they are read too.
+`SNOOP_LATENCY_MAX` read during each stream must lie between 1 and 60 cycles,
+and after the last reset `SNOOPS` must count the answers that the bridge took.
+
+`clock_loss_fillers` stops the forwarded clock six times (twelve in the full
+suite) for 0.3 to 1.3 us with snoops running, four of them for 0.9 us or more.
+It finds training blocks on each outbound lane at any bit position, apart from
+the lane sampler. After each stop, the first block with 0x66 fillers must not
+leave before four of the bridge's marker flits, sent after the clock returned,
+have lain whole on every inbound lane. No block with 0x5A fillers may follow a
+0x66 block before the next stop.
+
 ## Running
 
 | Target | What runs |
