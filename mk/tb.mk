@@ -52,7 +52,8 @@ TB_SHORT_1 := crc_errors refusal protocol_classes reset_engine retrain_drain hos
 TB_SHORT_2 := training_fillers dr12_sequence_wrap reset_card reset_card_busy reset_sdram_busy scenarios current_states \
   current_read_write_back current_reset_usb current_clean_seeds current_sr1_sources deadline
 TB_SHORT_3 := training_skew snoop_stream dr11_replay_window lane_loss_retrain usb_reference_wander log_overflow_clear \
-  reset_sdram reset_usb reset_link_busy reset_engine_busy reset_usb_busy current_sr3_switch_across_banks
+  reset_sdram reset_usb reset_link_busy reset_engine_busy reset_usb_busy current_sr3_switch_across_banks \
+  reference_loss_silence card_reset_without_clock
 TB_SHORT_4 := dr1_answers_first clock_loss_retrain registers trace reference_loss reset_link injection current_reset_link \
   current_reset_sdram current_reset_card current_injection lane_skew_limit
 

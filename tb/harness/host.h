@@ -1,6 +1,7 @@
 // Host model at the pins
 #pragma once
 #include <algorithm>
+#include <array>
 #include <cstdarg>
 #include <cstdio>
 #include <deque>
@@ -109,6 +110,9 @@ class HostBridge {
     lost_.clear();
     was_running_ = false;
     fillers_seen_ = false;
+    holding_credits_ = false;
+    credits_held_ = 0;
+    credit_cleared_.fill(false);
   }
 
   mantelet::HostModel& host() { return *host_; }
@@ -130,6 +134,17 @@ class HostBridge {
 
   // flits of the bridge's own share of the round trip, each way
   void set_wire_delay(int flits) { wire_delay_ = flits; }
+
+  // Keep back the device-request credits that the host model returns. Each credit bit that it sets
+  // in a new sequenced flit is cleared on the wire, and every copy of that number is sent the same.
+  // The release owes them all to the card again through the host model.
+  void hold_credits(bool hold) {
+    holding_credits_ = hold;
+    if (hold || !credits_held_) return;
+    host_->link().owe(mantelet::LinkEndpoint::credit_rsp, credits_held_);
+    credits_held_ = 0;
+  }
+  unsigned credits_held() const { return credits_held_; }
 
   // The transmit link's choices, where the bench can read them: when each new number was chosen,
   // and each IDLE flit chosen because the window was full. The time from a choice to the flit's
@@ -203,10 +218,11 @@ class HostBridge {
     mantelet::WireFlit wire = host_->transmit();
     const mantelet::LinkStats& after = host_->link().stats();
     Outgoing out;
-    out.wire = wire;
-    out.original = wire.bits;
     out.fresh = after.sent_new > before.sent_new;
     out.repeat = after.resent > before.resent;
+    if (out.fresh || out.repeat) wire.bits = keep_credit(wire.bits, out.fresh);
+    out.wire = wire;
+    out.original = wire.bits;
     out.replay_request = after.replay_requests > before.replay_requests;
     if (after.link_resets > before.link_resets) {
       ++stats.host_link_resets;
@@ -287,6 +303,17 @@ class HostBridge {
     mantelet::Flit idle;
     idle.type = mantelet::FLIT_IDLE;
     return idle.pack();
+  }
+
+  // a copy of a sequenced flit with its device-request credit cleared, while one is kept back
+  mantelet::u128 keep_credit(mantelet::u128 bits, bool fresh) {
+    unsigned seq = unsigned(mantelet::bits(bits, 125, 120));
+    if (fresh) credit_cleared_[seq] = holding_credits_ && mantelet::bits(bits, 113, 113);
+    if (!credit_cleared_[seq]) return bits;
+    if (fresh) ++credits_held_;
+    mantelet::Flit flit = mantelet::Flit::unpack(bits);
+    flit.cr_rsp = false;
+    return flit.pack();
   }
 
   bool script_credit(const mantelet::Flit& flit) {
@@ -681,6 +708,9 @@ class HostBridge {
   uint64_t flit_clock_ = 0;
   int corrupt_in_ = 0, corrupt_out_ = 0;
   int wire_delay_ = 0;
+  bool holding_credits_ = false;
+  unsigned credits_held_ = 0;
+  std::array<bool, 64> credit_cleared_{};
 };
 
 }  // namespace tb
