@@ -252,6 +252,8 @@ Register reference_loss_silence("reference_loss_silence", {"short", "full"}, "to
   uint8_t strobes = 7, strobes_before = 7, clkout = 0;
   Time strobes_at = 0;
   uint64_t rises_in_reset = 0, read_low = 0, write_low = 0, enable_low = 0;
+  Time first_low = kNever, last_low = kNever, usb_clock_back = kNever;
+  uint8_t usb_clock = 0;
   uint64_t clock_edges = 0, lane_changes = 0;
   uint8_t tx_clock = 0;
   uint16_t lanes_sampled = 0;
@@ -268,8 +270,14 @@ Register reference_loss_silence("reference_loss_silence", {"short", "full"}, "to
       read_low += !(strobes_before & 1);
       write_low += !(strobes_before & 2);
       enable_low += !(strobes_before & 4);
+      if (strobes_before != 7) {
+        if (first_low == kNever) first_low = when;
+        last_low = when;
+      }
     }
     clkout = pins.usb_clkout;
+    if (card.probes().usb_clk && !usb_clock && returned != kNever && usb_clock_back == kNever) usb_clock_back = when;
+    usb_clock = card.probes().usb_clk;
 
     // count the outbound clock edges and lane changes from the return to the release
     if (pins.tx_fclk != tx_clock && returned != kNever && released == kNever) {
@@ -369,6 +377,11 @@ Register reference_loss_silence("reference_loss_silence", {"short", "full"}, "to
   context.progress("CLKOUT rises in reset: %llu, with RD# low %llu, WR# low %llu, OE# low %llu",
                    (unsigned long long)rises_in_reset, (unsigned long long)read_low, (unsigned long long)write_low,
                    (unsigned long long)enable_low);
+  if (usb_clock_back != kNever)
+    context.progress("  usb_clk runs again %.3f us after CLKOUT returned", double(usb_clock_back - returned) / 1e6);
+  if (first_low != kNever)
+    context.progress("  strobes low at CLKOUT rises from %.3f to %.3f us after CLKOUT returned",
+                     double(first_low - returned) / 1e6, double(last_low - returned) / 1e6);
   context.check(rises_in_reset > 0, "no CLKOUT rise seen while the card was in reset");
   context.check(read_low + write_low + enable_low == 0,
                 "USB strobes low at CLKOUT rises in reset (RD# %llu, WR# %llu, OE# %llu)", (unsigned long long)read_low,
@@ -469,6 +482,7 @@ Register card_reset_without_clock("card_reset_without_clock", {"short", "full"},
   context.progress("forwarded clock stopped at %.1f us", card.now_us());
   bench.run_for_ns(3000);
   if (!card.card_reset()) return;
+  uint64_t fillers_before = host.stats.trained_fillers, training_before = host.stats.received_training;
   departures.clear();
   abandoned.clear();
   requests = 0;
@@ -476,6 +490,14 @@ Register card_reset_without_clock("card_reset_without_clock", {"short", "full"},
   context.check(released, "the card stayed in reset");
   if (!released || !card.engine_ready(400000)) return;
   check_link_registers_zero(context, card, "forwarded clock still stopped after the card reset");
+
+  // a receiver without its clock cannot be trained, so the card sends 0x5A fillers alone
+  uint64_t trained_fillers = host.stats.trained_fillers - fillers_before;
+  context.progress("%llu training flits from the card since its reset, %llu of them with 0x66 fillers",
+                   (unsigned long long)(host.stats.received_training - training_before),
+                   (unsigned long long)trained_fillers);
+  context.check(trained_fillers == 0, "%llu training flits with 0x66 fillers while the forwarded clock was stopped",
+                (unsigned long long)trained_fillers);
 
   // the clock returns and the link trains
   bench.driver.enable_clock(true);
