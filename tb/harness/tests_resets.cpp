@@ -67,6 +67,7 @@ class ResetCard {
   std::function<void(const mantelet::Message&)> on_message;
   std::function<void(unsigned, unsigned)> on_request_sent;
   std::function<void(const std::array<uint32_t, 3>&)> on_log;
+  bool clkout_stopped = false;
 
   ResetCard(TestContext& owner, const BenchOptions& options) : context(owner) {
     bench = owner.bench(options);
@@ -218,7 +219,13 @@ class ResetCard {
                   (unsigned long long)link.replay_mismatches);
     context.check(bench->monitor.engine.transfers_in_reset == 0, "%llu flits taken by the engine in reset",
                   (unsigned long long)bench->monitor.engine.transfers_in_reset);
+    // The bridge's own count of bytes moved in reset is left out once CLKOUT has stopped, because
+    // its edges go on without the pin. That test checks the strobes at the CLKOUT pin instead.
     const UsbStatistics& usb = bench->usb.stats;
+    if (!clkout_stopped)
+      context.check(usb.reads_during_reset == 0 && usb.writes_during_reset == 0,
+                    "USB bytes moved while the USB logic was in reset (%llu read, %llu written)",
+                    (unsigned long long)usb.reads_during_reset, (unsigned long long)usb.writes_during_reset);
     context.check(usb.contentions == 0, "USB data bus driven by both sides on %llu edges",
                   (unsigned long long)usb.contentions);
     context.check(bench->sampler.coincidences() == 0, "outbound data changed on a forwarded clock edge %llu times",
@@ -327,6 +334,7 @@ Register reference_loss_silence("reference_loss_silence", {"short", "full"}, "to
   bool reading = bench.run_until_true([&] { return !bench.pins.usb_rd_n; }, 5000, 2);
   context.check(reading, "the card never read a queued request");
   usb.running = false;
+  card.clkout_stopped = true;
   Time stopped = bench.kernel.now;
   context.progress("CLKOUT stopped at %.3f us while the card reads a request, %llu snoops answered", card.now_us(),
                    (unsigned long long)card.host().done.size());
