@@ -54,7 +54,7 @@ TB_SHORT_2 := training_fillers dr12_sequence_wrap reset_card reset_card_busy res
 TB_SHORT_3 := training_skew snoop_stream dr11_replay_window lane_loss_retrain usb_reference_wander log_overflow_clear \
   reset_sdram reset_usb reset_link_busy reset_engine_busy reset_usb_busy current_sr3_switch_across_banks
 TB_SHORT_4 := dr1_answers_first clock_loss_retrain registers trace reference_loss reset_link injection current_reset_link \
-  current_reset_sdram current_reset_card current_injection lane_skew_limit
+  current_reset_sdram current_reset_card current_injection lane_skew_limit reset_sdram_host_writes
 
 # Build and run from a make of its own, so that the shards start as soon as the testbench is
 # built. The top-level make would start them only on its next walk over every CI goal.
