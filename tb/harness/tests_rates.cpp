@@ -697,8 +697,8 @@ class GrantWatch {
 // and the credits scarce. A write-back's CMP can then wait for the SDRAM. Each round resets the
 // SDRAMs between 20 and 40 us into the traffic, as soon as a device request has waited kResetAge
 // for a write-back that has left the host and not completed. One reset holds the SDRAMs for about
-// 33 us on this bench, against the 70 us that the README gives for it, so a second reset follows
-// as soon as STATUS shows the first ended. The threads and the host run on throughout, every
+// 33 us on this bench, against the 70 us given for RESET bit 3, so a second reset follows as soon
+// as STATUS shows the first ended. The threads and the host run on throughout, every
 // device request must be granted within its time-out, and clean traffic must log nothing across
 // the resets and after them.
 constexpr double kResetAge = 10000;   // ns

@@ -241,6 +241,22 @@ sweep pass through stage M, because a bank finishes its queued passes before
 it sweeps. Memory contents across the SDRAM reset are checked by the model
 through every line that the cache reads back afterwards.
 
+`reset_sdram_host_writes` runs eight threads on 32 lines each (`LINES`
+0x001F0000 plus 32 times the thread) and the host model over the same 256
+lines, starting a transaction in a third of the flit times. The host takes
+lines in A and writes them back before it grants them (host obligation 4).
+Beside them the bench reads 64 lines that no thread uses with `MEM_RD` I at
+every free host-request credit, so both SDRAMs carry traffic and the credits
+stay scarce. In each of three rounds it runs 20 us, then resets the SDRAMs as
+soon as a device request has waited 10 us for a write-back that has left the
+host and not completed, or at 40 us, and resets them again as soon as `STATUS`
+bit 3 clears, because one reset holds the SDRAMs for about 33 us in the
+testbench against the 70 us given for `RESET` bit 3. After 100 us more traffic
+it stops, waits out every time-out and fails on any log entry or `VIOLATIONS`
+count, and unless the threads, both SDRAMs, the host and the bench's reads
+carried traffic after the resets. It prints the three longest waits for a
+grant with the write-back and `CMP` between.
+
 `reset_link_busy` also follows every answer through the composer across the
 link reset. It prints the worst clean and marked snoops with their composer
 flits, and for the retrain the answers waiting at the first new flit and the
@@ -292,6 +308,20 @@ bridge clock runs 150 ppm slow, so the link carries 74.989 million flits a
 second. Set `TB_SNOOP_GAP=N` to send one new inbound flit in every `N` without
 a snoop, and the snoop rate check must then fail.
 
+`line_rate_host_reads` runs in the full suite only. It preloads nothing, so
+the lines that no thread has written are untracked and their contents are not
+checked. The eight threads work over the whole window (`MIX` 0xFCF870,
+`LINES` 0x3FFF0000 plus 0x4000 times thread mod 4, `CONTROL` 5), so nearly
+every operation misses the cache. After 20 us the bench puts a `SNP_CUR` in
+every inbound flit on lines 0xF000 to 0xF0FF, and after 10 us more a `MEM_RD` I
+of lines 0xE000 to 0xE1FF in a free slot whenever a host-request credit is
+free. It keeps host obligations 1 and 5 for both. A line is snooped or read
+again only after its answer and last chunk and never while the host serves a
+device request on it, and a device-bias line is never snooped. After 10 us of
+reads it measures 50 us and fails below 600 MB/s at the SDRAM ports, below
+74.95 million snoops answered a second, on a new inbound flit without a snoop,
+and on any log entry. It prints the host reads a second beside the line rate.
+
 ## Snoop-current request
 
 The tests named `current_*` drive the snoop-current request through the pins.
@@ -331,7 +361,7 @@ feeds the watches bad sequences.
 | Target | What runs |
 |---|---|
 | `make tb-short` | every short test in four processes side by side, then the harness self-test on a loopback (CI), about 90 seconds after the build |
-| `make tb-full` | the same tests at full length: a 1 ms snoop stream, 60 error rounds, 2 ms of injection, and `line_rate`, `injection_pins`, `clean_pins`, `latency_faults`, `latency_log_burst` and `log_burst_sustained` |
+| `make tb-full` | the same tests at full length: a 1 ms snoop stream, 60 error rounds, 2 ms of injection, and `line_rate`, `line_rate_host_reads`, `injection_pins`, `clean_pins`, `latency_faults`, `latency_log_burst` and `log_burst_sustained` |
 | `make tb-injection` | `injection_pins` and `clean_pins` alone, about 12 minutes |
 | `make tb-retrain-seeds` | `reset_link_busy` and `retrain_drain` of the short suite on seeds 1 to 6 (`TB_RETRAIN_SEEDS`), each seed's log in `build/tb/tb-retrain-N.log`, about 90 seconds |
 | `make tb-coverage` | the short tests with line coverage, against a target of 90% of the RTL's lines |
