@@ -1,6 +1,7 @@
 // Line rate beside host reads, and the SDRAM reset under host traffic
 #include <algorithm>
 #include <array>
+#include <cstdlib>
 #include <map>
 #include <memory>
 #include <random>
@@ -296,6 +297,7 @@ class SnoopsAndReads {
  public:
   std::vector<uint16_t> snoop_lines, read_lines;
   bool snooping = false, reading = false;
+  unsigned gap = 0;   // leave one flit in every gap without a snoop, a planted shortfall
   uint64_t flits = 0, without_snoop = 0, snoops = 0, reads = 0, reads_done = 0, deferred = 0;
 
   void attach(HostBridge& bridge) {
@@ -368,7 +370,7 @@ class SnoopsAndReads {
     // a snoop first, then the host's messages, then a read
     std::vector<mantelet::Message> slots;
     if (snooping && !snooped) {
-      int line = pick_snoop_line();
+      int line = gap && flits % gap == 0 ? -1 : pick_snoop_line();
       if (line >= 0) {
         mantelet::Message snoop;
         snoop.opcode = mantelet::OP_SNP_CUR;
@@ -506,6 +508,9 @@ Register line_rate_host_reads("line_rate_host_reads", {"full"}, kEveryUnit, [](T
   for (unsigned line = 0xF000; line <= 0xF0FF; ++line) slots.snoop_lines.push_back(uint16_t(line));
   for (unsigned line = 0xE000; line <= 0xE1FF; ++line) slots.read_lines.push_back(uint16_t(line));
   slots.attach(card.bridge());
+  const char* gap = std::getenv("TB_SNOOP_GAP");
+  slots.gap = gap ? unsigned(std::strtoul(gap, nullptr, 0)) : 0;
+  if (slots.gap) context.progress("planted: one inbound flit in %u without a snoop", slots.gap);
   card.bridge().set_traffic(true);
   card.start_threads(plan, 5);
 

@@ -321,6 +321,8 @@ device request on it, and a device-bias line is never snooped. After 10 us of
 reads it measures 50 us and fails below 600 MB/s at the SDRAM ports, below
 74.95 million snoops answered a second, on a new inbound flit without a snoop,
 and on any log entry. It prints the host reads a second beside the line rate.
+`TB_SNOOP_GAP=N` leaves one new inbound flit in every `N` without a snoop here
+too, and the snoop checks must then fail.
 
 ## Snoop-current request
 
