@@ -11,6 +11,13 @@ lint_off -rule PROCASSINIT -file "*rtl/top/*.sv"
 lint_off -rule PROCASSINIT -file "*rtl/common/*.sv"
 lint_off -rule PROCASSINIT -file "*rtl/link/*.sv"
 
+// A reset sets at once the registers that must hold a domain whose clock may be stopped, and the
+// logic behind them takes the same net synchronously
+lint_off -rule SYNCASYNCNET -file "*rtl/top/reset_synchronizer.sv"
+lint_off -rule SYNCASYNCNET -file "*rtl/*" -match "*_reset'"
+lint_off -rule SYNCASYNCNET -file "*rtl/*" -match "*_reset_register'"
+lint_off -rule SYNCASYNCNET -file "*rtl/*" -match "*.copy'"
+
 // Unused PLL outputs stay open
 lint_off -rule PINCONNECTEMPTY -file "*rtl/top/mantelet_top.sv"
 

@@ -10,12 +10,20 @@ module cdc_gray_count #(
   output logic [WIDTH-1:0] destination_count
 );
 
-  logic [WIDTH-1:0] source_count;
-  logic [WIDTH-1:0] count_gray;
+  // Start from zero, because the destination reads the count while the source clock may never
+  // have run
+  /* verilator lint_off PROCASSINIT */
+  logic [WIDTH-1:0] source_count = '0;
+  logic [WIDTH-1:0] count_gray = '0;
+  /* verilator lint_on PROCASSINIT */
   logic [WIDTH-1:0] seen_gray;
 
   // Count in binary and register the Gray copy
-  always_ff @(posedge source_clock)
+  //
+  // The reset clears the count at once, because the source clock may be stopped while the
+  // destination side is reset and released. Only the card reset clears it, and that holds every
+  // destination until the cleared count has crossed, so no destination sees the jump.
+  always_ff @(posedge source_clock or posedge source_reset)
     if (source_reset) begin
       source_count <= '0;
       count_gray   <= '0;

@@ -11,14 +11,20 @@ module cdc_snapshot #(
   output logic [WIDTH-1:0] destination_value
 );
 
-  logic [WIDTH-1:0] held;
-  logic request;
+  // Start empty, because the destination reads the copy while the source clock may never have run
+  /* verilator lint_off PROCASSINIT */
+  logic [WIDTH-1:0] held = '0;
+  logic request = 1'b0;
+  /* verilator lint_on PROCASSINIT */
   logic request_seen;
   logic acknowledge;
   logic acknowledge_seen;
 
   // Capture a new value once the last one was taken
-  always_ff @(posedge source_clock)
+  //
+  // The reset clears the copy and the request at once, because the source clock may be stopped
+  // while the destination side is reset and released.
+  always_ff @(posedge source_clock or posedge source_reset)
     if (source_reset) begin
       request <= 1'b0;
       held    <= '0;

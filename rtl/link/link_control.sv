@@ -22,12 +22,14 @@ module link_control (
   //
   // The receive link toggles a bit every four rx_clk cycles (26.7 ns), which is more than two
   // eng_clk cycles, so every level is seen. No change in 16 cycles means the clock is lost.
+  // The last level follows the tick through reset, so that the level left by a stopped clock
+  // is not taken for a change when the reset ends.
   logic       tick_last;
   logic [4:0] quiet;
 
   always_ff @(posedge eng_clk)
     if (eng_reset) begin
-      tick_last <= 1'b0;
+      tick_last <= clock_tick_seen;
       quiet     <= 5'd16;
     end else begin
       tick_last <= clock_tick_seen;

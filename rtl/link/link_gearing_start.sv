@@ -16,8 +16,13 @@ module link_gearing_start (
   step_t      step;
   logic [2:0] timer;
 
-  always_ff @(posedge eng_clk)
-    if (eng_reset || restart) begin
+  // Enter the first step at once on a card reset, because eng_clk and the edge clock may be
+  // stopped when it comes and the gearing must be held from the edge clock's first edge.
+  always_ff @(posedge eng_clk or posedge eng_reset)
+    if (eng_reset) begin
+      step  <= ENTER;
+      timer <= '0;
+    end else if (restart) begin
       step  <= ENTER;
       timer <= '0;
     end else if (step != DONE) begin
@@ -25,10 +30,15 @@ module link_gearing_start (
       if (timer == 3'd7) step <= step_t'(step + 3'd1);
     end
 
-  always_ff @(posedge eng_clk) begin
-    gear_reset    <= step != DONE;
-    stop          <= step == STOPPING || step == DIVIDER || step == RELEASE;
-    divider_reset <= step == DIVIDER;
-  end
+  always_ff @(posedge eng_clk or posedge eng_reset)
+    if (eng_reset) begin
+      gear_reset    <= 1'b1;
+      stop          <= 1'b0;
+      divider_reset <= 1'b0;
+    end else begin
+      gear_reset    <= step != DONE;
+      stop          <= step == STOPPING || step == DIVIDER || step == RELEASE;
+      divider_reset <= step == DIVIDER;
+    end
 
 endmodule

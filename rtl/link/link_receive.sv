@@ -57,7 +57,8 @@ module link_receive
   // One register would drive every group along the tall receive strip, so each group takes a
   // copy of its own beside its logic. Every copy, the lane reset included, is one stage after
   // rx_reset, so the whole receive side leaves the card reset in the same cycle. Each copy is
-  // kept, because synthesis would otherwise merge registers with one input.
+  // kept, because synthesis would otherwise merge registers with one input. The card reset sets
+  // every copy at once, because rx_clk may be stopped when it comes.
   /* verilator lint_off PROCASSINIT */
   logic lane_reset = 1'b1;
   logic counter_reset = 1'b1;
@@ -65,10 +66,21 @@ module link_receive
   logic fifo_reset_write = 1'b1;
   /* verilator lint_on PROCASSINIT */
 
-  (* keep *) always_ff @(posedge rx_clk) lane_reset       <= rx_reset | rx_gear_reset;
-  (* keep *) always_ff @(posedge rx_clk) counter_reset    <= rx_reset;
-  (* keep *) always_ff @(posedge rx_clk) crossing_reset   <= rx_reset;
-  (* keep *) always_ff @(posedge rx_clk) fifo_reset_write <= rx_reset;
+  (* keep *) always_ff @(posedge rx_clk or posedge rx_reset)
+    if (rx_reset) lane_reset <= 1'b1;
+    else lane_reset <= rx_gear_reset;
+
+  (* keep *) always_ff @(posedge rx_clk or posedge rx_reset)
+    if (rx_reset) counter_reset <= 1'b1;
+    else counter_reset <= 1'b0;
+
+  (* keep *) always_ff @(posedge rx_clk or posedge rx_reset)
+    if (rx_reset) crossing_reset <= 1'b1;
+    else crossing_reset <= 1'b0;
+
+  (* keep *) always_ff @(posedge rx_clk or posedge rx_reset)
+    if (rx_reset) fifo_reset_write <= 1'b1;
+    else fifo_reset_write <= 1'b0;
 
   // Align and deskew the lanes
   logic         aligned_valid;
@@ -472,17 +484,17 @@ module link_receive
 
   // Crossings to the engine
   logic [15:0]  credits_seen, credits_taken;
-  logic [1:0]   clock_divider;
-  logic         clock_tick;
   logic [109:0] status_rx, status_eng;
 
   cdc_gray_count #(.WIDTH(16)) credit_crossing (
     .source_clock(rx_clk), .source_reset(crossing_reset), .increment(accept && decide_frame[113]),
     .destination_clock(eng_clk), .destination_count(credits_seen));
 
+  // Take the count as it stands while in reset, so that no credit seen before the release is
+  // returned after it
   always_ff @(posedge eng_clk)
     if (eng_reset) begin
-      credits_taken          <= '0;
+      credits_taken          <= credits_seen;
       device_credit_returned <= 1'b0;
     end else begin
       device_credit_returned <= credits_seen != credits_taken;
@@ -498,7 +510,15 @@ module link_receive
     .destination_clock(eng_clk), .destination_reset(eng_reset), .destination_pulse(bridge_training));
 
   // Divide rx_clk by eight for the clock monitor in eng_clk
-  always_ff @(posedge rx_clk)
+  //
+  // The reset clears the tick at once, so that a stopped rx_clk leaves no level behind that the
+  // monitor could take for an edge after the card reset.
+  /* verilator lint_off PROCASSINIT */
+  logic [1:0] clock_divider = '0;
+  logic       clock_tick = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge rx_clk or posedge crossing_reset)
     if (crossing_reset) begin
       clock_divider <= '0;
       clock_tick    <= 1'b0;

@@ -188,7 +188,8 @@ module mantelet_top
     .lock_lost(lock_lost)
   );
 
-  // Bring the card reset into each domain, asserted from configuration
+  // Bring the card reset into each domain, asserted from configuration and at once whenever it
+  // rises, released through two flip-flops of the domain
   logic card_reset_usb;
   logic card_reset_eng_root;
   logic card_reset_sdram;
@@ -199,10 +200,12 @@ module mantelet_top
 
   // Copy the eng_clk card reset for each large unit
   //
-  // Every unit on eng_clk takes the card reset two stages after the synchronizer: one copy per
+  // Every unit on eng_clk leaves the card reset two stages after the synchronizer: one copy per
   // unit here, then a copy beside its logic. The engine and the thread array make their second
   // copies inside, and the others take theirs here. Each copy keeps its own register, because
   // synthesis would otherwise merge registers that share one input back into a single net.
+  // Each copy is set at once by the stage before it, so the card reset reaches every unit while
+  // eng_clk is stopped.
   localparam int ENG_ENGINE    = 0;
   localparam int ENG_THREADS   = 1;
   localparam int ENG_CACHE     = 2;
@@ -222,8 +225,9 @@ module mantelet_top
     logic copy = 1'b1;
     /* verilator lint_on PROCASSINIT */
 
-    (* keep *) always_ff @(posedge eng_clk)
-      copy <= card_reset_eng_root;
+    (* keep *) always_ff @(posedge eng_clk or posedge card_reset_eng_root)
+      if (card_reset_eng_root) copy <= 1'b1;
+      else copy <= 1'b0;
 
     assign eng_unit_reset[u] = copy;
   end
@@ -233,8 +237,9 @@ module mantelet_top
     logic copy = 1'b1;
     /* verilator lint_on PROCASSINIT */
 
-    (* keep *) always_ff @(posedge eng_clk)
-      copy <= eng_unit_reset[u];
+    (* keep *) always_ff @(posedge eng_clk or posedge eng_unit_reset[u])
+      if (eng_unit_reset[u]) copy <= 1'b1;
+      else copy <= 1'b0;
 
     assign eng_near_reset[u] = copy;
   end

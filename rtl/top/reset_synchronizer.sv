@@ -12,10 +12,16 @@ module reset_synchronizer (
   (* async_reg = "true" *) logic stable = 1'b1;
   /* verilator lint_on PROCASSINIT */
 
-  always_ff @(posedge clock) begin
-    metastable <= in;
-    stable     <= metastable;
-  end
+  // Set both flip-flops at once and release through them. The clock may be stopped when the reset
+  // arrives, and the domain must be in reset at its first edge once the clock runs again.
+  always_ff @(posedge clock or posedge in)
+    if (in) begin
+      metastable <= 1'b1;
+      stable     <= 1'b1;
+    end else begin
+      metastable <= 1'b0;
+      stable     <= metastable;
+    end
 
   assign out = stable;
 
