@@ -143,7 +143,12 @@ gearing in reset, stop the edge clock through ``ECLKSYNCB``, reset the
 ``CLKDIVF`` while the clock is stopped, start the clock again, and release
 the gearing through a reset crossing into the link clock. The divider and
 the gearing word counters then start on the same edge. A link reset runs the
-same sequence for both directions.
+same sequence for both directions. A card reset puts the sequence in its
+first step at once, while ``eng_clk`` may still be stopped. The gearing
+reset is then asserted and ``STOP`` is low, so the edge clock runs from its
+first edge with every ``IDDRX2F`` and ``ODDRX2F`` held in reset, and the
+transmit lanes and ``tx_fclk`` stay low until the sequence runs after the
+release.
 
 ``rx_clk``, ``tx_clk`` and both edge clocks reach the link modules as ports
 from the top level, and no module derives a clock inside.
@@ -159,6 +164,17 @@ the largest routed delay allowed from the launching register to the first
 capturing register, the period of the faster clock. nextpnr does not honour
 false paths, so these paths appear in its report as ordinary paths and each
 bound is checked against the routed delays.
+
+The card reset and the gearing reset set the flip-flops that bring them
+into a domain asynchronously and are released through them (Resets).
+nextpnr times a set
+input (``LSR``) against the capturing clock like a data input, so the
+assertion appears in the report as a path from the launching clock into the
+``LSR`` of those flip-flops. Its bound is none, because the capturing clock
+may be stopped, and the summary lists each such path with its delay and
+fails only when one is missing. The release needs no bound of its own,
+because the first flip-flop alone can go metastable and the second samples
+it a cycle later.
 
 The routed delays are the smallest and largest worst path of each direction
 of a row over the four seeds of the eleventh full-size run (release 2.0,
@@ -228,11 +244,19 @@ path.
      - 0.92 to 1.14 ns
    * - eng
      - rx, tx
-     - card reset and gearing reset
-     - reset handshake that holds the request until the link clock answers
+     - card reset and gearing reset, asserted
+     - asynchronous set of the handshake's two flip-flops and output register
+       in the link clock
+     - none
+     - not timed, and not yet routed
+   * - eng
+     - rx, tx
+     - card reset and gearing reset, released
+     - reset handshake that holds the request until the link clock answers,
+       released through the two flip-flops
      - 6.67
-     - eng to rx 0.92 to 1.45 ns, eng to tx 0.91 to 1.45 ns, rx to eng 1.13 to
-       1.17 ns, tx to eng 0.97 to 1.42 ns, eng to <async> 1.68 to 2.39 ns
+     - rx to eng 1.13 to 1.17 ns, tx to eng 0.97 to 1.42 ns, eng to <async>
+       1.68 to 2.39 ns
    * - rx
      - tx
      - link events: ``ACK``, ``REPLAY`` and ``RESUME`` received, credits
@@ -359,10 +383,10 @@ path.
    * - osc
      - usb, eng, sdram
      - card reset
-     - two flip-flops of each domain
-     - period of the domain
-     - osc to usb 0.92 to 1.20 ns, osc to eng 0.76 to 1.19 ns, osc to sdram
-       0.94 to 1.18 ns
+     - asynchronous set of two flip-flops of each domain, released through
+       them
+     - none
+     - not timed, and not yet routed
 
    * - eng
      - rx, tx
@@ -407,12 +431,30 @@ Resets
 ------
 
 Every reset enters its domain through two flip-flops of that domain, which
-start asserted at configuration. A domain whose clock may be stopped
-(``rx_clk``, and ``tx_clk`` while the gearing restarts) takes its reset
-through a handshake that holds the request until the destination clock has
-answered, so the reset takes effect as soon as the clock runs. An
+start asserted at configuration. The card reset sets them asynchronously
+and is released through them. Every clock but ``osc_clk`` can be stopped
+when the card reset rises (the PLL clocks with a lost reference, ``rx_clk``
+with the bridge), and each domain is then in reset before its first edge, so
+the logic with a synchronous reset takes the reset on that edge and nothing
+of the old state leaves the pins. The link clocks take the card reset and
+the gearing reset through a handshake that sets its flip-flops in the link
+clock at once and holds the request until the link clock has answered, so
+the release comes only after the link clock has run with the reset. An
 asynchronous FIFO is reset as a unit by the card reset, and no other reset
 empties a FIFO between two domains.
+
+The receive registers that the engine reads while ``rx_clk`` may be stopped
+are cleared at once by the card reset and start at zero at configuration.
+They are the inbound time and credit counters, the source side of the status
+snapshot and the ``rx_clk`` tick. After a card reset taken without the
+forwarded clock, the engine therefore reads ``TIME``, ``LINK_STATUS`` and
+``LINK_RESETS`` as 0 and counts no device-request credit until the link has
+trained. The engine's count of credits taken follows the count that it sees
+while it is in reset, and the clock watch's last level follows the tick, so
+no step seen before the release is counted after it. The Gray-coded counters
+are cleared only by the card reset, which holds every destination until the
+cleared count has crossed, so a destination out of reset sees each count
+move by one step at a time.
 
 No port accepts a transfer while the logic behind it is in reset. A stream
 holds ready low, an SDRAM stream is closed, and a register access to the
@@ -428,7 +470,14 @@ distributed as a tree of registers. Every register of the tree starts
 asserted at configuration and is kept apart in synthesis, which would
 otherwise merge copies with one input back into one net. Every consumer in
 one domain sits the same number of stages after the synchronizer, so the
-units of a domain leave reset in the same cycle as each other.
+units of a domain leave reset in the same cycle as each other. The stages
+delay only the release. The copies at the top level and in the receive link
+are set asynchronously by the stage before them, so the card reset reaches
+them at once. The copies inside the engine, the thread array and the
+transmit link are loaded on the first edge of their clock, and their logic
+takes the reset on the second edge. What that logic does on the first edge
+reaches no pin, because the transmit gearing is already held, and every
+domain that it feeds is already in reset.
 
 .. list-table:: Reset stages of each domain
    :header-rows: 1
@@ -567,10 +616,11 @@ The engine and the thread array therefore enter and leave reset one cycle
 after their own reset input, and a unit testbench that drives that input
 directly must treat the unit as in reset one cycle later.
 
-The ``eng_clk`` units enter and leave the card reset two cycles (22 ns)
-later than the synchronizer output, and so 22 ns later relative to
-``usb_clk`` and ``sdram_clk`` than before. The specification states nothing
-that this changes. The
+The ``eng_clk`` units leave the card reset two cycles (22 ns) later than the
+synchronizer output, and so 22 ns later than ``usb_clk`` and ``sdram_clk``.
+They enter it with the synchronizer output, or one cycle later for the
+logic behind the copies inside the engine and the thread array. The
+specification states nothing that this changes. The
 release follows the last cause by 2,048 ``osc_clk`` cycles, the bank sweep
 that follows takes 8,192 cycles, and the receiver refuses flits until the
 sweep ends. The register bus leaves reset with ``usb_clk`` as before. Its

@@ -16,11 +16,15 @@ CLOCKS = {"rx": "rx_clk", "tx": "tx_clk", "eng": "eng_clk", "usb": "usb_clk", "s
           "osc": "osc_clk", "CLKOUT": "usb_clkout", "PLL lock": "lock"}
 
 # Capturing cells of each crossing of the plan, keyed by its From, To and the start of what it
-# carries. Each path is (launch clock, capture clock, pattern of the first capturing cell). The
+# carries. Each path is (launch clock, capture clock, pattern of the first capturing cell), and a
+# fourth element names the capturing port where only that port belongs to the crossing. The
 # pointers and acknowledges that run back against a crossing's direction belong to it, and so do
 # the clock-divider reset and the edge-clock stop of the gearing start, which nextpnr times as
-# paths into no clock.
+# paths into no clock. A reset that sets its synchronizer at once reaches the set input (LSR),
+# which nextpnr times against the capturing clock like a data input.
 DEVICE = r"memory\.core\.device\[\d\]\.port\."
+RX_RESETS = r"(link\.rx_card_reset|link_clocks\.rx_reset_crossing|traces\.rx_reset_crossing)"
+TX_RESETS = r"(link\.tx_card_reset|link_clocks\.tx_reset_crossing|traces\.tx_reset_crossing)"
 BACK = r"(read_to_write|acknowledge_to_write|wants_to_write)\."
 FORWARD = r"(write_to_read|request_to_read)\."
 CROSSINGS = [
@@ -36,11 +40,12 @@ CROSSINGS = [
         ("rx", "eng", r"link\.(receive\.status_crossing\.(to_destination\.|destination_value)|(trained|up|refusing|skew_refused|lane_skew)_eng)"),
         ("eng", "rx", r"link\.receive\.status_crossing\.to_source\.")]),
     ("eng", "rx", "``hold_off``", [("eng", "rx", r"link\.receive\.hold_sync\.")]),
-    ("eng", "rx, tx", "card reset and gearing reset", [
-        ("eng", "rx", r"(link\.rx_card_reset|link_clocks\.rx_reset_crossing|traces\.rx_reset_crossing)\.to_destination\."),
-        ("eng", "tx", r"(link\.tx_card_reset|link_clocks\.tx_reset_crossing|traces\.tx_reset_crossing)\.to_destination\."),
-        ("rx", "eng", r"(link\.rx_card_reset|link_clocks\.rx_reset_crossing|traces\.rx_reset_crossing)\.to_source\."),
-        ("tx", "eng", r"(link\.tx_card_reset|link_clocks\.tx_reset_crossing|traces\.tx_reset_crossing)\.to_source\."),
+    ("eng", "rx, tx", "card reset and gearing reset, asserted", [
+        ("eng", "rx", RX_RESETS + r"\.(pending_metastable|pending_seen|destination_reset)", "LSR"),
+        ("eng", "tx", TX_RESETS + r"\.(pending_metastable|pending_seen|destination_reset)", "LSR")]),
+    ("eng", "rx, tx", "card reset and gearing reset, released", [
+        ("rx", "eng", RX_RESETS + r"\.to_source\."),
+        ("tx", "eng", TX_RESETS + r"\.to_source\."),
         ("eng", "<async>", r"link_clocks\.(rx|tx)_(divider|sync)")]),
     ("rx", "tx", "link events", [
         ("rx", "tx", r"link\.transmit\.event_fifo\." + FORWARD),
@@ -76,7 +81,8 @@ CROSSINGS = [
     ("CLKOUT", "osc", "reference present", [("CLKOUT", "osc", r"monitor\.reference_sync\.")]),
     ("PLL lock", "osc", "lock of PLL A", [("PLL lock", "osc", r"monitor\.")]),
     ("osc", "usb, eng, sdram", "card reset", [
-        ("osc", "usb", r"card_to_usb\."), ("osc", "eng", r"card_to_eng\."), ("osc", "sdram", r"card_to_sdram\.")]),
+        ("osc", "usb", r"card_to_usb\.", "LSR"), ("osc", "eng", r"card_to_eng\.", "LSR"),
+        ("osc", "sdram", r"card_to_sdram\.", "LSR")]),
     ("eng", "rx, tx", "trace freeze level", [
         ("eng", "rx", r"traces\.receive\.freeze_sync\."), ("eng", "tx", r"traces\.transmit\.freeze_sync\."),
         ("rx", "eng", r"traces\.stopped_sync\."), ("tx", "eng", r"traces\.stopped_sync\.")]),
@@ -273,7 +279,8 @@ def check(report, plan, periods, nets, netlist=None):
 
     Without routed nets (None) the PLL lock, which only they time, is left unchecked. Without the
     routed netlist a register input reached from several clocks fails, because the report alone
-    does not say which of its delays is the crossing's."""
+    does not say which of its delays is the crossing's. The paths of a row whose bound is none are
+    listed with their delays and fail only when none is found."""
     failures, lines = [], []
     rows = plan_rows(plan)
     endpoints, unresolved = crossing_endpoints(report, netlist)
@@ -291,16 +298,16 @@ def check(report, plan, periods, nets, netlist=None):
         row = rows[index]
         results[index] = []
         bounds = bounds_of(row, periods)
-        if bounds is None:
+        if bounds is None and not paths:
             results[index].append((None, None, "untimed in the plan"))
             continue
-        for launch, capture, pattern in paths:
-            bound = bounds.get((launch, capture)) or max(bounds.values())
+        for launch, capture, pattern, *port in paths:
+            bound = None if bounds is None else bounds.get((launch, capture)) or max(bounds.values())
             if launch == "PLL lock" and nets is None:
                 results[index].append((f"{launch} -> {capture}", None, "not checked, no routed nets"))
                 continue
             matched = [k for k in endpoints if clock_name_of(k[0]) == launch and clock_name_of(k[1]) == capture
-                       and k not in claimed and re.match(pattern, k[2])]
+                       and k not in claimed and re.match(pattern, k[2]) and (not port or re.fullmatch(port[0], k[3]))]
             claimed.update(matched)
             if launch == "PLL lock":
                 delays = [(delay, False) for cell, delay in nets.get("lock", []) if re.match(pattern, cell)]
@@ -313,6 +320,10 @@ def check(report, plan, periods, nets, netlist=None):
                 results[index].append((pair, None, "not found"))
                 continue
             worst, bound_only = max(delays)
+            # An untimed path is listed with its delay and never fails
+            if bound is None:
+                results[index].append((pair, (worst, None, len(delays)), "untimed"))
+                continue
             verdict = "PASS" if worst <= bound else "FAIL"
             if verdict == "FAIL":
                 shared = ", a delay shared with another clock's paths into the same register" if bound_only else ""
@@ -334,7 +345,8 @@ def check(report, plan, periods, nets, netlist=None):
         for pair, figures, verdict in results[index]:
             if figures:
                 worst, bound, count = figures
-                lines.append(f"| {row[0]} | {row[1]} | {carries} | {pair} | {count} | {worst:.2f} | {bound:.2f} | {verdict} |")
+                bound_text = "none" if bound is None else f"{bound:.2f}"
+                lines.append(f"| {row[0]} | {row[1]} | {carries} | {pair} | {count} | {worst:.2f} | {bound_text} | {verdict} |")
             else:
                 lines.append(f"| {row[0]} | {row[1]} | {carries} | {pair or ''} | | | | {verdict} |")
     return lines, failures

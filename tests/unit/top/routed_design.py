@@ -11,8 +11,8 @@ CROSSINGS = [
     ("rx_clk", "eng_clk", "link.receive.status_crossing.destination_value_TRELLIS_FF_Q", "M"),
     ("eng_clk", "rx_clk", "link.receive.status_crossing.to_source.metastable_TRELLIS_FF_Q", "M"),
     ("eng_clk", "rx_clk", "link.receive.hold_sync.metastable_TRELLIS_FF_Q", "M"),
-    ("eng_clk", "rx_clk", "link.rx_card_reset.to_destination.metastable_TRELLIS_FF_Q", "M"),
-    ("eng_clk", "tx_clk", "link.tx_card_reset.to_destination.metastable_TRELLIS_FF_Q", "M"),
+    ("eng_clk", "rx_clk", "link.rx_card_reset.pending_metastable_TRELLIS_FF_Q", "LSR"),
+    ("eng_clk", "tx_clk", "link_clocks.tx_reset_crossing.destination_reset_TRELLIS_FF_Q", "LSR"),
     ("rx_clk", "eng_clk", "link.rx_card_reset.to_source.metastable_TRELLIS_FF_Q", "M"),
     ("tx_clk", "eng_clk", "link.tx_card_reset.to_source.metastable_TRELLIS_FF_Q", "M"),
     ("eng_clk", "<async>", "link_clocks.rx_divider", "RST"),
@@ -42,9 +42,9 @@ CROSSINGS = [
     ("usb_clk", "osc_clk", "monitor.request_sync.metastable_TRELLIS_FF_Q", "M"),
     ("osc_clk", "usb_clk", "bus.clear_sync.metastable_TRELLIS_FF_Q", "M"),
     ("usb_clkout", "osc_clk", "monitor.reference_sync.metastable_TRELLIS_FF_Q", "M"),
-    ("osc_clk", "usb_clk", "card_to_usb.metastable_TRELLIS_FF_Q", "M"),
-    ("osc_clk", "eng_clk", "card_to_eng.metastable_TRELLIS_FF_Q", "M"),
-    ("osc_clk", "sdram_clk", "card_to_sdram.metastable_TRELLIS_FF_Q", "M"),
+    ("osc_clk", "usb_clk", "card_to_usb.metastable_TRELLIS_FF_Q", "LSR"),
+    ("osc_clk", "eng_clk", "card_to_eng.stable_TRELLIS_FF_Q", "LSR"),
+    ("osc_clk", "sdram_clk", "card_to_sdram.metastable_TRELLIS_FF_Q", "LSR"),
     ("eng_clk", "rx_clk", "traces.receive.freeze_sync.metastable_TRELLIS_FF_Q", "M"),
     ("eng_clk", "tx_clk", "traces.transmit.freeze_sync.metastable_TRELLIS_FF_Q", "M"),
     ("rx_clk", "eng_clk", "traces.stopped_sync.metastable_TRELLIS_FF_Q", "M"),
@@ -65,10 +65,13 @@ def event(clock):
     return "posedge $glbnet$" + clock
 
 
-def report(delay=1.5, extra=()):
-    """A report with every crossing at the given delay, the lanes and one path in each clock."""
+def report(delay=1.5, extra=(), without=()):
+    """A report with every crossing at the given delay, save the cells left out, the lanes and one
+    path in each clock."""
     nets = []
     for launch, capture, cell, port in list(CROSSINGS) + list(extra):
+        if cell in without:
+            continue
         nets.append({"driver": "source_TRELLIS_FF_Q", "port": "Q", "net": cell + "_in", "event": event(launch),
                      "endpoints": [{"cell": cell, "port": port, "delay": [delay / 2, delay], "event": event(capture)}]})
     for clock in ("usb_clk", "eng_clk", "sdram_clk", "rx_clk", "tx_clk", "osc_clk", "usb_clkout"):
