@@ -839,6 +839,7 @@ module mantelet_top
   usb_fifo usb (
     .usb_clk(usb_clk),
     .usb_reset(usb_reset),
+    .card_reset(card_reset_usb),
     .usb_d(usb_d),
     .usb_rxf_n(usb_rxf_n),
     .usb_txe_n(usb_txe_n),

@@ -3,6 +3,7 @@
 module usb_fifo (
   input  logic       usb_clk,
   input  logic       usb_reset,
+  input  logic       card_reset,
 
   // bridge pins
   inout  wire  [7:0] usb_d,
@@ -109,8 +110,25 @@ module usb_fifo (
     wr_n_at_pin <= state != WRITE;
   end
 
-  always_ff @(posedge usb_clk) begin
-    if (usb_reset) begin
+  // Load the data register with each strobe
+  logic start_write;
+
+  assign start_write = !usb_reset && send_valid && !txe_n && (state == IDLE || (state == CHECK && wr_n_at_pin));
+
+  always_ff @(posedge usb_clk)
+    if (start_write) data_out <= send_byte;
+
+  // Set the strobes high at once in a card reset, because usb_clk may have stopped with the
+  // reference and must not run on from its old state when it returns
+  always_ff @(posedge usb_clk or posedge card_reset) begin
+    if (card_reset) begin
+      state         <= IDLE;
+      rd_n          <= 1'b1;
+      wr_n          <= 1'b1;
+      oe_n          <= 1'b1;
+      drive         <= 1'b0;
+      release_count <= '0;
+    end else if (usb_reset) begin
       state         <= IDLE;
       rd_n          <= 1'b1;
       wr_n          <= 1'b1;
@@ -123,7 +141,6 @@ module usb_fifo (
           if (send_valid && !txe_n) begin
             state    <= WRITE;
             drive    <= 1'b1;
-            data_out <= send_byte;
             wr_n     <= 1'b0;
           end else if (!rxf_n && start_read) begin
             state <= ENABLE;
@@ -163,7 +180,6 @@ module usb_fifo (
             // wait for the edge at which the strobe reached the bridge
           end else if (send_valid && !txe_n) begin
             state    <= WRITE;
-            data_out <= send_byte;
             wr_n     <= 1'b0;
           end else if (!send_valid) begin
             state <= IDLE;

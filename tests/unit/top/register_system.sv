@@ -154,7 +154,7 @@ module register_system
   logic [7:0] send_byte;
 
   usb_fifo usb (
-    .usb_clk(usb_clk), .usb_reset(usb_reset),
+    .usb_clk(usb_clk), .usb_reset(usb_reset), .card_reset(card_reset_usb),
     .usb_d(usb_d), .usb_rxf_n(usb_rxf_n), .usb_txe_n(usb_txe_n),
     .usb_rd_n(usb_rd_n), .usb_wr_n(usb_wr_n), .usb_oe_n(usb_oe_n),
     .receive_wanted(receive_wanted), .receive_valid(receive_valid), .receive_ready(receive_ready),
