@@ -18,6 +18,10 @@ package cache_core_pkg;
   // 24 + 128 + 24 = 176 entries with the owed reads in pass order.
   localparam int BANK_QUEUE_DEPTH = 256;
 
+  // Lines for the chunk sender that each SDRAM device's park holds. Two keep the sender busy
+  // through a device's read latency while host reads run at the rate of the outbound chunks.
+  localparam int PARK_LINES = 2;
+
   // One queued action, the bank bits of the line implied by its queue
   typedef struct packed {
     logic [2:0]  kind;

@@ -95,6 +95,27 @@ module device_cache
   logic [BANKS-1:0]          finish_write;
   logic [BANKS-1:0]          finish_thread;
 
+  // Count the host reads that each device's banks hold, from their arrival to their last chunk,
+  // and show no room for another while they fill its park. A host read waits for the outbound
+  // chunks, and one more in a bank queue would only hold up the thread actions behind it.
+  logic [1:0][5:0] host_reads;
+  logic [1:0]      host_read_room;
+  logic            host_read_end;
+  logic            host_read_end_device;
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      host_reads     <= '0;
+      host_read_room <= '0;
+    end else
+      for (int d = 0; d < 2; d++) begin
+        automatic logic [5:0] count = host_reads[d] - 6'(host_read_end && host_read_end_device == 1'(d));
+        for (int b = d; b < BANKS; b += 2)
+          count = count + 6'(action_valid[b] && action[b].kind == CACHE_HOST_READ);
+        host_reads[d]     <= count;
+        host_read_room[d] <= count < 6'(PARK_LINES);
+      end
+
   for (genvar b = 0; b < BANKS; b++) begin : bank
     cache_bank_queue queue (
       .clock, .reset,
@@ -102,6 +123,7 @@ module device_cache
       .action          (action[b]),
       .reserve_count   (reserve_count[b]),
       .unreserve_count (unreserve_count[b]),
+      .host_read_room  (host_read_room[b % 2]),
       .thread_room     (thread_room[b]),
       .cache_free      (cache_free[b]),
       .head_valid      (head_valid[b]),
@@ -186,24 +208,35 @@ module device_cache
   // starts from registers. A bank picked in the last cycles is active until its new head shows.
   logic [BANKS-1:0]      offer;
   logic [BANKS-1:0]      offer_owed;
+  logic [BANKS-1:0]      offer_host_read;
+  logic [BANKS-1:0]      offer_held;
   queue_entry_t [BANKS-1:0] offer_entry;
+  logic [1:0]            park_full;
 
+  // Hold back a host read while its device's park places are all reserved. A pick reserves its
+  // place a cycle later, and the flag then reaches the pick three cycles after it, which is the
+  // earliest that the front end picks again.
   always_ff @(posedge clock)
     if (reset) begin
       offer      <= '0;
       offer_owed <= '0;
+      offer_held <= '0;
     end else
       for (int b = 0; b < BANKS; b++) begin
         offer[b]      <= head_valid[b] && !finish_main[b] && !finish_write[b];
         offer_owed[b] <= head_owed[b];
+        offer_held[b] <= queue_head[b].kind == CACHE_HOST_READ && park_full[b % 2];
       end
 
   always_ff @(posedge clock)
-    offer_entry <= queue_head;
+    for (int b = 0; b < BANKS; b++) begin
+      offer_entry[b]     <= queue_head[b];
+      offer_host_read[b] <= queue_head[b].kind == CACHE_HOST_READ;
+    end
 
   always_comb
     for (int b = 0; b < BANKS; b++)
-      candidate[b] = offer[b] && !active[b] && !clear_active[b];
+      candidate[b] = offer[b] && !active[b] && !clear_active[b] && !offer_held[b];
 
   assign pick_one_hot = pick_after(candidate, pick_last);
   assign pick_bank    = one_hot_index(pick_one_hot);
@@ -242,6 +275,7 @@ module device_cache
   logic [2:0]   f_bank;
   logic [9:0]   f_set;
   logic         f_invalidate;
+  logic         f_park;
 
   // The set bits of the latched entry are kept in f_set instead.
   /* verilator lint_off UNUSEDSIGNAL */
@@ -272,12 +306,14 @@ module device_cache
       f_set        <= {pick_entry.set, pick_bank};
       f_entry      <= pick_entry;
       f_invalidate <= pick_entry.invalidate;
+      f_park       <= (pick_one_hot & offer_host_read) != '0;
     end else if (sweep_pick) begin
       f_sweep      <= 1'b1;
       f_owed       <= 1'b0;
       f_bank       <= sweep_set[2:0];
       f_set        <= sweep_set;
       f_invalidate <= 1'b0;
+      f_park       <= 1'b0;
     end
 
   assign state_read     = 1'b1;
@@ -768,9 +804,20 @@ module device_cache
   logic [1:0]          return_can;
   logic [1:0]          return_pick;
   logic                return_take;
+  logic                hold_take;
+  logic                hold_want;
   logic                return_device;
   logic                return_last_device;
+  logic                return_last_park;
   logic                return_want;
+  logic                park_want;
+  logic                park_take;
+  logic                use_park;
+  logic                park_streaming;
+  logic                park_device;
+  logic                park_fill_locked;
+  logic [1:0]          park_beat;
+  logic [127:0]        park_q;
   logic [1:0]          chunk_want;
   logic [1:0]          check_want;
   logic                return_chunk_lock;
@@ -902,12 +949,15 @@ module device_cache
   stage_t o_out;
 
   always_comb
-    if (!b_wants_o)
+    if (b_wants_o)
+      o_in = '{beat: b_beat, tag: b_tag, data: b_data};
+    else if (use_park)
+      o_in = '{beat: park_beat, data: park_q,
+               tag: '{dest: DEST_CHUNK, fill: park_fill_locked, set: chunk_line[9:0], source: SOURCE_ARRAY}};
+    else
       o_in = '{beat: hold_beat[return_device], data: hold_data[return_device],
                tag: '{dest: hold_dest[return_device], fill: hold_fill[return_device],
                       set: hold_line[return_device][9:0], source: SOURCE_ARRAY}};
-    else
-      o_in = '{beat: b_beat, tag: b_tag, data: b_data};
 
   stream_slice #(.WIDTH($bits(stage_t))) stage_o (
     .clock, .reset,
@@ -941,13 +991,137 @@ module device_cache
   //
   // SDRAM lines come back in request order on each device, and the bank bits of the line name
   // the action waiting for it. Each device's beat is first held in a register with its plan, so
-  // the handshake with the port is registered, and a device takes a beat every second cycle. One
-  // held beat a cycle then goes into the array for a fill and to the consumer of its line.
+  // the handshake with the port is registered, and a device takes a beat every second cycle. A
+  // beat for the chunk sender moves on into its device's park. One held or parked beat a cycle
+  // then goes into the array for a fill and to the consumer of its line.
 
   always_comb
     for (int d = 0; d < 2; d++)
       read_ready[d] = !hold_valid[d] && !reset;
 
+  // Park chunk lines
+  //
+  // A line for the chunk sender waits in a park of PARK_LINES lines per device until the sender
+  // is free, so the fills and current reads behind it on the port go on. A host read reserves
+  // its place when picked and holds back further host reads of its device while every place is
+  // taken, so a chunk line finds room in the park and never waits in the hold register.
+  localparam int PARK_BEATS = 4 * PARK_LINES;
+  localparam int PARK_BITS  = $clog2(PARK_BEATS);
+
+  (* ram_style = "distributed" *) logic [127:0] park_data [2 * PARK_BEATS];
+
+  logic [1:0]                            park_wants;
+  logic                                  park_write;
+  logic                                  park_write_device;
+  logic                                  park_last_write;
+  logic [1:0][PARK_BITS-1:0]             park_write_pointer;
+  logic [1:0][PARK_BITS-1:0]             park_read_pointer;
+  logic [1:0][PARK_BITS:0]               park_count;
+  logic [1:0][PARK_BITS:0]               park_count_next;
+  logic [1:0]                            park_filled;
+  logic [1:0][PARK_LINES-1:0][15:0]      park_line;
+  logic [1:0][PARK_LINES-1:0]            park_fill;
+  logic                                  park_last_lock;
+
+  // Admit a line's first beat only with room for all four, so that its other beats never wait
+  always_comb
+    for (int d = 0; d < 2; d++)
+      park_wants[d] = hold_valid[d] && hold_dest[d] == DEST_CHUNK &&
+                      (hold_beat[d] != 2'd0 || park_count[d] <= (PARK_BITS + 1)'(PARK_BEATS - 4));
+
+  assign park_write        = park_wants != '0;
+  assign park_write_device = park_wants == 2'b11 ? !park_last_write : park_wants[1];
+
+  always_ff @(posedge clock)
+    if (park_write)
+      park_data[{park_write_device, park_write_pointer[park_write_device]}] <= hold_data[park_write_device];
+
+  always_ff @(posedge clock)
+    if (park_write && hold_beat[park_write_device] == 2'd0) begin
+      park_line[park_write_device][park_write_pointer[park_write_device][PARK_BITS-1:2]] <= hold_line[park_write_device];
+      park_fill[park_write_device][park_write_pointer[park_write_device][PARK_BITS-1:2]] <= hold_fill[park_write_device];
+    end
+
+  assign park_beat = park_read_pointer[park_device][1:0];
+  assign park_q    = park_data[{park_device, park_read_pointer[park_device]}];
+  assign park_want = park_streaming && park_filled[park_device];
+
+  // Keep a flag of a parked beat beside each count, so that stage O's select starts from registers
+  always_comb
+    for (int d = 0; d < 2; d++)
+      park_count_next[d] = park_count[d] + (PARK_BITS + 1)'(park_write && park_write_device == 1'(d))
+                                         - (PARK_BITS + 1)'(park_take && park_device == 1'(d));
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      park_write_pointer <= '0;
+      park_read_pointer  <= '0;
+      park_count         <= '0;
+      park_filled        <= '0;
+      park_last_write    <= 1'b0;
+      park_streaming     <= 1'b0;
+      park_last_lock     <= 1'b0;
+    end else begin
+      for (int d = 0; d < 2; d++) begin
+        if (park_write && park_write_device == 1'(d))
+          park_write_pointer[d] <= park_write_pointer[d] + 1'b1;
+        if (park_take && park_device == 1'(d))
+          park_read_pointer[d] <= park_read_pointer[d] + 1'b1;
+        park_count[d]  <= park_count_next[d];
+        park_filled[d] <= park_count_next[d] != '0;
+      end
+      if (park_write)
+        park_last_write <= park_write_device;
+      if (return_chunk_lock) begin
+        park_streaming <= 1'b1;
+        park_last_lock <= chunk_lock_device;
+      end else if (park_take && park_beat == 2'd3)
+        park_streaming <= 1'b0;
+    end
+
+  always_ff @(posedge clock)
+    if (return_chunk_lock) begin
+      park_device      <= chunk_lock_device;
+      park_fill_locked <= park_fill[chunk_lock_device][park_read_pointer[chunk_lock_device][PARK_BITS-1:2]];
+    end
+
+  // Count the park places of each device that host reads and unloaded owed reads hold, from the
+  // pick (or for an owed read the decision) until the line's last beat leaves the park
+
+  logic [1:0][2:0] park_reserved;
+  logic [1:0][2:0] park_reserved_next;
+  logic            park_exit;
+  logic            park_exit_device;
+
+  // Give a place back a cycle after its line's last beat leaves, off the path of stage O's take
+  always_ff @(posedge clock)
+    if (reset)
+      park_exit <= 1'b0;
+    else
+      park_exit <= park_take && park_beat == 2'd3;
+
+  always_ff @(posedge clock)
+    park_exit_device <= park_device;
+
+  always_comb
+    for (int d = 0; d < 2; d++)
+      park_reserved_next[d] = park_reserved[d]
+        + 3'(front_state == FRONT_READ && f_park && f_set[0] == 1'(d))
+        + 3'(decide_move && f_owed && !state_q.loaded && f_set[0] == 1'(d))
+        - 3'(decide_move && f_park && f_entry.payload[8] && hit && f_set[0] == 1'(d))
+        - 3'(park_exit && park_exit_device == 1'(d));
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      park_reserved <= '0;
+      park_full     <= '0;
+    end else
+      for (int d = 0; d < 2; d++) begin
+        park_reserved[d] <= park_reserved_next[d];
+        park_full[d]     <= park_reserved_next[d] >= 3'(PARK_LINES);
+      end
+
+  // Hold each device's returned beat
   always_ff @(posedge clock)
     if (reset) begin
       hold_valid  <= '0;
@@ -957,7 +1131,7 @@ module device_cache
         if (read_valid[d] && read_ready[d]) begin
           hold_valid[d]  <= 1'b1;
           return_beat[d] <= return_beat[d] + 2'd1;
-        end else if (return_take && return_device == 1'(d))
+        end else if ((hold_take && return_device == 1'(d)) || (park_write && park_write_device == 1'(d)))
           hold_valid[d] <= 1'b0;
 
   always_ff @(posedge clock)
@@ -970,24 +1144,25 @@ module device_cache
         hold_dest[d] <= plan_return[read_line[d][2:0]];
       end
 
-  // Pass a held beat to stage O once its line holds its consumer
+  // Pass a held beat to stage O once its line holds the checker, and a parked beat once its line
+  // holds the chunk sender
 
-  // A device's line holds its consumer from the lock to its beat 3, and the lock of its
-  // previous line can still be held when beat 0 of the next arrives.
+  // A device's line holds the checker from the lock to its beat 3, and the lock of its previous
+  // line can still be held when beat 0 of the next arrives.
   logic [1:0] line_locked;
 
   always_comb
     for (int d = 0; d < 2; d++)
-      return_can[d] = hold_valid[d] && (line_locked[d] || hold_dest[d] == DEST_NONE);
+      return_can[d] = hold_valid[d] && hold_dest[d] != DEST_CHUNK && (line_locked[d] || hold_dest[d] == DEST_NONE);
 
   always_ff @(posedge clock)
     if (reset)
       line_locked <= '0;
     else
       for (int d = 0; d < 2; d++)
-        if ((return_chunk_lock && chunk_lock_device == 1'(d)) || (return_check_lock && check_lock_device == 1'(d)))
+        if (return_check_lock && check_lock_device == 1'(d))
           line_locked[d] <= 1'b1;
-        else if (return_take && return_device == 1'(d) && hold_beat[d] == 2'd3)
+        else if (hold_take && return_device == 1'(d) && hold_beat[d] == 2'd3)
           line_locked[d] <= 1'b0;
 
   always_comb begin
@@ -998,15 +1173,25 @@ module device_cache
       return_pick = return_can;
   end
 
-  assign return_want   = return_pick != '0;
+  // Alternate between a held and a parked beat when both wait
+  assign hold_want     = return_pick != '0;
+  assign use_park      = park_want && (!hold_want || !return_last_park);
+  assign return_want   = hold_want || park_want;
   assign return_take   = return_want && advance_o && !b_wants_o;
+  assign hold_take     = return_take && !use_park;
+  assign park_take     = return_take && use_park;
   assign return_device = return_pick[1];
 
   always_ff @(posedge clock)
-    if (reset)
+    if (reset) begin
       return_last_device <= 1'b0;
-    else if (return_take)
-      return_last_device <= return_device;
+      return_last_park   <= 1'b0;
+    end else begin
+      if (hold_take)
+        return_last_device <= return_device;
+      if (return_take)
+        return_last_park <= use_park;
+    end
 
   // Write the array from a fill beat in stage O or a sequencer beat in stage B
   assign array_write         = o_fill || b_array_write;
@@ -1090,18 +1275,22 @@ module device_cache
   assign seq_check_lock = seq_state == SEQ_LOCK && job_dest == DEST_CHECK && check_owner == OWNER_FREE && !log_valid;
   assign lock_take      = seq_chunk_lock || seq_check_lock;
 
+  // A parked line starts at the head of its park, because the line before it has left
   always_comb
     for (int d = 0; d < 2; d++) begin
-      chunk_want[d] = hold_valid[d] && hold_beat[d] == 2'd0 && hold_dest[d] == DEST_CHUNK && chunk_owner == OWNER_FREE &&
-                      !seq_chunk_lock;
+      chunk_want[d] = park_filled[d] && chunk_owner == OWNER_FREE && !seq_chunk_lock;
       check_want[d] = hold_valid[d] && hold_beat[d] == 2'd0 && hold_dest[d] == DEST_CHECK && check_owner == OWNER_FREE &&
                       !log_valid && !seq_check_lock;
     end
 
   assign return_chunk_lock = chunk_want != '0;
   assign return_check_lock = check_want != '0;
-  assign chunk_lock_device = !chunk_want[0];
+  assign chunk_lock_device = chunk_want == 2'b11 ? !park_last_lock : chunk_want[1];
   assign check_lock_device = !check_want[0];
+
+  logic [15:0] park_head_line;
+
+  assign park_head_line = park_line[chunk_lock_device][park_read_pointer[chunk_lock_device][PARK_BITS-1:2]];
 
   always_ff @(posedge clock)
     if (reset) begin
@@ -1125,10 +1314,10 @@ module device_cache
   always_ff @(posedge clock) begin
     if (return_chunk_lock) begin
       chunk_return_line <= 1'b1;
-      chunk_bank        <= hold_line[chunk_lock_device][2:0];
-      chunk_message     <= plan_message[hold_line[chunk_lock_device][2:0]];
-      chunk_tag         <= plan_tag[hold_line[chunk_lock_device][2:0]];
-      chunk_line        <= hold_line[chunk_lock_device];
+      chunk_bank        <= park_head_line[2:0];
+      chunk_message     <= plan_message[park_head_line[2:0]];
+      chunk_tag         <= plan_tag[park_head_line[2:0]];
+      chunk_line        <= park_head_line;
     end else if (lock_take && job_dest == DEST_CHUNK) begin
       chunk_return_line <= 1'b0;
       chunk_bank        <= job_bank;
@@ -1247,6 +1436,15 @@ module device_cache
         cmp_pending <= 1'b1;
     end
 
+  always_ff @(posedge clock)
+    if (reset)
+      host_read_end <= 1'b0;
+    else
+      host_read_end <= chunk_end && chunk_message;
+
+  always_ff @(posedge clock)
+    host_read_end_device <= chunk_bank[0];
+
   always_ff @(posedge clock) begin
     if (!completion_valid || completion_ready) begin
       if (data_pending)
@@ -1306,7 +1504,7 @@ module device_cache
   assign all_idle = active == '0 && &queue_empty && seq_state == SEQ_IDLE && front_state == FRONT_IDLE &&
                     !ready_valid &&
                     !a_valid && !b_valid && !o_valid &&
-                    hold_valid == '0 &&
+                    hold_valid == '0 && park_count == '0 && !park_streaming &&
                     chunk_owner == OWNER_FREE && check_owner == OWNER_FREE;
 
   always_ff @(posedge clock)
@@ -1342,8 +1540,15 @@ module device_cache
   // beat in stage B whose consumer flags do not match its tag
   always_ff @(posedge clock)
     if (!reset) begin
-      if (return_take && !active[hold_line[return_device][2:0]])
+      if (hold_take && !active[hold_line[return_device][2:0]])
         $fatal(1, "device_cache: line %04h returned for an idle bank", hold_line[return_device]);
+      if (park_write && !active[hold_line[park_write_device][2:0]])
+        $fatal(1, "device_cache: line %04h parked for an idle bank", hold_line[park_write_device]);
+      if (host_read_end && host_reads[host_read_end_device] == '0)
+        $fatal(1, "device_cache: a host read of device %0d ends with none counted", host_read_end_device);
+      for (int d = 0; d < 2; d++)
+        if (hold_valid[d] && hold_dest[d] == DEST_CHUNK && !park_wants[d])
+          $fatal(1, "device_cache: chunk line %04h of device %0d finds its park full", hold_line[d], d);
       if (decide_move && f_owed && !state_q.loaded)
         $warning("device_cache: owed line of set %03h is not loaded", f_set);
       if (b_valid && b_tag.dest == DEST_NONE)
