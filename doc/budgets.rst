@@ -694,6 +694,24 @@ lines, and the rest must be thread fills and write-backs, which never cross
 it. At full snoop rate the link therefore carries the threads' requests and
 grants, host reads and forwarded lines, and no host write.
 
+Host reads at the rate that their credits allow ask for more lines than the
+outbound chunks carry, because a ``MEM_RD`` returns its credit at its pass.
+The reads beyond the chunks' rate wait in the card, and where they wait
+decides whether the fills and write-backs go on beside them. A host read in a
+bank's cache queue holds up every thread action behind it, and its line,
+once read from the SDRAM, would stop the returns of its device behind it. The
+cache therefore holds at most two host reads for the four banks of each SDRAM
+device, so the rest wait in the banks ahead of their passes, and each line for
+the chunk sender waits in its device's park of two lines, where the returns
+behind it go on (specification, Device cache work).
+
+While the host reads stay below the chunks' rate, the limit costs some line
+traffic. On seed 1, ``current_rate`` of the full suite measured 668.0 MB/s
+against 693.1 MB/s with the RTL of release 2.0, which has neither the park
+nor the limit, and ``line_rate`` measured 670.9 to 706.7 MB/s in its phases
+with a snoop in every flit, against 683.8 to 735.8 MB/s with that RTL. Both
+stay above the 600 MB/s that the requirements ask for.
+
 Forwarded lines need a limit of their own. A snoop of a line that the device
 holds modified brings six chunks, and a host that snoops the threads' lines at
 one a flit can ask for more lines than the outbound chunks carry. The chunks

@@ -977,7 +977,11 @@ request passes only while the queue has room beyond the reserved entries.
 Each bank's queue holds at most 16 reserved thread entries and 8 host
 requests and victim passes, counting the passes still in the bank pipeline,
 and the cache shows room for a host request or victim pass only while it
-holds at most one of them for that bank.
+holds at most one of them for that bank and fewer than two host reads in all
+for the banks of that bank's SDRAM device (Device memory). A host read holds
+its bank while it waits for the outbound chunks, so a third host read in the
+queues of one device would only hold up the thread actions behind it. It
+waits in its bank ahead of its pass instead.
 
 A thread reserves the entry as it picks a new operation, and only while the
 room flag of the operation's bank is set. The cache sets the flag while at
@@ -1051,6 +1055,17 @@ line, so nothing of its bank can come between the two. Actions of different
 banks never share a set, so the cache chooses and decides the next action of
 another bank while the current one runs, and starts it as soon as the current
 one has issued its last beat or handed over its request.
+
+The SDRAMs return lines in request order on each device. A line that goes
+to the chunk sender, the line of a host read or of an owed read from the
+SDRAM, moves into a park of two lines for its device and waits there until
+the sender takes it, so the fills and other reads behind it on that device go
+on. The lines of one park leave in order. A host read takes a place in its
+device's park when the cache picks it, and gives it back when its line has
+left the park, or at its decision when it reads the cache. An owed read that
+reads the SDRAM takes its place at its decision and is never held back. The
+cache picks no host read of a device whose two places are taken, so the line
+of a host read always finds its place free.
 
 At an engine sweep the cache
 writes back every dirty set and then marks every set empty, and the banks
