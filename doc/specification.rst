@@ -1214,21 +1214,37 @@ slot could leave its set kept or pinned for ever.
 Time-outs
 ~~~~~~~~~
 
-Time-outs count in the inbound time base ``TIME``: the number of flits with a
-good CRC received while the receiver is trained since the card reset, of every
-type but training flits, accepted or not. It keeps running while the host is
-idle, because the bridge sends ``IDLE`` flits then, and it stops only while
-the link is down. Every accepted flit has an arrival time, the value of
-``TIME`` when it arrived, which is the number of good flits received before
-it. The arrival is measured at the receiver, so the receive FIFO, the decoder
-and the bank queues add nothing to it.
+Time-outs count in the deadline time base, which follows the inbound time base
+``TIME``: the number of flits with a good CRC received while the receiver is
+trained since the card reset, of every type but training flits, accepted or
+not. ``TIME`` keeps running while the host is idle, because the bridge sends
+``IDLE`` flits then, and it stops only while the link is down. Every accepted
+flit has an arrival time, the value of ``TIME`` when it arrived, which is the
+number of good flits received before it. The arrival is measured at the
+receiver, so the receive FIFO, the decoder and the bank queues add nothing to
+it.
+
+The deadline time base counts with ``TIME`` except while the SDRAM ports are
+closed, from a card reset or an SDRAM reset until both ports have opened
+again. The card holds the host back in that time, because a ``MEM_WR``
+returns its host-request credit only with its ``CMP``, and a host that must
+write a line back before it grants it (host obligation 4) has to wait. The
+base stops at the value of ``TIME`` eight flits after the engine sees the
+ports close, and it runs again from the value eight flits after the engine
+sees them open. The eight flits cover the skew between the receive FIFO and
+the crossing of ``TIME``, so a flit never reaches the decoder before the stop
+or restart that applies to it. Every flit that arrives from the stop up to the
+restart has the deadline time of the stop. A stop that comes within a few
+flits of the previous restart waits until every flit that arrived before that
+restart has left the decoder.
 
 The count of a device request starts when the request takes its
-device-request credit and leaves the engine, and its start is the value of
-``TIME`` that the engine sees in that cycle. A request that waits for a credit
-therefore does not
-count the wait, which only the host controls. Its deadline is the start plus
-4,096.
+device-request credit and leaves the engine, and its start is the value of the
+deadline time base that the engine sees in that cycle. A request that waits
+for a credit therefore does not count the wait, which only the host controls.
+Nor does a request count the time for which the card holds the host back with
+its SDRAM ports closed. Its deadline is the start plus 4,096, and a response is
+compared with it by the deadline time of its flit's arrival.
 
 .. list-table:: A response and its deadline
    :header-rows: 1
@@ -1243,19 +1259,22 @@ count the wait, which only the host controls. Its deadline is the start plus
        request stays open until its time-out, which logs class 7 and abandons
        the operation. The two entries come in the order of their passes.
 
-For example, a request that leaves at ``TIME`` 100 is answered in time by a
-``GO`` in a flit that arrives at 4,195, and a ``GO`` that arrives at 4,196 is
-late. The decoder keeps the start of each tag's latest request to leave, and
-compares the low 16 bits of a response's arrival with it. A host cannot answer
-a request before it has left, so a response is never compared with an earlier
-request of its tag.
+For example, a request that leaves at deadline time 100 is answered in time by
+a ``GO`` in a flit that arrives at deadline time 4,195, and a ``GO`` that
+arrives at 4,196 is late. If the base stopped at ``TIME`` 1,000 and ran again
+from ``TIME`` 6,000, with deadline time and ``TIME`` equal before the stop, a
+``GO`` of that request that arrives at ``TIME`` 9,195 is in time and one at
+9,196 is late. The decoder keeps the start of each tag's latest request to
+leave, and compares the low 16 bits of a response's arrival in deadline time
+with it. A host cannot answer a request before it has left, so a response is
+never compared with an earlier request of its tag.
 
 A tracker offers a time-out only once the request has left and every flit
 that arrived before its deadline has reached its bank's queues. The engine
 reports the arrival of the oldest flit still in the receive FIFO or the
-decoder, or ``TIME`` less four while both are empty, and delays the report by
-the crossbar and the bank's queue write. The time-out becomes due when that
-report has advanced by 4,096 since the start. Because the arbiter picks
+decoder, or ``TIME`` less four while both are empty, in deadline time, and
+delays the report by the crossbar and the bank's queue write. The time-out
+becomes due when that report has advanced by 4,096 since the start. Because the arbiter picks
 responses before thread operations, every response that arrived in time
 passes ahead of the time-out. A time-out that finds no open request for its
 tag and line has no effect.

@@ -16,6 +16,7 @@ ENGINE_SOURCES := \
 	rtl/engine/state_bank.sv \
 	rtl/engine/engine_decoder.sv \
 	rtl/engine/request_encoder.sv \
+	rtl/engine/deadline_base.sv \
 	rtl/engine/engine_core.sv \
 	rtl/engine/mantelet_engine.sv
 

@@ -214,7 +214,41 @@ void AgentModel::inbound_time(uint32_t time)
     time_known_ = true;
 }
 
-// A device request leaves with its credit, and its count starts
+// Deadline time base
+void AgentModel::deadline_stop(uint32_t time)
+{
+    event_++;
+    // A stop behind the last one starts the session after a card reset, which can come before
+    // the card reset reaches the model at the first flit
+    if (!deadline_stops_.empty() && time < deadline_stops_.back().start) deadline_stops_.clear();
+    if (!deadline_stops_.empty() && (deadline_stops_.back().open || time < deadline_stops_.back().finish))
+        report(format("deadline time base stops at TIME %u before its last stop has ended", time));
+    deadline_stops_.push_back({time, time, true});
+}
+
+void AgentModel::deadline_restart(uint32_t time)
+{
+    event_++;
+    if (deadline_stops_.empty() || !deadline_stops_.back().open || time < deadline_stops_.back().start) {
+        report(format("deadline time base restarts at TIME %u without a stop before it", time));
+        return;
+    }
+    deadline_stops_.back().finish = time;
+    deadline_stops_.back().open = false;
+}
+
+uint32_t AgentModel::deadline(uint32_t time) const
+{
+    uint32_t stopped = 0;
+    for (const DeadlineStop& stop : deadline_stops_) {
+        if (time <= stop.start) break;
+        uint32_t end = stop.open ? time : std::min(time, stop.finish);
+        stopped += end - stop.start;
+    }
+    return time - stopped;
+}
+
+// A device request leaves with its credit, and its count starts in the deadline time base
 void AgentModel::request_sent(unsigned tag, uint32_t time)
 {
     event_++;
@@ -227,8 +261,9 @@ void AgentModel::request_sent(unsigned tag, uint32_t time)
         return;
     }
     ThreadOp& op = state.ops[number];
-    if (time < op.request_index)
-        report(format("request of tag %u leaves at TIME %u, before its pass at %u", tag, time, op.request_index));
+    if (time < deadline(op.request_index))
+        report(format("request of tag %u leaves at deadline time %u, before its pass at TIME %u", tag, time,
+                      op.request_index));
     op.sent = true;
     op.start = time;
     if (request_times_) due_[bank_of(op.op.line)].insert({time + TIMEOUT_FLITS, tag});
@@ -605,8 +640,8 @@ void AgentModel::pass_response(Inbound& inbound)
     if (generate_) output_.response_credits++;
     OpenRequest& entry = open_[bank][message.tag];
 
-    // Match the open request. The card compares the low 16 bits of the flit's TIME with the start
-    // of the tag's latest request to leave.
+    // Match the open request. The card compares the low 16 bits of the flit's arrival in the
+    // deadline time base with the start of the tag's latest request to leave.
     bool match = entry.valid && entry.line == message.line;
     if (match) {
         if (message.opcode == OP_GO_FLIP) match = entry.kind == OP_FLIP_REQ;
@@ -615,7 +650,8 @@ void AgentModel::pass_response(Inbound& inbound)
         else if (message.state == ST_I) match = entry.kind == OP_RD_CUR;
         else match = false;
     }
-    bool late = request_times_ && (uint16_t)(inbound.time - start_[message.tag]) >= TIMEOUT_FLITS;
+    uint32_t arrival = deadline(inbound.time);
+    bool late = request_times_ && (uint16_t)(arrival - start_[message.tag]) >= TIMEOUT_FLITS;
     if (match && late) {
         match = false;
         counters_.late_responses++;
@@ -624,10 +660,10 @@ void AgentModel::pass_response(Inbound& inbound)
     // A response in time must pass ahead of its request's time-out
     const Abandoned& abandoned = abandoned_[message.tag];
     if (!entry.valid && request_times_ && abandoned.valid && abandoned.line == message.line &&
-        (uint16_t)(inbound.time - abandoned.start) < TIMEOUT_FLITS)
+        (uint16_t)(arrival - abandoned.start) < TIMEOUT_FLITS)
         report(format("illegal order: the time-out of tag %u passed ahead of the %s of flit %u, which arrived at "
-                      "TIME %u before its deadline %u", message.tag, inbound_name(message.opcode), inbound.index,
-                      inbound.time, abandoned.start + TIMEOUT_FLITS));
+                      "deadline time %u before its deadline %u", message.tag, inbound_name(message.opcode),
+                      inbound.index, arrival, abandoned.start + TIMEOUT_FLITS));
 
     // Classify
     unsigned class_code = 0;
@@ -1160,7 +1196,7 @@ void AgentModel::pass_timeout(const Pass& pass)
     if (!open) {
         // Late time-out of an answered request
         int64_t last = state.last_request[pass.slot];
-        if (last < 0 || !state.ops[last].sent || pass.index < state.ops[last].start + TIMEOUT_FLITS ||
+        if (last < 0 || !state.ops[last].sent || deadline(pass.index) < state.ops[last].start + TIMEOUT_FLITS ||
             bank_of(state.ops[last].op.line) != pass.bank)
             report(format("illegal order: %s with no request due", pass.text().c_str()));
         return;
@@ -1168,7 +1204,7 @@ void AgentModel::pass_timeout(const Pass& pass)
     ThreadOp& op = state.ops[number];
     if (!op.sent)
         report(format("illegal order: %s for a request that has not left", pass.text().c_str()));
-    else if (pass.index < op.start + TIMEOUT_FLITS)
+    else if (deadline(pass.index) < op.start + TIMEOUT_FLITS)
         report(format("illegal order: %s at index %u before the request of start %u is due", pass.text().c_str(),
                       pass.index, op.start));
     if (bank_of(op.op.line) != pass.bank) {
@@ -1186,7 +1222,7 @@ void AgentModel::pass_timeout(const Pass& pass)
         for (Key key : queues_[pass.bank][(int)Channel::response]) {
             const Inbound& response = inbound_.at(key);
             if (response.message.tag == tag && response.message.line == line &&
-                (uint16_t)(response.time - op.start) < TIMEOUT_FLITS)
+                (uint16_t)(deadline(response.time) - op.start) < TIMEOUT_FLITS)
                 report(format("illegal order: %s passes ahead of the %s of flit %u, which arrived before its deadline",
                               pass.text().c_str(), inbound_name(response.message.opcode), response.index));
         }
@@ -1472,7 +1508,7 @@ void AgentModel::finish()
     for (unsigned t = 0; t < THREADS; t++)
         for (size_t n = 0; n < threads_[t].ops.size(); n++) {
             const ThreadOp& op = threads_[t].ops[n];
-            if (op.status == Status::open && op.sent && time_known_ && time_ >= op.start + TIMEOUT_FLITS + 512)
+            if (op.status == Status::open && op.sent && time_known_ && deadline(time_) >= op.start + TIMEOUT_FLITS + 512)
                 report(format("thread %u operation %zu request of start %u never timed out", t, n, op.start));
             if (op.status == Status::waiting)
                 report(format("thread %u operation %zu on line 0x%04x never took effect", t, n, op.op.line));

@@ -129,6 +129,12 @@ public:
     // Without them, the count starts at the pass and no response is late.
     void set_request_times(bool known) { request_times_ = known; }
 
+    // The deadline time base counts with TIME except from a stop up to its restart, both given as
+    // TIME values, and request starts are given in it
+    void deadline_stop(uint32_t time);
+    void deadline_restart(uint32_t time);
+    uint32_t deadline(uint32_t time) const;
+
     // Inputs in time order
     void flit(const RxFlit& flit);
     void inbound_time(uint32_t time);
@@ -334,6 +340,14 @@ private:
     std::array<Abandoned, 256> abandoned_{};
     bool request_times_ = false;
     uint32_t deadline_time_ = 0;
+
+    // Stops of the deadline time base as TIME ranges, the last one open while it lasts
+    struct DeadlineStop {
+        uint32_t start = 0;
+        uint32_t finish = 0;
+        bool open = true;
+    };
+    std::vector<DeadlineStop> deadline_stops_;
 
     std::map<Key, Inbound> inbound_;
     std::array<std::array<std::deque<Key>, 3>, BANKS> queues_;

@@ -42,6 +42,7 @@ module engine_core
 
   // threads and cache, one port of each per bank
   input  logic [31:0]                 inbound_time,
+  input  logic                        memory_open,
   input  logic [BANKS-1:0]            thread_valid,
   output logic [BANKS-1:0]            thread_ready,
   input  thread_op_t [BANKS-1:0]      thread_op,
@@ -100,6 +101,7 @@ module engine_core
   logic [15:0]       sent_time_near, sent_time_back;
   logic [15:0]       handed_time;
   logic [1:0]        route_late;
+  deadline_stop_t    deadline_stop;
 
   engine_decoder decoder (
     .clock          (clock),
@@ -118,6 +120,7 @@ module engine_core
     .sent_tag       (sent_tag_back),
     .sent_time      (sent_time_back),
     .inbound_time   (inbound_time[15:0]),
+    .deadline_stop  (deadline_stop),
     .handed_time    (handed_time),
     .route_late     (route_late),
     .snoop_freed    (snoop_freed_back),
@@ -584,6 +587,20 @@ module engine_core
       end
     end
 
+  // Count deadlines in TIME less the flits that arrive while the SDRAM ports are closed
+  logic [15:0] deadline_now;
+
+  deadline_base deadline (
+    .clock        (clock),
+    .reset        (decoder_reset),
+    .memory_open  (memory_open),
+    .inbound_time (inbound_time[15:0]),
+    .oldest_time  (handed_time),
+    .stop         (deadline_stop),
+    .deadline_now (deadline_now)
+  );
+
+  // Stamp each request's start from the deadline time base
   request_encoder encoder (
     .clock          (clock),
     .reset          (collector_reset),
@@ -594,7 +611,7 @@ module engine_core
     .message_ready  (message_ready),
     .message        (message),
     .dev_req_credit (dev_req_credit),
-    .inbound_time   (inbound_time[15:0]),
+    .inbound_time   (deadline_now),
     .sent_valid     (request_sent_valid),
     .sent_tag       (request_sent_tag),
     .sent_time      (request_sent_time)
@@ -622,7 +639,7 @@ module engine_core
   logic [15:0] deadline_delay [DEADLINE_DELAY];
 
   always_ff @(posedge clock) begin
-    deadline_delay[0] <= handed_time;
+    deadline_delay[0] <= deadline_of(handed_time, deadline_stop);
     for (int d = 1; d < DEADLINE_DELAY; d++) deadline_delay[d] <= deadline_delay[d-1];
   end
 

@@ -26,6 +26,7 @@ module engine_decoder
   input  logic [7:0]  sent_tag,
   input  logic [15:0] sent_time,
   input  logic [15:0] inbound_time,
+  input  deadline_stop_t deadline_stop,
   output logic [15:0] handed_time,
   output logic [1:0]  route_late,
 
@@ -277,9 +278,9 @@ module engine_decoder
   // ---------------------------------------------------------------------------------------------
   // Request starts
   //
-  // Keep the TIME at which each tag's latest request left, in one block RAM for each slot. A
-  // response is late when its flit arrived 4,096 or more after that start, and the bank then
-  // treats it as stray. The RAMs are read with the route register's tags, so the mark is formed in
+  // Keep the deadline time at which each tag's latest request left, in one block RAM for each
+  // slot. A response is late when its flit arrived 4,096 or more deadline time after that start,
+  // and the bank then treats it as stray. The RAMs are read with the route register's tags, so the mark is formed in
   // the cycle after the route and the crossbar's first stage carries it.
 
   (* ram_style = "block", no_rw_check *) logic [15:0] start_first [256];
@@ -301,7 +302,7 @@ module engine_decoder
     end
     first_start  <= start_first[issue_route[0].tag];
     second_start <= start_second[issue_route[1].tag];
-    route_arrival <= pending_valid ? held_time : input_flit.arrival;
+    route_arrival <= deadline_of(pending_valid ? held_time : input_flit.arrival, deadline_stop);
   end
 
   assign route_late[0] = (route_arrival - first_start) >= 16'(TIMEOUT_FLITS);

@@ -34,6 +34,37 @@ package engine_pkg;
     return {reference[31:INDEX_BITS] - (32-INDEX_BITS)'(low > reference[INDEX_BITS-1:0]), low};
   endfunction
 
+  // The deadline time base stops this many flits after the engine sees the memory close or open.
+  // A flit can reach the decoder a flit or two ahead of TIME, so every arrival converted before
+  // the change still lies ahead of it.
+  localparam logic [15:0] DEADLINE_LEAD = 16'd8;
+
+  // The latest stop of the deadline time base, kept until every flit that arrived before its
+  // restart has been converted. Values are the low 16 bits of TIME and of the deadline time base.
+  typedef struct packed {
+    logic        valid;
+    logic        stopped;
+    logic [15:0] start;      // first TIME not counted
+    logic [15:0] finish;     // first TIME counted again, once restarted
+    logic [15:0] lag_before; // TIME less deadline time before the stop
+    logic [15:0] lag_after;  // TIME less deadline time after the restart
+    logic [15:0] held;       // deadline time throughout the stop
+  } deadline_stop_t;
+
+  // Convert a TIME value to the deadline time base
+  function automatic logic [15:0] deadline_of(logic [15:0] time_value, deadline_stop_t stop);
+    logic before_start;
+    logic before_finish;
+    before_start  = 1'(16'(time_value - stop.start) >> 15);
+    before_finish = 1'(16'(time_value - stop.finish) >> 15);
+    if (!stop.valid || before_start)
+      return time_value - stop.lag_before;
+    else if (stop.stopped || before_finish)
+      return stop.held;
+    else
+      return time_value - stop.lag_after;
+  endfunction
+
   // inbound channels
   localparam logic [1:0] CHANNEL_SNOOP    = 2'd0;
   localparam logic [1:0] CHANNEL_RESPONSE = 2'd1;

@@ -38,6 +38,7 @@ module mantelet_engine
   output logic [31:0]                 current_switch,
   output logic [31:0]                 current_forwards,
   input  logic [31:0]                 inbound_time,
+  input  logic                        memory_open,
 
   // threads
   input  logic [BANKS-1:0]            thread_valid,
@@ -92,6 +93,7 @@ module mantelet_engine
     .current_switch      (current_switch),
     .current_forwards    (current_forwards),
     .inbound_time        (inbound_time),
+    .memory_open         (memory_open),
     .thread_valid        (thread_valid),
     .thread_ready        (thread_ready),
     .thread_op           (thread_op),

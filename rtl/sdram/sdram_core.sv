@@ -14,6 +14,7 @@ module sdram_core #(
 
   input  logic              eng_clk,
   input  logic              eng_card_reset,
+  output logic              memory_open,
   input  logic [1:0]        request_valid,
   output logic [1:0]        request_ready,
   input  logic [1:0]        request_write,
@@ -55,6 +56,7 @@ module sdram_core #(
   logic [1:0]  ready;
   logic [1:0]  idle;
   logic [1:0]  closed;
+  logic [1:0]  port_open;
 
   // Command path between the ports and the controllers
   logic [1:0]         command_valid;
@@ -151,7 +153,7 @@ module sdram_core #(
       .request_write(request_write[d]), .request_line(request_line[d]),
       .write_valid(write_valid[d]), .write_ready(write_ready[d]), .write_data(write_data[d]),
       .read_valid(read_valid[d]), .read_ready(read_ready[d]), .read_line(read_line[d]), .read_data(read_data[d]),
-      .close_request, .closed(closed[d]),
+      .close_request, .closed(closed[d]), .open(port_open[d]),
       .command_valid(command_valid[d]), .command_take(command_take[d]),
       .command_write(command_write[d]), .command_line(command_line[d]),
       .data_valid(data_valid[d]), .data_take(data_take[d]), .data(data[d]),
@@ -174,6 +176,9 @@ module sdram_core #(
       .delay_load_n(delay_load_n[d]), .delay_move(delay_move[d]), .delay_direction(delay_direction[d]),
       .underrun(underrun[d]));
   end
+
+  // Report the memory open to the engine once both ports have opened, from their eng_clk registers
+  assign memory_open = &port_open;
 
   sdram_arbiter arbiter (
     .clock(sdram_clk), .reset(controller_reset),

@@ -15,6 +15,7 @@ module sdram_memory #(
 
   input  logic              eng_clk,
   input  logic              eng_card_reset,
+  output logic              memory_open,
   input  logic [1:0]        request_valid,
   output logic [1:0]        request_ready,
   input  logic [1:0]        request_write,
@@ -58,7 +59,7 @@ module sdram_memory #(
 
   sdram_core #(.POWER_UP_CYCLES(POWER_UP_CYCLES), .REFRESH_INTERVAL(REFRESH_INTERVAL), .READ_CAPTURE(READ_CAPTURE)) core (
     .sdram_clk, .sdram_card_reset, .sdram_reset_request, .sdram_initialising, .training_failed, .delay_tap,
-    .eng_clk, .eng_card_reset,
+    .eng_clk, .eng_card_reset, .memory_open,
     .request_valid, .request_ready, .request_write, .request_line,
     .write_valid, .write_ready, .write_data,
     .read_valid, .read_ready, .read_line, .read_data,

@@ -20,6 +20,7 @@ module sdram_port (
 
   input  logic         close_request,
   output logic         closed,
+  output logic         open,
 
   output logic         command_valid,
   input  logic         command_take,
@@ -35,7 +36,6 @@ module sdram_port (
 
   // Follow the controller's close request, closing both streams before answering
   logic close_seen;
-  logic open;
   logic acknowledge;
 
   cdc_bit_sync close_to_engine (.clock(eng_clk), .in(close_request), .out(close_seen));

@@ -282,6 +282,7 @@ module mantelet_top
 
   // Device memory
   logic              sdram_initialising;
+  logic              memory_open;
   logic [1:0]        training_failed;
   logic [1:0][6:0]   delay_tap;
   logic [1:0]        memory_request_valid;
@@ -306,6 +307,7 @@ module mantelet_top
     .delay_tap(delay_tap),
     .eng_clk(eng_clk),
     .eng_card_reset(eng_near_reset[ENG_MEMORY]),
+    .memory_open(memory_open),
     .request_valid(memory_request_valid),
     .request_ready(memory_request_ready),
     .request_write(memory_request_write),
@@ -512,7 +514,8 @@ module mantelet_top
   // written the line and released its buffer
   assign write_credit_free = completion_valid && completion_ready && completion.opcode == OP_CMP;
 
-  // Device requests as they leave, and the reference that the trackers' time-outs wait for
+  // Device requests as they leave with their deadline starts, and the reference that the
+  // trackers' time-outs wait for
   logic        request_sent_valid;
   logic [7:0]  request_sent_tag;
   logic [15:0] request_sent_time;
@@ -544,6 +547,7 @@ module mantelet_top
     .current_switch(current_switch),
     .current_forwards(current_forwards),
     .inbound_time(inbound_time),
+    .memory_open(memory_open),
     .thread_valid(thread_valid),
     .thread_ready(thread_ready),
     .thread_op(thread_op),

@@ -132,6 +132,19 @@ class VerilatedCard : public Device {
     probes.sent_valid = CARD(request_sent_valid);
     probes.sent_tag = CARD(request_sent_tag);
     probes.sent_time = CARD(request_sent_time);
+    probes.inbound_time = CARD(inbound_time);
+    {
+      // the stop record of the deadline time base: valid, stopped, start, finish and three lags
+      const auto& stop = CARD(engine__DOT__core__DOT__deadline__DOT__stop);
+      auto bits = [&](int high, int low) {
+        uint32_t value = 0;
+        for (int bit = high; bit >= low; --bit) value = (value << 1) | ((stop[bit / 32] >> (bit % 32)) & 1);
+        return value;
+      };
+      probes.deadline_stopped = uint8_t(bits(81, 81) && bits(80, 80));
+      probes.deadline_start = uint16_t(bits(79, 64));
+      probes.deadline_finish = uint16_t(bits(63, 48));
+    }
     probes.passes = true;
 #define BANK_PASS(b)                                                                              \
     probes.pass_valid[b] = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__m_valid); \

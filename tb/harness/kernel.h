@@ -51,7 +51,10 @@ struct Probes {
   uint32_t flit_words[6] = {0, 0, 0, 0, 0, 0};   // the accepted-flit word, least significant first
   uint8_t sent_valid = 0;                     // a device request leaves with its credit
   uint8_t sent_tag = 0;
-  uint16_t sent_time = 0;                     // TIME as it leaves, low 16 bits
+  uint16_t sent_time = 0;                     // deadline time as it leaves, low 16 bits
+  uint32_t inbound_time = 0;                  // TIME as the engine sees it
+  uint8_t deadline_stopped = 0;               // the deadline time base is stopped
+  uint16_t deadline_start = 0, deadline_finish = 0;   // its latest stop and restart, low 16 bits of TIME
   bool passes = false;                        // the bank pipelines can be read
   uint8_t pass_valid[8] = {};                 // each bank's stage M
   uint32_t pass_words[8][4] = {};             // the pass record in stage M, least significant first

@@ -42,7 +42,8 @@ class Monitor {
   std::function<void(Time)> on_flit, on_answer;                  // transfers at the engine's ports
   std::function<void(const uint32_t*)> on_accepted;             // each accepted-flit word
   std::function<void(unsigned, const uint32_t*)> on_pass;        // each bank pass in stage M
-  std::function<void(unsigned, unsigned)> on_request_sent;       // tag and TIME of a request leaving
+  std::function<void(unsigned, unsigned)> on_request_sent;       // tag and deadline time of a request leaving
+  std::function<void(bool, uint32_t)> on_deadline;               // the deadline time base stops or restarts at TIME
   std::function<void(const Probes&, Time)> on_tx_edge;           // each rising tx_clk, values before it
   uint64_t log_arrivals = 0;
 
@@ -66,6 +67,11 @@ class Monitor {
           if (before.pass_valid[bank]) on_pass(bank, before.pass_words[bank]);
       if (before.passes && before.sent_valid && on_request_sent && !before.card_reset_eng)
         on_request_sent(before.sent_tag, before.sent_time);
+      if (now.passes && on_deadline && now.deadline_stopped != before.deadline_stopped && !before.card_reset_eng &&
+          !now.card_reset_eng) {
+        uint16_t edge = now.deadline_stopped ? now.deadline_start : now.deadline_finish;
+        on_deadline(now.deadline_stopped, now.inbound_time + uint32_t(int32_t(int16_t(uint16_t(edge - now.inbound_time)))));
+      }
       if (before.answer_valid && before.answer_ready && on_answer) on_answer(time);
       if (before.log_valid && before.log_ready && !before.card_reset_eng) {
         ++log_arrivals;

@@ -129,11 +129,18 @@ class AgentCheck {
     }
   }
 
-  // A device request leaving with its credit. The card gives the low 16 bits of TIME, which are
-  // placed beside the TIME of the latest thread pass.
+  // A device request leaving with its credit. The card gives the low 16 bits of the deadline time
+  // base, which are placed beside its value at the TIME of the latest thread pass.
   void request_sent(unsigned tag, unsigned time) {
-    uint32_t full = latest_time_ + uint32_t(int32_t(int16_t(uint16_t(time) - uint16_t(latest_time_))));
+    uint32_t latest = model_->deadline(latest_time_);
+    uint32_t full = latest + uint32_t(int32_t(int16_t(uint16_t(time) - uint16_t(latest))));
     model_->request_sent(tag, full);
+  }
+
+  // The deadline time base stops or restarts at a TIME value
+  void deadline_change(bool stopped, uint32_t time) {
+    if (stopped) model_->deadline_stop(time);
+    else model_->deadline_restart(time);
   }
   void request_times(bool known) { model_->set_request_times(known); }
 

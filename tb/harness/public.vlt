@@ -20,6 +20,8 @@ public_flat_rd -module "mantelet_top" -var "flit"
 public_flat_rd -module "mantelet_top" -var "request_sent_valid"
 public_flat_rd -module "mantelet_top" -var "request_sent_tag"
 public_flat_rd -module "mantelet_top" -var "request_sent_time"
+public_flat_rd -module "mantelet_top" -var "inbound_time"
+public_flat_rd -module "deadline_base" -var "stop"
 public_flat_rd -module "state_bank" -var "m_valid"
 public_flat_rd -module "state_bank" -var "m_pass"
 public_flat_rd -module "link_transmit" -var "tx_clk"

@@ -112,6 +112,7 @@ class Card {
         agent.port_flit(words);
       };
       bench->monitor.on_request_sent = [this](unsigned tag, unsigned time) { agent.request_sent(tag, time); };
+      bench->monitor.on_deadline = [this](bool stopped, uint32_t time) { agent.deadline_change(stopped, time); };
       bench->monitor.on_pass = [this](unsigned bank, const uint32_t* words) {
         if (watching_port) port_watch.pass(bank, pass_record_kind(words));
         count_pass(bank, words);

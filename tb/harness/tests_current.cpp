@@ -162,6 +162,9 @@ class CurrentCard {
     bench->monitor.on_request_sent = [this](unsigned tag, unsigned time) {
       feed([this, tag, time] { agent.request_sent(tag, time); });
     };
+    bench->monitor.on_deadline = [this](bool stopped, uint32_t time) {
+      feed([this, stopped, time] { agent.deadline_change(stopped, time); });
+    };
     bench->monitor.on_new_flit = [this](Time when, unsigned sequence, unsigned) {
       bench->host.card_new_flit(when, sequence);
     };

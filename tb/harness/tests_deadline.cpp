@@ -104,6 +104,17 @@ Register deadline("deadline", {"short", "full"}, "top engine threads", [](TestCo
     departures.push_back({tag, uint16_t(time)});
     agent.request_sent(tag, time);
   };
+  // The deadline time base stops while the SDRAM ports are closed, so after the card reset it
+  // trails TIME by the flits that arrived before the ports opened
+  uint32_t deadline_lag = 0, stopped_at = 0;
+  bool deadline_stopped = false;
+  bench->monitor.on_deadline = [&](bool stopped, uint32_t time) {
+    if (stopped) stopped_at = time;
+    else deadline_lag += time - stopped_at;
+    deadline_stopped = stopped;
+    context.progress("deadline time base %s at TIME %u", stopped ? "stops" : "runs again", time);
+    agent.deadline_change(stopped, time);
+  };
 
   // bring the link up and wait for the engine's sweep
   host.set_traffic(false);
@@ -115,14 +126,14 @@ Register deadline("deadline", {"short", "full"}, "top engine threads", [](TestCo
   bool ready = bench->run_until_true(
       [&] {
         bench->run_for_ns(2000);
-        return bench->read_register(kStatus, status) == 0 && (status & 6) == 0;
+        return bench->read_register(kStatus, status) == 0 && (status & 14) == 0;
       },
       400000, 10);
   if (!ready) {
-    context.fail("engine still sweeping (STATUS %08x)", status);
+    context.fail("engine still sweeping or SDRAM still initialising (STATUS %08x)", status);
     return;
   }
-  context.progress("engine ready at %.1f us", bench->now_ns() / 1000);
+  context.progress("engine and SDRAM ready at %.1f us", bench->now_ns() / 1000);
 
   // Pick for each thread the first seed whose first operation is a read
   std::array<mantelet::ThreadSettings, mantelet::THREADS> plan;
@@ -164,8 +175,13 @@ Register deadline("deadline", {"short", "full"}, "top engine threads", [](TestCo
     context.fail("requests of tags %02x and %02x, one of thread %u expected", legal.tag, late.tag, kLateThread);
     return;
   }
-  context.progress("RD_SHARED tag %02x of line %04x leaves at TIME %u, tag %02x of line %04x at %u", legal.tag,
-                   kLegalLine, legal.start, late.tag, kLateLine, late.start);
+  if (deadline_stopped) {
+    context.fail("the deadline time base is stopped with the SDRAM ready");
+    return;
+  }
+  context.progress("RD_SHARED tag %02x of line %04x leaves at deadline time %u, tag %02x of line %04x at %u, "
+                   "%u behind TIME", legal.tag, kLegalLine, legal.start, late.tag, kLateLine, late.start,
+                   deadline_lag);
 
   // Learn where TIME stands against the pins' flit count from a marker snoop. Every flit is good
   // on this bench, so TIME counts one a flit time from there.
@@ -195,8 +211,8 @@ Register deadline("deadline", {"short", "full"}, "top engine threads", [](TestCo
                    (unsigned long long)marked_clock);
 
   // Time each GO to its flit: the last one below the deadline, and the first one at it
-  uint16_t legal_arrival = uint16_t(legal.start + kTimeout - 1);
-  uint16_t late_arrival = uint16_t(late.start + kTimeout);
+  uint16_t legal_arrival = uint16_t(legal.start + deadline_lag + kTimeout - 1);
+  uint16_t late_arrival = uint16_t(late.start + deadline_lag + kTimeout);
   uint64_t legal_clock = marked_clock + uint16_t(legal_arrival - marked.time);
   uint64_t late_clock = marked_clock + uint16_t(late_arrival - marked.time);
   std::map<uint64_t, mantelet::Flit> timed;

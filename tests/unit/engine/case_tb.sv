@@ -78,6 +78,7 @@ module case_tb;
     .current_switch      (current_switch),
     .current_forwards    (current_forwards),
     .inbound_time        (inbound_time),
+    .memory_open         (1'b1),
     .thread_valid        (thread_valid),
     .thread_ready        (thread_ready),
     .thread_op           (thread_op),
