@@ -1236,7 +1236,9 @@ the crossing of ``TIME``, so a flit never reaches the decoder before the stop
 or restart that applies to it. Every flit that arrives from the stop up to the
 restart has the deadline time of the stop. A stop that comes within a few
 flits of the previous restart waits until every flit that arrived before that
-restart has left the decoder.
+restart has left the decoder. After a card reset the link usually trains
+before the ports open, so the deadline time base then trails ``TIME`` by the
+flits received in between.
 
 The count of a device request starts when the request takes its
 device-request credit and leaves the engine, and its start is the value of the
@@ -1274,9 +1276,9 @@ that arrived before its deadline has reached its bank's queues. The engine
 reports the arrival of the oldest flit still in the receive FIFO or the
 decoder, or ``TIME`` less four while both are empty, in deadline time, and
 delays the report by the crossbar and the bank's queue write. The time-out
-becomes due when that report has advanced by 4,096 since the start. Because the arbiter picks
-responses before thread operations, every response that arrived in time
-passes ahead of the time-out. A time-out that finds no open request for its
+becomes due when that report has advanced by 4,096 since the start. Because
+the arbiter picks responses before thread operations, every response that
+arrived in time passes ahead of the time-out. A time-out that finds no open request for its
 tag and line has no effect.
 
 Violation classes

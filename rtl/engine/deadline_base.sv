@@ -38,9 +38,9 @@ module deadline_base
   // Stop, restart and retire
   always_ff @(posedge clock)
     if (reset) begin
-      stop.valid   <= 1'b0;
-      stop.stopped <= 1'b0;
-      stop.lag_before  <= '0;
+      stop.valid      <= 1'b0;
+      stop.stopped    <= 1'b0;
+      stop.lag_before <= '0;
     end else if (!stop.valid) begin
       if (!memory_seen) begin
         stop.valid   <= 1'b1;
@@ -50,15 +50,15 @@ module deadline_base
       end
     end else if (stop.stopped) begin
       if (memory_seen) begin
-        stop.stopped <= 1'b0;
-        stop.finish  <= edge_time;
-        stop.lag_after   <= stop.lag_before + (edge_time - stop.start);
+        stop.stopped   <= 1'b0;
+        stop.finish    <= edge_time;
+        stop.lag_after <= stop.lag_before + (edge_time - stop.start);
       end else if (stop_long) begin
-        stop.start  <= stop.start + 16'd4096;
+        stop.start      <= stop.start + 16'd4096;
         stop.lag_before <= stop.lag_before + 16'd4096;
       end
     end else if (stop_passed) begin
-      stop.valid  <= 1'b0;
+      stop.valid      <= 1'b0;
       stop.lag_before <= stop.lag_after;
     end
 

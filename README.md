@@ -288,7 +288,7 @@ table.
 | Snoop-current injections through the pins, 99% of each class | every one of the 100 to 110 injections of each method flagged, except `SNP_CUR` with bit 2 clear, 661 of 667 (99.1%) | `runs/release-2.0.md` | yes |
 | Clean traffic with the snoop-current request on five seeds | 17,197 or more `SNP_CUR`s and 4,718 or more current reads a seed, no entry | `runs/release-2.0.md` | yes |
 | RTL logs exactly what the model logs | 0 agent model reports on every short and full test; 135 of 135 directed cases in full on the engine and the cache | `runs/release-2.0.md` | yes, on the runs made |
-| Resets of every domain, alone, in mid-traffic and with `SNP_CUR` and current reads in flight, and the first access after | every reset test passes in the short and full suites on seed 1; on other seeds of the short suite the SDRAM reset tests can log time-outs (known issue 23) | `runs/release-2.0.md`, `runs/tb-short-seeds.md` | yes on seed 1 |
+| Resets of every domain, alone, in mid-traffic and with `SNP_CUR` and current reads in flight, and the first access after | every reset test passes in the short and full suites on seed 1; on other seeds of the short suite the SDRAM reset tests can log time-outs (known issue 22) | `runs/release-2.0.md`, `runs/tb-short-seeds.md` | yes on seed 1 |
 | Testbench line coverage at least 90% | 98.6% of RTL lines | `runs/release-2.0.md` | yes |
 | Netlist smoke test | 2 passed, 0 failed | `runs/release-2.0.md` | yes |
 | Four-state run, no unknown control output after reset | RTL as written and configured: 20,000 samples after reset each, 0 with an unknown signal | `runs/release-2.0.md` | yes |
@@ -307,8 +307,8 @@ a constraint or a message format.
 |---|---|---|
 | Taken back after the twelfth full-size run: the message log allowance of each bank looked a cycle ahead, so its next highest index and its distances came from flip-flops | the allowance proof and plants for every parameter set; state bank 129.77 MHz out of context (119.25 before), whole engine 116.96 and 114.43 MHz on seeds 1 and 2 (110.85 and 110.07 before); eight banks 22,164 LUT sites and 88 block RAMs | `runs/allowance-lookahead.md` |
 | Taken back with it: the violation log registered its popped word, so a register read started at a flip-flop and not at the log RAM's output | the register bus testbench with pops three cycles apart; the log and registers out of context 139.12 MHz against 109.11 on seed 1 | `runs/register-read-path.md` |
-| The agent model reads every line from the cache's or the SDRAM's copy as the card does, with two new directed cases | 137 of 137 directed cases in `make model-test` and in full on the engine and the cache | known issue 19 |
-| The closed-loop model runs add `SNP_CUR` beside the `--snoop 50` and `--snoop 100` mixes, with the host's forward limit | `make model-runs`, 18 of 18 runs | known issue 20 |
+| The agent model reads every line from the cache's or the SDRAM's copy as the card does, with two new directed cases | 137 of 137 directed cases in `make model-test` and in full on the engine and the cache | known issue 18 |
+| The closed-loop model runs add `SNP_CUR` beside the `--snoop 50` and `--snoop 100` mixes, with the host's forward limit | `make model-runs`, 18 of 18 runs | known issue 19 |
 | CI runs the short suite in four checked shards and confirms the planted faults side by side | `.ci/run`, row above | |
 | A seed may run 14,400 s | | `runs/pnr-full-11.md` |
 
@@ -348,32 +348,26 @@ release 2.0 again.
    owed reads ahead of it reaches 1,176 to 1,213 flit times
    (`make log-latency-flood`, outside CI), and the owed reads ahead of a fill
    are not bounded by any rule (DR-61).
-6. The deadline of a device request starts at `TIME` as the engine sees it
-   when the request takes its credit, and the request then crosses the
+6. The deadline of a device request starts at the deadline time base as the
+   engine sees it when the request takes its credit, and the request then crosses the
    composer and the transmit link before the host sees it, so a host must keep
    that outbound delay as its margin (specification, Time-outs, DR-60). No
    test sends a timed `GO` across a replay.
 7. Eight host-request credits carry at most about 540 MB/s of host lines
    (DR-62).
-8. An SDRAM reset holds the host's `CMP` for about 70 us, and a device request
-   waiting behind it can see its `GO` 4,652 flit times after the request, past
-   its time-out, so clean traffic can log classes 6 and 7. `reset_sdram_busy`
-   passes on seed 1 by timing and fails so on seeds 2 and 5, and
-   `current_reset_sdram` on seeds 2 and 4 (known issue 23). Pausing the
-   time-outs while the SDRAM is unavailable was not tried.
-9. The SDRAM read capture margin is derived from assumed board and device
+8. The SDRAM read capture margin is derived from assumed board and device
    figures and checked in the unit test, whose device model does not drift.
    The routed lane figures of the snoop path leave out the LVDS buffers and the
    IDDRX2F and ODDRX2F cells, which nextpnr does not time, so the latency
    budget keeps its pad estimates.
-10. The directed cases run in full on the engine and the cache (135 of 135
+9. The directed cases run in full on the engine and the cache (135 of 135
     in the release 2.0 run), but none runs through the pins, so `scenarios`
     is not run.
-11. The rebuild of 12-bit flit indexes is exact while an entry is less than
+10. The rebuild of 12-bit flit indexes is exact while an entry is less than
     4,096 flits old. The log queue bounds that keep entries younger are derived
     and not tested at their limits, and no test shows a kept snoop entry after
     the entry of its joined grant was dropped in the same pass.
-12. Several rules are checked only by simulation assertions: the
+11. Several rules are checked only by simulation assertions: the
     one-outcome-per-cycle rule of the thread results, the 176-entry bound of a
     cache bank queue, a bank's take of a time-out whose `DONE` left in that
     cycle or the one before, a bank's result flag only with a valid stage W, a
@@ -382,37 +376,37 @@ release 2.0 again.
     time-out is derived and not told apart from five by any test. The write
     buffer's eight lines suffice only because a `MEM_WR`'s credit returns with
     its `CMP`.
-13. The netlist cell check runs in Icarus only, which orders a race between a
+12. The netlist cell check runs in Icarus only, which orders a race between a
     block RAM's output and the flip-flops on its clock edge the other way from
     Verilator.
-14. The agent model has no cache queue, so the owed mark of a joined pass, the
+13. The agent model has no cache queue, so the owed mark of a joined pass, the
     lazy fill and the victim pass's need for cache room are checked only by the
     cache and engine testbenches, and its composer follows neither the drain
     rule nor the turn rule, so answer order in the outbound flits is checked
     only by the link testbenches.
-15. The runs through the pins inject on one seed and without link faults. The
+14. The runs through the pins inject on one seed and without link faults. The
     host model's injection runs never send reserved opcodes 8 to 11, so those
     class 8 violations come from `protocol_classes` and the log burst tests,
     and they never damage a line that a thread reads. `SNP_CUR` with bit 2
     clear is injected by `current_injection` only.
-16. The Murphi models run outside CI only: `make model` needs Debian's
+15. The Murphi models run outside CI only: `make model` needs Debian's
     `rumur`, and its 30 runs one after another took 12 min 39 s on a loaded
     machine, which CI cannot take beside its other stages. The message model
     runs at one line, because a two-line run was stopped undecided after
     600 s.
-17. With a block RAM region for each link, nextpnr's annealer looped for over
+16. With a block RAM region for each link, nextpnr's annealer looped for over
     half an hour on some seeds (DR-71). The links' block RAMs are left free,
     and the placer put the transmit link's replay RAM far from the link on
     some seeds (5.41 ns of routing to its read address on seed 4 of the first
     release 1.1 run).
-18. A host that breaks host obligation 1 by snooping a modified line again
+17. A host that breaks host obligation 1 by snooping a modified line again
     before the last chunk of its forwarded copy is not detected. Each early
     forwarding `SNP_CUR` queues another owed read in the bank's cache queue,
     and at one a flit the queue fills within about 12 us; its pointers then
     wrap, and every queued action of that bank is lost without an entry
     (DR-86). A class 8 entry for a forwarding snoop of a line whose owed read
     is still queued, answered without a second owed read, was not built.
-19. After a forwarding `SNP_INV` and a clean victim pass, the SDRAM holds an
+18. After a forwarding `SNP_INV` and a clean victim pass, the SDRAM holds an
     older version of the line until the host writes it back, and the agent
     model reads that version there as the card does. The host model grants such a line
     only after its write-back and never reads a line that it holds in A, so
@@ -424,7 +418,7 @@ release 2.0 again.
     logged nowhere. If the line was never written to the SDRAM since the card
     reset, that `GO` I reads whatever the SDRAM held, and the model reports
     the read as one of unknown contents, which fails the run.
-20. In the closed loop of the models, `SNP_CUR` at one a flit beside the
+19. In the closed loop of the models, `SNP_CUR` at one a flit beside the
     snoop mixes of `--snoop 50` and `--snoop 100` without a forward limit takes
     grants up to 2,480 and 2,659 flit times on seed 6 (2,481 to 3,064 on seeds
     7 to 10), over the loop's limit of 2,048, with no time-out. The host's
@@ -434,13 +428,13 @@ release 2.0 again.
     flit, DR-75). `make model-runs` runs both mixes with the host's forward
     limit of eight (worst grants 674 and 774), which the specification does not
     require of a host.
-21. `current_injection` in the full suite flags 661 of the 667 `SNP_CUR`s sent
+20. `current_injection` in the full suite flags 661 of the 667 `SNP_CUR`s sent
     with bit 2 clear (99.1%), and on seed 3 of the short suite 69 of 72. The
     misses are entries that the bank's log allowance drops, on which the card
     and the model agree, but the test counts every such `SNP_CUR` as an
     injection. `CURRENT_READS` counts a read up to 40 `eng_clk` cycles after
     its pass.
-22. The allowance's lookahead and the log's registered word, made after
+21. The allowance's lookahead and the log's registered word, made after
     release 2.0, took the worst `eng_clk` paths of the release off the card,
     but with them the committed seed missed `sdram_clk` by 0.04 ns on an SDRAM
     capture word, so both were taken back (`runs/pnr-full-12.md`). The SDRAM
@@ -452,10 +446,11 @@ release 2.0 again.
     without a bank, so its figures, made again on b93c608, equal those of the
     second log latency record, and the two cycles that a bank's entry waits
     for its allowance are in none of them.
-23. CI runs the short suite on seed 1, where it passes. On seeds 2 to 5 it
-    fails one or two tests a seed, each in the same way on b93c608
-    (`runs/tb-short-seeds.md`): the two SDRAM reset tests log time-outs on
-    clean traffic on seeds 2, 4 and 5 (known issue 8), `current_injection`
-    flags 69 of 72 on seed 3 (known issue 21), and `current_sr2_round_robin`
-    finds only 29 or 30 of its 32 lines modified on seeds 4 and 5, so its
-    round robin is not run there.
+22. CI runs the short suite on seed 1, where it passes. On seeds 3 to 5 it
+    fails one test a seed, each in the same way on b93c608
+    (`runs/tb-short-seeds.md`): `current_injection` flags 69 of 72 on seed 3
+    (known issue 20), and `current_sr2_round_robin` finds only 29 or 30 of its
+    32 lines modified on seeds 4 and 5, so its round robin is not run there.
+    The two SDRAM reset tests pass on seeds 1 to 5 (run record "Deadline time
+    base across an SDRAM reset"), but the rest of the short suite was not run
+    again on seeds 2 to 5.
