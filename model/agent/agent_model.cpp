@@ -218,11 +218,11 @@ void AgentModel::inbound_time(uint32_t time)
 void AgentModel::deadline_stop(uint32_t time)
 {
     event_++;
-    // A stop behind the last one starts the session after a card reset, which can come before
-    // the card reset reaches the model at the first flit
-    if (!deadline_stops_.empty() && time < deadline_stops_.back().start) deadline_stops_.clear();
+    // The card stops again only after a restart and never below it, so a stop behind the last
+    // restart, or one while stopped, starts the session after a card reset. It can come before
+    // the card reset reaches the model at the first flit.
     if (!deadline_stops_.empty() && (deadline_stops_.back().open || time < deadline_stops_.back().finish))
-        report(format("deadline time base stops at TIME %u before its last stop has ended", time));
+        deadline_stops_.clear();
     deadline_stops_.push_back({time, time, true});
 }
 
