@@ -248,6 +248,13 @@ uint32_t AgentModel::deadline(uint32_t time) const
     return time - stopped;
 }
 
+// A flit's arrival carries the low 16 bits of TIME, which are placed beside the latest TIME
+uint32_t AgentModel::arrival_deadline(uint32_t arrival) const
+{
+    uint32_t full = time_ + uint32_t(int32_t(int16_t(uint16_t(arrival) - uint16_t(time_))));
+    return deadline(full);
+}
+
 // A device request leaves with its credit, and its count starts in the deadline time base
 void AgentModel::request_sent(unsigned tag, uint32_t time)
 {
@@ -650,7 +657,7 @@ void AgentModel::pass_response(Inbound& inbound)
         else if (message.state == ST_I) match = entry.kind == OP_RD_CUR;
         else match = false;
     }
-    uint32_t arrival = deadline(inbound.time);
+    uint32_t arrival = arrival_deadline(inbound.time);
     bool late = request_times_ && (uint16_t)(arrival - start_[message.tag]) >= TIMEOUT_FLITS;
     if (match && late) {
         match = false;
@@ -1222,7 +1229,7 @@ void AgentModel::pass_timeout(const Pass& pass)
         for (Key key : queues_[pass.bank][(int)Channel::response]) {
             const Inbound& response = inbound_.at(key);
             if (response.message.tag == tag && response.message.line == line &&
-                (uint16_t)(deadline(response.time) - op.start) < TIMEOUT_FLITS)
+                (uint16_t)(arrival_deadline(response.time) - op.start) < TIMEOUT_FLITS)
                 report(format("illegal order: %s passes ahead of the %s of flit %u, which arrived before its deadline",
                               pass.text().c_str(), inbound_name(response.message.opcode), response.index));
         }

@@ -134,6 +134,7 @@ public:
     void deadline_stop(uint32_t time);
     void deadline_restart(uint32_t time);
     uint32_t deadline(uint32_t time) const;
+    uint32_t arrival_deadline(uint32_t arrival) const;
 
     // Inputs in time order
     void flit(const RxFlit& flit);
