@@ -451,6 +451,6 @@ release 2.0 again.
     (`runs/tb-short-seeds.md`): `current_injection` flags 69 of 72 on seed 3
     (known issue 20), and `current_sr2_round_robin` finds only 29 or 30 of its
     32 lines modified on seeds 4 and 5, so its round robin is not run there.
-    The two SDRAM reset tests pass on seeds 1 to 5 (run record "Deadline time
-    base across an SDRAM reset"), but the rest of the short suite was not run
-    again on seeds 2 to 5.
+    The two SDRAM reset tests pass on seeds 1 to 5, and the whole short suite
+    passes on seeds 1 and 2 (run record "Deadline time base across an SDRAM
+    reset"). It was not run again on seeds 3 to 5.

@@ -31,7 +31,10 @@ slide against each other.
 The agent model receives every flit that the engine takes at its flit port,
 with the index that the card counts, and every pass that reaches stage M of a
 bank, read from the bank's pass record together with `TIME` at its pass. A pass that joins a grant to its snoop
-is fed as the grant and then the snoop. Reserved opcodes and stray chunks are
+is fed as the grant and then the snoop. Each device request's start as it
+leaves and each stop and restart of the deadline time base are read from the
+engine too, and the model converts arrivals and pass times to deadline time
+from those stops. Reserved opcodes and stray chunks are
 logged by the decoder rather than by a bank, so each takes its pass when its
 flit is taken. A flit index that starts again at 0 marks a card reset, and the
 model is reset there. Outbound messages and chunks come from the host model's
