@@ -32,6 +32,8 @@ the out-of-context runs. Every testbench run uses the short suite's settings.
 | `engine-deadline-test` | | 10,282,522 passed, 0 failed |
 | `engine-ooc-whole`, seed 1 | 110.85 MHz | 106.20 MHz |
 | `engine-ooc-whole`, seed 2 | 110.07 MHz | 108.72 MHz |
+| `engine-ooc-bank`, seed 1 (the bank is unchanged) | 119.25 MHz in the release run | 119.25 MHz |
+| `sdram-ooc`, seed 1, `eng_clk` and `sdram_clk` | 234.36 and 162.23 MHz | 229.57 and 176.96 MHz |
 | Engine cells after placement | 26,729 `TRELLIS_COMB`, 16,902 `TRELLIS_FF` | 27,251 `TRELLIS_COMB`, 17,001 `TRELLIS_FF` |
 
 Seed 2 of `reset_sdram_busy` before:
