@@ -94,6 +94,7 @@ class ResetCard {
       if (kind == 0 && window_full) bench->host.card_window_full(when);
     };
     if (probes.passes) {
+      bench->monitor.on_deadline = [this](bool stopped, uint32_t time) { agent.deadline_change(stopped, time); };
       bench->monitor.on_accepted = [this](const uint32_t* words) { agent.port_flit(words); };
       bench->monitor.on_pass = [this](unsigned bank, const uint32_t* words) { agent.bank_pass(bank, words); };
       bench->monitor.on_request_sent = [this](unsigned tag, unsigned time) {
