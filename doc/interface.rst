@@ -469,7 +469,7 @@ outcomes below follow from the specification.
    * - A time-out and a response on one tag
      - The flit's arrival decides, not the order of the passes. A response
        whose flit arrived below the deadline (the start, when the request
-       took its credit, plus 4,096 of ``TIME``) always passes first and
+       took its credit, plus 4,096 in the deadline time base) always passes first and
        completes the request, and the time-out pass that follows finds no
        open request, has no effect and logs nothing. A response that
        arrived at or past the deadline logs class 6 with no change whichever

@@ -611,7 +611,7 @@ module engine_core
     .message_ready  (message_ready),
     .message        (message),
     .dev_req_credit (dev_req_credit),
-    .inbound_time   (deadline_now),
+    .deadline_time  (deadline_now),
     .sent_valid     (request_sent_valid),
     .sent_tag       (request_sent_tag),
     .sent_time      (request_sent_time)

@@ -16,8 +16,8 @@ module request_encoder
   output message_t              message,
   input  logic                  dev_req_credit,
 
-  // each request that leaves with a credit, and TIME as it leaves
-  input  logic [15:0]           inbound_time,
+  // each request that leaves with a credit, and the deadline time as it leaves
+  input  logic [15:0]           deadline_time,
   output logic                  sent_valid,
   output logic [7:0]            sent_tag,
   output logic [15:0]           sent_time
@@ -65,7 +65,7 @@ module request_encoder
     else begin
       sent_valid <= gate_valid && gate_ready && merged.opcode != OP_BIAS_HOST;
       sent_tag   <= merged.tag;
-      sent_time  <= inbound_time;
+      sent_time  <= deadline_time;
     end
 
   // Count credits, holding the count at its top against a host that returns too many

@@ -28,7 +28,7 @@ module link_receive
 
   // receive state in rx_clk for the transmit link
   output logic         trained,
-  output logic         peer_trained,
+  output logic         peer_trained = 1'b0,
 
   // trace tap in rx_clk
   output logic         trace_valid,

@@ -143,7 +143,16 @@ module sdram_core #(
 
   assign controller_reset   = (sdram_card_reset && !powered) || phase == POWER_UP || phase == RESETTING;
   assign controller_hold    = sdram_card_reset || phase == HOLDING;
-  assign sdram_initialising = phase != RUNNING;
+
+  // Register the ready level, because it crosses into usb_clk and a decode of the phase can pass
+  // RUNNING for a moment on a step that changes two bits
+  /* verilator lint_off PROCASSINIT */
+  logic initialising = 1'b1;
+  /* verilator lint_on PROCASSINIT */
+
+  always_ff @(posedge sdram_clk) initialising <= phase != RUNNING;
+
+  assign sdram_initialising = initialising;
 
   // Ports, controllers and their crossings
   for (genvar d = 0; d < 2; d++) begin : device
