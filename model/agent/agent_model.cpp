@@ -436,6 +436,7 @@ void AgentModel::log(unsigned source, unsigned class_code, unsigned thread, unsi
         counters_.log_dropped++;
         class_count_[class_code]++;
         log_lost_++;
+        if (on_drop) on_drop(entry);
         return;
     }
     counters_.log_entries++;

@@ -156,6 +156,9 @@ public:
     // Every entry that the model logs and its source keeps, as it logs it
     std::function<void(const LogEntry&)> on_log;
 
+    // Every entry that its source does not keep
+    std::function<void(const LogEntry&)> on_drop;
+
     // Verdict
     void finish();
     const std::vector<Report>& reports() const { return reports_; }

@@ -1079,6 +1079,14 @@ Register injection("current_injection", {"short", "full"}, kEveryUnit, [](TestCo
   options.host.hold_flits = 10000;
   CurrentCard card(context, options);
   if (!card.bring_up()) return;
+
+  // Note the disabled SNP_CUR whose entries the keep rules drop, in the model as in the card
+  std::set<std::pair<uint16_t, uint32_t>> dropped;
+  card.agent.model().on_drop = [&dropped](const mantelet::LogEntry& entry) {
+    if (entry.class_code == mantelet::V_HOST_PROTOCOL && entry.opcode == mantelet::OP_SNP_CUR)
+      dropped.insert({entry.line, entry.index});
+  };
+
   card.set_current(true);
   card.start_threads(thread_plan(context.seed, 0, uint16_t(lines - 1), {0x40, 0x90, 0xC0}));
   card.bridge().set_traffic(true);
@@ -1133,8 +1141,13 @@ Register injection("current_injection", {"short", "full"}, kEveryUnit, [](TestCo
   auto injections = card.bridge().injections();
   std::set<std::pair<uint16_t, uint32_t>> injected_at;
   for (auto& injection : injections) injected_at.insert({injection.line, injection.index});
+  unsigned kept_out = 0;
   for (auto& sent : card.forward.disabled) {
     if (injected_at.count(sent)) continue;
+    if (dropped.count(sent)) {
+      ++kept_out;
+      continue;
+    }
     mantelet::Injection injection;
     injection.class_code = mantelet::V_HOST_PROTOCOL;
     injection.method = "SNP_CUR in flits with CONTROL bit 2 cleared through the register";
@@ -1142,6 +1155,10 @@ Register injection("current_injection", {"short", "full"}, kEveryUnit, [](TestCo
     injection.index = sent.second;
     injections.push_back(injection);
   }
+  context.progress("%u SNP_CUR with bit 2 clear left out, because the log's keep rules dropped their entries",
+                   kept_out);
+  context.figure("SNP_CUR with bit 2 clear dropped by the keep rules", kept_out, "");
+  card.agent.model().on_drop = nullptr;
   uint64_t voided = 0;
   for (auto& injection : injections) voided += injection.voided;
   mantelet::Score score = mantelet::score(injections, card.read_log, card.host().consequences());
@@ -1217,12 +1234,22 @@ Register sr1("current_sr1_sources", {"short", "full"}, kEveryUnit, [](TestContex
   for (unsigned thread = 4; thread < mantelet::THREADS; ++thread) plan[thread].line_mask = 0x0CFF;
   card.start_threads(plan);
   card.bridge().set_traffic(true);
-  card.run(context.full() ? 1000000 : 100000);
+
+  // Run on, for at most two spans more, until both sources have been read after their events
+  const CurrentSourceWatch& sources = card.sources;
+  uint64_t needed = context.full() ? 10 : 1;
+  double span = context.full() ? 1000000 : 100000;
+  card.run(span);
+  double extended = 0;
+  while ((sources.after_victim < needed || sources.after_write_back < needed) && extended < 2 * span) {
+    card.run(span / 10);
+    extended += span / 10;
+  }
+  if (extended > 0) context.progress("traffic extended by %.0f us until both sources were read", extended / 1000);
   card.stop_threads();
   card.drain();
   card.read_log_empty();
   card.check_counters(true);
-  const CurrentSourceWatch& sources = card.sources;
   context.progress("current reads: %llu, %llu from the cache, %llu from the SDRAM; %llu of a device-bias line after its "
                    "victim pass, %llu of a host-bias line after a forwarding SNP_INV and the write-back",
                    (unsigned long long)sources.reads, (unsigned long long)sources.from_cache,
@@ -1230,7 +1257,6 @@ Register sr1("current_sr1_sources", {"short", "full"}, kEveryUnit, [](TestContex
                    (unsigned long long)sources.after_write_back);
   context.figure("current reads after a victim pass", double(sources.after_victim), "");
   context.figure("current reads after a forwarding SNP_INV and write-back", double(sources.after_write_back), "");
-  uint64_t needed = context.full() ? 10 : 1;
   context.check(sources.after_victim >= needed, "%llu current reads after a victim pass, %llu needed",
                 (unsigned long long)sources.after_victim, (unsigned long long)needed);
   context.check(sources.after_write_back >= needed, "%llu current reads after a forwarding SNP_INV and write-back, "
