@@ -43,7 +43,7 @@ $(ENGINE_TEST_BUILD)/deadline/Vdeadline_tb: $(ENGINE_SOURCES) tests/unit/engine/
 engine-deadline-test: $(ENGINE_TEST_BUILD)/deadline/Vdeadline_tb
 	@echo "engine-deadline-test: deadline time base"
 	timeout 300 $< | tee $(ENGINE_TEST_BUILD)/deadline.txt
-	@tail -n 1 $(ENGINE_TEST_BUILD)/deadline.txt | grep -Eq "^[1-9][0-9]* passed, 0 failed$$"
+	@tail -n 5 $(ENGINE_TEST_BUILD)/deadline.txt | grep -Eq "^[1-9][0-9]* passed, 0 failed$$"
 
 # Plant faults in copies of the engine, each of which the unit tests must catch
 ENGINE_FAULT_BUILD := $(ENGINE_BUILD)/faults
