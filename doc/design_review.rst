@@ -20,7 +20,8 @@ DR-76 by the per-answer turn count, DR-77 and DR-78 by the directed cases
 run on the engine with the device cache, DR-79 and DR-80 by the lane skew
 and receive FIFO work, and DR-81 to DR-84 by the routed runs of the thread
 paths. DR-85 to DR-88 come from the review of the snoop-current request
-before its design.
+before its design, and DR-89 to DR-95 from runs that drove the card of
+release 2.0 through its pins alone.
 
 Severity is serious when clean traffic can produce a report, a lost or late
 answer, a hang or a wrong line, or when a sign-off target is missed,
@@ -1238,6 +1239,78 @@ Findings
        engine-cache-cases`` (run record Snoop-current request in the
        engine). Through the pins, ``current_sr4_go_i_held`` injects ``GO`` I
        on lines held in A and checks class 8 for each.
+   * - DR-89
+     - The bridge holds several requests at once. The USB FIFO interface
+       read while no answer was pending and kept ``RD#`` low across request
+       boundaries, so later requests sat in its byte buffer, and a USB
+       reset emptied the buffer and lost them. ``OE#`` also fell once before
+       the 15-cycle hold.
+     - serious
+     - The interface reads only the bytes of the request that the register
+       bus collects, and the USB reset starts with the answer's last byte.
+       In the interface document (Register access).
+     - ``usb_queued_requests``: fails on release 2.0, passes (run record
+       Faults at the pins).
+   * - DR-90
+     - A card reset while answers leave. The transmit link's flit choice
+       kept its last value through the reset and the latency flags had no
+       reset, so ``SNOOP_LATENCY_MAX`` read a stale difference of stamps.
+     - serious
+     - The choice and the latency flags are cleared by the reset.
+     - ``reset_card_latency_data`` and ``reset_card_latency_invalidate``:
+       fail on release 2.0, pass.
+   * - DR-91
+     - A forwarded clock stops for longer than 16 cycles. The filler came
+       from the stale trained level of the stopped receiver, and that level
+       was a decode of two state bits sent into ``tx_clk``, so 0x66 blocks
+       left before the card had trained.
+     - serious
+     - The filler is guarded by the freshness that guards ``RESUME``, and
+       the trained level leaves ``rx_clk`` from a register. In the clock
+       and reset plan (Crossings).
+     - ``clock_loss_fillers``: fails on release 2.0, passes.
+   * - DR-92
+     - Host reads at the rate that their credits allow, beside thread
+       traffic and one snoop a flit. A line returned for the chunk sender
+       waited in its port's hold register and stopped every later return of
+       its device, so the SDRAMs fell to 379 MB/s.
+     - serious
+     - Chunk-bound lines move into a park of two lines per device, and at
+       most two host reads per device are held in the banks. In the
+       specification (Device cache) and the budgets.
+     - ``line_rate_host_reads`` (full suite): fails on release 2.0, passes.
+   * - DR-93
+     - CLKOUT stops and returns. Each domain took the card reset through
+       registers of its own stopped clock, so the transmit link, the USB
+       strobes and the SDRAM logic ran from their old state for a few
+       cycles when the PLLs relocked, and old-link flits left the card.
+     - serious
+     - The card reset is set at once in every domain and released through
+       the domain's flip-flops. In the clock and reset plan (Resets,
+       Crossings).
+     - ``reference_loss_silence``: fails on release 2.0, passes.
+   * - DR-94
+     - A card reset with the forwarded clock stopped. The receive side of
+       the Gray credit count, the status snapshot and the clock tick kept
+       their old values while the engine side was reset, so the engine
+       counted stale device-request credits and a link reset of cause 1,
+       and requests timed out on clean traffic.
+     - serious
+     - The receive-side crossing registers are cleared at once and start at
+       zero, and the engine side follows them through its reset. In the
+       clock and reset plan (Resets).
+     - ``card_reset_without_clock``: fails on release 2.0, passes.
+   * - DR-95
+     - An SDRAM reset with host writes waiting for their credits. A ``GO``
+       that follows its ``CMP`` arrived past its request's deadline, and
+       clean traffic logged classes 6 and 7.
+     - serious
+     - Time-outs count in a deadline time base that stops while the SDRAM
+       ports are closed. In the specification (Time-outs).
+     - ``reset_sdram_host_writes``: fails on release 2.0, passes.
+       ``reset_sdram_busy`` and ``current_reset_sdram``, which failed on
+       seeds 2, 4 and 5, pass on seeds 1 to 5 (run record Deadline time base
+       across an SDRAM reset). ``make engine-deadline-test`` passes.
 
 Cases worked through the specification
 --------------------------------------
