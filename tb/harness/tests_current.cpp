@@ -1393,6 +1393,13 @@ Register sr4("current_sr4_go_i_held", {"short", "full"}, kEveryUnit, [](TestCont
   options.host.hold_flits = 10000;
   CurrentCard card(context, options);
   if (!card.bring_up()) return;
+
+  // Note the class 8 entries that the keep rules drop, in the model as in the card
+  std::set<std::pair<uint16_t, uint32_t>> dropped;
+  card.agent.model().on_drop = [&dropped](const mantelet::LogEntry& entry) {
+    if (entry.class_code == mantelet::V_HOST_PROTOCOL) dropped.insert({entry.line, entry.index});
+  };
+
   card.set_current(true);
   card.start_threads(thread_plan(context.seed, 0, 255, {0x30, 0x60, 0xE0}));
   card.bridge().set_traffic(true);
@@ -1413,12 +1420,20 @@ Register sr4("current_sr4_go_i_held", {"short", "full"}, kEveryUnit, [](TestCont
   const mantelet::ClassScore& held = score.classes[mantelet::V_HOST_PROTOCOL];
   context.progress("GO I on a line held in A: %u injected, %u flagged as class 8, %u left armed", held.injected,
                    held.flagged, card.host().armed_current(mantelet::CurrentMethod::go_i_held));
-  for (auto& missed : held.missed)
-    context.progress("  miss: line %04x flit %u tag %u: %s", missed.line, missed.index, missed.tag, missed.method.c_str());
+  unsigned kept_out = 0;
+  for (auto& missed : held.missed) {
+    bool was_dropped = dropped.count({missed.line, missed.index}) != 0;
+    kept_out += was_dropped;
+    context.progress("  miss: line %04x flit %u tag %u: %s%s", missed.line, missed.index, missed.tag,
+                     missed.method.c_str(), was_dropped ? ", entry dropped by the keep rules" : "");
+  }
+  card.agent.model().on_drop = nullptr;
   context.figure("GO I on a held line, injected", held.injected, "");
+  context.figure("GO I on a held line, entries dropped by the keep rules", kept_out, "");
   context.figure("GO I on a held line, flagged", held.flagged, "");
   context.check(held.injected == count, "%u of %u injections found an RD_CUR on a held line", held.injected, count);
-  context.check(held.flagged == held.injected, "%u of %u flagged as class 8", held.flagged, held.injected);
+  context.check(held.flagged + kept_out == held.injected, "%u of %u flagged as class 8, %u more dropped by the keep rules",
+                held.flagged, held.injected, kept_out);
   context.check(score.false_reports.empty(), "%zu log entries match no injection", score.false_reports.size());
   card.latency("SR-4");
   card.finish();
