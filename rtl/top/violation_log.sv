@@ -27,6 +27,7 @@ module violation_log
   logic [95:0] read_data;
   logic [7:0]  read_entry;
   logic [1:0]  read_index;
+  logic [31:0] read_word;
 
   always_ff @(posedge eng_clk) begin
     if (write_enable)
@@ -34,21 +35,32 @@ module violation_log
     read_data <= memory[read_entry];
   end
 
+  // Give word 0 first. The word is registered so that a register read starts at a flip-flop
+  // rather than at the RAM's 4.1 ns clock-to-output, and it settles two cycles after a pop.
+  always_ff @(posedge eng_clk)
+    case (read_index)
+      2'd0:    read_word <= read_data[95:64];
+      2'd1:    read_word <= read_data[63:32];
+      default: read_word <= read_data[31:0];
+    endcase
+
   // Take an entry every cycle, or count it as lost when the log is full. An entry is counted in
-  // LOG_COUNT a cycle after its write, once the RAM's read register can hold it. A clear empties
-  // the log of every entry that has arrived, the one arriving with it too.
+  // LOG_COUNT two cycles after its write, once the word register can hold it. A clear empties the
+  // log of every entry that has arrived, the one arriving with it too.
   logic accept;
   logic stored;
+  logic stored_late;
   logic full;
 
   assign log_ready    = !card_reset;
   assign accept       = log_valid && log_ready;
-  assign full         = !clear && entry_count + {8'd0, stored} == 9'd256;
+  assign full         = !clear && entry_count + {8'd0, stored} + {8'd0, stored_late} == 9'd256;
   assign write_enable = accept && !full;
 
   always_ff @(posedge eng_clk) begin
     if (card_reset) begin
       stored      <= 1'b0;
+      stored_late <= 1'b0;
       write_entry <= '0;
       entry_count <= '0;
       lost_count  <= '0;
@@ -56,6 +68,7 @@ module violation_log
       read_index  <= '0;
     end else begin
       stored      <= write_enable && !clear;
+      stored_late <= stored && !clear;
       write_entry <= write_entry + {7'd0, write_enable};
 
       // Count the entries that their sources did not keep, and those that found the log full
@@ -77,21 +90,28 @@ module violation_log
       if (clear)
         entry_count <= '0;
       else
-        entry_count <= entry_count + {8'd0, stored}
+        entry_count <= entry_count + {8'd0, stored_late}
                      - {8'd0, pop && entry_count != 0 && read_index == 2'd2};
     end
   end
 
-  // Give word 0 first
-  always_comb begin
-    pop_word = '0;
-    if (entry_count != 0)
-      case (read_index)
-        2'd0:    pop_word = read_data[95:64];
-        2'd1:    pop_word = read_data[63:32];
-        default: pop_word = read_data[31:0];
-      endcase
+  // Read zero from an empty log
+  assign pop_word = entry_count != 0 ? read_word : 32'd0;
+
+`ifndef SYNTHESIS
+  // Stop when a pop finds the word register unsettled. The access handshake puts many more than
+  // two cycles between the reads that it serves, and a clear leaves the log empty for longer.
+  logic [1:0] popped;
+
+  always_ff @(posedge eng_clk) begin
+    if (card_reset)
+      popped <= '0;
+    else
+      popped <= {popped[0], pop && entry_count != 0};
+    if (!card_reset && pop && entry_count != 0 && popped != 0)
+      $fatal(1, "%m: pop within two cycles of the last");
   end
+`endif
 
   // Count every violation by class, kept or not
   always_ff @(posedge eng_clk) begin
