@@ -47,20 +47,26 @@ module violation_log
   // Take an entry every cycle, or count it as lost when the log is full. An entry is counted in
   // LOG_COUNT two cycles after its write, once the word register can hold it. A clear empties the
   // log of every entry that has arrived, the one arriving with it too.
-  logic accept;
-  logic stored;
-  logic stored_late;
-  logic full;
+  logic       accept;
+  logic       stored;
+  logic       stored_late;
+  logic [8:0] held;
+  logic       leaving;
+  logic       full;
 
+  // Mark the log full from bit 8 of the entries held, counted from their write, because the log
+  // never holds more than 256. This keeps the adders of the count off the write enable.
   assign log_ready    = !card_reset;
   assign accept       = log_valid && log_ready;
-  assign full         = !clear && entry_count + {8'd0, stored} + {8'd0, stored_late} == 9'd256;
+  assign leaving      = pop && entry_count != 0 && read_index == 2'd2;
+  assign full         = !clear && held[8];
   assign write_enable = accept && !full;
 
   always_ff @(posedge eng_clk) begin
     if (card_reset) begin
       stored      <= 1'b0;
       stored_late <= 1'b0;
+      held        <= '0;
       write_entry <= '0;
       entry_count <= '0;
       lost_count  <= '0;
@@ -69,6 +75,7 @@ module violation_log
     end else begin
       stored      <= write_enable && !clear;
       stored_late <= stored && !clear;
+      held        <= clear ? 9'd0 : held + {8'd0, write_enable} - {8'd0, leaving};
       write_entry <= write_entry + {7'd0, write_enable};
 
       // Count the entries that their sources did not keep, and those that found the log full
@@ -90,8 +97,7 @@ module violation_log
       if (clear)
         entry_count <= '0;
       else
-        entry_count <= entry_count + {8'd0, stored_late}
-                     - {8'd0, pop && entry_count != 0 && read_index == 2'd2};
+        entry_count <= entry_count + {8'd0, stored_late} - {8'd0, leaving};
     end
   end
 
