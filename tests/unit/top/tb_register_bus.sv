@@ -108,12 +108,172 @@ module tb_register_bus;
     #0.1 log_valid = 0;
   endtask
 
+  // Log alone, driven cycle by cycle against a queue
+  logic        unit_reset = 1;
+  logic        unit_valid = 0;
+  logic        unit_ready;
+  log_entry_t  unit_entry = '0;
+  logic        unit_pop = 0;
+  logic        unit_clear = 0;
+  logic [31:0] unit_word;
+  logic [8:0]  unit_count;
+  logic [31:0] unit_lost;
+  logic [31:0] unit_classes [1:8];
+
+  violation_log unit_log (
+    .eng_clk(eng_clk), .card_reset(unit_reset),
+    .log_valid(unit_valid), .log_ready(unit_ready), .log_entry(unit_entry), .dropped('0), .dropped_total('0),
+    .pop(unit_pop), .pop_word(unit_word), .clear(unit_clear),
+    .entry_count(unit_count), .lost_count(unit_lost), .class_count(unit_classes));
+
+  logic [95:0] held [$];
+  longint      held_cycle [$];
+  int          held_word = 0;
+  int          held_lost = 0;
+  longint      unit_cycle = 0;
+  longint      last_pop = -100;
+  int          unit_errors = 0;
+  int          words_popped = 0;
+  int          early_pops = 0;
+  int          empty_pops = 0;
+  int          clears_with_entry = 0;
+  int          entries_lost = 0;
+
+  // Report one mismatch of the log alone, the first few in full
+  task automatic unit_mismatch(input string what);
+    unit_errors++;
+    if (unit_errors <= 5)
+      $display("tb_register_bus: FAIL log alone, cycle %0d: %s", unit_cycle, what);
+  endtask
+
+  // Run one eng_clk cycle of the log alone. A pop closer than three cycles to the last is not made,
+  // because the access handshake never serves two reads that close.
+  task automatic unit_step(input bit valid, input bit pop, input bit clear);
+    int visible;
+    logic [31:0] expected;
+
+    @(negedge eng_clk);
+    unit_cycle++;
+    pop = pop && !clear && unit_cycle - last_pop >= 3;
+    unit_valid = valid;
+    unit_entry = log_entry_t'({$urandom, $urandom, $urandom});
+    unit_pop = pop;
+    unit_clear = clear;
+    if (unit_reset)
+      return;
+
+    // Compare the count, the lost entries and the popped word
+    visible = 0;
+    foreach (held_cycle[i])
+      if (held_cycle[i] <= unit_cycle - 3) visible++;
+    if (unit_count != visible)
+      unit_mismatch($sformatf("LOG_COUNT %0d, %0d expected", unit_count, visible));
+    if (unit_lost != held_lost)
+      unit_mismatch($sformatf("LOG_LOST %0d, %0d expected", unit_lost, held_lost));
+    if (pop) begin
+      last_pop = unit_cycle;
+      expected = visible == 0 ? 32'd0 : held[0][95 - 32 * held_word -: 32];
+      if (unit_word != expected)
+        unit_mismatch($sformatf("word %0d reads 0x%08x, 0x%08x expected", held_word, unit_word, expected));
+      if (visible == 0)
+        empty_pops++;
+      else begin
+        words_popped++;
+        if (held_cycle[0] == unit_cycle - 3) early_pops++;
+      end
+    end
+
+    // Apply the edge: a clear drops the entry arriving with it, and a full log loses one
+    if (clear) begin
+      if (valid) clears_with_entry++;
+      held.delete();
+      held_cycle.delete();
+      held_word = 0;
+    end else begin
+      if (valid && held.size() == 256) begin
+        held_lost++;
+        entries_lost++;
+      end
+      else if (valid) begin
+        held.push_back(unit_entry);
+        held_cycle.push_back(unit_cycle);
+      end
+      if (pop && visible != 0) begin
+        if (held_word == 2) begin
+          void'(held.pop_front());
+          void'(held_cycle.pop_front());
+          held_word = 0;
+        end else
+          held_word++;
+      end
+    end
+  endtask
+
+  // Reset the log alone for four cycles with traffic offered
+  task automatic unit_card_reset();
+    unit_reset = 1;
+    repeat (4) unit_step($urandom_range(1), 0, 0);
+    unit_valid = 0;
+    unit_reset = 0;
+    held.delete();
+    held_cycle.delete();
+    held_word = 0;
+    held_lost = 0;
+  endtask
+
+  // Pop one entry at offsets 0 to 6 cycles after its write, then its other words
+  task automatic unit_first_entries();
+    for (int offset = 0; offset <= 6; offset++) begin
+      repeat (4) unit_step(0, 0, 0);
+      unit_step(1, offset == 0, 0);
+      for (int k = 1; k <= offset; k++) unit_step(0, k == offset, 0);
+      repeat (12) unit_step(0, 1, 0);
+    end
+  endtask
+
+  task automatic unit_log_test();
+    int rate;
+
+    $display("tb_register_bus: log alone, first entries after a card reset");
+    unit_card_reset();
+    unit_first_entries();
+    check(held.size() == 0 && unit_errors == 0, "log alone: each first entry pops whole at every offset from its write");
+
+    $display("tb_register_bus: log alone, clear beside entries in flight");
+    for (int offset = 0; offset <= 3; offset++) begin
+      repeat (6) unit_step(1, 0, 0);
+      unit_step(1, 0, 1);
+      for (int k = 0; k < offset; k++) unit_step(1, 0, 0);
+      repeat (5) unit_step(0, 0, 0);
+      repeat (3 * (offset + 1) * 3) unit_step(0, 1, 0);
+    end
+    unit_first_entries();
+    check(unit_errors == 0, "log alone: a clear drops the entries in flight and the one arriving with it");
+
+    $display("tb_register_bus: log alone, random traffic with pops at the closest spacing");
+    for (int block = 0; block < 40; block++) begin
+      rate = block % 5 == 0 ? 0 : block % 5 == 1 ? 5 : block % 5 == 2 ? 30 : block % 5 == 3 ? 90 : 100;
+      for (int i = 0; i < 1000; i++)
+        unit_step($urandom_range(99) < rate, $urandom_range(1), $urandom_range(1999) == 0);
+      if (block % 10 == 9) begin
+        unit_card_reset();
+        unit_first_entries();
+      end
+    end
+    $display("tb_register_bus: log alone, %0d words popped, %0d in the first cycle counted, %0d empty reads, %0d lost, %0d clears with an entry",
+             words_popped, early_pops, empty_pops, entries_lost, clears_with_entry);
+    check(unit_errors == 0 && words_popped > 5000 && early_pops > 0 && entries_lost > 0,
+          $sformatf("log alone: LOG_COUNT, LOG_LOST and every popped word match the queue (%0d mismatches)", unit_errors));
+  endtask
+
   byte unsigned status;
   logic [31:0]  value;
   byte unsigned answer [];
   logic [31:0]  words [3];
 
   initial begin
+    unit_log_test();
+
     repeat (20) @(posedge usb_clk);
     card_reset = 0;
     repeat (20) @(posedge usb_clk);
