@@ -142,6 +142,7 @@ module sdram_controller #(
   logic [2:0]  capture_wait;
   logic        capture_active;
   logic [3:0]  capture_word;
+  logic [3:0]  capture_slot;
   logic        capture_training;
   logic [15:0] capture_line;
   logic [95:0] assembly;
@@ -280,11 +281,26 @@ module sdram_controller #(
 
   // Assemble read beats
   assign word_wrong = data_captured != PATTERN[capture_word[2:0]];
-  assign read_push  = capture_active && !capture_training && capture_word[1:0] == 2'd3;
+  assign read_push  = capture_slot[3] && !capture_training;
   assign read_word  = {capture_line, data_captured, assembly};
 
+  // Keep the beat of the word being captured one-hot in flip-flops, so that each quarter of the
+  // assembly takes its enable straight from a register and no decode sits on the long route to it
+  always_ff @(posedge clock)
+    if (reset) capture_slot <= '0;
+    else if (capture_armed && capture_wait == 3'd1) capture_slot <= 4'b0001;
+    else if (capture_active && capture_word == 4'd15) capture_slot <= '0;
+    else if (capture_active) capture_slot <= {capture_slot[2:0], capture_slot[3]};
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clock)
+    if (!reset && capture_slot != (capture_active ? 4'b0001 << capture_word[1:0] : 4'b0000))
+      $fatal(1, "sdram_controller: capture slot %b disagrees with word %0d", capture_slot, capture_word);
+`endif
+
   always_ff @(posedge clock) begin
-    if (capture_active && capture_word[1:0] != 2'd3) assembly[32 * capture_word[1:0] +: 32] <= data_captured;
+    for (int quarter = 0; quarter < 3; quarter++)
+      if (capture_slot[quarter]) assembly[32 * quarter +: 32] <= data_captured;
     if (capture_armed && capture_wait == 3'd1) begin
       capture_line     <= burst_line;
       capture_training <= burst_training;
