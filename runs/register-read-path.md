@@ -1,7 +1,9 @@
 # Register read path
 
 This change was taken back after the twelfth full-size run, in which the committed seed missed
-`sdram_clk` on another path, and the RTL of the tree is that of release 2.0 again.
+`sdram_clk` on another path. It was taken again for release 2.1 (2688c08 and b9bd575), after seed 2
+of the thirteenth full-size run missed `eng_clk` by 0.28 ns on this path, together with a register
+for the SDRAM capture enables (ee8ac12).
 
 In the release 2.0 run (full-size place and route, seed 4) the worst `eng_clk` path (90 MHz,
 11.11 ns) passed by 0.01 ns. It started at the violation log's block RAM (`log.memory`, 4.1 ns from clock
