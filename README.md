@@ -128,8 +128,8 @@ check-constraints` fails when the committed file differs from a fresh one.
 `make pnr-full` places with the regions of `scripts/floorplan.py`, which the floorplan document
 describes, and writes its results into `build/flow/seed-1/` (see Run outputs). The target
 fails when a clock, a hold check or a crossing misses, but it still writes the summary and the
-bitstream. Load a bitstream only from a run whose summary passes. Release 2.0 meets every clock on
-seeds 1 to 3 and misses `tx_clk` on seed 4 (see Status). A seed is stopped after 14,400 s
+bitstream. Load a bitstream only from a run whose summary passes. The layout of the current tree is
+not signed off (see Status). A seed is stopped after 14,400 s
 (`PNR_TIME_LIMIT`), because at this fill the router alone needed up to 11,768 s.
 
 ## Loading the card
@@ -259,84 +259,64 @@ Each target writes into `build/`, and none of these files is committed.
 
 ## Status
 
-Release 2.0 is commit b93c608, the card with the snoop-current request. Every
-figure of the whole card below comes from the release run of that commit on a
-clean clone (`runs/release-2.0.md`, with the place and route in
-`runs/pnr-full-11.md`), unless the row names another run. Release 1.1 is
-commit 44a4210 (`runs/release-1.1.md`) and release 1.0 is commit c6f62e6
-(`runs/release-1.0.md`). The commits after release 2.0 are listed below the
-table.
+Commit ee8ac12 is the candidate for release 2.1: the card of release 2.0 with the seven faults at the pins mended
+(design review, DR-89 to DR-95, run record "Faults at the pins of release 2.0"), the violation log's
+registered word and a register for each SDRAM capture enable. Every figure of the whole card below
+comes from the release runs of that commit on clean clones (`runs/release-2.1-run-1.md`, with the
+place and route in `runs/pnr-full-14.md`), unless the row names another run. Its layout is not
+signed off: only seed 3 finished, and it misses `eng_clk` (known issue 1). Release 2.0 is commit
+b93c608 (`runs/release-2.0.md`), release 1.1 is commit 44a4210 (`runs/release-1.1.md`) and release
+1.0 is commit c6f62e6 (`runs/release-1.0.md`).
 
 | Target | Figure | Run | Met |
 |---|---|---|---|
-| Every clock meets timing, hold too, on the committed seed, on the pins of release 1.0 | seed 1: `eng_clk` 98.75 MHz against 90, `rx_clk` 183.62 and `tx_clk` 157.13 against 150, `sdram_clk` 135.01 against 120, `usb_clk` 83.92 against 60; hold met, 0 violations; `constraints/` unchanged since c6f62e6 | `runs/pnr-full-11.md` | yes |
-| ... and on at least one of three other seeds | seeds 2 and 3 meet every clock (`eng_clk` 93.37 and 94.70, `tx_clk` 173.73 and 162.21 MHz) after 12,491 and 9,331 s, past the 9,000 s limit of that commit; seed 4 misses `tx_clk` by 0.05 ns | `runs/pnr-full-11.md` | yes, two of three |
-| Every crossing of the clock and reset plan bounded in the routed delays | all 53 listed paths found and within their bounds on every routed seed, no unlisted crossing | `runs/pnr-full-11.md` | yes |
-| Bitstream packs | packed by `ecppack` from every routed seed (not committed) | `runs/pnr-full-11.md` | yes |
-| At most 80% of the LUT sites after packing | 63,731 `TRELLIS_COMB` and 860 `TRELLIS_RAMW`, 65,451 of 83,640 LUT sites with the write slices counted twice (78%) | `runs/pnr-full-11.md` | yes |
-| About 52,000 LUTs and 150 block RAMs | 50,671 LUT4, 2,873 `CCU2C` and 860 `DPR16X4` after synthesis, and 192 `DP16KD` | `runs/pnr-full-11.md` | no, both over |
-| Banks within a tenth of release 1.0 (23,162 LUT sites, 88 block RAMs) | 22,652 LUT sites and 88 block RAMs | `runs/bank-log-path.md` | yes |
-| Threads and arbiters within a tenth (19,412 LUT sites, 17 block RAMs) | 18,839 LUT sites and 16 block RAMs | `runs/cells-5.md` | yes |
-| Snoop answered within 400 ns, pin to pin, clean traffic, forwarding current answers included | worst 363.4 ns over the short suite and 369.0 ns over the full suite (`latency_faults`), `SNP_CUR` at one a flit in every `DEV` state 357.1 ns, with the lanes skewed by up to 8 UI | `runs/release-2.0.md` | yes, as measured |
+| Every clock meets timing, hold too, on the committed seed, on the pins of release 1.0 | seed 1 still routing when the work landed (28,127 wires overused after about 6,900 s of routing) | `runs/pnr-full-14.md` | not shown |
+| ... and on at least one of three other seeds | seed 3: `eng_clk` 79.31 MHz against 90, `rx_clk` 156.01 and `tx_clk` 157.70 against 150, `sdram_clk` 139.33 against 120, `usb_clk` 94.11 against 60, hold met; seeds 2 and 4 still routing | `runs/pnr-full-14.md` | no |
+| Every crossing of the clock and reset plan bounded in the routed delays | seed 3: all 53 listed rows found, the 48 timed ones within their bounds, no unlisted crossing | `runs/pnr-full-14.md` | yes on seed 3 |
+| Bitstream packs | packed by `ecppack` from seed 3 (not committed) | `runs/pnr-full-14.md` | yes on seed 3 |
+| At most 80% of the LUT sites after packing | 64,589 `TRELLIS_COMB` and 892 `TRELLIS_RAMW`, 66,373 of 83,640 LUT sites with the write slices counted twice (79%) | `runs/pnr-full-14.md` | yes |
+| About 52,000 LUTs and 150 block RAMs | 50,995 LUT4, 2,980 `CCU2C` and 892 `DPR16X4` after synthesis, and 192 `DP16KD` | `runs/pnr-full-14.md` | no, both over |
+| Banks within a tenth of release 1.0 (23,162 LUT sites, 88 block RAMs) | 22,652 LUT sites and 88 block RAMs; the banks are unchanged since | `runs/bank-log-path.md` | yes |
+| Threads and arbiters within a tenth (19,412 LUT sites, 17 block RAMs) | 18,839 LUT sites and 16 block RAMs; the threads are unchanged since | `runs/cells-5.md` | yes |
+| Snoop answered within 400 ns, pin to pin, clean traffic, forwarding current answers included | worst 363.4 ns over the short suite and 368.9 ns over the full suite, `SNP_CUR` at one a flit in every `DEV` state 360.0 ns, with the lanes skewed by up to 8 UI | `runs/release-2.1-run-1.md` | yes, as measured |
 | Snoop latency budget with every wait | 395.6 ns at the 8 UI of lane skew that the card accepts | `doc/budgets.rst` | yes |
-| No violation rate delays a clean snoop (DR-69) | 350.0 ns after 32 reserved opcodes in six flits | `runs/release-2.0.md` | yes |
-| Answers never wait more than one composer turn (DR-1, DR-76) | at most one turn for every snoop beside the other queues, across the link reset and across the link faults | `runs/release-2.0.md` | yes |
-| The answer backlog after a retrain drains at two answers a flit (DR-70) | 13 answers after the retrain carried in 8 new flits, none with fewer than two | `runs/release-2.0.md` | yes |
-| Snoops across a replay or retrain, replay time removed | worst 386.7 ns (`dr11_replay_window`), 360.1 ns over the link faults of `latency_faults` | `runs/release-2.0.md` | yes |
-| Flits at 75 million a second each way with a snoop each flit, `SNP_CUR` among them | 75.0 million snoops answered a second, 7.5 million of them `SNP_CUR`, 75.0 million inbound and 73.2 million outbound flits accepted a second (`current_rate`) | `runs/release-2.0.md` | yes |
-| 600 MB/s at the SDRAM ports with snoops running and current reads in the mix | 693.1 MB/s with 1.6 million current reads a second beside 75.0 million snoops a second; 733.3 to 773.6 MB/s beside 61.6 to 64.8 million snoops a second and host writes (efficiency 76.4% to 80.7%) | `runs/release-2.0.md` | yes; host writes do not fit beside one snoop a flit (known issue 4) |
+| No violation rate delays a clean snoop (DR-69) | 350.0 ns after 32 reserved opcodes in six flits | `runs/release-2.1-run-1.md` | yes |
+| Answers never wait more than one composer turn (DR-1, DR-76) | at most one turn for every snoop beside the other queues, across the link reset and across the link faults | `runs/release-2.1-run-1.md` | yes |
+| The answer backlog after a retrain drains at two answers a flit (DR-70) | 12 answers after the retrain carried in 6 new flits, none with fewer than two | `runs/release-2.1-run-1.md` | yes |
+| Snoops across a replay or retrain, replay time removed | worst 386.7 ns (`dr11_replay_window`), 360.0 ns over the link faults of `latency_faults` | `runs/release-2.1-run-1.md` | yes |
+| Flits at 75 million a second each way with a snoop each flit, `SNP_CUR` among them | 75.0 million snoops answered a second, 7.6 million of them `SNP_CUR`, 75.0 million inbound and 72.9 million outbound flits accepted a second (`current_rate`) | `runs/release-2.1-run-1.md` | yes |
+| 600 MB/s at the SDRAM ports with snoops running and current reads in the mix | 682.4 MB/s with 1.6 million current reads a second beside 75.0 million snoops a second (`current_rate`); 627.2 MB/s beside 4.0 million host reads a second at the rate of their credits and 75.0 million snoops a second (`line_rate_host_reads`); 705.3 to 750.3 MB/s beside 63.3 to 65.3 million snoops a second and host writes, and 663.3 to 714.5 MB/s with a snoop every flit (`line_rate`, efficiency 67.8% to 78.6%) | `runs/release-2.1-run-1.md` | yes; host writes do not fit beside one snoop a flit (known issue 4) |
 | Thread-read log entries within their bound (DR-61) | 960 flit times in the specification; 517 to 518 with every victim first and 646 with four banks on one device, in CI | `runs/log-latency-2.md` | yes for those runs; a flood of owed reads reaches 1,213 (known issue 5) |
-| Injections through the pins flagged, per class, and the log read over USB equal to the model's | 110 of 110 in every class 1 to 8, 1,065 entries equal to the model's; no entry on five clean seeds | `runs/release-2.0.md` | yes |
-| Snoop-current injections through the pins, 99% of each class | every one of the 100 to 110 injections of each method flagged, except `SNP_CUR` with bit 2 clear, 661 of 667 (99.1%) | `runs/release-2.0.md` | yes |
-| Clean traffic with the snoop-current request on five seeds | 17,197 or more `SNP_CUR`s and 4,718 or more current reads a seed, no entry | `runs/release-2.0.md` | yes |
-| RTL logs exactly what the model logs | 0 agent model reports on every short and full test; 135 of 135 directed cases in full on the engine and the cache | `runs/release-2.0.md` | yes, on the runs made |
-| Resets of every domain, alone, in mid-traffic and with `SNP_CUR` and current reads in flight, and the first access after | every reset test passes in the short and full suites on seed 1; on other seeds of the short suite the SDRAM reset tests can log time-outs (known issue 22) | `runs/release-2.0.md`, `runs/tb-short-seeds.md` | yes on seed 1 |
-| Testbench line coverage at least 90% | 98.6% of RTL lines | `runs/release-2.0.md` | yes |
-| Netlist smoke test | 2 passed, 0 failed | `runs/release-2.0.md` | yes |
-| Four-state run, no unknown control output after reset | RTL as written and configured: 20,000 samples after reset each, 0 with an unknown signal | `runs/release-2.0.md` | yes |
-| Out of context, a third faster than the clock | receive link 210.84, SDRAM 162.23, threads 127.34, cache 120.00 MHz; transmit link 194.70 against 200, state bank 119.25 and whole engine 110.85 against 120 | `runs/release-2.0.md` | receive link, SDRAM, threads, cache, trace yes; transmit link, bank and engine no |
-| Protocol models, each within five minutes | every model passes and every planted fault is caught, the longest run 215 s against 300 | `runs/release-2.0.md` | yes |
-| Model-level injections flagged, per class | 110 of 110 in every class 1 to 8 and every snoop-current method, no report on five clean seeds | `runs/release-2.0.md` | yes |
-| Planted faults in the new logic | four rows drawn in lines that the request added, each caught in CI | `tests/faults/table.csv` | yes |
-| CI under twenty minutes with every check and planted fault | `.ci/run` passed on a clean clone of edf31b8 in 659 s on a quiet machine, and of 89fa357 in 1,024 s, with all 19 planted faults caught, while four place-and-route seeds and a full suite ran beside it (load average 4.8 to 17.5, median 14.6), with the CI stages of this tree and the two RTL changes that were later taken back; before the short suite ran in four shards it took 1,262 to 1,386 s | `.ci/run` | yes, on the tree after release 2.0 |
-
-### After release 2.0
-
-The commits after b93c608 change the following. None of them changes a pin,
-a constraint or a message format.
-
-| Change | Checked by | Record |
-|---|---|---|
-| Taken back after the twelfth full-size run: the message log allowance of each bank looked a cycle ahead, so its next highest index and its distances came from flip-flops | the allowance proof and plants for every parameter set; state bank 129.77 MHz out of context (119.25 before), whole engine 116.96 and 114.43 MHz on seeds 1 and 2 (110.85 and 110.07 before); eight banks 22,164 LUT sites and 88 block RAMs | `runs/allowance-lookahead.md` |
-| Taken back with it: the violation log registered its popped word, so a register read started at a flip-flop and not at the log RAM's output | the register bus testbench with pops three cycles apart; the log and registers out of context 139.12 MHz against 109.11 on seed 1 | `runs/register-read-path.md` |
-| The agent model reads every line from the cache's or the SDRAM's copy as the card does, with two new directed cases | 137 of 137 directed cases in `make model-test` and in full on the engine and the cache | known issue 18 |
-| The closed-loop model runs add `SNP_CUR` beside the `--snoop 50` and `--snoop 100` mixes, with the host's forward limit | `make model-runs`, 18 of 18 runs | known issue 19 |
-| CI runs the short suite in four checked shards and confirms the planted faults side by side | `.ci/run`, row above | |
-| A seed may run 14,400 s | | `runs/pnr-full-11.md` |
-
-On the tree of 89fa357, with both RTL changes, the short suite (46 pass, 1
-not run), the full suite (53 pass, 1 not run, no listed miss, the same
-figures as release 2.0), the netlist smoke test (2 pass), the four-state runs
-(0 samples with an unknown signal), line coverage (98.6%) and CI passed. Its
-full-size place and route (`runs/pnr-full-12.md`) gave `eng_clk` 99.41 and
-94.86 MHz on seeds 1 and 4, but both seeds miss `sdram_clk` (119.36 and
-119.18 MHz) on an SDRAM capture word into its assembly register, a path that
-neither change touches, and seeds 2 and 3 did not finish. The two RTL changes
-were therefore taken back (9420818), and the RTL of the tree is that of
-release 2.0 again.
+| Injections through the pins flagged, per class, and the log read over USB equal to the model's | 110 of 110 in every class 1 to 8, 1,065 entries equal to the model's; no entry on five clean seeds | `runs/release-2.1-run-1.md` | yes |
+| Snoop-current injections through the pins, 99% of each class | every injection of each method flagged, 100 to 110 a method, and 659 of 659 `SNP_CUR`s sent with bit 2 clear, leaving out 15 whose entries the keep rules dropped (known issue 20) | `runs/release-2.1-run-1.md` | yes |
+| Clean traffic with the snoop-current request on five seeds | 17,219 or more `SNP_CUR`s and 4,984 or more current reads a seed, no entry | `runs/release-2.1-run-1.md` | yes |
+| RTL logs exactly what the model logs | 0 agent model reports on every short and full test; 137 of 137 directed cases in full on the engine and the cache | `runs/release-2.1-run-1.md` | yes, on the runs made |
+| Resets of every domain, alone, in mid-traffic, with `SNP_CUR` and current reads in flight, with the reference or the forwarded clock stopped, and the first access after | every reset test passes in the short and full suites on seed 1, among them `reference_loss_silence`, `card_reset_without_clock` and `reset_sdram_host_writes` | `runs/release-2.1-run-1.md`, `runs/pin-faults.md` | yes on seed 1 |
+| Register requests queued in the bridge, across a USB reset | `usb_queued_requests` passes in the short and full suites | `runs/release-2.1-run-1.md` | yes |
+| Testbench line coverage at least 90% | 98.7% of RTL lines | `runs/release-2.1-run-1.md` | yes |
+| Netlist smoke test | 2 passed, 0 failed | `runs/release-2.1-run-1.md` | yes |
+| Four-state run, no unknown control output after reset | RTL as written and configured: 20,000 samples after reset each, 0 with an unknown signal | `runs/release-2.1-run-1.md` | yes |
+| Out of context, a third faster than the clock | receive link 218.67, SDRAM 171.53, threads 127.34, cache 122.31 MHz; transmit link 193.65 against 200, state bank 119.25 and whole engine 106.20 against 120 | `runs/release-2.1-run-1.md` | receive link, SDRAM, threads, cache, trace yes; transmit link, bank and engine no |
+| Protocol models, each within five minutes | every model passes and every planted fault is caught, the longest run 149 s against 300 | `runs/release-2.1-run-1.md` | yes |
+| Model-level injections flagged, per class | 110 of 110 in every class 1 to 8 and every snoop-current method, no report on five clean seeds | `runs/release-2.1-run-1.md` | yes |
+| Planted faults in the new logic | four rows drawn in lines that the snoop-current request added, each caught in CI | `tests/faults/table.csv` | yes |
+| CI under twenty minutes with every check and planted fault | `.ci/run` passed on a clean clone of 4bf18a5 in 1,054 s, with all 19 planted faults caught, while the four seeds of the fourteenth full-size run and the other release runs used the same machine | `.ci/run` | yes |
 
 ## Known issues
 
-1. Seed 4 of the release 2.0 run misses `tx_clk` by 0.05 ns on the
-   composer's drain decision, the path that left 0.02 ns on seed 3 of release
-   1.1, and meets `eng_clk` by 0.01 ns on the path from the violation log's
-   block RAM output into the register read data. At 78% of the LUT sites the
-   router needed 5,575 to 11,768 s a seed, and seeds 2 and 3 ran past the
-   9,000 s limit of the release commit.
-2. Out of context the state bank (119.25 MHz) and the whole engine (110.85
-   MHz) miss the 120 MHz aim on the message log allowance, and the transmit
-   link (194.70 MHz) misses 200.
-3. The card is over the plan's size: 50,671 LUT4, 2,873 `CCU2C` and 860
+1. The layout of ee8ac12 is not signed off. In the fourteenth full-size run
+   only seed 3 finished, and it misses `eng_clk` (79.31 MHz, 12.6 ns with
+   10.41 ns of routing from a bank's `m_line_parts`). Seeds 1, 2 and 4 were
+   still routing after about 6,900 s and were ended when the work landed. The
+   thirteenth run, the same mends without the two registers, missed
+   `sdram_clk` on seed 1 (an assembly enable through two decode LUTs) and
+   `eng_clk` on seed 2 (the log RAM's read path), which the fourteenth run's
+   registers remove. Release 2.0 (b93c608) is the last signed-off layout, and
+   its RTL has the faults DR-89 to DR-95.
+2. Out of context the state bank (119.25 MHz) misses the 120 MHz aim on the
+   message log allowance, the whole engine (106.20 MHz) on a bank's log word,
+   and the transmit link (193.65 MHz) misses 200.
+3. The card is over the plan's size: 50,995 LUT4, 2,980 `CCU2C` and 892
    `DPR16X4` after synthesis against about 52,000 LUTs, and 192 block RAMs
    against 150. The per-unit counts are in the fifth cells record and the
    bank log path record. Nothing was cut to fit.
@@ -362,8 +342,8 @@ release 2.0 again.
    The routed lane figures of the snoop path leave out the LVDS buffers and the
    IDDRX2F and ODDRX2F cells, which nextpnr does not time, so the latency
    budget keeps its pad estimates.
-9. The directed cases run in full on the engine and the cache (135 of 135
-    in the release 2.0 run), but none runs through the pins, so `scenarios`
+9. The directed cases run in full on the engine and the cache (137 of 137
+    in the release 2.1 run), but none runs through the pins, so `scenarios`
     is not run.
 10. The rebuild of 12-bit flit indexes is exact while an entry is less than
     4,096 flits old. The log queue bounds that keep entries younger are derived
@@ -430,29 +410,51 @@ release 2.0 again.
     flit, DR-75). `make model-runs` runs both mixes with the host's forward
     limit of eight (worst grants 674 and 774), which the specification does not
     require of a host.
-20. `current_injection` in the full suite flags 661 of the 667 `SNP_CUR`s sent
-    with bit 2 clear (99.1%), and on seed 3 of the short suite 69 of 72. The
-    misses are entries that the bank's log allowance drops, on which the card
-    and the model agree, but the test counts every such `SNP_CUR` as an
-    injection. `CURRENT_READS` counts a read up to 40 `eng_clk` cycles after
-    its pass.
-21. The allowance's lookahead and the log's registered word, made after
-    release 2.0, took the worst `eng_clk` paths of the release off the card,
-    but with them the committed seed missed `sdram_clk` by 0.04 ns on an SDRAM
-    capture word, so both were taken back (`runs/pnr-full-12.md`). The SDRAM
-    capture word's route into its assembly register (up to 7.15 ns of
-    routing) needs a placement rule or a register before both can return. A lookahead of the answer queue's fill flags shortened the composer's
-    drain decision without changing a flit, but the transmit link then ran
-    slower out of context on three of four seeds, so it was not taken (run
-    record "Composer drain path"). The log latency bench runs the cache
-    without a bank, so its figures, made again on b93c608, equal those of the
-    second log latency record, and the two cycles that a bank's entry waits
-    for its allowance are in none of them.
-22. CI runs the short suite on seed 1, where it passes. On seeds 3 to 5 it
-    fails one test a seed, each in the same way on b93c608
-    (`runs/tb-short-seeds.md`): `current_injection` flags 69 of 72 on seed 3
-    (known issue 20), and `current_sr2_round_robin` finds only 29 or 30 of its
-    32 lines modified on seeds 4 and 5, so its round robin is not run there.
-    The two SDRAM reset tests pass on seeds 1 to 5, and the whole short suite
-    passes on seeds 1 and 2 (run record "Deadline time base across an SDRAM
-    reset"). It was not run again on seeds 3 to 5.
+20. `current_injection` and `current_sr4_go_i_held` do not count as a miss an
+    injection whose class 8 entry the bank's log allowance drops, since the
+    card counts it in `VIOLATIONS[8]` and the model drops the same entry. In
+    the full suite of release 2.1, `current_injection` left out 15 of the 681
+    `SNP_CUR`s sent with bit 2 clear, and `current_sr4_go_i_held` 2 of its 100
+    grants. Before release 2.1 both tests counted such an entry as a miss.
+    `CURRENT_READS` counts a read up to 40 `eng_clk` cycles after its pass.
+21. The allowance's lookahead, made after release 2.0, took the state bank to
+    129.77 MHz out of context, but it was taken back with the twelfth full-size
+    run (`runs/pnr-full-12.md`) and has not been tried again. A lookahead of the
+    answer queue's fill flags shortened the composer's drain decision without
+    changing a flit, but the transmit link then ran slower out of context on
+    three of four seeds, so it was not taken (run record "Composer drain
+    path"). The log latency bench runs the cache without a bank, so its
+    figures, made again on b93c608, equal those of the second log latency
+    record, and the two cycles that a bank's entry waits for its allowance are
+    in none of them.
+22. CI runs the short suite on seed 1, where it passes. It was last run on
+    seeds 3 to 5 on b93c608 (`runs/tb-short-seeds.md`), where
+    `current_sr2_round_robin` found only 29 or 30 of its 32 lines modified on
+    seeds 4 and 5. The tests of the faults at the pins were run on seeds 1 and
+    2 (`runs/pin-faults.md`).
+23. The USB data inputs are registered in the fabric, not in their I/O cells
+    (the pack log of every run places only the strobes, `RXF#`, `TXE#` and
+    the data outputs there), although the pin description says every USB pin
+    is. The USB timing budget was not checked again for that.
+24. After a stopped clock returns, the reset copies inside the engine, the
+    thread array and the transmit link load the card reset one edge later than
+    the copies that are set at once. That logic runs one cycle from its old
+    state, behind an output gearing that is already held, and then takes the
+    reset. No test can tell the two apart.
+25. The decode hazard of a two-bit state sent across clocks (DR-91) cannot
+    show in a Verilator run, which has no glitches. It is mended by a register
+    on every such level that was found (the receiver's trained level, the
+    SDRAM ready level and the link status bits) and checked only by reading
+    the RTL.
+26. `line_rate_host_reads` gave 627.2 MB/s on seed 1 and 611.8 MB/s on seed 2 over its 50 µs window, a thin margin over
+    600 MB/s. The SDRAMs are not preloaded, because the harness cannot write
+    the device models, so lines that no thread has written stay unchecked. With
+    host reads held at two per device, the line rate of the other full-suite
+    runs fell by 2% to 5% against release 2.0.
+27. In the testbench one SDRAM reset in mid-traffic holds the memory for about
+    34 µs (`reset_sdram_busy`), against the 70 µs that `reset_sdram` measures
+    when its reset meets the SDRAMs' initialisation. `reset_sdram_host_writes`
+    therefore writes `RESET` bit 3 again as soon as `STATUS` bit 3 clears, to
+    hold the host's write-backs for about 70 µs. The deadline time base also
+    trails `TIME` after a card reset by the flits received before the SDRAM
+    ports open (9,763 on seed 1 of `deadline`).
