@@ -30,8 +30,8 @@ ERROR: Max frequency for clock          '$glbnet$eng_clk': 79.31 MHz (FAIL at 90
 Seed 3 meets hold on every clock (0 violations), every listed crossing is found and within its bound
 (48 timed rows, and the 5 untimed rows of the asynchronous card reset and trace reads found as
 listed), and the bitstream packed. `sdram_clk` now passes with margin. `eng_clk` misses on a path
-from bank 4's `m_line_parts` into the USB byte path's decode, 12.6 ns with 10.41 ns of routing, a
-placement spread across the die rather than a logic depth.
+that starts at bank 4's `m_line_parts`, 12.6 ns with 10.41 ns of routing. Its full report was not
+read before the session landed.
 
 ![placement of seed 3](pnr-full-14-placement.png)
 
