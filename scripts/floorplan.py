@@ -163,6 +163,103 @@ for name, cell in ctx.cells:
         group = votes[root(name)]
         placement[name] = max(sorted(group), key=group.get)
 
+# Block RAM sites
+#
+# Each block RAM is fixed on a site near the point where its unit's logic sits, so that a unit's
+# RAMs lie together and its logic gathers round them. Left to the placer, 192 of the 208 sites
+# were filled in an order that put RAMs of one bank up to 70 columns from each other and from
+# the bank's pipeline, and eng_clk failed on the route from such a RAM's registered compare.
+# The points follow the layout that the placer chooses for the logic itself: the links at their
+# pins on the left and right, the cache, SDRAM controllers and register bus along the top, the
+# threads below on the left and the banks below on the right, in two tiers of four. The sites
+# are shared by an assignment that keeps the sum of squared distances to the points least.
+# FLOORPLAN_RAMS=0 leaves the block RAMs to the placer.
+BANK_COLUMNS, BANK_ROWS = [54, 74, 94, 114], [64, 88]
+THREAD_COLUMNS, THREAD_ROWS = [8, 20, 32, 44], [60, 84]
+RAM_POINTS = {"receive": (14, 20), "transmit": (110, 16), "memory": (46, 6), "control": (36, 30),
+              "decoder": (43, 27), "cache": (76, 18)}
+for index in range(8):
+    RAM_POINTS[f"bank{index}"] = (BANK_COLUMNS[index % 4], BANK_ROWS[index // 4])
+    RAM_POINTS[f"thread{index}"] = (THREAD_COLUMNS[index % 4], THREAD_ROWS[index // 4])
+PIN_RAMS = os.environ.get("FLOORPLAN_RAMS", "1") != "0"
+
+
+def least_cost_assignment(cost):
+    """Give each row its own column so that the summed cost is least (shortest augmenting paths,
+    with row and column potentials). Needs no more rows than columns."""
+    rows, columns = len(cost), len(cost[0])
+    infinity = float("inf")
+    row_potential = [0.0] * (rows + 1)
+    column_potential = [0.0] * (columns + 1)
+    owner = [0] * (columns + 1)
+    way = [0] * (columns + 1)
+    for row in range(1, rows + 1):
+        owner[0] = row
+        column = 0
+        least = [infinity] * (columns + 1)
+        used = [False] * (columns + 1)
+        while True:
+            used[column] = True
+            current_row = owner[column]
+            delta = infinity
+            next_column = 0
+            costs = cost[current_row - 1]
+            potential = row_potential[current_row]
+            for candidate in range(1, columns + 1):
+                if used[candidate]:
+                    continue
+                reduced = costs[candidate - 1] - potential - column_potential[candidate]
+                if reduced < least[candidate]:
+                    least[candidate] = reduced
+                    way[candidate] = column
+                if least[candidate] < delta:
+                    delta = least[candidate]
+                    next_column = candidate
+            for candidate in range(columns + 1):
+                if used[candidate]:
+                    row_potential[owner[candidate]] += delta
+                    column_potential[candidate] -= delta
+                else:
+                    least[candidate] -= delta
+            column = next_column
+            if owner[column] == 0:
+                break
+        while True:
+            previous = way[column]
+            owner[column] = owner[previous]
+            column = previous
+            if column == 0:
+                break
+    result = [None] * rows
+    for column in range(1, columns + 1):
+        if owner[column]:
+            result[owner[column] - 1] = column - 1
+    return result
+
+
+pinned_rams = 0
+if PIN_RAMS:
+    ram_sites = []
+    for bel in ctx.getBels():
+        if str(ctx.getBelType(bel)) == "DP16KD":
+            location = ctx.getBelLocation(bel)
+            ram_sites.append((location.x, location.y, str(bel)))
+    ram_sites.sort(key=lambda site: (site[1], site[0]))
+    ram_cells = sorted(name for name, cell in ctx.cells if cell.type == "DP16KD")
+    points = []
+    for name in ram_cells:
+        unit = unit_of(name)
+        if unit not in RAM_POINTS:
+            raise SystemExit(f"floorplan: block RAM {name} of unit {unit} has no point")
+        points.append(RAM_POINTS[unit])
+    cost = [[(x - px) ** 2 + (y - py) ** 2 for x, y, _ in ram_sites] for px, py in points]
+    for name, site in zip(ram_cells, least_cost_assignment(cost)):
+        x, y, bel_name = ram_sites[site]
+        ctx.cells[name].setAttr("BEL", bel_name)
+        pinned_rams += 1
+    print(f"floorplan: {pinned_rams} block RAMs fixed on {len(ram_sites)} sites")
+
+
 # Count the demand of each unit in LUT sites. A distributed RAM's write slice blocks the two
 # LUTs of its slice, and a slice holds two flip-flops for its two LUTs, so the larger of the
 # LUT sites and the flip-flops sets the area.
