@@ -245,7 +245,11 @@ if PIN_RAMS:
             location = ctx.getBelLocation(bel)
             ram_sites.append((location.x, location.y, str(bel)))
     ram_sites.sort(key=lambda site: (site[1], site[0]))
-    ram_cells = sorted(name for name, cell in ctx.cells if cell.type == "DP16KD")
+    ram_cells = []
+    for name, cell in ctx.cells:
+        if cell.type == "DP16KD":
+            ram_cells.append(name)
+    ram_cells.sort()
     points = []
     for name in ram_cells:
         unit = unit_of(name)
