@@ -81,6 +81,31 @@ def snoop_path(report, nets, failures):
     return rows
 
 
+USB_INPUT_PADS = [f"usb_d[{bit}]" for bit in range(8)] + ["usb_rxf_n", "usb_txe_n"]
+
+
+def usb_input_rows(nets):
+    """Check that every USB input pad feeds the input register of its own I/O cell and nothing else."""
+    rows, failures = [], []
+    sinks = nets.get("usb_inputs")
+    if sinks is None:
+        return rows, ["the routed nets hold no USB input sinks"]
+    for pad in USB_INPUT_PADS:
+        found = [sink for sink in sinks if sink["pad"] == pad + "$tr_io"]
+        if not found:
+            failures.append(f"USB input {pad}: no sink found")
+            rows.append(f"| {pad} | none | none | no |")
+            continue
+        for sink in found:
+            inside = sink["type"] in ("SIOLOGIC", "IOLOGIC") and sink["port"] == "PADDI" and sink["register"]
+            register = sink["register"] or "none"
+            register = register if len(register) <= 40 else register[:37] + "..."
+            rows.append(f"| {pad} | {sink['cell']} {sink['port']} | {register} | {'yes' if inside else 'no'} |")
+            if not inside:
+                failures.append(f"USB input {pad} is registered outside its I/O cell ({sink['cell']} {sink['port']})")
+    return rows, failures
+
+
 def main():
     parser = argparse.ArgumentParser(description="Summarize one nextpnr run")
     parser.add_argument("run", help="folder of the run, holding nextpnr.log")
@@ -257,6 +282,14 @@ def main():
             output.append(f"| {label} | {text} | {basis} |")
         output += ["", "The LVDS buffers and the IDDRX2F and ODDRX2F cells themselves have no delay in "
                    "nextpnr's timing model, so these rows leave them out.", ""]
+
+    # USB inputs, each of which the pin description registers in its I/O cell
+    if arguments.placed:
+        unchecked.append("the USB input registers, because the design is not routed")
+    elif nets is not None:
+        rows, usb_failures = usb_input_rows(nets)
+        output += ["USB inputs, routed:", "", "| Pad | Sink | Register | In I/O cell |", "|---|---|---|---|"] + rows + [""]
+        failures += usb_failures
 
     output += ["| Resource | Used | Available | Share |", "|---|---|---|---|"]
     for name, used, available, share in utilisation:

@@ -34,7 +34,25 @@ for name, cell in ctx.cells:
                 for user in port.net.users:
                     lock.append([user.cell.name, ctx.getDelayNS(ctx.getNetinfoRouteDelay(port.net, user))])
 
+# Name the register that each USB input pad feeds, to show whether it sits in the pad's I/O cell
+USB_INPUTS = ("usb_d[", "usb_rxf_n", "usb_txe_n")
+usb_inputs = []
+for name, cell in ctx.cells:
+    if cell.type != "TRELLIS_IO" or not name.startswith(USB_INPUTS):
+        continue
+    for port_name, port in cell.ports:
+        if str(port_name) != "O" or port.net is None:
+            continue
+        for user in port.net.users:
+            register = None
+            for user_port, connection in user.cell.ports:
+                if str(user_port) == "INFF" and connection.net is not None:
+                    register = connection.net.name
+            usb_inputs.append({"pad": name, "cell": user.cell.name, "type": user.cell.type, "port": str(user.port),
+                               "register": register,
+                               "delay": ctx.getDelayNS(ctx.getNetinfoRouteDelay(port.net, user))})
+
 output = os.environ.get("ROUTED_NETS", "nets.json")
 with open(output, "w") as handle:
-    json.dump({"lanes": lanes, "lock": lock}, handle, indent=1)
-print(f"routed_nets: {len(lanes)} pad nets and {len(lock)} lock sinks written to {output}")
+    json.dump({"lanes": lanes, "lock": lock, "usb_inputs": usb_inputs}, handle, indent=1)
+print(f"routed_nets: {len(lanes)} pad nets, {len(lock)} lock sinks and {len(usb_inputs)} USB input sinks written to {output}")
