@@ -9,7 +9,9 @@ reference monitor, violation log and reset crossings, the SDRAM
 controllers, the engine (decoder, crossbar, the eight state banks and the
 answer collectors), the eight threads with their arbiters and the device
 cache. The placer puts them where their own connections pull them, and it
-may also use the free sites inside the two strips.
+may also use the free sites inside the two strips. Every block RAM is fixed
+on a site near a point chosen for its unit (Block RAM sites), so the logic of
+each unit gathers round its own RAMs.
 
 The regions are made by ``scripts/floorplan.py``, which nextpnr runs after
 packing (``--pre-place``) in ``make pnr-full``, ``make pnr-seeds`` and
@@ -141,11 +143,40 @@ in the receive link itself, and three of the four placements made with the
 cut strips and the SDRAM and USB regions stalled in the annealer after its
 tenth iteration for over half an hour, so the strips are full height again.
 
-The block RAMs of a link are not constrained. With them held in a region of
-their own, grown until it held 1.1 times the link's ``DP16KD``, the annealer
-looped after its tenth iteration for over half an hour on seed 3, and on the
-same netlist and seed without that region it refined normally. The placer
-pulls a link's block RAMs next to its logic by their connections.
+The block RAMs are fixed on sites (Block RAM sites) rather than held in
+regions. With a link's RAMs held in a region of their own, grown until it
+held 1.1 times the link's ``DP16KD``, the annealer looped after its tenth
+iteration for over half an hour on seed 3, and on the same netlist and seed
+without that region it refined normally.
+
+Block RAM sites
+---------------
+
+The card uses 192 of the 208 ``DP16KD`` sites, which lie in four rows (y 22,
+46, 70 and 82) of 52. Left to the placer, the RAMs of one unit ended up far
+apart: in the fourteenth full-size run a bank's open-request table sat 70
+columns from the rest of its bank, and ``eng_clk`` failed on the route from
+it (79.31 MHz on seed 3). The floorplan therefore fixes every block RAM on a
+site before placement. Each unit has a point, and the sites are shared by an
+assignment that keeps the sum of the squared distances from each RAM to its
+unit's point least. The points follow where the placer puts each unit's
+logic: the receive link at (14, 20) and the transmit link at (110, 16) by
+their pins, the SDRAM controllers at (46, 6), the register bus and violation
+log at (36, 30), the decoder at (43, 27) and the cache at (76, 18) along the
+top, the threads below on the left in two tiers of four (x 8, 20, 32 and 44;
+y 60 and 84) and the banks below on the right in two tiers of four (x 54, 74,
+94 and 114; y 64 and 88). The assignment puts the receive link's RAMs at
+the left of rows 22 and 46, the transmit link's at the right of row 22, the
+cache's across the middle of rows 22 and 46, each bank's 11 RAMs side by
+side in row 70 or 82 and the threads' at the left of rows 70 and 82.
+
+With the RAMs fixed, the placer's wire length after its tenth iteration
+was 575,314 to 588,995 over four seeds in the fifteenth full-size run,
+against 694,636 to 715,249 for the same netlist in the fourteenth. The
+router finished every seed of the fifteenth run in under 36 minutes, where
+three seeds of the fourteenth were still routing after two hours, and every
+clock met its target on all four seeds. Set
+``FLOORPLAN_RAMS=0`` to leave the block RAMs to the placer.
 
 Set ``FLOORPLAN_MARGIN`` in the environment to try another margin,
 ``FLOORPLAN_UNITS`` to the comma-separated units that get regions (by
@@ -212,9 +243,9 @@ strip, so that only the write crosses the die and the read address never
 makes a round trip. The clock rule leaves alone a flip-flop whose clock
 matches its module, such as a synchronizer's first stage.
 
-Only logic cells (LUTs, flip-flops and distributed RAM) are constrained,
-because the I/O logic, the edge clocks and the PLLs have fixed sites and the
-block RAMs stay free.
+Only logic cells (LUTs, flip-flops and distributed RAM) are constrained to
+regions, because the I/O logic, the edge clocks and the PLLs have fixed
+sites and the block RAMs are fixed on their own sites.
 
 Regions of the current card
 ---------------------------

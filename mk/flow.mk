@@ -6,8 +6,11 @@ RTL_PACKAGES := rtl/pkg/mantelet_pkg.sv $(filter-out rtl/pkg/%,$(sort $(wildcard
 RTL := $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES),$(sort $(wildcard rtl/*/*.sv)))
 LPF := constraints/mantelet.lpf
 DEVICE := --85k --package CABGA756 --speed 8
-PNR_SEED := 1
-PNR_SEEDS := 2 3 4
+# The committed seed is the one whose bitstream is released. Seed 3 met every clock, hold and
+# crossing of the fifteenth full-size run with the best margins; seeds 1 and 4 went over the
+# register access crossing's bound (run record of the fifteenth full-size run).
+PNR_SEED := 3
+PNR_SEEDS := 1 2 4
 
 .PHONY: lint synth pack pnr-full pnr-seeds cells
 
@@ -65,7 +68,8 @@ pnr-seeds:
 # The floorplan sizes its regions from the packed netlist, and the routed checks read the report,
 # the routed net delays and the clock plan. A run is stopped after PNR_TIME_LIMIT seconds, because
 # some placements of the annealer have stalled for over half an hour, and the summary then fails.
-# At the fill of release 2.0 the router alone needed up to 11,768 s.
+# With the block RAMs on fixed sites a seed took 2,021 to 2,140 s in all (fifteenth run); before,
+# the router alone needed up to 11,768 s.
 PNR_TIME_LIMIT ?= 14400
 
 pnr-seed-%: $(FLOW)/mantelet.json scripts/floorplan.py

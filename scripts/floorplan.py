@@ -360,9 +360,9 @@ for unit in sorted(PINNED & set(units)):
 for region, (x0, y0, x1, y1) in regions.items():
     ctx.createRectangularRegion(region, x0, y0, x1, y1)
 
-# Constrain the logic cells of the pinned units. Their block RAMs stay free, because the annealer
-# looped for over half an hour on seed 3 with them held in a region of their own and refined the
-# same netlist and seed normally without.
+# Constrain the logic cells of the pinned units. Their block RAMs are fixed on sites above rather
+# than held in a region, because the annealer looped for over half an hour on seed 3 with them in a
+# region of their own.
 constrained = 0
 for name, cell in ctx.cells:
     unit = placement.get(name)
@@ -380,7 +380,7 @@ for unit in sorted(regions):
     line = (f"floorplan: {unit:10s} x {x0:3d} to {x1:3d}, y {y0:2d} to {y1:2d}: {luts.get(unit, 0):6d} LUT sites, "
             f"{flipflops.get(unit, 0):6d} flip-flops in {sites:6d} sites ({100 * fill:.0f}%)")
     if rams.get(unit):
-        line += f", {rams[unit]} DP16KD left free"
+        line += f", {rams[unit]} DP16KD on fixed sites" if PIN_RAMS else f", {rams[unit]} DP16KD left free"
     print(line)
     table.append({"unit": unit, "region": regions[unit], "core": rectangles.get(unit, rectangles["control"]),
                   "luts": luts.get(unit, 0),
