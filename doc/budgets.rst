@@ -206,9 +206,10 @@ in the design review:
 If the host harness counts at the bridge's pins rather than at the card's,
 the board's flight time each way comes out of the margin as well.
 
-The eleventh full-size run record (release 2.0, commit ``b93c608``, seed 1)
-routes 0.050 ns from a receive pad to its IOLOGIC, 0.600 ns through the
-``DELAYF`` and 0.100 ns from the IOLOGIC to a transmit pad. The LVDS buffers
+The fifteenth full-size run record (release 2.1, committed seed 3), like
+the eleventh (release 2.0, commit ``b93c608``, seed 1), routes 0.050 ns from
+a receive pad to its IOLOGIC, 0.600 ns through the ``DELAYF`` and 0.100 ns
+from the IOLOGIC to a transmit pad. The LVDS buffers
 and the IDDRX2F and ODDRX2F cells have no delay in nextpnr's timing model, so
 the two pad estimates (10 ns) stay in the total as their terms, and the routed
 0.75 ns lie inside them. Every other stage is a whole number of
@@ -1547,9 +1548,10 @@ drops out.
    * - PLL A static phase error
      - ±0.2
      - assumed
-   * - FPGA input register with input delay, setup and hold at the pin
+   * - FPGA input register in its I/O cell, setup and hold at the pin
      - 2.0 and 0
-     - assumed, "ECP5 and ECP5-5G Family Data Sheet"
+     - assumed, "ECP5 and ECP5-5G Family Data Sheet", figure for the
+       register with its input delay, which the layout does not use
    * - FPGA output register to pin
      - 1.5 to 4.5
      - assumed, same
@@ -1570,8 +1572,12 @@ drops out.
      - -0.3
      - 5.0
 
-The last row shows why ``usb_clk`` comes from PLL A. The input delay is
-needed for the hold of the bridge-to-FPGA path, because CLKOUT and the data
-leave the bridge within 1 ns of each other. These slacks are derived from
-assumed figures. The top-level testbench found ``usb_clk`` on CLKOUT to
+The last row shows why ``usb_clk`` comes from PLL A. The hold of the
+bridge-to-FPGA path depends on the input register's hold at the pin, because
+CLKOUT and the data leave the bridge within 1 ns of each other. In the
+fifteenth full-size run every USB input (the eight data bits, ``RXF#`` and
+``TXE#``) is registered in its I/O cell on all four seeds, with no input
+delay element, so the figure assumed for the register with its input delay
+is not that of the layout, and the hold slack of 0.8 ns is unchecked for it.
+These slacks are derived from assumed figures. The top-level testbench found ``usb_clk`` on CLKOUT to
 0 ps, but that is its PLL model, and no routed I/O timing has been made.

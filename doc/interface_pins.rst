@@ -98,9 +98,12 @@ SDRAM 1, so the shared bus sits between the two devices.
      - 48
 
 Every USB pin is registered in its I/O cell, so its timing does not depend
-on placement. The output enable of ``usb_d`` is the exception: it is a fabric
-register next to the pins, because the top-bank I/O cells have no tristate
-register. The SDRAM clocks leave through an output DDR cell (ODDRX1F), which
+on placement. Each ``usb_d`` pin's I/O cell holds both its input and its
+output register, and no input delay element is used on any USB pin. The run
+summary of every full-size seed lists the register that each USB input pad
+feeds and fails the run if one lies outside its I/O cell. The output enable
+of ``usb_d`` is the exception: it is a fabric register next to the pins,
+because the top-bank I/O cells have no tristate register. The SDRAM clocks leave through an output DDR cell (ODDRX1F), which
 has the same clock-to-output delay as a registered pin. The SDRAM
 controllers drive every SDRAM pin from registers in the I/O cells, and each
 data pin has an input delay that the controllers train.

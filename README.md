@@ -259,22 +259,25 @@ Each target writes into `build/`, and none of these files is committed.
 
 ## Status
 
-Commit ee8ac12 is the candidate for release 2.1: the card of release 2.0 with the seven faults at the pins mended
-(design review, DR-89 to DR-95, run record "Faults at the pins of release 2.0"), the violation log's
-registered word and a register for each SDRAM capture enable. Every figure of the whole card below
-comes from the release runs of that commit on clean clones (`runs/release-2.1-run-1.md`, with the
-place and route in `runs/pnr-full-14.md`), unless the row names another run. Its layout is not
-signed off: only seed 3 finished, and it misses `eng_clk` (known issue 1). Release 2.0 is commit
-b93c608 (`runs/release-2.0.md`), release 1.1 is commit 44a4210 (`runs/release-1.1.md`) and release
-1.0 is commit c6f62e6 (`runs/release-1.0.md`).
+Release 2.1 is the card of release 2.0 with the seven faults at the pins mended (design review,
+DR-89 to DR-95, run record "Faults at the pins of release 2.0"), the violation log's registered word,
+a register for each SDRAM capture enable, and a floorplan that fixes every block RAM on a site near
+its unit. Its RTL is that of commit ee8ac12, and its layout is the fifteenth full-size run on the
+committed seed 3, which meets every clock, hold and crossing, as seed 2 does. The place and route
+figures below come from that run (`runs/pnr-full-15.md`); the other figures of the whole card come
+from the release runs of 730692c, whose RTL and tests equal those of ee8ac12, on a clean clone
+(`runs/release-2.1-run-2.md`), unless the row names another run. Release 2.0 is commit b93c608
+(`runs/release-2.0.md`), release 1.1 is commit 44a4210 (`runs/release-1.1.md`) and release 1.0 is
+commit c6f62e6 (`runs/release-1.0.md`).
 
 | Target | Figure | Run | Met |
 |---|---|---|---|
-| Every clock meets timing, hold too, on the committed seed, on the pins of release 1.0 | seed 1 still routing when the work landed (28,127 wires overused after about 6,900 s of routing) | `runs/pnr-full-14.md` | not shown |
-| ... and on at least one of three other seeds | seed 3: `eng_clk` 79.31 MHz against 90, `rx_clk` 156.01 and `tx_clk` 157.70 against 150, `sdram_clk` 139.33 against 120, `usb_clk` 94.11 against 60, hold met; seeds 2 and 4 still routing | `runs/pnr-full-14.md` | no |
-| Every crossing of the clock and reset plan bounded in the routed delays | seed 3: all 53 listed rows found, the 48 timed ones within their bounds, no unlisted crossing | `runs/pnr-full-14.md` | yes on seed 3 |
-| Bitstream packs | packed by `ecppack` from seed 3 (not committed) | `runs/pnr-full-14.md` | yes on seed 3 |
-| At most 80% of the LUT sites after packing | 64,589 `TRELLIS_COMB` and 892 `TRELLIS_RAMW`, 66,373 of 83,640 LUT sites with the write slices counted twice (79%) | `runs/pnr-full-14.md` | yes |
+| Every clock meets timing, hold too, on the committed seed, on the pins of release 1.0 | seed 3: `eng_clk` 92.12 MHz against 90, `rx_clk` 178.51 and `tx_clk` 166.20 against 150, `sdram_clk` 133.96 against 120, `usb_clk` 93.01 against 60, 0 hold violations | `runs/pnr-full-15.md` | yes |
+| ... and on at least one of three other seeds | every clock and hold met on seeds 1, 2 and 4 as well: `eng_clk` 94.69, 91.82 and 93.90 MHz, the lowest other figure `usb_clk` 80.51 on seed 4 | `runs/pnr-full-15.md` | yes |
+| Every crossing of the clock and reset plan bounded in the routed delays | seeds 2 and 3: all 60 listed rows found, the 55 timed ones within their bounds, no unlisted crossing; seeds 1 and 4 go over the register access bound from `usb_clk` to `eng_clk` (11.87 and 12.64 ns against 11.11) | `runs/pnr-full-15.md` | yes on seeds 2 and 3; no on seeds 1 and 4 (known issue 1) |
+| Every USB pin registered in its I/O cell | all 8 data inputs, `RXF#` and `TXE#` feed the input register of their own I/O cell on all four seeds, beside the strobes and data outputs | `runs/pnr-full-15.md` | yes |
+| Bitstream packs | packed by `ecppack` from each of the four seeds (not committed) | `runs/pnr-full-15.md` | yes |
+| At most 80% of the LUT sites after packing | 64,589 `TRELLIS_COMB` and 892 `TRELLIS_RAMW`, 66,373 of 83,640 LUT sites with the write slices counted twice (79%) | `runs/pnr-full-15.md` | yes |
 | About 52,000 LUTs and 150 block RAMs | 50,995 LUT4, 2,980 `CCU2C` and 892 `DPR16X4` after synthesis, and 192 `DP16KD` | `runs/pnr-full-14.md` | no, both over |
 | Banks within a tenth of release 1.0 (23,162 LUT sites, 88 block RAMs) | 22,652 LUT sites and 88 block RAMs; the banks are unchanged since | `runs/bank-log-path.md` | yes |
 | Threads and arbiters within a tenth (19,412 LUT sites, 17 block RAMs) | 18,839 LUT sites and 16 block RAMs; the threads are unchanged since | `runs/cells-5.md` | yes |
@@ -304,15 +307,17 @@ b93c608 (`runs/release-2.0.md`), release 1.1 is commit 44a4210 (`runs/release-1.
 
 ## Known issues
 
-1. The layout of ee8ac12 is not signed off. In the fourteenth full-size run
-   only seed 3 finished, and it misses `eng_clk` (79.31 MHz, 12.6 ns with
-   10.41 ns of routing from a bank's `m_line_parts`). Seeds 1, 2 and 4 were
-   still routing after about 6,900 s and were ended when the work landed. The
-   thirteenth run, the same mends without the two registers, missed
-   `sdram_clk` on seed 1 (an assembly enable through two decode LUTs) and
-   `eng_clk` on seed 2 (the log RAM's read path), which the fourteenth run's
-   registers remove. Release 2.0 (b93c608) is the last signed-off layout, and
-   its RTL has the faults DR-89 to DR-95.
+1. On seeds 1 and 4 of the fifteenth full-size run the register access
+   crossing from `usb_clk` to `eng_clk` goes over its bound of one
+   `eng_clk` period (11.87 and 12.64 ns against 11.11). The path runs from
+   the register bus's held address through the register read multiplexer,
+   across the die to a trace register and back, into the engine's read data
+   register. Seeds 2 and 3 give 9.69 and 10.64 ns, and the committed seed is
+   3. The handshake holds the address for at least two `eng_clk` edges
+   before the engine takes the read data, but the clock and reset plan bounds
+   every crossing by the faster period, and no proof of a longer bound has
+   been made. Registering the address on the engine side would take the
+   crossing to a single register-to-register route; it was not tried.
 2. Out of context the state bank (119.25 MHz) misses the 120 MHz aim on the
    message log allowance, the whole engine (106.20 MHz) on a bank's log word,
    and the transmit link (193.65 MHz) misses 200.
@@ -432,29 +437,31 @@ b93c608 (`runs/release-2.0.md`), release 1.1 is commit 44a4210 (`runs/release-1.
     `current_sr2_round_robin` found only 29 or 30 of its 32 lines modified on
     seeds 4 and 5. The tests of the faults at the pins were run on seeds 1 and
     2 (`runs/pin-faults.md`).
-23. The USB data inputs are registered in the fabric, not in their I/O cells
-    (the pack log of every run places only the strobes, `RXF#`, `TXE#` and
-    the data outputs there), although the pin description says every USB pin
-    is. The USB timing budget was not checked again for that.
-24. After a stopped clock returns, the reset copies inside the engine, the
+23. After a stopped clock returns, the reset copies inside the engine, the
     thread array and the transmit link load the card reset one edge later than
     the copies that are set at once. That logic runs one cycle from its old
     state, behind an output gearing that is already held, and then takes the
     reset. No test can tell the two apart.
-25. The decode hazard of a two-bit state sent across clocks (DR-91) cannot
+24. The decode hazard of a two-bit state sent across clocks (DR-91) cannot
     show in a Verilator run, which has no glitches. It is mended by a register
     on every such level that was found (the receiver's trained level, the
     SDRAM ready level and the link status bits) and checked only by reading
     the RTL.
-26. `line_rate_host_reads` gave 627.2 MB/s on seed 1 and 611.8 MB/s on seed 2 over its 50 µs window, a thin margin over
+25. `line_rate_host_reads` gave 627.2 MB/s on seed 1 and 611.8 MB/s on seed 2 over its 50 µs window, a thin margin over
     600 MB/s. The SDRAMs are not preloaded, because the harness cannot write
     the device models, so lines that no thread has written stay unchecked. With
     host reads held at two per device, the line rate of the other full-suite
     runs fell by 2% to 5% against release 2.0.
-27. In the testbench one SDRAM reset in mid-traffic holds the memory for about
+26. In the testbench one SDRAM reset in mid-traffic holds the memory for about
     34 µs (`reset_sdram_busy`), against the 70 µs that `reset_sdram` measures
     when its reset meets the SDRAMs' initialisation. `reset_sdram_host_writes`
     therefore writes `RESET` bit 3 again as soon as `STATUS` bit 3 clears, to
     hold the host's write-backs for about 70 µs. The deadline time base also
     trails `TIME` after a card reset by the flits received before the SDRAM
     ports open (9,763 on seed 1 of `deadline`).
+27. The USB input registers sit in their I/O cells with no input delay
+    element (no `DELAYG` or `DELAYF`, delay value 0). The bridge-to-FPGA hold
+    slack of the USB budget takes the data sheet's setup and hold at the pin
+    for an input register with its input delay, which the layout does not
+    use, so that slack rests on an assumed figure that was not checked
+    against the register without the delay.
