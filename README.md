@@ -274,7 +274,7 @@ commit c6f62e6 (`runs/release-1.0.md`).
 |---|---|---|---|
 | Every clock meets timing, hold too, on the committed seed, on the pins of release 1.0 | seed 3: `eng_clk` 92.12 MHz against 90, `rx_clk` 178.51 and `tx_clk` 166.20 against 150, `sdram_clk` 133.96 against 120, `usb_clk` 93.01 against 60, 0 hold violations | `runs/pnr-full-15.md` | yes |
 | ... and on at least one of three other seeds | every clock and hold met on seeds 1, 2 and 4 as well: `eng_clk` 94.69, 91.82 and 93.90 MHz, the lowest other figure `usb_clk` 80.51 on seed 4 | `runs/pnr-full-15.md` | yes |
-| Every crossing of the clock and reset plan bounded in the routed delays | seeds 2 and 3: all 60 listed rows found, the 55 timed ones within their bounds, no unlisted crossing; seeds 1 and 4 go over the register access bound from `usb_clk` to `eng_clk` (11.87 and 12.64 ns against 11.11) | `runs/pnr-full-15.md` | yes on seeds 2 and 3; no on seeds 1 and 4 (known issue 1) |
+| Every crossing of the clock and reset plan bounded in the routed delays | seeds 2 and 3: all 53 listed rows found, the 48 timed ones within their bounds, no unlisted crossing; seeds 1 and 4 go over the register access bound from `usb_clk` to `eng_clk` (11.87 and 12.64 ns against 11.11) | `runs/pnr-full-15.md` | yes on seeds 2 and 3; no on seeds 1 and 4 (known issue 1) |
 | Every USB pin registered in its I/O cell | all 8 data inputs, `RXF#` and `TXE#` feed the input register of their own I/O cell on all four seeds, beside the strobes and data outputs | `runs/pnr-full-15.md` | yes |
 | Bitstream packs | packed by `ecppack` from each of the four seeds (not committed) | `runs/pnr-full-15.md` | yes |
 | At most 80% of the LUT sites after packing | 64,589 `TRELLIS_COMB` and 892 `TRELLIS_RAMW`, 66,373 of 83,640 LUT sites with the write slices counted twice (79%) | `runs/pnr-full-15.md` | yes |

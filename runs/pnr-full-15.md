@@ -20,7 +20,7 @@ and crossing figures came out the same as in the first summaries.
 | `usb_clk` | 60 | 90.33 | 92.23 | 93.01 | 80.51 |
 | `osc_clk` | 50 | 227.43 | 224.92 | 230.63 | 208.55 |
 | Hold violations | 0 | 0 | 0 | 0 | 0 |
-| Crossings within their bound | | 54 of 55 | 55 of 55 | 55 of 55 | 54 of 55 |
+| Timed crossings within their bound | | 47 of 48 | 48 of 48 | 48 of 48 | 47 of 48 |
 | USB inputs in their I/O cells | | 10 of 10 | 10 of 10 | 10 of 10 | 10 of 10 |
 | Bitstream | | packed | packed | packed | packed |
 | Seconds | | 2,020.52 | 2,139.78 | 2,043.51 | 2,058.47 |
