@@ -114,8 +114,8 @@ can make a link to a scratch folder. Then run:
 
 ```
 make synth pack     # synthesis and packing with the real constraint file, about 10 minutes
-make pnr-full       # place and route on the committed seed, then the bitstream, about two hours
-make pnr-seeds      # the same on seeds 2 to 4, three nextpnr runs side by side
+make pnr-full       # place and route on the committed seed 3, then the bitstream, about 35 minutes
+make pnr-seeds      # the same on seeds 1, 2 and 4, three nextpnr runs side by side
 ```
 
 `make synth` writes the netlist, and `make pack` packs it for the device with
@@ -125,12 +125,12 @@ constrained clock exists. The constraint file is generated from the pin and cloc
 which checks every pin against the device database before it writes the file. `make
 check-constraints` fails when the committed file differs from a fresh one.
 
-`make pnr-full` places with the regions of `scripts/floorplan.py`, which the floorplan document
-describes, and writes its results into `build/flow/seed-1/` (see Run outputs). The target
+`make pnr-full` places with the regions and block RAM sites of `scripts/floorplan.py`, which the
+floorplan document describes, and writes its results into `build/flow/seed-3/` (see Run outputs). The target
 fails when a clock, a hold check or a crossing misses, but it still writes the summary and the
-bitstream. Load a bitstream only from a run whose summary passes. The layout of the current tree is
-not signed off (see Status). A seed is stopped after 14,400 s
-(`PNR_TIME_LIMIT`), because at this fill the router alone needed up to 11,768 s.
+bitstream. Load a bitstream only from a run whose summary passes. A seed is stopped after 14,400 s
+(`PNR_TIME_LIMIT`): the seeds of the fifteenth run took 2,021 to 2,140 s each, but before the block
+RAMs had fixed sites the router alone needed up to 11,768 s at this fill.
 
 ## Loading the card
 
@@ -138,7 +138,7 @@ The bitstream goes into the FPGA's configuration SRAM over JTAG. ecppack can als
 image as an SVF file for any JTAG player:
 
 ```
-ecppack --compress --svf build/flow/seed-1/mantelet.svf build/flow/seed-1/mantelet.config
+ecppack --compress --svf build/flow/seed-3/mantelet.svf build/flow/seed-3/mantelet.config
 ```
 
 The USB bridge must run in synchronous FIFO mode, because its 60 MHz CLKOUT is the card's only
@@ -248,7 +248,7 @@ Each target writes into `build/`, and none of these files is committed.
 | `synth` | `flow/mantelet.json` (netlist), `flow/synth.log`, `flow/synth_stat.txt` (cell counts) |
 | `pack` | `flow/pack.log`, with the device utilisation |
 | `cells` | `flow/cells.md`, LUT sites and RAM of every unit |
-| `pnr-seed-N` (`pnr-full` is seed 1, `pnr-seeds` seeds 2 to 4) | in `flow/seed-N/`: `summary.md` (Fmax and hold of every clock, every crossing of the clock and reset plan against its bound, the routed lane delays, the resources and the failures), `report.json` (worst path of every clock pair), `nextpnr.log`, `routed.json`, `mantelet.config`, `mantelet.bit`, `regions.json`, `nets.json`, `placement.png` and `time.txt` |
+| `pnr-seed-N` (`pnr-full` is seed 3, `pnr-seeds` seeds 1, 2 and 4) | in `flow/seed-N/`: `summary.md` (Fmax and hold of every clock, every crossing of the clock and reset plan against its bound, the routed lane delays, the resources and the failures), `report.json` (worst path of every clock pair), `nextpnr.log`, `routed.json`, `mantelet.config`, `mantelet.bit`, `regions.json`, `nets.json`, `placement.png` and `time.txt` |
 | `pnr-place-N` | the same for placement alone, in `flow/place-N/` |
 | `tb-short`, `tb-full`, `tb-injection` | `tb/tb-short.md` (the results of every test) with `tb-short.log` and `tb-short.status`, and the same for the other two |
 | `tb-coverage` | `tb/coverage/merged.dat` and the annotated sources in `tb/coverage/annotated/`, and prints the line coverage against 90% |
