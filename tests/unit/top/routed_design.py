@@ -95,7 +95,19 @@ def report(delay=1.5, extra=(), without=()):
 def nets(lock_delay=3.0):
     lanes = [{"pad": f"rx_lane[{lane}]$tr_io", "direction": "in", "delay": 0.05} for lane in range(16)]
     lanes += [{"pad": f"tx_lane[{lane}]$tr_io", "direction": "out", "delay": 0.1} for lane in range(16)]
-    return {"lanes": lanes, "lock": [["monitor.lock_sync.metastable_TRELLIS_FF_Q", lock_delay]]}
+    pads = [f"usb_d[{bit}]" for bit in range(8)] + ["usb_rxf_n", "usb_txe_n"]
+    usb_inputs = [{"pad": f"{pad}$tr_io", "cell": f"{pad}$tr_io$IOL", "type": "SIOLOGIC", "port": "PADDI",
+                   "register": f"usb.sample[{index}]", "delay": 0.05} for index, pad in enumerate(pads)]
+    return {"lanes": lanes, "lock": [["monitor.lock_sync.metastable_TRELLIS_FF_Q", lock_delay]],
+            "usb_inputs": usb_inputs}
+
+
+def usb_input_in_fabric(nets, pad="usb_d[3]"):
+    """Move one USB input's register out of its I/O cell into a fabric flip-flop."""
+    for sink in nets["usb_inputs"]:
+        if sink["pad"] == pad + "$tr_io":
+            sink.update({"cell": "usb.data_in_TRELLIS_FF_Q_3", "type": "TRELLIS_FF", "port": "DI", "register": None})
+    return nets
 
 
 def shared_input(report, first, second, delays, cell="log.read_index_TRELLIS_FF_Q", capture="eng_clk"):

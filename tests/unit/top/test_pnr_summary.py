@@ -80,6 +80,12 @@ CASES = [
     ("transmit lanes missing", lambda t: t, without_lanes(routed_design.report()), routed_design.nets(), [], 1,
      "snoop path: 0 paths for 'Last fabric register to ODDRX2F'"),
     ("timing report missing", lambda t: t, None, routed_design.nets(), [], 1, "no timing report"),
+    ("USB input in the fabric", lambda t: t, routed_design.report(),
+     routed_design.usb_input_in_fabric(routed_design.nets()), [], 1,
+     "USB input usb_d[3] is registered outside its I/O cell"),
+    ("USB inputs missing", lambda t: t, routed_design.report(),
+     {key: value for key, value in routed_design.nets().items() if key != "usb_inputs"}, [], 1,
+     "the routed nets hold no USB input sinks"),
     ("placement only", lambda t: t.replace("Info: Routing complete.\n", ""), routed_design.report(), None,
      ["--placed"], 0, "Not checked: hold, because the design is not routed"),
 ]
