@@ -1352,7 +1352,8 @@ any snoop, so classes 1 and 3 are checked for it first.
    * - 7
      - ``TIMEOUT``
      - A device request not answered by a flit that arrived before its
-       deadline, 4,096 of ``TIME`` after it left with its credit.
+       deadline, 4,096 in the deadline time base after it left with its
+       credit (Time-outs).
      - ``BUSY`` 0, the operation is abandoned
    * - 8
      - ``HOST_PROTOCOL``
