@@ -177,17 +177,16 @@ because the first flip-flop alone can go metastable and the second samples
 it a cycle later.
 
 The routed delays are the smallest and largest worst path of each direction
-of a row over the four seeds of the eleventh full-size run (release 2.0,
-commit ``b93c608``), from their summaries. ``make pnr-seed-N`` writes the
+of a row over the four seeds of the fifteenth full-size run (release 2.1,
+committed seed 3), from their summaries. ``make pnr-seed-N`` writes the
 same table for its own run in ``summary.md``, one line for each direction of
 a row, and fails on a crossing over its bound or one that the plan does not
 list. Where paths of two clocks reach one register input, each is given the
-larger delay, so the usb to eng figure of the register access is an upper
-bound set by the ``eng_clk`` paths into the read data registers. The worst
-``usb_clk`` to ``eng_clk`` path in the nextpnr reports of the same seeds is
-8.96 to 9.46 ns. The sixth run's summaries failed the acknowledge of the
-SDRAM training snapshot as unlisted, because the row named only the forward
-path.
+larger delay. The usb to eng figure of the register access is that of
+``usb_clk`` paths themselves: from the register bus's held address through
+the register read multiplexer into the engine's read data register, 9.69
+and 10.64 ns on seeds 2 and 3, and 11.87 and 12.64 ns on seeds 1 and 4,
+which go over the bound (README, Known issues).
 
 .. list-table::
    :header-rows: 1
@@ -205,102 +204,103 @@ path.
        published a cycle after the take
      - Gray-pointer FIFO in block RAM, 32 entries
      - 6.67
-     - rx to eng 1.12 to 1.70 ns, eng to rx 1.12 to 1.40 ns
+     - rx to eng 1.12 to 1.36 ns, eng to rx 1.14 to 1.38 ns
    * - rx
      - eng
      - inbound time base ``TIME``, 32 bits
      - Gray-coded counter
      - 6.67
-     - 1.29 to 1.52 ns
+     - rx to eng 1.16 to 1.41 ns
    * - rx
      - eng
      - device-request credits received, 16 bits
      - Gray-coded counter
      - 6.67
-     - 1.20 to 1.36 ns
+     - rx to eng 1.16 to 1.58 ns
    * - rx
      - eng
      - error rate exceeded, training seen from the bridge
      - pulse synchronizers
      - 6.67
-     - 0.92 to 1.36 ns
+     - rx to eng 1.11 to 1.20 ns
    * - rx
      - eng
      - ``rx_clk`` alive, a toggle every four ``rx_clk`` cycles
      - two flip-flops
      - 6.67
-     - 0.91 to 1.19 ns
+     - rx to eng 0.77 to 0.97 ns
    * - rx
      - eng
      - receive status and counters, 110 bits
      - snapshot
      - 6.67
-     - rx to eng 1.55 to 1.88 ns, eng to rx 0.77 to 1.13 ns
+     - rx to eng 1.41 to 1.83 ns, eng to rx 0.92 to 1.14 ns
    * - eng
      - rx
      - ``hold_off`` (refusal during an engine reset)
      - two flip-flops
      - 6.67
-     - 0.92 to 1.14 ns
+     - eng to rx 0.92 to 1.18 ns
    * - eng
      - rx, tx
      - card reset and gearing reset, asserted
      - asynchronous set of the handshake's two flip-flops and output register
        in the link clock
      - none
-     - not timed, and not yet routed
+     - not timed; routed eng to rx 0.88 to 1.12 ns, eng to tx 0.90 to
+       1.11 ns
    * - eng
      - rx, tx
      - card reset and gearing reset, released
      - reset handshake that holds the request until the link clock answers,
        released through the two flip-flops
      - 6.67
-     - rx to eng 1.13 to 1.17 ns, tx to eng 0.97 to 1.42 ns, eng to <async>
-       1.68 to 2.39 ns
+     - rx to eng 1.13 to 1.34 ns, tx to eng 1.12 to 1.25 ns, eng to
+       <async> 1.65 to 2.13 ns
    * - rx
      - tx
      - link events: ``ACK``, ``REPLAY`` and ``RESUME`` received, credits
        received, a ``REPLAY`` to send, the expected number
      - Gray-pointer FIFO, 16 entries
      - 6.67
-     - rx to tx 3.38 to 3.60 ns, tx to rx 3.44 to 4.44 ns
+     - rx to tx 3.52 to 3.93 ns, tx to rx 3.63 to 4.11 ns
    * - rx
      - tx
      - receiver trained, peer trained
      - two flip-flops
      - 6.67
-     - 3.38 to 3.60 ns
+     - rx to tx 3.81 to 4.32 ns
    * - tx
      - rx
      - answers sent, for the snoop budget, 16 bits
      - Gray-coded counter
      - 6.67
-     - 3.78 to 4.27 ns
+     - tx to rx 4.00 to 4.34 ns
    * - tx
      - rx
      - transmit time base for the acceptance stamp, 16 bits
      - Gray-coded counter
      - 6.67
-     - 3.64 to 3.97 ns
+     - tx to rx 3.82 to 3.90 ns
    * - eng
      - tx
      - answers (64), completions (16), device requests (16), data chunks
        (16)
      - four Gray-pointer FIFOs in distributed RAM
      - 6.67
-     - eng to tx 1.14 to 1.37 ns, tx to eng 1.37 to 1.84 ns
+     - eng to tx 1.19 to 1.44 ns, tx to eng 1.66 to 1.91 ns
    * - eng
      - tx
      - response and host-request credits freed, 16 bits each
      - Gray-coded counters
      - 6.67
-     - 1.15 to 1.35 ns
+     - eng to tx 1.32 to 1.40 ns
    * - tx
      - eng
      - ``TX_REPLAYS``, ``SNOOPS``, ``SNOOP_LATENCY_MAX``, 87 bits
      - snapshot
      - 6.67
-     - tx to eng 1.72 to 2.13 ns, eng to tx 0.77 to 0.97 ns
+     - tx to eng 1.55 to 1.68 ns, eng to tx 0.93 to 1.27 ns
    * - usb
      - eng
      - register access (address, write data, read data)
@@ -308,37 +308,37 @@ path.
        read data sampled by a ``usb_clk`` register of its own
        (``bus.read_sample``)
      - 11.11
-     - usb to eng 10.13 to 11.10 ns, eng to usb 2.17 to 2.46 ns
+     - usb to eng 9.69 to 12.64 ns, eng to usb 1.60 to 1.69 ns
    * - usb
      - eng
      - link reset and engine reset requests
      - pulse synchronizers
      - 11.11
-     - 0.98 to 1.73 ns
+     - usb to eng 1.12 to 1.92 ns
    * - eng
      - sdram
      - line requests (8 entries) and write beats (16 entries), per device
      - Gray-pointer FIFOs in distributed RAM
      - 8.33
-     - eng to sdram 1.11 to 1.25 ns, sdram to eng 1.14 to 1.31 ns
+     - eng to sdram 1.15 to 1.22 ns, sdram to eng 1.11 to 1.31 ns
    * - sdram
      - eng
      - read beats with their line, 144 bits, per device
      - Gray-pointer FIFO in block RAM, 16 entries
      - 8.33
-     - sdram to eng 1.02 to 1.21 ns, eng to sdram 1.12 to 1.44 ns
+     - sdram to eng 1.02 to 1.35 ns, eng to sdram 1.08 to 1.18 ns
    * - sdram
      - eng
      - close request around an SDRAM reset, and its acknowledge back
      - two flip-flops each way, per device
      - 8.33
-     - sdram to eng 0.76 to 0.97 ns, eng to sdram 0.79 to 0.94 ns
+     - sdram to eng 0.96 to 1.17 ns, eng to sdram 0.92 to 1.11 ns
    * - usb
      - sdram
      - SDRAM reset request
      - pulse synchronizer
      - 8.33
-     - 0.77 to 1.25 ns
+     - usb to sdram 0.97 to 1.40 ns
    * - sdram
      - usb
      - SDRAM training result for ``SDRAM_TRAINING``: the tap of each device
@@ -346,68 +346,69 @@ path.
      - snapshot handshake, so the 16 bits always arrive together, and its
        acknowledge returns to ``sdram_clk`` through two flip-flops
      - 8.33
-     - sdram to usb 1.13 to 1.30 ns, usb to sdram 0.77 to 1.19 ns
+     - sdram to usb 1.12 to 1.16 ns, usb to sdram 0.92 to 1.12 ns
    * - eng, sdram, osc
      - usb
      - ``STATUS`` bits: link up, quiescing, sweeping, SDRAM initialising,
        reference lost, lock lost
      - two flip-flops each
      - 11.11, 8.33, 16.67
-     - eng to usb 3.96 to 4.84 ns, sdram to usb 1.95 to 2.05 ns, osc to usb
-       0.97 to 1.17 ns
+     - eng to usb 1.11 to 1.46 ns, sdram to usb 0.85 to 1.13 ns, osc to
+       usb 1.11 to 1.19 ns
    * - usb
      - osc
      - card reset request, cause clear request (mask held stable while it
        is raised)
      - two flip-flops each
      - 16.67
-     - 2.98 to 4.00 ns
+     - usb to osc 2.89 to 3.20 ns
    * - osc
      - usb
      - clear acknowledge
      - two flip-flops
      - 16.67
-     - 1.12 to 1.14 ns
+     - osc to usb 0.94 to 0.97 ns
    * - CLKOUT
      - osc
      - reference present (CLKOUT divided by 16)
      - two flip-flops
      - 16.67
-     - 2.00 to 3.13 ns
+     - CLKOUT to osc 2.63 to 3.12 ns
    * - PLL lock
      - osc
      - lock of PLL A and PLL B
      - two flip-flops
      - 20.0 (the 50 MHz constraint)
-     - 4.47 to 5.02 ns
+     - PLL lock to osc 3.81 to 4.57 ns
    * - osc
      - usb, eng, sdram
      - card reset
      - asynchronous set of two flip-flops of each domain, released through
        them
      - none
-     - not timed, and not yet routed
+     - not timed; routed osc to usb 0.86 to 1.26 ns, osc to eng 0.87 to
+       1.12 ns, osc to sdram 0.83 to 1.17 ns
 
    * - eng
      - rx, tx
      - trace freeze level, and each side's answer that it has stopped
      - two flip-flops each way
      - 6.67
-     - eng to rx 0.79 to 1.20 ns, eng to tx 0.91 to 1.41 ns, rx to eng 0.77 to
-       1.38 ns, tx to eng 0.79 to 0.94 ns
+     - eng to rx 1.16 to 1.41 ns, eng to tx 0.97 to 1.13 ns, rx to eng 0.85 to
+       1.11 ns, tx to eng 0.78 to 0.92 ns
    * - eng
      - usb
      - trace frozen flag
      - two flip-flops, and four more ``usb_clk`` cycles before ``frozen``
        rises
      - 11.11
-     - 0.97 to 1.34 ns
+     - eng to usb 1.06 to 1.43 ns
    * - rx, tx
      - usb
      - trace write positions, 10 bits each, and the filled flags
      - Gray-coded counters and two flip-flops
      - 16.67
-     - rx to usb 1.13 ns, tx to usb 1.13 to 1.47 ns
+     - rx to usb 1.12 to 1.38 ns, tx to usb 0.99 to 1.17 ns
    * - rx, tx
      - usb
      - trace entries, 144 bits, read through the block RAM's second port
