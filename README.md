@@ -265,7 +265,7 @@ a register for each SDRAM capture enable, and a floorplan that fixes every block
 its unit. Its RTL is that of commit ee8ac12, and its layout is the fifteenth full-size run on the
 committed seed 3, which meets every clock, hold and crossing, as seed 2 does. The place and route
 figures below come from that run (`runs/pnr-full-15.md`); the other figures of the whole card come
-from the release runs of 730692c, whose RTL and tests equal those of ee8ac12, on a clean clone
+from the release runs of 730692c, whose RTL and testbench equal those of ee8ac12, on a clean clone
 (`runs/release-2.1-run-2.md`), unless the row names another run. Release 2.0 is commit b93c608
 (`runs/release-2.0.md`), release 1.1 is commit 44a4210 (`runs/release-1.1.md`) and release 1.0 is
 commit c6f62e6 (`runs/release-1.0.md`).
@@ -281,27 +281,27 @@ commit c6f62e6 (`runs/release-1.0.md`).
 | About 52,000 LUTs and 150 block RAMs | 50,995 LUT4, 2,980 `CCU2C` and 892 `DPR16X4` after synthesis, and 192 `DP16KD` | `runs/pnr-full-14.md` | no, both over |
 | Banks within a tenth of release 1.0 (23,162 LUT sites, 88 block RAMs) | 22,652 LUT sites and 88 block RAMs; the banks are unchanged since | `runs/bank-log-path.md` | yes |
 | Threads and arbiters within a tenth (19,412 LUT sites, 17 block RAMs) | 18,839 LUT sites and 16 block RAMs; the threads are unchanged since | `runs/cells-5.md` | yes |
-| Snoop answered within 400 ns, pin to pin, clean traffic, forwarding current answers included | worst 363.4 ns over the short suite and 368.9 ns over the full suite, `SNP_CUR` at one a flit in every `DEV` state 360.0 ns, with the lanes skewed by up to 8 UI | `runs/release-2.1-run-1.md` | yes, as measured |
+| Snoop answered within 400 ns, pin to pin, clean traffic, forwarding current answers included | worst 363.4 ns over the short suite and 368.9 ns over the full suite, `SNP_CUR` at one a flit in every `DEV` state 360.0 ns, with the lanes skewed by up to 8 UI | `runs/release-2.1-run-2.md` | yes, as measured |
 | Snoop latency budget with every wait | 395.6 ns at the 8 UI of lane skew that the card accepts | `doc/budgets.rst` | yes |
-| No violation rate delays a clean snoop (DR-69) | 350.0 ns after 32 reserved opcodes in six flits | `runs/release-2.1-run-1.md` | yes |
-| Answers never wait more than one composer turn (DR-1, DR-76) | at most one turn for every snoop beside the other queues, across the link reset and across the link faults | `runs/release-2.1-run-1.md` | yes |
-| The answer backlog after a retrain drains at two answers a flit (DR-70) | 12 answers after the retrain carried in 6 new flits, none with fewer than two | `runs/release-2.1-run-1.md` | yes |
-| Snoops across a replay or retrain, replay time removed | worst 386.7 ns (`dr11_replay_window`), 360.0 ns over the link faults of `latency_faults` | `runs/release-2.1-run-1.md` | yes |
-| Flits at 75 million a second each way with a snoop each flit, `SNP_CUR` among them | 75.0 million snoops answered a second, 7.6 million of them `SNP_CUR`, 75.0 million inbound and 72.9 million outbound flits accepted a second (`current_rate`) | `runs/release-2.1-run-1.md` | yes |
-| 600 MB/s at the SDRAM ports with snoops running and current reads in the mix | 682.4 MB/s with 1.6 million current reads a second beside 75.0 million snoops a second (`current_rate`); 627.2 MB/s beside 4.0 million host reads a second at the rate of their credits and 75.0 million snoops a second (`line_rate_host_reads`); 705.3 to 750.3 MB/s beside 63.3 to 65.3 million snoops a second and host writes, and 663.3 to 714.5 MB/s with a snoop every flit (`line_rate`, efficiency 67.8% to 78.6%) | `runs/release-2.1-run-1.md` | yes; host writes do not fit beside one snoop a flit (known issue 4) |
+| No violation rate delays a clean snoop (DR-69) | 350.0 ns after 32 reserved opcodes in six flits | `runs/release-2.1-run-2.md` | yes |
+| Answers never wait more than one composer turn (DR-1, DR-76) | at most one turn for every snoop beside the other queues, across the link reset and across the link faults | `runs/release-2.1-run-2.md` | yes |
+| The answer backlog after a retrain drains at two answers a flit (DR-70) | 12 answers after the retrain carried in 6 new flits, none with fewer than two | `runs/release-2.1-run-2.md` | yes |
+| Snoops across a replay or retrain, replay time removed | worst 386.7 ns (`dr11_replay_window`), 360.0 ns over the link faults of `latency_faults` | `runs/release-2.1-run-2.md` | yes |
+| Flits at 75 million a second each way with a snoop each flit, `SNP_CUR` among them | 75.0 million snoops answered a second, 7.6 million of them `SNP_CUR`, 75.0 million inbound and 72.9 million outbound flits accepted a second (`current_rate`) | `runs/release-2.1-run-2.md` | yes |
+| 600 MB/s at the SDRAM ports with snoops running and current reads in the mix | 682.4 MB/s with 1.6 million current reads a second beside 75.0 million snoops a second (`current_rate`); 627.2 MB/s beside 4.0 million host reads a second at the rate of their credits and 75.0 million snoops a second (`line_rate_host_reads`); 705.3 to 750.3 MB/s beside 63.3 to 65.3 million snoops a second and host writes, and 663.3 to 714.5 MB/s with a snoop every flit (`line_rate`, efficiency 67.8% to 78.6%) | `runs/release-2.1-run-2.md` | yes; host writes do not fit beside one snoop a flit (known issue 4) |
 | Thread-read log entries within their bound (DR-61) | 960 flit times in the specification; 517 to 518 with every victim first and 646 with four banks on one device, in CI | `runs/log-latency-2.md` | yes for those runs; a flood of owed reads reaches 1,213 (known issue 5) |
-| Injections through the pins flagged, per class, and the log read over USB equal to the model's | 110 of 110 in every class 1 to 8, 1,065 entries equal to the model's; no entry on five clean seeds | `runs/release-2.1-run-1.md` | yes |
-| Snoop-current injections through the pins, 99% of each class | every injection of each method flagged, 100 to 110 a method, and 659 of 659 `SNP_CUR`s sent with bit 2 clear, leaving out 15 whose entries the keep rules dropped (known issue 20) | `runs/release-2.1-run-1.md` | yes |
-| Clean traffic with the snoop-current request on five seeds | 17,219 or more `SNP_CUR`s and 4,984 or more current reads a seed, no entry | `runs/release-2.1-run-1.md` | yes |
-| RTL logs exactly what the model logs | 0 agent model reports on every short and full test; 137 of 137 directed cases in full on the engine and the cache | `runs/release-2.1-run-1.md` | yes, on the runs made |
-| Resets of every domain, alone, in mid-traffic, with `SNP_CUR` and current reads in flight, with the reference or the forwarded clock stopped, and the first access after | every reset test passes in the short and full suites on seed 1, among them `reference_loss_silence`, `card_reset_without_clock` and `reset_sdram_host_writes` | `runs/release-2.1-run-1.md`, `runs/pin-faults.md` | yes on seed 1 |
-| Register requests queued in the bridge, across a USB reset | `usb_queued_requests` passes in the short and full suites | `runs/release-2.1-run-1.md` | yes |
-| Testbench line coverage at least 90% | 98.7% of RTL lines | `runs/release-2.1-run-1.md` | yes |
-| Netlist smoke test | 2 passed, 0 failed | `runs/release-2.1-run-1.md` | yes |
-| Four-state run, no unknown control output after reset | RTL as written and configured: 20,000 samples after reset each, 0 with an unknown signal | `runs/release-2.1-run-1.md` | yes |
-| Out of context, a third faster than the clock | receive link 218.67, SDRAM 171.53, threads 127.34, cache 122.31 MHz; transmit link 193.65 against 200, state bank 119.25 and whole engine 106.20 against 120 | `runs/release-2.1-run-1.md` | receive link, SDRAM, threads, cache, trace yes; transmit link, bank and engine no |
-| Protocol models, each within five minutes | every model passes and every planted fault is caught, the longest run 149 s against 300 | `runs/release-2.1-run-1.md` | yes |
-| Model-level injections flagged, per class | 110 of 110 in every class 1 to 8 and every snoop-current method, no report on five clean seeds | `runs/release-2.1-run-1.md` | yes |
+| Injections through the pins flagged, per class, and the log read over USB equal to the model's | 110 of 110 in every class 1 to 8, 1,065 entries equal to the model's; no entry on five clean seeds | `runs/release-2.1-run-2.md` | yes |
+| Snoop-current injections through the pins, 99% of each class | every injection of each method flagged, 100 to 110 a method, and 659 of 659 `SNP_CUR`s sent with bit 2 clear, leaving out 15 whose entries the keep rules dropped (known issue 20) | `runs/release-2.1-run-2.md` | yes |
+| Clean traffic with the snoop-current request on five seeds | 17,219 or more `SNP_CUR`s and 4,984 or more current reads a seed, no entry | `runs/release-2.1-run-2.md` | yes |
+| RTL logs exactly what the model logs | 0 agent model reports on every short and full test; 137 of 137 directed cases in full on the engine and the cache | `runs/release-2.1-run-2.md` | yes, on the runs made |
+| Resets of every domain, alone, in mid-traffic, with `SNP_CUR` and current reads in flight, with the reference or the forwarded clock stopped, and the first access after | every reset test passes in the short and full suites on seed 1, among them `reference_loss_silence`, `card_reset_without_clock` and `reset_sdram_host_writes` | `runs/release-2.1-run-2.md`, `runs/pin-faults.md` | yes on seed 1 |
+| Register requests queued in the bridge, across a USB reset | `usb_queued_requests` passes in the short and full suites | `runs/release-2.1-run-2.md` | yes |
+| Testbench line coverage at least 90% | 98.7% of RTL lines | `runs/release-2.1-run-2.md` | yes |
+| Netlist smoke test | 2 passed, 0 failed | `runs/release-2.1-run-2.md` | yes |
+| Four-state run, no unknown control output after reset | RTL as written and configured: 20,000 samples after reset each, 0 with an unknown signal | `runs/release-2.1-run-2.md` | yes |
+| Out of context, a third faster than the clock | receive link 218.67, SDRAM 171.53, threads 127.34, cache 122.31 MHz; transmit link 193.65 against 200, state bank 119.25 and whole engine 106.20 against 120 | `runs/release-2.1-run-2.md` | receive link, SDRAM, threads, cache, trace yes; transmit link, bank and engine no |
+| Protocol models, each within five minutes | every model passes and every planted fault is caught, the longest run 149 s against 300 | `runs/release-2.1-run-2.md` | yes |
+| Model-level injections flagged, per class | 110 of 110 in every class 1 to 8 and every snoop-current method, no report on five clean seeds | `runs/release-2.1-run-2.md` | yes |
 | Planted faults in the new logic | four rows drawn in lines that the snoop-current request added, each caught in CI | `tests/faults/table.csv` | yes |
 | CI under twenty minutes with every check and planted fault | `.ci/run` passed on a clean clone of 325cbcd in 1,057 s, with all 19 planted faults caught, while the other release runs used the same machine | `.ci/run` | yes |
 
