@@ -1548,13 +1548,15 @@ drops out.
    * - PLL A static phase error
      - ±0.2
      - assumed
-   * - FPGA input register in its I/O cell, setup and hold at the pin
-     - 2.0 and 0
-     - assumed, "ECP5 and ECP5-5G Family Data Sheet", figure for the
-       register with its input delay, which the layout does not use
+   * - FPGA input register in its I/O cell, no input delay, clocked from
+       PLL A through the primary clock, setup and hold at the pin
+     - 0.7 and 0.8
+     - assumed, "ECP5 and ECP5-5G Family Data Sheet", External Switching
+       Characteristics, PIO input register using the primary clock with
+       PLL, speed grade 8
    * - FPGA output register to pin
      - 1.5 to 4.5
-     - assumed, same
+     - assumed, same data sheet
 
 .. list-table:: USB slack, ns
    :header-rows: 1
@@ -1563,8 +1565,8 @@ drops out.
      - Setup slack
      - Hold slack
    * - Bridge to FPGA (flags and read data)
-     - 7.3
-     - 0.8
+     - 8.6
+     - 0.0
    * - FPGA to bridge (strobes and write data)
      - 3.0
      - 2.3
@@ -1572,12 +1574,15 @@ drops out.
      - -0.3
      - 5.0
 
-The last row shows why ``usb_clk`` comes from PLL A. The hold of the
-bridge-to-FPGA path depends on the input register's hold at the pin, because
-CLKOUT and the data leave the bridge within 1 ns of each other. In the
-fifteenth full-size run every USB input (the eight data bits, ``RXF#`` and
-``TXE#``) is registered in its I/O cell on all four seeds, with no input
-delay element, so the figure assumed for the register with its input delay
-is not that of the layout, and the hold slack of 0.8 ns is unchecked for it.
-These slacks are derived from assumed figures. The top-level testbench found ``usb_clk`` on CLKOUT to
-0 ps, but that is its PLL model, and no routed I/O timing has been made.
+The last row shows why ``usb_clk`` comes from PLL A. Every USB input (the
+eight data bits, ``RXF#`` and ``TXE#``) is registered in its I/O cell with no
+input delay element, as the pin description says, so the register's figures
+are those of a PIO input register clocked through a PLL. Clock and data take
+the same flight, so the bridge-to-FPGA slacks are counted from CLKOUT at the
+bridge. The setup slack is the period of 16.67 ns less the bridge's latest
+7.15 ns, the PLL's 0.2 ns and the register's 0.7 ns setup. The hold slack is
+the bridge's earliest 1.0 ns less the PLL's 0.2 ns and the register's 0.8 ns
+hold, so the hold is met with nothing to spare when every assumed figure is at
+its bound. These slacks are derived from assumed figures. The top-level
+testbench found ``usb_clk`` on CLKOUT to 0 ps, but that is its PLL model, and
+no routed I/O timing has been made.

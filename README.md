@@ -459,9 +459,3 @@ commit c6f62e6 (`runs/release-1.0.md`).
     hold the host's write-backs for about 70 µs. The deadline time base also
     trails `TIME` after a card reset by the flits received before the SDRAM
     ports open (9,763 on seed 1 of `deadline`).
-27. The USB input registers sit in their I/O cells with no input delay
-    element (no `DELAYG` or `DELAYF`, delay value 0). The bridge-to-FPGA hold
-    slack of the USB budget takes the data sheet's setup and hold at the pin
-    for an input register with its input delay, which the layout does not
-    use, so that slack rests on an assumed figure that was not checked
-    against the register without the delay.
