@@ -4,7 +4,8 @@ CACHE_CORE_BUILD := $(BUILD)/cache
 CACHE_CORE_PACKAGES := rtl/pkg/mantelet_pkg.sv rtl/engine/engine_pkg.sv rtl/cache/cache_pkg.sv rtl/cache/cache_core_pkg.sv
 CACHE_CORE_SOURCES := rtl/engine/engine_fifo.sv rtl/engine/stream_slice.sv \
   rtl/cache/line_checker.sv rtl/cache/chunk_sender.sv rtl/cache/write_buffer.sv \
-  rtl/cache/cache_ram.sv rtl/cache/cache_fifo.sv rtl/cache/cache_bank_queue.sv rtl/cache/device_cache.sv
+  rtl/cache/cache_ram.sv rtl/cache/cache_fifo.sv rtl/cache/cache_bank_queue.sv rtl/cache/host_read_grant.sv \
+  rtl/cache/device_cache.sv
 CACHE_CORE_RTL := $(CACHE_CORE_PACKAGES) $(CACHE_CORE_SOURCES)
 
 .PHONY: cache-lint cache-smoke cache-synth cache-cells cache-ooc cache-ooc-seeds

@@ -33,6 +33,8 @@ module state_bank
   output logic            thread_ready,
   input  thread_op_t      thread_op,
   input  logic            cache_free,
+  input  logic            host_grant,
+  output logic            host_ask,
   input  logic            check_valid,
   output logic            check_ready,
   input  write_check_t    check,
@@ -458,15 +460,41 @@ module state_bank
     .read_data   (host_head)
   );
 
-  // Qualify the head a cycle ahead, a write only once its pattern check has arrived. A host or
-  // victim pick keeps both out of the next cycle, so the cache sees at most one of their actions
-  // every second cycle.
+  // Ask the cache for a grant for a read at the head, and keep one grant until its read passes.
+  // The cache counts the read's place from the grant, so no read passes unseen.
+  logic host_grant_q;
+  logic host_credit;
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      host_grant_q <= 1'b0;
+      host_credit  <= 1'b0;
+      host_ask     <= 1'b0;
+    end else begin
+      host_grant_q <= host_grant;
+      if (host_grant_q)
+        host_credit <= 1'b1;
+      else if (pick_host && !host_head.write)
+        host_credit <= 1'b0;
+      host_ask <= host_fifo_valid && !host_head.write && !host_credit && !host_grant_q;
+    end
+
+  // Qualify the head a cycle ahead, a write only once its pattern check has arrived and a read
+  // only with its grant. A host or victim pick keeps both out of the next cycle, so the cache
+  // sees at most one of their actions every second cycle.
   always_ff @(posedge clock)
     if (reset)
       host_head_ready <= 1'b0;
     else
       host_head_ready <= host_fifo_valid && !pick_host && !pick_victim &&
-                         (!host_head.write || (check_valid && check.line[15:3] == host_head.line));
+                         (host_head.write ? check_valid && check.line[15:3] == host_head.line :
+                                            host_credit || host_grant_q);
+
+`ifndef SYNTHESIS
+  always_ff @(posedge clock)
+    if (!reset && host_grant_q && host_credit)
+      $fatal(1, "%m: a host read grant arrives while the last one is unused");
+`endif
 
   // Return the credit of a read at its pass. A write's credit returns from the cache once the
   // write buffer has released its data.
