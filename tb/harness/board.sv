@@ -41,4 +41,22 @@ module mantelet_board (
     .clk(sd1_clk), .cke(sd_cke), .cs_n(sd1_cs_n), .ras_n(sd_ras_n), .cas_n(sd_cas_n), .we_n(sd_we_n),
     .ba(sd_ba), .a(sd_a), .dqm(sd1_dqm), .fpga_drive(!card.memory.pads.data_1[0].pad.tristate), .dq(sd1_dq));
 
+  // Host reads at each bank's cache queue
+  //
+  // Decode the kinds here with the queue's own types, so that the bench keeps its own count of
+  // the host reads held and never reads the cache's counters.
+  logic [7:0] host_read_queued;
+  logic [7:0] host_read_left;
+
+  for (genvar b = 0; b < 8; b++) begin : bank
+    engine_pkg::cache_action_t    action;
+    cache_core_pkg::queue_entry_t head;
+
+    assign action = card.cache.bank[b].queue.action;
+    assign head   = card.cache.bank[b].queue.head;
+
+    assign host_read_queued[b] = card.cache.bank[b].queue.action_valid && action.kind == engine_pkg::CACHE_HOST_READ;
+    assign host_read_left[b]   = card.cache.bank[b].queue.pop && head.kind == engine_pkg::CACHE_HOST_READ;
+  end
+
 endmodule

@@ -225,7 +225,14 @@ class VerilatedCard : public Device {
     BANK_QUEUES(0) BANK_QUEUES(1) BANK_QUEUES(2) BANK_QUEUES(3) BANK_QUEUES(4) BANK_QUEUES(5) BANK_QUEUES(6)
     BANK_QUEUES(7)
 #undef BANK_QUEUES
+
+    // host reads at the cache queues, decoded on the board
+    probes.cache_queues = true;
+    probes.host_read_queued = root->mantelet_board__DOT__host_read_queued;
+    probes.host_read_left = root->mantelet_board__DOT__host_read_left;
   }
+
+  bool probes_expected() override { return true; }
 
   // protocol violations and refreshes that the SDRAM device models counted
   int sdram_failures() override {

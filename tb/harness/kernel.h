@@ -79,6 +79,8 @@ struct Probes {
     uint8_t answer_credit = 0, log_credit = 0, cache_others = 0, cache_reserved = 0, cache_queue = 0;
     uint16_t host_line = 0, check_line = 0;
   } bank[8];
+  bool cache_queues = false;                  // host reads at the cache queues can be read
+  uint8_t host_read_queued = 0, host_read_left = 0;   // one bit a bank
 };
 
 // the card under test, a verilated model or a stand-in
@@ -92,6 +94,7 @@ class Device {
   virtual void set_time(Time now) = 0;
   virtual void finish() {}
   virtual void probe(Probes& probes) { probes.valid = false; }
+  virtual bool probes_expected() { return false; }   // the verilated RTL, whose probes every run must see
   virtual int sdram_failures() { return -1; }   // -1 when no SDRAM device is modelled
   virtual int sdram_refreshes() { return -1; }
 };

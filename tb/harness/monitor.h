@@ -4,6 +4,7 @@
 #include <array>
 #include <cstdint>
 #include <functional>
+#include <iterator>
 
 #include "kernel.h"
 
@@ -28,11 +29,33 @@ struct WindowWatch {
   unsigned largest_sequence = 0;
 };
 
+// host reads that the cache may hold for the banks of one SDRAM device
+constexpr int kHostReadsHeld = 2;
+
+// host reads held in the cache queues of each SDRAM device (banks d, d + 2, d + 4 and d + 6)
+struct HostReadWatch {
+  uint64_t edges = 0;                 // eng_clk edges at which the queues could be read
+  int bank[8] = {};
+  int held[2] = {};
+  int largest[2] = {};
+  Time largest_at[2] = {};            // first time the largest count was seen
+  uint64_t cycles_over[2] = {};       // eng_clk cycles with more held than allowed
+  uint64_t empty_pops = 0;            // host reads that left a bank that held none
+  unsigned empty_pop_bank = 0;
+  Time empty_pop_at = 0;
+
+  // the failures already reported, so that absorb and the bench's close report each once
+  int reported_largest[2] = {};
+  uint64_t reported_empty_pops = 0;
+  bool reported_unread = false;
+};
+
 class Monitor {
  public:
   Probes now, before;
   ResetWatch engine, usb;
   WindowWatch window;
+  HostReadWatch host_reads;
   std::function<void(Time, unsigned, unsigned)> on_new_flit;     // number and acknowledge held
   std::function<void(Time, unsigned, bool)> on_flit_chosen;      // every flit choice, and a full window
   double usb_phase_min = 1e12, usb_phase_max = -1e12;   // usb_clk rise minus CLKOUT rise, ps
@@ -77,6 +100,7 @@ class Monitor {
         ++log_arrivals;
         if (on_log) on_log({before.log_words[0], before.log_words[1], before.log_words[2]});
       }
+      if (before.cache_queues) count_host_reads(time);
     }
 
     // transmit link, at each rising tx_clk: a new flit is numbered in the cycle that new_sent is high
@@ -117,6 +141,42 @@ class Monitor {
   }
 
  private:
+  // Take the host reads that leave before those that arrive, because an entry shows at the head
+  // only a cycle after its write
+  void count_host_reads(Time time) {
+    HostReadWatch& watch = host_reads;
+    ++watch.edges;
+    if (before.card_reset_eng) {
+      std::fill(std::begin(watch.bank), std::end(watch.bank), 0);
+      watch.held[0] = watch.held[1] = 0;
+      return;
+    }
+    for (unsigned bank = 0; bank < 8; ++bank) {
+      if ((before.host_read_left >> bank) & 1) {
+        if (watch.bank[bank] > 0) {
+          --watch.bank[bank];
+        } else {
+          if (!watch.empty_pops) {
+            watch.empty_pop_bank = bank;
+            watch.empty_pop_at = time;
+          }
+          ++watch.empty_pops;
+        }
+      }
+      watch.bank[bank] += (before.host_read_queued >> bank) & 1;
+    }
+    for (unsigned device = 0; device < 2; ++device) {
+      int held = 0;
+      for (unsigned bank = device; bank < 8; bank += 2) held += watch.bank[bank];
+      watch.held[device] = held;
+      if (held > kHostReadsHeld) ++watch.cycles_over[device];
+      if (held > watch.largest[device]) {
+        watch.largest[device] = held;
+        watch.largest_at[device] = time;
+      }
+    }
+  }
+
   void edge(ResetWatch& watch, bool in_reset, bool transfer, bool ready) {
     if (in_reset) {
       if (!held_[&watch == &engine]) ++watch.assertions;

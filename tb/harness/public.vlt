@@ -74,3 +74,6 @@ public_flat_rd -module "link_transmit" -var "decided_rule"
 public_flat_rd -module "link_transmit" -var "decided_data"
 public_flat_rd -module "link_transmit" -var "decided_slot0"
 public_flat_rd -module "link_transmit" -var "decided_slot1"
+// Host reads entering and leaving the cache queues, for the bench's own count
+public_flat_rd -module "mantelet_board" -var "host_read_queued"
+public_flat_rd -module "mantelet_board" -var "host_read_left"
