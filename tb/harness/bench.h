@@ -67,6 +67,7 @@ class Bench {
   Monitor monitor;
   std::vector<std::string> failures;
   std::function<void(const Pins&, Time)> on_pins;   // every settled pass, for watchers of other pins
+  std::function<void(Bench&)> on_close;             // the last look at the bench, before the card finishes
   uint64_t evaluations = 0;
   int skew[16] = {};
   double fractions[16] = {};
@@ -125,7 +126,10 @@ class Bench {
     }
   }
 
-  ~Bench() { device->finish(); }
+  ~Bench() {
+    if (on_close) on_close(*this);
+    device->finish();
+  }
 
   void start() {
     settle();

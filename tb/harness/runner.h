@@ -37,6 +37,8 @@ class TestContext {
   std::unique_ptr<Bench> bench(BenchOptions options) {
     options.verbose = options.verbose || verbose;
     auto made = std::make_unique<Bench>(make_card(), options);
+    // Check the host reads held again as the bench closes, for a test that ends without absorb
+    made->on_close = [this](Bench& closing) { check_host_reads(closing, false); };
     made->start();
     return made;
   }
@@ -86,6 +88,38 @@ class TestContext {
     bench.host.absorb_host_errors();
     for (auto& text : bench.host.errors) fail("bridge: %s", text.c_str());
     bench.host.errors.clear();
+    check_host_reads(bench, true);
+  }
+
+  // Fail a bench whose cache held more than two host reads for the banks of one SDRAM device. A
+  // stand-in card has no queues to count, but the verilated RTL must show them.
+  void check_host_reads(Bench& bench, bool show) {
+    HostReadWatch& watch = bench.monitor.host_reads;
+    if (!watch.edges) {
+      if (bench.device->probes_expected() && !watch.reported_unread) {
+        fail("host reads held: the cache queues could not be read on this card, so the count did not run");
+        watch.reported_unread = true;
+      }
+      return;
+    }
+    if (show)
+      progress("host reads held in the cache queues: at most %d (device 0) and %d (device 1)", watch.largest[0],
+               watch.largest[1]);
+    for (unsigned device = 0; device < 2; ++device) {
+      if (watch.largest[device] <= kHostReadsHeld || watch.largest[device] <= watch.reported_largest[device]) continue;
+      fail("device %u: %d host reads held in its banks' cache queues at %.3f us, at most %d allowed (%llu eng_clk "
+           "cycles over %d)",
+           device, watch.largest[device], double(watch.largest_at[device]) / 1e6, kHostReadsHeld,
+           (unsigned long long)watch.cycles_over[device], kHostReadsHeld);
+      watch.reported_largest[device] = watch.largest[device];
+    }
+    if (watch.empty_pops > watch.reported_empty_pops) {
+      fail("%llu host reads left a cache queue that held none by the bench's count, the first from bank %u (device "
+           "%u) at %.3f us",
+           (unsigned long long)watch.empty_pops, watch.empty_pop_bank, watch.empty_pop_bank % 2,
+           double(watch.empty_pop_at) / 1e6);
+      watch.reported_empty_pops = watch.empty_pops;
+    }
   }
 };
 

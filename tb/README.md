@@ -18,7 +18,7 @@ log entry through its own calls.
 | Lane sampler | samples the outbound lanes on both edges of `tx_fclk`, finds the training marker on each lane and removes the lane skew |
 | Scoreboard | the latency of every snoop, the window that the card keeps open, and the contents of every outbound number seen twice |
 | USB bridge | FT232H-class synchronous FIFO at 60 MHz with `RXF#`, `TXE#`, `RD#`, `WR#` and `OE#`, random stalls, 7 ns clock to output and 3 ns from the card's output register to the bridge |
-| Monitor | watches `usb_clk`, the resets, the engine's flit and answer ports, stage M of every bank and the log's write port inside the card |
+| Monitor | watches `usb_clk`, the resets, the engine's flit and answer ports, stage M of every bank, the log's write port and the host reads at each bank's cache queue inside the card |
 | SDRAM watch | decodes the command that each device takes at the rising edge of its own clock pin, from the pins as they stood before the edge, and counts clock cycles and commands per device |
 
 The USB reference runs at exactly 16,668 ps without wander, because the PLL
@@ -64,6 +64,22 @@ accepted flit of its number.
 Each test also fails on any host model finding, any agent model report, a USB
 bus driven from both sides, a flit taken by the engine in reset and outbound
 data that changes on a forwarded clock edge.
+
+The bench also keeps its own count of the host reads that the cache holds for
+each SDRAM device, in the queues of banks d, d + 2, d + 4 and d + 6 of device
+d. The specification allows at most two (specification, Victim pass and owed data). For each
+bank the board decodes an action of kind `CACHE_HOST_READ` written into the
+cache queue and a host read popped from its head, with the queue's own types.
+The monitor adds and removes them at each rising `eng_clk` from the values
+before the edge, and clears every count while `card_reset_eng` is high. It
+never reads the cache's own counters. Every test fails when one device held
+more than two host reads, and the message names the device, the largest count,
+when it was first seen and the `eng_clk` cycles spent above two. A host read
+that leaves a bank with none counted fails the test too. The check runs when a
+test absorbs its bench and again when the bench closes, so a test that returns
+early is checked as well. A verilated RTL card whose queues cannot be read
+fails. The self-test's loopback and the netlist have no queues to read, and
+the check does not apply there.
 
 ## Latency
 
