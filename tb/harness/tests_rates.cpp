@@ -30,7 +30,10 @@ constexpr double kRateTarget = 600;          // MB/s
 constexpr double kSnoopRateTarget = 74.95;   // million/s, the specification's 75.0 to its last digit
 constexpr double kTimeoutWait = 80000;       // ns, past the 4,096 flit times of a withheld request
 constexpr unsigned kStatusSdramInitialising = 8;
-constexpr double kReadSettle = 10000;        // ns of host reads before the line rate is measured
+constexpr double kReadSettle = 5000;         // ns from the first MEM_RD to the first step
+constexpr double kRateStep = 5000;           // ns
+constexpr int kRateSteps = 18;               // 90 us
+constexpr int kWindowSteps = 8;              // 40 us
 
 using ThreadPlan = std::array<mantelet::ThreadSettings, mantelet::THREADS>;
 
@@ -300,9 +303,11 @@ class SnoopsAndReads {
   bool snooping = false, reading = false;
   unsigned gap = 0;   // leave one flit in every gap without a snoop, a planted shortfall
   uint64_t flits = 0, without_snoop = 0, snoops = 0, reads = 0, reads_done = 0, deferred = 0;
+  Time first_read = kNever;
 
-  void attach(HostBridge& bridge) {
+  void attach(HostBridge& bridge, const Kernel& kernel) {
     bridge_ = &bridge;
+    kernel_ = &kernel;
     for (uint16_t line : snoop_lines) bridge.mark_scripted(line);
     for (uint16_t line : read_lines) bridge.mark_scripted(line);
     auto previous = bridge.fill_slots;
@@ -328,6 +333,7 @@ class SnoopsAndReads {
 
  private:
   HostBridge* bridge_ = nullptr;
+  const Kernel* kernel_ = nullptr;
   SnoopLedger ledger_;
   std::set<uint16_t> serving_, device_bias_;
   struct OpenRead {
@@ -427,6 +433,7 @@ class SnoopsAndReads {
       link.take_credit(mantelet::LinkEndpoint::credit_req);
       open_reads_[read.tag] = OpenRead{line};
       lines_reading_.insert(line);
+      if (!reads) first_read = kernel_->now;
       ++reads;
       return true;
     }
@@ -483,6 +490,9 @@ class SnoopsAndReads {
 // chunks carry the host's MEM_DATA lines and the forwarded SNP_CUR copies, at most 6.25 million
 // lines a second (budgets, line traffic beside one snoop a flit). The rest of the 600 MB/s are the
 // thread fills and write-backs, which must go on whatever the chunks allow.
+//
+// Check every 40 us window rather than one mean, because a short stall of the fills can hide in
+// a longer span.
 Register line_rate_host_reads("line_rate_host_reads", {"full"}, kEveryUnit, [](TestContext& context) {
   BenchOptions options;
   options.seed = context.seed;
@@ -505,10 +515,17 @@ Register line_rate_host_reads("line_rate_host_reads", {"full"}, kEveryUnit, [](T
     plan[thread].line_base = uint16_t(0x4000 * (thread % 4));
     plan[thread].line_mask = 0x3FFF;
   }
+  std::string seeds;
+  for (auto& settings : plan) {
+    char text[16];
+    std::snprintf(text, sizeof text, " %08X", settings.seed);
+    seeds += text;
+  }
+  context.progress("thread seeds%s", seeds.c_str());
   SnoopsAndReads slots;
   for (unsigned line = 0xF000; line <= 0xF0FF; ++line) slots.snoop_lines.push_back(uint16_t(line));
   for (unsigned line = 0xE000; line <= 0xE1FF; ++line) slots.read_lines.push_back(uint16_t(line));
-  slots.attach(card.bridge());
+  slots.attach(card.bridge(), card.bench->kernel);
   const char* gap = std::getenv("TB_SNOOP_GAP");
   slots.gap = gap ? unsigned(std::strtoul(gap, nullptr, 0)) : 0;
   if (slots.gap) context.progress("planted: one inbound flit in %u without a snoop", slots.gap);
@@ -522,30 +539,43 @@ Register line_rate_host_reads("line_rate_host_reads", {"full"}, kEveryUnit, [](T
   card.bench->run_for_ns(10000);
   slots.reading = true;
   context.progress("MEM_RD I of lines e000 to e1ff at every free host-request credit from %.1f us", card.now_us());
-  card.bench->run_for_ns(kReadSettle);
+  if (!card.bench->run_until_true([&] { return slots.first_read != kNever; }, 10000, 10)) {
+    context.fail("no MEM_RD sent within 10 us of the start of the reads");
+    return;
+  }
+  Time first_read = slots.first_read;
+  context.progress("first MEM_RD at %.3f us", double(first_read) / 1e6);
+  card.bench->run_until(first_read + Time(kReadSettle * 1000));
 
   // measure in steps
-  double span = 50000, step = 10000;
   struct Counts {
     Moment card;
     uint64_t flits, without_snoop, snoops, reads, reads_done;
   };
   auto counts = [&] { return Counts{card.moment(), slots.flits, slots.without_snoop, slots.snoops, slots.reads,
                                     slots.reads_done}; };
-  Counts from = counts();
-  for (double done = 0; done < span; done += step) {
-    Counts before = counts();
-    card.bench->run_for_ns(step);
-    Counts after = counts();
+  auto since_read = [&](const Counts& at) { return double(at.card.when - first_read) / 1e6; };
+  auto line_rate = [](const Counts& from, const Counts& to) {
+    double seconds = double(to.card.when - from.card.when) / 1e12;
+    return double(to.card.bursts() - from.card.bursts()) * SdramWatch::kBytesPerColumn / seconds / 1e6;
+  };
+  auto reads_rate = [](const Counts& from, const Counts& to) {
+    return double(to.reads_done - from.reads_done) / (double(to.card.when - from.card.when) / 1e12) / 1e6;
+  };
+  std::vector<Counts> steps{counts()};
+  for (int step = 0; step < kRateSteps; ++step) {
+    card.bench->run_for_ns(kRateStep);
+    steps.push_back(counts());
+    const Counts& before = steps[steps.size() - 2];
+    const Counts& after = steps.back();
     double seconds = double(after.card.when - before.card.when) / 1e12;
-    context.progress("  %.0f us: %.1f MB/s at the SDRAM pins, %.2f million snoops and %.2f million host reads a "
-                     "second",
-                     card.now_us(),
-                     double(after.card.bursts() - before.card.bursts()) * SdramWatch::kBytesPerColumn / seconds / 1e6,
-                     double(after.card.answers - before.card.answers) / seconds / 1e6,
-                     double(after.reads_done - before.reads_done) / seconds / 1e6);
+    context.progress("  %.0f us after the first MEM_RD: %.1f MB/s at the SDRAM pins, %.2f million snoops and %.2f "
+                     "million host reads a second",
+                     since_read(after), line_rate(before, after),
+                     double(after.card.answers - before.card.answers) / seconds / 1e6, reads_rate(before, after));
   }
-  Counts to = counts();
+  const Counts& from = steps.front();
+  const Counts& to = steps.back();
   double seconds = double(to.card.when - from.card.when) / 1e12;
   auto per_second = [&](uint64_t count) { return double(count) / seconds / 1e6; };
 
@@ -572,14 +602,12 @@ Register line_rate_host_reads("line_rate_host_reads", {"full"}, kEveryUnit, [](T
   context.figure("snoops answered", snoop_rate, "million/s");
   context.figure("inbound flits accepted", per_second(to.card.inbound - from.card.inbound), "million/s");
 
-  // report each SDRAM's data cycles and the line rate at the pins
-  double total = 0;
+  // report each SDRAM's data cycles over the whole span
   for (unsigned device = 0; device < 2; ++device) {
     SdramCounts used = to.card.sdram[device].since(from.card.sdram[device]);
     double bytes = double(used.columns()) * SdramWatch::kBytesPerColumn;
     double efficiency = used.cycles ? 100.0 * double(used.columns() * SdramWatch::kBeatsPerColumn) / double(used.cycles)
                                     : 0;
-    total += bytes;
     context.progress("device %u: %llu line reads, %llu line writes, %llu refreshes over %llu cycles, %.1f MB/s, data "
                      "on %.1f%% of the cycles",
                      device, (unsigned long long)(used.commands[kSdramRead] / 2),
@@ -588,10 +616,42 @@ Register line_rate_host_reads("line_rate_host_reads", {"full"}, kEveryUnit, [](T
                      bytes / seconds / 1e6, efficiency);
     context.figure("device " + std::to_string(device) + " efficiency", efficiency, "%");
   }
-  double rate = total / seconds / 1e6;
-  context.figure("line traffic at the SDRAM ports", rate, "MB/s");
-  context.check(rate >= kRateTarget, "%.1f MB/s of line traffic at the SDRAM ports beside %.2f million host reads a "
-                "second, %.0f MB/s needed", rate, host_reads, kRateTarget);
+  context.figure("line traffic at the SDRAM ports", line_rate(from, to), "MB/s");
+
+  // every window of eight steps, sliding by one step
+  double lowest = 1e12;
+  size_t lowest_first = 0;
+  for (size_t first = 0; first + kWindowSteps < steps.size(); ++first) {
+    const Counts& start = steps[first];
+    const Counts& end = steps[first + kWindowSteps];
+    double rate = line_rate(start, end);
+    char name[64];
+    std::snprintf(name, sizeof name, "40 us window from %.0f us", since_read(start));
+    context.figure(name, rate, "MB/s");
+    if (rate < lowest) {
+      lowest = rate;
+      lowest_first = first;
+    }
+    context.check(rate >= kRateTarget,
+                  "40 us window from %.0f to %.0f us after the first MEM_RD (%.1f to %.1f us): %.1f MB/s at the "
+                  "SDRAM ports beside %.2f million host reads a second, %.0f MB/s needed",
+                  since_read(start), since_read(end), double(start.card.when) / 1e6, double(end.card.when) / 1e6, rate,
+                  reads_rate(start, end), kRateTarget);
+  }
+  context.figure("lowest 40 us window", lowest, "MB/s");
+  context.progress("lowest 40 us window: %.1f MB/s from %.0f us after the first MEM_RD", lowest,
+                   since_read(steps[lowest_first]));
+
+  // the host reads that the bench counted in each device's cache queues
+  const HostReadWatch& held = card.bench->monitor.host_reads;
+  for (unsigned device = 0; device < 2; ++device) {
+    context.progress("device %u: at most %d host reads held in its banks' cache queues, first at %.3f us, %llu eng_clk "
+                     "cycles over %d",
+                     device, held.largest[device], double(held.largest_at[device]) / 1e6,
+                     (unsigned long long)held.cycles_over[device], kHostReadsHeld);
+    context.figure("host reads held, device " + std::to_string(device), held.largest[device], "reads");
+  }
+
   context.check(snoop_rate >= kSnoopRateTarget, "%.3f million snoops answered a second, 75.0 million needed",
                 snoop_rate);
   context.check(to.without_snoop == from.without_snoop, "%llu of %llu new inbound flits without a snoop",
@@ -736,7 +796,7 @@ Register reset_sdram_host_writes("reset_sdram_host_writes", {"short", "full"}, k
   grants.attach(card.bridge(), card.bench->kernel);
   SnoopsAndReads reads;
   for (unsigned line = kReadBase; line < kReadBase + 64; ++line) reads.read_lines.push_back(uint16_t(line));
-  reads.attach(card.bridge());
+  reads.attach(card.bridge(), card.bench->kernel);
   reads.reading = true;
   card.start_threads(plan, 1);
   card.bridge().set_traffic(true);

@@ -67,19 +67,19 @@ data that changes on a forwarded clock edge.
 
 The bench also keeps its own count of the host reads that the cache holds for
 each SDRAM device, in the queues of banks d, d + 2, d + 4 and d + 6 of device
-d. The specification allows at most two (specification, Victim pass and owed data). For each
-bank the board decodes an action of kind `CACHE_HOST_READ` written into the
-cache queue and a host read popped from its head, with the queue's own types.
-The monitor adds and removes them at each rising `eng_clk` from the values
-before the edge, and clears every count while `card_reset_eng` is high. It
-never reads the cache's own counters. Every test fails when one device held
+d, of which at most two are allowed (specification, Victim pass and owed data).
+For each bank the board decodes an action of kind `CACHE_HOST_READ` written
+into the cache queue and a host read popped from its head, with the queue's own
+types. The monitor adds and removes them at each rising `eng_clk` from the
+values before the edge, and clears every count while `card_reset_eng` is high.
+It never reads the cache's own counters. Every test fails when one device held
 more than two host reads, and the message names the device, the largest count,
 when it was first seen and the `eng_clk` cycles spent above two. A host read
 that leaves a bank with none counted fails the test too. The check runs when a
 test absorbs its bench and again when the bench closes, so a test that returns
 early is checked as well. A verilated RTL card whose queues cannot be read
-fails. The self-test's loopback and the netlist have no queues to read, and
-the check does not apply there.
+fails. The self-test's loopback and the netlist have no queues to read, and the
+check does not apply there.
 
 ## Latency
 
@@ -336,12 +336,27 @@ every inbound flit on lines 0xF000 to 0xF0FF, and after 10 us more a `MEM_RD` I
 of lines 0xE000 to 0xE1FF in a free slot whenever a host-request credit is
 free. It keeps host obligations 1 and 5 for both. A line is snooped or read
 again only after its answer and last chunk and never while the host serves a
-device request on it, and a device-bias line is never snooped. After 10 us of
-reads it measures 50 us and fails below 600 MB/s at the SDRAM ports, below
-74.95 million snoops answered a second, on a new inbound flit without a snoop,
-and on any log entry. It prints the host reads a second beside the line rate.
-`TB_SNOOP_GAP=N` leaves one new inbound flit in every `N` without a snoop here
-too, and the snoop checks must then fail.
+device request on it, and a device-bias line is never snooped.
+
+The measurement starts 5 us after the first `MEM_RD` and counts the bytes at
+both SDRAM ports in 18 steps of 5 us. Every 40 us window of eight consecutive
+steps, sliding by one step, must reach 600 MB/s, because a stall of the fills
+that a 90 us mean would hide still breaks the rate. The test prints each step,
+each window and the lowest window, and fails on every window below 600 MB/s.
+Over the whole 90 us it prints the host reads and the snoops answered a second,
+and it fails below 74.95 million snoops a second, on a new inbound flit without
+a snoop, when no host read ended, and on any log entry. It also prints the
+largest count of host reads held in each device's cache queues, which the
+global check above limits to two. `TB_SNOOP_GAP=N` leaves one new inbound flit
+in every `N` without a snoop here too, and the snoop checks must then fail.
+
+| Figure | Meaning |
+|---|---|
+| `40 us window from N us` | MB/s at both SDRAM ports over the window that starts `N` us after the first `MEM_RD` |
+| `lowest 40 us window` | the lowest of those windows |
+| `host reads` | host reads ended a second over the 90 us |
+| `snoops answered` | answers that the host took a second over the 90 us |
+| `host reads held, device D` | the most host reads counted in the cache queues of device D during the run |
 
 ## Snoop-current request
 
