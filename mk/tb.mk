@@ -107,6 +107,28 @@ tb-retrain-seeds: $(TB_BUILD)/rtl/mantelet_tb
 	done
 	if [ -s $(TB_BUILD)/tb-retrain.failed ]; then echo "tb-retrain-seeds: failed on seeds" $$(cat $(TB_BUILD)/tb-retrain.failed); exit 1; fi
 
+# line_rate_host_reads on eight seeds, one process each, side by side. A seed fails when its test
+# fails or leaves no verdict, and the target fails when any seed does.
+TB_HOST_READ_SEEDS ?= 1 2 3 4 5 6 7 8
+.PHONY: tb-host-reads-seeds
+tb-host-reads-seeds: $(TB_BUILD)/rtl/mantelet_tb
+	rm -f $(foreach seed,$(TB_HOST_READ_SEEDS),$(TB_BUILD)/tb-host-reads-$(seed).md $(TB_BUILD)/tb-host-reads-$(seed).status)
+	for seed in $(TB_HOST_READ_SEEDS); do \
+	  echo "tb-host-reads-seeds: seed $$seed started"; \
+	  ($< --suite full --only line_rate_host_reads --seed $$seed --units "$(TB_UNITS)" \
+	    --report $(TB_BUILD)/tb-host-reads-$$seed.md > $(TB_BUILD)/tb-host-reads-$$seed.log 2>&1; \
+	    echo $$? > $(TB_BUILD)/tb-host-reads-$$seed.status) & \
+	done; wait
+	failed=""; for seed in $(TB_HOST_READ_SEEDS); do \
+	  log=$(TB_BUILD)/tb-host-reads-$$seed.log; \
+	  echo "tb-host-reads-seeds: seed $$seed"; \
+	  grep -E '^\[line_rate_host_reads\] (PASS|FAIL|NOT RUN|SKIP)|lowest 40 us window:|host reads held in its banks' $$log; \
+	  if [ "$$(cat $(TB_BUILD)/tb-host-reads-$$seed.status 2>/dev/null)" != 0 ] || \
+	    ! grep -q '^\[line_rate_host_reads\] PASS' $$log; then failed="$$failed $$seed"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "tb-host-reads-seeds: failed on seeds$$failed"; exit 1; fi; \
+	echo "tb-host-reads-seeds: every seed passed"
+
 # Line coverage of the RTL over the short suite
 TB_COVERAGE_TARGET ?= 90
 $(TB_BUILD)/coverage/mantelet_tb: $(TB_RTL) $(TB_PRIMITIVES) $(TB_BOARD) $(TB_SOURCES) $(TB_HEADERS) tb/harness/public.vlt

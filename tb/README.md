@@ -437,6 +437,7 @@ have lain whole on every inbound lane. No block with 0x5A fillers may follow a
 | `make tb-short` | every short test in four processes side by side, then the harness self-test on a loopback (CI), about 90 seconds after the build |
 | `make tb-full` | the same tests at full length: a 1 ms snoop stream, 60 error rounds, 2 ms of injection, and `line_rate`, `line_rate_host_reads`, `injection_pins`, `clean_pins`, `latency_faults`, `latency_log_burst` and `log_burst_sustained` |
 | `make tb-injection` | `injection_pins` and `clean_pins` alone, about 12 minutes |
+| `make tb-host-reads-seeds` | `line_rate_host_reads` on seeds 1 to 8 (`TB_HOST_READ_SEEDS`), one process a seed side by side, each seed's report and log in `build/tb/tb-host-reads-N.md` and `.log`. It prints each seed's verdict, lowest 40 us window and largest count of host reads held, and fails when any seed fails. One run takes about 15 seconds. |
 | `make tb-retrain-seeds` | `reset_link_busy` and `retrain_drain` of the short suite on seeds 1 to 6 (`TB_RETRAIN_SEEDS`), each seed's log in `build/tb/tb-retrain-N.log`, about 90 seconds |
 | `make tb-coverage` | the short tests with line coverage, against a target of 90% of the RTL's lines |
 | `make tb-netlist` | the smoke test on the netlist from `synth_ecp5`, with the fabric cell models in `tb/netlist` |
