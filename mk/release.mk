@@ -6,7 +6,7 @@
 # release fails if any of them did.
 RELEASE_JOBS ?= 12
 RELEASE_RUNS := ci model model-runs engine-cache-cases-mutants link-ooc engine-ooc sdram-ooc threads-ooc cache-ooc pattern-ooc trace-ooc \
-  $(addprefix pnr-seed-,$(PNR_SEED) $(PNR_SEEDS)) tb-full tb-coverage tb-netlist tb-xcheck
+  $(addprefix pnr-seed-,$(PNR_SEED) $(PNR_SEEDS)) tb-full tb-host-reads-seeds tb-coverage tb-netlist tb-xcheck
 
 .PHONY: release
 
@@ -18,7 +18,7 @@ release:
 	set -o pipefail; $(MAKE) -k -j$(RELEASE_JOBS) --output-sync=target $(RELEASE_RUNS) 2>&1 | tee $(BUILD)/release/release.log; \
 	  echo $$? > $(BUILD)/release/status
 	python3 scripts/release_record.py $(BUILD) --log $(BUILD)/release/release.log --commit "$$(git describe --always --dirty)" \
-	  --seeds $(PNR_SEED) $(PNR_SEEDS) > $(BUILD)/release/record.md; echo $$? > $(BUILD)/release/record.status; cat $(BUILD)/release/record.md
+	  --seeds $(PNR_SEED) $(PNR_SEEDS) --host-read-seeds $(TB_HOST_READ_SEEDS) > $(BUILD)/release/record.md; echo $$? > $(BUILD)/release/record.status; cat $(BUILD)/release/record.md
 	@test "$$(cat $(BUILD)/release/status)" = 0 || { echo "release: a run failed"; exit 1; }
 	@test "$$(cat $(BUILD)/release/record.status)" = 0 || { echo "release: the record misses a result"; exit 1; }
 	@echo "release: all runs finished"

@@ -134,12 +134,51 @@ def suite(record, name, relative):
     record.add()
 
 
-def testbench(record):
+# line_rate_host_reads on every seed of tb-host-reads-seeds
+LOWEST_WINDOW = re.compile(r"(?:^|; )lowest 40 us window (-?[0-9.]+) MB/s")
+HOST_READ_RATE = re.compile(r"(?:^|; )host reads (-?[0-9.]+) million/s")
+HOST_READS_HELD = re.compile(r"(?:^|; )host reads held, device ([01]) (-?[0-9.]+) reads")
+
+
+def host_read_seeds(record, seeds):
+    record.add("Line rate beside host reads (`line_rate_host_reads`, one run a seed):")
+    record.add()
+    record.add("| Seed | Lowest 40 us window MB/s | Host reads million/s | Most host reads held, device 0 and 1 | Result |")
+    record.add("|---|---|---|---|---|")
+    for seed in seeds:
+        relative = f"tb/tb-host-reads-{seed}.md"
+        text = record.read(relative, f"host reads, seed {seed}")
+        if text is None:
+            continue
+        row = None
+        for line in text.splitlines():
+            fields = [field.strip() for field in line.split("|")]
+            if len(fields) >= 6 and fields[1] == "line_rate_host_reads":
+                row = fields
+        if row is None:
+            record.missing.append(f"host reads, seed {seed}: no line_rate_host_reads row in {relative}")
+            continue
+        result, figures = row[2], row[4]
+        window = LOWEST_WINDOW.search(figures)
+        rate = HOST_READ_RATE.search(figures)
+        held = dict(HOST_READS_HELD.findall(figures))
+        if result not in ("pass", "FAIL", "miss (known)"):
+            record.missing.append(f"host reads, seed {seed}: result '{result}' in {relative}")
+        if window is None or rate is None or sorted(held) != ["0", "1"]:
+            record.missing.append(f"host reads, seed {seed}: figures missing from {relative}")
+        cells = [window.group(1) if window else "missing", rate.group(1) if rate else "missing",
+                 " and ".join(f"{float(held[device]):.0f}" if device in held else "missing" for device in ("0", "1"))]
+        record.add(f"| {seed} | " + " | ".join(cells) + f" | {result} |")
+    record.add()
+
+
+def testbench(record, host_seeds):
     record.add("## Testbench")
     record.add()
     suite(record, "Short suite", "tb/tb-short.md")
     suite(record, "Full suite", "tb/tb-full.md")
     suite(record, "Netlist smoke test", "tb/tb-netlist.md")
+    host_read_seeds(record, host_seeds)
     merged = record.path("tb/coverage/merged.dat")
     if os.path.isfile(merged):
         result = subprocess.run([sys.executable, "tb/coverage_summary.py", merged, "rtl"], capture_output=True, text=True)
@@ -185,6 +224,7 @@ def main():
     parser.add_argument("--log", help="the release run's make output")
     parser.add_argument("--commit", required=True)
     parser.add_argument("--seeds", nargs="+", default=["1", "2", "3", "4"])
+    parser.add_argument("--host-read-seeds", nargs="+", default=[str(seed) for seed in range(1, 9)])
     arguments = parser.parse_args()
 
     record = Record(arguments.build)
@@ -200,7 +240,7 @@ def main():
     record.add()
     place_and_route(record, arguments.seeds)
     out_of_context(record)
-    testbench(record)
+    testbench(record, arguments.host_read_seeds)
     models(record, log)
 
     # targets that make reported as failed
