@@ -107,8 +107,10 @@ tb-retrain-seeds: $(TB_BUILD)/rtl/mantelet_tb
 	done
 	if [ -s $(TB_BUILD)/tb-retrain.failed ]; then echo "tb-retrain-seeds: failed on seeds" $$(cat $(TB_BUILD)/tb-retrain.failed); exit 1; fi
 
-# line_rate_host_reads on eight seeds, one process each, side by side. A seed fails when its test
-# fails or leaves no verdict, and the target fails when any seed does.
+# line_rate_host_reads on eight seeds side by side
+#
+# Judge each seed by its exit status and by its verdict line, so that a run that crashes or never
+# reaches the test fails too.
 TB_HOST_READ_SEEDS ?= 1 2 3 4 5 6 7 8
 .PHONY: tb-host-reads-seeds
 tb-host-reads-seeds: $(TB_BUILD)/rtl/mantelet_tb
