@@ -24,6 +24,26 @@ cache-lint:
 
 CI_TARGETS += cache-lint
 
+# Host read grants against random asks, and the same run expecting the youngest bank first, which
+# must fail
+.PHONY: host-grant-test
+
+$(CACHE_CORE_BUILD)/grant/Vhost_read_grant_tb: rtl/cache/host_read_grant.sv tests/unit/cache/host_read_grant_tb.sv
+	@mkdir -p $(@D)
+	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --Mdir $(@D) --top-module host_read_grant_tb \
+	  $^ > $(@D)/build.log 2>&1 || { grep -E '%Error' $(@D)/build.log | head -20; echo "host-grant-test: FAILED to build"; exit 1; }
+
+host-grant-test: $(CACHE_CORE_BUILD)/grant/Vhost_read_grant_tb
+	@echo "host-grant-test: oldest asking bank first, two places a device"
+	@timeout 120 $< > $(CACHE_CORE_BUILD)/grant/run.log 2>&1; grep -v '^- ' $(CACHE_CORE_BUILD)/grant/run.log
+	@tail -n 5 $(CACHE_CORE_BUILD)/grant/run.log | grep -q '^1 passed, 0 failed$$' || { echo "host-grant-test: FAILED"; exit 1; }
+	@timeout 120 $< +plant=youngest > $(CACHE_CORE_BUILD)/grant/plant.log 2>&1; \
+	  if grep -q '^FAIL: ' $(CACHE_CORE_BUILD)/grant/plant.log; then \
+	    echo "host-grant-test: planted order caught: $$(grep -m1 '^FAIL: ' $(CACHE_CORE_BUILD)/grant/plant.log)"; \
+	  else echo "host-grant-test: planted order MISSED"; exit 1; fi
+
+CI_TARGETS += host-grant-test
+
 # Synthesize the unit alone; stat.txt holds the figures held against its budget
 $(CACHE_CORE_BUILD)/synth/device_cache.json: $(CACHE_CORE_RTL)
 	@echo "cache-synth: synth_ecp5 -nowidelut on device_cache"

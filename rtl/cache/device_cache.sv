@@ -117,10 +117,11 @@ module device_cache
 
   host_read_grant #(.PLACES(PARK_LINES)) host_read_places (
     .clock, .reset,
-    .ask    (host_ask),
-    .arrive (host_read_arrive),
-    .finish (host_read_finish),
-    .grant  (host_grant)
+    .ask       (host_ask),
+    .bank_free (cache_free),
+    .arrive    (host_read_arrive),
+    .finish    (host_read_finish),
+    .grant     (host_grant)
   );
 
   for (genvar b = 0; b < BANKS; b++) begin : bank

@@ -66,6 +66,7 @@ class Bench {
   UsbBridge usb;
   Monitor monitor;
   std::vector<std::string> failures;
+  int rtl_errors_reported = 0;                      // RTL $error calls already failed in a test
   std::function<void(const Pins&, Time)> on_pins;   // every settled pass, for watchers of other pins
   std::function<void(Bench&)> on_close;             // the last look at the bench, before the card finishes
   uint64_t evaluations = 0;

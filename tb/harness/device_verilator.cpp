@@ -47,6 +47,8 @@ class VerilatedCard : public Device {
     // the SDRAM device models read their options from plusargs
     static const char* arguments[] = {"mantelet_tb"};
     context_->commandArgs(1, arguments);
+    // Count every RTL $error against its test instead of stopping the suite there
+    context_->errorLimit(1 << 30);
     top_ = std::make_unique<Model>(context_.get(), "card");
     int precision = context_->timeprecision();
     if (precision != -12) {
@@ -233,6 +235,7 @@ class VerilatedCard : public Device {
   }
 
   bool probes_expected() override { return true; }
+  int rtl_errors() override { return context_->errorCount(); }
 
   // protocol violations and refreshes that the SDRAM device models counted
   int sdram_failures() override {

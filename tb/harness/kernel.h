@@ -95,6 +95,7 @@ class Device {
   virtual void finish() {}
   virtual void probe(Probes& probes) { probes.valid = false; }
   virtual bool probes_expected() { return false; }   // the verilated RTL, whose probes every run must see
+  virtual int rtl_errors() { return 0; }         // RTL $error calls, which no longer stop the run
   virtual int sdram_failures() { return -1; }   // -1 when no SDRAM device is modelled
   virtual int sdram_refreshes() { return -1; }
 };

@@ -38,7 +38,10 @@ class TestContext {
     options.verbose = options.verbose || verbose;
     auto made = std::make_unique<Bench>(make_card(), options);
     // Check the host reads held again as the bench closes, for a test that ends without absorb
-    made->on_close = [this](Bench& closing) { check_host_reads(closing, false); };
+    made->on_close = [this](Bench& closing) {
+      check_host_reads(closing, false);
+      check_rtl_errors(closing);
+    };
     made->start();
     return made;
   }
@@ -89,6 +92,17 @@ class TestContext {
     for (auto& text : bench.host.errors) fail("bridge: %s", text.c_str());
     bench.host.errors.clear();
     check_host_reads(bench, true);
+    check_rtl_errors(bench);
+  }
+
+  // Fail a bench whose RTL reported an error, which the log shows above
+  void check_rtl_errors(Bench& bench) {
+    int errors = bench.device->rtl_errors();
+    if (errors > bench.rtl_errors_reported) {
+      fail("%d RTL assertions reported an error, the first shown as %%Error in the log",
+           errors - bench.rtl_errors_reported);
+      bench.rtl_errors_reported = errors;
+    }
   }
 
   // Fail a bench whose cache held more than two host reads for the banks of one SDRAM device. A

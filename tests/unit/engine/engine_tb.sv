@@ -73,18 +73,19 @@ module engine_tb;
       host_read_passed[b] = cache_valid[b] && cache_action[b].kind == CACHE_HOST_READ;
 
   host_read_grant #(.PLACES(4)) host_grants (
-    .clock  (clock),
-    .reset  (reset),
-    .ask    (host_ask),
-    .arrive (host_read_passed),
-    .finish (host_read_passed),
-    .grant  (host_grant)
+    .clock     (clock),
+    .reset     (reset),
+    .ask       (host_ask),
+    .bank_free ('1),
+    .arrive    (host_read_passed),
+    .finish    (host_read_passed),
+    .grant     (host_grant)
   );
 
 `ifdef ENGINE_CORE
   engine_core dut (
-    .clock               (clock),
-    .reset               (reset),
+    .clock     (clock),
+    .reset     (reset),
 `else
   mantelet_engine dut (
     .eng_clk             (clock),
