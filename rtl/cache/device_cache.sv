@@ -245,7 +245,27 @@ module device_cache
     for (int b = 0; b < BANKS; b++)
       candidate[b] = offer[b] && !active[b] && !clear_active[b] && !offer_held[b];
 
-  assign pick_one_hot = pick_after(candidate, pick_last);
+  // Serve first the banks whose queues hold a host request, so that a host read holds its place
+  // and a host write its credit for as short a time as the actions ahead of them allow
+  logic [BANKS-1:0][3:0] bank_host_actions;
+  logic [BANKS-1:0]      urgent;
+  logic [BANKS-1:0]      urgent_candidate;
+
+  always_ff @(posedge clock)
+    if (reset) begin
+      bank_host_actions <= '0;
+      urgent            <= '0;
+    end else
+      for (int b = 0; b < BANKS; b++) begin
+        automatic logic [3:0] count = bank_host_actions[b]
+          + 4'(action_valid[b] && (action[b].kind == CACHE_HOST_READ || action[b].kind == CACHE_HOST_WRITE))
+          - 4'(finish_main[b] && (queue_head[b].kind == CACHE_HOST_READ || queue_head[b].kind == CACHE_HOST_WRITE));
+        bank_host_actions[b] <= count;
+        urgent[b]            <= count != '0;
+      end
+
+  assign urgent_candidate = candidate & urgent;
+  assign pick_one_hot     = pick_after(urgent_candidate != '0 ? urgent_candidate : candidate, pick_last);
   assign pick_bank    = one_hot_index(pick_one_hot);
 
   // Pick the next action while the last one is decided. Every action in the front end, the ready

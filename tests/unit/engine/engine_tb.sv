@@ -1670,11 +1670,13 @@ module engine_tb;
     expect_result(8'h21, RESULT_DONE);
     expect_thread_write(8'h21, A, 1);
 
-    // Host reads of the held line and of another line of its set, then a host write
+    // Host reads of the held line and of another line of its set, then a host write of the second
+    // line once its read has passed, as host obligation 1 asks
     void'(send(slot(OP_MEM_RD, 8'h11, A, ST_I)));
     expect_host_action(CACHE_HOST_READ, 8'h11, A, 1'b1);
     void'(send(slot(OP_MEM_RD, 8'h12, B, ST_I)));
     expect_host_action(CACHE_HOST_READ, 8'h12, B, 1'b0);
+    settle(20);
     void'(send(slot(OP_MEM_WR, 8'h13, B, ST_I)));
     checks[2].push_back('{line: B, version: 12'd5, writer: 4'd8, corrupt: 1'b0});
     expect_host_action(CACHE_HOST_WRITE, 8'h13, B, 1'b0, 5);
@@ -1839,6 +1841,9 @@ module engine_tb;
     void'(send(slot(OP_MEM_WR, 8'h72, PARTIAL, ST_S), slot(OP_MEM_RD, 8'h73, BEHIND, ST_I)));
     for (int k = 0; k < 3; k++)
       void'(send_chunk(3'(k), PARTIAL));
+
+    // The read queues apart from the writes, so it passes ahead of the partial write
+    expect_host_action(CACHE_HOST_READ, 8'h73, BEHIND, 1'b0);
     settle(20);
 
     // Hold the output streams idle for the drain time of the quiesce, as it would see them
@@ -1886,7 +1891,6 @@ module engine_tb;
     checks[4].push_back('{line: PARTIAL, version: 12'd3, writer: 4'd8, corrupt: 1'b0});
     expect_host_action(CACHE_HOST_WRITE, 8'h71, LATE, 1'b0, 2);
     expect_host_action(CACHE_HOST_WRITE, 8'h72, PARTIAL, 1'b0, 3);
-    expect_host_action(CACHE_HOST_READ, 8'h73, BEHIND, 1'b0);
     wait (checks[4].size() == 0);
     repeat (30) @(posedge clock);
     if (chunks != 12)
