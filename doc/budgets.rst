@@ -704,7 +704,10 @@ once read from the SDRAM, would stop the returns of its device behind it. The
 cache therefore holds at most two host reads for the four banks of each SDRAM
 device, so the rest wait in the banks ahead of their passes, and each line for
 the chunk sender waits in its device's park of two lines, where the returns
-behind it go on (specification, Device cache work).
+behind it go on (specification, Device cache work). The RTL counts a host read only
+when it reaches its queue and so holds more than two a device, and with host
+reads at the rate of their credits the ports fall below 600 MB/s over some
+40 µs windows (README, Known issues).
 
 While the host reads stay below the chunks' rate, the limit costs some line
 traffic. On seed 1, ``current_rate`` of the full suite measured 668.0 MB/s

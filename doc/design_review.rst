@@ -20,8 +20,9 @@ DR-76 by the per-answer turn count, DR-77 and DR-78 by the directed cases
 run on the engine with the device cache, DR-79 and DR-80 by the lane skew
 and receive FIFO work, and DR-81 to DR-84 by the routed runs of the thread
 paths. DR-85 to DR-88 come from the review of the snoop-current request
-before its design, and DR-89 to DR-95 from runs that drove the card of
-release 2.0 through its pins alone.
+before its design, DR-89 to DR-95 from runs that drove the card of
+release 2.0 through its pins alone, and DR-96 from the line-rate run with host
+reads on more seeds of release 2.1.
 
 Severity is serious when clean traffic can produce a report, a lost or late
 answer, a hang or a wrong line, or when a sign-off target is missed,
@@ -1311,6 +1312,34 @@ Findings
        ``reset_sdram_busy`` and ``current_reset_sdram``, which failed on
        seeds 2, 4 and 5, pass on seeds 1 to 5 (run record Deadline time base
        across an SDRAM reset). ``make engine-deadline-test`` passes.
+   * - DR-96
+     - Host reads at the rate that their credits allow, beside thread
+       traffic and one snoop a flit, on other thread seeds. The room for a
+       host read is counted when the read reaches its cache queue, five
+       cycles after its pass, and reaches the banks two cycles later, so
+       the banks of one device pass up to nine host reads where two are
+       allowed, and the SDRAMs fall to 412.0 to 573.6 MB/s over the worst
+       40 us window on seven of eight seeds.
+     - serious
+     - Proposed. Any exact count must grant each read its place before its
+       pass, and then reads wait ahead of their passes for as long as two
+       reads of their device take to leave the cache, which no rule bounds.
+       Tried, and not kept: a grant from the cache before each ``MEM_RD``
+       passes, which held two reads a device and gave 631.2 MB/s or more
+       in every window. Reads then waited for their grants holding their
+       host-request credits, ``MEM_WR``\ s waited behind them, device
+       requests timed out on clean traffic, and ``MEM_WR`` entries reached
+       the log up to 1,138 flit times after their flits. With separate
+       host read and write queues, a read still waited up to 32 us for its
+       grant in ``clean_pins``, which logged a time-out, and 53.6 us across
+       an SDRAM reset, so it passed more than 4,096 flits after its flit.
+       Serving first the cache banks that hold a host request as well
+       mended ``clean_pins`` and ``injection_pins``, but
+       ``current_clean_seeds`` still logged a time-out. The rule and the
+       log and time-out bounds need a decision first (run record Host read
+       grants).
+     - ``line_rate_host_reads`` (full suite) and ``make
+       tb-host-reads-seeds``: fail, a listed miss.
 
 Cases worked through the specification
 --------------------------------------

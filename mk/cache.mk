@@ -4,8 +4,7 @@ CACHE_CORE_BUILD := $(BUILD)/cache
 CACHE_CORE_PACKAGES := rtl/pkg/mantelet_pkg.sv rtl/engine/engine_pkg.sv rtl/cache/cache_pkg.sv rtl/cache/cache_core_pkg.sv
 CACHE_CORE_SOURCES := rtl/engine/engine_fifo.sv rtl/engine/stream_slice.sv \
   rtl/cache/line_checker.sv rtl/cache/chunk_sender.sv rtl/cache/write_buffer.sv \
-  rtl/cache/cache_ram.sv rtl/cache/cache_fifo.sv rtl/cache/cache_bank_queue.sv rtl/cache/host_read_grant.sv \
-  rtl/cache/device_cache.sv
+  rtl/cache/cache_ram.sv rtl/cache/cache_fifo.sv rtl/cache/cache_bank_queue.sv rtl/cache/device_cache.sv
 CACHE_CORE_RTL := $(CACHE_CORE_PACKAGES) $(CACHE_CORE_SOURCES)
 
 .PHONY: cache-lint cache-smoke cache-synth cache-cells cache-ooc cache-ooc-seeds
@@ -23,26 +22,6 @@ cache-lint:
 	@echo "cache-lint: clean"
 
 CI_TARGETS += cache-lint
-
-# Host read grants against random asks, and the same run expecting the youngest bank first, which
-# must fail
-.PHONY: host-grant-test
-
-$(CACHE_CORE_BUILD)/grant/Vhost_read_grant_tb: rtl/cache/host_read_grant.sv tests/unit/cache/host_read_grant_tb.sv
-	@mkdir -p $(@D)
-	@verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --Mdir $(@D) --top-module host_read_grant_tb \
-	  $^ > $(@D)/build.log 2>&1 || { grep -E '%Error' $(@D)/build.log | head -20; echo "host-grant-test: FAILED to build"; exit 1; }
-
-host-grant-test: $(CACHE_CORE_BUILD)/grant/Vhost_read_grant_tb
-	@echo "host-grant-test: oldest asking bank first, two places a device"
-	@timeout 120 $< > $(CACHE_CORE_BUILD)/grant/run.log 2>&1; grep -v '^- ' $(CACHE_CORE_BUILD)/grant/run.log
-	@tail -n 5 $(CACHE_CORE_BUILD)/grant/run.log | grep -q '^1 passed, 0 failed$$' || { echo "host-grant-test: FAILED"; exit 1; }
-	@timeout 120 $< +plant=youngest > $(CACHE_CORE_BUILD)/grant/plant.log 2>&1; \
-	  if grep -q '^FAIL: ' $(CACHE_CORE_BUILD)/grant/plant.log; then \
-	    echo "host-grant-test: planted order caught: $$(grep -m1 '^FAIL: ' $(CACHE_CORE_BUILD)/grant/plant.log)"; \
-	  else echo "host-grant-test: planted order MISSED"; exit 1; fi
-
-CI_TARGETS += host-grant-test
 
 # Synthesize the unit alone; stat.txt holds the figures held against its budget
 $(CACHE_CORE_BUILD)/synth/device_cache.json: $(CACHE_CORE_RTL)

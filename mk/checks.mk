@@ -72,7 +72,7 @@ CI_TARGETS += timeout-test freeze-test timeout-mutants freeze-mutants
 # Directed cases of the models on the engine, the state RAM preloaded by hierarchical reference
 # The engine's make file comes later, so its source list is read in the recipe and the
 # prerequisites take every engine file
-CASES_PREREQUISITES := $(wildcard rtl/pkg/*.sv rtl/engine/*.sv) rtl/cache/host_read_grant.sv tests/unit/engine/case_tb.sv
+CASES_PREREQUISITES := $(wildcard rtl/pkg/*.sv rtl/engine/*.sv) tests/unit/engine/case_tb.sv
 CASES_MISSES := tests/unit/engine/case_misses.txt
 
 .PHONY: engine-cases
@@ -81,8 +81,7 @@ $(CHECKS_BUILD)/cases/Vcase_tb: $(CASES_PREREQUISITES)
 	@echo "engine-cases: building the case testbench"
 	@mkdir -p $(CHECKS_BUILD)/cases
 	@verilator --binary --timing -j 2 --x-assign unique --x-initial unique -CFLAGS -O2 -Wno-fatal \
-	  tests/unit/engine/lint.vlt --Mdir $(CHECKS_BUILD)/cases --top-module case_tb $(ENGINE_SOURCES) $(ENGINE_STAND_INS) \
-	  tests/unit/engine/case_tb.sv \
+	  tests/unit/engine/lint.vlt --Mdir $(CHECKS_BUILD)/cases --top-module case_tb $(ENGINE_SOURCES) tests/unit/engine/case_tb.sv \
 	  > $(CHECKS_BUILD)/cases-build.log 2>&1 || \
 	  { grep -E '%Error' $(CHECKS_BUILD)/cases-build.log | head -20; echo "engine-cases: FAILED to build"; exit 1; }
 

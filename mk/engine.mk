@@ -20,9 +20,6 @@ ENGINE_SOURCES := \
 	rtl/engine/engine_core.sv \
 	rtl/engine/mantelet_engine.sv
 
-# The cache's host read grants stand in for the cache in the engine's own testbenches
-ENGINE_STAND_INS := rtl/cache/host_read_grant.sv
-
 ENGINE_NEXTPNR := nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --threads 1
 ENGINE_FREQUENCY ?= 120
 ENGINE_SEED ?= 1

@@ -325,8 +325,8 @@ void AgentModel::flit(const RxFlit& rx)
         case OP_SNP_CUR: inbound.channel = Channel::snoop; break;
         case OP_GO:
         case OP_GO_FLIP: inbound.channel = Channel::response; break;
-        case OP_MEM_RD: inbound.channel = Channel::read_request; break;
-        case OP_MEM_WR: inbound.channel = Channel::write_request; break;
+        case OP_MEM_RD:
+        case OP_MEM_WR: inbound.channel = Channel::request; break;
         default:
             decoder_log(message.opcode, message.line, rx.index);
             reserved_.insert(key_of(rx.index, slot));
@@ -1580,12 +1580,8 @@ bool AgentModel::schedule(unsigned bank, uint32_t accepted, Pass& pass)
         pass.slot = response.slot;
         return true;
     }
-    // Take the older of the two host heads, as one queue would, and a write only with its data
-    const auto& reads = queues[(int)Channel::read_request];
-    const auto& writes = queues[(int)Channel::write_request];
-    if (!reads.empty() || !writes.empty()) {
-        Key oldest = writes.empty() || (!reads.empty() && reads.front() < writes.front()) ? reads.front() : writes.front();
-        const Inbound& request = inbound_[oldest];
+    if (!queues[(int)Channel::request].empty()) {
+        const Inbound& request = inbound_[queues[(int)Channel::request].front()];
         if (request.message.opcode != OP_MEM_WR || request.data_ready) {
             pass.index = request.index;
             pass.slot = request.slot;

@@ -186,8 +186,7 @@ public:
 
 private:
     // Inbound message as decoded
-    // Host reads and writes queue apart in a bank, each kind in arrival order
-    enum class Channel { snoop, response, read_request, write_request };
+    enum class Channel { snoop, response, request };
     struct Inbound {
         Message message;
         Channel channel = Channel::snoop;
@@ -355,7 +354,7 @@ private:
     std::vector<DeadlineStop> deadline_stops_;
 
     std::map<Key, Inbound> inbound_;
-    std::array<std::array<std::deque<Key>, 4>, BANKS> queues_;
+    std::array<std::array<std::deque<Key>, 3>, BANKS> queues_;
     std::set<Key> reserved_;
     std::unordered_map<uint16_t, std::deque<Key>> announced_;
     bool chunk_active_ = false;

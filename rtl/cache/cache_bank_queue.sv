@@ -15,6 +15,7 @@ module cache_bank_queue
   // reservations
   input  logic [3:0]    reserve_count,
   input  logic [3:0]    unreserve_count,
+  input  logic          host_read_room,
   output logic          thread_room,
   output logic          cache_free,
 
@@ -119,7 +120,7 @@ module cache_bank_queue
       reserved    <= reserved_next;
       others      <= others_next;
       thread_room <= reserved_next <= 5'(THREAD_POOL - 8);
-      cache_free  <= others_next <= 5'(HOST_POOL - HOST_MARGIN - 1);
+      cache_free  <= others_next <= 5'(HOST_POOL - HOST_MARGIN - 1) && host_read_room;
     end
 
 `ifndef SYNTHESIS

@@ -15,8 +15,6 @@ module device_cache
   input  logic [7:0]                cache_valid,
   input  cache_action_t [7:0]       cache_action,
   output logic [7:0]                cache_free,
-  input  logic [7:0]                host_ask,
-  output logic [7:0]                host_grant,
   output logic [7:0]                thread_room,
   input  logic [7:0][3:0]           reserve_count,
   input  logic [7:0][3:0]           unreserve_count,
@@ -97,32 +95,26 @@ module device_cache
   logic [BANKS-1:0]          finish_write;
   logic [BANKS-1:0]          finish_thread;
 
-  // Grant each host read its place before its pass, at most PARK_LINES for the banks of one
-  // SDRAM device from the grant to the read's last chunk. A host read waits for the outbound
+  // Count the host reads that each device's banks hold, from their arrival to their last chunk,
+  // and show no room for another while they fill its park. A host read waits for the outbound
   // chunks, and one more in a bank queue would only hold up the thread actions behind it.
-  logic [BANKS-1:0] host_read_arrive;
-  logic [BANKS-1:0] host_read_finish;
-  logic             host_read_end;
-  logic             host_read_end_device;
+  logic [1:0][5:0] host_reads;
+  logic [1:0]      host_read_room;
+  logic            host_read_end;
+  logic            host_read_end_device;
 
-  always_comb
-    for (int b = 0; b < BANKS; b++)
-      host_read_arrive[b] = action_valid[b] && action[b].kind == CACHE_HOST_READ;
-
-  // Give a place back at the read's last chunk, on the first bank of its device
-  always_comb begin
-    host_read_finish                       = '0;
-    host_read_finish[3'(host_read_end_device)] = host_read_end;
-  end
-
-  host_read_grant #(.PLACES(PARK_LINES)) host_read_places (
-    .clock, .reset,
-    .ask       (host_ask),
-    .bank_free (cache_free),
-    .arrive    (host_read_arrive),
-    .finish    (host_read_finish),
-    .grant     (host_grant)
-  );
+  always_ff @(posedge clock)
+    if (reset) begin
+      host_reads     <= '0;
+      host_read_room <= '0;
+    end else
+      for (int d = 0; d < 2; d++) begin
+        automatic logic [5:0] count = host_reads[d] - 6'(host_read_end && host_read_end_device == 1'(d));
+        for (int b = d; b < BANKS; b += 2)
+          count = count + 6'(action_valid[b] && action[b].kind == CACHE_HOST_READ);
+        host_reads[d]     <= count;
+        host_read_room[d] <= count < 6'(PARK_LINES);
+      end
 
   for (genvar b = 0; b < BANKS; b++) begin : bank
     cache_bank_queue queue (
@@ -131,6 +123,7 @@ module device_cache
       .action          (action[b]),
       .reserve_count   (reserve_count[b]),
       .unreserve_count (unreserve_count[b]),
+      .host_read_room  (host_read_room[b % 2]),
       .thread_room     (thread_room[b]),
       .cache_free      (cache_free[b]),
       .head_valid      (head_valid[b]),
@@ -245,27 +238,7 @@ module device_cache
     for (int b = 0; b < BANKS; b++)
       candidate[b] = offer[b] && !active[b] && !clear_active[b] && !offer_held[b];
 
-  // Serve first the banks whose queues hold a host request, so that a host read holds its place
-  // and a host write its credit for as short a time as the actions ahead of them allow
-  logic [BANKS-1:0][3:0] bank_host_actions;
-  logic [BANKS-1:0]      urgent;
-  logic [BANKS-1:0]      urgent_candidate;
-
-  always_ff @(posedge clock)
-    if (reset) begin
-      bank_host_actions <= '0;
-      urgent            <= '0;
-    end else
-      for (int b = 0; b < BANKS; b++) begin
-        automatic logic [3:0] count = bank_host_actions[b]
-          + 4'(action_valid[b] && (action[b].kind == CACHE_HOST_READ || action[b].kind == CACHE_HOST_WRITE))
-          - 4'(finish_main[b] && (queue_head[b].kind == CACHE_HOST_READ || queue_head[b].kind == CACHE_HOST_WRITE));
-        bank_host_actions[b] <= count;
-        urgent[b]            <= count != '0;
-      end
-
-  assign urgent_candidate = candidate & urgent;
-  assign pick_one_hot     = pick_after(urgent_candidate != '0 ? urgent_candidate : candidate, pick_last);
+  assign pick_one_hot = pick_after(candidate, pick_last);
   assign pick_bank    = one_hot_index(pick_one_hot);
 
   // Pick the next action while the last one is decided. Every action in the front end, the ready
@@ -1571,6 +1544,8 @@ module device_cache
         $fatal(1, "device_cache: line %04h returned for an idle bank", hold_line[return_device]);
       if (park_write && !active[hold_line[park_write_device][2:0]])
         $fatal(1, "device_cache: line %04h parked for an idle bank", hold_line[park_write_device]);
+      if (host_read_end && host_reads[host_read_end_device] == '0)
+        $fatal(1, "device_cache: a host read of device %0d ends with none counted", host_read_end_device);
       for (int d = 0; d < 2; d++)
         if (hold_valid[d] && hold_dest[d] == DEST_CHUNK && !park_wants[d])
           $fatal(1, "device_cache: chunk line %04h of device %0d finds its park full", hold_line[d], d);

@@ -33,8 +33,6 @@ module state_bank
   output logic            thread_ready,
   input  thread_op_t      thread_op,
   input  logic            cache_free,
-  input  logic            host_grant,
-  output logic            host_ask,
   input  logic            check_valid,
   output logic            check_ready,
   input  write_check_t    check,
@@ -442,96 +440,38 @@ module state_bank
   assign response_taken = pick_join || pick_response;
 
   // ---------------------------------------------------------------------------------------------
-  // Host-request queues
-  //
-  // Reads and writes queue apart, so that a write never waits behind a read that waits for its
-  // grant. Host obligation 1 keeps a read and a write of one line out of the queues at once, so
-  // their order is free.
+  // Host-request queue
 
-  logic        read_fifo_valid;
-  logic        write_fifo_valid;
-  host_entry_t read_head;
-  host_entry_t write_head;
+  logic        host_fifo_valid;
   host_entry_t host_head;
   logic        host_head_ready;
-  logic        host_pick_write;
   logic        pick_host;
   logic        pick_victim;
 
-  engine_fifo #(.WIDTH($bits(host_entry_t)), .DEPTH(HOST_DEPTH)) host_read_fifo (
+  engine_fifo #(.WIDTH($bits(host_entry_t)), .DEPTH(HOST_DEPTH)) host_fifo (
     .clock       (clock),
     .reset       (reset),
-    .write_valid (host_valid && !host_request.write),
+    .write_valid (host_valid),
     .write_data  (host_request),
-    .read_valid  (read_fifo_valid),
-    .read_ready  (pick_host && !host_pick_write),
-    .read_data   (read_head)
+    .read_valid  (host_fifo_valid),
+    .read_ready  (pick_host),
+    .read_data   (host_head)
   );
 
-  engine_fifo #(.WIDTH($bits(host_entry_t)), .DEPTH(HOST_DEPTH)) host_write_fifo (
-    .clock       (clock),
-    .reset       (reset),
-    .write_valid (host_valid && host_request.write),
-    .write_data  (host_request),
-    .read_valid  (write_fifo_valid),
-    .read_ready  (pick_host && host_pick_write),
-    .read_data   (write_head)
-  );
-
-  assign host_head = host_pick_write ? write_head : read_head;
-
-  // Ask the cache for a grant for the read at the head, and keep one grant until its read passes.
-  // The cache counts the read's place from the grant, so no read passes unseen.
-  logic host_grant_q;
-  logic host_credit;
-
+  // Qualify the head a cycle ahead, a write only once its pattern check has arrived. A host or
+  // victim pick keeps both out of the next cycle, so the cache sees at most one of their actions
+  // every second cycle.
   always_ff @(posedge clock)
-    if (reset) begin
-      host_grant_q <= 1'b0;
-      host_credit  <= 1'b0;
-      host_ask     <= 1'b0;
-    end else begin
-      host_grant_q <= host_grant;
-      if (host_grant_q)
-        host_credit <= 1'b1;
-      else if (pick_host && !host_pick_write)
-        host_credit <= 1'b0;
-      host_ask <= read_fifo_valid && !host_credit && !host_grant_q;
-    end
-
-  // Qualify the heads a cycle ahead, a write only once its pattern check has arrived and a read
-  // only with its grant, and choose between them in turn. A host or victim pick keeps both out of
-  // the next cycle, so the cache sees at most one of their actions every second cycle.
-  logic read_ready_next;
-  logic write_ready_next;
-  logic host_last_write;
-
-  assign read_ready_next  = read_fifo_valid && !pick_host && !pick_victim && (host_credit || host_grant_q);
-  assign write_ready_next = write_fifo_valid && !pick_host && !pick_victim &&
-                            check_valid && check.line[15:3] == write_head.line;
-
-  always_ff @(posedge clock)
-    if (reset) begin
+    if (reset)
       host_head_ready <= 1'b0;
-      host_pick_write <= 1'b0;
-      host_last_write <= 1'b0;
-    end else begin
-      host_head_ready <= read_ready_next || write_ready_next;
-      host_pick_write <= write_ready_next && (!read_ready_next || !host_last_write);
-      if (pick_host)
-        host_last_write <= host_pick_write;
-    end
-
-`ifndef SYNTHESIS
-  always_ff @(posedge clock)
-    if (!reset && host_grant_q && host_credit)
-      $fatal(1, "%m: a host read grant arrives while the last one is unused");
-`endif
+    else
+      host_head_ready <= host_fifo_valid && !pick_host && !pick_victim &&
+                         (!host_head.write || (check_valid && check.line[15:3] == host_head.line));
 
   // Return the credit of a read at its pass. A write's credit returns from the cache once the
   // write buffer has released its data.
-  assign host_taken  = pick_host && !host_pick_write;
-  assign check_ready = pick_host && host_pick_write;
+  assign host_taken  = pick_host && !host_head.write;
+  assign check_ready = pick_host && host_head.write;
 
   // ---------------------------------------------------------------------------------------------
   // Victim queue
@@ -564,13 +504,13 @@ module state_bank
 
   // Find every queue empty, with nothing arriving. A MEM_WR at the head whose chunks were cut off
   // by the refusal of flits cannot pass before the sweep, so it stays queued across the sweep with
-  // the writes behind it, and passes once its check arrives.
-  logic write_head_partial;
+  // the entries behind it, and passes once its check arrives.
+  logic host_head_partial;
 
-  assign write_head_partial = !(check_valid && check.line[15:3] == write_head.line);
+  assign host_head_partial = host_head.write && !(check_valid && check.line[15:3] == host_head.line);
   assign queues_empty = !snoop_head_valid && !snoop_valid && response_read == response_write &&
-                        !response_valid && !read_fifo_valid && (!write_fifo_valid || write_head_partial) &&
-                        !host_valid && !victim_fifo_valid;
+                        !response_valid && (!host_fifo_valid || host_head_partial) && !host_valid &&
+                        !victim_fifo_valid;
 
   // ---------------------------------------------------------------------------------------------
   // Output credits

@@ -47,28 +47,10 @@ module engine_registers (
 
   // Take a request only after it has been seen low, so that one left over from a reset is never served
   logic request_level;
-  logic request_held;
   logic armed;
   logic serve;
 
   cdc_bit_sync request_sync (.clock(eng_clk), .in(access_request), .out(request_level));
-
-  // Copy the held access into eng_clk registers until its request has been seen, and serve it from
-  // the copy a cycle later, so that the paths from usb_clk end in these registers alone. The bus
-  // holds the access from before it raises the request until the acknowledge, and the request
-  // crosses two synchronizer stages, so the copy taken as the request is seen is settled.
-  logic        held_write;
-  logic [15:0] held_address;
-  logic [31:0] held_data;
-
-  always_ff @(posedge eng_clk) begin
-    request_held <= request_level && !responder_reset;
-    if (!request_held) begin
-      held_write   <= access_write;
-      held_address <= access_address;
-      held_data    <= access_data;
-    end
-  end
 
   always_ff @(posedge eng_clk) begin
     if (responder_reset) begin
@@ -84,24 +66,24 @@ module engine_registers (
     end
   end
 
-  assign serve = request_level && request_held && armed && !access_acknowledge && !responder_reset;
+  assign serve = request_level && armed && !access_acknowledge && !responder_reset;
 
   // Decode the register read
   logic [31:0] read_value;
 
   always_comb begin
     read_value = 32'd0;
-    casez (held_address)
+    casez (access_address)
       16'h0002: read_value = {29'd0, control};
       16'h0008, 16'h0009, 16'h000A, 16'h000B,
       16'h000C, 16'h000D, 16'h000E, 16'h000F:
-        read_value = seed[held_address[2:0]];
+        read_value = seed[access_address[2:0]];
       16'h0010, 16'h0011, 16'h0012, 16'h0013,
       16'h0014, 16'h0015, 16'h0016, 16'h0017:
-        read_value = {8'd0, mix[held_address[2:0]]};
+        read_value = {8'd0, mix[access_address[2:0]]};
       16'h0018, 16'h0019, 16'h001A, 16'h001B,
       16'h001C, 16'h001D, 16'h001E, 16'h001F:
-        read_value = lines[held_address[2:0]];
+        read_value = lines[access_address[2:0]];
       16'h0020: read_value = link_status;
       16'h0021: read_value = rx_flits;
       16'h0022: read_value = rx_crc_errors;
@@ -115,13 +97,13 @@ module engine_registers (
       16'h002A: read_value = current_reads;
       16'h0031, 16'h0032, 16'h0033, 16'h0034,
       16'h0035, 16'h0036, 16'h0037, 16'h0038:
-        read_value = class_count[held_address[3:0]];
+        read_value = class_count[access_address[3:0]];
       16'h0040: read_value = {23'd0, log_entry_count};
       16'h0041: read_value = log_lost_count;
       16'h0042: read_value = log_pop_word;
       16'h0060, 16'h0061, 16'h0062, 16'h0063,
       16'h0064, 16'h0065, 16'h0066, 16'h0067:
-        read_value = operations_done[held_address[2:0]];
+        read_value = operations_done[access_address[2:0]];
       default:  read_value = 32'd0;
     endcase
   end
@@ -129,11 +111,11 @@ module engine_registers (
   // Serve the access and hold its answer until the request drops
   always_ff @(posedge eng_clk) begin
     if (serve)
-      access_read_data <= held_write ? 32'd0 : read_value;
+      access_read_data <= access_write ? 32'd0 : read_value;
   end
 
-  assign log_pop   = serve && !held_write && held_address == 16'h0042;
-  assign log_clear = serve && held_write && held_address == 16'h0043 && held_data[0];
+  assign log_pop   = serve && !access_write && access_address == 16'h0042;
+  assign log_clear = serve && access_write && access_address == 16'h0043 && access_data[0];
 
   // Write the stored registers
   always_ff @(posedge eng_clk) begin
@@ -148,12 +130,12 @@ module engine_registers (
       if (threads_stop)
         control[0] <= 1'b0;
 
-      if (serve && held_write) begin
-        casez (held_address)
-          16'h0002: control <= held_data[2:0];
-          16'b0000_0000_0000_1???: seed[held_address[2:0]] <= held_data;
-          16'b0000_0000_0001_0???: mix[held_address[2:0]] <= held_data[23:0];
-          16'b0000_0000_0001_1???: lines[held_address[2:0]] <= held_data;
+      if (serve && access_write) begin
+        casez (access_address)
+          16'h0002: control <= access_data[2:0];
+          16'b0000_0000_0000_1???: seed[access_address[2:0]] <= access_data;
+          16'b0000_0000_0001_0???: mix[access_address[2:0]] <= access_data[23:0];
+          16'b0000_0000_0001_1???: lines[access_address[2:0]] <= access_data;
           default: ;
         endcase
       end

@@ -503,8 +503,6 @@ module mantelet_top
   logic [7:0]                  cache_valid;
   engine_pkg::cache_action_t [7:0] cache_action;
   logic [7:0]                  cache_free;
-  logic [7:0]                  host_grant;
-  logic [7:0]                  host_ask;
   logic [7:0]                  check_valid;
   logic [7:0]                  check_ready;
   engine_pkg::write_check_t [7:0] check;
@@ -568,8 +566,6 @@ module mantelet_top
     .cache_valid(cache_valid),
     .cache_action(cache_action),
     .cache_free(cache_free),
-    .host_grant(host_grant),
-    .host_ask(host_ask),
     .check_valid(check_valid),
     .check_ready(check_ready),
     .check(check),
@@ -635,8 +631,6 @@ module mantelet_top
     .cache_valid(cache_valid),
     .cache_action(cache_action),
     .cache_free(cache_free),
-    .host_ask(host_ask),
-    .host_grant(host_grant),
     .thread_room(thread_room),
     .reserve_count(reserve_count),
     .unreserve_count(unreserve_count),

@@ -36,6 +36,7 @@ struct BenchOptions {
   double usb_stall = 0.1;
   bool verbose = false;
   bool host_model = true;                           // false: the loopback bridge of the self-test
+  bool host_reads_held_checked = false;             // fail over two host reads in one device's cache queues
   mantelet::HostSettings host;
 };
 

@@ -204,15 +204,11 @@ class VerilatedCard : public Device {
       q.snoop_second = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__snoop_second_valid); \
       q.response_read = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__response_read); \
       q.response_write = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__response_write); \
-      q.host_fifo = occupancy(CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__host_read_fifo__DOT__write_pointer), \
-                              CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__host_read_fifo__DOT__read_pointer), \
-                              CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__read_fifo_valid), 8) + \
-                    occupancy(CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__host_write_fifo__DOT__write_pointer), \
-                              CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__host_write_fifo__DOT__read_pointer), \
-                              CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__write_fifo_valid), 8); \
-      probes.host_room[b] = uint8_t(q.host_fifo > 8 ? 0 : 8 - q.host_fifo);                         \
-      q.host_valid = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__read_fifo_valid) || \
-                     CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__write_fifo_valid); \
+      q.host_fifo = occupancy(CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__host_fifo__DOT__write_pointer), \
+                              CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__host_fifo__DOT__read_pointer), \
+                              CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__host_fifo_valid), 8); \
+      probes.host_room[b] = uint8_t(8 - q.host_fifo);                                              \
+      q.host_valid = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__host_fifo_valid); \
       q.host_ready = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__host_head_ready); \
       uint64_t head = CARD(engine__DOT__core__DOT__bank__BRA__##b##__KET____DOT__bank__DOT__host_head); \
       q.host_write = (head >> 35) & 1;                                                            \

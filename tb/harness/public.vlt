@@ -47,8 +47,7 @@ public_flat_rd -module "state_bank" -var "snoop_second_valid"
 public_flat_rd -module "state_bank" -var "response_read"
 public_flat_rd -module "state_bank" -var "response_write"
 public_flat_rd -module "state_bank" -var "host_head"
-public_flat_rd -module "state_bank" -var "read_fifo_valid"
-public_flat_rd -module "state_bank" -var "write_fifo_valid"
+public_flat_rd -module "state_bank" -var "host_fifo_valid"
 public_flat_rd -module "state_bank" -var "host_head_ready"
 public_flat_rd -module "state_bank" -var "cache_free"
 public_flat_rd -module "state_bank" -var "check_valid"

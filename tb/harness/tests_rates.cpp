@@ -497,6 +497,7 @@ Register line_rate_host_reads("line_rate_host_reads", {"full"}, kEveryUnit, [](T
   BenchOptions options;
   options.seed = context.seed;
   options.host = snoop_only_host(context.seed * 7 + 3);
+  options.host_reads_held_checked = true;
   options.host.line_base = 0x8000;
   options.host.line_count = 256;
   options.host.start_percent = 0;

@@ -15,8 +15,6 @@ module cache_smoke_tb;
   logic [7:0]           cache_valid = '0;
   cache_action_t [7:0]  cache_action;
   logic [7:0]           cache_free;
-  logic [7:0]           host_ask = '0;
-  logic [7:0]           host_grant;
   logic [7:0]           thread_room;
   logic [7:0][3:0]      reserve_count = '0;
   logic [7:0][3:0]      unreserve_count = '0;
@@ -230,17 +228,6 @@ module cache_smoke_tb;
     while (!cache_free[b]) @(posedge clock);
   endtask
 
-  // Ask for a host read's grant as a state bank does, one read of a bank at a time
-  bit host_asking [8];
-
-  task automatic wait_grant(input int b);
-    while (host_asking[b]) @(posedge clock);
-    host_asking[b] = 1'b1;
-    host_ask[b] = 1'b1;
-    do @(negedge clock); while (!host_grant[b]);
-    host_ask[b] = 1'b0;
-  endtask
-
   // Switch a set to a line the way a victim pass does
   task automatic take_set(input logic [15:0] line);
     int s;
@@ -316,7 +303,6 @@ module cache_smoke_tb;
     while (host_open >= 8) @(posedge clock);
     host_open++;
     wait_free(line[2:0]);
-    wait_grant(line[2:0]);
     value = blank(CACHE_HOST_READ, line);
     value.tag    = tag;
     value.cached = tag_valid[line[9:0]] && tag_line[line[9:0]] == line[15:10];
@@ -327,7 +313,6 @@ module cache_smoke_tb;
     else
       completions_expected[line] = 1;
     send(value);
-    host_asking[line[2:0]] = 1'b0;
   endtask
 
   // Send the six chunks of a MEM_WR and, once the buffer holds them, the pass's action

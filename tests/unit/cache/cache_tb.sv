@@ -76,9 +76,6 @@ module cache_tb;
   logic [7:0]           cache_valid = '0;
   cache_action_t [7:0]  cache_action = '0;
   logic [7:0]           cache_free;
-  logic [7:0]           host_ask = '0;
-  logic [7:0]           host_grant;
-  bit                   host_credit [8];
   logic [7:0]           thread_room;
   logic [7:0][3:0]      reserve_want = '0;
   logic [7:0][3:0]      reserve_count;
@@ -118,7 +115,7 @@ module cache_tb;
 
   device_cache dut (
     .clock, .reset, .sweep_request, .flushing,
-    .cache_valid, .cache_action, .cache_free, .host_ask, .host_grant, .thread_room, .reserve_count, .unreserve_count,
+    .cache_valid, .cache_action, .cache_free, .thread_room, .reserve_count, .unreserve_count,
     .chunk_in_valid, .chunk_in_index, .chunk_in_line, .chunk_in, .check_valid, .check_ready, .check(write_check),
     .completion_valid, .completion_ready, .completion, .chunk_valid, .chunk_ready, .chunk,
     .log_valid, .log_ready, .log_entry,
@@ -378,11 +375,6 @@ module cache_tb;
           seen("blocked by a check");
           return 1'b0;
         end
-        if (op.kind == OP_HOST_READ && !host_credit[b] && plant != "overdraw") begin
-          seen("waiting for a grant");
-          return 1'b0;
-        end
-        if (op.kind == OP_HOST_READ) host_credit[b] = 1'b0;
         void'(bank_queue[b].pop_front());
         action.kind = op.kind == OP_HOST_READ ? CACHE_HOST_READ : CACHE_HOST_WRITE;
         action.tag = op.tag;
@@ -569,14 +561,6 @@ module cache_tb;
         seen("reserved", reserve_count[b]);
       end
 
-      // Host read grants, kept until the read passes as a state bank keeps them
-      for (int b = 0; b < 8; b++)
-        if (host_grant[b]) begin
-          if (host_credit[b]) error("grant", $sformatf("bank %0d granted a host read while it held a grant", b));
-          host_credit[b] = 1'b1;
-          seen("host read granted");
-        end
-
       // Checks taken by the banks, in arrival order per bank
       for (int b = 0; b < 8; b++)
         if (check_valid[b] && check_ready[b]) begin
@@ -670,7 +654,6 @@ module cache_tb;
           cache_valid[b] <= 1'b0;
           cache_action[b] <= '0;
         end
-        host_ask[b] <= bank_queue[b].size() != 0 && bank_queue[b][0].kind == OP_HOST_READ && !host_credit[b];
         reserve_want[b] <= available[b] < reserve_level ? 4'(reserve_level - available[b] > 8 ? 8 : reserve_level - available[b]) : 4'd0;
         if (available[b] > 0 && ($urandom % 100) < unreserve_percent) begin
           unreserve_count[b] <= 4'd1;

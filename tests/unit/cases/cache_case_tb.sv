@@ -108,9 +108,6 @@ module cache_case_tb;
   // Return a MEM_WR's host-request credit with its CMP, as the top level does
   assign write_credit_free = completion_valid && completion_ready && completion.opcode == OP_CMP;
 
-  logic [BANKS-1:0]   host_ask;
-  logic [BANKS-1:0]   host_grant;
-
   mantelet_engine dut (
     .eng_clk             (clock),
     .eng_reset           (reset),
@@ -151,8 +148,6 @@ module cache_case_tb;
     .cache_valid         (cache_valid),
     .cache_action        (cache_action),
     .cache_free          (cache_free & cache_room),
-    .host_grant          (host_grant),
-    .host_ask            (host_ask),
     .check_valid         (check_valid),
     .check_ready         (check_ready),
     .check               (check),
@@ -170,8 +165,6 @@ module cache_case_tb;
     .cache_valid      (cache_valid),
     .cache_action     (cache_action),
     .cache_free       (cache_free),
-    .host_ask         (host_ask),
-    .host_grant       (host_grant),
     .thread_room      (thread_room),
     .reserve_count    (reserve_count),
     .unreserve_count  (unreserve_count),

@@ -51,25 +51,6 @@ module case_tb;
   logic [15:0]                chunk_in_line;
   logic [95:0]                chunk_in;
 
-  // Grant every host read as soon as it asks, as a cache with room for all of them
-  logic [BANKS-1:0] host_ask;
-  logic [BANKS-1:0] host_grant;
-  logic [BANKS-1:0] host_read_passed;
-
-  always_comb
-    for (int b = 0; b < BANKS; b++)
-      host_read_passed[b] = cache_valid[b] && cache_action[b].kind == CACHE_HOST_READ;
-
-  host_read_grant #(.PLACES(4)) host_grants (
-    .clock     (clock),
-    .reset     (reset),
-    .ask       (host_ask),
-    .bank_free ('1),
-    .arrive    (host_read_passed),
-    .finish    (host_read_passed),
-    .grant     (host_grant)
-  );
-
   mantelet_engine dut (
     .eng_clk             (clock),
     .eng_reset           (reset),
@@ -102,8 +83,6 @@ module case_tb;
     .thread_ready        (thread_ready),
     .thread_op           (thread_op),
     .cache_free          (cache_room),
-    .host_grant          (host_grant),
-    .host_ask            (host_ask),
     .check_valid         (check_valid),
     .check_ready         (check_ready),
     .check               (check),

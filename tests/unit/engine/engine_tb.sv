@@ -63,29 +63,10 @@ module engine_tb;
   logic [31:0]                current_switch;
   logic [31:0]                current_forwards;
 
-  // Grant every host read as soon as it asks, as a cache with room for all of them
-  logic [BANKS-1:0] host_ask;
-  logic [BANKS-1:0] host_grant;
-  logic [BANKS-1:0] host_read_passed;
-
-  always_comb
-    for (int b = 0; b < BANKS; b++)
-      host_read_passed[b] = cache_valid[b] && cache_action[b].kind == CACHE_HOST_READ;
-
-  host_read_grant #(.PLACES(4)) host_grants (
-    .clock     (clock),
-    .reset     (reset),
-    .ask       (host_ask),
-    .bank_free ('1),
-    .arrive    (host_read_passed),
-    .finish    (host_read_passed),
-    .grant     (host_grant)
-  );
-
 `ifdef ENGINE_CORE
   engine_core dut (
-    .clock     (clock),
-    .reset     (reset),
+    .clock               (clock),
+    .reset               (reset),
 `else
   mantelet_engine dut (
     .eng_clk             (clock),
@@ -122,8 +103,6 @@ module engine_tb;
     .thread_ready        (thread_ready),
     .thread_op           (thread_op),
     .cache_free          (cache_free),
-    .host_grant          (host_grant),
-    .host_ask            (host_ask),
     .check_valid         (check_valid),
     .check_ready         (check_ready),
     .check               (check),
@@ -1670,13 +1649,11 @@ module engine_tb;
     expect_result(8'h21, RESULT_DONE);
     expect_thread_write(8'h21, A, 1);
 
-    // Host reads of the held line and of another line of its set, then a host write of the second
-    // line once its read has passed, as host obligation 1 asks
+    // Host reads of the held line and of another line of its set, then a host write
     void'(send(slot(OP_MEM_RD, 8'h11, A, ST_I)));
     expect_host_action(CACHE_HOST_READ, 8'h11, A, 1'b1);
     void'(send(slot(OP_MEM_RD, 8'h12, B, ST_I)));
     expect_host_action(CACHE_HOST_READ, 8'h12, B, 1'b0);
-    settle(20);
     void'(send(slot(OP_MEM_WR, 8'h13, B, ST_I)));
     checks[2].push_back('{line: B, version: 12'd5, writer: 4'd8, corrupt: 1'b0});
     expect_host_action(CACHE_HOST_WRITE, 8'h13, B, 1'b0, 5);
@@ -1841,9 +1818,6 @@ module engine_tb;
     void'(send(slot(OP_MEM_WR, 8'h72, PARTIAL, ST_S), slot(OP_MEM_RD, 8'h73, BEHIND, ST_I)));
     for (int k = 0; k < 3; k++)
       void'(send_chunk(3'(k), PARTIAL));
-
-    // The read queues apart from the writes, so it passes ahead of the partial write
-    expect_host_action(CACHE_HOST_READ, 8'h73, BEHIND, 1'b0);
     settle(20);
 
     // Hold the output streams idle for the drain time of the quiesce, as it would see them
@@ -1891,6 +1865,7 @@ module engine_tb;
     checks[4].push_back('{line: PARTIAL, version: 12'd3, writer: 4'd8, corrupt: 1'b0});
     expect_host_action(CACHE_HOST_WRITE, 8'h71, LATE, 1'b0, 2);
     expect_host_action(CACHE_HOST_WRITE, 8'h72, PARTIAL, 1'b0, 3);
+    expect_host_action(CACHE_HOST_READ, 8'h73, BEHIND, 1'b0);
     wait (checks[4].size() == 0);
     repeat (30) @(posedge clock);
     if (chunks != 12)

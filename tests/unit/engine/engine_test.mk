@@ -8,16 +8,16 @@ CI_TARGETS += engine-test
 
 .PHONY: engine-test
 
-$(ENGINE_TEST_BUILD)/core/Vengine_tb: $(ENGINE_SOURCES) $(ENGINE_STAND_INS) tests/unit/engine/engine_tb.sv
+$(ENGINE_TEST_BUILD)/core/Vengine_tb: $(ENGINE_SOURCES) tests/unit/engine/engine_tb.sv
 	@mkdir -p $(ENGINE_TEST_BUILD)
 	$(ENGINE_VERILATOR) -DENGINE_CORE --Mdir $(ENGINE_TEST_BUILD)/core --top-module engine_tb \
-	  $(ENGINE_SOURCES) $(ENGINE_STAND_INS) tests/unit/engine/engine_tb.sv > $(ENGINE_TEST_BUILD)/core.log 2>&1 || \
+	  $(ENGINE_SOURCES) tests/unit/engine/engine_tb.sv > $(ENGINE_TEST_BUILD)/core.log 2>&1 || \
 	  { cat $(ENGINE_TEST_BUILD)/core.log; exit 1; }
 
-$(ENGINE_TEST_BUILD)/top/Vengine_tb: $(ENGINE_SOURCES) $(ENGINE_STAND_INS) tests/unit/engine/engine_tb.sv
+$(ENGINE_TEST_BUILD)/top/Vengine_tb: $(ENGINE_SOURCES) tests/unit/engine/engine_tb.sv
 	@mkdir -p $(ENGINE_TEST_BUILD)
 	$(ENGINE_VERILATOR) --Mdir $(ENGINE_TEST_BUILD)/top --top-module engine_tb \
-	  $(ENGINE_SOURCES) $(ENGINE_STAND_INS) tests/unit/engine/engine_tb.sv > $(ENGINE_TEST_BUILD)/top.log 2>&1 || \
+	  $(ENGINE_SOURCES) tests/unit/engine/engine_tb.sv > $(ENGINE_TEST_BUILD)/top.log 2>&1 || \
 	  { cat $(ENGINE_TEST_BUILD)/top.log; exit 1; }
 
 # Run the bank-port build and the engine as the top level sees it, with random RAM contents

@@ -94,8 +94,7 @@ module log_latency_tb;
 
   device_cache dut (
     .clock, .reset, .sweep_request(1'b0), .flushing,
-    .cache_valid, .cache_action, .cache_free, .host_ask('0), .host_grant(), .thread_room, .reserve_count,
-    .unreserve_count('0),
+    .cache_valid, .cache_action, .cache_free, .thread_room, .reserve_count, .unreserve_count('0),
     .chunk_in_valid(1'b0), .chunk_in_index(3'd0), .chunk_in_line(16'd0), .chunk_in(96'd0),
     .check_valid, .check_ready('0), .check(write_check),
     .completion_valid, .completion_ready(1'b1), .completion, .chunk_valid, .chunk_ready(1'b1), .chunk,

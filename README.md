@@ -101,10 +101,11 @@ suite again on the clean tree in 99 s.
 | `link-ooc`, `link-ooc-seeds`, `engine-ooc`, `sdram-ooc`, `threads-ooc`, `cache-ooc`, `pattern-ooc`, `trace-ooc` | out-of-context timing of each unit | no |
 | `tb-full`, `tb-coverage`, `tb-netlist`, `tb-xcheck` | release runs of the testbench | no |
 | `tb-injection` | the injection and clean runs through the pins of the full suite, alone | no |
+| `tb-host-reads-seeds` | `line_rate_host_reads` on seeds 1 to 8 side by side, each seed's lowest 40 µs window and most host reads held in one device's cache queues (fails, see the known issues) | no |
 | `tb-retrain-seeds` | `retrain_drain` on seeds 1 to 6: the answer backlog after a retrain and the data and messages around it | no |
 | `link-drain-runs` | `reset_link_busy` on eight seeds and `latency_faults` on three, with the backlog watch | no |
 | `latency-stages` | the snoop latency of each stage on the whole top level. `LATENCY_SKEW=N` skews the lanes by up to N bits, at most the 8 that the card accepts | no |
-| `release` | CI, the Murphi and C++ model runs, the case mutants, every out-of-context run, the four full-size seeds and the release runs of the testbench, side by side | no |
+| `release` | CI, the Murphi and C++ model runs, the case mutants, every out-of-context run, the four full-size seeds and the release runs of the testbench with `tb-host-reads-seeds`, side by side | no |
 
 ## Building the image
 
@@ -251,6 +252,7 @@ Each target writes into `build/`, and none of these files is committed.
 | `pnr-seed-N` (`pnr-full` is seed 3, `pnr-seeds` seeds 1, 2 and 4) | in `flow/seed-N/`: `summary.md` (Fmax and hold of every clock, every crossing of the clock and reset plan against its bound, the routed lane delays, the resources and the failures), `report.json` (worst path of every clock pair), `nextpnr.log`, `routed.json`, `mantelet.config`, `mantelet.bit`, `regions.json`, `nets.json`, `placement.png` and `time.txt` |
 | `pnr-place-N` | the same for placement alone, in `flow/place-N/` |
 | `tb-short`, `tb-full`, `tb-injection` | `tb/tb-short.md` (the results of every test) with `tb-short.log` and `tb-short.status`, and the same for the other two |
+| `tb-host-reads-seeds` | `tb/tb-host-reads-N.md`, `.log` and `.status` for each seed N |
 | `tb-coverage` | `tb/coverage/merged.dat` and the annotated sources in `tb/coverage/annotated/`, and prints the line coverage against 90% |
 | `tb-netlist` | `tb/tb-netlist.md` and `tb/netlist/cells.log` |
 | `tb-xcheck` | `tb/xcheck/rtl.log` and `tb/xcheck/configured.log` |
@@ -288,7 +290,8 @@ commit c6f62e6 (`runs/release-1.0.md`).
 | The answer backlog after a retrain drains at two answers a flit (DR-70) | 12 answers after the retrain carried in 6 new flits, none with fewer than two | `runs/release-2.1-run-2.md` | yes |
 | Snoops across a replay or retrain, replay time removed | worst 386.7 ns (`dr11_replay_window`), 360.0 ns over the link faults of `latency_faults` | `runs/release-2.1-run-2.md` | yes |
 | Flits at 75 million a second each way with a snoop each flit, `SNP_CUR` among them | 75.0 million snoops answered a second, 7.6 million of them `SNP_CUR`, 75.0 million inbound and 72.9 million outbound flits accepted a second (`current_rate`) | `runs/release-2.1-run-2.md` | yes |
-| 600 MB/s at the SDRAM ports with snoops running and current reads in the mix | 682.4 MB/s with 1.6 million current reads a second beside 75.0 million snoops a second (`current_rate`); 627.2 MB/s beside 4.0 million host reads a second at the rate of their credits and 75.0 million snoops a second (`line_rate_host_reads`); 705.3 to 750.3 MB/s beside 63.3 to 65.3 million snoops a second and host writes, and 663.3 to 714.5 MB/s with a snoop every flit (`line_rate`, efficiency 67.8% to 78.6%) | `runs/release-2.1-run-2.md` | yes; host writes do not fit beside one snoop a flit (known issue 4) |
+| 600 MB/s at the SDRAM ports with snoops running and current reads in the mix | 682.4 MB/s with 1.6 million current reads a second beside 75.0 million snoops a second (`current_rate`); 705.3 to 750.3 MB/s beside 63.3 to 65.3 million snoops a second and host writes, and 663.3 to 714.5 MB/s with a snoop every flit (`line_rate`, efficiency 67.8% to 78.6%) | `runs/release-2.1-run-2.md` | yes; host writes do not fit beside one snoop a flit (known issue 4) |
+| ... with host reads at the rate of their credits, over every 40 µs window | lowest 40 µs window 412.0 MB/s (seed 2) to 682.4 MB/s (seed 7) over seeds 1 to 8, under 600 on seven of them, beside 4.0 to 4.5 million host reads and 75.0 million snoops a second, with up to 9 host reads in one device's cache queues against 2 (`make tb-host-reads-seeds`, RTL of ee8ac12, testbench of 772681a) | `runs/host-read-grants.md` | no (known issue 25) |
 | Thread-read log entries within their bound (DR-61) | 960 flit times in the specification; 517 to 518 with every victim first and 646 with four banks on one device, in CI | `runs/log-latency-2.md` | yes for those runs; a flood of owed reads reaches 1,213 (known issue 5) |
 | Injections through the pins flagged, per class, and the log read over USB equal to the model's | 110 of 110 in every class 1 to 8, 1,065 entries equal to the model's; no entry on five clean seeds | `runs/release-2.1-run-2.md` | yes |
 | Snoop-current injections through the pins, 99% of each class | every injection of each method flagged, 100 to 110 a method, and 659 of 659 `SNP_CUR`s sent with bit 2 clear, leaving out 15 whose entries the keep rules dropped (known issue 20) | `runs/release-2.1-run-2.md` | yes |
@@ -447,11 +450,25 @@ commit c6f62e6 (`runs/release-1.0.md`).
     on every such level that was found (the receiver's trained level, the
     SDRAM ready level and the link status bits) and checked only by reading
     the RTL.
-25. `line_rate_host_reads` gave 627.2 MB/s on seed 1 and 611.8 MB/s on seed 2 over its 50 µs window, a thin margin over
-    600 MB/s. The SDRAMs are not preloaded, because the harness cannot write
-    the device models, so lines that no thread has written stay unchecked. With
-    host reads held at two per device, the line rate of the other full-suite
-    runs fell by 2% to 5% against release 2.0.
+25. The cache holds more than two host reads in the queues of one SDRAM
+    device, against the specification (Victim pass and owed data), because it
+    counts a read only when the read reaches its queue, seven cycles after the
+    banks last saw the count. With host reads at the rate of their credits,
+    `line_rate_host_reads` reaches 9 host reads in one device's queues, and the
+    SDRAM ports fall to 412.0 MB/s over the worst 40 µs window of seed 2
+    (design review DR-96). Counting each read with a grant before its pass holds
+    two a device and keeps every window above 600 MB/s, but the reads then wait
+    ahead of their passes with no bound, holding their host-request credits,
+    and device requests timed out on clean traffic, log entries came later than
+    their bound and passes went past the reach of the 12-bit flit indexes. Four
+    such designs were tried and none was kept (run record Host read grants).
+    The limit needs a decision against the log and time-out bounds first.
+    `line_rate_host_reads` is a listed miss of the full suite. The testbench
+    counts the host reads held in every test and prints the largest count, and
+    only `line_rate_host_reads` fails on it, because 23 of the short tests go
+    over two on ordinary host traffic. The SDRAMs are not preloaded in that
+    test, because the harness cannot write the device models, so lines that
+    no thread has written stay unchecked.
 26. In the testbench one SDRAM reset in mid-traffic holds the memory for about
     34 µs (`reset_sdram_busy`), against the 70 µs that `reset_sdram` measures
     when its reset meets the SDRAMs' initialisation. `reset_sdram_host_writes`
