@@ -97,11 +97,8 @@ log bound of 512 flit times, a pass within 4,096 flits of its flit, or the host'
 the time-out. The specification's limit of two host reads a device and those bounds need a decision
 before the cause can be mended, and the issue is left open with this record.
 
-The sixteenth full-size run placed and routed the netlist of 9d09769 on seeds 1 to 4. Seed 3 met every
-clock (`eng_clk` 92.14 MHz) but went over the register access crossing's bound (12.01 ns against
-11.11), seed 1 missed `eng_clk` (83.57 MHz, a thread tracker spread over the die), seed 2 missed
-`eng_clk` (89.48 MHz) and seed 4 missed `tx_clk` (149.48 MHz) and the crossing (13.21 ns). Hold was
-met on all four. The run is not kept either.
+The sixteenth full-size run placed and routed the netlist of 9d09769 on seeds 1 to 4 (run record
+Full-size place and route, sixteenth run). No seed met every target, and the run is not kept either.
 
 ## Not run
 
