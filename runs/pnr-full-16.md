@@ -27,7 +27,7 @@ The worst `eng_clk` path of seed 1 runs from thread 6's `taken` across the die a
 tracker's pick, 11.97 ns with 10.85 ns of routing, and those of seeds 2 and 3 from the thread array's
 held operation through bank 3's room and pick and bank 1's pick into a tracker's `taken`, 11.18 and
 10.85 ns with 9.52 and 9.20 ns of routing. None of them passes through the grant logic that the
-netlist added, and the same paths were near the limit in the fifteenth run.
+netlist added. A thread path of this kind was the worst of seed 2 in the fifteenth run as well.
 
 ![placement of seed 3](pnr-full-16-placement.png)
 
