@@ -306,7 +306,7 @@ commit c6f62e6 (`runs/release-1.0.md`).
 | Protocol models, each within five minutes | every model passes and every planted fault is caught, the longest run 149 s against 300 | `runs/release-2.1-run-2.md` | yes |
 | Model-level injections flagged, per class | 110 of 110 in every class 1 to 8 and every snoop-current method, no report on five clean seeds | `runs/release-2.1-run-2.md` | yes |
 | Planted faults in the new logic | four rows drawn in lines that the snoop-current request added, each caught in CI | `tests/faults/table.csv` | yes |
-| CI under twenty minutes with every check and planted fault | `.ci/run` passed on a clean clone of 325cbcd in 1,057 s, with all 19 planted faults caught, while the other release runs used the same machine | `.ci/run` | yes |
+| CI under twenty minutes with every check and planted fault | `.ci/run` passed on a clean clone of eca7f56 in 1,168 s, with all 19 planted faults caught, beside no other run | `.ci/run` | yes |
 
 ## Known issues
 
